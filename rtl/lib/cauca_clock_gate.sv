@@ -1,0 +1,18 @@
+// =============================================================================
+// cauca_clock_gate.sv : integrated clock gate with scan enable
+// =============================================================================
+module cauca_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .GCLK (gated_clk)
+  );
+
+endmodule
