@@ -1,0 +1,56 @@
+# ==============================================================================
+# cauca_mshr.toml : sign-off configuration of the top level
+# ==============================================================================
+include  = "signoff/cauca_mshr.limits.toml"
+design   = "designs/cauca_mshr.json"
+patience = 4
+
+[files]
+synth = "build/cauca_mshr/1_synth.v"
+odb   = "build/cauca_mshr/6_final.odb"
+gds   = "build/cauca_mshr/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/cauca_mshr.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cauca_mshr.sdc"]
+vars = { MODE = "shift" }
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["rtl/models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "cauca_slice"
+lef  = "build/cauca_slice/views/cauca_slice.lef"
+gds  = "build/cauca_slice/6_final.gds"
+lib  = { slow = "build/cauca_slice/views/cauca_slice_SS.lib", typical = "build/cauca_slice/views/cauca_slice_TT.lib", fast = "build/cauca_slice/views/cauca_slice_FF.lib" }
+
+# ------------------------------------------------------------------------------
+# Reset and scan
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the external reset is asynchronous and enters through a two-stage synchronizer"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched after global placement"
