@@ -1,0 +1,1365 @@
+// =============================================================================
+// cauca_slice_tb.sv : self-checking testbench of one slice
+// =============================================================================
+`timescale 1ns / 1ps
+
+module cauca_slice_tb;
+  import cauca_pkg::*;
+  import cauca_ref_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Clock, reset and design
+  // ---------------------------------------------------------------------------
+  real                          period_ns;
+  logic                         clk;
+  logic                         rst_n;
+
+  logic                         req_valid;
+  logic                         req_ready;
+  logic [REQUEST_BITS-1:0]      req_data;
+  logic                         rsp_valid;
+  logic                         rsp_ready;
+  logic [BEAT_BITS-1:0]         rsp_data;
+  logic                         rsp_err;
+  logic [TAG_BITS-1:0]          rsp_tag;
+  logic                         rsp_last;
+  logic                         fetch_valid;
+  logic                         fetch_ready;
+  logic [FETCH_BITS-1:0]        fetch_data;
+  logic                         fill_valid;
+  logic                         fill_ready;
+  logic [BEAT_BITS-1:0]         fill_data;
+  logic                         fill_err;
+  logic                         install_valid;
+  logic                         install_ready;
+  logic [BEAT_BITS-1:0]         install_data;
+  logic                         install_poison;
+  logic [INSTALL_ADDR_BITS-1:0] install_addr;
+  logic                         install_done;
+  logic [WINDOW_BITS-1:0]       cfg_window;
+  logic                         evt_request;
+  logic                         evt_miss;
+  logic                         evt_merge;
+  logic                         evt_staged;
+  logic                         evt_error;
+  logic                         evt_install;
+  logic                         evt_abort;
+  logic                         scan_en;
+  logic [SLICE_SCAN_CHAINS-1:0] scan_in;
+  logic [SLICE_SCAN_CHAINS-1:0] scan_out;
+
+  cauca_slice dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .req_data       (req_data),
+    .rsp_valid      (rsp_valid),
+    .rsp_ready      (rsp_ready),
+    .rsp_data       (rsp_data),
+    .rsp_err        (rsp_err),
+    .rsp_tag        (rsp_tag),
+    .rsp_last       (rsp_last),
+    .fetch_valid    (fetch_valid),
+    .fetch_ready    (fetch_ready),
+    .fetch_data     (fetch_data),
+    .fill_valid     (fill_valid),
+    .fill_ready     (fill_ready),
+    .fill_data      (fill_data),
+    .fill_err       (fill_err),
+    .install_valid  (install_valid),
+    .install_ready  (install_ready),
+    .install_data   (install_data),
+    .install_poison (install_poison),
+    .install_addr   (install_addr),
+    .install_done   (install_done),
+    .cfg_window     (cfg_window),
+    .evt_request    (evt_request),
+    .evt_miss       (evt_miss),
+    .evt_merge      (evt_merge),
+    .evt_staged     (evt_staged),
+    .evt_error      (evt_error),
+    .evt_install    (evt_install),
+    .evt_abort      (evt_abort),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Bench state and knobs
+  // ---------------------------------------------------------------------------
+  typedef struct {
+    int unsigned page;
+    int          first_line;
+    int unsigned fetch;
+    longint      ready_cycle;
+    int          error_beat;
+  } flash_page_t;
+
+  ref_slice     model;
+  string        test;
+  longint       cycle;
+  longint       cycle_limit;
+  longint       last_progress;
+
+  // Host
+  logic [63:0]  host_queue [$];
+  int unsigned  next_tag;
+  int           request_gap_pct;
+  int           response_ready_pct;
+  bit           present_in_reset;
+  ref_request   accepted [int unsigned];
+  longint       request_stall_cycles;
+
+  // Flash controller
+  flash_page_t  flash_queue [$];
+  int           flash_beat;
+  bit           flash_hold;
+  int           fill_credit;
+  int           fill_gap_pct;
+  int           fetch_ready_pct;
+  int           flash_latency_min;
+  int           flash_latency_max;
+  int           fill_error_pct;
+  int           fill_error_at [int unsigned];
+  longint       fill_stall_cycles;
+  int           fetch_count;
+
+  // DRAM cache controller
+  int           install_ready_pct;
+  int           install_credit;
+  int           install_pages;
+
+  // Lane measurements
+  longint       first_beat_cycle;
+  longint       last_beat_cycle;
+  longint       beat_count;
+
+  // Pin checks
+  bit           rst_seen;
+  bit           rsp_pending;
+  logic [BEAT_BITS+TAG_BITS+1:0] rsp_held;
+  bit           fetch_pending;
+  logic [FETCH_BITS-1:0] fetch_held;
+  bit           install_pending;
+  logic [BEAT_BITS+INSTALL_ADDR_BITS:0] install_held;
+  longint       reset_release_cycle;
+  int           ready_rise_cycles;
+
+  function automatic bit chance(int pct);
+    return ($urandom % 100) < pct;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Cycle: transfers, model, drivers
+  // ---------------------------------------------------------------------------
+  always @(posedge clk) begin : bench_cycle
+    bit transfer;
+    bit last;
+    flash_page_t head;
+
+    cycle = cycle + 1;
+    now   = cycle;
+
+    // Outputs while the slice is in reset
+    if (!rst_seen) begin
+      if (req_ready || rsp_valid || fetch_valid || fill_ready || install_valid)
+        fail($sformatf("a valid or ready is high with rst_n sampled low (req_ready %0b rsp_valid %0b fetch_valid %0b fill_ready %0b install_valid %0b)",
+                       req_ready, rsp_valid, fetch_valid, fill_ready, install_valid));
+    end
+    rst_seen = rst_n;
+
+    if (!rst_n) begin
+      // Reset of the slice: the bench and its neighbours drop everything
+      model.clear();
+      flash_queue.delete();
+      flash_beat      = 0;
+      rsp_pending     = 0;
+      fetch_pending   = 0;
+      install_pending = 0;
+      req_valid     <= present_in_reset && host_queue.size() != 0;
+      req_data      <= host_queue.size() != 0 ? host_queue[0] : '0;
+      rsp_ready     <= 1'b0;
+      fetch_ready   <= 1'b0;
+      fill_valid    <= 1'b0;
+      fill_err      <= 1'b0;
+      install_ready <= 1'b0;
+      install_done  <= 1'b0;
+      reset_release_cycle = -1;
+      last_progress = cycle;
+    end else begin
+      if (reset_release_cycle < 0)
+        reset_release_cycle = cycle;
+      if (ready_rise_cycles < 0 && req_ready)
+        ready_rise_cycles = int'(cycle - reset_release_cycle);
+
+      // Valid and data hold until the transfer
+      if (rsp_pending && (!rsp_valid || {rsp_data, rsp_tag, rsp_err, rsp_last} !== rsp_held))
+        fail("response changed or withdrawn before its transfer");
+      if (fetch_pending && (!fetch_valid || fetch_data !== fetch_held))
+        fail("fetch changed or withdrawn before its transfer");
+      if (install_pending && (!install_valid || {install_data, install_addr, install_poison} !== install_held))
+        fail("install beat changed or withdrawn before its transfer");
+      rsp_pending     = rsp_valid && !rsp_ready;
+      rsp_held        = {rsp_data, rsp_tag, rsp_err, rsp_last};
+      fetch_pending   = fetch_valid && !fetch_ready;
+      fetch_held      = fetch_data;
+      install_pending = install_valid && !install_ready;
+      install_held    = {install_data, install_addr, install_poison};
+
+      // End of install, reported one cycle after its last beat
+      if (install_done)
+        model.install_done();
+      last = 0;
+      if (install_valid && install_ready) begin
+        last = model.install(install_data, install_poison, install_addr);
+        if (last)
+          install_pages++;
+        if (install_credit > 0)
+          install_credit--;
+        last_progress = cycle;
+      end
+      install_done <= last;
+
+      // Fill beat
+      if (fill_valid && fill_ready) begin
+        model.fill(fill_err);
+        flash_beat++;
+        if (flash_beat == BEATS_PER_PAGE) begin
+          void'(flash_queue.pop_front());
+          flash_beat = 0;
+        end
+        last_progress = cycle;
+      end
+      if (fill_valid && !fill_ready)
+        fill_stall_cycles++;
+
+      // Fetch
+      if (fetch_valid && fetch_ready) begin
+        flash_page_t entry;
+        entry.page        = fetch_data[33:6];
+        entry.first_line  = fetch_data[5:0];
+        entry.fetch       = model.fetch(fetch_data);
+        entry.ready_cycle = cycle + flash_latency_min + ($urandom % (flash_latency_max - flash_latency_min + 1));
+        entry.error_beat  = -1;
+        if (fill_error_at.exists(entry.page)) begin
+          entry.error_beat = fill_error_at[entry.page];
+          fill_error_at.delete(entry.page);
+        end else if (chance(fill_error_pct)) begin
+          entry.error_beat = $urandom % BEATS_PER_PAGE;
+        end
+        flash_queue.push_back(entry);
+        fetch_count++;
+        last_progress = cycle;
+      end
+
+      // Request
+      if (req_valid && req_ready) begin
+        ref_request request;
+        request = model.request(req_data);
+        accepted[request.tag] = request;
+        void'(host_queue.pop_front());
+        last_progress = cycle;
+      end
+      if (req_valid && !req_ready)
+        request_stall_cycles++;
+
+      // Response beat
+      if (rsp_valid && rsp_ready) begin
+        model.response(rsp_data, rsp_err, rsp_tag, rsp_last);
+        if (first_beat_cycle < 0)
+          first_beat_cycle = cycle;
+        last_beat_cycle = cycle;
+        beat_count++;
+        last_progress = cycle;
+      end
+
+      // Events
+      model.events({evt_abort, evt_install, evt_error, evt_staged, evt_merge, evt_miss, evt_request});
+
+      // Host driver
+      if (!req_valid || req_ready) begin
+        if (host_queue.size() != 0 && !chance(request_gap_pct)) begin
+          req_valid <= 1'b1;
+          req_data  <= host_queue[0];
+        end else begin
+          req_valid <= 1'b0;
+        end
+      end
+      rsp_ready <= chance(response_ready_pct);
+
+      // Flash driver
+      fetch_ready <= chance(fetch_ready_pct);
+      if (!fill_valid || fill_ready) begin
+        fill_valid <= 1'b0;
+        fill_err   <= 1'b0;
+        if (flash_queue.size() != 0) begin
+          head = flash_queue[0];
+          if (head.ready_cycle <= cycle && !(flash_hold && flash_beat == 0) && fill_credit != 0 && !chance(fill_gap_pct)) begin
+            fill_valid <= 1'b1;
+            fill_data  <= fill_beat(head.page, (head.first_line + flash_beat / 4) % 64, flash_beat % 4, head.fetch);
+            fill_err   <= flash_beat == head.error_beat;
+            if (fill_credit > 0)
+              fill_credit--;
+          end
+        end
+      end
+
+      // DRAM cache controller
+      install_ready <= chance(install_ready_pct) && install_credit != 0;
+    end
+
+    // Watchdog
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: test %s ran past %0d cycles", test, cycle_limit));
+      finish_run();
+    end
+    if (cycle - last_progress > 5000) begin
+      fail($sformatf("watchdog: no transfer on any link for 5000 cycles, %0d requests outstanding", model.outstanding.num()));
+      model.show_outstanding();
+      finish_run();
+    end
+    if (error_count >= error_limit)
+      finish_run();
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sequencer helpers, all acting between clock edges
+  // ---------------------------------------------------------------------------
+  task automatic tick(int count = 1);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic void finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  function automatic int unsigned send_word(logic [47:0] address, bit front = 0);
+    int unsigned tag;
+    tag = next_tag;
+    next_tag = (next_tag + 1) % 65536;
+    if (front)
+      host_queue.push_front(request_word(tag, address));
+    else
+      host_queue.push_back(request_word(tag, address));
+    return tag;
+  endfunction
+
+  function automatic int unsigned send(int unsigned page, int line);
+    return send_word(line_address(cfg_window, page, line));
+  endfunction
+
+  task automatic set_window(logic [7:0] window);
+    cfg_window   = window;
+    model.window = window;
+  endtask
+
+  task automatic wait_sent();
+    while (host_queue.size() != 0 || req_valid)
+      tick();
+  endtask
+
+  task automatic wait_accepted(int unsigned tag);
+    while (!accepted.exists(tag))
+      tick();
+  endtask
+
+  task automatic wait_answered();
+    wait_sent();
+    while (model.outstanding.num() != 0)
+      tick();
+  endtask
+
+  task automatic wait_fetches(int count);
+    while (fetch_count < count)
+      tick();
+  endtask
+
+  task automatic wait_beats(ref_epoch epoch, int beats);
+    while (epoch.beats < beats)
+      tick();
+  endtask
+
+  task automatic wait_filled(ref_epoch epoch);
+    while (epoch.fill_end < 0)
+      tick();
+  endtask
+
+  function automatic ref_epoch epoch_of(int unsigned tag);
+    ref_request request;
+    request = accepted[tag];
+    if (request.held != null && request.next == null)
+      return request.held;
+    return request.next;
+  endfunction
+
+  // Nothing in flight, every staged page installed, and the ports idle
+  task automatic wait_quiet(bit installs = 1);
+    int still;
+    still = 0;
+    while (still < 16) begin
+      tick();
+      if (host_queue.size() == 0 && !req_valid && model.outstanding.num() == 0 &&
+          flash_queue.size() == 0 && !fill_valid && model.installing == null &&
+          (!installs || model.uninstalled() == 0) && !install_done &&
+          !rsp_valid && !fetch_valid && !(installs && install_valid))
+        still++;
+      else
+        still = 0;
+    end
+    model.check_quiet(1);
+  endtask
+
+  task automatic reset_slice(int cycles);
+    rst_n = 1'b0;
+    tick(cycles);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic default_knobs();
+    request_gap_pct    = 0;
+    response_ready_pct = 100;
+    fetch_ready_pct    = 100;
+    install_ready_pct  = 100;
+    install_credit     = -1;
+    fill_gap_pct       = 0;
+    flash_latency_min  = 4;
+    flash_latency_max  = 4;
+    fill_error_pct     = 0;
+    flash_hold         = 0;
+    fill_credit        = -1;
+    present_in_reset   = 0;
+  endtask
+
+  int unsigned page_counter;
+
+  function automatic int unsigned new_page();
+    page_counter = page_counter + 32'h0001_3579;
+    return page_counter & 32'h0FFF_FFFF;
+  endfunction
+
+  // A page staged with one read of its first line, left uninstalled when
+  // install_ready is held low
+  ref_epoch staged_epoch;
+
+  task automatic stage_page(int unsigned page, int first_line = 0);
+    int unsigned tag;
+    tag = send(page, first_line);
+    wait_accepted(tag);
+    while (epoch_of(tag).fetch < 0)
+      tick();
+    staged_epoch = epoch_of(tag);
+    wait_filled(staged_epoch);
+  endtask
+
+  task automatic expect_figure_at_most(string name, int value, int bound);
+    $display("FIGURE %s %0d", name, value);
+    if (value > bound)
+      fail($sformatf("%s is %0d cycles, more than %0d", name, value, bound));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tests
+  // ---------------------------------------------------------------------------
+  // ===========================================================================
+  // Workload: staged-line reads back to back
+  // ===========================================================================
+  task automatic test_workload();
+    int unsigned pages [4];
+    real         gbps;
+
+    install_ready_pct = 0;
+    flash_latency_min = 10;
+    flash_latency_max = 10;
+    for (int i = 0; i < 4; i++) begin
+      pages[i] = new_page();
+      void'(send(pages[i], 0));
+    end
+    wait_answered();
+    while (model.uninstalled() < 4)
+      tick();
+    tick(10);
+
+    first_beat_cycle = -1;
+    beat_count       = 0;
+    for (int i = 0; i < 800; i++)
+      void'(send(pages[$urandom % 4], $urandom % 64));
+    wait_answered();
+    gbps = (real'(beat_count) * 16.0) / (real'(last_beat_cycle - first_beat_cycle + 1) * period_ns);
+    $display("FIGURE response_gbps %0.2f", gbps);
+    $display("lane: %0d beats from cycle %0d to %0d", beat_count, first_beat_cycle, last_beat_cycle);
+
+    install_ready_pct = 100;
+    wait_quiet();
+  endtask
+
+  // ===========================================================================
+  // Latency at the slice boundary, nothing else in flight
+  // ===========================================================================
+  task automatic test_latency();
+    int unsigned page;
+    int unsigned tag;
+    int unsigned tags [3];
+    int          lines [3];
+    int          worst;
+    int          latency;
+    ref_epoch    epoch;
+
+    // Staged-line read, one per bank and a few more
+    install_ready_pct = 0;
+    page = new_page();
+    stage_page(page, 0);
+    wait_answered();
+    tick(20);
+    worst = 0;
+    for (int i = 0; i < 8; i++) begin
+      tag = send(page, (i * 9 + 1) % 64);
+      wait_answered();
+      latency = int'(accepted[tag].first_beat_cycle - accepted[tag].accept_cycle);
+      if (latency > worst)
+        worst = latency;
+      tick(12);
+    end
+    expect_figure_at_most("staged_read_cycles", worst, 6);
+    install_ready_pct = 100;
+    wait_quiet();
+
+    // Last fill beat of a line to its first waiter
+    lines = '{10, 20, 37};
+    page  = new_page();
+    flash_hold = 1;
+    tags[0] = send(page, lines[0]);
+    wait_accepted(tags[0]);
+    while (epoch_of(tags[0]).fetch < 0)
+      tick();
+    tags[1] = send(page, lines[1]);
+    tags[2] = send(page, lines[2]);
+    wait_sent();
+    tick(30);
+    flash_hold = 0;
+    wait_answered();
+    epoch = epoch_of(tags[0]);
+    worst = 0;
+    for (int i = 0; i < 3; i++) begin
+      latency = int'(accepted[tags[i]].first_beat_cycle - epoch.line_valid[lines[i]]);
+      if (latency > worst)
+        worst = latency;
+    end
+    expect_figure_at_most("fill_to_waiter_cycles", worst, 6);
+    wait_quiet();
+  endtask
+
+  // ===========================================================================
+  // Random traffic with every link held back at random
+  // ===========================================================================
+  function automatic logic [47:0] bad_address(int unsigned page, int line);
+    logic [47:0] address;
+    address = line_address(cfg_window, page, line);
+    case ($urandom % 3)
+      0:       address[47:40] = address[47:40] ^ (8'h01 << ($urandom % 8));
+      1:       address[5:0]   = address[5:0]   | (6'h01 << ($urandom % 6));
+      default: address        = address ^ {8'h80, 34'h0, 6'h20};
+    endcase
+    return address;
+  endfunction
+
+  task automatic random_traffic(int requests, int pool_size, int new_page_pct, int bad_pct);
+    int unsigned pool [$];
+    int unsigned page;
+    int          sent;
+
+    for (int i = 0; i < pool_size; i++)
+      pool.push_back(new_page());
+    sent = 0;
+    while (sent < requests) begin
+      for (int burst = 1 + $urandom % 24; burst > 0 && sent < requests; burst--) begin
+        if (chance(new_page_pct))
+          pool[$urandom % pool.size()] = new_page();
+        page = pool[$urandom % pool.size()];
+        if (chance(bad_pct))
+          void'(send_word(bad_address(page, $urandom % 64)));
+        else
+          void'(send(page, $urandom % 64));
+        sent++;
+      end
+      while (host_queue.size() > 32)
+        tick();
+      tick($urandom % 48);
+    end
+  endtask
+
+  task automatic stress_knobs();
+    request_gap_pct    = 10 + $urandom % 40;
+    response_ready_pct = 40 + $urandom % 50;
+    fetch_ready_pct    = 30 + $urandom % 60;
+    install_ready_pct  = 30 + $urandom % 60;
+    fill_gap_pct       = 5 + $urandom % 40;
+    flash_latency_min  = 0;
+    flash_latency_max  = 80;
+  endtask
+
+  task automatic test_stress();
+    for (int phase = 0; phase < 4; phase++) begin
+      stress_knobs();
+      if ($test$plusargs("errors"))
+        fill_error_pct = 15;
+      random_traffic(700, 6 + phase * 6, 4, 3);
+      wait_quiet();
+    end
+    $display("stress: %0d fetches, %0d installs, request stalls %0d, fill stalls %0d",
+             fetch_count, install_pages, request_stall_cycles, fill_stall_cycles);
+  endtask
+
+  // ===========================================================================
+  // More pages than miss-table entries
+  // ===========================================================================
+  task automatic test_table_full();
+    int fetches_before;
+
+    for (int round = 0; round < 2; round++) begin
+      fetches_before       = fetch_count;
+      request_stall_cycles = 0;
+      flash_hold           = 1;
+      for (int i = 0; i < MISS_ENTRIES + 6; i++)
+        void'(send(new_page(), $urandom % 64));
+      while (request_stall_cycles < 300)
+        tick();
+      $display("table full: %0d fetches with the flash held", fetch_count - fetches_before);
+      if (fetch_count - fetches_before != MISS_ENTRIES)
+        fail($sformatf("%0d fetches issued with the table full, expected %0d", fetch_count - fetches_before, MISS_ENTRIES));
+
+      // A merge behind the stalled misses, then recovery
+      if (round == 1)
+        request_gap_pct = 50;
+      flash_hold = 0;
+      wait_quiet();
+    end
+  endtask
+
+  // ===========================================================================
+  // Waiter pool empty
+  // ===========================================================================
+  task automatic test_waiters_full();
+    int unsigned pages [2];
+    int          accepted_before;
+
+    // One page with 70 waiters
+    accepted_before      = model.next_id;
+    request_stall_cycles = 0;
+    flash_hold           = 1;
+    pages[0] = new_page();
+    void'(send(pages[0], 0));
+    for (int i = 1; i < 71; i++)
+      void'(send(pages[0], i % 64));
+    while (request_stall_cycles < 300)
+      tick();
+    $display("waiters full: %0d requests accepted with the flash held", model.next_id - accepted_before);
+    if (model.next_id - accepted_before > WAITERS + 4)
+      fail($sformatf("%0d merged reads accepted with a pool of %0d waiters", model.next_id - accepted_before, WAITERS));
+    flash_hold = 0;
+    wait_quiet();
+
+    // Two pages sharing the pool
+    request_stall_cycles = 0;
+    flash_hold           = 1;
+    pages[0] = new_page();
+    pages[1] = new_page();
+    for (int i = 0; i < 40; i++) begin
+      void'(send(pages[0], (i * 7) % 64));
+      void'(send(pages[1], 63 - i));
+    end
+    while (request_stall_cycles < 300)
+      tick();
+    flash_hold = 0;
+    wait_quiet();
+  endtask
+
+  // ===========================================================================
+  // All page slots busy
+  // ===========================================================================
+  task automatic test_slots_busy();
+    int unsigned pages [4];
+    int unsigned late_page;
+
+    for (int round = 0; round < 2; round++) begin
+      install_ready_pct = 0;
+      for (int i = 0; i < PAGE_SLOTS; i++) begin
+        pages[i] = new_page();
+        void'(send(pages[i], $urandom % 64));
+      end
+      wait_answered();
+      while (model.uninstalled() < PAGE_SLOTS)
+        tick();
+
+      // A fifth page must wait at fill_ready while staged reads go on
+      fill_stall_cycles = 0;
+      late_page = new_page();
+      void'(send(late_page, 17));
+      for (int i = 0; i < 24; i++)
+        void'(send(pages[i % PAGE_SLOTS], $urandom % 64));
+      void'(send(late_page, 3));
+      wait_sent();
+      while (model.outstanding.num() > 2)
+        tick();
+      tick(300);
+      $display("slots busy: fill_ready low for %0d cycles with a beat offered", fill_stall_cycles);
+      if (fill_stall_cycles < 250)
+        fail($sformatf("fill_ready held low for only %0d cycles with every slot staged", fill_stall_cycles));
+
+      install_ready_pct = round == 0 ? 100 : 40;
+      wait_quiet();
+    end
+  endtask
+
+  // ===========================================================================
+  // Fill errors and page abort
+  // ===========================================================================
+  task automatic abort_page(int error_beat, int first_line);
+    int unsigned page;
+    int unsigned tag;
+    ref_epoch    epoch;
+
+    page = new_page();
+    flash_hold = 1;
+    fill_error_at[page] = error_beat;
+    tag = send(page, first_line);
+    wait_accepted(tag);
+    while (epoch_of(tag).fetch < 0)
+      tick();
+    epoch = epoch_of(tag);
+    void'(send(page, (first_line + 30) % 64));
+    void'(send(page, (first_line + 63) % 64));
+    wait_sent();
+    tick(10);
+    flash_hold = 0;
+    wait_filled(epoch);
+
+    // Fetched again once released
+    void'(send(page, first_line));
+    void'(send(page, (first_line + 1) % 64));
+    wait_quiet();
+  endtask
+
+  // Reads of valid and unstaged lines after the abort, waiters errored, refetch
+  task automatic abort_reads();
+    int unsigned page;
+    int unsigned tag;
+    int unsigned early;
+    ref_epoch    epoch;
+
+    page = new_page();
+    flash_hold  = 1;
+    fill_credit = 8;
+    fill_error_at[page] = 10;
+    tag = send(page, 0);
+    wait_accepted(tag);
+    while (epoch_of(tag).fetch < 0)
+      tick();
+    epoch = epoch_of(tag);
+    void'(send(page, 50));
+    void'(send(page, 40));
+    void'(send(page, 40));
+    wait_sent();
+    flash_hold = 0;
+    wait_beats(epoch, 8);
+    tick(10);
+
+    // Staged reads answered before the abort keep their data
+    early = send(page, 1);
+    wait_accepted(early);
+    while (!accepted[early].answered)
+      tick();
+    if (accepted[early].error_answer)
+      fail("staged-line read answered before the abort carries an error");
+
+    // Abort, then reads of valid and unstaged lines
+    fill_credit = 6;
+    wait_beats(epoch, 14);
+    tick(4);
+    void'(send(page, 0));
+    void'(send(page, 1));
+    void'(send(page, 60));
+    void'(send(page, 2));
+    wait_answered();
+    foreach (accepted[t])
+      if (accepted[t].page == page && accepted[t].accept_cycle > epoch.abort_cycle + 1 && !accepted[t].error_answer)
+        fail($sformatf("read of page %07h line %0d after the abort answered with data", page, accepted[t].line));
+
+    fill_credit = -1;
+    wait_filled(epoch);
+    tick(4);
+    tag = send(page, 2);
+    wait_quiet();
+    if (accepted[tag].error_answer)
+      fail("read of a released aborted page answered with an error");
+  endtask
+
+  // Aborted page holds its entry until its 256th beat
+  task automatic abort_holds_entry();
+    int unsigned page;
+    int unsigned tag;
+    int          fetches_before;
+    ref_epoch    epoch;
+
+    page = new_page();
+    flash_hold  = 1;
+    fill_credit = 12;
+    fill_error_at[page] = 10;
+    tag = send(page, 0);
+    wait_accepted(tag);
+    while (epoch_of(tag).fetch < 0)
+      tick();
+    epoch = epoch_of(tag);
+    flash_hold = 0;
+    wait_beats(epoch, 12);
+
+    fetches_before = fetch_count;
+    for (int i = 0; i < MISS_ENTRIES; i++)
+      void'(send(new_page(), i));
+    tick(200);
+    if (fetch_count - fetches_before != MISS_ENTRIES - 1)
+      fail($sformatf("%0d fetches while an aborted page holds one of %0d entries", fetch_count - fetches_before, MISS_ENTRIES));
+    fill_credit = -1;
+    wait_quiet();
+  endtask
+
+  // The last waiter's error answer finishing while a read of an unstaged line arrives
+  task automatic abort_last_waiter(bit after_end, int offset);
+    int unsigned page;
+    int unsigned tags [3];
+    ref_epoch    epoch;
+
+    page = new_page();
+    flash_hold  = 1;
+    fill_credit = after_end ? -1 : 20;
+    fill_error_at[page] = 8;
+    tags[0] = send(page, 0);
+    wait_accepted(tags[0]);
+    while (epoch_of(tags[0]).fetch < 0)
+      tick();
+    epoch = epoch_of(tags[0]);
+    tags[1] = send(page, 50);
+    wait_sent();
+    tick(10);
+    response_ready_pct = 0;
+    flash_hold = 0;
+    if (after_end)
+      wait_filled(epoch);
+    else
+      wait_beats(epoch, 20);
+    tick(30);
+
+    response_ready_pct = 100;
+    tick(4 + offset);
+    tags[2] = send(page, 60);
+    wait_answered();
+    if (!accepted[tags[1]].error_answer)
+      fail("waiter of an aborted page answered with data");
+    if (after_end == accepted[tags[2]].error_answer)
+      fail($sformatf("read arriving with the last waiter's error answer (%s the 256th beat) answered %s",
+                     after_end ? "after" : "before", accepted[tags[2]].error_answer ? "with an error" : "with data"));
+    note($sformatf("abort, last waiter: accepted at %0d, waiter's first beat at %0d",
+                   accepted[tags[2]].accept_cycle, accepted[tags[1]].first_beat_cycle));
+    fill_credit = -1;
+    wait_quiet();
+  endtask
+
+  task automatic test_fill_error();
+    abort_reads();
+    abort_page(0, 5);
+    abort_page(3, 12);
+    abort_page(255, 0);
+    abort_page(130, 63);
+    abort_holds_entry();
+    for (int offset = -4; offset <= 4; offset++) begin
+      abort_last_waiter(0, offset);
+      abort_last_waiter(1, offset);
+    end
+
+    // Errors among ordinary traffic
+    stress_knobs();
+    fill_error_pct = 25;
+    random_traffic(400, 8, 4, 0);
+    wait_quiet();
+  endtask
+
+  // ===========================================================================
+  // Window and alignment errors
+  // ===========================================================================
+  task automatic test_bad_request();
+    int unsigned page;
+    int unsigned other;
+    int          fetches_before;
+
+    set_window(8'h5A);
+    page = new_page();
+    stage_page(page, 0);
+    wait_answered();
+
+    // Every window bit and every low address bit, alone and together
+    fetches_before = fetch_count;
+    other = new_page();
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      void'(send_word({cfg_window ^ (8'h01 << bit_index), other[27:0], 6'd9, 6'd0}));
+      void'(send_word({cfg_window ^ (8'h01 << bit_index), page[27:0], 6'd9, 6'd0}));
+      void'(send(page, bit_index));
+    end
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      void'(send_word({cfg_window, other[27:0], 6'd4, 6'h01 << bit_index}));
+      void'(send_word({cfg_window, page[27:0], 6'd4, 6'h01 << bit_index}));
+      void'(send(page, 10 + bit_index));
+    end
+    void'(send_word({~cfg_window, other[27:0], 6'd1, 6'h3F}));
+    wait_answered();
+    if (fetch_count != fetches_before)
+      fail("a bad request issued a fetch");
+    wait_quiet();
+
+    // A new window turns the old one bad
+    set_window(8'hA5);
+    void'(send_word({8'h5A, page[27:0], 6'd1, 6'd0}));
+    void'(send(page, 2));
+    void'(send_word({8'h5A, other[27:0], 6'd1, 6'd0}));
+    void'(send(other, 7));
+    wait_quiet();
+
+    // Bad requests back to back with the lane held back
+    response_ready_pct = 30;
+    request_gap_pct    = 0;
+    for (int i = 0; i < 200; i++) begin
+      if (chance(50))
+        void'(send_word(bad_address(page, $urandom % 64)));
+      else
+        void'(send(other, $urandom % 64));
+    end
+    wait_quiet();
+  endtask
+
+  // ===========================================================================
+  // Reset in mid-traffic
+  // ===========================================================================
+  task automatic reset_with_request(int cycles);
+    int unsigned tag;
+
+    rst_n = 1'b0;
+    host_queue.delete();
+    tick(cycles - 2);
+    present_in_reset  = 1;
+    tag = send_word(line_address(cfg_window, new_page(), $urandom % 64), 1);
+    tick(2);
+    ready_rise_cycles = -1;
+    rst_n = 1'b1;
+    wait_accepted(tag);
+    present_in_reset = 0;
+    $display("reset: req_ready high %0d cycles after rst_n was sampled high", ready_rise_cycles);
+    if (ready_rise_cycles > 12)
+      fail($sformatf("req_ready rose %0d cycles after reset", ready_rise_cycles));
+    if (accepted[tag].accept_cycle != reset_release_cycle + ready_rise_cycles)
+      fail("request offered through reset not taken in the first cycle req_ready was high");
+  endtask
+
+  task automatic test_reset();
+    int unsigned page;
+
+    // During a page fill, at its 100th beat
+    flash_latency_min = 0;
+    flash_latency_max = 0;
+    page = new_page();
+    for (int i = 0; i < 6; i++)
+      void'(send(page, i * 10));
+    void'(send(new_page(), 0));
+    while (!(flash_queue.size() != 0 && flash_beat >= 100))
+      tick();
+    reset_with_request(8);
+    for (int i = 0; i < 6; i++)
+      void'(send(page, i * 10 + 1));
+    wait_quiet();
+
+    // During an install
+    page = new_page();
+    void'(send(page, 0));
+    while (model.installing == null || model.installing.install_beats < 40)
+      tick();
+    reset_with_request(9);
+    void'(send(page, 1));
+    wait_quiet();
+
+    // With responses held back and a fetch waiting
+    response_ready_pct = 0;
+    page = new_page();
+    stage_page(page, 0);
+    fetch_ready_pct    = 0;
+    for (int i = 0; i < 10; i++)
+      void'(send(page, i));
+    void'(send(new_page(), 0));
+    tick(60);
+    reset_with_request(10);
+    response_ready_pct = 100;
+    fetch_ready_pct    = 100;
+    wait_quiet();
+
+    // Random points of random traffic
+    for (int round = 0; round < 4; round++) begin
+      stress_knobs();
+      fork
+        random_traffic(300, 10, 5, 2);
+        begin
+          tick(200 + $urandom % 600);
+          reset_with_request(8 + $urandom % 5);
+        end
+      join
+      stress_knobs();
+      wait_quiet();
+    end
+  endtask
+
+  // ===========================================================================
+  // Review findings
+  // ===========================================================================
+  // A request arriving around the last fill beat of a line. The fill is held
+  // before beat held_beat, then both are let go offset cycles apart.
+  task automatic race_last_beat(int first_line, int late_line, int held_beat, int offset);
+    int unsigned page;
+    int unsigned tags [2];
+    ref_epoch    epoch;
+
+    page = new_page();
+    flash_hold  = 1;
+    fill_credit = held_beat;
+    tags[0] = send(page, first_line);
+    wait_accepted(tags[0]);
+    while (epoch_of(tags[0]).fetch < 0)
+      tick();
+    epoch = epoch_of(tags[0]);
+    flash_hold = 0;
+    wait_beats(epoch, held_beat);
+    tick(6);
+
+    if (offset >= 0) begin
+      tags[1] = send(page, late_line);
+      tick(offset);
+      fill_credit = -1;
+    end else begin
+      fill_credit = -1;
+      tick(-offset);
+      tags[1] = send(page, late_line);
+    end
+    wait_answered();
+    note($sformatf("race: line %0d accepted at %0d, line %0d valid at %0d, answered at %0d",
+                   late_line, accepted[tags[1]].accept_cycle, (first_line + held_beat / 4) % 64,
+                   epoch.line_valid[(first_line + held_beat / 4) % 64], accepted[tags[1]].first_beat_cycle));
+    wait_quiet();
+  endtask
+
+  // R1: reads waiting on the lane keep their slot after the install
+  task automatic review_slot_reuse();
+    int unsigned pages [4];
+    int          installs_before;
+
+    install_ready_pct = 0;
+    for (int i = 0; i < PAGE_SLOTS; i++) begin
+      pages[i] = new_page();
+      void'(send(pages[i], 0));
+    end
+    wait_answered();
+    while (model.uninstalled() < PAGE_SLOTS)
+      tick();
+
+    for (int i = 0; i < PAGE_SLOTS; i++)
+      void'(send(new_page(), 5));
+    wait_sent();
+    response_ready_pct = 0;
+    for (int round = 0; round < 3; round++)
+      for (int i = 0; i < PAGE_SLOTS; i++)
+        void'(send(pages[i], 40 + 4 * round + i));
+    tick(60);
+
+    installs_before   = install_pages;
+    install_ready_pct = 100;
+    while (install_pages < installs_before + PAGE_SLOTS)
+      tick();
+    tick(300);
+    response_ready_pct = 100;
+    wait_quiet();
+  endtask
+
+  // R3 and R4: chains in fill order, replayed from the head
+  task automatic review_chain_order();
+    int unsigned page;
+    int unsigned tags [64];
+    int          lines [7];
+    int          worst;
+    int          latency;
+    ref_epoch    epoch;
+
+    // Lines 40, 2, 41 with the fill starting at 40
+    page = new_page();
+    flash_hold = 1;
+    tags[0] = send(page, 40);
+    wait_accepted(tags[0]);
+    while (epoch_of(tags[0]).fetch < 0)
+      tick();
+    tags[1] = send(page, 2);
+    tags[2] = send(page, 41);
+    wait_sent();
+    tick(20);
+    flash_hold = 0;
+    wait_answered();
+    if (!(accepted[tags[0]].first_beat_cycle < accepted[tags[2]].first_beat_cycle &&
+          accepted[tags[2]].first_beat_cycle < accepted[tags[1]].first_beat_cycle))
+      fail("waiters of lines 40, 2 and 41 not replayed in fill order 40, 41, 2");
+    wait_quiet();
+
+    // Lines 0, 40 to 44 and 1: line 1 answered within the target
+    lines = '{0, 40, 41, 42, 43, 44, 1};
+    page  = new_page();
+    flash_hold = 1;
+    tags[0] = send(page, 0);
+    wait_accepted(tags[0]);
+    while (epoch_of(tags[0]).fetch < 0)
+      tick();
+    for (int i = 1; i < 7; i++)
+      tags[i] = send(page, lines[i]);
+    wait_sent();
+    tick(20);
+    flash_hold = 0;
+    wait_answered();
+    epoch   = epoch_of(tags[0]);
+    latency = int'(accepted[tags[6]].first_beat_cycle - epoch.line_valid[1]);
+    $display("chain order: line 1 answered %0d cycles after its last beat", latency);
+    if (latency > 6)
+      fail($sformatf("waiter of line 1 answered %0d cycles after its last beat", latency));
+    wait_quiet();
+
+    // A descending page fills the pool; every first waiter within the target
+    page = new_page();
+    flash_hold = 1;
+    tags[0] = send(page, 0);
+    wait_accepted(tags[0]);
+    while (epoch_of(tags[0]).fetch < 0)
+      tick();
+    for (int line = 63; line > 0; line--)
+      tags[line] = send(page, line);
+    wait_sent();
+    tick(20);
+    flash_hold = 0;
+    wait_answered();
+    epoch = epoch_of(tags[0]);
+    worst = 0;
+    for (int line = 0; line < 64; line++) begin
+      latency = int'(accepted[tags[line]].first_beat_cycle - epoch.line_valid[line]);
+      if (latency > worst)
+        worst = latency;
+    end
+    $display("descending chain: worst first waiter %0d cycles after its line", worst);
+    if (worst > 6)
+      fail($sformatf("descending chain: a first waiter answered %0d cycles after its line", worst));
+    wait_quiet();
+  endtask
+
+  // Case b: reads of a page around the end of its install
+  task automatic review_install_end(int offset);
+    int unsigned page;
+    int unsigned tags [4];
+    ref_epoch    epoch;
+
+    install_ready_pct = 0;
+    page = new_page();
+    stage_page(page, 0);
+    wait_answered();
+    epoch = staged_epoch;
+
+    install_credit    = BEATS_PER_PAGE - 1;
+    install_ready_pct = 100;
+    while (epoch.install_beats < BEATS_PER_PAGE - 1)
+      tick();
+    tick(4);
+    tags[0] = send(page, 7);
+    wait_accepted(tags[0]);
+
+    if (offset >= 0) begin
+      install_credit = 1;
+      tick(offset);
+      for (int i = 1; i < 4; i++)
+        tags[i] = send(page, 7 + i);
+    end else begin
+      for (int i = 1; i < 4; i++)
+        tags[i] = send(page, 7 + i);
+      tick(-offset);
+      install_credit = 1;
+    end
+    wait_answered();
+    install_credit = -1;
+    note($sformatf("install end: last beat at %0d, reads accepted at %0d %0d %0d %0d",
+                   epoch.install_end, accepted[tags[0]].accept_cycle, accepted[tags[1]].accept_cycle,
+                   accepted[tags[2]].accept_cycle, accepted[tags[3]].accept_cycle));
+    wait_quiet();
+  endtask
+
+  task automatic test_review();
+    review_slot_reuse();
+    review_chain_order();
+    for (int offset = -2; offset <= 5; offset++) begin
+      race_last_beat(5, 5, 3, offset);
+      race_last_beat(5, 9, 3, offset);
+      race_last_beat(0, 7, 31, offset);
+    end
+    for (int offset = -2; offset <= 3; offset++)
+      review_install_end(offset);
+  endtask
+
+  // ===========================================================================
+  // Merge rate: inserts into a long chain beside staged-line reads
+  // ===========================================================================
+  // Pattern: one merge of an odd line into page P's chain, then three staged
+  // reads of page Q, offered back to back. At the bound of one request every
+  // four cycles, three staged lines leave in every sixteen cycles, so the
+  // lane carries at least 0.75 beats a cycle, less the ends of the window.
+  localparam real MERGE_RATE_ACCEPT_BOUND = 0.25;
+  localparam real MERGE_RATE_LANE_BOUND   = 0.70;
+
+  task automatic test_merge_rate();
+    int unsigned page_p;
+    int unsigned page_q;
+    int unsigned tag;
+    int unsigned measured [$];
+    int unsigned staged [$];
+    longint      first_accept;
+    longint      last_accept;
+    longint      first_beat;
+    longint      last_beat;
+    real         accept_rate;
+    real         lane_rate;
+
+    install_ready_pct = 0;
+    page_q = new_page();
+    stage_page(page_q, 0);
+    wait_answered();
+
+    page_p = new_page();
+    flash_hold = 1;
+    tag = send(page_p, 0);
+    wait_accepted(tag);
+    while (epoch_of(tag).fetch < 0)
+      tick();
+    for (int line = 2; line < 64; line += 2)
+      void'(send(page_p, line));
+    wait_sent();
+    tick(20);
+
+    for (int line = 1; line < 63; line += 2) begin
+      measured.push_back(send(page_p, line));
+      for (int i = 0; i < 3; i++) begin
+        tag = send(page_q, $urandom % 64);
+        measured.push_back(tag);
+        staged.push_back(tag);
+      end
+    end
+    wait_sent();
+    while (model.outstanding.num() > 63)
+      tick();
+
+    first_accept = accepted[measured[0]].accept_cycle;
+    last_accept  = accepted[measured[measured.size() - 1]].accept_cycle;
+    first_beat   = accepted[staged[0]].first_beat_cycle;
+    last_beat    = accepted[staged[staged.size() - 1]].first_beat_cycle + 3;
+    accept_rate  = real'(measured.size()) / real'(last_accept - first_accept + 1);
+    lane_rate    = real'(4 * staged.size()) / real'(last_beat - first_beat + 1);
+    $display("merge rate: %0.3f requests a cycle, lane %0.3f beats a cycle", accept_rate, lane_rate);
+    if (accept_rate < MERGE_RATE_ACCEPT_BOUND)
+      fail($sformatf("merges into a long chain: %0.3f requests a cycle, bound %0.2f", accept_rate, MERGE_RATE_ACCEPT_BOUND));
+    if (lane_rate < MERGE_RATE_LANE_BOUND)
+      fail($sformatf("merges into a long chain: lane at %0.3f beats a cycle, bound %0.2f", lane_rate, MERGE_RATE_LANE_BOUND));
+
+    flash_hold        = 0;
+    install_ready_pct = 100;
+    wait_quiet();
+  endtask
+
+
+  initial begin
+    model = new("slice");
+    model.use_events = 1;
+    error_count     = 0;
+    cycle           = 0;
+    now             = 0;
+    cycle_limit     = 400000;
+    last_progress   = 0;
+    fetch_counter   = 0;
+    next_tag        = 16'h1000;
+    page_counter    = 32'h0123_4560;
+    flash_beat      = 0;
+    fetch_count     = 0;
+    install_pages   = 0;
+    first_beat_cycle = -1;
+    last_beat_cycle  = -1;
+    beat_count       = 0;
+    request_stall_cycles = 0;
+    fill_stall_cycles    = 0;
+    rst_seen         = 1'b1;
+    rsp_pending      = 0;
+    fetch_pending    = 0;
+    install_pending  = 0;
+    reset_release_cycle = -1;
+    ready_rise_cycles   = -1;
+    default_knobs();
+
+    req_valid     = 1'b0;
+    req_data      = '0;
+    rsp_ready     = 1'b0;
+    fetch_ready   = 1'b0;
+    fill_valid    = 1'b0;
+    fill_data     = '0;
+    fill_err      = 1'b0;
+    install_ready = 1'b0;
+    install_done  = 1'b0;
+    scan_en       = 1'b0;
+    scan_in       = '0;
+    set_window(8'h3C);
+
+    if (!$value$plusargs("test=%s", test))
+      test = "stress";
+    if ($test$plusargs("seed")) begin
+      int seed;
+      void'($value$plusargs("seed=%d", seed));
+      void'($urandom(seed));
+    end
+
+    rst_n = 1'b0;
+    tick(10);
+    rst_n = 1'b1;
+    tick(2);
+
+    case (test)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "stress":       test_stress();
+      "table_full":   test_table_full();
+      "waiters_full": test_waiters_full();
+      "slots_busy":   test_slots_busy();
+      "fill_error":   test_fill_error();
+      "bad_request":  test_bad_request();
+      "reset":        test_reset();
+      "review":       test_review();
+      "merge_rate":   test_merge_rate();
+      default:        fail($sformatf("unknown test %s", test));
+    endcase
+
+    finish_run();
+  end
+
+endmodule
