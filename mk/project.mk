@@ -1,0 +1,62 @@
+# ==============================================================================
+# project.mk : verification, model and CI targets
+# ==============================================================================
+SIGNOFF_OUT := build/signoff-ci
+CI_CORES    := 4
+
+.PHONY: ci ci-function ci-slice-function ci-top-function ci-slice-flow ci-top-early xcheck model
+
+# ------------------------------------------------------------------------------
+# Protocol models (outside CI)
+# ------------------------------------------------------------------------------
+model:
+	bash model/run.sh
+
+# ------------------------------------------------------------------------------
+# Function: lock, design, bench and mutants at both levels
+# ------------------------------------------------------------------------------
+ci-slice-function:
+	signoff run signoff/cauca_slice.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(SIGNOFF_OUT)/cauca_slice_function
+
+ci-top-function:
+	signoff run signoff/cauca_mshr.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(SIGNOFF_OUT)/cauca_mshr_function
+
+ci-function: ci-slice-function ci-top-function
+
+# ------------------------------------------------------------------------------
+# Flow: slice through global placement, early sign-off at both levels
+# ------------------------------------------------------------------------------
+ci-slice-flow:
+	$(MAKE) ci-place LEVEL=cauca_slice
+	signoff run signoff/cauca_slice.toml --early build/cauca_slice/3_1_global_place.odb --out $(SIGNOFF_OUT)/cauca_slice_early
+	$(MAKE) check-floorplan check-floorplan-faults
+
+ci-top-early:
+	$(MAKE) synth LEVEL=cauca_mshr
+	signoff run signoff/cauca_mshr.toml --early build/cauca_mshr/1_synth.v --out $(SIGNOFF_OUT)/cauca_mshr_early
+
+# ------------------------------------------------------------------------------
+# Four-state reset check
+# ------------------------------------------------------------------------------
+xcheck:
+	bash scripts/xcheck.sh
+
+# ------------------------------------------------------------------------------
+# Everything CI runs
+# ------------------------------------------------------------------------------
+ci:
+	$(MAKE) -j 4 --output-sync=target ci-slice-function ci-top-function ci-slice-flow ci-top-early
+	$(MAKE) xcheck
+
+# ------------------------------------------------------------------------------
+# Floorplan check and its planted faults
+# ------------------------------------------------------------------------------
+check-floorplan:
+	openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+
+check-floorplan-faults:
+	@if FAULTS=tests/cases/floorplan_faults.tcl openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl > build/floorplan_faults.log 2>&1; then \
+	    echo "floorplan check passed a layout with planted faults"; exit 1; fi
+	@for item in pins/side pins/layers macros/orientation scan/chains; do \
+	    grep -q "^FAIL  $$item" build/floorplan_faults.log || { echo "planted fault not seen: $$item"; exit 1; }; done
+	@echo "floorplan check caught every planted fault"
