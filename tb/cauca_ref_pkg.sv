@@ -167,6 +167,10 @@ package cauca_ref_pkg;
     // bench's ports is taken as a staged-line read (top level, no events).
     int          staged_margin;
 
+    // At the top a spine buffer may take a fill beat before the slice has a
+    // slot, so the slot count is checked at the slice only.
+    bit          check_slots;
+
     // The slice bench pairs the slice's class events with its requests.
     bit          use_events;
     bit          pairing;
@@ -201,6 +205,7 @@ package cauca_ref_pkg;
       this.miss_entries      = MISS_ENTRIES;
       this.staged_margin     = 10;
       this.use_events        = 0;
+      this.check_slots       = 1;
       this.pairing           = 1;
       clear();
     endfunction
@@ -355,7 +360,7 @@ package cauca_ref_pkg;
       line        = (epoch.first_line + beat_number / 4) % 64;
 
       if (beat_number == 0) begin
-        if (slots.size() >= PAGE_SLOTS)
+        if (check_slots && slots.size() >= PAGE_SLOTS)
           fail($sformatf("%s: page %07h started filling with %0d pages staged", name, epoch.page, slots.size()));
         epoch.fill_start = now;
         slots.push_back(epoch);

@@ -1,0 +1,1076 @@
+// =============================================================================
+// cauca_mshr_tb.sv : self-checking testbench of the top level
+// =============================================================================
+`timescale 1ns / 1ps
+
+module cauca_mshr_tb;
+  import cauca_pkg::*;
+  import cauca_ref_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Clock, reset and design
+  // ---------------------------------------------------------------------------
+  real                          period_ns;
+  logic                         clk;
+  logic                         rst_n;
+
+  logic                         req_valid;
+  logic                         req_ready;
+  logic [REQUEST_BITS-1:0]      req_data;
+  logic [SLICES-1:0]            rsp_valid;
+  logic [SLICES-1:0]            rsp_ready;
+  logic [SLICES*BEAT_BITS-1:0]  rsp_data;
+  logic [SLICES-1:0]            rsp_err;
+  logic [SLICES*TAG_BITS-1:0]   rsp_tag;
+  logic [SLICES-1:0]            rsp_last;
+  logic                         reg_req;
+  logic                         reg_write;
+  logic [7:0]                   reg_addr;
+  logic [31:0]                  reg_wdata;
+  logic                         reg_ack;
+  logic [31:0]                  reg_rdata;
+  logic                         fill_valid;
+  logic                         fill_ready;
+  logic [BEAT_BITS-1:0]         fill_data;
+  logic                         fill_err;
+  logic                         fetch_valid;
+  logic                         fetch_ready;
+  logic [FETCH_BITS-1:0]        fetch_data;
+  logic                         install_valid;
+  logic                         install_ready;
+  logic [BEAT_BITS-1:0]         install_data;
+  logic                         install_poison;
+  logic [INSTALL_ADDR_BITS-1:0] install_addr;
+  logic                         scan_en;
+  logic [TOP_SCAN_CHAINS-1:0]   scan_in;
+  logic [TOP_SCAN_CHAINS-1:0]   scan_out;
+
+  cauca_mshr dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .req_data       (req_data),
+    .rsp_valid      (rsp_valid),
+    .rsp_ready      (rsp_ready),
+    .rsp_data       (rsp_data),
+    .rsp_err        (rsp_err),
+    .rsp_tag        (rsp_tag),
+    .rsp_last       (rsp_last),
+    .reg_req        (reg_req),
+    .reg_write      (reg_write),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (reg_ack),
+    .reg_rdata      (reg_rdata),
+    .fill_valid     (fill_valid),
+    .fill_ready     (fill_ready),
+    .fill_data      (fill_data),
+    .fill_err       (fill_err),
+    .fetch_valid    (fetch_valid),
+    .fetch_ready    (fetch_ready),
+    .fetch_data     (fetch_data),
+    .install_valid  (install_valid),
+    .install_ready  (install_ready),
+    .install_data   (install_data),
+    .install_poison (install_poison),
+    .install_addr   (install_addr),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Bench state and knobs
+  // ---------------------------------------------------------------------------
+  typedef struct {
+    int unsigned page;
+    int          first_line;
+    int unsigned fetch;
+    longint      ready_cycle;
+    int          error_beat;
+  } flash_page_t;
+
+  localparam logic [31:0] ID_VALUE = {8'hCA, 8'h01, 8'(MISS_ENTRIES), 8'(SLICES)};
+
+  ref_slice     model [SLICES];
+  string        test;
+  longint       cycle;
+  longint       cycle_limit;
+  longint       last_progress;
+  logic [7:0]   window;
+  logic [31:0]  status_expected;
+
+  // Host
+  logic [63:0]  host_queue [$];
+  int unsigned  next_tag;
+  int           request_gap_pct;
+  int           response_ready_pct [SLICES];
+  bit           present_in_reset;
+  ref_request   accepted [int unsigned];
+  longint       request_stall_cycles;
+
+  // Register port
+  longint       reg_rise_cycle;
+  longint       reg_ack_cycle;
+  logic [31:0]  reg_ack_data;
+  bit           reg_ack_seen;
+  bit           reg_req_seen;
+  bit           reg_ack_last;
+
+  // Flash controller
+  flash_page_t  flash_queue [$];
+  int           flash_beat;
+  bit           flash_hold;
+  int           fill_credit;
+  int           fill_gap_pct;
+  int           fetch_ready_pct;
+  int           flash_latency_min;
+  int           flash_latency_max;
+  int           fill_error_pct;
+  int           fill_error_at [int unsigned];
+  longint       fill_stall_cycles;
+  int           fetch_count;
+
+  // DRAM cache controller
+  int           install_ready_pct;
+  int           install_credit;
+  int           install_pages;
+  int           install_slice;
+  longint       install_last_cycle;
+
+  // Lane measurements
+  longint       first_beat_cycle [SLICES];
+  longint       last_beat_cycle [SLICES];
+  longint       beat_count [SLICES];
+
+  // Pin checks
+  int           reset_cycles;
+  longint       reset_release_cycle;
+  int           ready_rise_cycles;
+  logic [SLICES-1:0] rsp_pending;
+  logic [BEAT_BITS+TAG_BITS+1:0] rsp_held [SLICES];
+  bit           fetch_pending;
+  logic [FETCH_BITS-1:0] fetch_held;
+  bit           install_pending;
+  logic [BEAT_BITS+INSTALL_ADDR_BITS:0] install_held;
+
+  function automatic bit chance(int pct);
+    return ($urandom % 100) < pct;
+  endfunction
+
+  function automatic int slice_of(int unsigned page);
+    return page % SLICES;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Cycle: transfers, model, drivers
+  // ---------------------------------------------------------------------------
+  always @(posedge clk) begin : bench_cycle
+    bit          last;
+    flash_page_t head;
+    int          slice;
+
+    cycle = cycle + 1;
+    now   = cycle;
+
+    if (!rst_n) begin
+      // The unit resets within eight cycles of rst_n falling
+      reset_cycles++;
+      if (reset_cycles > 8 && (req_ready || fill_ready || fetch_valid || install_valid || reg_ack || rsp_valid != '0))
+        fail($sformatf("an output valid, ready or reg_ack is high %0d cycles into reset", reset_cycles));
+      for (int k = 0; k < SLICES; k++)
+        model[k].clear();
+      flash_queue.delete();
+      flash_beat      = 0;
+      install_slice   = -1;
+      rsp_pending     = '0;
+      fetch_pending   = 0;
+      install_pending = 0;
+      reg_req_seen    = 0;
+      reg_ack_last    = 0;
+      status_expected = '0;
+      req_valid     <= present_in_reset && host_queue.size() != 0;
+      req_data      <= host_queue.size() != 0 ? host_queue[0] : '0;
+      rsp_ready     <= '0;
+      fetch_ready   <= 1'b0;
+      fill_valid    <= 1'b0;
+      fill_err      <= 1'b0;
+      install_ready <= 1'b0;
+      reset_release_cycle = -1;
+      last_progress = cycle;
+    end else begin
+      reset_cycles = 0;
+      if (reset_release_cycle < 0)
+        reset_release_cycle = cycle;
+      if (ready_rise_cycles < 0 && req_ready)
+        ready_rise_cycles = int'(cycle - reset_release_cycle);
+
+      // Valid and data hold until the transfer
+      for (int k = 0; k < SLICES; k++) begin
+        if (rsp_pending[k] && (!rsp_valid[k] ||
+            {rsp_data[k*BEAT_BITS +: BEAT_BITS], rsp_tag[k*TAG_BITS +: TAG_BITS], rsp_err[k], rsp_last[k]} !== rsp_held[k]))
+          fail($sformatf("lane %0d: response changed or withdrawn before its transfer", k));
+        rsp_pending[k] = rsp_valid[k] && !rsp_ready[k];
+        rsp_held[k]    = {rsp_data[k*BEAT_BITS +: BEAT_BITS], rsp_tag[k*TAG_BITS +: TAG_BITS], rsp_err[k], rsp_last[k]};
+      end
+      if (fetch_pending && (!fetch_valid || fetch_data !== fetch_held))
+        fail("fetch changed or withdrawn before its transfer");
+      if (install_pending && (!install_valid || {install_data, install_addr, install_poison} !== install_held))
+        fail("install beat changed or withdrawn before its transfer");
+      fetch_pending   = fetch_valid && !fetch_ready;
+      fetch_held      = fetch_data;
+      install_pending = install_valid && !install_ready;
+      install_held    = {install_data, install_addr, install_poison};
+
+      // Register port
+      if (reg_req && !reg_req_seen)
+        reg_rise_cycle = cycle;
+      if (reg_ack) begin
+        if (!reg_req || reg_ack_seen)
+          fail("reg_ack with no access in progress");
+        else if (cycle - reg_rise_cycle > 4)
+          fail($sformatf("reg_ack %0d cycles after reg_req rose", cycle - reg_rise_cycle));
+        if (reg_ack_last)
+          fail("reg_ack high for more than one cycle");
+        reg_ack_seen  = 1;
+        reg_ack_cycle = cycle;
+        reg_ack_data  = reg_rdata;
+      end
+      reg_ack_last = reg_ack;
+      reg_req_seen = reg_req;
+
+      // Install beat; the page stops matching with its last beat
+      last = 0;
+      if (install_valid && install_ready) begin
+        slice = slice_of(install_addr[35:8]);
+        if (install_slice >= 0 && slice != install_slice)
+          fail($sformatf("install beat of slice %0d inside a page of slice %0d", slice, install_slice));
+        install_slice = slice;
+        last = model[slice].install(install_data, install_poison, install_addr);
+        if (last) begin
+          model[slice].install_done();
+          install_pages++;
+          install_slice      = -1;
+          install_last_cycle = cycle;
+        end
+        if (install_credit > 0)
+          install_credit--;
+        last_progress = cycle;
+      end
+
+      // Fill beat
+      if (fill_valid && fill_ready) begin
+        head = flash_queue[0];
+        if (fill_err)
+          status_expected[slice_of(head.page)] = 1'b1;
+        model[slice_of(head.page)].fill(fill_err);
+        flash_beat++;
+        if (flash_beat == BEATS_PER_PAGE) begin
+          void'(flash_queue.pop_front());
+          flash_beat = 0;
+        end
+        last_progress = cycle;
+      end
+      if (fill_valid && !fill_ready)
+        fill_stall_cycles++;
+
+      // Fetch
+      if (fetch_valid && fetch_ready) begin
+        flash_page_t entry;
+        entry.page        = fetch_data[33:6];
+        entry.first_line  = fetch_data[5:0];
+        entry.fetch       = model[slice_of(entry.page)].fetch(fetch_data);
+        entry.ready_cycle = cycle + flash_latency_min + ($urandom % (flash_latency_max - flash_latency_min + 1));
+        entry.error_beat  = -1;
+        if (fill_error_at.exists(entry.page)) begin
+          entry.error_beat = fill_error_at[entry.page];
+          fill_error_at.delete(entry.page);
+        end else if (chance(fill_error_pct)) begin
+          entry.error_beat = $urandom % BEATS_PER_PAGE;
+        end
+        flash_queue.push_back(entry);
+        fetch_count++;
+        last_progress = cycle;
+      end
+
+      // Request
+      if (req_valid && req_ready) begin
+        ref_request request;
+        request = model[req_data[13:12]].request(req_data);
+        accepted[request.tag] = request;
+        void'(host_queue.pop_front());
+        last_progress = cycle;
+      end
+      if (req_valid && !req_ready)
+        request_stall_cycles++;
+
+      // Response beats
+      for (int k = 0; k < SLICES; k++)
+        if (rsp_valid[k] && rsp_ready[k]) begin
+          model[k].response(rsp_data[k*BEAT_BITS +: BEAT_BITS], rsp_err[k], rsp_tag[k*TAG_BITS +: TAG_BITS], rsp_last[k]);
+          if (first_beat_cycle[k] < 0)
+            first_beat_cycle[k] = cycle;
+          last_beat_cycle[k] = cycle;
+          beat_count[k]++;
+          last_progress = cycle;
+        end
+
+      // Host driver
+      if (!req_valid || req_ready) begin
+        if (host_queue.size() != 0 && !chance(request_gap_pct)) begin
+          req_valid <= 1'b1;
+          req_data  <= host_queue[0];
+        end else begin
+          req_valid <= 1'b0;
+        end
+      end
+      for (int k = 0; k < SLICES; k++)
+        rsp_ready[k] <= chance(response_ready_pct[k]);
+
+      // Flash driver
+      fetch_ready <= chance(fetch_ready_pct);
+      if (!fill_valid || fill_ready) begin
+        fill_valid <= 1'b0;
+        fill_err   <= 1'b0;
+        if (flash_queue.size() != 0) begin
+          head = flash_queue[0];
+          if (head.ready_cycle <= cycle && !(flash_hold && flash_beat == 0) && fill_credit != 0 && !chance(fill_gap_pct)) begin
+            fill_valid <= 1'b1;
+            fill_data  <= fill_beat(head.page, (head.first_line + flash_beat / 4) % 64, flash_beat % 4, head.fetch);
+            fill_err   <= flash_beat == head.error_beat;
+            if (fill_credit > 0)
+              fill_credit--;
+          end
+        end
+      end
+
+      // DRAM cache controller
+      install_ready <= chance(install_ready_pct) && install_credit != 0;
+    end
+
+    // Watchdog
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: test %s ran past %0d cycles", test, cycle_limit));
+      finish_run();
+    end
+    if (cycle - last_progress > 5000) begin
+      fail("watchdog: no transfer on any link for 5000 cycles");
+      $display("  req %0b/%0b fetch %0b/%0b fill %0b/%0b install %0b/%0b rsp %04b/%04b, %0d pages at the flash, beat %0d",
+               req_valid, req_ready, fetch_valid, fetch_ready, fill_valid, fill_ready, install_valid, install_ready,
+               rsp_valid, rsp_ready, flash_queue.size(), flash_beat);
+      for (int k = 0; k < SLICES; k++)
+        model[k].show_outstanding();
+      finish_run();
+    end
+    if (error_count >= error_limit)
+      finish_run();
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sequencer helpers, all acting between clock edges
+  // ---------------------------------------------------------------------------
+  task automatic tick(int count = 1);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic void finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  function automatic int unsigned send_word(logic [47:0] address, bit front = 0);
+    int unsigned tag;
+    tag = next_tag;
+    next_tag = (next_tag + 1) % 65536;
+    if (front)
+      host_queue.push_front(request_word(tag, address));
+    else
+      host_queue.push_back(request_word(tag, address));
+    return tag;
+  endfunction
+
+  function automatic int unsigned send(int unsigned page, int line);
+    return send_word(line_address(window, page, line));
+  endfunction
+
+  int unsigned page_counter;
+
+  // A fresh page of the given slice
+  function automatic int unsigned new_page(int slice);
+    page_counter = page_counter + 32'h0001_3574;
+    return ((page_counter & 32'h0FFF_FFFC) | slice);
+  endfunction
+
+  task automatic wait_sent();
+    while (host_queue.size() != 0 || req_valid)
+      tick();
+  endtask
+
+  task automatic wait_accepted(int unsigned tag);
+    while (!accepted.exists(tag))
+      tick();
+  endtask
+
+  function automatic int outstanding();
+    int count;
+    count = 0;
+    for (int k = 0; k < SLICES; k++)
+      count += model[k].outstanding.num();
+    return count;
+  endfunction
+
+  function automatic int uninstalled();
+    int count;
+    count = 0;
+    for (int k = 0; k < SLICES; k++)
+      count += model[k].uninstalled();
+    return count;
+  endfunction
+
+  function automatic bit installing();
+    for (int k = 0; k < SLICES; k++)
+      if (model[k].installing != null)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic wait_answered();
+    wait_sent();
+    while (outstanding() != 0)
+      tick();
+  endtask
+
+  function automatic ref_epoch epoch_of(int unsigned tag);
+    ref_request request;
+    request = accepted[tag];
+    if (request.held != null && request.next == null)
+      return request.held;
+    return request.next;
+  endfunction
+
+  task automatic wait_quiet(bit installs = 1);
+    int still;
+    still = 0;
+    while (still < 16) begin
+      tick();
+      if (host_queue.size() == 0 && !req_valid && outstanding() == 0 &&
+          flash_queue.size() == 0 && !fill_valid && !installing() &&
+          (!installs || uninstalled() == 0) &&
+          rsp_valid == '0 && !fetch_valid && !(installs && install_valid))
+        still++;
+      else
+        still = 0;
+    end
+    for (int k = 0; k < SLICES; k++)
+      model[k].check_quiet(0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register access
+  // ---------------------------------------------------------------------------
+  task automatic reg_access(bit write, logic [7:0] address, logic [31:0] data, output logic [31:0] read_data);
+    int waited;
+    reg_ack_seen = 0;
+    reg_write    = write;
+    reg_addr     = address;
+    reg_wdata    = data;
+    reg_req      = 1'b1;
+    waited       = 0;
+    while (!reg_ack_seen && waited < 12) begin
+      tick();
+      waited++;
+    end
+    if (!reg_ack_seen)
+      fail($sformatf("no reg_ack for the access to register %02h", address));
+    read_data = reg_ack_data;
+    if (write && reg_ack_seen && read_data !== '0)
+      fail($sformatf("reg_rdata %08h with the ack of a write", read_data));
+    reg_req = 1'b0;
+    tick();
+  endtask
+
+  task automatic reg_write_word(logic [7:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    reg_access(1, address, data, ignored);
+  endtask
+
+  task automatic reg_expect(logic [7:0] address, logic [31:0] expected, string what);
+    logic [31:0] value;
+    reg_access(0, address, '0, value);
+    if (value !== expected)
+      fail($sformatf("register %02h (%s) reads %08h, expected %08h", address, what, value, expected));
+  endtask
+
+  task automatic set_window(logic [7:0] value);
+    reg_write_word(8'h01, {24'h0, value});
+    window = value;
+    for (int k = 0; k < SLICES; k++)
+      model[k].window = value;
+    tick(4);
+  endtask
+
+  // Event counters against the model, with the unit quiet
+  task automatic check_counters();
+    logic [31:0] value;
+    logic [31:0] classes;
+    for (int k = 0; k < SLICES; k++) begin
+      classes = 0;
+      for (int e = 0; e < 8; e++) begin
+        reg_access(0, 8'h10 + 8 * k + e, '0, value);
+        if (e == EVENT_MISS || e == EVENT_MERGE || e == EVENT_STAGED)
+          classes += value;
+        if (e == 7) begin
+          if (value !== '0)
+            fail($sformatf("slice %0d: event address 7 reads %08h", k, value));
+        end else if (e != EVENT_MERGE && e != EVENT_STAGED && value !== model[k].expected[e]) begin
+          fail($sformatf("slice %0d: event %0d counter reads %0d, expected %0d", k, e, value, model[k].expected[e]));
+        end
+      end
+      if (classes < model[k].data_answers || classes > model[k].good_requests)
+        fail($sformatf("slice %0d: miss, merge and staged counters add to %0d for %0d good requests (%0d answered with data)",
+                       k, classes, model[k].good_requests, model[k].data_answers));
+    end
+    reg_expect(8'h02, status_expected, "STATUS");
+  endtask
+
+  task automatic default_knobs();
+    request_gap_pct    = 0;
+    fetch_ready_pct    = 100;
+    install_ready_pct  = 100;
+    install_credit     = -1;
+    fill_gap_pct       = 0;
+    flash_latency_min  = 4;
+    flash_latency_max  = 4;
+    fill_error_pct     = 0;
+    flash_hold         = 0;
+    fill_credit        = -1;
+    present_in_reset   = 0;
+    for (int k = 0; k < SLICES; k++)
+      response_ready_pct[k] = 100;
+  endtask
+
+  task automatic random_knobs();
+    request_gap_pct   = 5 + $urandom % 40;
+    fetch_ready_pct   = 30 + $urandom % 60;
+    install_ready_pct = 30 + $urandom % 60;
+    fill_gap_pct      = 5 + $urandom % 40;
+    flash_latency_min = 0;
+    flash_latency_max = 80;
+    for (int k = 0; k < SLICES; k++)
+      response_ready_pct[k] = 30 + $urandom % 70;
+  endtask
+
+  function automatic logic [47:0] bad_address(int unsigned page, int line);
+    logic [47:0] address;
+    address = line_address(window, page, line);
+    if (chance(50))
+      address[47:40] = address[47:40] ^ (8'h01 << ($urandom % 8));
+    else
+      address[5:0] = address[5:0] | (6'h01 << ($urandom % 6));
+    return address;
+  endfunction
+
+  // The host keeps each slice below its table and waiter limits, because a
+  // slice that holds req_ready low for either while the spine still queues
+  // requests for it can never get install_done (see test table_full).
+  function automatic bit slice_crowded(int slice);
+    return host_queue.size() > 4 ||
+           model[slice].outstanding.num() >= 40 ||
+           model[slice].held_page.num() + model[slice].pending_page.num() >= MISS_ENTRIES - 6;
+  endfunction
+
+  task automatic random_traffic(int requests, int pool_size, int new_page_pct, int bad_pct);
+    int unsigned pool [$];
+    int unsigned page;
+    int          sent;
+
+    for (int i = 0; i < pool_size; i++)
+      pool.push_back(new_page(i % SLICES));
+    sent = 0;
+    while (sent < requests) begin
+      for (int burst = 1 + $urandom % 32; burst > 0 && sent < requests; burst--) begin
+        if (chance(new_page_pct))
+          pool[$urandom % pool.size()] = new_page($urandom % SLICES);
+        page = pool[$urandom % pool.size()];
+        while (slice_crowded(slice_of(page)))
+          tick();
+        if (chance(bad_pct))
+          void'(send_word(bad_address(page, $urandom % 64)));
+        else
+          void'(send(page, $urandom % 64));
+        sent++;
+      end
+      while (host_queue.size() > 32)
+        tick();
+      tick($urandom % 40);
+    end
+  endtask
+
+  // ===========================================================================
+  // Workload: staged-line reads on all four lanes, one request a cycle
+  // ===========================================================================
+  task automatic test_workload();
+    int unsigned pages [SLICES][2];
+    real         gbps;
+
+    install_ready_pct = 0;
+    flash_latency_min = 10;
+    flash_latency_max = 10;
+    for (int k = 0; k < SLICES; k++)
+      for (int i = 0; i < 2; i++) begin
+        pages[k][i] = new_page(k);
+        void'(send(pages[k][i], 0));
+      end
+    wait_answered();
+    while (uninstalled() < 2 * SLICES)
+      tick();
+    tick(10);
+
+    for (int k = 0; k < SLICES; k++) begin
+      first_beat_cycle[k] = -1;
+      beat_count[k]       = 0;
+    end
+    for (int i = 0; i < 2400; i++)
+      void'(send(pages[i % SLICES][$urandom % 2], $urandom % 64));
+    wait_answered();
+
+    // Each lane over its own window, so the lanes' staggered ends cost nothing
+    gbps = 0.0;
+    for (int k = 0; k < SLICES; k++) begin
+      gbps += (real'(beat_count[k]) * 16.0) / (real'(last_beat_cycle[k] - first_beat_cycle[k] + 1) * period_ns);
+      $display("lane %0d: %0d beats from cycle %0d to %0d", k, beat_count[k], first_beat_cycle[k], last_beat_cycle[k]);
+    end
+    $display("FIGURE response_gbps %0.2f", gbps);
+    install_ready_pct = 100;
+    wait_quiet();
+  endtask
+
+  // ===========================================================================
+  // Register port
+  // ===========================================================================
+  task automatic test_registers();
+    logic [7:0]  unlisted [5];
+    int unsigned page;
+
+    unlisted = '{8'h03, 8'h0F, 8'h30, 8'h80, 8'hFF};
+
+    reg_expect(8'h00, ID_VALUE, "ID");
+    reg_expect(8'h01, 32'h0000_0000, "WINDOW after reset");
+    reg_expect(8'h02, 32'h0000_0000, "STATUS after reset");
+    for (int address = 8'h10; address < 8'h30; address++)
+      reg_expect(address[7:0], 32'h0, "EVENT after reset");
+
+    // Read-only and unlisted addresses
+    reg_write_word(8'h00, 32'h1234_5678);
+    reg_expect(8'h00, ID_VALUE, "ID after a write");
+    foreach (unlisted[i]) begin
+      reg_write_word(unlisted[i], 32'hFFFF_FFFF);
+      reg_expect(unlisted[i], 32'h0, "unlisted address");
+    end
+    reg_expect(8'h01, 32'h0000_0000, "WINDOW after writes elsewhere");
+
+    // Window
+    set_window(8'hC3);
+    reg_expect(8'h01, 32'h0000_00C3, "WINDOW");
+    for (int k = 0; k < SLICES; k++) begin
+      page = new_page(k);
+      for (int i = 0; i < 3 + k; i++)
+        void'(send(page, i * 5));
+      void'(send_word(bad_address(page, 1)));
+    end
+    wait_quiet();
+    check_counters();
+
+    // Counters are read-only
+    reg_write_word(8'h10, 32'h0);
+    reg_write_word(8'h18, 32'hFFFF_FFFF);
+    check_counters();
+
+    // Aborts set STATUS, which clears by writing ones
+    page = new_page(2);
+    fill_error_at[page] = 40;
+    void'(send(page, 9));
+    void'(send(page, 30));
+    page = new_page(3);
+    fill_error_at[page] = 255;
+    void'(send(page, 0));
+    wait_quiet();
+    check_counters();
+    reg_write_word(8'h02, 32'h0000_0004);
+    status_expected[2] = 1'b0;
+    check_counters();
+    reg_write_word(8'h02, 32'hFFFF_FFFF);
+    status_expected = '0;
+    reg_expect(8'h02, 32'h0, "STATUS after clearing");
+
+    // Accesses back to back with traffic
+    random_knobs();
+    fork
+      random_traffic(600, 12, 5, 3);
+      for (int i = 0; i < 80; i++) begin
+        reg_expect(8'h00, ID_VALUE, "ID under traffic");
+        reg_expect(8'h01, {24'h0, window}, "WINDOW under traffic");
+      end
+    join
+    default_knobs();
+    wait_quiet();
+    check_counters();
+  endtask
+
+  // ===========================================================================
+  // Slots of one slice busy: the shared fill link stops for every slice
+  // ===========================================================================
+  task automatic test_slots_wait();
+    int unsigned pages [PAGE_SLOTS];
+    int unsigned blocked;
+    int unsigned other_tag;
+    int unsigned staged_tag;
+
+    install_ready_pct = 0;
+    for (int i = 0; i < PAGE_SLOTS; i++) begin
+      pages[i] = new_page(1);
+      void'(send(pages[i], i));
+    end
+    wait_answered();
+    while (uninstalled() < PAGE_SLOTS)
+      tick();
+
+    // A fifth page of slice 1, then a page of slice 3 behind it on the link
+    fill_stall_cycles = 0;
+    blocked = new_page(1);
+    void'(send(blocked, 8));
+    tick(20);
+    other_tag = send(new_page(3), 4);
+    staged_tag = send(pages[2], 33);
+    tick(400);
+    if (fill_stall_cycles < 300)
+      fail($sformatf("fill_ready low for only %0d cycles with every slot of slice 1 staged", fill_stall_cycles));
+    if (!accepted.exists(staged_tag) || !accepted[staged_tag].answered)
+      fail("staged-line read not answered while the fill link waits");
+    if (accepted.exists(other_tag) && accepted[other_tag].answered)
+      fail("page of slice 3 filled past a page of slice 1 that waits for a slot");
+    $display("slots wait: fill_ready low for %0d cycles", fill_stall_cycles);
+
+    install_ready_pct = 100;
+    wait_quiet();
+
+    // Again with traffic on every slice and installs trickling out
+    random_knobs();
+    install_ready_pct = 10;
+    random_traffic(800, 20, 6, 0);
+    install_ready_pct = 100;
+    wait_quiet();
+    check_counters();
+  endtask
+
+  // ===========================================================================
+  // More pages of one slice than miss-table entries, installs flowing
+  // ===========================================================================
+  task automatic test_table_full();
+    int unsigned page;
+
+    for (int k = 0; k < SLICES; k++) begin
+      request_stall_cycles = 0;
+      for (int i = 0; i < MISS_ENTRIES + 8; i++)
+        void'(send(new_page(k), (i * 13) % 64));
+      wait_quiet();
+      $display("table full, slice %0d: req_ready low for %0d cycles", k, request_stall_cycles);
+    end
+
+    // Waiter pool of one slice empty
+    flash_latency_min = 200;
+    flash_latency_max = 200;
+    page = new_page(2);
+    for (int i = 0; i < 80; i++)
+      void'(send(i < 72 ? page : new_page(2), i % 64));
+    wait_quiet();
+    check_counters();
+  endtask
+
+  // ===========================================================================
+  // Reset in mid-traffic, then a request and a register access at once
+  // ===========================================================================
+  task automatic reset_unit(int cycles, bit register_through_reset);
+    int unsigned tag;
+    logic [31:0] value;
+
+    rst_n = 1'b0;
+    reg_req = 1'b0;
+    host_queue.delete();
+    window = 8'h00;
+    for (int k = 0; k < SLICES; k++)
+      model[k].window = 8'h00;
+    tick(cycles - 2);
+    present_in_reset = 1;
+    tag = send_word(line_address(window, new_page($urandom % SLICES), $urandom % 64), 1);
+    if (register_through_reset) begin
+      reg_write = 1'b0;
+      reg_addr  = 8'h00;
+      reg_req   = 1'b1;
+    end
+    tick(2);
+    ready_rise_cycles = -1;
+    reg_ack_seen      = 0;
+    rst_n = 1'b1;
+
+    // First cycle with req_ready high takes the request; the register access follows at once
+    while (ready_rise_cycles < 0)
+      tick();
+    present_in_reset = 0;
+    if (ready_rise_cycles > 12)
+      fail($sformatf("req_ready rose %0d cycles after rst_n was sampled high", ready_rise_cycles));
+    if (!accepted.exists(tag) || accepted[tag].accept_cycle != reset_release_cycle + ready_rise_cycles)
+      fail("request offered through reset not taken in the first cycle req_ready was high");
+    if (register_through_reset) begin
+      tick(10);
+      if (reg_ack_seen)
+        fail("reg_req held high through the end of reset started an access");
+      reg_req = 1'b0;
+      tick();
+    end
+    reg_expect(8'h00, ID_VALUE, "ID right after reset");
+    $display("reset: req_ready high %0d cycles after rst_n", ready_rise_cycles);
+  endtask
+
+  task automatic test_reset();
+    int unsigned page;
+
+    // During a fill, at beat 100 of a page
+    flash_latency_min = 0;
+    flash_latency_max = 0;
+    page = new_page(2);
+    for (int i = 0; i < 6; i++)
+      void'(send(page, i * 10));
+    void'(send(new_page(0), 0));
+    while (!(flash_queue.size() != 0 && flash_beat >= 100))
+      tick();
+    reset_unit(8, 0);
+    check_counters();
+    for (int i = 0; i < 6; i++)
+      void'(send(page, i * 10 + 1));
+    wait_quiet();
+    check_counters();
+
+    // During an install, with reg_req held through the end of reset
+    page = new_page(1);
+    void'(send(page, 0));
+    while (!installing())
+      tick();
+    tick(50);
+    reset_unit(9, 1);
+    void'(send(page, 1));
+    wait_quiet();
+    check_counters();
+
+    // Random points of random traffic
+    for (int round = 0; round < 4; round++) begin
+      random_knobs();
+      fork
+        random_traffic(400, 12, 5, 2);
+        begin
+          tick(200 + $urandom % 600);
+          reset_unit(8 + $urandom % 6, 0);
+        end
+      join
+      random_knobs();
+      wait_quiet();
+      check_counters();
+    end
+  endtask
+
+  // ===========================================================================
+  // End of install against requests queued in the spine
+  // ===========================================================================
+  task automatic install_end(int offset, int slice);
+    int unsigned page;
+    int unsigned tags [6];
+    ref_epoch    epoch;
+
+    install_ready_pct = 0;
+    page = new_page(slice);
+    tags[0] = send(page, 0);
+    wait_accepted(tags[0]);
+    while (epoch_of(tags[0]).fetch < 0)
+      tick();
+    epoch = epoch_of(tags[0]);
+    while (epoch.fill_end < 0)
+      tick();
+    wait_answered();
+
+    // Hold the lane so that requests back up into the spine queue
+    install_credit    = BEATS_PER_PAGE - 1;
+    install_ready_pct = 100;
+    while (epoch.install_beats < BEATS_PER_PAGE - 1)
+      tick();
+    response_ready_pct[slice] = 0;
+    for (int i = 0; i < 4; i++)
+      tags[i] = send(page, 10 + i);
+    wait_sent();
+    tick(10);
+
+    if (offset >= 0) begin
+      install_credit = 1;
+      tick(offset);
+      tags[4] = send(page, 20);
+      tags[5] = send(page, 21);
+    end else begin
+      tags[4] = send(page, 20);
+      tags[5] = send(page, 21);
+      tick(-offset);
+      install_credit = 1;
+    end
+    tick(20);
+    response_ready_pct[slice] = 100;
+    wait_answered();
+    install_credit = -1;
+    note($sformatf("install end: last beat at %0d, later reads accepted at %0d and %0d",
+                   install_last_cycle, accepted[tags[4]].accept_cycle, accepted[tags[5]].accept_cycle));
+    wait_quiet();
+  endtask
+
+  task automatic test_install_end();
+    for (int offset = -3; offset <= 4; offset++)
+      install_end(offset, (offset + 3) % SLICES);
+
+    // Installs of every slice racing reads of the same pages
+    random_knobs();
+    install_ready_pct = 60;
+    random_traffic(1200, 8, 3, 0);
+    wait_quiet();
+    check_counters();
+  endtask
+
+  // ===========================================================================
+  // Every link held back at random
+  // ===========================================================================
+  task automatic test_backpressure();
+    for (int phase = 0; phase < 3; phase++) begin
+      random_knobs();
+      random_traffic(900, 8 + 8 * phase, 4, 2);
+      wait_quiet();
+    end
+    check_counters();
+  endtask
+
+  // ===========================================================================
+  // Random mix: errors, bad requests, window changes, registers
+  // ===========================================================================
+  task automatic test_random();
+    logic [31:0] clear_bits;
+
+    for (int phase = 0; phase < 4; phase++) begin
+      random_knobs();
+      fill_error_pct = 10;
+      random_traffic(700, 6 + 6 * phase, 5, 4);
+      wait_quiet();
+      check_counters();
+      set_window($urandom);
+      clear_bits = $urandom;
+      reg_write_word(8'h02, clear_bits);
+      status_expected = status_expected & ~clear_bits;
+      reg_expect(8'h02, status_expected, "STATUS after clearing some bits");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run
+  // ---------------------------------------------------------------------------
+  initial begin
+    for (int k = 0; k < SLICES; k++) begin
+      model[k] = new($sformatf("slice%0d", k));
+      model[k].check_slots = 0;
+      first_beat_cycle[k]  = -1;
+      last_beat_cycle[k]   = -1;
+      beat_count[k]        = 0;
+    end
+    error_count          = 0;
+    cycle                = 0;
+    now                  = 0;
+    cycle_limit          = 400000;
+    last_progress        = 0;
+    fetch_counter        = 0;
+    next_tag             = 16'h2000;
+    page_counter         = 32'h0234_5670;
+    window               = 8'h00;
+    status_expected      = '0;
+    flash_beat           = 0;
+    fetch_count          = 0;
+    install_pages        = 0;
+    install_slice        = -1;
+    install_last_cycle   = -1;
+    request_stall_cycles = 0;
+    fill_stall_cycles    = 0;
+    reset_cycles         = 0;
+    reset_release_cycle  = -1;
+    ready_rise_cycles    = -1;
+    rsp_pending          = '0;
+    fetch_pending        = 0;
+    install_pending      = 0;
+    reg_rise_cycle       = 0;
+    reg_ack_cycle        = 0;
+    reg_ack_data         = '0;
+    reg_ack_seen         = 0;
+    reg_req_seen         = 0;
+    reg_ack_last         = 0;
+    default_knobs();
+
+    req_valid     = 1'b0;
+    req_data      = '0;
+    rsp_ready     = '0;
+    fetch_ready   = 1'b0;
+    fill_valid    = 1'b0;
+    fill_data     = '0;
+    fill_err      = 1'b0;
+    install_ready = 1'b0;
+    reg_req       = 1'b0;
+    reg_write     = 1'b0;
+    reg_addr      = '0;
+    reg_wdata     = '0;
+    scan_en       = 1'b0;
+    scan_in       = '0;
+
+    if (!$value$plusargs("test=%s", test))
+      test = "random";
+    if ($test$plusargs("seed")) begin
+      int seed;
+      void'($value$plusargs("seed=%d", seed));
+      void'($urandom(seed));
+    end
+
+    rst_n = 1'b0;
+    tick(10);
+    rst_n = 1'b1;
+    while (!req_ready)
+      tick();
+    if (test != "registers")
+      set_window(8'h3C);
+
+    case (test)
+      "workload":     test_workload();
+      "registers":    test_registers();
+      "slots_wait":   test_slots_wait();
+      "table_full":   test_table_full();
+      "reset":        test_reset();
+      "install_end":  test_install_end();
+      "backpressure": test_backpressure();
+      "random":       test_random();
+      default:        fail($sformatf("unknown test %s", test));
+    endcase
+
+    finish_run();
+  end
+
+endmodule
