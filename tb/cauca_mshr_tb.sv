@@ -646,6 +646,7 @@ module cauca_mshr_tb;
     for (int i = 0; i < 2400; i++)
       void'(send(pages[i % SLICES][$urandom % 2], $urandom % 64));
     wait_answered();
+    tick(8);
 
     // Each lane over its own window, so the lanes' staggered ends cost nothing
     gbps = 0.0;
@@ -992,6 +993,7 @@ module cauca_mshr_tb;
     for (int k = 0; k < SLICES; k++) begin
       model[k] = new($sformatf("slice%0d", k));
       model[k].check_slots = 0;
+      model[k].verbose     = $test$plusargs("verbose");
       first_beat_cycle[k]  = -1;
       last_beat_cycle[k]   = -1;
       beat_count[k]        = 0;

@@ -173,6 +173,7 @@ package cauca_ref_pkg;
 
     // The slice bench pairs the slice's class events with its requests.
     bit          use_events;
+    bit          verbose;
     bit          pairing;
 
     ref_epoch    held_page     [int unsigned];
@@ -206,6 +207,7 @@ package cauca_ref_pkg;
       this.staged_margin     = 10;
       this.use_events        = 0;
       this.check_slots       = 1;
+      this.verbose           = 0;
       this.pairing           = 1;
       clear();
     endfunction
@@ -340,6 +342,8 @@ package cauca_ref_pkg;
       fetch_counter++;
       held_page[page] = epoch;
       fills.push_back(epoch);
+      if (verbose)
+        note($sformatf("%s: fetch %0d of page %07h from line %0d", name, epoch.fetch, page, first_line));
       return epoch.fetch;
     endfunction
 
@@ -378,6 +382,8 @@ package cauca_ref_pkg;
 
       epoch.beats++;
       if (epoch.beats == BEATS_PER_PAGE) begin
+        if (verbose)
+          note($sformatf("%s: page %07h filled%s", name, epoch.page, epoch.aborted() ? ", aborted" : ""));
         epoch.fill_end = now;
         void'(fills.pop_front());
         if (epoch.aborted())
@@ -389,6 +395,8 @@ package cauca_ref_pkg;
     // Page stops matching
     // -------------------------------------------------------------------------
     function automatic void release_page(ref_epoch epoch);
+      if (verbose)
+        note($sformatf("%s: page %07h released", name, epoch.page));
       epoch.release_cycle = now;
       if (held_page.exists(epoch.page) && held_page[epoch.page] == epoch)
         held_page.delete(epoch.page);
@@ -425,19 +433,32 @@ package cauca_ref_pkg;
       if (installing == null) begin
         if (!held_page.exists(page)) begin
           fail($sformatf("%s: install of page %07h, which is not held", name, page));
-          return 0;
+          epoch = new(page);
+          epoch.fill_end = 0;
+          epoch.abort_cycle = now;
+          installing = epoch;
+        end else begin
+          epoch = held_page[page];
         end
-        epoch = held_page[page];
         if (epoch.fill_end < 0 || epoch.fill_end >= now)
           fail($sformatf("%s: install of page %07h before its 256th fill beat", name, page));
-        if (epoch.aborted())
+        if (epoch.aborted() && epoch.fetch >= 0)
           fail($sformatf("%s: install of aborted page %07h", name, page));
         if (epoch.install_beats != 0)
           fail($sformatf("%s: page %07h installed twice", name, page));
         installing = epoch;
+        if (verbose)
+          note($sformatf("%s: install of page %07h starts", name, page));
       end
 
+      // Beats of a page that should not be installed are only counted
       epoch = installing;
+      if (epoch.fetch < 0 || epoch.install_beats >= BEATS_PER_PAGE) begin
+        epoch.install_beats++;
+        if (epoch.install_beats % BEATS_PER_PAGE == 0)
+          installing = null;
+        return 0;
+      end
       line  = epoch.install_beats / 4;
       beat  = epoch.install_beats % 4;
       expected_address = {epoch.page[27:0], line[5:0], beat[1:0]};

@@ -499,6 +499,7 @@ module cauca_slice_tb;
     for (int i = 0; i < 800; i++)
       void'(send(pages[$urandom % 4], $urandom % 64));
     wait_answered();
+    tick(8);
     gbps = (real'(beat_count) * 16.0) / (real'(last_beat_cycle - first_beat_cycle + 1) * period_ns);
     $display("FIGURE response_gbps %0.2f", gbps);
     $display("lane: %0d beats from cycle %0d to %0d", beat_count, first_beat_cycle, last_beat_cycle);
@@ -1294,6 +1295,7 @@ module cauca_slice_tb;
   initial begin
     model = new("slice");
     model.use_events = 1;
+    model.verbose    = $test$plusargs("verbose");
     error_count     = 0;
     cycle           = 0;
     now             = 0;
