@@ -1,0 +1,108 @@
+# ==============================================================================
+# Makefile : Cauca-MSHR implementation flow
+# ==============================================================================
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
+
+LEVEL         ?= cauca_slice
+BUILD         := build/$(LEVEL)
+STAMP         := $(BUILD)/stamps
+LOG           := $(BUILD)/logs
+
+YOSYS         ?= yosys
+OPENROAD      ?= openroad
+
+export LEVEL
+export BUILD_DIR := $(BUILD)
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+RTL_COMMON        := rtl/cauca_pkg.sv $(sort $(wildcard rtl/lib/*.sv))
+RTL_cauca_slice   := $(RTL_COMMON) $(sort $(wildcard rtl/slice/*.sv))
+RTL_cauca_mshr    := $(RTL_cauca_slice) $(sort $(wildcard rtl/spine/*.sv))
+RTL_FILES         ?= $(RTL_$(LEVEL))
+export RTL_FILES
+
+SDC               := constraints/$(LEVEL).sdc
+SETTINGS          := flow/platform.tcl flow/$(LEVEL).tcl
+SESSION           := flow/open.tcl flow/checks.tcl $(SETTINGS)
+
+# ------------------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------------------
+# A stage reruns when the content of its inputs or the tool version changes.
+synth_inputs         := flow/synth.tcl $(SETTINGS) $(RTL_FILES)
+floorplan_inputs     := flow/floorplan.tcl $(SESSION) $(SDC) $(BUILD)/1_synth.v
+scan_inputs          := flow/scan_insert.tcl $(SESSION) $(BUILD)/2_1_floorplan.odb
+pdn_inputs           := flow/pdn.tcl $(SESSION) $(BUILD)/2_2_scan.odb
+global_place_inputs  := flow/global_place.tcl flow/scan_stitch.tcl $(SESSION) $(SDC) $(BUILD)/2_3_pdn.odb
+place_inputs         := flow/place.tcl $(SESSION) $(SDC) $(BUILD)/3_1_global_place.odb
+
+synth_tool           := $(YOSYS) -V
+openroad_tool        := $(OPENROAD) -version
+
+STAGES := synth floorplan scan pdn global_place place
+
+$(STAGES:%=$(STAMP)/%.sha256): $(STAMP)/%.sha256: FORCE
+	@mkdir -p $(@D) $(LOG)
+	@{ $(if $(filter synth,$*),$(synth_tool),$(openroad_tool)); \
+	   echo "$(RTL_FILES)"; sha256sum $($*_inputs); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMP)/floorplan.sha256:    $(BUILD)/1_synth.v
+$(STAMP)/scan.sha256:         $(BUILD)/2_1_floorplan.odb
+$(STAMP)/pdn.sha256:          $(BUILD)/2_2_scan.odb
+$(STAMP)/global_place.sha256: $(BUILD)/2_3_pdn.odb
+$(STAMP)/place.sha256:        $(BUILD)/3_1_global_place.odb
+
+.PHONY: FORCE
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+RUN_OPENROAD = $(OPENROAD) -no_init -exit
+
+$(BUILD)/1_synth.v: $(STAMP)/synth.sha256
+	$(YOSYS) -c flow/synth.tcl 2>&1 | tee $(LOG)/1_synth.log > /dev/null
+	@cat $(BUILD)/reports/synth_cells.txt
+
+$(BUILD)/2_1_floorplan.odb: $(STAMP)/floorplan.sha256
+	$(RUN_OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOG)/2_1_floorplan.log | { grep -E '^(Outline|Macros|Error)' || true; }
+
+$(BUILD)/2_2_scan.odb: $(STAMP)/scan.sha256
+	$(RUN_OPENROAD) flow/scan_insert.tcl 2>&1 | tee $(LOG)/2_2_scan.log | { grep -E '^(Scan|Error)' || true; }
+
+$(BUILD)/2_3_pdn.odb: $(STAMP)/pdn.sha256
+	$(RUN_OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOG)/2_3_pdn.log | { grep -E '^(Supply|Error)|PSM-0040' || true; }
+
+$(BUILD)/3_1_global_place.odb: $(STAMP)/global_place.sha256
+	$(RUN_OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOG)/3_1_global_place.log | { grep -E '^(Scan|Error)' || true; }
+
+$(BUILD)/3_place.odb: $(STAMP)/place.sha256
+	$(RUN_OPENROAD) flow/place.tcl 2>&1 | tee $(LOG)/3_place.log | { grep -E '^(total|area|Error)' || true; }
+	@head -3 $(BUILD)/reports/place_timing.txt
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+.PHONY: synth floorplan scan pdn global_place place ci-place clean-level
+
+synth:        $(BUILD)/1_synth.v
+floorplan:    $(BUILD)/2_1_floorplan.odb
+scan:         $(BUILD)/2_2_scan.odb
+pdn:          $(BUILD)/2_3_pdn.odb
+global_place: $(BUILD)/3_1_global_place.odb
+place:        $(BUILD)/3_place.odb
+
+# The slice through global placement, with every check of the flow
+ci-place: global_place
+
+clean-level:
+	rm -rf $(BUILD)
+
+-include mk/*.mk

@@ -1,0 +1,93 @@
+# ==============================================================================
+# cauca_slice.tcl : slice settings by flow stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+set synth_top          cauca_slice
+set synth_blackboxes   {}
+set synth_period_ps    1000
+
+# ------------------------------------------------------------------------------
+# Timing views beyond the kit
+# ------------------------------------------------------------------------------
+set level_libs         [dict create ss {} ff {}]
+set level_lefs         {}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+set core_utilization   0.56
+set core_aspect        1.6
+set core_margin        1.08
+set die_size           {}
+
+# Columns from the right edge, each listed bottom to top
+set macro_columns {
+    {*g_bank?3?.u_low* *g_bank?3?.u_high* *g_bank?2?.u_high*}
+    {*g_bank?1?.u_low* *g_bank?1?.u_high* *g_bank?2?.u_low*}
+    {*g_bank?0?.u_low* *g_bank?0?.u_high* *u_waiter_store*}
+}
+set macro_channel      8.0
+set macro_gap          1.08
+set macro_row_halo     {1.0 1.08}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+# Bottom to top
+set pin_order {
+    scan_en scan_in* scan_out*
+    fill_valid fill_err fill_data* fill_ready
+    install_valid install_poison install_addr* install_data* install_ready install_done
+    clk rst_n
+    rsp_valid rsp_err rsp_last rsp_tag* rsp_data* rsp_ready
+    evt_* cfg_window*
+    fetch_valid fetch_data* fetch_ready
+    req_valid req_data* req_ready
+}
+set pin_layers         {M4 M6}
+set pin_margin         1.0
+set pin_length         0.2
+set pin_width          [dict create M4 0.024 M6 0.032]
+set pin_track_pitch    [dict create M4 0.048 M6 0.064]
+set pin_track_offset   [dict create M4 0.012 M6 0.016]
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+set tap_distance       25
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+set grid_pin_layers    {M6}
+set strap_offset_m5    0.300
+set strap_pitch_m5     5.4
+set strap_width_m5     0.12
+set strap_spacing_m5   0.072
+set strap_offset_m6    0.513
+set strap_pitch_m6     5.4
+set strap_width_m6     0.288
+set strap_spacing_m6   0.096
+set sram_grid_halo     {1.0 1.0 1.0 1.0}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+set place_density      0.62
+set place_pad          1
+set slvt_share_max     0.32
+
+# Room for the late change's poison flops, in front of the middle column
+set keep_free          {}
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+set scan_chain_ports   {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    lappend scan_chain_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}
+set scan_sync_pattern  {*first_stage*}

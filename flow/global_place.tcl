@@ -1,0 +1,32 @@
+# ==============================================================================
+# global_place.tcl : timing-driven global placement and scan stitching
+# ==============================================================================
+source flow/open.tcl
+read_db $build/2_3_pdn.odb
+read_constraints constraints/$level.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+foreach box $keep_free {
+    set blockage [odb::dbBlockage_create [ord::get_db_block] {*}[lmap value $box {expr {round($value * 1000)}}]]
+    $blockage setSoft
+}
+
+global_placement -timing_driven -density $place_density \
+    -pad_left $place_pad -pad_right $place_pad
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+source flow/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+estimate_parasitics -placement
+check_constrained $build/reports/global_place_constraints.txt
+
+write_db $build/3_1_global_place.odb
