@@ -247,7 +247,7 @@ module cauca_mshr_tb;
       reg_ack_last = reg_ack;
       reg_req_seen = reg_req;
 
-      // Install beat; the page stops matching with its last beat
+      // Install beat
       last = 0;
       if (install_valid && install_ready) begin
         slice = slice_of(install_addr[35:8]);
@@ -256,6 +256,7 @@ module cauca_mshr_tb;
         install_slice = slice;
         last = model[slice].install(install_data, install_poison, install_addr);
         if (last) begin
+          // The page stops matching with its last beat
           model[slice].install_done();
           install_pages++;
           install_slice      = -1;

@@ -431,21 +431,24 @@ package cauca_ref_pkg;
 
       page = address[35:8];
       if (installing == null) begin
+        epoch = null;
         if (!held_page.exists(page)) begin
           fail($sformatf("%s: install of page %07h, which is not held", name, page));
-          epoch = new(page);
-          epoch.fill_end = 0;
-          epoch.abort_cycle = now;
-          installing = epoch;
         end else begin
           epoch = held_page[page];
+          if (epoch.fill_end < 0 || epoch.fill_end >= now) begin
+            fail($sformatf("%s: install of page %07h before its 256th fill beat", name, page));
+            epoch = null;
+          end else if (epoch.aborted()) begin
+            fail($sformatf("%s: install of aborted page %07h", name, page));
+            epoch = null;
+          end else if (epoch.install_beats != 0) begin
+            fail($sformatf("%s: page %07h installed twice", name, page));
+            epoch = null;
+          end
         end
-        if (epoch.fill_end < 0 || epoch.fill_end >= now)
-          fail($sformatf("%s: install of page %07h before its 256th fill beat", name, page));
-        if (epoch.aborted() && epoch.fetch >= 0)
-          fail($sformatf("%s: install of aborted page %07h", name, page));
-        if (epoch.install_beats != 0)
-          fail($sformatf("%s: page %07h installed twice", name, page));
+        if (epoch == null)
+          epoch = new(page);
         installing = epoch;
         if (verbose)
           note($sformatf("%s: install of page %07h starts", name, page));
@@ -453,11 +456,14 @@ package cauca_ref_pkg;
 
       // Beats of a page that should not be installed are only counted
       epoch = installing;
-      if (epoch.fetch < 0 || epoch.install_beats >= BEATS_PER_PAGE) begin
+      if (epoch.fetch < 0) begin
         epoch.install_beats++;
-        if (epoch.install_beats % BEATS_PER_PAGE == 0)
-          installing = null;
-        return 0;
+        if (epoch.install_beats < BEATS_PER_PAGE)
+          return 0;
+        installing = null;
+        installed.push_back(epoch);
+        expected[EVENT_INSTALL]++;
+        return 1;
       end
       line  = epoch.install_beats / 4;
       beat  = epoch.install_beats % 4;
@@ -490,7 +496,8 @@ package cauca_ref_pkg;
         return;
       end
       epoch = installed.pop_front();
-      release_page(epoch);
+      if (epoch.fetch >= 0)
+        release_page(epoch);
     endfunction
 
     // -------------------------------------------------------------------------
