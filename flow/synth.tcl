@@ -51,8 +51,15 @@ foreach module $synth_blackboxes {
 }
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $synth_top
+
+# A black box keeps the local parameters of its RTL body on each instance,
+# which netlist readers refuse.
 foreach module $synth_blackboxes {
     blackbox $module
+    set dump [tee -q -s result.string dump t:$module]
+    foreach {match name} [regexp -all -inline {parameter \\(\w+)} $dump] {
+        setparam -unset $name t:$module
+    }
 }
 
 # ------------------------------------------------------------------------------

@@ -1,0 +1,100 @@
+# ==============================================================================
+# cauca_mshr.sdc : top-level constraints, modes func and shift
+# ==============================================================================
+
+if {[info exists ::MODE]} {
+    set mode $::MODE
+} elseif {[info exists ::env(MODE)]} {
+    set mode $::env(MODE)
+} else {
+    set mode func
+}
+set period [dict get {func 1000 shift 10000} $mode]
+
+# ------------------------------------------------------------------------------
+# Clock clk
+# ------------------------------------------------------------------------------
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# Scan shift holds scan_en high, so every clock gate is open and every flop
+# takes its scan input.
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# ------------------------------------------------------------------------------
+# Variation
+# ------------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ------------------------------------------------------------------------------
+# Drivers and loads
+# ------------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# ------------------------------------------------------------------------------
+# North: CXL transaction layer
+# ------------------------------------------------------------------------------
+set_input_delay  {*}$outside -max 400 [get_ports {req_valid req_data[*]}]
+set_input_delay  {*}$outside -min 0   [get_ports {req_valid req_data[*]}]
+set_output_delay {*}$outside -max 400 [get_ports req_ready]
+set_output_delay {*}$outside -min 0   [get_ports req_ready]
+
+set_output_delay {*}$outside -max 450 [get_ports {rsp_valid[*] rsp_data[*] rsp_err[*] rsp_tag[*] rsp_last[*]}]
+set_output_delay {*}$outside -min 0   [get_ports {rsp_valid[*] rsp_data[*] rsp_err[*] rsp_tag[*] rsp_last[*]}]
+set_input_delay  {*}$outside -max 450 [get_ports {rsp_ready[*]}]
+set_input_delay  {*}$outside -min 0   [get_ports {rsp_ready[*]}]
+
+set_input_delay  {*}$outside -max 500 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay  {*}$outside -min 0   [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$outside -max 500 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$outside -min 0   [get_ports {reg_ack reg_rdata[*]}]
+
+# ------------------------------------------------------------------------------
+# South: flash controller
+# ------------------------------------------------------------------------------
+set_input_delay  {*}$outside -max 550 [get_ports {fill_valid fill_data[*] fill_err}]
+set_input_delay  {*}$outside -min 0   [get_ports {fill_valid fill_data[*] fill_err}]
+set_output_delay {*}$outside -max 550 [get_ports fill_ready]
+set_output_delay {*}$outside -min 0   [get_ports fill_ready]
+
+set_output_delay {*}$outside -max 550 [get_ports {fetch_valid fetch_data[*]}]
+set_output_delay {*}$outside -min 0   [get_ports {fetch_valid fetch_data[*]}]
+set_input_delay  {*}$outside -max 550 [get_ports fetch_ready]
+set_input_delay  {*}$outside -min 0   [get_ports fetch_ready]
+
+# ------------------------------------------------------------------------------
+# East: DRAM cache controller
+# ------------------------------------------------------------------------------
+set_output_delay {*}$outside -max 500 [get_ports {install_valid install_data[*] install_poison install_addr[*]}]
+set_output_delay {*}$outside -min 0   [get_ports {install_valid install_data[*] install_poison install_addr[*]}]
+set_input_delay  {*}$outside -max 500 [get_ports install_ready]
+set_input_delay  {*}$outside -min 0   [get_ports install_ready]
+
+# ------------------------------------------------------------------------------
+# Reset
+# ------------------------------------------------------------------------------
+# rst_n is asynchronous and reaches only the first stage of the spine's
+# reset synchronizer, so it keeps a one-cycle bound instead of a budget.
+set_input_delay {*}$outside 0 [get_ports rst_n]
+set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# ------------------------------------------------------------------------------
+# Scan, south
+# ------------------------------------------------------------------------------
+# The tester drives and samples the scan ports within 20% of the period
+set scan_budget [expr {0.2 * $period}]
+set_input_delay  {*}$outside -max $scan_budget [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$outside -min 0            [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0            [get_ports {scan_out[*]}]
