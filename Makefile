@@ -90,7 +90,7 @@ $(BUILD)/3_place.odb: $(STAMP)/place.sha256
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
-.PHONY: synth floorplan scan pdn global_place place ci-place clean-level
+.PHONY: synth floorplan scan pdn global_place place ci-place image clean-level
 
 synth:        $(BUILD)/1_synth.v
 floorplan:    $(BUILD)/2_1_floorplan.odb
@@ -101,6 +101,12 @@ place:        $(BUILD)/3_place.odb
 
 # The slice through global placement, with every check of the flow
 ci-place: global_place
+
+# Placed layout for the documents, flops coloured by unit
+image: $(BUILD)/3_place.odb
+	@mkdir -p doc/images
+	IMAGE_WIDTH=430 IMAGE_FILE=doc/images/$(LEVEL)_place.png \
+	    $(RUN_OPENROAD) flow/layout_image.tcl 2>&1 | tee $(LOG)/image.log | grep -E 'rgb|Error'
 
 clean-level:
 	rm -rf $(BUILD)

@@ -31,7 +31,11 @@ set macro_columns {
 }
 set macro_channel      8.0
 set macro_gap          1.08
-set macro_row_halo     {1.0 1.08}
+set macro_row_halo     {0.5 0.27}
+
+# Room for the late change's poison flops, in front of the middle column
+set spare_room_column  1
+set spare_room_height  30.0
 
 # ------------------------------------------------------------------------------
 # Pins
@@ -76,12 +80,9 @@ set sram_grid_halo     {1.0 1.0 1.0 1.0}
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-set place_density      0.62
-set place_pad          1
+set place_density      0.75
+set place_pad          0
 set slvt_share_max     0.32
-
-# Room for the late change's poison flops, in front of the middle column
-set keep_free          {}
 
 # ------------------------------------------------------------------------------
 # Scan

@@ -105,6 +105,16 @@ foreach column $macro_columns {
 
 check_macros
 
+# Room for the late change
+# A soft blockage in one channel keeps global placement out of it. The
+# poison flops of the late change are placed there later.
+set room_left   [lindex $column_fronts $spare_room_column]
+set room_bottom [expr {($core_bottom + $core_top - $spare_room_height) / 2}]
+set blockage [odb::dbBlockage_create $block \
+    [expr {round($room_left * $dbu)}] [expr {round($room_bottom * $dbu)}] \
+    [expr {round(($room_left + $macro_channel) * $dbu)}] [expr {round(($room_bottom + $spare_room_height) * $dbu)}]]
+$blockage setSoft
+
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------

@@ -10,11 +10,6 @@ set_dont_use $dont_use
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-foreach box $keep_free {
-    set blockage [odb::dbBlockage_create [ord::get_db_block] {*}[lmap value $box {expr {round($value * 1000)}}]]
-    $blockage setSoft
-}
-
 global_placement -timing_driven -density $place_density \
     -pad_left $place_pad -pad_right $place_pad
 
