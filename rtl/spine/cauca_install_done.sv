@@ -7,7 +7,9 @@ module cauca_install_done
   input  logic                    clk,
   input  logic                    rst_n,
 
-  // Last beat of a page accepted at the east port
+  // Last beat of a page taken from its slice, and accepted at the east port
+  input  logic                    page_taken,
+  input  logic [1:0]              taken_slice,
   input  logic                    page_accepted,
   input  logic [1:0]              page_slice,
 
@@ -22,6 +24,11 @@ module cauca_install_done
 
   localparam int RECORD_BITS = $clog2(PAGE_SLOTS);
 
+  // Requests for a slice are held from the cycle after its last install beat
+  // is taken until the east port accepts that beat. The slice then waits for
+  // install_done with at most four requests to take, which its reserve of
+  // entries and waiters covers.
+  //
   // A record holds the number of requests for the slice that must be handed
   // over before its page may stop matching. Requests behind that count are
   // held back until the slice has sampled install_done, because a request
@@ -36,6 +43,7 @@ module cauca_install_done
     logic                    pop;
     logic                    reached;
     logic                    done;
+    logic                    draining;
 
     assign push    = page_accepted & (page_slice == 2'(slice));
     assign pop     = done;
@@ -53,7 +61,12 @@ module cauca_install_done
         read_index   <= '0;
         record_count <= '0;
         done         <= 1'b0;
+        draining     <= 1'b0;
       end else begin
+        if (page_taken && taken_slice == 2'(slice))
+          draining <= 1'b1;
+        else if (push)
+          draining <= 1'b0;
         handed_count <= handed_count + 3'(handed[slice]);
         write_index  <= write_index + RECORD_BITS'(push);
         read_index   <= read_index + RECORD_BITS'(pop);
@@ -66,7 +79,7 @@ module cauca_install_done
       end
     end
 
-    assign slice_hold[slice]   = reached;
+    assign slice_hold[slice]   = reached | draining;
     assign install_done[slice] = done;
   end
 

@@ -23,7 +23,9 @@ module cauca_install_merge
   output logic                                      install_poison,
   output logic [INSTALL_ADDR_BITS-1:0]              install_addr,
 
-  // Last beat of a page accepted at the east port
+  // Last beat of a page taken from its slice, and accepted at the east port
+  output logic                                      page_taken,
+  output logic [1:0]                                taken_slice,
   output logic                                      page_accepted,
   output logic [1:0]                                page_slice
 );
@@ -66,6 +68,8 @@ module cauca_install_merge
   assign in_last     = beat_count == 8'(BEATS_PER_PAGE - 1);
   assign page_end    = in_fire & in_last;
   assign arbitrate   = ~busy | page_end;
+  assign page_taken  = page_end;
+  assign taken_slice = owner;
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_ready
     assign slice_install_ready[slice] = stage_ready & busy & (owner == 2'(slice));
@@ -118,13 +122,19 @@ module cauca_install_merge
   assign out_load  = out_take & (skid_valid | in_valid);
   assign skid_load = in_fire & ~out_take;
 
+  // Poison takes the reset with the valid, so it is never unknown
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      install_valid <= 1'b0;
-      skid_valid    <= 1'b0;
+      install_valid  <= 1'b0;
+      install_poison <= 1'b0;
+      skid_valid     <= 1'b0;
     end else begin
       if (out_take)
         install_valid <= skid_valid | in_fire;
+      if (out_load && skid_valid)
+        install_poison <= skid_beat[BEAT_FIELDS-1];
+      else if (out_load)
+        install_poison <= slice_install_poison[owner];
       if (skid_valid)
         skid_valid <= ~out_take;
       else
@@ -154,13 +164,13 @@ module cauca_install_merge
 
   always_ff @(posedge out_gated_clk) begin
     if (skid_valid) begin
-      {install_poison, install_addr, install_data} <= skid_beat;
-      out_slice                                    <= skid_slice;
-      out_last                                     <= skid_last;
+      {install_addr, install_data} <= skid_beat[BEAT_FIELDS-2:0];
+      out_slice                    <= skid_slice;
+      out_last                     <= skid_last;
     end else begin
-      {install_poison, install_addr, install_data} <= in_beat;
-      out_slice                                    <= owner;
-      out_last                                     <= in_last;
+      {install_addr, install_data} <= in_beat[BEAT_FIELDS-2:0];
+      out_slice                    <= owner;
+      out_last                     <= in_last;
     end
   end
 

@@ -91,6 +91,8 @@ module cauca_mshr
   logic [SLICES-1:0]                         slice_install_poison;
   logic [SLICES-1:0][INSTALL_ADDR_BITS-1:0]  slice_install_addr;
   logic [SLICES-1:0]                         install_done;
+  logic                                      page_taken;
+  logic [1:0]                                taken_slice;
   logic                                      page_accepted;
   logic [1:0]                                page_slice;
 
@@ -204,6 +206,8 @@ module cauca_mshr
     .install_data         (install_data),
     .install_poison       (install_poison),
     .install_addr         (install_addr),
+    .page_taken           (page_taken),
+    .taken_slice          (taken_slice),
     .page_accepted        (page_accepted),
     .page_slice           (page_slice)
   );
@@ -211,6 +215,8 @@ module cauca_mshr
   cauca_install_done u_install_done (
     .clk           (clk),
     .rst_n         (spine_rst_n),
+    .page_taken    (page_taken),
+    .taken_slice   (taken_slice),
     .page_accepted (page_accepted),
     .page_slice    (page_slice),
     .held_count    (held_count),

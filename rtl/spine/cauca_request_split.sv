@@ -30,29 +30,32 @@ module cauca_request_split
   // ---------------------------------------------------------------------------
   // Input skid
   // ---------------------------------------------------------------------------
+  // Each skid entry drains to its own slice queue, and only an older entry
+  // for the same slice can hold it back. A request for a blocked slice must
+  // never keep a request for another slice from that slice, because the
+  // other slice may need it handed over before it can end an install.
   logic [1:0]               skid_valid;
   logic [1:0]               skid_valid_next;
-  logic                     skid_write_index;
-  logic                     skid_read_index;
+  logic                     skid_older;
+  logic                     skid_target;
   logic [REQUEST_BITS-1:0]  skid_data [2];
   logic [1:0]               skid_slice [2];
+  logic [1:0]               skid_move;
   logic                     skid_push;
-  logic                     skid_pop;
-  logic                     head_valid;
-  logic [REQUEST_BITS-1:0]  head_data;
-  logic [1:0]               head_slice;
   logic [SLICES-1:0]        queue_space;
 
-  assign skid_push = req_valid & req_ready;
+  assign skid_push   = req_valid & req_ready;
+  assign skid_target = skid_valid[0];
 
   // Port data goes straight into the entry flops
   for (genvar entry = 0; entry < 2; entry++) begin : g_skid
     logic                     gated_clk;
     logic [REQUEST_BITS-1:0]  stored;
+    logic                     blocked;
 
     cauca_clock_gate u_gate (
       .clk       (clk),
-      .enable    (skid_push & (skid_write_index == 1'(entry))),
+      .enable    (skid_push & (skid_target == 1'(entry))),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
     );
@@ -63,33 +66,30 @@ module cauca_request_split
 
     assign skid_data[entry]  = stored;
     assign skid_slice[entry] = stored[SLICE_FIELD +: 2];
+
+    // An older entry for the same slice goes first
+    assign blocked          = skid_valid[1 - entry] & (skid_older != 1'(entry)) & (skid_slice[1 - entry] == stored[SLICE_FIELD +: 2]);
+    assign skid_move[entry] = skid_valid[entry] & queue_space[skid_slice[entry]] & ~blocked;
   end
 
-  // Head to its slice queue
-  assign head_valid = skid_valid[skid_read_index];
-  assign head_data  = skid_data[skid_read_index];
-  assign head_slice = skid_slice[skid_read_index];
-  assign skid_pop   = head_valid & queue_space[head_slice];
-
   always_comb begin
-    skid_valid_next = skid_valid;
-    if (skid_pop)
-      skid_valid_next[skid_read_index] = 1'b0;
+    skid_valid_next = skid_valid & ~skid_move;
     if (skid_push)
-      skid_valid_next[skid_write_index] = 1'b1;
+      skid_valid_next[skid_target] = 1'b1;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skid_valid       <= '0;
-      skid_write_index <= 1'b0;
-      skid_read_index  <= 1'b0;
-      req_ready        <= 1'b0;
+      skid_valid <= '0;
+      skid_older <= 1'b0;
+      req_ready  <= 1'b0;
     end else begin
-      skid_valid       <= skid_valid_next;
-      skid_write_index <= skid_write_index ^ skid_push;
-      skid_read_index  <= skid_read_index ^ skid_pop;
-      req_ready        <= active & ~&skid_valid_next;
+      skid_valid <= skid_valid_next;
+      req_ready  <= active & ~&skid_valid_next;
+      if (&skid_valid_next)
+        skid_older <= skid_push ? ~skid_target : skid_older;
+      else
+        skid_older <= skid_valid_next[1];
     end
   end
 
@@ -102,12 +102,17 @@ module cauca_request_split
     logic                     write_index;
     logic                     read_index;
     logic [REQUEST_BITS-1:0]  data [2];
+    logic [1:0]               from_skid;
     logic                     push;
     logic                     pop;
+    logic [REQUEST_BITS-1:0]  push_data;
     logic [1:0]               in_skid;
 
-    assign push = skid_pop & (head_slice == 2'(slice));
-    assign pop  = slice_req_valid[slice] & slice_req_ready[slice];
+    assign from_skid[0] = skid_move[0] & (skid_slice[0] == 2'(slice));
+    assign from_skid[1] = skid_move[1] & (skid_slice[1] == 2'(slice));
+    assign push         = |from_skid;
+    assign push_data    = from_skid[1] ? skid_data[1] : skid_data[0];
+    assign pop          = slice_req_valid[slice] & slice_req_ready[slice];
 
     for (genvar entry = 0; entry < 2; entry++) begin : g_entry
       logic                     gated_clk;
@@ -121,10 +126,10 @@ module cauca_request_split
       );
 
       always_ff @(posedge gated_clk) begin
-        stored <= head_data;
+        stored <= push_data;
       end
 
-      assign data[entry] = stored;
+      assign data[entry]    = stored;
       assign in_skid[entry] = skid_valid[entry] & (skid_slice[entry] == 2'(slice));
     end
 

@@ -50,13 +50,21 @@ module cauca_response_lane
   // ---------------------------------------------------------------------------
   // Control
   // ---------------------------------------------------------------------------
+  // The beat flags take the reset with the valid, so no lane output is
+  // unknown after reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid  <= 1'b0;
+      rsp_err    <= 1'b0;
+      rsp_last   <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
       if (out_take)
         rsp_valid <= skid_valid | slice_fire;
+      if (out_load && skid_valid)
+        {rsp_last, rsp_err} <= skid_beat[BEAT_FIELDS-1 -: 2];
+      else if (out_load)
+        {rsp_last, rsp_err} <= {slice_last, slice_err};
       if (skid_valid)
         skid_valid <= ~out_take;
       else
@@ -87,9 +95,9 @@ module cauca_response_lane
 
   always_ff @(posedge out_gated_clk) begin
     if (skid_valid)
-      {rsp_last, rsp_err, rsp_tag, rsp_data} <= skid_beat;
+      {rsp_tag, rsp_data} <= skid_beat[BEAT_BITS+TAG_BITS-1:0];
     else
-      {rsp_last, rsp_err, rsp_tag, rsp_data} <= slice_beat;
+      {rsp_tag, rsp_data} <= {slice_tag, slice_data};
   end
 
 endmodule
