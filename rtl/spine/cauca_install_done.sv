@@ -24,15 +24,13 @@ module cauca_install_done
 
   localparam int RECORD_BITS = $clog2(PAGE_SLOTS);
 
-  // Requests for a slice are held from the cycle after its last install beat
-  // is taken until the east port accepts that beat. The slice then waits for
-  // install_done with at most four requests to take, which its reserve of
-  // entries and waiters covers.
+  // Requests for a slice are held from the cycle after the spine takes its
+  // last install beat until the east port accepts it, so at most four remain
+  // to pass, which the slice reserve covers.
   //
-  // A record holds the number of requests for the slice that must be handed
-  // over before its page may stop matching. Requests behind that count are
-  // held back until the slice has sampled install_done, because a request
-  // presented after the install must not be served from the staged copy.
+  // Each record holds the request count to pass before the page may stop
+  // matching. Later requests wait until the slice has sampled install_done,
+  // because they must not be served from the staged copy.
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
     logic [2:0]              handed_count;
     logic [2:0]              target [PAGE_SLOTS];
@@ -67,6 +65,7 @@ module cauca_install_done
           draining <= 1'b1;
         else if (push)
           draining <= 1'b0;
+
         handed_count <= handed_count + 3'(handed[slice]);
         write_index  <= write_index + RECORD_BITS'(push);
         read_index   <= read_index + RECORD_BITS'(pop);

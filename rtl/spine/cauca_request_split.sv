@@ -30,10 +30,9 @@ module cauca_request_split
   // ---------------------------------------------------------------------------
   // Input skid
   // ---------------------------------------------------------------------------
-  // Each skid entry drains to its own slice queue, and only an older entry
-  // for the same slice can hold it back. A request for a blocked slice must
-  // never keep a request for another slice from that slice, because the
-  // other slice may need it handed over before it can end an install.
+  // Each entry drains to its own slice queue, behind only an older entry for
+  // the same slice. A blocked slice must not hold back requests for another
+  // slice, which may need them handed over to end an install.
   logic [1:0]               skid_valid;
   logic [1:0]               skid_valid_next;
   logic                     skid_older;
