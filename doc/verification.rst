@@ -157,8 +157,9 @@ The runs of the slice bench are listed below.
                      offered through reset is taken in the first cycle
                      ``req_ready`` is high, at most 12 cycles after reset
    ``review``        reads waiting on the lane across the install of their page;   R1, R2, R3, R4,
-                     chains 40, 2, 41 and 0, 40 to 44, 1 and a descending page;    cases a and b
-                     a read raced against a line's last beat at eight offsets
+                     chains 40, 2, 41 and 0, 40 to 44, 1, and a descending chain   cases a and b
+                     of 56 waiters, each first waiter within 6 cycles; a read
+                     raced against a line's last beat at eight offsets
                      (same line, line 9 behind line 5, a line without waiter);
                      reads around the end of an install at six offsets
    ``merge_rate``    32 waiters of page P on even lines, then the odd lines        4.4, case d
@@ -224,13 +225,13 @@ The runs of the top bench are listed below.
    ``table_full``    24 misses to one slice with installs flowing, for each        3.2, 6.2
                      slice; then 80 reads that empty one slice's waiter pool
    ``reset``         reset at fill beat 100, during an install with ``reg_req``    8, R6, R8
-                     held through its end, and at four random points; a request
+                     held through its end, and at three random points; a request
                      taken in the first cycle ``req_ready`` is high, within 12
                      cycles, and a register access right after
    ``install_end``   requests to a page queued in the spine while its last         6.2, case b
                      install beat is taken, at eight offsets over all slices;
                      random installs racing reads of the same pages
-   ``backpressure``  2,700 random requests with every link held back at random     every link
+   ``backpressure``  1,200 random requests with every link held back at random     every link
    ``random``        random requests with bad ones and 10% errored pages, window   mixed
                      changes and ``STATUS`` clears between phases
    ================  ============================================================  ==================

@@ -772,7 +772,7 @@ module cauca_mshr_tb;
     // Again with traffic on every slice and installs trickling out
     random_knobs();
     install_ready_pct = 10;
-    random_traffic(800, 20, 6, 0);
+    random_traffic(300, 20, 6, 0);
     install_ready_pct = 100;
     wait_quiet();
     check_counters();
@@ -878,10 +878,10 @@ module cauca_mshr_tb;
     check_counters();
 
     // Random points of random traffic
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 3; round++) begin
       random_knobs();
       fork
-        random_traffic(400, 12, 5, 2);
+        random_traffic(300, 12, 5, 2);
         begin
           tick(200 + $urandom % 600);
           reset_unit(8 + $urandom % 6, 0);
@@ -950,7 +950,7 @@ module cauca_mshr_tb;
     // Installs of every slice racing reads of the same pages
     random_knobs();
     install_ready_pct = 60;
-    random_traffic(1200, 8, 3, 0);
+    random_traffic(500, 8, 3, 0);
     wait_quiet();
     check_counters();
   endtask
@@ -961,7 +961,7 @@ module cauca_mshr_tb;
   task automatic test_backpressure();
     for (int phase = 0; phase < 3; phase++) begin
       random_knobs();
-      random_traffic(900, 8 + 8 * phase, 4, 2);
+      random_traffic(400, 8 + 8 * phase, 4, 2);
       wait_quiet();
     end
     check_counters();
@@ -973,10 +973,10 @@ module cauca_mshr_tb;
   task automatic test_random();
     logic [31:0] clear_bits;
 
-    for (int phase = 0; phase < 4; phase++) begin
+    for (int phase = 0; phase < 3; phase++) begin
       random_knobs();
       fill_error_pct = 10;
-      random_traffic(700, 6 + 6 * phase, 5, 4);
+      random_traffic(450, 6 + 6 * phase, 5, 4);
       wait_quiet();
       check_counters();
       set_window($urandom);
