@@ -117,11 +117,20 @@ answered, and the tag does not tell their responses apart.
 3.2 Acceptance
 --------------
 
-The top accepts at most one request a cycle. Each slice has a two-entry queue
-in the spine. When the queue of the addressed slice is full, ``req_ready`` is
-low for every request, so one slice held back stops the request port. A slice
-holds its own ``req_ready`` low while its miss table has no free entry, its
-waiter pool is empty or its insert logic is busy.
+The top accepts at most one request a cycle into a two-entry input buffer,
+and ``req_ready`` is low while that buffer is full. Each entry drains into a
+two-entry queue of its own slice, so a request for another slice may pass a
+request that waits for a full queue. Order is kept per slice. One slice held
+back stops the request port only once both buffer entries wait for it.
+
+A slice keeps a reserve of four miss-table entries and four waiters. It holds
+its ``req_ready`` low while fewer than four entries or four waiters are free,
+or while its insert logic is busy. While an installed page waits for
+``install_done`` (section 6.2), the reserve may be used, so the requests that
+the spine holds for the slice at that time are always accepted. A slice
+starts the next install only once its reserve is whole again. Outside an
+install, a slice therefore holds at most ``MISS_ENTRIES - 4`` pages that are
+waiting for or receiving their fill.
 
 3.3 Outcome of a request
 ------------------------
@@ -141,9 +150,12 @@ compared with the miss table of its slice.
    ================  =====================================================  ===================================
 
 A miss becomes the first waiter of its page. A merged request waits until its
-line is valid and is then replayed from the staging banks. A page counts as
-matching from the cycle after its allocation until it is released
-(section 6.3), so no page is ever fetched twice while an entry holds it.
+line is valid and is then replayed from the staging banks. A page is held by
+its miss-table entry until its last fill beat and by its page slot from then
+on, so a slice holds up to ``MISS_ENTRIES`` pages waiting for or receiving
+their fill and up to ``PAGE_SLOTS`` staged pages. A page counts as matching
+from the cycle after its allocation until it is released (section 6.3), so no
+page is ever fetched twice while it is held.
 
 4. Responses
 ============
@@ -215,8 +227,9 @@ at ``fetch``, with 256 beats for each page and no tag. Beat ``n`` of a page
 The spine passes each page to the slice that issued its fetch.
 
 A slice takes a free page slot at the first beat of a page. While it has no
-free slot, ``fill_ready`` is low, and the fill link stops for every slice
-until a slot is free. The beats of one page are never interleaved with those
+free slot, the fill link stops for every slice until a slot is free. The
+slice's input buffer may take up to two beats of such a page before its
+``fill_ready`` falls. The beats of one page are never interleaved with those
 of another.
 
 5.3 Fill errors and page abort
@@ -249,9 +262,12 @@ among slices with a page ready.
 
 The top reports to the slice, on its ``install_done`` input, when the east
 link has accepted the page's last beat and every request accepted at ``req``
-for that slice before that cycle has been passed to the slice. A request that
-reaches the slice before ``install_done`` still matches the page and is served
-from the staging banks.
+for that slice in or before that cycle has been passed to the slice. From the
+cycle in which the spine takes the slice's last install beat until the east
+link accepts it, the spine passes the slice no new request, so at most four
+requests are passed while the slice waits for ``install_done``. A request
+accepted at the slice's ``req`` in or before the cycle of ``install_done``
+still matches the page and is served from the staging banks.
 
 A read of page P presented at ``req`` after the last install beat of P was
 accepted must result from a DRAM-cache lookup made after that acceptance. Such
@@ -268,9 +284,12 @@ page always returns the page's data.
 6.4 Release of an aborted page
 ------------------------------
 
-An aborted page stops matching once its 256th beat is accepted. Its entry and
-slot are freed when its chain is empty and every read that matched it has
-sent its fourth beat.
+An aborted page stops matching once its 256th beat is accepted and every
+request accepted before that beat has been compared. Its entry and slot are
+freed when its chain is empty, no insert into its chain is pending and every
+read that matched it has sent its fourth beat. A request that is accepted
+before the 256th beat but compared after it is answered either with an error
+line or as a new miss.
 
 7. Register port
 ================
@@ -303,7 +322,8 @@ A read of an address not listed returns zero, and a write to it is ignored.
    0x10-0x2F    EVENT     RO      0x0000_0000  counter of event ``e`` of slice ``s`` at ``0x10 + 8s + e``
    ===========  ========  ======  ===========  ==============================================
 
-The event counters are 32 bits wide and wrap. Their events are listed below,
+Bits 31:8 of ``WINDOW`` read as zero and ignore writes. The event counters
+are 32 bits wide and wrap. Their events are listed below,
 each counted once in the cycle it occurs. Address ``0x10 + 8s + 7`` reads
 zero.
 
@@ -330,8 +350,8 @@ eight cycles. A reset discards every outstanding miss, waiter, staged page
 and response. Every output valid and ``reg_ack`` are low during reset.
 ``req_ready`` and ``fill_ready`` stay low, and no register access starts,
 until every slice has left reset, at most twelve cycles after ``rst_n`` is
-sampled high. A transfer offered in the first cycle in which a ready is high
-is accepted.
+sampled high (five in this design). Reset ends in the first cycle in which
+``req_ready`` is high. A transfer offered in that cycle is accepted.
 
 Because fills carry no tag, the unit relies on its neighbours when it is reset
 alone:
