@@ -154,8 +154,10 @@ line is valid and is then replayed from the staging banks. A page is held by
 its miss-table entry until its last fill beat and by its page slot from then
 on, so a slice holds up to ``MISS_ENTRIES`` pages waiting for or receiving
 their fill and up to ``PAGE_SLOTS`` staged pages. A page counts as matching
-from the cycle after its allocation until it is released (section 6.3), so no
-page is ever fetched twice while it is held.
+from the cycle after its allocation until it stops matching (section 6.3), so
+no page is fetched again while it matches. After ``install_done`` a new miss
+may allocate a second entry for the page while the first still waits for its
+reads, and the two never match at once.
 
 4. Responses
 ============
