@@ -378,8 +378,8 @@ low, and readies may rise in the cycle after ``rst_n`` is sampled high.
    ==================  ===  =====  =================================================================
    Port                Dir  Width  Function
    ==================  ===  =====  =================================================================
-   ``rsp_*``           out  1     one lane: ``rsp_data[127:0]``, ``rsp_tag[15:0]``
-   ``install_done``    in   1      one-cycle pulse, section 6.2; requests accepted up to that cycle still match
+   ``rsp_*``           out  1      one lane: ``rsp_data[127:0]``, ``rsp_tag[15:0]``
+   ``install_done``    in   1      one-cycle pulse, section 6.2
    ``cfg_window``      in   8      the ``WINDOW`` register
    ``evt_request``     out  1      event 0 of section 7.2, a one-cycle pulse
    ``evt_miss``        out  1      event 1

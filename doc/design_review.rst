@@ -1,0 +1,116 @@
+===============================
+Cauca-MSHR design review
+===============================
+
+The plan was reviewed before design work by reading concrete cases through
+it: area and pin counts against the floorplan, timing budgets, clock and
+power plans, and the design's own hazards. A second reading of the plan added
+four cases, and the two protocol models and the benches added more. Each
+finding below names the failing case, its severity, the fix taken, and the
+bench run or model that covers it. Bench runs are named as
+``slice:RUN`` or ``top:RUN`` after the verification document, and model
+switches as ``model:SWITCH`` after the protocol model document.
+
+1. Plan review
+==============
+
+The findings on the first plan are listed below.
+
+.. table:: Findings on the first plan
+
+   ====  ==============================================  ========  ==============================================  ==============================
+   Id    Failing case                                    Severity  Fix                                             Covered by
+   ====  ==============================================  ========  ==============================================  ==============================
+   R1    A staged or replayed read of page P waits on    Serious   Per-entry count of accepted, unfinished reads.  ``slice:review``,
+         the lane while P's install ends. The slot is              Entry and slot are freed only when the chain    ``slice:stress``,
+         freed and refilled by page Q, and the read                is empty and the count is zero.                 ``model:RELEASE_ON_COUNT``
+         returns Q's data with P's tag.
+   R2    A merge is compared in the cycle of its line's  Serious   The line counts as valid from the cycle its     ``slice:review``
+         fourth beat and misses the only walk for that             last beat is accepted, the bank scheduler
+         line. It is never answered, the slot is never             orders the read after the write, and the
+         freed and the fill link stops.                            insert checks the valid bit again.
+   R3    Chain 40, 2, 41: replaying the middle waiter    Serious   Chains in fill order, replayed only from the    ``slice:review``
+         needs a relink that the single macro port                 head, which lives in flops. No waiter is
+         cannot make during a walk.                                unlinked from the middle.
+   R4    Reads of lines 0, 40 to 44 and 1: line 1's      Serious   Insert in rank order (line minus first line,    ``slice:review``,
+         waiter is answered about 11 cycles after its              modulo 64) and replay from the head.            ``slice:latency``
+         line, beyond the 6-cycle target.
+   R5    A fill error at beat 10 frees entry and slot,   Serious   The page is marked aborted, its remaining       ``slice:fill_error``,
+         and beats 11 to 255 are taken as the next                 beats are accepted and dropped, and entry and   ``slice:stress +errors``
+         page's data.                                              slot are freed after the 256th beat and the
+                                                                   last error answer.
+   R6    A reset during beat 100 of page A leaves the    Serious   The flash controller's fetch and fill state is  ``slice:reset``, ``top:reset``
+         flash controller sending A's last 156 beats as            reset with the unit, and the neighbours drop
+         the next page.                                            transfers in flight (interface, section 8).
+   R7    After the late change a poisoned line escapes   Serious   Every read of a poisoned line returns           ``slice:fill_error`` for the
+         through a staged read, and a spine that ties              ``rsp_err``. The spine carries each slice's     frozen error path. Poison is
+         ``install_poison`` to 0 hides poisoned                    ``install_poison`` and ``rsp_err`` through its  tested with the late change.
+         installs.                                                 merges.
+   R8    A request in the first cycle after reset        Minor     Every top-level ready and every spine ready     ``top:reset``
+         enters a spine queue whose slice is still in              toward a slice stays low until the last slice
+         reset.                                                    has left reset.
+   R9    A 90 x 144 um slice cannot reach 56%            Serious   Outline derived from the measured cell area at  ``make check-floorplan``
+         utilization.                                              56% (implementation chapter).
+   R10   The 26,000-cell estimate is not tied to the     Serious   Cells counted at the first synthesis and        record of the first synthesis
+         storage.                                                  ``MISS_ENTRIES`` set from that count. The       in runs/
+                                                                   slice is never padded.
+   R11   The north pin field does not need a 60 um       Minor     Spine of about 45 um, from 735 pins on M5 and   top floorplan
+         spine.                                                    M7.
+   R12   167 install pins overfill a 10 um channel on    Minor     East pins on M4 and M6.                         top floorplan
+         M4 alone.
+   ====  ==============================================  ========  ==============================================  ==============================
+
+2. Second reading of the plan
+=============================
+
+Four further cases were found by reading the plan. Each held for the plan as
+written and is closed as listed below.
+
+.. table:: Cases from the second reading
+
+   ====  ==============================================  ========  ==============================================  ==============================
+   Id    Failing case                                    Severity  Fix                                             Covered by
+   ====  ==============================================  ========  ==============================================  ==============================
+   S1    The walker has read waiter A (line 5) before    Serious   Every write to the waiter whose word the        ``slice:review``,
+         line 5 lands. B (line 9) merges and writes                walker holds also updates the held copy, and    ``model:WALKER_BYPASS``,
+         A.next = B in the macro. A is replayed, the               an entry is not replayed while an insert into   ``model:WALKER_WAITS``
+         head moves to A's stale ``next`` and B is                 it is in flight.
+         lost.
+   S2    Page P's last install beat waits in the spine   Serious   ``install_done`` from the spine once the east   ``slice:review``,
+         while a read of P misses in the slice and                 port took the last beat and every earlier       ``top:install_end``,
+         fetches P again. The second install overwrites            request for the slice has reached it. The page  ``model:DONE_AFTER_QUEUE``,
+         a newer host write in the DRAM cache.                     matches until then (interface, section 6.2).    ``model:DONE_AFTER_INGRESS``
+   S3    An aborted page has one waiter left. A read     Serious   An aborted page stops matching after its 256th  ``slice:fill_error``,
+         matches it, the last error answer ends, the               beat and is freed only with no matched          ``model:RELEASE_SEES_MATCH``,
+         entry is freed, and the read is linked to a               request, pending insert or slot read left       ``model:RELEASE_SEES_INSERT``
+         freed entry.                                              (interface, section 6.4).
+   S4    32 waiters on even lines, then merges of the    Serious   Each waiter's entry, line and last-of-line bit  ``slice:merge_rate``
+         odd lines. A walk through the macro for each              are kept in flops, the predecessor is found by
+         insert needs about 1,000 reads against 124                a parallel compare, and an insert takes at
+         cycles, and the lane runs empty.                          most three macro cycles.
+   ====  ==============================================  ========  ==============================================  ==============================
+
+3. Findings of the models and benches
+=====================================
+
+The protocol models and the benches found the faults below in the settled
+plan or the first RTL.
+
+.. table:: Findings of the models and benches
+
+   ====  ==============================================  ========  ==============================================  ==============================
+   Id    Failing case                                    Severity  Fix                                             Covered by
+   ====  ==============================================  ========  ==============================================  ==============================
+   M1    A merge and the miss of the cycle before pick   Serious   The predecessor is chosen from the waiter       ``model:SELECT_IN_INSERT``,
+         their order at compare time, before the miss's            flops in the first cycle of the insert.         ``slice:review``
+         flops are set, so the second request is
+         replayed first.
+   M2    Slice k has a page waiting for                  Serious   The spine's input buffer drains per slice and   ``top:table_full``
+         ``install_done`` and a full table. An older               passes no new request while the slice's last
+         request for slice k waits in the spine, so                install beat waits. The slice keeps four
+         ``install_done`` never comes and the fill link            entries and four waiters for the requests
+         stops.                                                    queued ahead of an install's end.
+   M3    After ``install_done`` and an eviction, a new   Minor     None needed. The interface states that the two  protocol model (passes)
+         miss allocates a second entry for the page                entries never match at once.
+         while the first still drains its reads.
+   ====  ==============================================  ========  ==============================================  ==============================
