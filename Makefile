@@ -84,7 +84,7 @@ $(BUILD)/3_1_global_place.odb: $(STAMP)/global_place.sha256
 	$(RUN_OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOG)/3_1_global_place.log | { grep -E '^(Scan|Error)' || true; }
 
 $(BUILD)/3_place.odb: $(STAMP)/place.sha256
-	$(RUN_OPENROAD) flow/place.tcl 2>&1 | tee $(LOG)/3_place.log | { grep -E '^(total|area|Error)' || true; }
+	$(RUN_OPENROAD) flow/place.tcl 2>&1 | tee $(LOG)/3_place.log | { grep -E '^(total|area|utilization|Error)' || true; }
 	@head -3 $(BUILD)/reports/place_timing.txt
 
 # ------------------------------------------------------------------------------

@@ -122,7 +122,18 @@ proc report_cells {report} {
         puts $channel [format "%-20s %8d %6.1f%%" $vt [dict get $by_vt $vt] [expr {100.0 * [dict get $by_vt $vt] / $total}]]
     }
     puts $channel [format "%-20s %8d" total $total]
+    set block      [ord::get_db_block]
+    set core       [$block getCoreArea]
+    set core_area  [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+        }
+    }
     puts $channel [format "%-20s %8.1f um2" area $area]
+    puts $channel [format "%-20s %8.1f %%" utilization [expr {100.0 * $area / ($core_area - $macro_area)}]]
     close $channel
     puts [read [set channel [open $report]]]
     close $channel

@@ -7,6 +7,11 @@ read_constraints constraints/$level.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 
+# The placer keeps the buffers of its own timing repair. A fanout limit
+# makes that repair build trees on high-fanout nets such as scan_en, where
+# slew repair alone strings the buffers into one long chain.
+set_max_fanout $max_fanout [current_design]
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------

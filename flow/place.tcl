@@ -10,10 +10,12 @@ set_dont_use $dont_use
 # ------------------------------------------------------------------------------
 # Repair and legalization
 # ------------------------------------------------------------------------------
+set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 1.0 $tie_low_pin
 repair_tie_fanout -separation 1.0 $tie_high_pin
+repair_timing -setup -setup_margin $setup_margin
 
 detailed_placement
 optimize_mirroring

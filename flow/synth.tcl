@@ -85,7 +85,10 @@ puts $constraints "set_driving_cell $port_buffer"
 puts $constraints "set_load 3.9"
 close $constraints
 
-abc -D $synth_period_ps -constr $build/abc.constr -liberty $logic_lib {*}$dont_use_args
+# The stock ORFS delay script, used where it lies, gave the slice 250 ps more
+# slack at synthesis than ABC's default mapping, for 7% more cell area.
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script -D $synth_period_ps \
+    -constr $build/abc.constr -liberty $logic_lib {*}$dont_use_args
 setundef -zero
 splitnets
 opt_clean -purge
