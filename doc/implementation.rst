@@ -1,0 +1,383 @@
+==============================
+Cauca-MSHR implementation
+==============================
+
+The slice ``cauca_slice`` is a tall block with its nine SRAM macros in three
+columns on the side away from its pins, and all 583 of its pins on the edge
+that faces the spine. It is hardened once and placed four times, R0 east of
+the spine and MY west of it. The spine is the top level ``cauca_mshr``. The
+flow is the project's own Yosys and OpenROAD Tcl in ``flow/``, driven by the
+Makefile, with the constraints of both levels in ``constraints/``.
+
+Figures that rest on the SRAM macros' typical-only timing views are
+estimates.
+
+1. Slice floorplan
+==================
+
+1.1 Outline
+-----------
+
+The outline is set from the synthesized cell area at 56% utilization, which
+is standard-cell area over core area less macro area, with fill and decap
+excluded. Synthesis buffers are removed before the count, because placement
+repairs the nets that need them, and each flop is counted at the size of the
+scan flop that replaces it. The core is 1.6 times as tall as it is wide, and
+a margin of four rows surrounds it. The derivation is listed below.
+
+.. table:: Outline derivation
+
+   ===================================  ================  ==============================================
+   Item                                 Value             Derivation
+   ===================================  ================  ==============================================
+   Standard-cell area                   3,361 um2         synthesized netlist, 4,347 flops as SDFHx1
+   Macro area                           5,706 um2         8 x 16.72 x 42.0 um plus 14.63 x 6.0 um
+   Core area                            11,708 um2        3,361 / 0.56 + 5,706
+   Core                                 85.59 x 136.89    width sqrt(11,708 / 1.6), height 1.6 x width
+   Core margin                          1.08 um           four rows, on every side
+   Die                                  87.750 x 139.050  rounded up to sites (0.054 um) and rows (0.270 um)
+   ===================================  ================  ==============================================
+
+The floorplan stage computes the outline while ``die_size`` in
+``flow/cauca_slice.tcl`` is empty. At RTL freeze the die is written there and
+stays fixed from then on.
+
+The measured slice comes close to the planned 26,000 cells, so the planned
+macro arrangement holds. A column of three staging macros needs
+3 x 42.0 + 2 x 1.2 = 128.4 um, which fits the 136.9 um core. Below about
+2,600 um2 of cells, a 56% core at 1.6:1 would be under 128.4 um tall, and the
+macros would have to be arranged again.
+
+1.2 Macros
+----------
+
+The eight staging macros stand in three columns against the core's right
+edge, in R0, so that their pins (all on their left edge, on M4) face the spine
+edge. Each column has an 8 um channel on its pin side, which carries the
+address, write data and read data of its macros, and the three 128-bit bank
+streams cross the columns on M5 and M6, which the macros leave free. The
+columns are filled from the bottom with a gap of 1.2 um. The placement is
+listed below, from the pins outward.
+
+.. table:: Macro columns (bottom to top)
+
+   ========  ============  ===========================================================
+   Column    Left edge     Macros
+   ========  ============  ===========================================================
+   Inner     20.466 um     bank 0 low, bank 0 high, waiter macro
+   Middle    45.198 um     bank 1 low, bank 1 high, bank 2 low
+   Outer     69.930 um     bank 3 low, bank 3 high, bank 2 high
+   ========  ============  ===========================================================
+
+The two-high column is the one nearest the pins, so that the room above it
+joins the logic strip on the pin side. The waiter macro sits on top of that
+column with its pins on the same line as the staging macros' pins. The placer
+puts the miss table in that corner, next to the request pins at the top of
+the edge, and the waiter store's flops in the strip below it, which keeps the
+chain walker's loop from the waiter macro's read data back to its address
+short.
+
+The three columns and their channels take 3 x (16.72 + 8.0) = 74.2 um of the
+85.6 um core width, which leaves a strip of about 11 um on the pin side for
+the boundary registers. Rows stop 0.5 um to the left and right of each macro
+and one row above and below it.
+
+1.3 Spare room for the late change
+----------------------------------
+
+The late change adds 256 poison flops (93 um2 as SDFHx1) and about as much
+logic for their write and read selects. At the placement density of 0.75
+they need about 250 um2. A soft placement blockage of 8 x 30 um in the channel
+in front of the middle column, halfway up the core, keeps global placement
+out of that room, beside the banks and the valid bits. Buffers and the ECO's
+legalization can still use it.
+
+1.4 Pins
+--------
+
+Every pin lies on the left edge, in one bottom-to-top order, so that the
+MY copies west of the spine see the same order. The pins are spread evenly
+over the edge between 1 um above the core's bottom and 1 um below its top,
+about 0.23 um apart, and they alternate between M4 and M6, so that each layer
+has a pin every 0.46 um (9.6 M4 tracks, 7.2 M6 tracks). An M6 pin that would
+land on an M6 supply strap moves to M4. The groups are listed below, bottom
+first.
+
+.. table:: Pin order on the spine edge
+
+   =========================================================  =====  ==================================
+   Ports                                                      Pins   Placed beside
+   =========================================================  =====  ==================================
+   ``scan_en``, ``scan_in``, ``scan_out``                      17    the top's scan pins (south)
+   ``fill_*``                                                  131   the fill engine and bank writes
+   ``install_*``, ``install_done``                             168   the install streamer
+   ``clk``, ``rst_n``                                          2     the middle of the edge
+   ``rsp_*``                                                   148   the response path
+   ``evt_*``, ``cfg_window``                                   15    the miss table
+   ``fetch_*``                                                 36    the miss table and fetch queue
+   ``req_*``                                                   66    the request buffer (north)
+   =========================================================  =====  ==================================
+
+1.5 Rows and taps
+-----------------
+
+Tracks follow the kit's ``make_tracks.tcl``. Tap cells
+(``TAPCELL_ASAP7_75t_L``) are placed 25 um apart in every row and at both ends
+of every row segment, which covers the short segments in the channels and
+beside the waiter macro. The placed slice meets the kit's rule of a tap
+within 30 um along both wells of every cell.
+
+2. Power grid
+=============
+
+The slice grid has M1 and M2 rails on the cell rows, M5 vertical and M6
+horizontal straps, and its supply pins are the M6 straps. The straps run over
+the macros, and each SRAM's M4 supply bars are joined to the M5 straps that
+cross them. The grid is listed below.
+
+.. table:: Slice grid
+
+   =======  ==========  =========  ========  =======  =========================
+   Layer    Direction   Width      Spacing   Pitch    Offset from the core edge
+   =======  ==========  =========  ========  =======  =========================
+   M1, M2   rails       0.018 um             0.54 um  0
+   M5       vertical    0.120 um   0.072 um  5.4 um   0.300 um
+   M6       horizontal  0.288 um   0.096 um  5.4 um   0.513 um
+   =======  ==========  =========  ========  =======  =========================
+
+The 3% static drop is shared: 1.5% in the slice and 1.5% in the top grid. The
+top adds M7 straps joined to the slices' M6 pins, with a cut pitch of
+0.34 x 0.08 um between M6 and M7 to keep the V6 spacing, and an M8 and M9
+mesh over the die.
+
+3. Clocking and scan
+====================
+
+``clk`` enters at the middle of the pin edge. Every register behind an enable
+is clocked through the ASAP7 clock gate ``ICGx1`` in the RTL's wrapper (110 in
+the slice), whose test enable is ``scan_en``.
+
+Synthesis maps every flop to ``DFFHQNx1``, ``x2`` or ``x3`` and never to
+``DFFHQx4``, which has no scan twin. The scan stage rebuilds each one as the
+``SDFHx1``, ``x2`` or ``x3`` of the same drive, under the same name and on the
+same nets, with ``SE`` on ``scan_en``. After global placement the flops are
+stitched into eight chains by location. The core is cut into eight horizontal
+bands of equal flop count, and each chain runs outward along the lower half of
+its band and back along the upper half, so that it starts and ends near the
+pin edge. ``SDFH`` has only an inverting output, so a bit is inverted once at
+every flop it passes. No chain ends on a synchronizer's first stage.
+
+The chain map is written to ``build/<level>/scan_chains.txt``, one line for
+each flop with its chain, its position from ``scan_in`` (position 0) and its
+instance name. The top's chains 0 to 7 hold the spine's flops, and chains 8
+to 39 pass through to the slices in the RTL.
+
+4. Constraints
+==============
+
+4.1 Modes
+---------
+
+Both levels have one SDC each, ``constraints/cauca_slice.sdc`` and
+``constraints/cauca_mshr.sdc``, in ps and fF. The mode is taken from the Tcl
+or environment variable ``MODE`` and is ``func`` when neither is set. The
+modes are listed below.
+
+.. table:: Modes
+
+   =======  ========  =================================================
+   Mode     Period    Case analysis
+   =======  ========  =================================================
+   func     1000 ps   none, ``scan_en`` is timed like a data input
+   shift    10000 ps  ``scan_en`` held at 1
+   =======  ========  =================================================
+
+Both modes have a setup uncertainty of 30 ps and a hold uncertainty of 8 ps,
+derates of 5% early and late on cells and nets, and 10% on the SRAM macros,
+whose views exist at the typical point only. Every input is driven by
+``BUFx2_ASAP7_75t_L``, the clock too, and every output drives 10 fF. Port
+delays count from the mean clock arrival at the registers
+(``at_mean_arrival`` from the sign-off tool's ``sdc.tcl``), which is the clock
+source before the tree is built.
+
+The flow reads the SDC in mode ``func``. ``scan_en`` is then a timed input,
+so the shift paths get hold repair with the functional ones. Shift mode is not
+checked inside the flow, because OpenSTA passes no rising edge through an
+ICG whose ``SE`` is held at 1 and leaves every gated register untimed.
+
+4.2 Top-level budgets
+---------------------
+
+The top's ports take the specification's budgets, as external delays with a
+``-min`` of 0. They are listed below.
+
+.. table:: Top-level port budgets
+
+   ==================  ======  ========================================================
+   Link                Edge    External delay
+   ==================  ======  ========================================================
+   ``req_*``           North   400 ps
+   ``rsp_*``           North   450 ps
+   ``reg_*``           North   500 ps
+   ``fill_*``          South   550 ps
+   ``fetch_*``         South   550 ps
+   ``install_*``       East    500 ps
+   ``scan_*``          South   20% of the period, for the tester
+   ``rst_n``           North   asynchronous, bounded at 1000 ps to the synchronizer
+   ==================  ======  ========================================================
+
+4.3 Slice port budgets
+----------------------
+
+Every slice port is registered inside the slice, and the top floorplan
+places the spine flop of each slice link in the half of the spine column next
+to that slice, so every path between them runs from one flop to one flop. The
+external delay of a slice port is the spine's part of that cycle, and the
+slice keeps the rest less the setup uncertainty. The spine's part is derived
+from the top floorplan below.
+
+.. table:: Spine side of a slice link
+
+   ======================================  =========  ============================================================
+   Item                                    Value      Derivation
+   ======================================  =========  ============================================================
+   Spine flop clock to output               80 ps     ``SDFHx1`` at SS with the 5% derate, as placed in the slice
+   Route from the spine flop to the pin    200 um     45 um across the spine column, up to 150 um along it
+   Buffered route delay                     90 ps     0.45 ps/um on M4 to M6 at SS, from the kit's layer RC and a
+                                                      ``BUFx4`` every 100 um
+   Clock skew, spine flop to slice flop     30 ps     the top tree balanced to the slice view's insertion delay
+   Sum                                     200 ps
+   Budget                                  300 ps     the sum plus 100 ps for the spine's own select logic
+   ======================================  =========  ============================================================
+
+The top die for that floorplan is about 2 x 87.75 + 45 = 221 um wide and
+2 x 139.05 + 10 = 288 um tall, with a 10 um channel between the north and
+south slices. The budgets of every slice port are listed below. An output's
+budget holds the spine's route, setup and skew in the same way.
+
+.. table:: Slice port budgets
+
+   ============================================================================  =====  ==========  ==========================================================
+   Ports                                                                         Dir    External    Reason
+   ============================================================================  =====  ==========  ==========================================================
+   ``req_valid``, ``req_data``                                                   in     300 ps      from the spine's request queue for this slice
+   ``req_ready``                                                                 out    300 ps      to the same queue
+   ``rsp_valid``, ``rsp_data``, ``rsp_err``, ``rsp_tag``, ``rsp_last``           out    300 ps      to the spine's response register of this lane
+   ``rsp_ready``                                                                 in     300 ps      from the response register
+   ``fetch_valid``, ``fetch_data``                                               out    300 ps      to the fetch merge
+   ``fetch_ready``                                                               in     300 ps      from the fetch merge
+   ``fill_valid``, ``fill_data``, ``fill_err``                                   in     300 ps      from the fill route register
+   ``fill_ready``                                                                out    300 ps      to the fill route
+   ``install_valid``, ``install_data``, ``install_poison``, ``install_addr``     out    300 ps      to the install merge
+   ``install_ready``, ``install_done``                                           in     300 ps      from the install merge
+   ``cfg_window``                                                                in     300 ps      from the ``WINDOW`` register
+   ``evt_*``                                                                     out    300 ps      to the event counters
+   ``rst_n``                                                                     in     250 ps      from the reset pipeline flop beside the slice, leaving
+                                                                                                    720 ps for the reset fan-out to about 4,300 flops
+   ``scan_en``                                                                   in     500 ps      the top's 200 ps plus the spine's fan-out to four slices
+   ``scan_in``                                                                   in     40% of T    the tester's 20% at the top plus the route through the
+                                                                                                    spine, with T the mode's period
+   ``scan_out``                                                                  out    40% of T    as for ``scan_in``
+   ============================================================================  =====  ==========  ==========================================================
+
+A flat timing run across both levels with extracted parasitics confirms the
+budgets once both are routed.
+
+5. Flow
+=======
+
+5.1 Stages
+----------
+
+``make`` runs the flow for ``LEVEL`` (``cauca_slice`` by default) and writes
+every output under ``build/<level>/``. Each stage is one script that reads
+the previous stage's database and writes its own. The stages are listed
+below.
+
+.. table:: Stages
+
+   =====================  ==========================  =====================================================  ========================
+   Target                 Script                      Work                                                   Writes
+   =====================  ==========================  =====================================================  ========================
+   ``synth``              ``synth.tcl`` (Yosys)       elaboration with ``read_slang``, LVT mapping           ``1_synth.v``
+   ``floorplan``          ``floorplan.tcl``           outline, tracks, macros, spare room, pins, taps        ``2_1_floorplan.odb``
+   ``scan``               ``scan_insert.tcl``         plain flops rebuilt as scan flops                      ``2_2_scan.odb``
+   ``pdn``                ``pdn.tcl``                 power grid, SRAM supply joins                          ``2_3_pdn.odb``
+   ``global_place``       ``global_place.tcl``        timing-driven global placement, chain stitching        ``3_1_global_place.odb``,
+                                                                                                             ``scan_chains.txt``
+   ``place``              ``place.tcl``               design and setup repair, detailed placement, reports   ``3_place.odb``,
+                                                                                                             ``3_place.def``
+   =====================  ==========================  =====================================================  ========================
+
+``flow/platform.tcl`` names the kit's files where they lie in
+``$FLOW_HOME/platforms/asap7``, and ``flow/<level>.tcl`` holds the settings of
+a level, arranged by stage. Every OpenROAD stage runs on 8 threads and loads
+the SS and FF views. A stage reruns when the SHA-256 of its inputs changes
+(its script, the settings, the SDC, the previous stage's output, the RTL for
+synthesis and the tool's version), never because of a file date. ``make
+ci-place`` runs the slice through global placement in about seven minutes on
+8 threads, and ``make image`` draws the placed slice into
+``doc/images/cauca_slice_place.png``.
+
+5.2 Checks
+----------
+
+The flow stops with an error on each of the faults below, and each check was
+seen to fail on a planted fault.
+
+.. table:: Checks of the flow
+
+   ==========================================  ==========================  ============================================
+   Fault                                       Stages                      Check
+   ==========================================  ==========================  ============================================
+   SDC name that matches nothing               floorplan, placement        any OpenSTA warning while the SDC is read
+   Unconstrained endpoint or port              floorplan, placement        ``check_setup -verbose``, unconstrained paths
+   Macro unplaced or off the grid              floorplan                   a check of every block instance
+   Macro outside the core or overlapping       floorplan                   ``place_macro`` and the same check
+   Supply pin off its supply net               pdn                         every supply pin, then ``check_power_grid``
+   Flop without a scan twin                    scan                        every ``DFF*`` left after the swap
+   SLVT above 32% of cells                     placement                   cell count by threshold voltage
+   ==========================================  ==========================  ============================================
+
+5.3 Synthesis
+-------------
+
+Yosys elaborates the RTL with ``read_slang``, flattens the slice, and keeps
+the slices of the top as black boxes without parameters. Flops are named after
+the register bit they hold (``splitnets`` and ``rename -wire`` before
+``dfflibmap``), so equivalence and the chain map find each register under its
+RTL name. Technology mapping uses LVT only, with the stock delay script
+``abc_speed.script`` of OpenROAD-flow-scripts, which gave 250 ps more slack at
+synthesis than ABC's default mapping for 7% more cell area. SLVT cells come
+only from setup repair. ABC fails on several Liberty files of one corner, so
+the LVT logic views are merged into one file in the build folder.
+
+The placed slice holds a fanout limit of 24 during repair, which the SDC does
+not carry. Without it the repair strings the 4,457 loads of ``scan_en`` into
+one chain of 40 buffers.
+
+6. Results at placement
+=======================
+
+The slice through placement gives the figures below, at SS with ideal
+clocks. Slack figures are estimates, because the SRAM paths rest on their
+typical views.
+
+.. table:: Slice at placement
+
+   ===================================  =============================================
+   Figure                               Value
+   ===================================  =============================================
+   Die                                  87.750 x 139.050 um
+   Standard cells                       24,226, of which 4,347 scan flops and 110 ICGs
+   Threshold voltage                    LVT 99.1%, SLVT 0.9%
+   Standard-cell area                   3,518 um2
+   Utilization                          58.5%
+   Worst setup slack (SS)               +12.8 ps
+   Total negative slack (SS)            0
+   Worst hold slack (FF, ideal clocks)  -9.8 ps, repaired after the clock tree
+   Scan chains                          8, of 543 to 544 flops
+   ===================================  =============================================
+
+Clock tree synthesis, routing, fill, the final views and the top's floorplan
+are not yet part of the flow.
