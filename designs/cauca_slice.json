@@ -5,17 +5,70 @@
     "rtl/lib/cauca_clock_gate.sv",
     "rtl/lib/cauca_sram_256x64.sv",
     "rtl/lib/cauca_sram_64x28.sv",
+    "rtl/slice/cauca_fifo.sv",
+    "rtl/slice/cauca_miss_table.sv",
+    "rtl/slice/cauca_fetch_queue.sv",
+    "rtl/slice/cauca_fill_engine.sv",
+    "rtl/slice/cauca_staging_banks.sv",
+    "rtl/slice/cauca_waiter_store.sv",
+    "rtl/slice/cauca_chain_walker.sv",
+    "rtl/slice/cauca_response.sv",
+    "rtl/slice/cauca_install.sv",
     "rtl/slice/cauca_slice.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": null,
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "cauca_slice_tb",
+    "files": [
+      "tb/cauca_ref_pkg.sv",
+      "tb/cauca_slice_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 6,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=stress +seed=1",
+      "+test=stress +seed=2 +errors",
+      "+test=table_full",
+      "+test=waiters_full",
+      "+test=slots_busy",
+      "+test=fill_error",
+      "+test=bad_request",
+      "+test=reset",
+      "+test=review",
+      "+test=merge_rate"
+    ]
+  },
   "spec": "doc/interface.rst",
-  "model": null,
-  "macros": ["fakeram_256x64", "fakeram7_64x28"],
+  "model": "tb/cauca_ref_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/cauca_slice.sdc"]},
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/cauca_slice.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
