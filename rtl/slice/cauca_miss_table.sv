@@ -70,8 +70,10 @@ module cauca_miss_table
   output logic [PAGE_SLOTS-1:0]                        slot_installable,
   output logic [PAGE_SLOTS-1:0][PAGE_BITS-1:0]         slot_page,
   input  logic                                         install_start,
+  input  logic [SLOT_BITS-1:0]                         install_start_slot,
   input  logic [SLOT_BITS-1:0]                         install_slot,
   input  logic                                         install_window,
+  output logic                                         reserve_whole,
   input  logic                                         close_start,
   output logic                                         close_busy,
 
@@ -81,11 +83,11 @@ module cauca_miss_table
   output logic                                         event_staged
 );
 
-  // Entries and waiters held back for the requests that the spine must pass
-  // before it can signal install_done (its two-entry queue and the request
-  // in transfer). Outside an install window req_ready falls while fewer
-  // remain, so a full table cannot hold back install_done.
-  localparam int RESERVE = 3;
+  // Entries and waiters held back for the requests that the spine passes
+  // while an installed page waits for install_done. Outside that window
+  // req_ready falls while fewer remain, so a full table cannot hold back
+  // install_done, and an install starts only with the reserve whole.
+  localparam int RESERVE = 4;
 
   // ===========================================================================
   // Request fields
@@ -333,7 +335,7 @@ module cauca_miss_table
             slot_installable[s] <= !fill_done_aborted;
             slot_finished[s]    <= fill_done_aborted;
           end
-          if (install_start && install_slot == SLOT_BITS'(s))
+          if (install_start && install_start_slot == SLOT_BITS'(s))
             slot_installable[s] <= 1'b0;
           if (close_complete && close_complete_slot == SLOT_BITS'(s)) begin
             slot_match[s]    <= 1'b0;
@@ -416,6 +418,7 @@ module cauca_miss_table
   assign request_need  = (ENTRY_BITS + 1)'(request_count) + (ENTRY_BITS + 1)'(request_push) + 1'b1
                        + (install_window ? '0 : (ENTRY_BITS + 1)'(RESERVE));
   assign request_allow = entries_free >= request_need && waiters_free >= 7'(request_need);
+  assign reserve_whole = entries_free >= (ENTRY_BITS + 1)'(RESERVE) && waiters_free >= 7'(RESERVE);
 
   always_ff @(posedge clk) begin
     if (!rst_n)

@@ -30,7 +30,7 @@ module cauca_response
   input  logic                             bank_grant,
   input  logic [BANKS-1:0][BEAT_BITS-1:0]  bank_data,
 
-  // Fourth beat of a slot read issued
+  // Fourth beat of a slot read sent
   output logic                             read_done,
   output logic [SLOT_BITS-1:0]             read_done_slot,
 
@@ -47,7 +47,7 @@ module cauca_response
 
   // Three lane entries cover the two cycles from a read to its pop
   localparam int LANE_DEPTH = 3;
-  localparam int LANE_BITS  = BEAT_BITS + TAG_BITS + 3;
+  localparam int LANE_BITS  = BEAT_BITS + TAG_BITS + SLOT_BITS + 3;
 
   // ===========================================================================
   // Job sources
@@ -161,8 +161,6 @@ module cauca_response
   assign bank_read      = current_valid && !current_err && credits != '0;
   assign bank_select    = current_line[1:0];
   assign bank_row       = {current_slot, current_line[LINE_BITS-1:2], current_beat};
-  assign read_done      = finish && !current_err;
-  assign read_done_slot = current_slot;
 
   // ===========================================================================
   // Read stage
@@ -172,6 +170,7 @@ module cauca_response
   logic                read_first;
   logic                read_last;
   logic [1:0]          read_bank;
+  logic [SLOT_BITS-1:0] read_slot;
   logic [TAG_BITS-1:0] read_tag;
 
   always_ff @(posedge clk) begin
@@ -195,6 +194,7 @@ module cauca_response
     read_first <= current_beat == 2'd0;
     read_last  <= current_beat == 2'd3;
     read_bank  <= current_line[1:0];
+    read_slot  <= current_slot;
     read_tag   <= current_tag;
   end
 
@@ -217,14 +217,15 @@ module cauca_response
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .push       (read_valid),
-    .push_data  ({read_beat, read_tag, read_err, read_first, read_last}),
+    .push_data  ({read_beat, read_tag, read_slot, read_err, read_first, read_last}),
     .pop        (lane_pop),
     .head_valid (rsp_valid),
     .head_data  (lane_head),
     .count      (unused_lane_count)
   );
 
-  assign {rsp_data, rsp_tag, rsp_err, lane_first, rsp_last} = lane_head;
+  assign {rsp_data, rsp_tag, read_done_slot, rsp_err, lane_first, rsp_last} = lane_head;
+  assign read_done   = lane_pop && rsp_last && !rsp_err;
   assign event_error = lane_pop && rsp_err && lane_first;
 
 endmodule

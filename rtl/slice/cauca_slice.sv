@@ -222,8 +222,10 @@ module cauca_slice
   logic                                       read_done;
   logic [SLOT_BITS-1:0]                       read_done_slot;
   logic                                       install_start;
+  logic [SLOT_BITS-1:0]                       install_start_slot;
   logic [SLOT_BITS-1:0]                       install_slot;
   logic                                       install_window;
+  logic                                       reserve_whole;
   logic                                       close_start;
 
   cauca_miss_table u_miss_table (
@@ -272,8 +274,10 @@ module cauca_slice
     .slot_installable    (slot_installable),
     .slot_page           (slot_page),
     .install_start       (install_start),
+    .install_start_slot  (install_start_slot),
     .install_slot        (install_slot),
     .install_window      (install_window),
+    .reserve_whole       (reserve_whole),
     .close_start         (close_start),
     .close_busy          (close_busy),
     .event_miss          (event_miss),
@@ -486,7 +490,9 @@ module cauca_slice
     .scan_en          (scan_en),
     .slot_installable (slot_installable),
     .slot_page        (slot_page),
+    .reserve_whole    (reserve_whole),
     .start            (install_start),
+    .start_slot       (install_start_slot),
     .slot             (install_slot),
     .bank_read        (install_read),
     .bank_select      (install_bank),
@@ -494,6 +500,7 @@ module cauca_slice
     .bank_grant       (install_grant),
     .bank_data        (bank_data),
     .done_pulse       (install_done_pulse),
+    .done_port        (install_done),
     .window           (install_window),
     .close_start      (close_start),
     .close_busy       (close_busy),
