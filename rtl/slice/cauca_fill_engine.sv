@@ -36,6 +36,7 @@ module cauca_fill_engine
   output logic [ENTRY_BITS-1:0]                      entry,
   output logic [SLOT_BITS-1:0]                       slot,
   output logic                                       abort,
+  output logic [ENTRY_BITS-1:0]                      abort_entry,
   output logic                                       done,
   output logic                                       done_aborted,
 
@@ -85,6 +86,7 @@ module cauca_fill_engine
   assign current_aborted = active && aborted;
 
   assign start_entry = order_entry;
+  assign abort_entry = current_entry;
   assign start_slot  = free_slot;
 
   // The first errored beat aborts the page; every later beat is dropped

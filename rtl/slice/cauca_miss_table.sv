@@ -48,6 +48,7 @@ module cauca_miss_table
   input  logic [ENTRY_BITS-1:0]                        fill_start_entry,
   input  logic [SLOT_BITS-1:0]                         fill_start_slot,
   input  logic                                         fill_abort,
+  input  logic [ENTRY_BITS-1:0]                        fill_abort_entry,
   input  logic [ENTRY_BITS-1:0]                        fill_entry,
   input  logic [SLOT_BITS-1:0]                         fill_slot,
   input  logic                                         fill_done,
@@ -260,7 +261,7 @@ module cauca_miss_table
           entry_slot[e]     <= fill_start_slot;
         end
 
-        if (fill_abort && fill_entry == ENTRY_BITS'(e))
+        if (fill_abort && fill_abort_entry == ENTRY_BITS'(e))
           entry_aborted[e] <= 1'b1;
 
         if (fill_done && fill_entry == ENTRY_BITS'(e))

@@ -185,6 +185,7 @@ module cauca_slice
   logic [ENTRY_BITS-1:0]                      fill_entry;
   logic [SLOT_BITS-1:0]                       fill_slot;
   logic                                       fill_abort;
+  logic [ENTRY_BITS-1:0]                      fill_abort_entry;
   logic                                       fill_done;
   logic                                       fill_done_aborted;
   logic                                       line_complete;
@@ -258,6 +259,7 @@ module cauca_slice
     .fill_start_entry    (fill_start_entry),
     .fill_start_slot     (fill_start_slot),
     .fill_abort          (fill_abort),
+    .fill_abort_entry    (fill_abort_entry),
     .fill_entry          (fill_entry),
     .fill_slot           (fill_slot),
     .fill_done           (fill_done),
@@ -337,6 +339,7 @@ module cauca_slice
     .entry              (fill_entry),
     .slot               (fill_slot),
     .abort              (fill_abort),
+    .abort_entry        (fill_abort_entry),
     .done               (fill_done),
     .done_aborted       (fill_done_aborted),
     .line_complete      (line_complete),
