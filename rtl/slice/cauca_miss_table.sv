@@ -135,6 +135,7 @@ module cauca_miss_table
   // Compare
   // ===========================================================================
   logic [MISS_ENTRIES-1:0]                entry_hit;
+  logic [MISS_ENTRIES-1:0]                entry_closing;
   logic [MISS_ENTRIES-1:0]                entry_line_valid;
   logic [MISS_ENTRIES-1:0][LINE_BITS-1:0] entry_rank;
   logic [PAGE_SLOTS-1:0]                  slot_hit;
@@ -148,9 +149,12 @@ module cauca_miss_table
     assign slot_line_valid[s] = valid[request_line];
   end
 
+  // An aborted page stops matching already in the cycle of its 256th beat,
+  // because a request accepted with that beat must become a new miss.
   always_comb begin
     for (int e = 0; e < MISS_ENTRIES; e++) begin
-      entry_hit[e]        = entry_valid[e] && !entry_fill_done[e] && entry_page[e] == request_page;
+      entry_closing[e]    = fill_done && fill_done_aborted && fill_entry == ENTRY_BITS'(e);
+      entry_hit[e]        = entry_valid[e] && !entry_fill_done[e] && !entry_closing[e] && entry_page[e] == request_page;
       entry_line_valid[e] = entry_has_slot[e] && slot_line_valid[entry_slot[e]];
       entry_rank[e]       = request_line - entry_first_line[e];
     end
