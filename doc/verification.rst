@@ -21,7 +21,8 @@ the miss to the release of section 6 of the interface specification, and
 decides for every request which epochs may answer it. The bench calls the
 model in each cycle, in a fixed order: end of install, install beat, fill
 beat, fetch, request, response beat, events. A request accepted in a cycle
-therefore sees the releases and line completions of that same cycle.
+therefore sees the line completions and aborts of that same cycle. A page
+released by an install in that cycle still matches it.
 
 1.2 Data
 --------
@@ -38,7 +39,10 @@ install beat is compared bit for bit.
 
 A good request accepted while its page is held is answered by that epoch.
 One accepted while the page is not held joins a pending epoch, which becomes
-the next fetch of that page. The model allows both outcomes only where the
+the next fetch of that page. An installed page is held up to and including
+the cycle of ``install_done`` at the slice, and the cycle in which the east
+link accepts its last beat at the top. An aborted page is held until its
+256th beat is accepted. The model allows more than one outcome only where the
 specification does, as listed below.
 
 .. table:: Outcomes left open by the specification
@@ -46,8 +50,6 @@ specification does, as listed below.
    ==================================================  ===========================================
    Case                                                Accepted outcomes
    ==================================================  ===========================================
-   request accepted in the cycle of ``install_done``   the held page, or a new miss
-   (slice), or of the last install beat (top)
    request to an aborted page accepted before its      error line, or a new miss, unless the
    256th beat and not yet counted by a class event     slice counted it as a miss or merge
    read of a line valid before the abort, answered     data or error line
@@ -61,7 +63,24 @@ before its first beat, and a line that was not valid before the abort never
 returns data. An error answer must come after the abort, and never for a read
 that the slice counted as staged before the abort.
 
-1.4 Checks on every run
+At the top level the model also treats a request accepted in the cycle of an
+aborted page's 256th beat as accepted before it. The spine's fill buffer can
+hold the last beats of the page while the request reaches the slice.
+
+1.4 Install window
+------------------
+
+A slice keeps four miss-table entries and four waiters in reserve for the
+requests passed to it while an installed page waits for ``install_done``.
+The slice bench marks every request accepted from the cycle of a page's last
+install beat up to and including the cycle of ``install_done``. The top bench
+cannot see that window, so it marks the last four requests of the slice
+accepted up to the cycle in which the east link takes the last beat. These
+are the only requests that the spine can still pass in the window. A marked
+request may take a reserve entry or waiter. Every other miss must leave four
+entries free, and every other merge four waiters.
+
+1.5 Checks on every run
 -----------------------
 
 The following rules are checked on every transfer of every run.
@@ -78,14 +97,22 @@ The following rules are checked on every transfer of every run.
    Bad request                            error line, no fetch, no class event
    Fetch                                  only for a page with a pending epoch, never while it is held,
                                           ``first_line`` equal to the line of the miss
-   Miss table                             at most ``MISS_ENTRIES`` pages held at a fetch
-   Page slots                             at most ``PAGE_SLOTS`` pages staged at a page's first fill beat
-                                          (slice bench only)
+   Miss table                             at a fetch, at most ``MISS_ENTRIES`` pages waiting for or
+                                          receiving their fill, and at most ``MISS_ENTRIES - 4`` unless
+                                          a request of the page is marked (section 1.4)
+   Waiter pool                            at a miss or merge event, at most ``WAITERS`` misses and merges
+                                          on lines not yet valid, and at most ``WAITERS - 4`` unless the
+                                          request is marked (slice bench only)
+   Page slots                             no third beat of a page accepted while ``PAGE_SLOTS`` other
+                                          pages are staged (slice bench only)
+   Install start                          no install offered while more than ``MISS_ENTRIES - 4`` pages
+                                          wait for their fill or more than ``WAITERS - 4`` waiters are in
+                                          use (slice bench only)
    Install                                a page held and filled without error, 256 beats in line and
                                           beat order, ``install_addr`` and data exact, ``install_poison`` 0,
-                                          one page at a time, never an aborted page
+                                          one page at a time, never an aborted page, never twice
    Staged-line reads                      answered in acceptance order
-   Waiters                                one page in fill order of its lines, one line in acceptance
+   Waiter order                           one page in fill order of its lines, one line in acceptance
                                           order (slice bench only)
    Link protocol                          valid and data held until the transfer on every output link
    Reset                                  every valid and ready low while reset is applied
@@ -110,7 +137,9 @@ before the request was accepted, and waiter order is not checked.
 
 ``cauca_slice_tb`` places the slice once, as ``dut``, and plays every
 neighbour. As the spine it drives ``cfg_window`` and pulses ``install_done``
-one cycle after it accepts the last beat of a page. As the flash controller
+one cycle after it accepts the last beat of a page. A run can hold
+``install_done`` back to keep the slice in its install window, and then
+passes it no more than four requests. As the flash controller
 it accepts fetches, returns each page's 256 beats in fetch order after a
 chosen latency, with optional gaps and ``fill_err`` on a chosen beat, and
 drops its state with the reset. As the DRAM cache controller it sinks
@@ -138,15 +167,20 @@ The runs of the slice bench are listed below.
                      ``install_ready``, random gaps on requests and fills
    ``stress``        as above with ``+errors``: 15% of pages carry a fill error    page abort among
    ``+errors``                                                                     traffic
-   ``table_full``    22 misses with the flash held: exactly ``MISS_ENTRIES``       3.2, table full
-                     fetches, ``req_ready`` low, then recovery
-   ``waiters_full``  71 reads of one page, then 80 over two pages, with the        3.2, pool empty
-                     flash held: ``req_ready`` low, at most 68 accepted
+   ``table_full``    a staged page held back, then 16 misses with the flash held:  3.2, table full
+                     exactly 12 fetches; the page's install window takes the
+                     other four; after ``install_done`` no further miss is
+                     taken; recovery; twice, the second time with request gaps
+   ``waiters_full``  70 reads of one page, then 80 over two pages, with the        3.2, pool empty
+                     flash held: exactly 60 accepted; 64 reads of one page
+                     with an install window: 60 before it, 64 by its end, none
+                     after ``install_done``
    ``slots_busy``    four pages staged with ``install_ready`` low, a fifth page    5.2, all slots
                      waits at ``fill_ready`` for 250 cycles while staged reads     busy
                      go on, then recovery
-   ``fill_error``    abort at beats 0, 3, 10, 130 and 255; reads of valid and      5.3, 6.4, R5, R7,
-                     unstaged lines after the abort; an aborted page holds its     case c
+   ``fill_error``    abort at beats 0 and 1 in slots that held a whole page, and   5.3, 6.4, R5, R7,
+                     at beats 0, 3, 10, 130 and 255; reads of valid and            case c
+                     unstaged lines after the abort; an aborted page holds its
                      entry until its 256th beat; the last waiter's error answer
                      met by a new read at nine offsets, before and after the
                      256th beat; random traffic with 25% errored pages
@@ -157,12 +191,13 @@ The runs of the slice bench are listed below.
                      offered through reset is taken in the first cycle
                      ``req_ready`` is high, at most 12 cycles after reset
    ``review``        reads waiting on the lane across the install of their page;   R1, R2, R3, R4,
-                     chains 40, 2, 41 and 0, 40 to 44, 1, and a descending chain   cases a and b
-                     of 56 waiters, each first waiter within 6 cycles; a read
-                     raced against a line's last beat at eight offsets
+                     chains 40, 2, 41 and 0, 40 to 44, 1, and a descending chain   cases a and b,
+                     of 56 waiters, each first waiter within 6 cycles; a read      model
+                     raced against a line's last beat at eight offsets             counterexamples
                      (same line, line 9 behind line 5, a line without waiter);
-                     reads around the end of an install at six offsets
-   ``merge_rate``    32 waiters of page P on even lines, then the odd lines        4.4, case d
+                     reads around the end of an install at six offsets; the
+                     model counterexamples of section 2.4
+   ``merge_rate``    30 waiters of page P on even lines, then 29 odd lines         4.4, case d
                      merged into that chain, each followed by three staged reads
                      of a staged page Q
    ================  ============================================================  ==================
@@ -182,7 +217,45 @@ over the window from the first to the last acceptance. At that rate three
 staged lines, twelve beats, leave in every sixteen cycles, so the lane must
 carry at least 0.75 beats a cycle. Up to about twelve cycles at the ends of
 the window are not filled by the pattern, so the lane bound is set at 0.70
-beats a cycle.
+beats a cycle. The chain holds 59 waiters, within the 60 that a slice takes
+outside an install window.
+
+2.4 Model counterexamples
+-------------------------
+
+Each counterexample of the Cauca-MSHR protocol models (section 6 of that
+document) is repeated at full size, as listed below. The slice cases run at
+the end of ``review`` and alone with ``+test=models``.
+
+.. table:: Counterexamples and their directed tests
+
+   ========================  ========================================================  ==================
+   Switch                    Directed test                                             Run
+   ========================  ========================================================  ==================
+   ``DONE_AFTER_QUEUE``      a read of a staged page queued in the spine, while its    top ``install_end``
+                             slice has no waiter to spare, through the page's
+                             install; it must be served from the staged page, and
+                             a read accepted after the last install beat fetches
+                             the page again
+   ``RELEASE_ON_COUNT``      the other three slots staged, a miss replayed while the   slice ``review``
+                             lane is held, the page aborted at beat 255 and at beat
+                             100, and the next page waiting for the only slot
+   ``DONE_AFTER_INGRESS``    a read accepted two cycles before to two cycles after     slice ``review``
+                             ``install_done``, and reads waiting in the slice behind
+                             a held lane when it comes
+   ``SELECT_IN_INSERT``      three reads of one line accepted back to back, lines 0    slice ``review``
+                             and 37
+   ``WALKER_WAITS``          a miss on line 9, and a read of line 8 (rank 63) raced    slice ``review``
+                             against line 9's last beat at nine offsets
+   ``WALKER_BYPASS``         a miss on line 0, and a read of line 1 raced against      slice ``review``
+                             line 0's last beat at nine offsets
+   ``RELEASE_SEES_MATCH``    a miss aborted at beat 0, a read of the same line raced   slice ``review``
+                             against the 256th beat at eight offsets, then a miss of
+                             another page
+   ``RELEASE_SEES_INSERT``   a miss replayed, then a read of line 63 raced against an  slice ``review``
+                             errored 256th beat at eight offsets, then a miss of
+                             another page
+   ========================  ========================================================  ==================
 
 3. Top testbench
 ================
@@ -201,7 +274,8 @@ counters and ``STATUS`` are read back and compared with the model.
 
 The random runs keep each slice below its limits on the host side: at most
 40 outstanding requests and ten held pages a slice. This keeps them clear of
-the case that ``table_full`` covers.
+the case that ``table_full`` covers. The top bench has no class events, so
+the waiter pool and the install start are checked at the slice only.
 
 3.2 Runs
 --------
@@ -216,19 +290,27 @@ The runs of the top bench are listed below.
    ``workload``      two pages staged in each slice, then 2,400 staged-line        throughput (4.4)
                      reads in slice order, one a cycle; prints ``response_gbps``
                      as the sum of the four lanes
-   ``registers``     reset values, ``ID``, ``WINDOW``, writes to read-only and     7
-                     unlisted addresses, event counters, ``STATUS`` set by aborts
-                     and cleared by writing ones, accesses under traffic
+   ``registers``     reset values, ``ID``, ``WINDOW`` with ones written to bits     7
+                     31:8, writes to read-only and unlisted addresses, event
+                     counters, ``STATUS`` set by aborts and cleared by writing
+                     ones, accesses under traffic
    ``slots_wait``    four pages of slice 1 staged, a fifth waits for a slot and    5.2
                      a page of slice 3 behind it must not fill, staged reads go
                      on; then random traffic with installs trickling out
-   ``table_full``    24 misses to one slice with installs flowing, for each        3.2, 6.2
-                     slice; then 80 reads that empty one slice's waiter pool
+   ``table_full``    slice 1's waiters used up with the flash held: with one       3.2, 6.2
+                     request for it in the input buffer, twelve reads of other
+                     slices pass; with two, the port stops; then 24 misses to
+                     one slice with installs flowing, for each slice, so that
+                     the spine holds misses at each install's end; then 80
+                     reads that empty one slice's waiter pool
    ``reset``         reset at fill beat 100, during an install with ``reg_req``    8, R6, R8
                      held through its end, and at three random points; a request
-                     taken in the first cycle ``req_ready`` is high, within 12
-                     cycles, and a register access right after
-   ``install_end``   requests to a page queued in the spine while its last         6.2, case b
+                     taken in the first cycle ``req_ready`` is high, at most 12
+                     cycles after ``rst_n`` is sampled high, printed as
+                     ``reset_ready_cycles``, and a register access right after
+   ``install_end``   a read queued in the spine across a whole fill and install;   6.2, case b
+                     a read raced against the last install beat at five offsets;
+                     requests to a page queued in the spine while its last
                      install beat is taken, at eight offsets over all slices;
                      random installs racing reads of the same pages
    ``backpressure``  1,200 random requests with every link held back at random     every link
@@ -267,7 +349,7 @@ modelled by ``tb/cauca_icg_model.sv``.
                ``+test=stress +seed=2 +errors``, ``+test=table_full``,
                ``+test=waiters_full``, ``+test=slots_busy``, ``+test=fill_error``,
                ``+test=bad_request``, ``+test=reset``, ``+test=review``,
-               ``+test=merge_rate``
+               ``+test=merge_rate`` (``+test=models`` by hand)
    top         ``+test=workload``, ``+test=registers``, ``+test=slots_wait``,
                ``+test=table_full``, ``+test=reset``, ``+test=install_end``,
                ``+test=backpressure +seed=1``, ``+test=random +seed=1``

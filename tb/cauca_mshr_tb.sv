@@ -115,6 +115,7 @@ module cauca_mshr_tb;
   int           response_ready_pct [SLICES];
   bit           present_in_reset;
   ref_request   accepted [int unsigned];
+  ref_request   recent [SLICES][$];
   longint       request_stall_cycles;
 
   // Register port
@@ -177,6 +178,7 @@ module cauca_mshr_tb;
     bit          last;
     flash_page_t head;
     int          slice;
+    int          window_slice;
 
     cycle = cycle + 1;
     now   = cycle;
@@ -186,8 +188,10 @@ module cauca_mshr_tb;
       reset_cycles++;
       if (reset_cycles > 8 && (req_ready || fill_ready || fetch_valid || install_valid || reg_ack || rsp_valid != '0))
         fail($sformatf("an output valid, ready or reg_ack is high %0d cycles into reset", reset_cycles));
-      for (int k = 0; k < SLICES; k++)
+      for (int k = 0; k < SLICES; k++) begin
         model[k].clear();
+        recent[k].delete();
+      end
       flash_queue.delete();
       flash_beat      = 0;
       install_slice   = -1;
@@ -248,7 +252,8 @@ module cauca_mshr_tb;
       reg_req_seen = reg_req;
 
       // Install beat
-      last = 0;
+      last         = 0;
+      window_slice = -1;
       if (install_valid && install_ready) begin
         slice = slice_of(install_addr[35:8]);
         if (install_slice >= 0 && slice != install_slice)
@@ -256,8 +261,9 @@ module cauca_mshr_tb;
         install_slice = slice;
         last = model[slice].install(install_data, install_poison, install_addr);
         if (last) begin
-          // The page stops matching with its last beat
+          // Requests accepted up to this cycle still match the page
           model[slice].install_done();
+          window_slice       = slice;
           install_pages++;
           install_slice      = -1;
           install_last_cycle = cycle;
@@ -305,13 +311,23 @@ module cauca_mshr_tb;
       // Request
       if (req_valid && req_ready) begin
         ref_request request;
-        request = model[req_data[13:12]].request(req_data);
+        slice   = req_data[13:12];
+        request = model[slice].request(req_data);
         accepted[request.tag] = request;
+        recent[slice].push_back(request);
+        if (recent[slice].size() > SLICE_RESERVE)
+          void'(recent[slice].pop_front());
         void'(host_queue.pop_front());
         last_progress = cycle;
       end
       if (req_valid && !req_ready)
         request_stall_cycles++;
+
+      // The spine may still hold the slice's last four requests when the
+      // east link takes the last beat, and passes them in the install window
+      if (window_slice >= 0)
+        foreach (recent[window_slice][i])
+          recent[window_slice][i].in_window = 1;
 
       // Response beats
       for (int k = 0; k < SLICES; k++)
@@ -367,8 +383,11 @@ module cauca_mshr_tb;
       $display("  req %0b/%0b fetch %0b/%0b fill %0b/%0b install %0b/%0b rsp %04b/%04b, %0d pages at the flash, beat %0d",
                req_valid, req_ready, fetch_valid, fetch_ready, fill_valid, fill_ready, install_valid, install_ready,
                rsp_valid, rsp_ready, flash_queue.size(), flash_beat);
-      for (int k = 0; k < SLICES; k++)
+      for (int k = 0; k < SLICES; k++) begin
+        $display("  slice%0d: %0d pages waiting for their fill, %0d staged and not installed", k,
+                 model[k].unfilled_count(), model[k].uninstalled());
         model[k].show_outstanding();
+      end
       finish_run();
     end
     if (error_count >= error_limit)
@@ -376,7 +395,7 @@ module cauca_mshr_tb;
   end
 
   // ---------------------------------------------------------------------------
-  // Sequencer helpers, all acting between clock edges
+  // Sequencer tasks, all acting between clock edges
   // ---------------------------------------------------------------------------
   task automatic tick(int count = 1);
     repeat (count) @(negedge clk);
@@ -453,6 +472,10 @@ module cauca_mshr_tb;
     while (outstanding() != 0)
       tick();
   endtask
+
+  function automatic ref_epoch held_epoch(int slice, int unsigned page);
+    return model[slice].held_page.exists(page) ? model[slice].held_page[page] : null;
+  endfunction
 
   function automatic ref_epoch epoch_of(int unsigned tag);
     ref_request request;
@@ -584,9 +607,8 @@ module cauca_mshr_tb;
     return address;
   endfunction
 
-  // The host keeps each slice below its table and waiter limits, because a
-  // slice that holds req_ready low for either while the spine still queues
-  // requests for it can never get install_done (see test table_full).
+  // The host keeps each slice below its table and waiter limits, which keeps
+  // the random runs clear of the case that table_full covers.
   function automatic bit slice_crowded(int slice);
     return host_queue.size() > 4 ||
            model[slice].outstanding.num() >= 40 ||
@@ -684,7 +706,14 @@ module cauca_mshr_tb;
     end
     reg_expect(8'h01, 32'h0000_0000, "WINDOW after writes elsewhere");
 
-    // Window
+    // Window, whose bits 31:8 read zero
+    reg_write_word(8'h01, 32'hFFFF_FFC3);
+    window = 8'hC3;
+    for (int k = 0; k < SLICES; k++)
+      model[k].window = window;
+    reg_expect(8'h01, 32'h0000_00C3, "WINDOW after a write of ones to bits 31:8");
+    reg_write_word(8'h01, 32'h5A5A_5A00);
+    reg_expect(8'h01, 32'h0000_0000, "WINDOW after a write to bits 31:8 alone");
     set_window(8'hC3);
     reg_expect(8'h01, 32'h0000_00C3, "WINDOW");
     for (int k = 0; k < SLICES; k++) begin
@@ -779,11 +808,92 @@ module cauca_mshr_tb;
   endtask
 
   // ===========================================================================
-  // More pages of one slice than miss-table entries, installs flowing
+  // More pages of one slice than miss-table entries
   // ===========================================================================
+  // Offers reads of one page of slice 1 with the flash held, so that its
+  // waiters run out, and returns how many the top took
+  task automatic fill_slice_one(int count, output int taken);
+    int unsigned page;
+    int unsigned tags [$];
+    int          waited;
+
+    page = new_page(1);
+    for (int i = 0; i < count; i++)
+      tags.push_back(send(page, (i * 11) % 64));
+    waited = 0;
+    while ((host_queue.size() != 0 || req_valid) && waited < 200) begin
+      tick();
+      waited = (req_valid && !req_ready) ? waited + 1 : 0;
+    end
+    taken = 0;
+    foreach (tags[i])
+      if (accepted.exists(tags[i]))
+        taken++;
+  endtask
+
+  // A slice held back stops the request port only once both entries of the
+  // input buffer wait for it
+  task automatic blocked_slice();
+    int          others [3] = '{0, 2, 3};
+    int unsigned staged [SLICES];
+    int unsigned passing [$];
+    int unsigned probe;
+    int          taken;
+    int          port_limit;
+    int          waited;
+
+    // Reads the top takes for slice 1 before req_ready stays low
+    flash_hold = 1;
+    fill_slice_one(WAITERS + 16, port_limit);
+    $display("blocked slice: %0d reads of slice 1 taken before req_ready stays low", port_limit);
+    flash_hold = 0;
+    wait_quiet();
+
+    install_ready_pct = 0;
+    foreach (others[i]) begin
+      staged[others[i]] = new_page(others[i]);
+      void'(send(staged[others[i]], 0));
+    end
+    wait_answered();
+    while (uninstalled() < SLICES - 1)
+      tick();
+
+    // One fewer leaves an entry free for the other slices
+    flash_hold = 1;
+    fill_slice_one(port_limit - 1, taken);
+    if (taken != port_limit - 1)
+      fail($sformatf("%0d of %0d reads of slice 1 taken", taken, port_limit - 1));
+    for (int i = 0; i < 12; i++)
+      passing.push_back(send(staged[others[i % 3]], 1 + i));
+    waited = 0;
+    while (waited < 300 && !(accepted.exists(passing[passing.size() - 1]) &&
+                             accepted[passing[passing.size() - 1]].answered)) begin
+      tick();
+      waited++;
+    end
+    foreach (passing[i])
+      if (!accepted.exists(passing[i]) || !accepted[passing[i]].answered)
+        fail($sformatf("read %0d of a staged page of slice %0d not answered while one request waits for slice 1",
+                       i, others[i % 3]));
+
+    // Both entries waiting for slice 1 stop the port
+    void'(send(new_page(1), 33));
+    probe = send(staged[0], 50);
+    tick(300);
+    if (accepted.exists(probe))
+      fail("request accepted with both input buffer entries waiting for slice 1");
+
+    flash_hold        = 0;
+    install_ready_pct = 100;
+    wait_quiet();
+  endtask
+
+  // With installs flowing, the spine holds requests for a slice whose table
+  // is full when an install ends, which the slice's reserve must take
   task automatic test_table_full();
     int unsigned page;
 
+    blocked_slice();
     for (int k = 0; k < SLICES; k++) begin
       request_stall_cycles = 0;
       for (int i = 0; i < MISS_ENTRIES + 8; i++)
@@ -828,12 +938,15 @@ module cauca_mshr_tb;
     reg_ack_seen      = 0;
     rst_n = 1'b1;
 
-    // First cycle with req_ready high takes the request; the register access follows at once
+    // First cycle with req_ready high takes the request; the register access
+    // follows at once. A ready that rises at edge n after rst_n is sampled
+    // high is first seen at edge n + 1.
     while (ready_rise_cycles < 0)
       tick();
     present_in_reset = 0;
-    if (ready_rise_cycles > 12)
-      fail($sformatf("req_ready rose %0d cycles after rst_n was sampled high", ready_rise_cycles));
+    $display("FIGURE reset_ready_cycles %0d", ready_rise_cycles - 1);
+    if (ready_rise_cycles - 1 > 12)
+      fail($sformatf("req_ready rose %0d cycles after rst_n was sampled high", ready_rise_cycles - 1));
     if (!accepted.exists(tag) || accepted[tag].accept_cycle != reset_release_cycle + ready_rise_cycles)
       fail("request offered through reset not taken in the first cycle req_ready was high");
     if (register_through_reset) begin
@@ -844,7 +957,6 @@ module cauca_mshr_tb;
       tick();
     end
     reg_expect(8'h00, ID_VALUE, "ID right after reset");
-    $display("reset: req_ready high %0d cycles after rst_n", ready_rise_cycles);
   endtask
 
   task automatic test_reset();
@@ -943,7 +1055,92 @@ module cauca_mshr_tb;
     wait_quiet();
   endtask
 
+  // A read queued in the spine through a whole fill and install, because its
+  // slice has no waiter to spare, is still served from the staged page. A
+  // read accepted after the last install beat fetches the page again.
+  task automatic install_end_queued(int slice);
+    int unsigned page;
+    int unsigned other;
+    int unsigned queued;
+    int unsigned late;
+    ref_epoch    epoch;
+
+    install_ready_pct = 0;
+    page = new_page(slice);
+    void'(send(page, 1));
+    wait_answered();
+    while (uninstalled() == 0)
+      tick();
+    epoch = held_epoch(slice, page);
+
+    flash_hold = 1;
+    other = new_page(slice);
+    for (int i = 0; i < WAITERS - SLICE_RESERVE; i++)
+      void'(send(other, i % 64));
+    wait_sent();
+    queued = send(page, 1);
+    wait_accepted(queued);
+    tick(50);
+
+    install_ready_pct = 100;
+    while (epoch.install_end < 0)
+      tick();
+    late = send(page, 1);
+    wait_accepted(late);
+    tick(300);
+    flash_hold = 0;
+    wait_answered();
+    if (accepted[queued].source != epoch)
+      fail("read queued in the spine across an install not served from the staged page");
+    note($sformatf("install end, queued read: accepted at %0d, last install beat at %0d, answered at %0d",
+                   accepted[queued].accept_cycle, epoch.install_end, accepted[queued].first_beat_cycle));
+    wait_quiet();
+    if (accepted[late].source == epoch)
+      fail("read accepted after the last install beat served from the installed page");
+  endtask
+
+  // A read accepted at req within two cycles of the last install beat. Up to
+  // the cycle of that beat it must be served from the staged page.
+  task automatic install_end_race(int offset, int slice);
+    int unsigned page;
+    int unsigned tag;
+    string       outcome;
+    ref_epoch    epoch;
+
+    install_ready_pct = 0;
+    page = new_page(slice);
+    void'(send(page, 0));
+    wait_answered();
+    while (uninstalled() == 0)
+      tick();
+    epoch = held_epoch(slice, page);
+
+    install_credit    = BEATS_PER_PAGE - 1;
+    install_ready_pct = 100;
+    while (epoch.install_beats < BEATS_PER_PAGE - 1)
+      tick();
+    tick(4);
+    if (offset >= 0) begin
+      install_credit = 1;
+      tick(offset);
+      tag = send(page, 9);
+    end else begin
+      tag = send(page, 9);
+      tick(-offset);
+      install_credit = 1;
+    end
+    wait_answered();
+    install_credit = -1;
+    outcome = accepted[tag].source == epoch ? "staged page" : "fetched again";
+    note($sformatf("install end race: read accepted at %0d, last install beat at %0d, %s", accepted[tag].accept_cycle,
+                   epoch.install_end, outcome));
+    wait_quiet();
+  endtask
+
   task automatic test_install_end();
+    install_end_queued(2);
+    for (int offset = -2; offset <= 2; offset++)
+      install_end_race(offset, (offset + 2) % SLICES);
     for (int offset = -3; offset <= 4; offset++)
       install_end(offset, (offset + 3) % SLICES);
 
@@ -994,6 +1191,7 @@ module cauca_mshr_tb;
     for (int k = 0; k < SLICES; k++) begin
       model[k] = new($sformatf("slice%0d", k));
       model[k].check_slots = 0;
+      model[k].abort_lag   = 1;
       model[k].verbose     = $test$plusargs("verbose");
       first_beat_cycle[k]  = -1;
       last_beat_cycle[k]   = -1;

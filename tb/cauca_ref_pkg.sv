@@ -21,6 +21,10 @@ package cauca_ref_pkg;
     $display("[%0d] %s", now, message);
   endfunction
 
+  // Entries and waiters that a slice keeps for the requests passed to it
+  // while an installed page waits for install_done
+  localparam int SLICE_RESERVE = 4;
+
   // ---------------------------------------------------------------------------
   // Words on the links
   // ---------------------------------------------------------------------------
@@ -142,8 +146,10 @@ package cauca_ref_pkg;
     ref_epoch      source;
     request_kind_t kind;
     longint        kind_cycle;
+    bit            in_window;
 
     function new();
+      in_window        = 0;
       held             = null;
       next             = null;
       source           = null;
@@ -173,6 +179,15 @@ package cauca_ref_pkg;
 
     // The slice bench pairs the slice's class events with its requests.
     bit          use_events;
+
+    // Cycles after an aborted page's 256th beat in which a request accepted
+    // at the bench's port may still meet the page. The top's fill buffer
+    // lets a request overtake the last beats on their way to the slice.
+    int          abort_lag;
+
+    // The slice bench sees each install start at the slice's own port.
+    bit          check_install_start;
+
     bit          verbose;
     bit          pairing;
 
@@ -201,14 +216,16 @@ package cauca_ref_pkg;
     bit          lane_error;
 
     function new(string name);
-      this.name              = name;
-      this.window            = 8'h00;
-      this.miss_entries      = MISS_ENTRIES;
-      this.staged_margin     = 10;
-      this.use_events        = 0;
-      this.check_slots       = 1;
-      this.verbose           = 0;
-      this.pairing           = 1;
+      this.name                = name;
+      this.window              = 8'h00;
+      this.miss_entries        = MISS_ENTRIES;
+      this.staged_margin       = 10;
+      this.use_events          = 0;
+      this.abort_lag           = 0;
+      this.check_install_start = 0;
+      this.check_slots         = 1;
+      this.verbose             = 0;
+      this.pairing             = 1;
       clear();
     endfunction
 
@@ -249,6 +266,42 @@ package cauca_ref_pkg;
       return held_page.num();
     endfunction
 
+    // Pages fetched and not yet filled, each of which holds an entry
+    function automatic int unfilled_count();
+      return fills.size();
+    endfunction
+
+    function automatic ref_epoch chain_epoch(ref_request request);
+      if (request.held != null && request.next == null)
+        return request.held;
+      if (request.held == null)
+        return request.next;
+      return null;
+    endfunction
+
+    // Misses and merges whose line is not yet valid, each of which holds a
+    // waiter (slice bench only)
+    function automatic int waiter_count();
+      ref_epoch epoch;
+      int       count;
+      count = 0;
+      foreach (outstanding[tag]) begin
+        if (outstanding[tag].kind != KIND_MISS && outstanding[tag].kind != KIND_MERGE)
+          continue;
+        epoch = chain_epoch(outstanding[tag]);
+        if (epoch != null && !epoch.aborted() && epoch.line_valid[outstanding[tag].line] < 0)
+          count++;
+      end
+      return count;
+    endfunction
+
+    function automatic bit window_member(ref_epoch epoch);
+      foreach (epoch.members[i])
+        if (epoch.members[i].in_window)
+          return 1;
+      return 0;
+    endfunction
+
     // -------------------------------------------------------------------------
     // Request accepted
     // -------------------------------------------------------------------------
@@ -274,15 +327,22 @@ package cauca_ref_pkg;
         return request;
       good_requests++;
 
-      // Held page, or a release in this very cycle, which leaves both outcomes open
-      if (held_page.exists(request.page)) begin
+      // An installed page still matches requests accepted in the cycle of its
+      // release. An aborted page may meet requests for abort_lag cycles more.
+      epoch = null;
+      if (held_page.exists(request.page))
         epoch = held_page[request.page];
+      else if (released_page.exists(request.page) && !released_page[request.page].aborted() &&
+               released_page[request.page].release_cycle == now)
+        epoch = released_page[request.page];
+
+      if (epoch != null) begin
         request.held = epoch;
         epoch.members.push_back(request);
       end else begin
         if (released_page.exists(request.page)) begin
           epoch = released_page[request.page];
-          if (epoch.release_cycle == now) begin
+          if (epoch.aborted() && now < epoch.release_cycle + abort_lag) begin
             request.held = epoch;
             epoch.members.push_back(request);
           end
@@ -312,8 +372,6 @@ package cauca_ref_pkg;
 
       if (held_page.exists(page))
         fail($sformatf("%s: page %07h fetched again while it is held", name, page));
-      if (held_count() >= miss_entries)
-        fail($sformatf("%s: fetch of page %07h with %0d pages already held", name, page, held_count()));
 
       if (pending_page.exists(page)) begin
         epoch = pending_page[page];
@@ -327,6 +385,15 @@ package cauca_ref_pkg;
         end
         if (!line_found)
           fail($sformatf("%s: fetch of page %07h names first line %0d, not the line of its miss", name, page, first_line));
+
+        // Entries in use: at most MISS_ENTRIES, and the reserve kept outside
+        // an install window
+        if (unfilled_count() >= miss_entries)
+          fail($sformatf("%s: fetch of page %07h with %0d pages already waiting for their fill", name, page,
+                         unfilled_count()));
+        else if (unfilled_count() >= miss_entries - SLICE_RESERVE && !window_member(epoch))
+          fail($sformatf("%s: fetch of page %07h outside an install window with %0d pages already waiting for their fill",
+                         name, page, unfilled_count()));
       end else begin
         if (released_page.exists(page))
           fail($sformatf("%s: fetch of page %07h that no request is waiting for (released at %0d)", name, page,
@@ -364,13 +431,18 @@ package cauca_ref_pkg;
       line        = (epoch.first_line + beat_number / 4) % 64;
 
       if (beat_number == 0) begin
-        if (check_slots && slots.size() >= PAGE_SLOTS)
-          fail($sformatf("%s: page %07h started filling with %0d pages staged", name, epoch.page, slots.size()));
         epoch.fill_start = now;
         slots.push_back(epoch);
       end
 
+      // The slice's fill buffer may take two beats of a page that has no slot
+      if (beat_number == 2 && check_slots && slots.size() > PAGE_SLOTS)
+        fail($sformatf("%s: beat 2 of page %07h accepted with %0d other pages staged", name, epoch.page,
+                       slots.size() - 1));
+
       if (error && !epoch.aborted()) begin
+        if (verbose)
+          note($sformatf("%s: page %07h aborted at beat %0d", name, epoch.page, beat_number));
         epoch.abort_cycle = now;
         expected[EVENT_ABORT]++;
         abort_count++;
@@ -433,7 +505,11 @@ package cauca_ref_pkg;
       if (installing == null) begin
         epoch = null;
         if (!held_page.exists(page)) begin
-          fail($sformatf("%s: install of page %07h, which is not held", name, page));
+          if (released_page.exists(page) && released_page[page].install_end >= 0)
+            fail($sformatf("%s: page %07h installed again, its install ended at %0d", name, page,
+                           released_page[page].install_end));
+          else
+            fail($sformatf("%s: install of page %07h, which is not held", name, page));
         end else begin
           epoch = held_page[page];
           if (epoch.fill_end < 0 || epoch.fill_end >= now) begin
@@ -486,6 +562,18 @@ package cauca_ref_pkg;
         return 1;
       end
       return 0;
+    endfunction
+
+    // The next install starts only with the reserve whole again
+    function automatic void install_offered(logic [INSTALL_ADDR_BITS-1:0] address);
+      if (!check_install_start)
+        return;
+      if (unfilled_count() > miss_entries - SLICE_RESERVE)
+        fail($sformatf("%s: install of page %07h offered with %0d pages waiting for their fill", name,
+                       address[35:8], unfilled_count()));
+      if (use_events && waiter_count() > WAITERS - SLICE_RESERVE)
+        fail($sformatf("%s: install of page %07h offered with %0d waiters in use", name, address[35:8],
+                       waiter_count()));
     endfunction
 
     // The oldest installed page stops matching
@@ -647,6 +735,7 @@ package cauca_ref_pkg;
     // -------------------------------------------------------------------------
     function automatic void events(logic [EVENTS-1:0] pulses);
       int            count;
+      int            in_use;
       request_kind_t kind;
       ref_request    request;
 
@@ -683,6 +772,17 @@ package cauca_ref_pkg;
                          name, request.id, request.page, request.line));
         if (kind == KIND_MISS && request.held != null && request.next == null)
           fail($sformatf("%s: request %0d to held page %07h counted as a miss", name, request.id, request.page));
+      end
+
+      // Waiters in use: at most WAITERS, and the reserve kept outside an
+      // install window
+      if (kind == KIND_MISS || kind == KIND_MERGE) begin
+        in_use = waiter_count();
+        if (in_use > WAITERS)
+          fail($sformatf("%s: %0d waiters in use", name, in_use));
+        else if (in_use > WAITERS - SLICE_RESERVE && !request.in_window)
+          fail($sformatf("%s: request %0d joins a chain outside an install window with %0d waiters in use",
+                         name, request.id, in_use));
       end
     endfunction
 

@@ -133,10 +133,16 @@ module cauca_slice_tb;
   longint       fill_stall_cycles;
   int           fetch_count;
 
-  // DRAM cache controller
+  // DRAM cache controller and install_done
   int           install_ready_pct;
   int           install_credit;
   int           install_pages;
+  int           install_done_delay;
+  bit           install_done_hold;
+  bit           done_pending;
+  int           done_wait;
+  bit           window_open;
+  bit           install_offer_seen;
 
   // Lane measurements
   longint       first_beat_cycle;
@@ -193,6 +199,9 @@ module cauca_slice_tb;
       fill_err      <= 1'b0;
       install_ready <= 1'b0;
       install_done  <= 1'b0;
+      done_pending        = 0;
+      window_open         = 0;
+      install_offer_seen  = 0;
       reset_release_cycle = -1;
       last_progress = cycle;
     end else begin
@@ -215,19 +224,28 @@ module cauca_slice_tb;
       install_pending = install_valid && !install_ready;
       install_held    = {install_data, install_addr, install_poison};
 
-      // End of install, reported one cycle after its last beat
+      // End of install. Requests accepted from the last beat to install_done
+      // may use the slice's reserve.
       if (install_done)
         model.install_done();
+      if (install_valid && model.installing == null && !install_offer_seen) begin
+        model.install_offered(install_addr);
+        install_offer_seen = 1;
+      end
       last = 0;
       if (install_valid && install_ready) begin
         last = model.install(install_data, install_poison, install_addr);
-        if (last)
+        install_offer_seen = 0;
+        if (last) begin
           install_pages++;
+          done_pending = 1;
+          done_wait    = install_done_delay - 1;
+          window_open  = 1;
+        end
         if (install_credit > 0)
           install_credit--;
         last_progress = cycle;
       end
-      install_done <= last;
 
       // Fill beat
       if (fill_valid && fill_ready) begin
@@ -265,6 +283,7 @@ module cauca_slice_tb;
       if (req_valid && req_ready) begin
         ref_request request;
         request = model.request(req_data);
+        request.in_window = window_open;
         accepted[request.tag] = request;
         void'(host_queue.pop_front());
         last_progress = cycle;
@@ -284,6 +303,8 @@ module cauca_slice_tb;
 
       // Events
       model.events({evt_abort, evt_install, evt_error, evt_staged, evt_merge, evt_miss, evt_request});
+      if (install_done)
+        window_open = 0;
 
       // Host driver
       if (!req_valid || req_ready) begin
@@ -313,8 +334,17 @@ module cauca_slice_tb;
         end
       end
 
-      // DRAM cache controller
+      // DRAM cache controller, and the spine's install_done
       install_ready <= chance(install_ready_pct) && install_credit != 0;
+      install_done  <= 1'b0;
+      if (done_pending && !install_done_hold) begin
+        if (done_wait <= 0) begin
+          install_done <= 1'b1;
+          done_pending  = 0;
+        end else begin
+          done_wait--;
+        end
+      end
     end
 
     // Watchdog
@@ -332,7 +362,7 @@ module cauca_slice_tb;
   end
 
   // ---------------------------------------------------------------------------
-  // Sequencer helpers, all acting between clock edges
+  // Sequencer tasks, all acting between clock edges
   // ---------------------------------------------------------------------------
   task automatic tick(int count = 1);
     repeat (count) @(negedge clk);
@@ -451,6 +481,8 @@ module cauca_slice_tb;
     fetch_ready_pct    = 100;
     install_ready_pct  = 100;
     install_credit     = -1;
+    install_done_delay = 1;
+    install_done_hold  = 0;
     fill_gap_pct       = 0;
     flash_latency_min  = 4;
     flash_latency_max  = 4;
@@ -644,53 +676,105 @@ module cauca_slice_tb;
   // ===========================================================================
   // More pages than miss-table entries
   // ===========================================================================
+  // Lets a staged page install and holds install_done back, so that the
+  // slice waits in its install window
+  task automatic open_window(ref_epoch epoch);
+    install_done_hold = 1;
+    install_ready_pct = 100;
+    while (epoch.install_end < 0)
+      tick();
+  endtask
+
+  task automatic wait_taken(int count, int bound);
+    int waited;
+    waited = 0;
+    while (model.next_id < count && waited < bound) begin
+      tick();
+      waited++;
+    end
+  endtask
+
   task automatic test_table_full();
-    int fetches_before;
+    int          fetches_before;
+    int          accepted_before;
+    int unsigned late_tag;
+    ref_epoch    staged;
 
     for (int round = 0; round < 2; round++) begin
+      install_ready_pct = 0;
+      stage_page(new_page(), 0);
+      staged = staged_epoch;
+      wait_answered();
+
+      // Misses with the flash held stop short of the reserve
       fetches_before       = fetch_count;
+      accepted_before      = model.next_id;
       request_stall_cycles = 0;
       flash_hold           = 1;
-      for (int i = 0; i < MISS_ENTRIES + 6; i++)
+      if (round == 1)
+        request_gap_pct = 50;
+      for (int i = 0; i < MISS_ENTRIES; i++)
         void'(send(new_page(), $urandom % 64));
       while (request_stall_cycles < 300)
         tick();
       $display("table full: %0d fetches with the flash held", fetch_count - fetches_before);
-      if (fetch_count - fetches_before != MISS_ENTRIES)
-        fail($sformatf("%0d fetches issued with the table full, expected %0d", fetch_count - fetches_before, MISS_ENTRIES));
+      if (fetch_count - fetches_before != MISS_ENTRIES - SLICE_RESERVE)
+        fail($sformatf("%0d fetches issued with the table full, expected %0d", fetch_count - fetches_before,
+                       MISS_ENTRIES - SLICE_RESERVE));
 
-      // A merge behind the stalled misses, then recovery
-      if (round == 1)
-        request_gap_pct = 50;
+      // The install window takes the four waiting misses into the reserve
+      open_window(staged);
+      wait_taken(accepted_before + MISS_ENTRIES, 200);
+      while (fetch_count - fetches_before < MISS_ENTRIES && model.next_id >= accepted_before + MISS_ENTRIES)
+        tick();
+      $display("table full: %0d fetches after the install window", fetch_count - fetches_before);
+      if (model.next_id != accepted_before + MISS_ENTRIES)
+        fail($sformatf("%0d of %0d misses accepted by the end of an install window",
+                       model.next_id - accepted_before, MISS_ENTRIES));
+
+      // From install_done the slice waits for fills to free entries
+      install_done_hold = 0;
+      late_tag = send(new_page(), 7);
+      tick(300);
+      if (accepted.exists(late_tag))
+        fail("miss accepted after install_done with every entry in use");
+
       flash_hold = 0;
       wait_quiet();
+      request_gap_pct = 0;
     end
   endtask
 
   // ===========================================================================
   // Waiter pool empty
   // ===========================================================================
+  task automatic expect_taken(string what, int accepted_before, int count);
+    $display("waiters full: %0d requests accepted %s", model.next_id - accepted_before, what);
+    if (model.next_id - accepted_before != count)
+      fail($sformatf("%0d merged reads accepted %s, expected %0d", model.next_id - accepted_before, what, count));
+  endtask
+
   task automatic test_waiters_full();
     int unsigned pages [2];
+    int unsigned late_tag;
     int          accepted_before;
+    ref_epoch    staged;
 
-    // One page with 70 waiters
+    // One page with more reads than waiters
     accepted_before      = model.next_id;
     request_stall_cycles = 0;
     flash_hold           = 1;
     pages[0] = new_page();
-    void'(send(pages[0], 0));
-    for (int i = 1; i < 71; i++)
+    for (int i = 0; i < 70; i++)
       void'(send(pages[0], i % 64));
     while (request_stall_cycles < 300)
       tick();
-    $display("waiters full: %0d requests accepted with the flash held", model.next_id - accepted_before);
-    if (model.next_id - accepted_before > WAITERS + 4)
-      fail($sformatf("%0d merged reads accepted with a pool of %0d waiters", model.next_id - accepted_before, WAITERS));
+    expect_taken("for one page with the flash held", accepted_before, WAITERS - SLICE_RESERVE);
     flash_hold = 0;
     wait_quiet();
 
     // Two pages sharing the pool
+    accepted_before      = model.next_id;
     request_stall_cycles = 0;
     flash_hold           = 1;
     pages[0] = new_page();
@@ -701,6 +785,32 @@ module cauca_slice_tb;
     end
     while (request_stall_cycles < 300)
       tick();
+    expect_taken("over two pages with the flash held", accepted_before, WAITERS - SLICE_RESERVE);
+    flash_hold = 0;
+    wait_quiet();
+
+    // An install window takes four more waiters from the reserve
+    install_ready_pct = 0;
+    stage_page(new_page(), 0);
+    staged = staged_epoch;
+    wait_answered();
+    accepted_before      = model.next_id;
+    request_stall_cycles = 0;
+    flash_hold           = 1;
+    pages[0] = new_page();
+    for (int i = 0; i < WAITERS; i++)
+      void'(send(pages[0], (i * 5) % 64));
+    while (request_stall_cycles < 300)
+      tick();
+    expect_taken("before the install window", accepted_before, WAITERS - SLICE_RESERVE);
+    open_window(staged);
+    wait_taken(accepted_before + WAITERS, 200);
+    expect_taken("by the end of the install window", accepted_before, WAITERS);
+    install_done_hold = 0;
+    late_tag = send(pages[0], 9);
+    tick(300);
+    if (accepted.exists(late_tag))
+      fail("merge accepted after install_done with every waiter in use");
     flash_hold = 0;
     wait_quiet();
   endtask
@@ -849,8 +959,9 @@ module cauca_slice_tb;
     for (int i = 0; i < MISS_ENTRIES; i++)
       void'(send(new_page(), i));
     tick(200);
-    if (fetch_count - fetches_before != MISS_ENTRIES - 1)
-      fail($sformatf("%0d fetches while an aborted page holds one of %0d entries", fetch_count - fetches_before, MISS_ENTRIES));
+    if (fetch_count - fetches_before != MISS_ENTRIES - SLICE_RESERVE - 1)
+      fail($sformatf("%0d fetches while an aborted page holds one of %0d entries", fetch_count - fetches_before,
+                     MISS_ENTRIES - SLICE_RESERVE));
     fill_credit = -1;
     wait_quiet();
   endtask
@@ -896,7 +1007,17 @@ module cauca_slice_tb;
     wait_quiet();
   endtask
 
+  // Every slot holds a whole page before the aborted pages take them
+  task automatic abort_in_used_slots();
+    for (int i = 0; i < PAGE_SLOTS; i++)
+      void'(send(new_page(), i));
+    wait_quiet();
+    abort_page(0, 5);
+    abort_page(1, 40);
+  endtask
+
   task automatic test_fill_error();
+    abort_in_used_slots();
     abort_reads();
     abort_page(0, 5);
     abort_page(3, 12);
@@ -1245,17 +1366,176 @@ module cauca_slice_tb;
     end
     for (int offset = -2; offset <= 3; offset++)
       review_install_end(offset);
+    test_models();
+  endtask
+
+  // ===========================================================================
+  // Counterexamples of the protocol models, at full size
+  // ===========================================================================
+  // Aborted page released under a read that waits on the lane. The other
+  // slots stay staged, so the page fetched next can only take this slot.
+  task automatic model_release_on_count(int error_beat);
+    int unsigned page;
+    int unsigned tag;
+    int          fetches_before;
+    ref_epoch    epoch;
+
+    install_ready_pct = 0;
+    for (int i = 0; i < PAGE_SLOTS - 1; i++)
+      void'(send(new_page(), 0));
+    wait_answered();
+    while (model.uninstalled() < PAGE_SLOTS - 1)
+      tick();
+
+    page = new_page();
+    fill_error_at[page] = error_beat;
+    flash_hold         = 1;
+    response_ready_pct = 0;
+    fetches_before     = fetch_count;
+    tag = send(page, 20);
+    void'(send(new_page(), 3));
+    wait_fetches(fetches_before + 2);
+    epoch = epoch_of(tag);
+    flash_hold = 0;
+    wait_filled(epoch);
+    tick(200);
+    response_ready_pct = 100;
+    wait_answered();
+    install_ready_pct = 100;
+    wait_quiet();
+  endtask
+
+  // Install done in the cycle in which a read of the page is accepted, or
+  // while reads accepted before it wait in the slice
+  task automatic model_done_after_ingress(int offset, bit backlog);
+    int unsigned page;
+    int unsigned tag;
+    ref_epoch    epoch;
+
+    install_ready_pct = 0;
+    page = new_page();
+    stage_page(page, 0);
+    epoch = staged_epoch;
+    wait_answered();
+    open_window(epoch);
+    tick(4);
+
+    // The spine passes at most four requests in the window
+    if (backlog) begin
+      response_ready_pct = 0;
+      for (int i = 0; i < 3; i++)
+        void'(send(page, 8 + i));
+      tick(20);
+    end
+    if (offset >= 0) begin
+      install_done_hold = 0;
+      tick(offset);
+      tag = send(page, 1);
+    end else begin
+      tag = send(page, 1);
+      tick(-offset);
+      install_done_hold = 0;
+    end
+    tick(20);
+    response_ready_pct = 100;
+    wait_answered();
+    note($sformatf("install done against the ingress: read accepted at %0d, install_done at %0d",
+                   accepted[tag].accept_cycle, epoch.release_cycle));
+    wait_quiet();
+  endtask
+
+  // Three reads of one line accepted back to back
+  task automatic model_select_in_insert(int line);
+    bit          sent;
+    int unsigned page;
+    int unsigned tags [3];
+
+    page = new_page();
+    flash_hold = 1;
+    foreach (tags[i])
+      tags[i] = send(page, line);
+    wait_sent_while_held("reads of one line back to back", sent);
+    tick(20);
+    flash_hold = 0;
+    wait_answered();
+    if (!(accepted[tags[0]].first_beat_cycle < accepted[tags[1]].first_beat_cycle &&
+          accepted[tags[1]].first_beat_cycle < accepted[tags[2]].first_beat_cycle))
+      fail($sformatf("waiters of line %0d not replayed in acceptance order", line));
+    wait_quiet();
+  endtask
+
+  // A request to an aborted page around its 256th beat, then a miss that
+  // may take the released entry and slot. With insert set, the page's chain
+  // is empty and the request merges on the page's last line.
+  task automatic model_release_race(bit insert, int offset);
+    int unsigned page;
+    int unsigned tags [2];
+    string       outcome;
+    ref_epoch    epoch;
+
+    page = new_page();
+    fill_error_at[page] = insert ? BEATS_PER_PAGE - 1 : 0;
+    flash_hold  = 1;
+    fill_credit = BEATS_PER_PAGE - 1;
+    tags[0] = send(page, 0);
+    wait_accepted(tags[0]);
+    while (epoch_of(tags[0]).fetch < 0)
+      tick();
+    epoch = epoch_of(tags[0]);
+    flash_hold = 0;
+    wait_beats(epoch, BEATS_PER_PAGE - 1);
+    tick(6);
+
+    if (offset >= 0) begin
+      fill_credit = 1;
+      tick(offset);
+      tags[1] = send(page, insert ? 63 : 0);
+    end else begin
+      tags[1] = send(page, insert ? 63 : 0);
+      tick(-offset);
+      fill_credit = 1;
+    end
+    void'(send(new_page(), 5));
+    wait_filled(epoch);
+    fill_credit = -1;
+    wait_answered();
+    outcome = accepted[tags[1]].error_answer ? "error line" : "new miss";
+    note($sformatf("aborted page release: read accepted at %0d, 256th beat at %0d, %s",
+                   accepted[tags[1]].accept_cycle, epoch.fill_end, outcome));
+    wait_quiet();
+  endtask
+
+  task automatic test_models();
+    model_release_on_count(BEATS_PER_PAGE - 1);
+    model_release_on_count(100);
+    for (int offset = -2; offset <= 2; offset++)
+      model_done_after_ingress(offset, 0);
+    model_done_after_ingress(0, 1);
+    model_done_after_ingress(2, 1);
+    model_select_in_insert(0);
+    model_select_in_insert(37);
+    for (int offset = -3; offset <= 5; offset++) begin
+      race_last_beat(9, 8, 3, offset);
+      race_last_beat(0, 1, 3, offset);
+    end
+    for (int offset = -3; offset <= 4; offset++) begin
+      model_release_race(0, offset);
+      model_release_race(1, offset);
+    end
   endtask
 
   // ===========================================================================
   // Merge rate: inserts into a long chain beside staged-line reads
   // ===========================================================================
-  // Pattern: one merge of an odd line into page P's chain, then three staged
-  // reads of page Q, offered back to back. At the bound of one request every
-  // four cycles, three staged lines leave in every sixteen cycles, so the
-  // lane carries at least 0.75 beats a cycle, less the ends of the window.
+  // Pattern: one merge of an odd line into page P's chain of even lines, then
+  // three staged reads of page Q, offered back to back. At the bound of one
+  // request every four cycles, three staged lines leave in every sixteen
+  // cycles, so the lane carries at least 0.75 beats a cycle, less the ends of
+  // the window. The chain is sized to the 60 waiters usable outside an
+  // install window: 30 even lines and 29 odd merges.
   localparam real MERGE_RATE_ACCEPT_BOUND = 0.25;
   localparam real MERGE_RATE_LANE_BOUND   = 0.70;
+  localparam int  MERGE_RATE_EVEN_LINES   = 30;
 
   task automatic test_merge_rate();
     bit          sent;
@@ -1282,12 +1562,12 @@ module cauca_slice_tb;
     wait_accepted(tag);
     while (epoch_of(tag).fetch < 0)
       tick();
-    for (int line = 2; line < 64; line += 2)
+    for (int line = 2; line < 2 * MERGE_RATE_EVEN_LINES; line += 2)
       void'(send(page_p, line));
-    wait_sent_while_held("32 waiters of page P", sent);
+    wait_sent_while_held("waiters of page P on even lines", sent);
     tick(20);
 
-    for (int line = 1; line < 63; line += 2) begin
+    for (int line = 1; line < 2 * MERGE_RATE_EVEN_LINES - 2; line += 2) begin
       measured.push_back(send(page_p, line));
       for (int i = 0; i < 3; i++) begin
         tag = send(page_q, $urandom % 64);
@@ -1302,7 +1582,7 @@ module cauca_slice_tb;
       wait_quiet();
       return;
     end
-    while (model.outstanding.num() > 63)
+    while (model.outstanding.num() > 2 * MERGE_RATE_EVEN_LINES - 1)
       tick();
 
     first_accept = accepted[measured[0]].accept_cycle;
@@ -1325,7 +1605,8 @@ module cauca_slice_tb;
 
   initial begin
     model = new("slice");
-    model.use_events = 1;
+    model.use_events          = 1;
+    model.check_install_start = 1;
     model.verbose    = $test$plusargs("verbose");
     error_count     = 0;
     cycle           = 0;
@@ -1347,6 +1628,10 @@ module cauca_slice_tb;
     rsp_pending      = 0;
     fetch_pending    = 0;
     install_pending  = 0;
+    done_pending     = 0;
+    done_wait        = 0;
+    window_open      = 0;
+    install_offer_seen = 0;
     reset_release_cycle = -1;
     ready_rise_cycles   = -1;
     default_knobs();
@@ -1389,6 +1674,7 @@ module cauca_slice_tb;
       "reset":        test_reset();
       "review":       test_review();
       "merge_rate":   test_merge_rate();
+      "models":       test_models();
       default:        fail($sformatf("unknown test %s", test));
     endcase
 
