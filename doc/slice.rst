@@ -123,8 +123,9 @@ The slice holds the state listed below. Data registers carry no reset.
 Wide register groups that share an enable (entry and slot pages, valid bits
 of a slot, each waiter's order flops, buffer entries, job and read stages,
 the held head word) are clocked through ``cauca_clock_gate``. The slice
-synthesizes to 4,355 flops, 110 clock gates and about 21,700 ASAP7 cells before scan,
-buffering and clock tree (estimate from Yosys and ABC at the LVT SS corner).
+synthesizes to 4,355 flops, 110 clock gates and about 21,700 ASAP7 cells
+before scan, buffering and clock tree (estimate from Yosys and ABC at the LVT
+SS corner).
 
 4. Waiter chains
 ================

@@ -73,14 +73,14 @@ module cauca_chain_walker
   // ===========================================================================
   // Head ready
   // ===========================================================================
-  logic [SLOT_BITS-1:0] walk_slot;
-  logic                 walk_aborted;
+  logic [SLOT_BITS-1:0]      walk_slot;
+  logic                      walk_aborted;
   logic [LINES_PER_PAGE-1:0] walk_valid_lines;
-  logic                 line_ready;
-  logic                 ready;
+  logic                      line_ready;
+  logic                      ready;
 
-  assign walk_slot    = entry_slot[walk_entry];
-  assign walk_aborted = entry_aborted[walk_entry];
+  assign walk_slot        = entry_slot[walk_entry];
+  assign walk_aborted     = entry_aborted[walk_entry];
   assign walk_valid_lines = line_valid[walk_slot];
 
   // A line whose fourth beat is written in this cycle counts as valid, so

@@ -165,13 +165,13 @@ module cauca_response
   // ===========================================================================
   // Read stage
   // ===========================================================================
-  logic                read_valid;
-  logic                read_err;
-  logic                read_first;
-  logic                read_last;
-  logic [1:0]          read_bank;
+  logic                 read_valid;
+  logic                 read_err;
+  logic                 read_first;
+  logic                 read_last;
+  logic [1:0]           read_bank;
   logic [SLOT_BITS-1:0] read_slot;
-  logic [TAG_BITS-1:0] read_tag;
+  logic [TAG_BITS-1:0]  read_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
