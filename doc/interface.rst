@@ -123,14 +123,13 @@ two-entry queue of its own slice, so a request for another slice may pass a
 request that waits for a full queue. Order is kept per slice. One slice held
 back stops the request port only once both buffer entries wait for it.
 
-A slice keeps a reserve of four miss-table entries and four waiters. It holds
-its ``req_ready`` low while fewer than four entries or four waiters are free,
-or while its insert logic is busy. While an installed page waits for
-``install_done`` (section 6.2), the reserve may be used, so the requests that
-the spine holds for the slice at that time are always accepted. A slice
-starts the next install only once its reserve is whole again. Outside an
-install, a slice therefore holds at most ``MISS_ENTRIES - 4`` pages that are
-waiting for or receiving their fill.
+A slice accepts a request only when it can take it through its compare
+without waiting for a miss-table entry or a waiter. It holds its
+``req_ready`` low unless one entry and one waiter remain free after every
+request that it has accepted and not yet compared is counted, or while its
+insert logic is busy. The one exception is the install window of
+section 6.2, in which the slice accepts every request that the spine passes,
+because the spine then passes only reads of the page being installed.
 
 3.3 Outcome of a request
 ------------------------
@@ -262,14 +261,20 @@ among slices with a page ready.
 6.2 End of install
 ------------------
 
-The top reports to the slice, on its ``install_done`` input, when the east
-link has accepted the page's last beat and every request accepted at ``req``
-for that slice in or before that cycle has been passed to the slice. From the
-cycle in which the spine takes the slice's last install beat until the east
-link accepts it, the spine passes the slice no new request, so at most four
-requests are passed while the slice waits for ``install_done``. A request
-accepted at the slice's ``req`` in or before the cycle of ``install_done``
-still matches the page and is served from the staging banks.
+The install window of a slice runs from the cycle after the slice's last
+install beat is taken by the spine up to and including the cycle of its
+``install_done``. In the window the spine passes the slice only requests that
+name the page being installed and that were accepted at ``req`` in or before
+the cycle in which the east link accepts the page's last beat, taken from any
+place in the spine's buffer and queue, in their order. Every other request
+for that slice waits in the spine until the window ends.
+
+The top pulses the slice's ``install_done`` input once the east link has
+accepted the page's last beat and every such request has been passed to the
+slice. A request accepted at the slice's ``req`` in or before the cycle of
+``install_done`` still matches the page and is served from the staging banks.
+Because these reads need neither an entry nor a waiter, an install always
+completes, whatever the state of the slice's miss table and waiter pool.
 
 A read of page P presented at ``req`` after the last install beat of P was
 accepted must result from a DRAM-cache lookup made after that acceptance. Such
