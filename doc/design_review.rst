@@ -105,12 +105,19 @@ plan or the first RTL.
          their order at compare time, before the miss's            flops in the first cycle of the insert.         ``slice:review``
          flops are set, so the second request is
          replayed first.
-   M2    Slice k has a page waiting for                  Serious   The spine's input buffer drains per slice and   ``top:table_full``
-         ``install_done`` and a full table. An older               passes no new request while the slice's last
-         request for slice k waits in the spine, so                install beat waits. The slice keeps four
-         ``install_done`` never comes and the fill link            entries and four waiters for the requests
-         stops.                                                    queued ahead of an install's end.
-   M3    After ``install_done`` and an eviction, a new   Minor     None needed. The interface states that the two  protocol model (passes)
+   M2    Slice k has a page waiting for                  Serious   First fix: a reserve of four entries and four   ``top:table_full``
+         ``install_done`` and a full table. An older               waiters for the requests queued ahead of an
+         request for slice k waits in the spine, so                install's end. It still deadlocked (M3).
+         ``install_done`` never comes and the fill link
+         stops.
+   M3    With the reserve, each install window can add   Serious   No reserve. In the install window the spine     ``top:table_full``,
+         four misses while each install frees one slot,            passes the slice only reads of the page being   ``top:install_end``,
+         so the slice fills its table, every slot holds            installed, which need no entry or waiter, and   ``slice:table_full``
+         a staged page and no install may start.                   the slice accepts them whatever its state
+                                                                   (interface, sections 3.2 and 6.2). Outside the
+                                                                   window a slice accepts a request only when an
+                                                                   entry and a waiter remain for it.
+   M4    After ``install_done`` and an eviction, a new   Minor     None needed. The interface states that the two  protocol model (passes)
          miss allocates a second entry for the page                entries never match at once.
          while the first still drains its reads.
    ====  ==============================================  ========  ==============================================  ==============================
