@@ -23,7 +23,9 @@ module cauca_install_merge
   output logic                                      install_poison,
   output logic [INSTALL_ADDR_BITS-1:0]              install_addr,
 
-  // Last beat of a page taken from its slice, and accepted at the east port
+  // Page start, end and acceptance
+  output logic                                      page_started,
+  output logic [PAGE_BITS-1:0]                      started_page,
   output logic                                      page_taken,
   output logic [1:0]                                taken_slice,
   output logic                                      page_accepted,
@@ -62,14 +64,15 @@ module cauca_install_merge
   // ---------------------------------------------------------------------------
   // Page arbitration
   // ---------------------------------------------------------------------------
-  assign stage_ready = active & ~skid_valid;
-  assign in_valid    = busy & slice_install_valid[owner];
-  assign in_fire     = in_valid & stage_ready;
-  assign in_last     = beat_count == 8'(BEATS_PER_PAGE - 1);
-  assign page_end    = in_fire & in_last;
-  assign arbitrate   = ~busy | page_end;
-  assign page_taken  = page_end;
-  assign taken_slice = owner;
+  assign stage_ready  = active & ~skid_valid;
+  assign in_valid     = busy & slice_install_valid[owner];
+  assign in_fire      = in_valid & stage_ready;
+  assign in_last      = beat_count == 8'(BEATS_PER_PAGE - 1);
+  assign page_end     = in_fire & in_last;
+  assign arbitrate    = ~busy | page_end;
+  assign page_started = in_fire & (beat_count == '0);
+  assign page_taken   = page_end;
+  assign taken_slice  = owner;
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_ready
     assign slice_install_ready[slice] = stage_ready & busy & (owner == 2'(slice));
@@ -113,7 +116,8 @@ module cauca_install_merge
     end
   end
 
-  assign in_beat = {slice_install_poison[owner], slice_install_addr[owner], slice_install_data[owner]};
+  assign in_beat      = {slice_install_poison[owner], slice_install_addr[owner], slice_install_data[owner]};
+  assign started_page = slice_install_addr[owner][INSTALL_ADDR_BITS-1 -: PAGE_BITS];
 
   // ---------------------------------------------------------------------------
   // Output stage

@@ -63,9 +63,11 @@ module cauca_mshr
   logic [SLICES-1:0]                         slice_req_valid;
   logic [SLICES-1:0]                         slice_req_ready;
   logic [SLICES-1:0][REQUEST_BITS-1:0]       slice_req_data;
-  logic [SLICES-1:0]                         slice_hold;
-  logic [SLICES-1:0][2:0]                    held_count;
-  logic [SLICES-1:0]                         handed;
+  logic [SLICES-1:0]                         install_window;
+  logic [SLICES-1:0]                         last_accepted;
+  logic [SLICES-1:0]                         last_seen;
+  logic [SLICES-1:0][PAGE_BITS-1:0]          install_page;
+  logic [SLICES-1:0]                         pending;
 
   logic [SLICES-1:0]                         slice_rsp_valid;
   logic [SLICES-1:0]                         slice_rsp_ready;
@@ -91,6 +93,8 @@ module cauca_mshr
   logic [SLICES-1:0]                         slice_install_poison;
   logic [SLICES-1:0][INSTALL_ADDR_BITS-1:0]  slice_install_addr;
   logic [SLICES-1:0]                         install_done;
+  logic                                      page_started;
+  logic [PAGE_BITS-1:0]                      started_page;
   logic                                      page_taken;
   logic [1:0]                                taken_slice;
   logic                                      page_accepted;
@@ -124,9 +128,12 @@ module cauca_mshr
     .slice_req_valid (slice_req_valid),
     .slice_req_ready (slice_req_ready),
     .slice_req_data  (slice_req_data),
-    .slice_hold      (slice_hold),
-    .held_count      (held_count),
-    .handed          (handed)
+    .install_window  (install_window),
+    .install_done    (install_done),
+    .last_accepted   (last_accepted),
+    .last_seen       (last_seen),
+    .install_page    (install_page),
+    .pending         (pending)
   );
 
   // ---------------------------------------------------------------------------
@@ -206,6 +213,8 @@ module cauca_mshr
     .install_data         (install_data),
     .install_poison       (install_poison),
     .install_addr         (install_addr),
+    .page_started         (page_started),
+    .started_page         (started_page),
     .page_taken           (page_taken),
     .taken_slice          (taken_slice),
     .page_accepted        (page_accepted),
@@ -213,16 +222,21 @@ module cauca_mshr
   );
 
   cauca_install_done u_install_done (
-    .clk           (clk),
-    .rst_n         (spine_rst_n),
-    .page_taken    (page_taken),
-    .taken_slice   (taken_slice),
-    .page_accepted (page_accepted),
-    .page_slice    (page_slice),
-    .held_count    (held_count),
-    .handed        (handed),
-    .slice_hold    (slice_hold),
-    .install_done  (install_done)
+    .clk            (clk),
+    .rst_n          (spine_rst_n),
+    .scan_en        (scan_en),
+    .page_started   (page_started),
+    .started_page   (started_page),
+    .page_taken     (page_taken),
+    .taken_slice    (taken_slice),
+    .page_accepted  (page_accepted),
+    .page_slice     (page_slice),
+    .pending        (pending),
+    .install_window (install_window),
+    .last_accepted  (last_accepted),
+    .last_seen      (last_seen),
+    .install_page   (install_page),
+    .install_done   (install_done)
   );
 
   // ---------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 // =============================================================================
-// cauca_request_split.sv : request skid and per-slice queues
+// cauca_request_split.sv : request skid, slice queues and window pick
 // =============================================================================
 module cauca_request_split
   import cauca_pkg::*;
@@ -19,13 +19,17 @@ module cauca_request_split
   input  logic [SLICES-1:0]                    slice_req_ready,
   output logic [SLICES-1:0][REQUEST_BITS-1:0]  slice_req_data,
 
-  // Install fence
-  input  logic [SLICES-1:0]                    slice_hold,
-  output logic [SLICES-1:0][2:0]               held_count,
-  output logic [SLICES-1:0]                    handed
+  // Install window
+  input  logic [SLICES-1:0]                    install_window,
+  input  logic [SLICES-1:0]                    install_done,
+  input  logic [SLICES-1:0]                    last_accepted,
+  input  logic [SLICES-1:0]                    last_seen,
+  input  logic [SLICES-1:0][PAGE_BITS-1:0]     install_page,
+  output logic [SLICES-1:0]                    pending
 );
 
   localparam int SLICE_FIELD = 12;
+  localparam int PAGE_FIELD  = 12;
 
   // ---------------------------------------------------------------------------
   // Input skid
@@ -40,8 +44,13 @@ module cauca_request_split
   logic [REQUEST_BITS-1:0]  skid_data [2];
   logic [1:0]               skid_slice [2];
   logic [1:0]               skid_move;
+  logic [1:0]               skid_taken;
   logic                     skid_push;
+  logic [1:0]               skid_early;
+  logic [1:0]               skid_checked;
+  logic [1:0]               skid_match;
   logic [SLICES-1:0]        queue_space;
+  logic [SLICES-1:0][1:0]   slice_skid_taken;
 
   assign skid_push   = req_valid & req_ready;
   assign skid_target = skid_valid[0];
@@ -49,12 +58,19 @@ module cauca_request_split
   // Port data goes straight into the entry flops
   for (genvar entry = 0; entry < 2; entry++) begin : g_skid
     logic                     gated_clk;
+    logic                     written;
     logic [REQUEST_BITS-1:0]  stored;
+    logic [1:0]               slice;
     logic                     blocked;
+    logic                     early;
+    logic                     checked;
+    logic                     match;
+
+    assign written = skid_push & (skid_target == 1'(entry));
 
     cauca_clock_gate u_gate (
       .clk       (clk),
-      .enable    (skid_push & (skid_target == 1'(entry))),
+      .enable    (written),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
     );
@@ -63,16 +79,43 @@ module cauca_request_split
       stored <= req_data;
     end
 
+    assign slice             = stored[SLICE_FIELD +: 2];
     assign skid_data[entry]  = stored;
-    assign skid_slice[entry] = stored[SLICE_FIELD +: 2];
+    assign skid_slice[entry] = slice;
 
-    // An older entry for the same slice goes first
-    assign blocked          = skid_valid[1 - entry] & (skid_older != 1'(entry)) & (skid_slice[1 - entry] == stored[SLICE_FIELD +: 2]);
-    assign skid_move[entry] = skid_valid[entry] & queue_space[skid_slice[entry]] & ~blocked;
+    // An older entry for the same slice goes first. A slice in its install
+    // window takes nothing from the skid into its queue.
+    assign blocked          = skid_valid[1 - entry] & (skid_older != 1'(entry)) & (skid_slice[1 - entry] == slice);
+    assign skid_move[entry] = skid_valid[entry] & queue_space[slice] & ~blocked & ~install_window[slice];
+
+    // Page compare, one cycle behind the write
+    always_ff @(posedge clk) begin
+      match <= stored[PAGE_FIELD +: PAGE_BITS] == install_page[slice];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        early   <= 1'b0;
+        checked <= 1'b0;
+      end else begin
+        early   <= ~written & (early | last_accepted[slice]);
+        checked <= ~written;
+      end
+    end
+
+    assign skid_early[entry]   = early;
+    assign skid_checked[entry] = checked;
+    assign skid_match[entry]   = match;
   end
 
   always_comb begin
-    skid_valid_next = skid_valid & ~skid_move;
+    skid_taken = '0;
+    for (int slice = 0; slice < SLICES; slice++)
+      skid_taken = skid_taken | slice_skid_taken[slice];
+  end
+
+  always_comb begin
+    skid_valid_next = skid_valid & ~skid_move & ~skid_taken;
     if (skid_push)
       skid_valid_next[skid_target] = 1'b1;
   end
@@ -98,28 +141,39 @@ module cauca_request_split
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_queue
     logic [1:0]               valid;
     logic [1:0]               valid_next;
-    logic                     write_index;
-    logic                     read_index;
+    logic                     head;
+    logic                     head_next;
+    logic                     target;
     logic [REQUEST_BITS-1:0]  data [2];
     logic [1:0]               from_skid;
     logic                     push;
-    logic                     pop;
     logic [REQUEST_BITS-1:0]  push_data;
-    logic [1:0]               in_skid;
+    logic                     push_early;
+    logic [1:0]               early;
+    logic [1:0]               checked;
+    logic [1:0]               match;
+    logic [1:0]               taken;
 
     assign from_skid[0] = skid_move[0] & (skid_slice[0] == 2'(slice));
     assign from_skid[1] = skid_move[1] & (skid_slice[1] == 2'(slice));
     assign push         = |from_skid;
     assign push_data    = from_skid[1] ? skid_data[1] : skid_data[0];
-    assign pop          = slice_req_valid[slice] & slice_req_ready[slice];
+    assign push_early   = from_skid[1] ? skid_early[1] : skid_early[0];
+    assign target       = valid[0];
 
     for (genvar entry = 0; entry < 2; entry++) begin : g_entry
       logic                     gated_clk;
+      logic                     written;
       logic [REQUEST_BITS-1:0]  stored;
+      logic                     stored_early;
+      logic                     stored_checked;
+      logic                     stored_match;
+
+      assign written = push & (target == 1'(entry));
 
       cauca_clock_gate u_gate (
         .clk       (clk),
-        .enable    (push & (write_index == 1'(entry))),
+        .enable    (written),
         .scan_en   (scan_en),
         .gated_clk (gated_clk)
       );
@@ -128,38 +182,123 @@ module cauca_request_split
         stored <= push_data;
       end
 
+      always_ff @(posedge clk) begin
+        stored_match <= stored[PAGE_FIELD +: PAGE_BITS] == install_page[slice];
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          stored_early   <= 1'b0;
+          stored_checked <= 1'b0;
+        end else begin
+          stored_early   <= written ? push_early : stored_early | last_accepted[slice];
+          stored_checked <= ~written;
+        end
+      end
+
       assign data[entry]    = stored;
-      assign in_skid[entry] = skid_valid[entry] & (skid_slice[entry] == 2'(slice));
+      assign early[entry]   = stored_early;
+      assign checked[entry] = stored_checked;
+      assign match[entry]   = stored_match;
     end
 
+    // Either entry may leave, the older one outside the window
     always_comb begin
-      valid_next = valid;
-      if (pop)
-        valid_next[read_index] = 1'b0;
+      valid_next = valid & ~taken;
       if (push)
-        valid_next[write_index] = 1'b1;
+        valid_next[target] = 1'b1;
+      if (&valid_next)
+        head_next = push ? ~target : head;
+      else
+        head_next = valid_next[1];
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        valid       <= '0;
-        write_index <= 1'b0;
-        read_index  <= 1'b0;
+        valid <= '0;
+        head  <= 1'b0;
       end else begin
-        valid       <= valid_next;
-        write_index <= write_index ^ push;
-        read_index  <= read_index ^ pop;
+        valid <= valid_next;
+        head  <= head_next;
       end
     end
 
-    // Slice port
-    assign queue_space[slice]     = ~&valid;
-    assign slice_req_valid[slice] = valid[read_index] & ~slice_hold[slice];
-    assign slice_req_data[slice]  = data[read_index];
+    assign queue_space[slice] = ~&valid;
 
-    // Fence bookkeeping
-    assign handed[slice]     = pop;
-    assign held_count[slice] = 3'(valid[0]) + 3'(valid[1]) + 3'(in_skid[0]) + 3'(in_skid[1]);
+    // -------------------------------------------------------------------------
+    // Window pick
+    // -------------------------------------------------------------------------
+    // Candidates in the order queue entries, then skid entries, as they stand
+    // after this edge. A request written at this edge is not checked yet and
+    // is younger than all of them, so it is left to the next cycle.
+    logic [3:0]  mine;
+    logic [3:0]  remaining;
+    logic [3:0]  eligible;
+    logic [3:0]  possible;
+    logic [3:0]  certain;
+    logic [3:0]  first;
+    logic [3:0]  select;
+    logic [3:0]  select_next;
+    logic        offer;
+    logic        offer_window;
+    logic        offer_next;
+    logic        window_next;
+    logic        handshake;
+
+    assign mine[1:0] = 2'b11;
+    assign mine[2]   = skid_slice[0] == 2'(slice);
+    assign mine[3]   = skid_slice[1] == 2'(slice);
+
+    assign remaining = {skid_valid, valid} & mine & ~{slice_skid_taken[slice], taken};
+    assign eligible  = {skid_early, early} | {4{~last_seen[slice] | last_accepted[slice]}};
+    assign possible  = remaining & eligible & (~{skid_checked, checked} | {skid_match, match});
+    assign certain   = {skid_checked, checked} & {skid_match, match};
+
+    // Oldest first, an unchecked one included, so order is kept
+    assign first[0] = possible[0] & ~(possible[1] & head);
+    assign first[1] = possible[1] & ~(possible[0] & ~head);
+    assign first[2] = possible[2] & ~|possible[1:0] & ~(possible[3] & skid_older);
+    assign first[3] = possible[3] & ~|possible[1:0] & ~(possible[2] & ~skid_older);
+
+    assign pending[slice] = |possible;
+    assign window_next    = install_window[slice] & ~install_done[slice];
+
+    always_comb begin
+      if (window_next) begin
+        offer_next  = |(first & certain);
+        select_next = first;
+      end else begin
+        offer_next  = |valid_next;
+        select_next = {2'b00, head_next, ~head_next};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        offer        <= 1'b0;
+        offer_window <= 1'b0;
+        select       <= '0;
+      end else begin
+        offer        <= offer_next;
+        offer_window <= window_next;
+        select       <= select_next;
+      end
+    end
+
+    // -------------------------------------------------------------------------
+    // Slice port
+    // -------------------------------------------------------------------------
+    // A queue head offered in the cycle the window opens is withdrawn, since
+    // it was picked without the page compare.
+    assign slice_req_valid[slice] = offer & (offer_window | ~install_window[slice]);
+    assign slice_req_data[slice]  = ({REQUEST_BITS{select[0]}} & data[0]) |
+                                    ({REQUEST_BITS{select[1]}} & data[1]) |
+                                    ({REQUEST_BITS{select[2]}} & skid_data[0]) |
+                                    ({REQUEST_BITS{select[3]}} & skid_data[1]);
+
+    assign handshake               = slice_req_valid[slice] & slice_req_ready[slice];
+    assign taken                   = select[1:0] & {2{handshake}};
+    assign slice_skid_taken[slice] = select[3:2] & {2{handshake}};
   end
 
 endmodule
