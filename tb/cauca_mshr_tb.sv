@@ -115,7 +115,6 @@ module cauca_mshr_tb;
   int           response_ready_pct [SLICES];
   bit           present_in_reset;
   ref_request   accepted [int unsigned];
-  ref_request   recent [SLICES][$];
   longint       request_stall_cycles;
 
   // Register port
@@ -178,7 +177,6 @@ module cauca_mshr_tb;
     bit          last;
     flash_page_t head;
     int          slice;
-    int          window_slice;
 
     cycle = cycle + 1;
     now   = cycle;
@@ -188,10 +186,8 @@ module cauca_mshr_tb;
       reset_cycles++;
       if (reset_cycles > 8 && (req_ready || fill_ready || fetch_valid || install_valid || reg_ack || rsp_valid != '0))
         fail($sformatf("an output valid, ready or reg_ack is high %0d cycles into reset", reset_cycles));
-      for (int k = 0; k < SLICES; k++) begin
+      for (int k = 0; k < SLICES; k++)
         model[k].clear();
-        recent[k].delete();
-      end
       flash_queue.delete();
       flash_beat      = 0;
       install_slice   = -1;
@@ -252,8 +248,7 @@ module cauca_mshr_tb;
       reg_req_seen = reg_req;
 
       // Install beat
-      last         = 0;
-      window_slice = -1;
+      last = 0;
       if (install_valid && install_ready) begin
         slice = slice_of(install_addr[35:8]);
         if (install_slice >= 0 && slice != install_slice)
@@ -263,7 +258,6 @@ module cauca_mshr_tb;
         if (last) begin
           // Requests accepted up to this cycle still match the page
           model[slice].install_done();
-          window_slice       = slice;
           install_pages++;
           install_slice      = -1;
           install_last_cycle = cycle;
@@ -314,20 +308,11 @@ module cauca_mshr_tb;
         slice   = req_data[13:12];
         request = model[slice].request(req_data);
         accepted[request.tag] = request;
-        recent[slice].push_back(request);
-        if (recent[slice].size() > SLICE_RESERVE)
-          void'(recent[slice].pop_front());
         void'(host_queue.pop_front());
         last_progress = cycle;
       end
       if (req_valid && !req_ready)
         request_stall_cycles++;
-
-      // The spine may still hold the slice's last four requests when the
-      // east link takes the last beat, and passes them in the install window
-      if (window_slice >= 0)
-        foreach (recent[window_slice][i])
-          recent[window_slice][i].in_window = 1;
 
       // Response beats
       for (int k = 0; k < SLICES; k++)
@@ -846,6 +831,9 @@ module cauca_mshr_tb;
     flash_hold = 1;
     fill_slice_one(WAITERS + 16, port_limit);
     $display("blocked slice: %0d reads of slice 1 taken before req_ready stays low", port_limit);
+    if (port_limit != WAITERS + 4)
+      fail($sformatf("%0d reads of one slice taken with its waiters in use, expected %0d in the slice and 4 in the spine",
+                     port_limit, WAITERS));
     flash_hold = 0;
     wait_quiet();
 
@@ -888,8 +876,8 @@ module cauca_mshr_tb;
     wait_quiet();
   endtask
 
-  // With installs flowing, the spine holds requests for a slice whose table
-  // is full when an install ends, which the slice's reserve must take
+  // With installs flowing, misses for a slice with a full table wait in the
+  // spine at the end of each of its installs
   task automatic test_table_full();
     int unsigned page;
 
@@ -1075,7 +1063,7 @@ module cauca_mshr_tb;
 
     flash_hold = 1;
     other = new_page(slice);
-    for (int i = 0; i < WAITERS - SLICE_RESERVE; i++)
+    for (int i = 0; i < WAITERS; i++)
       void'(send(other, i % 64));
     wait_sent();
     queued = send(page, 1);
@@ -1137,8 +1125,82 @@ module cauca_mshr_tb;
     wait_quiet();
   endtask
 
+  // Reads of a staged page queued in the spine behind misses of the same
+  // slice, which the slice cannot take with a full table or an empty waiter
+  // pool. The reads overtake the misses in the install window and are served
+  // from the staged page. The misses wait for install_done and free entries.
+  task automatic install_end_overtake(int slice, bit waiters);
+    int unsigned page;
+    int unsigned other;
+    int unsigned reads [$];
+    int unsigned misses [$];
+    int unsigned late;
+    int          fetches_before;
+    int          fetches_held;
+    int          waited;
+    ref_epoch    epoch;
+
+    install_ready_pct = 0;
+    page = new_page(slice);
+    void'(send(page, 1));
+    wait_answered();
+    while (uninstalled() == 0)
+      tick();
+    epoch = held_epoch(slice, page);
+
+    flash_hold     = 1;
+    fetches_before = fetch_count;
+    other          = new_page(slice);
+    for (int i = 0; i < (waiters ? WAITERS : MISS_ENTRIES); i++)
+      void'(send(waiters ? other : new_page(slice), i % 64));
+    wait_sent();
+    tick(20);
+    fetches_held = fetch_count - fetches_before;
+
+    // Spine order: miss, read, miss, read
+    misses.push_back(send(new_page(slice), 5));
+    reads.push_back(send(page, 9));
+    misses.push_back(send(new_page(slice), 6));
+    reads.push_back(send(page, 10));
+    tick(50);
+    foreach (reads[i])
+      if (!accepted.exists(reads[i]) || accepted[reads[i]].answered)
+        fail($sformatf("overtake: read %0d not waiting in the spine before the install", i));
+
+    install_ready_pct = 100;
+    while (epoch.install_end < 0)
+      tick();
+    late = send(page, 11);
+    waited = 0;
+    while (waited < 300 && !(accepted[reads[0]].answered && accepted[reads[1]].answered)) begin
+      tick();
+      waited++;
+    end
+    tick(200);
+    foreach (reads[i])
+      if (!accepted[reads[i]].answered)
+        fail($sformatf("overtake, slice %0d: read %0d of the installing page not answered", slice, i));
+      else if (accepted[reads[i]].source != epoch)
+        fail($sformatf("overtake, slice %0d: read %0d of the installing page not served from the staged page", slice, i));
+    foreach (misses[i])
+      if (accepted.exists(misses[i]) && accepted[misses[i]].answered)
+        fail($sformatf("overtake, slice %0d: miss %0d answered with the flash held", slice, i));
+    if (fetch_count - fetches_before != fetches_held)
+      fail($sformatf("overtake, slice %0d: %0d fetches past the slice's limits", slice,
+                     fetch_count - fetches_before - fetches_held));
+    note($sformatf("overtake, slice %0d: last install beat at %0d, reads answered at %0d and %0d", slice,
+                   epoch.install_end, accepted[reads[0]].first_beat_cycle, accepted[reads[1]].first_beat_cycle));
+
+    flash_hold = 0;
+    wait_quiet();
+    if (accepted[late].source == epoch)
+      fail($sformatf("overtake, slice %0d: read accepted after the last install beat served from the installed page", slice));
+  endtask
+
   task automatic test_install_end();
     install_end_queued(2);
+    for (int slice = 0; slice < SLICES; slice++)
+      install_end_overtake(slice, slice % 2);
     for (int offset = -2; offset <= 2; offset++)
       install_end_race(offset, (offset + 2) % SLICES);
     for (int offset = -3; offset <= 4; offset++)

@@ -21,10 +21,6 @@ package cauca_ref_pkg;
     $display("[%0d] %s", now, message);
   endfunction
 
-  // Entries and waiters that a slice keeps for the requests passed to it
-  // while an installed page waits for install_done
-  localparam int SLICE_RESERVE = 4;
-
   // ---------------------------------------------------------------------------
   // Words on the links
   // ---------------------------------------------------------------------------
@@ -185,9 +181,6 @@ package cauca_ref_pkg;
     // lets a request overtake the last beats on their way to the slice.
     int          abort_lag;
 
-    // The slice bench sees each install start at the slice's own port.
-    bit          check_install_start;
-
     bit          verbose;
     bit          pairing;
 
@@ -222,7 +215,6 @@ package cauca_ref_pkg;
       this.staged_margin       = 10;
       this.use_events          = 0;
       this.abort_lag           = 0;
-      this.check_install_start = 0;
       this.check_slots         = 1;
       this.verbose             = 0;
       this.pairing             = 1;
@@ -293,13 +285,6 @@ package cauca_ref_pkg;
           count++;
       end
       return count;
-    endfunction
-
-    function automatic bit window_member(ref_epoch epoch);
-      foreach (epoch.members[i])
-        if (epoch.members[i].in_window)
-          return 1;
-      return 0;
     endfunction
 
     // -------------------------------------------------------------------------
@@ -386,14 +371,10 @@ package cauca_ref_pkg;
         if (!line_found)
           fail($sformatf("%s: fetch of page %07h names first line %0d, not the line of its miss", name, page, first_line));
 
-        // Entries in use: at most MISS_ENTRIES, and the reserve kept outside
-        // an install window
+        // Entries in use
         if (unfilled_count() >= miss_entries)
           fail($sformatf("%s: fetch of page %07h with %0d pages already waiting for their fill", name, page,
                          unfilled_count()));
-        else if (unfilled_count() >= miss_entries - SLICE_RESERVE && !window_member(epoch))
-          fail($sformatf("%s: fetch of page %07h outside an install window with %0d pages already waiting for their fill",
-                         name, page, unfilled_count()));
       end else begin
         if (released_page.exists(page))
           fail($sformatf("%s: fetch of page %07h that no request is waiting for (released at %0d)", name, page,
@@ -562,18 +543,6 @@ package cauca_ref_pkg;
         return 1;
       end
       return 0;
-    endfunction
-
-    // The next install starts only with the reserve whole again
-    function automatic void install_offered(logic [INSTALL_ADDR_BITS-1:0] address);
-      if (!check_install_start)
-        return;
-      if (unfilled_count() > miss_entries - SLICE_RESERVE)
-        fail($sformatf("%s: install of page %07h offered with %0d pages waiting for their fill", name,
-                       address[35:8], unfilled_count()));
-      if (use_events && waiter_count() > WAITERS - SLICE_RESERVE)
-        fail($sformatf("%s: install of page %07h offered with %0d waiters in use", name, address[35:8],
-                       waiter_count()));
     endfunction
 
     // The oldest installed page stops matching
@@ -772,17 +741,16 @@ package cauca_ref_pkg;
                          name, request.id, request.page, request.line));
         if (kind == KIND_MISS && request.held != null && request.next == null)
           fail($sformatf("%s: request %0d to held page %07h counted as a miss", name, request.id, request.page));
+        if (request.in_window && (kind == KIND_MISS || kind == KIND_MERGE))
+          fail($sformatf("%s: request %0d (page %07h line %0d) in an install window not served as a staged-line read",
+                         name, request.id, request.page, request.line));
       end
 
-      // Waiters in use: at most WAITERS, and the reserve kept outside an
-      // install window
+      // Waiters in use
       if (kind == KIND_MISS || kind == KIND_MERGE) begin
         in_use = waiter_count();
         if (in_use > WAITERS)
           fail($sformatf("%s: %0d waiters in use", name, in_use));
-        else if (in_use > WAITERS - SLICE_RESERVE && !request.in_window)
-          fail($sformatf("%s: request %0d joins a chain outside an install window with %0d waiters in use",
-                         name, request.id, in_use));
       end
     endfunction
 

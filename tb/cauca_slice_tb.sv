@@ -104,6 +104,13 @@ module cauca_slice_tb;
     int          error_beat;
   } flash_page_t;
 
+  // A request waiting in the spine, with the first cycle in which the top's
+  // req could have accepted it
+  typedef struct {
+    logic [63:0] word;
+    longint      queued;
+  } host_entry_t;
+
   ref_slice     model;
   string        test;
   longint       cycle;
@@ -111,7 +118,10 @@ module cauca_slice_tb;
   longint       last_progress;
 
   // Host
-  logic [63:0]  host_queue [$];
+  host_entry_t  host_queue [$];
+  host_entry_t  presented;
+  bit           offering;
+  bit           request_hold;
   int unsigned  next_tag;
   int           request_gap_pct;
   int           response_ready_pct;
@@ -139,10 +149,12 @@ module cauca_slice_tb;
   int           install_pages;
   int           install_done_delay;
   bit           install_done_hold;
+  bit           done_with_last;
   bit           done_pending;
   int           done_wait;
   bit           window_open;
-  bit           install_offer_seen;
+  int unsigned  window_page;
+  longint       window_cycle;
 
   // Lane measurements
   longint       first_beat_cycle;
@@ -162,6 +174,39 @@ module cauca_slice_tb;
 
   function automatic bit chance(int pct);
     return ($urandom % 100) < pct;
+  endfunction
+
+  // In a slice's install window the spine passes only the reads of the
+  // installing page that reached the top by the cycle of its last beat
+  function automatic bit window_read(host_entry_t entry);
+    return entry.word[39:12] == window_page && entry.queued <= window_cycle;
+  endfunction
+
+  function automatic int window_reads_left();
+    int count;
+    count = 0;
+    if (window_open)
+      foreach (host_queue[i])
+        if (window_read(host_queue[i]))
+          count++;
+    return count;
+  endfunction
+
+  function automatic int next_request();
+    if (!window_open)
+      return host_queue.size() != 0 ? 0 : -1;
+    foreach (host_queue[i])
+      if (window_read(host_queue[i]))
+        return i;
+    return -1;
+  endfunction
+
+  function automatic void remove_request(logic [63:0] word);
+    foreach (host_queue[i])
+      if (host_queue[i].word == word) begin
+        host_queue.delete(i);
+        return;
+      end
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -192,7 +237,8 @@ module cauca_slice_tb;
       fetch_pending   = 0;
       install_pending = 0;
       req_valid     <= present_in_reset && host_queue.size() != 0;
-      req_data      <= host_queue.size() != 0 ? host_queue[0] : '0;
+      req_data      <= host_queue.size() != 0 ? host_queue[0].word : '0;
+      presented      = host_queue.size() != 0 ? host_queue[0] : presented;
       rsp_ready     <= 1'b0;
       fetch_ready   <= 1'b0;
       fill_valid    <= 1'b0;
@@ -201,7 +247,6 @@ module cauca_slice_tb;
       install_done  <= 1'b0;
       done_pending        = 0;
       window_open         = 0;
-      install_offer_seen  = 0;
       reset_release_cycle = -1;
       last_progress = cycle;
     end else begin
@@ -224,23 +269,19 @@ module cauca_slice_tb;
       install_pending = install_valid && !install_ready;
       install_held    = {install_data, install_addr, install_poison};
 
-      // End of install. Requests accepted from the last beat to install_done
-      // may use the slice's reserve.
+      // End of install
       if (install_done)
         model.install_done();
-      if (install_valid && model.installing == null && !install_offer_seen) begin
-        model.install_offered(install_addr);
-        install_offer_seen = 1;
-      end
       last = 0;
       if (install_valid && install_ready) begin
         last = model.install(install_data, install_poison, install_addr);
-        install_offer_seen = 0;
         if (last) begin
           install_pages++;
           done_pending = 1;
           done_wait    = install_done_delay - 1;
           window_open  = 1;
+          window_page  = install_addr[35:8];
+          window_cycle = cycle;
         end
         if (install_credit > 0)
           install_credit--;
@@ -283,9 +324,9 @@ module cauca_slice_tb;
       if (req_valid && req_ready) begin
         ref_request request;
         request = model.request(req_data);
-        request.in_window = window_open;
+        request.in_window = window_open && window_cycle < cycle;
         accepted[request.tag] = request;
-        void'(host_queue.pop_front());
+        remove_request(req_data);
         last_progress = cycle;
       end
       if (req_valid && !req_ready)
@@ -306,11 +347,17 @@ module cauca_slice_tb;
       if (install_done)
         window_open = 0;
 
-      // Host driver
-      if (!req_valid || req_ready) begin
-        if (host_queue.size() != 0 && !chance(request_gap_pct)) begin
+      // Spine toward the slice. A request offered when the window opens is
+      // withdrawn, because the slice takes every request in its window.
+      offering = req_valid && !req_ready;
+      if (!req_valid || req_ready || (window_open && !window_read(presented))) begin
+        int index;
+        index = next_request();
+        offering = index >= 0 && !request_hold && !chance(request_gap_pct);
+        if (offering) begin
+          presented  = host_queue[index];
           req_valid <= 1'b1;
-          req_data  <= host_queue[0];
+          req_data  <= presented.word;
         end else begin
           req_valid <= 1'b0;
         end
@@ -338,7 +385,15 @@ module cauca_slice_tb;
       install_ready <= chance(install_ready_pct) && install_credit != 0;
       install_done  <= 1'b0;
       if (done_pending && !install_done_hold) begin
-        if (done_wait <= 0) begin
+        if (window_reads_left() > 1 || (window_reads_left() == 1 && !done_with_last)) begin
+          done_wait = install_done_delay - 1;
+        end else if (window_reads_left() == 1) begin
+          // Same cycle as the last read of the window, when it is offered now
+          if (offering && window_read(presented)) begin
+            install_done <= 1'b1;
+            done_pending  = 0;
+          end
+        end else if (done_wait <= 0) begin
           install_done <= 1'b1;
           done_pending  = 0;
         end else begin
@@ -383,9 +438,9 @@ module cauca_slice_tb;
     tag = next_tag;
     next_tag = (next_tag + 1) % 65536;
     if (front)
-      host_queue.push_front(request_word(tag, address));
+      host_queue.push_front('{request_word(tag, address), cycle + 1});
     else
-      host_queue.push_back(request_word(tag, address));
+      host_queue.push_back('{request_word(tag, address), cycle + 1});
     return tag;
   endfunction
 
@@ -483,6 +538,8 @@ module cauca_slice_tb;
     install_credit     = -1;
     install_done_delay = 1;
     install_done_hold  = 0;
+    done_with_last     = 0;
+    request_hold       = 0;
     fill_gap_pct       = 0;
     flash_latency_min  = 4;
     flash_latency_max  = 4;
@@ -685,134 +742,155 @@ module cauca_slice_tb;
       tick();
   endtask
 
-  task automatic wait_taken(int count, int bound);
-    int waited;
+  task automatic wait_stalled(int cycles);
+    request_stall_cycles = 0;
+    while (request_stall_cycles < cycles)
+      tick();
+  endtask
+
+  task automatic expect_taken(string what, int accepted_before, int count);
+    $display("%s: %0d requests accepted", what, model.next_id - accepted_before);
+    if (model.next_id - accepted_before != count)
+      fail($sformatf("%s: %0d requests accepted, expected %0d", what, model.next_id - accepted_before, count));
+  endtask
+
+  // Reads of the staged page, queued behind a request that the slice cannot
+  // take, must be taken in the window and served from the staged page. A
+  // read queued after the last install beat waits for install_done and
+  // fetches the page again.
+  task automatic window_reads(ref_epoch staged, int count, int unsigned blocked_tag);
+    int unsigned tags [$];
+    int unsigned late_tag;
+    int          fetches_before;
+    int          waited;
+
+    for (int i = 0; i < count; i++)
+      tags.push_back(send(staged.page, (7 * i + 3) % 64));
+    tick(50);
+    fetches_before = fetch_count;
+    open_window(staged);
+    late_tag = send(staged.page, 61);
+    install_done_hold = 0;
+
     waited = 0;
-    while (model.next_id < count && waited < bound) begin
+    while (done_pending && waited < 300) begin
       tick();
       waited++;
     end
+    if (done_pending)
+      fail($sformatf("window: %0d of %0d reads of the installing page not taken", window_reads_left(), count));
+    tick(300);
+    foreach (tags[i])
+      if (!accepted.exists(tags[i]) || !accepted[tags[i]].answered)
+        fail($sformatf("window: read %0d of the installing page not answered", i));
+      else if (accepted[tags[i]].source != staged)
+        fail($sformatf("window: read %0d of the installing page not served from the staged page", i));
+    if (accepted.exists(blocked_tag))
+      fail("window: a request beyond the slice's limits accepted after install_done");
+    if (fetch_count != fetches_before)
+      fail("window: a fetch was issued with every entry in use");
+    if (accepted.exists(late_tag) && accepted[late_tag].answered)
+      fail("window: read queued after the last install beat answered with every entry in use");
+
+    flash_hold = 0;
+    wait_quiet();
+    if (accepted[late_tag].source == staged)
+      fail("window: read queued after the last install beat served from the installed page");
   endtask
 
   task automatic test_table_full();
+    int unsigned pages [MISS_ENTRIES];
+    int unsigned blocked_tag;
     int          fetches_before;
     int          accepted_before;
-    int unsigned late_tag;
     ref_epoch    staged;
 
+    // Full table, then full table and empty waiter pool
     for (int round = 0; round < 2; round++) begin
       install_ready_pct = 0;
       stage_page(new_page(), 0);
       staged = staged_epoch;
       wait_answered();
 
-      // Misses with the flash held stop short of the reserve
-      fetches_before       = fetch_count;
-      accepted_before      = model.next_id;
-      request_stall_cycles = 0;
-      flash_hold           = 1;
-      if (round == 1)
-        request_gap_pct = 50;
+      fetches_before  = fetch_count;
+      accepted_before = model.next_id;
+      flash_hold      = 1;
+      request_gap_pct = round == 1 ? 50 : 0;
+      // Every request is counted against one entry and one waiter before its
+      // compare, so the merges go ahead of the last miss
       for (int i = 0; i < MISS_ENTRIES; i++)
-        void'(send(new_page(), $urandom % 64));
-      while (request_stall_cycles < 300)
-        tick();
+        pages[i] = new_page();
+      for (int i = 0; i < MISS_ENTRIES - 1; i++)
+        void'(send(pages[i], $urandom % 64));
+      if (round == 1)
+        for (int i = 0; i < WAITERS - MISS_ENTRIES; i++)
+          void'(send(pages[i % (MISS_ENTRIES - 1)], 20 + i / (MISS_ENTRIES - 1)));
+      void'(send(pages[MISS_ENTRIES - 1], 40));
+      blocked_tag = send(new_page(), 7);
+      wait_stalled(300);
       $display("table full: %0d fetches with the flash held", fetch_count - fetches_before);
-      if (fetch_count - fetches_before != MISS_ENTRIES - SLICE_RESERVE)
-        fail($sformatf("%0d fetches issued with the table full, expected %0d", fetch_count - fetches_before,
-                       MISS_ENTRIES - SLICE_RESERVE));
+      if (fetch_count - fetches_before != MISS_ENTRIES)
+        fail($sformatf("%0d fetches issued with the flash held, expected %0d", fetch_count - fetches_before,
+                       MISS_ENTRIES));
+      expect_taken("table full", accepted_before, round == 1 ? WAITERS : MISS_ENTRIES);
+      if (req_ready)
+        fail("req_ready high with every entry in use");
 
-      // The install window takes the four waiting misses into the reserve
-      open_window(staged);
-      wait_taken(accepted_before + MISS_ENTRIES, 200);
-      while (fetch_count - fetches_before < MISS_ENTRIES && model.next_id >= accepted_before + MISS_ENTRIES)
-        tick();
-      $display("table full: %0d fetches after the install window", fetch_count - fetches_before);
-      if (model.next_id != accepted_before + MISS_ENTRIES)
-        fail($sformatf("%0d of %0d misses accepted by the end of an install window",
-                       model.next_id - accepted_before, MISS_ENTRIES));
-
-      // From install_done the slice waits for fills to free entries
-      install_done_hold = 0;
-      late_tag = send(new_page(), 7);
-      tick(300);
-      if (accepted.exists(late_tag))
-        fail("miss accepted after install_done with every entry in use");
-
-      flash_hold = 0;
-      wait_quiet();
       request_gap_pct = 0;
+      window_reads(staged, 6, blocked_tag);
     end
   endtask
 
   // ===========================================================================
   // Waiter pool empty
   // ===========================================================================
-  task automatic expect_taken(string what, int accepted_before, int count);
-    $display("waiters full: %0d requests accepted %s", model.next_id - accepted_before, what);
-    if (model.next_id - accepted_before != count)
-      fail($sformatf("%0d merged reads accepted %s, expected %0d", model.next_id - accepted_before, what, count));
-  endtask
-
   task automatic test_waiters_full();
     int unsigned pages [2];
-    int unsigned late_tag;
+    int unsigned blocked_tag;
     int          accepted_before;
     ref_epoch    staged;
 
     // One page with more reads than waiters
-    accepted_before      = model.next_id;
-    request_stall_cycles = 0;
-    flash_hold           = 1;
+    accepted_before = model.next_id;
+    flash_hold      = 1;
     pages[0] = new_page();
     for (int i = 0; i < 70; i++)
       void'(send(pages[0], i % 64));
-    while (request_stall_cycles < 300)
-      tick();
-    expect_taken("for one page with the flash held", accepted_before, WAITERS - SLICE_RESERVE);
+    wait_stalled(300);
+    expect_taken("waiters full, one page", accepted_before, WAITERS);
+    if (req_ready)
+      fail("req_ready high with every waiter in use");
     flash_hold = 0;
     wait_quiet();
 
     // Two pages sharing the pool
-    accepted_before      = model.next_id;
-    request_stall_cycles = 0;
-    flash_hold           = 1;
+    accepted_before = model.next_id;
+    flash_hold      = 1;
     pages[0] = new_page();
     pages[1] = new_page();
     for (int i = 0; i < 40; i++) begin
       void'(send(pages[0], (i * 7) % 64));
       void'(send(pages[1], 63 - i));
     end
-    while (request_stall_cycles < 300)
-      tick();
-    expect_taken("over two pages with the flash held", accepted_before, WAITERS - SLICE_RESERVE);
+    wait_stalled(300);
+    expect_taken("waiters full, two pages", accepted_before, WAITERS);
     flash_hold = 0;
     wait_quiet();
 
-    // An install window takes four more waiters from the reserve
+    // An install window with the pool empty
     install_ready_pct = 0;
     stage_page(new_page(), 0);
     staged = staged_epoch;
     wait_answered();
-    accepted_before      = model.next_id;
-    request_stall_cycles = 0;
-    flash_hold           = 1;
+    accepted_before = model.next_id;
+    flash_hold      = 1;
     pages[0] = new_page();
     for (int i = 0; i < WAITERS; i++)
       void'(send(pages[0], (i * 5) % 64));
-    while (request_stall_cycles < 300)
-      tick();
-    expect_taken("before the install window", accepted_before, WAITERS - SLICE_RESERVE);
-    open_window(staged);
-    wait_taken(accepted_before + WAITERS, 200);
-    expect_taken("by the end of the install window", accepted_before, WAITERS);
-    install_done_hold = 0;
-    late_tag = send(pages[0], 9);
-    tick(300);
-    if (accepted.exists(late_tag))
-      fail("merge accepted after install_done with every waiter in use");
-    flash_hold = 0;
-    wait_quiet();
+    blocked_tag = send(pages[0], 9);
+    wait_stalled(300);
+    expect_taken("waiters full, before the window", accepted_before, WAITERS);
+    window_reads(staged, 8, blocked_tag);
   endtask
 
   // ===========================================================================
@@ -959,9 +1037,9 @@ module cauca_slice_tb;
     for (int i = 0; i < MISS_ENTRIES; i++)
       void'(send(new_page(), i));
     tick(200);
-    if (fetch_count - fetches_before != MISS_ENTRIES - SLICE_RESERVE - 1)
+    if (fetch_count - fetches_before != MISS_ENTRIES - 1)
       fail($sformatf("%0d fetches while an aborted page holds one of %0d entries", fetch_count - fetches_before,
-                     MISS_ENTRIES - SLICE_RESERVE));
+                     MISS_ENTRIES));
     fill_credit = -1;
     wait_quiet();
   endtask
@@ -1405,8 +1483,10 @@ module cauca_slice_tb;
     wait_quiet();
   endtask
 
-  // Install done in the cycle in which a read of the page is accepted, or
-  // while reads accepted before it wait in the slice
+  // A read of the installing page accepted from two cycles before to the
+  // cycle of install_done, or a read queued after the last install beat and
+  // accepted once install_done has come. With backlog set, earlier reads of
+  // the page wait in the slice behind a held lane.
   task automatic model_done_after_ingress(int offset, bit backlog);
     int unsigned page;
     int unsigned tag;
@@ -1417,30 +1497,46 @@ module cauca_slice_tb;
     stage_page(page, 0);
     epoch = staged_epoch;
     wait_answered();
-    open_window(epoch);
-    tick(4);
-
-    // The spine passes at most four requests in the window
     if (backlog) begin
       response_ready_pct = 0;
       for (int i = 0; i < 3; i++)
         void'(send(page, 8 + i));
       tick(20);
     end
-    if (offset >= 0) begin
-      install_done_hold = 0;
-      tick(offset);
+
+    if (offset <= 0) begin
+      request_hold       = 1;
+      install_done_delay = -offset;
+      done_with_last     = offset == 0;
       tag = send(page, 1);
+      open_window(epoch);
+      install_done_hold = 0;
+      tick(3);
+      request_hold = 0;
     end else begin
+      open_window(epoch);
       tag = send(page, 1);
-      tick(-offset);
+      tick(3);
       install_done_hold = 0;
+      while (done_pending)
+        tick();
+      request_gap_pct = 100;
+      tick(offset - 1);
+      request_gap_pct = 0;
     end
     tick(20);
     response_ready_pct = 100;
     wait_answered();
     note($sformatf("install done against the ingress: read accepted at %0d, install_done at %0d",
                    accepted[tag].accept_cycle, epoch.release_cycle));
+    if (offset <= 0 && accepted[tag].accept_cycle != epoch.release_cycle + offset)
+      fail($sformatf("read of the window accepted %0d cycles from install_done, expected %0d",
+                     accepted[tag].accept_cycle - epoch.release_cycle, offset));
+    if ((accepted[tag].source == epoch) != (offset <= 0))
+      fail($sformatf("read accepted %0d cycles after install_done %s the installed page", offset,
+                     offset <= 0 ? "not served from" : "served from"));
+    install_done_delay = 1;
+    done_with_last     = 0;
     wait_quiet();
   endtask
 
@@ -1510,7 +1606,7 @@ module cauca_slice_tb;
     model_release_on_count(100);
     for (int offset = -2; offset <= 2; offset++)
       model_done_after_ingress(offset, 0);
-    model_done_after_ingress(0, 1);
+    model_done_after_ingress(-1, 1);
     model_done_after_ingress(2, 1);
     model_select_in_insert(0);
     model_select_in_insert(37);
@@ -1531,11 +1627,11 @@ module cauca_slice_tb;
   // three staged reads of page Q, offered back to back. At the bound of one
   // request every four cycles, three staged lines leave in every sixteen
   // cycles, so the lane carries at least 0.75 beats a cycle, less the ends of
-  // the window. The chain is sized to the 60 waiters usable outside an
-  // install window: 30 even lines and 29 odd merges.
+  // the window. The chain holds 32 even lines and 31 odd merges, 63 of the
+  // 64 waiters.
   localparam real MERGE_RATE_ACCEPT_BOUND = 0.25;
   localparam real MERGE_RATE_LANE_BOUND   = 0.70;
-  localparam int  MERGE_RATE_EVEN_LINES   = 30;
+  localparam int  MERGE_RATE_EVEN_LINES   = 32;
 
   task automatic test_merge_rate();
     bit          sent;
@@ -1605,8 +1701,7 @@ module cauca_slice_tb;
 
   initial begin
     model = new("slice");
-    model.use_events          = 1;
-    model.check_install_start = 1;
+    model.use_events = 1;
     model.verbose    = $test$plusargs("verbose");
     error_count     = 0;
     cycle           = 0;
@@ -1631,7 +1726,9 @@ module cauca_slice_tb;
     done_pending     = 0;
     done_wait        = 0;
     window_open      = 0;
-    install_offer_seen = 0;
+    window_page      = 0;
+    window_cycle     = -1;
+    offering         = 0;
     reset_release_cycle = -1;
     ready_rise_cycles   = -1;
     default_knobs();
