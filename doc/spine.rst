@@ -21,12 +21,12 @@ The spine consists of the units listed below, one module each in
    ==============  =======================  ================================================  =================================
    Unit            Module                   Function                                          Storage
    ==============  =======================  ================================================  =================================
-   Request split   ``cauca_request_split``  input skid, one two-entry queue per slice         2 + 8 request registers
+   Request split   ``cauca_request_split``  input skid, one two-entry queue per slice         2 + 8 request registers with flags
    Response lanes  ``cauca_response_lane``  one per lane, skid buffer to the north edge       2 beat registers per lane
    Fetch merge     ``cauca_fetch_merge``    round-robin merge to the fetch port               2 fetch registers
    Fill route      ``cauca_fill_route``     fill skid, page routing from the fill-route FIFO  2 + 1 beat registers, 64 x 2 bits
    Install merge   ``cauca_install_merge``  one whole page at a time to the east port         2 beat registers
-   End of install  ``cauca_install_done``   ``install_done`` pulses and request holds         4 x 4 records of 3 bits
+   End of install  ``cauca_install_done``   install windows and ``install_done`` pulses       4 install pages of 28 bits
    Register file   ``cauca_register_file``  register port, window, status, event counters     28 counters of 32 bits
    Reset           ``cauca_reset_control``  synchronizer, slice reset registers, run flag     5 flops
    ==============  =======================  ================================================  =================================
@@ -49,13 +49,13 @@ response lane sustains one beat a cycle and the four lanes 64 bytes a cycle.
    slice ``fetch`` accepted, top ``fetch`` accepted        1
    top ``fill`` beat accepted, slice ``fill`` accepted     2
    slice ``install`` beat accepted, top ``install``        1
-   top ``install`` last beat, slice samples install_done   3
+   top ``install`` last beat, slice samples install_done   2
    ``reg_req`` first sampled high, ``reg_ack`` sampled     2
    ======================================================  ======
 
-The install figure holds when no request accepted before the last beat is
-still in the spine. Otherwise ``install_done`` follows the last of those
-requests into the slice by two cycles.
+The install figure holds when no request for the installed page that was
+accepted before the last beat is still in the spine. Otherwise the slice
+samples ``install_done`` one cycle after it takes the last of those requests.
 
 3. Request split
 ================
@@ -75,8 +75,13 @@ for full queues, ``req_ready`` falls and one slice held back stops the request
 port.
 
 Each slice queue holds two requests and presents the older one to its slice.
-A queue that gives one request to its slice and takes one from the skid in
-the same cycle keeps the full rate of one request a cycle.
+The request valid and a one-hot select over the two queue entries and the two
+skid entries are registered, so the slice sees a flop and a four-input
+multiplexer. They are computed one cycle ahead from the state that follows
+the cycle's transfers. A queue that gives one request to its slice and takes
+one from the skid in the same cycle keeps the full rate of one request a
+cycle. Outside the install window of section 6.2 the select only ever points
+at the queue head.
 
 4. Response lanes
 =================
@@ -135,32 +140,51 @@ slice's ``install_poison`` is carried with its beats and reset with
 last-beat flag, which mark the acceptance of a page's last beat at the east
 port.
 
-6.2 End of install
+6.2 Install window
 ------------------
 
-``install_done`` is pulsed to slice ``k`` for one cycle once the east port has
-accepted the last beat of its page and every request for slice ``k`` accepted
-at ``req`` before that cycle has been passed to slice ``k``. The spine counts
-the requests passed to each slice. One cycle after the east port accepts the
-last beat, it records a target, which is that count plus the requests for
-slice ``k`` held in the skid and in queue ``k``. A request accepted at ``req``
-in the same cycle as the last beat is counted with the older requests.
+The install window of slice ``k`` opens in the cycle after the merge takes
+the slice's last install beat and closes after the cycle of its
+``install_done`` pulse. The page of each install is registered from its first
+beat, so it is stable long before the window opens. Each request entry of the
+skid and of the queues carries the flags listed below.
 
-When the count reaches the target, the queue output toward slice ``k`` is held
-back, the pulse is sent in the next cycle, and the hold is released in the
-cycle after the pulse. A request accepted at ``req`` after the last beat
-therefore reaches the slice only after it has sampled ``install_done`` and can
-never be served from the staged copy. Each slice has up to ``PAGE_SLOTS``
-records, because a slice frees a page slot only after its ``install_done``.
+.. table:: Request entry flags
 
-Requests for slice ``k`` are also held from the cycle after the merge takes
-the last beat of its page until the east port accepts that beat. The slice
-starts to wait for ``install_done`` as it hands over that beat. In that wait
-the spine passes it at most four requests, the two of queue ``k`` and the two
-of the skid, all accepted before the last beat. The slice keeps a reserve of
-four entries and waiters outside the wait for exactly these requests, so a
-full miss table cannot stop ``install_done``. Without the hold, requests
-accepted while the east port stalls could use up that reserve.
+   ===========  ===================================================================
+   Flag         Meaning
+   ===========  ===================================================================
+   ``checked``  cleared when the entry is written, set in the next cycle
+   ``match``    bits ``[39:12]`` equal the install page of the entry's slice, compared in every cycle
+   ``early``    accepted at ``req`` no later than the east port's acceptance of its slice's last install beat
+   ===========  ===================================================================
+
+An entry is eligible in the window when the east port has not yet accepted
+the last beat, or when its ``early`` flag is set. ``early`` is cleared when a
+request is written into the skid and travels with it into the queue. In the
+window the skid moves nothing into queue ``k``, and the spine offers slice
+``k`` the oldest eligible entry whose page matches, taken from either queue
+entry or either skid entry. Age runs from the queue head through the other
+queue entry and the older skid entry to the younger one. An eligible entry
+that is not yet checked stops the pick for that cycle, so a request for the
+page never passes an older one. Every other request for the slice waits until
+the window has closed and then goes on as usual.
+
+``install_done`` is pulsed once the east port has accepted the last beat and
+no eligible entry that matches, or is not yet checked, remains after the
+cycle's transfer. A request accepted at ``req`` after the last beat reaches
+the slice only after its ``install_done`` and is a new miss there.
+
+The request offered in the cycle in which the window opens was picked by the
+rule outside the window and is withdrawn for that cycle. This is the only
+case in which the spine takes back a request that it has offered to a slice.
+A request offered in the window stays offered until the slice takes it,
+because the pick waits for every older entry that is not yet checked.
+
+The page compare of every entry is registered, and each skid entry reaches
+the install page of its slice through a four-way multiplexer ahead of the
+compare. The pick therefore depends only on flops and on the slices'
+registered ``req_ready``.
 
 7. Register file
 ================
@@ -234,6 +258,7 @@ Every clock gate is the wrapper ``cauca_clock_gate`` with its test enable on
    Fetch stage registers     2      output load, skid load
    Fill skid and route       3      write of that entry, route load
    Install stage registers   2      output load, skid load
+   Install pages             4      first beat of a page from that slice
    Register port capture     1      ``reg_req``
    Read data                 1      start of an access
    Event counters            28     event of that counter, or reset
@@ -248,24 +273,26 @@ to slice ``s``.
 10. Size
 ========
 
-A generic Yosys synthesis to the ASAP7 LVT cells at the SS corner, with the
-slices and the clock gates as black boxes and before scan insertion and
-buffering, gives the estimate below.
+A generic Yosys synthesis to the ASAP7 LVT cells at the SS corner, with ABC's
+default mapping for a 1,000 ps target, the slices and the clock gates as
+black boxes and before scan insertion and buffering, gives the estimate
+below. Each unit is synthesized alone and the whole spine in one piece, so
+the units add up to slightly more than the whole.
 
 .. table:: Spine size estimate
 
    ====================  =====  =====
    Unit                  Cells  Flops
    ====================  =====  =====
-   Request split         1850   660
-   Response lanes (4)    2404   1176
-   Fetch merge           326    79
-   Fill route            1442   550
-   Install merge         1110   352
-   End of install        515    96
-   Register file         4970   988
+   Request split         2947   710
+   Response lanes (4)    2988   1176
+   Fetch merge           325    79
+   Fill route            1595   550
+   Install merge         1277   352
+   End of install        165    124
+   Register file         4874   988
    Reset                 6      5
-   Whole spine           12612  3906
+   Whole spine           14064  3984
    ====================  =====  =====
 
 The register file's 28 counters are the largest part. The reset unit shows a
