@@ -15,7 +15,6 @@ module cauca_install
   // Staged pages
   input  logic [PAGE_SLOTS-1:0]                 slot_installable,
   input  logic [PAGE_SLOTS-1:0][PAGE_BITS-1:0]  slot_page,
-  input  logic                                  reserve_whole,
   output logic                                  start,
   output logic [SLOT_BITS-1:0]                  start_slot,
   output logic [SLOT_BITS-1:0]                  slot,
@@ -79,7 +78,7 @@ module cauca_install
   end
 
   // Beats go out in line order, index = {line, beat}
-  assign start       = state == INSTALL_IDLE && ready_found && reserve_whole;
+  assign start       = state == INSTALL_IDLE && ready_found;
   assign bank_read   = state == INSTALL_STREAM && credits != '0;
   assign bank_select = index[3:2];
   assign bank_row    = {slot, index[7:4], index[1:0]};
@@ -87,10 +86,11 @@ module cauca_install
   assign start_slot  = ready_slot;
   assign close_start = state == INSTALL_WAIT_DONE && done_pulse;
 
-  // The reserve serves requests accepted up to the cycle of install_done.
-  // req_ready is set two cycles ahead of its acceptance, so the window
-  // closes on the install_done pin itself rather than its register.
-  assign window = state == INSTALL_WAIT_DONE && !done_pulse && !done_port;
+  // The window runs from the cycle after the last beat is taken up to the
+  // cycle of install_done. req_ready is registered, so this flag leads the
+  // window by one cycle and takes install_ready and install_done straight
+  // from the pins. Keep it a gate or two deep, because both pins come late.
+  assign window = (port_pop && port_last) || (state == INSTALL_WAIT_DONE && !done_pulse && !done_port);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

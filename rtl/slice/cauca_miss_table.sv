@@ -74,7 +74,6 @@ module cauca_miss_table
   input  logic [SLOT_BITS-1:0]                         install_start_slot,
   input  logic [SLOT_BITS-1:0]                         install_slot,
   input  logic                                         install_window,
-  output logic                                         reserve_whole,
   input  logic                                         close_start,
   output logic                                         close_busy,
 
@@ -83,12 +82,6 @@ module cauca_miss_table
   output logic                                         event_merge,
   output logic                                         event_staged
 );
-
-  // Entries and waiters held back for the requests that the spine passes
-  // while an installed page waits for install_done. Outside that window
-  // req_ready falls while fewer remain, so a full table cannot hold back
-  // install_done, and an install starts only with the reserve whole.
-  localparam int RESERVE = 4;
 
   // ===========================================================================
   // Request fields
@@ -412,7 +405,12 @@ module cauca_miss_table
   // ===========================================================================
   // Request credit
   // ===========================================================================
-  logic [ENTRY_BITS:0] request_need;
+  // Each request in the buffer, and the one that req_ready lets in next,
+  // needs an entry and a waiter in hand until it is compared. Both sums are
+  // formed ahead, so that the push from the pins only selects one of them.
+  logic [ENTRY_BITS:0] request_held;
+  logic                credit_stay;
+  logic                credit_push;
 
   always_comb begin
     entries_free = '0;
@@ -420,10 +418,10 @@ module cauca_miss_table
       entries_free = entries_free + (ENTRY_BITS + 1)'(!entry_valid[e]);
   end
 
-  assign request_need  = (ENTRY_BITS + 1)'(request_count) + (ENTRY_BITS + 1)'(request_push) + 1'b1
-                       + (install_window ? '0 : (ENTRY_BITS + 1)'(RESERVE));
-  assign request_allow = entries_free >= request_need && waiters_free >= 7'(request_need);
-  assign reserve_whole = entries_free >= (ENTRY_BITS + 1)'(RESERVE) && waiters_free >= 7'(RESERVE);
+  assign request_held  = (ENTRY_BITS + 1)'(request_count);
+  assign credit_stay   = entries_free > request_held && waiters_free > 7'(request_held);
+  assign credit_push   = entries_free > request_held + 1'b1 && waiters_free > 7'(request_held) + 1'b1;
+  assign request_allow = install_window || (request_push ? credit_push : credit_stay);
 
   always_ff @(posedge clk) begin
     if (!rst_n)

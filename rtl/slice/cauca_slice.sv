@@ -226,7 +226,6 @@ module cauca_slice
   logic [SLOT_BITS-1:0]                       install_start_slot;
   logic [SLOT_BITS-1:0]                       install_slot;
   logic                                       install_window;
-  logic                                       reserve_whole;
   logic                                       close_start;
 
   cauca_miss_table u_miss_table (
@@ -279,7 +278,6 @@ module cauca_slice
     .install_start_slot  (install_start_slot),
     .install_slot        (install_slot),
     .install_window      (install_window),
-    .reserve_whole       (reserve_whole),
     .close_start         (close_start),
     .close_busy          (close_busy),
     .event_miss          (event_miss),
@@ -493,7 +491,6 @@ module cauca_slice
     .scan_en          (scan_en),
     .slot_installable (slot_installable),
     .slot_page        (slot_page),
-    .reserve_whole    (reserve_whole),
     .start            (install_start),
     .start_slot       (install_start_slot),
     .slot             (install_slot),
