@@ -56,14 +56,14 @@ outcomes are listed below.
    slot page matches                           staged job, slot read count incremented
    entry matches, page aborted                 error job
    entry matches, line valid                   staged job, slot read count incremented
-   entry matches, line not valid               insert job for the entry, one waiter reserved
+   entry matches, line not valid               insert job for the entry, one waiter taken
    no match                                    first free entry allocated, fetch queued, insert job
    ==========================================  ==========================================================
 
 An allocation writes the entry at the same edge as the decision, so the next
-request in the buffer already matches the new page. A request that needs a
-queue entry, a free miss-table entry or a waiter that is not available stays
-at the buffer head.
+request in the buffer already matches the new page. Every request in the
+buffer already holds an entry and a waiter (section 5.6), so a request stays
+at the buffer head only while its staged or insert queue is full.
 
 2.2 Staged-line read
 --------------------
@@ -235,18 +235,33 @@ matching in the cycle of its 256th beat, so a request accepted with that
 beat is a new miss. Abort and valid bits are both kept in the fill engine,
 so a poison bit per line can later take the place of the page abort there.
 
-5.6 Reserve and full table
---------------------------
+5.6 Request credit and install window
+-------------------------------------
 
-``req_ready`` is registered and set two cycles ahead of the transfer that it
-allows. It rises only when the free entries and the free waiters each exceed
-the requests in the buffer, plus the one being accepted, plus a reserve of
-four. The reserve is lifted while an installed page waits for
-``install_done``, so the requests that the spine must pass before it can
-signal ``install_done`` are always taken, and it applies again from the
-cycle of ``install_done``. An install starts only with the reserve whole.
-Outside an install at most ``MISS_ENTRIES - 4`` entries and 60 waiters are
-in use.
+``req_ready`` is registered and decided one cycle ahead of the transfer that
+it allows. Outside the install window it is high only when the free entries
+and the free waiters each exceed the requests in the buffer plus the one
+being accepted in the current cycle. Every request that is accepted and not
+yet compared therefore holds one entry and one waiter, whatever its outcome.
+The count is conservative, because a staged-line read also holds its credit
+until it is compared. Free entries are counted from the entry valid flops,
+and free waiters by a counter that falls with each insert job and rises with
+each replay. All ``MISS_ENTRIES`` entries and all 64 waiters can be in use.
+
+The install window runs from the cycle after the last install beat is taken
+up to and including the cycle of ``install_done``. In the window
+``req_ready`` ignores the credit and follows only the space in the request
+buffer, because the spine then passes only reads of the page being
+installed. These hit the slot and need neither an entry nor a waiter, so the
+install always ends. The window is opened from the ``install_ready`` pin in
+the cycle of the last beat and closed from the ``install_done`` pin, each a
+gate or two from the ``req_ready`` register. An install starts once a page
+is staged and the previous install has ended.
+
+Note that any other request passed in the window may find no entry or
+waiter. It then waits at the buffer head and keeps the slot matching
+(section 5.4), which holds back the next install. The interface excludes
+such a request.
 
 6. Latency
 ==========
