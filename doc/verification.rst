@@ -70,15 +70,16 @@ hold the last beats of the page while the request reaches the slice.
 1.4 Install window
 ------------------
 
-A slice keeps four miss-table entries and four waiters in reserve for the
-requests passed to it while an installed page waits for ``install_done``.
-The slice bench marks every request accepted from the cycle of a page's last
-install beat up to and including the cycle of ``install_done``. The top bench
-cannot see that window, so it marks the last four requests of the slice
-accepted up to the cycle in which the east link takes the last beat. These
-are the only requests that the spine can still pass in the window. A marked
-request may take a reserve entry or waiter. Every other miss must leave four
-entries free, and every other merge four waiters.
+A slice holds at most ``MISS_ENTRIES`` pages waiting for or receiving their
+fill and at most ``WAITERS`` waiters. In the install window of a slice, from
+the cycle after its last install beat is taken up to and including the cycle
+of ``install_done``, the spine passes only reads of the installing page.
+The slice bench marks every request accepted in that window, and the model
+requires each marked request to be counted as a staged-line read. The top
+bench cannot see the window. It checks instead that reads of the installing
+page accepted at ``req`` up to the east link's last beat are served from the
+staged page, even when misses of the same slice wait ahead of them in the
+spine.
 
 1.5 Checks on every run
 -----------------------
@@ -98,16 +99,13 @@ The following rules are checked on every transfer of every run.
    Fetch                                  only for a page with a pending epoch, never while it is held,
                                           ``first_line`` equal to the line of the miss
    Miss table                             at a fetch, at most ``MISS_ENTRIES`` pages waiting for or
-                                          receiving their fill, and at most ``MISS_ENTRIES - 4`` unless
-                                          a request of the page is marked (section 1.4)
+                                          receiving their fill
    Waiter pool                            at a miss or merge event, at most ``WAITERS`` misses and merges
-                                          on lines not yet valid, and at most ``WAITERS - 4`` unless the
-                                          request is marked (slice bench only)
+                                          on lines not yet valid (slice bench only)
+   Install window                         every request accepted in the window counted as a staged-line
+                                          read (slice bench only, section 1.4)
    Page slots                             no third beat of a page accepted while ``PAGE_SLOTS`` other
                                           pages are staged (slice bench only)
-   Install start                          no install offered while more than ``MISS_ENTRIES - 4`` pages
-                                          wait for their fill or more than ``WAITERS - 4`` waiters are in
-                                          use (slice bench only)
    Install                                a page held and filled without error, 256 beats in line and
                                           beat order, ``install_addr`` and data exact, ``install_poison`` 0,
                                           one page at a time, never an aborted page, never twice
@@ -136,10 +134,18 @@ before the request was accepted, and waiter order is not checked.
 ---------------
 
 ``cauca_slice_tb`` places the slice once, as ``dut``, and plays every
-neighbour. As the spine it drives ``cfg_window`` and pulses ``install_done``
-one cycle after it accepts the last beat of a page. A run can hold
-``install_done`` back to keep the slice in its install window, and then
-passes it no more than four requests. As the flash controller
+neighbour. As the spine it drives ``cfg_window`` and passes the host's
+requests in order. Each request records the first cycle in which the top
+could have accepted it. From the cycle after the slice's last install beat,
+the bench passes only reads of the installing page recorded no later than
+that beat, taken from anywhere in its queue, and withdraws a request of
+another page that it was offering. ``install_done`` is pulsed one cycle
+after the last of those reads is accepted, or later by a chosen delay, or in
+the same cycle as that read. A run can hold ``install_done`` back to keep
+the slice in its window. Note that the withdrawal lowers ``req_valid``
+without a transfer, which section 1.1 of the Cauca-MSHR interface
+specification does not allow elsewhere. A spine must do the same, because
+the slice takes every request offered in its window. As the flash controller
 it accepts fetches, returns each page's 256 beats in fetch order after a
 chosen latency, with optional gaps and ``fill_err`` on a chosen beat, and
 drops its state with the reset. As the DRAM cache controller it sinks
@@ -167,14 +173,18 @@ The runs of the slice bench are listed below.
                      ``install_ready``, random gaps on requests and fills
    ``stress``        as above with ``+errors``: 15% of pages carry a fill error    page abort among
    ``+errors``                                                                     traffic
-   ``table_full``    a staged page held back, then 16 misses with the flash held:  3.2, table full
-                     exactly 12 fetches; the page's install window takes the
-                     other four; after ``install_done`` no further miss is
-                     taken; recovery; twice, the second time with request gaps
-   ``waiters_full``  70 reads of one page, then 80 over two pages, with the        3.2, pool empty
-                     flash held: exactly 60 accepted; 64 reads of one page
-                     with an install window: 60 before it, 64 by its end, none
-                     after ``install_done``
+   ``table_full``    a staged page held back, then 17 misses with the flash held:  3.2, 6.2, M3
+                     exactly 16 fetches and ``req_ready`` low; six reads of the
+                     staged page queued behind the 17th miss are taken in the
+                     page's install window and served from it; no miss is
+                     taken after ``install_done``; a read queued after the last
+                     install beat fetches the page again. Repeated with request
+                     gaps and 48 merges, so that the table is full and every
+                     waiter is in use
+   ``waiters_full``  70 reads of one page, then 80 over two pages, with the        3.2, 6.2
+                     flash held: exactly 64 accepted; 64 reads of one page,
+                     then eight reads of a staged page taken in its install
+                     window with the pool empty
    ``slots_busy``    four pages staged with ``install_ready`` low, a fifth page    5.2, all slots
                      waits at ``fill_ready`` for 250 cycles while staged reads     busy
                      go on, then recovery
@@ -197,7 +207,7 @@ The runs of the slice bench are listed below.
                      (same line, line 9 behind line 5, a line without waiter);
                      reads around the end of an install at six offsets; the
                      model counterexamples of section 2.4
-   ``merge_rate``    30 waiters of page P on even lines, then 29 odd lines         4.4, case d
+   ``merge_rate``    32 waiters of page P on even lines, then 31 odd lines         4.4, case d
                      merged into that chain, each followed by three staged reads
                      of a staged page Q
    ================  ============================================================  ==================
@@ -217,8 +227,7 @@ over the window from the first to the last acceptance. At that rate three
 staged lines, twelve beats, leave in every sixteen cycles, so the lane must
 carry at least 0.75 beats a cycle. Up to about twelve cycles at the ends of
 the window are not filled by the pattern, so the lane bound is set at 0.70
-beats a cycle. The chain holds 59 waiters, within the 60 that a slice takes
-outside an install window.
+beats a cycle. The chain holds 63 waiters, within the 64 of a slice.
 
 2.4 Model counterexamples
 -------------------------
@@ -233,16 +242,18 @@ the end of ``review`` and alone with ``+test=models``.
    Switch                    Directed test                                             Run
    ========================  ========================================================  ==================
    ``DONE_AFTER_QUEUE``      a read of a staged page queued in the spine, while its    top ``install_end``
-                             slice has no waiter to spare, through the page's
-                             install; it must be served from the staged page, and
-                             a read accepted after the last install beat fetches
-                             the page again
+                             slice has no waiter free, through the page's install;
+                             it must be served from the staged page, and a read
+                             accepted after the last install beat fetches the page
+                             again
    ``RELEASE_ON_COUNT``      the other three slots staged, a miss replayed while the   slice ``review``
                              lane is held, the page aborted at beat 255 and at beat
                              100, and the next page waiting for the only slot
-   ``DONE_AFTER_INGRESS``    a read accepted two cycles before to two cycles after     slice ``review``
-                             ``install_done``, and reads waiting in the slice behind
-                             a held lane when it comes
+   ``DONE_AFTER_INGRESS``    a read of the window accepted from two cycles before      slice ``review``
+                             ``install_done`` up to its cycle, a read queued after
+                             the last install beat accepted one and two cycles
+                             after it, and reads waiting in the slice behind a
+                             held lane when it comes
    ``SELECT_IN_INSERT``      three reads of one line accepted back to back, lines 0    slice ``review``
                              and 37
    ``WALKER_WAITS``          a miss on line 9, and a read of line 8 (rank 63) raced    slice ``review``
@@ -275,7 +286,7 @@ counters and ``STATUS`` are read back and compared with the model.
 The random runs keep each slice below its limits on the host side: at most
 40 outstanding requests and ten held pages a slice. This keeps them clear of
 the case that ``table_full`` covers. The top bench has no class events, so
-the waiter pool and the install start are checked at the slice only.
+the waiter pool and the install window are checked at the slice only.
 
 3.2 Runs
 --------
@@ -297,18 +308,25 @@ The runs of the top bench are listed below.
    ``slots_wait``    four pages of slice 1 staged, a fifth waits for a slot and    5.2
                      a page of slice 3 behind it must not fill, staged reads go
                      on; then random traffic with installs trickling out
-   ``table_full``    slice 1's waiters used up with the flash held: with one       3.2, 6.2
-                     request for it in the input buffer, twelve reads of other
-                     slices pass; with two, the port stops; then 24 misses to
-                     one slice with installs flowing, for each slice, so that
-                     the spine holds misses at each install's end; then 80
-                     reads that empty one slice's waiter pool
+   ``table_full``    slice 1's waiters used up with the flash held: exactly 68     3.2, 6.2, M3
+                     reads taken, 64 in the slice and four in the spine; with
+                     one request for it in the input buffer, twelve reads of
+                     other slices pass; with two, the port stops; then 24
+                     misses to one slice with installs flowing, for each
+                     slice, so that the spine holds misses at each install's
+                     end; then 80 reads that empty one slice's waiter pool
    ``reset``         reset at fill beat 100, during an install with ``reg_req``    8, R6, R8
                      held through its end, and at three random points; a request
                      taken in the first cycle ``req_ready`` is high, at most 12
                      cycles after ``rst_n`` is sampled high, printed as
                      ``reset_ready_cycles``, and a register access right after
-   ``install_end``   a read queued in the spine across a whole fill and install;   6.2, case b
+   ``install_end``   a read queued in the spine across a whole fill and install;   6.2, case b, M3
+                     on each slice, with a full table or an empty waiter pool
+                     and the flash held, two reads of a staged page queued
+                     behind two misses must overtake them in the install window
+                     and be served from the staged page, while the misses wait
+                     and no fetch is issued; a read accepted after the last
+                     install beat fetches the page again;
                      a read raced against the last install beat at five offsets;
                      requests to a page queued in the spine while its last
                      install beat is taken, at eight offsets over all slices;
