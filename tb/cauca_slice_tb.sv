@@ -790,7 +790,7 @@ module cauca_slice_tb;
     if (fetch_count != fetches_before)
       fail("window: a fetch was issued with every entry in use");
     if (accepted.exists(late_tag) && accepted[late_tag].answered)
-      fail("window: read queued after the last install beat answered with every entry in use");
+      fail("window: read queued after the last install beat answered with the flash held");
 
     flash_hold = 0;
     wait_quiet();
