@@ -266,8 +266,12 @@ install beat is taken by the spine up to and including the cycle of its
 ``install_done``. In the window the spine passes the slice only requests that
 name the page being installed and that were accepted at ``req`` in or before
 the cycle in which the east link accepts the page's last beat, taken from any
-place in the spine's buffer and queue, in their order. Every other request
-for that slice waits in the spine until the window ends.
+place in the spine's buffer and queue, in their order. A request names the
+page when its bits ``[39:12]`` equal it, whatever its other bits. Every other
+request for that slice waits in the spine until the window ends. At the
+slice's ``req`` the spine may lower ``req_valid`` without a transfer in the
+first cycle of the window, and the slice holds ``req_ready`` high in every
+cycle of the window.
 
 The top pulses the slice's ``install_done`` input once the east link has
 accepted the page's last beat and every such request has been passed to the
