@@ -270,8 +270,9 @@ place in the spine's buffer and queue, in their order. A request names the
 page when its bits ``[39:12]`` equal it, whatever its other bits. Every other
 request for that slice waits in the spine until the window ends. At the
 slice's ``req`` the spine may lower ``req_valid`` without a transfer in the
-first cycle of the window, and the slice holds ``req_ready`` high in every
-cycle of the window.
+first cycle of the window. In the window the slice never lowers
+``req_ready`` for want of an entry or a waiter, only while its two-entry
+request buffer is full.
 
 The top pulses the slice's ``install_done`` input once the east link has
 accepted the page's last beat and every such request has been passed to the
