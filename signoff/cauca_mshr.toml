@@ -54,3 +54,23 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Scan port budgets
+# ------------------------------------------------------------------------------
+# The tester drives and samples the scan ports within 20% of the period.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.20]
+output_ns = [0.0, 0.20]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
