@@ -166,7 +166,8 @@ package cauca_ref_pkg;
     int          miss_entries;
 
     // A request accepted this many cycles after its line turned valid at the
-    // bench's ports is taken as a staged-line read (top level, no events).
+    // bench's ports is a staged-line read. The slice bench checks its class
+    // event, and the top bench, which has none, assumes it.
     int          staged_margin;
 
     // At the top a spine buffer may take a fill beat before the slice has a
@@ -741,6 +742,12 @@ package cauca_ref_pkg;
                          name, request.id, request.page, request.line));
         if (kind == KIND_MISS && request.held != null && request.next == null)
           fail($sformatf("%s: request %0d to held page %07h counted as a miss", name, request.id, request.page));
+        if ((kind == KIND_MISS || kind == KIND_MERGE) && request.next == null && request.held != null &&
+            !request.held.aborted() && request.held.line_valid[request.line] >= 0 &&
+            request.held.line_valid[request.line] + staged_margin <= request.accept_cycle)
+          fail($sformatf("%s: request %0d (page %07h line %0d) accepted %0d cycles after its line turned valid not served as a staged-line read",
+                         name, request.id, request.page, request.line,
+                         request.accept_cycle - request.held.line_valid[request.line]));
         if (request.in_window && (kind == KIND_MISS || kind == KIND_MERGE))
           fail($sformatf("%s: request %0d (page %07h line %0d) in an install window not served as a staged-line read",
                          name, request.id, request.page, request.line));

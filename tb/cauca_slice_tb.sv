@@ -127,6 +127,7 @@ module cauca_slice_tb;
   int           response_ready_pct;
   bit           present_in_reset;
   ref_request   accepted [int unsigned];
+  ref_request   compare_queue [$];
   longint       request_stall_cycles;
 
   // Flash controller
@@ -210,6 +211,53 @@ module cauca_slice_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Request buffer and req_ready
+  // ---------------------------------------------------------------------------
+  // The slice compares its requests in acceptance order, and each compare of
+  // a good request is followed one cycle later by exactly one class event.
+  // The bench therefore knows the buffer exactly while no bad request and no
+  // request to an aborted page waits in it.
+  function automatic void check_request_ready(bit accepted_now);
+    int  classes;
+    int  buffered;
+    bit  exact;
+    bit  in_window;
+
+    classes = int'(evt_miss) + int'(evt_merge) + int'(evt_staged);
+    repeat (classes) begin
+      while (compare_queue.size() != 0 && compare_queue[0].bad)
+        void'(compare_queue.pop_front());
+      if (compare_queue.size() != 0)
+        void'(compare_queue.pop_front());
+    end
+
+    // An answered request has been compared, and so has every one before it
+    for (int i = compare_queue.size() - 1; i >= 0; i--)
+      if (compare_queue[i].answered) begin
+        repeat (i + 1)
+          void'(compare_queue.pop_front());
+        break;
+      end
+
+    buffered = compare_queue.size() - int'(accepted_now);
+    exact    = model.pairing;
+    for (int i = 0; i < buffered; i++)
+      if (compare_queue[i].bad)
+        exact = 0;
+
+    // Install window: only a full buffer lowers req_ready
+    in_window = window_open && window_cycle < cycle;
+    if (in_window && exact && req_ready != (buffered < 2))
+      fail($sformatf("req_ready is %0b in the install window with %0d requests in the slice's buffer", req_ready, buffered));
+
+    // Outside it, an entry and a waiter must be free for the next request
+    if (!in_window && req_ready && model.unfilled_count() >= MISS_ENTRIES)
+      fail($sformatf("req_ready high with %0d pages waiting for their fill", model.unfilled_count()));
+    if (!in_window && req_ready && model.waiter_count() >= WAITERS)
+      fail($sformatf("req_ready high with %0d waiters in use", model.waiter_count()));
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Cycle: transfers, model, drivers
   // ---------------------------------------------------------------------------
   always @(posedge clk) begin : bench_cycle
@@ -236,6 +284,7 @@ module cauca_slice_tb;
       rsp_pending     = 0;
       fetch_pending   = 0;
       install_pending = 0;
+      compare_queue.delete();
       req_valid     <= present_in_reset && host_queue.size() != 0;
       req_data      <= host_queue.size() != 0 ? host_queue[0].word : '0;
       presented      = host_queue.size() != 0 ? host_queue[0] : presented;
@@ -326,6 +375,7 @@ module cauca_slice_tb;
         request = model.request(req_data);
         request.in_window = window_open && window_cycle < cycle;
         accepted[request.tag] = request;
+        compare_queue.push_back(request);
         remove_request(req_data);
         last_progress = cycle;
       end
@@ -344,6 +394,7 @@ module cauca_slice_tb;
 
       // Events
       model.events({evt_abort, evt_install, evt_error, evt_staged, evt_merge, evt_miss, evt_request});
+      check_request_ready(req_valid && req_ready);
       if (install_done)
         window_open = 0;
 
@@ -667,6 +718,51 @@ module cauca_slice_tb;
     end
     expect_figure_at_most("fill_to_waiter_cycles", worst, 6);
     wait_quiet();
+    high_entry_waiter();
+  endtask
+
+  // A page filling in entry 4 while entry 0 holds a newer page that waits
+  // for its fetch: the first waiter must still come within the target. Page
+  // 0 fills and is released alone, so that the next miss takes entry 0.
+  task automatic high_entry_waiter();
+    int unsigned pages [6];
+    int unsigned tags [6];
+    int          fetches_before;
+    int          latency;
+    ref_epoch    epoch;
+
+    install_ready_pct = 0;
+    flash_hold        = 1;
+    fetches_before    = fetch_count;
+    for (int i = 0; i < 5; i++) begin
+      pages[i] = new_page();
+      tags[i]  = send(pages[i], i == 4 ? 12 : 0);
+    end
+    wait_fetches(fetches_before + 5);
+    fill_credit = BEATS_PER_PAGE;
+    flash_hold  = 0;
+    epoch = epoch_of(tags[0]);
+    wait_filled(epoch);
+
+    install_ready_pct = 100;
+    while (epoch.release_cycle < 0 || !accepted[tags[0]].answered)
+      tick();
+    install_ready_pct = 0;
+    tick(20);
+    pages[5] = new_page();
+    tags[5]  = send(pages[5], 0);
+    wait_fetches(fetches_before + 6);
+    fill_credit = -1;
+
+    epoch = epoch_of(tags[4]);
+    while (!accepted[tags[4]].answered)
+      tick();
+    latency = int'(accepted[tags[4]].first_beat_cycle - epoch.line_valid[12]);
+    $display("high entry: first waiter %0d cycles after its line", latency);
+    if (latency > 6)
+      fail($sformatf("first waiter of a page in a high entry answered %0d cycles after its line", latency));
+    install_ready_pct = 100;
+    wait_quiet();
   endtask
 
   // ===========================================================================
@@ -860,6 +956,20 @@ module cauca_slice_tb;
     expect_taken("waiters full, one page", accepted_before, WAITERS);
     if (req_ready)
       fail("req_ready high with every waiter in use");
+    flash_hold = 0;
+    wait_quiet();
+
+    // The last free waiter taken in the middle of a chain
+    accepted_before = model.next_id;
+    flash_hold      = 1;
+    pages[0] = new_page();
+    void'(send(pages[0], 0));
+    for (int line = 2; line < 64; line++)
+      void'(send(pages[0], line));
+    void'(send(pages[0], 1));
+    void'(send(pages[0], 5));
+    wait_stalled(300);
+    expect_taken("waiters full, last waiter in the middle", accepted_before, WAITERS);
     flash_hold = 0;
     wait_quiet();
 
