@@ -24,16 +24,16 @@ ci-top-function:
 ci-function: ci-slice-function ci-top-function
 
 # ------------------------------------------------------------------------------
-# Flow: slice through global placement, early sign-off at both levels
+# Flow: slice through placement, early sign-off at both levels
 # ------------------------------------------------------------------------------
 ci-slice-flow:
-	$(MAKE) ci-place LEVEL=cauca_slice
-	signoff run signoff/cauca_slice.toml --early build/cauca_slice/3_1_global_place.odb --out $(SIGNOFF_OUT)/cauca_slice_early
+	$(MAKE) place LEVEL=cauca_slice
+	signoff run signoff/cauca_slice.toml --early build/cauca_slice/3_place.odb -j $(CI_CORES) --out $(SIGNOFF_OUT)/cauca_slice_early
 	$(MAKE) check-floorplan check-floorplan-faults
 
 ci-top-early:
 	$(MAKE) synth LEVEL=cauca_mshr
-	signoff run signoff/cauca_mshr.toml --early build/cauca_mshr/1_synth.v --out $(SIGNOFF_OUT)/cauca_mshr_early
+	signoff run signoff/cauca_mshr.toml --early build/cauca_mshr/1_synth.v -j $(CI_CORES) --out $(SIGNOFF_OUT)/cauca_mshr_early
 
 # ------------------------------------------------------------------------------
 # Four-state reset check
