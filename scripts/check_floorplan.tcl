@@ -209,10 +209,13 @@ foreach net [$block getNets] {
     }
 }
 verdict layers/grid [expr {[llength $high] == 0}] "supply straps on M6 and below [lrange [lsort -unique $high] 0 3]"
-if {[info exists route_top_layer]} {
-    verdict layers/settings [expr {$route_top_layer eq "M6"}] "the flow routes the slice up to $route_top_layer (specification M6)"
+if {[info exists route_layers] && [info exists clock_route_layers]} {
+    set signal_top [lindex [split $route_layers -] end]
+    set clock_top  [lindex [split $clock_route_layers -] end]
+    verdict layers/settings [expr {$signal_top eq "M6" && $clock_top eq "M6"}] \
+        "the flow routes signals on $route_layers and the clock on $clock_route_layers (specification: up to M6)"
 } else {
-    verdict layers/settings 0 "the flow settings name no top routing layer (route_top_layer)"
+    verdict layers/settings 0 "the flow settings name no routing layers (route_layers, clock_route_layers)"
 }
 
 # ------------------------------------------------------------------------------
