@@ -41,11 +41,13 @@ scan_inputs          := flow/scan_insert.tcl $(SESSION) $(BUILD)/2_1_floorplan.o
 pdn_inputs           := flow/pdn.tcl $(SESSION) $(BUILD)/2_2_scan.odb
 global_place_inputs  := flow/global_place.tcl flow/scan_stitch.tcl $(SESSION) $(SDC) $(BUILD)/2_3_pdn.odb
 place_inputs         := flow/place.tcl $(SESSION) $(SDC) $(BUILD)/3_1_global_place.odb
+cts_inputs           := flow/cts.tcl $(SESSION) $(SDC) $(BUILD)/3_place.odb
+global_route_inputs  := flow/global_route.tcl $(SESSION) $(SDC) $(BUILD)/4_cts.odb
 
 synth_tool           := $(YOSYS) -V
 openroad_tool        := $(OPENROAD) -version
 
-STAGES := synth floorplan scan pdn global_place place
+STAGES := synth floorplan scan pdn global_place place cts global_route
 
 $(STAGES:%=$(STAMP)/%.sha256): $(STAMP)/%.sha256: FORCE
 	@mkdir -p $(@D) $(LOG)
@@ -58,6 +60,8 @@ $(STAMP)/scan.sha256:         $(BUILD)/2_1_floorplan.odb
 $(STAMP)/pdn.sha256:          $(BUILD)/2_2_scan.odb
 $(STAMP)/global_place.sha256: $(BUILD)/2_3_pdn.odb
 $(STAMP)/place.sha256:        $(BUILD)/3_1_global_place.odb
+$(STAMP)/cts.sha256:          $(BUILD)/3_place.odb
+$(STAMP)/global_route.sha256: $(BUILD)/4_cts.odb
 
 .PHONY: FORCE
 FORCE:
@@ -87,10 +91,18 @@ $(BUILD)/3_place.odb: $(STAMP)/place.sha256
 	$(RUN_OPENROAD) flow/place.tcl 2>&1 | tee $(LOG)/3_place.log | { grep -E '^(total|area|utilization|Error)' || true; }
 	@head -3 $(BUILD)/reports/place_timing.txt
 
+$(BUILD)/4_cts.odb: $(STAMP)/cts.sha256
+	$(RUN_OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG)/4_cts.log | { grep -E '^(total|area|utilization|Error)' || true; }
+	@head -4 $(BUILD)/reports/cts_timing.txt
+
+$(BUILD)/5_1_global_route.odb: $(STAMP)/global_route.sha256
+	$(RUN_OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOG)/5_1_global_route.log | { grep -E '^(total|area|utilization|Error)' || true; }
+	@head -4 $(BUILD)/reports/global_route_timing.txt
+
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
-.PHONY: synth floorplan scan pdn global_place place ci-place image clean-level
+.PHONY: synth floorplan scan pdn global_place place cts global_route ci-place image clean-level
 
 synth:        $(BUILD)/1_synth.v
 floorplan:    $(BUILD)/2_1_floorplan.odb
@@ -98,6 +110,8 @@ scan:         $(BUILD)/2_2_scan.odb
 pdn:          $(BUILD)/2_3_pdn.odb
 global_place: $(BUILD)/3_1_global_place.odb
 place:        $(BUILD)/3_place.odb
+cts:          $(BUILD)/4_cts.odb
+global_route: $(BUILD)/5_1_global_route.odb
 
 # The slice through global placement, with every check of the flow
 ci-place: global_place

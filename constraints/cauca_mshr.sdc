@@ -98,3 +98,10 @@ set_input_delay  {*}$outside -max $scan_budget [get_ports {scan_en scan_in[*]}]
 set_input_delay  {*}$outside -min 0            [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0            [get_ports {scan_out[*]}]
+
+# scan_en is held low in functional use and changes only around a shift,
+# which runs at 100 MHz, so its paths get the ten cycles of the shift period.
+if {$mode eq "func"} {
+    set_multicycle_path -setup 10 -from [get_ports scan_en]
+    set_multicycle_path -hold  9  -from [get_ports scan_en]
+}

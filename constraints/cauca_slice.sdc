@@ -115,6 +115,13 @@ set_input_delay  {*}$outside -min 0   [get_ports rst_n]
 set_input_delay  {*}$outside -max 500 [get_ports scan_en]
 set_input_delay  {*}$outside -min 0   [get_ports scan_en]
 
+# scan_en is held low in functional use and changes only around a shift,
+# which runs at 100 MHz, so its paths get the ten cycles of the shift period.
+if {$mode eq "func"} {
+    set_multicycle_path -setup 10 -from [get_ports scan_en]
+    set_multicycle_path -hold  9  -from [get_ports scan_en]
+}
+
 # The tester's 20% of the period at the top plus the route through the spine
 set scan_budget [expr {0.4 * $period}]
 set_input_delay  {*}$outside -max $scan_budget [get_ports {scan_in[*]}]

@@ -205,6 +205,12 @@ so the shift paths get hold repair with the functional ones. Shift mode is not
 checked inside the flow, because OpenSTA passes no rising edge through an
 ICG whose ``SE`` is held at 1 and leaves every gated register untimed.
 
+``scan_en`` is low in functional use and changes only around a shift, which
+runs at 100 MHz. In mode ``func`` its paths therefore take a multicycle of
+10 for setup and 9 for hold, the shift period, at both levels. Without it the
+slice's tree of 4,457 ``SE`` loads was the worst path after global routing,
+about 30 ps short of one cycle.
+
 4.2 Top-level budgets
 ---------------------
 
@@ -307,6 +313,8 @@ below.
                                                                                                              ``scan_chains.txt``
    ``place``              ``place.tcl``               design and setup repair, detailed placement, reports   ``3_place.odb``,
                                                                                                              ``3_place.def``
+   ``cts``                ``cts.tcl``                 clock tree, setup and hold repair                      ``4_cts.odb``
+   ``global_route``       ``global_route.tcl``        global routing, repair with routed parasitics          ``5_1_global_route.odb``
    =====================  ==========================  =====================================================  ========================
 
 ``flow/platform.tcl`` names the kit's files where they lie in

@@ -12,8 +12,8 @@ link_design $synth_top
 read_constraints constraints/$level.sdc
 check_constrained $build/reports/floorplan_constraints.txt
 
-# Buffers from technology mapping are dropped; placement repairs the nets
-# that need them.
+# Buffers from technology mapping are dropped, and placement repairs the
+# nets that need them.
 remove_buffers
 
 set block [ord::get_db_block]

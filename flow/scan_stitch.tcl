@@ -9,8 +9,11 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 # Chain order
 # ------------------------------------------------------------------------------
 # The core is cut into one horizontal band per chain with equal flop counts.
-# A chain runs out along the lower half of its band and back along the upper
-# half, so that it starts and ends on the pin side.
+# Within a band, the flops behind one clock net follow each other, so that a
+# shift path crosses between branches of the clock tree only where the chain
+# leaves a group. The groups are visited by mean x, every other one on the
+# way out and the rest on the way back, so that the chain starts and ends on
+# the pin side.
 set flops {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -24,11 +27,33 @@ set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set first [expr {$chain * [llength $flops] / $chain_count}]
     set last  [expr {($chain + 1) * [llength $flops] / $chain_count - 1}]
-    set band  [lrange $flops $first $last]
-    set half  [expr {[llength $band] / 2}]
-    set order [concat \
-        [lsort -integer -increasing -index 1 [lrange $band 0 [expr {$half - 1}]]] \
-        [lsort -integer -decreasing -index 1 [lrange $band $half end]]]
+
+    set groups [dict create]
+    foreach entry [lrange $flops $first $last] {
+        dict lappend groups [[[[lindex $entry 0] findITerm CLK] getNet] getName] $entry
+    }
+    set ranked {}
+    dict for {clock members} $groups {
+        set sum 0
+        foreach entry $members {
+            incr sum [lindex $entry 1]
+        }
+        lappend ranked [list [expr {$sum / [llength $members]}] $members]
+    }
+
+    set outward {}
+    set inward  {}
+    set index   0
+    foreach group [lsort -integer -index 0 $ranked] {
+        set members [lindex $group 1]
+        if {$index % 2 == 0} {
+            lappend outward {*}[lsort -integer -increasing -index 1 $members]
+        } else {
+            set inward [concat [lsort -integer -decreasing -index 1 $members] $inward]
+        }
+        incr index
+    }
+    set order [concat $outward $inward]
 
     # A synchronizer's first stage never drives a scan output.
     while {[string match $scan_sync_pattern [[lindex $order end 0] getName]]} {

@@ -1,0 +1,48 @@
+# ==============================================================================
+# global_route.tcl : global routing and routed timing estimate
+# ==============================================================================
+source flow/open.tcl
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_constraints constraints/$level.sdc
+source $platform_dir/setRC.tcl
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+set_routing_layers -signal $route_layers -clock $clock_route_layers
+set_global_routing_layer_adjustment $route_layers $route_adjustment
+global_route -congestion_iterations 30 -congestion_report_file $build/reports/congestion.rpt -verbose
+
+# ------------------------------------------------------------------------------
+# Repair with routed parasitics
+# ------------------------------------------------------------------------------
+set_dont_use $dont_use
+set_max_fanout $max_fanout [current_design]
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_incremental.rpt
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+estimate_parasitics -global_routing
+check_constrained $build/reports/global_route_constraints.txt
+report_cells $build/reports/global_route_cells.txt
+set report $build/reports/global_route_timing.txt
+tee -file $report [list report_worst_slack -max]
+tee -append -file $report [list report_tns -max]
+tee -append -file $report [list report_worst_slack -min]
+tee -append -file $report [list report_tns -min]
+tee -append -file $report [list report_checks -path_delay max -scenes ss -group_path_count 20 -format end]
+tee -append -file $report [list report_checks -path_delay min -scenes ff -group_path_count 20 -format end]
+tee -append -file $report [list report_checks -path_delay max -scenes ss -group_path_count 3 \
+    -fields {fanout capacitance slew} -digits 1]
+
+write_db $build/5_1_global_route.odb
