@@ -30,7 +30,9 @@ released by an install in that cycle still matches it.
 Fill data is a function of page, line, beat and fetch number. The fetch
 number counts every fetch of the run and is never reset. Each beat carries
 the low 16 bits of its fetch number in bits ``[127:112]``, followed by the
-page, line and beat and 76 bits of a hash of all four. A response beat
+page, line and beat and 76 bits of a hash of all four. The top bench starts the
+count at ``0x7F80``, so that bits 7 and 15 of the number take both values in
+a short run. A response beat
 therefore names the fetch that it was read from, and every response and
 install beat is compared bit for bit.
 
@@ -104,12 +106,18 @@ The following rules are checked on every transfer of every run.
                                           on lines not yet valid (slice bench only)
    Install window                         every request accepted in the window counted as a staged-line
                                           read (slice bench only, section 1.4)
+   Request ready                          in every cycle, the rules of section 1.6 (slice bench only)
+   Late read                              a read of a held page accepted ten or more cycles after its
+                                          line turned valid counted as a staged-line read (slice bench
+                                          only)
    Page slots                             no third beat of a page accepted while ``PAGE_SLOTS`` other
                                           pages are staged (slice bench only)
    Install                                a page held and filled without error, 256 beats in line and
                                           beat order, ``install_addr`` and data exact, ``install_poison`` 0,
                                           one page at a time, never an aborted page, never twice
-   Staged-line reads                      answered in acceptance order
+   Staged-line reads                      answered in acceptance order, except at the top a read of a
+                                          page accepted up to its last install beat and answered after
+                                          it, which the spine may pass in the install window
    Waiter order                           one page in fill order of its lines, one line in acceptance
                                           order (slice bench only)
    Link protocol                          valid and data held until the transfer on every output link
@@ -126,6 +134,38 @@ abort, because the specification does not say whether a request to an
 aborted page counts in a class, and starts again at the next quiet point. At
 the top level a read is taken as staged when its line was valid ten cycles
 before the request was accepted, and waiter order is not checked.
+
+1.6 Request ready
+-----------------
+
+The slice compares its requests in acceptance order, and each compare of a
+good request is followed one cycle later by exactly one class event. The
+slice bench keeps the accepted requests in a queue and removes one for each
+class event, so it knows the content of the slice's two-entry request buffer
+exactly while no bad request waits in it and no page has aborted since the
+last quiet point. A bad request leaves the queue once it or a later request
+is answered. The checks below are made on ``req_ready`` in every cycle.
+
+.. table:: Checks on the slice's ``req_ready``
+
+   ==========================  ==============================================================
+   Cycles                      Rule
+   ==========================  ==============================================================
+   install window, buffer      ``req_ready`` high exactly when fewer than two requests are
+   known                       in the buffer
+   outside the window          ``req_ready`` low while ``MISS_ENTRIES`` fetched pages wait
+                               for or receive their fill
+   outside the window          ``req_ready`` low while ``WAITERS`` misses and merges wait
+                               for lines that are not yet valid
+   ==========================  ==============================================================
+
+The credit rule of section 3.2 of the interface specification is stricter
+than the last two rows. The bench does not see an entry that a miss holds
+before its fetch is taken, an entry or waiter held after its line turned
+valid until it is released, or the request that ``req_ready`` would let in
+next. A ``req_ready`` that rises one entry or one waiter too early is
+therefore caught only when it lets a request be compared with nothing free,
+which the fetch, waiter and class checks then see.
 
 2. Slice testbench
 ==================
@@ -167,7 +207,9 @@ The runs of the slice bench are listed below.
                      prints ``response_gbps``
    ``latency``       staged-line reads with nothing else in flight; three          latency (4.4)
                      waiters of one page; prints ``staged_read_cycles`` and
-                     ``fill_to_waiter_cycles``, fails above 6
+                     ``fill_to_waiter_cycles``, fails above 6; the first waiter
+                     of a page filling in entry 4 while a newer page in entry 0
+                     waits for its fill
    ``stress``        2,800 random requests over a changing pool of pages, 3% bad,  every link held
                      random back-pressure on ``rsp_ready``, ``fetch_ready`` and     back
                      ``install_ready``, random gaps on requests and fills
@@ -181,10 +223,11 @@ The runs of the slice bench are listed below.
                      install beat fetches the page again. Repeated with request
                      gaps and 48 merges, so that the table is full and every
                      waiter is in use
-   ``waiters_full``  70 reads of one page, then 80 over two pages, with the        3.2, 6.2
-                     flash held: exactly 64 accepted; 64 reads of one page,
-                     then eight reads of a staged page taken in its install
-                     window with the pool empty
+   ``waiters_full``  70 reads of one page, 65 reads of one page whose 64th         3.2, 6.2
+                     waiter joins the middle of the chain, then 80 over two
+                     pages, with the flash held: exactly 64 accepted; 64 reads
+                     of one page, then eight reads of a staged page taken in
+                     its install window with the pool empty
    ``slots_busy``    four pages staged with ``install_ready`` low, a fifth page    5.2, all slots
                      waits at ``fill_ready`` for 250 cycles while staged reads     busy
                      go on, then recovery
@@ -311,10 +354,11 @@ The runs of the top bench are listed below.
    ``table_full``    slice 1's waiters used up with the flash held: exactly 68     3.2, 6.2, M3
                      reads taken, 64 in the slice and four in the spine; with
                      one request for it in the input buffer, twelve reads of
-                     other slices pass; with two, the port stops; then 24
-                     misses to one slice with installs flowing, for each
-                     slice, so that the spine holds misses at each install's
-                     end; then 80 reads that empty one slice's waiter pool
+                     other slices pass; with two, the port stops; then, for
+                     each slice, four pages and 24 misses with the flash
+                     held: exactly 16 fetches, and the spine holds misses at
+                     each install's end; then 80 reads that empty each
+                     slice's waiter pool
    ``reset``         reset at fill beat 100, during an install with ``reg_req``    8, R6, R8
                      held through its end, and at three random points; a request
                      taken in the first cycle ``req_ready`` is high, at most 12
@@ -332,8 +376,13 @@ The runs of the top bench are listed below.
                      install beat is taken, at eight offsets over all slices;
                      random installs racing reads of the same pages
    ``backpressure``  1,200 random requests with every link held back at random     every link
-   ``random``        random requests with bad ones and 10% errored pages, window   mixed
-                     changes and ``STATUS`` clears between phases
+   ``random``        random requests with bad ones and 10% errored pages, window   mixed, 6.2
+                     changes and ``STATUS`` clears between phases; then 600
+                     requests in bursts to one slice at a time over two pages
+                     a slice, with ``install_ready`` at 25%, so that reads of
+                     the installing page wait in the spine behind misses and
+                     merges; fails unless some read is answered from its page
+                     after the page's last install beat
    ================  ============================================================  ==================
 
 4. Four-state check
@@ -373,7 +422,52 @@ modelled by ``tb/cauca_icg_model.sv``.
                ``+test=backpressure +seed=1``, ``+test=random +seed=1``
    ==========  ===================================================================
 
-6. Not covered
+6. Surviving mutants
+====================
+
+``signoff run`` with ``--only mutants`` draws mutants of the RTL and reruns
+both benches on each. The survivors that the benches do not catch are
+listed below with the reason. Most change nothing seen at the ports under
+the interface specification, or only delay a replay at the top level. The
+last three do change the ports and still need a directed test.
+
+.. table:: Survivors that the benches leave
+
+   =====  ==================================================  =================================================
+   Level  Mutant                                              Reason
+   =====  ==================================================  =================================================
+   slice  ``cauca_fifo`` in ``u_install.u_port``: shift of    Only ``install_data`` and ``install_addr`` change,
+          entry 0 enabled by every pop                        in a cycle with ``install_valid`` low, where the
+                                                              interface leaves them undefined.
+   slice  ``cauca_install``: ``close_start`` without the      ``install_done`` comes only after the last install
+          state compare                                       beat, when the state is always
+                                                              ``INSTALL_WAIT_DONE``.
+   slice  ``cauca_chain_walker``: ``line_complete_slot ==     One page fills at a time, and the walker holds
+          walk_slot`` stuck at 1                              only a head of the page being filled, or of a
+                                                              draining page, which replays without the compare.
+   top    ``cauca_fetch_merge``: ``route_push`` not reset     The register is loaded from ``fetch_valid`` and
+                                                              ``fetch_ready`` in every cycle, and the route FIFO
+                                                              that it feeds is held in reset in the same cycles.
+   top    slice 0 ``cauca_fill_engine``: valid bits of slot   A waiter of slot 3 is replayed when its page
+          3 set by the other slots                            drains instead of when its line turns valid, and
+                                                              a read during the fill merges. The data stay
+                                                              right, so only timing and the class event change,
+                                                              which the top bench does not see. The slice bench
+                                                              catches the same change with its late-read check.
+   top    slice 2 ``cauca_chain_walker``: ``fill_active``     The walker may hold the head of a page that is not
+          stuck at 1 in the entry choice                      filling, which delays the replays of the page
+                                                              being filled until it drains. The data and the
+                                                              order stay right.
+   top    ``cauca_request_split``: slice 2 queue, older       Open. Needs both input buffer entries holding
+          input buffer entry not preferred in the window      reads of slice 2's installing page in its window.
+   top    slice 2 ``cauca_miss_table``: reset value of        Open. The full-table check of ``table_full`` still
+          ``entry_pending`` bit 3 inverted                    counts 16 fetches, so the stuck entry is not yet
+                                                              reached.
+   top    slice 1 ``cauca_waiter_store``: waiter 44 always    Open. The ascending chain of ``table_full`` does
+          written as a new waiter                             not yet show the corrupted rank.
+   =====  ==================================================  =================================================
+
+7. Not covered
 ==============
 
 The benches do not cover scan shift, the late change (poisoned lines and

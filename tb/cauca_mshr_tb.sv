@@ -804,7 +804,7 @@ module cauca_mshr_tb;
 
     page = new_page(1);
     for (int i = 0; i < count; i++)
-      tags.push_back(send(page, (i * 11) % 64));
+      tags.push_back(send(page, i % 64));
     waited = 0;
     while ((host_queue.size() != 0 || req_valid) && waited < 200) begin
       tick();
@@ -880,23 +880,39 @@ module cauca_mshr_tb;
   // spine at the end of each of its installs
   task automatic test_table_full();
     int unsigned page;
+    int          fetches_before;
 
     blocked_slice();
+
+    // A few pages first, so that the full table reuses released entries
     for (int k = 0; k < SLICES; k++) begin
-      request_stall_cycles = 0;
+      for (int i = 0; i < 4; i++)
+        void'(send(new_page(k), i));
+      wait_quiet();
+      fetches_before = fetch_count;
+      flash_hold     = 1;
       for (int i = 0; i < MISS_ENTRIES + 8; i++)
         void'(send(new_page(k), (i * 13) % 64));
+      tick(300);
+      $display("table full, slice %0d: %0d fetches with the flash held", k, fetch_count - fetches_before);
+      if (fetch_count - fetches_before != MISS_ENTRIES)
+        fail($sformatf("table full, slice %0d: %0d fetches with the flash held, expected %0d", k,
+                       fetch_count - fetches_before, MISS_ENTRIES));
+      request_stall_cycles = 0;
+      flash_hold = 0;
       wait_quiet();
       $display("table full, slice %0d: req_ready low for %0d cycles", k, request_stall_cycles);
     end
 
-    // Waiter pool of one slice empty
+    // Waiter pool of each slice empty
     flash_latency_min = 200;
     flash_latency_max = 200;
-    page = new_page(2);
-    for (int i = 0; i < 80; i++)
-      void'(send(i < 72 ? page : new_page(2), i % 64));
-    wait_quiet();
+    for (int k = 0; k < SLICES; k++) begin
+      page = new_page(k);
+      for (int i = 0; i < 80; i++)
+        void'(send(i < 72 ? page : new_page(k), i % 64));
+      wait_quiet();
+    end
     check_counters();
   endtask
 
@@ -1229,8 +1245,52 @@ module cauca_mshr_tb;
   // ===========================================================================
   // Random mix: errors, bad requests, window changes, registers
   // ===========================================================================
+  // Slow installs over two pages a slice. Each burst goes to one slice and
+  // mixes reads of its staged pages with misses and merges, so that reads of
+  // the installing page often wait in the spine behind requests that the
+  // slice cannot take at once.
+  task automatic window_traffic(int requests, output int passes);
+    int unsigned pool [SLICES][2];
+    int unsigned tags [$];
+    int unsigned page;
+    int          slice;
+    int          sent;
+    ref_request  request;
+    ref_epoch    epoch;
+
+    for (int k = 0; k < SLICES; k++)
+      for (int i = 0; i < 2; i++)
+        pool[k][i] = new_page(k);
+    sent = 0;
+    while (sent < requests) begin
+      slice = $urandom % SLICES;
+      for (int burst = 4 + $urandom % 12; burst > 0 && sent < requests; burst--) begin
+        if (chance(3))
+          pool[slice][$urandom % 2] = new_page(slice);
+        page = pool[slice][$urandom % 2];
+        while (slice_crowded(slice))
+          tick();
+        tags.push_back(send(page, $urandom % 64));
+        sent++;
+      end
+      tick($urandom % 24);
+    end
+    wait_quiet();
+
+    // Reads still in flight at their page's last install beat
+    passes = 0;
+    foreach (tags[i]) begin
+      request = accepted[tags[i]];
+      epoch   = request.source;
+      if (epoch != null && epoch.install_end >= 0 && request.accept_cycle <= epoch.install_end &&
+          request.first_beat_cycle > epoch.install_end)
+        passes++;
+    end
+  endtask
+
   task automatic test_random();
     logic [31:0] clear_bits;
+    int          passes;
 
     for (int phase = 0; phase < 3; phase++) begin
       random_knobs();
@@ -1244,6 +1304,16 @@ module cauca_mshr_tb;
       status_expected = status_expected & ~clear_bits;
       reg_expect(8'h02, status_expected, "STATUS after clearing some bits");
     end
+
+    random_knobs();
+    request_gap_pct   = 0;
+    install_ready_pct = 25;
+    flash_latency_max = 20;
+    window_traffic(600, passes);
+    check_counters();
+    $display("random: %0d reads answered from their page after its last install beat", passes);
+    if (passes == 0)
+      fail("random: no read was in flight at the end of its page's install");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1264,7 +1334,9 @@ module cauca_mshr_tb;
     now                  = 0;
     cycle_limit          = 400000;
     last_progress        = 0;
-    fetch_counter        = 0;
+    // Fetch numbers start just below two carries, so that bits 7 and 15 of
+    // the number in each fill beat take both values in a short run
+    fetch_counter        = 32'h7F80;
     next_tag             = 16'h2000;
     page_counter         = 32'h0234_5670;
     window               = 8'h00;

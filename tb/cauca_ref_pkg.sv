@@ -592,6 +592,12 @@ package cauca_ref_pkg;
              request.held.line_valid[request.line] + staged_margin <= request.accept_cycle;
     endfunction
 
+    function automatic bit window_pass(ref_request request);
+      if (use_events || request.held == null || request.held.install_end < 0)
+        return 0;
+      return request.accept_cycle <= request.held.install_end && now > request.held.install_end;
+    endfunction
+
     function automatic bit definitely_waiter(ref_request request, ref_epoch epoch);
       if (!use_events)
         return 0;
@@ -653,8 +659,10 @@ package cauca_ref_pkg;
                              name, tag, request.page, request.line, request.accept_cycle,
                              epoch.line_valid[request.line], epoch.abort_cycle));
 
-            // Staged-line reads in acceptance order
-            if (definitely_staged(request)) begin
+            // Staged-line reads in acceptance order. At the top, a read of a
+            // page accepted up to its last install beat may be passed ahead of
+            // older requests in the install window, so it is left out.
+            if (definitely_staged(request) && !window_pass(request)) begin
               if (request.id < last_staged_id)
                 fail($sformatf("%s: staged-line read %0d answered after a later one (%0d)", name, request.id, last_staged_id));
               last_staged_id = request.id;
