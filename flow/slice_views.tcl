@@ -1,0 +1,72 @@
+# ==============================================================================
+# slice_views.tcl : slice abstract and timing model for the top
+# ==============================================================================
+set view     $::env(VIEW)
+set database $::env(VIEW_DB)
+set views    build/cauca_slice/views
+file mkdir $views
+
+set_thread_count 6
+source flow/platform.tcl
+source $platform_dir/liberty_suppressions.tcl
+
+# ------------------------------------------------------------------------------
+# Abstract
+# ------------------------------------------------------------------------------
+# The M6 straps of the slice grid are its supply pins, and the top's M7
+# straps land on them.
+if {$view eq "lef"} {
+    read_db $database
+    write_abstract_lef -bloat_occupied_layers $views/cauca_slice.lef
+
+    set text [read [set channel [open $views/cauca_slice.lef]]]
+    close $channel
+    foreach supply {VDD VSS} {
+        if {![regexp "PIN $supply\\s.*?LAYER M6 ;\\s+RECT" $text]} {
+            error "abstract has no M6 shapes on $supply"
+        }
+    }
+    puts "Abstract: [regexp -all {\n  PIN } $text] pins from $database"
+    exit
+}
+
+# ------------------------------------------------------------------------------
+# Timing model
+# ------------------------------------------------------------------------------
+# One corner a session. With several loaded, the fast model takes the slow
+# clock-to-output.
+set corner [string tolower $view]
+foreach lib [concat [corner_libs $corner] $macro_libs] {
+    read_liberty $lib
+}
+read_db $database
+
+# The clock port keeps no driving cell, because the model would count its
+# delay (25 ps) into every arc.
+set text [read [set channel [open constraints/cauca_slice.sdc]]]
+close $channel
+if {![regsub {(\nset_driving_cell [^\n]*)\[all_inputs\]} $text {\1[all_inputs -no_clocks]} text]} {
+    error "cauca_slice.sdc: no set_driving_cell on all_inputs to restrict"
+}
+set sdc $views/cauca_slice_$view.sdc
+set channel [open $sdc w]
+puts -nonewline $channel $text
+close $channel
+read_sdc $sdc
+
+# Parasitics
+# A routed database is extracted. Earlier ones are estimated from placement,
+# and a database with a clock tree has its tree timed.
+source $platform_dir/setRC.tcl
+set stage [lindex [split [file tail $database] _] 0]
+if {$stage >= 5 && [file tail $database] ne "5_1_global_route.odb"} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
+if {$stage >= 4} {
+    set_propagated_clock [all_clocks]
+}
+
+write_timing_model -library_name cauca_slice_$view -cell_name cauca_slice $views/cauca_slice_$view.lib
+puts "Timing model: $view from $database"
