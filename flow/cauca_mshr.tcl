@@ -10,6 +10,9 @@ set synth_top          cauca_mshr
 set synth_blackboxes   {cauca_slice}
 set synth_period_ps    1000
 
+# Each slice's reset register is placed at its own slice.
+set synth_separate_registers {u_reset_control.slice_rst_n}
+
 # ------------------------------------------------------------------------------
 # Timing views beyond the kit
 # ------------------------------------------------------------------------------

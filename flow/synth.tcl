@@ -52,6 +52,16 @@ foreach module $synth_blackboxes {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $synth_top
 
+# Registers kept one per bit
+# wreduce folds the bits of a register that share one input, and opt_merge
+# then merges equal flops, so these are split early and kept.
+if {[info exists synth_separate_registers]} {
+    foreach register $synth_separate_registers {
+        simplemap w:$register %ci1 t:\$dff %i
+        setattr -set keep 1 w:$register %ci1 t:\$_DFF_P_ %i
+    }
+}
+
 # A black box keeps the local parameters of its RTL body on each instance,
 # which netlist readers refuse.
 foreach module $synth_blackboxes {
