@@ -452,12 +452,9 @@ last three do change the ports and still need a directed test.
           3 set by the other slots                            drains instead of when its line turns valid, and
                                                               a read during the fill merges. The data stay
                                                               right, so only timing and the class event change,
-                                                              which the top bench does not see. The slice bench
-                                                              catches the same change with its late-read check.
-   top    slice 2 ``cauca_chain_walker``: ``fill_active``     The walker may hold the head of a page that is not
-          stuck at 1 in the entry choice                      filling, which delays the replays of the page
-                                                              being filled until it drains. The data and the
-                                                              order stay right.
+                                                              which the top bench does not see. The slice
+                                                              bench's late-read check catches the like mutant
+                                                              that never sets the valid bits of slot 2.
    top    ``cauca_request_split``: slice 2 queue, older       Open. Needs both input buffer entries holding
           input buffer entry not preferred in the window      reads of slice 2's installing page in its window.
    top    slice 2 ``cauca_miss_table``: reset value of        Open. The full-table check of ``table_full`` still
