@@ -22,6 +22,49 @@ set level_libs [dict create \
 set level_lefs         [list build/cauca_slice/views/cauca_slice.lef]
 
 # ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+set slice_channel_max  10.0
+set slice_row_halo     {0.54 0.27}
+
+# Slice origins go on multiples of 8.64 um in y, the least common multiple
+# of the row height and the M4 and M6 track pitches, so that every slice pin
+# lies on a top-level track.
+set slice_y_grid       8.64
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+set edge_pin_layers    [dict create north {M5 M7} south {M5 M7} east {M4 M6}]
+set pin_field_margin   2.5
+set pin_length         0.2
+set pin_width          [dict create M4 0.024 M5 0.024 M6 0.032 M7 0.032]
+set pin_track_pitch    [dict create M4 0.048 M5 0.048 M6 0.064 M7 0.064]
+set pin_track_offset   [dict create M4 0.012 M5 0.012 M6 0.016 M7 0.016]
+set pin_strap_clear    0.15
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+set tap_distance       25
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+# VDD and VSS straps alternate every half pitch on each layer.
+set strap_width_m7     0.544
+set strap_pitch_m7     21.6
+set strap_offset_m7    5.0
+set strap_width_m8     1.6
+set strap_pitch_m8     21.6
+set strap_offset_m8    5.0
+set strap_width_m9     1.6
+set strap_pitch_m9     21.6
+set strap_offset_m9    5.0
+set cut_pitch_m6_m7    {0.34 0.08}
+set cut_pitch_m8_m9    {0.114 0.114}
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 # Chains 0 to 7 hold the spine's own flops. The others pass through to the
@@ -35,4 +78,8 @@ set scan_sync_pattern  {*first_stage*}
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
+set place_density      0.70
+set place_pad          0
+set max_fanout         24
+set setup_margin       20
 set slvt_share_max     0.32

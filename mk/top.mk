@@ -30,3 +30,21 @@ $(VIEW_DIR)/cauca_slice.lef: $(VIEW_DIR)/views.sha256
 $(VIEW_DIR)/cauca_slice_%.lib: $(VIEW_DIR)/views.sha256
 	VIEW=$* VIEW_DB=$(VIEW_DB) $(RUN_OPENROAD) flow/slice_views.tcl 2>&1 \
 	    | tee $(VIEW_DIR)/$*.log | { grep -E '^(Timing model|Error)' || true; }
+
+# ------------------------------------------------------------------------------
+# Top level floorplan and power grid
+# ------------------------------------------------------------------------------
+# The top has its own floorplan and grid scripts. These recipes replace the
+# Makefile's for LEVEL=cauca_mshr, and make reports the override.
+ifeq ($(LEVEL),cauca_mshr)
+floorplan_inputs := flow/top_floorplan.tcl $(SESSION) $(SDC) $(BUILD)/1_synth.v $(VIEW_FILES)
+pdn_inputs       := flow/top_pdn.tcl $(SESSION) $(BUILD)/2_2_scan.odb
+
+$(BUILD)/2_1_floorplan.odb: $(STAMP)/floorplan.sha256
+	$(RUN_OPENROAD) flow/top_floorplan.tcl 2>&1 | tee $(LOG)/2_1_floorplan.log \
+	    | { grep -E '^(Outline|Macros|Slices|Pins|Error)' || true; }
+
+$(BUILD)/2_3_pdn.odb: $(STAMP)/pdn.sha256
+	$(RUN_OPENROAD) flow/top_pdn.tcl 2>&1 | tee $(LOG)/2_3_pdn.log \
+	    | { grep -E '^(Supply|Straps|Error)|PSM-0040' || true; }
+endif
