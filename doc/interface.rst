@@ -179,7 +179,9 @@ following is guaranteed on one lane:
 
 * waiters of one page are replayed in fill order of their lines, and waiters
   of one line in the order in which they were accepted;
-* staged-line reads are answered in the order in which they were accepted.
+* staged-line reads are answered in the order in which they were accepted
+  at the slice's ``req``. At the top, a read passed in an install window
+  (section 6.2) may overtake older requests of its slice.
 
 4.3 Errors
 ----------
