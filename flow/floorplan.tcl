@@ -1,6 +1,12 @@
 # ==============================================================================
 # floorplan.tcl : outline, macros, pins, rows and taps
 # ==============================================================================
+# The top level has its own floorplan
+if {$::env(LEVEL) eq "cauca_mshr"} {
+    source flow/top_floorplan.tcl
+    exit
+}
+
 source flow/open.tcl
 
 read_lef $tech_lef

@@ -1,6 +1,12 @@
 # ==============================================================================
 # pdn.tcl : power grid
 # ==============================================================================
+# The top level has its own power grid
+if {$::env(LEVEL) eq "cauca_mshr"} {
+    source flow/top_pdn.tcl
+    exit
+}
+
 source flow/open.tcl
 read_db $build/2_2_scan.odb
 

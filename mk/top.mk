@@ -34,17 +34,9 @@ $(VIEW_DIR)/cauca_slice_%.lib: $(VIEW_DIR)/views.sha256
 # ------------------------------------------------------------------------------
 # Top level floorplan and power grid
 # ------------------------------------------------------------------------------
-# The top has its own floorplan and grid scripts. These recipes replace the
-# Makefile's for LEVEL=cauca_mshr, and make reports the override.
+# flow/floorplan.tcl and flow/pdn.tcl hand the top to its own scripts, which
+# join the stage inputs here.
 ifeq ($(LEVEL),cauca_mshr)
-floorplan_inputs := flow/top_floorplan.tcl $(SESSION) $(SDC) $(BUILD)/1_synth.v $(VIEW_FILES)
-pdn_inputs       := flow/top_pdn.tcl $(SESSION) $(BUILD)/2_2_scan.odb
-
-$(BUILD)/2_1_floorplan.odb: $(STAMP)/floorplan.sha256
-	$(RUN_OPENROAD) flow/top_floorplan.tcl 2>&1 | tee $(LOG)/2_1_floorplan.log \
-	    | { grep -E '^(Outline|Macros|Slices|Pins|Error)' || true; }
-
-$(BUILD)/2_3_pdn.odb: $(STAMP)/pdn.sha256
-	$(RUN_OPENROAD) flow/top_pdn.tcl 2>&1 | tee $(LOG)/2_3_pdn.log \
-	    | { grep -E '^(Supply|Straps|Error)|PSM-0040' || true; }
+floorplan_inputs += flow/top_floorplan.tcl $(VIEW_FILES)
+pdn_inputs       += flow/top_pdn.tcl
 endif
