@@ -389,3 +389,177 @@ typical views.
 
 Clock tree synthesis, routing, fill, the final views and the top's floorplan
 are not yet part of the flow.
+
+7. Top level
+============
+
+7.1 Slice views
+---------------
+
+The top sees each slice through an abstract LEF and one Liberty timing model
+for each of the SS, TT and FF corners, all in ``build/cauca_slice/views/``.
+``make views`` writes them from the latest slice database, from
+``3_place.odb`` up to ``6_final.odb``, and writes them again when that
+database, the slice SDC or the script changes. The abstract keeps the pins on
+the spine edge and the M6 straps of the slice grid as the ``VDD`` and ``VSS``
+pins. Each model is written in an OpenROAD session of its own with only its
+corner loaded, because with several corners loaded the fast model took the
+slow clock-to-output. The model's SDC is the slice SDC with the clock port
+left without a driving cell, which would otherwise add 25 ps to every arc.
+Parasitics are estimated from placement up to global routing and extracted
+once the slice is routed. From the clock tree stage on, the clock is
+propagated, so the model's arcs include the slice's insertion delay.
+
+7.2 Outline
+-----------
+
+The die is built from the slice outline, the spine column and the channel
+between the north and south slices. The derivation is listed below.
+
+.. table:: Top outline derivation
+
+   ===============================  ===================  ==================================================
+   Item                             Value                Derivation
+   ===============================  ===================  ==================================================
+   Slice                            87.858 x 139.320 um  the slice abstract
+   North pins                       735                  request, four response lanes, register port,
+                                                         ``clk``, ``rst_n``
+   Pin field at two tracks          40.3 um              735 / (1 / 0.096 + 1 / 0.128) on M5 and M7
+   Spine column                     48.762 um            the field less the slots beside the M7 straps,
+                                                         plus 2.5 um at each end, in whole sites
+   Channel                          7.560 um             the most below 10 um that puts the north slices
+                                                         on a multiple of 8.64 um
+   Die                              224.478 x 286.200    2 x 87.858 + 48.762 and 2 x 139.320 + 7.560
+   ===============================  ===================  ==================================================
+
+The spine width is found by the floorplan script, which widens the field one
+site at a time until its free slots hold every north pin. 8.64 um is the
+least common multiple of the row height (0.27 um) and the M4 and M6 track
+pitches (0.048 and 0.064 um), so a slice origin on that grid keeps every
+slice pin on a top-level track. The core equals the die, and the slices sit
+against the die edges.
+
+7.3 Slices
+----------
+
+``u_slice0`` and ``u_slice1`` are placed R0 east of the spine, ``u_slice2``
+and ``u_slice3`` MY west of it, so that every slice has its pin edge against
+the spine column. The placement is listed below.
+
+.. table:: Slice placement
+
+   ============  ===========  ===========  ===================
+   Instance      Position     Orientation  Lower left corner
+   ============  ===========  ===========  ===================
+   ``u_slice0``  north-east   R0           136.620, 146.880
+   ``u_slice1``  south-east   R0           136.620, 0
+   ``u_slice2``  north-west   MY           0, 146.880
+   ``u_slice3``  south-west   MY           0, 0
+   ============  ===========  ===========  ===================
+
+The slices are placed with ``place_macro``, which puts the mirrored copies on
+track. The floorplan stage then checks that no slice has moved from its
+planned corner and that every signal pin of every slice lies on a top-level
+track of its layer, and stops otherwise.
+
+7.4 Pins
+--------
+
+Each edge has its own pin field, with pins spread evenly over free track
+slots. The fields are listed below.
+
+.. table:: Top pin fields
+
+   ======  =====  ======  ==================================  =================================================
+   Edge    Pins   Layers  Span                                Order (west to east, or bottom to top)
+   ======  =====  ======  ==================================  =================================================
+   North   735    M5, M7  the spine column less 2.5 um ends   lane 3, lane 2, ``req_*``, ``clk``, ``rst_n``,
+                                                              ``reg_*``, lane 0, lane 1
+   South   248    M5, M7  the spine column less 2.5 um ends   chains of ``u_slice3`` and ``u_slice2``,
+                                                              ``fetch_*``, ``scan_en``, spine chains,
+                                                              ``fill_*``, chains of ``u_slice0`` and ``u_slice1``
+   East    167    M4, M6  the east channel                    ``install_*``
+   ======  =====  ======  ==================================  =================================================
+
+North and south pins take every other track, and no slot lies within 0.15 um
+of an M7 strap, where the strap and the via stacks under it would short the
+pin. The 7.56 um channel has too few slots at two tracks for the install
+link, so its pins take every track.
+
+7.5 Rows and taps
+-----------------
+
+Rows cover the spine column and both channels. ``tapcell`` cuts them around
+the slices with a halo of 0.54 um across and one row along, and places taps
+25 um apart. Rows within 0.7 um of the north and south edges are removed
+first, because pdngen drops the vias of a rail at the end of the grid
+(PDN-0195) and leaves that rail and its row's cells unconnected.
+
+7.6 Power grid
+--------------
+
+The spine's rails rise through stacked vias to M7 straps, which run over the
+whole die and cross every M6 supply pin of the slices. M8 and M9 carry a mesh
+over the die, and M9 holds the top's supply pins. The grid is listed below.
+
+.. table:: Top grid
+
+   =======  ==========  ========  ========================  =======  ====================
+   Layer    Direction   Width     Pitch of one net          Offset   Joined to
+   =======  ==========  ========  ========================  =======  ====================
+   M1, M2   rails       0.018 um  0.54 um                   0        M7
+   M7       vertical    0.544 um  21.6 um, nets 10.8 apart  5.0 um   slice M6 pins, M8
+   M8       horizontal  1.600 um  21.6 um, nets 10.8 apart  5.0 um   M7, M9
+   M9       vertical    1.600 um  21.6 um, nets 10.8 apart  5.0 um   M8
+   =======  ==========  ========  ========================  =======  ====================
+
+The via arrays from M6 to M7 use a cut pitch of 0.34 x 0.08 um and those from
+M8 to M9 one of 0.114 um, because pdngen's default arrays break the via
+spacing rules there. The kit gives M8 and M9 no resistance, so the grid
+script sets theirs to the extraction rules' 8.4e-3 and 8.9e-3. The
+stage stops unless each of the 26 ``VDD`` and 26 ``VSS`` pin shapes of every
+slice carries an M6 to M7 via, and unless ``check_power_grid`` finds both nets
+connected. The static drop of the top grid is not analysed yet.
+
+7.7 Synthesis and scan
+----------------------
+
+The top is synthesized with ``cauca_slice`` as a black box, and only
+``cauca_mshr`` is written. Yosys folds the four bits of the reset pipeline
+register ``slice_rst_n`` into one flop, because they share one input. The
+top's settings list that register, and synthesis maps it to single-bit flops
+and keeps them before the first optimization, so that each slice gets its
+own reset flop beside its ``rst_n`` pin. The scan stage swaps the spine's
+3,987 flops to ``SDFH``, and chains 0 to 7 are stitched over the spine
+column after global placement, 498 to 499 flops each. Chains 8 to 39 pass
+through to the slices in the RTL.
+
+7.8 Results at placement
+------------------------
+
+The top through placement gives the figures below, at SS with ideal clocks
+and the slice's SS model from its global-route database. They are estimates,
+because the slice model rests on the SRAMs' typical views and on estimated
+parasitics.
+
+.. table:: Top at placement
+
+   ===================================  ==============================================
+   Figure                               Value
+   ===================================  ==============================================
+   Die                                  224.478 x 286.200 um
+   Standard cells                       17,134, of which 3,987 scan flops
+   Threshold voltage                    LVT 99.9%, SLVT 0.1%
+   Standard-cell area                   2,745 um2
+   Utilization of spine and channels    18.0% of 15,284 um2
+   Worst setup slack (SS)               +24.8 ps
+   Total negative slack (SS)            0
+   Worst hold slack (FF, ideal clocks)  -9.8 ps
+   ===================================  ==============================================
+
+The worst path runs from ``u_slice0/fetch_valid`` through the fetch merge's
+round-robin select back to ``u_slice0/fetch_ready``, within one cycle. The
+stages took about 40 s for synthesis, 20 s each for floorplan and scan, 2 min
+each for the grid and global placement and 50 s for placement. Clock tree,
+routing, the grid's static drop and flat timing across both levels are not
+run at the top yet.
