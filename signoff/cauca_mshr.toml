@@ -74,3 +74,64 @@ input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 10
+
+# ------------------------------------------------------------------------------
+# Clock, reset and the links in shift mode
+# ------------------------------------------------------------------------------
+[[timing.port]]
+name    = "clk"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name    = "rst_n"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name      = "req_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "rsp_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "reg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "fill_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "fetch_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "install_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
