@@ -1,5 +1,5 @@
 # ==============================================================================
-# cauca_mshr.sdc : top-level constraints, modes func and shift
+# cauca_mshr.sdc : top-level constraints, modes func, shift and flow
 # ==============================================================================
 
 if {[info exists ::MODE]} {
@@ -7,9 +7,9 @@ if {[info exists ::MODE]} {
 } elseif {[info exists ::env(MODE)]} {
     set mode $::env(MODE)
 } else {
-    set mode func
+    set mode flow
 }
-set period [dict get {func 1000 shift 10000} $mode]
+set period [dict get {flow 1000 func 1000 shift 10000} $mode]
 
 # ------------------------------------------------------------------------------
 # Clock clk
@@ -99,9 +99,16 @@ set_input_delay  {*}$outside -min 0            [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0            [get_ports {scan_out[*]}]
 
-# scan_en is held low in functional use and changes only around a shift,
-# which runs at 100 MHz, so its paths get the ten cycles of the shift period.
+# Functional use holds the scan enable low.
 if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# The flow times the functional mode with scan_en left free, so that the
+# shift paths get hold repair. scan_en changes only around a shift, which
+# runs at 100 MHz, so the flow gives its paths the ten cycles of the shift
+# period. Sign-off holds scan_en by case analysis in both modes instead.
+if {$mode eq "flow"} {
     set_multicycle_path -setup 10 -from [get_ports scan_en]
     set_multicycle_path -hold  9  -from [get_ports scan_en]
 }
