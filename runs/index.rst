@@ -1,0 +1,28 @@
+==================
+Cauca-MSHR runs
+==================
+
+Every run that decided something is listed below, with its record where one
+was written. Slack is at SS with the SRAMs' typical views, so every slack
+figure is an estimate. Hold before the clock tree is with ideal clocks. A dash
+means that the stage did not produce the figure.
+
+.. table:: Runs
+
+   ==========  ==========  ===============  ========  =============  ========  ===========  ========  ========  =====  ============  ===============================
+   Date        Level       Run              Commit    Stage reached  WNS (ps)  TNS (ps)     Hold      Overflow  DRC    Cell area     Record
+                                                                                            (ps)                       (um2)
+   ==========  ==========  ===============  ========  =============  ========  ===========  ========  ========  =====  ============  ===============================
+   2026-12-20  slice       16 entries       43a3ce5   synthesis      -         -            -         -         -      3,135         slice size
+   2026-12-20  slice       20 entries       43a3ce5   synthesis      -         -            -         -         -      3,374         slice size
+   2026-12-20  slice       stock mapping    before    placement      -349.07   -150,249     -         -         -      not kept      slice timing at placement
+                                            7cd50e5
+   2026-12-20  slice       delay mapping    7cd50e5   placement      -257.77   -141,135     -         -         -      not kept      slice timing at placement
+   2026-12-20  slice       fanout, repair   7ea1c7c   placement      +1.86     0            -10.31    -         -      3,541         slice timing at placement
+   2026-12-20  slice       current          1b111ee   placement      +12.8     0            -9.8      -         -      3,518         implementation chapter
+   2026-12-20  top         first placement  2d95488   placement      +24.8     0            -9.8      -         -      2,745         implementation chapter
+   ==========  ==========  ===============  ========  =============  ========  ===========  ========  ========  =====  ============  ===============================
+
+The records in this folder are "Slice size and the miss-table entries" and
+"Slice timing at placement". The implementation chapter gives the figures of
+the latest placements.
