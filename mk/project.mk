@@ -26,13 +26,14 @@ ci-function: ci-slice-function ci-top-function
 # ------------------------------------------------------------------------------
 # Flow: slice through placement, early sign-off at both levels
 # ------------------------------------------------------------------------------
+# Each level names its own sources, since the parent make exports RTL_FILES.
 ci-slice-flow:
-	$(MAKE) place LEVEL=cauca_slice
+	$(MAKE) place LEVEL=cauca_slice RTL_FILES="$(RTL_cauca_slice)"
 	signoff run signoff/cauca_slice.toml --early build/cauca_slice/3_place.odb -j $(CI_CORES) --out $(SIGNOFF_OUT)/cauca_slice_early
 	$(MAKE) check-floorplan check-floorplan-faults
 
 ci-top-early:
-	$(MAKE) synth LEVEL=cauca_mshr
+	$(MAKE) synth LEVEL=cauca_mshr RTL_FILES="$(RTL_cauca_mshr)"
 	signoff run signoff/cauca_mshr.toml --early build/cauca_mshr/1_synth.v -j $(CI_CORES) --out $(SIGNOFF_OUT)/cauca_mshr_early
 
 # ------------------------------------------------------------------------------
