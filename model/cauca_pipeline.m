@@ -169,7 +169,7 @@ var
   page_error   : array [EntryIndex] of boolean;
 
 -- -----------------------------------------------------------------------------
--- Helpers
+-- Functions
 -- -----------------------------------------------------------------------------
 
 function matching(s : Slice; e : EntryIndex) : boolean;
