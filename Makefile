@@ -43,11 +43,13 @@ global_place_inputs  := flow/global_place.tcl flow/scan_stitch.tcl $(SESSION) $(
 place_inputs         := flow/place.tcl $(SESSION) $(SDC) $(BUILD)/3_1_global_place.odb
 cts_inputs           := flow/cts.tcl $(SESSION) $(SDC) $(BUILD)/3_place.odb
 global_route_inputs  := flow/global_route.tcl $(SESSION) $(SDC) $(BUILD)/4_cts.odb
+route_inputs         := flow/route.tcl $(SESSION) $(BUILD)/5_1_global_route.odb
+final_inputs         := flow/final.tcl $(SESSION) $(SDC) $(BUILD)/5_2_route.odb
 
 synth_tool           := $(YOSYS) -V
 openroad_tool        := $(OPENROAD) -version
 
-STAGES := synth floorplan scan pdn global_place place cts global_route
+STAGES := synth floorplan scan pdn global_place place cts global_route route final
 
 $(STAGES:%=$(STAMP)/%.sha256): $(STAMP)/%.sha256: FORCE
 	@mkdir -p $(@D) $(LOG)
@@ -62,6 +64,8 @@ $(STAMP)/global_place.sha256: $(BUILD)/2_3_pdn.odb
 $(STAMP)/place.sha256:        $(BUILD)/3_1_global_place.odb
 $(STAMP)/cts.sha256:          $(BUILD)/3_place.odb
 $(STAMP)/global_route.sha256: $(BUILD)/4_cts.odb
+$(STAMP)/route.sha256:        $(BUILD)/5_1_global_route.odb
+$(STAMP)/final.sha256:        $(BUILD)/5_2_route.odb
 
 .PHONY: FORCE
 FORCE:
@@ -99,10 +103,42 @@ $(BUILD)/5_1_global_route.odb: $(STAMP)/global_route.sha256
 	$(RUN_OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOG)/5_1_global_route.log | { grep -E '^(total|area|utilization|Error)' || true; }
 	@head -4 $(BUILD)/reports/global_route_timing.txt
 
+$(BUILD)/5_2_route.odb: $(STAMP)/route.sha256
+	$(RUN_OPENROAD) flow/route.tcl 2>&1 | tee $(LOG)/5_2_route.log | { grep -E 'DRT-0199|Error' || true; }
+
+$(BUILD)/6_final.odb: $(STAMP)/final.sha256
+	$(RUN_OPENROAD) flow/final.tcl 2>&1 | tee $(LOG)/6_final.log | { grep -E '^(total|area|utilization|Error)' || true; }
+	@head -4 $(BUILD)/reports/final_timing.txt
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+# KLayout takes the DEF with the kit's cell layouts. Its technology file names
+# the LEFs relative to the DEF's folder, so a run-time copy is made for the
+# build folder. The SRAMs have no layout and stay empty cells.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+GDS_CELLS    := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(GDS_LEFS) --reference-dir $(BUILD)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(LEVEL) \
+	    -rd in_def=$(BUILD)/6_final.def -rd in_files="$(GDS_CELLS)" -rd seal_file="" \
+	    -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG)/6_gds.log | { grep -E 'ERROR' || true; }
+
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
-.PHONY: synth floorplan scan pdn global_place place cts global_route ci-place image clean-level
+.PHONY: synth floorplan scan pdn global_place place cts global_route route final gds ci-place image clean-level
 
 synth:        $(BUILD)/1_synth.v
 floorplan:    $(BUILD)/2_1_floorplan.odb
@@ -112,6 +148,9 @@ global_place: $(BUILD)/3_1_global_place.odb
 place:        $(BUILD)/3_place.odb
 cts:          $(BUILD)/4_cts.odb
 global_route: $(BUILD)/5_1_global_route.odb
+route:        $(BUILD)/5_2_route.odb
+final:        $(BUILD)/6_final.odb
+gds:          $(BUILD)/6_final.gds
 
 # The slice through global placement, with every check of the flow
 ci-place: global_place

@@ -30,12 +30,12 @@ a margin of four rows surrounds it. The derivation is listed below.
    ===================================  ================  ==============================================
    Item                                 Value             Derivation
    ===================================  ================  ==============================================
-   Standard-cell area                   3,361 um2         synthesized netlist, 4,347 flops as SDFHx1
+   Standard-cell area                   3,374 um2         synthesized netlist, 4,341 flops as SDFHx1
    Macro area                           5,706 um2         8 x 16.72 x 42.0 um plus 14.63 x 6.0 um
-   Core area                            11,708 um2        3,361 / 0.56 + 5,706
-   Core                                 85.59 x 136.89    width sqrt(11,708 / 1.6), height 1.6 x width
+   Core area                            11,731 um2        3,374 / 0.56 + 5,706
+   Core                                 85.63 x 137.01    width sqrt(11,731 / 1.6), height 1.6 x width
    Core margin                          1.08 um           four rows, on every side
-   Die                                  87.750 x 139.050  rounded up to sites (0.054 um) and rows (0.270 um)
+   Die                                  87.804 x 139.320  rounded up to sites (0.054 um) and rows (0.270 um)
    ===================================  ================  ==============================================
 
 The floorplan stage computes the outline while ``die_size`` in
@@ -44,7 +44,7 @@ stays fixed from then on.
 
 The measured slice comes close to the planned 26,000 cells, so the planned
 macro arrangement holds. A column of three staging macros needs
-3 x 42.0 + 2 x 1.2 = 128.4 um, which fits the 136.9 um core. Below about
+3 x 42.0 + 2 x 1.2 = 128.4 um, which fits the 137.2 um core. Below about
 2,600 um2 of cells, a 56% core at 1.6:1 would be under 128.4 um tall, and the
 macros would have to be arranged again.
 
@@ -64,9 +64,9 @@ listed below, from the pins outward.
    ========  ============  ===========================================================
    Column    Left edge     Macros
    ========  ============  ===========================================================
-   Inner     20.466 um     bank 0 low, bank 0 high, waiter macro
-   Middle    45.198 um     bank 1 low, bank 1 high, bank 2 low
-   Outer     69.930 um     bank 3 low, bank 3 high, bank 2 high
+   Inner     20.520 um     bank 0 low, bank 0 high, waiter macro
+   Middle    45.252 um     bank 1 low, bank 1 high, bank 2 low
+   Outer     69.984 um     bank 3 low, bank 3 high, bank 2 high
    ========  ============  ===========================================================
 
 The two-high column is the one nearest the pins, so that the room above it
@@ -157,15 +157,28 @@ mesh over the die.
 is clocked through the ASAP7 clock gate ``ICGx1`` in the RTL's wrapper (110 in
 the slice), whose test enable is ``scan_en``.
 
+The tree is built by OpenROAD's ``clock_tree_synthesis`` with a
+``BUFx12f`` root, ``BUFx4``, ``BUFx8`` and ``BUFx12f`` buffers and sink
+clustering. Its wire is estimated on M5 (19 ohm/um) instead of the kit's
+clock estimate of 51 ohm/um, and it is routed on M4 to M6. The builder puts
+the clock gates and the SRAMs on one tree and the plain flops on another, and
+it balances the gated branches against the free ones only roughly. The flop
+latencies at SS span 204 to 347 ps, a skew of 143 ps, which setup and hold
+repair absorb. Hold is repaired with a margin of 6 ps, which covers the
+4 to 6 ps by which hold inside a block reads worse in flat timing.
+
 Synthesis maps every flop to ``DFFHQNx1``, ``x2`` or ``x3`` and never to
 ``DFFHQx4``, which has no scan twin. The scan stage rebuilds each one as the
 ``SDFHx1``, ``x2`` or ``x3`` of the same drive, under the same name and on the
 same nets, with ``SE`` on ``scan_en``. After global placement the flops are
 stitched into eight chains by location. The core is cut into eight horizontal
-bands of equal flop count, and each chain runs outward along the lower half of
-its band and back along the upper half, so that it starts and ends near the
-pin edge. ``SDFH`` has only an inverting output, so a bit is inverted once at
-every flop it passes. No chain ends on a synchronizer's first stage.
+bands of equal flop count. Within a band the flops behind one clock net follow
+each other, and the groups are visited by their mean x, every other one on the
+way out and the rest on the way back, so that a chain starts and ends near the
+pin edge. A shift path then crosses between branches of the clock tree only
+where the chain leaves a group. ``SDFH`` has only an inverting output, so a
+bit is inverted once at every flop it passes. No chain ends on a
+synchronizer's first stage.
 
 The chain map is written to ``build/<level>/scan_chains.txt``, one line for
 each flop with its chain, its position from ``scan_in`` (position 0) and its
@@ -208,7 +221,7 @@ ICG whose ``SE`` is held at 1 and leaves every gated register untimed.
 ``scan_en`` is low in functional use and changes only around a shift, which
 runs at 100 MHz. In mode ``func`` its paths therefore take a multicycle of
 10 for setup and 9 for hold, the shift period, at both levels. Without it the
-slice's tree of 4,457 ``SE`` loads was the worst path after global routing,
+slice's tree of 4,451 ``SE`` loads was the worst path after global routing,
 about 30 ps short of one cycle.
 
 4.2 Top-level budgets
@@ -315,6 +328,10 @@ below.
                                                                                                              ``3_place.def``
    ``cts``                ``cts.tcl``                 clock tree, setup and hold repair                      ``4_cts.odb``
    ``global_route``       ``global_route.tcl``        global routing, repair with routed parasitics          ``5_1_global_route.odb``
+   ``route``              ``route.tcl``               detailed routing, antenna check                        ``5_2_route.odb``
+   ``final``              ``final.tcl``               fill, extraction, timing reports                       ``6_final.odb``, ``.def``,
+                                                                                                             ``.v``, ``.spef``
+   ``gds``                KLayout ``def2stream.py``   DEF and the kit's cell layouts to GDS                  ``6_final.gds``
    =====================  ==========================  =====================================================  ========================
 
 ``flow/platform.tcl`` names the kit's files where they lie in
@@ -323,9 +340,13 @@ a level, arranged by stage. Every OpenROAD stage runs on 8 threads and loads
 the SS and FF views. A stage reruns when the SHA-256 of its inputs changes
 (its script, the settings, the SDC, the previous stage's output, the RTL for
 synthesis and the tool's version), never because of a file date. ``make
-ci-place`` runs the slice through global placement in about seven minutes on
-8 threads, and ``make image`` draws the placed slice into
-``doc/images/cauca_slice_place.png``.
+ci-place`` runs the slice through global placement in about five minutes on
+8 threads, and synthesis to global routing takes about 16 minutes. ``make
+image`` draws the placed slice into ``doc/images/cauca_slice_place.png``.
+The GDS step uses OpenROAD-flow-scripts' ``generate_klayout_tech.py`` and
+``def2stream.py`` where they lie, with a run-time technology file in the build
+folder, because the kit's file names its LEFs relative to the DEF. The SRAMs
+have no layout and stay empty cells in the GDS.
 
 5.2 Checks
 ----------
@@ -354,14 +375,16 @@ Yosys elaborates the RTL with ``read_slang``, flattens the slice, and keeps
 the slices of the top as black boxes without parameters. Flops are named after
 the register bit they hold (``splitnets`` and ``rename -wire`` before
 ``dfflibmap``), so equivalence and the chain map find each register under its
-RTL name. Technology mapping uses LVT only, with the stock delay script
+RTL name. FSM extraction is off, so state registers keep their RTL encoding.
+Eight flops of the slice still come out with generated names, because the
+wire they drive has none after optimization. Technology mapping uses LVT only, with the stock delay script
 ``abc_speed.script`` of OpenROAD-flow-scripts, which gave 250 ps more slack at
 synthesis than ABC's default mapping for 7% more cell area. SLVT cells come
 only from setup repair. ABC fails on several Liberty files of one corner, so
 the LVT logic views are merged into one file in the build folder.
 
 The placed slice holds a fanout limit of 24 during repair, which the SDC does
-not carry. Without it the repair strings the 4,457 loads of ``scan_en`` into
+not carry. Without it the repair strings the 4,451 loads of ``scan_en`` into
 one chain of 40 buffers.
 
 6. Results at placement

@@ -30,6 +30,10 @@ detailed_placement
 # ------------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+# The kit's list of cells not to use bars every *xp* cell, the HB delay
+# cells too. Hold repair takes them, which cut the hold cells after the
+# clock tree from 1,625 buffers to 707 delay cells.
+unset_dont_use [get_lib_cells {*/HB*}]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

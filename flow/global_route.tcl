@@ -22,6 +22,8 @@ set_max_fanout $max_fanout [current_design]
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+# Delay cells for hold, as after the clock tree
+unset_dont_use [get_lib_cells {*/HB*}]
 repair_timing -hold -hold_margin $hold_margin
 
 global_route -start_incremental

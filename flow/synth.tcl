@@ -75,7 +75,8 @@ foreach module $synth_blackboxes {
 # ------------------------------------------------------------------------------
 # Generic synthesis
 # ------------------------------------------------------------------------------
-synth -top $synth_top -flatten -noabc
+# State registers keep their RTL encoding and names, without FSM recoding.
+synth -top $synth_top -flatten -noabc -nofsm
 opt -purge
 
 # Register names
