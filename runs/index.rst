@@ -21,8 +21,9 @@ means that the stage did not produce the figure.
    2026-12-20  slice       fanout, repair   7ea1c7c   placement      +1.86     0            -10.31    -         -      3,541         slice timing at placement
    2026-12-20  slice       current          1b111ee   placement      +12.8     0            -9.8      -         -      3,518         implementation chapter
    2026-12-20  top         first placement  2d95488   placement      +24.8     0            -9.8      -         -      2,745         implementation chapter
+   2026-12-20  slice       routing flow     efea64b   global route   +17.32    0            +5.75     0         -      3,871         slice routing
    ==========  ==========  ===============  ========  =============  ========  ===========  ========  ========  =====  ============  ===============================
 
-The records in this folder are "Slice size and the miss-table entries" and
-"Slice timing at placement". The implementation chapter gives the figures of
+The records in this folder are "Slice size and the miss-table entries",
+"Slice timing at placement" and "Slice routing". The implementation chapter gives the figures of
 the latest placements.

@@ -12,9 +12,10 @@ its line arrives from flash, at 64 GB/s over four response lanes.
 
 ![Placed slice](doc/images/cauca_slice_place.png)
 
-**Status: not signed off.** The design is taken through placement at both
-levels; routing, the full sign-off runs and the late change are open. Every
-open item is listed in `signoff/pending` with its figure and reason.
+**Status: not signed off.** Both levels are placed at full size, and the
+slice is taken through its clock tree and global routing. Detailed routing,
+GDS, the whole sign-off runs, flat timing, RTL freeze and the late change are
+open. Every open item is listed in `signoff/pending` with its reason.
 
 ## Targets and results
 
@@ -25,7 +26,7 @@ run yet.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | slice WNS +12.8 ps, top WNS +24.8 ps, TNS 0, at placement with ideal clocks | slice placement `1b111ee`, top placement `2d95488` |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | slice after clock tree and global route: WNS +17.3 ps, hold +5.8 ps, TNS 0; top at placement: WNS +24.8 ps | slice global route `efea64b`, top placement `2d95488` |
 | Uncertainty | 30 ps setup, 8 ps hold | in both SDCs, checked by `signoff --early` | CI |
 | SLVT share | at most 32% of cells | slice 0.9%, spine 0.1% | same placements |
 | Slice size | about 26,000 cells | 25,490 synthesized, 24,226 placed, with `MISS_ENTRIES` = 16 | run record "Slice size", `43a3ce5` |
