@@ -1,0 +1,67 @@
+=====================
+Slice routing
+=====================
+
+The slice was taken from placement through the clock tree and global routing
+at flow commit ``efea64b``, with hold repair by the kit's delay cells after
+the tree and timing repair with global-route parasitics.
+
+Clock tree and global route
+===========================
+
+The clock tree report and the global router gave:
+
+::
+
+   worst slack max 17.32
+   tns max 0.00
+   worst slack min 5.75
+   tns min 0.00
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              153045         68613           44.83%             0 /  0 /  0
+   M3              221310        145735           65.85%             0 /  0 /  0
+   M4              170385         49628           29.13%             0 /  0 /  0
+   M5              225758         83294           36.90%             0 /  0 /  0
+   M6              198026         49359           24.93%             0 /  0 /  0
+   Total           968524        396629           40.95%             0 /  0 /  0
+
+The tree's insertion delay is about 358 ps at SS. Setup and hold are met at
+SS and FF with propagated clocks and estimated parasitics, with no overflow
+on any layer. Hold repair with delay cells placed about 730 cells, where
+buffers had needed 1,625, and utilization after the tree rose from 58.6% to
+64.1% (26,534 cells, 3,871 um2).
+
+.. table:: Slice from placement to global route
+
+   ==============  ==========  ==========  ==========  ===========  ============
+   Stage           WNS (ps)    Hold (ps)   Overflow    Cells        Utilization
+   ==============  ==========  ==========  ==========  ===========  ============
+   Placement       +12.8       -9.8        -           24,226       58.5%
+   Global route    +17.32      +5.75       0           26,534       64.1%
+   ==============  ==========  ==========  ==========  ===========  ============
+
+Detailed route
+==============
+
+Detailed routing was started on the global-route database. Its first passes
+reported:
+
+::
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 100% with 10131 violations.
+   [INFO DRT-0199]   Number of violations = 13248.
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 30% with 10416 violations.
+       Completing 60% with 7864 violations.
+
+The violations fell from 13,248 to 7,864 within the first optimization
+iteration, so the router was converging, but slowly: 23 minutes for 60% of
+one iteration on 8 threads. The run had not ended when this record was
+written, and its outcome is not recorded here. The M3 usage of 66% at global
+routing, the highest of any layer, is the first place to look if the later
+iterations stall.
+
+No GDS, final netlist or sign-off run of the routed slice exists yet, so the
+sign-off checks that need them stay open.
