@@ -57,7 +57,9 @@ and the four-state reset check. Other targets:
 | Target | What it does |
 |---|---|
 | `make place LEVEL=cauca_slice` | synthesis, floorplan, scan, power grid and placement of the slice |
-| `make place LEVEL=cauca_mshr` | the same for the top, with the slice's abstract |
+| `make views` | the slice's abstract LEF and one Liberty view per corner, for the top |
+| `make place LEVEL=cauca_mshr` | the same stages for the top, with the slice's views |
+| `make global_route LEVEL=cauca_slice` | the slice through clock tree and global routing |
 | `make model` | the two Murphi protocol models (rumur), outside CI |
 | `make check-floorplan` | the placed slice against its floorplan and scan targets |
 | `make xcheck` | four-state simulation of the top after reset (Icarus Verilog) |
