@@ -53,13 +53,15 @@ reported:
        Completing 100% with 10131 violations.
    [INFO DRT-0199]   Number of violations = 13248.
    [INFO DRT-0195] Start 1st optimization iteration.
-       Completing 30% with 10416 violations.
-       Completing 60% with 7864 violations.
+   [INFO DRT-0199]   Number of violations = 2234.
+   [INFO DRT-0195] Start 2nd optimization iteration.
+       Completing 50% with 2070 violations.
 
-The violations fell from 13,248 to 7,864 within the first optimization
-iteration, so the router was converging, but slowly: 23 minutes for 60% of
-one iteration on 8 threads. The run had not ended when this record was
-written, and its outcome is not recorded here. The M3 usage of 66% at global
+The violations fell from 13,248 after the first pass to 2,234 after the
+first optimization iteration, and to 2,070 halfway through the second, so
+the router was converging, but slowly: each iteration took about half an
+hour on 8 threads. The run had not ended when this record was written, and
+its outcome is not recorded here. The M3 usage of 66% at global
 routing, the highest of any layer, is the first place to look if the later
 iterations stall.
 
