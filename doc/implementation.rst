@@ -89,7 +89,7 @@ The late change adds 256 poison flops (93 um2 as SDFHx1) and about as much
 logic for their write and read selects. At the placement density of 0.75
 they need about 250 um2. A soft placement blockage of 8 x 30 um in the channel
 in front of the middle column, halfway up the core, keeps global placement
-out of that room, beside the banks and the valid bits. Buffers and the ECO's
+out of that room, beside the banks. Buffers and the ECO's
 legalization can still use it.
 
 1.4 Pins
@@ -111,7 +111,7 @@ first.
    ``scan_en``, ``scan_in``, ``scan_out``                      17    the top's scan pins (south)
    ``fill_*``                                                  131   the fill engine and bank writes
    ``install_*``, ``install_done``                             168   the install streamer
-   ``clk``, ``rst_n``                                          2     the middle of the edge
+   ``clk``, ``rst_n``                                          2     the middle of the edge (54% up)
    ``rsp_*``                                                   148   the response path
    ``evt_*``, ``cfg_window``                                   15    the miss table
    ``fetch_*``                                                 36    the miss table and fetch queue
@@ -145,7 +145,7 @@ cross them. The grid is listed below.
    M6       horizontal  0.288 um   0.096 um  5.4 um   0.513 um
    =======  ==========  =========  ========  =======  =========================
 
-The 3% static drop is shared: 1.5% in the slice and 1.5% in the top grid. The
+The 3% static drop is shared as 1.5% in the slice and 1.5% in the top grid. The
 top adds M7 straps joined to the slices' M6 pins, with a cut pitch of
 0.34 x 0.08 um between M6 and M7 to keep the V6 spacing, and an M8 and M9
 mesh over the die.
@@ -193,19 +193,21 @@ to 39 pass through to the slices in the RTL.
 
 Both levels have one SDC each, ``constraints/cauca_slice.sdc`` and
 ``constraints/cauca_mshr.sdc``, in ps and fF. The mode is taken from the Tcl
-or environment variable ``MODE`` and is ``func`` when neither is set. The
-modes are listed below.
+or environment variable ``MODE`` and is ``flow`` when neither is set. Sign-off
+reads ``func`` and ``shift``, and the flow reads ``flow``. The modes are
+listed below.
 
 .. table:: Modes
 
    =======  ========  =================================================
    Mode     Period    Case analysis
    =======  ========  =================================================
-   func     1000 ps   none, ``scan_en`` is timed like a data input
+   func     1000 ps   ``scan_en`` held at 0
    shift    10000 ps  ``scan_en`` held at 1
+   flow     1000 ps   none, ``scan_en`` timed with a multicycle of 10
    =======  ========  =================================================
 
-Both modes have a setup uncertainty of 30 ps and a hold uncertainty of 8 ps,
+Every mode has a setup uncertainty of 30 ps and a hold uncertainty of 8 ps,
 derates of 5% early and late on cells and nets, and 10% on the SRAM macros,
 whose views exist at the typical point only. Every input is driven by
 ``BUFx2_ASAP7_75t_L``, the clock too, and every output drives 10 fF. Port
@@ -213,16 +215,18 @@ delays count from the mean clock arrival at the registers
 (``at_mean_arrival`` from the sign-off tool's ``sdc.tcl``), which is the clock
 source before the tree is built.
 
-The flow reads the SDC in mode ``func``. ``scan_en`` is then a timed input,
-so the shift paths get hold repair with the functional ones. Shift mode is not
+The flow reads the SDC in mode ``flow``, the functional timing with
+``scan_en`` left free, so the shift paths get hold repair with the functional
+ones. Shift mode is not
 checked inside the flow, because OpenSTA passes no rising edge through an
 ICG whose ``SE`` is held at 1 and leaves every gated register untimed.
 
 ``scan_en`` is low in functional use and changes only around a shift, which
-runs at 100 MHz. In mode ``func`` its paths therefore take a multicycle of
+runs at 100 MHz. In mode ``flow`` its paths therefore take a multicycle of
 10 for setup and 9 for hold, the shift period, at both levels. Without it the
 slice's tree of 4,451 ``SE`` loads was the worst path after global routing,
-about 30 ps short of one cycle.
+about 30 ps short of one cycle. Sign-off claims no such exception, because it
+holds ``scan_en`` by case analysis in both of its modes.
 
 4.2 Top-level budgets
 ---------------------
@@ -387,31 +391,42 @@ The placed slice holds a fanout limit of 24 during repair, which the SDC does
 not carry. Without it the repair strings the 4,451 loads of ``scan_en`` into
 one chain of 40 buffers.
 
-6. Results at placement
-=======================
+6. Results
+==========
 
-The slice through placement gives the figures below, at SS with ideal
-clocks. Slack figures are estimates, because the SRAM paths rest on their
-typical views.
+The slice at placement, after the clock tree and after global routing gives
+the figures below, at SS for setup and FF for hold. Clocks are ideal at
+placement and propagated after the tree. Slack figures are estimates, because
+the SRAM paths rest on their typical views and the parasitics on placement or
+global routes.
 
-.. table:: Slice at placement
+.. table:: Slice by stage
 
-   ===================================  =============================================
-   Figure                               Value
-   ===================================  =============================================
-   Die                                  87.750 x 139.050 um
-   Standard cells                       24,226, of which 4,347 scan flops and 110 ICGs
-   Threshold voltage                    LVT 99.1%, SLVT 0.9%
-   Standard-cell area                   3,518 um2
-   Utilization                          58.5%
-   Worst setup slack (SS)               +12.8 ps
-   Total negative slack (SS)            0
-   Worst hold slack (FF, ideal clocks)  -9.8 ps, repaired after the clock tree
-   Scan chains                          8, of 543 to 544 flops
-   ===================================  =============================================
+   ===================================  ==============  ==============  ==============
+   Figure                               Placement       Clock tree      Global route
+   ===================================  ==============  ==============  ==============
+   Standard cells                       24,569          26,396          26,534
+   SLVT share                           0.1%            1.0%            1.3%
+   Standard-cell area                   3,538 um2       3,855 um2       3,871 um2
+   Utilization                          58.6%           63.8%           64.1%
+   Worst setup slack (SS)               +17.8 ps        +17.7 ps        +17.3 ps
+   Total negative slack (SS)            0               0               0
+   Worst hold slack (FF)                -9.3 ps         +6.0 ps         +5.8 ps
+   ===================================  ==============  ==============  ==============
 
-Clock tree synthesis, routing, fill, the final views and the top's floorplan
-are not yet part of the flow.
+The die is 87.804 x 139.320 um, with 4,341 scan flops in eight chains of 542
+to 543 and 110 clock gates. Global routing uses at most 65.9% of a layer's
+resources (M3) and has no overflow, with 283 mm of wire. The worst paths at
+placement run from the insert pipeline's ``insert_job`` register through the
+miss table's count update to ``u_miss_table.slot_count``, about 23 cells
+deep, and from a bank address register to the SRAM address pins.
+
+.. figure:: images/cauca_slice_place.png
+
+   Placed slice, pin edge on the left. Macros are dark grey, logic light grey
+   and the spare room amber. Flops are coloured by unit: waiter store orange,
+   response green, install red, miss table yellow, fill buffer teal, fetch
+   queue purple, request buffer pink, and the slice's own registers blue.
 
 7. Top level
 ============

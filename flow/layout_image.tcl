@@ -3,6 +3,7 @@
 # ==============================================================================
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
+set_thread_count 8
 read_db $build/3_place.odb
 
 set block [ord::get_db_block]
