@@ -163,9 +163,9 @@ clustering. Its wire is estimated on M5 (19 ohm/um) instead of the kit's
 clock estimate of 51 ohm/um, and it is routed on M4 to M6. The builder puts
 the clock gates and the SRAMs on one tree and the plain flops on another, and
 it balances the gated branches against the free ones only roughly. The flop
-latencies at SS span 204 to 347 ps, a skew of 143 ps, which setup and hold
-repair absorb. Hold is repaired with a margin of 6 ps, which covers the
-4 to 6 ps by which hold inside a block reads worse in flat timing.
+latencies at SS span 202 to 399 ps, a skew of 197 ps, which setup and hold
+repair absorb for now. Hold is repaired with a margin of 6 ps, which covers
+the 4 to 6 ps by which hold inside a block reads worse in flat timing.
 
 Synthesis maps every flop to ``DFFHQNx1``, ``x2`` or ``x3`` and never to
 ``DFFHQx4``, which has no scan twin. The scan stage rebuilds each one as the
@@ -420,6 +420,12 @@ resources (M3) and has no overflow, with 283 mm of wire. The worst paths at
 placement run from the insert pipeline's ``insert_job`` register through the
 miss table's count update to ``u_miss_table.slot_count``, about 23 cells
 deep, and from a bank address register to the SRAM address pins.
+
+Detailed routing of this database converges slowly. Its first three
+iterations left 13,248, 2,234 and 1,864 violations, most of them end-of-line
+keep-outs and spacing on M2 and M3 at cell pins, at about 30 minutes an
+iteration on 8 threads, and the run was stopped there. The routed database,
+fill, extraction and GDS stages exist but have not yet completed on the slice.
 
 .. figure:: images/cauca_slice_place.png
 
