@@ -55,7 +55,7 @@ set tie_high     {TIEHIx1_ASAP7_75t_L H}
 set tie_low_pin  TIELOx1_ASAP7_75t_L/L
 set tie_high_pin TIEHIx1_ASAP7_75t_L/H
 set port_buffer  BUFx2_ASAP7_75t_L
-set fill_cells   {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+set fill_cells   {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 
 # DFFHQx4 has no scan twin and the SDFH cells are swapped in by the scan
 # stage, so synthesis and repair never pick either.
