@@ -405,27 +405,34 @@ global routes.
    ===================================  ==============  ==============  ==============
    Figure                               Placement       Clock tree      Global route
    ===================================  ==============  ==============  ==============
-   Standard cells                       24,569          26,396          26,534
-   SLVT share                           0.1%            1.0%            1.3%
-   Standard-cell area                   3,538 um2       3,855 um2       3,871 um2
-   Utilization                          58.6%           63.8%           64.1%
-   Worst setup slack (SS)               +17.8 ps        +17.7 ps        +17.3 ps
-   Total negative slack (SS)            0               0               0
-   Worst hold slack (FF)                -9.3 ps         +6.0 ps         +5.8 ps
+   Standard cells                       24,569          26,396          26,668
+   SLVT share                           0.1%            1.0%            1.5%
+   Standard-cell area                   3,538 um2       3,855 um2       3,890 um2
+   Utilization                          58.6%           63.8%           64.4%
+   Worst setup slack (SS)               +17.8 ps        +17.7 ps        -9.7 ps
+   Total negative slack (SS)            0               0               -37 ps
+   Worst hold slack (FF)                -9.3 ps         +6.0 ps         +6.0 ps
    ===================================  ==============  ==============  ==============
 
 The die is 87.804 x 139.320 um, with 4,341 scan flops in eight chains of 542
-to 543 and 110 clock gates. Global routing uses at most 65.9% of a layer's
-resources (M3) and has no overflow, with 283 mm of wire. The worst paths at
+to 543 and 110 clock gates. Global routing uses at most 73.4% of a layer's
+resources (M3) and has no overflow, with 303 mm of wire. Its worst paths run
+from the waiter store's ``pred_match`` register to the ``next_rank`` register
+of a waiter, three endpoints in all. The worst paths at
 placement run from the insert pipeline's ``insert_job`` register through the
 miss table's count update to ``u_miss_table.slot_count``, about 23 cells
 deep, and from a bank address register to the SRAM address pins.
 
-Detailed routing of this database converges slowly. Its first three
-iterations left 13,248, 2,234 and 1,864 violations, most of them end-of-line
-keep-outs and spacing on M2 and M3 at cell pins, at about 30 minutes an
-iteration on 8 threads, and the run was stopped there. The routed database,
-fill, extraction and GDS stages exist but have not yet completed on the slice.
+Detailed routing converges slowly. With one adjustment of 0.25 on M2 to M6,
+global routing used M3 to 65.9% and M4 to M6 to at most 37%, and the router's
+first three passes left 13,248, 2,234 and 1,864 violations, most of them
+end-of-line keep-outs and spacing on M2 and M3 at cell pins, at about 30
+minutes a pass on 8 threads. With adjustments of 0.6 on M2, 0.45 on M3 and
+0.2 on M4 to M6 the first two passes left 10,945 and 1,522, and the flow now
+uses these. They cost 27 ps of setup slack at global routing, which the
+repair did not fully recover. The routed database, fill, extraction and GDS
+stages exist but have not yet completed on the slice. The fill and GDS steps
+were checked on the global-route database.
 
 .. figure:: images/cauca_slice_place.png
 

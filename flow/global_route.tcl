@@ -11,7 +11,9 @@ source $platform_dir/setRC.tcl
 # Routing
 # ------------------------------------------------------------------------------
 set_routing_layers -signal $route_layers -clock $clock_route_layers
-set_global_routing_layer_adjustment $route_layers $route_adjustment
+foreach {layers adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -congestion_iterations 30 -congestion_report_file $build/reports/congestion.rpt -verbose
 
 # ------------------------------------------------------------------------------
