@@ -60,8 +60,15 @@ reported:
 The violations fell from 13,248 after the first pass to 2,234 after the
 first optimization iteration, and to 2,070 halfway through the second, so
 the router was converging, but slowly: each iteration took about half an
-hour on 8 threads. The run had not ended when this record was written, and
-its outcome is not recorded here. The M3 usage of 66% at global
+hour on 8 threads. It was stopped after three passes with 1,864 violations
+left, so no routed database exists.
+
+Per-layer global-route adjustments (0.6 on M2, 0.45 on M3, 0.2 above, flow
+commit ``18696d8``) cut the router's first two passes from 13,248 and 2,234
+violations to 10,945 and 1,522, but cost setup slack at global routing:
+-9.7 ps worst and -37 ps total over three endpoints at SS, with hold at
++6.0 ps and no overflow. Those three endpoints must be repaired before the
+next detailed route. The M3 usage of 66% at global
 routing, the highest of any layer, is the first place to look if the later
 iterations stall.
 

@@ -22,6 +22,7 @@ means that the stage did not produce the figure.
    2026-12-20  slice       current          1b111ee   placement      +12.8     0            -9.8      -         -      3,518         implementation chapter
    2026-12-20  top         first placement  2d95488   placement      +24.8     0            -9.8      -         -      2,745         implementation chapter
    2026-12-20  slice       routing flow     efea64b   global route   +17.32    0            +5.75     0         -      3,871         slice routing
+   2026-12-20  slice       layer adjust     18696d8   global route   -9.7      -37          +6.0      0         -      3,890         slice routing
    ==========  ==========  ===============  ========  =============  ========  ===========  ========  ========  =====  ============  ===============================
 
 The records in this folder are "Slice size and the miss-table entries",
