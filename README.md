@@ -13,7 +13,10 @@ its line arrives from flash, at 64 GB/s over four response lanes.
 ![Placed slice](doc/images/cauca_slice_place.png)
 
 **Status: not signed off.** Both levels are placed at full size, and the
-slice is taken through its clock tree and global routing. Detailed routing,
+slice is taken through its clock tree and global routing. At the current
+flow commit (`18696d8`, per-layer routing adjustments) global routing misses
+setup by 9.7 ps on three endpoints at SS, and detailed routing stopped after
+three passes with 1,864 violations (run record "Slice routing"). Detailed routing,
 GDS, the whole sign-off runs, flat timing, RTL freeze and the late change are
 open. Every open item is listed in `signoff/pending` with its reason.
 
