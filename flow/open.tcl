@@ -6,7 +6,12 @@ set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 file mkdir $build/reports
 
-set_thread_count 8
+# Runs repeat exactly only at a fixed thread count
+set threads 8
+if {[info exists ::env(FLOW_THREADS)]} {
+    set threads $::env(FLOW_THREADS)
+}
+set_thread_count $threads
 
 source flow/platform.tcl
 source flow/$level.tcl
