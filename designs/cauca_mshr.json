@@ -55,6 +55,9 @@
       "+test=table_full",
       "+test=reset",
       "+test=install_end",
+      "+test=slot_reads",
+      "+test=chain_order",
+      "+test=fill_end",
       "+test=backpressure +seed=1",
       "+test=random +seed=1"
     ]

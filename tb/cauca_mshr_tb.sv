@@ -1213,10 +1213,67 @@ module cauca_mshr_tb;
       fail($sformatf("overtake, slice %0d: read accepted after the last install beat served from the installed page", slice));
   endtask
 
+  // Twelve reads of the installing page offered with the lane held and the
+  // last beat waiting at the east link. The slice takes six, the input
+  // buffer two, and as the lane drains each read that leaves the buffer is
+  // replaced by a younger one, in entry 0 and in entry 1 by turns. Every read
+  // was accepted before the last beat, so each must be passed in the window.
+  task automatic install_end_buffer(int slice);
+    int unsigned page;
+    int unsigned tags [$];
+    int          waited;
+    int          answered;
+    ref_epoch    epoch;
+
+    install_ready_pct = 0;
+    page = new_page(slice);
+    void'(send(page, 0));
+    wait_answered();
+    while (uninstalled() == 0)
+      tick();
+    epoch = held_epoch(slice, page);
+
+    install_credit    = BEATS_PER_PAGE - 1;
+    install_ready_pct = 100;
+    while (epoch.install_beats < BEATS_PER_PAGE - 1)
+      tick();
+    tick(4);
+    response_ready_pct[slice] = 0;
+    for (int i = 0; i < 12; i++)
+      tags.push_back(send(page, 20 + i));
+    tick(40);
+
+    response_ready_pct[slice] = 100;
+    waited   = 0;
+    answered = 0;
+    while (waited < 300 && answered < tags.size()) begin
+      tick();
+      waited++;
+      answered = 0;
+      foreach (tags[i])
+        if (accepted.exists(tags[i]) && accepted[tags[i]].answered)
+          answered++;
+    end
+    if (answered < tags.size())
+      fail($sformatf("buffer pick, slice %0d: %0d of %0d reads of the installing page answered with its last beat held",
+                     slice, answered, tags.size()));
+    foreach (tags[i])
+      if (accepted.exists(tags[i]) && accepted[tags[i]].answered && accepted[tags[i]].source != epoch)
+        fail($sformatf("buffer pick, slice %0d: read %0d not served from the staged page", slice, i));
+
+    install_credit = 1;
+    while (epoch.install_end < 0)
+      tick();
+    install_credit = -1;
+    wait_quiet();
+  endtask
+
   task automatic test_install_end();
     install_end_queued(2);
     for (int slice = 0; slice < SLICES; slice++)
       install_end_overtake(slice, slice % 2);
+    for (int slice = 0; slice < SLICES; slice++)
+      install_end_buffer(slice);
     for (int offset = -2; offset <= 2; offset++)
       install_end_race(offset, (offset + 2) % SLICES);
     for (int offset = -3; offset <= 4; offset++)
@@ -1227,6 +1284,212 @@ module cauca_mshr_tb;
     install_ready_pct = 60;
     random_traffic(500, 8, 3, 0);
     wait_quiet();
+    check_counters();
+  endtask
+
+  // ===========================================================================
+  // Staged-line reads while a page fills, in every page slot
+  // ===========================================================================
+  // With installs held, the pages of one slice take slots 0 to 3 in turn.
+  // Each fill stops after 100 beats, lines 0 to 24. A read of one of those
+  // lines, then a read of the page staged before it, must both be answered
+  // while the fill waits, in that order.
+  task automatic test_slot_reads();
+    int unsigned pages [PAGE_SLOTS];
+    int unsigned reads [2];
+    int unsigned miss;
+    int          waited;
+    ref_epoch    epoch;
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      install_ready_pct = 0;
+      for (int slot = 0; slot < PAGE_SLOTS; slot++) begin
+        pages[slot] = new_page(slice);
+        fill_credit = 100;
+        miss = send(pages[slot], 0);
+        wait_accepted(miss);
+        while (epoch_of(miss).beats < 100)
+          tick();
+        epoch = epoch_of(miss);
+        tick(20);
+
+        reads[0] = send(pages[slot], 5);
+        if (slot == 0)
+          reads[1] = send(pages[slot], 6);
+        else
+          reads[1] = send(pages[slot - 1], 40);
+        waited = 0;
+        while (waited < 100 && !(accepted.exists(reads[0]) && accepted[reads[0]].answered &&
+                                 accepted.exists(reads[1]) && accepted[reads[1]].answered)) begin
+          tick();
+          waited++;
+        end
+        foreach (reads[i])
+          if (!accepted.exists(reads[i]) || !accepted[reads[i]].answered)
+            fail($sformatf("slot reads, slice %0d slot %0d: read %0d of a valid line not answered while the fill waits",
+                           slice, slot, i));
+
+        fill_credit = -1;
+        while (epoch.fill_end < 0)
+          tick();
+        wait_answered();
+      end
+      install_ready_pct = 100;
+      wait_quiet();
+    end
+    check_counters();
+  endtask
+
+  // ===========================================================================
+  // Waiter order, with every waiter a predecessor once
+  // ===========================================================================
+  // Waiters of one page, answered in fill order of their lines and, for one
+  // line, in acceptance order
+  function automatic void check_replay_order(int unsigned tags [$], string what);
+    ref_request requests [$];
+    ref_request previous;
+    ref_request request;
+    ref_epoch   epoch;
+
+    foreach (tags[i]) begin
+      if (!accepted.exists(tags[i]) || !accepted[tags[i]].answered) begin
+        fail($sformatf("%s: waiter %0d not answered", what, i));
+        return;
+      end
+      requests.push_back(accepted[tags[i]]);
+    end
+    requests.sort() with (item.first_beat_cycle);
+    epoch    = requests[0].source;
+    previous = null;
+    foreach (requests[i]) begin
+      request = requests[i];
+      if (request.source != epoch || epoch == null) begin
+        fail($sformatf("%s: waiter of line %0d not served from the page's fill", what, request.line));
+        return;
+      end
+      if (previous != null && (epoch.rank(request.line) < epoch.rank(previous.line) ||
+                               (request.line == previous.line && request.id < previous.id)))
+        fail($sformatf("%s: waiter of line %0d (id %0d) answered after line %0d (id %0d)", what,
+                       request.line, request.id, previous.line, previous.id));
+      previous = request;
+    end
+  endfunction
+
+  // Lines 0 to 30 of one page in ascending order, so that each waiter is the
+  // predecessor of the next, then lines 0 to 30 again, each of which goes
+  // behind the first waiter of its line. With the flash held all of them
+  // wait in the chain. For the upper half of the pool, 32 waiters of another
+  // page hold the lower half during the first round and are replayed before
+  // the second.
+  task automatic chain_round(int slice, bit upper);
+    int unsigned page;
+    int unsigned other;
+    int unsigned tags [$];
+    int unsigned others [$];
+    bit          done;
+
+    flash_hold = 1;
+    if (upper) begin
+      other = new_page(slice);
+      for (int line = 0; line < 32; line++)
+        others.push_back(send(other, line));
+    end
+    page = new_page(slice);
+    for (int line = 0; line <= 30; line++)
+      tags.push_back(send(page, line));
+    wait_sent();
+    tick(60);
+
+    if (upper) begin
+      flash_hold = 0;
+      while (flash_beat == 0)
+        tick();
+      flash_hold = 1;
+      done = 0;
+      while (!done) begin
+        tick();
+        done = 1;
+        foreach (others[i])
+          if (!accepted[others[i]].answered)
+            done = 0;
+      end
+    end
+
+    for (int line = 0; line <= 30; line++)
+      tags.push_back(send(page, line));
+    wait_sent();
+    tick(60);
+    flash_hold = 0;
+    wait_answered();
+    check_replay_order(tags, $sformatf("chain order, slice %0d%s", slice, upper ? ", upper waiters" : ""));
+    wait_quiet();
+  endtask
+
+  task automatic test_chain_order();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      chain_round(slice, 0);
+      chain_round(slice, 1);
+    end
+    check_counters();
+  endtask
+
+  // ===========================================================================
+  // Inserts pending at the end of a fill
+  // ===========================================================================
+  // Page Y fills up to its last beat, which waits at the flash, and page X
+  // before it is installed and out of its window. Then a merge
+  // into a later page Z, whose insert needs three macro cycles, and two
+  // merges on Y's last line queue their inserts, and two misses follow. The
+  // last beat is let go at a swept offset so that the fill ends while both
+  // inserts for Y are pending. Y's entry must stay allocated until they are
+  // written, or a miss takes it and its chain.
+  task automatic fill_end_race(int slice, int offset);
+    int unsigned pages [3];
+    int unsigned misses [3];
+    int unsigned merges [2];
+
+    foreach (pages[i])
+      pages[i] = new_page(slice);
+
+    // X, then Y, fetched before any beat
+    fill_credit = 0;
+    misses[0] = send(pages[0], 0);
+    misses[1] = send(pages[1], 0);
+    wait_accepted(misses[1]);
+    while (epoch_of(misses[1]).fetch < 0)
+      tick();
+
+    // X fills and frees its entry, Z takes it
+    fill_credit = 2 * BEATS_PER_PAGE - 1;
+    while (epoch_of(misses[0]).fill_end < 0)
+      tick();
+    tick(10);
+    misses[2] = send(pages[2], 0);
+    wait_accepted(misses[2]);
+    while (epoch_of(misses[2]).fetch < 0 || epoch_of(misses[1]).beats < BEATS_PER_PAGE - 1 ||
+           epoch_of(misses[0]).install_end < 0)
+      tick();
+    tick(10);
+
+    void'(send(pages[2], 5));
+    merges[0] = send(pages[1], 63);
+    merges[1] = send(pages[1], 63);
+    void'(send(new_page(slice), 0));
+    void'(send(new_page(slice), 0));
+    tick(offset);
+    fill_credit = -1;
+    wait_answered();
+    foreach (merges[i])
+      if (accepted[merges[i]].source != epoch_of(misses[1]))
+        fail($sformatf("fill end, slice %0d offset %0d: merge %0d on the last line not served from its page",
+                       slice, offset, i));
+    wait_quiet();
+  endtask
+
+  task automatic test_fill_end();
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int offset = 1; offset <= 6; offset++)
+        fill_end_race(slice, offset);
     check_counters();
   endtask
 
@@ -1305,15 +1568,21 @@ module cauca_mshr_tb;
       reg_expect(8'h02, status_expected, "STATUS after clearing some bits");
     end
 
-    random_knobs();
-    request_gap_pct   = 0;
-    install_ready_pct = 25;
-    flash_latency_max = 20;
-    window_traffic(600, passes);
-    check_counters();
+    // Rounds of 300 requests until some read is in flight at its page's
+    // last install beat, at most four. The random sequence, and with it the
+    // count, differs between simulator builds of the same bench.
+    passes = 0;
+    for (int round = 0; round < 4 && passes == 0; round++) begin
+      random_knobs();
+      request_gap_pct   = 0;
+      install_ready_pct = 25;
+      flash_latency_max = 20;
+      window_traffic(300, passes);
+      check_counters();
+    end
     $display("random: %0d reads answered from their page after its last install beat", passes);
     if (passes == 0)
-      fail("random: no read was in flight at the end of its page's install");
+      fail("random: no read was in flight at the end of its page's install in four rounds");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1400,6 +1669,9 @@ module cauca_mshr_tb;
       "table_full":   test_table_full();
       "reset":        test_reset();
       "install_end":  test_install_end();
+      "slot_reads":   test_slot_reads();
+      "chain_order":  test_chain_order();
+      "fill_end":     test_fill_end();
       "backpressure": test_backpressure();
       "random":       test_random();
       default:        fail($sformatf("unknown test %s", test));
