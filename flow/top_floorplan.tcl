@@ -2,7 +2,6 @@
 # top_floorplan.tcl : top outline, slices, pins, rows and taps
 # ==============================================================================
 source flow/open.tcl
-set_thread_count 6
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs $level_lefs] {

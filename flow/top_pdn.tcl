@@ -2,7 +2,6 @@
 # top_pdn.tcl : top power grid over the spine and slices
 # ==============================================================================
 source flow/open.tcl
-set_thread_count 6
 read_db $build/2_2_scan.odb
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

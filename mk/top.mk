@@ -39,4 +39,7 @@ $(VIEW_DIR)/cauca_slice_%.lib: $(VIEW_DIR)/views.sha256
 ifeq ($(LEVEL),cauca_mshr)
 floorplan_inputs += flow/top_floorplan.tcl $(VIEW_FILES)
 pdn_inputs       += flow/top_pdn.tcl
+
+# The views are brought up to date with the slice database first.
+$(STAMP)/floorplan.sha256: $(VIEW_FILES)
 endif
