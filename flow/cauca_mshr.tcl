@@ -83,3 +83,11 @@ set place_pad          0
 set max_fanout         24
 set setup_margin       20
 set slvt_share_max     0.32
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+set cts_root_buffer    BUFx12f_ASAP7_75t_L
+set cts_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set slice_clock_buffer BUFx12f_ASAP7_75t_L
+set hold_margin        6

@@ -32,13 +32,14 @@ $(VIEW_DIR)/cauca_slice_%.lib: $(VIEW_DIR)/views.sha256
 	    | tee $(VIEW_DIR)/$*.log | { grep -E '^(Timing model|Error)' || true; }
 
 # ------------------------------------------------------------------------------
-# Top level floorplan and power grid
+# Top level stage scripts
 # ------------------------------------------------------------------------------
-# flow/floorplan.tcl and flow/pdn.tcl hand the top to its own scripts, which
-# join the stage inputs here.
+# The generic stage scripts hand the top to its own, which join the stage
+# inputs here.
 ifeq ($(LEVEL),cauca_mshr)
 floorplan_inputs += flow/top_floorplan.tcl $(VIEW_FILES)
 pdn_inputs       += flow/top_pdn.tcl
+cts_inputs       += flow/top_cts.tcl
 
 # The views are brought up to date with the slice database first.
 $(STAMP)/floorplan.sha256: $(VIEW_FILES)
