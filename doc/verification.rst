@@ -119,7 +119,7 @@ The following rules are checked on every transfer of every run.
                                           page accepted up to its last install beat and answered after
                                           it, which the spine may pass in the install window
    Waiter order                           one page in fill order of its lines, one line in acceptance
-                                          order (slice bench only)
+                                          order (slice bench, and the top's ``chain_order`` run)
    Link protocol                          valid and data held until the transfer on every output link
    Reset                                  every valid and ready low while reset is applied
    Events                                 counts equal to the model at every quiet point
@@ -133,7 +133,9 @@ gives the class that the ordering checks use. The pairing stops at a page
 abort, because the specification does not say whether a request to an
 aborted page counts in a class, and starts again at the next quiet point. At
 the top level a read is taken as staged when its line was valid ten cycles
-before the request was accepted, and waiter order is not checked.
+before the request was accepted. Waiter order is checked at the top only in
+the ``chain_order`` run, in which the flash is held until every request has
+been compared, so that each of them is known to wait in its chain.
 
 1.6 Request ready
 -----------------
@@ -370,19 +372,39 @@ The runs of the top bench are listed below.
                      behind two misses must overtake them in the install window
                      and be served from the staged page, while the misses wait
                      and no fetch is issued; a read accepted after the last
-                     install beat fetches the page again;
-                     a read raced against the last install beat at five offsets;
-                     requests to a page queued in the spine while its last
-                     install beat is taken, at eight offsets over all slices;
-                     random installs racing reads of the same pages
+                     install beat fetches the page again; on each slice,
+                     12 reads of the installing page with the lane and the
+                     last install beat held, so that both input buffer
+                     entries hold reads of the page with the older in either
+                     entry, all answered within 300 cycles with the last beat
+                     still held; a read raced against the last install beat at
+                     five offsets; requests to a page queued in the spine
+                     while its last install beat is taken, at eight offsets
+                     over all slices; random installs racing reads of the same
+                     pages
+   ``slot_reads``    on each slice with installs held, four pages filled in turn   3.3, 4.2, 5.2
+                     so that page n takes slot n, each stopped after 100 beats;
+                     a read of line 5 and a read of the page staged before it
+                     must both be answered, in that order, within 100 cycles
+                     while the fill waits
+   ``chain_order``   on each slice with the flash held, lines 0 to 30 of one       4.2
+                     page in ascending order, then lines 0 to 30 again; once
+                     with the pool empty and once with 32 waiters of another
+                     page holding the lower half of the pool in the first
+                     round; waiters answered in fill order of their lines and,
+                     for one line, in acceptance order
+   ``fill_end``      on each slice, page Y filled to its 255th beat; a merge into  3.3, 6.3
+                     a later page, two merges on Y's last line and two misses,
+                     with the last beat let go at six offsets; the merges must
+                     be answered with Y's data
    ``backpressure``  1,200 random requests with every link held back at random     every link
    ``random``        random requests with bad ones and 10% errored pages, window   mixed, 6.2
-                     changes and ``STATUS`` clears between phases; then 600
-                     requests in bursts to one slice at a time over two pages
-                     a slice, with ``install_ready`` at 25%, so that reads of
-                     the installing page wait in the spine behind misses and
+                     changes and ``STATUS`` clears between phases; then rounds
+                     of 300 requests in bursts to one slice at a time over two
+                     pages a slice, with ``install_ready`` at 25%, so that reads
+                     of the installing page wait in the spine behind misses and
                      merges; fails unless some read is answered from its page
-                     after the page's last install beat
+                     after the page's last install beat within four rounds
    ================  ============================================================  ==================
 
 4. Four-state check
@@ -419,56 +441,144 @@ modelled by ``tb/cauca_icg_model.sv``.
                ``+test=merge_rate`` (``+test=models`` by hand)
    top         ``+test=workload``, ``+test=registers``, ``+test=slots_wait``,
                ``+test=table_full``, ``+test=reset``, ``+test=install_end``,
+               ``+test=slot_reads``, ``+test=chain_order``, ``+test=fill_end``,
                ``+test=backpressure +seed=1``, ``+test=random +seed=1``
    ==========  ===================================================================
 
-6. Surviving mutants
-====================
+6. Mutants
+==========
 
-``signoff run`` with ``--only mutants`` draws mutants of the RTL and reruns
-both benches on each. The survivors that the benches do not catch are
-listed below with the reason. Most change nothing seen at the ports under
-the interface specification, or only delay a replay at the top level. The
-last three do change the ports and still need a directed test.
+6.1 Results
+-----------
 
-.. table:: Survivors that the benches leave
+The ``mutants`` check of ``signoff run`` draws 30 mutants over all modules
+and 20 more in control logic at each level, and reruns every run of the
+bench on each of them. The results are listed below. The RTL and the
+benches were the same at both commits.
 
-   =====  ==================================================  =================================================
-   Level  Mutant                                              Reason
-   =====  ==================================================  =================================================
-   slice  ``cauca_fifo`` in ``u_install.u_port``: shift of    Only ``install_data`` and ``install_addr`` change,
-          entry 0 enabled by every pop                        in a cycle with ``install_valid`` low, where the
-                                                              interface leaves them undefined.
-   slice  ``cauca_install``: ``close_start`` without the      ``install_done`` comes only after the last install
-          state compare                                       beat, when the state is always
-                                                              ``INSTALL_WAIT_DONE``.
-   slice  ``cauca_chain_walker``: ``line_complete_slot ==     One page fills at a time, and the walker holds
-          walk_slot`` stuck at 1                              only a head of the page being filled, or of a
-                                                              draining page, which replays without the compare.
-   top    ``cauca_fetch_merge``: ``route_push`` not reset     The register is loaded from ``fetch_valid`` and
-                                                              ``fetch_ready`` in every cycle, and the route FIFO
-                                                              that it feeds is held in reset in the same cycles.
-   top    slice 0 ``cauca_fill_engine``: valid bits of slot   A waiter of slot 3 is replayed when its page
-          3 set by the other slots                            drains instead of when its line turns valid, and
-                                                              a read during the fill merges. The data stay
-                                                              right, so only timing and the class event change,
-                                                              which the top bench does not see. The slice
-                                                              bench's late-read check catches the like mutant
-                                                              that never sets the valid bits of slot 2.
-   top    ``cauca_request_split``: slice 2 queue, older       Open. Needs both input buffer entries holding
-          input buffer entry not preferred in the window      reads of slice 2's installing page in its window.
-   top    slice 2 ``cauca_miss_table``: reset value of        Open. The full-table check of ``table_full`` still
-          ``entry_pending`` bit 3 inverted                    counts 16 fetches, so the stuck entry is not yet
-                                                              reached.
-   top    slice 1 ``cauca_waiter_store``: waiter 44 always    Open. The ascending chain of ``table_full`` does
-          written as a new waiter                             not yet show the corrupted rank.
-   =====  ==================================================  =================================================
+.. table:: Mutant runs
 
-7. Not covered
+   =====  ========  ========  ========
+   Level  All       Control   Commit
+   =====  ========  ========  ========
+   slice  29 of 30  18 of 20  4ea3743
+   top    30 of 30  19 of 20  4fa5ad6
+   =====  ========  ========  ========
+
+The slice figures come from
+``signoff run signoff/cauca_slice.toml --only lock,design,bench,mutants -j 3``
+and the top figures from
+``signoff run signoff/cauca_mshr.toml --only lock,design,bench,mutants -j 3``.
+The bars are 26 of 30 and 14 of 20 at each level.
+
+6.2 Mutants caught by directed runs
+-----------------------------------
+
+Four mutants of the top-level draw survived the benches until the runs named
+below were added. Each of them breaks a rule of the interface
+specification, which the run checks.
+
+.. table:: Former survivors and the runs that catch them
+
+   ======  ===============================================  ===============  ================================================
+   Mutant  Change                                           Run              Fault seen at the ports
+   ======  ===============================================  ===============  ================================================
+   8       ``cauca_request_split``, slice 2 queue:          ``install_end``  With both input buffer entries holding reads of
+           ``~skid_older`` stuck at 1 in the pick of                         slice 2's installing page and entry 1 the older,
+           entry 1                                                           neither is picked. The window never closes and
+                                                                             the reads are never answered.
+   26      slice 2 ``cauca_miss_table``: bit 1 of           ``fill_end``     The count of pending inserts of entry 1 reads two
+           ``entry_pending`` of entry 1 inverted at every                    too many in every other cycle, so the entry is
+           load                                                              freed at the end of its fill while two merges on
+                                                                             its last line wait to be written. A miss takes
+                                                                             the entry, and the merges are answered with the
+                                                                             new page's data.
+   100     slice 0 ``cauca_fill_engine``: the valid bits    ``slot_reads``   A read of a line that slot 3 already holds is
+           of slot 3 set by the lines of the other slots                     merged and waits for the end of the fill instead
+           instead of its own                                                of being served as a staged-line read, and a
+                                                                             later staged-line read overtakes it.
+   108     slice 1 ``cauca_waiter_store``: the rank of      ``chain_order``  The waiter takes the rank of its successor, so a
+           waiter 44 also rewritten when it becomes a                        second waiter of its line finds no predecessor
+           predecessor                                                       and is replayed first, ahead of the lower lines.
+   ======  ===============================================  ===============  ================================================
+
+Note that mutant 100 does change the ports. Besides the class event, it
+delays a staged-line read to the end of the page's fill and breaks the order
+of staged-line reads (section 4.2 of the interface specification). Each of
+these runs fails on its mutant in every ``mutants`` check, as long as the
+draw keeps the mutant.
+
+6.3 Survivors
+-------------
+
+The survivors of the runs of section 6.1 are listed below. None of them
+changes a port in a way that the interface specification forbids, so no
+test can catch them.
+
+.. table:: Survivors
+
+   =====  ======  ==================================================  ==================================================
+   Level  Mutant  Change                                              Reason
+   =====  ======  ==================================================  ==================================================
+   slice  1       ``cauca_fifo`` in ``u_install.u_port``: entry 0     Only ``install_data`` and ``install_addr``
+                  shifts at every pop                                 change, in the cycle after the last entry leaves,
+                                                                      while ``install_valid`` is low. The specification
+                                                                      does not define the data of a link while its
+                                                                      valid is low.
+   slice  93      ``cauca_install``: ``close_start`` without the      ``install_done`` is one pulse for each install and
+                  state compare                                       never comes before the cycle after the last
+                                                                      install beat is taken (section 6.2). The state is
+                                                                      then always ``INSTALL_WAIT_DONE``.
+   slice  103     ``cauca_chain_walker``: ``line_complete_slot ==     One page fills at a time. The walker holds either
+                  walk_slot`` stuck at 1                              a head of the page being filled, whose slot is the
+                                                                      slot of every completing line, or a head of a
+                                                                      draining page, which is replayed without the line
+                                                                      compare.
+   top    92      ``cauca_fetch_merge``: ``route_push`` not reset     The register is loaded from ``fetch_valid`` and
+                                                                      ``fetch_ready`` in every cycle. A stale 1 lasts
+                                                                      only the first cycle of a reset, while the route
+                                                                      FIFO that it feeds is held in reset for at least
+                                                                      eight cycles (section 8). Only a reset of one
+                                                                      cycle would show it.
+   =====  ======  ==================================================  ==================================================
+
+7. Coverage
+===========
+
+The ``coverage`` check of ``signoff run`` counts the RTL lines and branches
+reached by all runs of a bench together. A module counts once however many
+instances it has, so the top's figures include the slice's modules as the
+top bench drives them. The figures are listed below with the run that
+measured them. Nothing is excluded, and the check's list of missed lines and
+branches is empty at both levels.
+
+.. table:: Coverage
+
+   =====  ===================  ===================  ========
+   Level  Lines                Branches             Commit
+   =====  ===================  ===================  ========
+   slice  100% (436 of 436)    100% (186 of 186)    4ea3743
+   top    100% (765 of 765)    100% (326 of 326)    4fa5ad6
+   =====  ===================  ===================  ========
+
+The slice figures come from
+``signoff run signoff/cauca_slice.toml --only lock,design,bench,coverage -j 3``
+and the top figures from
+``signoff run signoff/cauca_mshr.toml --only lock,design,bench,coverage -j 3``.
+
+The coverage build of the bench draws a different random sequence from the
+plain build, so the random runs take other paths there. The ``random`` run
+therefore repeats its install-window round, up to four times, until some
+read is in flight at its page's last install beat. The runs of each bench
+take about 7 s together at the slice and 21 s at the top, as measured by the
+bench check of the coverage runs above (figure ``rtl_simulation_s``).
+
+8. Not covered
 ==============
 
 The benches do not cover scan shift, the late change (poisoned lines and
-``install_poison`` set), the wrap of the 32-bit event counters, or ``rsp_err``
-and ``install_poison`` carried through the spine with a value of 1 from a
-slice. Waiter order is checked at the slice only. Latency at the top level is
-not measured, since the targets are stated at the slice boundary.
+``install_poison`` set), the wrap of the 32-bit event counters, or
+``install_poison`` carried through the spine with a value of 1 from a slice.
+At the top, waiter order is checked only in ``chain_order``. Latency at the
+top level is not measured, since the targets are stated at the slice
+boundary.
