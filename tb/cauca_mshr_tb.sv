@@ -1437,12 +1437,11 @@ module cauca_mshr_tb;
   // Inserts pending at the end of a fill
   // ===========================================================================
   // Page Y fills up to its last beat, which waits at the flash, and page X
-  // before it is installed and out of its window. Then a merge
-  // into a later page Z, whose insert needs three macro cycles, and two
-  // merges on Y's last line queue their inserts, and two misses follow. The
-  // last beat is let go at a swept offset so that the fill ends while both
-  // inserts for Y are pending. Y's entry must stay allocated until they are
-  // written, or a miss takes it and its chain.
+  // before it is installed and out of its window. Then a merge into a later
+  // page Z, whose insert needs three macro cycles, two merges on Y's last
+  // line and two misses follow. The last beat is let go at a swept offset so
+  // that the fill ends while both inserts for Y are pending. Y's entry must
+  // stay allocated until they are written, or a miss takes it and its chain.
   task automatic fill_end_race(int slice, int offset);
     int unsigned pages [3];
     int unsigned misses [3];
