@@ -47,7 +47,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 15,
+    "seconds": 25,
     "plusargs": [
       "+test=workload",
       "+test=registers",
