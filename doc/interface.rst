@@ -126,8 +126,9 @@ back stops the request port only once both buffer entries wait for it.
 A slice accepts a request only when it can take it through its compare
 without waiting for a miss-table entry or a waiter. It holds its
 ``req_ready`` low unless one entry and one waiter remain free after every
-request that it has accepted and not yet compared is counted, or while its
-insert logic is busy. The one exception is the install window of
+request that it has accepted and not yet compared is counted. A busy insert
+queue holds the compare, and the slice's two-entry request buffer then fills
+and lowers ``req_ready``. The one exception is the install window of
 section 6.2, in which the slice accepts every request that the spine passes,
 because the spine then passes only reads of the page being installed.
 
