@@ -30,21 +30,24 @@ a margin of four rows surrounds it. The derivation is listed below.
    ===================================  ================  ==============================================
    Item                                 Value             Derivation
    ===================================  ================  ==============================================
-   Standard-cell area                   3,374 um2         synthesized netlist, 4,341 flops as SDFHx1
-   Macro area                           5,706 um2         8 x 16.72 x 42.0 um plus 14.63 x 6.0 um
-   Core area                            11,731 um2        3,374 / 0.56 + 5,706
-   Core                                 85.63 x 137.01    width sqrt(11,731 / 1.6), height 1.6 x width
+   Standard-cell area                   3,323.2 um2       synthesized netlist, 4,349 flops as SDFHx1
+   Macro area                           5,705.7 um2       8 x 16.72 x 42.0 um plus 14.63 x 6.0 um
+   Core area                            11,640 um2        3,323.2 / 0.56 + 5,705.7
+   Core                                 85.29 x 136.47    width sqrt(11,640 / 1.6), height 1.6 x width
    Core margin                          1.08 um           four rows, on every side
-   Die                                  87.804 x 139.320  rounded up to sites (0.054 um) and rows (0.270 um)
+   Die                                  87.480 x 138.780  rounded up to sites (0.054 um) and rows (0.270 um)
+   Utilization at this die              55.8%             3,323.2 / (85.32 x 136.62 - 5,705.7)
+   Aspect                               1.586             138.780 / 87.480
    ===================================  ================  ==============================================
 
 The floorplan stage computes the outline while ``die_size`` in
-``flow/cauca_slice.tcl`` is empty. At RTL freeze the die is written there and
-stays fixed from then on.
+``flow/cauca_slice.tcl`` is empty. The die above was derived from the
+netlist of the frozen RTL and is written there, so it stays
+fixed from then on.
 
 The measured slice comes close to the planned 26,000 cells, so the planned
 macro arrangement holds. A column of three staging macros needs
-3 x 42.0 + 2 x 1.2 = 128.4 um, which fits the 137.2 um core. Below about
+3 x 42.0 + 2 x 1.2 = 128.4 um, which fits the 136.6 um core. Below about
 2,600 um2 of cells, a 56% core at 1.6:1 would be under 128.4 um tall, and the
 macros would have to be arranged again.
 

@@ -21,7 +21,7 @@ set level_lefs         {}
 set core_utilization   0.56
 set core_aspect        1.6
 set core_margin        1.08
-set die_size           {87.804 139.320}
+set die_size           {87.480 138.780}
 
 # Columns from the right edge, each listed bottom to top
 set macro_columns {
