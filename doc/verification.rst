@@ -421,7 +421,38 @@ output must be 0 or 1. The script exits non-zero otherwise. With
 ``+force_x`` the testbench forces ``rsp_valid[2]`` to X for two cycles, and
 the script must then fail.
 
-5. Running
+5. Scan shift
+=============
+
+The scan chains are flushed on each level's gate-level netlist with
+``scan_en`` held high (``make scan-shift LEVEL=cauca_slice`` or
+``LEVEL=cauca_mshr``). Each chain is first traced in OpenROAD from its
+``scan_out`` port back to its ``scan_in`` port, through buffers and inverters
+only. The flops found must match the chain file in order, every SE pin must
+follow ``scan_en``, and every scan flop must belong to a chain. The chain's
+parity is the number of inversions on this path, one for each SDFH (whose only
+output is QN) plus one for each inverter. Verilator then shifts a single 1 in
+zeros and a pseudo-random sequence of twice the longest chain through all
+chains at once. The bit applied before clock edge n must appear at
+``scan_out`` before edge n + L, where L is the chain's length, and is inverted
+when the parity is odd.
+
+The slice has 8 chains of 542 and 543 flops. The top has 40 chains: the
+spine's 8 chains on ``scan_in[7:0]``, then the 8 chains of each slice in
+instance order, from ``u_slice0`` on ``scan_in[15:8]`` to ``u_slice3`` on
+``scan_in[39:32]``. The planted faults of ``make scan-shift-faults`` (two
+flops swapped, a flop bypassed, an added inverter, a clock tied low, an SE
+tied low, two scan inputs swapped, a missing netlist, a dropped chain and an
+unreadable line) must each be reported.
+
+The check does not cover capture or the D paths. Shift timing is left to
+static timing in the shift mode. Unknown values are not covered, because
+Verilator has two states and starts the flops from random values instead.
+Because all flops shift alike, the simulation cannot detect a change in flop
+order, so the order is checked by the trace alone. The results on the final
+netlists are given in the implementation chapter.
+
+6. Running
 ==========
 
 ``signoff run`` builds each bench with Verilator and runs one entry per line
@@ -445,10 +476,10 @@ modelled by ``tb/cauca_icg_model.sv``.
                ``+test=backpressure +seed=1``, ``+test=random +seed=1``
    ==========  ===================================================================
 
-6. Mutants
+7. Mutants
 ==========
 
-6.1 Results
+7.1 Results
 -----------
 
 The ``mutants`` check of ``signoff run`` draws 30 mutants over all modules
@@ -471,7 +502,7 @@ and the top figures from
 ``signoff run signoff/cauca_mshr.toml --only lock,design,bench,mutants -j 3``.
 The bars are 26 of 30 and 14 of 20 at each level.
 
-6.2 Mutants caught by directed runs
+7.2 Mutants caught by directed runs
 -----------------------------------
 
 Four mutants of the top-level draw survived the benches until the runs named
@@ -508,7 +539,7 @@ of staged-line reads (section 4.2 of the interface specification). Each of
 these runs fails on its mutant in every ``mutants`` check, as long as the
 draw keeps the mutant.
 
-6.3 Survivors
+7.3 Survivors
 -------------
 
 The survivors of the runs of section 6.1 are listed below. None of them
@@ -542,7 +573,7 @@ test can catch them.
                                                                       cycle would show it.
    =====  ======  ==================================================  ==================================================
 
-7. Coverage
+8. Coverage
 ===========
 
 The ``coverage`` check of ``signoff run`` counts the RTL lines and branches
@@ -573,10 +604,10 @@ read is in flight at its page's last install beat. The runs of each bench
 take about 7 s together at the slice and 21 s at the top, as measured by the
 bench check of the coverage runs above (figure ``rtl_simulation_s``).
 
-8. Not covered
+9. Not covered
 ==============
 
-The benches do not cover scan shift, the late change (poisoned lines and
+The benches do not cover scan shift (section 5), the late change (poisoned lines and
 ``install_poison`` set), the wrap of the 32-bit event counters, or
 ``install_poison`` carried through the spine with a value of 1 from a slice.
 At the top, waiter order is checked only in ``chain_order``. Latency at the
