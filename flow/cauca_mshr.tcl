@@ -91,3 +91,11 @@ set cts_root_buffer    BUFx12f_ASAP7_75t_L
 set cts_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set slice_clock_buffer BUFx12f_ASAP7_75t_L
 set hold_margin        6
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# M8 and M9 carry only the supply mesh.
+set route_layers       M2-M7
+set clock_route_layers M4-M7
+set route_adjustments  {M2 0.6 M3 0.45 M4-M7 0.2}

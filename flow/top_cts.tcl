@@ -108,9 +108,7 @@ if {![llength [$clock_net getBTerms]]} {
 # ------------------------------------------------------------------------------
 # Slice clock branch
 # ------------------------------------------------------------------------------
-# An H from the clock port's net, which also feeds the spine tree's roots: a
-# buffer at the middle of the four slice clock pins drives one buffer for
-# each slice pair.
+# Clock buffer at a place, driven from source, taking over the given loads
 proc clock_buffer {name x y source loads} {
     global db block dbu slice_clock_buffer
     set inst [odb::dbInst_create $block [$db findMaster $slice_clock_buffer] $name]
@@ -127,6 +125,16 @@ proc clock_buffer {name x y source loads} {
     return $inst
 }
 
+# The port's driver would carry the whole trunk, so a buffer at the port
+# takes over every load of its net.
+set port_box [[lindex [$clock_net getBTerms] 0] getBBox]
+set port_x   [expr {[$port_box xCenter] / double($dbu)}]
+set port_y   [expr {[$port_box yCenter] / double($dbu)}]
+set input    [clock_buffer clock_input $port_x $port_y $clock_net [$clock_net getITerms]]
+set clock_net [[$input findITerm Y] getNet]
+
+# The slices hang on an H of their own from the port buffer: one buffer at
+# the middle of their four clock pins, then one for each pair.
 set pin_places {}
 foreach iterm $slice_clocks {
     lassign [$iterm getAvgXY] found x y
@@ -171,8 +179,8 @@ detailed_placement
 
 # Delay stages bring the slices' registers to the spine's mean arrival at
 # SS, ahead of the middle buffer if the slices are early and ahead of the
-# spine tree if they are late. The slice's latency is the tree-path value of
-# its timing view, the one that the tree builder also balances against.
+# spine tree, at the port, if they are late. The slice's latency is the
+# tree-path value of its timing view, which the tree builder also uses.
 set slice_ss [slice_latency ss max]
 proc slice_offset {} {
     global slice_clocks slice_ss
@@ -189,12 +197,14 @@ proc slice_offset {} {
 set offset [slice_offset]
 if {$offset > 0} {
     set delayed slice
+    set place  [list $centre_x $centre_y]
     set loads  [list [$centre findITerm A]]
 } else {
     set delayed spine
+    set place  [list $port_x $port_y]
     set loads {}
     foreach iterm [$clock_net getITerms] {
-        if {[$iterm getInst] ne $centre} {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $centre} {
             lappend loads $iterm
         }
     }
@@ -208,7 +218,7 @@ while {abs($offset) > $stage_delay / 2} {
     if {$stages == 8} {
         error "slice clock still [format %.1f $offset] ps off after $stages stages"
     }
-    set inst  [clock_buffer ${delayed}_clock_delay_$stages $centre_x $centre_y $clock_net $loads]
+    set inst  [clock_buffer ${delayed}_clock_delay_$stages {*}$place $clock_net $loads]
     set loads [list [$inst findITerm A]]
     incr stages
     set last_offset $offset
