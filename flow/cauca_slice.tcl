@@ -100,8 +100,9 @@ set route_layers       M2-M6
 set clock_route_layers M4-M6
 # Higher adjustments on M2 and M3 leave room for pin access and push the
 # long wires up to M4 to M6, which cut the router's violations after its
-# second pass from 2,234 to 1,522.
-set route_adjustments  {M2 0.6 M3 0.45 M4-M6 0.2}
+# second pass from 2,234 to 1,522. M5 is the only vertical layer above M3
+# and overflowed by 26 at the pin edge's north end, so it is kept at 0.15.
+set route_adjustments  {M2 0.6 M3 0.45 M4 0.2 M5 0.15 M6 0.2}
 
 # ------------------------------------------------------------------------------
 # Scan
