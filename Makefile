@@ -44,12 +44,13 @@ place_inputs         := flow/place.tcl $(SESSION) $(SDC) $(BUILD)/3_1_global_pla
 cts_inputs           := flow/cts.tcl $(SESSION) $(SDC) $(BUILD)/3_place.odb
 global_route_inputs  := flow/global_route.tcl $(SESSION) $(SDC) $(BUILD)/4_cts.odb
 route_inputs         := flow/route.tcl $(SESSION) $(BUILD)/5_1_global_route.odb
-final_inputs         := flow/final.tcl $(SESSION) $(SDC) $(BUILD)/5_2_route.odb
+eco_inputs           := flow/eco.tcl $(SESSION) $(SDC) $(BUILD)/5_2_route.odb
+final_inputs         := flow/final.tcl $(SESSION) $(SDC) $(BUILD)/5_3_eco.odb
 
 synth_tool           := $(YOSYS) -V
 openroad_tool        := $(OPENROAD) -version
 
-STAGES := synth floorplan scan pdn global_place place cts global_route route final
+STAGES := synth floorplan scan pdn global_place place cts global_route route eco final
 
 $(STAGES:%=$(STAMP)/%.sha256): $(STAMP)/%.sha256: FORCE
 	@mkdir -p $(@D) $(LOG)
@@ -65,7 +66,8 @@ $(STAMP)/place.sha256:        $(BUILD)/3_1_global_place.odb
 $(STAMP)/cts.sha256:          $(BUILD)/3_place.odb
 $(STAMP)/global_route.sha256: $(BUILD)/4_cts.odb
 $(STAMP)/route.sha256:        $(BUILD)/5_1_global_route.odb
-$(STAMP)/final.sha256:        $(BUILD)/5_2_route.odb
+$(STAMP)/eco.sha256:          $(BUILD)/5_2_route.odb
+$(STAMP)/final.sha256:        $(BUILD)/5_3_eco.odb
 
 .PHONY: FORCE
 FORCE:
@@ -106,6 +108,9 @@ $(BUILD)/5_1_global_route.odb: $(STAMP)/global_route.sha256
 $(BUILD)/5_2_route.odb: $(STAMP)/route.sha256
 	$(RUN_OPENROAD) flow/route.tcl 2>&1 | tee $(LOG)/5_2_route.log | { grep -E 'DRT-0199|Error' || true; }
 
+$(BUILD)/5_3_eco.odb: $(STAMP)/eco.sha256
+	$(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG)/5_3_eco.log | { grep -E '^(ECO|worst|tns|Error)|DRT-0199' || true; }
+
 $(BUILD)/6_final.odb: $(STAMP)/final.sha256
 	$(RUN_OPENROAD) flow/final.tcl 2>&1 | tee $(LOG)/6_final.log | { grep -E '^(total|area|utilization|Error)' || true; }
 	@head -4 $(BUILD)/reports/final_timing.txt
@@ -138,7 +143,7 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
-.PHONY: synth floorplan scan pdn global_place place cts global_route route final gds ci-place image clean-level
+.PHONY: synth floorplan scan pdn global_place place cts global_route route eco final gds ci-place image clean-level
 
 synth:        $(BUILD)/1_synth.v
 floorplan:    $(BUILD)/2_1_floorplan.odb
@@ -149,6 +154,7 @@ place:        $(BUILD)/3_place.odb
 cts:          $(BUILD)/4_cts.odb
 global_route: $(BUILD)/5_1_global_route.odb
 route:        $(BUILD)/5_2_route.odb
+eco:          $(BUILD)/5_3_eco.odb
 final:        $(BUILD)/6_final.odb
 gds:          $(BUILD)/6_final.gds
 

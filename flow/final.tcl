@@ -2,7 +2,7 @@
 # final.tcl : fill, final database, DEF and netlist
 # ==============================================================================
 source flow/open.tcl
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 
 # ------------------------------------------------------------------------------
 # Fill
