@@ -42,6 +42,7 @@ set pin_width          [dict create M4 0.024 M5 0.024 M6 0.032 M7 0.032]
 set pin_track_pitch    [dict create M4 0.048 M5 0.048 M6 0.064 M7 0.064]
 set pin_track_offset   [dict create M4 0.012 M5 0.012 M6 0.016 M7 0.016]
 set pin_strap_clear    0.15
+set io_buffer          BUFx4f_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------
 # Taps

@@ -81,6 +81,17 @@ proc slice_latency {scene kind} {
 }
 
 # ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+# Every switching port gets a buffer of its own, which drives the wire into
+# the spine. They are added here because the scan chains, stitched at global
+# placement, reconnect the scan ports. Hold repair would otherwise put its
+# delay cells on the long port nets, where they also slowed the clock-gate
+# enables behind install_ready by up to 70 ps at global routing.
+buffer_ports -inputs -outputs -buffer_cell $io_buffer
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # Spine clock tree
 # ------------------------------------------------------------------------------
 # The slices' clock pins leave the clock net, so that the builder times the
