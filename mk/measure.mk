@@ -55,10 +55,17 @@ flat-timing-faults:
 	@for text in '2 instances have no Liberty cell or module' 'u_slice2 (cauca_slice_missing)' '(INVx2_ASAP7_75t_Q)'; do \
 	    grep '^Error: ' $(FLAT_FAULTS)/link.log | grep -qF "$$text" || { echo "broken link not reported: $$text"; exit 1; }; done
 	@echo "broken link: caught"
+	@test -r $(TOP_SPEF) || { echo "no top SPEF $(TOP_SPEF) to break"; exit 1; }
+	@sed -f tests/cases/flat_timing_bad_spef.sed $(TOP_SPEF) > $(FLAT_FAULTS)/bad_spef.spef
+	@if $(FLAT_INPUTS) TOP_SPEF=$(FLAT_FAULTS)/bad_spef.spef FLAT_OUT=$(FLAT_FAULTS)/spef MODE=func CORNER=ss \
+	    $(STA_SESSION) scripts/flat_timing.tcl > $(FLAT_FAULTS)/spef.log 2>&1; then \
+	    echo "flat timing read a SPEF with a net that matches nothing"; exit 1; fi
+	@grep -q '^Error: top SPEF: warnings [0-9]*, the first: Warning 1650: .* net no_such_net not found' $(FLAT_FAULTS)/spef.log || { echo "SPEF warning not reported"; exit 1; }
+	@echo "SPEF name that matches nothing: caught"
 	@if $(FLAT_INPUTS) FLAT_SDC=tests/cases/flat_timing_bad_name.sdc FLAT_OUT=$(FLAT_FAULTS)/sdc MODE=func CORNER=ss \
 	    $(STA_SESSION) scripts/flat_timing.tcl > $(FLAT_FAULTS)/sdc.log 2>&1; then \
 	    echo "flat timing read an SDC with a warning"; exit 1; fi
-	@grep -q '^Error: SDC: 1 warnings' $(FLAT_FAULTS)/sdc.log || { echo "SDC warning not reported"; exit 1; }
+	@grep -q '^Error: SDC: warnings 1, the first: .*no_such_port' $(FLAT_FAULTS)/sdc.log || { echo "SDC warning not reported"; exit 1; }
 	@echo "SDC warning: caught"
 	@mkdir -p $(FLAT_FAULTS)/record/func_ss
 	@cp tests/cases/flat_timing_bad_record.txt $(FLAT_FAULTS)/record/func_ss/results.txt

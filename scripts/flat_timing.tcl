@@ -208,7 +208,7 @@ foreach inst [get_cells -hierarchical *] {
     }
 }
 if {[llength $unlinked]} {
-    fail "[llength $unlinked] instances have no Liberty cell or module: [lrange $unlinked 0 9]"
+    fail "[llength $unlinked] instances have no Liberty cell or module: [join [lrange $unlinked 0 9] {, }]"
 }
 
 set slices {}
@@ -228,17 +228,28 @@ if {$slices ne {u_slice0 u_slice1 u_slice2 u_slice3}} {
 # ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
-if {[catch {read_spef [dict get $inputs top_spef]} message]} {
-    fail "top SPEF: $message"
-}
-foreach slice $slices {
-    if {[catch {read_spef -path $slice [dict get $inputs slice_spef]} message]} {
-        fail "slice SPEF on $slice: $message"
+# A warning means that a SPEF name matched nothing in the netlist, and the
+# net then keeps only part of its parasitics.
+proc read_parasitics {label args} {
+    sta::redirect_string_begin
+    set status [catch {read_spef {*}$args} message]
+    set messages [sta::redirect_string_end]
+    if {$status} {
+        fail "$label: $message"
     }
+    set warnings [regexp -all -line -inline {^(?:Warning|Error).*$} $messages]
+    if {[llength $warnings]} {
+        fail "$label: warnings [llength $warnings], the first: [lindex $warnings 0]"
+    }
+}
+read_parasitics "top SPEF" [dict get $inputs top_spef]
+foreach slice $slices {
+    read_parasitics "slice SPEF on $slice" -path $slice [dict get $inputs slice_spef]
 }
 
 # Drivers without parasitics are allowed only where nothing is loaded: the
-# clock tree's dummy loads and unused inputs.
+# clock tree's dummy loads and unused inputs. A partly annotated driver is
+# listed with its bare loads below it, indented further.
 proc driver_loaded {name} {
     set driver [sta::find_pin $name]
     if {$driver eq "NULL"} {
@@ -269,15 +280,18 @@ set channel [open $report]
 set unannotated -1
 set partial -1
 set loaded {}
+set bare {}
 while {[gets $channel line] >= 0} {
     if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
         set unannotated $count
     } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
         set partial $count
     } elseif {[regexp {^ (\S+)$} $line -> name]} {
-        if {[driver_loaded $name]} {
+        if {$partial < 0 && [driver_loaded $name]} {
             lappend loaded $name
         }
+    } elseif {[regexp {^  (\S+)$} $line -> name] && $partial > 0} {
+        lappend bare $name
     } elseif {$line ne ""} {
         fail "$report: cannot read '$line'"
     }
@@ -287,7 +301,8 @@ if {$unannotated < 0 || $partial < 0} {
     fail "$report: no annotation counts"
 }
 if {$partial || [llength $loaded]} {
-    fail "parasitics missing on loaded nets: $partial partly annotated, [llength $loaded] unannotated ([lrange $loaded 0 9])"
+    fail "parasitics missing on loaded nets: $partial partly annotated (bare loads [join [lrange $bare 0 4] {, }]),\
+        [llength $loaded] unannotated ([join [lrange $loaded 0 4] {, }])"
 }
 progress "parasitics read"
 
@@ -334,7 +349,7 @@ if {$status} {
 }
 set warnings [regexp -all -line -inline {^(?:Warning|Error).*$} $messages]
 if {[llength $warnings]} {
-    fail "SDC: [llength $warnings] warnings, the first: [lindex $warnings 0]"
+    fail "SDC: warnings [llength $warnings], the first: [lindex $warnings 0]"
 }
 foreach clock [all_clocks] {
     if {![get_property $clock is_propagated]} {
@@ -356,7 +371,7 @@ foreach pin [all_registers -clock_pins] {
     }
 }
 if {[llength $unclocked]} {
-    fail "[llength $unclocked] register clock pins see no clock: [lrange $unclocked 0 4]"
+    fail "[llength $unclocked] register clock pins see no clock: [join [lrange $unclocked 0 4] {, }]"
 }
 progress "constraints read"
 if {[sta::unit_scale_abbreviation time] ne "p"} {
