@@ -375,6 +375,49 @@ seen to fail on a planted fault.
    SLVT above 32% of cells                     placement                   cell count by threshold voltage
    ==========================================  ==========================  ============================================
 
+The project's own measurements run outside the flow, on the final
+databases, and each fails on the planted faults of its ``-faults`` target.
+
+.. table:: Own measurements
+
+   ==========================  ===============================  ==================================================
+   Target                      Script                           What it measures
+   ==========================  ===============================  ==================================================
+   ``make flat-timing``        ``scripts/flat_timing.tcl``      setup and hold of the top with the four slice
+                                                                netlists, SS and FF, both modes, and every slice
+                                                                port against its budget
+   ``make layout-metrics``     ``scripts/layout_metrics.tcl``   utilization, outline, channels, SLVT share, clock
+                                                                latency and skew at flops, SRAMs and partitions
+   ``make scan-shift``         ``scripts/scan_shift.sh``        every chain traced and flushed (verification
+                                                                chapter, section 5)
+   ==========================  ===============================  ==================================================
+
+For flat timing the top netlist is linked with the slice netlist under each
+of the four slice instances, so every slice path is timed through its own
+cells, and each copy reads the slice SPEF under its instance path. Each mode
+and corner is timed in a session of its own with propagated clocks, the
+top-level SDC and the 10% derate on the typical-only SRAM views. For every
+slice port, the delay outside the slice is counted from the mean clock
+arrival at that slice's flops and compared with the port budget of the slice
+configuration, the maximum at SS and the minimum at FF. The run fails on any
+unlinked cell, unmatched SPEF name, loaded net without parasitics, SDC
+warning, unclocked register or unreadable report line, and on any setup or
+hold violation or port over budget. OpenSTA passes no rising edge through a
+clock gate whose SE is held at 1, so in shift mode the script holds the
+gates' SE pins at 0. The clock arc of the gate has no condition, so the
+flops see the same clock. In the top SDC the mean clock arrival counts every
+register of the flat design, slices included, where the top's own sign-off
+run counts only the spine's registers.
+
+The layout measurements give, for each level, the utilization over the row
+area and over the core less macros, the die outline, the macro channels, the
+SLVT share of logic cells by count and by area, and the clock latency at
+flops, SRAMs and partitions at SS and FF. The slice is held to an aspect of
+1.5 to 1.7, its frozen outline, a utilization of 50 to 62%, nine macros and
+channels of at least 8 um. The top is held to four partitions with channels
+of at most 10 um. Both levels are held to at most 32% SLVT cells. Clock
+figures are given for information.
+
 5.3 Synthesis
 -------------
 
