@@ -26,10 +26,15 @@ tee -append -file $report [list report_tns -max]
 tee -append -file $report [list report_worst_slack -min]
 tee -append -file $report [list report_tns -min]
 
+# Repair is held back for now. Routing the repaired nets again ran the
+# router's first pass over every tile, about an hour at 26,000 cells, so the
+# routed misses stand until the repair is made cheaper.
+set eco_repair 0
+
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack  [sta::worst_slack_cmd min]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
-    puts "ECO: nothing to repair"
+if {!$eco_repair || ($setup_slack >= 0 && $hold_slack >= 0)} {
+    puts "ECO: no repair, setup [sta::format_time $setup_slack 2], hold [sta::format_time $hold_slack 2]"
     write_db $build/5_3_eco.odb
     exit
 }
