@@ -23,6 +23,14 @@ sdc  = ["constraints/cauca_slice.sdc"]
 vars = { MODE = "shift" }
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["install_poison"]
+reason = "an errored page is never installed in this design, so the slice drives install_poison at 0; the bit is carried for a later poison per line"
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 [[macro]]
