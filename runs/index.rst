@@ -23,8 +23,11 @@ means that the stage did not produce the figure.
    2026-12-20  top         first placement  2d95488   placement      +24.8     0            -9.8      -         -      2,745         implementation chapter
    2026-12-20  slice       routing flow     efea64b   global route   +17.32    0            +5.75     0         -      3,871         slice routing
    2026-12-20  slice       layer adjust     18696d8   global route   -9.7      -37          +6.0      0         -      3,890         slice routing
+   2026-12-20  slice       low density      544fb6c   clock tree     -5.53     -28.07       +6.01     -         -      3,853         slice routing, second pass
+   2026-12-20  slice       second pass      35ae504   global route   -14.80    -21.41       +6.02     0         -      3,835         slice routing, second pass
+   2026-12-21  slice       second pass      d545541   final          -17.37    -30.79       +4.00     0         0      3,835         slice routing, second pass
    ==========  ==========  ===============  ========  =============  ========  ===========  ========  ========  =====  ============  ===============================
 
 The records in this folder are "Slice size and the miss-table entries",
-"Slice timing at placement" and "Slice routing". The implementation chapter gives the figures of
+"Slice timing at placement", "Slice routing" and "Slice routing, second pass". The implementation chapter gives the figures of
 the latest placements.
