@@ -182,18 +182,18 @@ derivation is given below.
 
 .. table:: Slice outline
 
-   =========================  ==================  ==========================================
-   Item                       Value               Derivation
-   =========================  ==================  ==========================================
-   Standard-cell area         3,323.2 um2         4,349 flops as SDFHx1, synthesis buffers removed
-   Macro area                 5,705.7 um2         8 x 16.72 x 42.0 um plus 14.63 x 6.0 um
-   Core area                  11,640 um2          3,323.2 / 0.56 + 5,705.7
-   Core                       85.29 x 136.47 um   width sqrt(11,640 / 1.6), height 1.6 x width
-   Core margin                1.08 um             four rows on every side
-   Die                        87.480 x 138.780 um rounded up to sites (0.054 um) and rows (0.270 um)
-   Utilization                55.8%               at the rounded die
-   Aspect                     1.59:1              138.780 / 87.480
-   =========================  ==================  ==========================================
+   =========================  ====================  ==================================================
+   Item                       Value                 Derivation
+   =========================  ====================  ==================================================
+   Standard-cell area         3,323.2 um2           4,349 flops as SDFHx1, synthesis buffers removed
+   Macro area                 5,705.7 um2           8 x 16.72 x 42.0 um plus 14.63 x 6.0 um
+   Core area                  11,640 um2            3,323.2 / 0.56 + 5,705.7
+   Core                       85.29 x 136.47 um     width sqrt(11,640 / 1.6), height 1.6 x width
+   Core margin                1.08 um               four rows on every side
+   Die                        87.480 x 138.780 um   rounded up to sites (0.054 um) and rows (0.270 um)
+   Utilization                55.8%                 at the rounded die
+   Aspect                     1.59:1                138.780 / 87.480
+   =========================  ====================  ==================================================
 
 A column of three staging macros needs 128.4 um of the 136.6 um core height.
 The macro arrangement and the free room kept near the banks for a later
