@@ -33,9 +33,11 @@ set eco_repair 0
 
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack  [sta::worst_slack_cmd min]
+# Extraction drops the router's patches, so an unrepaired database is
+# passed on as routed.
 if {!$eco_repair || ($setup_slack >= 0 && $hold_slack >= 0)} {
     puts "ECO: no repair, setup [sta::format_time $setup_slack 2], hold [sta::format_time $hold_slack 2]"
-    write_db $build/5_3_eco.odb
+    file copy -force $build/5_2_route.odb $build/5_3_eco.odb
     exit
 }
 
@@ -87,6 +89,8 @@ if {![design_is_routed]} {
     error "unrouted nets after the ECO"
 }
 
+write_db $build/5_3_eco.odb
+
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
@@ -100,5 +104,3 @@ tee -append -file $report [list report_worst_slack -max]
 tee -append -file $report [list report_tns -max]
 tee -append -file $report [list report_worst_slack -min]
 tee -append -file $report [list report_tns -min]
-
-write_db $build/5_3_eco.odb
