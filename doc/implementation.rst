@@ -440,45 +440,51 @@ one chain of 40 buffers.
 6. Results
 ==========
 
-The slice at placement, after the clock tree and after global routing gives
-the figures below, at SS for setup and FF for hold. Clocks are ideal at
-placement and propagated after the tree. Slack figures are estimates, because
-the SRAM paths rest on their typical views and the parasitics on placement or
-global routes.
+The slice at each stage gives the figures below, at SS for setup and FF for
+hold, from flow commit ``35ae504`` (placement to routing) and ``d545541``
+(final). Clocks are ideal at placement and propagated after the tree. Slack
+figures are estimates, because the SRAM paths rest on their typical views,
+and up to global routing the parasitics are estimated. The final figures
+come from extraction of the routed database.
 
 .. table:: Slice by stage
 
-   ===================================  ==============  ==============  ==============
-   Figure                               Placement       Clock tree      Global route
-   ===================================  ==============  ==============  ==============
-   Standard cells                       24,569          26,396          26,668
-   SLVT share                           0.1%            1.0%            1.5%
-   Standard-cell area                   3,538 um2       3,855 um2       3,890 um2
-   Utilization                          58.6%           63.8%           64.4%
-   Worst setup slack (SS)               +17.8 ps        +17.7 ps        -9.7 ps
-   Total negative slack (SS)            0               0               -37 ps
-   Worst hold slack (FF)                -9.3 ps         +6.0 ps         +6.0 ps
-   ===================================  ==============  ==============  ==============
+   ===================================  ==============  ==============  ==============  ==============
+   Figure                               Placement       Clock tree      Global route    Final
+   ===================================  ==============  ==============  ==============  ==============
+   Standard cells                       24,081          26,228          26,366          26,366
+   Standard-cell area                   3,490 um2       3,817 um2       3,835 um2       3,835 um2
+   Utilization                          58.6%           64.1%           64.5%           64.5%
+   Worst setup slack (SS)               +15.33 ps       -1.20 ps        -14.80 ps       -17.37 ps
+   Total negative slack (SS)            0               -1.20 ps        -21.41 ps       -30.79 ps
+   Worst hold slack (FF)                -9.96 ps        -0.92 ps        +6.02 ps        +4.00 ps
+   ===================================  ==============  ==============  ==============  ==============
 
-The die is 87.804 x 139.320 um, with 4,341 scan flops in eight chains of 542
-to 543 and 110 clock gates. Global routing uses at most 73.4% of a layer's
-resources (M3) and has no overflow, with 303 mm of wire. Its worst paths run
-from the waiter store's ``pred_match`` register to the ``next_rank`` register
-of a waiter, three endpoints in all. The worst paths at
-placement run from the insert pipeline's ``insert_job`` register through the
-miss table's count update to ``u_miss_table.slot_count``, about 23 cells
-deep, and from a bank address register to the SRAM address pins.
+The die is 87.480 x 138.780 um, with 4,349 scan flops in eight chains of 543
+to 544 and 110 clock gates. Hold repair places about 1,000 delay cells
+(``HB4xp67``), which take utilization from 58.6% to 64.5%. Global routing has
+no overflow with adjustments of 0.6 on M2, 0.45 on M3, 0.2 on M4 and M6 and
+0.15 on M5, and the router converges to no violation in eight passes and
+2 h 01 min on 8 threads, with 231.7 mm of wire and 311,150 vias. The first
+three passes take most of that time, because they route every net again.
 
-Detailed routing converges slowly. With one adjustment of 0.25 on M2 to M6,
-global routing used M3 to 65.9% and M4 to M6 to at most 37%, and the router's
-first three passes left 13,248, 2,234 and 1,864 violations, most of them
-end-of-line keep-outs and spacing on M2 and M3 at cell pins, at about 30
-minutes a pass on 8 threads. With adjustments of 0.6 on M2, 0.45 on M3 and
-0.2 on M4 to M6 the first two passes left 10,945 and 1,522, and the flow now
-uses these. They cost 27 ps of setup slack at global routing, which the
-repair did not fully recover. The routed database, fill, extraction and GDS
-stages exist but have not yet completed on the slice. The fill and GDS steps
-were checked on the global-route database.
+At the final database the two setup misses run from the waiter store's
+``pred_match`` register to a waiter's clock-gate enable and from a bank
+address register to an SRAM address pin, where a hold delay cell drives a
+long wire. The ECO stage repaired both before routing, but routing the 136
+changed nets again ran the router's first pass over every tile, about an
+hour, so the repair is held back for now (run record "Slice routing, second
+pass").
+
+The flops' clock latency at SS spans 244 to 361 ps, a skew of 117 ps, and
+the SRAMs' 318 to 420 ps (``make layout-metrics``, extracted parasitics). The
+lower SRAM of the outer column is furthest from any leaf of the register
+tree, so it is clocked latest.
+
+.. figure:: images/cauca_slice_route.png
+
+   Routed slice, pin edge on the left, signal wires coloured by layer: M2
+   blue, M3 green, M4 orange, M5 red and M6 purple. Macros are dark grey.
 
 .. figure:: images/cauca_slice_place.png
 
