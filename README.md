@@ -10,15 +10,28 @@ installs, routes fills and holds the register port. Every read of a page
 that is missing in the DRAM cache is answered from the staged copy as soon as
 its line arrives from flash, at 64 GB/s over four response lanes.
 
-![Placed slice](doc/images/cauca_slice_place.png)
+![Routed slice, signal wires by layer](doc/images/cauca_slice_route.png)
 
-**Status: not signed off.** Both levels are placed at full size, and the
-slice is taken through its clock tree and global routing. At the current
-flow commit (`18696d8`, per-layer routing adjustments) global routing misses
-setup by 9.7 ps on three endpoints at SS, and detailed routing stopped after
-three passes with 1,864 violations (run record "Slice routing"). Detailed routing,
-GDS, the whole sign-off runs, flat timing, RTL freeze and the late change are
-open. Every open item is listed in `signoff/pending` with its reason.
+**Status: not signed off.** The first full pass has taken the slice from its
+frozen RTL to a routed database and a GDS, with no violation left by the
+router, and the top through detailed routing on the slice's views (run
+records "Slice routing, second pass" and "Top routing"). Whole sign-off runs
+of both levels are recorded in `runs/signoff.csv` and in the run records.
+The open items, each with its figure, are listed in `signoff/pending`. The
+largest are the routed slice's setup miss of 17.4 ps on two endpoints, the
+slice's clock slew and port skew at a few registers, and the spine's
+slice-facing links, which flat timing shows over their budgets (see RTL
+freeze below).
+
+**RTL freeze.** The slice RTL is frozen at commit `d66101d`, and the slice
+outline is derived from its netlist (the plan's section 4.3, Slice outline).
+The spine RTL is not frozen yet: flat timing across both levels (`make
+flat-timing`) finds that the spine's fetch merge answers each slice's
+`fetch_valid` with `fetch_ready` in the same cycle (a loop through the spine,
+setup missed by 138.7 ps at SS on global-route parasitics), and that logic
+follows the spine's registers toward the slices' `req_*` inputs and precedes
+them on the slices' `install_*` outputs. The spine is changed so that every
+slice-facing port meets a spine register, and then frozen.
 
 ## Targets and results
 
@@ -29,20 +42,23 @@ run yet.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | slice after clock tree and global route: WNS +17.3 ps, hold +5.8 ps, TNS 0; top at placement: WNS +24.8 ps | slice global route `efea64b`, top placement `2d95488` |
-| Uncertainty | 30 ps setup, 8 ps hold | in both SDCs, checked by `signoff --early` | CI |
-| SLVT share | at most 32% of cells | slice 0.9%, spine 0.1% | same placements |
-| Slice size | about 26,000 cells | 25,490 synthesized, 24,226 placed, with `MISS_ENTRIES` = 16 | run record "Slice size", `43a3ce5` |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | routed slice, extracted: WNS -17.4 ps on 2 endpoints, TNS -30.8 ps, hold +5.0 ps; top at placement: WNS +24.8 ps | slice sign-off run, `7480bf4`; top placement `2d95488` |
+| Uncertainty | 30 ps setup, 8 ps hold | in both SDCs, checked by sign-off | slice sign-off run |
+| SLVT share | at most 32% of cells | slice 1.4% of logic cells | `make layout-metrics`, routed slice |
+| Slice size | about 26,000 cells | 24,744 synthesized, 26,366 routed, with `MISS_ENTRIES` = 16 | slice sign-off run |
 | Spine size | about 14,000 cells | 17,134 placed | top placement `2d95488` |
-| Partition utilization | 56% | 55.9% sized at the floorplan, 58.5% after placement | slice placement `1b111ee` |
-| Slice outline | about 1.6:1 | 87.750 x 139.050 um die, 1.58:1 | slice floorplan |
+| Partition utilization | 56% | 55.8% at the frozen outline as sized; 64.5% routed, after about 1,000 hold delay cells | slice floorplan and final |
+| Slice outline | about 1.6:1 | 87.480 x 138.780 um die, 1.59:1, frozen | plan, section 4.3 |
 | Channels between partitions | at most 10 um | 7.56 um north to south | top floorplan `2d95488` |
-| Static IR drop | 3% per rail, 1.5% per level | open | |
+| Static IR drop | 3% per rail, 1.5% per level | slice 1.05% (VDD) and 1.01% (VSS), 7.3 mV, fed at its M6 pins | slice sign-off run |
+| Slice power | as estimated | 41.8 mW at TT on the `workload` run, 37.9 mW of it in the SRAMs | slice sign-off run |
 | Staged-line read to first beat | at most 6 cycles | 5 | slice bench `latency` |
 | Last fill beat to first waiter beat | at most 6 cycles | 5 | slice bench `latency` |
 | Line rate | 64 GB/s over four lanes | 64 GB/s (16 GB/s per slice) | top and slice bench `workload` |
-| Port budgets | as the specification's | met at placement at both levels | `signoff --early` in CI |
-| Flat timing across both levels | with extracted parasitics | open | |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage`, both levels |
+| Scan chains flushed | every chain | slice 8 of 8 on the final netlist | `make scan-shift LEVEL=cauca_slice` |
+| Port budgets | as the specification's | slice ports over budget in flat timing (see RTL freeze) | `make flat-timing` on global-route data |
+| Flat timing across both levels | with extracted parasitics | on global-route parasitics only: setup -138.7 ps at SS (fetch link) | `make flat-timing`, `441daf9` |
 | Late change (poison per line) | ECO on the routed slice | open | |
 
 ## Running
@@ -62,7 +78,12 @@ and the four-state reset check. Other targets:
 | `make place LEVEL=cauca_slice` | synthesis, floorplan, scan, power grid and placement of the slice |
 | `make views` | the slice's abstract LEF and one Liberty view per corner, for the top |
 | `make place LEVEL=cauca_mshr` | the same stages for the top, with the slice's views |
-| `make global_route LEVEL=cauca_slice` | the slice through clock tree and global routing |
+| `make gds LEVEL=cauca_slice` | the slice through clock tree, global and detailed routing, the ECO stage, fill and GDS (about 2.5 h on 8 threads, two of them in detailed routing) |
+| `make gds LEVEL=cauca_mshr` | the same for the top, on the slice views of `VIEW_STAGE` (default `5_1_global_route`) and with the slice GDS merged |
+| `make flat-timing` | setup, hold and slice port budgets of the top with the four slice netlists and both SPEFs, SS and FF, both modes |
+| `make layout-metrics LEVEL=...` | utilization, outline, channels, SLVT share, clock latency and skew of a final database |
+| `make scan-shift LEVEL=...` | every scan chain traced in the netlist and flushed in Verilator |
+| `make flat-timing-faults`, `make layout-metrics-faults`, `make scan-shift-faults` | the planted faults that each own check must report |
 | `make model` | the two Murphi protocol models (rumur), outside CI |
 | `make check-floorplan` | the placed slice against its floorplan and scan targets |
 | `make xcheck` | four-state simulation of the top after reset (Icarus Verilog) |
