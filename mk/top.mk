@@ -5,11 +5,13 @@
 # ------------------------------------------------------------------------------
 # Slice views
 # ------------------------------------------------------------------------------
-# The views follow the latest slice database, so the top can start on the
-# placed slice and move to the routed one.
+# The views come from the slice database of VIEW_STAGE, or else from an
+# earlier one, so the top can start on the placed slice. New views rebuild
+# the top from its floorplan, so a top run keeps its stage until it ends.
 VIEW_DIR      := build/cauca_slice/views
+VIEW_STAGE    ?= 5_1_global_route
 VIEW_DB       ?= $(firstword $(wildcard $(addprefix build/cauca_slice/, \
-                     6_final.odb 5_2_route.odb 5_1_global_route.odb 4_cts.odb 3_place.odb)))
+                     $(addsuffix .odb,$(VIEW_STAGE) 4_cts 3_place))))
 VIEW_NAMES    := cauca_slice.lef cauca_slice_SS.lib cauca_slice_TT.lib cauca_slice_FF.lib
 VIEW_FILES    := $(addprefix $(VIEW_DIR)/,$(VIEW_NAMES))
 VIEW_INPUTS    = flow/slice_views.tcl flow/platform.tcl constraints/cauca_slice.sdc $(VIEW_DB)
@@ -44,3 +46,34 @@ cts_inputs       += flow/top_cts.tcl
 # The views are brought up to date with the slice database first.
 $(STAMP)/floorplan.sha256: $(VIEW_FILES)
 endif
+
+# ------------------------------------------------------------------------------
+# Top level GDS
+# ------------------------------------------------------------------------------
+# The four slices are merged from the slice's own GDS, and the top stops
+# without it. SLICE_GDS_EMPTY=1 lets a development run leave the slice cell
+# empty instead. This recipe replaces the generic one for the top.
+ifeq ($(LEVEL),cauca_mshr)
+SLICE_GDS       := build/cauca_slice/6_final.gds
+SLICE_GDS_FOUND := $(wildcard $(SLICE_GDS))
+
+$(BUILD)/klayout.lyt: $(VIEW_DIR)/cauca_slice.lef
+$(BUILD)/klayout.lyt: GDS_LEFS += $(VIEW_DIR)/cauca_slice.lef
+
+$(BUILD)/6_final.gds: $(SLICE_GDS_FOUND)
+	@test -n "$(SLICE_GDS_FOUND)" || test "$(SLICE_GDS_EMPTY)" = 1 || \
+	    { echo "Error: $(SLICE_GDS) is missing (SLICE_GDS_EMPTY=1 leaves the slices empty)"; exit 1; }
+	GDS_ALLOW_EMPTY='fakeram.*$(if $(SLICE_GDS_FOUND),,|cauca_slice)' klayout -zz -rd design_name=$(LEVEL) \
+	    -rd in_def=$(BUILD)/6_final.def -rd in_files="$(GDS_CELLS) $(SLICE_GDS_FOUND)" -rd seal_file="" \
+	    -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG)/6_gds.log | { grep -E 'ERROR' || true; }
+endif
+
+# ------------------------------------------------------------------------------
+# Routed picture
+# ------------------------------------------------------------------------------
+.PHONY: route-image
+route-image: $(BUILD)/6_final.odb
+	@mkdir -p doc/images
+	IMAGE_WIDTH=400 IMAGE_FILE=doc/images/$(LEVEL)_route.png \
+	    $(RUN_OPENROAD) flow/top_image.tcl 2>&1 | tee $(LOG)/route_image.log | grep -E '^(Image|Error)'
