@@ -29,5 +29,9 @@ means that the stage did not produce the figure.
    ==========  ==========  ===============  ========  =============  ========  ===========  ========  ========  =====  ============  ===============================
 
 The records in this folder are "Slice size and the miss-table entries",
-"Slice timing at placement", "Slice routing" and "Slice routing, second pass". The implementation chapter gives the figures of
-the latest placements.
+"Slice timing at placement", "Slice routing", "Slice routing, second
+pass", "Slice sign-off, first run" and "Top routing". The implementation
+chapter gives the figures of the latest placements. ``signoff.csv`` holds the
+main figures of the slice's whole sign-off run, written by ``signoff run
+signoff/cauca_slice.toml --record`` at flow commit ``7480bf4``, against which
+later runs are compared.
