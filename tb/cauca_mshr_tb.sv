@@ -1507,6 +1507,29 @@ module cauca_mshr_tb;
   // ===========================================================================
   // Random mix: errors, bad requests, window changes, registers
   // ===========================================================================
+  // Once an installing page has only its last beat left, a read of it goes
+  // right behind the request on the port, so that some read is in flight at
+  // the end of an install in every round whatever the unit's latencies.
+  ref_epoch     chased [SLICES];
+  int unsigned  chase_tags [$];
+
+  task automatic chase_tick();
+    ref_epoch    epoch;
+    int unsigned tag;
+
+    tick();
+    for (int k = 0; k < SLICES; k++) begin
+      epoch = model[k].installing;
+      if (epoch != null && epoch != chased[k] && epoch.install_beats == BEATS_PER_PAGE - 1) begin
+        chased[k] = epoch;
+        tag       = next_tag;
+        next_tag  = (next_tag + 1) % 65536;
+        host_queue.insert(host_queue.size() != 0 ? 1 : 0, request_word(tag, line_address(window, epoch.page, $urandom % 64)));
+        chase_tags.push_back(tag);
+      end
+    end
+  endtask
+
   // Slow installs over two pages a slice. Each burst goes to one slice and
   // mixes reads of its staged pages with misses and merges, so that reads of
   // the installing page often wait in the spine behind requests that the
@@ -1531,12 +1554,16 @@ module cauca_mshr_tb;
           pool[slice][$urandom % 2] = new_page(slice);
         page = pool[slice][$urandom % 2];
         while (slice_crowded(slice))
-          tick();
+          chase_tick();
         tags.push_back(send(page, $urandom % 64));
         sent++;
       end
-      tick($urandom % 24);
+      repeat ($urandom % 24)
+        chase_tick();
     end
+    foreach (chase_tags[i])
+      tags.push_back(chase_tags[i]);
+    chase_tags.delete();
     wait_quiet();
 
     // Reads still in flight at their page's last install beat
