@@ -24,91 +24,92 @@ module cauca_fetch_merge
   output logic [1:0]                         route_slice
 );
 
-  logic [1:0]               last_grant;
-  logic [SLICES-1:0]        grant;
-  logic                     found;
-  logic [1:0]               candidate;
-  logic                     stage_ready;
-  logic                     in_valid;
-  logic                     in_fire;
-  logic [FETCH_BITS-1:0]    in_data;
-  logic [1:0]               in_slice;
-  logic                     skid_valid;
-  logic [FETCH_BITS-1:0]    skid_data;
-  logic [1:0]               skid_slice;
-  logic [1:0]               out_slice;
-  logic                     out_take;
-  logic                     out_load;
-  logic                     skid_load;
-  logic                     out_gated_clk;
-  logic                     skid_gated_clk;
+  logic [SLICES-1:0]                  held_valid;
+  logic [SLICES-1:0][FETCH_BITS-1:0]  held_data;
+  logic [SLICES-1:0]                  held_push;
+  logic [SLICES-1:0]                  held_pop;
+  logic [SLICES-1:0]                  held_valid_next;
+  logic [1:0]                         last_grant;
+  logic [SLICES-1:0]                  grant;
+  logic                               found;
+  logic [1:0]                         candidate;
+  logic [1:0]                         grant_slice;
+  logic                               out_take;
+  logic                               out_load;
+  logic [1:0]                         out_slice;
+  logic                               out_gated_clk;
+
+  // ---------------------------------------------------------------------------
+  // Holding register per slice
+  // ---------------------------------------------------------------------------
+  // Each slice writes into its own register behind a registered ready, so
+  // the slice's valid meets no arbitration in the cycle it is sent.
+  assign held_push       = slice_fetch_valid & slice_fetch_ready;
+  assign held_valid_next = held_push | (held_valid & ~held_pop);
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_held
+    logic                   gated_clk;
+    logic [FETCH_BITS-1:0]  stored;
+
+    cauca_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (held_push[slice]),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      stored <= slice_fetch_data[slice];
+    end
+
+    assign held_data[slice] = stored;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid        <= '0;
+      slice_fetch_ready <= '0;
+    end else begin
+      held_valid        <= held_valid_next;
+      slice_fetch_ready <= {SLICES{active}} & ~held_valid_next;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Round-robin grant
   // ---------------------------------------------------------------------------
   always_comb begin
-    grant     = '0;
-    found     = 1'b0;
-    candidate = last_grant;
+    grant       = '0;
+    found       = 1'b0;
+    grant_slice = last_grant;
+    candidate   = last_grant;
     for (int step = 1; step <= SLICES; step++) begin
       candidate = last_grant + 2'(step);
-      if (!found && slice_fetch_valid[candidate]) begin
+      if (!found && held_valid[candidate]) begin
         grant[candidate] = 1'b1;
+        grant_slice      = candidate;
         found            = 1'b1;
       end
     end
   end
 
-  always_comb begin
-    in_data  = '0;
-    in_slice = '0;
-    for (int slice = 0; slice < SLICES; slice++) begin
-      if (grant[slice]) begin
-        in_data  = slice_fetch_data[slice];
-        in_slice = 2'(slice);
-      end
-    end
-  end
-
-  assign stage_ready       = active & ~skid_valid;
-  assign slice_fetch_ready = grant & {SLICES{stage_ready}};
-  assign in_valid          = found;
-  assign in_fire           = in_valid & stage_ready;
-
-  assign out_take  = ~fetch_valid | fetch_ready;
-  assign out_load  = out_take & (skid_valid | in_valid);
-  assign skid_load = in_fire & ~out_take;
+  assign out_take = ~fetch_valid | fetch_ready;
+  assign out_load = out_take & found;
+  assign held_pop = grant & {SLICES{out_take}};
 
   // ---------------------------------------------------------------------------
-  // Output stage
+  // Output register
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_grant  <= '0;
       fetch_valid <= 1'b0;
-      skid_valid  <= 1'b0;
     end else begin
-      if (in_fire)
-        last_grant <= in_slice;
+      if (out_load)
+        last_grant <= grant_slice;
       if (out_take)
-        fetch_valid <= skid_valid | in_fire;
-      if (skid_valid)
-        skid_valid <= ~out_take;
-      else
-        skid_valid <= skid_load;
+        fetch_valid <= found;
     end
-  end
-
-  cauca_clock_gate u_skid_gate (
-    .clk       (clk),
-    .enable    (skid_load),
-    .scan_en   (scan_en),
-    .gated_clk (skid_gated_clk)
-  );
-
-  always_ff @(posedge skid_gated_clk) begin
-    skid_data  <= in_data;
-    skid_slice <= in_slice;
   end
 
   cauca_clock_gate u_out_gate (
@@ -119,13 +120,8 @@ module cauca_fetch_merge
   );
 
   always_ff @(posedge out_gated_clk) begin
-    if (skid_valid) begin
-      fetch_data <= skid_data;
-      out_slice  <= skid_slice;
-    end else begin
-      fetch_data <= in_data;
-      out_slice  <= in_slice;
-    end
+    fetch_data <= held_data[grant_slice];
+    out_slice  <= grant_slice;
   end
 
   // ---------------------------------------------------------------------------

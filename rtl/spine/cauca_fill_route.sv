@@ -97,7 +97,9 @@ module cauca_fill_route
   logic [1:0]             record_slice [ROUTE_DEPTH];
   logic [ROUTE_BITS-1:0]  record_write_index;
   logic [ROUTE_BITS-1:0]  record_read_index;
+  logic [ROUTE_BITS-1:0]  record_read_next;
   logic [ROUTE_BITS:0]    record_count;
+  logic [ROUTE_BITS:0]    record_count_next;
   logic                   record_pop;
   logic                   record_valid;
   logic [1:0]             record_head;
@@ -107,11 +109,27 @@ module cauca_fill_route
       record_slice[record_write_index] <= route_slice;
   end
 
+  always_comb begin
+    record_read_next = record_read_index;
+    if (record_pop) begin
+      if (record_read_index == ROUTE_LAST)
+        record_read_next = '0;
+      else
+        record_read_next = record_read_index + 1'b1;
+    end
+    case ({route_push, record_pop})
+      2'b10:   record_count_next = record_count + 1'b1;
+      2'b01:   record_count_next = record_count - 1'b1;
+      default: record_count_next = record_count;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       record_write_index <= '0;
       record_read_index  <= '0;
       record_count       <= '0;
+      record_valid       <= 1'b0;
     end else begin
       if (route_push) begin
         if (record_write_index == ROUTE_LAST)
@@ -119,68 +137,114 @@ module cauca_fill_route
         else
           record_write_index <= record_write_index + 1'b1;
       end
-      if (record_pop) begin
-        if (record_read_index == ROUTE_LAST)
-          record_read_index <= '0;
-        else
-          record_read_index <= record_read_index + 1'b1;
-      end
-      case ({route_push, record_pop})
-        2'b10:   record_count <= record_count + 1'b1;
-        2'b01:   record_count <= record_count - 1'b1;
-        default: record_count <= record_count;
-      endcase
+      record_read_index <= record_read_next;
+      record_count      <= record_count_next;
+      record_valid      <= record_count_next != '0;
     end
   end
 
-  assign record_valid = record_count != '0;
-  assign record_head  = record_slice[record_read_index];
+  // The head is a flop of its own, so that a slice's fill_ready selects
+  // between flops only. A record written into an empty FIFO is the head.
+  always_ff @(posedge clk) begin
+    if (route_push && record_write_index == record_read_next)
+      record_head <= route_slice;
+    else
+      record_head <= record_slice[record_read_next];
+  end
 
   // ---------------------------------------------------------------------------
-  // Route register
+  // Route stage
   // ---------------------------------------------------------------------------
-  logic                    route_valid;
-  logic [1:0]              route_owner;
-  logic [BEAT_FIELDS-1:0]  route_beat;
+  // The output register drives the slices, with one valid flop per slice and
+  // the data shared. A spare register behind it takes a beat whose slice did
+  // not take the one in front, so the skid and the record see only the
+  // spare's flag and never a slice's fill_ready.
+  logic                    in_valid;
+  logic                    in_fire;
   logic [7:0]              beat_count;
-  logic                    route_take;
-  logic                    route_load;
-  logic                    route_gated_clk;
+  logic                    out_take;
+  logic                    out_load;
+  logic                    spare_valid;
+  logic                    spare_load;
+  logic [1:0]              spare_owner;
+  logic [BEAT_FIELDS-1:0]  spare_beat;
+  logic [BEAT_FIELDS-1:0]  route_beat;
+  logic [SLICES-1:0]       next_fill_valid;
+  logic                    valid_gated_clk;
+  logic                    out_gated_clk;
+  logic                    spare_gated_clk;
 
-  assign route_take = ~route_valid | slice_fill_ready[route_owner];
-  assign route_load = route_take & head_valid & record_valid;
-  assign skid_pop   = route_load;
-  assign record_pop = route_load & (beat_count == 8'(BEATS_PER_PAGE - 1));
+  assign in_valid   = head_valid & record_valid;
+  assign in_fire    = in_valid & ~spare_valid;
+  assign skid_pop   = in_fire;
+  assign record_pop = in_fire & (beat_count == 8'(BEATS_PER_PAGE - 1));
+
+  assign out_take   = ~|(slice_fill_valid & ~slice_fill_ready);
+  assign out_load   = out_take & (spare_valid | in_valid);
+  assign spare_load = in_fire & ~out_take;
+
+  always_comb begin
+    next_fill_valid = '0;
+    if (spare_valid)
+      next_fill_valid[spare_owner] = 1'b1;
+    else if (in_fire)
+      next_fill_valid[record_head] = 1'b1;
+  end
+
+  // The slices' fill_ready reaches the valid flops through their clock gate
+  // only, and their data input comes from flops.
+  cauca_clock_gate u_valid_gate (
+    .clk       (clk),
+    .enable    (out_take | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (valid_gated_clk)
+  );
+
+  always_ff @(posedge valid_gated_clk) begin
+    if (!rst_n)
+      slice_fill_valid <= '0;
+    else
+      slice_fill_valid <= next_fill_valid;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      route_valid <= 1'b0;
-      route_owner <= '0;
+      spare_valid <= 1'b0;
       beat_count  <= '0;
     end else begin
-      if (route_take)
-        route_valid <= route_load;
-      if (route_load) begin
-        route_owner <= record_head;
-        beat_count  <= beat_count + 1'b1;
-      end
+      if (spare_valid)
+        spare_valid <= ~out_take;
+      else
+        spare_valid <= spare_load;
+      if (in_fire)
+        beat_count <= beat_count + 1'b1;
     end
+  end
+
+  cauca_clock_gate u_spare_gate (
+    .clk       (clk),
+    .enable    (spare_load),
+    .scan_en   (scan_en),
+    .gated_clk (spare_gated_clk)
+  );
+
+  always_ff @(posedge spare_gated_clk) begin
+    spare_beat  <= head_beat;
+    spare_owner <= record_head;
   end
 
   cauca_clock_gate u_route_gate (
     .clk       (clk),
-    .enable    (route_load),
+    .enable    (out_load),
     .scan_en   (scan_en),
-    .gated_clk (route_gated_clk)
+    .gated_clk (out_gated_clk)
   );
 
-  always_ff @(posedge route_gated_clk) begin
-    route_beat <= head_beat;
-  end
-
-  // Data is shared, valid goes to the owner only
-  for (genvar slice = 0; slice < SLICES; slice++) begin : g_valid
-    assign slice_fill_valid[slice] = route_valid & (route_owner == 2'(slice));
+  always_ff @(posedge out_gated_clk) begin
+    if (spare_valid)
+      route_beat <= spare_beat;
+    else
+      route_beat <= head_beat;
   end
 
   assign {slice_fill_err, slice_fill_data} = route_beat;

@@ -9,10 +9,9 @@ module cauca_install_done
   input  logic                                scan_en,
 
   // Install merge
-  input  logic                                page_started,
-  input  logic [PAGE_BITS-1:0]                started_page,
-  input  logic                                page_taken,
-  input  logic [1:0]                          taken_slice,
+  input  logic [SLICES-1:0]                   page_started,
+  input  logic [SLICES-1:0][PAGE_BITS-1:0]    slice_page,
+  input  logic [SLICES-1:0]                   page_taken,
   input  logic                                page_accepted,
   input  logic [1:0]                          page_slice,
 
@@ -28,25 +27,22 @@ module cauca_install_done
 );
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
-    logic                  mine;
     logic                  gated_clk;
     logic [PAGE_BITS-1:0]  page;
     logic                  window;
     logic                  seen;
     logic                  done;
 
-    assign mine = taken_slice == 2'(slice);
-
-    // Page of the install, from its first beat
+    // Page of the install, from its first beat at the slice's pins
     cauca_clock_gate u_page_gate (
       .clk       (clk),
-      .enable    (page_started & mine),
+      .enable    (page_started[slice]),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      page <= started_page;
+      page <= slice_page[slice];
     end
 
     // The window opens after the spine takes the last beat and closes after
@@ -60,7 +56,7 @@ module cauca_install_done
         seen   <= 1'b0;
         done   <= 1'b0;
       end else begin
-        if (page_taken && mine)
+        if (page_taken[slice])
           window <= 1'b1;
         else if (done)
           window <= 1'b0;

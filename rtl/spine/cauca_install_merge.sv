@@ -23,11 +23,9 @@ module cauca_install_merge
   output logic                                      install_poison,
   output logic [INSTALL_ADDR_BITS-1:0]              install_addr,
 
-  // Page start, end and acceptance
-  output logic                                      page_started,
-  output logic [PAGE_BITS-1:0]                      started_page,
-  output logic                                      page_taken,
-  output logic [1:0]                                taken_slice,
+  // Page start, end and acceptance, by slice
+  output logic [SLICES-1:0]                         page_started,
+  output logic [SLICES-1:0]                         page_taken,
   output logic                                      page_accepted,
   output logic [1:0]                                page_slice
 );
@@ -36,20 +34,30 @@ module cauca_install_merge
 
   logic                    busy;
   logic [1:0]              owner;
-  logic [1:0]              last_owner;
+  logic                    page_over;
   logic [7:0]              beat_count;
-  logic                    page_end;
-  logic                    arbitrate;
+  logic                    beat_counted;
+  logic [7:0]              beats_sent;
+  logic [SLICES-1:0]       waiting;
   logic [SLICES-1:0]       candidates;
   logic                    found;
   logic [1:0]              candidate;
   logic [1:0]              grant_slice;
-  logic                    stage_ready;
-  logic                    in_valid;
+  logic                    arbitrate;
+  logic [SLICES-1:0]       owner_next;
+  logic [SLICES-1:0]       slice_fire;
   logic                    in_fire;
+  logic                    in_first;
   logic                    in_last;
-  logic [BEAT_FIELDS-1:0]  in_beat;
+  logic                    land_valid;
+  logic                    land_valid_next;
+  logic [BEAT_FIELDS-1:0]  land_beat;
+  logic [1:0]              land_slice;
+  logic                    land_last;
+  logic                    land_move;
+  logic                    land_gated_clk;
   logic                    skid_valid;
+  logic                    skid_valid_next;
   logic [BEAT_FIELDS-1:0]  skid_beat;
   logic [1:0]              skid_slice;
   logic                    skid_last;
@@ -62,35 +70,45 @@ module cauca_install_merge
   logic                    skid_gated_clk;
 
   // ---------------------------------------------------------------------------
+  // Beats from the owner
+  // ---------------------------------------------------------------------------
+  // Only the owner's ready is ever high, so a beat from any slice is the
+  // owner's. The beat count takes each beat one cycle late from a flop, so
+  // the slice's install_valid meets no adder.
+  assign slice_fire   = slice_install_valid & slice_install_ready;
+  assign in_fire      = |slice_fire;
+  assign beats_sent   = beat_count + 8'(beat_counted);
+  assign in_first     = beats_sent == '0;
+  assign in_last      = beats_sent == 8'(BEATS_PER_PAGE - 1);
+  assign page_started = slice_fire & {SLICES{in_first}};
+  assign page_taken   = slice_fire & {SLICES{in_last}};
+
+  // ---------------------------------------------------------------------------
   // Page arbitration
   // ---------------------------------------------------------------------------
-  assign stage_ready  = active & ~skid_valid;
-  assign in_valid     = busy & slice_install_valid[owner];
-  assign in_fire      = in_valid & stage_ready;
-  assign in_last      = beat_count == 8'(BEATS_PER_PAGE - 1);
-  assign page_end     = in_fire & in_last;
-  assign arbitrate    = ~busy | page_end;
-  assign page_started = in_fire & (beat_count == '0);
-  assign page_taken   = page_end;
-  assign taken_slice  = owner;
-
-  for (genvar slice = 0; slice < SLICES; slice++) begin : g_ready
-    assign slice_install_ready[slice] = stage_ready & busy & (owner == 2'(slice));
+  // A slice takes part from the cycle after it raises install_valid, and a
+  // valid that was taken in a cycle is not counted. The port is given again
+  // in the cycle after a page's last beat, from flops only, so the owner of
+  // that page does not compete and its ready is already low.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      waiting <= '0;
+    else
+      waiting <= slice_install_valid & ~slice_install_ready;
   end
 
-  // The owner of a page that is ending competes again from the next cycle
   always_comb begin
-    candidates = slice_install_valid;
+    candidates = waiting;
     if (busy)
       candidates[owner] = 1'b0;
   end
 
   always_comb begin
     found       = 1'b0;
-    grant_slice = last_owner;
-    candidate   = last_owner;
+    grant_slice = owner;
+    candidate   = owner;
     for (int step = 1; step <= SLICES; step++) begin
-      candidate = last_owner + 2'(step);
+      candidate = owner + 2'(step);
       if (!found && candidates[candidate]) begin
         grant_slice = candidate;
         found       = 1'b1;
@@ -98,33 +116,72 @@ module cauca_install_merge
     end
   end
 
+  assign arbitrate = ~busy | page_over;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy       <= 1'b0;
-      owner      <= '0;
-      last_owner <= '0;
-      beat_count <= '0;
+      busy         <= 1'b0;
+      owner        <= '0;
+      page_over    <= 1'b0;
+      beat_count   <= '0;
+      beat_counted <= 1'b0;
     end else begin
-      if (in_fire)
-        beat_count <= beat_count + 1'b1;
+      beat_count   <= beats_sent;
+      beat_counted <= in_fire;
+      page_over    <= in_fire & in_last;
       if (arbitrate)
         busy <= found;
-      if (arbitrate && found) begin
-        owner      <= grant_slice;
-        last_owner <= grant_slice;
-      end
+      if (arbitrate && found)
+        owner <= grant_slice;
     end
   end
 
-  assign in_beat      = {slice_install_poison[owner], slice_install_addr[owner], slice_install_data[owner]};
-  assign started_page = slice_install_addr[owner][INSTALL_ADDR_BITS-1 -: PAGE_BITS];
+  // ---------------------------------------------------------------------------
+  // Landing register
+  // ---------------------------------------------------------------------------
+  // Every beat from a slice lands here, so the slice's pins reach only this
+  // register, the ready flops and the page pulses. The landing register
+  // moves on whenever the skid register is empty.
+  assign land_move       = land_valid & ~skid_valid;
+  assign land_valid_next = in_fire | (land_valid & skid_valid);
+
+  cauca_clock_gate u_land_gate (
+    .clk       (clk),
+    .enable    (|slice_install_ready),
+    .scan_en   (scan_en),
+    .gated_clk (land_gated_clk)
+  );
+
+  always_ff @(posedge land_gated_clk) begin
+    land_beat  <= {slice_install_poison[owner], slice_install_addr[owner], slice_install_data[owner]};
+    land_slice <= owner;
+    land_last  <= in_last;
+  end
+
+  // The ready is registered and high while the owner may send. With the skid
+  // register empty the landing register can always move on, so the ready
+  // meets the slice's pins only through the last-beat pulse.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_owner
+    assign owner_next[slice] = arbitrate ? found & (grant_slice == 2'(slice)) : busy & (owner == 2'(slice));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      land_valid          <= 1'b0;
+      slice_install_ready <= '0;
+    end else begin
+      land_valid          <= land_valid_next;
+      slice_install_ready <= {SLICES{active & ~skid_valid_next}} & owner_next & ~page_taken;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Output stage
   // ---------------------------------------------------------------------------
-  assign out_take  = ~install_valid | install_ready;
-  assign out_load  = out_take & (skid_valid | in_valid);
-  assign skid_load = in_fire & ~out_take;
+  assign out_take        = ~install_valid | install_ready;
+  assign out_load        = out_take & (skid_valid | land_valid);
+  assign skid_load       = land_move & ~out_take;
+  assign skid_valid_next = skid_valid ? ~out_take : skid_load;
 
   // Poison takes the reset with the valid, so it is never unknown
   always_ff @(posedge clk) begin
@@ -134,15 +191,12 @@ module cauca_install_merge
       skid_valid     <= 1'b0;
     end else begin
       if (out_take)
-        install_valid <= skid_valid | in_fire;
+        install_valid <= skid_valid | land_valid;
       if (out_load && skid_valid)
         install_poison <= skid_beat[BEAT_FIELDS-1];
       else if (out_load)
-        install_poison <= slice_install_poison[owner];
-      if (skid_valid)
-        skid_valid <= ~out_take;
-      else
-        skid_valid <= skid_load;
+        install_poison <= land_beat[BEAT_FIELDS-1];
+      skid_valid <= skid_valid_next;
     end
   end
 
@@ -154,9 +208,9 @@ module cauca_install_merge
   );
 
   always_ff @(posedge skid_gated_clk) begin
-    skid_beat  <= in_beat;
-    skid_slice <= owner;
-    skid_last  <= in_last;
+    skid_beat  <= land_beat;
+    skid_slice <= land_slice;
+    skid_last  <= land_last;
   end
 
   cauca_clock_gate u_out_gate (
@@ -172,9 +226,9 @@ module cauca_install_merge
       out_slice                    <= skid_slice;
       out_last                     <= skid_last;
     end else begin
-      {install_addr, install_data} <= in_beat[BEAT_FIELDS-2:0];
-      out_slice                    <= owner;
-      out_last                     <= in_last;
+      {install_addr, install_data} <= land_beat[BEAT_FIELDS-2:0];
+      out_slice                    <= land_slice;
+      out_last                     <= land_last;
     end
   end
 

@@ -93,10 +93,9 @@ module cauca_mshr
   logic [SLICES-1:0]                         slice_install_poison;
   logic [SLICES-1:0][INSTALL_ADDR_BITS-1:0]  slice_install_addr;
   logic [SLICES-1:0]                         install_done;
-  logic                                      page_started;
-  logic [PAGE_BITS-1:0]                      started_page;
-  logic                                      page_taken;
-  logic [1:0]                                taken_slice;
+  logic [SLICES-1:0]                         page_started;
+  logic [SLICES-1:0][PAGE_BITS-1:0]          slice_page;
+  logic [SLICES-1:0]                         page_taken;
   logic                                      page_accepted;
   logic [1:0]                                page_slice;
 
@@ -129,6 +128,7 @@ module cauca_mshr
     .slice_req_ready (slice_req_ready),
     .slice_req_data  (slice_req_data),
     .install_window  (install_window),
+    .window_opening  (page_taken),
     .install_done    (install_done),
     .last_accepted   (last_accepted),
     .last_seen       (last_seen),
@@ -214,21 +214,22 @@ module cauca_mshr
     .install_poison       (install_poison),
     .install_addr         (install_addr),
     .page_started         (page_started),
-    .started_page         (started_page),
     .page_taken           (page_taken),
-    .taken_slice          (taken_slice),
     .page_accepted        (page_accepted),
     .page_slice           (page_slice)
   );
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_page
+    assign slice_page[slice] = slice_install_addr[slice][INSTALL_ADDR_BITS-1 -: PAGE_BITS];
+  end
 
   cauca_install_done u_install_done (
     .clk            (clk),
     .rst_n          (spine_rst_n),
     .scan_en        (scan_en),
     .page_started   (page_started),
-    .started_page   (started_page),
+    .slice_page     (slice_page),
     .page_taken     (page_taken),
-    .taken_slice    (taken_slice),
     .page_accepted  (page_accepted),
     .page_slice     (page_slice),
     .pending        (pending),

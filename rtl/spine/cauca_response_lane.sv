@@ -29,6 +29,7 @@ module cauca_response_lane
   localparam int BEAT_FIELDS = BEAT_BITS + TAG_BITS + 2;
 
   logic                    skid_valid;
+  logic                    skid_valid_next;
   logic [BEAT_FIELDS-1:0]  skid_beat;
   logic [BEAT_FIELDS-1:0]  slice_beat;
   logic                    slice_fire;
@@ -38,26 +39,28 @@ module cauca_response_lane
   logic                    out_gated_clk;
   logic                    skid_gated_clk;
 
-  assign slice_beat  = {slice_last, slice_err, slice_tag, slice_data};
-  assign slice_ready = active & ~skid_valid;
-  assign slice_fire  = slice_valid & slice_ready;
+  assign slice_beat = {slice_last, slice_err, slice_tag, slice_data};
+  assign slice_fire = slice_valid & slice_ready;
 
   // The output register may load when empty or drained this cycle
-  assign out_take  = ~rsp_valid | rsp_ready;
-  assign out_load  = out_take & (skid_valid | slice_valid);
-  assign skid_load = slice_fire & ~out_take;
+  assign out_take        = ~rsp_valid | rsp_ready;
+  assign out_load        = out_take & (skid_valid | slice_valid);
+  assign skid_load       = slice_fire & ~out_take;
+  assign skid_valid_next = skid_valid ? ~out_take : skid_load;
 
   // ---------------------------------------------------------------------------
   // Control
   // ---------------------------------------------------------------------------
   // The beat flags take the reset with the valid, so no lane output is
-  // unknown after reset.
+  // unknown after reset. The ready toward the slice is a flop of its own, so
+  // the slice sees no spine logic on it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rsp_valid  <= 1'b0;
-      rsp_err    <= 1'b0;
-      rsp_last   <= 1'b0;
-      skid_valid <= 1'b0;
+      rsp_valid   <= 1'b0;
+      rsp_err     <= 1'b0;
+      rsp_last    <= 1'b0;
+      skid_valid  <= 1'b0;
+      slice_ready <= 1'b0;
     end else begin
       if (out_take)
         rsp_valid <= skid_valid | slice_fire;
@@ -65,10 +68,8 @@ module cauca_response_lane
         {rsp_last, rsp_err} <= skid_beat[BEAT_FIELDS-1 -: 2];
       else if (out_load)
         {rsp_last, rsp_err} <= {slice_last, slice_err};
-      if (skid_valid)
-        skid_valid <= ~out_take;
-      else
-        skid_valid <= skid_load;
+      skid_valid  <= skid_valid_next;
+      slice_ready <= active & ~skid_valid_next;
     end
   end
 
