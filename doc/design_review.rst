@@ -121,3 +121,50 @@ plan or the first RTL.
          miss allocates a second entry for the page                entries never match at once.
          while the first still drains its reads.
    ====  ==============================================  ========  ==============================================  ==============================
+
+4. Findings of the flat timing run
+==================================
+
+The plan registers every slice port at the boundary and gives each port
+300 ps outside the slice (250 ps for ``rst_n``). The first flat timing run
+across both levels (``scripts/flat_timing.tcl``, global-route parasitics, SS)
+found that the spine broke this rule on three links, and a check of the other
+links found the same fault in a milder form. All four were fixed in the
+spine. The slice is unchanged.
+
+.. table:: Findings of the flat timing run
+
+   ====  ==============================================  ========  ==============================================  ==============================
+   Id    Failing case                                    Severity  Fix                                             Covered by
+   ====  ==============================================  ========  ==============================================  ==============================
+   F1    ``u_slice0`` ``fetch_valid`` passes the         Serious   A holding register per slice with a             flat timing run,
+         round-robin grant and returns as the same                 registered ready. The grant chooses among the   ``top:backpressure``,
+         slice's ``fetch_ready`` to its fetch data                 holding registers, and the fill-route FIFO      ``top:table_full``,
+         register in one cycle. Setup misses by                    still records each slice as its fetch leaves    ``top:random``
+         138.7 ps, and ``fetch_valid`` takes 818.6 ps              the south port.
+         outside the slice against 300 ps.
+   F2    The slice's ``req_valid`` and ``req_data``      Serious   An output register per slice drives the pins    flat timing run,
+         pass an inverter and an ``AO221`` after the               with a copy of the offered request, which       ``top:install_end``,
+         spine's queue registers and arrive 542.7 ps               stays in its entry until taken. The slice's     ``top:table_full``,
+         after the clock against 300 ps.                           ``req_ready`` reaches the output valid and a    ``top:random``
+                                                                   transfer flop only, the entry is freed a cycle
+                                                                   later, and each slice link carries at most one
+                                                                   request every two cycles.
+   F3    The slice's ``install_*`` outputs take          Serious   A landing register takes every beat, the        flat timing run,
+         622.5 ps outside the slice against 300 ps.                readies are flops, the beat count runs a cycle  ``top:install_end``,
+         ``install_valid`` feeds the page arbiter, the             late from a transfer flop, and the port is      ``top:slots_wait``,
+         beat counter and the output stage's controls              given to the next slice in the cycle after a    ``top:random``
+         in the cycle it is sent.                                  page's last beat.
+   F4    Every ready toward a slice and each             Minor     Every spine output toward a slice is a flop.    flat timing run
+         ``fill_valid`` is a gate of flops, and                    The fill route has one valid flop per slice,
+         ``fill_ready`` reaches the fill skid and the              a spare register and a registered FIFO head,
+         fill-route FIFO in the same cycle. None of                so ``fill_ready`` reaches only three clock
+         these was reported failing.                               gates and the spare register's flag.
+   ====  ==============================================  ========  ==============================================  ==============================
+
+The flat timing run has not been repeated on the new spine, because it needs
+routed databases of both levels. The top benches, coverage, mutants and the
+four-state check were run on commit ``954feb8``. In its netlist from
+``make synth LEVEL=cauca_mshr``, every bit of every slice input is driven by
+a flop through the flop's output inverter, with at most one buffer more,
+where 261 bits passed a gate before.

@@ -6,9 +6,12 @@ The spine is the top level's own logic in ``cauca_mshr``. It lies in the
 column between the two pairs of slices and connects the north, south and east
 ports to the four slices ``u_slice0`` to ``u_slice3``. Lane ``k`` and slice
 ``k`` serve the requests whose bits ``[13:12]`` equal ``k``. Every top-level
-input enters a flop without logic in front of it, and every top-level output
-leaves a flop. Each slice registers its own ports, so a path between the
-spine and a slice runs from one flop to one flop.
+output leaves a flop. Each slice registers its own ports, and the spine does
+the same on its side of every slice link. Each spine output toward a slice is
+driven by a flop, and each slice output passes at most a few gates before it
+reaches a spine flop or clock gate. The slices' outputs never meet an
+arbiter, a counter or a queue pointer in the cycle they are sent, so no path
+runs from a slice through the spine and back into a slice.
 
 1. Units
 ========
@@ -18,18 +21,21 @@ The spine consists of the units listed below, one module each in
 
 .. table:: Spine units
 
-   ==============  =======================  ================================================  =================================
+   ==============  =======================  ================================================  ====================================
    Unit            Module                   Function                                          Storage
-   ==============  =======================  ================================================  =================================
-   Request split   ``cauca_request_split``  input skid, one two-entry queue per slice         2 + 8 request registers with flags
+   ==============  =======================  ================================================  ====================================
+   Request split   ``cauca_request_split``  input skid, one two-entry queue per slice,        2 + 8 request registers with flags,
+                                            output register per slice                         4 output registers
    Response lanes  ``cauca_response_lane``  one per lane, skid buffer to the north edge       2 beat registers per lane
-   Fetch merge     ``cauca_fetch_merge``    round-robin merge to the fetch port               2 fetch registers
-   Fill route      ``cauca_fill_route``     fill skid, page routing from the fill-route FIFO  2 + 1 beat registers, 64 x 2 bits
-   Install merge   ``cauca_install_merge``  one whole page at a time to the east port         2 beat registers
+   Fetch merge     ``cauca_fetch_merge``    holding register per slice, round-robin merge     4 + 1 fetch registers
+                                            to the fetch port
+   Fill route      ``cauca_fill_route``     fill skid, page routing from the fill-route FIFO  2 + 2 beat registers, 64 x 2 bits
+   Install merge   ``cauca_install_merge``  landing register, one whole page at a time to     3 beat registers
+                                            the east port
    End of install  ``cauca_install_done``   install windows and ``install_done`` pulses       4 install pages of 28 bits
    Register file   ``cauca_register_file``  register port, window, status, event counters     28 counters of 32 bits
    Reset           ``cauca_reset_control``  synchronizer, slice reset registers, run flag     5 flops
-   ==============  =======================  ================================================  =================================
+   ==============  =======================  ================================================  ====================================
 
 2. Pipeline and latency
 =======================
@@ -38,6 +44,10 @@ The latencies below count rising edges from a transfer at the first port to
 the earliest transfer at the second, with no back-pressure. Every link
 carries one transfer a cycle when the far side keeps its ready high, so each
 response lane sustains one beat a cycle and the four lanes 64 bytes a cycle.
+The one exception is the request link of each slice, which carries at most
+one request every two cycles (section 3). That is twice the rate at which a
+lane returns lines, and the top still accepts one request a cycle when
+requests alternate between slices.
 
 .. table:: Spine latency
 
@@ -45,17 +55,21 @@ response lane sustains one beat a cycle and the four lanes 64 bytes a cycle.
    From, to                                                Cycles
    ======================================================  ======
    ``req`` accepted, slice ``req`` accepted                2
+   slice ``req`` accepted, next slice ``req`` accepted     2
    slice ``rsp`` beat accepted, top ``rsp`` beat accepted  1
-   slice ``fetch`` accepted, top ``fetch`` accepted        1
+   slice ``fetch`` accepted, top ``fetch`` accepted        2
    top ``fill`` beat accepted, slice ``fill`` accepted     2
-   slice ``install`` beat accepted, top ``install``        1
+   slice ``install`` beat accepted, top ``install``        2
    top ``install`` last beat, slice samples install_done   2
    ``reg_req`` first sampled high, ``reg_ack`` sampled     2
    ======================================================  ======
 
 The install figure holds when no request for the installed page that was
 accepted before the last beat is still in the spine. Otherwise the slice
-samples ``install_done`` one cycle after it takes the last of those requests.
+samples ``install_done`` two cycles after it takes the last of those
+requests. Between two pages at the east port the slice side leaves one idle
+cycle, because the port is given to the next slice in the cycle after a
+page's last beat.
 
 3. Request split
 ================
@@ -74,28 +88,35 @@ the request before it can end an install (section 6). When both entries wait
 for full queues, ``req_ready`` falls and one slice held back stops the request
 port.
 
-Each slice queue holds two requests and presents the older one to its slice.
-The request valid and a one-hot select over the two queue entries and the two
-skid entries are registered, so the slice sees a flop and a four-input
-multiplexer. They are computed one cycle ahead from the state that follows
-the cycle's transfers. A queue that gives one request to its slice and takes
-one from the skid in the same cycle keeps the full rate of one request a
-cycle. Outside the install window of section 6.2 the select only ever points
-at the queue head.
+Each slice queue holds two requests and offers the older one to its slice.
+The offer is a copy. An output register per slice holds the request's valid
+and its 64 bits and drives the slice's pins, while the request itself stays
+in its queue or skid entry, and a one-hot select records which of the four
+entries it came from. The output register loads only a new pick, from the
+state that follows the cycle's transfers into the queue, and it holds while
+the slice keeps ``req_ready`` low. Outside the install window of section 6.2
+the pick is always the queue head.
+
+The slice's ``req_ready`` reaches only the output valid flop, which falls
+when the slice takes the request, and a flop that records the transfer. The queue and skid entries see the transfer one cycle later
+through that flop, and the entry is freed then. The output valid stays low in
+that cycle, so a slice link carries at most one request every two cycles.
+Because a request stays in its entry until the slice has taken the copy, an
+offer can be withdrawn without losing the request, which the install window
+needs (section 6.2).
 
 4. Response lanes
 =================
 
 Each lane has an output register that drives the north pins and a skid
-register behind it. The ready toward the slice is high while the skid register
-is empty, so the slice sees a registered ready. The output register loads in
-every cycle in which it is empty or its beat is taken, first from the skid
-register and otherwise from the slice. A beat is taken into the skid register
-only when the output register is full and not drained, so a lane that is
-always ready passes one beat a cycle with the skid register unused.
+register behind it. The ready toward the slice is a flop of its own, set
+when the skid register will be empty after the edge. The output register
+loads in every cycle in which it is empty or its beat is taken, first from
+the skid register and otherwise from the slice. A beat is taken into the skid
+register only when the output register is full and not drained, so a lane
+that is always ready passes one beat a cycle with the skid register unused.
 ``rsp_err`` and ``rsp_last`` are reset with ``rsp_valid``, so no lane output
-that qualifies a beat is unknown after reset. The fetch and install output
-stages are built the same way.
+that qualifies a beat is unknown after reset.
 
 5. Fetch merge and fill route
 =============================
@@ -103,11 +124,16 @@ stages are built the same way.
 5.1 Fetch merge
 ---------------
 
-The merge grants one slice with a valid fetch in each cycle, starting after
-the slice last granted. The fetch goes to a two-register output stage that
-drives the south pins, together with the number of its slice. When the fetch
-port accepts a fetch, that slice number is written into the fill-route FIFO
-one cycle later.
+Each slice writes its fetch into a holding register of its own. The ready
+toward the slice is a flop, high while that register will be empty after the
+edge, so a slice sends at most one fetch every two cycles. The merge grants
+one full holding register in each cycle, starting after the slice last
+granted, and moves its fetch into the output register that drives the south
+pins, together with the number of its slice. A fetch waits in its holding
+register while the fetch port holds ``fetch_ready`` low. When the fetch port
+accepts a fetch, its slice number is written into the fill-route FIFO one
+cycle later, so the FIFO holds the slices in the order in which their
+fetches left the south port.
 
 5.2 Fill route
 --------------
@@ -117,13 +143,19 @@ entries) in flops. A slice has at most ``MISS_ENTRIES`` pages fetched and not
 yet filled, so the FIFO cannot overflow and has no full flag.
 
 Fill beats are written from the port into a two-entry skid with a registered
-``fill_ready``. A route register between the skid and the slices is placed in
-the middle of the spine column. It takes a beat when the FIFO is not empty and
-the register is empty or its beat was accepted by its slice, and it records
-the slice at the FIFO head with the beat. Data and ``fill_err`` are shared by
-the four slices and ``fill_valid`` goes to the recorded slice only. After the
-256th beat of a page the FIFO is popped. Beats are never reordered, and a
-slice that holds ``fill_ready`` low stops the fill link for every slice.
+``fill_ready``. The head of the FIFO is kept in a flop of its own. An output
+register between the skid and the slices is placed in the middle of the
+spine column. Its data and ``fill_err`` are shared by the four slices, and it
+has one valid flop per slice, set only for the slice at the FIFO head when the
+beat was taken. A spare register behind it takes a beat whose predecessor is
+still waiting for its slice, and the output register loads from the spare
+register first. The skid moves a beat on whenever the spare register is
+empty, so the skid, the FIFO and the beat count never see a slice's
+``fill_ready``. That ready reaches only the clock gate of the valid flops,
+the spare register's flag and the two clock gates of the beat registers.
+After the 256th beat of a page the FIFO is popped. Beats are never
+reordered, and a slice that holds ``fill_ready`` low stops the fill link for
+every slice.
 
 6. Install merge and end of install
 ===================================
@@ -131,23 +163,34 @@ slice that holds ``fill_ready`` low stops the fill link for every slice.
 6.1 Install merge
 -----------------
 
-The merge gives the east port to one slice for a whole page. A slice with
-``install_valid`` high is chosen round-robin, and the spine then counts its
-beats. After the 256th beat the other slices are offered the port first, in
-the same cycle, so a page from another slice follows without a gap. Each
-slice's ``install_poison`` is carried with its beats and reset with
-``install_valid``. The output stage also carries the slice number and a
-last-beat flag, which mark the acceptance of a page's last beat at the east
-port.
+The merge gives the east port to one slice for a whole page. The slices'
+``install_valid`` pins are registered first, and a slice whose valid was high
+and not taken in the last cycle takes part in a round-robin choice. Only the
+owner's ready is ever high. The ready is a flop, high while the owner may
+send and the skid register of the output stage will be empty after the edge.
+
+Every beat from the owner lands in a landing register, whose valid is the
+transfer itself. The output stage behind it is an output register that
+drives the east pins and a skid register, as in a response lane, and it sees
+only the landing register. The landing register moves on whenever the skid
+register is empty, which the ready guarantees for every cycle in which a beat
+can arrive, so the link keeps one beat a cycle. The spine counts the beats of
+the page one cycle late, from a flop that records each transfer. In the cycle
+after the 256th beat the port is offered to the other slices, and the owner's
+ready is already low. Each slice's ``install_poison`` is carried with its
+beats and reset with ``install_valid``. The landing and output stages also
+carry the slice number and a last-beat flag, which mark the acceptance of a
+page's last beat at the east port.
 
 6.2 Install window
 ------------------
 
-The install window of slice ``k`` opens in the cycle after the merge takes
-the slice's last install beat and closes after the cycle of its
-``install_done`` pulse. The page of each install is registered from its first
-beat, so it is stable long before the window opens. Each request entry of the
-skid and of the queues carries the flags listed below.
+The install window of slice ``k`` opens in the cycle after the landing
+register takes the slice's last install beat and closes after the cycle of
+its ``install_done`` pulse. The page of each install is registered from the
+slice's pins at its first beat, so it is stable long before the window
+opens. Each request entry of the skid and of the queues carries the flags
+listed below.
 
 .. table:: Request entry flags
 
@@ -171,20 +214,24 @@ page never passes an older one. Every other request for the slice waits until
 the window has closed and then goes on as usual.
 
 ``install_done`` is pulsed once the east port has accepted the last beat and
-no eligible entry that matches, or is not yet checked, remains after the
-cycle's transfer. A request accepted at ``req`` after the last beat reaches
+no eligible entry that matches, or is not yet checked, remains. An entry
+that the slice has taken counts until the cycle after the transfer. A request
+accepted at ``req`` after the last beat reaches
 the slice only after its ``install_done`` and is a new miss there.
 
 The request offered in the cycle in which the window opens was picked by the
 rule outside the window and is withdrawn for that cycle. This is the only
 case in which the spine takes back a request that it has offered to a slice.
 A request offered in the window stays offered until the slice takes it,
-because the pick waits for every older entry that is not yet checked.
+because the output register holds every offer that is not taken, and the
+pick never chooses a request while an older one of the page is still
+unchecked.
 
 The page compare of every entry is registered, and each skid entry reaches
 the install page of its slice through a four-way multiplexer ahead of the
-compare. The pick therefore depends only on flops and on the slices'
-registered ``req_ready``.
+compare. The pick therefore depends only on flops. The withdrawal is taken
+from the slice's last install beat at the landing register, which is a gate
+of the slice's ``install_valid`` and two flops.
 
 7. Register file
 ================
@@ -224,17 +271,18 @@ first rising edge of ``clk`` at which ``rst_n`` is sampled high.
 
 .. table:: Reset release
 
-   ====  =====================================================================
+   ====  ==========================================================================
    Edge  Event
-   ====  =====================================================================
+   ====  ==========================================================================
    0     first synchronizer stage samples ``rst_n`` high
    1     synchronized reset released
    2     spine control registers leave reset
    3     ``rst_n`` of every slice driven high
-   4     slices sample ``rst_n`` high, run flag set, spine readies toward the slices may rise
-   5     ``req_ready`` and ``fill_ready`` set, ``reg_req`` sampled high here starts an access
+   4     slices sample ``rst_n`` high, run flag set
+   5     ``req_ready`` and ``fill_ready`` set, spine readies toward the slices may rise,
+         ``reg_req`` sampled high here starts an access
    6     first transfer at ``req`` and ``fill``
-   ====  =====================================================================
+   ====  ==========================================================================
 
 The unit therefore takes a transfer six cycles after ``rst_n`` is sampled
 high. Assertion takes three cycles to reach the spine registers and four to
@@ -249,51 +297,93 @@ Every clock gate is the wrapper ``cauca_clock_gate`` with its test enable on
 
 .. table:: Clock gates
 
-   ========================  =====  ==========================================
+   ========================  =====  =========================================================
    Group                     Gates  Enable
-   ========================  =====  ==========================================
+   ========================  =====  =========================================================
    Request skid entries      2      write of that entry
    Request queue entries     8      write of that entry
+   Request output registers  4      new pick while no request is offered
    Response lane registers   8      output load, skid load
-   Fetch stage registers     2      output load, skid load
-   Fill skid and route       3      write of that entry, route load
-   Install stage registers   2      output load, skid load
+   Fetch registers           5      write of a holding register, output load
+   Fill skid and route       5      write of that entry, output load, spare load, valid flops
+   Install stage registers   3      any slice ready, output load, skid load
    Install pages             4      first beat of a page from that slice
    Register port capture     1      ``reg_req``
    Read data                 1      start of an access
    Event counters            28     event of that counter, or reset
-   ========================  =====  ==========================================
+   ========================  =====  =========================================================
 
 The output-load enables include the port's ready, so the clock gates of the
-output stages time against the port budgets. Chains 0 to 7 of ``scan_in`` and
+output stages time against the port budgets. The enable of the fill valid
+flops includes the slices' ``fill_ready`` and reset, so that those flops take
+their reset through the gate. Chains 0 to 7 of ``scan_in`` and
 ``scan_out`` belong to the spine and are stitched by the flow, so their
 outputs are tied low in RTL. Chains ``8 + 8s`` to ``15 + 8s`` connect straight
 to slice ``s``.
 
-10. Size
+10. Slice boundary
+==================
+
+Each slice port meets the spine register listed below. The slice's own
+registers sit on the other side of every link.
+
+.. table:: Spine side of each slice port
+
+   =============================================================================  ====  ===========================================================
+   Slice port                                                                     Dir   Spine side
+   =============================================================================  ====  ===========================================================
+   ``rst_n``                                                                      in    slice reset register of the reset pipeline
+   ``req_valid``, ``req_data``                                                    in    output register of the slice's request queue
+   ``req_ready``                                                                  out   output valid flop and transfer flop of that queue
+   ``rsp_valid``, ``rsp_data``, ``rsp_err``, ``rsp_tag``, ``rsp_last``            out   output and skid registers of the lane
+   ``rsp_ready``                                                                  in    ready flop of the lane
+   ``fetch_valid``, ``fetch_data``                                                out   the slice's fetch holding register
+   ``fetch_ready``                                                                in    ready flop of that holding register
+   ``fill_valid``                                                                 in    the slice's valid flop of the fill output register
+   ``fill_data``, ``fill_err``                                                    in    fill output register, shared by the four slices
+   ``fill_ready``                                                                 out   clock gates of the fill valid flops and beat registers,
+                                                                                        spare register flag
+   ``install_valid``, ``install_data``, ``install_poison``, ``install_addr``      out   landing register of the install merge; ``install_valid``
+                                                                                        also reaches the ready flops, the install window, the
+                                                                                        request output valid and the install page register's
+                                                                                        clock gate, through a gate or two with flops
+   ``install_ready``                                                              in    the slice's ready flop in the install merge
+   ``install_done``                                                               in    pulse flop of the end-of-install unit
+   ``cfg_window``                                                                 in    ``WINDOW`` register
+   ``evt_*``                                                                      out   event register ahead of the counters
+   =============================================================================  ====  ===========================================================
+
+11. Size
 ========
 
 A generic Yosys synthesis to the ASAP7 LVT cells at the SS corner, with ABC's
 default mapping for a 1,000 ps target, the slices and the clock gates as
 black boxes and before scan insertion and buffering, gives the estimate
-below. Each unit is synthesized alone and the whole spine in one piece, so
-the units add up to slightly more than the whole.
+below for the RTL of commit ``954feb8``. Each unit is synthesized alone and
+the whole spine in one piece, so the units add up to slightly more than the
+whole. Cells are standard cells, clock gates not included.
 
 .. table:: Spine size estimate
 
    ====================  =====  =====
    Unit                  Cells  Flops
    ====================  =====  =====
-   Request split         2947   710
-   Response lanes (4)    2988   1176
-   Fetch merge           325    79
-   Fill route            1595   550
-   Install merge         1277   352
-   End of install        165    124
-   Register file         4874   988
+   Request split         3026   966
+   Response lanes (4)    2992   1180
+   Fetch merge           474    186
+   Fill route            2047   690
+   Install merge         1664   531
+   End of install        161    124
+   Register file         4848   988
    Reset                 6      5
-   Whole spine           14064  3984
+   Whole spine           15411  4670
    ====================  =====  =====
 
 The register file's 28 counters are the largest part. The reset unit shows a
 single slice reset register because synthesis merged the four equal ones.
+The same synthesis of the spine before its slice ports were registered gave
+13,924 cells and 3,984 flops, so the boundary registers of sections 3 to 6
+cost about 1,500 cells and 686 flops. The flow's own synthesis
+(``make synth LEVEL=cauca_mshr``, ABC's delay script, port buffers, and the
+four slice reset registers kept apart) gives 18,305 cells, of which 4,673
+flops and 69 clock gates.
