@@ -58,6 +58,7 @@
       "+test=slot_reads",
       "+test=chain_order",
       "+test=fill_end",
+      "+test=merge_order",
       "+test=backpressure +seed=1",
       "+test=random +seed=1"
     ]

@@ -146,6 +146,11 @@ module cauca_mshr_tb;
   int           install_slice;
   longint       install_last_cycle;
 
+  // Merge order
+  bit           order_logging;
+  int           fetch_order [$];
+  int           install_order [$];
+
   // Lane measurements
   longint       first_beat_cycle [SLICES];
   longint       last_beat_cycle [SLICES];
@@ -256,6 +261,9 @@ module cauca_mshr_tb;
         install_slice = slice;
         last = model[slice].install(install_data, install_poison, install_addr);
         if (last) begin
+          if (order_logging)
+            install_order.push_back(slice);
+
           // Requests accepted up to this cycle still match the page
           model[slice].install_done();
           install_pages++;
@@ -298,6 +306,8 @@ module cauca_mshr_tb;
           entry.error_beat = $urandom % BEATS_PER_PAGE;
         end
         flash_queue.push_back(entry);
+        if (order_logging)
+          fetch_order.push_back(slice_of(entry.page));
         fetch_count++;
         last_progress = cycle;
       end
@@ -1337,7 +1347,46 @@ module cauca_mshr_tb;
       install_ready_pct = 100;
       wait_quiet();
     end
+    for (int slice = 0; slice < SLICES; slice++)
+      reuse_replay(slice);
     check_counters();
+  endtask
+
+  // Page A fills and installs, and page B waits for its fill. A new miss
+  // then takes A's entry, the one filled last. B's miss and a merge on its
+  // next line must be replayed within 100 cycles once B's fill stops after
+  // 100 beats, so the chain of the idle entry must not hold up B's walk.
+  task automatic reuse_replay(int slice);
+    int unsigned misses [2];
+    int unsigned merge;
+    int          waited;
+    ref_epoch    epoch;
+
+    fill_credit = BEATS_PER_PAGE;
+    foreach (misses[i])
+      misses[i] = send(new_page(slice), 3);
+    wait_accepted(misses[1]);
+    while (epoch_of(misses[0]).install_end < 0 || epoch_of(misses[1]).fetch < 0)
+      tick();
+    tick(20);
+
+    epoch = epoch_of(misses[1]);
+    void'(send(new_page(slice), 0));
+    merge = send(epoch.page, 4);
+    wait_sent();
+    tick(30);
+    fill_credit = 100;
+    while (epoch.beats < 100)
+      tick();
+    waited = 0;
+    while (waited < 100 && !(accepted[misses[1]].answered && accepted[merge].answered)) begin
+      tick();
+      waited++;
+    end
+    if (!accepted[misses[1]].answered || !accepted[merge].answered)
+      fail($sformatf("reuse replay, slice %0d: waiters of valid lines not replayed while the fill waits", slice));
+    fill_credit = -1;
+    wait_quiet();
   endtask
 
   // ===========================================================================
@@ -1425,10 +1474,41 @@ module cauca_mshr_tb;
     wait_quiet();
   endtask
 
+  // A miss on line 0 and a merge on line 12, of which only line 0 fills.
+  // Once the miss is replayed, merges on lines 5 and 6 go ahead of line 12,
+  // line 5 as the new head and line 6 behind it.
+  task automatic chain_new_head(int slice);
+    int unsigned page;
+    int unsigned tags [$];
+    int unsigned miss;
+
+    fill_credit = 0;
+    page = new_page(slice);
+    miss = send(page, 0);
+    tags.push_back(send(page, 12));
+    wait_sent();
+    tick(40);
+    fill_credit = BEATS_PER_LINE;
+    while (!accepted[miss].answered)
+      tick();
+
+    tags.push_back(send(page, 5));
+    wait_sent();
+    tick(20);
+    tags.push_back(send(page, 6));
+    wait_sent();
+    tick(20);
+    fill_credit = -1;
+    wait_answered();
+    check_replay_order(tags, $sformatf("chain order, slice %0d, new head", slice));
+    wait_quiet();
+  endtask
+
   task automatic test_chain_order();
     for (int slice = 0; slice < SLICES; slice++) begin
       chain_round(slice, 0);
       chain_round(slice, 1);
+      chain_new_head(slice);
     end
     check_counters();
   endtask
@@ -1489,6 +1569,102 @@ module cauca_mshr_tb;
     for (int slice = 0; slice < SLICES; slice++)
       for (int offset = 1; offset <= 6; offset++)
         fill_end_race(slice, offset);
+    check_counters();
+  endtask
+
+  // ===========================================================================
+  // Round robin at the fetch and install merges
+  // ===========================================================================
+  // Between two fetches, or two installed pages, of one slice every other
+  // slice has exactly one if it has more to come, and at most one otherwise.
+  // Every slice's fetches or pages are waiting before the port opens, so a
+  // slice with more to come is waiting at every grant.
+  function automatic void check_rotation(int order [$], string what);
+    int last_seen [SLICES];
+    int between   [SLICES][SLICES];
+    int remaining [SLICES];
+    int slice;
+
+    for (int j = 0; j < SLICES; j++) begin
+      last_seen[j] = -1;
+      remaining[j] = 0;
+      for (int k = 0; k < SLICES; k++)
+        between[j][k] = 0;
+    end
+    foreach (order[i])
+      remaining[order[i]]++;
+
+    foreach (order[i]) begin
+      slice = order[i];
+      remaining[slice]--;
+      if (last_seen[slice] >= 0)
+        for (int k = 0; k < SLICES; k++)
+          if (k != slice && (between[slice][k] > 1 || (remaining[k] > 0 && between[slice][k] == 0))) begin
+            fail($sformatf("%s: slice %0d at place %0d of %0d after %0d of slice %0d since its last (order %p)",
+                           what, slice, i, order.size(), between[slice][k], k, order));
+            return;
+          end
+      last_seen[slice] = i;
+      for (int k = 0; k < SLICES; k++) begin
+        between[slice][k] = 0;
+        between[k][slice]++;
+      end
+    end
+  endfunction
+
+  // Misses for the given counts of new pages of each slice wait behind a
+  // closed fetch port, which then takes one fetch in every pace cycles. The
+  // pages stage with installs held, and are then installed with the east
+  // link always ready.
+  task automatic merge_round(int counts [SLICES], int first, int pace, string what);
+    int total;
+    int step;
+
+    fetch_ready_pct   = 0;
+    install_ready_pct = 0;
+    total = 0;
+    for (int i = 0; i < 6; i++)
+      for (int k = 0; k < SLICES; k++)
+        if (i < counts[(first + k) % SLICES]) begin
+          void'(send(new_page((first + k) % SLICES), (7 * i + k) % 64));
+          total++;
+        end
+    wait_sent();
+    tick(60);
+
+    // Fetches
+    fetch_order.delete();
+    install_order.delete();
+    order_logging = 1;
+    step = 0;
+    while (fetch_order.size() < total && step < 40 * total) begin
+      fetch_ready_pct = (step % pace == 0) ? 100 : 0;
+      tick();
+      step++;
+    end
+    fetch_ready_pct = 100;
+    if (fetch_order.size() != total)
+      fail($sformatf("%s: %0d of %0d fetches left the port", what, fetch_order.size(), total));
+    check_rotation(fetch_order, $sformatf("%s, fetches", what));
+
+    // Installs
+    while (uninstalled() < total)
+      tick();
+    tick(20);
+    install_ready_pct = 100;
+    wait_quiet();
+    order_logging = 0;
+    if (install_order.size() != total)
+      fail($sformatf("%s: %0d of %0d pages installed", what, install_order.size(), total));
+    check_rotation(install_order, $sformatf("%s, installs", what));
+    $display("%s: fetch order %p, install order %p", what, fetch_order, install_order);
+  endtask
+
+  task automatic test_merge_order();
+    merge_round('{4, 4, 4, 4}, 0, 1, "four slices");
+    merge_round('{0, 3, 0, 2}, 3, 3, "slices 1 and 3");
+    merge_round('{3, 0, 2, 4}, 2, 2, "slices 0, 2 and 3");
+    merge_round('{1, 4, 2, 3}, 1, 2, "four slices, uneven");
     check_counters();
   endtask
 
@@ -1641,6 +1817,7 @@ module cauca_mshr_tb;
     install_pages        = 0;
     install_slice        = -1;
     install_last_cycle   = -1;
+    order_logging        = 0;
     request_stall_cycles = 0;
     fill_stall_cycles    = 0;
     reset_cycles         = 0;
@@ -1698,6 +1875,7 @@ module cauca_mshr_tb;
       "slot_reads":   test_slot_reads();
       "chain_order":  test_chain_order();
       "fill_end":     test_fill_end();
+      "merge_order":  test_merge_order();
       "backpressure": test_backpressure();
       "random":       test_random();
       default:        fail($sformatf("unknown test %s", test));

@@ -94,22 +94,24 @@ package cauca_ref_pkg;
     longint      install_end;
     int          last_rank;
     int          last_id;
+    int          last_staged_id;
     ref_request  members [$];
 
     function new(int unsigned page);
-      this.page          = page;
-      this.fetch         = -1;
-      this.first_line    = -1;
-      this.fetch_cycle   = -1;
-      this.beats         = 0;
-      this.fill_start    = -1;
-      this.abort_cycle   = -1;
-      this.fill_end      = -1;
-      this.release_cycle = -1;
-      this.install_beats = 0;
-      this.install_end   = -1;
-      this.last_rank     = -1;
-      this.last_id       = -1;
+      this.page           = page;
+      this.fetch          = -1;
+      this.first_line     = -1;
+      this.fetch_cycle    = -1;
+      this.beats          = 0;
+      this.fill_start     = -1;
+      this.abort_cycle    = -1;
+      this.fill_end       = -1;
+      this.release_cycle  = -1;
+      this.install_beats  = 0;
+      this.install_end    = -1;
+      this.last_rank      = -1;
+      this.last_id        = -1;
+      this.last_staged_id = -1;
       foreach (line_valid[i])
         line_valid[i] = -1;
     endfunction
@@ -592,10 +594,19 @@ package cauca_ref_pkg;
              request.held.line_valid[request.line] + staged_margin <= request.accept_cycle;
     endfunction
 
+    // The window opens when the spine takes the slice's last install beat,
+    // which the top's ports do not show. The slice sends its 256 install
+    // beats one a cycle after the fill, so the window opens no earlier than
+    // 256 cycles after the page's last fill beat, and no later than the east
+    // link's last beat. Any read answered in between may have been passed.
     function automatic bit window_pass(ref_request request);
-      if (use_events || request.held == null || request.held.install_end < 0)
+      ref_epoch epoch;
+      epoch = request.held;
+      if (use_events || epoch == null || request.source != epoch || epoch.fill_end < 0)
         return 0;
-      return request.accept_cycle <= request.held.install_end && now > request.held.install_end;
+      if (now < epoch.fill_end + BEATS_PER_PAGE)
+        return 0;
+      return epoch.install_end < 0 || request.accept_cycle <= epoch.install_end;
     endfunction
 
     function automatic bit definitely_waiter(ref_request request, ref_epoch epoch);
@@ -659,13 +670,21 @@ package cauca_ref_pkg;
                              name, tag, request.page, request.line, request.accept_cycle,
                              epoch.line_valid[request.line], epoch.abort_cycle));
 
-            // Staged-line reads in acceptance order. At the top, a read of a
-            // page accepted up to its last install beat may be passed ahead of
-            // older requests in the install window, so it is left out.
-            if (definitely_staged(request) && !window_pass(request)) begin
+            // Staged-line reads in acceptance order. At the top, a read that
+            // may have been passed in an install window can overtake older
+            // requests, so it does not advance the order. Nothing younger
+            // overtakes it, and reads of one page keep their order.
+            if (definitely_staged(request)) begin
               if (request.id < last_staged_id)
                 fail($sformatf("%s: staged-line read %0d answered after a later one (%0d)", name, request.id, last_staged_id));
-              last_staged_id = request.id;
+              if (!window_pass(request))
+                last_staged_id = request.id;
+              if (epoch != null) begin
+                if (request.id < epoch.last_staged_id)
+                  fail($sformatf("%s: staged-line read %0d of page %07h answered after a later one of the page (%0d)",
+                                 name, request.id, epoch.page, epoch.last_staged_id));
+                epoch.last_staged_id = request.id;
+              end
             end
 
             // Waiters of one page in fill order, one line in acceptance order
