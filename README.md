@@ -13,25 +13,26 @@ its line arrives from flash, at 64 GB/s over four response lanes.
 ![Routed slice, signal wires by layer](doc/images/cauca_slice_route.png)
 
 **Status: not signed off.** The first full pass has taken the slice from its
-frozen RTL to a routed database and a GDS, with no violation left by the
-router, and the top through detailed routing on the slice's views (run
-records "Slice routing, second pass" and "Top routing"). Whole sign-off runs
-of both levels are recorded in `runs/signoff.csv` and in the run records.
-The open items, each with its figure, are listed in `signoff/pending`. The
-largest are the routed slice's setup miss of 17.4 ps on two endpoints, the
-slice's clock slew and port skew at a few registers, and the spine's
-slice-facing links, which flat timing shows over their budgets (see RTL
-freeze below).
+frozen RTL to a routed database with no violation left by the router, a GDS
+and a whole sign-off run in both modes, whose verdict is open on slack (17.4
+ps on two endpoints), clocks (clock slew and port skew at a few registers)
+and electrical (two slews and seven port buffers); every other check passes
+(run records "Slice routing, second pass" and "Slice sign-off, first run").
+The top was routed on the spine from before its last change, and its detailed
+routing had one violation left when the pass ended, so the top has no routed
+database, GDS or sign-off run yet (run record "Top routing"). Every open item
+is listed in `signoff/pending` with its figure.
 
-**RTL freeze.** The slice RTL is frozen at commit `d66101d`, and the slice
-outline is derived from its netlist (the plan's section 4.3, Slice outline).
-The spine RTL is not frozen yet: flat timing across both levels (`make
-flat-timing`) finds that the spine's fetch merge answers each slice's
-`fetch_valid` with `fetch_ready` in the same cycle (a loop through the spine,
-setup missed by 138.7 ps at SS on global-route parasitics), and that logic
-follows the spine's registers toward the slices' `req_*` inputs and precedes
-them on the slices' `install_*` outputs. The spine is changed so that every
-slice-facing port meets a spine register, and then frozen.
+**RTL freeze.** The RTL is frozen at commit `67b759e`. The slice RTL has not
+changed since `d66101d`, and the slice outline is derived from its netlist
+(the plan, section 4.3, Slice outline). The last change registers every
+slice-facing port in the spine, which flat timing across both levels called
+for: the fetch merge had answered each slice's `fetch_valid` with
+`fetch_ready` in the same cycle (setup missed by 138.7 ps at SS in flat timing
+on global-route parasitics, and by 169.3 ps at the top's global route), and
+logic stood between the spine's registers and the slices' `req_*` inputs and
+`install_*` outputs (design review, findings F1 to F4). The top is
+implemented again on the frozen RTL.
 
 ## Targets and results
 
@@ -46,7 +47,7 @@ run yet.
 | Uncertainty | 30 ps setup, 8 ps hold | in both SDCs, checked by sign-off | slice sign-off run |
 | SLVT share | at most 32% of cells | slice 1.4% of logic cells | `make layout-metrics`, routed slice |
 | Slice size | about 26,000 cells | 24,744 synthesized, 26,366 routed, with `MISS_ENTRIES` = 16 | slice sign-off run |
-| Spine size | about 14,000 cells | 17,134 placed | top placement `2d95488` |
+| Spine size | about 14,000 cells | 18,305 synthesized after the registered slice boundary (16,582 before), 17,134 placed before | `make synth LEVEL=cauca_mshr` at `954feb8`; top placement `2d95488` |
 | Partition utilization | 56% | 55.8% at the frozen outline as sized; 64.5% routed, after about 1,000 hold delay cells | slice floorplan and final |
 | Slice outline | about 1.6:1 | 87.480 x 138.780 um die, 1.59:1, frozen | plan, section 4.3 |
 | Channels between partitions | at most 10 um | 7.56 um north to south | top floorplan `2d95488` |
@@ -57,8 +58,8 @@ run yet.
 | Line rate | 64 GB/s over four lanes | 64 GB/s (16 GB/s per slice) | top and slice bench `workload` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage`, both levels |
 | Scan chains flushed | every chain | slice 8 of 8 on the final netlist | `make scan-shift LEVEL=cauca_slice` |
-| Port budgets | as the specification's | slice ports over budget in flat timing (see RTL freeze) | `make flat-timing` on global-route data |
-| Flat timing across both levels | with extracted parasitics | on global-route parasitics only: setup -138.7 ps at SS (fetch link) | `make flat-timing`, `441daf9` |
+| Port budgets | as the specification's | slice ports over budget in flat timing of the earlier spine (see RTL freeze) | `make flat-timing` on global-route data |
+| Flat timing across both levels | with extracted parasitics | on global-route parasitics and the earlier spine only: setup -138.7 ps at SS (fetch link) | `make flat-timing`, `441daf9` |
 | Late change (poison per line) | ECO on the routed slice | open | |
 
 ## Running
