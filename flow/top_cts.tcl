@@ -125,7 +125,8 @@ proc clock_buffer {name x y source loads} {
     set inst [odb::dbInst_create $block [$db findMaster $slice_clock_buffer] $name]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    # A net named like its buffer reads as a pin of it in SPEF node names
+    set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
     [$inst findITerm A] connect $source
     [$inst findITerm Y] connect $net
