@@ -83,6 +83,35 @@ page accepted at ``req`` up to the east link's last beat are served from the
 staged page, even when misses of the same slice wait ahead of them in the
 spine.
 
+At the top the window opens in a cycle that the ports do not show. The spine
+takes the slice's last install beat before the east link accepts it, and it
+can hold that beat for as long as ``install_ready`` stays low. The slice sends
+its 256 install beats only after the page's last fill beat, at most one a
+cycle, so the window cannot open earlier than 256 cycles after that beat is
+accepted at the top's ``fill`` port. A staged-line read therefore counts as a
+possible window pass when it is answered from its page 256 or more cycles
+after the page's last fill beat and was accepted at ``req`` no later than the
+east link's last beat of the page. A read answered before that beat has come
+meets the second condition.
+
+A possible window pass may overtake older requests of its slice, so it does
+not advance the acceptance order against which later staged-line reads are
+checked. Two rules still apply to it. No staged-line read accepted after it
+that is not a possible pass may be answered before it, and the staged-line
+reads of one page are answered in acceptance order, because the spine passes
+a page's reads in their order. Where installs are held, as in ``workload``,
+every read of a staged page is a possible pass, so only these two rules
+check its order there.
+
+The former rule took a read as a possible pass only when it was answered
+after the east link's last beat. At commit ``6179f99``, where the spine
+lands each install beat in a register of its own, ``+test=random +seed=24``
+failed under it. Read 547 of an installing page of slice 1 was answered at
+cycle 60174, ahead of the older read 545, and the east link took the page's
+last beat at cycle 60175.
+With the rule above the ``random`` run passes for seeds 1 to 31 at commit
+``4ca6395``, built with the bench check's Verilator command.
+
 1.5 Checks on every run
 -----------------------
 
@@ -115,9 +144,9 @@ The following rules are checked on every transfer of every run.
    Install                                a page held and filled without error, 256 beats in line and
                                           beat order, ``install_addr`` and data exact, ``install_poison`` 0,
                                           one page at a time, never an aborted page, never twice
-   Staged-line reads                      answered in acceptance order, except at the top a read of a
-                                          page accepted up to its last install beat and answered after
-                                          it, which the spine may pass in the install window
+   Staged-line reads                      answered in acceptance order, except that at the top a
+                                          possible window pass (section 1.4) may overtake older
+                                          requests. Reads of one page always keep their order.
    Waiter order                           one page in fill order of its lines, one line in acceptance
                                           order (slice bench, and the top's ``chain_order`` run)
    Link protocol                          valid and data held until the transfer on every output link
@@ -386,25 +415,43 @@ The runs of the top bench are listed below.
                      so that page n takes slot n, each stopped after 100 beats;
                      a read of line 5 and a read of the page staged before it
                      must both be answered, in that order, within 100 cycles
-                     while the fill waits
+                     while the fill waits; then on each slice a new miss takes
+                     the entry of the page filled last while page B waits for
+                     its fill, and B's miss and a merge on its next line must
+                     be replayed within 100 cycles once B's fill stops after
+                     100 beats
    ``chain_order``   on each slice with the flash held, lines 0 to 30 of one       4.2
                      page in ascending order, then lines 0 to 30 again; once
                      with the pool empty and once with 32 waiters of another
                      page holding the lower half of the pool in the first
-                     round; waiters answered in fill order of their lines and,
+                     round; then a miss on line 0 and a merge on line 12 with
+                     only line 0 filled, after whose replay a merge on line 5
+                     becomes the head and a merge on line 6 is linked behind
+                     it; waiters answered in fill order of their lines and,
                      for one line, in acceptance order
    ``fill_end``      on each slice, page Y filled to its 255th beat; a merge into  3.3, 6.3
                      a later page, two merges on Y's last line and two misses,
                      with the last beat let go at six offsets; the merges must
                      be answered with Y's data
+   ``merge_order``   misses of new pages wait behind a closed fetch port in four   5.1, 6.1
+                     rounds (all slices, slices 1 and 3, slices 0, 2 and 3, all
+                     slices with uneven counts), and the port then takes one
+                     fetch every one to three cycles; between two fetches of a
+                     slice, every other slice with fetches left sends exactly
+                     one and no slice sends two; the pages then stage with
+                     installs held, and the installed pages must follow the
+                     same rule once the east link is ready
    ``backpressure``  1,200 random requests with every link held back at random     every link
    ``random``        random requests with bad ones and 10% errored pages, window   mixed, 6.2
                      changes and ``STATUS`` clears between phases; then rounds
                      of 300 requests in bursts to one slice at a time over two
                      pages a slice, with ``install_ready`` at 25%, so that reads
                      of the installing page wait in the spine behind misses and
-                     merges; fails unless some read is answered from its page
-                     after the page's last install beat within four rounds
+                     merges; once an installing page has only its last beat
+                     left at the east link, a read of it is placed right
+                     behind the request on the port; fails unless some read is
+                     answered from its page after the page's last install beat
+                     within four rounds
    ================  ============================================================  ==================
 
 4. Four-state check
@@ -473,7 +520,8 @@ modelled by ``tb/cauca_icg_model.sv``.
    top         ``+test=workload``, ``+test=registers``, ``+test=slots_wait``,
                ``+test=table_full``, ``+test=reset``, ``+test=install_end``,
                ``+test=slot_reads``, ``+test=chain_order``, ``+test=fill_end``,
-               ``+test=backpressure +seed=1``, ``+test=random +seed=1``
+               ``+test=merge_order``, ``+test=backpressure +seed=1``,
+               ``+test=random +seed=1``
    ==========  ===================================================================
 
 7. Mutants
@@ -484,30 +532,32 @@ modelled by ``tb/cauca_icg_model.sv``.
 
 The ``mutants`` check of ``signoff run`` draws 30 mutants over all modules
 and 20 more in control logic at each level, and reruns every run of the
-bench on each of them. The results are listed below. The RTL and the
-benches were the same at both commits.
+bench on each of them. The results are listed below.
 
 .. table:: Mutant runs
 
    =====  ========  ========  ========
    Level  All       Control   Commit
    =====  ========  ========  ========
-   slice  29 of 30  18 of 20  4ea3743
-   top    30 of 30  19 of 20  4fa5ad6
+   slice  29 of 30  18 of 20  4ca6395
+   top    30 of 30  19 of 20  4ca6395
    =====  ========  ========  ========
 
 The slice figures come from
 ``signoff run signoff/cauca_slice.toml --only lock,design,bench,mutants -j 3``
 and the top figures from
 ``signoff run signoff/cauca_mshr.toml --only lock,design,bench,mutants -j 3``.
-The bars are 26 of 30 and 14 of 20 at each level.
+The bars are 26 of 30 and 14 of 20 at each level. At commit ``6179f99``,
+before the runs of section 7.2 were extended, the top's draw left 28 of 30
+and 18 of 20.
 
 7.2 Mutants caught by directed runs
 -----------------------------------
 
-Four mutants of the top-level draw survived the benches until the runs named
-below were added. Each of them breaks a rule of the interface
-specification, which the run checks.
+The draw depends on the RTL, so a mutant's number belongs to the commit at
+which it was drawn. Four mutants of the top-level draw at commit ``4fa5ad6``
+survived the benches until the runs named below were added. Each of them
+breaks a rule of the interface specification, which the run checks.
 
 .. table:: Former survivors and the runs that catch them
 
@@ -535,14 +585,40 @@ specification, which the run checks.
 
 Note that mutant 100 does change the ports. Besides the class event, it
 delays a staged-line read to the end of the page's fill and breaks the order
-of staged-line reads (section 4.2 of the interface specification). Each of
-these runs fails on its mutant in every ``mutants`` check, as long as the
-draw keeps the mutant.
+of staged-line reads (section 4.2 of the interface specification).
+
+The registered slice boundary of commit ``954feb8`` changed the draw. Three
+of its mutants survived at commit ``6179f99``, and each is caught by the run
+named below since commit ``4ca6395``.
+
+.. table:: Former survivors of the draw at commit 6179f99
+
+   ======  ===============================================  ===============  ================================================
+   Mutant  Change                                           Run              Fault seen at the ports
+   ======  ===============================================  ===============  ================================================
+   4       ``cauca_fetch_merge``: the enable of the output  ``merge_order``  The round-robin pointer never advances, so the
+           register's clock gate stuck at 0 as the                           grant always starts after slice 0. With every
+           condition of ``last_grant <= grant_slice``                        slice holding fetches, slices 1 and 2 take turns
+                                                                             while slices 0 and 3 wait (fetch order 0, 1, 2,
+                                                                             1, 2, 1, 2, 1, 2, 3, 0, 3). The merge is not
+                                                                             round robin (section 5.1).
+   23      slice 2 ``cauca_waiter_store``: bit 3 of         ``chain_order``  A waiter inserted as a new chain head records
+           ``old_head_rank`` stuck at 0                                      the old head's rank 12 as 4. A later merge on
+                                                                             line 6 then finds no predecessor and also
+                                                                             becomes the head, so line 6 is replayed before
+                                                                             line 5 (section 4.2).
+   103     slice 2 ``cauca_chain_walker``: ``fill_active``  ``slot_reads``   With no fill active, the walker loads the head of
+           stuck at 1 in the choice of the entry to walk                     the entry filled last, which a new miss has
+                                                                             taken, and keeps it while the next page fills.
+                                                                             That page's waiters are replayed only at the end
+                                                                             of its fill, so with the fill stopped after 100
+                                                                             beats they are never answered (section 3.3).
+   ======  ===============================================  ===============  ================================================
 
 7.3 Survivors
 -------------
 
-The survivors of the runs of section 6.1 are listed below. None of them
+The survivors of the runs of section 7.1 are listed below. None of them
 changes a port in a way that the interface specification forbids, so no
 test can catch them.
 
@@ -565,12 +641,17 @@ test can catch them.
                                                                       slot of every completing line, or a head of a
                                                                       draining page, which is replayed without the line
                                                                       compare.
-   top    92      ``cauca_fetch_merge``: ``route_push`` not reset     The register is loaded from ``fetch_valid`` and
-                                                                      ``fetch_ready`` in every cycle. A stale 1 lasts
-                                                                      only the first cycle of a reset, while the route
-                                                                      FIFO that it feeds is held in reset for at least
-                                                                      eight cycles (section 8). Only a reset of one
-                                                                      cycle would show it.
+   top    93      ``cauca_fetch_merge``: ``route_push`` not reset     The register then takes ``fetch_valid`` and
+                  (``spine_rst_n`` stuck at 1 in its reset branch)    ``fetch_ready`` in every cycle. The first reset
+                                                                      edge clears ``fetch_valid``, so a stale 1 lasts
+                                                                      only the first cycle of a spine reset. The route
+                                                                      FIFO's pointers and count are in reset then, and
+                                                                      the entry and head flop that the push may load
+                                                                      are written again by the first push after reset,
+                                                                      into an empty FIFO. A spine reset of two cycles
+                                                                      hides the push, and ``rst_n`` must be low for at
+                                                                      least eight (section 8). Only a spine reset of a
+                                                                      single cycle would show it.
    =====  ======  ==================================================  ==================================================
 
 8. Coverage
@@ -589,7 +670,7 @@ branches is empty at both levels.
    Level  Lines                Branches             Commit
    =====  ===================  ===================  ========
    slice  100% (436 of 436)    100% (186 of 186)    4ea3743
-   top    100% (765 of 765)    100% (326 of 326)    4fa5ad6
+   top    100% (801 of 801)    100% (337 of 337)    4ca6395
    =====  ===================  ===================  ========
 
 The slice figures come from
@@ -601,8 +682,9 @@ The coverage build of the bench draws a different random sequence from the
 plain build, so the random runs take other paths there. The ``random`` run
 therefore repeats its install-window round, up to four times, until some
 read is in flight at its page's last install beat. The runs of each bench
-take about 7 s together at the slice and 21 s at the top, as measured by the
-bench check of the coverage runs above (figure ``rtl_simulation_s``).
+take about 7 s together at the slice and 26 s at the top, as measured by the
+bench check of the coverage runs above (figure ``rtl_simulation_s``). The
+plain build of the top's mutant run above takes 21 s.
 
 9. Not covered
 ==============
@@ -610,6 +692,7 @@ bench check of the coverage runs above (figure ``rtl_simulation_s``).
 The benches do not cover scan shift (section 5), the late change (poisoned lines and
 ``install_poison`` set), the wrap of the 32-bit event counters, or
 ``install_poison`` carried through the spine with a value of 1 from a slice.
-At the top, waiter order is checked only in ``chain_order``. Latency at the
-top level is not measured, since the targets are stated at the slice
-boundary.
+At the top, waiter order is checked only in ``chain_order``, and the round
+robin of the fetch and install merges only in ``merge_order``, where every
+slice with work left is waiting at each grant. Latency at the top level is
+not measured, since the targets are stated at the slice boundary.
