@@ -47,7 +47,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 25,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=registers",
