@@ -58,7 +58,8 @@ the grid at (113.148, 228.389) um in the spine column:
    	bbox = (113.1480, 228.3890) - (113.1660, 228.4030) on Layer M3
 
 From the eleventh pass on, the router repeated its stubborn-tile passes on
-that one violation, about two minutes each. The run had not ended when this
-record was written, so the top has no routed database, GDS or sign-off run
-yet. A power-grid via stack that a signal must pass that closely is the
-first place to look.
+that one violation, about two minutes each. The run was stopped in its 27th
+pass, because the spine RTL it implements had since been replaced by the
+registered slice boundary, so the top has no routed database, GDS or
+sign-off run yet. A power-grid via stack that a signal must pass that
+closely is the first place to look in the next top run.
