@@ -9,7 +9,7 @@
 # earlier one, so the top can start on the placed slice. New views rebuild
 # the top from its floorplan, so a top run keeps its stage until it ends.
 VIEW_DIR      := build/cauca_slice/views
-VIEW_STAGE    ?= 5_1_global_route
+VIEW_STAGE    ?= 6_final
 VIEW_DB       ?= $(firstword $(wildcard $(addprefix build/cauca_slice/, \
                      $(addsuffix .odb,$(VIEW_STAGE) 4_cts 3_place))))
 VIEW_NAMES    := cauca_slice.lef cauca_slice_SS.lib cauca_slice_TT.lib cauca_slice_FF.lib
@@ -45,6 +45,11 @@ cts_inputs       += flow/top_cts.tcl
 
 # The views are brought up to date with the slice database first.
 $(STAMP)/floorplan.sha256: $(VIEW_FILES)
+
+# In the first top run one spacing violation stayed from the router's 11th
+# pass to its 27th, about three minutes a pass, so the top stops earlier and
+# leaves what remains to the DRC report.
+export ROUTE_END_ITERATION ?= 24
 endif
 
 # ------------------------------------------------------------------------------
