@@ -93,6 +93,13 @@ set cts_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set slice_clock_buffer BUFx12f_ASAP7_75t_L
 set hold_margin        6
 
+# The slices' earliest registers, the view's min_clock_tree_path, meet the
+# spine's mean arrival. They launch the short paths into the spine's boundary
+# registers, and hold repair after the tree placed 832 delay cells with this
+# value, 1,558 with the middle of min and max and 2,318 with the maximum,
+# with setup met in all three.
+set slice_clock_balance min
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------

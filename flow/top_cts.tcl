@@ -116,6 +116,14 @@ if {![llength [$clock_net getBTerms]]} {
     error "slice clock pins were not on the clock port's net"
 }
 
+# Roots of the spine tree, ahead of which its delay stages go
+set spine_roots {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend spine_roots $iterm
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Slice clock branch
 # ------------------------------------------------------------------------------
@@ -191,9 +199,9 @@ detailed_placement
 
 # Delay stages bring the slices' registers to the spine's mean arrival at
 # SS, ahead of the middle buffer if the slices are early and ahead of the
-# spine tree, at the port, if they are late. The slice's latency is the
-# tree-path value of its timing view, which the tree builder also uses.
-set slice_ss [slice_latency ss max]
+# spine tree's roots if they are late. The slice's latency is a tree-path
+# value of its timing view, the one that the settings name.
+set slice_ss [slice_latency ss $slice_clock_balance]
 proc slice_offset {} {
     global slice_clocks slice_ss
     estimate_parasitics -placement
@@ -209,15 +217,15 @@ proc slice_offset {} {
 set offset [slice_offset]
 if {$offset > 0} {
     set delayed slice
-    set place  [list $centre_x $centre_y]
     set loads  [list [$centre findITerm A]]
+    set place  [list $centre_x $centre_y]
 } else {
     set delayed spine
+    set loads  $spine_roots
     set place  [list $port_x $port_y]
-    set loads {}
-    foreach iterm [$clock_net getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getInst] ne $centre} {
-            lappend loads $iterm
+    foreach iterm [[[lindex $loads 0] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set place [lmap value [lrange [$iterm getAvgXY] 1 2] {expr {$value / double($dbu)}}]
         }
     }
 }
@@ -230,7 +238,7 @@ while {abs($offset) > $stage_delay / 2} {
     if {$stages == 8} {
         error "slice clock still [format %.1f $offset] ps off after $stages stages"
     }
-    set inst  [clock_buffer ${delayed}_clock_delay_$stages {*}$place $clock_net $loads]
+    set inst  [clock_buffer ${delayed}_clock_delay_$stages {*}$place [[lindex $loads 0] getNet] $loads]
     set loads [list [$inst findITerm A]]
     incr stages
     set last_offset $offset
@@ -274,18 +282,19 @@ foreach scene $corners {
     set spine_mean($scene) $mean
 }
 puts $channel ""
-puts $channel [format "%-28s %9s %9s %9s %9s %9s" Slice Corner Pin Latency Registers Skew]
+puts $channel [format "%-28s %9s %9s %9s %9s %9s %9s" Slice Corner Pin "Tree min" "Tree max" Registers Skew]
 foreach iterm $slice_clocks {
     set name [iterm_name $iterm]
     foreach scene $corners {
-        set pin     [clock_arrival [get_pins $name] $scene]
-        set latency [slice_latency $scene max]
-        puts $channel [format "%-28s %9s %9.1f %9.1f %9.1f %9.1f" $name $scene $pin $latency \
-            [expr {$pin + $latency}] [expr {$pin + $latency - $spine_mean($scene)}]]
+        set pin       [clock_arrival [get_pins $name] $scene]
+        set registers [expr {$pin + [slice_latency $scene $slice_clock_balance]}]
+        puts $channel [format "%-28s %9s %9.1f %9.1f %9.1f %9.1f %9.1f" $name $scene $pin \
+            [slice_latency $scene min] [slice_latency $scene max] $registers [expr {$registers - $spine_mean($scene)}]]
     }
 }
 puts $channel ""
-puts $channel "Latency is the slice view's max_clock_tree_path; skew is against the spine mean."
+puts $channel "Tree min and max are the slice view's clock-tree path values. Registers adds"
+puts $channel "the $slice_clock_balance value to the pin, and skew is against the spine mean."
 close $channel
 puts [read [set channel [open $report]]]
 close $channel
