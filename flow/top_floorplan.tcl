@@ -223,6 +223,17 @@ if {$off_track} {
 }
 puts "Slices: 4 placed, every pin on track"
 
+# Soft blockages keep global placement out of the channels between the
+# slices. Placed there, the install merge filled the east channel, and its
+# wires back into the spine overflowed the channel's mouth at global
+# routing (27 overflows). Port buffers and repair cells may still go there.
+foreach {left right} [list 0 $slice_width $east_left $die_width] {
+    set blockage [odb::dbBlockage_create $block \
+        [expr {round($left * $dbu)}] [expr {round($slice_height * $dbu)}] \
+        [expr {round($right * $dbu)}] [expr {round($north_bottom * $dbu)}]]
+    $blockage setSoft
+}
+
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
