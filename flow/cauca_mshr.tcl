@@ -101,6 +101,16 @@ set hold_margin        6
 set slice_clock_balance min
 
 # ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+# Hold repair after global routing reads placement parasitics here. With
+# global-route parasitics every delay cell rerouted its nets, and 250 cells
+# took 55 minutes. The estimate reads hold up to 13 ps better than global
+# routing on the spine's gated branches, so it repairs to a margin of its own.
+set hold_repair_parasitics placement
+set hold_margin_placement  9
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 # M8 and M9 carry only the supply mesh.

@@ -26,7 +26,13 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 # Delay cells for hold, as after the clock tree
 unset_dont_use [get_lib_cells {*/HB*}]
-repair_timing -hold -hold_margin $hold_margin
+if {[info exists hold_repair_parasitics] && $hold_repair_parasitics eq "placement"} {
+    estimate_parasitics -placement
+    repair_timing -hold -hold_margin $hold_margin_placement
+    estimate_parasitics -global_routing
+} else {
+    repair_timing -hold -hold_margin $hold_margin
+}
 
 global_route -start_incremental
 detailed_placement
