@@ -29,6 +29,11 @@ unset_dont_use [get_lib_cells {*/HB*}]
 if {[info exists hold_repair_parasitics] && $hold_repair_parasitics eq "placement"} {
     estimate_parasitics -placement
     repair_timing -hold -hold_margin $hold_margin_placement
+
+    # The router holds no nets for the new cells, and an incremental route
+    # after them crashed in detailed placement, so the design is routed again.
+    detailed_placement
+    global_route -congestion_iterations 30 -congestion_report_file $build/reports/congestion.rpt
     estimate_parasitics -global_routing
 } else {
     repair_timing -hold -hold_margin $hold_margin
