@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco.tcl : timing repair on the routed database
+# eco.tcl : repair on the routed database, changed nets routed alone
 # ==============================================================================
 source flow/open.tcl
 read_db $build/5_2_route.odb
@@ -12,11 +12,30 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 # Routed parasitics
 # ------------------------------------------------------------------------------
+# Extraction rewrites the wires in memory and drops the router's patches.
+# Every wire is copied first and put back once the parasitics are read.
+set routed_wires [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set copy [odb::dbWire_create $block]
+    $copy append [$net getWire]
+    dict set routed_wires $net $copy
+}
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/5_3_eco_input.spef
+
+# Nets that the repair changes are estimated from placement, and the
+# extracted values read after the estimate stand for every other net.
+estimate_parasitics -placement
 foreach corner $corners {
     read_spef -corner $corner $build/5_3_eco_input.spef
+}
+
+dict for {net copy} $routed_wires {
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
 }
 
 set report $build/reports/eco_timing.txt
@@ -26,46 +45,218 @@ tee -append -file $report [list report_tns -max]
 tee -append -file $report [list report_worst_slack -min]
 tee -append -file $report [list report_tns -min]
 
-# Repair is held back for now. Routing the repaired nets again ran the
-# router's first pass over every tile, about an hour at 26,000 cells, so the
-# routed misses stand until the repair is made cheaper.
-set eco_repair 0
+set eco_repair 1
 
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack  [sta::worst_slack_cmd min]
-# Extraction drops the router's patches, so an unrepaired database is
-# passed on as routed.
-if {!$eco_repair || ($setup_slack >= 0 && $hold_slack >= 0)} {
+if {!$eco_repair} {
     puts "ECO: no repair, setup [sta::format_time $setup_slack 2], hold [sta::format_time $hold_slack 2]"
     file copy -force $build/5_2_route.odb $build/5_3_eco.odb
     exit
 }
 
 # ------------------------------------------------------------------------------
-# Repair
+# State before repair
 # ------------------------------------------------------------------------------
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
 set cells_before [dict create]
 foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set cells_before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+}
+
+# A threshold-voltage swap keeps the footprint and pin shapes, so the routed
+# wires of such a cell stay valid.
+proc same_layout {master other} {
+    if {$master eq $other} {
+        return 1
+    }
+    if {[$master getWidth] != [$other getWidth] || [$master getHeight] != [$other getHeight]} {
+        return 0
+    }
+    foreach mterm [$master getMTerms] {
+        set twin [$other findMTerm [$mterm getName]]
+        if {$twin eq "NULL"} {
+            return 0
+        }
+        foreach box [list [$mterm getBBox] [$twin getBBox]] {
+            lappend boxes($mterm) [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+        if {[lrange $boxes($mterm) 0 3] ne [lrange $boxes($mterm) 4 7]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc unchanged {inst} {
+    global cells_before
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+        return 0
+    }
+    lassign [dict get $cells_before $name] master location
+    return [expr {$location eq [$inst getLocation] && [same_layout $master [$inst getMaster]]}]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set pins_before [$net getName] [net_pins $net]
 }
 
 set_dont_use $dont_use
 unset_dont_use [get_lib_cells {*/HB*}]
 set_max_fanout $max_fanout [current_design]
-global_route -start_incremental
-set eco_setup_margin 10
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins on register leaves
+# ------------------------------------------------------------------------------
+# The clock tree stage hangs each SRAM clock pin on the nearest register leaf.
+# A leaf that also reaches distant SRAMs gives its own registers a slow and
+# late edge, so those SRAM pins move to a buffer of their own beside the leaf
+# driver, fed from the same net. Clock slew at SS is about 1.5 times that at
+# TT on this tree, so 85 ps at SS stands for the 60 ps limit at TT.
+set clock_slew_limit  85
+set sram_clock_buffer $cts_root_buffer
+set sram_leaves [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set clock_pin [$inst findITerm clk]
+    dict lappend sram_leaves [[$clock_pin getNet] getName] $clock_pin
+}
+
+dict for {leaf sram_pins} $sram_leaves {
+    set worst 0
+    foreach pin [get_pins -of_objects [get_nets $leaf]] {
+        if {[get_property $pin direction] ne "input"} continue
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $clock_slew_limit} continue
+
+    set leaf_net [$block findNet $leaf]
+    foreach iterm [$leaf_net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} { set feed [$iterm getNet] }
+    }
+
+    # The buffer is inserted on the leaf and then fed from the leaf driver's
+    # own input. Netlist edits go through the timer, which keeps the estimates
+    # in step.
+    set loads [lmap pin $sram_pins {get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]}]
+    set microns [$block getDbUnitsPerMicron]
+    set location [lmap value [$driver getLocation] {expr {double($value) / $microns}}]
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins $loads -location $location \
+        -buffer_name sram_[$driver getName] -net_name ${leaf}_sram
+    set sram_net [[lindex $sram_pins 0] getNet]
+    foreach iterm [$sram_net getITerms] {
+        if {[$iterm isOutputSignal]} { set buffer [[$iterm getInst] getName] }
+    }
+    disconnect_pin $leaf $buffer/A
+    connect_pin [$feed getName] $buffer/A
+    $sram_net setSigType CLOCK
+    if {[$leaf_net getNonDefaultRule] ne "NULL"} {
+        $sram_net setNonDefaultRule [$leaf_net getNonDefaultRule]
+    }
+
+    puts "ECO: [llength $sram_pins] SRAM clock pins of $leaf moved to $buffer, worst clock slew [format %.1f $worst] ps"
+}
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+# Later repair bypassed some of the port buffers placed before placement.
+# Each port that meets logic gets a buffer again, placed at its pin.
+proc buffer_or_inverter {pin} {
+    set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+    return [expr {[get_property $cell is_buffer] || [get_property $cell is_inverter]}]
+}
+
+proc pin_location {port} {
+    set box [[[ord::get_db_block] findBTerm $port] getBBox]
+    set microns [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}] \
+                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]]
+}
+
+foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    set net [get_nets [[[[ord::get_db_block] findBTerm $name] getNet] getName]]
+    set logic 0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        if {![buffer_or_inverter $pin]} { incr logic }
+    }
+    if {!$logic} continue
+    set tag [regsub -all {\W} $name _]
+    insert_buffer -buffer_cell $port_buffer -net [get_full_name $net] -location [pin_location $name] \
+        -buffer_name port_$tag -net_name port_$tag
+    puts "ECO: port buffer on input $name"
+}
+
+foreach port [get_ports -filter "direction == output"] {
+    set name [get_full_name $port]
+    set net [get_nets [[[[ord::get_db_block] findBTerm $name] getNet] getName]]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {![llength $driver] || [buffer_or_inverter $driver]} continue
+    set driver_inputs [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    if {![llength $driver_inputs]} continue
+    set tag [regsub -all {\W} $name _]
+    insert_buffer -buffer_cell $port_buffer -load_pins $port -location [pin_location $name] \
+        -buffer_name port_$tag
+    puts "ECO: port buffer on output $name"
+}
+
+# ------------------------------------------------------------------------------
+# Slew, setup and hold
+# ------------------------------------------------------------------------------
+repair_design
+set eco_setup_margin 20
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
 
-# Every net on a new, resized or moved cell is routed again
+puts "ECO repair estimate"
+tee -append -file $report [list report_worst_slack -max]
+tee -append -file $report [list report_tns -max]
+tee -append -file $report [list report_worst_slack -min]
+tee -append -file $report [list report_tns -min]
+
+# ------------------------------------------------------------------------------
+# Placement of new and changed cells
+# ------------------------------------------------------------------------------
+# Unchanged cells are locked, so that legalization moves only the cells that
+# the repair added or resized.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || ![unchanged $inst]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Changed nets
+# ------------------------------------------------------------------------------
+# A net is routed again when a cell on it is new, resized or moved, or when
+# its pins changed.
+set changed_cells 0
 set touched [dict create]
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now  [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} {
-        continue
-    }
+    if {[unchanged $inst]} continue
+    incr changed_cells
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -73,17 +264,130 @@ foreach inst [$block getInsts] {
         }
     }
 }
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set touched $name $net
     }
 }
-puts "ECO: [dict size $touched] nets routed again"
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "ECO: $changed_cells cells new or changed, [dict size $touched] nets routed again"
 
-global_route -end_incremental
+# ------------------------------------------------------------------------------
+# Routing of the changed nets
+# ------------------------------------------------------------------------------
+# The detailed router has no incremental mode and would rip up every net in
+# its first pass. Every other net is therefore held as a special net whose
+# shapes copy its routed wire, which the router treats as fixed metal. The
+# wire itself is detached meanwhile and put back afterwards.
+proc hold_net {net} {
+    set wire  [$net getWire]
+    set swire [odb::dbSWire_create $net ROUTED]
+
+    # Segments and vias
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set item  [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $item]} {
+            set shape [$item cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+            } else {
+                odb::dbSBox_create $swire [$shape getTechLayer] \
+                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            }
+        }
+    }
+
+    # Patches, which the path iterator skips. The decoder gives each patch's
+    # layer and point, and the raw wire data its offsets, in the same order.
+    set patches {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [$decoder getPoint] 0 1]
+        } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+            lappend patches [list [$decoder getLayer] {*}$point]
+        }
+    }
+    set length [$wire length]
+    for {set index 0} {$index < $length && [llength $patches]} {incr index} {
+        if {([$wire getOpcode $index] & 0x1f) != 14} continue
+        set patches [lassign $patches patch]
+        lassign $patch layer x y
+        lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] x1 y1 x2 y2
+        odb::dbSBox_create $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] \
+            [expr {$x + $x2}] [expr {$y + $y2}] NONE
+    }
+
+    $wire detach
+    $net setSpecial
+    $net clearGuides
+    return $wire
+}
+
+set held [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[dict exists $touched [$net getName]]} continue
+    dict set held $net [hold_net $net]
+}
+# Stale access points crash the router when it writes its own.
+foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+}
+puts "ECO: [dict size $held] nets held"
+
 set_routing_layers -signal $route_layers -clock $clock_route_layers
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+foreach {layers adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+# A held net that the router names in a violation it cannot clear is
+# released and routed again with the changed nets, in at most three rounds.
+set eco_route_end_iteration 8
+for {set round 1} {1} {incr round} {
+    global_route -congestion_report_file $build/reports/eco_congestion.rpt
+    detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 1 \
+        -droute_end_iter $eco_route_end_iteration -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+    if {!$violations || $round == 3} break
+
+    set channel [open $build/reports/eco_drc.rpt]
+    set text [read $channel]
+    close $channel
+    set released 0
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || ![dict exists $held $net]} continue
+        $net destroySWires
+        $net clearSpecial
+        odb::dbWire_destroy [dict get $held $net]
+        dict unset held $net
+        incr released
+    }
+    puts "ECO: round $round left $violations violations, $released held nets released"
+    if {!$released} break
+}
+puts "ECO: routed with $violations violations"
+
+dict for {net wire} $held {
+    $net destroySWires
+    $net clearSpecial
+    $wire attach $net
+}
+
 check_antennas -report_file $build/reports/eco_antennas.rpt
 if {![design_is_routed]} {
     error "unrouted nets after the ECO"
@@ -104,3 +408,6 @@ tee -append -file $report [list report_worst_slack -max]
 tee -append -file $report [list report_tns -max]
 tee -append -file $report [list report_worst_slack -min]
 tee -append -file $report [list report_tns -min]
+tee -append -file $report [list report_check_types -max_slew -max_capacitance -max_fanout -violators]
+tee -append -file $report [list report_checks -path_delay max -scenes ss -group_path_count 10 -format end]
+tee -append -file $report [list report_checks -path_delay min -scenes ff -group_path_count 10 -format end]
