@@ -45,7 +45,10 @@ tee -append -file $report [list report_tns -max]
 tee -append -file $report [list report_worst_slack -min]
 tee -append -file $report [list report_tns -min]
 
-set eco_repair 1
+# Repair is held back. Its last run met setup within 0.1 ps, but the new
+# buffer clocked the lower SRAMs of banks 1 and 3 late, which broke hold at
+# their address pins by up to 14 ps at FF.
+set eco_repair 0
 
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack  [sta::worst_slack_cmd min]
