@@ -127,6 +127,7 @@ final and GDS steps) were judged by ``signoff run signoff/cauca_slice.toml
    fail slew/func/SS: 1 pins over; worst _29048_/A 0.3385 ns (at most 0.32)
    fail rules/Corner_Spacing/M2: 3 in routing/violations.txt
    fail rules/Corner_Spacing/M3: 15 in routing/violations.txt
+   fail port_skew/func/SS/clk: 0.051006 ns (at most 0.05), u_waiter_store.waiter_valid[21]_reg/CLK at 0.3145, mean 0.2635; 5 of 1439 port registers over
 
 The table compares the checks that were open on the routed input with this
 run.
@@ -139,8 +140,9 @@ run.
    slack       setup -17.4 ps on 2 endpoints    setup -0.1 ps on 1 endpoint, hold
                                                 -14.4 ps at FF on 9 SRAM inputs
    electrical  2 slew pins, 7 ports unbuffered  1 slew pin (338.5 ps), ports pass
-   clocks      slew 107 ps at TT, port skew     not finished when this record was
-               73.7 ps at SS                    written
+   clocks      slew 107 ps at TT on 9 pins,     slew passes, port skew 51.0 ps at
+               port skew 73.7 ps at SS          SS on 5 registers
+               on 7 registers
    routing     pass                             18 corner-spacing markers on M2
                                                 and M3
    ==========  ===============================  ===================================
@@ -149,8 +151,10 @@ The corner-spacing markers lie beside rerouted nets (``net6002``,
 ``net6004``, ``port_install_ready5993``, ``_02985_``). The router reported
 none, so its corner-spacing rule is not applied between a routed wire and
 the held special wiring. Placement, size, structure, design, grid, equiv,
-lvs, power, crossings, macros, coverage, ir, parasitics, corners and bench
-passed. The lock check had nothing to compare in the scratch copy, because
+lvs, power, crossings, macros, coverage, ir, parasitics, corners, bench,
+exceptions, constrained and sdc passed. The drc, gatesim, rtl, mutants and
+record checks had not finished when this record was written. The five
+registers over the port-skew limit sit on another waiter-store leaf. The lock check had nothing to compare in the scratch copy, because
 no lock folder lies beside it.
 
 A first GDS of this run lost its cells and wires (lvs: 666,205 wires
