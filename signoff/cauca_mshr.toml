@@ -11,6 +11,14 @@ odb   = "build/cauca_mshr/6_final.odb"
 gds   = "build/cauca_mshr/6_final.gds"
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register port is 32 bits wide, and its only writable register, the window, takes bits 7 to 0"
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 [[mode]]
@@ -48,6 +56,12 @@ scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "the external reset is asynchronous and enters through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_slice*.install_poison"]
+to     = ["u_install_merge.land_beat[*]_reg"]
+reason = "each slice drives install_poison at 0, since an errored page is never installed, so its timing view has no arc; the spine carries the bit for a later poison per line"
 
 [[inserted]]
 hold   = { scan_en = 0 }
