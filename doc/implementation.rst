@@ -622,7 +622,8 @@ spacing rules there. The kit gives M8 and M9 no resistance, so the grid
 script sets theirs to the extraction rules' 8.4e-3 and 8.9e-3. The
 stage stops unless each of the 26 ``VDD`` and 26 ``VSS`` pin shapes of every
 slice carries an M6 to M7 via, and unless ``check_power_grid`` finds both nets
-connected. The static drop of the top grid is not analysed yet.
+connected. The first complete run measured a static drop of 3.24% (VDD)
+and 2.77% (VSS) at the slices against the top grid's 1.5%.
 
 7.7 Synthesis and scan
 ----------------------
@@ -665,4 +666,35 @@ round-robin select back to ``u_slice0/fetch_ready``, within one cycle. The
 stages took about 40 s for synthesis, 20 s each for floorplan and scan, 2 min
 each for the grid and global placement and 50 s for placement. Clock tree,
 routing, the grid's static drop and flat timing across both levels are not
-run at the top yet.
+run at the top at that point.
+
+7.9 Clock tree and routing
+--------------------------
+
+The top's tree drives the spine's registers and, through a trunk of its own
+with delay stages, the four slice clock pins, so that each slice's earliest
+registers meet the spine's mean arrival. Global placement is kept out of the
+channels between the north and south slices by soft blockages. Hold is
+repaired after global routing on placement parasitics to a margin of 9 ps,
+and the design is routed globally again afterwards. Detailed routing on M2
+to M7 stops after 24 passes. The results of the first complete run (flow
+commit ``9cc5b67``, 8 threads) are listed below.
+
+.. table:: Top from the clock tree to the final database
+
+   =================================  ==============================================
+   Figure                             Value
+   =================================  ==============================================
+   Hold delay cells                   620 after the tree, 1,264 after global routing
+   Global-route overflow              0
+   Detailed route                     10 passes, 1 h 03 min, no violation left
+   Standard cells                     23,065 (3,587.8 um2, 23.4% of the core less the slices)
+   Wire                               362,800 um, 244,592 vias
+   Setup and hold at sign-off         +7.3 ps and +4.3 ps
+   Flop latency at SS and FF          330 to 421 ps and 207 to 275 ps
+   Scan shift (make scan-shift)       40 of 40 chains traced and flushed, 2,380 cycles
+   =================================  ==============================================
+
+The top's sign-off run is open on rtl, static IR drop, DRC, clock slew and
+slew. Its causes are given in the run record "Top, first complete run" and
+in ``signoff/pending``.

@@ -26,11 +26,15 @@ means that the stage did not produce the figure.
    2026-12-20  slice       low density      544fb6c   clock tree     -5.53     -28.07       +6.01     -         -      3,853         slice routing, second pass
    2026-12-20  slice       second pass      35ae504   global route   -14.80    -21.41       +6.02     0         -      3,835         slice routing, second pass
    2026-12-21  slice       second pass      d545541   final          -17.37    -30.79       +4.00     0         0      3,835         slice routing, second pass
+   2026-12-21  slice       ECO trial        b1f378f   final          -0.13     -0.13        -14.36    -         18     not kept      slice ECO
+   2026-12-21  top         first complete   9cc5b67   global route   -2.06     -2.06        -10.49    0         -      3,588         top, first complete run
+   2026-12-21  top         first complete   9cc5b67   final          +7.30     0            +4.28     0         11949  3,588         top, first complete run
    ==========  ==========  ===============  ========  =============  ========  ===========  ========  ========  =====  ============  ===============================
 
 The records in this folder are "Slice size and the miss-table entries",
 "Slice timing at placement", "Slice routing", "Slice routing, second
-pass", "Slice sign-off, first run" and "Top routing". The implementation
+pass", "Slice sign-off, first run", "Slice ECO on the routed database",
+"Top routing" and "Top, first complete run". The implementation
 chapter gives the figures of the latest placements. ``signoff.csv`` holds the
 main figures of the slice's whole sign-off run, written by ``signoff run
 signoff/cauca_slice.toml --record`` at flow commit ``7480bf4``, against which

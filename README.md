@@ -11,16 +11,19 @@ that is missing in the DRAM cache is answered from the staged copy as soon as
 its line arrives from flash, at 64 GB/s over four response lanes.
 
 ![Routed slice, signal wires by layer](doc/images/cauca_slice_route.png)
+![Routed top, signal wires by layer](doc/images/cauca_mshr_route.png)
 
-**Status: not signed off.** The first full pass has taken the slice from its
-frozen RTL to a routed database with no violation left by the router, a GDS
-and a whole sign-off run in both modes, whose verdict is open on slack (17.4
-ps on two endpoints), clocks (clock slew and port skew at a few registers)
-and electrical (two slews and seven port buffers); every other check passes
-(run records "Slice routing, second pass" and "Slice sign-off, first run").
-The top was routed on the spine from before its last change, and its detailed
-routing had one violation left when the pass ended, so the top has no routed
-database, GDS or sign-off run yet (run record "Top routing"). Every open item
+**Status: not signed off.** The first full pass has taken both levels from
+the frozen RTL to routed databases with no violation left by the router,
+GDS files and whole sign-off runs in both modes. The slice's verdict is open
+on slack (17.4 ps on two endpoints), clocks (clock slew and port skew at a
+few registers) and electrical (two slews and seven port buffers). The top
+meets setup and hold at sign-off (+7.3 ps and +4.3 ps) and is open on rtl
+(register correspondence lost where synthesis merged a register into a FIFO
+read port), static IR drop (3.24% against 1.5%), DRC (V6 spacing in the
+spine's via stacks), clock slew on one leaf and slews on long spine wires
+(run records "Slice sign-off, first run" and "Top, first complete run").
+Flat timing across both levels has run on the final data. Every open item
 is listed in `signoff/pending` with its figure.
 
 **RTL freeze.** The RTL is frozen at commit `67b759e`. The slice RTL has not
@@ -31,8 +34,8 @@ for: the fetch merge had answered each slice's `fetch_valid` with
 `fetch_ready` in the same cycle (setup missed by 138.7 ps at SS in flat timing
 on global-route parasitics, and by 169.3 ps at the top's global route), and
 logic stood between the spine's registers and the slices' `req_*` inputs and
-`install_*` outputs (design review, findings F1 to F4). The top is
-implemented again on the frozen RTL.
+`install_*` outputs (design review, findings F1 to F4). The top was
+implemented on the frozen RTL.
 
 ## Targets and results
 
@@ -43,23 +46,23 @@ run yet.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | routed slice, extracted: WNS -17.4 ps on 2 endpoints, TNS -30.8 ps, hold +5.0 ps; top at placement: WNS +24.8 ps | slice sign-off run, `7480bf4`; top placement `2d95488` |
-| Uncertainty | 30 ps setup, 8 ps hold | in both SDCs, checked by sign-off | slice sign-off run |
-| SLVT share | at most 32% of cells | slice 1.4% of logic cells | `make layout-metrics`, routed slice |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | slice, extracted: WNS -17.4 ps on 2 endpoints, TNS -30.8 ps, hold +5.0 ps; top with slice views: WNS +7.3 ps, hold +4.3 ps | slice sign-off run, `7480bf4`; top sign-off run, `9cc5b67` |
+| Uncertainty | 30 ps setup, 8 ps hold | in both SDCs, checked by sign-off | both sign-off runs |
+| SLVT share | at most 32% of cells | slice 1.4%, top 0.6% of logic cells | `make layout-metrics`, both final databases |
 | Slice size | about 26,000 cells | 24,744 synthesized, 26,366 routed, with `MISS_ENTRIES` = 16 | slice sign-off run |
-| Spine size | about 14,000 cells | 18,305 synthesized after the registered slice boundary (16,582 before), 17,134 placed before | `make synth LEVEL=cauca_mshr` at `954feb8`; top placement `2d95488` |
+| Spine size | about 14,000 cells | 18,305 synthesized after the registered slice boundary (16,582 before), 23,065 routed with 1,102 port buffers and 1,884 hold delay cells | top sign-off run, `9cc5b67` |
 | Partition utilization | 56% | 55.8% at the frozen outline as sized; 64.5% routed, after about 1,000 hold delay cells | slice floorplan and final |
 | Slice outline | about 1.6:1 | 87.480 x 138.780 um die, 1.59:1, frozen | plan, section 4.3 |
-| Channels between partitions | at most 10 um | 7.56 um north to south | top floorplan `2d95488` |
-| Static IR drop | 3% per rail, 1.5% per level | slice 1.05% (VDD) and 1.01% (VSS), 7.3 mV, fed at its M6 pins | slice sign-off run |
-| Slice power | as estimated | 41.8 mW at TT on the `workload` run, 37.9 mW of it in the SRAMs | slice sign-off run |
+| Channels between partitions | at most 10 um | 8.10 um | `make layout-metrics LEVEL=cauca_mshr` |
+| Static IR drop | 3% per rail, 1.5% per level | slice 1.05% (VDD) and 1.01% (VSS) at its M6 pins; top grid 3.24% (VDD) and 2.77% (VSS) at the slices, fed over the M9 pins | both sign-off runs |
+| Power | as estimated | slice 41.8 mW, top 172.3 mW at TT on the `workload` run | both sign-off runs |
 | Staged-line read to first beat | at most 6 cycles | 5 | slice bench `latency` |
 | Last fill beat to first waiter beat | at most 6 cycles | 5 | slice bench `latency` |
 | Line rate | 64 GB/s over four lanes | 64 GB/s (16 GB/s per slice) | top and slice bench `workload` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage`, both levels |
-| Scan chains flushed | every chain | slice 8 of 8 on the final netlist | `make scan-shift LEVEL=cauca_slice` |
-| Port budgets | as the specification's | slice ports over budget in flat timing of the earlier spine (see RTL freeze) | `make flat-timing` on global-route data |
-| Flat timing across both levels | with extracted parasitics | on global-route parasitics and the earlier spine only: setup -138.7 ps at SS (fetch link) | `make flat-timing`, `441daf9` |
+| Scan chains flushed | every chain | slice 8 of 8, top 40 of 40 on the final netlists | `make scan-shift` at both levels |
+| Port budgets | as the specification's | top ports met at sign-off; slice ports in flat timing: 1,136 findings over 300 ps at func SS, the fill inputs up to 514 ps | top sign-off run; `make flat-timing`, `9cc5b67` |
+| Flat timing across both levels | with extracted parasitics | func SS setup -82.2 ps and FF hold -21.5 ps, all at the top's ports, whose reference moves with the slices' later flops (run record "Top, first complete run") | `make flat-timing`, `9cc5b67` |
 | Late change (poison per line) | ECO on the routed slice | open | |
 
 ## Running
