@@ -83,7 +83,7 @@ and the four-state reset check. Other targets:
 | `make views` | the slice's abstract LEF and one Liberty view per corner, for the top |
 | `make place LEVEL=cauca_mshr` | the same stages for the top, with the slice's views |
 | `make gds LEVEL=cauca_slice` | the slice through clock tree, global and detailed routing, the ECO stage, fill and GDS (about 2.5 h on 8 threads, two of them in detailed routing) |
-| `make gds LEVEL=cauca_mshr` | the same for the top, on the slice views of `VIEW_STAGE` (default `6_final`, the routed slice) and with the slice GDS merged; its detailed route stops after 24 passes |
+| `make gds LEVEL=cauca_mshr` | the same for the top, on the slice views of `VIEW_STAGE` (default `6_final`, the routed slice) and with the slice GDS merged (about 1.5 h on 8 threads, one of them in detailed routing); its detailed route stops after 24 passes |
 | `make flat-timing` | setup, hold and slice port budgets of the top with the four slice netlists and both SPEFs, SS and FF, both modes |
 | `make layout-metrics LEVEL=...` | utilization, outline, channels, SLVT share, clock latency and skew of a final database |
 | `make scan-shift LEVEL=...` | every scan chain traced in the netlist and flushed in Verilator |
