@@ -121,6 +121,19 @@ lane 1's gated branch, which spans 134 um. The slews at SS are on long
 spine wires driven by small cells, because the repair after global routing
 left no margin for the longer routed wires.
 
+A second whole run with the open items brought up to date and ``--record``
+(``signoff run signoff/cauca_mshr.toml -j 6 --record``) ended:
+
+::
+
+   SIGNOFF FAIL cauca_mshr (not signed off): 23 passed; failed: record; open: rtl, ir, drc, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+The record check failed only on its own open-item row, which was then
+removed, since that run wrote the top's rows of ``runs/signoff.csv``. With
+it, the top's verdict is OPEN on rtl, ir, drc, clocks, electrical and levels.
+The levels item follows the slice, whose own run with ``--record`` ended
+OPEN on slack, clocks and electrical with 25 checks passed.
+
 Own checks
 ==========
 

@@ -36,6 +36,7 @@ The records in this folder are "Slice size and the miss-table entries",
 pass", "Slice sign-off, first run", "Slice ECO on the routed database",
 "Top routing" and "Top, first complete run". The implementation
 chapter gives the figures of the latest placements. ``signoff.csv`` holds the
-main figures of the slice's whole sign-off run, written by ``signoff run
-signoff/cauca_slice.toml --record`` at flow commit ``7480bf4``, against which
-later runs are compared.
+main figures of both levels' whole sign-off runs, written by ``signoff run
+signoff/cauca_slice.toml --record`` (slice database of flow commit
+``7480bf4``) and ``signoff run signoff/cauca_mshr.toml --record`` (top
+database of flow commit ``9cc5b67``), against which later runs are compared.
