@@ -169,9 +169,15 @@ clock and some install outputs leave 334 to 459 ps late, against 300 ps.
 Next run
 ========
 
-A second top run on branch flow commits ``4e9a3f5``, ``49393b7`` and
-``18d5694`` splits clock wires at 60 um after the tree, keeps a 20% slew
-margin in the repair after global routing, halves the M7 strap pitch,
-gives the M2 to M7 via stacks the M6 to M7 cut pitch, and repairs hold on
-placement parasitics to 15 ps. Its results are recorded separately once it
-has ended.
+A second top run on branch flow commits ``4e9a3f5``, ``49393b7``,
+``18d5694`` and ``74311a3`` splits clock wires at 60 um after the tree,
+keeps a 20% slew margin in the repair after global routing, halves the M7
+strap pitch, gives the M2 to M7 via stacks the M6 to M7 cut pitch, repairs
+hold on placement parasitics to 15 ps, and keeps memory read registers at
+synthesis (``synth -nordff``). That last change was tried on a floorplan
+netlist with ``signoff run --only rtl``, which passed 6 of 6 items in 40 s.
+The half-pitch M7 widened the spine from 48.762 to 52.866 um, because the
+north pins keep clear of the straps. At global route that run read setup
+-40.0 ps on three endpoints, where delay cells of the 15 ps hold repair sit
+on a path from ``u_request_split.g_skid[0].slice[0]_reg`` to
+``slice_req_data[250]_reg``, and hold +3.3 ps.
