@@ -47,15 +47,15 @@ run yet.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | slice, extracted: WNS -17.4 ps on 2 endpoints, TNS -30.8 ps, hold +5.0 ps; top with slice views: WNS +7.3 ps, hold +4.3 ps | slice sign-off run, `7480bf4`; top sign-off run, `9cc5b67` |
-| Uncertainty | 30 ps setup, 8 ps hold | in both SDCs, checked by sign-off | both sign-off runs |
-| SLVT share | at most 32% of cells | slice 1.4%, top 0.6% of logic cells | `make layout-metrics`, both final databases |
-| Slice size | about 26,000 cells | 24,744 synthesized, 26,366 routed, with `MISS_ENTRIES` = 16 | slice sign-off run |
+| Uncertainty | 30 ps setup, 8 ps hold | in both SDCs, checked by sign-off | slice sign-off run, `7480bf4`; top sign-off run, `9cc5b67` |
+| SLVT share | at most 32% of cells | slice 1.4%, top 0.6% of logic cells | `make layout-metrics`, slice `7480bf4`, top `9cc5b67` |
+| Slice size | about 26,000 cells | 24,744 synthesized, 26,366 routed, with `MISS_ENTRIES` = 16 | slice sign-off run, `7480bf4` |
 | Spine size | about 14,000 cells | 18,305 synthesized after the registered slice boundary (16,582 before), 23,065 routed with 1,102 port buffers and 1,884 hold delay cells | top sign-off run, `9cc5b67` |
-| Partition utilization | 56% | 55.8% at the frozen outline as sized; 64.5% routed, after about 1,000 hold delay cells | slice floorplan and final |
+| Partition utilization | 56% | 55.8% at the frozen outline as sized; 64.5% routed, after about 1,000 hold delay cells | slice floorplan and final, `7480bf4` |
 | Slice outline | about 1.6:1 | 87.480 x 138.780 um die, 1.59:1, frozen | plan, section 4.3 |
-| Channels between partitions | at most 10 um | 8.10 um | `make layout-metrics LEVEL=cauca_mshr` |
-| Static IR drop | 3% per rail, 1.5% per level | slice 1.05% (VDD) and 1.01% (VSS) at its M6 pins; top grid 3.24% (VDD) and 2.77% (VSS) at the slices, fed over the M9 pins | both sign-off runs |
-| Power | as estimated | slice 41.8 mW, top 172.3 mW at TT on the `workload` run | both sign-off runs |
+| Channels between partitions | at most 10 um | 8.10 um | `make layout-metrics LEVEL=cauca_mshr`, `9cc5b67` |
+| Static IR drop | 3% per rail, 1.5% per level | slice 1.05% (VDD) and 1.01% (VSS) at its M6 pins; top grid 3.24% (VDD) and 2.77% (VSS) at the slices, fed over the M9 pins | slice sign-off run, `7480bf4`; top sign-off run, `9cc5b67` |
+| Power | as estimated | slice 41.8 mW, top 172.3 mW at TT on the `workload` run | slice sign-off run, `7480bf4`; top sign-off run, `9cc5b67` |
 | Staged-line read to first beat | at most 6 cycles | 5 | slice bench `latency` |
 | Last fill beat to first waiter beat | at most 6 cycles | 5 | slice bench `latency` |
 | Line rate | 64 GB/s over four lanes | 64 GB/s (16 GB/s per slice) | top and slice bench `workload` |
