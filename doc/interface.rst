@@ -189,7 +189,8 @@ following is guaranteed on one lane:
 
 A line with ``rsp_err`` high has ``rsp_err`` high on all four beats and
 ``rsp_data`` zero. It answers a bad request (section 3.1), or a read of an
-aborted page (section 6.4).
+aborted page (section 6.4). With the line poison change it also answers
+every read of a poisoned line (section 11.2).
 
 4.4 Latency and throughput
 --------------------------
@@ -238,6 +239,9 @@ of another.
 
 5.3 Fill errors and page abort
 ------------------------------
+
+This section and section 6.4 describe the frozen design. With the line
+poison change, section 11 replaces them.
 
 A beat with ``fill_err`` high aborts its page. From the compare after that
 beat, every request to the page is answered with an error line, and every
@@ -414,3 +418,134 @@ is open and each chain shifts one bit a cycle from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 7 of the top hold the spine's registers, and
 chains ``8 + 8s`` to ``15 + 8s`` are those of slice ``s``. Shift runs at up to
 100 MHz.
+
+11. Variant with the line poison change
+=======================================
+
+11.1 Poisoned lines
+-------------------
+
+With the line poison change, a fill beat with ``fill_err`` no longer aborts
+its page. It poisons the line that it carries, which is line
+``(first_line + n/4) mod 64`` for beat ``n`` of the page (section 5.2). The
+beat is accepted like any other, and the rest of the page is staged, served
+and installed normally. Sections 1 to 10 hold for this variant except where
+this section replaces them. Ports, widths and budgets do not change, and the
+frozen design stays specified by sections 1 to 10 alone.
+
+A line is poisoned when at least one of its four beats carries ``fill_err``,
+whichever beat it is. Further errored beats of a poisoned line change
+nothing, and every errored line of a page is poisoned on its own. A line
+turns valid with its fourth beat, poisoned or not, and it is never valid
+without its poison. The poison applies to one fetch of one page only.
+
+The differences from the frozen design are listed below.
+
+.. table:: Changes of the line poison variant
+
+   ================================  ===============================  ===========================================
+   Item                              Frozen design                    With the line poison change
+   ================================  ===============================  ===========================================
+   beat with ``fill_err``            aborts the page (5.3)            poisons its line
+   later beats of that page          accepted and dropped             accepted and staged
+   ``fill_ready``, slot taken        section 5.2                      section 5.2, unchanged
+   read of a good line of the page   data or error line (5.3)         data
+   read of an errored line           error line                       error line, every path (11.2)
+   install of the page               never                            installed, poisoned lines marked (11.4)
+   entry and slot release            section 6.4                      sections 6.2 and 6.3 (11.5)
+   event 6 and ``STATUS``            first errored beat of a page     every errored beat (11.6)
+   ================================  ===============================  ===========================================
+
+11.2 Reads of a poisoned line
+-----------------------------
+
+Every read of a poisoned line is answered with an error line as section 4.3
+defines it: ``rsp_err`` high on all four beats, ``rsp_data`` zero, the
+request's tag on every beat and ``rsp_last`` on beat 3. This holds on every
+path of section 3.3. A miss whose own line is poisoned, every waiter merged
+on the line and every staged-line read of it, including a read passed in an
+install window, get an error line. The moment at which the request is
+accepted relative to the errored beat does not change the answer. Reads of
+the page's other lines are answered with their data, whenever they are
+accepted.
+
+The cases in which a request meets an errored beat are listed below for a
+request to line ``L`` of page ``P`` that matches the page.
+
+.. table:: Requests against an errored beat
+
+   =============================================================  ====================================================
+   Case                                                           Answer
+   =============================================================  ====================================================
+   error on the first, a middle or the last beat of ``L``         error line for every read of ``L``
+   request to ``L`` accepted before the errored beat              error line, replayed once ``L`` is valid
+   request to ``L`` accepted in the cycle of the errored beat     error line
+   request to ``L`` accepted after the errored beat               error line
+   request to ``L`` accepted after ``L`` turned valid             error line, as a staged-line read
+   request to another line ``K`` in any of these cycles           data of ``K``, or an error line if ``K`` is poisoned
+   staged-line read of ``K`` in the cycle of the errored beat     data of ``K``
+   waiters of other lines of ``P``                                data, replayed as ``K`` turns valid
+   error on beat 0 of the page (the miss's own line)              error line for the miss and its line's waiters
+   two or more errored lines in ``P``                             error line for every read of each, data for the rest
+   =============================================================  ====================================================
+
+11.3 Order, latency and throughput
+----------------------------------
+
+An error line for a poisoned line takes the place in the order of section 4.2
+of the read that it answers. The waiters of a page are replayed in fill
+order, those of a poisoned line when its fourth beat is accepted and in their
+acceptance order, exactly as for a good line. Staged-line reads of poisoned
+and good lines are answered in acceptance order. The latencies of section 4.4
+hold for poisoned lines. A poisoned line takes four beats of the lane like
+any other line, so the rate of section 4.4, 64 GB/s for the four lanes, holds
+with poisoned lines among the reads.
+
+11.4 Install
+------------
+
+Once all 256 beats of a page are accepted, with or without errored beats,
+the slice installs it as section 6.1 describes. ``install_poison`` is high on
+all four beats of every poisoned line and low on every beat of every other
+line. ``install_addr`` follows section 6.1 on every beat. ``install_data`` is
+free on a beat with ``install_poison`` high and carries the fill beat on
+every other beat. A page with several poisoned lines, or with all 64, is
+installed in the same way. The top passes each slice's ``install_poison``
+with its beat on the east link, and each slice's ``rsp_err`` with its beat on
+the slice's lane.
+
+11.5 Release and reuse of a slot
+--------------------------------
+
+No page is aborted, so section 6.4 does not apply. Every page stops matching
+at its ``install_done`` as section 6.2 states, and its entry and slot are
+freed as section 6.3 states. An error line answering a poisoned line counts
+as a read that matched the page until its fourth beat is sent.
+
+A page slot that is taken by the next page carries no poison from the page
+before it. A line of the new page is poisoned only by an errored beat of the
+new page's own fill. This also holds when the same page is fetched again
+after its install, because the new fetch is a new fill.
+
+11.6 Events and status
+----------------------
+
+Event 6 (``evt_abort``, counter ``0x10 + 8s + 6``) is counted once for every
+fill beat with ``fill_err`` that the slice accepts, so two errored beats of
+one line count twice. Bit ``k`` of ``STATUS`` is set by that event and
+means that slice ``k`` accepted an errored fill beat since the bit was
+cleared. Event 4 counts the error lines of poisoned lines as any other error
+line. Events 1 to 3 classify requests to a poisoned line as requests to any
+other line.
+
+11.7 Reset
+----------
+
+A reset discards every poisoned line with the rest of the staged pages
+(section 8). After a reset no line is poisoned. A request accepted in the
+first cycle after the reset ends is a miss, and its line is poisoned only by
+an errored beat of the fill of its own fetch, even where that fill lands in a
+slot that held poisoned lines before the reset. A reset in the middle of a
+page's fill is handled as section 8 requires, so no line of that page is
+answered or installed afterwards. The same holds for the slice's own
+``rst_n`` (section 9).

@@ -221,3 +221,16 @@ page is served and installed normally. It is made as an ECO on the routed
 slice, with outline, pins and macros unchanged, in all four instances. The
 spine already carries each slice's ``install_poison`` and ``rsp_err`` through
 its merges, so the top needs no change.
+
+With the line poison change, a beat with ``fill_err`` poisons only the line
+that it carries, and the fill, the slot and ``fill_ready`` behave as for a
+good page. A line turns valid with its fourth beat whether or not it is
+poisoned, so no read can see the line valid without its poison. Every read
+of a poisoned line, replayed waiter or staged-line read, is answered with
+``rsp_err`` on all four beats and zero data, in the place and within the
+latency of a good line. The page is installed with ``install_poison`` on the
+four beats of each poisoned line, and its entry and slot are released as for
+any installed page. The poison bits of a slot apply to one fill only, so a
+page that takes the slot next, and every page after a reset, starts with no
+poisoned line. The outcome of every case in which a request meets an errored
+beat is given in the interface document, section 11.
