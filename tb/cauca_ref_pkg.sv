@@ -5,6 +5,17 @@ package cauca_ref_pkg;
   import cauca_pkg::*;
 
   // ---------------------------------------------------------------------------
+  // Design variant
+  // ---------------------------------------------------------------------------
+  // CAUCA_LINE_POISON selects the line poison change (interface section 11),
+  // in which an errored fill beat poisons its line instead of the page.
+`ifdef CAUCA_LINE_POISON
+  localparam bit LINE_POISON = 1'b1;
+`else
+  localparam bit LINE_POISON = 1'b0;
+`endif
+
+  // ---------------------------------------------------------------------------
   // Bench-wide state
   // ---------------------------------------------------------------------------
   longint      now;
@@ -87,6 +98,7 @@ package cauca_ref_pkg;
     int          beats;
     longint      fill_start;
     longint      line_valid [64];
+    longint      poison_cycle [64];
     longint      abort_cycle;
     longint      fill_end;
     longint      release_cycle;
@@ -114,6 +126,8 @@ package cauca_ref_pkg;
       this.last_staged_id = -1;
       foreach (line_valid[i])
         line_valid[i] = -1;
+      foreach (poison_cycle[i])
+        poison_cycle[i] = -1;
     endfunction
 
     function automatic bit aborted();
@@ -122,6 +136,19 @@ package cauca_ref_pkg;
 
     function automatic int rank(int line);
       return (line - first_line + 64) % 64;
+    endfunction
+
+    function automatic bit poisoned(int line);
+      return poison_cycle[line] >= 0;
+    endfunction
+
+    function automatic int poisoned_lines();
+      int count;
+      count = 0;
+      foreach (poison_cycle[i])
+        if (poison_cycle[i] >= 0)
+          count++;
+      return count;
     endfunction
   endclass
 
@@ -424,7 +451,18 @@ package cauca_ref_pkg;
         fail($sformatf("%s: beat 2 of page %07h accepted with %0d other pages staged", name, epoch.page,
                        slots.size() - 1));
 
-      if (error && !epoch.aborted()) begin
+      // Line poison: the beat poisons its own line, and every errored beat
+      // counts as event 6
+      if (LINE_POISON && error) begin
+        if (verbose && !epoch.poisoned(line))
+          note($sformatf("%s: page %07h line %0d poisoned at beat %0d", name, epoch.page, line, beat_number));
+        if (!epoch.poisoned(line))
+          epoch.poison_cycle[line] = now;
+        expected[EVENT_ABORT]++;
+        abort_count++;
+      end
+
+      if (!LINE_POISON && error && !epoch.aborted()) begin
         if (verbose)
           note($sformatf("%s: page %07h aborted at beat %0d", name, epoch.page, beat_number));
         epoch.abort_cycle = now;
@@ -531,11 +569,18 @@ package cauca_ref_pkg;
       expected_data    = fill_beat(epoch.page, line, beat, epoch.fetch);
       if (address !== expected_address)
         fail($sformatf("%s: install address %09h, expected %09h", name, address, expected_address));
-      if (data !== expected_data)
-        fail($sformatf("%s: install data of page %07h line %0d beat %0d is %032h, expected %032h",
-                       name, epoch.page, line, beat, data, expected_data));
-      if (poison !== 1'b0)
-        fail($sformatf("%s: install_poison set on page %07h line %0d", name, epoch.page, line));
+      if (LINE_POISON && epoch.poisoned(line)) begin
+        // Data of a poisoned beat is free
+        if (poison !== 1'b1)
+          fail($sformatf("%s: install_poison is %b on beat %0d of poisoned line %0d of page %07h",
+                         name, poison, beat, line, epoch.page));
+      end else begin
+        if (data !== expected_data)
+          fail($sformatf("%s: install data of page %07h line %0d beat %0d is %032h, expected %032h",
+                         name, epoch.page, line, beat, data, expected_data));
+        if (poison !== 1'b0)
+          fail($sformatf("%s: install_poison set on page %07h line %0d", name, epoch.page, line));
+      end
 
       epoch.install_beats++;
       if (epoch.install_beats == BEATS_PER_PAGE) begin
@@ -575,10 +620,22 @@ package cauca_ref_pkg;
       return 1;
     endfunction
 
+    // Error from a poisoned line: the line must have turned valid before the
+    // first beat, and the poison then applies to every read of it
+    function automatic bit poison_allowed(ref_request request, ref_epoch epoch);
+      if (epoch == null || epoch.fetch < 0)
+        return 0;
+      if (epoch.line_valid[request.line] < 0 || epoch.line_valid[request.line] >= now)
+        return 0;
+      return epoch.poisoned(request.line);
+    endfunction
+
     function automatic bit data_allowed(ref_request request, ref_epoch epoch);
       if (epoch == null || epoch.fetch < 0)
         return 0;
       if (epoch.line_valid[request.line] < 0 || epoch.line_valid[request.line] >= now)
+        return 0;
+      if (LINE_POISON && epoch.poisoned(request.line))
         return 0;
       if (epoch.aborted() && request.accept_cycle >= epoch.abort_cycle + 2)
         return 0;
@@ -620,6 +677,41 @@ package cauca_ref_pkg;
     endfunction
 
     // -------------------------------------------------------------------------
+    // Order of the lines answered from an epoch
+    // -------------------------------------------------------------------------
+    function automatic void check_order(ref_request request, ref_epoch epoch);
+      int rank;
+
+      // Staged-line reads in acceptance order. At the top, a read that
+      // may have been passed in an install window can overtake older
+      // requests, so it does not advance the order. Nothing younger
+      // overtakes it, and reads of one page keep their order.
+      if (definitely_staged(request)) begin
+        if (request.id < last_staged_id)
+          fail($sformatf("%s: staged-line read %0d answered after a later one (%0d)", name, request.id, last_staged_id));
+        if (!window_pass(request))
+          last_staged_id = request.id;
+        if (epoch != null) begin
+          if (request.id < epoch.last_staged_id)
+            fail($sformatf("%s: staged-line read %0d of page %07h answered after a later one of the page (%0d)",
+                           name, request.id, epoch.page, epoch.last_staged_id));
+          epoch.last_staged_id = request.id;
+        end
+      end
+
+      // Waiters of one page in fill order, one line in acceptance order
+      if (epoch != null && definitely_waiter(request, epoch)) begin
+        rank = epoch.rank(request.line);
+        if (rank < epoch.last_rank || (rank == epoch.last_rank && request.id < epoch.last_id))
+          fail($sformatf("%s: waiter of page %07h line %0d (id %0d) replayed after line %0d (id %0d)",
+                         name, epoch.page, request.line, request.id,
+                         (epoch.first_line + epoch.last_rank) % 64, epoch.last_id));
+        epoch.last_rank = rank;
+        epoch.last_id   = request.id;
+      end
+    endfunction
+
+    // -------------------------------------------------------------------------
     // Response beat sent
     // -------------------------------------------------------------------------
     function automatic void response(logic [BEAT_BITS-1:0] data, bit error, int unsigned tag, bit last);
@@ -627,7 +719,6 @@ package cauca_ref_pkg;
       ref_epoch     epoch;
       logic [127:0] expected_data;
       int unsigned  fetch;
-      int           rank;
 
       if (last !== (lane_beat == 3))
         fail($sformatf("%s: rsp_last is %0b on beat %0d of a line", name, last, lane_beat));
@@ -648,7 +739,18 @@ package cauca_ref_pkg;
 
           if (error) begin
             expected[EVENT_ERROR]++;
-            if (!request.bad && !error_allowed(request, request.held) && !error_allowed(request, request.next))
+            if (LINE_POISON && !request.bad) begin
+              // Error lines of a poisoned line keep the order of their reads
+              if (poison_allowed(request, request.held))
+                request.source = request.held;
+              else if (poison_allowed(request, request.next))
+                request.source = request.next;
+              else
+                fail($sformatf("%s: tag %04h (page %07h line %0d, accepted at %0d) answered with an error, its line is not poisoned",
+                               name, tag, request.page, request.line, request.accept_cycle));
+              if (request.source != null)
+                check_order(request, request.source);
+            end else if (!request.bad && !error_allowed(request, request.held) && !error_allowed(request, request.next))
               fail($sformatf("%s: tag %04h (page %07h line %0d, accepted at %0d) answered with an error",
                              name, tag, request.page, request.line, request.accept_cycle));
           end else begin
@@ -670,33 +772,7 @@ package cauca_ref_pkg;
                              name, tag, request.page, request.line, request.accept_cycle,
                              epoch.line_valid[request.line], epoch.abort_cycle));
 
-            // Staged-line reads in acceptance order. At the top, a read that
-            // may have been passed in an install window can overtake older
-            // requests, so it does not advance the order. Nothing younger
-            // overtakes it, and reads of one page keep their order.
-            if (definitely_staged(request)) begin
-              if (request.id < last_staged_id)
-                fail($sformatf("%s: staged-line read %0d answered after a later one (%0d)", name, request.id, last_staged_id));
-              if (!window_pass(request))
-                last_staged_id = request.id;
-              if (epoch != null) begin
-                if (request.id < epoch.last_staged_id)
-                  fail($sformatf("%s: staged-line read %0d of page %07h answered after a later one of the page (%0d)",
-                                 name, request.id, epoch.page, epoch.last_staged_id));
-                epoch.last_staged_id = request.id;
-              end
-            end
-
-            // Waiters of one page in fill order, one line in acceptance order
-            if (epoch != null && definitely_waiter(request, epoch)) begin
-              rank = epoch.rank(request.line);
-              if (rank < epoch.last_rank || (rank == epoch.last_rank && request.id < epoch.last_id))
-                fail($sformatf("%s: waiter of page %07h line %0d (id %0d) replayed after line %0d (id %0d)",
-                               name, epoch.page, request.line, request.id,
-                               (epoch.first_line + epoch.last_rank) % 64, epoch.last_id));
-              epoch.last_rank = rank;
-              epoch.last_id   = request.id;
-            end
+            check_order(request, epoch);
           end
         end
       end else if (lane_request != null) begin
