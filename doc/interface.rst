@@ -519,8 +519,9 @@ the slice's lane.
 
 No page is aborted, so section 6.4 does not apply. Every page stops matching
 at its ``install_done`` as section 6.2 states, and its entry and slot are
-freed as section 6.3 states. An error line answering a poisoned line counts
-as a read that matched the page until its fourth beat is sent.
+freed as section 6.3 states. A read of a poisoned line is answered with an
+error line even when its page has been released and its slot taken by the
+next page before the line is sent.
 
 A page slot that is taken by the next page carries no poison from the page
 before it. A line of the new page is poisoned only by an errored beat of the
