@@ -28,46 +28,110 @@ RTL_FILES         ?= $(RTL_$(LEVEL))
 export RTL_FILES
 
 SDC               := constraints/$(LEVEL).sdc
-SETTINGS          := flow/platform.tcl flow/$(LEVEL).tcl
-SESSION           := flow/open.tcl flow/checks.tcl $(SETTINGS)
+SESSION_SCRIPTS   := flow/open.tcl flow/checks.tcl flow/platform.tcl
 
 # ------------------------------------------------------------------------------
 # Stage inputs
 # ------------------------------------------------------------------------------
-# A stage reruns when the content of its inputs or the tool version changes.
-synth_inputs         := flow/synth.tcl $(SETTINGS) $(RTL_FILES)
-floorplan_inputs     := flow/floorplan.tcl $(SESSION) $(SDC) $(BUILD)/1_synth.v
-scan_inputs          := flow/scan_insert.tcl $(SESSION) $(BUILD)/2_1_floorplan.odb
-pdn_inputs           := flow/pdn.tcl $(SESSION) $(BUILD)/2_2_scan.odb
-global_place_inputs  := flow/global_place.tcl flow/scan_stitch.tcl $(SESSION) $(SDC) $(BUILD)/2_3_pdn.odb
-place_inputs         := flow/place.tcl $(SESSION) $(SDC) $(BUILD)/3_1_global_place.odb
-cts_inputs           := flow/cts.tcl $(SESSION) $(SDC) $(BUILD)/3_place.odb
-global_route_inputs  := flow/global_route.tcl $(SESSION) $(SDC) $(BUILD)/4_cts.odb
-route_inputs         := flow/route.tcl $(SESSION) $(BUILD)/5_1_global_route.odb
-eco_inputs           := flow/eco.tcl $(SESSION) $(SDC) $(BUILD)/5_2_route.odb
-final_inputs         := flow/final.tcl $(SESSION) $(SDC) $(BUILD)/5_3_eco.odb
+# A stage reruns when the tool version, the RTL list, the content of its
+# files, the settings sections that it reads or its environment changes.
+synth_inputs           := flow/synth.tcl flow/platform.tcl $(RTL_FILES)
+floorplan_inputs       := flow/floorplan.tcl $(SESSION_SCRIPTS) $(SDC) $(BUILD)/1_synth.v
+scan_inputs            := flow/scan_insert.tcl $(SESSION_SCRIPTS) $(BUILD)/2_1_floorplan.odb
+pdn_inputs             := flow/pdn.tcl $(SESSION_SCRIPTS) $(BUILD)/2_2_scan.odb
+global_place_inputs    := flow/global_place.tcl flow/scan_stitch.tcl $(SESSION_SCRIPTS) $(SDC) $(BUILD)/2_3_pdn.odb
+place_inputs           := flow/place.tcl $(SESSION_SCRIPTS) $(SDC) $(BUILD)/3_1_global_place.odb
+cts_inputs             := flow/cts.tcl $(SESSION_SCRIPTS) $(SDC) $(BUILD)/3_place.odb
+global_route_inputs    := flow/global_route.tcl $(SESSION_SCRIPTS) $(SDC) $(BUILD)/4_cts.odb
+route_inputs           := flow/route.tcl $(SESSION_SCRIPTS) $(BUILD)/5_1_global_route.odb
+eco_inputs             := flow/eco.tcl $(SESSION_SCRIPTS) $(SDC) $(BUILD)/5_2_route.odb
+final_inputs           := flow/final.tcl $(SESSION_SCRIPTS) $(SDC) $(BUILD)/5_3_eco.odb
 
-synth_tool           := $(YOSYS) -V
-openroad_tool        := $(OPENROAD) -version
+# Sections of flow/$(LEVEL).tcl that each stage reads, the top's own stage
+# scripts included. Beyond its own section, the floorplan reads synth_top
+# and the M6 and M7 straps that pins keep clear of, the top's clock tree
+# stage places port buffers (io_buffer), global routing and the ECO stage
+# repair hold (hold_margin), and report_cells reads slvt_share_max in place,
+# clock tree, global route and final.
+synth_settings         := Synthesis
+floorplan_settings     := Synthesis Floorplan Pins Taps Power_grid
+scan_settings          :=
+pdn_settings           := Power_grid
+global_place_settings  := Placement Scan
+place_settings         := Placement
+cts_settings           := Placement Clock_tree Pins
+global_route_settings  := Placement Clock_tree Global_route Routing
+route_settings         := Routing
+eco_settings           := Placement Clock_tree Routing
+final_settings         := Placement
 
+# Every OpenROAD stage reads the timing views through open.tcl, and with
+# them the files that they name (LEVEL_VIEWS, the slice views at the top).
+session_settings       := Timing_views_beyond_the_kit
+LEVEL_VIEWS            :=
+
+route_environment      := ROUTE_END_ITERATION
+
+# ------------------------------------------------------------------------------
+# Stamps
+# ------------------------------------------------------------------------------
+# A stamp lists the hash of every input of its stage and is rewritten only
+# when that list changes, so a stage runs after a change of content and
+# never for a date. The stamp recipes also run under make -n, which then
+# shows the command of a stage only where its own inputs changed, and
+# rewrites that stage's stamp.
 STAGES := synth floorplan scan pdn global_place place cts global_route route eco final
 
-$(STAGES:%=$(STAMP)/%.sha256): $(STAMP)/%.sha256: FORCE
-	@mkdir -p $(@D) $(LOG)
-	@{ $(if $(filter synth,$*),$(synth_tool),$(openroad_tool)); \
-	   echo "$(RTL_FILES)"; sha256sum $($*_inputs); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+synth_tool     := $(YOSYS) -V
+openroad_tool  := $(OPENROAD) -version
 
-$(STAMP)/floorplan.sha256:    $(BUILD)/1_synth.v
-$(STAMP)/scan.sha256:         $(BUILD)/2_1_floorplan.odb
-$(STAMP)/pdn.sha256:          $(BUILD)/2_2_scan.odb
-$(STAMP)/global_place.sha256: $(BUILD)/2_3_pdn.odb
-$(STAMP)/place.sha256:        $(BUILD)/3_1_global_place.odb
-$(STAMP)/cts.sha256:          $(BUILD)/3_place.odb
-$(STAMP)/global_route.sha256: $(BUILD)/4_cts.odb
-$(STAMP)/route.sha256:        $(BUILD)/5_1_global_route.odb
-$(STAMP)/eco.sha256:          $(BUILD)/5_2_route.odb
-$(STAMP)/final.sha256:        $(BUILD)/5_3_eco.odb
+stage_tool     = $(if $(filter synth,$1),$(synth_tool),$(openroad_tool))
+stage_sections = $($1_settings) $(if $(filter synth,$1),,$(session_settings))
+stage_views    = $(if $(filter synth,$1),,$(LEVEL_VIEWS))
+known_sections = $(sort $(foreach stage,$(STAGES),$($(stage)_settings)) $(session_settings))
+
+# Text of the named sections, comment lines left out. A ruled section that
+# no stage names stops the stamp, so that a new or renamed section is given
+# its place in the list above.
+section_text = awk -v want=' $2 ' -v known=' $(known_sections) ' \
+    '/^\# -+$$/ { ruled = !ruled; next } \
+     ruled { title = substr($$0, 3); gsub(/ /, "_", title); \
+             if (!index(known, " " title " ")) { print FILENAME ": no stage reads section " title > "/dev/stderr"; exit 1 } \
+             next } \
+     /^[ \t]*(\#|$$)/ { next } \
+     title == "" || index(want, " " title " ") { print }' $1
+
+# Stamps written before the stages hashed their own sections hold a single
+# hash over the stage's files and the whole settings file. Where that hash
+# still matches, the stage is up to date, and its stamp is rewritten as a
+# list that keeps the old date, so nothing reruns. Otherwise the stage
+# reruns, as after any change. The slice views of the later top stages and
+# ROUTE_END_ITERATION were not in that hash and are taken as they were when
+# the stage ran.
+earlier_inputs = $(patsubst flow/platform.tcl,flow/platform.tcl flow/$(LEVEL).tcl,$($1_inputs))
+earlier_stamp  = { $(call stage_tool,$1); echo "$(RTL_FILES)"; sha256sum $(call earlier_inputs,$1); } 2> /dev/null \
+                 | sha256sum | cmp -s - $@
+
+$(STAGES:%=$(STAMP)/%.sha256): $(STAMP)/%.sha256: FORCE
+	+@mkdir -p $(@D) $(LOG)
+	+@{ $(call stage_tool,$*) && echo "$(RTL_FILES)" && sha256sum $($*_inputs) $(call stage_views,$*) && \
+	    $(call section_text,flow/$(LEVEL).tcl,$(call stage_sections,$*)) \
+	        | sha256sum | sed 's|-$$|flow/$(LEVEL).tcl: $(strip $(call stage_sections,$*))|' && \
+	    $(foreach name,$($*_environment),echo "$(name)=$($(name))" &&) true; } > $@.new
+	+@if cmp -s $@.new $@; then rm $@.new; \
+	 elif $(call earlier_stamp,$*); then touch -r $@ $@.new && mv $@.new $@; \
+	 else mv $@.new $@; fi
+
+$(STAMP)/floorplan.sha256:    | $(BUILD)/1_synth.v
+$(STAMP)/scan.sha256:         | $(BUILD)/2_1_floorplan.odb
+$(STAMP)/pdn.sha256:          | $(BUILD)/2_2_scan.odb
+$(STAMP)/global_place.sha256: | $(BUILD)/2_3_pdn.odb
+$(STAMP)/place.sha256:        | $(BUILD)/3_1_global_place.odb
+$(STAMP)/cts.sha256:          | $(BUILD)/3_place.odb
+$(STAMP)/global_route.sha256: | $(BUILD)/4_cts.odb
+$(STAMP)/route.sha256:        | $(BUILD)/5_1_global_route.odb
+$(STAMP)/eco.sha256:          | $(BUILD)/5_2_route.odb
+$(STAMP)/final.sha256:        | $(BUILD)/5_3_eco.odb
 
 .PHONY: FORCE
 FORCE:

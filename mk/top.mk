@@ -20,10 +20,10 @@ VIEW_INPUTS    = flow/slice_views.tcl flow/platform.tcl constraints/cauca_slice.
 views: $(VIEW_FILES)
 
 $(VIEW_DIR)/views.sha256: FORCE
-	@test -n "$(VIEW_DB)" || { echo "Error: no placed slice database in build/cauca_slice"; exit 1; }
-	@mkdir -p $(@D)
-	@{ $(openroad_tool); echo "$(VIEW_DB)"; sha256sum $(VIEW_INPUTS); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	+@test -n "$(VIEW_DB)" || { echo "Error: no placed slice database in build/cauca_slice"; exit 1; }
+	+@mkdir -p $(@D)
+	+@{ $(openroad_tool); echo "$(VIEW_DB)"; sha256sum $(VIEW_INPUTS); } | sha256sum > $@.new
+	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(VIEW_DIR)/cauca_slice.lef: $(VIEW_DIR)/views.sha256
 	VIEW=lef VIEW_DB=$(VIEW_DB) $(RUN_OPENROAD) flow/slice_views.tcl 2>&1 \
@@ -43,8 +43,10 @@ floorplan_inputs += flow/top_floorplan.tcl $(VIEW_FILES)
 pdn_inputs       += flow/top_pdn.tcl
 cts_inputs       += flow/top_cts.tcl
 
-# The views are brought up to date with the slice database first.
+# The views are brought up to date with the slice database first. Every
+# later stage reads the ones that the settings name, through open.tcl.
 $(STAMP)/floorplan.sha256: $(VIEW_FILES)
+LEVEL_VIEWS := $(filter-out %_TT.lib,$(VIEW_FILES))
 
 # In the first top run one spacing violation stayed from the router's 11th
 # pass to its 27th, about three minutes a pass, so the top stops earlier and
