@@ -38,7 +38,7 @@ flat-timing:
 # ------------------------------------------------------------------------------
 # Each case must stop the check with its own message. The budget case times
 # one whole session, so it takes as long as a corner of flat-timing.
-FLAT_FAULTS := build/flat_timing/faults
+FLAT_FAULTS ?= build/flat_timing/faults
 
 flat-timing-faults:
 	@rm -rf $(FLAT_FAULTS) && mkdir -p $(FLAT_FAULTS)
@@ -67,6 +67,12 @@ flat-timing-faults:
 	    echo "flat timing read an SDC with a warning"; exit 1; fi
 	@grep -q '^Error: SDC: warnings 1, the first: .*no_such_port' $(FLAT_FAULTS)/sdc.log || { echo "SDC warning not reported"; exit 1; }
 	@echo "SDC warning: caught"
+	@if $(FLAT_INPUTS) FLAT_SDC=tests/cases/flat_timing_slice_reference.sdc FLAT_OUT=$(FLAT_FAULTS)/reference MODE=func CORNER=ss \
+	    $(STA_SESSION) scripts/flat_timing.tcl > $(FLAT_FAULTS)/reference.log 2>&1; then \
+	    echo "flat timing counted port delays from a slice register"; exit 1; fi
+	@grep -q '^Error: reference pin u_slice0/evt_miss_reg/CLK lies in a slice' $(FLAT_FAULTS)/reference.log \
+	    || { echo "slice reference pin not reported"; exit 1; }
+	@echo "reference pin in a slice: caught"
 	@mkdir -p $(FLAT_FAULTS)/record/func_ss
 	@cp tests/cases/flat_timing_bad_record.txt $(FLAT_FAULTS)/record/func_ss/results.txt
 	@if FLAT_OUT=$(FLAT_FAULTS)/record FLAT_SESSIONS=func_ss $(STA_SESSION) scripts/flat_timing_summary.tcl \

@@ -334,6 +334,29 @@ if {$mode eq "shift"} {
     set_case_analysis 0 $gate_enables
 }
 
+# The top's own runs see each slice as a block, and at_mean_arrival there
+# takes the mean over the spine's registers alone. The clock is cut at the
+# cells behind each slice's clk pin while the SDC is read, so that the port
+# delays here count from the same reference, and joined again after it.
+set slice_clock_loads {}
+foreach slice $slices {
+    set found 0
+    set iterator [[[get_pins $slice/clk] net] connected_pin_iterator]
+    while {[$iterator has_next]} {
+        set pin [$iterator next]
+        if {![get_property $pin is_hierarchical] && [string match $slice/* [get_full_name $pin]]
+            && [get_property $pin direction] eq "input"} {
+            lappend slice_clock_loads $pin
+            incr found
+        }
+    }
+    $iterator finish
+    if {!$found} {
+        fail "$slice/clk reaches no cell inside the slice"
+    }
+}
+set_disable_timing $slice_clock_loads
+
 # Clocks are propagated, and the port delays count from the mean clock
 # arrival at the registers, as after the tree in the flow. Any warning while
 # the SDC is read stops the run, since OpenSTA applies the rest of a file
@@ -362,6 +385,60 @@ if {[llength $clock] != 1} {
     fail "the SDC defines no clock clk"
 }
 set period [get_property $clock period]
+
+# Reference pin of the port delays
+# It must be a clock pin of a spine register, and no slice register may have
+# seen the clock while the SDC was read, or the reference has moved.
+write_sdc -no_timestamp $session/constraints.sdc
+set channel [open $session/constraints.sdc]
+set reference_pins {}
+foreach {words braced bare} [regexp -all -inline -- {-reference_pin \[get_pins (?:\{([^\}]+)\}|([^\s\]]+))\]} [read $channel]] {
+    lappend reference_pins "$braced$bare"
+}
+close $channel
+set reference_pins [lsort -unique $reference_pins]
+if {[llength $reference_pins] != 1} {
+    fail "the port delays count from [llength $reference_pins] reference pins ([join $reference_pins {, }]), not one"
+}
+set reference [lindex $reference_pins 0]
+if {[lindex [split $reference /] 0] in $slices} {
+    fail "reference pin $reference lies in a slice, not in the spine"
+}
+set register_clock_pins {}
+set slice_clocked {}
+foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    lappend register_clock_pins $name
+    if {[lindex [split $name /] 0] in $slices
+        && ([get_property $pin arrival_max_rise] ne "-INF" || [get_property $pin arrival_max_fall] ne "-INF")} {
+        lappend slice_clocked $name
+    }
+}
+if {$reference ni $register_clock_pins} {
+    fail "reference pin $reference is not a register clock pin"
+}
+if {[llength $slice_clocked]} {
+    fail "[llength $slice_clocked] slice register clock pins saw the clock while the SDC was read: [join [lrange $slice_clocked 0 4] {, }]"
+}
+if {[info commands mean_clock_arrival] eq ""} {
+    fail "the SDC does not read the sign-off clock arrival procedures"
+}
+set spine_mean [mean_clock_arrival clk]
+
+# OpenSTA keeps the cut pins among its endpoints once the cut is undone, and
+# counts their slack as violations. A path exception through them, set and
+# removed at once, makes it collect its endpoints again.
+unset_disable_timing $slice_clock_loads
+set_max_delay $period -through $slice_clock_loads
+unset_path_exceptions -through $slice_clock_loads
+set flat_mean [mean_clock_arrival clk]
+foreach pin [sta::endpoints] {
+    if {$pin in $slice_clock_loads} {
+        fail "[get_full_name $pin] is still an endpoint after the slices' clocks were joined again"
+    }
+}
+set reference_pin [get_pins $reference]
+set reference_arrival [expr {([get_property $reference_pin arrival_min_rise] + [get_property $reference_pin arrival_max_rise]) / 2.0}]
 
 # Every register must see its clock, or its paths go untimed
 set unclocked {}
@@ -713,6 +790,7 @@ foreach line $parasitics {
 puts $channel "period [format %.2f $period]"
 puts $channel "leaves $leaves"
 puts $channel "unannotated $unannotated"
+puts $channel "reference $reference arrival [format %.2f $reference_arrival] spine_mean [format %.2f $spine_mean] flat_mean [format %.2f $flat_mean]"
 foreach line $results {
     puts $channel $line
 }

@@ -69,6 +69,11 @@ foreach session $sessions {
                     set good 0
                 }
             }
+            reference {
+                set good [regexp {^reference (\S+) arrival (\S+) spine_mean (\S+) flat_mean (\S+)$} $line -> pin arrival spine flat]
+                set good [expr {$good && [number $arrival] && [number $spine] && [number $flat]}]
+                dict set record reference [list $pin $arrival $spine $flat]
+            }
             slice {
                 set good [regexp {^slice (u_slice\d) mean_clock (\S+) flops (\d+)$} $line -> name mean flops]
                 dict set record mean $name $mean
@@ -95,7 +100,7 @@ foreach session $sessions {
         }
     }
     close $channel
-    foreach key {commit period setup hold over_budget untimed seconds} {
+    foreach key {commit period reference setup hold over_budget untimed seconds} {
         if {![dict exists $record $key]} {
             lappend problems "$file: no $key line"
         }
@@ -130,6 +135,19 @@ if {$first ne ""} {
     }
     foreach entry [dict get $record parasitics] {
         line "Parasitics:  $entry"
+    }
+}
+line
+
+# Port delays count from the reference pin that the SDC chose, with the
+# spine's registers alone clocked, as in the top's own runs.
+line "Port delay reference, ps of clock arrival"
+line
+line [format "%-9s %-48s %8s %8s %8s" Session "Reference pin" Arrival "Spine" "All"]
+line [format "%-9s %-48s %8s %8s %8s" "" "" "" "mean" "flops"]
+dict for {session record} $data {
+    if {[dict exists $record reference]} {
+        line [format "%-9s %-48s %8s %8s %8s" $session {*}[dict get $record reference]]
     }
 }
 line
