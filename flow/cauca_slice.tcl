@@ -85,6 +85,7 @@ set place_pad          0
 set max_fanout         24
 set setup_margin       20
 set slvt_share_max     0.32
+set place_port_buffers 1
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -92,6 +93,30 @@ set slvt_share_max     0.32
 set cts_root_buffer    BUFx12f_ASAP7_75t_L
 set cts_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set hold_margin        6
+
+# Each clock gate is copied until no copy drives more than clock_gate_sinks
+# registers, and every copy sits at the centre of its registers and drives
+# them without a tree of its own. The builder's tree then reaches only the
+# gates, the free registers and, through their branch, the SRAMs. Sixteen
+# registers on an ICGx4 kept the clock slew at TT under 56 ps at the clock
+# tree stage, where 24 reached 65 ps.
+set clock_gate_cell    ICGx4_ASAP7_75t_L
+set clock_gate_sinks   16
+set cts_flags          {-dont_use_dummy_load -clk_nets clk}
+
+# A gate whose registers come early is delayed at its clock pin, one buffer
+# for each gate_step_delay (ps at SS) of its lead over the registers' mean.
+set gate_balance       1
+set gate_step_buffer   BUFx2_ASAP7_75t_L
+set gate_step_delay    16
+
+# The SRAMs' clock comes sram_clock_lead (ps at SS) ahead of the registers'
+# mean, through a buffer beside each macro. The branch delay and the wire
+# delay per um from the tap estimate each buffer's arrival.
+set sram_clock_buffer  BUFx4f_ASAP7_75t_L
+set sram_clock_lead    30
+set sram_branch_delay  25
+set sram_wire_delay    0.4
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -11,6 +11,13 @@ set_dont_use $dont_use
 # Repair and legalization
 # ------------------------------------------------------------------------------
 set_max_fanout $max_fanout [current_design]
+
+# Every slice port gets its own buffer at the pin, so that no port meets
+# logic directly and the port paths have one known driver and load.
+if {[info exists place_port_buffers] && $place_port_buffers} {
+    buffer_ports -inputs -outputs -buffer_cell $port_buffer
+}
+
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 1.0 $tie_low_pin
