@@ -157,18 +157,54 @@ mesh over the die.
 ====================
 
 ``clk`` enters at the middle of the pin edge. Every register behind an enable
-is clocked through the ASAP7 clock gate ``ICGx1`` in the RTL's wrapper (110 in
-the slice), whose test enable is ``scan_en``.
+is clocked through the ASAP7 clock gate in the RTL's wrapper (110 in the
+slice), whose test enable is ``scan_en``.
 
-The tree is built by OpenROAD's ``clock_tree_synthesis`` with a
-``BUFx12f`` root, ``BUFx4``, ``BUFx8`` and ``BUFx12f`` buffers and sink
-clustering. Its wire is estimated on M5 (19 ohm/um) instead of the kit's
-clock estimate of 51 ohm/um, and it is routed on M4 to M6. The builder puts
-the clock gates and the SRAMs on one tree and the plain flops on another, and
-it balances the gated branches against the free ones only roughly. The flop
-latencies at SS span 202 to 399 ps, a skew of 197 ps, which setup and hold
-repair absorb for now. Hold is repaired with a margin of 6 ps, which covers
-the 4 to 6 ps by which hold inside a block reads worse in flat timing.
+The tree is planned in three parts, each with its own latency target at SS,
+and built by ``flow/cts.tcl``. The figures below are from the clock tree
+stage on placement parasitics (flow commit ``c71ea09``, one corner a
+session) and are estimates until the routed run confirms them. All 4,349
+flops arrive within 218 to 279 ps at SS and 130 to 186 ps at FF.
+
+.. table:: Slice clock tree plan
+
+   ===============  ==========================================  ===============================
+   Branch           Structure                                   Target and figure at SS
+   ===============  ==========================================  ===============================
+   Free registers   573 flops on the builder's leaves (BUFx4,   mean of all flops; 222 to
+                    BUFx8, BUFx12f), root BUFx12f               267 ps, mean 235 ps
+   Gated registers  each gate copied until a copy drives at     gate delay ahead of the mean;
+                    most 16 flops; the copy (ICGx4) sits at     flops 218 to 279 ps, mean 244 ps
+                    the centre of its flops and drives them
+                    with no tree of its own (320 gates)
+   SRAM clock pins  one BUFx4f beside each macro, fed from the  30 ps ahead of the flops' mean;
+                    tap of the register tree whose arrival      194 to 223 ps, mean 208 ps
+                    meets the target
+   ===============  ==========================================  ===============================
+
+The RTL's 110 gates drive up to 165 flops each, spread over up to 87 um.
+With a tree under each gate the gate's own clock came 60 to 150 ps ahead of
+its flops, which the enable paths lost, and the builder's two trees (one for
+gates and SRAMs, one for free flops) left the flops spread from 257 to
+369 ps, with SRAMs hung on register leaves at up to 449 ps. The SRAMs then
+needed delay on their 600 input pins to meet the 50 ps hold of their view,
+and hold repair placed 1,089 delay cells. Copying the gates by place, with
+the builder given only the root net (``-clk_nets clk``, no dummy loads),
+leaves the gates' own branches short, so their flops arrive close to the
+free flops. A gate whose flops still come more than 8 ps early is delayed by
+a ``BUFx2`` at its clock pin for every 16 ps of lead (42 buffers). Hold
+repair then placed 359 delay cells, and setup after repair was +20.1 ps.
+
+The SRAMs are clocked early on purpose. Their read data has over 200 ps of
+slack to the response registers, their inputs need 50 ps of hold, and the
+walker's next-to-address loop starts and ends at the same macro, so it does
+not see the lead. The lead costs the bank address paths the same 30 ps of
+setup, which repair meets.
+
+The tree's wire is estimated on M5 (19 ohm/um) instead of the kit's clock
+estimate of 51 ohm/um, and it is routed on M4 to M6. Hold is repaired with
+a margin of 6 ps, which covers the 4 to 6 ps by which hold inside a block
+reads worse in flat timing.
 
 Synthesis maps every flop to ``DFFHQNx1``, ``x2`` or ``x3`` and never to
 ``DFFHQx4``, which has no scan twin. The scan stage rebuilds each one as the
