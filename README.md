@@ -117,5 +117,5 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, Python 3, and rumur for
 | `signoff/` | sign-off configurations, limits of the specification, open items |
 | `designs/` | design descriptions read by `signoff` |
 | `scripts/`, `tests/cases/` | own checks and their planted faults |
-| `doc/` | specification, interface, slice, spine, implementation, verification, models, design review |
+| `doc/` | specification, interface, slice, spine, implementation, integration notes, verification, models, design review |
 | `runs/` | run table and records |
