@@ -4,12 +4,16 @@ Cauca-MSHR design review
 
 The plan was reviewed before design work by reading concrete cases through
 it: area and pin counts against the floorplan, timing budgets, clock and
-power plans, and the design's own hazards. A second reading of the plan added
-four cases, and the two protocol models and the benches added more. Each
-finding below names the failing case, its severity, the fix taken, and the
-bench run or model that covers it. Bench runs are named as
-``slice:RUN`` or ``top:RUN`` after the verification document, and model
-switches as ``model:SWITCH`` after the protocol model document.
+power plans, and the design's own hazards. A second reading of the plan
+added four cases, and the two protocol models and the benches added more.
+Flat timing across both levels, the implementation runs of both levels,
+their sign-off runs and the mutant runs found the faults of sections 4 to 6.
+Each finding below names the failing case, its severity, the fix taken or
+the reason for none, and the bench run, model, run record or check that
+covers it. Bench runs are named as ``slice:RUN`` or ``top:RUN`` after the
+verification document, model switches as ``model:SWITCH`` after the protocol
+model document, and run records by their titles. A finding that no passing
+run covers yet says so, and section 8 collects them.
 
 1. Plan review
 ==============
@@ -43,21 +47,24 @@ The findings on the first plan are listed below.
          flash controller sending A's last 156 beats as            reset with the unit, and the neighbours drop
          the next page.                                            transfers in flight (interface, section 8).
    R7    After the late change a poisoned line escapes   Serious   Every read of a poisoned line returns           ``slice:fill_error`` for the
-         through a staged read, and a spine that ties              ``rsp_err``. The spine carries each slice's     frozen error path. Poison is
-         ``install_poison`` to 0 hides poisoned                    ``install_poison`` and ``rsp_err`` through its  tested with the late change.
+         through a staged read, and a spine that ties              ``rsp_err``. The spine carries each slice's     frozen error path. Poison
+         ``install_poison`` to 0 hides poisoned                    ``install_poison`` and ``rsp_err`` through its  tests pending (section 7)
          installs.                                                 merges.
    R8    A request in the first cycle after reset        Minor     Every top-level ready and every spine ready     ``top:reset``
          enters a spine queue whose slice is still in              toward a slice stays low until the last slice
          reset.                                                    has left reset.
-   R9    A 90 x 144 um slice cannot reach 56%            Serious   Outline derived from the measured cell area at  ``make check-floorplan``
-         utilization.                                              56% (implementation chapter).
-   R10   The 26,000-cell estimate is not tied to the     Serious   Cells counted at the first synthesis and        record of the first synthesis
-         storage.                                                  ``MISS_ENTRIES`` set from that count. The       in runs/
+   R9    A 90 x 144 um slice cannot reach 56%            Serious   Outline derived from the measured cell area at  ``make check-floorplan``,
+         utilization.                                              56%, 87.480 x 138.780 um at 55.8%               ``make layout-metrics``
+                                                                   (implementation chapter, section 1.1).          (routed utilization open, I12)
+   R10   The 26,000-cell estimate is not tied to the     Serious   Cells counted at the first synthesis and        run record "Slice size and the
+         storage.                                                  ``MISS_ENTRIES`` set from that count. The       miss-table entries"
                                                                    slice is never padded.
-   R11   The north pin field does not need a 60 um       Minor     Spine of about 45 um, from 735 pins on M5 and   top floorplan
-         spine.                                                    M7.
-   R12   167 install pins overfill a 10 um channel on    Minor     East pins on M4 and M6.                         top floorplan
-         M4 alone.
+   R11   The north pin field does not need a 60 um       Minor     Spine derived from 735 pins on M5 and M7 by     ``make layout-metrics
+         spine.                                                    the top floorplan stage, 48.762 um.             LEVEL=cauca_mshr``, flow
+                                                                                                                   ``9cc5b67``
+   R12   167 install pins overfill a 10 um channel on    Minor     East pins on M4 and M6, on every track of the   top floorplan stage, routed
+         M4 alone.                                                 channel.                                        with no violation at flow
+                                                                                                                   ``9cc5b67``
    ====  ==============================================  ========  ==============================================  ==============================
 
 2. Second reading of the plan
@@ -140,31 +147,279 @@ spine. The slice is unchanged.
    F1    ``u_slice0`` ``fetch_valid`` passes the         Serious   A holding register per slice with a             flat timing run,
          round-robin grant and returns as the same                 registered ready. The grant chooses among the   ``top:backpressure``,
          slice's ``fetch_ready`` to its fetch data                 holding registers, and the fill-route FIFO      ``top:table_full``,
-         register in one cycle. Setup misses by                    still records each slice as its fetch leaves    ``top:random``
-         138.7 ps, and ``fetch_valid`` takes 818.6 ps              the south port.
+         register in one cycle. Setup misses by                    still records each slice as its fetch leaves    ``top:random``, top sign-off
+         138.7 ps, and ``fetch_valid`` takes 818.6 ps              the south port.                                 of flow ``9cc5b67``
          outside the slice against 300 ps.
    F2    The slice's ``req_valid`` and ``req_data``      Serious   An output register per slice drives the pins    flat timing run,
          pass an inverter and an ``AO221`` after the               with a copy of the offered request, which       ``top:install_end``,
          spine's queue registers and arrive 542.7 ps               stays in its entry until taken. The slice's     ``top:table_full``,
-         after the clock against 300 ps.                           ``req_ready`` reaches the output valid and a    ``top:random``
-                                                                   transfer flop only, the entry is freed a cycle
+         after the clock against 300 ps.                           ``req_ready`` reaches the output valid and a    ``top:random``, top sign-off
+                                                                   transfer flop only, the entry is freed a cycle  of flow ``9cc5b67``
                                                                    later, and each slice link carries at most one
                                                                    request every two cycles.
    F3    The slice's ``install_*`` outputs take          Serious   A landing register takes every beat, the        flat timing run,
          622.5 ps outside the slice against 300 ps.                readies are flops, the beat count runs a cycle  ``top:install_end``,
          ``install_valid`` feeds the page arbiter, the             late from a transfer flop, and the port is      ``top:slots_wait``,
-         beat counter and the output stage's controls              given to the next slice in the cycle after a    ``top:random``
-         in the cycle it is sent.                                  page's last beat.
-   F4    Every ready toward a slice and each             Minor     Every spine output toward a slice is a flop.    flat timing run
-         ``fill_valid`` is a gate of flops, and                    The fill route has one valid flop per slice,
-         ``fill_ready`` reaches the fill skid and the              a spare register and a registered FIFO head,
+         beat counter and the output stage's controls              given to the next slice in the cycle after a    ``top:random``. Still over
+         in the cycle it is sent.                                  page's last beat.                               budget (I24)
+   F4    Every ready toward a slice and each             Minor     Every spine output toward a slice is a flop.    flat timing run.
+         ``fill_valid`` is a gate of flops, and                    The fill route has one valid flop per slice,    ``fill_ready`` still over
+         ``fill_ready`` reaches the fill skid and the              a spare register and a registered FIFO head,    budget (I24)
          fill-route FIFO in the same cycle. None of                so ``fill_ready`` reaches only three clock
          these was reported failing.                               gates and the spare register's flag.
    ====  ==============================================  ========  ==============================================  ==============================
 
-The flat timing run has not been repeated on the new spine, because it needs
-routed databases of both levels. The top benches, coverage, mutants and the
-four-state check were run on commit ``954feb8``. In its netlist from
-``make synth LEVEL=cauca_mshr``, every bit of every slice input is driven by
-a flop through the flop's output inverter, with at most one buffer more,
-where 261 bits passed a gate before.
+The top was implemented on the frozen RTL of commit ``67b759e``, which holds
+the new spine. Its sign-off run on the final database of top flow
+``9cc5b67`` meets setup and hold at SS and FF (+7.3 ps and +4.3 ps), and
+flat timing on the same data finds no setup miss on a spine path at func SS.
+The slice ports of the fill and install links still miss their budgets in
+flat timing, which finding I24 records.
+
+The top benches, coverage, mutants and the four-state check were run on
+commit ``954feb8``. In its netlist from ``make synth LEVEL=cauca_mshr``,
+every bit of every slice input is driven by a flop through the flop's output
+inverter, with at most one buffer more, where 261 bits passed a gate before.
+
+5. Findings of the implementation runs
+======================================
+
+The implementation runs of both levels, their sign-off runs and flat timing
+on final data found the faults below in the flow and the layout. None of
+them changed the RTL. Setup is at SS and hold at FF, and slack figures rest
+on the SRAMs' typical-only views, so they are estimates. "Open" means that
+the fault stands in ``signoff/pending`` and that no run has shown a fix yet.
+
+5.1 Slice
+---------
+
+The findings of the slice runs are listed below.
+
+.. table:: Findings of the slice runs
+
+   ====  ==============================================  ========  ==============================================  ==============================
+   Id    Failing case                                    Severity  Fix                                             Covered by
+   ====  ==============================================  ========  ==============================================  ==============================
+   I1    The first placements with ABC's default         Serious   Technology mapping for delay with the stock     run record "Slice timing at
+         mapping miss setup by 349.07 ps in the miss               script ``abc_speed.script``.                    placement", runs 1 and 2
+         table's count logic, which maps to long chains
+         of ``AO21`` cells.
+   I2    Placement repair strings the 4,347 ``SE``       Serious   A fanout limit of 24 during repair, and setup   run record "Slice timing at
+         loads of ``scan_en`` into a buffer chain about            repair at placement, which gave +1.86 ps at     placement", run 3
+         40 deep, and setup misses by 257.77 ps.                   flow ``7ea1c7c``.
+   I3    The first detailed route of the slice takes     Serious   Global-route adjustments per layer, 0.6 on M2,  run records "Slice routing"
+         about half an hour a pass and is stopped after            0.45 on M3 and 0.2 above.                       and "Slice routing, second
+         three passes with 1,864 violations.                                                                       pass", no violation in eight
+                                                                                                                   passes at flow ``35ae504``
+   I4    On the outline of the frozen netlist, global    Serious   M5 adjustment lowered to 0.15.                  run record "Slice routing,
+         routing overflows by 26 on M5 and 7 on M3 at                                                              second pass", no overflow at
+         the north end of the pin edge, where M5 is the                                                            flow ``35ae504``
+         only vertical layer above M3.
+   I5    A placement density of 0.65 spreads cells into  Minor     None needed. The density stays at 0.75.         run record "Slice routing,
+         the strip above the outer macro columns, and                                                              second pass"
+         global routing does not converge.
+   I6    The final database, written after extraction,   Serious   The ECO stage passes the routed database on     run record "Slice sign-off,
+         lacks the router's patches. DRC finds 5,845 M2            before extraction (flow ``7480bf4``).           first run", routing, DRC and
+         minimum-area and 11,134 V1 enclosure markers,                                                             LVS pass
+         and one M2 shape is missing from the GDS.
+   I7    Setup at SS misses by 17.4 ps on two endpoints  Serious   Clock gates copied by place, each copy driving  run record "Slice clock tree",
+         of the routed slice, ``pred_match`` to a                  its flops without a tree (flow ``c71ea09``).    clock tree stage only. Open,
+         waiter's clock-gate enable and ``queue_entry``            Setup is +20.1 ps after repair at the clock     no routed run yet
+         to ``old_head_rank[2]``. Each gate's own                  tree stage.
+         subtree brought its clock pin 60 to 150 ps
+         ahead of its flops.
+   I8    Clock slew at TT reaches 107 ps against 60 ps   Serious   The same tree, with each SRAM clocked through   run record "Slice clock tree",
+         on 9 pins, and port skew at SS 73.7 ps against            its own buffer 30 ps ahead of the flops' mean.  clock tree stage only. Open,
+         50 ps on 7 of 1,439 port registers. Two                   At the clock tree stage the clock slew is 55.8  no routed run yet
+         register leaves also drive five SRAM clock                ps and repair places 359 delay cells.
+         pins, which arrive at up to 449 ps, and hold
+         repair places 1,089 delay cells.
+   I9    Two pins exceed the 320 ps slew limit at SS     Serious   Every port is buffered in the placement stage   run record "Slice ECO on the
+         (``_29048_/A`` 337 ps, ``_29052_/A`` 330 ps),             (flow ``c71ea09``). None yet for the two        routed database" for the
+         and seven ports meet logic without a buffer.              slews.                                          ports. Open
+   I10   On a routed database the detailed router        Minor     Nets that the repair leaves alone are held as   run record "Slice ECO on the
+         routes every net again, about an hour for the             special nets with copies of their wires, so     routed database", 61 nets in
+         136 nets that the repair changed.                         only the changed nets are routed (flow          23 min
+                                                                   ``b1f378f``).
+   I11   The ECO stage's repair, judged on estimated     Serious   None yet. The repair is switched off, and the   run record "Slice ECO on the
+         parasitics of the nets it changes, reaches                stage passes the routed database on unchanged.  routed database". Open
+         setup -0.13 ps but breaks hold at nine SRAM
+         inputs by up to 14.36 ps at FF and leaves 18
+         corner-spacing markers on M2 and M3 beside
+         rerouted nets.
+   I12   The routed slice's utilization is 65.8% of the  Minor     The tree of flow ``c71ea09`` places 359 delay   run record "Slice clock tree".
+         core less macros, against the layout check's              cells where the first tree placed 1,089 at the  Open, no routed run yet
+         window of 50 to 62%, after about 1,000 hold               clock tree stage.
+         delay cells.
+   ====  ==============================================  ========  ==============================================  ==============================
+
+5.2 Top level
+-------------
+
+The findings of the top runs are listed below. The fixes named for the next
+top run are described in the run record "Top, first complete run", section
+Next run, and none of them has reached a final database yet.
+
+.. table:: Findings of the top runs
+
+   ====  ==============================================  ========  ==============================================  ==============================
+   Id    Failing case                                    Severity  Fix                                             Covered by
+   ====  ==============================================  ========  ==============================================  ==============================
+   I13   Global placement gathers the install merge in   Serious   Soft placement blockages over the channels      run record "Top, first
+         the east channel, and its wires back into the             between the north and south slices.             complete run", no overflow at
+         spine overflow the channel's mouth (27                                                                    flow ``9cc5b67``
+         overflows).
+   I14   Hold repair with global-route parasitics        Minor     Hold is repaired on placement parasitics to a   run record "Top, first
+         reroutes the nets of every delay cell, 250                margin of 9 ps, and the design is then routed   complete run"
+         cells in 55 minutes, and an incremental route             globally again.
+         after it crashes in detailed placement.
+   I15   One M3 spacing between a signal and a ``VSS``   Minor     The top's detailed route stops after 24 passes  run records "Top routing" and
+         via stack stays from the router's 11th pass to            and leaves what remains to the DRC check.       "Top, first complete run", no
+         its 27th, about three minutes a pass.                                                                     violation after ten passes
+   I16   Structure and crossings fail on the 24 unread   Minor     Both are listed in the top's configuration      run record "Top, first
+         bits ``reg_wdata[31:8]`` and on each slice's              with their reasons.                             complete run", both checks
+         constant ``install_poison``.                                                                              pass alone
+   I17   The rtl check finds no partner for              Serious   None yet. Synthesis with ``-nordff`` passed     Open
+         ``record_head`` and three ``slice_fill_valid``            ``signoff run --only rtl`` (6 of 6 items) on a
+         flops, because synthesis moved ``record_head``            floorplan netlist.
+         into the record FIFO's read port, and reports
+         262 of 4,664 registers as differing.
+         Gate-level bench and equivalence pass.
+   I18   The top grid's static drop at the slices is     Serious   None yet. The next top run halves the M7 strap  Open
+         3.24% on ``VDD`` and 2.77% on ``VSS`` against             pitch.
+         its 1.5%. Each slice's current reaches its M6
+         pins through one 0.544 um M7 strap per rail
+         every 21.6 um.
+   I19   DRC finds 11,949 V6 spacing markers             Serious   None yet. The next top run gives those stacks   Open
+         (``V6.S.1-2-3``) in the spine's M2 to M7 via              the M6 to M7 cut pitch.
+         stacks, whose V6 arrays keep pdngen's default
+         of eight cuts 34 nm apart. 134 of 667 windows
+         were run.
+   I20   Clock slew at TT is 132.6 ps against 60 ps at   Serious   None yet. The next top run splits clock wires   Open
+         18 of 4,673 pins, on one leaf of a response               at 60 um after the tree.
+         lane's gated branch that spans 134 um.
+   I21   80 pins exceed the 320 ps slew limit at SS,     Serious   None yet. The next top run keeps a 20% slew     Open
+         the worst 391 ps on long spine wires driven by            margin in the repair after global routing.
+         small cells.
+   ====  ==============================================  ========  ==============================================  ==============================
+
+5.3 Flat timing on final data
+-----------------------------
+
+Flat timing of the top with the four slice netlists and both levels' SPEF
+(``make flat-timing``) on the final data of top flow ``9cc5b67`` found the
+faults below.
+
+.. table:: Findings of flat timing on final data
+
+   ====  ==============================================  ========  ==============================================  ==============================
+   Id    Failing case                                    Severity  Fix                                             Covered by
+   ====  ==============================================  ========  ==============================================  ==============================
+   I22   Flat timing counted the top's port delays from  Serious   The session takes the reference from the        run record "Flat timing with
+         the mean clock arrival over every flop, slices            spine's registers, as the top's runs do, and    the spine's port reference",
+         included, 82 ps later than the spine's mean at            refuses any other (commit ``6d9f38a``).         ``make flat-timing-faults`` (8
+         SS. It reported setup -82.2 ps on 19 endpoints                                                            of 8 cases caught)
+         and hold -21.5 ps on 263, all at top ports.
+   I23   Hold misses by up to 17.7 ps at FF from         Serious   None yet. The cause of the difference between   Open
+         ``scan_in[32]``, ``scan_in[16]`` and                      netlist and model is not known.
+         ``scan_in[18]`` into slice scan flops, and
+         from the fill route's ``slice_fill_err`` into
+         ``u_slice1``, where the top's run on the slice
+         models finds +4.3 ps.
+   I24   1,168 slice pins miss their budgets at func     Serious   None yet. The budgets can be measured again     Open
+         SS. ``fill_data`` and ``fill_err`` reach the              only on a new top run.
+         south slices up to 46.1 ps before their mean
+         clock, ``fill_valid`` reaches the north slices
+         348.4 ps after it, ``fill_ready`` reaches the
+         spine's fill clock gates 408 to 603 ps after
+         it, and the ``install_*`` outputs take up to
+         459.1 ps. One fill output register at the
+         south end of the spine column serves all four
+         slices.
+   ====  ==============================================  ========  ==============================================  ==============================
+
+6. Findings of the bench and mutant runs
+========================================
+
+The benches and the mutant runs found the faults and gaps below in the
+benches themselves. The RTL did not change for any of them.
+
+.. table:: Findings of the bench and mutant runs
+
+   ====  ==============================================  ========  ==============================================  ==============================
+   Id    Failing case                                    Severity  Fix                                             Covered by
+   ====  ==============================================  ========  ==============================================  ==============================
+   V1    At commit ``6179f99``, ``top:random`` with      Minor     The bench rule was corrected, and the RTL did   ``top:random``, seeds 1 to 31
+         seed 24 failed. Read 547 of an installing page            not change (verification document, section      at commit ``4ca6395``
+         was answered one cycle before the east link               1.4).
+         took the page's last beat, ahead of the older
+         read 545, and the bench allowed such a pass
+         only after that beat.
+   V2    Mutants 8, 26, 100 and 108 of the top's draw    Serious   Directed cases in ``top:install_end``,          mutants check at commit
+         at commit ``4fa5ad6`` survived every run. Each            ``top:fill_end``, ``top:slot_reads`` and        ``4ca6395``
+         breaks a rule of the interface at the ports               ``top:chain_order``.
+         (verification document, section 7.2).
+   V3    Mutants 4, 23 and 103 of the top's draw at      Serious   Directed cases in ``top:merge_order``,          mutants check at commit
+         commit ``6179f99`` survived every run                     ``top:chain_order`` and ``top:slot_reads``.     ``4ca6395``
+         (verification document, section 7.2).
+   V4    Mutants 1, 93 and 103 of the slice and 93 of    Minor     None. None of them changes a port in a way      mutants check at commit
+         the top survive.                                          that the interface forbids (verification        ``4ca6395``, within its bars
+                                                                   document, section 7.3).
+   ====  ==============================================  ========  ==============================================  ==============================
+
+7. Late change
+==============
+
+The late change replaces the page abort by a poison bit per staged line. It
+is covered by finding R7. Its ports are specified in the interface
+specification, section 11, its reference model is the ``CAUCA_LINE_POISON``
+switch of the benches' model (commit ``6055d31``), and its RTL is
+``eco/rtl.patch`` (commit ``b0bac44``). With the switch off, the frozen
+benches pass every run unchanged (``signoff run --only bench`` at both
+levels, 15 of 15 items each). The parts of R7 and the tests that cover them
+are listed below.
+
+.. table:: Parts of finding R7
+
+   ================  ========================================================  ==================================================
+   Part              Rule                                                      Test
+   ================  ========================================================  ==================================================
+   Reads             Every read of a poisoned line, whether staged-line read,  pending
+                     replayed waiter or read passed in an install window, is
+                     answered with ``rsp_err``.
+   Install           The install beats of a poisoned line carry                pending
+                     ``install_poison``, and the rest of the page installs
+                     normally.
+   Spine             The spine carries ``install_poison`` and ``rsp_err`` at   pending. The frozen benches never see
+                     1 from each slice to the east link and the lanes.         ``install_poison`` at 1 (verification document,
+                                                                               section 9)
+   Reuse and reset   Slot reuse and reset clear the poison.                    pending
+   Frozen slice      The frozen slice drives ``install_poison`` at 0.          every install beat of both benches (verification
+                                                                               document, section 1.5), structure checks of both
+                                                                               levels (I16)
+   ================  ========================================================  ==================================================
+
+The tests of the poison rules are not yet in the project. No other finding
+has been recorded against the late change. Its ECO on the routed slice, its
+sign-off at both levels and flat timing of the reassembled top have not been
+run.
+
+8. Findings without a test
+==========================
+
+The findings below have no passing test or run yet.
+
+.. table:: Findings without a test
+
+   ===========  ================================================================================
+   Id           What is missing
+   ===========  ================================================================================
+   R7           the poison tests are pending (section 7)
+   I7, I8, I12  the fix is shown at the clock tree stage only, and the routed slice of the
+                current flow has not been run
+   I9           the two slews have no fix yet
+   I11          no fix yet, the ECO stage's repair is switched off
+   I17 to I21   the top's next run has not reached a final database
+   I23, I24     flat timing waits for the top's next run
+   V4           no test at the ports can catch these mutants
+   ===========  ================================================================================
