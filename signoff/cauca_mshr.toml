@@ -60,7 +60,7 @@ reason = "the external reset is asynchronous and enters through a two-stage sync
 [[crossing]]
 scheme = "static"
 from   = ["u_slice*.install_poison"]
-to     = ["u_install_merge.land_beat[*]_reg"]
+to     = ["u_install_merge.g_land[*].slice_install_poison_q_reg"]
 reason = "each slice drives install_poison at 0, since an errored page is never installed, so its timing view has no arc; the spine carries the bit for a later poison per line"
 
 [[inserted]]

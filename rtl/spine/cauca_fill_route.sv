@@ -4,26 +4,26 @@
 module cauca_fill_route
   import cauca_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  active,
-  input  logic                  scan_en,
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              active,
+  input  logic                              scan_en,
 
   // South fill port
-  input  logic                  fill_valid,
-  output logic                  fill_ready,
-  input  logic [BEAT_BITS-1:0]  fill_data,
-  input  logic                  fill_err,
+  input  logic                              fill_valid,
+  output logic                              fill_ready,
+  input  logic [BEAT_BITS-1:0]              fill_data,
+  input  logic                              fill_err,
 
   // Fill route record
-  input  logic                  route_push,
-  input  logic [1:0]            route_slice,
+  input  logic                              route_push,
+  input  logic [1:0]                        route_slice,
 
   // Slice fills
-  output logic [SLICES-1:0]     slice_fill_valid,
-  input  logic [SLICES-1:0]     slice_fill_ready,
-  output logic [BEAT_BITS-1:0]  slice_fill_data,
-  output logic                  slice_fill_err
+  output logic [SLICES-1:0]                 slice_fill_valid,
+  input  logic [SLICES-1:0]                 slice_fill_ready,
+  output logic [SLICES-1:0][BEAT_BITS-1:0]  slice_fill_data,
+  output logic [SLICES-1:0]                 slice_fill_err
 );
 
   // Each slice has at most MISS_ENTRIES pages fetched and not yet filled,
@@ -155,98 +155,89 @@ module cauca_fill_route
   // ---------------------------------------------------------------------------
   // Route stage
   // ---------------------------------------------------------------------------
-  // The output register drives the slices, with one valid flop per slice and
-  // the data shared. A spare register behind it takes a beat whose slice did
-  // not take the one in front, so the skid and the record see only the
-  // spare's flag and never a slice's fill_ready.
+  // Each slice has a boundary stage of its own, an output register that
+  // drives its pins and a spare register behind it, to be placed beside its
+  // pin field. A slice's fill_ready reaches only its own stage. The skid and
+  // the record see only the spare flags, and a beat leaves the skid only for
+  // a stage whose spare register is empty.
   logic                    in_valid;
   logic                    in_fire;
   logic [7:0]              beat_count;
-  logic                    out_take;
-  logic                    out_load;
-  logic                    spare_valid;
-  logic                    spare_load;
-  logic [1:0]              spare_owner;
-  logic [BEAT_FIELDS-1:0]  spare_beat;
-  logic [BEAT_FIELDS-1:0]  route_beat;
-  logic [SLICES-1:0]       next_fill_valid;
-  logic                    valid_gated_clk;
-  logic                    out_gated_clk;
-  logic                    spare_gated_clk;
+  logic [SLICES-1:0]       route_fire;
 
   assign in_valid   = head_valid & record_valid;
-  assign in_fire    = in_valid & ~spare_valid;
+  assign in_fire    = |route_fire;
   assign skid_pop   = in_fire;
   assign record_pop = in_fire & (beat_count == 8'(BEATS_PER_PAGE - 1));
 
-  assign out_take   = ~|(slice_fill_valid & ~slice_fill_ready);
-  assign out_load   = out_take & (spare_valid | in_valid);
-  assign spare_load = in_fire & ~out_take;
-
-  always_comb begin
-    next_fill_valid = '0;
-    if (spare_valid)
-      next_fill_valid[spare_owner] = 1'b1;
-    else if (in_fire)
-      next_fill_valid[record_head] = 1'b1;
-  end
-
-  // The slices' fill_ready reaches the valid flops through their clock gate
-  // only, and their data input comes from flops.
-  cauca_clock_gate u_valid_gate (
-    .clk       (clk),
-    .enable    (out_take | ~rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (valid_gated_clk)
-  );
-
-  always_ff @(posedge valid_gated_clk) begin
-    if (!rst_n)
-      slice_fill_valid <= '0;
-    else
-      slice_fill_valid <= next_fill_valid;
-  end
-
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      spare_valid <= 1'b0;
-      beat_count  <= '0;
-    end else begin
-      if (spare_valid)
-        spare_valid <= ~out_take;
-      else
-        spare_valid <= spare_load;
-      if (in_fire)
-        beat_count <= beat_count + 1'b1;
+    if (!rst_n)
+      beat_count <= '0;
+    else if (in_fire)
+      beat_count <= beat_count + 1'b1;
+  end
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+    logic                    slice_fill_valid_q;
+    logic [BEAT_BITS-1:0]    slice_fill_data_q;
+    logic                    slice_fill_err_q;
+    logic                    slice_spare_valid_q;
+    logic [BEAT_FIELDS-1:0]  slice_spare_beat_q;
+    logic                    out_take;
+    logic                    out_load;
+    logic                    spare_load;
+    logic                    out_gated_clk;
+    logic                    spare_gated_clk;
+
+    assign route_fire[slice] = in_valid & (record_head == 2'(slice)) & ~slice_spare_valid_q;
+
+    // The output register may load when empty or drained this cycle
+    assign out_take   = ~slice_fill_valid_q | slice_fill_ready[slice];
+    assign out_load   = out_take & (slice_spare_valid_q | route_fire[slice]);
+    assign spare_load = route_fire[slice] & ~out_take;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slice_fill_valid_q  <= 1'b0;
+        slice_spare_valid_q <= 1'b0;
+      end else begin
+        if (out_take)
+          slice_fill_valid_q <= slice_spare_valid_q | route_fire[slice];
+        if (slice_spare_valid_q)
+          slice_spare_valid_q <= ~out_take;
+        else
+          slice_spare_valid_q <= spare_load;
+      end
     end
+
+    cauca_clock_gate u_spare_gate (
+      .clk       (clk),
+      .enable    (spare_load),
+      .scan_en   (scan_en),
+      .gated_clk (spare_gated_clk)
+    );
+
+    always_ff @(posedge spare_gated_clk) begin
+      slice_spare_beat_q <= head_beat;
+    end
+
+    cauca_clock_gate u_out_gate (
+      .clk       (clk),
+      .enable    (out_load),
+      .scan_en   (scan_en),
+      .gated_clk (out_gated_clk)
+    );
+
+    always_ff @(posedge out_gated_clk) begin
+      if (slice_spare_valid_q)
+        {slice_fill_err_q, slice_fill_data_q} <= slice_spare_beat_q;
+      else
+        {slice_fill_err_q, slice_fill_data_q} <= head_beat;
+    end
+
+    assign slice_fill_valid[slice]  = slice_fill_valid_q;
+    assign slice_fill_data[slice]   = slice_fill_data_q;
+    assign slice_fill_err[slice]    = slice_fill_err_q;
   end
-
-  cauca_clock_gate u_spare_gate (
-    .clk       (clk),
-    .enable    (spare_load),
-    .scan_en   (scan_en),
-    .gated_clk (spare_gated_clk)
-  );
-
-  always_ff @(posedge spare_gated_clk) begin
-    spare_beat  <= head_beat;
-    spare_owner <= record_head;
-  end
-
-  cauca_clock_gate u_route_gate (
-    .clk       (clk),
-    .enable    (out_load),
-    .scan_en   (scan_en),
-    .gated_clk (out_gated_clk)
-  );
-
-  always_ff @(posedge out_gated_clk) begin
-    if (spare_valid)
-      route_beat <= spare_beat;
-    else
-      route_beat <= head_beat;
-  end
-
-  assign {slice_fill_err, slice_fill_data} = route_beat;
 
 endmodule

@@ -37,6 +37,7 @@ module cauca_install_merge
   logic                    page_over;
   logic [7:0]              beat_count;
   logic                    beat_counted;
+  logic [SLICES-1:0]       slice_landed;
   logic [7:0]              beats_sent;
   logic [SLICES-1:0]       waiting;
   logic [SLICES-1:0]       candidates;
@@ -46,12 +47,12 @@ module cauca_install_merge
   logic                    arbitrate;
   logic [SLICES-1:0]       owner_next;
   logic [SLICES-1:0]       slice_fire;
-  logic                    in_fire;
   logic                    in_first;
   logic                    in_last;
   logic                    land_valid;
-  logic                    land_valid_next;
+  logic                    land_held;
   logic [BEAT_FIELDS-1:0]  land_beat;
+  logic [BEAT_FIELDS-1:0]  slice_land_beat [SLICES];
   logic [1:0]              land_slice;
   logic                    land_last;
   logic                    land_move;
@@ -73,10 +74,11 @@ module cauca_install_merge
   // Beats from the owner
   // ---------------------------------------------------------------------------
   // Only the owner's ready is ever high, so a beat from any slice is the
-  // owner's. The beat count takes each beat one cycle late from a flop, so
-  // the slice's install_valid meets no adder.
+  // owner's. The beat count takes each beat one cycle late from the slices'
+  // landing flags, so the slice's install_valid meets no adder.
   assign slice_fire   = slice_install_valid & slice_install_ready;
-  assign in_fire      = |slice_fire;
+  assign beat_counted = |slice_landed;
+  assign page_over    = beat_counted & land_last;
   assign beats_sent   = beat_count + 8'(beat_counted);
   assign in_first     = beats_sent == '0;
   assign in_last      = beats_sent == 8'(BEATS_PER_PAGE - 1);
@@ -120,15 +122,11 @@ module cauca_install_merge
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy         <= 1'b0;
-      owner        <= '0;
-      page_over    <= 1'b0;
-      beat_count   <= '0;
-      beat_counted <= 1'b0;
+      busy       <= 1'b0;
+      owner      <= '0;
+      beat_count <= '0;
     end else begin
-      beat_count   <= beats_sent;
-      beat_counted <= in_fire;
-      page_over    <= in_fire & in_last;
+      beat_count <= beats_sent;
       if (arbitrate)
         busy <= found;
       if (arbitrate && found)
@@ -137,13 +135,46 @@ module cauca_install_merge
   end
 
   // ---------------------------------------------------------------------------
-  // Landing register
+  // Landing registers
   // ---------------------------------------------------------------------------
-  // Every beat from a slice lands here, so the slice's pins reach only this
-  // register, the ready flops and the page pulses. The landing register
-  // moves on whenever the skid register is empty.
-  assign land_move       = land_valid & ~skid_valid;
-  assign land_valid_next = in_fire | (land_valid & skid_valid);
+  // Each slice's beats land in a register of its own, to be placed beside its
+  // pin field, so the slice's pins reach only that register, its ready flop
+  // and the page pulses. The owner's landing register moves on whenever the
+  // skid register is empty, and the output stage selects it by land_slice.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_land
+    logic                          slice_install_valid_q;
+    logic [BEAT_BITS-1:0]          slice_install_data_q;
+    logic                          slice_install_poison_q;
+    logic [INSTALL_ADDR_BITS-1:0]  slice_install_addr_q;
+    logic                          slice_gated_clk;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        slice_install_valid_q <= 1'b0;
+      else
+        slice_install_valid_q <= slice_fire[slice];
+    end
+
+    cauca_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (slice_install_ready[slice]),
+      .scan_en   (scan_en),
+      .gated_clk (slice_gated_clk)
+    );
+
+    always_ff @(posedge slice_gated_clk) begin
+      slice_install_data_q   <= slice_install_data[slice];
+      slice_install_poison_q <= slice_install_poison[slice];
+      slice_install_addr_q   <= slice_install_addr[slice];
+    end
+
+    assign slice_landed[slice]    = slice_install_valid_q;
+    assign slice_land_beat[slice] = {slice_install_poison_q, slice_install_addr_q, slice_install_data_q};
+  end
+
+  assign land_valid = beat_counted | land_held;
+  assign land_move  = land_valid & ~skid_valid;
+  assign land_beat  = slice_land_beat[land_slice];
 
   cauca_clock_gate u_land_gate (
     .clk       (clk),
@@ -153,7 +184,6 @@ module cauca_install_merge
   );
 
   always_ff @(posedge land_gated_clk) begin
-    land_beat  <= {slice_install_poison[owner], slice_install_addr[owner], slice_install_data[owner]};
     land_slice <= owner;
     land_last  <= in_last;
   end
@@ -167,10 +197,10 @@ module cauca_install_merge
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      land_valid          <= 1'b0;
+      land_held           <= 1'b0;
       slice_install_ready <= '0;
     end else begin
-      land_valid          <= land_valid_next;
+      land_held           <= land_valid & skid_valid;
       slice_install_ready <= {SLICES{active & ~skid_valid_next}} & owner_next & ~page_taken;
     end
   end

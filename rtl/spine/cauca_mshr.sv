@@ -84,8 +84,8 @@ module cauca_mshr
 
   logic [SLICES-1:0]                         slice_fill_valid;
   logic [SLICES-1:0]                         slice_fill_ready;
-  logic [BEAT_BITS-1:0]                      slice_fill_data;
-  logic                                      slice_fill_err;
+  logic [SLICES-1:0][BEAT_BITS-1:0]          slice_fill_data;
+  logic [SLICES-1:0]                         slice_fill_err;
 
   logic [SLICES-1:0]                         slice_install_valid;
   logic [SLICES-1:0]                         slice_install_ready;
@@ -290,8 +290,8 @@ module cauca_mshr
     .fetch_data     (slice_fetch_data[0]),
     .fill_valid     (slice_fill_valid[0]),
     .fill_ready     (slice_fill_ready[0]),
-    .fill_data      (slice_fill_data),
-    .fill_err       (slice_fill_err),
+    .fill_data      (slice_fill_data[0]),
+    .fill_err       (slice_fill_err[0]),
     .install_valid  (slice_install_valid[0]),
     .install_ready  (slice_install_ready[0]),
     .install_data   (slice_install_data[0]),
@@ -328,8 +328,8 @@ module cauca_mshr
     .fetch_data     (slice_fetch_data[1]),
     .fill_valid     (slice_fill_valid[1]),
     .fill_ready     (slice_fill_ready[1]),
-    .fill_data      (slice_fill_data),
-    .fill_err       (slice_fill_err),
+    .fill_data      (slice_fill_data[1]),
+    .fill_err       (slice_fill_err[1]),
     .install_valid  (slice_install_valid[1]),
     .install_ready  (slice_install_ready[1]),
     .install_data   (slice_install_data[1]),
@@ -366,8 +366,8 @@ module cauca_mshr
     .fetch_data     (slice_fetch_data[2]),
     .fill_valid     (slice_fill_valid[2]),
     .fill_ready     (slice_fill_ready[2]),
-    .fill_data      (slice_fill_data),
-    .fill_err       (slice_fill_err),
+    .fill_data      (slice_fill_data[2]),
+    .fill_err       (slice_fill_err[2]),
     .install_valid  (slice_install_valid[2]),
     .install_ready  (slice_install_ready[2]),
     .install_data   (slice_install_data[2]),
@@ -404,8 +404,8 @@ module cauca_mshr
     .fetch_data     (slice_fetch_data[3]),
     .fill_valid     (slice_fill_valid[3]),
     .fill_ready     (slice_fill_ready[3]),
-    .fill_data      (slice_fill_data),
-    .fill_err       (slice_fill_err),
+    .fill_data      (slice_fill_data[3]),
+    .fill_err       (slice_fill_err[3]),
     .install_valid  (slice_install_valid[3]),
     .install_ready  (slice_install_ready[3]),
     .install_data   (slice_install_data[3]),
