@@ -160,6 +160,18 @@ spine. The slice is unchanged.
          ``fill_ready`` reaches the fill skid and the              a spare register and a registered FIFO head,
          fill-route FIFO in the same cycle. None of                so ``fill_ready`` reaches only three clock
          these was reported failing.                               gates and the spare register's flag.
+   F5    One fill output register drives all four        Serious   Each slice has a fill boundary stage of its     flat timing run on the final
+         slices from the south end of the spine. On                own, an output register and a spare register    data, ``top:slots_wait``,
+         the final data ``fill_valid`` of ``u_slice0``             beside its pin field. Its ``fill_ready``        ``top:fill_end``,
+         arrives 348.4 ps after the slice's clock                  reaches only that stage, and the skid sees      ``top:backpressure``,
+         against 300 ps, and every ``fill_ready``                  only the spare flags. The route from the skid   ``top:random``
+         reaches the spine's fill clock gates 408 to               to the stages is a register-to-register path,
+         603 ps after it.                                          so the link keeps its two cycles.
+   F6    The four slices' ``install_*`` outputs meet     Serious   Each slice has a landing register and valid     flat timing run on the final
+         one landing register between the two pairs.               flop of its own beside its pin field. The       data, ``top:install_end``,
+         On the final data they take up to 459.1 ps                output stage selects the owner's landing        ``top:merge_order``,
+         outside ``u_slice1`` against 300 ps (565                  register, and the beat count and page end       ``top:random``
+         findings at func SS).                                     come from the four valid flops.
    ====  ==============================================  ========  ==============================================  ==============================
 
 The flat timing run has not been repeated on the new spine, because it needs
@@ -168,3 +180,13 @@ four-state check were run on commit ``954feb8``. In its netlist from
 ``make synth LEVEL=cauca_mshr``, every bit of every slice input is driven by
 a flop through the flop's output inverter, with at most one buffer more,
 where 261 bits passed a gate before.
+
+F5 and F6 come from the flat timing run on the final data of both levels
+(run record "Flat timing with the spine's port reference"). That run has not
+been repeated on the new stages, because it needs a new top run. The same
+run found ``fill_data`` and ``fill_err`` arriving at the south slices up to
+46.1 ps before the slice's mean clock, against a minimum of 0. That finding
+follows from the spine's registers being clocked about 100 ps before the
+slices', and the stages do not mend it. Placed beside every pin field, they
+can bring it to all four slices, so it needs hold margin or clock balance in
+the top flow.

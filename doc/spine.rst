@@ -29,9 +29,10 @@ The spine consists of the units listed below, one module each in
    Response lanes  ``cauca_response_lane``  one per lane, skid buffer to the north edge       2 beat registers per lane
    Fetch merge     ``cauca_fetch_merge``    holding register per slice, round-robin merge     4 + 1 fetch registers
                                             to the fetch port
-   Fill route      ``cauca_fill_route``     fill skid, page routing from the fill-route FIFO  2 + 2 beat registers, 64 x 2 bits
-   Install merge   ``cauca_install_merge``  landing register, one whole page at a time to     3 beat registers
-                                            the east port
+   Fill route      ``cauca_fill_route``     fill skid, page routing from the fill-route FIFO  2 + 4 x 2 beat registers,
+                                            to a boundary stage per slice                     64 x 2 bits
+   Install merge   ``cauca_install_merge``  landing register per slice, one whole page at a   4 + 2 beat registers
+                                            time to the east port
    End of install  ``cauca_install_done``   install windows and ``install_done`` pulses       4 install pages of 28 bits
    Register file   ``cauca_register_file``  register port, window, status, event counters     28 counters of 32 bits
    Reset           ``cauca_reset_control``  synchronizer, slice reset registers, run flag     5 flops
@@ -143,19 +144,26 @@ entries) in flops. A slice has at most ``MISS_ENTRIES`` pages fetched and not
 yet filled, so the FIFO cannot overflow and has no full flag.
 
 Fill beats are written from the port into a two-entry skid with a registered
-``fill_ready``. The head of the FIFO is kept in a flop of its own. An output
-register between the skid and the slices is placed in the middle of the
-spine column. Its data and ``fill_err`` are shared by the four slices, and it
-has one valid flop per slice, set only for the slice at the FIFO head when the
-beat was taken. A spare register behind it takes a beat whose predecessor is
-still waiting for its slice, and the output register loads from the spare
-register first. The skid moves a beat on whenever the spare register is
-empty, so the skid, the FIFO and the beat count never see a slice's
-``fill_ready``. That ready reaches only the clock gate of the valid flops,
-the spare register's flag and the two clock gates of the beat registers.
-After the 256th beat of a page the FIFO is popped. Beats are never
-reordered, and a slice that holds ``fill_ready`` low stops the fill link for
-every slice.
+``fill_ready``. The head of the FIFO is kept in a flop of its own. Each slice
+has a boundary stage of its own, which must be placed beside that slice's
+pin field. It holds an output register, whose valid, data and ``fill_err`` drive
+the slice's pins, and a spare register behind it. A beat leaves the skid for
+the slice at the FIFO head only while that slice's spare register is empty.
+It enters the output register when that register is empty or its beat is
+taken in the same cycle, and the spare register otherwise. The output
+register loads from the spare register first. A slice's ``fill_ready``
+therefore reaches only its own stage (the two clock gates of its beat
+registers and its two valid flags), and the skid, the FIFO and the beat count
+see only the spare flags. After the 256th beat of a page leaves the skid the
+FIFO is popped.
+
+The beats of a page are never reordered. A stage holds at most two beats, so
+a slice that holds ``fill_ready`` low stops the fill link for every slice.
+The exception is a page whose last beats have already reached the stage,
+since beats of the next page, for another slice, can then pass. The stages
+add no cycle. The route from the skid to each pin field, up to about 140 um,
+lies between two spine registers and is timed over the whole period, and the
+slice's pins see only the wire from their own stage.
 
 6. Install merge and end of install
 ===================================
@@ -169,18 +177,20 @@ and not taken in the last cycle takes part in a round-robin choice. Only the
 owner's ready is ever high. The ready is a flop, high while the owner may
 send and the skid register of the output stage will be empty after the edge.
 
-Every beat from the owner lands in a landing register, whose valid is the
-transfer itself. The output stage behind it is an output register that
-drives the east pins and a skid register, as in a response lane, and it sees
-only the landing register. The landing register moves on whenever the skid
-register is empty, which the ready guarantees for every cycle in which a beat
-can arrive, so the link keeps one beat a cycle. The spine counts the beats of
-the page one cycle late, from a flop that records each transfer. In the cycle
-after the 256th beat the port is offered to the other slices, and the owner's
-ready is already low. Each slice's ``install_poison`` is carried with its
-beats and reset with ``install_valid``. The landing and output stages also
-carry the slice number and a last-beat flag, which mark the acceptance of a
-page's last beat at the east port.
+Every beat from the owner lands in that slice's own landing register, which
+must be placed beside its pin field. It loads while the slice's ready is
+high, and a valid flop beside it records each transfer. The output stage behind the four
+landing registers is an output register that drives the east pins and a skid
+register, as in a response lane, and it selects the owner's landing register
+by the slice number taken with the beat. The owner's landing register moves
+on whenever the skid register is empty, which the ready guarantees for every
+cycle in which a beat can arrive, so the link keeps one beat a cycle. The
+spine counts the beats of the page one cycle late, from the four valid
+flops. In the cycle after the 256th beat the port is offered to the other
+slices, and the owner's ready is already low. Each slice's ``install_poison``
+is carried with its beats and reset with ``install_valid``. The output stage
+also carries the slice number and a last-beat flag, which mark the
+acceptance of a page's last beat at the east port.
 
 6.2 Install window
 ------------------
@@ -305,8 +315,10 @@ Every clock gate is the wrapper ``cauca_clock_gate`` with its test enable on
    Request output registers  4      new pick while no request is offered
    Response lane registers   8      output load, skid load
    Fetch registers           5      write of a holding register, output load
-   Fill skid and route       5      write of that entry, output load, spare load, valid flops
-   Install stage registers   3      any slice ready, output load, skid load
+   Fill skid entries         2      write of that entry
+   Fill boundary stages      8      output load and spare load of that slice
+   Install landing           5      ready of that slice, any slice ready
+   Install output stage      2      output load, skid load
    Install pages             4      first beat of a page from that slice
    Register port capture     1      ``reg_req``
    Read data                 1      start of an access
@@ -314,9 +326,7 @@ Every clock gate is the wrapper ``cauca_clock_gate`` with its test enable on
    ========================  =====  =========================================================
 
 The output-load enables include the port's ready, so the clock gates of the
-output stages time against the port budgets. The enable of the fill valid
-flops includes the slices' ``fill_ready`` and reset, so that those flops take
-their reset through the gate. Chains 0 to 7 of ``scan_in`` and
+output stages time against the port budgets. Chains 0 to 7 of ``scan_in`` and
 ``scan_out`` belong to the spine and are stitched by the flow, so their
 outputs are tied low in RTL. Chains ``8 + 8s`` to ``15 + 8s`` connect straight
 to slice ``s``.
@@ -339,19 +349,48 @@ registers sit on the other side of every link.
    ``rsp_ready``                                                                  in    ready flop of the lane
    ``fetch_valid``, ``fetch_data``                                                out   the slice's fetch holding register
    ``fetch_ready``                                                                in    ready flop of that holding register
-   ``fill_valid``                                                                 in    the slice's valid flop of the fill output register
-   ``fill_data``, ``fill_err``                                                    in    fill output register, shared by the four slices
-   ``fill_ready``                                                                 out   clock gates of the fill valid flops and beat registers,
-                                                                                        spare register flag
-   ``install_valid``, ``install_data``, ``install_poison``, ``install_addr``      out   landing register of the install merge; ``install_valid``
-                                                                                        also reaches the ready flops, the install window, the
-                                                                                        request output valid and the install page register's
-                                                                                        clock gate, through a gate or two with flops
+   ``fill_valid``, ``fill_data``, ``fill_err``                                    in    output register of the slice's fill boundary stage
+   ``fill_ready``                                                                 out   the same stage: clock gates of its output and spare
+                                                                                        registers, output valid and spare flags
+   ``install_valid``, ``install_data``, ``install_poison``, ``install_addr``      out   the slice's landing register and its valid flop;
+                                                                                        ``install_valid`` also reaches the slice's ready flop,
+                                                                                        install window, request output valid and install page
+                                                                                        register's clock gate, through a gate or two with flops
    ``install_ready``                                                              in    the slice's ready flop in the install merge
    ``install_done``                                                               in    pulse flop of the end-of-install unit
    ``cfg_window``                                                                 in    ``WINDOW`` register
    ``evt_*``                                                                      out   event register ahead of the counters
    =============================================================================  ====  ===========================================================
+
+The top flow must place the fill boundary stage and the install landing
+register of slice ``s`` beside that slice's pin field. It finds them by the
+names below, which ``make synth LEVEL=cauca_mshr`` gives them. Synthesis
+names a flop after the net it drives, so the fill output data takes the name
+of the spine's net toward the slices, with bit ``b`` of slice ``s`` at index
+``128s + b``.
+
+.. table:: Boundary registers of slice s in the synthesized netlist
+
+   ==========================  ==================================================================
+   Register                    Netlist name
+   ==========================  ==================================================================
+   Fill output data            ``slice_fill_data[N]_reg``, ``N`` from ``128s`` to ``128s + 127``
+   Fill output ``fill_err``    ``u_fill_route.g_slice[s].slice_fill_err_q_reg``
+   Fill output valid           ``u_fill_route.g_slice[s].slice_fill_valid_q_reg``
+   Fill spare register         ``u_fill_route.g_slice[s].slice_spare_beat_q[*]_reg``,
+                               ``u_fill_route.g_slice[s].slice_spare_valid_q_reg``
+   Fill stage clock gates      ``u_fill_route.g_slice[s].u_out_gate.u_icg``,
+                               ``u_fill_route.g_slice[s].u_spare_gate.u_icg``
+   Install landing register    ``u_install_merge.g_land[s].slice_install_data_q[*]_reg``,
+                               ``u_install_merge.g_land[s].slice_install_addr_q[*]_reg``,
+                               ``u_install_merge.g_land[s].slice_install_poison_q_reg``
+   Install landing valid       ``u_install_merge.g_land[s].slice_install_valid_q_reg``
+   Install landing clock gate  ``u_install_merge.g_land[s].u_gate.u_icg``
+   Install ready               ``u_install_merge.g_land[s].u_gate.enable_reg``
+   ==========================  ==================================================================
+
+Note that the install ready flop takes the name of its landing clock gate's
+enable, because it drives that enable directly.
 
 11. Size
 ========
@@ -386,4 +425,6 @@ The same synthesis of the spine before its slice ports were registered gave
 cost about 1,500 cells and 686 flops. The flow's own synthesis
 (``make synth LEVEL=cauca_mshr``, ABC's delay script, port buffers, and the
 four slice reset registers kept apart) gives 18,305 cells, of which 4,673
-flops and 69 clock gates.
+flops and 69 clock gates. With the fill boundary stages and install landing
+registers of every slice (commit ``80eb806``) it gives 20,200 cells, of which
+5,945 flops and 78 clock gates.

@@ -540,7 +540,7 @@ bench on each of them. The results are listed below.
    Level  All       Control   Commit
    =====  ========  ========  ========
    slice  29 of 30  18 of 20  4ca6395
-   top    30 of 30  19 of 20  4ca6395
+   top    30 of 30  19 of 20  80eb806
    =====  ========  ========  ========
 
 The slice figures come from
@@ -549,7 +549,9 @@ and the top figures from
 ``signoff run signoff/cauca_mshr.toml --only lock,design,bench,mutants -j 3``.
 The bars are 26 of 30 and 14 of 20 at each level. At commit ``6179f99``,
 before the runs of section 7.2 were extended, the top's draw left 28 of 30
-and 18 of 20.
+and 18 of 20. The top's draw at commit ``80eb806``, which gave each slice its
+own fill stage and install landing register, keeps the same single survivor
+under a new number.
 
 7.2 Mutants caught by directed runs
 -----------------------------------
@@ -641,7 +643,7 @@ test can catch them.
                                                                       slot of every completing line, or a head of a
                                                                       draining page, which is replayed without the line
                                                                       compare.
-   top    93      ``cauca_fetch_merge``: ``route_push`` not reset     The register then takes ``fetch_valid`` and
+   top    92      ``cauca_fetch_merge``: ``route_push`` not reset     The register then takes ``fetch_valid`` and
                   (``spine_rst_n`` stuck at 1 in its reset branch)    ``fetch_ready`` in every cycle. The first reset
                                                                       edge clears ``fetch_valid``, so a stale 1 lasts
                                                                       only the first cycle of a spine reset. The route
@@ -670,7 +672,7 @@ branches is empty at both levels.
    Level  Lines                Branches             Commit
    =====  ===================  ===================  ========
    slice  100% (436 of 436)    100% (186 of 186)    4ea3743
-   top    100% (801 of 801)    100% (337 of 337)    4ca6395
+   top    100% (799 of 799)    100% (337 of 337)    80eb806
    =====  ===================  ===================  ========
 
 The slice figures come from
