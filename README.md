@@ -35,7 +35,11 @@ for: the fetch merge had answered each slice's `fetch_valid` with
 on global-route parasitics, and by 169.3 ps at the top's global route), and
 logic stood between the spine's registers and the slices' `req_*` inputs and
 `install_*` outputs (design review, findings F1 to F4). The top was
-implemented on the frozen RTL.
+implemented on the frozen RTL. Since then the spine has given each slice a
+fill boundary stage and an install landing register of its own, because the
+shared fill register and the single landing register left 1,168 slice port
+findings over the 300 ps budget at func SS in flat timing on the final data
+(run record "Flat timing with the spine's port reference").
 
 ## Targets and results
 
