@@ -387,10 +387,20 @@ of the spine's net toward the slices, with bit ``b`` of slice ``s`` at index
    Install landing valid       ``u_install_merge.g_land[s].slice_install_valid_q_reg``
    Install landing clock gate  ``u_install_merge.g_land[s].u_gate.u_icg``
    Install ready               ``u_install_merge.g_land[s].u_gate.enable_reg``
+   Install page                ``install_page[N]_reg``, ``N`` from ``28s`` to ``28s + 27``
+   Install waiting flag        ``u_install_merge.waiting[s]_reg``
+   Install window              ``u_install_done.g_slice[s].window_reg``,
+                               ``u_install_done.g_slice[s].u_page_gate.u_icg``
+   Request output valid        ``u_request_split.g_queue[s].out_valid_reg``
    ==========================  ==================================================================
 
 Note that the install ready flop takes the name of its landing clock gate's
-enable, because it drives that enable directly.
+enable, because it drives that enable directly. In that netlist every
+``fill_data``, ``fill_err`` and ``fill_valid`` pin of slice ``s`` is driven by
+the slice's own output register through the flop's output inverter, its
+``fill_ready`` reaches only the four endpoints of its own stage, and its
+``install_*`` outputs reach only the registers and clock gates of slice
+``s`` in the table (commit ``80eb806``).
 
 11. Size
 ========
