@@ -137,7 +137,8 @@ The plan registers every slice port at the boundary and gives each port
 across both levels (``scripts/flat_timing.tcl``, global-route parasitics, SS)
 found that the spine broke this rule on three links, and a check of the other
 links found the same fault in a milder form. All four were fixed in the
-spine. The slice is unchanged.
+spine. The slice is unchanged. Flat timing on the final data of both levels
+later found F5 and F6, which were fixed in the spine as well.
 
 .. table:: Findings of the flat timing run
 
@@ -161,25 +162,42 @@ spine. The slice is unchanged.
          622.5 ps outside the slice against 300 ps.                readies are flops, the beat count runs a cycle  ``top:install_end``,
          ``install_valid`` feeds the page arbiter, the             late from a transfer flop, and the port is      ``top:slots_wait``,
          beat counter and the output stage's controls              given to the next slice in the cycle after a    ``top:random``. Still over
-         in the cycle it is sent.                                  page's last beat.                               budget (I24)
+         in the cycle it is sent.                                  page's last beat.                               budget (F6)
    F4    Every ready toward a slice and each             Minor     Every spine output toward a slice is a flop.    flat timing run.
          ``fill_valid`` is a gate of flops, and                    The fill route has one valid flop per slice,    ``fill_ready`` still over
-         ``fill_ready`` reaches the fill skid and the              a spare register and a registered FIFO head,    budget (I24)
+         ``fill_ready`` reaches the fill skid and the              a spare register and a registered FIFO head,    budget (F5)
          fill-route FIFO in the same cycle. None of                so ``fill_ready`` reaches only three clock
          these was reported failing.                               gates and the spare register's flag.
+   F5    One fill output register drives all four        Serious   Each slice has a fill boundary stage of its     ``top:slots_wait``,
+         slices from the south end of the spine. On                own, an output register and a spare register    ``top:fill_end``,
+         the final data ``fill_valid`` of ``u_slice0``             beside its pin field. Its ``fill_ready``        ``top:backpressure``,
+         arrives 348.4 ps after the slice's clock                  reaches only that stage, and the skid sees      ``top:random``. Flat timing
+         against 300 ps, and every ``fill_ready``                  only the spare flags. The route from the skid   waits for a new top run
+         reaches the spine's fill clock gates 408 to               to the stages is a register-to-register path,
+         603 ps after it.                                          so the link keeps its two cycles.
+   F6    The four slices' ``install_*`` outputs meet     Serious   Each slice has a landing register and valid     ``top:install_end``,
+         one landing register between the two pairs.               flop of its own beside its pin field. The       ``top:merge_order``,
+         On the final data they take up to 459.1 ps                output stage selects the owner's landing        ``top:random``. Flat timing
+         outside ``u_slice1`` against 300 ps (565                  register, and the beat count and page end       waits for a new top run
+         findings at func SS).                                     come from the four valid flops.
    ====  ==============================================  ========  ==============================================  ==============================
 
 The top was implemented on the frozen RTL of commit ``67b759e``, which holds
-the new spine. Its sign-off run on the final database of top flow
-``9cc5b67`` meets setup and hold at SS and FF (+7.3 ps and +4.3 ps), and
-flat timing on the same data finds no setup miss on a spine path at func SS.
-The slice ports of the fill and install links still miss their budgets in
-flat timing, which finding I24 records.
+the registered boundary of F1 to F4. Its sign-off run on the final database
+of top flow ``9cc5b67`` meets setup and hold at SS and FF (+7.3 ps and
++4.3 ps), and flat timing on the same data finds no setup miss on a spine
+path at func SS. The top benches, coverage, mutants and the four-state check
+were run on commit ``954feb8``. In its netlist from ``make synth
+LEVEL=cauca_mshr``, every bit of every slice input is driven by a flop
+through the flop's output inverter, with at most one buffer more, where 261
+bits passed a gate before.
 
-The top benches, coverage, mutants and the four-state check were run on
-commit ``954feb8``. In its netlist from ``make synth LEVEL=cauca_mshr``,
-every bit of every slice input is driven by a flop through the flop's output
-inverter, with at most one buffer more, where 261 bits passed a gate before.
+F5 and F6 come from the flat timing run on the final data of both levels
+(run record "Flat timing with the spine's port reference"). Their stages are
+in the spine from commit ``80eb806``, whose top bench passes 15 of 15 runs
+with coverage of 100%. Flat timing has not been repeated on the new stages,
+because it needs a new top run. The early fill data that the same run found
+at the south slices is finding I24.
 
 5. Findings of the implementation runs
 ======================================
@@ -326,16 +344,13 @@ faults below.
          from the fill route's ``slice_fill_err`` into
          ``u_slice1``, where the top's run on the slice
          models finds +4.3 ps.
-   I24   1,168 slice pins miss their budgets at func     Serious   None yet. The budgets can be measured again     Open
-         SS. ``fill_data`` and ``fill_err`` reach the              only on a new top run.
-         south slices up to 46.1 ps before their mean
-         clock, ``fill_valid`` reaches the north slices
-         348.4 ps after it, ``fill_ready`` reaches the
-         spine's fill clock gates 408 to 603 ps after
-         it, and the ``install_*`` outputs take up to
-         459.1 ps. One fill output register at the
-         south end of the spine column serves all four
-         slices.
+   I24   ``fill_data`` and ``fill_err`` reach the south  Serious   None yet. The stages of F5 do not mend it, and  Open
+         slices up to 46.1 ps before the slices' mean              placed beside every pin field they can bring
+         clock, against a minimum of 0 (254 findings at            it to all four slices, so it needs hold margin
+         func SS), because the spine's registers are               or clock balance in the top flow.
+         clocked about 100 ps before the slices'. The
+         late fill and install pins among the 1,168
+         findings at func SS are F5 and F6.
    ====  ==============================================  ========  ==============================================  ==============================
 
 6. Findings of the bench and mutant runs
@@ -415,11 +430,12 @@ The findings below have no passing test or run yet.
    Id           What is missing
    ===========  ================================================================================
    R7           the poison tests are pending (section 7)
+   F5, F6       flat timing on the spine's new stages waits for the top's next run
    I7, I8, I12  the fix is shown at the clock tree stage only, and the routed slice of the
                 current flow has not been run
    I9           the two slews have no fix yet
    I11          no fix yet, the ECO stage's repair is switched off
    I17 to I21   the top's next run has not reached a final database
-   I23, I24     flat timing waits for the top's next run
+   I23, I24     no fix yet, and flat timing waits for the top's next run
    V4           no test at the ports can catch these mutants
    ===========  ================================================================================
