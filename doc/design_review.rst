@@ -377,9 +377,10 @@ benches themselves. The RTL did not change for any of them.
    V3    Mutants 4, 23 and 103 of the top's draw at      Serious   Directed cases in ``top:merge_order``,          mutants check at commit
          commit ``6179f99`` survived every run                     ``top:chain_order`` and ``top:slot_reads``.     ``4ca6395``
          (verification document, section 7.2).
-   V4    Mutants 1, 93 and 103 of the slice and 93 of    Minor     None. None of them changes a port in a way      mutants check at commit
-         the top survive.                                          that the interface forbids (verification        ``4ca6395``, within its bars
-                                                                   document, section 7.3).
+   V4    Mutants 1, 93 and 103 of the slice's draw and   Minor     None. None of them changes a port in a way      mutants check at commits
+         92 of the top's draw at commit ``80eb806``                that the interface forbids (verification        ``4ca6395`` (slice) and
+         survive.                                                  document, section 7.3).                         ``80eb806`` (top), within its
+                                                                                                                   bars
    ====  ==============================================  ========  ==============================================  ==============================
 
 7. Late change

@@ -373,8 +373,11 @@ driven by ``BUFx2_ASAP7_75t_L`` and every output drives 10 fF. The
 
 Flat timing across both levels holds every slice pin to its budget. On the
 data of top flow ``9cc5b67`` it reported 1,168 findings over budget at func
-SS, on the fill and install links above all (design review, finding I24).
-The budgets can be measured again only on a new top run.
+SS, on the fill and install links above all. The spine has a fill stage and
+an install landing register of its own for each slice from commit
+``80eb806`` (design review, findings F5 and F6), and fill data that reaches
+the south slices early is still open (finding I24). The budgets can be
+measured again only on a new top run.
 
 4. Modes
 ========
@@ -439,13 +442,15 @@ both levels and from ``make flat-timing`` on the reassembled top.
 
 The unit is not signed off. The items below change what chip assembly
 receives. Each is described with its figure in the design review chapter,
-section 5.
+sections 4 and 5.
 
 .. table:: Open items seen by chip assembly
 
    =======  ==============================================================
    Finding  Item
    =======  ==============================================================
+   F5, F6   slice fill and install pins over budget in flat timing, fixed
+            in the spine and not yet timed
    I7       slice setup at SS misses by 17.4 ps on two inner paths
    I8       slice clock slew and port skew over their limits
    I9       two slice slews over the limit
@@ -455,5 +460,5 @@ section 5.
    I20      top clock slew on one leaf of a response lane
    I21      top slews on long spine wires
    I23      hold at the slices' scan and fill inputs in flat timing
-   I24      slice port budgets missed in flat timing
+   I24      fill data early at the south slices in flat timing
    =======  ==============================================================
