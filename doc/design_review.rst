@@ -276,7 +276,9 @@ The findings of the slice runs are listed below.
 
 The findings of the top runs are listed below. The fixes named for the next
 top run are described in the run record "Top, first complete run", section
-Next run, and none of them has reached a final database yet.
+Next run, and none of them has reached a final database yet. The top's
+levels check stays open until the slice's own sign-off passes, which waits
+for I7 to I9.
 
 .. table:: Findings of the top runs
 
