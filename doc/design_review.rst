@@ -197,7 +197,7 @@ F5 and F6 come from the flat timing run on the final data of both levels
 in the spine from commit ``80eb806``, whose top bench passes 15 of 15 runs
 with coverage of 100%. Flat timing has not been repeated on the new stages,
 because it needs a new top run. The early fill data that the same run found
-at the south slices is finding I24.
+at the south slices is finding I25.
 
 5. Findings of the implementation runs
 ======================================
@@ -321,6 +321,13 @@ for I7 to I9.
    I21   80 pins exceed the 320 ps slew limit at SS,     Serious   None yet. The next top run keeps a 20% slew     Open
          the worst 391 ps on long spine wires driven by            margin in the repair after global routing.
          small cells.
+   I22   In the second top run, on its branch, hold      Serious   None yet.                                       run record "Top, first
+         repair on placement parasitics to 15 ps puts                                                              complete run", section Next
+         delay cells on a path from                                                                                run. No fix yet
+         ``u_request_split.g_skid[0].slice[0]_reg`` to
+         ``slice_req_data[250]_reg``, and setup at
+         global route reads -40.0 ps on three
+         endpoints.
    ====  ==============================================  ========  ==============================================  ==============================
 
 5.3 Flat timing on final data
@@ -335,18 +342,18 @@ faults below.
    ====  ==============================================  ========  ==============================================  ==============================
    Id    Failing case                                    Severity  Fix                                             Covered by
    ====  ==============================================  ========  ==============================================  ==============================
-   I22   Flat timing counted the top's port delays from  Serious   The session takes the reference from the        run record "Flat timing with
+   I23   Flat timing counted the top's port delays from  Serious   The session takes the reference from the        run record "Flat timing with
          the mean clock arrival over every flop, slices            spine's registers, as the top's runs do, and    the spine's port reference",
          included, 82 ps later than the spine's mean at            refuses any other (commit ``6d9f38a``).         ``make flat-timing-faults`` (8
          SS. It reported setup -82.2 ps on 19 endpoints                                                            of 8 cases caught)
          and hold -21.5 ps on 263, all at top ports.
-   I23   Hold misses by up to 17.7 ps at FF from         Serious   None yet. The cause of the difference between   Open
+   I24   Hold misses by up to 17.7 ps at FF from         Serious   None yet. The cause of the difference between   Open
          ``scan_in[32]``, ``scan_in[16]`` and                      netlist and model is not known.
          ``scan_in[18]`` into slice scan flops, and
          from the fill route's ``slice_fill_err`` into
          ``u_slice1``, where the top's run on the slice
          models finds +4.3 ps.
-   I24   ``fill_data`` and ``fill_err`` reach the south  Serious   None yet. The stages of F5 do not mend it, and  Open
+   I25   ``fill_data`` and ``fill_err`` reach the south  Serious   None yet. The stages of F5 do not mend it, and  Open
          slices up to 46.1 ps before the slices' mean              placed beside every pin field they can bring
          clock, against a minimum of 0 (254 findings at            it to all four slices, so it needs hold margin
          func SS), because the spine's registers are               or clock balance in the top flow.
@@ -439,6 +446,7 @@ The findings below have no passing test or run yet.
    I9           the two slews have no fix yet
    I11          no fix yet, the ECO stage's repair is switched off
    I17 to I21   the top's next run has not reached a final database
-   I23, I24     no fix yet, and flat timing waits for the top's next run
+   I22          no fix yet
+   I24, I25     no fix yet, and flat timing waits for the top's next run
    V4           no test at the ports can catch these mutants
    ===========  ================================================================================

@@ -376,7 +376,7 @@ data of top flow ``9cc5b67`` it reported 1,168 findings over budget at func
 SS, on the fill and install links above all. The spine has a fill stage and
 an install landing register of its own for each slice from commit
 ``80eb806`` (design review, findings F5 and F6), and fill data that reaches
-the south slices early is still open (finding I24). The budgets can be
+the south slices early is still open (finding I25). The budgets can be
 measured again only on a new top run.
 
 4. Modes
@@ -459,6 +459,6 @@ sections 4 and 5.
    I19      V6 spacing markers in the spine's via stacks
    I20      top clock slew on one leaf of a response lane
    I21      top slews on long spine wires
-   I23      hold at the slices' scan and fill inputs in flat timing
-   I24      fill data early at the south slices in flat timing
+   I24      hold at the slices' scan and fill inputs in flat timing
+   I25      fill data early at the south slices in flat timing
    =======  ==============================================================
