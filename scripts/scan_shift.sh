@@ -31,6 +31,7 @@ start=$(date +%s)
     echo "command: $0 $*"
     echo "commit:  $(git rev-parse --short HEAD)$(git diff --quiet HEAD -- scripts/scan_shift* tb/scan_shift* || echo ' with local changes to the scan shift files')"
     echo "seed:    ${seed}"
+    [ -z "${SCAN_PLUSARGS:-}" ] || echo "plusargs: ${SCAN_PLUSARGS}"
 } > "${work}/report.txt"
 
 # ------------------------------------------------------------------------------
@@ -137,8 +138,10 @@ verilator --binary --timing -j 2 --timescale 1ns/1ps --x-initial unique \
     || fail "Verilator could not build the simulation (${work}/verilator.log)"
 build_time=$(date +%s)
 
-# Flops and clock-gate latches start from random values.
-"${work}/obj_dir/scan_shift" +verilator+rand+reset+2 +verilator+seed+"${seed}" > "${work}/simulation.log" 2>&1
+# Flops and clock-gate latches start from random values. SCAN_PLUSARGS is
+# for the planted faults.
+"${work}/obj_dir/scan_shift" +verilator+rand+reset+2 +verilator+seed+"${seed}" ${SCAN_PLUSARGS:-} \
+    > "${work}/simulation.log" 2>&1
 simulation_status=$?
 end=$(date +%s)
 grep -vE '^(- |\[)' "${work}/simulation.log" | grep -v '^ *$' | tee -a "${work}/report.txt"

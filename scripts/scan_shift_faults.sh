@@ -58,6 +58,13 @@ expect_slice_failure chain_line "line 10 is not" \
     SCAN_NETLIST="${slice_netlist}" SCAN_CHAINS="${work}/inputs/chain_unread.txt"
 
 # ------------------------------------------------------------------------------
+# scan_en changed inside its window
+# ------------------------------------------------------------------------------
+# The chains still shift, so only the scan_en window assertion may fail.
+expect_slice_failure scan_en_window "SCAN SHIFT FAIL: scan_en changed within 10 cycles" \
+    SCAN_NETLIST="${slice_netlist}" SCAN_CHAINS="${slice_chains}" SCAN_PLUSARGS=+scan_en_drop=4
+
+# ------------------------------------------------------------------------------
 # Slice netlist with broken chains
 # ------------------------------------------------------------------------------
 SCAN_LEVEL=cauca_slice SCAN_NETLIST="${slice_netlist}" SCAN_CHAINS="${slice_chains}" \

@@ -14,11 +14,14 @@ module scan_shift_tb;
   localparam int RANDOM_CYCLES = 2 * MAX_LENGTH;
   localparam int CYCLES        = WALK_CYCLES + RANDOM_CYCLES + MAX_LENGTH;
 
+  // The flow's multicycle from scan_en allows each change ten clock cycles
+  localparam int SETTLE_CYCLES = 10;
+
   // ---------------------------------------------------------------------------
   // Design
   // ---------------------------------------------------------------------------
   logic              clk      = 1'b0;
-  logic              scan_en  = 1'b1;
+  logic              scan_en  = 1'b0;
   logic [CHAINS-1:0] scan_in  = '0;
   logic [CHAINS-1:0] scan_out;
 
@@ -33,6 +36,46 @@ module scan_shift_tb;
     .scan_in  (scan_in),
     .scan_out (scan_out)
   );
+
+  // ---------------------------------------------------------------------------
+  // scan_en window
+  // ---------------------------------------------------------------------------
+  // Every change of scan_en must come at least SETTLE_CYCLES rising edges
+  // after the one before, counting the start of the run as a change, and the
+  // run must end as late after the last change. This is the condition under
+  // which the flow times the paths from scan_en over ten cycles.
+  logic scan_en_before = 1'b0;
+  int   edges          = 0;
+  int   change_edge    = 0;
+  int   changes        = 0;
+  int   window_faults  = 0;
+  int   fewest_edges   = -1;
+
+  always @(posedge clk)
+    edges++;
+
+  always @(scan_en) begin
+    if (scan_en !== scan_en_before) begin
+      changes++;
+      if (fewest_edges < 0 || edges - change_edge < fewest_edges)
+        fewest_edges = edges - change_edge;
+      a_scan_en_window : assert (edges - change_edge >= SETTLE_CYCLES)
+      else begin
+        window_faults++;
+        $display("scan_en window: scan_en changed to %b at edge %0d, %0d edges after the change before",
+                 scan_en, edges, edges - change_edge);
+      end
+      change_edge    = edges;
+      scan_en_before = scan_en;
+    end
+  end
+
+  // Optional planted fault, a one-cycle drop of scan_en this many cycles
+  // after it rises
+  int drop_cycle = -1;
+
+  initial
+    void'($value$plusargs("scan_en_drop=%d", drop_cycle));
 
   // ---------------------------------------------------------------------------
   // Stimulus and check
@@ -58,8 +101,22 @@ module scan_shift_tb;
       compared[chain]    = 0;
     end
 
+    // Functional mode, then scan_en rises and settles before the patterns.
+    // Whatever the flops capture meanwhile leaves the chains before the
+    // first compare.
+    repeat (SETTLE_CYCLES) @(negedge clk);
+    scan_en = 1'b1;
+    for (int cycle = 0; cycle < SETTLE_CYCLES; cycle++) begin
+      @(negedge clk);
+      if (cycle == drop_cycle)
+        scan_en = 1'b0;
+      else
+        scan_en = 1'b1;
+    end
+
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       @(negedge clk);
+      scan_en = 1'b1;
 
       // Compare
       for (int chain = 0; chain < CHAINS; chain++) begin
@@ -88,6 +145,16 @@ module scan_shift_tb;
       end
     end
 
+    // Back to functional mode
+    @(negedge clk);
+    scan_en = 1'b0;
+    repeat (SETTLE_CYCLES) @(negedge clk);
+    a_scan_en_end : assert (edges - change_edge >= SETTLE_CYCLES)
+    else begin
+      window_faults++;
+      $display("scan_en window: the run ended %0d edges after the last change", edges - change_edge);
+    end
+
     // -------------------------------------------------------------------------
     // Report
     // -------------------------------------------------------------------------
@@ -107,9 +174,16 @@ module scan_shift_tb;
                first_cycle[chain] < 0 ? "" : $sformatf(", first at cycle %0d", first_cycle[chain]));
     end
 
-    if (failed == 0) begin
+    $display("scan_en window: %0d changes, at least %0d edges apart, %0d faults", changes, fewest_edges,
+             window_faults);
+
+    if (failed == 0 && window_faults == 0) begin
       $display("SCAN SHIFT PASS: %0d chains, %0d cycles", CHAINS, CYCLES);
       $finish;
+    end else if (failed == 0) begin
+      $display("SCAN SHIFT FAIL: scan_en changed within %0d cycles of another change %0d times", SETTLE_CYCLES,
+               window_faults);
+      $fatal(1);
     end else begin
       $display("SCAN SHIFT FAIL: %0d of %0d chains", failed, CHAINS);
       $fatal(1);
