@@ -472,7 +472,7 @@ the script must then fail.
 =============
 
 The scan chains are flushed on each level's gate-level netlist with
-``scan_en`` held high (``make scan-shift LEVEL=cauca_slice`` or
+``scan_en`` high (``make scan-shift LEVEL=cauca_slice`` or
 ``LEVEL=cauca_mshr``). Each chain is first traced in OpenROAD from its
 ``scan_out`` port back to its ``scan_in`` port, through buffers and inverters
 only. The flops found must match the chain file in order, every SE pin must
@@ -484,13 +484,26 @@ chains at once. The bit applied before clock edge n must appear at
 ``scan_out`` before edge n + L, where L is the chain's length, and is inverted
 when the parity is odd.
 
+The simulation starts in functional mode. ``scan_en`` rises after ten clock
+cycles, stays high for ten more before the first pattern bit, and falls
+after the last compare, ten cycles before the end of the run. The assertion
+``a_scan_en_window`` requires at least ten rising edges of ``clk`` between
+two changes of ``scan_en``, with the start of the run counted as a change,
+and ``a_scan_en_end`` requires as many after the last change. This is the
+condition on which the flow mode of both SDC files gives the paths from
+``scan_en`` a multicycle of ten cycles for setup and nine for hold. The run
+prints the number of changes and the fewest edges between two, and a fault
+of either assertion fails it even when every chain passes.
+
 The slice has 8 chains of 542 and 543 flops. The top has 40 chains: the
 spine's 8 chains on ``scan_in[7:0]``, then the 8 chains of each slice in
 instance order, from ``u_slice0`` on ``scan_in[15:8]`` to ``u_slice3`` on
 ``scan_in[39:32]``. The planted faults of ``make scan-shift-faults`` (two
 flops swapped, a flop bypassed, an added inverter, a clock tied low, an SE
-tied low, two scan inputs swapped, a missing netlist, a dropped chain and an
-unreadable line) must each be reported.
+tied low, two scan inputs swapped, a missing netlist, a dropped chain, an
+unreadable line, and ``scan_en`` dropped for one cycle four cycles after it
+rises) must each be reported. The last case (``+scan_en_drop=4``) must fail
+on the window assertion alone, with every chain passing.
 
 The check does not cover capture or the D paths. Shift timing is left to
 static timing in the shift mode. Unknown values are not covered, because
@@ -498,6 +511,13 @@ Verilator has two states and starts the flops from random values instead.
 Because all flops shift alike, the simulation cannot detect a change in flop
 order, so the order is checked by the trace alone. The results on the final
 netlists are given in the implementation chapter.
+
+The window assertion was first run at commit ``0aa26b3``, on a slice netlist
+written from the clock tree database of the flow at commit ``c46b26d``. All
+8 chains passed with two changes of ``scan_en`` ten edges apart, and the
+``+scan_en_drop=4`` case failed with two window faults and all 8 chains
+passing. The top and the whole of ``make scan-shift-faults`` have not been
+run with it, because no top netlist was available for that run.
 
 6. Running
 ==========
@@ -536,20 +556,23 @@ bench on each of them. The results are listed below.
 
 .. table:: Mutant runs
 
-   =====  ========  ========  ========
-   Level  All       Control   Commit
-   =====  ========  ========  ========
-   slice  29 of 30  18 of 20  4ca6395
-   top    30 of 30  19 of 20  4ca6395
-   =====  ========  ========  ========
+   =====  ========  ========  ========  =================
+   Level  All       Control   Commit    Survivors
+   =====  ========  ========  ========  =================
+   slice  29 of 30  18 of 20  4ca6395   1, 93, 103
+   top    30 of 30  19 of 20  4ca6395   93
+   slice  29 of 30  18 of 20  c46b26d   1, 93, 103
+   top    30 of 30  19 of 20  c46b26d   93
+   =====  ========  ========  ========  =================
 
-The slice figures come from
+The figures of commit ``4ca6395`` come from
 ``signoff run signoff/cauca_slice.toml --only lock,design,bench,mutants -j 3``
-and the top figures from
-``signoff run signoff/cauca_mshr.toml --only lock,design,bench,mutants -j 3``.
-The bars are 26 of 30 and 14 of 20 at each level. At commit ``6179f99``,
-before the runs of section 7.2 were extended, the top's draw left 28 of 30
-and 18 of 20.
+and the same command for ``signoff/cauca_mshr.toml``. Those of commit
+``c46b26d`` come from ``signoff run signoff/cauca_slice.toml --only mutants
+-j 2`` (358 s) and ``signoff run signoff/cauca_mshr.toml --only mutants -j 2``
+(779 s). The survivors are the same mutants at both commits. The bars are 26 of 30 and 14 of 20 at each
+level. At commit ``6179f99``, before the runs of section 7.2 were extended,
+the top's draw left 28 of 30 and 18 of 20.
 
 7.2 Mutants caught by directed runs
 -----------------------------------
@@ -620,7 +643,8 @@ named below since commit ``4ca6395``.
 
 The survivors of the runs of section 7.1 are listed below. None of them
 changes a port in a way that the interface specification forbids, so no
-test can catch them.
+test can catch them. Each reason rests on an invariant of the design that is
+proved in section 7.4.
 
 .. table:: Survivors
 
@@ -653,6 +677,59 @@ test can catch them.
                                                                       least eight (section 8). Only a spine reset of a
                                                                       single cycle would show it.
    =====  ======  ==================================================  ==================================================
+
+7.4 Proofs behind the survivors
+-------------------------------
+
+``make formal`` proves the invariants below with SymbiYosys (``abc pdr``,
+unbounded) on the RTL, from ``tb/formal/cauca_properties.sby``. Each task
+keeps the units that its properties read and reads every other unit of the
+level as a black box, whose outputs then take any value in every cycle. The
+first cycle is a reset cycle and ``scan_en`` is held at 0 in every task.
+
+.. table:: Proof tasks
+
+   =================  ========================================================  =================  ==========
+   Task               Proved                                                    Environment        Survivor
+   =================  ========================================================  =================  ==========
+   ``slice_fill``     an entry that holds a slot and neither drains nor has     none               slice 103
+                      aborted is the fill engine's current entry, in the
+                      engine's slot, and every completing line is in that
+                      slot
+   ``slice_install``  ``install_done_pulse`` comes only while the install       ``install_done``   slice 93,
+                      engine waits for it, and the head of the install port     once after each    slice 1
+                      FIFO turns valid only by a push that writes it            last install beat
+   ``spine_reset``    a fetch accepted at a spine reset edge is recorded        ``rst_n`` low      top 93
+                      only while the spine is still in reset, and from each     for at least
+                      reset edge to the first push after it the route FIFO      eight cycles
+                      is empty with both pointers at entry 0
+   =================  ========================================================  =================  ==========
+
+Slice mutant 103 therefore changes no output from reset under any input,
+because a held head of a page that is not draining is in the slot of every
+completing line. Slice mutant 93 and top mutant 93 change no output while the
+environment keeps the rules of sections 6.2 and 8 of the interface
+specification, as listed in the table. Slice mutant 1 changes only the data
+of the install link while ``install_valid`` is low.
+
+``make formal-faults`` plants one RTL fault for each property module in a
+copy of ``rtl/`` and ``tb/`` and requires a counterexample in that module.
+The cases are a completing line reported in the other slot, an install end
+reported at every beat, a push ahead of the tail that takes the shifted
+entry, and a route FIFO write pointer that keeps its value through reset. A
+task that times out (1,800 s), errors or leaves no status fails. The results
+at commit ``7f01d96`` are listed below.
+
+.. table:: Proof runs
+
+   =================  ======  ======  ==================  ==========================
+   Task               Result  Time    Planted fault       Result
+   =================  ======  ======  ==================  ==========================
+   ``slice_fill``     PASS    23 s    ``fill_slot``       caught, step 7
+   ``slice_install``  PASS    14 s    ``install_done``    caught, step 9
+                                      ``fifo_head``       caught, step 7
+   ``spine_reset``    PASS    3 s     ``route_reset``     caught, step 1
+   =================  ======  ======  ==================  ==========================
 
 8. Coverage
 ===========
