@@ -60,7 +60,8 @@ run yet.
 | Last fill beat to first waiter beat | at most 6 cycles | 5 | slice bench `latency` |
 | Line rate | 64 GB/s over four lanes | 64 GB/s (16 GB/s per slice) | top and slice bench `workload` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage`, both levels |
-| Scan chains flushed | every chain | slice 8 of 8, top 40 of 40 on the final netlists | `make scan-shift` at both levels |
+| Mutants caught | sign-off bars, 26 of 30 and 14 of 20 in control logic | slice 29 of 30 and 18 of 20, top 30 of 30 and 19 of 20; each survivor's argument proved by `make formal` | `signoff --only mutants`, both levels, `c46b26d` |
+| Scan chains flushed | every chain | slice 8 of 8, top 40 of 40 on the final netlists; with the `scan_en` window assertion, slice 8 of 8 on a clock tree netlist, top not run yet | `make scan-shift` at both levels; the assertion at `0aa26b3` |
 | Port budgets | as the specification's | top ports met at sign-off; slice ports in flat timing: 1,136 findings over 300 ps at func SS, the fill inputs up to 514 ps | top sign-off run; `make flat-timing`, `9cc5b67` |
 | Flat timing across both levels | with extracted parasitics | func SS setup -82.2 ps and FF hold -21.5 ps, all at the top's ports, whose reference moves with the slices' later flops (run record "Top, first complete run") | `make flat-timing`, `9cc5b67` |
 | Late change (poison per line) | ECO on the routed slice | open | |
@@ -86,8 +87,9 @@ and the four-state reset check. Other targets:
 | `make gds LEVEL=cauca_mshr` | the same for the top, on the slice views of `VIEW_STAGE` (default `6_final`, the routed slice) and with the slice GDS merged (about 1.5 h on 8 threads, one of them in detailed routing); its detailed route stops after 24 passes |
 | `make flat-timing` | setup, hold and slice port budgets of the top with the four slice netlists and both SPEFs, SS and FF, both modes |
 | `make layout-metrics LEVEL=...` | utilization, outline, channels, SLVT share, clock latency and skew of a final database |
-| `make scan-shift LEVEL=...` | every scan chain traced in the netlist and flushed in Verilator |
-| `make flat-timing-faults`, `make layout-metrics-faults`, `make scan-shift-faults` | the planted faults that each own check must report |
+| `make scan-shift LEVEL=...` | every scan chain traced in the netlist and flushed in Verilator, with `scan_en` steady for ten cycles around each change |
+| `make formal` | the proofs on which the mutant survivors' arguments rest (SymbiYosys) |
+| `make flat-timing-faults`, `make layout-metrics-faults`, `make scan-shift-faults`, `make formal-faults` | the planted faults that each own check must report |
 | `make model` | the two Murphi protocol models (rumur), outside CI |
 | `make check-floorplan` | the placed slice against its floorplan and scan targets |
 | `make xcheck` | four-state simulation of the top after reset (Icarus Verilog) |
@@ -102,8 +104,8 @@ The project needs the installed `signoff` command (version 1.6d), which is
 the only sign-off: a level is signed off when `signoff run signoff/NAME.toml`
 prints SIGNOFF PASS. It also needs Yosys with `read_slang`, OpenROAD and
 OpenSTA, Verilator, Icarus Verilog, the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`, Python 3, and rumur for
-`make model`.
+OpenROAD-flow-scripts under `$FLOW_HOME`, Python 3, rumur for `make model`, and
+SymbiYosys with Yosys's ABC for `make formal`.
 
 ## Contents
 
