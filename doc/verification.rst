@@ -516,8 +516,11 @@ The window assertion was first run at commit ``0aa26b3``, on a slice netlist
 written from the clock tree database of the flow at commit ``c46b26d``. All
 8 chains passed with two changes of ``scan_en`` ten edges apart, and the
 ``+scan_en_drop=4`` case failed with two window faults and all 8 chains
-passing. The top and the whole of ``make scan-shift-faults`` have not been
-run with it, because no top netlist was available for that run.
+passing. ``scripts/scan_shift_faults.sh`` was then run at commit ``ff8bd52``
+with that slice netlist also given as the top's. Every slice case was
+reported, the ``scan_en`` case among them, and the script stopped where the
+top's fault could not be planted. The top's scan shift has not been run with
+the assertion, because no top netlist was available for these runs.
 
 6. Running
 ==========
@@ -570,7 +573,9 @@ The figures of commit ``4ca6395`` come from
 and the same command for ``signoff/cauca_mshr.toml``. Those of commit
 ``c46b26d`` come from ``signoff run signoff/cauca_slice.toml --only mutants
 -j 2`` (358 s) and ``signoff run signoff/cauca_mshr.toml --only mutants -j 2``
-(779 s). The survivors are the same mutants at both commits. The bars are 26 of 30 and 14 of 20 at each
+(779 s). The survivors are the same mutants at both commits. The same two
+runs at commit ``7f01d96``, which adds the proofs of section 7.4 and changes
+no bench, give the same figures and survivors (287 s and 986 s). The bars are 26 of 30 and 14 of 20 at each
 level. At commit ``6179f99``, before the runs of section 7.2 were extended,
 the top's draw left 28 of 30 and 18 of 20.
 
