@@ -513,14 +513,25 @@ order, so the order is checked by the trace alone. The results on the final
 netlists are given in the implementation chapter.
 
 The window assertion was first run at commit ``0aa26b3``, on a slice netlist
-written from the clock tree database of the flow at commit ``c46b26d``. All
-8 chains passed with two changes of ``scan_en`` ten edges apart, and the
-``+scan_en_drop=4`` case failed with two window faults and all 8 chains
-passing. ``scripts/scan_shift_faults.sh`` was then run at commit ``ff8bd52``
-with that slice netlist also given as the top's. Every slice case was
-reported, the ``scan_en`` case among them, and the script stopped where the
-top's fault could not be planted. The top's scan shift has not been run with
-the assertion, because no top netlist was available for these runs.
+written from the clock tree database of the flow at commit ``c46b26d``, and
+at commit ``456f41a`` on a top netlist written from the top's placement
+database on views of that slice database. The results are listed below.
+These netlists are not the final ones, so the runs check the testbench and
+the chains as stitched at placement.
+
+.. table:: Scan shift runs with the window assertion
+
+   ======================================  ==================================================
+   Run                                     Result
+   ======================================  ==================================================
+   ``make scan-shift LEVEL=cauca_slice``   8 of 8 chains, two changes of ``scan_en`` ten
+                                           edges apart, no window fault
+   ``make scan-shift LEVEL=cauca_mshr``    40 of 40 chains, 2,380 cycles, two changes ten
+                                           edges apart, no window fault
+   ``make scan-shift-faults``              every planted fault reported, and
+                                           ``+scan_en_drop=4`` failed with two window faults
+                                           and all 8 chains passing
+   ======================================  ==================================================
 
 6. Running
 ==========
