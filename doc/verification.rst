@@ -577,6 +577,7 @@ bench on each of them. The results are listed below.
    top    30 of 30  19 of 20  4ca6395   93
    slice  29 of 30  18 of 20  c46b26d   1, 93, 103
    top    30 of 30  19 of 20  c46b26d   93
+   top    30 of 30  19 of 20  80eb806   92
    =====  ========  ========  ========  =================
 
 The figures of commit ``4ca6395`` come from
@@ -586,9 +587,12 @@ and the same command for ``signoff/cauca_mshr.toml``. Those of commit
 -j 2`` (358 s) and ``signoff run signoff/cauca_mshr.toml --only mutants -j 2``
 (779 s). The survivors are the same mutants at both commits. The same two
 runs at commit ``7f01d96``, which adds the proofs of section 7.4 and changes
-no bench, give the same figures and survivors (287 s and 986 s). The bars are 26 of 30 and 14 of 20 at each
-level. At commit ``6179f99``, before the runs of section 7.2 were extended,
-the top's draw left 28 of 30 and 18 of 20.
+no bench, give the same figures and survivors (287 s and 986 s). The top's
+draw at commit ``80eb806``, which gave each slice its own fill stage and
+install landing register, keeps the same single survivor under a new number.
+The bars are 26 of 30 and 14 of 20 at each level. At commit ``6179f99``,
+before the runs of section 7.2 were extended, the top's draw left 28 of 30
+and 18 of 20.
 
 7.2 Mutants caught by directed runs
 -----------------------------------
@@ -681,7 +685,7 @@ proved in section 7.4.
                                                                       slot of every completing line, or a head of a
                                                                       draining page, which is replayed without the line
                                                                       compare.
-   top    93      ``cauca_fetch_merge``: ``route_push`` not reset     The register then takes ``fetch_valid`` and
+   top    92      ``cauca_fetch_merge``: ``route_push`` not reset     The register then takes ``fetch_valid`` and
                   (``spine_rst_n`` stuck at 1 in its reset branch)    ``fetch_ready`` in every cycle. The first reset
                                                                       edge clears ``fetch_valid``, so a stale 1 lasts
                                                                       only the first cycle of a spine reset. The route
@@ -715,7 +719,7 @@ first cycle is a reset cycle and ``scan_en`` is held at 0 in every task.
    ``slice_install``  ``install_done_pulse`` comes only while the install       ``install_done``   slice 93,
                       engine waits for it, and the head of the install port     once after each    slice 1
                       FIFO turns valid only by a push that writes it            last install beat
-   ``spine_reset``    a fetch accepted at a spine reset edge is recorded        ``rst_n`` low      top 93
+   ``spine_reset``    a fetch accepted at a spine reset edge is recorded        ``rst_n`` low      top 92
                       only while the spine is still in reset, and from each     for at least
                       reset edge to the first push after it the route FIFO      eight cycles
                       is empty with both pointers at entry 0
@@ -723,7 +727,7 @@ first cycle is a reset cycle and ``scan_en`` is held at 0 in every task.
 
 Slice mutant 103 therefore changes no output from reset under any input,
 because a held head of a page that is not draining is in the slot of every
-completing line. Slice mutant 93 and top mutant 93 change no output while the
+completing line. Slice mutant 93 and top mutant 92 change no output while the
 environment keeps the rules of sections 6.2 and 8 of the interface
 specification, as listed in the table. Slice mutant 1 changes only the data
 of the install link while ``install_valid`` is low.
@@ -734,18 +738,20 @@ The cases are a completing line reported in the other slot, an install end
 reported at every beat, a push ahead of the tail that takes the shifted
 entry, and a route FIFO write pointer that keeps its value through reset. A
 task that times out (1,800 s), errors or leaves no status fails. The results
-at commit ``7f01d96`` are listed below.
+at commit ``7f01d96`` and at the merge commit of ``80eb806`` into it are
+listed below. The step at which a counterexample is found varies between
+runs.
 
 .. table:: Proof runs
 
-   =================  ======  ======  ==================  ==========================
-   Task               Result  Time    Planted fault       Result
-   =================  ======  ======  ==================  ==========================
-   ``slice_fill``     PASS    23 s    ``fill_slot``       caught, step 7
-   ``slice_install``  PASS    14 s    ``install_done``    caught, step 9
-                                      ``fifo_head``       caught, step 7
-   ``spine_reset``    PASS    3 s     ``route_reset``     caught, step 1
-   =================  ======  ======  ==================  ==========================
+   =================  ======  =======  =======  ==================  =================
+   Task               Result  7f01d96  Merge    Planted fault       Result
+   =================  ======  =======  =======  ==================  =================
+   ``slice_fill``     PASS    23 s     11 s     ``fill_slot``       caught, both runs
+   ``slice_install``  PASS    14 s     12 s     ``install_done``    caught, both runs
+                                                ``fifo_head``       caught, both runs
+   ``spine_reset``    PASS    3 s      2 s      ``route_reset``     caught, both runs
+   =================  ======  =======  =======  ==================  =================
 
 8. Coverage
 ===========
@@ -763,7 +769,7 @@ branches is empty at both levels.
    Level  Lines                Branches             Commit
    =====  ===================  ===================  ========
    slice  100% (436 of 436)    100% (186 of 186)    4ea3743
-   top    100% (801 of 801)    100% (337 of 337)    4ca6395
+   top    100% (799 of 799)    100% (337 of 337)    80eb806
    =====  ===================  ===================  ========
 
 The slice figures come from
