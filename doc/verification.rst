@@ -578,6 +578,7 @@ bench on each of them. The results are listed below.
    slice  29 of 30  18 of 20  c46b26d   1, 93, 103
    top    30 of 30  19 of 20  c46b26d   93
    top    30 of 30  19 of 20  80eb806   92
+   top    30 of 30  19 of 20  2940518   92
    =====  ========  ========  ========  =================
 
 The figures of commit ``4ca6395`` come from
@@ -589,7 +590,9 @@ and the same command for ``signoff/cauca_mshr.toml``. Those of commit
 runs at commit ``7f01d96``, which adds the proofs of section 7.4 and changes
 no bench, give the same figures and survivors (287 s and 986 s). The top's
 draw at commit ``80eb806``, which gave each slice its own fill stage and
-install landing register, keeps the same single survivor under a new number.
+install landing register, keeps the same single survivor under a new number,
+and so does ``signoff run signoff/cauca_mshr.toml --only mutants -j 2`` at the
+merge commit ``2940518`` (832 s).
 The bars are 26 of 30 and 14 of 20 at each level. At commit ``6179f99``,
 before the runs of section 7.2 were extended, the top's draw left 28 of 30
 and 18 of 20.
