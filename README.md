@@ -64,7 +64,7 @@ run yet.
 | Last fill beat to first waiter beat | at most 6 cycles | 5 | slice bench `latency` |
 | Line rate | 64 GB/s over four lanes | 64 GB/s (16 GB/s per slice) | top and slice bench `workload` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage`, both levels |
-| Mutants caught | sign-off bars, 26 of 30 and 14 of 20 in control logic | slice 29 of 30 and 18 of 20, top 30 of 30 and 19 of 20; each survivor's argument proved by `make formal` | `signoff --only mutants`, both levels, `c46b26d` |
+| Mutants caught | sign-off bars, 26 of 30 and 14 of 20 in control logic | slice 29 of 30 and 18 of 20, top 30 of 30 and 19 of 20; each survivor's argument proved by `make formal` | `signoff --only mutants`, slice `c46b26d`, top `2940518` |
 | Scan chains flushed | every chain | slice 8 of 8, top 40 of 40 on the final netlists; with the `scan_en` window assertion, slice 8 of 8 on a clock tree netlist and top 40 of 40 on a placement netlist | `make scan-shift` at both levels; the assertion at `0aa26b3` and `456f41a` |
 | Port budgets | as the specification's | top ports met at sign-off; slice ports in flat timing: 1,136 findings over 300 ps at func SS, the fill inputs up to 514 ps | top sign-off run; `make flat-timing`, `9cc5b67` |
 | Flat timing across both levels | with extracted parasitics | func SS setup -82.2 ps and FF hold -21.5 ps, all at the top's ports, whose reference moves with the slices' later flops (run record "Top, first complete run") | `make flat-timing`, `9cc5b67` |
