@@ -386,10 +386,10 @@ benches themselves. The RTL did not change for any of them.
    V3    Mutants 4, 23 and 103 of the top's draw at      Serious   Directed cases in ``top:merge_order``,          mutants check at commit
          commit ``6179f99`` survived every run                     ``top:chain_order`` and ``top:slot_reads``.     ``4ca6395``
          (verification document, section 7.2).
-   V4    Mutants 1, 93 and 103 of the slice's draw and   Minor     None. None of them changes a port in a way      mutants check at commits
-         92 of the top's draw at commit ``80eb806``                that the interface forbids (verification        ``4ca6395`` (slice) and
-         survive.                                                  document, section 7.3).                         ``80eb806`` (top), within its
-                                                                                                                   bars
+   V4    Mutants 1, 93 and 103 of the slice's draw and   Minor     None. None of them changes a port in a way      ``make formal`` and ``make
+         92 of the top's draw at commit ``80eb806``                that the interface forbids, and the invariant   formal-faults``, mutants check
+         survive.                                                  behind each reason is proved (verification      at commit ``2940518`` (top)
+                                                                   document, sections 7.3 and 7.4).
    ====  ==============================================  ========  ==============================================  ==============================
 
 7. Late change
@@ -448,5 +448,5 @@ The findings below have no passing test or run yet.
    I17 to I21   the top's next run has not reached a final database
    I22          no fix yet
    I24, I25     no fix yet, and flat timing waits for the top's next run
-   V4           no test at the ports can catch these mutants
+   V4           no test at the ports can catch these mutants, so the proofs of ``make formal`` stand in
    ===========  ================================================================================

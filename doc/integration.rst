@@ -400,7 +400,10 @@ is timed in a session of its own. The modes are listed below.
 Every mode has 30 ps of setup and 8 ps of hold uncertainty, derates of 5%
 early and late on cells and nets, and 10% on the SRAMs. The multicycle of
 mode ``flow`` is the shift period, because ``scan_en`` changes only around a
-shift. No sign-off run claims it.
+shift. It holds only while at least ten rising edges of ``clk`` pass between
+two changes of ``scan_en``, which the scan shift simulation asserts
+(verification document, section 5) and the tester must keep. No sign-off run
+claims the multicycle.
 
 OpenSTA passes no rising edge through a clock gate whose ``SE`` is held at
 1, so in mode ``shift`` it leaves every gated register untimed. Flat timing
