@@ -25,6 +25,11 @@ const
   DONE_AFTER_INGRESS  : 1;
   WALKER_WAITS        : 1;
   RELEASE_SEES_INSERT : 1;
+  POISON_BYPASS       : 1;
+  POISON_CLEAR        : 1;
+
+  -- 1 for the line poison change, 0 for the frozen page abort
+  LINE_POISON         : 0;
 
 type
   EntryIndex    : 0..ENTRIES-1;
@@ -51,9 +56,12 @@ type
   RequestState  : enum { Idle, Ingress, Pending };
   RequestKind   : enum { StagedRead, Waiter };
 
+  -- errored is the flash controller's record of an errored beat, used only
+  -- by the checks
   LineData : record
-    page : PageId;
-    line : LineIndex;
+    page    : PageId;
+    line    : LineIndex;
+    errored : boolean;
   end;
 
   Word : record
@@ -77,9 +85,10 @@ type
   end;
 
   Slot : record
-    busy  : boolean;
-    valid : array [LineIndex] of boolean;
-    data  : array [LineIndex] of LineData;
+    busy   : boolean;
+    valid  : array [LineIndex] of boolean;
+    data   : array [LineIndex] of LineData;
+    poison : array [LineIndex] of boolean;
   end;
 
   WaiterFlops : record
@@ -189,6 +198,11 @@ begin
   return s.entry[e].state != Free & s.entry[e].state != Waiting;
 end;
 
+function poisoned(s : Slice; e : EntryIndex; l : LineIndex) : boolean;
+begin
+  return LINE_POISON = 1 & has_slot(s, e) & s.slot[s.entry[e].slot].poison[l];
+end;
+
 function rank(s : Slice; e : EntryIndex; l : LineIndex) : LineIndex;
 begin
   return (l + LINES - s.entry[e].first) % LINES;
@@ -286,6 +300,9 @@ begin
     for l : LineIndex do
       n.slot[s].valid[l] := false;
       undefine n.slot[s].data[l];
+      if POISON_CLEAR = 1 then
+        undefine n.slot[s].poison[l];
+      end;
     end;
   end;
   undefine n.entry[e];
@@ -306,6 +323,7 @@ ruleset rc : RequestChoice; fc : FillChoice; rsp_ready : boolean;
   rule "clock"
     request_valid(rc) &
     (fc = NoBeat | flash_length > 0) &
+    (fc != BadBeat | LINE_POISON = 0 | flash_queue[0].page = 0) &
     (!rsp_ready | slice.read_length > 0) &
     (!install_ready | slice.install.active) &
     (!install_done | done_pending)
@@ -318,6 +336,8 @@ ruleset rc : RequestChoice; fc : FillChoice; rsp_ready : boolean;
     fill_entry  : EntryIndex;
     fill_line   : LineIndex;
     fill_good   : boolean;
+    fill_bad    : boolean;
+    poison_now  : boolean;
     fill_last   : boolean;
     new_slot    : SlotIndex;
     found       : boolean;
@@ -355,6 +375,7 @@ ruleset rc : RequestChoice; fc : FillChoice; rsp_ready : boolean;
     -- Fill engine
     fill_taken := false;
     fill_good := false;
+    fill_bad := false;
     fill_last := false;
     if fc != NoBeat & s.fetch_length > 0 then
       fill_entry := s.fetch_order[0];
@@ -374,18 +395,28 @@ ruleset rc : RequestChoice; fc : FillChoice; rsp_ready : boolean;
     if fill_taken then
       if s.entry[fill_entry].beats = 0 then
         n.slot[new_slot].busy := true;
+        if POISON_CLEAR = 1 then
+          for i : LineIndex do
+            n.slot[new_slot].poison[i] := false;
+          end;
+        end;
         n.entry[fill_entry].slot := new_slot;
         n.entry[fill_entry].state := Filling;
       end;
       fill_line := (s.entry[fill_entry].first + s.entry[fill_entry].beats) % LINES;
-      fill_good := fc = GoodBeat & s.entry[fill_entry].state != AbortFilling;
+      fill_bad := LINE_POISON = 1 & fc = BadBeat;
+      fill_good := (fc = GoodBeat | fill_bad) & s.entry[fill_entry].state != AbortFilling;
       fill_last := s.entry[fill_entry].beats + 1 = LINES;
 
       if fill_good then
         n.slot[n.entry[fill_entry].slot].data[fill_line].page := flash_queue[0].page;
         n.slot[n.entry[fill_entry].slot].data[fill_line].line :=
           (flash_queue[0].first + flash_beat) % LINES;
+        n.slot[n.entry[fill_entry].slot].data[fill_line].errored := fill_bad;
         n.slot[n.entry[fill_entry].slot].valid[fill_line] := true;
+        if fill_bad then
+          n.slot[n.entry[fill_entry].slot].poison[fill_line] := true;
+        end;
       elsif fc = BadBeat then
         n.entry[fill_entry].state := AbortFilling;
         page_error[fill_entry] := true;
@@ -441,6 +472,8 @@ ruleset rc : RequestChoice; fc : FillChoice; rsp_ready : boolean;
       line_valid := (has_slot(s, e) & s.slot[s.entry[e].slot].valid[l]) |
                     (fill_good & fill_entry = e & fill_line = l) |
                     aborted(s, e);
+      poison_now := aborted(s, e) | poisoned(s, e, l) |
+                    (POISON_BYPASS = 1 & fill_bad & fill_entry = e & fill_line = l);
 
       switch s.insert.phase
       case NewChain:
@@ -466,7 +499,7 @@ ruleset rc : RequestChoice; fc : FillChoice; rsp_ready : boolean;
             -- Line turned valid after the compare, answered as a staged-line read
             if space > 0 then
               request[s.insert.tag].kind := StagedRead;
-              push_read(n, s.insert.tag, e, aborted(s, e));
+              push_read(n, s.insert.tag, e, poison_now);
               space := space - 1;
               undefine n.insert;
               n.insert.phase := InsertIdle;
@@ -508,7 +541,7 @@ ruleset rc : RequestChoice; fc : FillChoice; rsp_ready : boolean;
         if line_valid then
           if space > 0 then
             request[s.insert.tag].kind := StagedRead;
-            push_read(n, s.insert.tag, e, aborted(s, e));
+            push_read(n, s.insert.tag, e, poison_now);
             space := space - 1;
             undefine n.macro[s.insert.waiter];
             undefine n.insert;
@@ -557,7 +590,7 @@ ruleset rc : RequestChoice; fc : FillChoice; rsp_ready : boolean;
              request[r].entry = he & !request[r].pushed &
              request[r].line = s.walker.word.line
              "replayed word does not belong to a waiting request";
-      push_read(n, r, he, aborted(s, he));
+      push_read(n, r, he, aborted(s, he) | poisoned(s, he, s.walker.word.line));
       space := space - 1;
       undefine n.waiter[h];
       n.waiter[h].valid := false;
@@ -652,6 +685,8 @@ ruleset rc : RequestChoice; fc : FillChoice; rsp_ready : boolean;
         e := match_entry;
         line_valid := (has_slot(s, e) & s.slot[s.entry[e].slot].valid[l]) |
                       (fill_good & fill_entry = e & fill_line = l);
+        poison_now := poisoned(s, e, l) |
+                      (POISON_BYPASS = 1 & fill_bad & fill_entry = e & fill_line = l);
         if s.entry[e].state = AbortFilling | line_valid then
           compared := space > 0;
         else
@@ -692,7 +727,7 @@ ruleset rc : RequestChoice; fc : FillChoice; rsp_ready : boolean;
         request[r].entry := e;
         if s.entry[e].state = AbortFilling | line_valid then
           request[r].kind := StagedRead;
-          push_read(n, r, e, s.entry[e].state = AbortFilling);
+          push_read(n, r, e, s.entry[e].state = AbortFilling | poison_now);
         else
           request[r].kind := Waiter;
           n.insert.phase := Select;
@@ -749,13 +784,19 @@ ruleset rc : RequestChoice; fc : FillChoice; rsp_ready : boolean;
       assert request[r].state = Pending & request[r].pushed
         "response for a request that is not outstanding";
       assert s.entry[e].state != Free "read of a released entry";
-      if s.read_queue[0].failed then
+      if s.read_queue[0].failed & LINE_POISON = 1 then
+        assert has_slot(s, e) & s.slot[s.entry[e].slot].busy &
+               s.slot[s.entry[e].slot].data[request[r].line].errored
+               "error response for a line without an errored beat";
+      elsif s.read_queue[0].failed then
         assert page_error[e] "error response for a page that did not abort";
       else
         assert has_slot(s, e) & s.slot[s.entry[e].slot].busy &
                s.slot[s.entry[e].slot].data[request[r].line].page = request[r].page &
                s.slot[s.entry[e].slot].data[request[r].line].line = request[r].line
                "response carries wrong data";
+        assert !s.slot[s.entry[e].slot].data[request[r].line].errored
+               "poisoned line answered with data";
       end;
       n.entry[e].reads := n.entry[e].reads - 1;
       undefine request[r];
@@ -779,9 +820,13 @@ ruleset rc : RequestChoice; fc : FillChoice; rsp_ready : boolean;
       if install_ready then
         e := s.install.entry;
         line := s.install.beat;
-        assert s.slot[s.entry[e].slot].data[line].page = s.entry[e].page &
-               s.slot[s.entry[e].slot].data[line].line = line
-               "install carries wrong data";
+        assert poisoned(s, e, line) = s.slot[s.entry[e].slot].data[line].errored
+               "install_poison does not match the fill";
+        if !poisoned(s, e, line) then
+          assert s.slot[s.entry[e].slot].data[line].page = s.entry[e].page &
+                 s.slot[s.entry[e].slot].data[line].line = line
+                 "install carries wrong data";
+        end;
         n.install.beat := s.install.beat + 1;
         if n.install.beat = LINES then
           n.entry[e].state := Installed;
@@ -894,6 +939,9 @@ begin
     slice.slot[s].busy := false;
     for l : LineIndex do
       slice.slot[s].valid[l] := false;
+      if POISON_CLEAR = 0 then
+        slice.slot[s].poison[l] := false;
+      end;
     end;
   end;
   for w : WaiterIndex do

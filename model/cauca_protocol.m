@@ -18,6 +18,10 @@ const
   -- The runner sets these to 0 to repeat a counterexample
   DONE_AFTER_QUEUE : 1;
   RELEASE_ON_COUNT : 1;
+  POISON_CLEAR     : 1;
+
+  -- 1 for the line poison change, 0 for the frozen page abort
+  LINE_POISON      : 0;
 
 type
   EntryIndex   : 0..ENTRIES-1;
@@ -41,9 +45,12 @@ type
   RequestState : enum { Idle, Queued, Pending };
   RequestKind  : enum { StagedRead, Waiter };
 
+  -- errored is the flash controller's record of an errored beat, used only
+  -- by the checks
   LineData : record
-    page : PageId;
-    line : LineIndex;
+    page    : PageId;
+    line    : LineIndex;
+    errored : boolean;
   end;
 
   Entry : record
@@ -58,9 +65,10 @@ type
   end;
 
   Slot : record
-    busy  : boolean;
-    valid : array [LineIndex] of boolean;
-    data  : array [LineIndex] of LineData;
+    busy   : boolean;
+    valid  : array [LineIndex] of boolean;
+    data   : array [LineIndex] of LineData;
+    poison : array [LineIndex] of boolean;
   end;
 
   Request : record
@@ -92,10 +100,11 @@ type
   end;
 
   InstallBeat : record
-    valid : boolean;
-    page  : PageId;
-    line  : LineIndex;
-    data  : LineData;
+    valid  : boolean;
+    page   : PageId;
+    line   : LineIndex;
+    data   : LineData;
+    poison : boolean;
   end;
 
   Response : record
@@ -104,6 +113,7 @@ type
     failed  : boolean;
     data    : LineData;
     aborted : boolean;
+    errored : boolean;
   end;
 
 -- -----------------------------------------------------------------------------
@@ -159,6 +169,11 @@ begin
   return (l + LINES - entry[e].first) % LINES;
 end;
 
+function poisoned(e : EntryIndex; l : LineIndex) : boolean;
+begin
+  return LINE_POISON = 1 & entry[e].state != Fetching & slot[entry[e].slot].poison[l];
+end;
+
 function installing() : boolean;
 begin
   return exists e : EntryIndex do
@@ -203,6 +218,9 @@ begin
   for l : LineIndex do
     slot[entry[e].slot].valid[l] := false;
     undefine slot[entry[e].slot].data[l];
+    if POISON_CLEAR = 1 then
+      undefine slot[entry[e].slot].poison[l];
+    end;
   end;
   undefine entry[e];
   entry[e].state := Free;
@@ -237,9 +255,12 @@ begin
   if request[r].state != Pending | !request[r].emitted then
     error "response for a request that is not outstanding";
   end;
-  if response.failed then
+  if response.failed & LINE_POISON = 1 then
+    assert response.errored "error response for a line without an errored beat";
+  elsif response.failed then
     assert response.aborted "error response for a page that did not abort";
   else
+    assert !response.data.errored "poisoned line answered with data";
     assert response.data.page = request[r].page &
            response.data.line = request[r].line "response carries wrong data";
   end;
@@ -333,7 +354,7 @@ begin
       push_read(r, e, true);
     elsif entry[e].state != Fetching & slot[entry[e].slot].valid[l] then
       request[r].kind := StagedRead;
-      push_read(r, e, false);
+      push_read(r, e, poisoned(e, l));
     else
       -- Merge in rank order, behind waiters of the same line
       request[r].kind := Waiter;
@@ -380,9 +401,10 @@ ruleset err : boolean do
     fill.valid := true;
     fill.data.page := flash_queue[0].page;
     fill.data.line := (flash_queue[0].first + flash_beat) % LINES;
+    fill.data.errored := err & LINE_POISON = 1;
     fill.failed := err;
     fill.owner := flash_queue[0].owner;
-    if err then
+    if err & LINE_POISON = 0 then
       page_error[flash_queue[0].owner] := true;
     end;
 
@@ -430,14 +452,24 @@ begin
     end;
     if !free then return; end;
     slot[s].busy := true;
+    if POISON_CLEAR = 1 then
+      for i : LineIndex do
+        slot[s].poison[i] := false;
+      end;
+    end;
     entry[e].slot := s;
     entry[e].state := Filling;
   end;
 
   l := (entry[e].first + entry[e].beats) % LINES;
-  -- Beats of an aborted page are dropped
+  -- Beats of an aborted page are dropped. With line poison an errored beat
+  -- is staged and poisons its line.
   if entry[e].state != AbortFilling then
-    if fill.failed then
+    if fill.failed & LINE_POISON = 1 then
+      slot[entry[e].slot].data[l] := fill.data;
+      slot[entry[e].slot].valid[l] := true;
+      slot[entry[e].slot].poison[l] := true;
+    elsif fill.failed then
       entry[e].state := AbortFilling;
     else
       slot[entry[e].slot].data[l] := fill.data;
@@ -481,7 +513,8 @@ ruleset e : EntryIndex do
     err : boolean;
   begin
     r := entry[e].chain[0];
-    err := entry[e].state = AbortFilling | entry[e].state = AbortDone;
+    err := entry[e].state = AbortFilling | entry[e].state = AbortDone |
+           poisoned(e, request[r].line);
     push_read(r, e, err);
     for i : ChainIndex do
       if i + 1 < entry[e].length then
@@ -506,7 +539,12 @@ begin
   response.request := r;
   response.failed := read_queue[0].failed;
   response.aborted := page_error[e];
-  if !read_queue[0].failed then
+  response.errored := false;
+  if read_queue[0].failed & LINE_POISON = 1 then
+    assert entry[e].state != Free & slot[entry[e].slot].busy
+      "read of a released slot";
+    response.errored := slot[entry[e].slot].data[request[r].line].errored;
+  elsif !read_queue[0].failed then
     assert entry[e].state != Free & slot[entry[e].slot].busy
       "read of a released slot";
     response.data := slot[entry[e].slot].data[request[r].line];
@@ -545,6 +583,7 @@ ruleset e : EntryIndex do
     install.page := entry[e].page;
     install.line := install_beat;
     install.data := slot[entry[e].slot].data[install_beat];
+    install.poison := poisoned(e, install_beat);
     install_beat := install_beat + 1;
     if install_beat = LINES then
       entry[e].state := Installed;
@@ -564,8 +603,12 @@ rule "DRAM cache takes an install beat"
   install.valid
 ==>
 begin
-  assert install.data.page = install.page & install.data.line = install.line
-    "install carries wrong data";
+  assert install.poison = install.data.errored
+    "install_poison does not match the fill";
+  if !install.poison then
+    assert install.data.page = install.page & install.data.line = install.line
+      "install carries wrong data";
+  end;
   if install.line = LINES - 1 then
     cached[install.page] := true;
     done_pending := true;
@@ -636,6 +679,9 @@ begin
     slot[s].busy := false;
     for l : LineIndex do
       slot[s].valid[l] := false;
+      if POISON_CLEAR = 0 then
+        slot[s].poison[l] := false;
+      end;
     end;
   end;
   undefine fetch_order;

@@ -3,10 +3,12 @@
 # run.sh : generate, compile and check the Murphi models
 # ==============================================================================
 #
-# Usage: model/run.sh [SWITCH=0 ...]
+# Usage: model/run.sh [LINE_POISON=1] [SWITCH=0 ...]
 # A switch sets a constant of that name in every model that declares it, to
 # repeat a counterexample. With switches given, only the models that declare
 # one of them are run. A switch that no model declares is an error.
+# LINE_POISON=1 selects the design with the line poison change in both
+# models and alone runs both. MODEL_THREADS sets the threads of a full check.
 
 set -e
 
@@ -14,13 +16,17 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=$root/build/model
 mkdir -p "$build"
 
-# A variant runs on one thread, so its search is breadth-first and its
-# counterexample is the shortest and the same on every run.
-if [ $# -gt 0 ]; then
-  threads=1
-else
-  threads=3
-fi
+# A counterexample switch runs on one thread, so its search is breadth-first
+# and its counterexample is the shortest and the same on every run. The line
+# poison design alone keeps the threads of a full check.
+threads=${MODEL_THREADS:-3}
+selective=0
+for setting in "$@"; do
+  if [ "${setting%%=*}" != LINE_POISON ]; then
+    threads=1
+    selective=1
+  fi
+done
 
 for tool in rumur gcc; do
   if ! command -v $tool > /dev/null; then
@@ -59,10 +65,12 @@ for model in cauca_protocol cauca_pipeline; do
     value=${setting#*=}
     if grep -qE "^  $name +: +[0-9]+;" "$source"; then
       sed -i -E "s/^(  $name +: +)[0-9]+;/\1$value;/" "$source"
-      declared=1
+      if [ $name != LINE_POISON ]; then
+        declared=1
+      fi
     fi
   done
-  if [ $# -gt 0 ] && [ $declared -eq 0 ]; then
+  if [ $selective -eq 1 ] && [ $declared -eq 0 ]; then
     printf '%-16s not run, declares none of the switches\n' $model
     continue
   fi
