@@ -11,6 +11,7 @@ CI_CORES    := 4
 # ------------------------------------------------------------------------------
 model:
 	bash model/run.sh
+	bash model/run.sh LINE_POISON=1
 
 # ------------------------------------------------------------------------------
 # Function: lock, design, bench and mutants at both levels
