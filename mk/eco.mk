@@ -8,7 +8,7 @@ ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
 ECO_FILES     = $(sort $(shell find $(ECO_TREES) -type f))
 ECO_STAMP    := $(ECO_DIR)/sources.sha256
 
-.PHONY: eco-sources eco-function
+.PHONY: eco-sources eco-function eco-poison-faults
 
 eco-sources: $(ECO_DIR)/applied
 
@@ -51,3 +51,9 @@ ECO_CORES       ?= 2
 eco-function: eco-sources
 	signoff run signoff/cauca_slice_eco.toml --only lock,design,bench,mutants -j $(ECO_CORES) --out $(ECO_SIGNOFF_OUT)/cauca_slice_eco_function
 	signoff run signoff/cauca_mshr_eco.toml --only lock,design,bench,mutants -j $(ECO_CORES) --out $(ECO_SIGNOFF_OUT)/cauca_mshr_eco_function
+
+# ------------------------------------------------------------------------------
+# Line poison runs on planted faults
+# ------------------------------------------------------------------------------
+eco-poison-faults: eco-sources
+	bash scripts/poison_faults.sh
