@@ -87,8 +87,8 @@ and the four-state reset check. Other targets:
 | `make flat-timing` | setup, hold and slice port budgets of the top with the four slice netlists and both SPEFs, SS and FF, both modes |
 | `make layout-metrics LEVEL=...` | utilization, outline, channels, SLVT share, clock latency and skew of a final database |
 | `make scan-shift LEVEL=...` | every scan chain traced in the netlist and flushed in Verilator |
-| `make flat-timing-faults`, `make layout-metrics-faults`, `make scan-shift-faults` | the planted faults that each own check must report |
-| `make model` | the two Murphi protocol models (rumur), outside CI |
+| `make flat-timing-faults`, `make layout-metrics-faults`, `make scan-shift-faults`, `make eco-poison-faults` | the planted faults that each own check, and the line poison runs of the benches, must report |
+| `make model` | the two Murphi protocol models (rumur), outside CI, for the frozen design and the line poison change |
 | `make check-floorplan` | the placed slice against its floorplan and scan targets |
 | `make xcheck` | four-state simulation of the top after reset (Icarus Verilog) |
 | `make signoff` | the release run, with both levels built to GDS where their inputs changed, every sign-off configuration run with the release bars and every own check with its planted faults, and each part's result, start and end in `build/signoff/summary.txt` (it fails unless every part passes) |
