@@ -43,9 +43,11 @@ The findings on the first plan are listed below.
          flash controller sending A's last 156 beats as            reset with the unit, and the neighbours drop
          the next page.                                            transfers in flight (interface, section 8).
    R7    After the late change a poisoned line escapes   Serious   Every read of a poisoned line returns           ``slice:fill_error`` for the
-         through a staged read, and a spine that ties              ``rsp_err``. The spine carries each slice's     frozen error path. Poison is
-         ``install_poison`` to 0 hides poisoned                    ``install_poison`` and ``rsp_err`` through its  tested with the late change.
-         installs.                                                 merges.
+         through a staged read, and a spine that ties              ``rsp_err``. The spine carries each slice's     frozen error path, and
+         ``install_poison`` to 0 hides poisoned                    ``install_poison`` and ``rsp_err`` through its  ``slice:poison``,
+         installs.                                                 merges.                                         ``top:poison`` and
+                                                                                                                   ``eco-poison-faults`` with
+                                                                                                                   the change
    R8    A request in the first cycle after reset        Minor     Every top-level ready and every spine ready     ``top:reset``
          enters a spine queue whose slice is still in              toward a slice stays low until the last slice
          reset.                                                    has left reset.

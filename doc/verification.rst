@@ -689,10 +689,217 @@ plain build of the top's mutant run above takes 21 s.
 9. Not covered
 ==============
 
-The benches do not cover scan shift (section 5), the late change (poisoned lines and
-``install_poison`` set), the wrap of the 32-bit event counters, or
-``install_poison`` carried through the spine with a value of 1 from a slice.
+The benches do not cover scan shift (section 5) or the wrap of the 32-bit
+event counters. The frozen benches never see a poisoned line or
+``install_poison`` set, which only the line poison runs of section 10 cover.
 At the top, waiter order is checked only in ``chain_order``, and the round
 robin of the fetch and install merges only in ``merge_order``, where every
 slice with work left is waiting at each grant. Latency at the top level is
 not measured, since the targets are stated at the slice boundary.
+
+10. Line poison change
+======================
+
+10.1 Patched benches
+--------------------
+
+The line poison change is verified by the two benches of sections 2 and 3
+on the patched sources that ``make eco-sources`` writes to
+``build/eco/src``. The patch ``eco/tb.patch`` changes the copy of ``tb/``
+only, and the frozen benches stay as they are. In the copy it defines
+``CAUCA_LINE_POISON``, so that the reference model judges every answer by
+section 11 of the interface specification, and it lets the flash driver
+raise ``fill_err`` on beats planned by page and beat number, or on a chosen
+share of all beats. It also poisons one line in four of every page of the
+``workload`` run, and includes the tests of ``eco/tb/`` with the run
+``poison`` of each bench and the run ``random_poison`` of the top, which is
+``random`` followed by ``poison``.
+
+With the switch set, the model records the cycle in which each line was
+first poisoned. An error line may answer a read only when the read's line is
+poisoned and turned valid before the answer's first beat, and data may
+answer only a read of a line that is not poisoned. Every install beat of a
+poisoned line must carry ``install_poison`` and every other beat must not.
+Every errored beat counts as event 6. The tests name the expected answer of
+each read they send as well, so that a read that the model could allow
+either way is still judged.
+
+10.2 Cases
+----------
+
+Each case of section 11 of the interface specification and of design review
+finding R7 is covered by the tests listed below. A test that the list
+names with a task runs in ``poison`` of the slice bench unless the top is
+named.
+
+.. table:: Cases of the line poison change and their tests
+
+   =================================================  ===========================================================
+   Case                                               Test
+   =================================================  ===========================================================
+   error on the first, a middle or the last beat      ``poison_one_beat`` with the error on each beat of line 6
+   of a line                                          of a page filled from line 50, and on the last beat of
+                                                      line 63
+   error on beat 0 of the page                        ``poison_one_beat``, the miss's own line 5 errored on beat 0
+   waiters merged on the poisoned line and on         ``poison_one_beat``, five waiters on the line, its
+   other lines                                        neighbours and the page's last line, then staged-line reads
+                                                      of the same lines
+   read of the errored line before, in and after      ``poison_race`` on beats 24, 26 and 27 (line 6) at eight
+   the cycle of the errored beat, and staged-line     offsets, with reads of line 6, of line 1 and of line 2 in
+   reads of other lines in that cycle                 the bank being written. Each case must be reached in the
+                                                      sweep (12 reads before, 3 in, 9 after, 6 of other lines in
+                                                      the cycle). At the top, ``poison_race`` on slices 0 and 3
+   merge and staged-line read after the poisoned      ``poison_merge_after_valid``: line 3 poisoned and valid,
+   line turned valid                                  the fill stopped in line 10, reads of line 3 must be
+                                                      staged-line reads, of lines 11 and 20 merges
+   R7, staged-line reads of poisoned lines            ``poison_staged_reads``: twelve reads back to back over
+                                                      every bank, then four alone, at most 6 cycles
+                                                      (``poison_staged_read_cycles``)
+   poisoned waiters in fill order and latency         ``poison_waiter_latency``: lines 10, 20 and 37 poisoned,
+                                                      first waiter at most 6 cycles after the last beat
+                                                      (``poison_fill_to_waiter_cycles``)
+   install with poisoned lines, ``install_poison``    every page of every run, by the model; pages with one,
+   on exactly their beats                             three and 64 poisoned lines in ``poison_many``
+   two or more errored lines in one page              ``poison_many``: lines 3, 10 (two errored beats) and 40,
+                                                      event 6 counting four beats; then every line poisoned
+   slot reused by the next page                       ``poison_slot_reuse``: every slot held by a page with
+                                                      poisoned lines, then new pages and a refetch of the first
+                                                      in the same slots, and at the top on slice 1
+   error lines held on the lane over the release      ``poison_held_reads``: the lane held while the pages
+                                                      install and four new pages wait for their slots
+   install window of a page with a poisoned line      ``poison_install_end`` at six offsets of the last beat
+   reset in mid-traffic, an access in the first       ``poison_reset``: reset during a fill after the errored
+   cycle after it                                     beat, before it, and with a staged page and a held lane;
+                                                      the request offered through reset is taken in the first
+                                                      cycle ``req_ready`` is high; then resets at random points
+                                                      of traffic with errored beats. At the top, the same for
+                                                      ``rst_n`` of the unit, with ``WINDOW`` 0 after reset
+   random traffic with errored beats                  ``poison_random``: 20% of pages with an errored beat and
+                                                      0.6% of all beats errored, at both levels
+   R7 at the top, each slice's ``install_poison``     top ``poison_all_slices``: one page a slice with three
+   and ``rsp_err`` through the spine                  poisoned lines, waiters and staged-line reads on all four
+                                                      lanes, installs on the east link, event counters and
+                                                      ``STATUS``
+   64 GB/s with poisoned lines among the reads        ``workload`` of both benches, one line in four poisoned,
+                                                      fails below 16 GB/s a slice or 64 GB/s at the top
+   review and model cases of the frozen bench that    ``poison_review``: the cases of ``review`` and
+   do not rest on the page abort                      ``models`` but ``model_release_on_count``
+   =================================================  ===========================================================
+
+10.3 Runs
+---------
+
+The runs of the patched benches are listed below. Each list keeps every
+frozen run whose cases hold for the change.
+
+.. table:: Runs of the patched benches
+
+   ==========  ===================================================================
+   Bench       Plusargs
+   ==========  ===================================================================
+   slice       ``+test=workload``, ``+test=latency``, ``+test=stress +seed=1``,
+               ``+test=stress +seed=2 +errors``, ``+test=table_full``,
+               ``+test=waiters_full``, ``+test=slots_busy``, ``+test=poison``,
+               ``+test=bad_request``, ``+test=reset``, ``+test=poison +seed=2``,
+               ``+test=merge_rate``
+   top         ``+test=workload``, ``+test=registers``, ``+test=slots_wait``,
+               ``+test=table_full``, ``+test=reset``, ``+test=install_end``,
+               ``+test=slot_reads``, ``+test=chain_order``, ``+test=fill_end``,
+               ``+test=merge_order``, ``+test=backpressure +seed=1``,
+               ``+test=random_poison +seed=1``
+   ==========  ===================================================================
+
+The slice runs ``fill_error``, ``review`` and ``models`` are not among them.
+Their tests of sections 5.3 and 6.4 of the interface specification wait for
+the page abort to answer reads or to free a slot while installs are held,
+and section 11.5 removes the abort. On the patched sources each of them stops
+at the watchdog (``fill_error`` at cycle 7,529 with four reads of a page
+waiting for a held fill, ``review`` and ``models`` each with one read
+waiting for a slot). Their other cases run in ``poison_review`` and in
+``stress +errors``.
+
+10.4 Results
+------------
+
+The patched benches were run by ``signoff run --only design,bench -j 2`` on
+copies of ``signoff/cauca_slice.toml`` and ``signoff/cauca_mshr.toml`` whose
+designs name the patched sources and the runs of section 10.3, at commit
+``30549bf``. These copies are not part of the project, and the ECO's own
+configurations will take their place. The frozen benches were run on the
+same commit by ``signoff run --only bench -j 2`` on the frozen configurations.
+The results are listed below.
+
+.. table:: Results of the line poison runs and of the frozen benches
+
+   ==========  ===========  ==================  ============================================  ==========
+   Bench       Sources      Result              Figures                                       Simulation
+   ==========  ===========  ==================  ============================================  ==========
+   slice       patched      design 14 of 14,    ``response_gbps`` 16,                         10.5 s
+                            bench 15 of 15      ``staged_read_cycles`` 5,
+                                                ``fill_to_waiter_cycles`` 5,
+                                                ``poison_staged_read_cycles`` 5,
+                                                ``poison_fill_to_waiter_cycles`` 5
+   top         patched      design 14 of 14,    ``response_gbps`` 64,                         28.0 s
+                            bench 15 of 15      ``reset_ready_cycles`` 5
+   slice       frozen       bench 15 of 15      ``response_gbps`` 16,                         8.0 s
+                                                ``staged_read_cycles`` 5,
+                                                ``fill_to_waiter_cycles`` 5
+   top         frozen       bench 15 of 15      ``response_gbps`` 64,                         26.1 s
+                                                ``reset_ready_cycles`` 5
+   ==========  ===========  ==================  ============================================  ==========
+
+In the patched ``workload`` runs 190 of the slice's 800 lines and 597 of the
+top's 2,400 lines were error lines. The slice's ``poison`` run named the
+answer of 142 error lines and 203 data lines, and the top's 78 and 105.
+The sweep of the errored beat's cycle reached 12 reads of the errored line
+before that cycle, 3 in it and 9 after it, and 6 reads of other lines in it.
+Gate-level simulation, coverage and mutants of the patched benches were not
+run.
+
+10.5 Model counterexamples
+--------------------------
+
+Each counterexample of the line poison change (Cauca-MSHR protocol models,
+section 10.6) is repeated at full size, as listed below.
+
+.. table:: Counterexamples of the line poison change and their tests
+
+   ==================  ==================================================  ==================
+   Switch              Directed test                                       Run
+   ==================  ==================================================  ==================
+   ``POISON_BYPASS``   reads of line 6 and of lines 1 and 2 raced against  slice ``poison``,
+                       an errored last beat of line 6 (beat 27), the read  top ``poison``
+                       of line 6 accepted from four cycles before to
+                       three cycles after that beat
+   ``POISON_CLEAR``    every slot held by a page with poisoned lines,      slice ``poison``,
+                       then new pages and a refetch in the same slots      top ``poison``
+                       with reads of the formerly poisoned lines
+   ==================  ==================================================  ==================
+
+10.6 Planted faults
+-------------------
+
+``make eco-poison-faults`` runs ``scripts/poison_faults.sh``, which builds
+the patched bench on the faults listed in ``tests/cases/poison_faults.expected``
+and runs ``poison`` on each. Every run must end in ``BENCH FAIL`` with the
+listed error. The faults and the first error of each, from a run of the
+script of commit ``054cbec`` (26.6 min on two build jobs), are listed below.
+
+.. table:: Planted faults of the line poison runs
+
+   ===========================  ======  ================================================  ================================================
+   Fault                        Bench   Change                                            First error
+   ===========================  ======  ================================================  ================================================
+   ``frozen``                   slice   the frozen RTL under the patched bench            a read of line 6 answered with an error,
+                                                                                          its line not poisoned (the page aborted)
+   ``poison_fault_response``    slice   the response read stage without its poison        a read of poisoned line 5 answered with data
+                                        lookup
+   ``poison_fault_install``     slice   ``install_poison`` of every install beat at 0     ``install_poison`` 0 on beat 0 of poisoned
+                                                                                          line 5
+   ``poison_fault_clear``       slice   poison bits kept when a page takes the slot       a read of line 5 of the next page in the
+                                                                                          slot answered with an error
+   ``poison_fault_spine``       top     the install merge drops the slices'               ``install_poison`` 0 on beat 0 of poisoned
+                                        ``install_poison`` (R7)                           line 9 of slice 0's page
+   ===========================  ======  ================================================  ================================================
+
+Each run stopped after 20 errors.
