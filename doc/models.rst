@@ -8,6 +8,9 @@ slice and its links as atomic messages. ``model/cauca_pipeline.m`` describes
 the slice cycle by cycle, with the miss table, the waiter flops, the waiter
 macro, the chain walker, the insert unit, the valid bits and the read counts.
 Both are checked by rumur at the smallest size at which requests collide.
+Each model holds the frozen design and, behind the constant ``LINE_POISON``,
+the line poison change of section 11 of the Cauca-MSHR interface
+specification (section 10).
 
 1. Message model
 ================
@@ -416,8 +419,8 @@ rate of one merge per four cycles.
   install merge across four slices are abstracted as one queue and one link.
 * Latency targets, throughput, bad requests, the register port, reset and scan
   are not modelled.
-* The late change (per-line poison) is not modelled. The models describe the
-  frozen design's page abort.
+* The line poison change is modelled behind ``LINE_POISON``, with the cuts
+  listed in section 10.4.
 
 9. Running
 ==========
@@ -427,4 +430,161 @@ rate of one merge per four cycles.
 prints one line per model with its result, state count and check time. It
 exits non-zero when a model fails or cannot be built or run. Arguments of the
 form ``SWITCH=0`` set a variant switch in every model that declares it and run
-only those models.
+only those models. ``LINE_POISON=1`` selects the line poison change in both
+models, alone or with a switch. ``MODEL_THREADS`` sets the thread count of a
+check without switches (3 if unset). ``make model`` checks the frozen design
+and then the line poison change.
+
+10. Line poison change
+======================
+
+10.1 Contents
+-------------
+
+With ``LINE_POISON`` set to 1, an errored fill beat no longer aborts its
+page. The beat is staged like a good one, its line turns valid as usual and
+the slot's poison bit of that line is set in the same step. The flash
+controller's record of each staged line tells the checks whether its beat was
+errored, and no rule of the slice reads it. The changed steps are listed
+below.
+
+.. table:: Steps changed by the line poison change
+
+   ================================  ==============================================================
+   Step                              Effect with ``LINE_POISON`` = 1
+   ================================  ==============================================================
+   slice accepts a fill beat         stages every beat, sets the line's poison bit on an errored one
+   slice accepts a request           a staged-line read of a poisoned line joins the queue as an error line
+   slice replays a chain head        a waiter of a poisoned line is replayed as an error line
+   slice sends an install beat       ``install_poison`` is the poison bit of the beat's line
+   first beat of a page              clears the poison bits of the slot it takes
+   ================================  ==============================================================
+
+No page aborts in this variant, so every page is installed and released as
+in sections 6.2 and 6.3 of the interface specification. The switches of the
+page abort (``RELEASE_SEES_MATCH``, ``RELEASE_SEES_INSERT``) then guard
+nothing.
+
+10.2 Properties
+---------------
+
+The properties of section 3 hold with the errors property replaced by the
+rules below.
+
+.. table:: Properties of the line poison change
+
+   ==========================  ====================================================================
+   Property                    Check
+   ==========================  ====================================================================
+   Poison                      an error line answers only a read of a line whose own fill beat was errored
+   No escape                   a response with data never carries a line whose fill beat was errored
+   Install poison              ``install_poison`` of every install beat equals the errored record of its line
+   ==========================  ====================================================================
+
+10.3 Design rules
+-----------------
+
+The line poison change needed the rules below. Each is a rule for the RTL,
+and rules 15 and 16 are seen at the ports.
+
+15. A read compared in the cycle in which an errored last beat of its line
+    is accepted counts the line as valid, so it becomes a staged-line read,
+    and it must be answered as an error line. The same holds for an insert
+    whose link-cycle check finds its line just turned valid. Every read that
+    sees a line valid must see its poison, wherever the bit is looked up.
+16. The poison bits of a slot are cleared when the first beat of a page takes
+    the slot, and the poison of an errored first beat is set in that same
+    cycle.
+17. An error line of a poisoned line counts in its entry like any other read,
+    as rule 3 requires for an aborted page, so entry and slot stay held until
+    its last beat is sent.
+
+10.4 Size and cuts
+------------------
+
+The sizes are those of sections 1.2 and 2.4. In the pipeline model only the
+fill of page 0 may carry errored beats, which keeps the check under five
+minutes. Page 1 then always fills without error, so a slot that page 1 takes
+after page 0 shows a stale poison bit at once. The message model lets every
+beat be errored.
+
+10.5 Results
+------------
+
+The results of both designs on the build machine are listed below, each model
+run on 2 threads (``MODEL_THREADS=2``).
+
+.. table:: Model results on 2 threads
+
+   ==================  ===========  ======  ==========  ===========  ==========
+   Model               Design       Result  States      Rules fired  Check time
+   ==================  ===========  ======  ==========  ===========  ==========
+   ``cauca_protocol``  frozen       pass    2,133,734   8,283,218    61 s
+   ``cauca_pipeline``  frozen       pass    442,228     2,680,064    124 s
+   ``cauca_protocol``  line poison  pass    7,218,754   27,471,829   206 s
+   ``cauca_pipeline``  line poison  pass    653,460     3,545,744    186 s
+   ==================  ===========  ======  ==========  ===========  ==========
+
+The frozen design reaches the states of section 4, whose check times were
+taken on 3 threads. The run was ``MODEL_THREADS=2 make model`` at commit
+``a13f506``.
+
+10.6 Counterexamples
+--------------------
+
+Each rule of section 10.3 that guards a property has a switch. Each runs with
+``model/run.sh LINE_POISON=1 SWITCH=0`` on one thread and fails with the trace
+summarized below.
+
+.. table:: Variant switches of the line poison change
+
+   ==================  ==================  ======  ====================================================
+   Switch              Model               Rule    Failure
+   ==================  ==================  ======  ====================================================
+   ``POISON_BYPASS``   pipeline            15      poisoned line answered with data
+   ``POISON_CLEAR``    protocol, pipeline  16      error response for a line without an errored beat
+   ==================  ==================  ======  ====================================================
+
+10.6.1 Poison without the same-cycle path
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. table:: Trace of ``POISON_BYPASS=0``
+
+   =====  ====================================================================
+   Cycle  Event
+   =====  ====================================================================
+   0      A (line 0) accepted
+   1      A misses, B (line 0) accepted
+   2      line 0's only beat accepted with an error, B compared in that cycle sees the line valid but not poisoned and is queued as a staged-line read with data
+   3      B's line sent with the data of a poisoned line
+   =====  ====================================================================
+
+10.6.2 Poison kept by the next page
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In the message model, A (page P, line 0) and B (page Q, line 0) miss. P's
+line 0 is filled with an error and line 1 without, A is answered with an
+error line, and P is installed and released. Q's first beat, without error,
+takes P's slot, B is replayed from it and is answered with an error line,
+although no beat of Q was errored. The pipeline model finds the same failure
+as listed below.
+
+.. table:: Trace of ``POISON_CLEAR=0`` in the pipeline model
+
+   =====  ====================================================================
+   Cycle  Event
+   =====  ====================================================================
+   0, 1   A (page 0, line 0) accepted, misses
+   2      line 0 filled into slot 0
+   3      line 1 filled with an error, page staged with line 1 poisoned
+   4      install starts, A replayed
+   5, 6   install beats accepted, page cached, B (page 1, line 1) accepted
+   7      ``install_done``, A's line sent, B misses
+   8      entry 0 and slot 0 released
+   9      page 1's first beat, line 1 without error, takes slot 0, whose bit of line 1 is still set
+   10     B replayed as an error line
+   11     error line sent for a line without an errored beat
+   =====  ====================================================================
+
+Each counterexample is repeated at full size by the line poison runs of the
+benches (Cauca-MSHR verification, section 10).
