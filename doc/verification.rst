@@ -825,30 +825,32 @@ waiting for a slot). Their other cases run in ``poison_review`` and in
 
 The patched benches were run by ``signoff run --only design,bench -j 2`` on
 copies of ``signoff/cauca_slice.toml`` and ``signoff/cauca_mshr.toml`` whose
-designs name the patched sources and the runs of section 10.3, at commit
-``30549bf``. These copies are not part of the project, and the ECO's own
-configurations will take their place. The frozen benches were run on the
-same commit by ``signoff run --only bench -j 2`` on the frozen configurations.
+designs name the patched sources and the runs of section 10.3. These copies
+are not part of the project, and the ECO's own configurations will take
+their place. The frozen benches were run at the same commits by
+``signoff run --only bench -j 2`` on the frozen configurations. Both top
+benches passed at commit ``30549bf`` as well, and are listed from commit
+``6981d13``, which brings the spine's per-slice install landing registers.
 The results are listed below.
 
 .. table:: Results of the line poison runs and of the frozen benches
 
-   ==========  ===========  ==================  ============================================  ==========
-   Bench       Sources      Result              Figures                                       Simulation
-   ==========  ===========  ==================  ============================================  ==========
-   slice       patched      design 14 of 14,    ``response_gbps`` 16,                         10.5 s
-                            bench 15 of 15      ``staged_read_cycles`` 5,
-                                                ``fill_to_waiter_cycles`` 5,
-                                                ``poison_staged_read_cycles`` 5,
-                                                ``poison_fill_to_waiter_cycles`` 5
-   top         patched      design 14 of 14,    ``response_gbps`` 64,                         28.0 s
-                            bench 15 of 15      ``reset_ready_cycles`` 5
-   slice       frozen       bench 15 of 15      ``response_gbps`` 16,                         8.0 s
-                                                ``staged_read_cycles`` 5,
-                                                ``fill_to_waiter_cycles`` 5
-   top         frozen       bench 15 of 15      ``response_gbps`` 64,                         26.1 s
-                                                ``reset_ready_cycles`` 5
-   ==========  ===========  ==================  ============================================  ==========
+   ======  ========  ================  ====================================  ==========  ===========
+   Bench   Sources   Result            Figures                               Simulation  Commit
+   ======  ========  ================  ====================================  ==========  ===========
+   slice   patched   design 14 of 14,  ``response_gbps`` 16,                 10.5 s      ``30549bf``
+                     bench 15 of 15    ``staged_read_cycles`` 5,
+                                       ``fill_to_waiter_cycles`` 5,
+                                       ``poison_staged_read_cycles`` 5,
+                                       ``poison_fill_to_waiter_cycles`` 5
+   top     patched   design 14 of 14,  ``response_gbps`` 64,                 28.4 s      ``6981d13``
+                     bench 15 of 15    ``reset_ready_cycles`` 5
+   slice   frozen    bench 15 of 15    ``response_gbps`` 16,                 8.0 s       ``30549bf``
+                                       ``staged_read_cycles`` 5,
+                                       ``fill_to_waiter_cycles`` 5
+   top     frozen    bench 15 of 15    ``response_gbps`` 64,                 27.2 s      ``6981d13``
+                                       ``reset_ready_cycles`` 5
+   ======  ========  ================  ====================================  ==========  ===========
 
 In the patched ``workload`` runs 190 of the slice's 800 lines and 597 of the
 top's 2,400 lines were error lines. The slice's ``poison`` run named the
@@ -884,8 +886,11 @@ section 10.6) is repeated at full size, as listed below.
 ``make eco-poison-faults`` runs ``scripts/poison_faults.sh``, which builds
 the patched bench on the faults listed in ``tests/cases/poison_faults.expected``
 and runs ``poison`` on each. Every run must end in ``BENCH FAIL`` with the
-listed error. The faults and the first error of each, from a run of the
-script of commit ``054cbec`` (26.6 min on two build jobs), are listed below.
+listed error, and faults named on the script's command line run alone. The
+faults and the first error of each, from a run of the script of commit
+``054cbec`` (26.6 min on two build jobs), are listed below. The spine fault
+was written again for the install landing registers of commit ``6981d13``
+and seen there with the same first error.
 
 .. table:: Planted faults of the line poison runs
 

@@ -18,7 +18,6 @@ miss() {
 
 [ -f build/eco/applied ] || { echo "poison faults: no patched sources, run make eco-sources first"; exit 1; }
 [ -f "${list}" ] || { echo "poison faults: ${list} does not exist"; exit 1; }
-rm -rf "${work}"
 mkdir -p "${work}"
 
 # Bench sources of a level in one tree, with the macro and clock-gate models
@@ -37,11 +36,16 @@ EOF
 # ------------------------------------------------------------------------------
 # Faults
 # ------------------------------------------------------------------------------
+# Faults named on the command line, or every listed fault
 cases=0
 while read -r fault level run text; do
     case "${fault}" in ''|'#'*) continue ;; esac
+    if [ $# -gt 0 ] && [[ " $* " != *" ${fault} "* ]]; then
+        continue
+    fi
     cases=$((cases + 1))
     tree=${work}/${fault}/src
+    rm -rf "${work:?}/${fault}"
     mkdir -p "${tree}"
     cp -R "${patched}/rtl" "${patched}/tb" "${tree}/"
 
