@@ -335,6 +335,86 @@
   endtask
 
   // ===========================================================================
+  // Errored beats beside a staged page in another slot
+  // ===========================================================================
+  // One staged page keeps its slot while the other three are installed, and
+  // three new pages fill beside it with errored beats on lines 7 + round and
+  // 40 + round. Reads of those lines, and of the lines poisoned one round
+  // before, must find the poison in its own page only. Four rounds move the
+  // kept page through the slots.
+  function automatic bit staged_uninstalled(int unsigned page);
+    ref_epoch epoch;
+    epoch = held_epoch(slice_of(page), page);
+    return epoch != null && epoch.fill_end >= 0 && epoch.install_end < 0;
+  endfunction
+
+  function automatic bit round_poisoned(int round_of [int unsigned], int unsigned page, int line);
+    return round_of.exists(page) && round_of[page] >= 0 &&
+           (line == 7 + round_of[page] || line == 40 + round_of[page]);
+  endfunction
+
+  task automatic poison_beside_staged(int slice);
+    int          round_of [int unsigned];
+    int unsigned staged [$];
+    int unsigned kept [$];
+    int unsigned page;
+    int unsigned tag;
+    int          lines [4];
+
+    install_ready_pct = 0;
+    for (int i = 0; i < PAGE_SLOTS; i++) begin
+      page = new_page(slice);
+      round_of[page] = -1;
+      staged.push_back(page);
+      void'(send(page, 0));
+    end
+    wait_answered();
+    while (uninstalled() < PAGE_SLOTS)
+      tick();
+
+    for (int round = 0; round < 4; round++) begin
+      // Every staged page but one installs and releases its slot
+      install_credit    = (PAGE_SLOTS - 1) * BEATS_PER_PAGE;
+      install_ready_pct = 100;
+      while (uninstalled() > 1 || install_credit != 0)
+        tick();
+      tick(40);
+      install_ready_pct = 0;
+      install_credit    = -1;
+      kept.delete();
+      foreach (staged[i])
+        if (staged_uninstalled(staged[i]))
+          kept.push_back(staged[i]);
+      if (kept.size() != 1)
+        fail($sformatf("beside a staged page: %0d pages staged after three installs", kept.size()));
+
+      staged = kept;
+      for (int i = 0; i < PAGE_SLOTS - 1; i++) begin
+        page = new_page(slice);
+        round_of[page] = round;
+        plan_poison(page, 0, 7 + round, i);
+        plan_poison(page, 0, 40 + round, 3 - i);
+        staged.push_back(page);
+        void'(send(page, 0));
+      end
+      wait_answered();
+      while (uninstalled() < PAGE_SLOTS)
+        tick();
+
+      lines = '{7 + round, 40 + round, 6 + round, 39 + round};
+      foreach (staged[i])
+        foreach (lines[j]) begin
+          tag = send(staged[i], lines[j]);
+          wait_answered();
+          expect_answer(tag, round_poisoned(round_of, staged[i], lines[j]),
+                        $sformatf("beside a staged page, round %0d", round));
+        end
+    end
+    install_ready_pct = 100;
+    wait_quiet();
+  endtask
+
+  // ===========================================================================
   // Workload with poisoned lines
   // ===========================================================================
   // One line in four of each workload page is poisoned, so about a quarter
@@ -367,6 +447,8 @@
       poison_race(3, 27, offset);
     end
     poison_slot_reuse(1);
+    poison_beside_staged(0);
+    poison_beside_staged(2);
     poison_reset();
     poison_random();
     $display("poison: %0d error lines and %0d data lines checked by name", poison_error_lines, poison_data_lines);
