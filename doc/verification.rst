@@ -767,6 +767,11 @@ named.
    slot reused by the next page                       ``poison_slot_reuse``: every slot held by a page with
                                                       poisoned lines, then new pages and a refetch of the first
                                                       in the same slots, and at the top on slice 1
+   errored beats while another slot holds a staged    ``poison_beside_staged``: one staged page keeps its slot
+   page                                               while three install, three new pages fill beside it with
+                                                      errored beats, and reads of the new pages' poisoned lines
+                                                      in the kept page must be data, over four rounds. At the
+                                                      top, on slices 0 and 2
    error lines held on the lane over the release      ``poison_held_reads``: the lane held while the pages
                                                       install and four new pages wait for their slots
    install window of a page with a poisoned line      ``poison_install_end`` at six offsets of the last beat
@@ -817,48 +822,92 @@ the page abort to answer reads or to free a slot while installs are held,
 and section 11.5 removes the abort. On the patched sources each of them stops
 at the watchdog (``fill_error`` at cycle 7,529 with four reads of a page
 waiting for a held fill, ``review`` and ``models`` each with one read
-waiting for a slot). Their other cases run in ``poison_review`` and in
-``stress +errors``.
+waiting for a slot). Their cases that hold for the change run in
+``poison_review``, ``poison_random`` and ``stress +errors``.
 
 10.4 Results
 ------------
 
-The patched benches were run by ``signoff run --only design,bench -j 2`` on
+The patched benches were run by ``signoff run --only bench,mutants -j 2`` on
 copies of ``signoff/cauca_slice.toml`` and ``signoff/cauca_mshr.toml`` whose
-designs name the patched sources and the runs of section 10.3. These copies
-are not part of the project, and the ECO's own configurations will take
-their place. The frozen benches were run at the same commits by
-``signoff run --only bench -j 2`` on the frozen configurations. Both top
-benches passed at commit ``30549bf`` as well, and are listed from commit
-``6981d13``, which brings the spine's per-slice install landing registers.
+designs name the patched sources and the runs of section 10.3, at commit
+``ee447b0``. These copies are not part of the project, and the ECO's own
+configurations will take their place. The ``design`` check passed 14 of 14
+items on both copies at commits ``30549bf`` (slice) and ``6981d13`` (top),
+with the same runs. The frozen benches, which the change leaves as they are,
+were run by ``signoff run --only bench -j 2`` on the frozen configurations.
 The results are listed below.
 
 .. table:: Results of the line poison runs and of the frozen benches
 
-   ======  ========  ================  ====================================  ==========  ===========
-   Bench   Sources   Result            Figures                               Simulation  Commit
-   ======  ========  ================  ====================================  ==========  ===========
-   slice   patched   design 14 of 14,  ``response_gbps`` 16,                 10.5 s      ``30549bf``
-                     bench 15 of 15    ``staged_read_cycles`` 5,
-                                       ``fill_to_waiter_cycles`` 5,
-                                       ``poison_staged_read_cycles`` 5,
-                                       ``poison_fill_to_waiter_cycles`` 5
-   top     patched   design 14 of 14,  ``response_gbps`` 64,                 28.4 s      ``6981d13``
-                     bench 15 of 15    ``reset_ready_cycles`` 5
-   slice   frozen    bench 15 of 15    ``response_gbps`` 16,                 8.0 s       ``30549bf``
-                                       ``staged_read_cycles`` 5,
-                                       ``fill_to_waiter_cycles`` 5
-   top     frozen    bench 15 of 15    ``response_gbps`` 64,                 27.2 s      ``6981d13``
-                                       ``reset_ready_cycles`` 5
-   ======  ========  ================  ====================================  ==========  ===========
+   ======  ========  ===============  ====================================  ==========  ===========
+   Bench   Sources   Result           Figures                               Simulation  Commit
+   ======  ========  ===============  ====================================  ==========  ===========
+   slice   patched   bench 15 of 15   ``response_gbps`` 16,                 10.2 s      ``ee447b0``
+                                      ``staged_read_cycles`` 5,
+                                      ``fill_to_waiter_cycles`` 5,
+                                      ``poison_staged_read_cycles`` 5,
+                                      ``poison_fill_to_waiter_cycles`` 5
+   top     patched   bench 15 of 15   ``response_gbps`` 64,                 23.1 s      ``ee447b0``
+                                      ``reset_ready_cycles`` 5
+   slice   frozen    bench 15 of 15   ``response_gbps`` 16,                 8.0 s       ``30549bf``
+                                      ``staged_read_cycles`` 5,
+                                      ``fill_to_waiter_cycles`` 5
+   top     frozen    bench 15 of 15   ``response_gbps`` 64,                 27.2 s      ``6981d13``
+                                      ``reset_ready_cycles`` 5
+   ======  ========  ===============  ====================================  ==========  ===========
 
 In the patched ``workload`` runs 190 of the slice's 800 lines and 597 of the
 top's 2,400 lines were error lines. The slice's ``poison`` run named the
-answer of 142 error lines and 203 data lines, and the top's 78 and 105.
-The sweep of the errored beat's cycle reached 12 reads of the errored line
-before that cycle, 3 in it and 9 after it, and 6 reads of other lines in it.
-Gate-level simulation, coverage and mutants of the patched benches were not
-run.
+answer of 172 error lines and 237 data lines, and the top's
+``random_poison`` run 138 and 173. The sweep of the errored beat's cycle
+reached 12 reads of the errored line before that cycle, 3 in it and 9 after
+it, and 6 reads of other lines in it. Gate-level simulation and coverage of
+the patched benches were not run.
+
+10.4.1 Mutants
+^^^^^^^^^^^^^^
+
+The mutants of the patched sources, drawn as in section 7.1 by the runs
+above, are listed below.
+
+.. table:: Mutants of the patched sources
+
+   =====  ========  ========  ===========  ===========================================
+   Level  All       Control   Commit       Survivors
+   =====  ========  ========  ===========  ===========================================
+   slice  29 of 30  18 of 20  ``ee447b0``  1, 93 and 103, as in section 7.3
+   top    30 of 30  19 of 20  ``ee447b0``  92 of section 7.3, here numbered 93
+   =====  ========  ========  ===========  ===========================================
+
+No mutant of the slice's draw falls in the poison logic. In the top's draw at
+commit ``1f639b7`` mutant 90 survived every run: in ``u_slice0``'s fill
+engine the slot compare of ``g_poison[3].set`` stuck at 1, so that every
+errored beat of the slice also poisons its line in slot 3. A page staged in
+slot 3 then answers a read of that line with an error line, and its install
+carries ``install_poison`` there. No run read or installed a staged page
+after another page of its slice had taken an errored beat on the same line,
+so ``poison_beside_staged`` was added, and ``random_poison`` catches the
+mutant since commit ``ee447b0``.
+
+A second draw (``signoff run --only mutants --seed 2 -j 2`` on the same
+copies at commit ``ee447b0``) is listed below. Its one mutant in the poison
+logic, the inverted slot compare of ``g_poison[2].set`` in ``u_slice3``
+(top, mutant 90), is caught by ``random_poison``. Every survivor lies in
+logic that the change does not touch, and none of them has been analysed
+yet, so each may still need a better test of the frozen benches.
+
+.. table:: Second draw of mutants of the patched sources
+
+   =====  ========  ========  ==================================================================
+   Level  All       Control   Survivors
+   =====  ========  ========  ==================================================================
+   slice  28 of 30  19 of 20  19 (``entry_pending`` load), 27 (``slot_count``), 105 (install
+                              ``index`` load)
+   top    28 of 30  17 of 20  13 (fill route ``record_count``), 28 (``slot_count`` of
+                              ``u_slice2``), 92 (chain walker ``leave``), 99 (response
+                              ``favor_replay``), 105 (staging banks ``install_grant``)
+   =====  ========  ========  ==================================================================
 
 10.5 Model counterexamples
 --------------------------
