@@ -7,13 +7,14 @@ it: area and pin counts against the floorplan, timing budgets, clock and
 power plans, and the design's own hazards. A second reading of the plan
 added four cases, and the two protocol models and the benches added more.
 Flat timing across both levels, the implementation runs of both levels,
-their sign-off runs and the mutant runs found the faults of sections 4 to 6.
-Each finding below names the failing case, its severity, the fix taken or
-the reason for none, and the bench run, model, run record or check that
-covers it. Bench runs are named as ``slice:RUN`` or ``top:RUN`` after the
-verification document, model switches as ``model:SWITCH`` after the protocol
-model document, and run records by their titles. A finding that no passing
-run covers yet says so, and section 8 collects them.
+their sign-off runs and the mutant runs found the faults of sections 4 to 6,
+and the late change's models and runs those of section 7. Each finding below
+names the failing case, its severity, the fix taken or the reason for none,
+and the bench run, model, run record or check that covers it. Bench runs are
+named as ``slice:RUN`` or ``top:RUN`` after the verification document, model
+switches as ``model:SWITCH`` after the protocol model document, and run
+records by their titles. A finding that no passing run covers yet says so,
+and section 8 collects them.
 
 1. Plan review
 ==============
@@ -47,9 +48,11 @@ The findings on the first plan are listed below.
          flash controller sending A's last 156 beats as            reset with the unit, and the neighbours drop
          the next page.                                            transfers in flight (interface, section 8).
    R7    After the late change a poisoned line escapes   Serious   Every read of a poisoned line returns           ``slice:fill_error`` for the
-         through a staged read, and a spine that ties              ``rsp_err``. The spine carries each slice's     frozen error path. Poison
-         ``install_poison`` to 0 hides poisoned                    ``install_poison`` and ``rsp_err`` through its  tests pending (section 7)
-         installs.                                                 merges.
+         through a staged read, and a spine that ties              ``rsp_err``. The spine carries each slice's     frozen error path, and
+         ``install_poison`` to 0 hides poisoned                    ``install_poison`` and ``rsp_err`` through its  ``slice:poison``,
+         installs.                                                 merges.                                         ``top:random_poison`` and
+                                                                                                                   ``make eco-poison-faults``
+                                                                                                                   with the change (section 7)
    R8    A request in the first cycle after reset        Minor     Every top-level ready and every spine ready     ``top:reset``
          enters a spine queue whose slice is still in              toward a slice stays low until the last slice
          reset.                                                    has left reset.
@@ -134,11 +137,11 @@ plan or the first RTL.
 
 The plan registers every slice port at the boundary and gives each port
 300 ps outside the slice (250 ps for ``rst_n``). The first flat timing run
-across both levels (``scripts/flat_timing.tcl``, global-route parasitics, SS)
-found that the spine broke this rule on three links, and a check of the other
-links found the same fault in a milder form. All four were fixed in the
-spine. The slice is unchanged. Flat timing on the final data of both levels
-later found F5 and F6, which were fixed in the spine as well.
+across both levels (``scripts/flat_timing.tcl``, global-route parasitics,
+SS) found that the spine broke this rule on three links, and a check of the
+other links found the same fault in a milder form. All four were fixed in
+the spine. The slice is unchanged. Flat timing on the final data of both
+levels later found F5 and F6, which were fixed in the spine as well.
 
 .. table:: Findings of the flat timing run
 
@@ -397,37 +400,70 @@ benches themselves. The RTL did not change for any of them.
 
 The late change replaces the page abort by a poison bit per staged line. It
 is covered by finding R7. Its ports are specified in the interface
-specification, section 11, its reference model is the ``CAUCA_LINE_POISON``
-switch of the benches' model (commit ``6055d31``), and its RTL is
-``eco/rtl.patch`` (commit ``b0bac44``). With the switch off, the frozen
-benches pass every run unchanged (``signoff run --only bench`` at both
-levels, 15 of 15 items each). The parts of R7 and the tests that cover them
-are listed below.
+specification, section 11, its RTL is ``eco/rtl.patch`` (commit
+``b0bac44``), and its bench changes are ``eco/tb.patch`` with the tests of
+``eco/tb/``, which run as ``slice:poison`` and ``top:random_poison`` on the
+patched sources (verification document, section 10). The line poison
+variants of both protocol models and the mutant runs on the patched sources
+found the faults below.
+
+.. table:: Findings on the late change
+
+   ====  ==============================================  ========  ==============================================  ==============================
+   Id    Failing case                                    Severity  Fix                                             Covered by
+   ====  ==============================================  ========  ==============================================  ==============================
+   L1    A read compared in the cycle of its line's      Serious   A read that sees a line valid also sees its     ``model:POISON_BYPASS``,
+         errored last beat sees the line valid but not             poison, in the cycle of an errored last beat    ``slice:poison``
+         poisoned, and is answered with the data of a              and at an insert's link cycle (protocol model   (``poison_race``),
+         poisoned line.                                            document, section 10).                          ``top:random_poison``
+   L2    A page that takes a slot keeps the poison bits  Serious   A page taking a slot clears its poison bits.    ``model:POISON_CLEAR``,
+         of the page before it, so a line without an                                                               ``slice:poison``
+         errored beat is answered with an error line.                                                              (``poison_slot_reuse``),
+                                                                                                                   ``top:random_poison``
+   L3    Mutant 90 of the top's draw on the patched      Serious   ``poison_beside_staged`` added, with errored    ``top:random_poison`` since
+         sources at commit ``1f639b7`` survived every              beats beside a staged page in another slot.     commit ``ee447b0``
+         run. Its stuck slot compare makes every
+         errored beat of ``u_slice0`` also poison that
+         line of slot 3.
+   L4    A second draw of mutants on the patched         Minor     None yet. The survivors have not been           Open
+         sources (``--seed 2``) leaves slice mutants               analysed.
+         19, 27 and 105 and top mutants 13, 28, 92, 99
+         and 105, all in logic that the change leaves
+         alone.
+   ====  ==============================================  ========  ==============================================  ==============================
+
+The parts of R7 and the tests that cover them are listed below. A test named
+without a level runs in ``slice:poison`` and, where the verification
+document says so, also at the top.
 
 .. table:: Parts of finding R7
 
    ================  ========================================================  ==================================================
    Part              Rule                                                      Test
    ================  ========================================================  ==================================================
-   Reads             Every read of a poisoned line, whether staged-line read,  pending
-                     replayed waiter or read passed in an install window, is
-                     answered with ``rsp_err``.
-   Install           The install beats of a poisoned line carry                pending
-                     ``install_poison``, and the rest of the page installs
-                     normally.
-   Spine             The spine carries ``install_poison`` and ``rsp_err`` at   pending. The frozen benches never see
-                     1 from each slice to the east link and the lanes.         ``install_poison`` at 1 (verification document,
-                                                                               section 9)
-   Reuse and reset   Slot reuse and reset clear the poison.                    pending
-   Frozen slice      The frozen slice drives ``install_poison`` at 0.          every install beat of both benches (verification
-                                                                               document, section 1.5), structure checks of both
-                                                                               levels (I16)
+   Reads             Every read of a poisoned line, whether miss, waiter,      ``poison_one_beat``, ``poison_race``,
+                     staged-line read or read passed in an install window, is  ``poison_merge_after_valid``,
+                     answered with ``rsp_err``.                                ``poison_staged_reads``,
+                                                                               ``poison_waiter_latency``, ``poison_install_end``
+   Install           The install beats of a poisoned line carry                the model on every page of every run,
+                     ``install_poison``, and the rest of the page installs     ``poison_many``, ``make eco-poison-faults``
+                     normally.                                                 (``poison_fault_install``)
+   Spine             The spine carries ``install_poison`` and ``rsp_err`` at   top ``poison_all_slices``, ``make
+                     1 from each slice to the east link and the lanes.         eco-poison-faults`` (``poison_fault_spine``)
+   Reuse and reset   Slot reuse and reset clear the poison.                    ``poison_slot_reuse``, ``poison_beside_staged``,
+                                                                               ``poison_reset``, ``make eco-poison-faults``
+                                                                               (``poison_fault_clear``)
+   Frozen slice      The frozen slice drives ``install_poison`` at 0.          every install beat of both frozen benches
+                                                                               (verification document, section 1.5), structure
+                                                                               checks of both levels (I16)
    ================  ========================================================  ==================================================
 
-The tests of the poison rules are not yet in the project. No other finding
-has been recorded against the late change. Its ECO on the routed slice, its
-sign-off at both levels and flat timing of the reassembled top have not been
-run.
+Both patched benches passed 15 of 15 runs at commit ``ee447b0``, on copies
+of the two sign-off configurations that name the patched sources. Those
+copies are not part of the project. The ECO's own sign-off configurations,
+the ECO on the routed slice and flat timing of the reassembled top have not
+been run, and gate-level simulation and coverage of the patched benches have
+not been run either.
 
 8. Findings without a test
 ==========================
@@ -439,7 +475,8 @@ The findings below have no passing test or run yet.
    ===========  ================================================================================
    Id           What is missing
    ===========  ================================================================================
-   R7           the poison tests are pending (section 7)
+   R7           the ECO on the routed slice and its sign-off at both levels have not been run
+                (section 7)
    F5, F6       flat timing on the spine's new stages waits for the top's next run
    I7, I8, I12  the fix is shown at the clock tree stage only, and the routed slice of the
                 current flow has not been run
@@ -448,5 +485,7 @@ The findings below have no passing test or run yet.
    I17 to I21   the top's next run has not reached a final database
    I22          no fix yet
    I24, I25     no fix yet, and flat timing waits for the top's next run
-   V4           no test at the ports can catch these mutants, so the proofs of ``make formal`` stand in
+   L4           the survivors have not been analysed
+   V4           no test at the ports can catch these mutants, so the proofs of ``make formal``
+                stand in
    ===========  ================================================================================
