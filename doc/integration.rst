@@ -436,9 +436,11 @@ The port budgets do not change. The constant ``install_poison`` that the
 slice configuration allows, and the static crossing that the top
 configuration lists for it, belong to the frozen design only.
 
-None of these views has been built yet. Their figures will come from the ECO
-stage of the routed slice, from the ECO's own sign-off configurations at
-both levels and from ``make flat-timing`` on the reassembled top.
+The patched benches pass on the change's sources at both levels
+(verification document, section 10), but none of these views has been built
+yet. Their figures will come from the ECO stage of the routed slice, from
+the ECO's own sign-off configurations at both levels and from ``make
+flat-timing`` on the reassembled top.
 
 6. Open items
 =============
