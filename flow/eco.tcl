@@ -45,17 +45,17 @@ tee -append -file $report [list report_tns -max]
 tee -append -file $report [list report_worst_slack -min]
 tee -append -file $report [list report_tns -min]
 
-# Repair is held back. Its last run met setup within 0.1 ps, but the new
-# buffer clocked the lower SRAMs of banks 1 and 3 late, which broke hold at
-# their address pins by up to 14 ps at FF.
-set eco_repair 0
 
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack  [sta::worst_slack_cmd min]
-if {!$eco_repair} {
-    puts "ECO: no repair, setup [sta::format_time $setup_slack 2], hold [sta::format_time $hold_slack 2]"
-    file copy -force $build/5_2_route.odb $build/5_3_eco.odb
-    exit
+# The changed nets can be routed alone, every other net held as fixed metal,
+# or the whole slice can be routed again. Routing them alone left eight
+# spacing markers between the power rails and the pins of clock nets that
+# the router could not clear in two rounds, so the slice is routed again.
+set eco_route_scope all
+
+# The router's own check on the routed input, against which routing the
+# changed nets alone is judged
+if {$eco_route_scope ne "all"} {
+    drt::check_drc -output_file $build/reports/eco_check_before.rpt
 }
 
 # ------------------------------------------------------------------------------
@@ -119,61 +119,6 @@ foreach net [$block getNets] {
 set_dont_use $dont_use
 unset_dont_use [get_lib_cells {*/HB*}]
 set_max_fanout $max_fanout [current_design]
-
-# ------------------------------------------------------------------------------
-# SRAM clock pins on register leaves
-# ------------------------------------------------------------------------------
-# The clock tree stage hangs each SRAM clock pin on the nearest register leaf.
-# A leaf that also reaches distant SRAMs gives its own registers a slow and
-# late edge, so those SRAM pins move to a buffer of their own beside the leaf
-# driver, fed from the same net. Clock slew at SS is about 1.5 times that at
-# TT on this tree, so 85 ps at SS stands for the 60 ps limit at TT.
-set clock_slew_limit  85
-set sram_clock_buffer $cts_root_buffer
-set sram_leaves [dict create]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set clock_pin [$inst findITerm clk]
-    dict lappend sram_leaves [[$clock_pin getNet] getName] $clock_pin
-}
-
-dict for {leaf sram_pins} $sram_leaves {
-    set worst 0
-    foreach pin [get_pins -of_objects [get_nets $leaf]] {
-        if {[get_property $pin direction] ne "input"} continue
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-    if {$worst <= $clock_slew_limit} continue
-
-    set leaf_net [$block findNet $leaf]
-    foreach iterm [$leaf_net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal]} { set feed [$iterm getNet] }
-    }
-
-    # The buffer is inserted on the leaf and then fed from the leaf driver's
-    # own input. Netlist edits go through the timer, which keeps the estimates
-    # in step.
-    set loads [lmap pin $sram_pins {get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]}]
-    set microns [$block getDbUnitsPerMicron]
-    set location [lmap value [$driver getLocation] {expr {double($value) / $microns}}]
-    insert_buffer -buffer_cell $sram_clock_buffer -load_pins $loads -location $location \
-        -buffer_name sram_[$driver getName] -net_name ${leaf}_sram
-    set sram_net [[lindex $sram_pins 0] getNet]
-    foreach iterm [$sram_net getITerms] {
-        if {[$iterm isOutputSignal]} { set buffer [[$iterm getInst] getName] }
-    }
-    disconnect_pin $leaf $buffer/A
-    connect_pin [$feed getName] $buffer/A
-    $sram_net setSigType CLOCK
-    if {[$leaf_net getNonDefaultRule] ne "NULL"} {
-        $sram_net setNonDefaultRule [$leaf_net getNonDefaultRule]
-    }
-
-    puts "ECO: [llength $sram_pins] SRAM clock pins of $leaf moved to $buffer, worst clock slew [format %.1f $worst] ps"
-}
 
 # ------------------------------------------------------------------------------
 # Port buffers
@@ -279,13 +224,19 @@ foreach net [dict values $touched] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "ECO: $changed_cells cells new or changed, [dict size $touched] nets routed again"
+puts "ECO: $changed_cells cells new or changed, [dict size $touched] nets changed"
+if {!$changed_cells && ![dict size $touched]} {
+    puts "ECO: nothing to route"
+    file copy -force $build/5_2_route.odb $build/5_3_eco.odb
+    exit
+}
 
 # ------------------------------------------------------------------------------
-# Routing of the changed nets
+# Routing
 # ------------------------------------------------------------------------------
 # The detailed router has no incremental mode and would rip up every net in
-# its first pass. Every other net is therefore held as a special net whose
+# its first pass. To route the changed nets alone, every other net is held as
+# a special net whose
 # shapes copy its routed wire, which the router treats as fixed metal. The
 # wire itself is detached meanwhile and put back afterwards.
 proc hold_net {net} {
@@ -341,54 +292,138 @@ proc hold_net {net} {
     return $wire
 }
 
-set held [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[dict exists $touched [$net getName]]} continue
-    dict set held $net [hold_net $net]
+# Markers of the router's own check that are new after the ECO must name a
+# rerouted net or a neighbour of one. The check reports some markers on a
+# routed database whose router ended clean, so only new ones count.
+proc drc_markers {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set markers [dict create]
+    foreach {match type sources box} [regexp -all -inline \
+            {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)} $text] {
+        dict set markers "$type $box" [regexp -all -inline {net:(\S+)} $sources]
+    }
+    return $markers
 }
+
+proc release_net {net} {
+    global held
+    $net destroySWires
+    $net clearSpecial
+    odb::dbWire_destroy [dict get $held $net]
+    dict unset held $net
+}
+
+proc hold_nets {} {
+    global block touched held
+    set held [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[dict exists $touched [$net getName]]} continue
+        dict set held $net [hold_net $net]
+    }
+}
+
+proc restore_nets {} {
+    global held
+    dict for {net wire} $held {
+        $net destroySWires
+        $net clearSpecial
+        $wire attach $net
+    }
+    set held [dict create]
+}
+
 # Stale access points crash the router when it writes its own.
-foreach point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $point
+proc clear_access_points {} {
+    foreach point [[ord::get_db_block] getAccessPoints] {
+        odb::dbAccessPoint_destroy $point
+    }
 }
-puts "ECO: [dict size $held] nets held"
 
 set_routing_layers -signal $route_layers -clock $clock_route_layers
 foreach {layers adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
-# A held net that the router names in a violation it cannot clear is
-# released and routed again with the changed nets, in at most three rounds.
-set eco_route_end_iteration 8
-for {set round 1} {1} {incr round} {
+
+# With eco_route_scope "all" the router takes the whole slice again from
+# fresh guides, the other wires kept as its start, and must end clean.
+if {$eco_route_scope eq "all"} {
     global_route -congestion_report_file $build/reports/eco_congestion.rpt
     detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 1 \
-        -droute_end_iter $eco_route_end_iteration -verbose 1
+        -droute_end_iter 64 -verbose 1
     set violations [drt::detailed_route_num_drvs]
-    if {!$violations || $round == 3} break
-
-    set channel [open $build/reports/eco_drc.rpt]
-    set text [read $channel]
-    close $channel
-    set released 0
-    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || ![dict exists $held $net]} continue
-        $net destroySWires
-        $net clearSpecial
-        odb::dbWire_destroy [dict get $held $net]
-        dict unset held $net
-        incr released
+    puts "ECO: routed with $violations violations"
+    if {$violations} {
+        error "the ECO routing left $violations violations"
     }
-    puts "ECO: round $round left $violations violations, $released held nets released"
-    if {!$released} break
-}
-puts "ECO: routed with $violations violations"
+} else {
+    set markers_before [drc_markers $build/reports/eco_check_before.rpt]
+    hold_nets
+    clear_access_points
+    puts "ECO: [dict size $held] nets held"
 
-dict for {net wire} $held {
-    $net destroySWires
-    $net clearSpecial
-    $wire attach $net
+    # A held net that the router names in a violation it cannot clear, or that
+    # the check names in a new marker, is released and routed again with the
+    # changed nets, in at most four rounds.
+    set eco_route_end_iteration 8
+    set new_markers {}
+    for {set round 1} {1} {incr round} {
+        global_route -congestion_report_file $build/reports/eco_congestion.rpt
+        detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 1 \
+            -droute_end_iter $eco_route_end_iteration -verbose 1
+        set violations [drt::detailed_route_num_drvs]
+        if {$violations} {
+            if {$round == 4} break
+            set released 0
+            dict for {marker nets} [drc_markers $build/reports/eco_drc.rpt] {
+                foreach {match name} $nets {
+                    set net [$block findNet $name]
+                    if {$net ne "NULL" && [dict exists $held $net]} {
+                        release_net $net
+                        dict set touched $name $net
+                        incr released
+                    }
+                }
+            }
+            puts "ECO: round $round left $violations violations, $released held nets released"
+            if {!$released} break
+            continue
+        }
+
+        restore_nets
+        drt::check_drc -output_file $build/reports/eco_check_after.rpt
+        set after [drc_markers $build/reports/eco_check_after.rpt]
+        set new_markers {}
+        dict for {marker nets} $after {
+            if {![dict exists $markers_before $marker]} {
+                lappend new_markers $marker $nets
+            }
+        }
+        puts "ECO: round $round routed clean, [expr {[llength $new_markers] / 2}] new markers of [dict size $after]"
+        if {![llength $new_markers] || $round == 4} break
+
+        foreach {marker nets} $new_markers {
+            foreach {match name} $nets {
+                set net [$block findNet $name]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+                dict set touched $name $net
+            }
+        }
+        hold_nets
+        clear_access_points
+    }
+    if {[dict size $held]} {
+        restore_nets
+    }
+    puts "ECO: routed with $violations violations and [expr {[llength $new_markers] / 2}] new markers"
+    if {$violations || [llength $new_markers]} {
+        error "the ECO routing left $violations violations and [expr {[llength $new_markers] / 2}] new markers"
+    }
 }
 
 check_antennas -report_file $build/reports/eco_antennas.rpt
