@@ -13,6 +13,10 @@ set synth_period_ps    1000
 # Each slice's reset register is placed at its own slice.
 set synth_separate_registers {u_reset_control.slice_rst_n}
 
+# The fill route's record_head register stays out of the record FIFO's
+# read port.
+set synth_keep_read_registers 1
+
 # ------------------------------------------------------------------------------
 # Timing views beyond the kit
 # ------------------------------------------------------------------------------

@@ -76,7 +76,15 @@ foreach module $synth_blackboxes {
 # Generic synthesis
 # ------------------------------------------------------------------------------
 # State registers keep their RTL encoding and names, without FSM recoding.
-synth -top $synth_top -flatten -noabc -nofsm
+set synth_args [list -top $synth_top -flatten -noabc -nofsm]
+
+# A register that a memory's read address or data passes through stays a
+# flop of its own, where the settings ask for it. Merged into the read port,
+# it loses its RTL name and its partner in the sign-off comparison.
+if {[info exists synth_keep_read_registers] && $synth_keep_read_registers} {
+    lappend synth_args -nordff
+}
+synth {*}$synth_args
 opt -purge
 
 # Register names
