@@ -6,7 +6,11 @@ set database $::env(VIEW_DB)
 set views    build/cauca_slice/views
 file mkdir $views
 
-set_thread_count 6
+set threads 6
+if {[info exists ::env(FLOW_THREADS)]} {
+    set threads $::env(FLOW_THREADS)
+}
+set_thread_count $threads
 source flow/platform.tcl
 source $platform_dir/liberty_suppressions.tcl
 
