@@ -56,18 +56,32 @@ set tap_distance       25
 # ------------------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------------------
-# VDD and VSS straps alternate every half pitch on each layer.
+# VDD and VSS straps alternate every half pitch on each layer. M7 keeps the
+# spine's signal tracks at 21.6 um, and is denser over the slices, which
+# route no signal above M6.
 set strap_width_m7     0.544
 set strap_pitch_m7     21.6
 set strap_offset_m7    5.0
 set strap_width_m8     1.6
-set strap_pitch_m8     21.6
+set strap_pitch_m8     10.8
 set strap_offset_m8    5.0
 set strap_width_m9     1.6
 set strap_pitch_m9     21.6
 set strap_offset_m9    5.0
-set cut_pitch_m6_m7    {0.34 0.08}
+
+# Over each slice one VDD and VSS pair straddles the slice's vertical centre
+# line, where the drop analysis joins the slice's current to its M6 pins.
+set slice_strap_pitch_m7   10.8
+set slice_strap_spacing_m7 0.112
+
+# V6 cuts at least 45 nm apart, in the M6 to M7 joins and the M2 to M7 stacks
+set cut_pitch_m6_m7    {0.08 0.08}
 set cut_pitch_m8_m9    {0.114 0.114}
+
+# Current of each slice for the stage's own drop report, from the slice's
+# sign-off run at TT (0.7 V)
+set slice_power_mw     41.8
+set supply_voltage     0.7
 
 # ------------------------------------------------------------------------------
 # Scan
