@@ -637,29 +637,82 @@ first, because pdngen drops the vias of a rail at the end of the grid
 7.6 Power grid
 --------------
 
-The spine's rails rise through stacked vias to M7 straps, which run over the
-whole die and cross every M6 supply pin of the slices. M8 and M9 carry a mesh
-over the die, and M9 holds the top's supply pins. The grid is listed below.
+The spine's rails rise through stacked vias to M7 straps at 21.6 um per net,
+which leave the spine's other M7 tracks to its signals. Over the slices,
+which route no signal above M6, a grid of their own replaces those straps by
+denser ones that land on every M6 supply pin. M8 and M9 carry a mesh over
+the whole die, and every M9 strap is a supply pin of its net. The grid is
+listed below.
 
 .. table:: Top grid
 
-   =======  ==========  ========  ========================  =======  ====================
-   Layer    Direction   Width     Pitch of one net          Offset   Joined to
-   =======  ==========  ========  ========================  =======  ====================
-   M1, M2   rails       0.018 um  0.54 um                   0        M7
-   M7       vertical    0.544 um  21.6 um, nets 10.8 apart  5.0 um   slice M6 pins, M8
-   M8       horizontal  1.600 um  21.6 um, nets 10.8 apart  5.0 um   M7, M9
-   M9       vertical    1.600 um  21.6 um, nets 10.8 apart  5.0 um   M8
-   =======  ==========  ========  ========================  =======  ====================
+   ==============  ==========  ========  ===============================  ======================
+   Layer           Direction   Width     Pitch of one net                 Joined to
+   ==============  ==========  ========  ===============================  ======================
+   M1, M2          rails       0.018 um  0.54 um                          M7
+   M7, spine       vertical    0.544 um  21.6 um, nets 10.8 apart         M2 rails, M8
+   M7, slices      vertical    0.544 um  10.8 um, nets 0.112 apart, one   slice M6 pins, M8
+                                         pair on the slice's centre line
+   M8              horizontal  1.600 um  10.8 um, nets 5.4 apart          M7, M9
+   M9              vertical    1.600 um  21.6 um, nets 10.8 apart         M8, supply pins
+   ==============  ==========  ========  ===============================  ======================
 
-The via arrays from M6 to M7 use a cut pitch of 0.34 x 0.08 um and those from
-M8 to M9 one of 0.114 um, because pdngen's default arrays break the via
-spacing rules there. The kit gives M8 and M9 no resistance, so the grid
-script sets theirs to the extraction rules' 8.4e-3 and 8.9e-3. The
-stage stops unless each of the 26 ``VDD`` and 26 ``VSS`` pin shapes of every
-slice carries an M6 to M7 via, and unless ``check_power_grid`` finds both nets
-connected. The first complete run measured a static drop of 3.24% (VDD)
-and 2.77% (VSS) at the slices against the top grid's 1.5%.
+Every V6 array, in the joins to the slice pins and in the stacks from the
+M2 rails to M7, has its cuts on a pitch of 0.08 um in both directions, so
+they stand 48 nm apart against the rule's 45 nm. pdngen's default put the
+stacks' eight cuts 34 nm apart. A join to a slice pin has 21 cuts on its
+0.544 x 0.288 um crossing. The M8 to M9 arrays have a cut pitch of 0.114 um.
+The stage stops unless each of the 26 ``VDD`` and 26 ``VSS`` pin shapes of
+every slice carries an M6 to M7 via, and unless ``check_power_grid`` finds
+both nets connected.
+
+7.6.1 Drop budget
+~~~~~~~~~~~~~~~~~
+
+The 3% static drop is shared as 1.5% inside the slice and 1.5% in the top
+grid, 10.5 mV at the typical supply of 0.7 V. Each slice drew 41.8 mW at TT in
+its own sign-off run, which is 59.7 mA on each rail. The spine's own cells
+drew about 5 mW in the top's run, 3% of the total, and are left out. The grid is sized for about 1.2%, so that
+a routed slice that draws more still meets the share.
+
+The drop analysis joins a hardened block's current to the middle of each of
+its supply pin shapes. For a slice these are its 26 M6 straps of each net,
+whose middles all lie on the slice's vertical centre line, so the current
+first runs along the M6 straps to the M7 straps that cross them. The
+technology LEF gives widths and cut rules but no resistance, so the kit's
+values are used: 0.38 ohm a square on M6 (1.32 ohm/um at 0.288 um), 0.40 ohm
+a square on M7 (0.74 ohm/um at 0.544 um), 8.2 ohm a cut on V6 and V7 and
+6.3 ohm on V8. M8 and M9 take the extraction rules' 8.4e-3 and
+8.9e-3 ohm/um at their minimum width, 0.34 and 0.36 ohm a square. Each M9
+pin feeds its net over its whole length.
+
+With M7 straps at 21.6 um per net over the slices, the nearest ``VDD``
+straps of ``u_slice1`` stood 8.6 and 13.0 um to either side of its centre
+line. The M6 run to them was 6.8 ohm for one pin and 0.26 ohm for all 26, or
+15.7 mV of the 22.7 mV that the first complete run measured. The terms of
+both grids are compared below.
+
+.. table:: Drop terms of the top grid at one slice, VDD
+
+   ===================================  ======================  ======================
+   Term                                 First grid              This grid
+   ===================================  ======================  ======================
+   M6 from the pin middle to a strap    8.6 and 13.0 um         0.06 um
+   M6 run, one pin and all 26           6.8 ohm, 0.26 ohm       0.08 ohm, 0.003 ohm
+   Drop in the M6 run at 59.7 mA        15.7 mV                 0.2 mV
+   V6 cuts at one crossing              6, 1.37 ohm             21, 0.39 ohm
+   M7 run to the nearest M8 strap       up to 10.8 um           up to 5.4 um
+   Static drop at the slices            3.24% VDD, 2.77% VSS    0.92% VDD, 1.02% VSS
+   ===================================  ======================  ======================
+
+The last row of the first grid is the sign-off figure of the first complete
+run, which the stage's own analysis (``analyze_power_grid`` in
+``flow/top_pdn.tcl``, report ``pdn_drop.txt``) also read when it was run on
+that grid. The figure of this grid is the stage's own, on flow commit
+``4a7af01``. The pair on the centre line removes the M6 run, and the denser M8
+halves the M7 run and puts twice as many V7 and V8 joins under each slice.
+Wider M8 and M9 straps or more supply pins would change little, because every
+M9 pin already feeds its strap along its length and the drop lay below M7.
 
 7.7 Synthesis and scan
 ----------------------
