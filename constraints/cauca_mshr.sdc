@@ -90,6 +90,16 @@ set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ------------------------------------------------------------------------------
+# Slice install_poison
+# ------------------------------------------------------------------------------
+# Every slice drives install_poison at 0 in the frozen design, so its timing
+# view has no arc to that pin, and the landing flop of the bit in the install
+# merge would be an endpoint that no path reaches. The case analysis states
+# the slice's constant. The late change, where the slice drives the bit from
+# a flop, must drop it.
+set_case_analysis 0 [get_pins u_slice*/install_poison]
+
+# ------------------------------------------------------------------------------
 # Scan, south
 # ------------------------------------------------------------------------------
 # The tester drives and samples the scan ports within 20% of the period
