@@ -103,6 +103,10 @@ set max_fanout         24
 set setup_margin       20
 set slvt_share_max     0.32
 
+# The spine registers of each slice's links go into a strip this wide along
+# the slice's pin edge, after placement.
+set boundary_strip     8.0
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
@@ -110,12 +114,26 @@ set cts_root_buffer    BUFx12f_ASAP7_75t_L
 set cts_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set slice_clock_buffer BUFx12f_ASAP7_75t_L
 set hold_margin        6
+set clock_wire_max     60
 
-# The slices' earliest registers, the view's min_clock_tree_path, meet the
-# spine's mean arrival. They launch the short paths into the spine's boundary
-# registers, and hold repair after the tree placed 832 delay cells with this
-# value, 1,558 with the middle of min and max and 2,318 with the maximum,
-# with setup met in all three.
+# Each clock gate is copied until no copy drives more than clock_gate_sinks
+# registers, as in the slice.
+set clock_gate_cell    ICGx4_ASAP7_75t_L
+set clock_gate_sinks   16
+
+# Repeaters at most signal_wire_max um apart, and slew and capacitance
+# margins in percent, before routing
+set signal_wire_max    100
+set slew_margin        20
+set cap_margin         20
+
+# The slices' earliest clock sinks, the view's min_clock_tree_path (82 ps at
+# SS, well ahead of the slice's flops), meet the spine's mean arrival, which leaves
+# the slice's flops (226 ps on average inside the slice) about 140 ps after
+# the spine's. The spine's boundary registers sit beside the slice pins, and
+# the slice outputs into them need that lead for hold: with the flops' mean
+# as the latency instead, hold repair after the tree placed 2,001 delay
+# cells where this value takes 537.
 set slice_clock_balance min
 
 # ------------------------------------------------------------------------------

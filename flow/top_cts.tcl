@@ -81,6 +81,139 @@ proc slice_latency {scene kind} {
 }
 
 # ------------------------------------------------------------------------------
+# Boundary registers
+# ------------------------------------------------------------------------------
+# Every spine register that meets pins of one slice alone, directly or
+# through a buffer or an inverter, is moved into a strip of the spine along
+# that slice's pin edge, level with the pins that it serves. The rest of the
+# slice's fill boundary stage and install landing register, and its install
+# page register, go into the same strip, level with the stage's pins.
+proc is_register {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isSequential] && ![string match ICG* [$master getName]]}]
+}
+
+proc is_repeater {inst} {
+    return [regexp {^(INV|BUF)} [[$inst getMaster] getName]]
+}
+
+proc registers_before {net depth} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[is_register $driver]} {
+            return [list $driver]
+        }
+        if {[is_repeater $driver] && $depth > 0} {
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    return [registers_before [$input getNet] [expr {$depth - 1}]]
+                }
+            }
+        }
+    }
+    return {}
+}
+
+proc registers_after {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_register $inst] && [[$iterm getMTerm] getName] eq "D"} {
+            lappend found $inst
+        } elseif {[is_repeater $inst] && $depth > 0} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[registers_after [$output getNet] [expr {$depth - 1}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Pin heights of the slice pins that each register meets, and of each
+# slice's fill and install pins
+set pin_heights [dict create]
+set link_heights [dict create]
+set slice_strips [dict create]
+set die_middle [expr {[[$block getDieArea] xCenter] / double($dbu)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "cauca_slice"} continue
+    set name [$inst getName]
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL" || $pin eq "clk"} continue
+        lassign [$iterm getAvgXY] found x y
+        set y [expr {$y / double($dbu)}]
+        foreach link {fill install} {
+            if {[string match ${link}_* $pin]} {
+                dict lappend link_heights $name,$link $y
+            }
+        }
+        if {[$iterm isInputSignal]} {
+            set registers [registers_before [$iterm getNet] 2]
+        } else {
+            set registers [registers_after [$iterm getNet] 2]
+        }
+        foreach register $registers {
+            dict lappend pin_heights [$register getName] [list $name $y]
+        }
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] / double($dbu) < $die_middle} {
+        set strip_x [expr {[$box xMax] / double($dbu) + [lindex $slice_row_halo 0] + $boundary_strip / 2}]
+    } else {
+        set strip_x [expr {[$box xMin] / double($dbu) - [lindex $slice_row_halo 0] - $boundary_strip / 2}]
+    }
+    dict set slice_strips $name $strip_x
+}
+
+# Place of each register, the strip of its slice and the mean height of its pins
+set targets [dict create]
+dict for {register places} $pin_heights {
+    set slices [lsort -unique [lmap place $places {lindex $place 0}]]
+    if {[llength $slices] == 1} {
+        dict set targets $register [list [lindex $slices 0] [mean [lmap place $places {lindex $place 1}]]]
+    }
+}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![is_register $inst] || [dict exists $targets [$inst getName]]} continue
+    if {[regexp {^u_fill_route\.g_slice\[(\d)\]\.} $name -> slice]} {
+        set link fill
+    } elseif {[regexp {^u_install_merge\.g_land\[(\d)\]\.} $name -> slice]} {
+        set link install
+    } elseif {[regexp {^install_page\[(\d+)\]_reg$} $name -> bit]} {
+        set link install
+        set slice [expr {$bit / 28}]
+    } else {
+        continue
+    }
+    dict set targets [$inst getName] [list u_slice$slice [mean [dict get $link_heights u_slice$slice,$link]]]
+}
+
+set moved 0
+set distance 0.0
+dict for {register target} $targets {
+    lassign $target slice y
+    set inst [$block findInst $register]
+    set x [dict get $slice_strips $slice]
+    lassign [$inst getLocation] old_x old_y
+    set distance [expr {$distance + abs($old_x / double($dbu) - $x) + abs($old_y / double($dbu) - $y)}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    incr moved
+}
+puts [format "Boundary registers: %d moved beside their slice pins, %.1f um on average, %d meet several slices" \
+    $moved [expr {$distance / max($moved, 1)}] [expr {[dict size $pin_heights] - [dict size [dict filter $targets script {register target} {dict exists $pin_heights $register}]]}]]
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # Port buffers
 # ------------------------------------------------------------------------------
 # Every switching port gets a buffer of its own, which drives the wire into
@@ -89,6 +222,118 @@ proc slice_latency {scene kind} {
 # delay cells on the long port nets, where they also slowed the clock-gate
 # enables behind install_ready by up to 70 ps at global routing.
 buffer_ports -inputs -outputs -buffer_cell $io_buffer
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Clock gates by place
+# ------------------------------------------------------------------------------
+# A response lane's gate drives 150 registers along 130 um of the spine, and
+# one builder leaf under it spanned all of it. Each gate is copied until no
+# copy drives more than clock_gate_sinks registers, and every copy sits at
+# the centre of the registers that it takes over, as in the slice.
+proc gate_sinks {gate} {
+    set sinks {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc centre_of {points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 1]}]
+        set y [expr {$y + [lindex $point 2]}]
+    }
+    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+# Clusters of sinks by place, seeded in order along the set's longer side
+proc split_sinks {sinks count} {
+    set points {}
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $iterm $x $y]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -real -index $axis $points]
+    set size [expr {double([llength $sorted]) / $count}]
+    set centres {}
+    for {set i 0} {$i < $count} {incr i} {
+        lappend centres [centre_of [lrange $sorted [expr {int($i * $size)}] [expr {int(($i + 1) * $size) - 1}]]]
+    }
+
+    for {set round 0} {$round < 8} {incr round} {
+        set groups [lrepeat $count {}]
+        foreach point $points {
+            lassign $point iterm x y
+            set best 0
+            set best_distance inf
+            for {set i 0} {$i < $count} {incr i} {
+                lassign [lindex $centres $i] cx cy
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set best $i
+                }
+            }
+            lset groups $best [concat [lindex $groups $best] [list $point]]
+        }
+        set centres [lmap group $groups {expr {[llength $group] ? [centre_of $group] : {0 0}}}]
+    }
+
+    set clusters {}
+    foreach group $groups centre $centres {
+        if {[llength $group]} {
+            lappend clusters [list [lmap point $group {lindex $point 0}] $centre]
+        }
+    }
+    return $clusters
+}
+
+set gate_master [$db findMaster $clock_gate_cell]
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+set gate_copies 0
+foreach gate $gates {
+    set sinks [gate_sinks $gate]
+    if {![llength $sinks]} continue
+    set count [expr {int(ceil(double([llength $sinks]) / $clock_gate_sinks))}]
+    set index 0
+    foreach cluster [split_sinks $sinks $count] {
+        lassign $cluster members centre
+        if {$index == 0} {
+            set copy $gate
+            $copy swapMaster $gate_master
+        } else {
+            set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy$index"]
+            foreach pin {CLK ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_copy$index"]
+            [$copy findITerm GCLK] connect $net
+            foreach iterm $members {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr gate_copies
+        }
+        $copy setLocation {*}[lmap value $centre {expr {int($value)}}]
+        $copy setPlacementStatus PLACED
+        incr index
+    }
+}
+puts "Clock gates: [llength $gates], copies added $gate_copies"
 detailed_placement
 
 # ------------------------------------------------------------------------------
@@ -194,7 +439,7 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_constraints constraints/$level.sdc
 estimate_parasitics -placement
-repair_clock_nets
+repair_clock_nets -max_wire_length $clock_wire_max
 detailed_placement
 
 # Delay stages bring the slices' registers to the spine's mean arrival at
@@ -256,6 +501,14 @@ read_constraints constraints/$level.sdc
 # Timing repair
 # ------------------------------------------------------------------------------
 estimate_parasitics -placement
+
+# Long spine wires get repeaters here, and every slew keeps a margin, because
+# the routed wires run longer than the placement estimate. Without it the
+# repair after global routing left 80 pins over the slew limit at sign-off.
+repair_design -max_wire_length $signal_wire_max -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+estimate_parasitics -placement
+
 repair_timing -setup -setup_margin $setup_margin
 # Delay cells for hold, which the kit's list of cells not to use bars
 unset_dont_use [get_lib_cells {*/HB*}]
