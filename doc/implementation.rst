@@ -722,10 +722,13 @@ The top is synthesized with ``cauca_slice`` as a black box, and only
 register ``slice_rst_n`` into one flop, because they share one input. The
 top's settings list that register, and synthesis maps it to single-bit flops
 and keeps them before the first optimization, so that each slice gets its
-own reset flop beside its ``rst_n`` pin. The scan stage swaps the spine's
-3,987 flops to ``SDFH``, and chains 0 to 7 are stitched over the spine
-column after global placement, 498 to 499 flops each. Chains 8 to 39 pass
-through to the slices in the RTL.
+own reset flop beside its ``rst_n`` pin. Memory read registers are kept as
+flops (``synth -nordff``), because Yosys otherwise merges the fill route's
+``record_head`` into the read port of its record FIFO, where the register
+loses its RTL name and the rtl check finds no partner for it. The scan stage
+swaps the spine's 5,941 flops to ``SDFH`` (flow commit ``3584ac3``), and
+chains 0 to 7 are stitched over the spine column after global placement,
+742 to 743 flops each. Chains 8 to 39 pass through to the slices in the RTL.
 
 7.8 Results at placement
 ------------------------
@@ -760,30 +763,47 @@ run at the top at that point.
 7.9 Clock tree and routing
 --------------------------
 
+The clock tree stage first moves the spine register of every slice link
+into a strip 8 um wide along that slice's pin edge, level with the pins that
+it serves. The registers are found by query: every flop that meets the pins
+of one slice alone, directly or through at most two buffers or inverters,
+and the rest of that slice's fill boundary stage, install landing register
+and install page. The window register meets all four slices and stays where
+the placer put it. Every clock gate is then copied into clusters of at most
+16 registers, each copy at the centre of its registers, as in the slice.
+
 The top's tree drives the spine's registers and, through a trunk of its own
 with delay stages, the four slice clock pins, so that each slice's earliest
-registers meet the spine's mean arrival. Global placement is kept out of the
-channels between the north and south slices by soft blockages. Hold is
-repaired after global routing on placement parasitics to a margin of 9 ps,
-and the design is routed globally again afterwards. Detailed routing on M2
-to M7 stops after 24 passes. The results of the first complete run (flow
-commit ``9cc5b67``, 8 threads) are listed below.
+clock sinks (the view's ``min_clock_tree_path``) meet the spine's mean
+arrival. The slices' flops then come about 140 ps after the spine's, which
+the slice outputs into the strip registers need for hold. Clock wires are
+split at 60 um, and signal wires get repeaters at most 100 um apart with
+slew and capacitance margins of 20% before timing repair, because the routed
+wires run longer than the placement estimate. Global placement is kept out
+of the channels between the north and south slices by soft blockages. Hold
+is repaired after global routing on placement parasitics to a margin of
+9 ps, and the design is routed globally again afterwards. Detailed routing
+on M2 to M7 stops after 24 passes. The results of the first complete run
+(flow commit ``9cc5b67``, 8 threads) and of the present flow (commit
+``3584ac3``, 4 threads, slice views of the slice's clock tree database) are
+listed below.
 
-.. table:: Top from the clock tree to the final database
+.. table:: Top from the clock tree to global routing
 
-   =================================  ==============================================
-   Figure                             Value
-   =================================  ==============================================
-   Hold delay cells                   620 after the tree, 1,264 after global routing
-   Global-route overflow              0
-   Detailed route                     10 passes, 1 h 03 min, no violation left
-   Standard cells                     23,065 (3,587.8 um2, 23.4% of the core less the slices)
-   Wire                               362,800 um, 244,592 vias
-   Setup and hold at sign-off         +7.3 ps and +4.3 ps
-   Flop latency at SS and FF          330 to 421 ps and 207 to 275 ps
-   Scan shift (make scan-shift)       40 of 40 chains traced and flushed, 2,380 cycles
-   =================================  ==============================================
+   ==================================  ===========================  ===========================
+   Figure                              First complete run           Present flow
+   ==================================  ===========================  ===========================
+   Gate copies                         none                         294 for 78 gates
+   Repeaters before the tree           none                         1,358 in 739 nets
+   Hold delay cells, tree and routing  620 and 1,264                537 and 355
+   Setup and hold at global routing    -2.06 ps and -10.49 ps       +10.31 ps and -3.06 ps
+   Global-route overflow               0                            0
+   Standard cells                      23,065 (3,587.8 um2)         26,264 (4,501.8 um2)
+   ==================================  ===========================  ===========================
 
-The top's sign-off run is open on rtl, static IR drop, DRC, clock slew and
-slew. Its causes are given in the run record "Top, first complete run" and
-in ``signoff/pending``.
+The first complete run reached +7.3 ps of setup and +4.3 ps of hold at
+sign-off, routed in 10 passes and 1 h 03 min with no violation left, with
+362,800 um of wire. Its sign-off run was open on rtl, static IR drop, DRC,
+clock slew and slew, for the causes given in the run record "Top, first
+complete run". The present flow's results beyond global routing are in the
+run record "Top closure, first pass" and in ``signoff/pending``.
