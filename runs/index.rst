@@ -29,12 +29,14 @@ means that the stage did not produce the figure.
    2026-12-21  slice       ECO trial        b1f378f   final          -0.13     -0.13        -14.36    -         18     not kept      slice ECO
    2026-12-21  top         first complete   9cc5b67   global route   -2.06     -2.06        -10.49    0         -      3,588         top, first complete run
    2026-12-21  top         first complete   9cc5b67   final          +7.30     0            +4.28     0         11949  3,588         top, first complete run
+   2026-12-21  top         closure          3584ac3   clock tree     +26.90    0            +6.05     -         -      4,461         top closure, first pass
+   2026-12-21  top         closure          3584ac3   global route   +10.31    0            -3.06     0         -      4,502         top closure, first pass
    ==========  ==========  ===============  ========  =============  ========  ===========  ========  ========  =====  ============  ===============================
 
 The records in this folder are "Slice size and the miss-table entries",
 "Slice timing at placement", "Slice routing", "Slice routing, second
 pass", "Slice sign-off, first run", "Slice ECO on the routed database",
-"Top routing" and "Top, first complete run". The implementation
+"Top routing", "Top, first complete run" and "Top closure, first pass". The implementation
 chapter gives the figures of the latest placements. ``signoff.csv`` holds the
 main figures of both levels' whole sign-off runs, written by ``signoff run
 signoff/cauca_slice.toml --record`` (slice database of flow commit
