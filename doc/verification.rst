@@ -472,7 +472,7 @@ the script must then fail.
 =============
 
 The scan chains are flushed on each level's gate-level netlist with
-``scan_en`` held high (``make scan-shift LEVEL=cauca_slice`` or
+``scan_en`` high (``make scan-shift LEVEL=cauca_slice`` or
 ``LEVEL=cauca_mshr``). Each chain is first traced in OpenROAD from its
 ``scan_out`` port back to its ``scan_in`` port, through buffers and inverters
 only. The flops found must match the chain file in order, every SE pin must
@@ -484,13 +484,26 @@ chains at once. The bit applied before clock edge n must appear at
 ``scan_out`` before edge n + L, where L is the chain's length, and is inverted
 when the parity is odd.
 
+The simulation starts in functional mode. ``scan_en`` rises after ten clock
+cycles, stays high for ten more before the first pattern bit, and falls
+after the last compare, ten cycles before the end of the run. The assertion
+``a_scan_en_window`` requires at least ten rising edges of ``clk`` between
+two changes of ``scan_en``, with the start of the run counted as a change,
+and ``a_scan_en_end`` requires as many after the last change. This is the
+condition on which the flow mode of both SDC files gives the paths from
+``scan_en`` a multicycle of ten cycles for setup and nine for hold. The run
+prints the number of changes and the fewest edges between two, and a fault
+of either assertion fails it even when every chain passes.
+
 The slice has 8 chains of 542 and 543 flops. The top has 40 chains: the
 spine's 8 chains on ``scan_in[7:0]``, then the 8 chains of each slice in
 instance order, from ``u_slice0`` on ``scan_in[15:8]`` to ``u_slice3`` on
 ``scan_in[39:32]``. The planted faults of ``make scan-shift-faults`` (two
 flops swapped, a flop bypassed, an added inverter, a clock tied low, an SE
-tied low, two scan inputs swapped, a missing netlist, a dropped chain and an
-unreadable line) must each be reported.
+tied low, two scan inputs swapped, a missing netlist, a dropped chain, an
+unreadable line, and ``scan_en`` dropped for one cycle four cycles after it
+rises) must each be reported. The last case (``+scan_en_drop=4``) must fail
+on the window assertion alone, with every chain passing.
 
 The check does not cover capture or the D paths. Shift timing is left to
 static timing in the shift mode. Unknown values are not covered, because
@@ -498,6 +511,27 @@ Verilator has two states and starts the flops from random values instead.
 Because all flops shift alike, the simulation cannot detect a change in flop
 order, so the order is checked by the trace alone. The results on the final
 netlists are given in the implementation chapter.
+
+The window assertion was first run at commit ``0aa26b3``, on a slice netlist
+written from the clock tree database of the flow at commit ``c46b26d``, and
+at commit ``456f41a`` on a top netlist written from the top's placement
+database on views of that slice database. The results are listed below.
+These netlists are not the final ones, so the runs check the testbench and
+the chains as stitched at placement.
+
+.. table:: Scan shift runs with the window assertion
+
+   ======================================  ==================================================
+   Run                                     Result
+   ======================================  ==================================================
+   ``make scan-shift LEVEL=cauca_slice``   8 of 8 chains, two changes of ``scan_en`` ten
+                                           edges apart, no window fault
+   ``make scan-shift LEVEL=cauca_mshr``    40 of 40 chains, 2,380 cycles, two changes ten
+                                           edges apart, no window fault
+   ``make scan-shift-faults``              every planted fault reported, and
+                                           ``+scan_en_drop=4`` failed with two window faults
+                                           and all 8 chains passing
+   ======================================  ==================================================
 
 6. Running
 ==========
@@ -536,22 +570,32 @@ bench on each of them. The results are listed below.
 
 .. table:: Mutant runs
 
-   =====  ========  ========  ========
-   Level  All       Control   Commit
-   =====  ========  ========  ========
-   slice  29 of 30  18 of 20  4ca6395
-   top    30 of 30  19 of 20  80eb806
-   =====  ========  ========  ========
+   =====  ========  ========  ========  =================
+   Level  All       Control   Commit    Survivors
+   =====  ========  ========  ========  =================
+   slice  29 of 30  18 of 20  4ca6395   1, 93, 103
+   top    30 of 30  19 of 20  4ca6395   93
+   slice  29 of 30  18 of 20  c46b26d   1, 93, 103
+   top    30 of 30  19 of 20  c46b26d   93
+   top    30 of 30  19 of 20  80eb806   92
+   top    30 of 30  19 of 20  2940518   92
+   =====  ========  ========  ========  =================
 
-The slice figures come from
+The figures of commit ``4ca6395`` come from
 ``signoff run signoff/cauca_slice.toml --only lock,design,bench,mutants -j 3``
-and the top figures from
-``signoff run signoff/cauca_mshr.toml --only lock,design,bench,mutants -j 3``.
+and the same command for ``signoff/cauca_mshr.toml``. Those of commit
+``c46b26d`` come from ``signoff run signoff/cauca_slice.toml --only mutants
+-j 2`` (358 s) and ``signoff run signoff/cauca_mshr.toml --only mutants -j 2``
+(779 s). The survivors are the same mutants at both commits. The same two
+runs at commit ``7f01d96``, which adds the proofs of section 7.4 and changes
+no bench, give the same figures and survivors (287 s and 986 s). The top's
+draw at commit ``80eb806``, which gave each slice its own fill stage and
+install landing register, keeps the same single survivor under a new number,
+and so does ``signoff run signoff/cauca_mshr.toml --only mutants -j 2`` at the
+merge commit ``2940518`` (832 s).
 The bars are 26 of 30 and 14 of 20 at each level. At commit ``6179f99``,
 before the runs of section 7.2 were extended, the top's draw left 28 of 30
-and 18 of 20. The top's draw at commit ``80eb806``, which gave each slice its
-own fill stage and install landing register, keeps the same single survivor
-under a new number.
+and 18 of 20.
 
 7.2 Mutants caught by directed runs
 -----------------------------------
@@ -622,7 +666,8 @@ named below since commit ``4ca6395``.
 
 The survivors of the runs of section 7.1 are listed below. None of them
 changes a port in a way that the interface specification forbids, so no
-test can catch them.
+test can catch them. Each reason rests on an invariant of the design that is
+proved in section 7.4.
 
 .. table:: Survivors
 
@@ -655,6 +700,61 @@ test can catch them.
                                                                       least eight (section 8). Only a spine reset of a
                                                                       single cycle would show it.
    =====  ======  ==================================================  ==================================================
+
+7.4 Proofs behind the survivors
+-------------------------------
+
+``make formal`` proves the invariants below with SymbiYosys (``abc pdr``,
+unbounded) on the RTL, from ``tb/formal/cauca_properties.sby``. Each task
+keeps the units that its properties read and reads every other unit of the
+level as a black box, whose outputs then take any value in every cycle. The
+first cycle is a reset cycle and ``scan_en`` is held at 0 in every task.
+
+.. table:: Proof tasks
+
+   =================  ========================================================  =================  ==========
+   Task               Proved                                                    Environment        Survivor
+   =================  ========================================================  =================  ==========
+   ``slice_fill``     an entry that holds a slot and neither drains nor has     none               slice 103
+                      aborted is the fill engine's current entry, in the
+                      engine's slot, and every completing line is in that
+                      slot
+   ``slice_install``  ``install_done_pulse`` comes only while the install       ``install_done``   slice 93,
+                      engine waits for it, and the head of the install port     once after each    slice 1
+                      FIFO turns valid only by a push that writes it            last install beat
+   ``spine_reset``    a fetch accepted at a spine reset edge is recorded        ``rst_n`` low      top 92
+                      only while the spine is still in reset, and from each     for at least
+                      reset edge to the first push after it the route FIFO      eight cycles
+                      is empty with both pointers at entry 0
+   =================  ========================================================  =================  ==========
+
+Slice mutant 103 therefore changes no output from reset under any input,
+because a held head of a page that is not draining is in the slot of every
+completing line. Slice mutant 93 and top mutant 92 change no output while the
+environment keeps the rules of sections 6.2 and 8 of the interface
+specification, as listed in the table. Slice mutant 1 changes only the data
+of the install link while ``install_valid`` is low.
+
+``make formal-faults`` plants one RTL fault for each property module in a
+copy of ``rtl/`` and ``tb/`` and requires a counterexample in that module.
+The cases are a completing line reported in the other slot, an install end
+reported at every beat, a push ahead of the tail that takes the shifted
+entry, and a route FIFO write pointer that keeps its value through reset. A
+task that times out (1,800 s), errors or leaves no status fails. The results
+at commit ``7f01d96`` and at the merge commit of ``80eb806`` into it are
+listed below. The step at which a counterexample is found varies between
+runs.
+
+.. table:: Proof runs
+
+   =================  ======  =======  =======  ==================  =================
+   Task               Result  7f01d96  Merge    Planted fault       Result
+   =================  ======  =======  =======  ==================  =================
+   ``slice_fill``     PASS    23 s     11 s     ``fill_slot``       caught, both runs
+   ``slice_install``  PASS    14 s     12 s     ``install_done``    caught, both runs
+                                                ``fifo_head``       caught, both runs
+   ``spine_reset``    PASS    3 s      2 s      ``route_reset``     caught, both runs
+   =================  ======  =======  =======  ==================  =================
 
 8. Coverage
 ===========
@@ -691,10 +791,271 @@ plain build of the top's mutant run above takes 21 s.
 9. Not covered
 ==============
 
-The benches do not cover scan shift (section 5), the late change (poisoned lines and
-``install_poison`` set), the wrap of the 32-bit event counters, or
-``install_poison`` carried through the spine with a value of 1 from a slice.
+The benches do not cover scan shift (section 5) or the wrap of the 32-bit
+event counters. The frozen benches never see a poisoned line or
+``install_poison`` set, which only the line poison runs of section 10 cover.
 At the top, waiter order is checked only in ``chain_order``, and the round
 robin of the fetch and install merges only in ``merge_order``, where every
 slice with work left is waiting at each grant. Latency at the top level is
 not measured, since the targets are stated at the slice boundary.
+
+10. Line poison change
+======================
+
+10.1 Patched benches
+--------------------
+
+The line poison change is verified by the two benches of sections 2 and 3
+on the patched sources that ``make eco-sources`` writes to
+``build/eco/src``. The patch ``eco/tb.patch`` changes the copy of ``tb/``
+only, and the frozen benches stay as they are. In the copy it defines
+``CAUCA_LINE_POISON``, so that the reference model judges every answer by
+section 11 of the interface specification, and it lets the flash driver
+raise ``fill_err`` on beats planned by page and beat number, or on a chosen
+share of all beats. It also poisons one line in four of every page of the
+``workload`` run, and includes the tests of ``eco/tb/`` with the run
+``poison`` of each bench and the run ``random_poison`` of the top, which is
+``random`` followed by ``poison``.
+
+With the switch set, the model records the cycle in which each line was
+first poisoned. An error line may answer a read only when the read's line is
+poisoned and turned valid before the answer's first beat, and data may
+answer only a read of a line that is not poisoned. Every install beat of a
+poisoned line must carry ``install_poison`` and every other beat must not.
+Every errored beat counts as event 6. The tests name the expected answer of
+each read they send as well, so that a read that the model could allow
+either way is still judged.
+
+10.2 Cases
+----------
+
+Each case of section 11 of the interface specification and of design review
+finding R7 is covered by the tests listed below. A test that the list
+names with a task runs in ``poison`` of the slice bench unless the top is
+named.
+
+.. table:: Cases of the line poison change and their tests
+
+   =================================================  ===========================================================
+   Case                                               Test
+   =================================================  ===========================================================
+   error on the first, a middle or the last beat      ``poison_one_beat`` with the error on each beat of line 6
+   of a line                                          of a page filled from line 50, and on the last beat of
+                                                      line 63
+   error on beat 0 of the page                        ``poison_one_beat``, the miss's own line 5 errored on beat 0
+   waiters merged on the poisoned line and on         ``poison_one_beat``, five waiters on the line, its
+   other lines                                        neighbours and the page's last line, then staged-line reads
+                                                      of the same lines
+   read of the errored line before, in and after      ``poison_race`` on beats 24, 26 and 27 (line 6) at eight
+   the cycle of the errored beat, and staged-line     offsets, with reads of line 6, of line 1 and of line 2 in
+   reads of other lines in that cycle                 the bank being written. Each case must be reached in the
+                                                      sweep (12 reads before, 3 in, 9 after, 6 of other lines in
+                                                      the cycle). At the top, ``poison_race`` on slices 0 and 3
+   merge and staged-line read after the poisoned      ``poison_merge_after_valid``: line 3 poisoned and valid,
+   line turned valid                                  the fill stopped in line 10, reads of line 3 must be
+                                                      staged-line reads, of lines 11 and 20 merges
+   R7, staged-line reads of poisoned lines            ``poison_staged_reads``: twelve reads back to back over
+                                                      every bank, then four alone, at most 6 cycles
+                                                      (``poison_staged_read_cycles``)
+   poisoned waiters in fill order and latency         ``poison_waiter_latency``: lines 10, 20 and 37 poisoned,
+                                                      first waiter at most 6 cycles after the last beat
+                                                      (``poison_fill_to_waiter_cycles``)
+   install with poisoned lines, ``install_poison``    every page of every run, by the model; pages with one,
+   on exactly their beats                             three and 64 poisoned lines in ``poison_many``
+   two or more errored lines in one page              ``poison_many``: lines 3, 10 (two errored beats) and 40,
+                                                      event 6 counting four beats; then every line poisoned
+   slot reused by the next page                       ``poison_slot_reuse``: every slot held by a page with
+                                                      poisoned lines, then new pages and a refetch of the first
+                                                      in the same slots, and at the top on slice 1
+   errored beats while another slot holds a staged    ``poison_beside_staged``: one staged page keeps its slot
+   page                                               while three install, three new pages fill beside it with
+                                                      errored beats, and reads of the new pages' poisoned lines
+                                                      in the kept page must be data, over four rounds. At the
+                                                      top, on slices 0 and 2
+   error lines held on the lane over the release      ``poison_held_reads``: the lane held while the pages
+                                                      install and four new pages wait for their slots
+   install window of a page with a poisoned line      ``poison_install_end`` at six offsets of the last beat
+   reset in mid-traffic, an access in the first       ``poison_reset``: reset during a fill after the errored
+   cycle after it                                     beat, before it, and with a staged page and a held lane;
+                                                      the request offered through reset is taken in the first
+                                                      cycle ``req_ready`` is high; then resets at random points
+                                                      of traffic with errored beats. At the top, the same for
+                                                      ``rst_n`` of the unit, with ``WINDOW`` 0 after reset
+   random traffic with errored beats                  ``poison_random``: 20% of pages with an errored beat and
+                                                      0.6% of all beats errored, at both levels
+   R7 at the top, each slice's ``install_poison``     top ``poison_all_slices``: one page a slice with three
+   and ``rsp_err`` through the spine                  poisoned lines, waiters and staged-line reads on all four
+                                                      lanes, installs on the east link, event counters and
+                                                      ``STATUS``
+   64 GB/s with poisoned lines among the reads        ``workload`` of both benches, one line in four poisoned,
+                                                      fails below 16 GB/s a slice or 64 GB/s at the top
+   review and model cases of the frozen bench that    ``poison_review``: the cases of ``review`` and
+   do not rest on the page abort                      ``models`` but ``model_release_on_count``
+   =================================================  ===========================================================
+
+10.3 Runs
+---------
+
+The runs of the patched benches are listed below. Each list keeps every
+frozen run whose cases hold for the change.
+
+.. table:: Runs of the patched benches
+
+   ==========  ===================================================================
+   Bench       Plusargs
+   ==========  ===================================================================
+   slice       ``+test=workload``, ``+test=latency``, ``+test=stress +seed=1``,
+               ``+test=stress +seed=2 +errors``, ``+test=table_full``,
+               ``+test=waiters_full``, ``+test=slots_busy``, ``+test=poison``,
+               ``+test=bad_request``, ``+test=reset``, ``+test=poison +seed=2``,
+               ``+test=merge_rate``
+   top         ``+test=workload``, ``+test=registers``, ``+test=slots_wait``,
+               ``+test=table_full``, ``+test=reset``, ``+test=install_end``,
+               ``+test=slot_reads``, ``+test=chain_order``, ``+test=fill_end``,
+               ``+test=merge_order``, ``+test=backpressure +seed=1``,
+               ``+test=random_poison +seed=1``
+   ==========  ===================================================================
+
+The slice runs ``fill_error``, ``review`` and ``models`` are not among them.
+Their tests of sections 5.3 and 6.4 of the interface specification wait for
+the page abort to answer reads or to free a slot while installs are held,
+and section 11.5 removes the abort. On the patched sources each of them stops
+at the watchdog (``fill_error`` at cycle 7,529 with four reads of a page
+waiting for a held fill, ``review`` and ``models`` each with one read
+waiting for a slot). Their cases that hold for the change run in
+``poison_review``, ``poison_random`` and ``stress +errors``.
+
+10.4 Results
+------------
+
+The patched benches were run by ``signoff run --only bench,mutants -j 2`` on
+copies of ``signoff/cauca_slice.toml`` and ``signoff/cauca_mshr.toml`` whose
+designs name the patched sources and the runs of section 10.3, at commit
+``ee447b0``. These copies are not part of the project, and the ECO's own
+configurations will take their place. The ``design`` check passed 14 of 14
+items on both copies at commits ``30549bf`` (slice) and ``6981d13`` (top),
+with the same runs. The frozen benches, which the change leaves as they are,
+were run by ``signoff run --only bench -j 2`` on the frozen configurations.
+The results are listed below.
+
+.. table:: Results of the line poison runs and of the frozen benches
+
+   ======  ========  ===============  ====================================  ==========  ===========
+   Bench   Sources   Result           Figures                               Simulation  Commit
+   ======  ========  ===============  ====================================  ==========  ===========
+   slice   patched   bench 15 of 15   ``response_gbps`` 16,                 10.2 s      ``ee447b0``
+                                      ``staged_read_cycles`` 5,
+                                      ``fill_to_waiter_cycles`` 5,
+                                      ``poison_staged_read_cycles`` 5,
+                                      ``poison_fill_to_waiter_cycles`` 5
+   top     patched   bench 15 of 15   ``response_gbps`` 64,                 23.1 s      ``ee447b0``
+                                      ``reset_ready_cycles`` 5
+   slice   frozen    bench 15 of 15   ``response_gbps`` 16,                 8.0 s       ``30549bf``
+                                      ``staged_read_cycles`` 5,
+                                      ``fill_to_waiter_cycles`` 5
+   top     frozen    bench 15 of 15   ``response_gbps`` 64,                 27.2 s      ``6981d13``
+                                      ``reset_ready_cycles`` 5
+   ======  ========  ===============  ====================================  ==========  ===========
+
+In the patched ``workload`` runs 190 of the slice's 800 lines and 597 of the
+top's 2,400 lines were error lines. The slice's ``poison`` run named the
+answer of 172 error lines and 237 data lines, and the top's
+``random_poison`` run 138 and 173. The sweep of the errored beat's cycle
+reached 12 reads of the errored line before that cycle, 3 in it and 9 after
+it, and 6 reads of other lines in it. Gate-level simulation and coverage of
+the patched benches were not run.
+
+10.4.1 Mutants
+^^^^^^^^^^^^^^
+
+The mutants of the patched sources, drawn as in section 7.1 by the runs
+above, are listed below.
+
+.. table:: Mutants of the patched sources
+
+   =====  ========  ========  ===========  ===========================================
+   Level  All       Control   Commit       Survivors
+   =====  ========  ========  ===========  ===========================================
+   slice  29 of 30  18 of 20  ``ee447b0``  1, 93 and 103, as in section 7.3
+   top    30 of 30  19 of 20  ``ee447b0``  92 of section 7.3, here numbered 93
+   =====  ========  ========  ===========  ===========================================
+
+No mutant of the slice's draw falls in the poison logic. In the top's draw at
+commit ``1f639b7`` mutant 90 survived every run: in ``u_slice0``'s fill
+engine the slot compare of ``g_poison[3].set`` stuck at 1, so that every
+errored beat of the slice also poisons its line in slot 3. A page staged in
+slot 3 then answers a read of that line with an error line, and its install
+carries ``install_poison`` there. No run read or installed a staged page
+after another page of its slice had taken an errored beat on the same line,
+so ``poison_beside_staged`` was added, and ``random_poison`` catches the
+mutant since commit ``ee447b0``.
+
+A second draw (``signoff run --only mutants --seed 2 -j 2`` on the same
+copies at commit ``ee447b0``) is listed below. Its one mutant in the poison
+logic, the inverted slot compare of ``g_poison[2].set`` in ``u_slice3``
+(top, mutant 90), is caught by ``random_poison``. Every survivor lies in
+logic that the change does not touch, and none of them has been analysed
+yet, so each may still need a better test of the frozen benches.
+
+.. table:: Second draw of mutants of the patched sources
+
+   =====  ========  ========  ==================================================================
+   Level  All       Control   Survivors
+   =====  ========  ========  ==================================================================
+   slice  28 of 30  19 of 20  19 (``entry_pending`` load), 27 (``slot_count``), 105 (install
+                              ``index`` load)
+   top    28 of 30  17 of 20  13 (fill route ``record_count``), 28 (``slot_count`` of
+                              ``u_slice2``), 92 (chain walker ``leave``), 99 (response
+                              ``favor_replay``), 105 (staging banks ``install_grant``)
+   =====  ========  ========  ==================================================================
+
+10.5 Model counterexamples
+--------------------------
+
+Each counterexample of the line poison change (Cauca-MSHR protocol models,
+section 10.6) is repeated at full size, as listed below.
+
+.. table:: Counterexamples of the line poison change and their tests
+
+   ==================  ==================================================  ==================
+   Switch              Directed test                                       Run
+   ==================  ==================================================  ==================
+   ``POISON_BYPASS``   reads of line 6 and of lines 1 and 2 raced against  slice ``poison``,
+                       an errored last beat of line 6 (beat 27), the read  top ``poison``
+                       of line 6 accepted from four cycles before to
+                       three cycles after that beat
+   ``POISON_CLEAR``    every slot held by a page with poisoned lines,      slice ``poison``,
+                       then new pages and a refetch in the same slots      top ``poison``
+                       with reads of the formerly poisoned lines
+   ==================  ==================================================  ==================
+
+10.6 Planted faults
+-------------------
+
+``make eco-poison-faults`` runs ``scripts/poison_faults.sh``, which builds
+the patched bench on the faults listed in ``tests/cases/poison_faults.expected``
+and runs ``poison`` on each. Every run must end in ``BENCH FAIL`` with the
+listed error, and faults named on the script's command line run alone. The
+faults and the first error of each, from a run of the script of commit
+``054cbec`` (26.6 min on two build jobs), are listed below. The spine fault
+was written again for the install landing registers of commit ``6981d13``
+and seen there with the same first error.
+
+.. table:: Planted faults of the line poison runs
+
+   ===========================  ======  ================================================  ================================================
+   Fault                        Bench   Change                                            First error
+   ===========================  ======  ================================================  ================================================
+   ``frozen``                   slice   the frozen RTL under the patched bench            a read of line 6 answered with an error,
+                                                                                          its line not poisoned (the page aborted)
+   ``poison_fault_response``    slice   the response read stage without its poison        a read of poisoned line 5 answered with data
+                                        lookup
+   ``poison_fault_install``     slice   ``install_poison`` of every install beat at 0     ``install_poison`` 0 on beat 0 of poisoned
+                                                                                          line 5
+   ``poison_fault_clear``       slice   poison bits kept when a page takes the slot       a read of line 5 of the next page in the
+                                                                                          slot answered with an error
+   ``poison_fault_spine``       top     the install merge drops the slices'               ``install_poison`` 0 on beat 0 of poisoned
+                                        ``install_poison`` (R7)                           line 9 of slice 0's page
+   ===========================  ======  ================================================  ================================================
+
+Each run stopped after 20 errors.
