@@ -13,6 +13,10 @@ set synth_period_ps    1000
 # Each slice's reset register is placed at its own slice.
 set synth_separate_registers {u_reset_control.slice_rst_n}
 
+# The fill route's record_head register stays out of the record FIFO's
+# read port.
+set synth_keep_read_registers 1
+
 # ------------------------------------------------------------------------------
 # Timing views beyond the kit
 # ------------------------------------------------------------------------------
@@ -52,18 +56,32 @@ set tap_distance       25
 # ------------------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------------------
-# VDD and VSS straps alternate every half pitch on each layer.
+# VDD and VSS straps alternate every half pitch on each layer. M7 keeps the
+# spine's signal tracks at 21.6 um, and is denser over the slices, which
+# route no signal above M6.
 set strap_width_m7     0.544
 set strap_pitch_m7     21.6
 set strap_offset_m7    5.0
 set strap_width_m8     1.6
-set strap_pitch_m8     21.6
+set strap_pitch_m8     10.8
 set strap_offset_m8    5.0
 set strap_width_m9     1.6
 set strap_pitch_m9     21.6
 set strap_offset_m9    5.0
-set cut_pitch_m6_m7    {0.34 0.08}
+
+# Over each slice one VDD and VSS pair straddles the slice's vertical centre
+# line, where the drop analysis joins the slice's current to its M6 pins.
+set slice_strap_pitch_m7   10.8
+set slice_strap_spacing_m7 0.112
+
+# V6 cuts at least 45 nm apart, in the M6 to M7 joins and the M2 to M7 stacks
+set cut_pitch_m6_m7    {0.08 0.08}
 set cut_pitch_m8_m9    {0.114 0.114}
+
+# Current of each slice for the stage's own drop report, from the slice's
+# sign-off run at TT (0.7 V)
+set slice_power_mw     41.8
+set supply_voltage     0.7
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -85,6 +103,10 @@ set max_fanout         24
 set setup_margin       20
 set slvt_share_max     0.32
 
+# The spine registers of each slice's links go into a strip this wide along
+# the slice's pin edge, after placement.
+set boundary_strip     8.0
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
@@ -92,12 +114,26 @@ set cts_root_buffer    BUFx12f_ASAP7_75t_L
 set cts_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set slice_clock_buffer BUFx12f_ASAP7_75t_L
 set hold_margin        6
+set clock_wire_max     60
 
-# The slices' earliest registers, the view's min_clock_tree_path, meet the
-# spine's mean arrival. They launch the short paths into the spine's boundary
-# registers, and hold repair after the tree placed 832 delay cells with this
-# value, 1,558 with the middle of min and max and 2,318 with the maximum,
-# with setup met in all three.
+# Each clock gate is copied until no copy drives more than clock_gate_sinks
+# registers, as in the slice.
+set clock_gate_cell    ICGx4_ASAP7_75t_L
+set clock_gate_sinks   16
+
+# Repeaters at most signal_wire_max um apart, and slew and capacitance
+# margins in percent, before routing
+set signal_wire_max    100
+set slew_margin        20
+set cap_margin         20
+
+# The slices' earliest clock sinks, the view's min_clock_tree_path (82 ps at
+# SS, well ahead of the slice's flops), meet the spine's mean arrival, which leaves
+# the slice's flops (226 ps on average inside the slice) about 140 ps after
+# the spine's. The spine's boundary registers sit beside the slice pins, and
+# the slice outputs into them need that lead for hold: with the flops' mean
+# as the latency instead, hold repair after the tree placed 2,001 delay
+# cells where this value takes 537.
 set slice_clock_balance min
 
 # ------------------------------------------------------------------------------
