@@ -262,12 +262,12 @@ The findings of the slice runs are listed below.
          routes every net again, about an hour for the             special nets with copies of their wires, so     routed database", 61 nets in
          136 nets that the repair changed.                         only the changed nets are routed (flow          23 min
                                                                    ``b1f378f``).
-   I11   The ECO stage's repair, judged on estimated     Serious   None yet. The repair is switched off, and the   run record "Slice ECO on the
-         parasitics of the nets it changes, reaches                stage passes the routed database on unchanged.  routed database". Open
-         setup -0.13 ps but breaks hold at nine SRAM
-         inputs by up to 14.36 ps at FF and leaves 18
-         corner-spacing markers on M2 and M3 beside
-         rerouted nets.
+   I11   The ECO stage's repair, judged on estimated     Serious   The stage repairs on the routed slice's         ECO stage at commit
+         parasitics of the nets it changes, reaches                extracted parasitics, then routes the whole     ``060097d``. Open, no sign-off
+         setup -0.13 ps but breaks hold at nine SRAM               slice again from fresh guides and fails unless  run yet
+         inputs by up to 14.36 ps at FF and leaves 18              the router ends clean (commit ``060097d``). On
+         corner-spacing markers on M2 and M3 beside                the routed slice of the current flow it reads
+         rerouted nets.                                            setup +7.11 ps and hold +6.23 ps.
    I12   The routed slice's utilization is 65.8% of the  Minor     The tree of flow ``c71ea09`` places 359 delay   run record "Slice clock tree".
          core less macros, against the layout check's              cells where the first tree placed 1,089 at the  Open, no routed run yet
          window of 50 to 62%, after about 1,000 hold               clock tree stage.
@@ -277,11 +277,11 @@ The findings of the slice runs are listed below.
 5.2 Top level
 -------------
 
-The findings of the top runs are listed below. The fixes named for the next
-top run are described in the run record "Top, first complete run", section
-Next run, and none of them has reached a final database yet. The top's
-levels check stays open until the slice's own sign-off passes, which waits
-for I7 to I9.
+The findings of the top runs are listed below. The closure pass of the top
+(run record "Top closure, first pass", flow ``3584ac3``) took the fixes of
+I17 to I22 to global routing, and none of them has reached a final database
+or a sign-off run yet. The top's levels check stays open until the slice's
+own sign-off passes, which waits for I7 to I9.
 
 .. table:: Findings of the top runs
 
@@ -302,33 +302,34 @@ for I7 to I9.
    I16   Structure and crossings fail on the 24 unread   Minor     Both are listed in the top's configuration      run record "Top, first
          bits ``reg_wdata[31:8]`` and on each slice's              with their reasons.                             complete run", both checks
          constant ``install_poison``.                                                                              pass alone
-   I17   The rtl check finds no partner for              Serious   None yet. Synthesis with ``-nordff`` passed     Open
-         ``record_head`` and three ``slice_fill_valid``            ``signoff run --only rtl`` (6 of 6 items) on a
-         flops, because synthesis moved ``record_head``            floorplan netlist.
-         into the record FIFO's read port, and reports
+   I17   The rtl check finds no partner for              Serious   Synthesis keeps memory read registers (``synth  run record "Top closure, first
+         ``record_head`` and three ``slice_fill_valid``            -nordff``), and ``signoff run --only rtl``      pass". Open, no routed top yet
+         flops, because synthesis moved ``record_head``            passes 6 of 6 items on a stand-in floorplan
+         into the record FIFO's read port, and reports             netlist.
          262 of 4,664 registers as differing.
          Gate-level bench and equivalence pass.
-   I18   The top grid's static drop at the slices is     Serious   None yet. The next top run halves the M7 strap  Open
-         3.24% on ``VDD`` and 2.77% on ``VSS`` against             pitch.
-         its 1.5%. Each slice's current reaches its M6
-         pins through one 0.544 um M7 strap per rail
-         every 21.6 um.
-   I19   DRC finds 11,949 V6 spacing markers             Serious   None yet. The next top run gives those stacks   Open
-         (``V6.S.1-2-3``) in the spine's M2 to M7 via              the M6 to M7 cut pitch.
+   I18   The top grid's static drop at the slices is     Serious   M8 at 10.8 um, a pair of M7 straps on each      run record "Top closure, first
+         3.24% on ``VDD`` and 2.77% on ``VSS`` against             slice's centre line every 10.8 um and V6 cuts   pass", grid stage only. Open
+         its 1.5%, mostly in the slices' M6 pins, which            at 0.08 um. The grid stage reads 0.92%
+         carry each slice's current from their middle.             (``VDD``) and 1.02% (``VSS``) at flow
+                                                                   ``4a7af01``.
+   I19   DRC finds 11,949 V6 spacing markers             Serious   Every V6 array has a cut pitch of 0.08 um,      run record "Top closure, first
+         (``V6.S.1-2-3``) in the spine's M2 to M7 via              which leaves the cuts 48 nm apart.              pass". Open, DRC not run yet
          stacks, whose V6 arrays keep pdngen's default
          of eight cuts 34 nm apart. 134 of 667 windows
          were run.
-   I20   Clock slew at TT is 132.6 ps against 60 ps at   Serious   None yet. The next top run splits clock wires   Open
-         18 of 4,673 pins, on one leaf of a response               at 60 um after the tree.
-         lane's gated branch that spans 134 um.
-   I21   80 pins exceed the 320 ps slew limit at SS,     Serious   None yet. The next top run keeps a 20% slew     Open
-         the worst 391 ps on long spine wires driven by            margin in the repair after global routing.
-         small cells.
-   I22   In the second top run, on its branch, hold      Serious   None yet.                                       run record "Top, first
-         repair on placement parasitics to 15 ps puts                                                              complete run", section Next
-         delay cells on a path from                                                                                run. No fix yet
-         ``u_request_split.g_skid[0].slice[0]_reg`` to
-         ``slice_req_data[250]_reg``, and setup at
+   I20   Clock slew at TT is 132.6 ps against 60 ps at   Serious   Clock gates copied to clusters of at most 16    run record "Top closure, first
+         18 of 4,673 pins, on one leaf of a response               registers, as in the slice, and clock wires     pass", clock tree stage only.
+         lane's gated branch that spans 134 um.                    split at 60 um. The worst TT clock slew is      Open
+                                                                   34.2 ps at the clock tree stage.
+   I21   80 pins exceed the 320 ps slew limit at SS,     Serious   Repeaters at most 100 um apart and margins of   run record "Top closure, first
+         the worst 391 ps on long spine wires driven by            20% on slew and capacitance before repair. 12   pass", global route only. Open
+         small cells.                                              slew findings are left at global routing.
+   I22   In the second top run, on its branch, hold      Serious   The closure pass keeps the hold margin of 9 ps  run record "Top closure, first
+         repair on placement parasitics to 15 ps puts              on placement parasitics and moves the spine's   pass", global route only
+         delay cells on a path from                                boundary registers beside their slice pins.
+         ``u_request_split.g_skid[0].slice[0]_reg`` to             Setup reads +10.31 ps at global route (flow
+         ``slice_req_data[250]_reg``, and setup at                 ``3584ac3``).
          global route reads -40.0 ps on three
          endpoints.
    ====  ==============================================  ========  ==============================================  ==============================
@@ -479,11 +480,11 @@ The findings below have no passing test or run yet.
                 (section 7)
    F5, F6       flat timing on the spine's new stages waits for the top's next run
    I7, I8, I12  the fix is shown at the clock tree stage only, and the routed slice of the
-                current flow has not been run
+                current flow has no sign-off run yet
    I9           the two slews have no fix yet
-   I11          no fix yet, the ECO stage's repair is switched off
-   I17 to I21   the top's next run has not reached a final database
-   I22          no fix yet
+   I11          the slice with the ECO stage switched on has no sign-off run yet
+   I17 to I22   the closure pass has reached global routing only, and no sign-off run has judged
+                it
    I24, I25     no fix yet, and flat timing waits for the top's next run
    L4           the survivors have not been analysed
    V4           no test at the ports can catch these mutants, so the proofs of ``make formal``
