@@ -212,6 +212,11 @@ below.
                  slices, open (finding I18)
    =====  =====  ====================================  ==================================
 
+The grid of the top's closure pass (flow ``4a7af01``, run record "Top
+closure, first pass") reads 0.92% (VDD) and 1.02% (VSS) at its grid stage,
+with each slice drawing its sign-off power and the spine's own cells left
+out. No sign-off run has judged it yet.
+
 The workload runs give 41.8 mW for one slice and 172.3 mW for the whole unit
 at TT (slice sign-off of flow ``7480bf4``, top sign-off of flow
 ``9cc5b67``). Both figures are estimates, because the SRAM power is the
@@ -299,10 +304,11 @@ raised by 146.880 um.
 The slice's supply pins are the M6 straps of its grid, 26 for ``VDD`` and 26
 for ``VSS``, each 0.288 um wide and running across the core from x = 1.08 to
 86.40 um. A strap of each net lies every 5.4 um (``VDD`` from y = 1.833 um,
-``VSS`` from 1.449 um). The top's M7 straps cross every one of them, joined
-by via arrays of cut pitch 0.34 x 0.08 um, and the top's grid stage stops
-unless each of the 52 shapes of every slice carries an M6 to M7 via. The
-slice takes 1.5% of the static drop (section 2.3).
+``VSS`` from 1.449 um). The top's M7 straps over each slice, a ``VDD`` and
+``VSS`` pair every 10.8 um with one pair on the slice's centre line, cross
+every one of them, joined by V6 arrays of cut pitch 0.08 um, and the top's
+grid stage stops unless each of the 52 shapes of every slice carries an M6
+to M7 via. The slice takes 1.5% of the static drop (section 2.3).
 
 3.4 Clock latency
 -----------------
@@ -334,10 +340,14 @@ spine's mean arrival (``slice_clock_balance`` in ``flow/cauca_mshr.tcl``).
 The arrival that the top must deliver at a slice pin is therefore the
 spine's mean less that figure. In the flat timing of top flow ``9cc5b67``
 the slices' flops were clocked 103 to 105 ps after the spine's on average at
-SS (run record "Flat timing with the spine's port reference"). The top's
-clock tree stage reports, for each slice pin, its arrival, the model's two
-tree-path values and the resulting offset from the spine's mean in
-``build/cauca_mshr/reports/cts_clock.txt``.
+SS (run record "Flat timing with the spine's port reference"). On views of
+the slice's clock tree database of the current flow, the SS model's
+``min_clock_tree_path`` is 82 ps, which leaves the slice's flops (226 ps on
+average inside the slice) about 140 ps after the spine's (run record "Top
+closure, first pass"). The spine's boundary registers beside the slice pins
+need that lead for hold. The top's clock tree stage reports, for each slice
+pin, its arrival, the model's two tree-path values and the resulting offset
+from the spine's mean in ``build/cauca_mshr/reports/cts_clock.txt``.
 
 3.5 Port budgets
 ----------------
@@ -397,13 +407,15 @@ is timed in a session of its own. The modes are listed below.
                       multicycle of 10 for setup and 9 for hold
    =======  ========  ==========================================  ==================================
 
-Every mode has 30 ps of setup and 8 ps of hold uncertainty, derates of 5%
-early and late on cells and nets, and 10% on the SRAMs. The multicycle of
-mode ``flow`` is the shift period, because ``scan_en`` changes only around a
-shift. It holds only while at least ten rising edges of ``clk`` pass between
-two changes of ``scan_en``, which the scan shift simulation asserts
-(verification document, section 5) and the tester must keep. No sign-off run
-claims the multicycle.
+In the top SDC every mode also holds each slice's ``install_poison`` pin at
+0 by case analysis, because the frozen slice drives it at 0 and its timing
+model has no arc to it. Every mode has 30 ps of setup and 8 ps of hold
+uncertainty, derates of 5% early and late on cells and nets, and 10% on the
+SRAMs. The multicycle of mode ``flow`` is the shift period, because
+``scan_en`` changes only around a shift. It holds only while at least ten
+rising edges of ``clk`` pass between two changes of ``scan_en``, which the
+scan shift simulation asserts (verification document, section 5) and the
+tester must keep. No sign-off run claims the multicycle.
 
 OpenSTA passes no rising edge through a clock gate whose ``SE`` is held at
 1, so in mode ``shift`` it leaves every gated register untimed. Flat timing
@@ -433,8 +445,10 @@ The ECO slice is to be handed over with the same files as the frozen slice
 (section 1.1) and with its database. ``install_poison`` then toggles, so the
 DRAM cache controller must store the poison of every beat that carries it.
 The port budgets do not change. The constant ``install_poison`` that the
-slice configuration allows, and the static crossing that the top
-configuration lists for it, belong to the frozen design only.
+slice configuration allows, the static crossing that the top configuration
+lists for it and the case analysis at 0 on every slice's ``install_poison``
+pin in the top SDC belong to the frozen design only, and the late change
+must drop them.
 
 The patched benches pass on the change's sources at both levels
 (verification document, section 10), but none of these views has been built
