@@ -71,8 +71,23 @@ The first complete run's 11,949 markers of V6.S.1-2-3 lay in the stacks from
 the M2 rails to M7, whose V6 arrays held eight cuts 34 nm apart
 (``via6_7_544_54_1_8_66_66``). Every V6 array now has a cut pitch of
 0.08 x 0.08 um, 48 nm apart (``via6_7_544_36_1_7_80_80`` in the stacks and
-``via6_7_544_288_3_7_80_80`` at the slice pins). The sign-off drc check has
-not been run on this grid yet.
+``via6_7_544_288_3_7_80_80`` at the slice pins).
+
+The sign-off drc check could not run on this branch, because it needs the
+routed slice's GDS, which this build does not have:
+
+::
+
+   error run: macro cauca_slice: there is no file build/cauca_slice/6_final.gds
+
+The flow's KLayout deck (``asap7.lydrc``) was run instead on three windows
+of 20 x 20, 20 x 20 and 20 x 10 um cut from a GDS of the supply wires alone,
+two in the spine column over the M2 to M7 stacks and one over ``u_slice1``'s
+pin joins, once for the first grid and once for this one. The whole die did
+not finish in 40 minutes. The first grid gave 518, 0 and 259 markers of
+V6.S.1-2-3 in the three windows, and this grid none. Every other rule that
+the windows report is reported for both grids alike, apart from seven V7.W.1
+markers on the edge of a window, where the cut sliced a V7 array.
 
 Install poison endpoints
 ========================
@@ -169,7 +184,9 @@ The figures of the first complete run (flow ``9cc5b67``) and of this pass
    rtl check                       4 of 6 items, 262 registers      6 of 6 items (floorplan
                                                                     netlist)
    Static drop, VDD and VSS        3.24% and 2.77% (sign-off)       0.92% and 1.02% (grid stage)
-   V6 cut spacing in the stacks    34 nm, 11,949 markers            48 nm, drc not run
+   V6 cut spacing in the stacks    34 nm, 11,949 markers            48 nm, no V6.S marker in three
+                                                                    deck windows (518 and 259 on
+                                                                    the first grid)
    Worst clock pin slew at TT      132.6 ps (sign-off)              34.2 ps (clock tree stage)
    Slew findings for repair at     not counted, 80 pins over at     12 nets
    global routing                  sign-off
@@ -184,11 +201,21 @@ The cell area grew by 25%, mostly in the repeaters of long wires and in the
 gate copies. The strip registers sit 34.6 um closer to their pins on
 average, but flat timing on the slice ports has not been run on this pass.
 
+Detailed route
+==============
+
+Detailed routing on 4 threads (``ROUTE_END_ITERATION`` = 24) spent 16 minutes
+on pin access and then 55 minutes on 80% of its first pass, with 4,755
+violations at that point, where the first complete run had 5,543 after its
+whole first pass on 8 threads. The last fifth of that pass had not ended
+25 minutes later, and the run was stopped to end the session in time, so
+this pass has no routed database.
+
 Not run
 =======
 
-Detailed routing, the final stage, the GDS and every sign-off check on a
-routed database are outstanding at this record's flow commit, so the drop,
-DRC, clock slew and slew figures above are the flow's own estimates and the
-open items in ``signoff/pending`` stay. Flat timing, scan shift and layout
-metrics have not been run on this pass either.
+The final stage, the GDS and every sign-off check on a routed database are
+outstanding, so the drop, DRC, clock slew and slew figures above are the
+flow's own estimates and the open items in ``signoff/pending`` stay. Flat
+timing, scan shift and layout metrics have not been run on this pass
+either. Where detailed routing spends its last tiles has not been read.
