@@ -20,6 +20,20 @@ read_constraints constraints/$level.sdc
 source $platform_dir/setRC.tcl
 report_cells $build/reports/final_cells.txt
 
+# Cells and nets that the flow's scripts create by odb under a flattened
+# name keep its brackets unescaped, and the SPEF writer then writes them as
+# bus bits that no reader matches to the netlist. They take the escaped form
+# of the synthesized names before anything is written.
+set block [ord::get_db_block]
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+    set name [$object getName]
+    if {[string first . $name] < 0 || ![regexp {(^|[^\\])[][]} $name]} continue
+    $object rename [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]
+    incr renamed
+}
+puts "Names escaped: $renamed"
+
 # The database and DEF are written before extraction, which drops the
 # router's patches.
 write_db      $build/6_final.odb
