@@ -4,6 +4,9 @@
 set view     $::env(VIEW)
 set database $::env(VIEW_DB)
 set views    build/cauca_slice/views
+if {[info exists ::env(VIEW_OUT)]} {
+    set views $::env(VIEW_OUT)
+}
 file mkdir $views
 
 set_thread_count 6
