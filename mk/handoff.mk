@@ -127,6 +127,7 @@ handoff-block-%:
 	cp $(foreach corner,SS TT FF,$(handoff_$*_views)/$(handoff_module)_$(corner).lib) $(handoff_dir)/
 	cp $(handoff_$*_build)/6_final.v $(handoff_dir)/$(handoff_module).v
 	cp $(handoff_$*_build)/6_final.gds $(handoff_dir)/$(handoff_module).gds
+	$(if $(handoff_$*_database),cp $(handoff_$*_database) $(handoff_dir)/$(handoff_module).odb)
 	cp $(handoff_$*_build)/6_final.spef $(handoff_dir)/$(handoff_module)_SS.spef
 	ln -f $(handoff_dir)/$(handoff_module)_SS.spef $(handoff_dir)/$(handoff_module)_TT.spef
 	ln -f $(handoff_dir)/$(handoff_module)_SS.spef $(handoff_dir)/$(handoff_module)_FF.spef
@@ -166,6 +167,7 @@ handoff: handoff-inputs
 	   echo "  NAME_func.sdc, _shift      constraints by mode as the timer read them on the routed block"; \
 	   echo "  NAME.gds                   layout"; \
 	   echo "  NAME_port_budgets.csv      budget of each pin and mode from the sign-off configuration, in ns"; \
+	   echo "  NAME.odb                   routed database, where the block names one (an ECO's)"; \
 	   echo "Each top folder holds the top's layout, NAME.gds."; \
 	   echo; \
 	   cd $(HANDOFF_OUT) && find . -type f ! -name MANIFEST.txt ! -path './logs/*' | sort | xargs sha256sum; \
