@@ -51,3 +51,179 @@ ECO_CORES       ?= 2
 eco-function: eco-sources
 	signoff run signoff/cauca_slice_eco.toml --only lock,design,bench,mutants -j $(ECO_CORES) --out $(ECO_SIGNOFF_OUT)/cauca_slice_eco_function
 	signoff run signoff/cauca_mshr_eco.toml --only lock,design,bench,mutants -j $(ECO_CORES) --out $(ECO_SIGNOFF_OUT)/cauca_mshr_eco_function
+
+# ------------------------------------------------------------------------------
+# Slice with the late change
+# ------------------------------------------------------------------------------
+# The patched RTL is synthesized by the flow's own script. The ECO stage
+# then patches the frozen slice's routed database, and its outline, pins
+# and macros stay. The files of the frozen slice are brought up to date
+# first, by the release run's build.
+ECO_SLICE       := build/cauca_slice_eco
+ECO_START       ?= build/cauca_slice/6_final.odb
+ECO_THREADS     ?= 4
+ECO_RTL         := $(addprefix $(ECO_SRC)/,$(RTL_cauca_slice))
+ECO_SLICE_VIEWS := $(addprefix $(ECO_SLICE)/views/,cauca_slice.lef cauca_slice_SS.lib cauca_slice_TT.lib cauca_slice_FF.lib)
+
+.PHONY: eco-slice eco-slice-files
+
+# The frozen files enter through a stamp of their content, so that this
+# part never rebuilds them and reruns only when they changed.
+ECO_FROZEN := $(ECO_START) build/cauca_slice/1_synth.v build/cauca_slice/scan_chains.txt
+
+$(ECO_SLICE)/frozen.sha256: FORCE
+	@mkdir -p $(@D)
+	@for file in $(ECO_FROZEN); do test -f $$file || { echo "Error: $$file is missing"; exit 1; }; done
+	@sha256sum $(ECO_FROZEN) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+eco-slice: eco-sources
+	@$(build_slice)
+	@$(release_make) eco-slice-files
+
+eco-slice-files: $(ECO_SLICE)/6_final.gds $(ECO_SLICE_VIEWS)
+
+$(ECO_SLICE)/1_synth.v: $(ECO_DIR)/applied flow/synth.tcl flow/platform.tcl flow/cauca_slice.tcl
+	@mkdir -p $(ECO_SLICE)/logs
+	LEVEL=cauca_slice BUILD_DIR=$(ECO_SLICE) RTL_FILES="$(ECO_RTL)" \
+	    $(YOSYS) -c flow/synth.tcl 2>&1 | tee $(ECO_SLICE)/logs/1_synth.log > /dev/null
+	@tail -1 $(ECO_SLICE)/reports/synth_cells.txt
+
+$(ECO_SLICE)/netlist_frozen.odb: $(ECO_SLICE)/frozen.sha256 flow/eco_netlist.tcl
+$(ECO_SLICE)/netlist_patched.odb: $(ECO_SLICE)/1_synth.v flow/eco_netlist.tcl
+$(ECO_SLICE)/netlist_frozen.odb $(ECO_SLICE)/netlist_patched.odb:
+	@mkdir -p $(ECO_SLICE)/logs
+	ECO_TOP=cauca_slice ECO_NETLIST=$(if $(findstring frozen,$@),build/cauca_slice/1_synth.v,$(ECO_SLICE)/1_synth.v) ECO_NETLIST_DB=$@ \
+	    $(RUN_OPENROAD) flow/eco_netlist.tcl 2>&1 | tee $(@:%.odb=%.log) | { grep -E '^(Netlist|Error)' || true; }
+
+$(ECO_SLICE)/6_final.odb: $(ECO_SLICE)/frozen.sha256 $(ECO_SLICE)/netlist_frozen.odb $(ECO_SLICE)/netlist_patched.odb \
+                          flow/eco_change.tcl $(SESSION_SCRIPTS) \
+                          flow/cauca_slice.tcl constraints/cauca_slice.sdc
+	LEVEL=cauca_slice BUILD_DIR=$(ECO_SLICE) FLOW_THREADS=$(ECO_THREADS) ECO_START=$(ECO_START) \
+	ECO_FROZEN_NETLIST=build/cauca_slice/1_synth.v ECO_PATCHED_NETLIST=$(ECO_SLICE)/1_synth.v \
+	ECO_FROZEN_NETLIST_DB=$(ECO_SLICE)/netlist_frozen.odb ECO_PATCHED_NETLIST_DB=$(ECO_SLICE)/netlist_patched.odb \
+	ECO_FROZEN_CHAINS=build/cauca_slice/scan_chains.txt \
+	    $(RUN_OPENROAD) flow/eco_change.tcl 2>&1 | tee $(ECO_SLICE)/logs/6_eco_change.log | { grep -E '^(ECO|Error)' || true; }
+	@test -f $@ || { echo "Error: the ECO stage wrote no $@"; exit 1; }
+
+$(ECO_SLICE)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(GDS_LEFS) --reference-dir $(ECO_SLICE)
+
+$(ECO_SLICE)/6_final.gds: $(ECO_SLICE)/6_final.odb $(ECO_SLICE)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=cauca_slice \
+	    -rd in_def=$(ECO_SLICE)/6_final.def -rd in_files="$(GDS_CELLS)" -rd seal_file="" \
+	    -rd out_file=$@ -rd tech_file=$(ECO_SLICE)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_SLICE)/logs/6_gds.log | { grep -E 'ERROR' || true; }
+
+# Views of the changed slice, as the frozen slice's for the top
+$(ECO_SLICE)/views/cauca_slice.lef: $(ECO_SLICE)/6_final.odb flow/slice_views.tcl
+	@mkdir -p $(@D)
+	VIEW=lef VIEW_DB=$< VIEW_OUT=$(@D) $(RUN_OPENROAD) flow/slice_views.tcl 2>&1 \
+	    | tee $(@D)/lef.log | { grep -E '^(Abstract|Error)' || true; }
+
+$(ECO_SLICE)/views/cauca_slice_%.lib: $(ECO_SLICE)/6_final.odb flow/slice_views.tcl constraints/cauca_slice.sdc
+	@mkdir -p $(@D)
+	VIEW=$* VIEW_DB=$< VIEW_OUT=$(@D) $(RUN_OPENROAD) flow/slice_views.tcl 2>&1 \
+	    | tee $(@D)/$*.log | { grep -E '^(Timing model|Error)' || true; }
+
+# ------------------------------------------------------------------------------
+# Top reassembled with the changed slice
+# ------------------------------------------------------------------------------
+# The top's own cells and wires stay as in its frozen database. The changed
+# slice must have the frozen abstract's outline and pins, which the top
+# stage checks, and its views time the top again. The GDS merges the
+# changed slice.
+ECO_TOP := build/cauca_mshr_eco
+
+.PHONY: eco-top eco-top-files
+
+ECO_TOP_FROZEN  = build/cauca_mshr/6_final.odb build/cauca_mshr/6_final.spef $(VIEW_DIR)/cauca_slice.lef
+
+$(ECO_TOP)/frozen.sha256: FORCE
+	@mkdir -p $(@D)
+	@for file in $(ECO_TOP_FROZEN); do test -f $$file || { echo "Error: $$file is missing"; exit 1; }; done
+	@sha256sum $(ECO_TOP_FROZEN) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+eco-top: eco-slice
+	@$(build_views)
+	@$(build_top)
+	@$(release_make) eco-top-files
+
+eco-top-files: $(ECO_TOP)/6_final.gds
+
+$(ECO_TOP)/6_final.odb: $(ECO_TOP)/frozen.sha256 $(ECO_SLICE_VIEWS) flow/eco_top.tcl flow/platform.tcl \
+                        constraints/cauca_mshr.sdc
+	@mkdir -p $(ECO_TOP)/logs
+	BUILD_DIR=$(ECO_TOP) FLOW_THREADS=$(ECO_THREADS) ECO_TOP_START=build/cauca_mshr \
+	ECO_SLICE_VIEWS=$(ECO_SLICE)/views ECO_FROZEN_LEF=$(VIEW_DIR)/cauca_slice.lef \
+	    $(RUN_OPENROAD) flow/eco_top.tcl 2>&1 | tee $(ECO_TOP)/logs/eco_top.log | { grep -E '^(ECO|Error)' || true; }
+	@test -f $@ || { echo "Error: the top ECO stage wrote no $@"; exit 1; }
+
+$(ECO_TOP)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(ECO_SLICE)/views/cauca_slice.lef
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(GDS_LEFS) $(ECO_SLICE)/views/cauca_slice.lef --reference-dir $(ECO_TOP)
+
+$(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.odb $(ECO_TOP)/klayout.lyt $(ECO_SLICE)/6_final.gds
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=cauca_mshr \
+	    -rd in_def=$(ECO_TOP)/6_final.def -rd in_files="$(GDS_CELLS) $(ECO_SLICE)/6_final.gds" -rd seal_file="" \
+	    -rd out_file=$@ -rd tech_file=$(ECO_TOP)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_TOP)/logs/6_gds.log | { grep -E 'ERROR' || true; }
+
+# ------------------------------------------------------------------------------
+# Own checks of the change
+# ------------------------------------------------------------------------------
+.PHONY: eco-flat-timing eco-scan-shift-cauca_slice eco-scan-shift-cauca_mshr
+
+eco-flat-timing:
+	$(MAKE) --no-print-directory flat-timing FLAT_OUT=build/flat_timing_eco \
+	    SLICE_NETLIST=$(ECO_SLICE)/6_final.v SLICE_SPEF=$(ECO_SLICE)/6_final.spef \
+	    TOP_NETLIST=$(ECO_TOP)/6_final.v TOP_SPEF=$(ECO_TOP)/6_final.spef
+
+eco-scan-shift-cauca_slice eco-scan-shift-cauca_mshr: eco-scan-shift-%:
+	SCAN_WORK=build/scan_shift/$*_eco $(MAKE) --no-print-directory scan-shift LEVEL=$* \
+	    SCAN_NETLIST=$(if $(filter cauca_slice,$*),$(ECO_SLICE),$(ECO_TOP))/6_final.v \
+	    SCAN_CHAINS=$(if $(filter cauca_slice,$*),$(ECO_SLICE),build/cauca_mshr)/scan_chains.txt \
+	    SCAN_SLICE_NETLIST=$(ECO_SLICE)/6_final.v SCAN_SLICE_CHAINS=$(ECO_SLICE)/scan_chains.txt
+
+# ------------------------------------------------------------------------------
+# Release and hand-off
+# ------------------------------------------------------------------------------
+RELEASE_PARTS += eco-slice eco-top eco-scan-shift-cauca_slice eco-scan-shift-cauca_mshr eco-flat-timing
+
+# The ECO stage follows the top flow, so that it shares the cores with one
+# sign-off run at most, and the sign-off runs of the changed levels follow
+# those of the frozen ones.
+release-eco-slice:                      release-flow-cauca_slice release-flow-cauca_mshr
+release-eco-top:                        release-eco-slice release-flow-cauca_mshr
+release-signoff-cauca_slice_eco:        release-eco-slice release-signoff-cauca_slice
+release-signoff-cauca_mshr_eco:         release-eco-top release-signoff-cauca_slice_eco release-signoff-cauca_mshr
+release-eco-scan-shift-cauca_slice:     release-eco-slice release-layout-metrics-cauca_slice
+release-eco-scan-shift-cauca_mshr:      release-eco-top release-eco-scan-shift-cauca_slice release-layout-metrics-faults
+release-eco-flat-timing:                release-eco-top release-eco-scan-shift-cauca_mshr
+
+.PHONY: release-eco-slice release-eco-top release-eco-scan-shift-cauca_slice release-eco-scan-shift-cauca_mshr release-eco-flat-timing
+
+release-eco-slice release-eco-top:
+	$(call release_part,$(@:release-%=%),build,$(release_make) $(@:release-%=%))
+
+release-eco-scan-shift-cauca_slice release-eco-scan-shift-cauca_mshr release-eco-flat-timing:
+	$(call release_part,$(@:release-%=%),check,$(release_make) $(@:release-%=%))
+
+HANDOFF_BLOCKS += cauca_slice_eco
+HANDOFF_TOPS   += cauca_mshr_eco
+
+handoff_cauca_slice_eco_module   := cauca_slice
+handoff_cauca_slice_eco_build    := $(ECO_SLICE)
+handoff_cauca_slice_eco_views    := $(ECO_SLICE)/views
+handoff_cauca_slice_eco_sdc      := constraints/cauca_slice.sdc
+handoff_cauca_slice_eco_config   := signoff/cauca_slice_eco.toml
+handoff_cauca_slice_eco_database := $(ECO_SLICE)/6_final.odb
+
+handoff_cauca_mshr_eco_module    := cauca_mshr
+handoff_cauca_mshr_eco_build     := $(ECO_TOP)
+
+handoff-inputs: eco-top

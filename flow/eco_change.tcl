@@ -1,0 +1,1381 @@
+# ==============================================================================
+# eco_change.tcl : late change patched into the routed slice
+# ==============================================================================
+source flow/open.tcl
+read_db $::env(ECO_START)
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+set report_file $build/reports/eco_change.txt
+set report [open $report_file w]
+puts $report "Start database  $::env(ECO_START)"
+puts $report "Frozen netlist  $::env(ECO_FROZEN_NETLIST)"
+puts $report "Patched netlist $::env(ECO_PATCHED_NETLIST)"
+
+proc note {text} {
+    global report
+    puts "ECO: $text"
+    puts $report $text
+    flush $report
+}
+
+# A database without wires is a development start (placed or clock tree),
+# which is patched and placed but not routed.
+set start_routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        set start_routed 1
+        break
+    }
+}
+set start_has_tree [expr {[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] *_copy*]] > 0}]
+if {$start_has_tree} {
+    set ::clock_tree_built 1
+}
+read_constraints constraints/$level.sdc
+source $platform_dir/setRC.tcl
+if {$start_has_tree} {
+    set_propagated_clock [all_clocks]
+}
+
+# ------------------------------------------------------------------------------
+# Start parasitics
+# ------------------------------------------------------------------------------
+# Extraction rewrites the wires in memory and drops the router's patches, so
+# every wire is copied first and put back once the parasitics are read. New
+# and changed nets are estimated from placement.
+proc extract_routed {name} {
+    global block platform_dir build corners
+    set wires [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        set copy [odb::dbWire_create $block]
+        $copy append [$net getWire]
+        dict set wires $net $copy
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build/$name.spef
+    estimate_parasitics -placement
+    foreach corner $corners {
+        read_spef -corner $corner $build/$name.spef
+    }
+    dict for {net copy} $wires {
+        odb::dbWire_destroy [$net getWire]
+        $copy attach $net
+    }
+}
+
+proc timing_summary {} {
+    return [format "setup %s ps (TNS %s), hold %s ps" \
+        [sta::format_time [sta::worst_slack_cmd max] 1] [sta::format_time [sta::total_negative_slack_cmd max] 1] \
+        [sta::format_time [sta::worst_slack_cmd min] 1]]
+}
+
+if {$start_routed} {
+    extract_routed eco_start
+} else {
+    estimate_parasitics -placement
+}
+set start_setup [sta::worst_slack_cmd max]
+set start_hold  [sta::worst_slack_cmd min]
+note "Start timing    [timing_summary]"
+
+# ------------------------------------------------------------------------------
+# State of the start
+# ------------------------------------------------------------------------------
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+set fill_masters [lmap cell $fill_cells {$db findMaster $cell}]
+remove_fillers
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set pins_before [$net getName] [net_pins $net]
+}
+
+# ------------------------------------------------------------------------------
+# Netlists
+# ------------------------------------------------------------------------------
+# Both synthesized netlists are read into databases of their own, beside the
+# routed one.
+set frozen_db [odb::dbDatabase_create]
+odb::read_db $frozen_db $::env(ECO_FROZEN_NETLIST_DB)
+set frozen_block [[$frozen_db getChip] getBlock]
+set patched_db [odb::dbDatabase_create]
+odb::read_db $patched_db $::env(ECO_PATCHED_NETLIST_DB)
+set patched_block [[$patched_db getChip] getBlock]
+
+proc is_register {master} {
+    expr {[$master isSequential] || [$master isBlock]}
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Cell functions from the kit's Liberty, as Tcl expressions over pin names
+set functions [dict create]
+set text [exec sh -c "gzip -dcf [join [corner_libs ss] { }] | grep -E '^\\s*(cell|pin|function)\\s*\[(:\]'"]
+foreach line [split $text "\n"] {
+    if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} continue
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} continue
+    if {[regexp {^\s*function\s*:\s*"([^"]*)"} $line -> function]} {
+        set function [string map {! ~ * & + |} $function]
+        if {[string trim $function] eq "1"} {
+            set function "\$mask"
+        }
+        regsub -all {\m([A-Za-z_][A-Za-z0-9_]*)\M} $function {$in(\1)} function
+        dict set functions $cell $pin "($function) & \$mask"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Register correspondence
+# ------------------------------------------------------------------------------
+# Registers keep their names through synthesis, with three exceptions.
+# Flops are named after the wire they drive. The miss table's
+# entry_fill_done drives the slice's entry_drain wire in the patched RTL,
+# and the response lane's head bit, lane_first in the frozen RTL, is
+# lane_counted there, while lane_first is a new free register. Flops that
+# drive no named wire are numbered, in the same order in both netlists. The
+# equivalence check of sign-off proves the pairing.
+set register_renames {
+    entry_drain              u_miss_table.entry_fill_done
+    u_response.lane_counted  u_response.lane_first
+}
+
+foreach inst [$frozen_block getInsts] {
+    if {[is_register [$inst getMaster]]} {
+        set frozen_registers([$inst getName]) 1
+    }
+}
+foreach inst [$patched_block getInsts] {
+    if {[is_register [$inst getMaster]]} {
+        set patched_registers([$inst getName]) 1
+    }
+}
+foreach name [array names patched_registers] {
+    if {[info exists frozen_registers($name)]} {
+        set register_name(P,$name) $name
+        set register_name(F,$name) $name
+    }
+}
+# A register that keeps its name but moves to another clock is a new one.
+proc clock_source {block name} {
+    set net [[[$block findInst $name] findITerm CLK] getNet]
+    set driver [driver_of $net]
+    return [expr {$driver eq "" ? "clk" : [[$driver getInst] getName]}]
+}
+
+foreach name [array names patched_registers] {
+    if {![info exists register_name(P,$name)] || [[$patched_block findInst $name] findITerm CLK] eq "NULL"} continue
+    set frozen $register_name(P,$name)
+    if {[clock_source $patched_block $name] ne [clock_source $frozen_block $frozen]} {
+        unset register_name(P,$name) register_name(F,$frozen)
+    }
+}
+
+foreach name [array names patched_registers] {
+    if {[info exists register_name(P,$name)]} continue
+    foreach {patched frozen} $register_renames {
+        if {[string first $patched $name] != 0} continue
+        set old $frozen[string range $name [string length $patched] end]
+        if {[info exists frozen_registers($old)] && ![info exists register_name(F,$old)]} {
+            set register_name(P,$name) $old
+            set register_name(F,$old) $old
+        }
+    }
+}
+foreach name [array names patched_registers] {
+    if {![info exists register_name(P,$name)] || $register_name(P,$name) eq $name} continue
+    if {[clock_source $patched_block $name] ne [clock_source $frozen_block $register_name(P,$name)]} {
+        error "$name and the frozen $register_name(P,$name) have different clocks"
+    }
+}
+set frozen_numbered  [lsort -dictionary [lsearch -all -inline -regexp [array names frozen_registers] {^_\d+_$}]]
+set patched_numbered [lsort -dictionary [lsearch -all -inline -regexp [array names patched_registers] {^_\d+_$}]]
+if {[llength $frozen_numbered] != [llength $patched_numbered]} {
+    error "[llength $frozen_numbered] numbered flops in the frozen netlist, [llength $patched_numbered] in the patched one"
+}
+foreach frozen $frozen_numbered patched $patched_numbered {
+    set register_name(P,$patched) $frozen
+    set register_name(F,$frozen) $frozen
+}
+
+set new_registers {}
+set removed_registers {}
+foreach name [lsort -dictionary [array names patched_registers]] {
+    if {![info exists register_name(P,$name)]} {
+        lappend new_registers $name
+    }
+}
+foreach name [lsort -dictionary [array names frozen_registers]] {
+    if {![info exists register_name(F,$name)]} {
+        lappend removed_registers $name
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Simulation of both netlists
+# ------------------------------------------------------------------------------
+# Every port, register output and macro output gets the same random word in
+# both netlists. An endpoint is changed when its word differs, and a net of
+# the patched netlist whose word, or its complement, is found on a frozen
+# net is taken from the routed database instead of being built again. A
+# third of each word is uniform, and the rest holds bits that are mostly 0
+# or mostly 1 (one in 8 and one in 64), which reaches conditions such as a
+# full table or an empty queue.
+set segment 1024
+set width   [expr {6 * $segment}]
+set mask    [expr {(1 << $width) - 1}]
+expr {srand(1)}
+set leaf_values [dict create]
+
+proc random_bits {count} {
+    set word 0
+    for {set bit 0} {$bit < $count} {incr bit 31} {
+        set word [expr {($word << 31) | int(rand() * 2147483648)}]
+    }
+    return [expr {$word & ((1 << $count) - 1)}]
+}
+
+proc sparse_bits {count terms} {
+    set word [expr {(1 << $count) - 1}]
+    for {set term 0} {$term < $terms} {incr term} {
+        set word [expr {$word & [random_bits $count]}]
+    }
+    return $word
+}
+
+proc leaf_value {name} {
+    global leaf_values segment
+    if {![dict exists $leaf_values $name]} {
+        set full [expr {(1 << $segment) - 1}]
+        set value [random_bits [expr {2 * $segment}]]
+        foreach terms {3 6} {
+            set sparse [sparse_bits $segment $terms]
+            set value [expr {($value << (2 * $segment)) | ($sparse << $segment) | (~[sparse_bits $segment $terms] & $full)}]
+        }
+        dict set leaf_values $name $value
+    }
+    return [dict get $leaf_values $name]
+}
+
+proc net_value {tag net} {
+    global values functions mask register_name
+    if {[info exists values($tag,$net)]} {
+        return $values($tag,$net)
+    }
+    set driver [driver_of $net]
+    set value 0
+    if {$driver eq ""} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                set value [leaf_value "P:[$bterm getName]"]
+            }
+        }
+    } else {
+        set inst   [$driver getInst]
+        set master [$inst getMaster]
+        set pin    [[$driver getMTerm] getName]
+        if {[is_register $master]} {
+            set name [$inst getName]
+            if {[info exists register_name($tag,$name)]} {
+                set name $register_name($tag,$name)
+            } else {
+                set name "$tag:$name"
+            }
+            set value [leaf_value "R:$name/$pin"]
+        } else {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set input [$iterm getNet]
+                set in([[$iterm getMTerm] getName]) [expr {$input eq "NULL" ? 0 : [net_value $tag $input]}]
+            }
+            set value [expr [dict get $functions [$master getName] $pin]]
+        }
+    }
+    set values($tag,$net) $value
+    return $value
+}
+
+proc endpoints {tag block} {
+    set result [dict create]
+    foreach inst [$block getInsts] {
+        if {![is_register [$inst getMaster]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK clk}} continue
+            set net [$iterm getNet]
+            dict set result [list [$inst getName] [[$iterm getMTerm] getName]] \
+                [expr {$net eq "NULL" ? 0 : [net_value $tag $net]}]
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} continue
+        dict set result [list port [$bterm getName]] [net_value $tag [$bterm getNet]]
+    }
+    return $result
+}
+
+# Random words rarely reach the conditions under which a removed register
+# mattered, so every net that a removed or a new register reaches counts as
+# changed, whatever its word.
+proc reaches_unpaired {tag net} {
+    global unpaired register_name
+    if {[info exists unpaired($tag,$net)]} {
+        return $unpaired($tag,$net)
+    }
+    set result 0
+    set driver [driver_of $net]
+    if {$driver ne ""} {
+        set inst [$driver getInst]
+        if {[is_register [$inst getMaster]]} {
+            set result [expr {![info exists register_name($tag,[$inst getName])]}]
+        } else {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [reaches_unpaired $tag [$iterm getNet]]} {
+                    set result 1
+                    break
+                }
+            }
+        }
+    }
+    return [set unpaired($tag,$net) $result]
+}
+
+# Equal words on different supports are a condition that the random words
+# never met, so a match also needs the same registers, ports and macro
+# outputs behind it.
+proc support {tag net} {
+    global supports register_name
+    if {[info exists supports($tag,$net)]} {
+        return $supports($tag,$net)
+    }
+    set result {}
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+        foreach bterm [$net getBTerms] {
+            lappend result "P:[$bterm getName]"
+        }
+    } else {
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[is_register $master]} {
+            set name [$inst getName]
+            set name [expr {[info exists register_name($tag,$name)] ? $register_name($tag,$name) : "$tag:$name"}]
+            set result [list "R:$name/[[$driver getMTerm] getName]"]
+        } elseif {![string match TIE* [$master getName]]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend result {*}[support $tag [$iterm getNet]]
+                }
+            }
+            set result [lsort -unique $result]
+        }
+    }
+    return [set supports($tag,$net) $result]
+}
+
+proc endpoint_net {block endpoint} {
+    lassign $endpoint name pin
+    if {$name eq "port"} {
+        return [[$block findBTerm $pin] getNet]
+    }
+    return [[[$block findInst $name] findITerm $pin] getNet]
+}
+
+set frozen_endpoints  [endpoints F $frozen_block]
+set patched_endpoints [endpoints P $patched_block]
+
+set changed_endpoints {}
+dict for {endpoint value} $patched_endpoints {
+    lassign $endpoint name pin
+    set frozen_name [expr {$name eq "port" ? $name : ([info exists register_name(P,$name)] ? $register_name(P,$name) : "")}]
+    set frozen_endpoint [list $frozen_name $pin]
+    if {$frozen_name eq "" || ![dict exists $frozen_endpoints $frozen_endpoint] ||
+        [dict get $frozen_endpoints $frozen_endpoint] != $value} {
+        lappend changed_endpoints $endpoint
+        continue
+    }
+    set patched_net [endpoint_net $patched_block $endpoint]
+    set frozen_net  [endpoint_net $frozen_block $frozen_endpoint]
+    if {$patched_net eq "NULL" || $frozen_net eq "NULL"} {
+        if {$patched_net ne $frozen_net} {
+            lappend changed_endpoints $endpoint
+        }
+        continue
+    }
+    if {[reaches_unpaired P $patched_net] || [reaches_unpaired F $frozen_net] ||
+        [support P $patched_net] ne [support F $frozen_net]} {
+        lappend changed_endpoints $endpoint
+    }
+}
+
+# Frozen nets by value. Words with almost all bits equal are left out, since
+# a match there proves little.
+proc popcount {value} {
+    string length [string map {0 {}} [format %llb $value]]
+}
+set frozen_by_value [dict create]
+foreach net [$frozen_block getNets] {
+    if {![info exists values(F,$net)] || [reaches_unpaired F $net]} continue
+    set value $values(F,$net)
+    set ones [popcount $value]
+    if {$ones < $width / 32 || $ones > $width - $width / 32} continue
+    if {![dict exists $frozen_by_value $value]} {
+        dict set frozen_by_value $value $net
+    }
+}
+
+note "Registers       [array size patched_registers] patched, [array size frozen_registers] frozen, [llength $new_registers] new, [llength $removed_registers] removed"
+note "Endpoints       [dict size $patched_endpoints] patched, [llength $changed_endpoints] changed"
+
+# ------------------------------------------------------------------------------
+# Routed database objects
+# ------------------------------------------------------------------------------
+# A frozen net is found in the routed database on the output pin of its
+# driver, which keeps its name through placement and repair. A port's net is
+# taken behind its port buffer.
+set scan_enable_net ""
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        set scan_enable_net [[$inst findITerm SE] getNet]
+        break
+    }
+}
+
+proc routed_input_net {port} {
+    global block
+    set net [[$block findBTerm $port] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1} {
+        set inst [[lindex $loads 0] getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            set output [$inst findITerm Y]
+            if {[$output getNet] ne "NULL"} {
+                return [$output getNet]
+            }
+        }
+    }
+    return $net
+}
+
+proc routed_pin_net {inst_name pin} {
+    global block
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        return ""
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        return ""
+    }
+    if {[$iterm getNet] eq "NULL"} {
+        $iterm connect [odb::dbNet_create $block "eco_[$inst getName]_$pin"]
+    }
+    return [$iterm getNet]
+}
+
+proc routed_frozen_net {frozen_net} {
+    global functions
+    set driver [driver_of $frozen_net]
+    if {$driver eq ""} {
+        return ""
+    }
+    set frozen_inst [$driver getInst]
+    set pin [[$driver getMTerm] getName]
+    set inst [[ord::get_db_block] findInst [$frozen_inst getName]]
+    if {$inst eq "NULL"} {
+        return ""
+    }
+    # Repair may resize a cell or swap its threshold voltage, never change its function
+    set routed_function [expr {[dict exists $functions [[$inst getMaster] getName] $pin] ?
+        [dict get $functions [[$inst getMaster] getName] $pin] : ""}]
+    if {$routed_function ne [dict get $functions [[$frozen_inst getMaster] getName] $pin]} {
+        return ""
+    }
+    return [routed_pin_net [$inst getName] $pin]
+}
+
+# ------------------------------------------------------------------------------
+# New registers and clock gates
+# ------------------------------------------------------------------------------
+# Plain flops become scan flops, as in the scan stage, and clock gates take
+# the cell of the clock tree stage. A gate's copies are made once its
+# registers are placed.
+set new_cells {}
+proc new_inst {master name} {
+    global block db new_cells
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    if {$inst eq "NULL"} {
+        error "cell $name ($master) could not be made"
+    }
+    lappend new_cells $inst
+    return $inst
+}
+
+# Kept registers take their patched names, in two steps, since a patched
+# name can be another register's frozen one. A removed register whose name
+# a patched one takes is renamed first.
+set routed_removed [dict create]
+foreach name $removed_registers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    if {[info exists patched_registers($name)]} {
+        $inst rename ${name}_frozen
+    }
+    dict set routed_removed $name $inst
+}
+set frozen_to_patched [dict create]
+foreach name [array names patched_registers] {
+    if {[info exists register_name(P,$name)] && $register_name(P,$name) ne $name} {
+        dict set frozen_to_patched $register_name(P,$name) $name
+    }
+}
+dict for {frozen patched} $frozen_to_patched {
+    [$block findInst $frozen] rename eco_renaming_$patched
+}
+dict for {frozen patched} $frozen_to_patched {
+    [$block findInst eco_renaming_$patched] rename $patched
+}
+note "Renamed         [dict size $frozen_to_patched] registers to their patched names"
+
+set new_gates {}
+foreach name $new_registers {
+    set patched_inst [$patched_block findInst $name]
+    set master [[$patched_inst getMaster] getName]
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive vt]} {
+        set inst [new_inst SDFHx${drive}_ASAP7_75t_$vt $name]
+        [$inst findITerm SE] connect $scan_enable_net
+    } elseif {[string match ICG* $master]} {
+        set inst [new_inst $clock_gate_cell $name]
+        lappend new_gates $name
+    } else {
+        error "new register $name is a $master"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Changed cones
+# ------------------------------------------------------------------------------
+# A net of the patched netlist is built from its driver's inputs only where
+# the routed database has no net of the same value.
+set reused_nets   0
+set inverted_nets 0
+set built_cells   0
+
+proc patched_net {net} {
+    global built register_name frozen_by_value values mask block reused_nets inverted_nets built_cells inverter_of
+    if {[info exists built($net)]} {
+        return $built($net)
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+        set bterm [lindex [$net getBTerms] 0]
+        if {$bterm eq ""} {
+            error "patched net [$net getName] has no driver"
+        }
+        return [set built($net) [routed_input_net [$bterm getName]]]
+    }
+
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set pin    [[$driver getMTerm] getName]
+    if {[is_register [$inst getMaster]]} {
+        set routed_name [$inst getName]
+        set routed [routed_pin_net $routed_name $pin]
+        if {$routed eq ""} {
+            error "register $routed_name/$pin is not in the routed database"
+        }
+        return [set built($net) $routed]
+    }
+
+    set value $values(P,$net)
+    if {[dict exists $frozen_by_value $value] && [support P $net] eq [support F [dict get $frozen_by_value $value]]} {
+        set routed [routed_frozen_net [dict get $frozen_by_value $value]]
+        if {$routed ne ""} {
+            incr reused_nets
+            return [set built($net) $routed]
+        }
+    }
+    set inverse [expr {~$value & $mask}]
+    if {[dict exists $frozen_by_value $inverse] && [support P $net] eq [support F [dict get $frozen_by_value $inverse]]} {
+        set routed [routed_frozen_net [dict get $frozen_by_value $inverse]]
+        if {$routed ne "" && [info exists inverter_of($routed)]} {
+            return [set built($net) $inverter_of($routed)]
+        }
+        if {$routed ne ""} {
+            set inverter [new_inst INVx1_ASAP7_75t_L eco_inv_[$routed getName]]
+            set output [odb::dbNet_create $block eco_inv_net_[$routed getName]]
+            [$inverter findITerm A] connect $routed
+            [$inverter findITerm Y] connect $output
+            incr inverted_nets
+            set inverter_of($routed) $output
+            return [set built($net) $output]
+        }
+    }
+
+    set copy [new_inst $master eco_[$inst getName]]
+    incr built_cells
+    set output [odb::dbNet_create $block eco_[$net getName]]
+    [$copy findITerm $pin] connect $output
+    set built($net) $output
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set input [$iterm getNet]
+        if {$input eq "NULL"} continue
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [patched_net $input]
+    }
+    return $output
+}
+
+# Clock gate copies of the routed database by gate name
+set gate_copies [dict create]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    dict lappend gate_copies [regsub {_copy\d+$} [$inst getName] {}] $inst
+}
+
+proc connect_endpoint {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] eq $net} {
+        return
+    }
+    $iterm disconnect
+    $iterm connect $net
+}
+
+set rewired 0
+foreach endpoint $changed_endpoints {
+    lassign $endpoint name pin
+    if {$name eq "port"} {
+        set patched_port_net [[$patched_block findBTerm $pin] getNet]
+        set driver [driver_of $patched_port_net]
+        if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            set patched_port_net [[[$driver getInst] findITerm A] getNet]
+        }
+        set net [patched_net $patched_port_net]
+        set bterm [$block findBTerm $pin]
+        set routed_driver [driver_of [$bterm getNet]]
+        if {$routed_driver ne "" && [string match BUF* [[[$routed_driver getInst] getMaster] getName]]} {
+            connect_endpoint [$routed_driver getInst] A $net
+        } else {
+            $bterm disconnect
+            $bterm connect $net
+        }
+        incr rewired
+        continue
+    }
+    set patched_inst [$patched_block findInst $name]
+    set net [patched_net [[$patched_inst findITerm $pin] getNet]]
+    set routed_name $name
+    if {[dict exists $gate_copies $routed_name]} {
+        foreach copy [dict get $gate_copies $routed_name] {
+            connect_endpoint $copy $pin $net
+        }
+    } else {
+        connect_endpoint [$block findInst $routed_name] $pin $net
+    }
+    incr rewired
+}
+note "Cones           $rewired endpoints connected, $built_cells cells built, $reused_nets nets reused, $inverted_nets through a new inverter"
+
+# ------------------------------------------------------------------------------
+# Dead logic and removed registers
+# ------------------------------------------------------------------------------
+# Logic left without loads is removed. A removed register leaves its scan
+# chain, whose next flop takes the register's own scan input.
+set removed_cells {}
+proc sweep {} {
+    global block removed_cells
+    set count 0
+    set pending [$block getInsts]
+    while {[llength $pending]} {
+        set next {}
+        foreach inst $pending {
+            if {[catch {$inst getName}]} continue
+            set master [$inst getMaster]
+            if {([is_register $master] && ![string match ICG* [$master getName]]) || ![string match CORE* [$master getType]]} continue
+            set outputs 0
+            set loaded 0
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                incr outputs
+                set net [$iterm getNet]
+                if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} {
+                    set loaded 1
+                }
+            }
+            if {!$outputs || $loaded} continue
+            set inputs {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                if {[$iterm isInputSignal]} {
+                    foreach other [$net getITerms] {
+                        if {[$other isOutputSignal]} { lappend next [$other getInst] }
+                    }
+                } else {
+                    lappend inputs $net
+                }
+            }
+            lappend removed_cells [$inst getName]
+            odb::dbInst_destroy $inst
+            foreach net $inputs {
+                if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+                    odb::dbNet_destroy $net
+                }
+            }
+            incr count
+        }
+        set pending [lsort -unique $next]
+    }
+    return $count
+}
+
+# A removed register may feed its own next state, so its data input is
+# freed before the sweep.
+dict for {name inst} $routed_removed {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {SI SE CLK}} {
+            $iterm disconnect
+        }
+    }
+}
+set swept [sweep]
+set chain_removed {}
+dict for {name inst} $routed_removed {
+    set scan_input [[$inst findITerm SI] getNet]
+    set output [[$inst findITerm QN] getNet]
+    if {$output ne "NULL"} {
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            set load [$iterm getInst]
+            if {[[$iterm getMTerm] getName] ne "SI" && ![string match BUF* [[$load getMaster] getName]]} {
+                if {[info exists ::env(ECO_DEBUG)]} { source /tmp/eco_debug.tcl }
+                error "removed register $name still drives [$load getName]/[[$iterm getMTerm] getName]"
+            }
+            $iterm disconnect
+            $iterm connect $scan_input
+        }
+        foreach bterm [$output getBTerms] {
+            $bterm disconnect
+            $bterm connect $scan_input
+        }
+    }
+    lappend chain_removed [string map {\\ {}} $name]
+    lappend removed_cells [$inst getName]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+    }
+}
+incr swept [sweep]
+note "Removed         [llength $chain_removed] registers and $swept cells of dead logic"
+
+# A check of the patch alone stops here, with the patched netlist unplaced.
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "cones"} {
+    write_db $build/eco_change_cones.odb
+    close $report
+    exit
+}
+
+# ------------------------------------------------------------------------------
+# Placement of new cells
+# ------------------------------------------------------------------------------
+# The new registers go into the room kept free beside the banks, the soft
+# blockage of the floorplan. Each clock gate gets one copy for every
+# clock_gate_sinks registers, at their centre, as in the clock tree stage.
+set eco_density 0.95
+set rooms [lmap blockage [$block getBlockages] {expr {[$blockage isSoft] ? [$blockage getBBox] : [continue]}}]
+if {[llength $rooms] != 1} {
+    error "[llength $rooms] soft blockages, where the floorplan keeps one room"
+}
+set room [lindex $rooms 0]
+note "Room            [format {%.2f %.2f %.2f %.2f um} \
+    [expr {[$room xMin] / double($dbu)}] [expr {[$room yMin] / double($dbu)}] \
+    [expr {[$room xMax] / double($dbu)}] [expr {[$room yMax] / double($dbu)}]]"
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set x [$room xMin]
+set y [$room yMin]
+set flops [lmap name $new_registers {
+    expr {[string match SDFH* [[[$block findInst $name] getMaster] getName]] ? [$block findInst $name] : [continue]}
+}]
+foreach inst $flops {
+    set width [[$inst getMaster] getWidth]
+    if {$x + $width > [$room xMax]} {
+        set x [$room xMin]
+        incr y $row_height
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr x [expr {$width + $site_width}]
+}
+
+# Clock of the new registers
+# A register on the free clock takes the leaf of the nearest free register,
+# and one on an existing gate the nearest copy of that gate. A new gate is
+# clocked from the leaf of the nearest existing gate.
+proc distance {inst other} {
+    lassign [$inst getLocation] x y
+    lassign [$other getLocation] ox oy
+    expr {abs($x - $ox) + abs($y - $oy)}
+}
+
+proc nearest {inst candidates} {
+    set best ""
+    set best_distance inf
+    foreach candidate $candidates {
+        set candidate_distance [distance $inst $candidate]
+        if {$candidate_distance < $best_distance} {
+            set best $candidate
+            set best_distance $candidate_distance
+        }
+    }
+    return $best
+}
+
+set free_registers {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || $inst in $flops} continue
+    set source [driver_of [[$inst findITerm CLK] getNet]]
+    if {$source eq "" || ![string match ICG* [[[$source getInst] getMaster] getName]]} {
+        lappend free_registers $inst
+    }
+}
+set existing_gates [lmap inst [$block getInsts] {
+    expr {[string match ICG* [[$inst getMaster] getName]] && $inst ni $new_cells ? $inst : [continue]}
+}]
+
+foreach inst $flops {
+    set source [driver_of [[[$patched_block findInst [$inst getName]] findITerm CLK] getNet]]
+    if {$source eq ""} {
+        [$inst findITerm CLK] connect [[[nearest $inst $free_registers] findITerm CLK] getNet]
+    } elseif {[[$source getInst] getName] ni $new_gates} {
+        set copy [nearest $inst [dict get $gate_copies [[$source getInst] getName]]]
+        [$inst findITerm CLK] connect [[$copy findITerm GCLK] getNet]
+    }
+}
+
+# Gate copies
+foreach name $new_gates {
+    set gate [$block findInst $name]
+    set patched_gate [$patched_block findInst $name]
+    set gated [[$patched_gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks [$block findInst [[$iterm getInst] getName]]
+        }
+    }
+    set sinks [lsort -command {apply {{a b} {
+        lassign [$a getLocation] ax ay
+        lassign [$b getLocation] bx by
+        expr {$ay != $by ? $ay - $by : $ax - $bx}
+    }}} $sinks]
+    set copies [expr {int(ceil(double([llength $sinks]) / $clock_gate_sinks))}]
+    for {set index 0} {$index < $copies} {incr index} {
+        set members [lrange $sinks [expr {$index * $clock_gate_sinks}] [expr {($index + 1) * $clock_gate_sinks - 1}]]
+        set copy [expr {$index == 0 ? $gate : [new_inst $clock_gate_cell ${name}_copy$index]}]
+        if {$index > 0} {
+            foreach pin {ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+        }
+        set net [odb::dbNet_create $block [string map {\\ {}} ${name}]_gclk$index]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        set sx 0
+        set sy 0
+        foreach member $members {
+            [$member findITerm CLK] connect $net
+            lassign [$member getLocation] mx my
+            incr sx $mx
+            incr sy $my
+        }
+        $copy setLocation [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]
+        $copy setPlacementStatus PLACED
+        [$copy findITerm CLK] connect [[[nearest $copy $existing_gates] findITerm CLK] getNet]
+        dict lappend gate_copies $name $copy
+    }
+}
+
+# Every other new cell starts at the centre of the placed cells on its nets,
+# in two passes so that chains of new cells follow their ends.
+# Nets of many pins are left out unless the cell has no other.
+proc pin_centre {inst {fanout_limit 40}} {
+    set sx 0
+    set sy 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] > $fanout_limit} continue
+        foreach other [$net getITerms] {
+            set peer [$other getInst]
+            if {$peer eq $inst || [$peer getPlacementStatus] eq "NONE"} continue
+            lassign [$peer getLocation] px py
+            incr sx $px
+            incr sy $py
+            incr count
+        }
+    }
+    if {!$count && $fanout_limit < 1000000} {
+        return [pin_centre $inst 1000000]
+    }
+    return [expr {$count ? [list [expr {$sx / $count}] [expr {$sy / $count}]] : ""}]
+}
+for {set pass 0} {$pass < 2} {incr pass} {
+    foreach inst $new_cells {
+        if {[catch {$inst getName}] || [is_register [$inst getMaster]]} continue
+        set centre [pin_centre $inst]
+        if {$centre eq ""} continue
+        $inst setLocation {*}$centre
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# The new logic is spread by the global placer around the locked start
+# cells, new registers and gate copies.
+set spread {}
+foreach inst $new_cells {
+    if {![catch {$inst getName}] && ![is_register [$inst getMaster]]} {
+        set new_logic($inst) 1
+    }
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {PLACED FIRM} || [info exists new_logic($inst)]} continue
+    $inst setPlacementStatus LOCKED
+    lappend spread $inst
+}
+if {[catch {global_placement -skip_initial_place -skip_io -density $eco_density -overflow 0.3 -bin_grid_count 64} message]} {
+    note "Spread          global placement stopped ($message), cells stay at their centres"
+}
+foreach inst $spread {
+    $inst setPlacementStatus PLACED
+}
+
+# Unchanged cells are locked, so that legalization moves only new cells.
+proc unchanged {inst} {
+    global cells_before
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+        return 0
+    }
+    lassign [dict get $cells_before $name] master location
+    return [expr {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]}]
+}
+
+proc legalize {} {
+    global block
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || ![unchanged $inst]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+legalize
+
+set in_room 0
+foreach inst $new_cells {
+    if {[catch {$inst getName}]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] >= [$room xMin] && [$box xMax] <= [$room xMax] && [$box yMin] >= [$room yMin] && [$box yMax] <= [$room yMax]} {
+        incr in_room
+    }
+}
+note "Placed          [llength $new_cells] new cells, $in_room of them in the room"
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+# Each new flop joins the chain of the nearest chain flop, ahead of it, so
+# that chains stay in their bands and end on their own ports.
+set chain_lines {}
+set channel [open $::env(ECO_FROZEN_CHAINS)]
+while {[gets $channel line] >= 0} {
+    if {[regexp {^(\d+) (\d+) (\S+)$} $line -> chain position name]} {
+        lappend chain_lines [list $chain $position $name]
+    }
+}
+close $channel
+set chain_renames [dict create]
+dict for {frozen patched} $frozen_to_patched {
+    dict set chain_renames [string map {\\ {}} $frozen] [string map {\\ {}} $patched]
+}
+set chains [dict create]
+foreach entry [lsort -integer -index 1 $chain_lines] {
+    lassign $entry chain position name
+    if {$name in $chain_removed} continue
+    if {[dict exists $chain_renames $name]} {
+        set name [dict get $chain_renames $name]
+    }
+    dict lappend chains $chain $name
+}
+
+set chain_flops [dict create]
+dict for {chain names} $chains {
+    foreach name $names {
+        set inst [$block findInst [regsub -all {([][])} $name {\\\1}]]
+        if {$inst eq "NULL"} {
+            error "chain $chain names $name, which is not in the database"
+        }
+        dict set chain_flops $name [list $chain $inst]
+    }
+}
+
+set joining [dict create]
+foreach inst $flops {
+    set best ""
+    set best_distance inf
+    dict for {name entry} $chain_flops {
+        set candidate_distance [distance $inst [lindex $entry 1]]
+        if {$candidate_distance < $best_distance} {
+            set best $name
+            set best_distance $candidate_distance
+        }
+    }
+    dict lappend joining $best $inst
+}
+
+dict for {name run} $joining {
+    lassign [dict get $chain_flops $name] chain member
+    set run [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $run]
+    set scan_input [$member findITerm SI]
+    set previous [$scan_input getNet]
+    foreach inst $run {
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "[string map {\\ {}} [$inst getName]]_scan"]
+            [$inst findITerm QN] connect $previous
+        }
+    }
+    $scan_input disconnect
+    $scan_input connect $previous
+
+    set names [dict get $chains $chain]
+    set at [lsearch -exact $names $name]
+    dict set chains $chain [linsert $names $at {*}[lmap inst $run {string map {\\ {}} [$inst getName]}]]
+}
+
+set map [open $build/scan_chains.txt w]
+puts $map "# chain position instance"
+dict for {chain names} [lsort -stride 2 -integer -index 0 $chains] {
+    set position 0
+    foreach name $names {
+        puts $map "$chain $position $name"
+        incr position
+    }
+}
+close $map
+set lengths [lmap {chain names} $chains {llength $names}]
+note "Scan            [llength $flops] flops joined [dict size $joining] places, [llength $chain_removed] left, chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+# Unchanged nets keep their extracted parasitics and new ones are estimated
+# from placement.
+set_dont_use $dont_use
+unset_dont_use [get_lib_cells {*/HB*}]
+set_max_fanout $max_fanout [current_design]
+
+proc repair {} {
+    global hold_margin
+    repair_design
+    repair_timing -setup -setup_margin 10
+    repair_timing -hold -hold_margin $hold_margin
+    legalize
+}
+
+estimate_parasitics -placement
+if {$start_routed} {
+    foreach corner $corners {
+        read_spef -corner $corner $build/eco_start.spef
+    }
+}
+note "Patched timing  [timing_summary] (new nets estimated)"
+report_checks -path_delay max -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 > $build/reports/eco_change_patched_path.txt
+repair
+note "Repaired timing [timing_summary] (new nets estimated)"
+
+# ------------------------------------------------------------------------------
+# Routing of the changed nets
+# ------------------------------------------------------------------------------
+# The detailed router has no incremental mode and would rip up every net in
+# its first pass. Every other net is held as a special net whose shapes copy
+# its routed wire, which the router treats as fixed metal, as in the repair
+# stage of the flow.
+proc hold_net {net} {
+    set wire  [$net getWire]
+    set swire [odb::dbSWire_create $net ROUTED]
+
+    # Segments and vias
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set item  [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $item]} {
+            set shape [$item cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+            } else {
+                odb::dbSBox_create $swire [$shape getTechLayer] \
+                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            }
+        }
+    }
+
+    # Patches, which the path iterator skips
+    set patches {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [$decoder getPoint] 0 1]
+        } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+            lappend patches [list [$decoder getLayer] {*}$point]
+        }
+    }
+    set length [$wire length]
+    for {set index 0} {$index < $length && [llength $patches]} {incr index} {
+        if {([$wire getOpcode $index] & 0x1f) != 14} continue
+        set patches [lassign $patches patch]
+        lassign $patch layer x y
+        lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] x1 y1 x2 y2
+        odb::dbSBox_create $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] \
+            [expr {$x + $x2}] [expr {$y + $y2}] NONE
+    }
+
+    $wire detach
+    $net setSpecial
+    $net clearGuides
+    return $wire
+}
+
+proc changed_nets {} {
+    global block pins_before
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        if {[unchanged $inst]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+            dict set touched $name $net
+        }
+    }
+    return $touched
+}
+
+proc route_changed {touched} {
+    global block route_layers clock_route_layers route_adjustments build
+    foreach net [dict values $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set held [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
+        dict set held $net [hold_net $net]
+    }
+    # Stale access points crash the router when it writes its own.
+    foreach point [$block getAccessPoints] {
+        odb::dbAccessPoint_destroy $point
+    }
+
+    set_routing_layers -signal $route_layers -clock $clock_route_layers
+    foreach {layers adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layers $adjustment
+    }
+    # A held net that the router names in a violation it cannot clear is
+    # released and routed again with the changed nets, in at most three rounds.
+    for {set round 1} {1} {incr round} {
+        global_route -congestion_report_file $build/reports/eco_change_congestion.rpt
+        detailed_route -output_drc $build/reports/eco_change_drc.rpt -drc_report_iter_step 1 \
+            -droute_end_iter 8 -verbose 1
+        set violations [drt::detailed_route_num_drvs]
+        if {!$violations || $round == 3} break
+
+        set channel [open $build/reports/eco_change_drc.rpt]
+        set text [read $channel]
+        close $channel
+        set released 0
+        foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || ![dict exists $held $net]} continue
+            $net destroySWires
+            $net clearSpecial
+            odb::dbWire_destroy [dict get $held $net]
+            dict unset held $net
+            dict set touched $name $net
+            incr released
+        }
+        note "Routing round $round left $violations violations, $released held nets released"
+        if {!$released} break
+    }
+    dict for {net wire} $held {
+        $net destroySWires
+        $net clearSpecial
+        $wire attach $net
+    }
+    return [list [dict size $touched] $violations]
+}
+
+set stop_after_place [expr {!$start_routed}]
+if {$stop_after_place} {
+    note "Routing         not run, the start database has no wires"
+    set touched [changed_nets]
+    set rerouted [dict size $touched]
+} else {
+    # A second round repairs on the parasitics extracted from the first
+    # round's wires, where that round left the slack below the start's.
+    for {set round 1} {$round <= 2} {incr round} {
+        set touched [changed_nets]
+        lassign [route_changed $touched] rerouted violations
+        note "Routed          round $round, $rerouted nets, $violations violations"
+        extract_routed eco_round$round
+        set setup [sta::worst_slack_cmd max]
+        set hold  [sta::worst_slack_cmd min]
+        note "Extracted       round $round, [timing_summary]"
+        if {$round == 2 || ($setup >= min(0.0, $start_setup) && $hold >= min(0.0, $start_hold))} break
+        repair
+        note "Repaired        round $round, [timing_summary]"
+    }
+    check_antennas -report_file $build/reports/eco_change_antennas.rpt
+    if {![design_is_routed]} {
+        error "unrouted nets after the ECO"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Changes against the start
+# ------------------------------------------------------------------------------
+set added   {}
+set resized {}
+set moved   {}
+set kept    [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+        if {[$inst getMaster] ni $fill_masters} {
+            lappend added $name
+        }
+        continue
+    }
+    dict set kept $name 1
+    lassign [dict get $cells_before $name] master location
+    if {$master ne [[$inst getMaster] getName]} {
+        lappend resized $name
+    }
+    if {$location ne [$inst getLocation]} {
+        lappend moved $name
+    }
+}
+set removed {}
+dict for {name state} $cells_before {
+    if {![dict exists $kept $name] && [$db findMaster [lindex $state 0]] ni $fill_masters} {
+        lappend removed $name
+    }
+}
+
+note ""
+note [format "%-24s %8s" "Change" "Count"]
+note [format "%-24s %8d" "cells added" [llength $added]]
+note [format "%-24s %8d" "cells removed" [llength $removed]]
+note [format "%-24s %8d" "cells resized" [llength $resized]]
+note [format "%-24s %8d" "cells moved" [llength $moved]]
+note [format "%-24s %8d" "nets rerouted" $rerouted]
+note ""
+foreach {title names} [list "Cells removed" $removed "Cells resized" $resized "Cells moved" $moved] {
+    puts $report "$title:"
+    foreach name [lsort -dictionary $names] {
+        puts $report "  [string map {\\ {}} $name]"
+    }
+}
+puts $report "Cells added:"
+foreach name [lsort -dictionary $added] {
+    puts $report "  [string map {\\ {}} $name] [[[$block findInst $name] getMaster] getName]"
+}
+
+# ------------------------------------------------------------------------------
+# Fill and outputs
+# ------------------------------------------------------------------------------
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies
+
+# A development start gives only a placed database, under a name of its own.
+if {!$start_routed} {
+    write_db $build/eco_change_place.odb
+    note "Final timing    [timing_summary] (new nets estimated)"
+    close $report
+    exit
+}
+write_db      $build/6_final.odb
+write_def     $build/6_final.def
+write_verilog $build/6_final.v
+
+if {$start_routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build/6_final.spef
+    foreach corner $corners {
+        read_spef -corner $corner $build/6_final.spef
+    }
+}
+note "Final timing    [timing_summary]"
+close $report
+
+set timing $build/reports/eco_change_timing.txt
+tee -file $timing [list report_worst_slack -max]
+tee -append -file $timing [list report_tns -max]
+tee -append -file $timing [list report_worst_slack -min]
+tee -append -file $timing [list report_tns -min]
+tee -append -file $timing [list report_check_types -max_slew -max_capacitance -max_fanout -violators]
+tee -append -file $timing [list report_checks -path_delay max -scenes ss -group_path_count 10 -format end]
+tee -append -file $timing [list report_checks -path_delay min -scenes ff -group_path_count 10 -format end]
