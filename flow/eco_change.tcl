@@ -1187,11 +1187,12 @@ proc hold_net {net} {
     return $wire
 }
 
-proc changed_nets {} {
-    global block pins_before
+proc changed_nets {cells pins} {
+    global block
     set touched [dict create]
     foreach inst [$block getInsts] {
-        if {[unchanged $inst]} continue
+        set name [$inst getName]
+        if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -1202,11 +1203,26 @@ proc changed_nets {} {
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
         set name [$net getName]
-        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
             dict set touched $name $net
         }
     }
     return $touched
+}
+
+proc layout_state {} {
+    global block
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    set pins [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set pins [$net getName] [net_pins $net]
+        }
+    }
+    return [list $cells $pins]
 }
 
 proc route_changed {touched} {
@@ -1265,26 +1281,30 @@ proc route_changed {touched} {
     return [list [dict size $touched] $violations]
 }
 
-set stop_after_place [expr {!$start_routed}]
-if {$stop_after_place} {
+# A second round repairs on the parasitics extracted from the first
+# round's wires and routes again only what that repair changed. It runs
+# only where ECO_ROUNDS asks for it, because each round costs a detailed
+# route of about an hour on 4 threads.
+set eco_rounds 1
+if {[info exists ::env(ECO_ROUNDS)]} {
+    set eco_rounds $::env(ECO_ROUNDS)
+}
+set rerouted [dict size [changed_nets $cells_before $pins_before]]
+if {!$start_routed} {
     note "Routing         not run, the start database has no wires"
-    set touched [changed_nets]
-    set rerouted [dict size $touched]
 } else {
-    # A second round repairs on the parasitics extracted from the first
-    # round's wires, where that round left the slack below the start's.
-    for {set round 1} {$round <= 2} {incr round} {
-        set touched [changed_nets]
-        lassign [route_changed $touched] rerouted violations
-        note "Routed          round $round, $rerouted nets, $violations violations"
+    set state [list $cells_before $pins_before]
+    for {set round 1} {$round <= $eco_rounds} {incr round} {
+        lassign [route_changed [changed_nets {*}$state]] routed violations
+        note "Routed          round $round, $routed nets, $violations violations"
         extract_routed eco_round$round
-        set setup [sta::worst_slack_cmd max]
-        set hold  [sta::worst_slack_cmd min]
         note "Extracted       round $round, [timing_summary]"
-        if {$round == 2 || ($setup >= min(0.0, $start_setup) && $hold >= min(0.0, $start_hold))} break
+        if {$round == $eco_rounds} break
+        set state [layout_state]
         repair
         note "Repaired        round $round, [timing_summary]"
     }
+    set rerouted [dict size [changed_nets $cells_before $pins_before]]
     check_antennas -report_file $build/reports/eco_change_antennas.rpt
     if {![design_is_routed]} {
         error "unrouted nets after the ECO"

@@ -22,22 +22,29 @@ suppress_message STA 1140
 # The top keeps its wires only if the changed slice has the frozen outline
 # and every pin in the frozen place, on the same layer.
 proc abstract_pins {file} {
-    set text [read [set channel [open $file]]]
+    set channel [open $file]
+    set size ""
+    set pins [dict create]
+    set pin ""
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)} $line -> width height]} {
+            set size "$width $height"
+        } elseif {[regexp {^  PIN (\S+)} $line -> pin]} {
+            dict set pins $pin {}
+        } elseif {$pin ne "" && [regexp {^  END } $line]} {
+            dict set pins $pin [lsort [dict get $pins $pin]]
+            set pin ""
+        } elseif {$pin ne "" && [regexp {^\s*LAYER (\S+)} $line -> layer]} {
+            continue
+        } elseif {$pin ne "" && [regexp {^\s*RECT\s+([^;]*);} $line -> rect]} {
+            dict lappend pins $pin "$layer [string trim $rect]"
+        }
+    }
     close $channel
-    if {![regexp {\n\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $text -> width height]} {
+    if {$size eq ""} {
         error "$file has no SIZE"
     }
-    set pins [dict create]
-    foreach {match name body} [regexp -all -inline {\n  PIN (\S+)\n(.*?)\n  END \1} $text] {
-        set shapes {}
-        foreach {all layer rects} [regexp -all -inline {LAYER (\S+) ;((?:\s+RECT[^;]*;)+)} $body] {
-            foreach rect [regexp -all -inline {RECT[^;]*;} $rects] {
-                lappend shapes "$layer [string trim $rect]"
-            }
-        }
-        dict set pins $name [lsort $shapes]
-    }
-    return [list "$width $height" $pins]
+    return [list $size $pins]
 }
 
 lassign [abstract_pins $::env(ECO_FROZEN_LEF)] frozen_size frozen_pins
