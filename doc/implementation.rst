@@ -734,3 +734,176 @@ commit ``9cc5b67``, 8 threads) are listed below.
 The top's sign-off run is open on rtl, static IR drop, DRC, clock slew and
 slew. Its causes are given in the run record "Top, first complete run" and
 in ``signoff/pending``.
+
+8. Late change
+==============
+
+8.1 Patched slice
+-----------------
+
+The late change poisons an errored fill beat's line in 4 x 64 new flops of
+the fill engine instead of aborting the page. It is made as an ECO on the
+frozen slice's routed database, so the frozen RTL and scripts stay as they
+are and ``make`` still rebuilds the frozen database. ``make eco-sources``
+applies ``eco/rtl.patch`` to a copy of ``rtl/`` and ``tb/`` in
+``build/eco/src``, and ``make eco-slice`` runs the flow's own
+``synth.tcl`` on the patched RTL into ``build/cauca_slice_eco/1_synth.v``.
+That netlist is the reference of the ECO's equivalence check. The ECO stage
+``flow/eco_change.tcl`` then patches a copy of the frozen
+``6_final.odb`` and writes ``6_final.odb``, ``.def``, ``.v`` and ``.spef``,
+the chain map and the change report ``reports/eco_change.txt`` in
+``build/cauca_slice_eco``. Outline, pins, pin order and macros do not move.
+
+8.2 Functional patch
+--------------------
+
+No tool computes the patch, so the stage compares the two synthesized
+netlists and copies only the changed logic into the routed database. Both
+netlists are linked into databases of their own beside the routed one.
+Registers are paired by name. Flops are named after the wire they drive, so
+three groups of registers change their names with the RTL and are paired as
+listed below.
+
+.. table:: Registers paired across a change of name
+
+   ===================================  ===================================  ==============================================
+   Frozen netlist                       Patched netlist                      Reason
+   ===================================  ===================================  ==============================================
+   ``u_miss_table.entry_fill_done[*]``  ``entry_drain[*]``                   the flops drive the slice's ``entry_drain``
+                                                                             wire once the abort term is gone
+   ``u_response.lane_first``            ``u_response.lane_counted``          the lane head bit carries the count flag, and
+                                                                             ``lane_first`` is a new free register
+   ``_42065_`` to ``_42072_``           ``_46364_`` to ``_46371_``           flops that drive no named wire are numbered in
+                                                                             the same order in both netlists
+   ===================================  ===================================  ==============================================
+
+Synthesis maps the unchanged RTL differently once the netlist around it
+changes, so cones cannot be compared by structure. Both netlists are
+simulated instead, on 6,144-bit words that every port, register output and
+macro output shares in both. A third of each word is uniform and the rest
+holds bits that are 1 in one case of 8 or 64, or 0 in one case of 8 or 64,
+which reaches conditions such as a full table. A register input, clock-gate
+enable, macro input or output port of the patched netlist is changed when
+its word differs from its frozen twin's, when the registers, ports and macro
+outputs behind it differ, or when a new or removed register lies behind it.
+
+Each changed endpoint is connected to its cone from the patched netlist. A
+net of that cone is taken from the routed database where a frozen net has
+the same word and the same support, found at its driver's output pin, which
+keeps its name through placement and repair. Its complement is taken
+through a new inverter. Every other cell is copied from the patched netlist
+under its name with the prefix ``eco_``. Logic of the routed database that is
+left without loads is then removed, and so are the registers that the
+change drops. The next flop of a removed register's chain takes that
+register's scan input. The comparison is no proof: sign-off's equivalence
+check of the result against the patched netlist decides.
+
+8.3 Placement, clock and scan
+-----------------------------
+
+The new flops are placed in rows inside the room that the floorplan keeps
+free (section 1.3), found as the database's one soft blockage. Each new clock
+gate gets one ``ICGx4`` copy for every 16 of its flops, at their centre,
+clocked from the leaf of the nearest existing gate, as in the clock tree
+stage. A new register on the free clock takes the leaf of the nearest free
+register. Every other new cell starts at the centre of the placed cells on
+its nets and is then spread by the global placer with every start cell, new
+flop and gate copy locked (target density 0.95, 64 bins). Legalization moves
+only cells that are new or resized.
+
+Each new flop joins the chain of the nearest chain flop, ahead of it, so
+that chains stay in their bands and end on their own ports. The chain map
+is written again with the removed registers left out and the new flops in
+place, and ``make eco-scan-shift-cauca_slice`` traces and flushes every
+chain of the changed slice.
+
+8.4 Repair and routing
+----------------------
+
+Nets of the start keep their extracted parasitics, and new or changed nets
+are estimated from placement. ``repair_design`` buffers the frozen nets that
+the patch loads further (the reset and the fill engine's selects), and
+``repair_timing`` repairs setup with a 10 ps margin and hold with the flow's
+6 ps. Only the changed nets are routed again, with every other net held as
+fixed metal, as in the flow's own repair stage. A net is
+changed when a cell on it is new, resized or moved or when its pins
+changed. The routed result is extracted, and a second round of repair and
+routing follows where the first left the slack below the start's. The
+stage's report lists the cells added, removed, resized and moved and the
+nets routed again, the figures that sign-off's ``frozen`` check gives.
+
+8.5 Top
+-------
+
+``make eco-top`` reassembles the top in ``build/cauca_mshr_eco`` from the
+frozen top's database with the changed slice's abstract, timing models and
+GDS, written by ``flow/slice_views.tcl`` into
+``build/cauca_slice_eco/views``. The stage ``flow/eco_top.tcl`` first holds
+the changed abstract to the frozen one, outline and every pin shape, and
+stops when they differ, since the top's wires end on those pins. The top's
+own cells and wires are the frozen ones, so its SPEF is too, and its timing
+is reported again with the changed slice's models. The GDS merges the
+changed slice into all four instances. ``make eco-flat-timing`` times both
+levels flat with the changed slice's netlist and SPEF in
+``build/flat_timing_eco``.
+
+8.6 Targets
+-----------
+
+The targets of the late change are listed below. ``make signoff`` runs the
+build and check targets and both ECO configurations, and ``make handoff``
+adds the changed slice's views, netlist, SPEF, GDS and database and the
+reassembled top's GDS.
+
+.. table:: Targets of the late change
+
+   ===============================  ===============================================================
+   Target                           Work
+   ===============================  ===============================================================
+   ``eco-sources``                  patched copy of ``rtl/`` and ``tb/`` in ``build/eco/src``
+   ``eco-function``                 lock, design, bench and mutants of both ECO configurations
+   ``eco-slice``                    frozen slice brought up to date, patched synthesis, ECO stage,
+                                    GDS and views in ``build/cauca_slice_eco``
+   ``eco-top``                      frozen top brought up to date, top reassembled with the
+                                    changed slice in ``build/cauca_mshr_eco``
+   ``eco-scan-shift-cauca_slice``   scan shift of the changed slice
+   ``eco-scan-shift-cauca_mshr``    scan shift of the reassembled top
+   ``eco-flat-timing``              flat timing with the changed slice
+   ===============================  ===============================================================
+
+``eco-slice`` and ``eco-top`` bring the frozen levels up to date with the
+release run's builds first. The ECO's own rules read the frozen files
+through a stamp of their content (``frozen.sha256`` in each ECO build
+folder), so they never rebuild a frozen stage and run again only when its
+output changed.
+
+8.7 Results
+-----------
+
+The stage was run on a copy of the main run's routed slice before its
+repair stage (``5_2_route.odb``), because no final database of the frozen
+slice existed yet, on 4 threads (ECO stage commit ``6e36a6d``). Its figures
+are listed below. Timing is at SS for setup and FF for hold, with every
+start net extracted and the new nets estimated from placement.
+
+.. table:: ECO stage on the routed slice
+
+   ====================================  ==========================================
+   Figure                                Value
+   ====================================  ==========================================
+   Patched synthesis                     27,027 cells, frozen 24,753
+   Endpoints changed                     976 of 5,809
+   Cells built, nets reused              5,202 built, 1,461 reused, 352 inverters
+   Registers added, removed              264 (256 poison flops), 21
+   Dead cells removed                    3,056
+   New cells in the room                 272 of 5,830
+   Scan chains                           531 to 744 flops, 260 new flops joined
+   Setup and hold at the start           -3.8 ps, +0.8 ps
+   Setup and hold after repair           -17.5 ps (TNS -19.5 ps), +6.1 ps
+   Nets routed again                     9,149, with 20,366 held
+   ====================================  ==========================================
+
+The router's first pass over the changed nets took about half an hour, and
+the run was stopped before its later passes, so the routed figures, the
+changed slice's sign-off and the top's reassembly are open (run record
+"Slice line poison ECO").
