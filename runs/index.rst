@@ -29,12 +29,13 @@ means that the stage did not produce the figure.
    2026-12-21  slice       ECO trial        b1f378f   final          -0.13     -0.13        -14.36    -         18     not kept      slice ECO
    2026-12-21  top         first complete   9cc5b67   global route   -2.06     -2.06        -10.49    0         -      3,588         top, first complete run
    2026-12-21  top         first complete   9cc5b67   final          +7.30     0            +4.28     0         11949  3,588         top, first complete run
+   2026-12-21  slice       line poison ECO  6e36a6d   ECO repair     -17.5     -19.5        +6.1      -         -      not kept      slice line poison ECO
    ==========  ==========  ===============  ========  =============  ========  ===========  ========  ========  =====  ============  ===============================
 
 The records in this folder are "Slice size and the miss-table entries",
 "Slice timing at placement", "Slice routing", "Slice routing, second
 pass", "Slice sign-off, first run", "Slice ECO on the routed database",
-"Top routing" and "Top, first complete run". The implementation
+"Slice line poison ECO", "Top routing" and "Top, first complete run". The implementation
 chapter gives the figures of the latest placements. ``signoff.csv`` holds the
 main figures of both levels' whole sign-off runs, written by ``signoff run
 signoff/cauca_slice.toml --record`` (slice database of flow commit
