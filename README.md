@@ -63,7 +63,7 @@ run yet.
 | Scan chains flushed | every chain | slice 8 of 8, top 40 of 40 on the final netlists | `make scan-shift` at both levels |
 | Port budgets | as the specification's | top ports met at sign-off; slice ports in flat timing: 1,136 findings over 300 ps at func SS, the fill inputs up to 514 ps | top sign-off run; `make flat-timing`, `9cc5b67` |
 | Flat timing across both levels | with extracted parasitics | func SS setup -82.2 ps and FF hold -21.5 ps, all at the top's ports, whose reference moves with the slices' later flops (run record "Top, first complete run") | `make flat-timing`, `9cc5b67` |
-| Late change (poison per line) | ECO on the routed slice | open | |
+| Late change (poison per line) | ECO on the routed slice | patch built and placed in the routed slice: 976 of 5,809 endpoints changed, 264 registers added and 21 removed, setup -17.5 ps and hold +6.1 ps after repair with the new nets estimated; routing of the 9,149 changed nets not finished, so no changed slice, top or sign-off run yet (run record "Slice line poison ECO") | ECO stage `6e36a6d` on the routed slice of the main run |
 
 ## Running
 
@@ -92,7 +92,9 @@ and the four-state reset check. Other targets:
 | `make check-floorplan` | the placed slice against its floorplan and scan targets |
 | `make xcheck` | four-state simulation of the top after reset (Icarus Verilog) |
 | `make signoff` | the release run, with both levels built to GDS where their inputs changed, every sign-off configuration run with the release bars and every own check with its planted faults, and each part's result, start and end in `build/signoff/summary.txt` (it fails unless every part passes) |
-| `make handoff` | the routed slice's abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC for `func` and `shift`, GDS and port budgets, and the top's GDS, in `build/handoff/` with a manifest |
+| `make handoff` | the routed slice's abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC for `func` and `shift`, GDS and port budgets, and the top's GDS, in `build/handoff/` with a manifest; the same for the late change's slice, with its database, and the reassembled top's GDS |
+| `make eco-slice` | the late change: `eco/rtl.patch` applied to a copy of the sources, the patched RTL synthesized and patched into the frozen slice's routed database by the ECO stage, GDS and views, in `build/cauca_slice_eco/` |
+| `make eco-top` | the frozen top reassembled with the changed slice's views and GDS, in `build/cauca_mshr_eco/` |
 
 Build results go to `build/`, which is never committed.
 
