@@ -35,7 +35,11 @@ for: the fetch merge had answered each slice's `fetch_valid` with
 on global-route parasitics, and by 169.3 ps at the top's global route), and
 logic stood between the spine's registers and the slices' `req_*` inputs and
 `install_*` outputs (design review, findings F1 to F4). The top was
-implemented on the frozen RTL.
+implemented on the frozen RTL. Since then the spine has given each slice a
+fill boundary stage and an install landing register of its own, because the
+shared fill register and the single landing register left 1,168 slice port
+findings over the 300 ps budget at func SS in flat timing on the final data
+(run record "Flat timing with the spine's port reference").
 
 ## Targets and results
 
@@ -60,7 +64,8 @@ run yet.
 | Last fill beat to first waiter beat | at most 6 cycles | 5 | slice bench `latency` |
 | Line rate | 64 GB/s over four lanes | 64 GB/s (16 GB/s per slice) | top and slice bench `workload` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage`, both levels |
-| Scan chains flushed | every chain | slice 8 of 8, top 40 of 40 on the final netlists | `make scan-shift` at both levels |
+| Mutants caught | sign-off bars, 26 of 30 and 14 of 20 in control logic | slice 29 of 30 and 18 of 20, top 30 of 30 and 19 of 20; each survivor's argument proved by `make formal` | `signoff --only mutants`, slice `c46b26d`, top `2940518` |
+| Scan chains flushed | every chain | slice 8 of 8, top 40 of 40 on the final netlists; with the `scan_en` window assertion, slice 8 of 8 on a clock tree netlist and top 40 of 40 on a placement netlist | `make scan-shift` at both levels; the assertion at `0aa26b3` and `456f41a` |
 | Port budgets | as the specification's | top ports met at sign-off; slice ports in flat timing: 1,136 findings over 300 ps at func SS, the fill inputs up to 514 ps | top sign-off run; `make flat-timing`, `9cc5b67` |
 | Flat timing across both levels | with extracted parasitics | func SS setup -82.2 ps and FF hold -21.5 ps, all at the top's ports, whose reference moves with the slices' later flops (run record "Top, first complete run") | `make flat-timing`, `9cc5b67` |
 | Late change (poison per line) | ECO on the routed slice | patch built and placed in the routed slice: 976 of 5,809 endpoints changed, 264 registers added and 21 removed, setup -17.5 ps and hold +6.1 ps after repair with the new nets estimated; routing of the 9,149 changed nets not finished, so no changed slice, top or sign-off run yet (run record "Slice line poison ECO") | ECO stage `6e36a6d` on the routed slice of the main run |
@@ -86,9 +91,10 @@ and the four-state reset check. Other targets:
 | `make gds LEVEL=cauca_mshr` | the same for the top, on the slice views of `VIEW_STAGE` (default `6_final`, the routed slice) and with the slice GDS merged (about 1.5 h on 8 threads, one of them in detailed routing); its detailed route stops after 24 passes |
 | `make flat-timing` | setup, hold and slice port budgets of the top with the four slice netlists and both SPEFs, SS and FF, both modes |
 | `make layout-metrics LEVEL=...` | utilization, outline, channels, SLVT share, clock latency and skew of a final database |
-| `make scan-shift LEVEL=...` | every scan chain traced in the netlist and flushed in Verilator |
-| `make flat-timing-faults`, `make layout-metrics-faults`, `make scan-shift-faults` | the planted faults that each own check must report |
-| `make model` | the two Murphi protocol models (rumur), outside CI |
+| `make scan-shift LEVEL=...` | every scan chain traced in the netlist and flushed in Verilator, with `scan_en` steady for ten cycles around each change |
+| `make formal` | the proofs on which the mutant survivors' arguments rest (SymbiYosys) |
+| `make flat-timing-faults`, `make layout-metrics-faults`, `make scan-shift-faults`, `make formal-faults`, `make eco-poison-faults` | the planted faults that each own check, and the line poison runs of the benches, must report |
+| `make model` | the two Murphi protocol models (rumur), outside CI, for the frozen design and the line poison change |
 | `make check-floorplan` | the placed slice against its floorplan and scan targets |
 | `make xcheck` | four-state simulation of the top after reset (Icarus Verilog) |
 | `make signoff` | the release run, with both levels built to GDS where their inputs changed, every sign-off configuration run with the release bars and every own check with its planted faults, and each part's result, start and end in `build/signoff/summary.txt` (it fails unless every part passes) |
@@ -104,8 +110,8 @@ The project needs the installed `signoff` command (version 1.6d), which is
 the only sign-off: a level is signed off when `signoff run signoff/NAME.toml`
 prints SIGNOFF PASS. It also needs Yosys with `read_slang`, OpenROAD and
 OpenSTA, Verilator, Icarus Verilog, the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`, Python 3, and rumur for
-`make model`.
+OpenROAD-flow-scripts under `$FLOW_HOME`, Python 3, rumur for `make model`, and
+SymbiYosys with Yosys's ABC for `make formal`.
 
 ## Contents
 
@@ -119,5 +125,5 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, Python 3, and rumur for
 | `signoff/` | sign-off configurations, limits of the specification, open items |
 | `designs/` | design descriptions read by `signoff` |
 | `scripts/`, `tests/cases/` | own checks and their planted faults |
-| `doc/` | specification, interface, slice, spine, implementation, verification, models, design review |
+| `doc/` | specification, interface, slice, spine, implementation, integration notes, verification, models, design review |
 | `runs/` | run table and records |
