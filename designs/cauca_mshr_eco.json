@@ -46,7 +46,9 @@
       "build/eco/src/tb/cauca_mshr_tb.sv"
     ],
     "inc": [],
-    "defines": ["CAUCA_LINE_POISON"],
+    "defines": [
+      "CAUCA_LINE_POISON"
+    ],
     "data": [],
     "seconds": 30,
     "plusargs": [
@@ -61,7 +63,7 @@
       "+test=fill_end",
       "+test=merge_order",
       "+test=backpressure +seed=1",
-      "+test=random +seed=1"
+      "+test=random_poison +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -36,7 +36,9 @@
       "build/eco/src/tb/cauca_slice_tb.sv"
     ],
     "inc": [],
-    "defines": ["CAUCA_LINE_POISON"],
+    "defines": [
+      "CAUCA_LINE_POISON"
+    ],
     "data": [],
     "seconds": 6,
     "plusargs": [
@@ -47,10 +49,10 @@
       "+test=table_full",
       "+test=waiters_full",
       "+test=slots_busy",
-      "+test=fill_error",
+      "+test=poison",
       "+test=bad_request",
       "+test=reset",
-      "+test=review",
+      "+test=poison +seed=2",
       "+test=merge_rate"
     ]
   },
