@@ -75,7 +75,7 @@ foreach corner $corners {
 }
 read_db $start/6_final.odb
 set ::clock_tree_built 1
-read_constraints constraints/cauca_mshr.sdc
+read_constraints constraints/cauca_mshr_eco.sdc
 set_propagated_clock [all_clocks]
 foreach corner $corners {
     read_spef -corner $corner $start/6_final.spef

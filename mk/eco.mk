@@ -184,7 +184,7 @@ eco-top: eco-slice
 eco-top-files: $(ECO_TOP)/6_final.gds
 
 $(ECO_TOP)/6_final.odb: $(ECO_TOP)/frozen.sha256 $(ECO_SLICE_VIEWS) flow/eco_top.tcl flow/platform.tcl \
-                        constraints/cauca_mshr.sdc
+                        constraints/cauca_mshr.sdc constraints/cauca_mshr_eco.sdc
 	@mkdir -p $(ECO_TOP)/logs
 	BUILD_DIR=$(ECO_TOP) FLOW_THREADS=$(ECO_THREADS) ECO_TOP_START=build/cauca_mshr \
 	ECO_SLICE_VIEWS=$(ECO_SLICE)/views ECO_FROZEN_LEF=$(VIEW_DIR)/cauca_slice.lef \
@@ -208,7 +208,7 @@ $(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.odb $(ECO_TOP)/klayout.lyt $(ECO_SLIC
 .PHONY: eco-flat-timing eco-scan-shift-cauca_slice eco-scan-shift-cauca_mshr
 
 eco-flat-timing:
-	$(MAKE) --no-print-directory flat-timing FLAT_OUT=build/flat_timing_eco \
+	FLAT_SDC=constraints/cauca_mshr_eco.sdc $(MAKE) --no-print-directory flat-timing FLAT_OUT=build/flat_timing_eco \
 	    SLICE_NETLIST=$(ECO_SLICE)/6_final.v SLICE_SPEF=$(ECO_SLICE)/6_final.spef \
 	    TOP_NETLIST=$(ECO_TOP)/6_final.v TOP_SPEF=$(ECO_TOP)/6_final.spef
 

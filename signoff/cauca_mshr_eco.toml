@@ -34,12 +34,12 @@ reason = "the register port is 32 bits wide, and its only writable register, the
 # ------------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/cauca_mshr.sdc"]
+sdc  = ["constraints/cauca_mshr_eco.sdc"]
 vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/cauca_mshr.sdc"]
+sdc  = ["constraints/cauca_mshr_eco.sdc"]
 vars = { MODE = "shift" }
 
 # ------------------------------------------------------------------------------
