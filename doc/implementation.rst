@@ -915,7 +915,11 @@ GDS, written by ``flow/slice_views.tcl`` into
 the changed abstract to the frozen one, outline and every pin shape, and
 stops when they differ, since the top's wires end on those pins. The top's
 own cells and wires are the frozen ones, so its SPEF is too, and its timing
-is reported again with the changed slice's models. The GDS merges the
+is reported again with the changed slice's models. The frozen top's SDC
+holds each slice's ``install_poison`` at 0 by case analysis, which the
+change makes wrong, so the changed top reads ``constraints/cauca_mshr_eco.sdc``,
+which reads the frozen SDC and removes that case analysis. The ECO
+configuration, the top ECO stage and flat timing use it. The GDS merges the
 changed slice into all four instances. ``make eco-flat-timing`` times both
 levels flat with the changed slice's netlist and SPEF in
 ``build/flat_timing_eco``.
