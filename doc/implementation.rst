@@ -980,8 +980,10 @@ start net extracted and the new nets estimated from placement.
    Nets routed again                     9,149, with 20,366 held
    ====================================  ==========================================
 
-The router's first pass over the changed nets took about half an hour, and
-the run was stopped before its later passes, so the routed figures, the
-changed slice's sign-off and the top's reassembly are open (run record
-"Slice line poison ECO").
+The router's first pass over the changed nets took 33 minutes and left
+49,034 violations against the held wires, and the run was stopped in its
+second pass, so the routed figures, the changed slice's sign-off and the
+top's reassembly are open (run record "Slice line poison ECO"). A patch of
+this size needs the whole slice routed again with the other wires as the
+router's start, as the flow's own repair stage now does.
 

@@ -95,13 +95,25 @@ estimated, gave::
    [INFO RSZ-0032] Inserted 66 hold buffers.
 
 The router was then given the 9,149 changed nets, with 20,366 nets held as
-fixed metal. Its first pass over every tile took about half an hour and
-left about 16,000 violations, where the repair stage's 61 nets had left
-none, and the run was stopped at the deadline before the later passes, so
-no database, GDS, views or sign-off run of the changed slice exists yet. An
-earlier run had routed every ECO net in a second round as well, which would
-have doubled that time, and the stage now routes again in a second round only
-what its repair changed, where ``ECO_ROUNDS=2`` asks for one.
+fixed metal. Its first pass took 33 minutes on 4 threads, laid 133,069 um of
+wire and left 49,034 violations, nearly all shorts and end-of-line keep-outs
+on M2 to M5 against the held wires::
+
+   [INFO DRT-0199]   Number of violations = 49034.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   Short                0   3933    437   7517    118   2213    157   3821     78    477
+   eolKeepOut           0   5640      0   4445      0   4901      0   2605      0    393
+
+The run was stopped in the second pass at the deadline, so no database,
+GDS, views or sign-off run of the changed slice exists yet. Holding every
+other net as fixed metal suits a repair of a few dozen nets, and the flow's
+own repair stage now routes the whole slice again from fresh guides with
+the other wires as the router's start for that reason. A patch of about
+5,800 cells needs that mode, which costs about a full detailed route (2 h on
+8 threads in the main run), and the next run of the stage should take it.
+An earlier run had also routed every ECO net again in a second round, and
+the stage now routes again in a second round only what its repair changed,
+where ``ECO_ROUNDS=2`` asks for one.
 
 Figures
 =======
@@ -127,7 +139,8 @@ and, at the routed start, every other net extracted.
    Setup, start                      +15.3 ps          -3.8 ps
    Setup, patched, before repair     not run           -1,354.7 ps
    Setup and hold, repaired          not run           -17.5 ps, +6.1 ps
-   Nets routed again                 not run           9,149, not finished
+   Nets routed again                 not run           9,149, first pass
+                                                       49,034 violations
    ================================  ================  ==================
 
 Not run
