@@ -68,7 +68,7 @@ run yet.
 | Scan chains flushed | every chain | slice 8 of 8, top 40 of 40 on the final netlists; with the `scan_en` window assertion, slice 8 of 8 on a clock tree netlist and top 40 of 40 on a placement netlist | `make scan-shift` at both levels; the assertion at `0aa26b3` and `456f41a` |
 | Port budgets | as the specification's | top ports met at sign-off; slice ports in flat timing: 1,136 findings over 300 ps at func SS, the fill inputs up to 514 ps | top sign-off run; `make flat-timing`, `9cc5b67` |
 | Flat timing across both levels | with extracted parasitics | func SS setup -82.2 ps and FF hold -21.5 ps, all at the top's ports, whose reference moves with the slices' later flops (run record "Top, first complete run") | `make flat-timing`, `9cc5b67` |
-| Late change (poison per line) | ECO on the routed slice | patch built and placed in the routed slice: 976 of 5,809 endpoints changed, 264 registers added and 21 removed, setup -17.5 ps and hold +6.1 ps after repair with the new nets estimated; routing of the 9,149 changed nets not finished, so no changed slice, top or sign-off run yet (run record "Slice line poison ECO") | ECO stage `6e36a6d` on the routed slice of the main run |
+| Late change (poison per line) | ECO on the routed slice | patch built and placed in the routed slice: 976 of 5,809 endpoints changed, 264 registers added and 21 removed, setup -17.5 ps and hold +6.1 ps after repair with the new nets estimated; routing of the 9,149 changed nets with the other nets held left 49,034 violations after the first pass and was stopped, so no changed slice, top or sign-off run yet (run record "Slice line poison ECO") | ECO stage `6e36a6d` on the routed slice of the main run |
 
 ## Running
 
