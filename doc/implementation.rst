@@ -897,10 +897,13 @@ Nets of the start keep their extracted parasitics, and new or changed nets
 are estimated from placement. ``repair_design`` buffers the frozen nets that
 the patch loads further (the reset and the fill engine's selects), and
 ``repair_timing`` repairs setup with a 10 ps margin and hold with the flow's
-6 ps. Only the changed nets are routed again, with every other net held as
-fixed metal, as in the flow's own repair stage. A net is
-changed when a cell on it is new, resized or moved or when its pins
-changed. The routed result is extracted, and a second round of repair and
+6 ps. The wires of the changed nets are then removed, a net being changed
+when a cell on it is new, resized or moved or when its pins changed, and the
+router takes the whole slice again from fresh guides with every other wire
+as its start, as the flow's own repair stage does. ``ECO_ROUTE_SCOPE=changed``
+routes the changed nets alone with every other net held as fixed metal,
+which suits a few dozen nets but left 49,034 violations on this patch
+(section 8.7). The routed result is extracted, and a second round of repair and
 routing follows where the first left the slack below the start's. The
 stage's report lists the cells added, removed, resized and moved and the
 nets routed again, the figures that sign-off's ``frozen`` check gives.
@@ -983,7 +986,7 @@ start net extracted and the new nets estimated from placement.
 The router's first pass over the changed nets took 33 minutes and left
 49,034 violations against the held wires, and the run was stopped in its
 second pass, so the routed figures, the changed slice's sign-off and the
-top's reassembly are open (run record "Slice line poison ECO"). A patch of
-this size needs the whole slice routed again with the other wires as the
-router's start, as the flow's own repair stage now does.
+top's reassembly are open (run record "Slice line poison ECO"). The stage
+now routes the whole slice again with the other wires as the router's
+start, which has not run yet.
 

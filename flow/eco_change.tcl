@@ -1226,11 +1226,24 @@ proc layout_state {} {
 }
 
 proc route_changed {touched} {
-    global block route_layers clock_route_layers route_adjustments build
+    global block route_layers clock_route_layers route_adjustments build eco_route_scope
     foreach net [dict values $touched] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
+    }
+    if {$eco_route_scope eq "all"} {
+        foreach point [$block getAccessPoints] {
+            odb::dbAccessPoint_destroy $point
+        }
+        set_routing_layers -signal $route_layers -clock $clock_route_layers
+        foreach {layers adjustment} $route_adjustments {
+            set_global_routing_layer_adjustment $layers $adjustment
+        }
+        global_route -congestion_report_file $build/reports/eco_change_congestion.rpt
+        detailed_route -output_drc $build/reports/eco_change_drc.rpt -drc_report_iter_step 1 \
+            -droute_end_iter 64 -verbose 1
+        return [list [dict size $touched] [drt::detailed_route_num_drvs]]
     }
     set held [dict create]
     foreach net [$block getNets] {
@@ -1279,6 +1292,15 @@ proc route_changed {touched} {
         $wire attach $net
     }
     return [list [dict size $touched] $violations]
+}
+
+# Scope "all" routes the whole slice again from fresh guides, the other
+# wires kept as the router's start, as the flow's repair stage does. Scope
+# "changed" holds every other net as fixed metal, which suits a few dozen
+# nets: on this patch's 9,149 its first pass left 49,034 violations.
+set eco_route_scope all
+if {[info exists ::env(ECO_ROUTE_SCOPE)]} {
+    set eco_route_scope $::env(ECO_ROUTE_SCOPE)
 }
 
 # A second round repairs on the parasitics extracted from the first

@@ -110,7 +110,8 @@ other net as fixed metal suits a repair of a few dozen nets, and the flow's
 own repair stage now routes the whole slice again from fresh guides with
 the other wires as the router's start for that reason. A patch of about
 5,800 cells needs that mode, which costs about a full detailed route (2 h on
-8 threads in the main run), and the next run of the stage should take it.
+8 threads in the main run). The stage now takes it by default
+(``ECO_ROUTE_SCOPE=changed`` keeps the held mode), and has not run so yet.
 An earlier run had also routed every ECO net again in a second round, and
 the stage now routes again in a second round only what its repair changed,
 where ``ECO_ROUNDS=2`` asks for one.
