@@ -16,9 +16,10 @@ gds   = "build/cauca_slice_eco/6_final.gds"
 
 # Outline, pins and their order stay as routed in the frozen slice, so that
 # the top takes the changed slice in all four places, and no start cell
-# moves. The cells that the stage removes are the frozen cones of the
-# changed registers and the registers that the change drops, listed in
-# build/cauca_slice_eco/reports/eco_change.txt.
+# moves. The stage removes the frozen cones of the changed registers and the
+# registers that the change drops. make eco-frozen-except writes those cells
+# from the stage's report into signoff/cauca_slice_eco_removed.toml, to be
+# included here once a routed run of the stage has written it.
 [frozen]
 start  = "build/cauca_slice/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
