@@ -82,8 +82,9 @@ Dead logic of every core class is removed since.
 Routed start
 ============
 
-No final database of the frozen slice existed during the run, because the
-main run's repair stage stopped on 16 routing violations. The stage was
+No final database of the frozen slice existed when the run started, because
+the main run's repair stage had stopped on 16 routing violations and was
+run again (its final database appeared an hour later). The stage was
 therefore run on a copy of that run's routed database (``5_2_route.odb``,
 before its repair stage) with ``FLOW_THREADS=4``, ECO stage commit
 ``6e36a6d``. Repair on the start's extracted parasitics, with the new nets
