@@ -32,15 +32,20 @@ means that the stage did not produce the figure.
    2026-12-21  top         closure          3584ac3   clock tree     +26.90    0            +6.05     -         -      4,461         top closure, first pass
    2026-12-21  top         closure          3584ac3   global route   +10.31    0            -3.06     0         -      4,502         top closure, first pass
    2026-12-21  slice       line poison ECO  6e36a6d   ECO repair     -17.5     -19.5        +6.1      -         -      not kept      slice line poison ECO
+   2026-12-21  slice       clock tree i     c71ea09   clock tree     +19.37    0            +6.02     -         -      3,680         slice clock tree
+   2026-12-21  slice       closure          c71ea09   global route   +3.76     0            +5.07     0         -      3,706         slice closure
+   2026-12-21  slice       closure          060097d   ECO            +7.11     0            +6.23     -         0      3,711         slice closure
+   2026-12-21  slice       closure          4f444bc   final          +5.83     0            +6.06     0         0      3,711         slice closure
    ==========  ==========  ===============  ========  =============  ========  ===========  ========  ========  =====  ============  ===============================
 
 The records in this folder are "Slice size and the miss-table entries",
 "Slice timing at placement", "Slice routing", "Slice routing, second
-pass", "Slice sign-off, first run", "Slice ECO on the routed database",
+pass", "Slice sign-off, first run", "Slice clock tree", "Slice closure to
+sign-off", "Slice ECO on the routed database",
 "Slice line poison ECO", "Top routing", "Top, first complete run" and "Top
 closure, first pass". The implementation
 chapter gives the figures of the latest placements. ``signoff.csv`` holds the
 main figures of both levels' whole sign-off runs, written by ``signoff run
 signoff/cauca_slice.toml --record`` (slice database of flow commit
-``7480bf4``) and ``signoff run signoff/cauca_mshr.toml --record`` (top
+``4f444bc``, SIGNOFF PASS) and ``signoff run signoff/cauca_mshr.toml --record`` (top
 database of flow commit ``9cc5b67``), against which later runs are compared.
