@@ -13,18 +13,19 @@ its line arrives from flash, at 64 GB/s over four response lanes.
 ![Routed slice, signal wires by layer](doc/images/cauca_slice_route.png)
 ![Routed top, signal wires by layer](doc/images/cauca_mshr_route.png)
 
-**Status: not signed off.** The first full pass has taken both levels from
-the frozen RTL to routed databases with no violation left by the router,
-GDS files and whole sign-off runs in both modes. The slice's verdict is open
-on slack (17.4 ps on two endpoints), clocks (clock slew and port skew at a
-few registers) and electrical (two slews and seven port buffers). The top
-meets setup and hold at sign-off (+7.3 ps and +4.3 ps) and is open on rtl
-(register correspondence lost where synthesis merged a register into a FIFO
-read port), static IR drop (3.24% against 1.5%), DRC (V6 spacing in the
-spine's via stacks), clock slew on one leaf and slews on long spine wires
-(run records "Slice sign-off, first run" and "Top, first complete run").
-Flat timing across both levels has run on the final data. Every open item
-is listed in `signoff/pending` with its figure.
+**Status: the slice is signed off, the top is not.** The slice of flow
+commit `4f444bc` prints SIGNOFF PASS in a whole run with `--record`
+(`signoff run signoff/cauca_slice.toml -j 5 --record`, run record "Slice
+closure to sign-off"), with setup +5.8 ps at SS, hold +6.2 ps at FF and
+clock slew 59.3 ps at TT. Its routed utilization of 63.7% stays above the
+floorplan check's window of 50 to 62% after three attempts, so
+`make layout-metrics LEVEL=cauca_slice` fails on that item alone. The top's
+closure pass (run record "Top closure, first pass") has reached global
+routing with no overflow and +10.3 ps of setup, with its grid drop at 0.92%
+and 1.02%, V6 cuts 48 nm apart and TT clock slew of 34.2 ps at the clock
+tree stage; it has no routed database and no sign-off run on the signed-off
+slice yet, and the late change has not been routed. Every open item is
+listed in `signoff/pending` with its figure.
 
 **RTL freeze.** The RTL is frozen at commit `67b759e`. The slice RTL has not
 changed since `d66101d`, and the slice outline is derived from its netlist
@@ -50,16 +51,16 @@ run yet.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | slice, extracted: WNS -17.4 ps on 2 endpoints, TNS -30.8 ps, hold +5.0 ps; top with slice views: WNS +7.3 ps, hold +4.3 ps | slice sign-off run, `7480bf4`; top sign-off run, `9cc5b67` |
-| Uncertainty | 30 ps setup, 8 ps hold | in both SDCs, checked by sign-off | slice sign-off run, `7480bf4`; top sign-off run, `9cc5b67` |
-| SLVT share | at most 32% of cells | slice 1.4%, top 0.6% of logic cells | `make layout-metrics`, slice `7480bf4`, top `9cc5b67` |
-| Slice size | about 26,000 cells | 24,744 synthesized, 26,366 routed, with `MISS_ENTRIES` = 16 | slice sign-off run, `7480bf4` |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | slice, extracted: WNS +5.8 ps at SS, hold +6.2 ps at FF; top with slice views (first complete run): WNS +7.3 ps, hold +4.3 ps | slice sign-off run, `4f444bc`; top sign-off run, `9cc5b67` |
+| Uncertainty | 30 ps setup, 8 ps hold | in both SDCs, checked by sign-off | slice sign-off run, `4f444bc`; top sign-off run, `9cc5b67` |
+| SLVT share | at most 32% of cells | slice 1.5%, top 0.6% of logic cells | `make layout-metrics`, slice `4f444bc`, top `9cc5b67` |
+| Slice size | about 26,000 cells | 24,744 synthesized, 25,756 routed, with `MISS_ENTRIES` = 16 | slice sign-off run, `4f444bc` |
 | Spine size | about 14,000 cells | 18,305 synthesized after the registered slice boundary (16,582 before), 23,065 routed with 1,102 port buffers and 1,884 hold delay cells | top sign-off run, `9cc5b67` |
-| Partition utilization | 56% | 55.8% at the frozen outline as sized; 64.5% routed, after about 1,000 hold delay cells | slice floorplan and final, `7480bf4` |
+| Partition utilization | 56% | 55.8% at the frozen outline as sized; 63.7% routed (tap cells counted), above the check's 62% after three attempts | `make layout-metrics LEVEL=cauca_slice`, `4f444bc` |
 | Slice outline | about 1.6:1 | 87.480 x 138.780 um die, 1.59:1, frozen | plan, section 4.3 |
 | Channels between partitions | at most 10 um | 8.10 um | `make layout-metrics LEVEL=cauca_mshr`, `9cc5b67` |
-| Static IR drop | 3% per rail, 1.5% per level | slice 1.05% (VDD) and 1.01% (VSS) at its M6 pins; top grid 3.24% (VDD) and 2.77% (VSS) at the slices, fed over the M9 pins | slice sign-off run, `7480bf4`; top sign-off run, `9cc5b67` |
-| Power | as estimated | slice 41.8 mW, top 172.3 mW at TT on the `workload` run | slice sign-off run, `7480bf4`; top sign-off run, `9cc5b67` |
+| Static IR drop | 3% per rail, 1.5% per level | slice 1.05% (VDD) and 1.01% (VSS) at its M6 pins; top grid 3.24% (VDD) and 2.77% (VSS) at the slices in the first complete run, 0.92% and 1.02% in the grid stage's own analysis of the new grid | slice sign-off run, `4f444bc`; top sign-off run, `9cc5b67`; top grid stage, `4a7af01` |
+| Power | as estimated | slice 42.0 mW, top 172.3 mW at TT on the `workload` run | slice sign-off run, `4f444bc`; top sign-off run, `9cc5b67` |
 | Staged-line read to first beat | at most 6 cycles | 5 | slice bench `latency` |
 | Last fill beat to first waiter beat | at most 6 cycles | 5 | slice bench `latency` |
 | Line rate | 64 GB/s over four lanes | 64 GB/s (16 GB/s per slice) | top and slice bench `workload` |
@@ -87,7 +88,7 @@ and the four-state reset check. Other targets:
 | `make place LEVEL=cauca_slice` | synthesis, floorplan, scan, power grid and placement of the slice |
 | `make views` | the slice's abstract LEF and one Liberty view per corner, for the top |
 | `make place LEVEL=cauca_mshr` | the same stages for the top, with the slice's views |
-| `make gds LEVEL=cauca_slice` | the slice through clock tree, global and detailed routing, the ECO stage, fill and GDS (about 2.5 h on 8 threads, two of them in detailed routing) |
+| `make gds LEVEL=cauca_slice` | the slice through clock tree, global and detailed routing, the ECO stage, fill and GDS (about 2 h on 8 threads in the run of `4f444bc`: 44 min in detailed routing and 38 min in the ECO stage, whose routing takes the whole slice again) |
 | `make gds LEVEL=cauca_mshr` | the same for the top, on the slice views of `VIEW_STAGE` (default `6_final`, the routed slice) and with the slice GDS merged (about 1.5 h on 8 threads, one of them in detailed routing); its detailed route stops after 24 passes |
 | `make flat-timing` | setup, hold and slice port budgets of the top with the four slice netlists and both SPEFs, SS and FF, both modes |
 | `make layout-metrics LEVEL=...` | utilization, outline, channels, SLVT share, clock latency and skew of a final database |
