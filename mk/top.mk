@@ -84,3 +84,20 @@ route-image: $(BUILD)/6_final.odb
 	@mkdir -p doc/images
 	IMAGE_WIDTH=400 IMAGE_FILE=doc/images/$(LEVEL)_route.png \
 	    $(RUN_OPENROAD) flow/top_image.tcl 2>&1 | tee $(LOG)/route_image.log | grep -E '^(Image|Error)'
+
+# ------------------------------------------------------------------------------
+# Picture of the merged GDS
+# ------------------------------------------------------------------------------
+# M2 to M7 of every level, with the SRAMs outlined from their LEFs, drawn
+# from the GDS that the flow last wrote. The target does not rebuild it.
+GDS_IMAGE_LAYERS := 20 30 40 50 60 70
+GDS_IMAGE_WIDTH  ?= 360
+GDS_IMAGE_HEIGHT ?= 460
+
+.PHONY: gds-image
+gds-image:
+	@test -f $(BUILD)/6_final.gds || { echo "Error: $(BUILD)/6_final.gds is missing"; exit 1; }
+	@mkdir -p doc/images
+	klayout -zz -rd gds=$(BUILD)/6_final.gds -rd lefs="$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeram7_64x28.lef)" \
+	    -rd image=doc/images/$(LEVEL)_gds.png -rd width=$(GDS_IMAGE_WIDTH) -rd height=$(GDS_IMAGE_HEIGHT) \
+	    -rd layers="$(GDS_IMAGE_LAYERS)" -r scripts/gds_image.py 2>&1 | grep -E '^(Image|ERROR)'
