@@ -161,10 +161,14 @@ is clocked through the ASAP7 clock gate in the RTL's wrapper (110 in the
 slice), whose test enable is ``scan_en``.
 
 The tree is planned in three parts, each with its own latency target at SS,
-and built by ``flow/cts.tcl``. The figures below are from the clock tree
-stage on placement parasitics (flow commit ``c71ea09``, one corner a
-session) and are estimates until the routed run confirms them. All 4,349
-flops arrive within 218 to 279 ps at SS and 130 to 186 ps at FF.
+and built by ``flow/cts.tcl``. The figures in the table below are from the
+clock tree stage on placement parasitics (flow commit ``c71ea09``, one corner
+a session). On the routed slice of flow commit ``4f444bc``, with its SPEF
+(``make layout-metrics LEVEL=cauca_slice``), all 4,349 flops arrive within
+211.6 to 274.3 ps at SS (mean 231.7 ps) and 120.0 to 167.7 ps at FF, and the
+nine SRAM clock pins within 179.3 to 208.8 ps at SS (mean 197.1 ps). The
+slice's sign-off run of that flow reads 59.3 ps of clock slew at TT and
+38.6 ps of port skew at SS.
 
 .. table:: Slice clock tree plan
 
