@@ -564,15 +564,15 @@ between the north and south slices. The derivation is listed below.
    ===============================  ===================  ==================================================
    Item                             Value                Derivation
    ===============================  ===================  ==================================================
-   Slice                            87.858 x 139.320 um  the slice abstract
+   Slice                            87.480 x 138.780 um  the slice abstract
    North pins                       735                  request, four response lanes, register port,
                                                          ``clk``, ``rst_n``
    Pin field at two tracks          40.3 um              735 / (1 / 0.096 + 1 / 0.128) on M5 and M7
    Spine column                     48.762 um            the field less the slots beside the M7 straps,
                                                          plus 2.5 um at each end, in whole sites
-   Channel                          7.560 um             the most below 10 um that puts the north slices
+   Channel                          8.100 um             the most below 10 um that puts the north slices
                                                          on a multiple of 8.64 um
-   Die                              224.478 x 286.200    2 x 87.858 + 48.762 and 2 x 139.320 + 7.560
+   Die                              223.722 x 285.660    2 x 87.480 + 48.762 and 2 x 138.780 + 8.100
    ===============================  ===================  ==================================================
 
 The spine width is found by the floorplan script, which widens the field one
@@ -594,8 +594,8 @@ the spine column. The placement is listed below.
    ============  ===========  ===========  ===================
    Instance      Position     Orientation  Lower left corner
    ============  ===========  ===========  ===================
-   ``u_slice0``  north-east   R0           136.620, 146.880
-   ``u_slice1``  south-east   R0           136.620, 0
+   ``u_slice0``  north-east   R0           136.242, 146.880
+   ``u_slice1``  south-east   R0           136.242, 0
    ``u_slice2``  north-west   MY           0, 146.880
    ``u_slice3``  south-west   MY           0, 0
    ============  ===========  ===========  ===================
