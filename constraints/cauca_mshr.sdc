@@ -117,7 +117,9 @@ if {$mode eq "func"} {
 # The flow times the functional mode with scan_en left free, so that the
 # shift paths get hold repair. scan_en changes only around a shift, which
 # runs at 100 MHz, so the flow gives its paths the ten cycles of the shift
-# period. Sign-off holds scan_en by case analysis in both modes instead.
+# period. The scan shift testbench asserts that scan_en stays steady for ten
+# cycles around each change (a_scan_en_window in tb/scan_shift_tb.sv, run by
+# make scan-shift). Sign-off holds scan_en by case analysis in both modes.
 if {$mode eq "flow"} {
     set_multicycle_path -setup 10 -from [get_ports scan_en]
     set_multicycle_path -hold  9  -from [get_ports scan_en]

@@ -20,8 +20,8 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # ------------------------------------------------------------------------------
 # Core grid
 # ------------------------------------------------------------------------------
-# Rails in the spine and channels rise straight to the M7 straps, which also
-# cross the slices. M8 and M9 form a mesh over the whole die.
+# Rails in the spine and channels rise straight to the M7 straps. M8 and M9
+# form a mesh over the whole die.
 define_pdn_grid -name core -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
