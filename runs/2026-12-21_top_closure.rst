@@ -211,6 +211,35 @@ whole first pass on 8 threads. The last fifth of that pass had not ended
 25 minutes later, and the run was stopped to end the session in time, so
 this pass has no routed database.
 
+Detailed route on the routed slice's views
+==========================================
+
+The merged flow (main at ``b61ea23``, views of the signed-off slice of
+``4f444bc``) was run again to detailed routing on 8 threads. Up to global
+routing it gave setup +13.65 ps and hold -3.16 ps (TNS -7.69 ps), 704 hold
+cells at global routing and no overflow. Detailed routing took 41.7 min for
+its first pass, and its second pass had reached 30% after 17.5 min:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 8033.
+   [INFO DRT-0267] cpu time = 05:16:14, elapsed time = 00:41:42, memory = 12711.37 (MB), peak = 14242.86 (MB)
+       Completing 30% with 6447 violations.
+       elapsed time = 00:17:28, memory = 13377.77 (MB).
+
+Cell density of the global-route database in bins of 4 x 20 um reads up to
+90.2% at x = 128 to 136 um, y = 140 to 180 um, beside the pin edge of
+``u_slice0``, where the spine elsewhere stays under about 75%. The clock
+tree stage moves every boundary register that meets one slice to the
+centre line of that slice's strip, at the mean height of its pins, and puts
+every register of a slice's fill stage and install landing register without
+a pin of its own at one point, the mean height of the slice's fill or
+install pins. Legalization then spreads some hundreds of registers from one
+point into a block that fills the strip and the spine beside it, next to the
+slice pins that those registers serve. The next pass should spread each
+link's registers over the height of its pins and hold the strip's density
+to that of the spine, and be judged by the router's first pass.
+
 Not run
 =======
 

@@ -36,6 +36,7 @@ means that the stage did not produce the figure.
    2026-12-21  slice       closure          c71ea09   global route   +3.76     0            +5.07     0         -      3,706         slice closure
    2026-12-21  slice       closure          060097d   ECO            +7.11     0            +6.23     -         0      3,711         slice closure
    2026-12-21  slice       closure          4f444bc   final          +5.83     0            +6.06     0         0      3,711         slice closure
+   2026-12-21  top         closure          b61ea23   global route   +13.65    0            -3.16     0         -      4,535         top closure, first pass
    ==========  ==========  ===============  ========  =============  ========  ===========  ========  ========  =====  ============  ===============================
 
 The records in this folder are "Slice size and the miss-table entries",
