@@ -176,6 +176,7 @@ foreach inst [$block getInsts] {
 
 # Place of each register, the strip of its slice and the mean height of its pins
 set targets [dict create]
+set link_registers [dict create]
 dict for {register places} $pin_heights {
     set slices [lsort -unique [lmap place $places {lindex $place 0}]]
     if {[llength $slices] == 1} {
@@ -195,7 +196,24 @@ foreach inst [$block getInsts] {
     } else {
         continue
     }
-    dict set targets [$inst getName] [list u_slice$slice [mean [dict get $link_heights u_slice$slice,$link]]]
+    dict lappend link_registers u_slice$slice,$link [$inst getName]
+}
+
+# A link's registers without a pin of their own are spread evenly over the
+# height of its pins. Put at one point, some hundreds of them were legalized
+# into one block of 90% density beside the pins, which the router could not
+# get through.
+dict for {key registers} $link_registers {
+    lassign [split $key ,] slice link
+    set heights [dict get $link_heights $key]
+    set low  [tcl::mathfunc::min {*}$heights]
+    set high [tcl::mathfunc::max {*}$heights]
+    set count [llength $registers]
+    set index 0
+    foreach register [lsort -dictionary $registers] {
+        dict set targets $register [list $slice [expr {$low + ($high - $low) * ($index + 0.5) / $count}]]
+        incr index
+    }
 }
 
 set moved 0
