@@ -228,17 +228,32 @@ its first pass, and its second pass had reached 30% after 17.5 min:
        elapsed time = 00:17:28, memory = 13377.77 (MB).
 
 Cell density of the global-route database in bins of 4 x 20 um reads up to
-90.2% at x = 128 to 136 um, y = 140 to 180 um, beside the pin edge of
-``u_slice0``, where the spine elsewhere stays under about 75%. The clock
-tree stage moves every boundary register that meets one slice to the
-centre line of that slice's strip, at the mean height of its pins, and puts
-every register of a slice's fill stage and install landing register without
-a pin of its own at one point, the mean height of the slice's fill or
-install pins. Legalization then spreads some hundreds of registers from one
-point into a block that fills the strip and the spine beside it, next to the
-slice pins that those registers serve. The next pass should spread each
-link's registers over the height of its pins and hold the strip's density
-to that of the spine, and be judged by the router's first pass.
+90.2% at x = 128 to 136 um, y = 140 to 180 um, where the spine elsewhere
+stays under about 75%. That is the mouth of the 8.1 um channel between
+``u_slice0`` and ``u_slice1``, through which every install output reaches
+the east edge, beside the pin edges of both east slices. Spreading each
+link's registers without a pin of their own over the height of the link's
+pins, instead of putting them at one point (flow ``02a7c54``), left the same
+bins at 90.4% at the clock tree stage. The cells there at that stage were:
+
+.. table:: Cells in the densest bins at the clock tree stage (flow 02a7c54)
+
+   ==========================================  =======
+   Cells                                       Count
+   ==========================================  =======
+   ``slice_fill_data[*]_reg`` (east slices)    114
+   placer repair buffers                       113
+   ``u_install_merge.skid_beat[*]_reg``        92
+   ``install_data[*]_reg`` (install outputs)   86
+   hold delay cells                            66
+   repeaters of long wires                     108
+   gate copies and their BUFx12f trees         about 100
+   ==========================================  =======
+
+The next pass should keep the install merge and the install outputs out of
+the east slices' strips, for example in the channel itself or behind a
+partial placement blockage at its mouth, and be judged by the router's first
+pass.
 
 Not run
 =======
