@@ -145,6 +145,31 @@ and, at the routed start, every other net extracted.
                                                        49,034 violations
    ================================  ================  ==================
 
+Run on the signed-off slice
+===========================
+
+``make eco-slice ECO_THREADS=4`` was run once more on the final database of
+the signed-off slice (flow ``4f444bc``, setup +5.8 ps and hold +6.1 ps at
+the stage's start), with the stage routing the whole slice again. The
+netlist comparison and the placement gave the same counts as above. Repair
+reached setup -42.3 ps (TNS -4,757 ps) and hold -35.0 ps with the new nets
+estimated, and global routing of the whole slice then stopped on
+congestion:
+
+::
+
+   ECO: Placed          5830 new cells, 272 of them in the room
+   ECO: Repaired timing setup -42.3 ps (TNS -4757.0), hold -35.0 ps (new nets estimated)
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The patch rebuilds 5,202 cells of 976 changed cones and removes 3,057, so
+the slice gains about 2,800 cells in an outline already at 63.7%
+utilization, and the 272 cells that fit the spare room are only a small part
+of them. Because ABC maps the changed cones anew, far more cells change
+than the 256 poison flops and their lookup, so the next attempt should
+build only the poison logic and keep the frozen cones where their function
+is unchanged. The congestion map of this run was not read.
+
 Not run
 =======
 
