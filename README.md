@@ -20,12 +20,17 @@ closure to sign-off"), with setup +5.8 ps at SS, hold +6.2 ps at FF and
 clock slew 59.3 ps at TT. Its routed utilization of 63.7% stays above the
 floorplan check's window of 50 to 62% after three attempts, so
 `make layout-metrics LEVEL=cauca_slice` fails on that item alone. The top's
-closure pass (run record "Top closure, first pass") has reached global
-routing with no overflow and +10.3 ps of setup, with its grid drop at 0.92%
-and 1.02%, V6 cuts 48 nm apart and TT clock slew of 34.2 ps at the clock
-tree stage; it has no routed database and no sign-off run on the signed-off
-slice yet, and the late change has not been routed. Every open item is
-listed in `signoff/pending` with its figure.
+closure pass (run record "Top closure, first pass") reaches global routing
+on the signed-off slice's views with no overflow and +13.7 ps of setup, with
+its grid drop at 0.92% and 1.02% in the grid stage's analysis, V6 cuts 48 nm
+apart and TT clock slew of 34.2 ps at the clock tree stage. Its detailed
+routing left 8,033 violations after a first pass of 42 min, beside cells
+packed to 90% density at the mouth of the channel between the east slices,
+so the top has no routed database, GDS or sign-off run on this slice, and
+flat timing has not been run again. The late change's ECO stage places its
+patch in the routed slice but stops in global routing on congestion, so the
+late change is not signed off either. Every open item is listed in
+`signoff/pending` with its figure and cause.
 
 **RTL freeze.** The RTL is frozen at commit `67b759e`. The slice RTL has not
 changed since `d66101d`, and the slice outline is derived from its netlist
@@ -69,7 +74,7 @@ run yet.
 | Scan chains flushed | every chain | slice 8 of 8, top 40 of 40 on the final netlists; with the `scan_en` window assertion, slice 8 of 8 on a clock tree netlist and top 40 of 40 on a placement netlist | `make scan-shift` at both levels; the assertion at `0aa26b3` and `456f41a` |
 | Port budgets | as the specification's | top ports met at sign-off; slice ports in flat timing: 1,136 findings over 300 ps at func SS, the fill inputs up to 514 ps | top sign-off run; `make flat-timing`, `9cc5b67` |
 | Flat timing across both levels | with extracted parasitics | func SS setup -82.2 ps and FF hold -21.5 ps, all at the top's ports, whose reference moves with the slices' later flops (run record "Top, first complete run") | `make flat-timing`, `9cc5b67` |
-| Late change (poison per line) | ECO on the routed slice | patch built and placed in the routed slice: 976 of 5,809 endpoints changed, 264 registers added and 21 removed, setup -17.5 ps and hold +6.1 ps after repair with the new nets estimated; routing of the 9,149 changed nets with the other nets held left 49,034 violations after the first pass and was stopped, so no changed slice, top or sign-off run yet (run record "Slice line poison ECO") | ECO stage `6e36a6d` on the routed slice of the main run |
+| Late change (poison per line) | ECO on the routed slice | patch built and placed in the routed slice: 976 of 5,809 endpoints changed, 5,202 cells rebuilt, 3,057 removed, 264 registers added and 21 removed; on the signed-off slice repair reached setup -42.3 ps and hold -35.0 ps with the new nets estimated, and global routing of the whole slice stopped on congestion, so no changed slice, top or sign-off run yet (run record "Slice line poison ECO") | `make eco-slice` on the slice of `4f444bc` |
 
 ## Running
 
