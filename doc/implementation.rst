@@ -202,7 +202,7 @@ repair then placed 359 delay cells, and setup after repair was +20.1 ps.
 The SRAMs are clocked early on purpose. Their read data has over 200 ps of
 slack to the response registers, their inputs need 50 ps of hold, and the
 walker's next-to-address loop starts and ends at the same macro, so it does
-not see the lead. The lead costs the bank address paths the same 30 ps of
+not see the early clock. The bank address paths lose the same 30 ps of
 setup, which repair meets.
 
 The tree's wire is estimated on M5 (19 ohm/um) instead of the kit's clock
