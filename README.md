@@ -10,8 +10,8 @@ installs, routes fills and holds the register port. Every read of a page
 that is missing in the DRAM cache is answered from the staged copy as soon as
 its line arrives from flash, at 64 GB/s over four response lanes.
 
-![Routed slice, signal wires by layer](doc/images/cauca_slice_route.png)
-![Routed top, signal wires by layer](doc/images/cauca_mshr_route.png)
+![Routed slice of flow 4f444bc, signal wires by layer](doc/images/cauca_slice_route.png)
+![Routed top of the first complete run (flow 9cc5b67), signal wires by layer](doc/images/cauca_mshr_route.png)
 
 **Status: the slice is signed off, the top is not.** The slice of flow
 commit `4f444bc` prints SIGNOFF PASS in a whole run with `--record`
