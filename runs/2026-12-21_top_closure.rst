@@ -250,6 +250,12 @@ bins at 90.4% at the clock tree stage. The cells there at that stage were:
    gate copies and their BUFx12f trees         about 100
    ==========================================  =======
 
+Detailed routing of flow ``02a7c54`` (global route setup -1.5 ps of TNS,
+hold +2.05 ps) reached 80% of its first pass after 22.8 min with 4,521
+violations, against 24.2 min and 4,632 violations before the change, and
+was stopped there when the session ended, so the spreading did not change
+the router's first pass either.
+
 The next pass should keep the install merge and the install outputs out of
 the east slices' strips, for example in the channel itself or behind a
 partial placement blockage at its mouth, and be judged by the router's first
