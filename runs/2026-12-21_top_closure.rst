@@ -250,7 +250,7 @@ bins at 90.4% at the clock tree stage. The cells there at that stage were:
    gate copies and their BUFx12f trees         about 100
    ==========================================  =======
 
-Detailed routing of flow ``02a7c54`` (global route setup -1.5 ps of TNS,
+Detailed routing of flow ``02a7c54`` (global route setup -1.54 ps on one endpoint,
 hold +2.05 ps) reached 80% of its first pass after 22.8 min with 4,521
 violations, against 24.2 min and 4,632 violations before the change, and
 was stopped there when the session ended, so the spreading did not change
