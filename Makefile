@@ -39,10 +39,12 @@ synth_inputs           := flow/synth.tcl flow/platform.tcl $(RTL_FILES)
 floorplan_inputs       := flow/floorplan.tcl $(SESSION_SCRIPTS) $(SDC) $(BUILD)/1_synth.v
 scan_inputs            := flow/scan_insert.tcl $(SESSION_SCRIPTS) $(BUILD)/2_1_floorplan.odb
 pdn_inputs             := flow/pdn.tcl $(SESSION_SCRIPTS) $(BUILD)/2_2_scan.odb
-global_place_inputs    := flow/global_place.tcl flow/scan_stitch.tcl $(SESSION_SCRIPTS) $(SDC) $(BUILD)/2_3_pdn.odb
+global_place_script    := flow/global_place.tcl
+global_place_inputs    := $(global_place_script) flow/scan_stitch.tcl $(SESSION_SCRIPTS) $(SDC) $(BUILD)/2_3_pdn.odb
 place_inputs           := flow/place.tcl $(SESSION_SCRIPTS) $(SDC) $(BUILD)/3_1_global_place.odb
 cts_inputs             := flow/cts.tcl $(SESSION_SCRIPTS) $(SDC) $(BUILD)/3_place.odb
-global_route_inputs    := flow/global_route.tcl $(SESSION_SCRIPTS) $(SDC) $(BUILD)/4_cts.odb
+global_route_script    := flow/global_route.tcl
+global_route_inputs    := $(global_route_script) $(SESSION_SCRIPTS) $(SDC) $(BUILD)/4_cts.odb
 route_inputs           := flow/route.tcl $(SESSION_SCRIPTS) $(BUILD)/5_1_global_route.odb
 eco_inputs             := flow/eco.tcl $(SESSION_SCRIPTS) $(SDC) $(BUILD)/5_2_route.odb
 final_inputs           := flow/final.tcl $(SESSION_SCRIPTS) $(SDC) $(BUILD)/5_3_eco.odb
@@ -155,7 +157,7 @@ $(BUILD)/2_3_pdn.odb: $(STAMP)/pdn.sha256
 	$(RUN_OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOG)/2_3_pdn.log | { grep -E '^(Supply|Error)|PSM-0040' || true; }
 
 $(BUILD)/3_1_global_place.odb: $(STAMP)/global_place.sha256
-	$(RUN_OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOG)/3_1_global_place.log | { grep -E '^(Scan|Error)' || true; }
+	$(RUN_OPENROAD) $(global_place_script) 2>&1 | tee $(LOG)/3_1_global_place.log | { grep -E '^(Scan|Error)' || true; }
 
 $(BUILD)/3_place.odb: $(STAMP)/place.sha256
 	$(RUN_OPENROAD) flow/place.tcl 2>&1 | tee $(LOG)/3_place.log | { grep -E '^(total|area|utilization|Error)' || true; }
@@ -166,7 +168,7 @@ $(BUILD)/4_cts.odb: $(STAMP)/cts.sha256
 	@head -4 $(BUILD)/reports/cts_timing.txt
 
 $(BUILD)/5_1_global_route.odb: $(STAMP)/global_route.sha256
-	$(RUN_OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOG)/5_1_global_route.log | { grep -E '^(total|area|utilization|Error)' || true; }
+	$(RUN_OPENROAD) $(global_route_script) 2>&1 | tee $(LOG)/5_1_global_route.log | { grep -E '^(total|area|utilization|Error)' || true; }
 	@head -4 $(BUILD)/reports/global_route_timing.txt
 
 $(BUILD)/5_2_route.odb: $(STAMP)/route.sha256

@@ -103,9 +103,15 @@ set max_fanout         24
 set setup_margin       20
 set slvt_share_max     0.32
 
-# The spine registers of each slice's links go into a strip this wide along
-# the slice's pin edge, after placement.
-set boundary_strip     8.0
+# The spine registers of each slice's links are placed across a strip this
+# wide along the slice's pin edge, ahead of global placement.
+set boundary_strip     12.0
+
+# The install port's registers are placed across a strip this wide at the
+# far end of the channel between the east slices, clear of the port buffers.
+set port_register_pattern install_*
+set port_register_strip    24.0
+set port_strip_clear       3.0
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -120,6 +126,17 @@ set clock_wire_max     60
 # registers, as in the slice.
 set clock_gate_cell    ICGx4_ASAP7_75t_L
 set clock_gate_sinks   16
+
+# The builder's tree reaches only the gates and the free registers, and each
+# gate copy drives its registers directly. Left to build a tree under every
+# copy, it put 1,139 BUFx12f on the spine, about three a gate, and the spine
+# registers' arrivals spread from 271 to 345 ps at SS.
+set cts_flags          {-dont_use_dummy_load -clk_nets clk}
+
+# A gate whose registers come early is delayed at its clock pin, one buffer
+# for each gate_step_delay (ps at SS) of its lead over the registers' mean.
+set gate_step_buffer   BUFx2_ASAP7_75t_L
+set gate_step_delay    16
 
 # Repeaters at most signal_wire_max um apart, and slew and capacitance
 # margins in percent, before routing

@@ -80,156 +80,6 @@ proc slice_latency {scene kind} {
     return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
 
-# ------------------------------------------------------------------------------
-# Boundary registers
-# ------------------------------------------------------------------------------
-# Every spine register that meets pins of one slice alone, directly or
-# through a buffer or an inverter, is moved into a strip of the spine along
-# that slice's pin edge, level with the pins that it serves. The rest of the
-# slice's fill boundary stage and install landing register, and its install
-# page register, go into the same strip, level with the stage's pins.
-proc is_register {inst} {
-    set master [$inst getMaster]
-    return [expr {[$master isSequential] && ![string match ICG* [$master getName]]}]
-}
-
-proc is_repeater {inst} {
-    return [regexp {^(INV|BUF)} [[$inst getMaster] getName]]
-}
-
-proc registers_before {net depth} {
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
-        if {[is_register $driver]} {
-            return [list $driver]
-        }
-        if {[is_repeater $driver] && $depth > 0} {
-            foreach input [$driver getITerms] {
-                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                    return [registers_before [$input getNet] [expr {$depth - 1}]]
-                }
-            }
-        }
-    }
-    return {}
-}
-
-proc registers_after {net depth} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[is_register $inst] && [[$iterm getMTerm] getName] eq "D"} {
-            lappend found $inst
-        } elseif {[is_repeater $inst] && $depth > 0} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend found {*}[registers_after [$output getNet] [expr {$depth - 1}]]
-                }
-            }
-        }
-    }
-    return $found
-}
-
-proc mean {values} {
-    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-# Pin heights of the slice pins that each register meets, and of each
-# slice's fill and install pins
-set pin_heights [dict create]
-set link_heights [dict create]
-set slice_strips [dict create]
-set die_middle [expr {[[$block getDieArea] xCenter] / double($dbu)}]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "cauca_slice"} continue
-    set name [$inst getName]
-    foreach iterm [$inst getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL" || $pin eq "clk"} continue
-        lassign [$iterm getAvgXY] found x y
-        set y [expr {$y / double($dbu)}]
-        foreach link {fill install} {
-            if {[string match ${link}_* $pin]} {
-                dict lappend link_heights $name,$link $y
-            }
-        }
-        if {[$iterm isInputSignal]} {
-            set registers [registers_before [$iterm getNet] 2]
-        } else {
-            set registers [registers_after [$iterm getNet] 2]
-        }
-        foreach register $registers {
-            dict lappend pin_heights [$register getName] [list $name $y]
-        }
-    }
-    set box [$inst getBBox]
-    if {[$box xMax] / double($dbu) < $die_middle} {
-        set strip_x [expr {[$box xMax] / double($dbu) + [lindex $slice_row_halo 0] + $boundary_strip / 2}]
-    } else {
-        set strip_x [expr {[$box xMin] / double($dbu) - [lindex $slice_row_halo 0] - $boundary_strip / 2}]
-    }
-    dict set slice_strips $name $strip_x
-}
-
-# Place of each register, the strip of its slice and the mean height of its pins
-set targets [dict create]
-set link_registers [dict create]
-dict for {register places} $pin_heights {
-    set slices [lsort -unique [lmap place $places {lindex $place 0}]]
-    if {[llength $slices] == 1} {
-        dict set targets $register [list [lindex $slices 0] [mean [lmap place $places {lindex $place 1}]]]
-    }
-}
-foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {![is_register $inst] || [dict exists $targets [$inst getName]]} continue
-    if {[regexp {^u_fill_route\.g_slice\[(\d)\]\.} $name -> slice]} {
-        set link fill
-    } elseif {[regexp {^u_install_merge\.g_land\[(\d)\]\.} $name -> slice]} {
-        set link install
-    } elseif {[regexp {^install_page\[(\d+)\]_reg$} $name -> bit]} {
-        set link install
-        set slice [expr {$bit / 28}]
-    } else {
-        continue
-    }
-    dict lappend link_registers u_slice$slice,$link [$inst getName]
-}
-
-# A link's registers without a pin of their own are spread evenly over the
-# height of its pins. Put at one point, some hundreds of them were legalized
-# into one block of 90% density beside the pins, which the router could not
-# get through.
-dict for {key registers} $link_registers {
-    lassign [split $key ,] slice link
-    set heights [dict get $link_heights $key]
-    set low  [tcl::mathfunc::min {*}$heights]
-    set high [tcl::mathfunc::max {*}$heights]
-    set count [llength $registers]
-    set index 0
-    foreach register [lsort -dictionary $registers] {
-        dict set targets $register [list $slice [expr {$low + ($high - $low) * ($index + 0.5) / $count}]]
-        incr index
-    }
-}
-
-set moved 0
-set distance 0.0
-dict for {register target} $targets {
-    lassign $target slice y
-    set inst [$block findInst $register]
-    set x [dict get $slice_strips $slice]
-    lassign [$inst getLocation] old_x old_y
-    set distance [expr {$distance + abs($old_x / double($dbu) - $x) + abs($old_y / double($dbu) - $y)}]
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    incr moved
-}
-puts [format "Boundary registers: %d moved beside their slice pins, %.1f um on average, %d meet several slices" \
-    $moved [expr {$distance / max($moved, 1)}] [expr {[dict size $pin_heights] - [dict size [dict filter $targets script {register target} {dict exists $pin_heights $register}]]}]]
-detailed_placement
 
 # ------------------------------------------------------------------------------
 # Port buffers
@@ -373,7 +223,43 @@ if {[llength $slice_clocks] != 4} {
 }
 
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable {*}$cts_flags
+
+# ------------------------------------------------------------------------------
+# Gated branches
+# ------------------------------------------------------------------------------
+# The gates' registers hang directly on each gate, so a gate whose registers
+# come early is delayed at its clock input by a chain of buffers, one for
+# each gate_step_delay of its lead over the spine registers' mean.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrivals {}
+foreach pin [spine_clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+}
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set delayed 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set arrivals {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend arrivals [get_property [get_pins [iterm_name $iterm]] arrival_max_rise]
+        }
+    }
+    if {![llength $arrivals]} continue
+    set lead [expr {$register_mean - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set steps [expr {int(floor(($lead + $gate_step_delay / 2.0) / $gate_step_delay))}]
+    lassign [$inst getLocation] x y
+    for {set step 0} {$step < $steps} {incr step} {
+        insert_buffer -buffer_cell $gate_step_buffer -load_pins [get_pins "[$inst getName]/CLK"] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name gate_delay_$delayed -net_name gate_delay_net_$delayed
+        incr delayed
+    }
+}
+detailed_placement
+puts "Gated branches: $delayed buffers added"
 
 if {![llength [$clock_net getBTerms]]} {
     error "slice clock pins were not on the clock port's net"

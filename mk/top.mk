@@ -43,6 +43,14 @@ floorplan_inputs += flow/top_floorplan.tcl $(VIEW_FILES)
 pdn_inputs       += flow/top_pdn.tcl
 cts_inputs       += flow/top_cts.tcl
 
+# The spine's boundary registers are placed ahead of the rest of the spine
+global_place_script := flow/top_global_place.tcl
+global_place_inputs := $(global_place_script) flow/top_boundary.tcl flow/scan_stitch.tcl $(SESSION_SCRIPTS) $(SDC) $(BUILD)/2_3_pdn.odb
+
+# Hold repair after global routing times the clock as the tree stage did
+global_route_script := flow/top_global_route.tcl
+global_route_inputs := $(global_route_script) $(SESSION_SCRIPTS) $(SDC) $(BUILD)/4_cts.odb
+
 # The views are brought up to date with the slice database first. Every
 # later stage reads the ones that the settings name, through open.tcl.
 $(STAMP)/floorplan.sha256: $(VIEW_FILES)
