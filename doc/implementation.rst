@@ -767,50 +767,64 @@ run at the top at that point.
 7.9 Clock tree and routing
 --------------------------
 
-The clock tree stage first moves the spine register of every slice link
-into a strip 8 um wide along that slice's pin edge, level with the pins that
-it serves. The registers are found by query: every flop that meets the pins
-of one slice alone, directly or through at most two buffers or inverters,
-and the rest of that slice's fill boundary stage, install landing register
-and install page. The window register meets all four slices and stays where
-the placer put it. Every clock gate is then copied into clusters of at most
-16 registers, each copy at the centre of its registers, as in the slice.
+The spine register of every slice link is placed before global placement,
+level with the pins that it serves and spread across a strip 12 um wide
+along that slice's pin edge. The registers are found by query: every flop
+that meets the pins of one slice alone, directly or through at most two
+buffers or inverters, and the rest of that slice's fill boundary stage,
+install landing register and install page. The window register meets all
+four slices and stays where the placer puts it. The install port's output
+registers go to a strip 24 um wide at the east end of the channel between
+the east slices, beside their pins. These registers stay fixed while the
+placer puts the rest of the spine around them at its own density, and
+detailed placement legalizes them afterwards. Every clock gate is copied
+into clusters of at most 16 registers, each copy at the centre of its
+registers, as in the slice.
 
-The top's tree drives the spine's registers and, through a trunk of its own
-with delay stages, the four slice clock pins, so that each slice's earliest
-clock sinks (the view's ``min_clock_tree_path``) meet the spine's mean
-arrival. The slices' flops then come about 140 ps after the spine's, which
-the slice outputs into the strip registers need for hold. Clock wires are
-split at 60 um, and signal wires get repeaters at most 100 um apart with
-slew and capacitance margins of 20% before timing repair, because the routed
-wires run longer than the placement estimate. Global placement is kept out
-of the channels between the north and south slices by soft blockages. Hold
-is repaired after global routing on placement parasitics to a margin of
-9 ps, and the design is routed globally again afterwards. Detailed routing
-on M2 to M7 stops after 24 passes. The results of the first complete run
-(flow commit ``9cc5b67``, 8 threads) and of the present flow (commit
-``3584ac3``, 4 threads, slice views of the slice's clock tree database) are
-listed below.
+The builder's tree reaches the gate copies and the free registers, and each
+copy drives its registers directly. A gate whose registers come early is
+delayed at its clock pin by one buffer for each 16 ps of its lead over the
+spine's mean arrival. A trunk of its own with delay stages takes the clock
+to the four slice clock pins, so that each slice's earliest clock sinks (the
+view's ``min_clock_tree_path``) meet the spine's mean arrival. The slices'
+flops then come about 140 ps after the spine's, which the slice outputs into
+the strip registers need for hold. Clock wires are split at 60 um, and
+signal wires get repeaters at most 100 um apart with slew and capacitance
+margins of 20% before timing repair, because the routed wires run longer
+than the placement estimate. Hold is repaired after global routing on
+placement parasitics to a margin of 9 ps, with the clock wires estimated on
+M5 as in the tree stage, and the design is routed globally again afterwards.
+Detailed routing on M2 to M7 stops after 24 passes.
+
+The results of the first complete run (flow commit ``9cc5b67``), of the
+first closure pass (``02a7c54``, which moved the boundary registers after
+placement and built a tree under every gate copy) and of the present flow
+(``5243874``), each on 8 threads, are listed below.
 
 .. table:: Top from the clock tree to global routing
 
-   ==================================  ===========================  ===========================
-   Figure                              First complete run           Present flow
-   ==================================  ===========================  ===========================
-   Gate copies                         none                         294 for 78 gates
-   Repeaters before the tree           none                         1,358 in 739 nets
-   Hold delay cells, tree and routing  620 and 1,264                537 and 355
-   Setup and hold at global routing    -2.06 ps and -10.49 ps       +10.31 ps and -3.06 ps
-   Global-route overflow               0                            0
-   Standard cells                      23,065 (3,587.8 um2)         26,264 (4,501.8 um2)
-   ==================================  ===========================  ===========================
+   ==================================  =====================  =====================  =====================
+   Figure                              First complete run     First closure pass     Present flow
+   ==================================  =====================  =====================  =====================
+   Gate copies                         none                   294 for 78 gates       288 for 78 gates
+   BUFx12f in the clock tree           not counted            1,139                  31
+   Gate delay buffers                  none                   none                   165
+   Repeaters before the tree           none                   1,276 in 684 nets      721 in 681 nets
+   Hold delay cells, tree and routing  620 and 1,264          568 and 491            1,085 and 402
+   Setup and hold at global routing    -2.06 and -10.49 ps    -1.54 and +2.05 ps     +18.43 and -0.23 ps
+   Global-route overflow               0                      0                      0
+   Standard cells                      23,065 (3,587.8 um2)   26,349 (4,507.6 um2)   25,640 (4,211.6 um2)
+   Detailed routing                    clean, 10 passes,      7,777 violations       clean, 15 passes,
+                                       1 h 03 min             after the first pass   47 min
+                                                              of 38.0 min, stopped
+   ==================================  =====================  =====================  =====================
 
 The first complete run reached +7.3 ps of setup and +4.3 ps of hold at
-sign-off, routed in 10 passes and 1 h 03 min with no violation left, with
-362,800 um of wire. Its sign-off run was open on rtl, static IR drop, DRC,
-clock slew and slew, for the causes given in the run record "Top, first
-complete run". The present flow's results beyond global routing are in the
-run record "Top closure, first pass" and in ``signoff/pending``.
+sign-off, with 362,800 um of wire. Its sign-off run was open on rtl, static
+IR drop, DRC, clock slew and slew, for the causes given in the run record
+"Top, first complete run". The present flow routed 388,750 um of wire.
+Its causes and results are in the run record "Top placement and clock tree
+redesign".
 
 8. Late change
 ==============

@@ -37,6 +37,8 @@ means that the stage did not produce the figure.
    2026-12-21  slice       closure          060097d   ECO            +7.11     0            +6.23     -         0      3,711         slice closure
    2026-12-21  slice       closure          4f444bc   final          +5.83     0            +6.06     0         0      3,711         slice closure
    2026-12-21  top         closure          b61ea23   global route   +13.65    0            -3.16     0         -      4,535         top closure, first pass
+   2026-12-21  top         redesign         5243874   global route   +18.43    0            -0.23     0         -      4,212         top placement and clock tree
+   2026-12-21  top         redesign         5243874   final          +18.84    0            +4.38     0         0      4,217         top placement and clock tree
    ==========  ==========  ===============  ========  =============  ========  ===========  ========  ========  =====  ============  ===============================
 
 The records in this folder are "Slice size and the miss-table entries",

@@ -1,0 +1,102 @@
+=====================================
+Top placement and clock tree redesign
+=====================================
+
+The top was taken again from global placement to the final database on flow
+``5243874``. Global placement ran on 8 threads and wrote the same database
+as on 4, placement and the clock tree stage ran on 4 threads, and the later
+stages on 8. The run used the views of the signed-off slice of ``4f444bc``.
+The run of ``02a7c54`` (run record "Top closure, first pass") had left the
+router with thousands of violations after a first pass of about 40 minutes,
+beside cells packed to 90% at the mouth of the channel between the east
+slices.
+
+Causes
+======
+
+Three causes were read from that run's databases.
+
+The clock tree stage moved 2,816 slice-link registers into 8 um strips
+along the slice pin edges after placement, 34.6 um each on average, and
+detailed placement legalized them on top of the logic that the placer had
+already put there. Cell density in 4 x 6 um bins then reached 90% in the
+east strip around the channel's mouth, while the middle of the spine column
+(x = 96 to 124 um, y = 96 to 150 um) stayed below 20%. The install merge's
+skid stage and the 166 install port registers shared that mouth with the
+east slices' fill and install registers.
+
+The builder built a tree under every one of the 372 gate copies, about
+three BUFx12f each, so the spine held 1,139 BUFx12f (299 um2) for 5,941
+flops, and the spine registers' arrivals spread from 271 to 345 ps at SS.
+
+Hold was repaired after global routing on placement parasitics, but with
+the kit's clock wire estimate of 51 ohm/um where the tree stage uses M5
+(19 ohm/um). On the tree stage's database the two read:
+
+::
+
+   kit clock rc: hold -31.9 ps, TNS -5860.80 ps
+   M5 clock rc:  hold   6.0 ps, TNS     0.00 ps
+
+so most delay cells of the global-route stage repaired skew that the tree
+stage's estimate did not have. With the tree of this pass the stage found
+1,888 endpoints and placed 1,829 delay cells.
+
+Fixes
+=====
+
+- The boundary registers are placed before global placement, level with
+  their pins and spread across a 12 um strip by the golden ratio, and stay
+  fixed while the placer puts the rest of the spine around them at its own
+  density (``flow/top_boundary.tcl``, ``flow/top_global_place.tcl``).
+- The install port's output registers are placed the same way in a 24 um
+  strip at the east end of the channel, beside their pins.
+- The builder's tree reaches only the gates and the free registers
+  (``-clk_nets clk``, as in the slice), and a gate whose registers come
+  early is delayed by one BUFx2 for each 16 ps of lead.
+- Hold after global routing is repaired with the clock wires on M5
+  (``flow/top_global_route.tcl``).
+
+Results
+=======
+
+.. table:: Top before and after this pass
+
+   ====================================  =================================  =================================
+   Figure                                Flow 02a7c54                       Flow 5243874
+   ====================================  =================================  =================================
+   Densest 4 x 6 um bin at global route  90.4% at the channel's mouth       80% in the spine column, 73% at
+                                                                            the mouth
+   BUFx12f in the clock tree             1,139                              31
+   Hold delay cells, tree and routing    568 and 491                        1,085 and 402
+   Standard cells at global routing      26,349, 4,507.6 um2                25,640, 4,211.6 um2
+   Setup and hold at global routing      -1.54 ps and +2.05 ps              +18.43 ps and -0.23 ps
+   Global-route overflow                 0                                  0
+   First routing pass                    38.0 min, 7,777 violations         13.8 min, 6,215 violations
+   Detailed routing                      stopped in the second pass         clean after 15 passes, 47.0 min
+   ====================================  =================================  =================================
+
+The first routing pass of flow ``02a7c54`` was run again on 8 threads for
+this comparison and stopped in its second pass:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 7777.
+   [INFO DRT-0267] cpu time = 04:56:16, elapsed time = 00:38:03, memory = 12707.05 (MB), peak = 14213.44 (MB)
+
+The router's passes left 6,215, 683, 440, 23, 13, 13, 4, 2, 2, 1, 1, 1, 1,
+1 and 0 violations:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 05:32:53, elapsed time = 00:47:03, memory = 14309.61 (MB), peak = 18081.16 (MB)
+   Total wire length = 388750 um.
+
+On the extracted routed database the ECO stage read setup +20.12 ps and
+hold -5.31 ps on one endpoint, repaired it with 54 new or changed cells on
+108 nets, and routed the top again.
+The second routing passed 105, 13, 12 and 0 violations. The final stage
+read setup +18.84 ps and hold +4.38 ps on extracted parasitics, with
+25,694 cells and 4,217.1 um2 of cell area, and the top GDS was merged with
+the slice's GDS.
