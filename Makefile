@@ -46,7 +46,8 @@ cts_inputs             := flow/cts.tcl $(SESSION_SCRIPTS) $(SDC) $(BUILD)/3_plac
 global_route_script    := flow/global_route.tcl
 global_route_inputs    := $(global_route_script) $(SESSION_SCRIPTS) $(SDC) $(BUILD)/4_cts.odb
 route_inputs           := flow/route.tcl $(SESSION_SCRIPTS) $(BUILD)/5_1_global_route.odb
-eco_inputs             := flow/eco.tcl $(SESSION_SCRIPTS) $(SDC) $(BUILD)/5_2_route.odb
+eco_script             := flow/eco.tcl
+eco_inputs             := $(eco_script) $(SESSION_SCRIPTS) $(SDC) $(BUILD)/5_2_route.odb
 final_inputs           := flow/final.tcl $(SESSION_SCRIPTS) $(SDC) $(BUILD)/5_3_eco.odb
 
 # Sections of flow/$(LEVEL).tcl that each stage reads, the top's own stage
@@ -175,7 +176,7 @@ $(BUILD)/5_2_route.odb: $(STAMP)/route.sha256
 	$(RUN_OPENROAD) flow/route.tcl 2>&1 | tee $(LOG)/5_2_route.log | { grep -E 'DRT-0199|Error' || true; }
 
 $(BUILD)/5_3_eco.odb: $(STAMP)/eco.sha256
-	$(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG)/5_3_eco.log | { grep -E '^(ECO|worst|tns|Error)|DRT-0199' || true; }
+	$(RUN_OPENROAD) $(eco_script) 2>&1 | tee $(LOG)/5_3_eco.log | { grep -E '^(ECO|worst|tns|Error)|DRT-0199' || true; }
 
 $(BUILD)/6_final.odb: $(STAMP)/final.sha256
 	$(RUN_OPENROAD) flow/final.tcl 2>&1 | tee $(LOG)/6_final.log | { grep -E '^(total|area|utilization|Error)' || true; }

@@ -170,3 +170,18 @@ set hold_margin_placement  9
 set route_layers       M2-M7
 set clock_route_layers M4-M7
 set route_adjustments  {M2 0.6 M3 0.45 M4-M7 0.2}
+
+# ------------------------------------------------------------------------------
+# Flat hold
+# ------------------------------------------------------------------------------
+# The ECO stage gives each slice input whose flat hold slack is below
+# flat_hold_margin (ps) one delay cell for each flat_hold_step (ps at FF) of
+# shortfall, and each port register more than port_skew_target (ps) ahead of
+# the spine's mean arrival at SS one clock buffer for each clock_delay_step.
+set flat_threads       2
+set flat_hold_margin   8
+set flat_hold_cell     HB4xp67_ASAP7_75t_L
+set flat_hold_step     35
+set port_skew_target   40
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_delay_step   12

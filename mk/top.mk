@@ -51,6 +51,14 @@ global_place_inputs := $(global_place_script) flow/top_boundary.tcl flow/scan_st
 global_route_script := flow/top_global_route.tcl
 global_route_inputs := $(global_route_script) $(SESSION_SCRIPTS) $(SDC) $(BUILD)/4_cts.odb
 
+# The ECO stage also repairs hold into the slices by flat timing of both
+# levels' netlists, with the slice's final netlist and parasitics.
+eco_script    := flow/top_eco.tcl
+eco_inputs    := $(eco_script) scripts/flat_timing.tcl $(SESSION_SCRIPTS) $(SDC) $(BUILD)/5_2_route.odb \
+                 build/cauca_slice/6_final.v build/cauca_slice/6_final.spef \
+                 signoff/cauca_slice.toml signoff/cauca_slice.limits.toml
+eco_settings  += Flat_hold
+
 # The views are brought up to date with the slice database first. Every
 # later stage reads the ones that the settings name, through open.tcl.
 $(STAMP)/floorplan.sha256: $(VIEW_FILES)

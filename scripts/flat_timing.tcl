@@ -565,6 +565,52 @@ foreach {side check} {max setup min hold} {
 }
 
 # ------------------------------------------------------------------------------
+# Slice inputs
+# ------------------------------------------------------------------------------
+# Worst hold and setup slack behind each slice input, for the top's ECO
+# stage. The slice's timing model asks far less hold at its inputs than the
+# slice netlist does, so the top repairs these from flat timing.
+set channel [open $session/slice_inputs.txt w]
+set inputs_found 0
+foreach slice $slices {
+    foreach pin [get_pins $slice/*] {
+        set name [get_full_name $pin]
+        if {[get_property $pin direction] ne "input" || $name eq "$slice/clk"} {
+            continue
+        }
+        set hold ""
+        set setup ""
+        set iterator [[$pin net] connected_pin_iterator]
+        while {[$iterator has_next]} {
+            set load [$iterator next]
+            if {[get_property $load is_hierarchical] || ![string match $slice/* [get_full_name $load]]
+                || [get_property $load direction] ne "input"} {
+                continue
+            }
+            foreach {side value} [list hold [get_property $load slack_min] setup [get_property $load slack_max]] {
+                if {$value in {INF -INF} || ![string is double -strict $value]} {
+                    continue
+                }
+                if {[set $side] eq "" || $value < [set $side]} {
+                    set $side $value
+                }
+            }
+        }
+        $iterator finish
+        if {$hold eq "" || $setup eq ""} {
+            continue
+        }
+        puts $channel [format "%s %.2f %.2f" $name $hold $setup]
+        incr inputs_found
+    }
+}
+close $channel
+if {!$inputs_found} {
+    fail "no slice input with timed loads"
+}
+progress "$inputs_found slice inputs written"
+
+# ------------------------------------------------------------------------------
 # Slice port budgets
 # ------------------------------------------------------------------------------
 # Times count from the mean clock arrival at the slice's flops, as the slice
