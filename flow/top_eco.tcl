@@ -146,15 +146,16 @@ file delete -force $flat_dir
 file mkdir $flat_dir
 write_verilog $flat_dir/top.v
 set sessions {func_ss func_ff shift_ss shift_ff}
-set jobs {}
+set commands {}
 foreach session $sessions {
     lassign [split $session _] mode corner
-    lappend jobs [open "| env SLICE_NETLIST=build/cauca_slice/6_final.v SLICE_SPEF=build/cauca_slice/6_final.spef \
-        TOP_NETLIST=$flat_dir/top.v TOP_SPEF=$build/5_3_eco_input.spef FLAT_OUT=$flat_dir MODE=$mode CORNER=$corner \
-        sta -no_init -no_splash -threads $flat_threads -exit scripts/flat_timing.tcl > $flat_dir/$session.log 2>@1" r]
+    lappend commands "env SLICE_NETLIST=build/cauca_slice/6_final.v SLICE_SPEF=build/cauca_slice/6_final.spef\
+        TOP_NETLIST=$flat_dir/top.v TOP_SPEF=$build/5_3_eco_input.spef FLAT_OUT=$flat_dir MODE=$mode CORNER=$corner\
+        sta -no_init -no_splash -threads $flat_threads -exit scripts/flat_timing.tcl > $flat_dir/$session.log 2>&1 &"
 }
-foreach job $jobs session $sessions {
-    if {[catch {close $job} message] && ![file exists $flat_dir/$session/slice_inputs.txt]} {
+catch {exec sh -c "[join $commands \n]\nwait"}
+foreach session $sessions {
+    if {![file exists $flat_dir/$session/slice_inputs.txt]} {
         error "flat timing $session wrote no slice inputs, see $flat_dir/$session.log"
     }
 }
