@@ -242,23 +242,51 @@ foreach pin $spine_clock_pins {
 }
 set spine_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 
-set port_registers [concat \
-    [all_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
-    [all_fanin -to [all_outputs] -startpoints_only -only_cells]]
+# Registers that a port reaches through logic alone, either way
+proc port_cone {net direction} {
+    global cone_seen cone_registers
+    if {[info exists cone_seen($net)]} {
+        return
+    }
+    set cone_seen($net) 1
+    foreach iterm [$net getITerms] {
+        if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+            if {$direction eq "backward" || [[$iterm getMTerm] getName] eq "D"} {
+                set cone_registers([$inst getName]) 1
+            }
+            continue
+        }
+        foreach other [$inst getITerms] {
+            if {$direction eq "forward" ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
+            if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] ni {POWER GROUND CLOCK}} {
+                port_cone [$other getNet] $direction
+            }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    port_cone $net [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]
+}
 set clock_buffers 0
 set delayed_registers 0
-foreach cell [lsort -unique $port_registers] {
-    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
-    if {![llength $clock_pin] || [get_name [get_lib_cells -of_objects $cell]] eq "cauca_slice"} continue
+foreach name [lsort [array names cone_registers]] {
+    set clock_pin [get_pins -quiet "$name/CLK"]
+    if {![llength $clock_pin]} continue
     set arrival [clock_arrival_ss $clock_pin]
     if {$arrival eq ""} continue
     set lead [expr {$spine_mean - $arrival - $port_skew_target}]
     if {$lead <= 0} continue
     set steps [expr {int(ceil($lead / $clock_delay_step))}]
-    set inst [$block findInst [get_full_name $cell]]
+    set inst [$block findInst $name]
     lassign [$inst getLocation] x y
     for {set step 0} {$step < $steps} {incr step} {
-        set tag [regsub -all {\W} [get_full_name $cell] _]
+        set tag [regsub -all {\W} $name _]
         insert_buffer -buffer_cell $clock_delay_buffer -load_pins $clock_pin \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name port_clock_${tag}_$step -net_name port_clock_${tag}_$step
@@ -266,7 +294,8 @@ foreach cell [lsort -unique $port_registers] {
     }
     incr delayed_registers
 }
-puts [format "ECO: spine mean %.1f ps at SS, %d clock buffers on %d port registers" $spine_mean $clock_buffers $delayed_registers]
+puts [format "ECO: spine mean %.1f ps at SS, %d clock buffers on %d of %d port registers" \
+    $spine_mean $clock_buffers $delayed_registers [array size cone_registers]]
 
 # ------------------------------------------------------------------------------
 # Port buffers
