@@ -8,15 +8,31 @@ cd "$(dirname "$0")/.."
 mode=${1:-proofs}
 work=${FORMAL_WORK:-build/formal}
 timeout=${FORMAL_TIMEOUT:-1800}
+root=.
+properties=cauca_properties.sby
 tasks=(slice_fill slice_install spine_reset)
+table=tests/cases/formal_faults.txt
 failed=0
+
+# Line poison sources
+# The eco modes prove the patched copy that make eco-sources writes, in
+# which tb/formal reads the patched RTL.
+if [[ "${mode}" == eco-* ]]; then
+    root=build/eco/src
+    properties=cauca_eco_properties.sby
+    tasks=(eco_fill eco_install eco_reset)
+    table=tests/cases/formal_eco_faults.txt
+    work=${FORMAL_WORK:-build/eco/formal}
+    mode=${mode#eco-}
+    [ -f build/eco/applied ] || { echo "FORMAL FAIL: no patched sources, run make eco-sources first"; exit 1; }
+fi
 
 # Runs one task of the properties file found under the given root. The
 # status file holds PASS only when every assertion was proved unbounded.
 prove() {
     local root=$1 task=$2 out=$3
     rm -rf "${out}"
-    (cd "${root}/tb/formal" && timeout "${timeout}" sby -f -d "${out}" cauca_properties.sby "${task}") \
+    (cd "${root}/tb/formal" && timeout "${timeout}" sby -f -d "${out}" "${properties}" "${task}") \
         > "${out}.log" 2>&1
     local status=$?
     [ ${status} -eq 124 ] && { echo "TIMEOUT after ${timeout} s"; return; }
@@ -33,7 +49,7 @@ work=$(cd "${work}" && pwd)
 if [ "${mode}" = proofs ]; then
     for task in "${tasks[@]}"; do
         start=$(date +%s)
-        status=$(prove . "${task}" "${work}/${task}")
+        status=$(prove "${root}" "${task}" "${work}/${task}")
         echo "${task}: ${status} ($(( $(date +%s) - start )) s)"
         [[ "${status}" == PASS* ]] || failed=$((failed + 1))
     done
@@ -50,8 +66,7 @@ fi
 # ------------------------------------------------------------------------------
 # Each case patches one RTL file of a copy of rtl/ and tb/. The proof on the
 # copy must fail on the named property module.
-[ "${mode}" = faults ] || { echo "FORMAL FAIL: mode must be proofs or faults, not '${mode}'"; exit 1; }
-table=tests/cases/formal_faults.txt
+[ "${mode}" = faults ] || { echo "FORMAL FAIL: mode must be proofs, faults, eco-proofs or eco-faults, not '${mode}'"; exit 1; }
 [ -f "${table}" ] || { echo "FORMAL FAIL: ${table} does not exist"; exit 1; }
 cases=0
 
@@ -59,9 +74,9 @@ while read -r name task file script property; do
     cases=$((cases + 1))
     copy=${work}/faults/${name}
     rm -rf "${copy}" && mkdir -p "${copy}"
-    cp -r rtl tb "${copy}/"
-    sed -f "${script}" "${file}" > "${copy}/${file}"
-    if cmp -s "${file}" "${copy}/${file}"; then
+    cp -r "${root}/rtl" "${root}/tb" "${copy}/"
+    sed -f "${script}" "${root}/${file}" > "${copy}/${file}"
+    if cmp -s "${root}/${file}" "${copy}/${file}"; then
         echo "${name}: not planted, ${script} changes nothing in ${file}"
         failed=$((failed + 1))
         continue
