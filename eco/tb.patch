@@ -102,7 +102,19 @@ diff -ruN a/tb/cauca_slice_tb.sv b/tb/cauca_slice_tb.sv
    initial begin
      model = new("slice");
      model.use_events = 1;
-@@ -1882,6 +1886,7 @@
+@@ -1873,7 +1877,10 @@
+       "workload":     test_workload();
+       "latency":      test_latency();
+       "stress":       test_stress();
+-      "table_full":   test_table_full();
++      "table_full": begin
++        test_table_full();
++        table_full_ends();
++      end
+       "waiters_full": test_waiters_full();
+       "slots_busy":   test_slots_busy();
+       "fill_error":   test_fill_error();
+@@ -1882,6 +1889,7 @@
        "review":       test_review();
        "merge_rate":   test_merge_rate();
        "models":       test_models();

@@ -806,6 +806,66 @@
   endfunction
 
   // ===========================================================================
+  // End of fill in a high entry
+  // ===========================================================================
+  // Entries 0 to 13 hold pages waiting for their fill while page Y fills in
+  // entry 14 up to its last beat, so that a miss can take only entry 14 or 15.
+  // A merge into an unfilled page, whose insert needs three macro cycles,
+  // two merges on Y's last line and two misses follow, and the last beat is
+  // let go at a swept offset. Y's entry must stay allocated until both
+  // merges are written, or the first miss takes it and its chain.
+  task automatic fill_end_high_entry(int offset, int delay = 0);
+    int unsigned early [MISS_ENTRIES - 1];
+    int unsigned later [MISS_ENTRIES - 2];
+    int unsigned merges [2];
+    int          fetches;
+    ref_epoch    filling;
+
+    fetches     = fetch_count;
+    fill_credit = 0;
+    foreach (early[i])
+      early[i] = send(new_page(), 0);
+    wait_fetches(fetches + MISS_ENTRIES - 1);
+
+    // The first 14 pages fill and free their entries, which new misses take
+    fill_credit = (MISS_ENTRIES - 1) * BEATS_PER_PAGE - 1;
+    while (epoch_of(early[MISS_ENTRIES - 3]).fill_end < 0)
+      tick();
+    tick(10);
+    foreach (later[i])
+      later[i] = send(new_page(), 0);
+    wait_fetches(fetches + 2 * MISS_ENTRIES - 3);
+    filling = epoch_of(early[MISS_ENTRIES - 2]);
+    wait_beats(filling, BEATS_PER_PAGE - 1);
+    tick(10 + delay);
+
+    void'(send(epoch_of(later[0]).page, 5));
+    merges[0] = send(filling.page, 63);
+    merges[1] = send(filling.page, 63);
+    void'(send(new_page(), 0));
+    void'(send(new_page(), 0));
+    tick(offset);
+    fill_credit = -1;
+    wait_answered();
+    foreach (merges[i])
+      if (accepted[merges[i]].source != filling)
+        fail($sformatf("fill end in entry 14, offset %0d, delay %0d: merge %0d on the last line not served from its page",
+                       offset, delay, i));
+    wait_quiet();
+  endtask
+
+  // The last beat lands while both merges wait at offsets 3 and 4. Four
+  // delays move the race through every cycle of a four-cycle pattern, so an
+  // entry count that goes wrong in some cycles only is still seen.
+  task automatic table_full_ends();
+    default_knobs();
+    wait_quiet();
+    for (int offset = 3; offset <= 4; offset++)
+      for (int delay = 0; delay < 4; delay++)
+        fill_end_high_entry(offset, delay);
+  endtask
+
+  // ===========================================================================
   // Runs
   // ===========================================================================
   task automatic test_poison();
