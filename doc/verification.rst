@@ -923,7 +923,8 @@ and section 11.5 removes the abort. On the patched sources each of them stops
 at the watchdog (``fill_error`` at cycle 7,529 with four reads of a page
 waiting for a held fill, ``review`` and ``models`` each with one read
 waiting for a slot). Their cases that hold for the change run in
-``poison_review``, ``poison_random`` and ``stress +errors``.
+``poison_review``, ``poison_random`` and ``stress +errors``. The patched
+``table_full`` run ends with ``fill_end_high_entry`` (section 10.4.1).
 
 10.4 Results
 ------------
@@ -968,19 +969,32 @@ the patched benches were not run.
 10.4.1 Mutants
 ^^^^^^^^^^^^^^
 
-The mutants of the patched sources, drawn as in section 7.1 by the runs
-above, are listed below.
+The mutants of the patched sources are drawn as in section 7.1 by the runs
+of section 10.3. ``make eco-function`` draws them with the default seed, and
+a second draw uses ``--seed 2``. The results are listed below.
 
 .. table:: Mutants of the patched sources
 
-   =====  ========  ========  ===========  ===========================================
-   Level  All       Control   Commit       Survivors
-   =====  ========  ========  ===========  ===========================================
-   slice  29 of 30  18 of 20  ``ee447b0``  1, 93 and 103, as in section 7.3
-   top    30 of 30  19 of 20  ``ee447b0``  92 of section 7.3, here numbered 93
-   =====  ========  ========  ===========  ===========================================
+   =====  ======  ========  ========  ===========  ==================================
+   Level  Draw    All       Control   Commit       Survivors
+   =====  ======  ========  ========  ===========  ==================================
+   slice  first   29 of 30  18 of 20  ``b084c22``  1, 93, 103
+   top    first   30 of 30  19 of 20  ``b084c22``  93
+   slice  second  29 of 30  19 of 20  ``b084c22``  27, 105
+   top    second  28 of 30  17 of 20  ``2244bd7``  13, 28, 92, 99, 105
+   =====  ======  ========  ========  ===========  ==================================
 
-No mutant of the slice's draw falls in the poison logic. In the top's draw at
+The first draw comes from
+``signoff run signoff/cauca_slice_eco.toml --only lock,design,bench,mutants -j 3``
+(296 s for the mutants) and the same command for
+``signoff/cauca_mshr_eco.toml`` (645 s), each with its own ``--out``. The
+second draw comes from ``signoff run CONFIG --only mutants --seed 2`` with
+``-j 3`` at the slice (246 s) and ``-j 2`` at the top (1,188 s). The top's
+bench is the same at commits ``2244bd7`` and ``b084c22``. At commit
+``2244bd7`` the slice's first draw was the same, and its second draw left 28
+of 30 and 19 of 20, with survivor 19 besides 27 and 105.
+
+No mutant of the first draw falls in the poison logic. In the top's draw at
 commit ``1f639b7`` mutant 90 survived every run: in ``u_slice0``'s fill
 engine the slot compare of ``g_poison[3].set`` stuck at 1, so that every
 errored beat of the slice also poisons its line in slot 3. A page staged in
@@ -988,26 +1002,142 @@ slot 3 then answers a read of that line with an error line, and its install
 carries ``install_poison`` there. No run read or installed a staged page
 after another page of its slice had taken an errored beat on the same line,
 so ``poison_beside_staged`` was added, and ``random_poison`` catches the
-mutant since commit ``ee447b0``.
+mutant since commit ``ee447b0``. The one mutant of the second draw in the
+poison logic, the inverted slot compare of ``g_poison[2].set`` in
+``u_slice3`` (top, mutant 90), is caught by ``random_poison``.
 
-A second draw (``signoff run --only mutants --seed 2 -j 2`` on the same
-copies at commit ``ee447b0``) is listed below. Its one mutant in the poison
-logic, the inverted slot compare of ``g_poison[2].set`` in ``u_slice3``
-(top, mutant 90), is caught by ``random_poison``. Every survivor lies in
-logic that the change does not touch, and none of them has been analysed
-yet, so each may still need a better test of the frozen benches.
+Every survivor is answered by a test, a proof or a written argument, as
+listed below. The proof tasks are those of section 10.4.2.
 
-.. table:: Second draw of mutants of the patched sources
+.. table:: Survivors of the patched sources
 
-   =====  ========  ========  ==================================================================
-   Level  All       Control   Survivors
-   =====  ========  ========  ==================================================================
-   slice  28 of 30  19 of 20  19 (``entry_pending`` load), 27 (``slot_count``), 105 (install
-                              ``index`` load)
-   top    28 of 30  17 of 20  13 (fill route ``record_count``), 28 (``slot_count`` of
-                              ``u_slice2``), 92 (chain walker ``leave``), 99 (response
-                              ``favor_replay``), 105 (staging banks ``install_grant``)
-   =====  ========  ========  ==================================================================
+   =====  ======  ======  ==============================================  ================================
+   Level  Draw    Mutant  Change                                          Answer
+   =====  ======  ======  ==============================================  ================================
+   slice  first   1       ``cauca_fifo`` in ``u_install.u_port``: entry   proof, ``eco_install``
+                          0 shifts at every pop
+   slice  first   93      ``cauca_install``: ``close_start`` without the  proof, ``eco_install``
+                          state compare
+   slice  first   103     ``cauca_chain_walker``: ``line_complete_slot    proof, ``eco_fill``
+                          == walk_slot`` stuck at 1
+   top    first   93      ``cauca_fetch_merge``: ``route_push`` not       proof, ``eco_reset``
+                          reset
+   slice  second  19      ``cauca_miss_table``: the pending-insert        caught by ``table_full``
+                          count of entry 14 steps up in every cycle       since ``b084c22``
+   slice  second  27      ``cauca_miss_table``: bit 4 of the sum of       proof, ``eco_count``, and
+                          ``slot_count`` inverted                         written argument
+   slice  second  105     ``cauca_install``: the ``index`` load of the    proof, ``eco_install``
+                          idle state on ``!start``
+   top    second  13      ``cauca_fill_route``: bit 2 of                  written argument
+                          ``record_count`` read inverted
+   top    second  28      ``u_slice2`` ``cauca_miss_table``: bit 4 of     proof, ``eco_count``
+                          ``slot_count`` read as 0 in its sum
+   top    second  92      ``u_slice0`` ``cauca_chain_walker``: a held     written argument
+                          head left while it is ready
+   top    second  99      ``u_slice3`` ``cauca_response``: replays        written argument
+                          always taken ahead of staged-line reads
+   top    second  105     ``u_slice1`` ``cauca_staging_banks``: an        written argument
+                          install read refused at every fill write
+   =====  ======  ======  ==============================================  ================================
+
+The survivors of the first draw are those of section 7.3, and their
+arguments hold for the patched sources. Only the install port's low bit
+changes meaning, from the last beat to the poison, and the last beat is then
+found from ``install_addr``. Slice mutant 1 changes ``install_poison``,
+``install_data`` and ``install_addr`` only while ``install_valid`` is low.
+
+Slice mutant 19 makes entry 14's count of pending inserts step up in every
+cycle, so that the count reads zero once in four cycles whatever it holds.
+``fill_end_high_entry``, at the end of the patched ``table_full`` run, keeps
+entries 0 to 13 waiting for their fill while page Y fills in entry 14 up to
+its last beat. A merge into an unfilled page, whose insert takes three macro
+cycles, two merges on Y's last line and two misses follow, and the last beat
+is let go at offsets 3 and 4, each after a delay of 0 to 3 cycles. With the
+mutant, entry 14 is freed while a merge on line 63 is still being written,
+the next miss takes it, and the merge is answered from the new page, which
+the run reports as below.
+
+::
+
+   BENCH ERROR at cycle 20550: slice: tag 1080 (page 160ec7b line 63, accepted at 16705) answered with data of fetch 67
+   BENCH ERROR at cycle 20554: fill end in entry 14, offset 3, delay 0: merge 0 on the last line not served from its page
+
+The catch depends on the cycle in which the count reads zero, which the
+four delays move through all four phases. On a build of the second draw's
+mutated netlist, only three of the 36 races at offsets 0 to 8 and delays 0
+to 3 failed, at offset 3 with delays 0 and 3 and at offset 4 with delay 3.
+The test adds 0.8 s to ``table_full``.
+
+Slice mutant 105 reloads the install index only in an idle cycle without a
+start. ``eco_install`` proves that the index is 0 in every state but the
+stream, because it wraps to 0 with the 256th read, so the mutant changes no
+output. Slice mutant 27 and top mutant 28 rest on ``eco_count``, which proves
+that a slot's count equals the counted reads of that slot in the response
+path, at most eight, so bit 4 of the count is always 0. Top mutant 28 then
+changes nothing. Slice mutant 27 flips bit 4 in every cycle, so a count of
+zero is read as 16 in every other cycle and a slot is freed one cycle later
+at most. Section 5.2 of the interface specification leaves open the cycle in
+which a page waiting for a slot takes it.
+
+The four other survivors of the top's second draw change only the cycles in
+which transfers happen, in ways that the interface specification leaves
+open. These are written arguments, not proofs:
+
+* Top mutant 13. ``record_count`` of the fill route feeds only
+  ``record_valid``. With bit 2 read inverted, the count can read zero for one
+  cycle at a time while records wait, which holds a fill beat back for that
+  cycle, and it can read non-zero while the FIFO is empty. No beat waits in
+  the skid then, because the record of a fetch, its head flop and
+  ``record_valid`` are written at the same edge at which the fetch's first
+  beat can enter the skid at the earliest. A test that answered each of 16
+  single fetches over the four slices in the next cycle passed with the
+  mutant on a build of the second draw's mutated netlist, so it was not
+  kept.
+* Top mutant 92. The walker also drops a held head that is ready when some
+  page drains, and reads it again from the macro. A page's chain keeps its
+  order, and only replays of that slice come later. Section 4.4 sets the
+  latency of a first waiter with no other traffic, where no page drains.
+* Top mutant 99. The response stage always takes a waiting replay ahead of a
+  waiting staged-line read, instead of alternating. Section 4.2 fixes the
+  order of staged-line reads among themselves and of waiters of one page,
+  never between the two. A staged-line read still waits only for the
+  replays already due, because once the staged queue is full the compare
+  stops and no merge joins a chain behind it.
+* Top mutant 105. The bank scheduler refuses an install read in every cycle
+  with a fill write, not only one to the same bank. Installs are slower
+  while a page fills, and section 6.1 gives no install rate. A fill stops
+  while no slot is free, so installs always complete.
+
+10.4.2 Proofs on the patched sources
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make formal-eco`` proves the survivors' properties on the patched copy of
+``make eco-sources``, from ``tb/formal/cauca_eco_properties.sby``, whose
+``tb/formal`` reads the patched RTL. Its tasks are listed below.
+
+.. table:: Proof tasks of the patched sources
+
+   ===============  ============================================================  ========  ======
+   Task             Proved                                                        Engine    Time
+   ===============  ============================================================  ========  ======
+   ``eco_fill``     as ``slice_fill`` (section 7.4)                               abc pdr   12 s
+   ``eco_install``  as ``slice_install``, with the last beat found from its       abc pdr   14 s
+                    address, and the install index 0 outside a stream
+   ``eco_count``    every slot's count equal to the counted reads of that slot    smtbmc    27 s
+                    in the staged queue, the held replay, the current line, the
+                    read stage and the lane, and below 16
+   ``eco_reset``    as ``spine_reset``, on the spine RTL that the change keeps    abc pdr   2 s
+   ===============  ============================================================  ========  ======
+
+``eco_count`` cuts the chain walker. Its replay outputs are then tied as its
+RTL drives them: ``replay_count`` equals ``replay``, a replay needs
+``replay_space``, and its job names ``replay_slot`` without an error. The
+occupancy of both buffers and the lane credits are asserted with the count,
+so that k-induction proves it. On the count alone abc pdr did not finish in
+15 min. ``make formal-eco-faults`` plants six faults, those of section 7.4
+on the patched files and two more (the install index out of reset at 1, and
+error lines counted in their slot), and each was caught by its own property
+module (28 s). The times are from the runs at commit ``5f91c6b``.
 
 10.5 Model counterexamples
 --------------------------
