@@ -426,11 +426,17 @@ found the faults below.
          run. Its stuck slot compare makes every
          errored beat of ``u_slice0`` also poison that
          line of slot 3.
-   L4    A second draw of mutants on the patched         Minor     None yet. The survivors have not been           Open
-         sources (``--seed 2``) leaves slice mutants               analysed.
-         19, 27 and 105 and top mutants 13, 28, 92, 99
-         and 105, all in logic that the change leaves
-         alone.
+   L4    A second draw of mutants on the patched         Minor     ``fill_end_high_entry`` added to                ``slice:table_full`` since
+         sources (``--seed 2``) left slice mutants 19,             ``slice:table_full`` for slice mutant 19.       ``b084c22``, ``make
+         27 and 105 and top mutants 13, 28, 92, 99 and             Slice mutants 27 and 105 and top mutant 28      formal-eco``
+         105, all in logic that the change leaves                  rest on proved invariants, the other four on
+         alone.                                                    written arguments (verification document,
+                                                                   section 10.4.1).
+   L5    The survivors of the first draw on the patched  Minor     The proofs run on the patched copy, with the    ``make formal-eco`` and ``make
+         sources (slice 1, 93 and 103, top 93) rested              last beat found from its address (verification  formal-eco-faults`` at
+         on proofs of the frozen RTL. The install proof            document, section 10.4.2).                      ``5f91c6b``
+         does not read the patched port buffer, whose
+         last-beat bit carries the poison.
    ====  ==============================================  ========  ==============================================  ==============================
 
 The parts of R7 and the tests that cover them are listed below. A test named
