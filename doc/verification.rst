@@ -1169,7 +1169,9 @@ listed error, and faults named on the script's command line run alone. The
 faults and the first error of each, from a run of the script of commit
 ``054cbec`` (26.6 min on two build jobs), are listed below. The spine fault
 was written again for the install landing registers of commit ``6981d13``
-and seen there with the same first error.
+and seen there with the same first error. At commit ``b084c22`` the script
+saw all five faults again with the same first errors (16.8 min on three
+build jobs, ``POISON_FAULT_JOBS=3``).
 
 .. table:: Planted faults of the line poison runs
 
