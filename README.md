@@ -99,7 +99,8 @@ and the four-state reset check. Other targets:
 | `make layout-metrics LEVEL=...` | utilization, outline, channels, SLVT share, clock latency and skew of a final database |
 | `make scan-shift LEVEL=...` | every scan chain traced in the netlist and flushed in Verilator, with `scan_en` steady for ten cycles around each change |
 | `make formal` | the proofs on which the mutant survivors' arguments rest (SymbiYosys) |
-| `make flat-timing-faults`, `make layout-metrics-faults`, `make scan-shift-faults`, `make formal-faults`, `make eco-poison-faults` | the planted faults that each own check, and the line poison runs of the benches, must report |
+| `make formal-eco` | the same for the survivors of the late change's mutant draws, on the patched sources |
+| `make flat-timing-faults`, `make layout-metrics-faults`, `make scan-shift-faults`, `make formal-faults`, `make formal-eco-faults`, `make eco-poison-faults` | the planted faults that each own check, and the line poison runs of the benches, must report |
 | `make model` | the two Murphi protocol models (rumur), outside CI, for the frozen design and the line poison change |
 | `make check-floorplan` | the placed slice against its floorplan and scan targets |
 | `make xcheck` | four-state simulation of the top after reset (Icarus Verilog) |
