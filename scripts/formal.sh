@@ -20,7 +20,7 @@ failed=0
 if [[ "${mode}" == eco-* ]]; then
     root=build/eco/src
     properties=cauca_eco_properties.sby
-    tasks=(eco_fill eco_install eco_count eco_reset)
+    tasks=(eco_fill eco_install eco_count eco_reset eco_route)
     table=tests/cases/formal_eco_faults.txt
     work=${FORMAL_WORK:-build/eco/formal}
     mode=${mode#eco-}
