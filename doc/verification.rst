@@ -1028,8 +1028,8 @@ listed below. The proof tasks are those of section 10.4.2.
                           ``slot_count`` inverted                         written argument
    slice  second  105     ``cauca_install``: the ``index`` load of the    proof, ``eco_install``
                           idle state on ``!start``
-   top    second  13      ``cauca_fill_route``: bit 2 of                  written argument
-                          ``record_count`` read inverted
+   top    second  13      ``cauca_fill_route``: bit 2 of                  proof, ``eco_route``, and
+                          ``record_count`` read inverted                  written argument
    top    second  28      ``u_slice2`` ``cauca_miss_table``: bit 4 of     proof, ``eco_count``
                           ``slot_count`` read as 0 in its sum
    top    second  92      ``u_slice0`` ``cauca_chain_walker``: a held     written argument
@@ -1081,18 +1081,20 @@ which a page waiting for a slot takes it.
 
 The four other survivors of the top's second draw change only the cycles in
 which transfers happen, in ways that the interface specification leaves
-open. These are written arguments, not proofs:
+open. These are written arguments, and only the first rests in part on a
+proof:
 
 * Top mutant 13. ``record_count`` of the fill route feeds only
-  ``record_valid``. With bit 2 read inverted, the count can read zero for one
-  cycle at a time while records wait, which holds a fill beat back for that
-  cycle, and it can read non-zero while the FIFO is empty. No beat waits in
-  the skid then, because the record of a fetch, its head flop and
-  ``record_valid`` are written at the same edge at which the fetch's first
-  beat can enter the skid at the earliest. A test that answered each of 16
-  single fetches over the four slices in the next cycle passed with the
-  mutant on a build of the second draw's mutated netlist, so it was not
-  kept.
+  ``record_valid``. With bit 2 read inverted, the count can read non-zero
+  while the FIFO is empty, and zero for one cycle at a time while records
+  wait, which holds a fill beat back for that cycle. ``eco_route`` proves
+  that a beat in the fill skid always has its record in the FIFO, while the
+  flash controller answers only fetches that the port took, so the first
+  case routes nothing. The second was found by enumerating the states of the
+  mutated count over counts of 0 to 64, not by the formal flow. A test that
+  answered each of 16 single fetches over the four slices in the next cycle
+  passed with the mutant on a build of the second draw's mutated netlist,
+  so it was not kept.
 * Top mutant 92. The walker also drops a held head that is ready when some
   page drains, and reads it again from the macro. A page's chain keeps its
   order, and only replays of that slice come later. Section 4.4 sets the
@@ -1120,13 +1122,16 @@ open. These are written arguments, not proofs:
    ===============  ============================================================  ========  ======
    Task             Proved                                                        Engine    Time
    ===============  ============================================================  ========  ======
-   ``eco_fill``     as ``slice_fill`` (section 7.4)                               abc pdr   12 s
-   ``eco_install``  as ``slice_install``, with the last beat found from its       abc pdr   14 s
+   ``eco_fill``     as ``slice_fill`` (section 7.4)                               abc pdr   8 s
+   ``eco_install``  as ``slice_install``, with the last beat found from its       abc pdr   13 s
                     address, and the install index 0 outside a stream
-   ``eco_count``    every slot's count equal to the counted reads of that slot    smtbmc    27 s
+   ``eco_count``    every slot's count equal to the counted reads of that slot    smtbmc    25 s
                     in the staged queue, the held replay, the current line, the
                     read stage and the lane, and below 16
    ``eco_reset``    as ``spine_reset``, on the spine RTL that the change keeps    abc pdr   2 s
+   ``eco_route``    a beat in the fill skid has its page's record in the route    abc pdr   28 s
+                    FIFO, with the skid's beats and the FIFO's records counted
+                    against the fetches and beats taken at the ports
    ===============  ============================================================  ========  ======
 
 ``eco_count`` cuts the chain walker. Its replay outputs are then tied as its
@@ -1134,10 +1139,17 @@ RTL drives them: ``replay_count`` equals ``replay``, a replay needs
 ``replay_space``, and its job names ``replay_slot`` without an error. The
 occupancy of both buffers and the lane credits are asserted with the count,
 so that k-induction proves it. On the count alone abc pdr did not finish in
-15 min. ``make formal-eco-faults`` plants six faults, those of section 7.4
-on the patched files and two more (the install index out of reset at 1, and
-error lines counted in their slot), and each was caught by its own property
-module (28 s). The times are from the runs at commit ``5f91c6b``.
+15 min. ``eco_route`` takes the flash controller as the interface
+specification states it: it answers only fetches that the port took, 256
+beats each, drops its state with the unit's reset, and owes at most 64
+pages, ``MISS_ENTRIES`` for each of the four slices. ``make formal-eco-faults`` plants
+seven faults, those of section 7.4 on the patched files and three more (the
+install index out of reset at 1, error lines counted in their slot, and a
+route record counted twice), and each was caught by its own property module
+(20 s). A first route fault, the record popped one beat early, was caught by
+abc pdr, but the trace of its counterexample, some 700 steps deep, was not
+written within the 1,800 s limit, so it was replaced. The times are from
+the runs at commit ``46f8aa3``.
 
 10.5 Model counterexamples
 --------------------------
