@@ -429,8 +429,9 @@ found the faults below.
    L4    A second draw of mutants on the patched         Minor     ``fill_end_high_entry`` added to                ``slice:table_full`` since
          sources (``--seed 2``) left slice mutants 19,             ``slice:table_full`` for slice mutant 19.       ``b084c22``, ``make
          27 and 105 and top mutants 13, 28, 92, 99 and             Slice mutants 27 and 105 and top mutant 28      formal-eco``
-         105, all in logic that the change leaves                  rest on proved invariants, the other four on
-         alone.                                                    written arguments (verification document,
+         105, all in logic that the change leaves                  rest on proved invariants, top mutant 13 in
+         alone.                                                    part, and top mutants 92, 99 and 105 on
+                                                                   written arguments (verification document,
                                                                    section 10.4.1).
    L5    The survivors of the first draw on the patched  Minor     The proofs run on the patched copy, with the    ``make formal-eco`` and ``make
          sources (slice 1, 93 and 103, top 93) rested              last beat found from its address (verification  formal-eco-faults`` at
@@ -467,10 +468,12 @@ document says so, also at the top.
 
 Both patched benches passed 15 of 15 runs at commit ``ee447b0``, on copies
 of the two sign-off configurations that name the patched sources. Those
-copies are not part of the project. The ECO's own sign-off configurations,
-the ECO on the routed slice and flat timing of the reassembled top have not
-been run, and gate-level simulation and coverage of the patched benches have
-not been run either.
+copies are not part of the project. The function checks of the ECO's own
+sign-off configurations (lock, design, bench and mutants) passed at commit
+``b084c22``, with both benches at 15 of 15. Their other checks, the ECO on
+the routed slice and flat timing of the reassembled top have not been run,
+and gate-level simulation and coverage of the patched benches have not been
+run either.
 
 8. Findings without a test
 ==========================
@@ -492,7 +495,8 @@ The findings below have no passing test or run yet.
    I17 to I22   the closure pass has reached global routing only, and no sign-off run has judged
                 it
    I24, I25     no fix yet, and flat timing waits for the top's next run
-   L4           the survivors have not been analysed
+   L4           top mutants 13, 92, 99 and 105 change only timing that the interface leaves
+                open, so written arguments stand in, with ``make formal-eco`` behind 13
    V4           no test at the ports can catch these mutants, so the proofs of ``make formal``
                 stand in
    ===========  ================================================================================
