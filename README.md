@@ -118,7 +118,7 @@ the only sign-off: a level is signed off when `signoff run signoff/NAME.toml`
 prints SIGNOFF PASS. It also needs Yosys with `read_slang`, OpenROAD and
 OpenSTA, Verilator, Icarus Verilog, the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`, Python 3, rumur for `make model`, and
-SymbiYosys with Yosys's ABC for `make formal`, and Yices as well for `make formal-eco`.
+SymbiYosys with Yosys's ABC for `make formal` (`make formal-eco` also uses Yices).
 
 ## Contents
 
