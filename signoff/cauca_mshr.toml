@@ -57,12 +57,6 @@ from   = ["rst_n"]
 modes  = ["func"]
 reason = "the external reset is asynchronous and enters through a two-stage synchronizer"
 
-[[crossing]]
-scheme = "static"
-from   = ["u_slice*.install_poison"]
-to     = ["u_install_merge.g_land[*].slice_install_poison_q_reg"]
-reason = "each slice drives install_poison at 0, since an errored page is never installed, so its timing view has no arc; the spine carries the bit for a later poison per line"
-
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
