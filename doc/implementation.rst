@@ -796,6 +796,21 @@ placement parasitics to a margin of 9 ps, with the clock wires estimated on
 M5 as in the tree stage, and the design is routed globally again afterwards.
 Detailed routing on M2 to M7 stops after 24 passes.
 
+The slice's timing model asks 16 to 19 ps of hold at its fill inputs at FF,
+where the slice netlist with its parasitics needs about 78 ps behind the
+same pin, so the top's hold repair on the model leaves the slice inputs
+short. Flat timing of the first routed top (flow ``5243874``) read hold
+-44.57 ps at FF and -43.57 ps at SS on about 580 slice endpoints, every one
+behind a slice input, where the top's own run met hold with +4.38 ps. The
+ECO stage of the top (``flow/top_eco.tcl``) therefore runs the flat timing
+script on the extracted routed top in all four sessions, and each slice
+input whose worst flat hold slack is below 8 ps gets one HB4xp67 at its pin
+for each 35 ps of shortfall. The same stage gives each port register more
+than 40 ps ahead of the spine's mean clock arrival at SS one BUFx2 at its
+clock pin for each 12 ps of lead, since free registers hang on the
+builder's tree level with the gates' clock pins and come a gate's delay
+ahead of the gated registers.
+
 The results of the first complete run (flow commit ``9cc5b67``), of the
 first closure pass (``02a7c54``, which moved the boundary registers after
 placement and built a tree under every gate copy) and of the present flow

@@ -100,3 +100,46 @@ The second routing passed 105, 13, 12 and 0 violations. The final stage
 read setup +18.84 ps and hold +4.38 ps on extracted parasitics, with
 25,694 cells and 4,217.1 um2 of cell area, and the top GDS was merged with
 the slice's GDS.
+
+Hold into the slices and port skew
+==================================
+
+Flat timing of that final top (``make flat-timing``) read hold -44.57 ps at
+func FF and -43.57 ps at func SS, on about 580 endpoints, all of them
+behind slice inputs (``u_fill_buffer.entry``, ``beat_head``,
+``u_request_buffer.entry`` and the waiter store's scan inputs), where the
+top's own run met hold with +4.38 ps:
+
+::
+
+   Flat timing func ss: setup WNS 5.87 ps, hold WNS -43.57 ps, 864 port findings over budget, 265 s
+   Flat timing func ff: setup WNS 184.72 ps, hold WNS -44.57 ps, 836 port findings over budget, 240 s
+
+The worst path runs from ``slice_fill_data[41]_reg`` into
+``u_slice0/beat_head[41]_reg``. The slice's FF view asks 18.67 ps of hold at
+``fill_data[41]``, while the slice netlist needs 141.1 ps of clock from the
+slice pin to the flop, less 69.5 ps of data from the pin, plus 6.8 ps of
+hold time, about 78 ps. Sign-off's clocks check on the same top read port
+skew 52.99 ps against 50 ps, at 16 of 1,279 port registers, free registers
+that hang on the builder's tree level with the gates' clock pins:
+
+::
+
+   fail port_skew/func/SS/clk: 0.052987 ns (at most 0.05), u_fetch_merge.held_valid[1]_reg/CLK at 0.2824, mean 0.3354; 16 of 1279 port registers over
+
+The top's ECO stage (``flow/top_eco.tcl``, commits ``a0452c3`` to
+``6fa7204``) now runs the flat timing script on the extracted routed top in
+all four sessions and puts delay cells at every slice input that is short
+of 8 ps, and clock buffers at every port register more than 40 ps ahead of
+the spine's mean at SS:
+
+::
+
+   ECO: flat hold into the slices -44.37 ps at worst, 690 delay cells on 605 of 864 inputs
+   ECO: spine mean 335.4 ps at SS, 37 clock buffers on 27 of 1272 port registers
+   ECO: 782 cells new or changed, 1455 nets changed
+   ECO: routed with 0 violations
+
+The top was routed again in 28.5 min (646, 33, 22, 1, 1 and 0 violations).
+The final stage read setup +32.33 ps and hold +4.30 ps with 26,422 cells and
+4,290.3 um2 of cell area.
