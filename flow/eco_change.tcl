@@ -72,14 +72,16 @@ proc timing_summary {} {
         [sta::format_time [sta::worst_slack_cmd min] 1]]
 }
 
-if {$start_routed} {
-    extract_routed eco_start
-} else {
-    estimate_parasitics -placement
+# A check of the patch alone (ECO_STOP) needs no timing.
+set eco_stop [expr {[info exists ::env(ECO_STOP)] ? $::env(ECO_STOP) : ""}]
+if {$eco_stop eq ""} {
+    if {$start_routed} {
+        extract_routed eco_start
+    } else {
+        estimate_parasitics -placement
+    }
+    note "Start timing    [timing_summary]"
 }
-set start_setup [sta::worst_slack_cmd max]
-set start_hold  [sta::worst_slack_cmd min]
-note "Start timing    [timing_summary]"
 
 # ------------------------------------------------------------------------------
 # State of the start
@@ -236,6 +238,37 @@ foreach name [lsort -dictionary [array names frozen_registers]] {
 }
 
 # ------------------------------------------------------------------------------
+# Tied registers
+# ------------------------------------------------------------------------------
+# The frozen loads of each tied register are moved onto a tie cell, so the
+# frozen netlist is simulated with the register's output at its constant.
+source eco/ties.tcl
+set tied [dict create]
+foreach {pattern value reason} $eco_ties {
+    set glob [string map {[ \\[ ] \\]} $pattern]
+    set matched 0
+    foreach name [array names frozen_registers] {
+        if {[string match $glob [string map {\\ {}} $name]]} {
+            dict set tied $name $value
+            incr matched
+        }
+    }
+    if {!$matched} {
+        error "tie $pattern matches no frozen register"
+    }
+}
+
+proc tie_value {name pin} {
+    global tied
+    set value [dict get $tied $name]
+    switch -- $pin {
+        Q       { return $value }
+        QN      { return [expr {!$value}] }
+        default { error "tied register $name has an output $pin" }
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Simulation of both netlists
 # ------------------------------------------------------------------------------
 # Every port, register output and macro output gets the same random word in
@@ -282,7 +315,7 @@ proc leaf_value {name} {
 }
 
 proc net_value {tag net} {
-    global values functions mask register_name
+    global values functions mask register_name tied
     if {[info exists values($tag,$net)]} {
         return $values($tag,$net)
     }
@@ -298,7 +331,9 @@ proc net_value {tag net} {
         set inst   [$driver getInst]
         set master [$inst getMaster]
         set pin    [[$driver getMTerm] getName]
-        if {[is_register $master]} {
+        if {$tag eq "F" && [dict exists $tied [$inst getName]]} {
+            set value [expr {[tie_value [$inst getName] $pin] ? $mask : 0}]
+        } elseif {[is_register $master]} {
             set name [$inst getName]
             if {[info exists register_name($tag,$name)]} {
                 set name $register_name($tag,$name)
@@ -339,9 +374,9 @@ proc endpoints {tag block} {
 
 # Random words rarely reach the conditions under which a removed register
 # mattered, so every net that a removed or a new register reaches counts as
-# changed, whatever its word.
+# changed, whatever its word. A tied register is a constant instead.
 proc reaches_unpaired {tag net} {
-    global unpaired register_name
+    global unpaired register_name tied
     if {[info exists unpaired($tag,$net)]} {
         return $unpaired($tag,$net)
     }
@@ -349,7 +384,9 @@ proc reaches_unpaired {tag net} {
     set driver [driver_of $net]
     if {$driver ne ""} {
         set inst [$driver getInst]
-        if {[is_register [$inst getMaster]]} {
+        if {$tag eq "F" && [dict exists $tied [$inst getName]]} {
+            set result 0
+        } elseif {[is_register [$inst getMaster]]} {
             set result [expr {![info exists register_name($tag,[$inst getName])]}]
         } else {
             foreach iterm [$inst getITerms] {
@@ -363,11 +400,72 @@ proc reaches_unpaired {tag net} {
     return [set unpaired($tag,$net) $result]
 }
 
+# A frozen net is a tie constant when a tied register gives its word, or
+# when its word is constant and a tie constant is among its inputs.
+proc tie_constant {net} {
+    global tie_constants tied mask
+    if {[info exists tie_constants($net)]} {
+        return $tie_constants($net)
+    }
+    set result 0
+    set driver [driver_of $net]
+    if {$driver ne ""} {
+        set inst [$driver getInst]
+        if {[dict exists $tied [$inst getName]]} {
+            set result 1
+        } elseif {![is_register [$inst getMaster]] && [net_value F $net] in [list 0 $mask]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [tie_constant [$iterm getNet]]} {
+                    set result 1
+                    break
+                }
+            }
+        }
+    }
+    return [set tie_constants($net) $result]
+}
+
+# Inputs of a frozen cell that a tie constant masks, found by flipping each
+# input's word. The frozen cones keep such inputs as wires, while the
+# patched netlist has lost them.
+proc masked_inputs {inst pin} {
+    global functions mask
+    set inputs {}
+    set constant 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        set name [[$iterm getMTerm] getName]
+        set in($name) [expr {$net eq "NULL" ? 0 : [net_value F $net]}]
+        if {$net ne "NULL"} {
+            lappend inputs $name $net
+            if {[tie_constant $net]} {
+                set constant 1
+            }
+        }
+    }
+    if {!$constant} {
+        return {}
+    }
+    set function [dict get $functions [[$inst getMaster] getName] $pin]
+    set output [expr $function]
+    set masked {}
+    foreach {name net} $inputs {
+        set saved $in($name)
+        set in($name) [expr {~$saved & $mask}]
+        if {[expr $function] == $output} {
+            lappend masked $net
+        }
+        set in($name) $saved
+    }
+    return $masked
+}
+
 # Equal words on different supports are a condition that the random words
 # never met, so a match also needs the same registers, ports and macro
 # outputs behind it.
 proc support {tag net} {
-    global supports register_name
+    global supports register_name tied leaf_nets
     if {[info exists supports($tag,$net)]} {
         return $supports($tag,$net)
     }
@@ -377,16 +475,21 @@ proc support {tag net} {
         foreach bterm [$net getBTerms] {
             lappend result "P:[$bterm getName]"
         }
+        set leaf_nets($tag,[lindex $result 0]) $net
     } else {
         set inst [$driver getInst]
         set master [$inst getMaster]
-        if {[is_register $master]} {
+        if {$tag eq "F" && [dict exists $tied [$inst getName]]} {
+            set result {}
+        } elseif {[is_register $master]} {
             set name [$inst getName]
             set name [expr {[info exists register_name($tag,$name)] ? $register_name($tag,$name) : "$tag:$name"}]
             set result [list "R:$name/[[$driver getMTerm] getName]"]
+            set leaf_nets($tag,[lindex $result 0]) $net
         } elseif {![string match TIE* [$master getName]]} {
+            set masked [expr {$tag eq "F" ? [masked_inputs $inst [[$driver getMTerm] getName]] : {}}]
             foreach iterm [$inst getITerms] {
-                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ni $masked} {
                     lappend result {*}[support $tag [$iterm getNet]]
                 }
             }
@@ -394,6 +497,52 @@ proc support {tag net} {
         }
     }
     return [set supports($tag,$net) $result]
+}
+
+# A leaf that the frozen support holds beyond the patched one may reach the
+# endpoint only through logic that a tie constant masks. Its word is
+# flipped, and the leaf counts only where the endpoint's word follows.
+proc leaf_fanout {net} {
+    set cone [dict create $net 1]
+    set pending [list $net]
+    while {[llength $pending]} {
+        set next {}
+        foreach current $pending {
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal] || [is_register [[$iterm getInst] getMaster]]} continue
+                foreach output [[$iterm getInst] getITerms] {
+                    set load [$output getNet]
+                    if {[$output isOutputSignal] && $load ne "NULL" && ![dict exists $cone $load]} {
+                        dict set cone $load 1
+                        lappend next $load
+                    }
+                }
+            }
+        }
+        set pending $next
+    }
+    return $cone
+}
+
+proc flipped_value {net} {
+    global values flipped flip_cone flip_leaf functions mask
+    if {![dict exists $flip_cone $net]} {
+        return $values(F,$net)
+    }
+    if {[info exists flipped($net)]} {
+        return $flipped($net)
+    }
+    if {$net eq $flip_leaf} {
+        return [set flipped($net) [expr {~$values(F,$net) & $mask}]]
+    }
+    set driver [driver_of $net]
+    set inst [$driver getInst]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set input [$iterm getNet]
+        set in([[$iterm getMTerm] getName]) [expr {$input eq "NULL" ? 0 : [flipped_value $input]}]
+    }
+    return [set flipped($net) [expr [dict get $functions [[$inst getMaster] getName] [[$driver getMTerm] getName]]]]
 }
 
 proc endpoint_net {block endpoint} {
@@ -408,13 +557,20 @@ set frozen_endpoints  [endpoints F $frozen_block]
 set patched_endpoints [endpoints P $patched_block]
 
 set changed_endpoints {}
+set change_causes [dict create]
+set masked_checks [dict create]
 dict for {endpoint value} $patched_endpoints {
     lassign $endpoint name pin
     set frozen_name [expr {$name eq "port" ? $name : ([info exists register_name(P,$name)] ? $register_name(P,$name) : "")}]
     set frozen_endpoint [list $frozen_name $pin]
-    if {$frozen_name eq "" || ![dict exists $frozen_endpoints $frozen_endpoint] ||
-        [dict get $frozen_endpoints $frozen_endpoint] != $value} {
+    if {$frozen_name eq "" || ![dict exists $frozen_endpoints $frozen_endpoint]} {
         lappend changed_endpoints $endpoint
+        dict set change_causes $endpoint new
+        continue
+    }
+    if {[dict get $frozen_endpoints $frozen_endpoint] != $value} {
+        lappend changed_endpoints $endpoint
+        dict set change_causes $endpoint value
         continue
     }
     set patched_net [endpoint_net $patched_block $endpoint]
@@ -422,12 +578,29 @@ dict for {endpoint value} $patched_endpoints {
     if {$patched_net eq "NULL" || $frozen_net eq "NULL"} {
         if {$patched_net ne $frozen_net} {
             lappend changed_endpoints $endpoint
+            dict set change_causes $endpoint unconnected
         }
         continue
     }
-    if {[reaches_unpaired P $patched_net] || [reaches_unpaired F $frozen_net] ||
-        [support P $patched_net] ne [support F $frozen_net]} {
+    if {[reaches_unpaired P $patched_net] || [reaches_unpaired F $frozen_net]} {
         lappend changed_endpoints $endpoint
+        dict set change_causes $endpoint unpaired
+        continue
+    }
+    set patched_support [support P $patched_net]
+    set frozen_support  [support F $frozen_net]
+    set extra [lmap leaf $frozen_support {expr {$leaf in $patched_support ? [continue] : $leaf}}]
+    if {[llength $extra] && [llength $patched_support] + [llength $extra] == [llength $frozen_support]} {
+        foreach leaf $extra {
+            dict lappend masked_checks $leaf [list $endpoint $frozen_net]
+        }
+        continue
+    }
+    if {$patched_support ne $frozen_support} {
+        lappend changed_endpoints $endpoint
+        set only_patched [lmap leaf $patched_support {expr {$leaf in $frozen_support ? [continue] : "+$leaf"}}]
+        set only_frozen  [lmap leaf $frozen_support {expr {$leaf in $patched_support ? [continue] : "-$leaf"}}]
+        dict set change_causes $endpoint "support [lrange [concat $only_patched $only_frozen] 0 5]"
     }
 }
 
@@ -448,7 +621,35 @@ foreach net [$frozen_block getNets] {
 }
 
 note "Registers       [array size patched_registers] patched, [array size frozen_registers] frozen, [llength $new_registers] new, [llength $removed_registers] removed"
-note "Endpoints       [dict size $patched_endpoints] patched, [llength $changed_endpoints] changed"
+set masked_changed [dict create]
+dict for {leaf checks} $masked_checks {
+    set flip_leaf $leaf_nets(F,$leaf)
+    set flip_cone [leaf_fanout $flip_leaf]
+    array unset flipped
+    foreach check $checks {
+        lassign $check endpoint frozen_net
+        if {[flipped_value $frozen_net] != $values(F,$frozen_net)} {
+            dict lappend masked_changed $endpoint $leaf
+        }
+    }
+}
+set masked_endpoints [lsort -unique [concat {*}[lmap {leaf checks} $masked_checks {lmap check $checks {lindex $check 0}}]]]
+dict for {endpoint leaves} $masked_changed {
+    lappend changed_endpoints $endpoint
+    dict set change_causes $endpoint "masked support [lrange $leaves 0 5]"
+}
+note "Masked leaves   [dict size $masked_checks] frozen leaves behind ties checked on [llength $masked_endpoints] endpoints, [dict size $masked_changed] endpoints changed"
+note "Endpoints       [dict size $patched_endpoints] patched, [llength $changed_endpoints] changed, [dict size $tied] registers tied"
+
+puts $report "Changed endpoints:"
+foreach endpoint [lsort -dictionary $changed_endpoints] {
+    lassign $endpoint name pin
+    puts $report "  [string map {\\ {}} $name]/$pin [string map {\\ {}} [dict get $change_causes $endpoint]]"
+}
+if {$eco_stop eq "compare"} {
+    close $report
+    exit
+}
 
 # ------------------------------------------------------------------------------
 # Routed database objects
@@ -515,6 +716,41 @@ proc routed_frozen_net {frozen_net} {
         return ""
     }
     return [routed_pin_net [$inst getName] $pin]
+}
+
+# ------------------------------------------------------------------------------
+# Loads of the tied registers
+# ------------------------------------------------------------------------------
+# They are taken before the patch, since the changed cones will read the
+# same nets. Buffers of the layout are followed to their loads, and a scan
+# input stays on the register.
+proc tie_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+            lappend loads {*}[tie_loads [[$inst findITerm Y] getNet]]
+            continue
+        }
+        lappend loads [list $iterm $net]
+    }
+    return $loads
+}
+
+set tie_moves {}
+dict for {name value} $tied {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "tied register $name is not in the routed database"
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [[$iterm getMTerm] getName]
+        foreach load [tie_loads [$iterm getNet]] {
+            lappend tie_moves [list {*}$load [tie_value $name $pin]]
+        }
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -701,6 +937,23 @@ foreach endpoint $changed_endpoints {
 note "Cones           $rewired endpoints connected, $built_cells cells built, $reused_nets nets reused, $inverted_nets through a new inverter"
 
 # ------------------------------------------------------------------------------
+# Ties
+# ------------------------------------------------------------------------------
+# A recorded load that a changed cone has taken over keeps its new net.
+set ties 0
+foreach move $tie_moves {
+    lassign $move iterm net value
+    if {[$iterm getNet] ne $net} continue
+    set master [expr {$value ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]
+    set tie [new_inst $master eco_tie_$ties]
+    set output [odb::dbNet_create $block eco_tie_net_$ties]
+    [$tie findITerm [expr {$value ? "H" : "L"}]] connect $output
+    $iterm disconnect
+    $iterm connect $output
+    incr ties
+}
+
+# ------------------------------------------------------------------------------
 # Dead logic and removed registers
 # ------------------------------------------------------------------------------
 # Logic left without loads is removed. A removed register leaves its scan
@@ -791,10 +1044,12 @@ dict for {name inst} $routed_removed {
     }
 }
 incr swept [sweep]
+set ties_left [llength [lmap inst $new_cells {expr {![catch {$inst getName}] && [string match TIE* [[$inst getMaster] getName]] ? $inst : [continue]}}]]
 note "Removed         [llength $chain_removed] registers and $swept cells of dead logic"
+note "Ties            $ties loads of [dict size $tied] registers moved onto ties, $ties_left ties left after the sweep"
 
 # A check of the patch alone stops here, with the patched netlist unplaced.
-if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "cones"} {
+if {$eco_stop eq "cones"} {
     write_db $build/eco_change_cones.odb
     close $report
     exit
@@ -1241,9 +1496,16 @@ proc route_changed {touched} {
             set_global_routing_layer_adjustment $layers $adjustment
         }
         global_route -congestion_report_file $build/reports/eco_change_congestion.rpt
+        estimate_parasitics -global_routing
+        note "Global route    [timing_summary] (every net estimated from its guides)"
         detailed_route -output_drc $build/reports/eco_change_drc.rpt -drc_report_iter_step 1 \
             -droute_end_iter 64 -verbose 1
-        return [list [dict size $touched] [drt::detailed_route_num_drvs]]
+        set violations [drt::detailed_route_num_drvs]
+        if {$violations} {
+            write_db $build/eco_change_unclean.odb
+            error "the ECO routing left $violations violations"
+        }
+        return [list [dict size $touched] $violations]
     }
     set held [dict create]
     foreach net [$block getNets] {

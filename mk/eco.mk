@@ -103,7 +103,7 @@ $(ECO_SLICE)/netlist_frozen.odb $(ECO_SLICE)/netlist_patched.odb:
 	    $(RUN_OPENROAD) flow/eco_netlist.tcl 2>&1 | tee $(@:%.odb=%.log) | { grep -E '^(Netlist|Error)' || true; }
 
 $(ECO_SLICE)/6_final.odb: $(ECO_SLICE)/frozen.sha256 $(ECO_SLICE)/netlist_frozen.odb $(ECO_SLICE)/netlist_patched.odb \
-                          flow/eco_change.tcl $(SESSION_SCRIPTS) \
+                          flow/eco_change.tcl eco/ties.tcl $(SESSION_SCRIPTS) \
                           flow/cauca_slice.tcl constraints/cauca_slice.sdc
 	LEVEL=cauca_slice BUILD_DIR=$(ECO_SLICE) FLOW_THREADS=$(ECO_THREADS) ECO_START=$(ECO_START) \
 	ECO_FROZEN_NETLIST=build/cauca_slice/1_synth.v ECO_PATCHED_NETLIST=$(ECO_SLICE)/1_synth.v \
