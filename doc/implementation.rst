@@ -864,6 +864,36 @@ enable, macro input or output port of the patched netlist is changed when
 its word differs from its frozen twin's, when the registers, ports and macro
 outputs behind it differ, or when a new or removed register lies behind it.
 
+The patched RTL is the frozen RTL in which no page aborts. The registers
+listed below are therefore held at their reset value, so that the frozen
+abort logic computes what the patched netlist computes and keeps its cells.
+The list is ``eco/ties.tcl``. In the frozen netlist's simulation each tied
+register's output takes its constant word, and it counts neither as a
+removed register nor as a leaf behind an endpoint. A leaf that remains in a
+frozen support only through logic that a tie constant masks is tested by
+flipping its word, and it counts only where the endpoint's word follows.
+
+.. table:: Registers held at a constant
+
+   ====================================  =====  ===============================================
+   Frozen register                       Q      Reason
+   ====================================  =====  ===============================================
+   ``u_fill_engine.beat_err_reg``        0      an errored beat is written as any other, and
+                                                the patched netlist keeps the register
+   ``u_fill_engine.aborted_reg``         0      no page aborts
+   ``entry_aborted[*]_reg``              0      no miss table entry aborts
+   ``u_response.replay_held[24]_reg``    0      the replayed job's abort bit is 0
+   ====================================  =====  ===============================================
+
+In the routed database, the loads of each tied register are recorded
+before the patch, through the layout's buffers and with the scan input of
+the next flop left on the register. Once the changed cones are connected,
+every recorded load that a cone has not taken over moves onto its own
+``TIEHIx1`` or ``TIELOx1`` (``TIEHI`` for the QN pin of a flop whose Q is
+0). The patched cones read the register itself, so the errored-beat flop
+still drives the new poison logic and its scan successor. Logic that
+becomes constant stays in place.
+
 Each changed endpoint is connected to its cone from the patched netlist. A
 net of that cone is taken from the routed database where a frozen net has
 the same word and the same support, found at its driver's output pin, which

@@ -1225,8 +1225,14 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend spread $inst
 }
-if {[catch {global_placement -skip_initial_place -skip_io -density $eco_density -overflow 0.3 -bin_grid_count 64} message]} {
-    note "Spread          global placement stopped ($message), cells stay at their centres"
+# The placer can diverge before it reaches an overflow of 0.3 (on this patch
+# at 0.47, after about 2,000 iterations), so it stops at 0.5 on a second try.
+foreach overflow {0.3 0.5} {
+    if {![catch {global_placement -skip_initial_place -skip_io -density $eco_density -overflow $overflow -bin_grid_count 64} message]} {
+        note "Spread          global placement to an overflow of $overflow"
+        break
+    }
+    note "Spread          global placement to an overflow of $overflow stopped ($message), cells stay at their centres"
 }
 foreach inst $spread {
     $inst setPlacementStatus PLACED
@@ -1382,6 +1388,7 @@ note "Patched timing  [timing_summary] (new nets estimated)"
 report_checks -path_delay max -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 > $build/reports/eco_change_patched_path.txt
 repair
 note "Repaired timing [timing_summary] (new nets estimated)"
+write_db $build/eco_change_repaired.odb
 
 # ------------------------------------------------------------------------------
 # Routing of the changed nets
