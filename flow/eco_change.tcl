@@ -1061,7 +1061,6 @@ if {$eco_stop eq "cones"} {
 # The new registers go into the room kept free beside the banks, the soft
 # blockage of the floorplan. Each clock gate gets one copy for every
 # clock_gate_sinks registers, at their centre, as in the clock tree stage.
-set eco_density 0.95
 set rooms [lmap blockage [$block getBlockages] {expr {[$blockage isSoft] ? [$blockage getBBox] : [continue]}}]
 if {[llength $rooms] != 1} {
     error "[llength $rooms] soft blockages, where the floorplan keeps one room"
@@ -1225,14 +1224,19 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend spread $inst
 }
-# The placer can diverge before it reaches an overflow of 0.3 (on this patch
-# at 0.47, after about 2,000 iterations), so it stops at 0.5 on a second try.
-foreach overflow {0.3 0.5} {
-    if {![catch {global_placement -skip_initial_place -skip_io -density $eco_density -overflow $overflow -bin_grid_count 64} message]} {
-        note "Spread          global placement to an overflow of $overflow"
+# A target density of 0.8 spreads the new logic enough for global routing.
+# At 0.95 with 64 bins the placer diverged (GPL-0305) on this patch and
+# converged on the larger one without ties, which stays as the second try.
+set spread_settings {
+    {-density 0.8 -overflow 0.2}
+    {-density 0.95 -overflow 0.3 -bin_grid_count 64}
+}
+foreach settings $spread_settings {
+    if {![catch {global_placement -skip_initial_place -skip_io {*}$settings} message]} {
+        note "Spread          global placement with $settings"
         break
     }
-    note "Spread          global placement to an overflow of $overflow stopped ($message), cells stay at their centres"
+    note "Spread          global placement with $settings stopped ($message), cells stay at their centres"
 }
 foreach inst $spread {
     $inst setPlacementStatus PLACED
@@ -1263,6 +1267,7 @@ proc legalize {} {
     }
     check_placement -verbose
 }
+
 legalize
 
 set in_room 0
