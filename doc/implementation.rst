@@ -915,8 +915,9 @@ clocked from the leaf of the nearest existing gate, as in the clock tree
 stage. A new register on the free clock takes the leaf of the nearest free
 register. Every other new cell starts at the centre of the placed cells on
 its nets and is then spread by the global placer with every start cell, new
-flop and gate copy locked (target density 0.95, 64 bins). Legalization moves
-only cells that are new or resized.
+flop and gate copy locked (target density 0.8, overflow 0.2). Where the
+placer diverges, a second try runs at a target density of 0.95 with 64 bins.
+Legalization moves only cells that are new or resized.
 
 Each new flop joins the chain of the nearest chain flop, ahead of it, so
 that chains stay in their bands and end on their own ports. The chain map
@@ -934,7 +935,10 @@ the patch loads further (the reset and the fill engine's selects), and
 6 ps. The wires of the changed nets are then removed, a net being changed
 when a cell on it is new, resized or moved or when its pins changed, and the
 router takes the whole slice again from fresh guides with every other wire
-as its start, as the flow's own repair stage does. ``ECO_ROUTE_SCOPE=changed``
+as its start, as the flow's own repair stage does. Global routing must end
+without overflow, and its timing on parasitics estimated from the guides
+is noted before detailed routing. The stage stops with an error unless the
+detailed router ends with no violation. ``ECO_ROUTE_SCOPE=changed``
 routes the changed nets alone with every other net held as fixed metal,
 which suits a few dozen nets but left 49,034 violations on this patch
 (section 8.7). The routed result is extracted, and a second round of repair and
@@ -994,33 +998,33 @@ output changed.
 8.7 Results
 -----------
 
-The stage was run on a copy of the main run's routed slice before its
-repair stage (``5_2_route.odb``), because no final database of the frozen
-slice existed yet, on 4 threads (ECO stage commit ``6e36a6d``). Its figures
-are listed below. Timing is at SS for setup and FF for hold, with every
-start net extracted and the new nets estimated from placement.
+The stage was run on the signed-off slice (flow ``4f444bc``) on 4 threads,
+with the abort registers tied (ECO stage commit ``4f0bb9b``). Its patch
+figures are listed below. Timing is at SS for setup and FF for hold, with
+every unchanged net extracted and the new nets estimated from placement.
 
-.. table:: ECO stage on the routed slice
+.. table:: ECO stage on the signed-off slice
 
    ====================================  ==========================================
    Figure                                Value
    ====================================  ==========================================
    Patched synthesis                     27,027 cells, frozen 24,753
-   Endpoints changed                     976 of 5,809
-   Cells built, nets reused              5,202 built, 1,461 reused, 352 inverters
+   Endpoints changed                     313 of 5,809 (256 poison flops)
+   Registers tied                        19
+   Cells built, nets reused              2,197 built, 456 reused, 87 inverters
+   Tie cells                             79
    Registers added, removed              264 (256 poison flops), 21
-   Dead cells removed                    3,056
-   New cells in the room                 272 of 5,830
+   Dead cells removed                    347
+   New cells in the room                 251 of 2,639
    Scan chains                           531 to 744 flops, 260 new flops joined
-   Setup and hold at the start           -3.8 ps, +0.8 ps
-   Setup and hold after repair           -17.5 ps (TNS -19.5 ps), +6.1 ps
-   Nets routed again                     9,149, with 20,366 held
+   Setup and hold at the start           +5.8 ps, +6.1 ps
+   Setup after repair                    -12.2 ps (TNS -181 ps), read again on
+                                         the repaired database
    ====================================  ==========================================
 
-The router's first pass over the changed nets took 33 minutes and left
-49,034 violations against the held wires, and the run was stopped in its
-second pass, so the routed figures, the changed slice's sign-off and the
-top's reassembly are open (run record "Slice line poison ECO"). The stage
-now routes the whole slice again with the other wires as the router's
-start, which has not run yet.
-
+Sign-off's ``rtl`` and ``equiv`` checks pass on the repaired database
+before routing. Global routing of the whole slice ends with overflow in
+the column of the spare room, where the poison flops' look-up wires run
+(5,297 over 3,827 gcells with the new logic spread, run record "Slice line
+poison ECO"), so the routed figures, the changed slice's sign-off and the
+top's reassembly are open.

@@ -170,14 +170,130 @@ than the 256 poison flops and their lookup, so the next attempt should
 build only the poison logic and keep the frozen cones where their function
 is unchanged. The congestion map of this run was not read.
 
+Frozen cones kept through tied abort registers
+==============================================
+
+The run on the signed-off slice rebuilt 976 cones, although the patched RTL
+adds little beyond the 256 poison flops and their look-ups. The stage
+counted every net that a removed register reaches as changed, and the
+dropped ``entry_aborted`` flops and the fill engine's ``aborted`` flag reach
+the miss table's compare (``entry_hit``, ``serve_*``, ``do_merge``) and from
+there most of the request path. Functionally the patched RTL is the frozen
+RTL in which no page aborts, so these cones need no rebuild once the abort
+logic sees the values that the patched RTL implies.
+
+The stage now reads ``eco/ties.tcl``, which holds ``beat_err`` (QN of
+``u_fill_engine.beat_err_reg``), ``u_fill_engine.aborted``, the 16
+``entry_aborted`` flops and ``u_response.replay_held[24]`` at a Q of 0. The
+frozen netlist is simulated with their outputs constant, and in the routed
+database their old loads move onto ``TIEHIx1`` cells once the changed cones
+are built. The errored-beat flop stays, since the patched netlist keeps it,
+and drives its scan successor and the new poison logic.
+
+The ties alone left 831 changed endpoints. The frozen cones still read the
+registers that only the abort terms had used (``entry_closing`` reads
+``fill_entry`` and ``fill_done``), so their supports held leaves that the
+patched supports lack, on equal words. An input that a tie constant masks
+at its cell now leaves the support, which gave 524. The rest were masked
+only after reconvergence, such as the chain walker's ``walk_aborted``
+multiplexer on the numbered ``walk_entry`` flops, and each such leaf is now
+flipped at its register and counts only where the endpoint's word follows::
+
+   ECO: Masked leaves   100 frozen leaves behind ties checked on 211 endpoints, 0 endpoints changed
+   ECO: Endpoints       5809 patched, 313 changed, 19 registers tied
+   ECO: Cones           313 endpoints connected, 2197 cells built, 456 nets reused, 87 through a new inverter
+   ECO: Removed         21 registers and 347 cells of dead logic
+   ECO: Ties            79 loads of 19 registers moved onto ties, 79 ties left after the sweep
+
+Beyond the 256 poison flops and the four poison gates, 57 endpoints
+changed, each for a reason in the patch: the event flops ``evt_abort``,
+``evt_error`` and ``evt_install``, the read and install look-ups, the slot
+read counts (``read_done`` now follows ``lane_counted``), ``slot_finished``,
+the install state, which read ``port_last``, and the lane and port buffer
+bits that carry the new flags. The report lists each changed endpoint with
+its cause. Most of the 2,197 built cells are the poison logic itself. A
+trial that also reused frozen nets whose extra leaves were masked built
+2,182, so it was not kept.
+
+Sign-off's ``rtl`` check on the database after repair (placed, clocked and
+scanned, before routing) passed all six items in 85 s, and ``equiv`` against
+the patched synthesis passed all six in 40 s, both through a copy of the
+ECO configuration whose ``odb`` named that database. On the patch before
+placement, ``rtl`` failed only the three new registers fed by new flops and
+the 260 new flops' clocks, as that check does when the clocks are not yet
+connected.
+
+.. table:: Patch before and after the ties
+
+   ================================  ====================  ====================
+   Figure                            Run without ties      Run with ties
+   ================================  ====================  ====================
+   Endpoints changed                 976 of 5,809          313 of 5,809
+   Cells built from the patch        5,202                 2,197
+   Frozen nets reused                1,461                 456
+   Inverters on reused nets          352                   87
+   Dead cells removed                3,057                 347
+   Tie cells                         0                     79
+   New cells placed                  5,830 (272 in room)   2,639 (251 in room)
+   ================================  ====================  ====================
+
+Global routing of the tied patch
+================================
+
+The first run of the tied patch (ECO stage commit ``4f0bb9b``) placed 2,639
+new cells, 251 of them in the room, and its repair reported setup -121.2 ps
+(TNS -4,968.4 ps) and hold +6.1 ps. That figure was read before
+legalization had moved the repaired cells. The repaired database, read
+again with the placement estimated afresh and the start's SPEF on every
+unchanged net, gives -12.2 ps (TNS -181 ps) on frozen paths from
+``replay_entry`` to ``entry_head``, which the patch loads further. The
+stage now keeps that database (``eco_change_repaired.odb``).
+
+The spreading placer had diverged (GPL-0305) at an overflow of 0.47, so the
+new logic stayed at the centres of its nets, and bins of 25 um2 beside the
+install and response logic reached 96% after legalization. Global routing
+of the whole slice then worked for 25 minutes on its overflow and was
+stopped. Trials on the repaired database, each ending in
+``global_route -allow_congestion``, measured the overflow below. Every
+trial locked all cells but the new logic.
+
+.. table:: Global routing overflow on the repaired database
+
+   ===============================================  ========  ==========
+   New logic placement, layer adjustments           Gcells    Overflow
+   ===============================================  ========  ==========
+   centres, legalized with 2 sites of padding       8,304     14,111
+   as above, adjustments M2 0.5 to M6 0.15          6,377     10,283
+   spread at density 0.8, 2 sites of padding        4,659     6,249
+   spread at density 0.8, no padding                3,827     5,297
+   as above, adjustments M2 0.5 to M6 0.15          2,836     3,766
+   as above, adjustments M2 0.4 to M6 0.1           2,383     3,106
+   ===============================================  ========  ==========
+
+The overflow lies mostly in the column of the room (x 30 to 50 um, y 40 to
+100 um) and two thirds of it is vertical. Of the nets that the congested
+gcells name, 2,183 are new and 145 frozen, among them the poison flops'
+outputs and the nets of the two 256-to-1 look-ups, which run between the
+flops in the room (8 by 30 um) and the install and response logic above
+and below it. Neither spreading nor lower adjustments bring the overflow
+to zero, so the patch needs its poison flops placed near the look-ups
+rather than in rows in the room, or the look-up leaves built beside the
+flops. A trial that let the placer move the poison flops as well diverged
+and was not repeated.
+
+The spreading placer also diverged from the centres at a density of 0.8
+inside the stage, where it had converged from legal places in the trials,
+so the stage now legalizes the new logic first.
+
 Not run
 =======
 
 The changed slice has no routed database yet, so its sign-off
 configuration, the GDS and views, ``make eco-scan-shift-cauca_slice``, the
 top's reassembly (no frozen top database exists on this machine either),
-``make eco-flat-timing`` and the hand-off of the change were not run. The
-equivalence check covered only the patch before placement, whose new flops
-had no clock. The start cells that the stage removes are not yet excepted
-in the configuration's ``[frozen]`` table, because ``make eco-frozen-except``
-reads them from the report of a completed run.
+``make eco-flat-timing`` and the hand-off of the change were not run. Of
+sign-off, only ``rtl`` and ``equiv`` ran, on the tied patch's database after
+repair and before routing, and neither judged wires, parasitics or the
+layout. The start cells that the stage removes are not yet excepted in the
+configuration's ``[frozen]`` table, because ``make eco-frozen-except`` reads
+them from the report of a completed run.
