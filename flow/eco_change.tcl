@@ -1224,9 +1224,12 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend spread $inst
 }
-# A target density of 0.8 spreads the new logic enough for global routing.
-# At 0.95 with 64 bins the placer diverged (GPL-0305) on this patch and
-# converged on the larger one without ties, which stays as the second try.
+# The placer starts from legal places. From the centres, where many new
+# cells overlap, it diverged (GPL-0305) at every setting tried. A target
+# density of 0.8 then spreads the new logic, and a failed try leaves the
+# legal places.
+detailed_placement
+set legal_places [lmap inst [array names new_logic] {list $inst [$inst getLocation]}]
 set spread_settings {
     {-density 0.8 -overflow 0.2}
     {-density 0.95 -overflow 0.3 -bin_grid_count 64}
@@ -1236,7 +1239,11 @@ foreach settings $spread_settings {
         note "Spread          global placement with $settings"
         break
     }
-    note "Spread          global placement with $settings stopped ($message), cells stay at their centres"
+    note "Spread          global placement with $settings stopped ($message)"
+    foreach place $legal_places {
+        lassign $place inst location
+        $inst setLocation {*}$location
+    }
 }
 foreach inst $spread {
     $inst setPlacementStatus PLACED
