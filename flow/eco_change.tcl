@@ -1211,11 +1211,13 @@ for {set pass 0} {$pass < 2} {incr pass} {
     }
 }
 
-# The new logic is spread by the global placer around the locked start
-# cells, new registers and gate copies.
+# The new logic and the new flops are spread by the global placer around
+# the locked start cells and gate copies. Flops held in rows in the room
+# left the poison look-ups' wires to cross its column, where global routing
+# overflowed in 3,827 gcells. Moved by the placer they left 147.
 set spread {}
 foreach inst $new_cells {
-    if {![catch {$inst getName}] && ![is_register [$inst getMaster]]} {
+    if {![catch {$inst getName}] && (![is_register [$inst getMaster]] || $inst in $flops)} {
         set new_logic($inst) 1
     }
 }
@@ -1225,14 +1227,14 @@ foreach inst [$block getInsts] {
     lappend spread $inst
 }
 # The placer starts from legal places. From the centres, where many new
-# cells overlap, it diverged (GPL-0305) at every setting tried. A target
-# density of 0.8 then spreads the new logic, and a failed try leaves the
-# legal places.
+# cells overlap, it diverged (GPL-0305) at every setting tried, and with
+# the flops free it diverged on the default bins too. A failed try leaves
+# the legal places.
 detailed_placement
 set legal_places [lmap inst [array names new_logic] {list $inst [$inst getLocation]}]
 set spread_settings {
-    {-density 0.8 -overflow 0.2}
-    {-density 0.95 -overflow 0.3 -bin_grid_count 64}
+    {-density 0.8 -overflow 0.2 -bin_grid_count 128}
+    {-density 0.7 -overflow 0.2}
 }
 foreach settings $spread_settings {
     if {![catch {global_placement -skip_initial_place -skip_io {*}$settings} message]} {
@@ -1247,6 +1249,39 @@ foreach settings $spread_settings {
 }
 foreach inst $spread {
     $inst setPlacementStatus PLACED
+}
+
+# Clocks of the moved flops
+# Each new gate copy goes back to the centre of its flops, and a flop on an
+# existing gate or the free clock takes the nearest leaf again.
+dict for {name copies} $gate_copies {
+    if {$name ni $new_gates} continue
+    foreach copy $copies {
+        set sx 0
+        set sy 0
+        set members 0
+        foreach iterm [[[$copy findITerm GCLK] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [[$iterm getInst] getLocation] mx my
+            incr sx $mx
+            incr sy $my
+            incr members
+        }
+        if {$members} {
+            $copy setLocation [expr {$sx / $members}] [expr {$sy / $members}]
+        }
+    }
+}
+foreach inst $flops {
+    set source [driver_of [[[$patched_block findInst [$inst getName]] findITerm CLK] getNet]]
+    if {$source ne "" && [[$source getInst] getName] in $new_gates} continue
+    set clock [$inst findITerm CLK]
+    $clock disconnect
+    if {$source eq ""} {
+        $clock connect [[[nearest $inst $free_registers] findITerm CLK] getNet]
+    } else {
+        $clock connect [[[nearest $inst [dict get $gate_copies [[$source getInst] getName]]] findITerm GCLK] getNet]
+    }
 }
 
 # Unchanged cells are locked, so that legalization moves only new cells.
@@ -1574,6 +1609,11 @@ proc route_changed {touched} {
     }
     return [list [dict size $touched] $violations]
 }
+
+# Global routing of the patch runs on layer adjustments 0.1 lower than the
+# flow's (0.05 on M5). On the flow's own the new logic left an overflow of
+# 162 in 147 gcells, which the extra iterations did not clear.
+set route_adjustments {M2 0.5 M3 0.35 M4 0.1 M5 0.1 M6 0.1}
 
 # Scope "all" routes the whole slice again from fresh guides, the other
 # wires kept as the router's start, as the flow's repair stage does. Scope
