@@ -72,9 +72,10 @@ proc timing_summary {} {
         [sta::format_time [sta::worst_slack_cmd min] 1]]
 }
 
-# A check of the patch alone (ECO_STOP) needs no timing.
+# A check of the patch alone (ECO_STOP compare or cones) needs no timing.
+# ECO_STOP global_route stops once global routing has ended clean.
 set eco_stop [expr {[info exists ::env(ECO_STOP)] ? $::env(ECO_STOP) : ""}]
-if {$eco_stop eq ""} {
+if {$eco_stop ni {compare cones}} {
     if {$start_routed} {
         extract_routed eco_start
     } else {
@@ -1535,7 +1536,7 @@ proc layout_state {} {
 }
 
 proc route_changed {touched} {
-    global block route_layers clock_route_layers route_adjustments build eco_route_scope
+    global block route_layers clock_route_layers route_adjustments build eco_route_scope eco_stop report
     foreach net [dict values $touched] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -1549,9 +1550,14 @@ proc route_changed {touched} {
         foreach {layers adjustment} $route_adjustments {
             set_global_routing_layer_adjustment $layers $adjustment
         }
-        global_route -congestion_report_file $build/reports/eco_change_congestion.rpt
+        global_route -congestion_iterations 100 -congestion_report_file $build/reports/eco_change_congestion.rpt
         estimate_parasitics -global_routing
         note "Global route    [timing_summary] (every net estimated from its guides)"
+        if {$eco_stop eq "global_route"} {
+            write_db $build/eco_change_global_route.odb
+            close $report
+            exit
+        }
         detailed_route -output_drc $build/reports/eco_change_drc.rpt -drc_report_iter_step 1 \
             -droute_end_iter 64 -verbose 1
         set violations [drt::detailed_route_num_drvs]
