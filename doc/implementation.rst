@@ -908,16 +908,18 @@ check of the result against the patched netlist decides.
 8.3 Placement, clock and scan
 -----------------------------
 
-The new flops are placed in rows inside the room that the floorplan keeps
-free (section 1.3), found as the database's one soft blockage. Each new clock
+The new flops start in rows inside the room that the floorplan keeps free
+(section 1.3), found as the database's one soft blockage. Each new clock
 gate gets one ``ICGx4`` copy for every 16 of its flops, at their centre,
 clocked from the leaf of the nearest existing gate, as in the clock tree
 stage. A new register on the free clock takes the leaf of the nearest free
 register. Every other new cell starts at the centre of the placed cells on
-its nets and is then spread by the global placer with every start cell, new
-flop and gate copy locked (target density 0.8, overflow 0.2). Where the
-placer diverges, a second try runs at a target density of 0.95 with 64 bins.
-Legalization moves only cells that are new or resized.
+its nets. Once legalized, the new logic and the new flops are spread by the
+global placer with every start cell and gate copy locked (target density
+0.8, overflow 0.2, 128 bins), because flops kept in the room left their
+look-up wires to cross its column. Where the placer diverges, a second try
+runs at a target density of 0.7. Each new gate copy then returns to the
+centre of its flops. Legalization moves only cells that are new or resized.
 
 Each new flop joins the chain of the nearest chain flop, ahead of it, so
 that chains stay in their bands and end on their own ports. The chain map
@@ -935,8 +937,9 @@ the patch loads further (the reset and the fill engine's selects), and
 6 ps. The wires of the changed nets are then removed, a net being changed
 when a cell on it is new, resized or moved or when its pins changed, and the
 router takes the whole slice again from fresh guides with every other wire
-as its start, as the flow's own repair stage does. Global routing must end
-without overflow, and its timing on parasitics estimated from the guides
+as its start, as the flow's own repair stage does. Global routing runs on
+the flow's layer adjustments less 0.1 (0.05 on M5) and must end without
+overflow, and its timing on parasitics estimated from the guides
 is noted before detailed routing. The stage stops with an error unless the
 detailed router ends with no violation. ``ECO_ROUTE_SCOPE=changed``
 routes the changed nets alone with every other net held as fixed metal,
@@ -999,8 +1002,8 @@ output changed.
 -----------
 
 The stage was run on the signed-off slice (flow ``4f444bc``) on 4 threads,
-with the abort registers tied (ECO stage commit ``4f0bb9b``). Its patch
-figures are listed below. Timing is at SS for setup and FF for hold, with
+with the abort registers tied (ECO stage commit ``b9fa1bf`` up to global
+routing). Its patch figures are listed below. Timing is at SS for setup and FF for hold, with
 every unchanged net extracted and the new nets estimated from placement.
 
 .. table:: ECO stage on the signed-off slice
@@ -1015,16 +1018,18 @@ every unchanged net extracted and the new nets estimated from placement.
    Tie cells                             79
    Registers added, removed              264 (256 poison flops), 21
    Dead cells removed                    347
-   New cells in the room                 251 of 2,639
-   Scan chains                           531 to 744 flops, 260 new flops joined
+   New cells in the room                 3 of 2,639
+   Scan chains                           543 to 621 flops, 260 new flops joined
    Setup and hold at the start           +5.8 ps, +6.1 ps
-   Setup after repair                    -12.2 ps (TNS -181 ps), read again on
-                                         the repaired database
+   Setup and hold after repair           -9.8 ps (TNS -223 ps), +6.0 ps
+   Global routing overflow               4 in 4 gcells
    ====================================  ==========================================
 
 Sign-off's ``rtl`` and ``equiv`` checks pass on the repaired database
-before routing. Global routing of the whole slice ends with overflow in
-the column of the spare room, where the poison flops' look-up wires run
-(5,297 over 3,827 gcells with the new logic spread, run record "Slice line
-poison ECO"), so the routed figures, the changed slice's sign-off and the
-top's reassembly are open.
+before routing, with the poison flops in the room (commit ``4f0bb9b``) and
+spread by the placer (commit ``81e273d``, which ``b9fa1bf`` repeats up to
+global routing). With the poison flops kept in the room, global routing
+overflowed in 3,827 gcells of its column. With the new flops spread it
+stops on 4 units of overflow at one spot
+(38.2, 120.3 um, run record "Slice line poison ECO"), so the routed figures,
+the changed slice's sign-off and the top's reassembly are open.

@@ -268,6 +268,8 @@ trial locked all cells but the new logic.
    spread at density 0.8, no padding                3,827     5,297
    as above, adjustments M2 0.5 to M6 0.15          2,836     3,766
    as above, adjustments M2 0.4 to M6 0.1           2,383     3,106
+   spread with the new flops free, 128 bins         147       162
+   as above, adjustments M2 0.5 to M6 0.15          82        88
    ===============================================  ========  ==========
 
 The overflow lies mostly in the column of the room (x 30 to 50 um, y 40 to
@@ -275,15 +277,60 @@ The overflow lies mostly in the column of the room (x 30 to 50 um, y 40 to
 gcells name, 2,183 are new and 145 frozen, among them the poison flops'
 outputs and the nets of the two 256-to-1 look-ups, which run between the
 flops in the room (8 by 30 um) and the install and response logic above
-and below it. Neither spreading nor lower adjustments bring the overflow
-to zero, so the patch needs its poison flops placed near the look-ups
-rather than in rows in the room, or the look-up leaves built beside the
-flops. A trial that let the placer move the poison flops as well diverged
-and was not repeated.
+and below it. Spreading and lower adjustments alone did not bring the
+overflow near zero. With the placer free to move the new flops as well
+(with the default bins it diverged, with 128 it converged) the overflow fell
+to 162 over 147 gcells, and on adjustments 0.1 lower to 88 over 82, most of
+it vertical just above the room (x 30 to 45 um, y 85 to 95 um). The stage
+now spreads the new flops with the new logic, puts each new gate copy back
+at the centre of its flops, and routes on the flow's adjustments less 0.1
+(0.05 on M5).
 
 The spreading placer also diverged from the centres at a density of 0.8
 inside the stage, where it had converged from legal places in the trials,
 so the stage now legalizes the new logic first.
+
+The stage with these changes (commit ``81e273d``) spread the new logic and
+flops in one pass and left 3 of the 2,639 new cells in the room, which the
+placer keeps as a soft blockage. Global routing then stopped on 9 units of
+overflow in 7 gcells, 5 of them vertical, at x 30 to 40 um and y 85 to 125
+um::
+
+   ECO: Spread          global placement with -density 0.8 -overflow 0.2 -bin_grid_count 128
+   ECO: Scan            260 flops joined 188 places, 21 left, chains of 543 to 621
+   ECO: Repaired timing setup -18.0 ps (TNS -760.8), hold 6.0 ps (new nets estimated)
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Read again with the placement estimated afresh, its repaired database gives
+setup -9.8 ps (TNS -223 ps) on ``waiter_valid`` and ``waiters_free`` paths
+of the waiter store. Sign-off's ``rtl`` (105 s) and ``equiv`` (60 s) checks
+pass all six items each on that database too, so the flops' new clock
+leaves and gate copy places keep the function.
+
+With 100 congestion iterations instead of the default 50 (run with
+``ECO_STOP=global_route``), global routing stopped on 4 units of overflow in
+4 gcells, all within about 1 um of (38.2, 120.3) um, where one gcell has no
+horizontal capacity left and new nets (``eco__23000_``, ``eco__22977_``,
+``eco__09366_``) pass. The session ended there, so no detailed routing of
+the patch ran. The stage's global routing must end clean, so the next step
+is that spot, by a keep-out for new cells around it or by letting the
+detailed router take the 4 units, and the stage's timing on guide
+parasitics has not been read yet.
+
+.. table:: Stage runs on the signed-off slice
+
+   ==========================  =================  =================  =================
+   Figure                      ``4f0bb9b``        ``81e273d``        ``b9fa1bf``
+   ==========================  =================  =================  =================
+   Spreading                   diverged, centres  density 0.8,       as ``81e273d``
+                                                  flops free
+   New cells in the room       251 of 2,639       3 of 2,639         3 of 2,639
+   Setup after repair, read    -12.2 ps           -9.8 ps            as ``81e273d``
+   again on the database       (TNS -181 ps)      (TNS -223 ps)
+   Hold after repair           +6.1 ps            +6.0 ps            +6.0 ps
+   Global routing overflow     stopped after      9 in 7 gcells      4 in 4 gcells
+                               25 min
+   ==========================  =================  =================  =================
 
 Not run
 =======
