@@ -311,8 +311,10 @@ With 100 congestion iterations instead of the default 50 (run with
 ``ECO_STOP=global_route``), global routing stopped on 4 units of overflow in
 4 gcells, all within about 1 um of (38.2, 120.3) um, where one gcell has no
 horizontal capacity left and new nets (``eco__23000_``, ``eco__22977_``,
-``eco__09366_``) pass. The session ended there, so no detailed routing of
-the patch ran. The stage's global routing must end clean, so the next step
+``eco__09366_``) pass. Two trials on that run's repaired database with M3
+at 0.3 (and M2 at 0.5 or 0.45) ended on 14 and 15 units in 13 gcells, so
+lower adjustments do not clear the spot. The session ended there, so no
+detailed routing of the patch ran. The stage's global routing must end clean, so the next step
 is that spot, by a keep-out for new cells around it or by letting the
 detailed router take the 4 units, and the stage's timing on guide
 parasitics has not been read yet.
