@@ -893,6 +893,36 @@ enable, macro input or output port of the patched netlist is changed when
 its word differs from its frozen twin's, when the registers, ports and macro
 outputs behind it differ, or when a new or removed register lies behind it.
 
+The patched RTL is the frozen RTL in which no page aborts. The registers
+listed below are therefore held at their reset value, so that the frozen
+abort logic computes what the patched netlist computes and keeps its cells.
+The list is ``eco/ties.tcl``. In the frozen netlist's simulation each tied
+register's output takes its constant word, and it counts neither as a
+removed register nor as a leaf behind an endpoint. A leaf that remains in a
+frozen support only through logic that a tie constant masks is tested by
+flipping its word, and it counts only where the endpoint's word follows.
+
+.. table:: Registers held at a constant
+
+   ====================================  =====  ===============================================
+   Frozen register                       Q      Reason
+   ====================================  =====  ===============================================
+   ``u_fill_engine.beat_err_reg``        0      an errored beat is written as any other, and
+                                                the patched netlist keeps the register
+   ``u_fill_engine.aborted_reg``         0      no page aborts
+   ``entry_aborted[*]_reg``              0      no miss table entry aborts
+   ``u_response.replay_held[24]_reg``    0      the replayed job's abort bit is 0
+   ====================================  =====  ===============================================
+
+In the routed database, the loads of each tied register are recorded
+before the patch, through the layout's buffers and with the scan input of
+the next flop left on the register. Once the changed cones are connected,
+every recorded load that a cone has not taken over moves onto its own
+``TIEHIx1`` or ``TIELOx1`` (``TIEHI`` for the QN pin of a flop whose Q is
+0). The patched cones read the register itself, so the errored-beat flop
+still drives the new poison logic and its scan successor. Logic that
+becomes constant stays in place.
+
 Each changed endpoint is connected to its cone from the patched netlist. A
 net of that cone is taken from the routed database where a frozen net has
 the same word and the same support, found at its driver's output pin, which
@@ -907,15 +937,18 @@ check of the result against the patched netlist decides.
 8.3 Placement, clock and scan
 -----------------------------
 
-The new flops are placed in rows inside the room that the floorplan keeps
-free (section 1.3), found as the database's one soft blockage. Each new clock
+The new flops start in rows inside the room that the floorplan keeps free
+(section 1.3), found as the database's one soft blockage. Each new clock
 gate gets one ``ICGx4`` copy for every 16 of its flops, at their centre,
 clocked from the leaf of the nearest existing gate, as in the clock tree
 stage. A new register on the free clock takes the leaf of the nearest free
 register. Every other new cell starts at the centre of the placed cells on
-its nets and is then spread by the global placer with every start cell, new
-flop and gate copy locked (target density 0.95, 64 bins). Legalization moves
-only cells that are new or resized.
+its nets. Once legalized, the new logic and the new flops are spread by the
+global placer with every start cell and gate copy locked (target density
+0.8, overflow 0.2, 128 bins), because flops kept in the room left their
+look-up wires to cross its column. Where the placer diverges, a second try
+runs at a target density of 0.7. Each new gate copy then returns to the
+centre of its flops. Legalization moves only cells that are new or resized.
 
 Each new flop joins the chain of the nearest chain flop, ahead of it, so
 that chains stay in their bands and end on their own ports. The chain map
@@ -933,7 +966,11 @@ the patch loads further (the reset and the fill engine's selects), and
 6 ps. The wires of the changed nets are then removed, a net being changed
 when a cell on it is new, resized or moved or when its pins changed, and the
 router takes the whole slice again from fresh guides with every other wire
-as its start, as the flow's own repair stage does. ``ECO_ROUTE_SCOPE=changed``
+as its start, as the flow's own repair stage does. Global routing runs on
+the flow's layer adjustments less 0.1 (0.05 on M5) and must end without
+overflow, and its timing on parasitics estimated from the guides
+is noted before detailed routing. The stage stops with an error unless the
+detailed router ends with no violation. ``ECO_ROUTE_SCOPE=changed``
 routes the changed nets alone with every other net held as fixed metal,
 which suits a few dozen nets but left 49,034 violations on this patch
 (section 8.7). The routed result is extracted, and a second round of repair and
@@ -993,33 +1030,35 @@ output changed.
 8.7 Results
 -----------
 
-The stage was run on a copy of the main run's routed slice before its
-repair stage (``5_2_route.odb``), because no final database of the frozen
-slice existed yet, on 4 threads (ECO stage commit ``6e36a6d``). Its figures
-are listed below. Timing is at SS for setup and FF for hold, with every
-start net extracted and the new nets estimated from placement.
+The stage was run on the signed-off slice (flow ``4f444bc``) on 4 threads,
+with the abort registers tied (ECO stage commit ``b9fa1bf`` up to global
+routing). Its patch figures are listed below. Timing is at SS for setup and FF for hold, with
+every unchanged net extracted and the new nets estimated from placement.
 
-.. table:: ECO stage on the routed slice
+.. table:: ECO stage on the signed-off slice
 
    ====================================  ==========================================
    Figure                                Value
    ====================================  ==========================================
    Patched synthesis                     27,027 cells, frozen 24,753
-   Endpoints changed                     976 of 5,809
-   Cells built, nets reused              5,202 built, 1,461 reused, 352 inverters
+   Endpoints changed                     313 of 5,809 (256 poison flops)
+   Registers tied                        19
+   Cells built, nets reused              2,197 built, 456 reused, 87 inverters
+   Tie cells                             79
    Registers added, removed              264 (256 poison flops), 21
-   Dead cells removed                    3,056
-   New cells in the room                 272 of 5,830
-   Scan chains                           531 to 744 flops, 260 new flops joined
-   Setup and hold at the start           -3.8 ps, +0.8 ps
-   Setup and hold after repair           -17.5 ps (TNS -19.5 ps), +6.1 ps
-   Nets routed again                     9,149, with 20,366 held
+   Dead cells removed                    347
+   New cells in the room                 3 of 2,639
+   Scan chains                           543 to 621 flops, 260 new flops joined
+   Setup and hold at the start           +5.8 ps, +6.1 ps
+   Setup and hold after repair           -9.8 ps (TNS -223 ps), +6.0 ps
+   Global routing overflow               4 in 4 gcells
    ====================================  ==========================================
 
-The router's first pass over the changed nets took 33 minutes and left
-49,034 violations against the held wires, and the run was stopped in its
-second pass, so the routed figures, the changed slice's sign-off and the
-top's reassembly are open (run record "Slice line poison ECO"). The stage
-now routes the whole slice again with the other wires as the router's
-start, which has not run yet.
-
+Sign-off's ``rtl`` and ``equiv`` checks pass on the repaired database
+before routing, with the poison flops in the room (commit ``4f0bb9b``) and
+spread by the placer (commit ``81e273d``, which ``b9fa1bf`` repeats up to
+global routing). With the poison flops kept in the room, global routing
+overflowed in 3,827 gcells of its column. With the new flops spread it
+stops on 4 units of overflow at one spot
+(38.2, 120.3 um, run record "Slice line poison ECO"), so the routed figures,
+the changed slice's sign-off and the top's reassembly are open.
