@@ -11,8 +11,9 @@ straps. The slice is also handed over on its own, because the late change
 replaces it in all four places and the top is then assembled again from the
 new slice's views.
 
-The unit is not signed off. The items that chip assembly sees are listed in
-section 6, and every open item stands in ``signoff/pending``. Each figure
+Both levels of the frozen design are signed off, and the late change is
+not. The items that chip assembly sees are listed in section 6, and every
+open item stands in ``signoff/pending``. Each figure
 below names the run that gave it. Figures that rest on the SRAM macros'
 typical-only timing views or on their assumed power are estimates.
 
@@ -459,25 +460,28 @@ flat-timing`` on the reassembled top.
 6. Open items
 =============
 
-The unit is not signed off. The items below change what chip assembly
-receives. Each is described with its figure in the design review chapter,
-sections 4 and 5.
+Both levels of the frozen design pass their own sign-off runs: the slice of
+flow ``4f444bc`` and the top of flow ``5243874`` with the ECO stage of
+``6fa7204`` (run records "Slice closure to sign-off" and "Top placement and
+clock tree redesign"). The items below are still open and change what chip
+assembly receives. Each is described with its figure in
+``signoff/pending``.
 
 .. table:: Open items seen by chip assembly
 
-   =======  ==============================================================
-   Finding  Item
-   =======  ==============================================================
-   F5, F6   slice fill and install pins over budget in flat timing, fixed
-            in the spine and not yet timed
-   I7       slice setup at SS misses by 17.4 ps on two inner paths
-   I8       slice clock slew and port skew over their limits
-   I9       two slice slews over the limit
-   I17      top registers that the RTL check cannot pair
-   I18      static drop of the top grid 3.24% against its 1.5%
-   I19      V6 spacing markers in the spine's via stacks
-   I20      top clock slew on one leaf of a response lane
-   I21      top slews on long spine wires
-   I24      hold at the slices' scan and fill inputs in flat timing
-   I25      fill data early at the south slices in flat timing
-   =======  ==============================================================
+   ==============  ==============================================================
+   Item            State
+   ==============  ==============================================================
+   Port budgets    2,060 slice port findings over budget in flat timing, nearly
+                   all inputs that reach a slice before its mean flop clock;
+                   setup and hold themselves are met flat
+   Utilization     the routed slice is at 63.7% against the floorplan check's
+                   62%
+   Late change     the ECO slice is patched and placed but not routed, so its
+                   views, GDS and the reassembled top do not exist
+   ==============  ==============================================================
+
+The slice's timing model asks less hold at its inputs than the slice
+netlist needs (18.7 ps against about 78 ps at ``fill_data`` at FF). A top
+that is built on the model must therefore repair hold into the slices from
+flat timing, as the top's ECO stage does, or it misses hold by up to 45 ps.

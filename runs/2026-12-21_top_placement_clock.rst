@@ -143,3 +143,41 @@ the spine's mean at SS:
 The top was routed again in 28.5 min (646, 33, 22, 1, 1 and 0 violations).
 The final stage read setup +32.33 ps and hold +4.30 ps with 26,422 cells and
 4,290.3 um2 of cell area.
+
+Sign-off
+========
+
+``signoff run signoff/cauca_mshr.toml -j 12 --record`` at ``596cadb``, on
+the final top of this pass and the signed-off slice's views and GDS, took
+about 48 minutes, most of it in the deck (134 of the die's 667 windows):
+
+::
+
+   PASS  drc          3 of 3 items passed, 2703 s
+           note: 86907 markers lie in 17 rules that stock blocks break too, and are not judged
+   SIGNOFF PASS cauca_mshr: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Flat timing (``make flat-timing``) and the own checks on the same data gave:
+
+.. table:: Top after the ECO stage
+
+   ==========================================  =========================================
+   Figure                                      Value
+   ==========================================  =========================================
+   Setup, sign-off (func SS)                   +41.5 ps
+   Hold, sign-off (func FF)                    +2.8 ps
+   Clock slew (TT), port skew (SS)             53.2 ps, 43.0 ps
+   Static drop                                 1.13% (7.9 mV)
+   Power (TT, workload)                        173.8 mW, the four slices included
+   Flat setup (func SS) and hold (func FF)     +5.87 ps and +2.76 ps
+   Slice port findings in flat timing          2,060 over four sessions, 446 at func SS
+   make layout-metrics LEVEL=cauca_mshr        PASS, 28.5% of the core less macros
+   make scan-shift LEVEL=cauca_mshr            40 chains, 23,337 flops, 0 errors
+   ==========================================  =========================================
+
+The slice port findings stay open (``signoff/pending``, row
+``flat_timing``): nearly all are inputs that reach a slice up to 51.8 ps
+before its mean flop clock, because the spine's registers launch about
+140 ps ahead of the slice's flops. The global placement, placement and
+clock tree stages of this top ran on 4 threads, so a release run on 8
+threads may not repeat them exactly.

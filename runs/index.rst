@@ -39,6 +39,7 @@ means that the stage did not produce the figure.
    2026-12-21  top         closure          b61ea23   global route   +13.65    0            -3.16     0         -      4,535         top closure, first pass
    2026-12-21  top         redesign         5243874   global route   +18.43    0            -0.23     0         -      4,212         top placement and clock tree
    2026-12-21  top         redesign         5243874   final          +18.84    0            +4.38     0         0      4,217         top placement and clock tree
+   2026-12-21  top         ECO, flat hold   6fa7204   sign-off       +41.49    0            +2.76     0         0      4,290         top placement and clock tree
    ==========  ==========  ===============  ========  =============  ========  ===========  ========  ========  =====  ============  ===============================
 
 The records in this folder are "Slice size and the miss-table entries",

@@ -10,27 +10,29 @@ installs, routes fills and holds the register port. Every read of a page
 that is missing in the DRAM cache is answered from the staged copy as soon as
 its line arrives from flash, at 64 GB/s over four response lanes.
 
-![Routed slice of flow 4f444bc, signal wires by layer](doc/images/cauca_slice_route.png)
-![Routed top of the first complete run (flow 9cc5b67), signal wires by layer](doc/images/cauca_mshr_route.png)
+![Top of flow 5243874 with its ECO stage, from the merged GDS: the four slices' SRAM macros (grey) and the wiring on M2 to M7](doc/images/cauca_mshr_gds.png)
 
-**Status: the slice is signed off, the top is not.** The slice of flow
-commit `4f444bc` prints SIGNOFF PASS in a whole run with `--record`
-(`signoff run signoff/cauca_slice.toml -j 5 --record`, run record "Slice
-closure to sign-off"), with setup +5.8 ps at SS, hold +6.2 ps at FF and
-clock slew 59.3 ps at TT. Its routed utilization of 63.7% stays above the
-floorplan check's window of 50 to 62% after three attempts, so
-`make layout-metrics LEVEL=cauca_slice` fails on that item alone. The top's
-closure pass (run record "Top closure, first pass") reaches global routing
-on the signed-off slice's views with no overflow and +13.7 ps of setup, with
-its grid drop at 0.92% and 1.02% in the grid stage's analysis, V6 cuts 48 nm
-apart and TT clock slew of 34.2 ps at the clock tree stage. Its detailed
-routing left 8,033 violations after a first pass of 42 min, beside cells
-packed to 90% density at the mouth of the channel between the east slices,
-so the top has no routed database, GDS or sign-off run on this slice, and
-flat timing has not been run again. The late change's ECO stage places its
-patch in the routed slice but stops in global routing on congestion, so the
-late change is not signed off either. Every open item is listed in
-`signoff/pending` with its figure and cause.
+**Status: both levels of the frozen design are signed off; the late change is
+not.** The slice of flow commit `4f444bc` prints SIGNOFF PASS in a whole run
+with `--record` (`signoff run signoff/cauca_slice.toml -j 5 --record`, run
+record "Slice closure to sign-off"), with setup +5.8 ps at SS, hold +6.2 ps
+at FF and clock slew 59.3 ps at TT. The top, built on the signed-off slice's
+views by flow `5243874` with the ECO stage of `6fa7204`, prints
+SIGNOFF PASS (29 passed) in a whole run with `--record` (`signoff run
+signoff/cauca_mshr.toml -j 12 --record` at `596cadb`, run record "Top
+placement and clock tree redesign"). Flat timing of both levels' netlists
+(`make flat-timing`) meets setup (+5.87 ps) and hold (+2.76 ps at FF) in every
+mode and corner, but 2,060 slice port findings stay over their budgets,
+nearly all inputs that reach the slices before their mean flop clock, so
+`make flat-timing` fails on that item. The slice's routed utilization of
+63.7% stays above the floorplan check's window of 50 to 62% after three
+attempts, so `make layout-metrics LEVEL=cauca_slice` fails on that item
+alone; the top's passes. The late change's ECO stage now keeps the frozen
+cones and patches 313 endpoints, passes sign-off's rtl and equivalence
+checks on the patched database, and stops in global routing with 4 units of
+overflow, so the changed slice, the reassembled top and both ECO sign-off
+runs do not exist, and release 1.0 has not been declared. Every open item
+is listed in `signoff/pending` with its figure and cause.
 
 **RTL freeze.** The RTL is frozen at commit `67b759e`. The slice RTL has not
 changed since `d66101d`, and the slice outline is derived from its netlist
@@ -56,25 +58,25 @@ run yet.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | slice, extracted: WNS +5.8 ps at SS, hold +6.2 ps at FF; top with slice views (first complete run): WNS +7.3 ps, hold +4.3 ps | slice sign-off run, `4f444bc`; top sign-off run, `9cc5b67` |
-| Uncertainty | 30 ps setup, 8 ps hold | in both SDCs, checked by sign-off | slice sign-off run, `4f444bc`; top sign-off run, `9cc5b67` |
-| SLVT share | at most 32% of cells | slice 1.5%, top 0.6% of logic cells | `make layout-metrics`, slice `4f444bc`, top `9cc5b67` |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | slice, extracted: WNS +5.8 ps at SS, hold +6.2 ps at FF; top with slice views, extracted: WNS +41.5 ps at SS, hold +2.8 ps at FF; flat across both levels: setup +5.87 ps at func SS, hold +2.76 ps at func FF | slice sign-off run, `4f444bc`; top sign-off run on the top of `5243874` with the ECO stage of `6fa7204`; `make flat-timing` on the same data |
+| Uncertainty | 30 ps setup, 8 ps hold | in both SDCs, checked by sign-off | slice sign-off run, `4f444bc`; top sign-off run, `596cadb` |
+| SLVT share | at most 32% of cells | slice 1.5%, top 0.2% of logic cells | `make layout-metrics`, slice `4f444bc`, top `5243874` with `6fa7204` |
 | Slice size | about 26,000 cells | 24,744 synthesized, 25,756 routed, with `MISS_ENTRIES` = 16 | slice sign-off run, `4f444bc` |
-| Spine size | about 14,000 cells | 18,305 synthesized after the registered slice boundary (16,582 before), 23,065 routed with 1,102 port buffers and 1,884 hold delay cells | top sign-off run, `9cc5b67` |
+| Spine size | about 14,000 cells | 20,321 synthesized, 26,422 routed, with 1,510 hold delay cells of the flow (1,085, 402 and 23 in the tree, routing and ECO stages) and 690 of the flat repair into the slices | top sign-off run, `596cadb` |
 | Partition utilization | 56% | 55.8% at the frozen outline as sized; 63.7% routed (tap cells counted), above the check's 62% after three attempts | `make layout-metrics LEVEL=cauca_slice`, `4f444bc` |
 | Slice outline | about 1.6:1 | 87.480 x 138.780 um die, 1.59:1, frozen | plan, section 4.3 |
-| Channels between partitions | at most 10 um | 8.10 um | `make layout-metrics LEVEL=cauca_mshr`, `9cc5b67` |
-| Static IR drop | 3% per rail, 1.5% per level | slice 1.05% (VDD) and 1.01% (VSS) at its M6 pins; top grid 3.24% (VDD) and 2.77% (VSS) at the slices in the first complete run, 0.92% and 1.02% in the grid stage's own analysis of the new grid | slice sign-off run, `4f444bc`; top sign-off run, `9cc5b67`; top grid stage, `4a7af01` |
-| Power | as estimated | slice 42.0 mW, top 172.3 mW at TT on the `workload` run | slice sign-off run, `4f444bc`; top sign-off run, `9cc5b67` |
+| Channels between partitions | at most 10 um | 8.10 um | `make layout-metrics LEVEL=cauca_mshr`, `5243874` with `6fa7204` |
+| Static IR drop | 3% per rail, 1.5% per level | slice 1.05% (VDD) and 1.01% (VSS) at its M6 pins; top grid 1.13% (7.9 mV), within its 1.5% share | slice sign-off run, `4f444bc`; top sign-off run, `596cadb` |
+| Power | as estimated | slice 42.0 mW, top 173.8 mW, the four slices included, at TT on the `workload` run | slice sign-off run, `4f444bc`; top sign-off run, `596cadb` |
 | Staged-line read to first beat | at most 6 cycles | 5 | slice bench `latency` |
 | Last fill beat to first waiter beat | at most 6 cycles | 5 | slice bench `latency` |
 | Line rate | 64 GB/s over four lanes | 64 GB/s (16 GB/s per slice) | top and slice bench `workload` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage`, both levels |
 | Mutants caught | sign-off bars, 26 of 30 and 14 of 20 in control logic | slice 29 of 30 and 18 of 20, top 30 of 30 and 19 of 20; each survivor's argument proved by `make formal` | `signoff --only mutants`, slice `c46b26d`, top `2940518` |
-| Scan chains flushed | every chain | slice 8 of 8, top 40 of 40 on the final netlists; with the `scan_en` window assertion, slice 8 of 8 on a clock tree netlist and top 40 of 40 on a placement netlist | `make scan-shift` at both levels; the assertion at `0aa26b3` and `456f41a` |
-| Port budgets | as the specification's | top ports met at sign-off; slice ports in flat timing: 1,136 findings over 300 ps at func SS, the fill inputs up to 514 ps | top sign-off run; `make flat-timing`, `9cc5b67` |
-| Flat timing across both levels | with extracted parasitics | func SS setup -82.2 ps and FF hold -21.5 ps, all at the top's ports, whose reference moves with the slices' later flops (run record "Top, first complete run") | `make flat-timing`, `9cc5b67` |
-| Late change (poison per line) | ECO on the routed slice | patch built and placed in the routed slice: 976 of 5,809 endpoints changed, 5,202 cells rebuilt, 3,057 removed, 264 registers added and 21 removed; on the signed-off slice repair reached setup -42.3 ps and hold -35.0 ps with the new nets estimated, and global routing of the whole slice stopped on congestion, so no changed slice, top or sign-off run yet (run record "Slice line poison ECO") | `make eco-slice` on the slice of `4f444bc` |
+| Scan chains flushed | every chain | slice 8 of 8, top 40 of 40 on the final netlists, with `scan_en` steady for ten cycles around each change | `make scan-shift`, slice `4f444bc`, top `5243874` with `6fa7204` |
+| Port budgets | as the specification's | top ports met at sign-off; slice ports in flat timing: 2,060 findings over the four sessions (446 at func SS), nearly all inputs that reach the slice up to 51.8 ps before its mean flop clock | top sign-off run, `596cadb`; `make flat-timing` on the same data |
+| Flat timing across both levels | with extracted parasitics | setup +5.87 ps (func SS) and hold +2.76 ps (func FF), after the top ECO stage's flat repair of hold into the slices (-44.57 ps before) | `make flat-timing` on the top of `5243874` with `6fa7204` |
+| Late change (poison per line) | ECO on the routed slice | patch with the frozen abort logic tied to its reset value: 313 of 5,809 endpoints changed, 2,197 cells built, 347 removed, 79 tie cells; sign-off's rtl and equivalence checks pass on the repaired database; setup -9.8 ps and hold +6.0 ps on placement estimates; global routing stops with 4 units of overflow, so no changed slice, top or sign-off run yet (run record "Slice line poison ECO") | `make eco-slice-files` on the slice of `4f444bc`, flow `b9fa1bf` |
 
 ## Running
 
@@ -94,7 +96,7 @@ and the four-state reset check. Other targets:
 | `make views` | the slice's abstract LEF and one Liberty view per corner, for the top |
 | `make place LEVEL=cauca_mshr` | the same stages for the top, with the slice's views |
 | `make gds LEVEL=cauca_slice` | the slice through clock tree, global and detailed routing, the ECO stage, fill and GDS (about 2 h on 8 threads in the run of `4f444bc`: 44 min in detailed routing and 38 min in the ECO stage, whose routing takes the whole slice again) |
-| `make gds LEVEL=cauca_mshr` | the same for the top, on the slice views of `VIEW_STAGE` (default `6_final`, the routed slice) and with the slice GDS merged (about 1.5 h on 8 threads, one of them in detailed routing); its detailed route stops after 24 passes |
+| `make gds LEVEL=cauca_mshr` | the same for the top, on the slice views of `VIEW_STAGE` (default `6_final`, the routed slice) and with the slice GDS merged (about 1 h 45 min on 8 threads in the run of `5243874` and `6fa7204`: 47 min in detailed routing and 37 min in the ECO stage, which times both levels flat and routes the top again); its detailed route stops after 24 passes |
 | `make flat-timing` | setup, hold and slice port budgets of the top with the four slice netlists and both SPEFs, SS and FF, both modes |
 | `make layout-metrics LEVEL=...` | utilization, outline, channels, SLVT share, clock latency and skew of a final database |
 | `make scan-shift LEVEL=...` | every scan chain traced in the netlist and flushed in Verilator, with `scan_en` steady for ten cycles around each change |
