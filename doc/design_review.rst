@@ -334,6 +334,14 @@ own sign-off passes, which waits for I7 to I9.
          endpoints.
    ====  ==============================================  ========  ==============================================  ==============================
 
+The whole sign-off run of the top of flow ``5243874`` with the ECO stage of
+``6fa7204`` (run record "Top placement and clock tree redesign") passes the
+rtl, ir, drc, clocks and electrical checks, which closes I17 to I21: the
+rtl check pairs every register, the static drop is 1.13%, the deck finds
+no violation in 134 windows, clock slew at TT is 53.2 ps with port skew of
+43.0 ps, and no slew is over its limit. I22 does not arise in that flow,
+whose setup at global routing is +18.43 ps.
+
 5.3 Flat timing on final data
 -----------------------------
 
@@ -365,6 +373,15 @@ faults below.
          late fill and install pins among the 1,168
          findings at func SS are F5 and F6.
    ====  ==============================================  ========  ==============================================  ==============================
+
+Flat timing of the top of flow ``5243874`` with the ECO stage of ``6fa7204``
+meets setup (+5.87 ps at func SS) and hold (+2.76 ps at func FF) in every
+session. The slice's timing model asks 18.7 ps of hold at ``fill_data`` at
+FF, where the slice netlist needs about 78 ps, so the top's ECO stage now
+repairs hold into the slices from flat timing (690 delay cells on 605
+inputs). The slice port budgets stay open, with 2,060 findings, nearly all
+inputs that reach a slice before its mean flop clock (``signoff/pending``,
+row ``flat_timing``).
 
 6. Findings of the bench and mutant runs
 ========================================
