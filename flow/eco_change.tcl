@@ -1253,26 +1253,78 @@ foreach inst $spread {
 }
 
 # Clocks of the moved flops
-# Each new gate copy goes back to the centre of its flops, and a flop on an
-# existing gate or the free clock takes the nearest leaf again.
-dict for {name copies} $gate_copies {
-    if {$name ni $new_gates} continue
+# The spread flops of one copy lie far apart (one leaf reached 472 ps of
+# slew), so each new gate's flops are split again by halving along the
+# longer side until a group has at most clock_gate_sinks flops within
+# eco_leaf_span (half perimeter), with one copy at the centre of each group,
+# clocked from the nearest existing gate's leaf. Groups of up to 16 flops
+# without the span limit left 78 clock pins over 60 ps of slew at TT. A
+# flop on an existing gate or the free clock takes the nearest leaf again.
+set eco_leaf_span [expr {24 * $dbu}]
+proc location_groups {insts limit span} {
+    set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
+    set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $insts] == 1 || ([llength $insts] <= $limit && $width + $height <= $span)} {
+        return [list $insts]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -command [list apply {{axis a b} {
+        expr {[lindex [$a getLocation] $axis] - [lindex [$b getLocation] $axis]}
+    }} $axis] $insts]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [location_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                   [location_groups [lrange $sorted $half end] $limit $span]]
+}
+
+set regrouped 0
+foreach name $new_gates {
+    set copies [dict get $gate_copies $name]
+    set gate [lindex $copies 0]
+    set sinks {}
     foreach copy $copies {
-        set sx 0
-        set sy 0
-        set members 0
         foreach iterm [[[$copy findITerm GCLK] getNet] getITerms] {
-            if {![$iterm isInputSignal]} continue
-            lassign [[$iterm getInst] getLocation] mx my
-            incr sx $mx
-            incr sy $my
-            incr members
-        }
-        if {$members} {
-            $copy setLocation [expr {$sx / $members}] [expr {$sy / $members}]
+            if {[$iterm isInputSignal]} {
+                lappend sinks [$iterm getInst]
+            }
         }
     }
+    set index 0
+    foreach members [location_groups $sinks $clock_gate_sinks $eco_leaf_span] {
+        if {$index < [llength $copies]} {
+            set copy [lindex $copies $index]
+            set net [[$copy findITerm GCLK] getNet]
+        } else {
+            set copy [new_inst $clock_gate_cell ${name}_copy$index]
+            foreach pin {ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block [string map {\\ {}} ${name}]_gclk$index]
+            $net setSigType CLOCK
+            [$copy findITerm GCLK] connect $net
+            $copy setPlacementStatus PLACED
+            dict lappend gate_copies $name $copy
+        }
+        set sx 0
+        set sy 0
+        foreach member $members {
+            set clock [$member findITerm CLK]
+            $clock disconnect
+            $clock connect $net
+            lassign [$member getLocation] mx my
+            incr sx $mx
+            incr sy $my
+        }
+        $copy setLocation [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]
+        set input [$copy findITerm CLK]
+        $input disconnect
+        $input connect [[[nearest $copy $existing_gates] findITerm CLK] getNet]
+        incr index
+        incr regrouped
+    }
 }
+note "Gate copies     $regrouped for [llength $new_gates] new gates after spreading"
 foreach inst $flops {
     set source [driver_of [[[$patched_block findInst [$inst getName]] findITerm CLK] getNet]]
     if {$source ne "" && [[$source getInst] getName] in $new_gates} continue
@@ -1415,21 +1467,85 @@ note "Scan            [llength $flops] flops joined [dict size $joining] places,
 # Unchanged nets keep their extracted parasitics and new ones are estimated
 # from placement.
 set_dont_use $dont_use
-unset_dont_use [get_lib_cells {*/HB*}]
 set_max_fanout $max_fanout [current_design]
 
+# Delay cells are free for hold repair alone. Free in repair_design, they
+# became fanout buffers (an HB3xp67 driving 13 loads at 609 ps of slew).
+# New nets are estimated from placement and route longer, so repair keeps
+# margins of 20% on slew and capacitance and 20 ps on setup, and removes no
+# buffer: in the second round a removed buffer left a poison gate's enable
+# net of seven copies on one NAND2x1 at 500 ps of slew once routed.
 proc repair {} {
     global hold_margin
-    repair_design
-    repair_timing -setup -setup_margin 10
+    set_dont_use [get_lib_cells {*/HB*}]
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -setup_margin 20 -skip_buffer_removal
+    unset_dont_use [get_lib_cells {*/HB*}]
     repair_timing -hold -hold_margin $hold_margin
     legalize
 }
 
+proc changed_nets {cells pins} {
+    global block
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
+            dict set touched $name $net
+        }
+    }
+    return $touched
+}
+
+# A net that gained or lost pins keeps its old network in the start's SPEF,
+# in which the new loads hang without wire, so repair missed an AND3x1
+# driving 23 loads at 863 ps of slew. Such nets are left out of the SPEF
+# that repair reads, and are estimated from placement.
+proc unchanged_spef {source target touched} {
+    set names [dict create]
+    foreach name [dict keys $touched] {
+        dict set names [string map {\\ {}} $name] 1
+    }
+    set input [open $source]
+    set output [open $target w]
+    set skipped [dict create]
+    set skipping 0
+    set left 0
+    while {[gets $input line] >= 0} {
+        if {[regexp {^\*(\d+) (\S+)$} $line -> index name] && [dict exists $names [string map {\\ {}} $name]]} {
+            dict set skipped "*$index" 1
+        } elseif {[regexp {^\*D_NET (\S+) } $line -> index]} {
+            set skipping [dict exists $skipped $index]
+            incr left $skipping
+        }
+        if {!$skipping} {
+            puts $output $line
+        } elseif {$line eq "*END"} {
+            set skipping 0
+        }
+    }
+    close $input
+    close $output
+    return $left
+}
+
 estimate_parasitics -placement
 if {$start_routed} {
+    set left [unchanged_spef $build/eco_start.spef $build/eco_start_unchanged.spef [changed_nets $cells_before $pins_before]]
+    note "Start SPEF      $left changed nets left out for repair"
     foreach corner $corners {
-        read_spef -corner $corner $build/eco_start.spef
+        read_spef -corner $corner $build/eco_start_unchanged.spef
     }
 }
 note "Patched timing  [timing_summary] (new nets estimated)"
@@ -1497,29 +1613,6 @@ proc hold_net {net} {
     return $wire
 }
 
-proc changed_nets {cells pins} {
-    global block
-    set touched [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set name [$net getName]
-        if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
-            dict set touched $name $net
-        }
-    }
-    return $touched
-}
-
 proc layout_state {} {
     global block
     set cells [dict create]
@@ -1536,7 +1629,7 @@ proc layout_state {} {
 }
 
 proc route_changed {touched} {
-    global block route_layers clock_route_layers route_adjustments build eco_route_scope eco_stop report
+    global block route_layers clock_route_layers route_adjustments build eco_route_scope eco_stop report eco_overflow_limit
     foreach net [dict values $touched] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -1550,7 +1643,29 @@ proc route_changed {touched} {
         foreach {layers adjustment} $route_adjustments {
             set_global_routing_layer_adjustment $layers $adjustment
         }
-        global_route -congestion_iterations 100 -congestion_report_file $build/reports/eco_change_congestion.rpt
+        # The router resolves a few units of overflow at one spot, which the
+        # global router leaves on this patch (4 units in 4 gcells at one spot
+        # of frozen logic, whatever the layer adjustments), so global routing
+        # may end with up to ECO_OVERFLOW_LIMIT units and the detailed route
+        # must then end clean.
+        set congestion $build/reports/eco_change_congestion.rpt
+        file delete $congestion
+        global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $congestion
+        set overflow 0
+        set gcells 0
+        if {[file exists $congestion]} {
+            set channel [open $congestion]
+            foreach {match units} [regexp -all -inline {overflow:(\d+)} [read $channel]] {
+                incr overflow $units
+                incr gcells
+            }
+            close $channel
+        }
+        note "Global overflow $overflow units in $gcells gcells (limit $eco_overflow_limit)"
+        if {$overflow > $eco_overflow_limit} {
+            write_db $build/eco_change_global_route.odb
+            error "global routing left $overflow units of overflow, over the limit of $eco_overflow_limit"
+        }
         estimate_parasitics -global_routing
         note "Global route    [timing_summary] (every net estimated from its guides)"
         if {$eco_stop eq "global_route"} {
@@ -1565,6 +1680,7 @@ proc route_changed {touched} {
             write_db $build/eco_change_unclean.odb
             error "the ECO routing left $violations violations"
         }
+        write_db $build/eco_change_routed.odb
         return [list [dict size $touched] $violations]
     }
     set held [dict create]
@@ -1630,13 +1746,17 @@ if {[info exists ::env(ECO_ROUTE_SCOPE)]} {
     set eco_route_scope $::env(ECO_ROUTE_SCOPE)
 }
 
-# A second round repairs on the parasitics extracted from the first
-# round's wires and routes again only what that repair changed. It runs
-# only where ECO_ROUNDS asks for it, because each round costs a detailed
-# route of about an hour on 4 threads.
-set eco_rounds 1
+# A further round repairs on the parasitics extracted from the last
+# round's wires and routes again what that repair changed. It runs only
+# while setup or hold misses on the extracted wires, up to ECO_ROUNDS
+# rounds in all, because each round costs a detailed route.
+set eco_rounds 2
 if {[info exists ::env(ECO_ROUNDS)]} {
     set eco_rounds $::env(ECO_ROUNDS)
+}
+set eco_overflow_limit 16
+if {[info exists ::env(ECO_OVERFLOW_LIMIT)]} {
+    set eco_overflow_limit $::env(ECO_OVERFLOW_LIMIT)
 }
 set rerouted [dict size [changed_nets $cells_before $pins_before]]
 if {!$start_routed} {
@@ -1649,6 +1769,7 @@ if {!$start_routed} {
         extract_routed eco_round$round
         note "Extracted       round $round, [timing_summary]"
         if {$round == $eco_rounds} break
+        if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} break
         set state [layout_state]
         repair
         note "Repaired        round $round, [timing_summary]"

@@ -67,7 +67,7 @@ eco-poison-faults: eco-sources
 # first, by the release run's build.
 ECO_SLICE       := build/cauca_slice_eco
 ECO_START       ?= build/cauca_slice/6_final.odb
-ECO_THREADS     ?= 4
+ECO_THREADS     ?= 8
 ECO_RTL         := $(addprefix $(ECO_SRC)/,$(RTL_cauca_slice))
 ECO_SLICE_VIEWS := $(addprefix $(ECO_SLICE)/views/,cauca_slice.lef cauca_slice_SS.lib cauca_slice_TT.lib cauca_slice_FF.lib)
 
@@ -123,10 +123,10 @@ $(ECO_SLICE)/6_final.gds: $(ECO_SLICE)/6_final.odb $(ECO_SLICE)/klayout.lyt
 	    -rd out_file=$@ -rd tech_file=$(ECO_SLICE)/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_SLICE)/logs/6_gds.log | { grep -E 'ERROR' || true; }
 
-# Removed start cells
+# Removed and moved start cells
 # The [frozen] table of the slice ECO configuration excepts the start cells
 # that the ECO stage removes, the frozen cones that the patched ones replace
-# and the dropped registers. make eco-frozen-except writes them from the
+# and the dropped registers, and the resized ones that legalization moves. make eco-frozen-except writes them from the
 # stage's report into signoff/cauca_slice_eco_removed.toml, which is
 # committed. A bracket becomes *, since the names are glob patterns.
 ECO_REMOVED := signoff/cauca_slice_eco_removed.toml
@@ -135,16 +135,16 @@ ECO_REMOVED := signoff/cauca_slice_eco_removed.toml
 eco-frozen-except:
 	@test -f $(ECO_SLICE)/reports/eco_change.txt || { echo "Error: no report of the ECO stage, run make eco-slice"; exit 1; }
 	@{ echo "# =============================================================================="; \
-	   echo "# cauca_slice_eco_removed.toml : start cells that the ECO stage removes"; \
+	   echo "# cauca_slice_eco_removed.toml : start cells that the ECO stage removes or moves"; \
 	   echo "# =============================================================================="; \
 	   echo "# Written by make eco-frozen-except from $(ECO_SLICE)/reports/eco_change.txt"; \
 	   echo "[frozen]"; \
 	   echo "except = ["; \
-	   awk '/^Cells removed:/ { listed = 1; next } /^Cells / { listed = 0 } \
+	   awk '/^Cells (removed|moved):/ { listed = 1; next } /^Cells / { listed = 0 } \
 	        listed && /^  / { name = $$1; gsub(/[][]/, "*", name); printf "    \"%s\",\n", name }' \
 	       $(ECO_SLICE)/reports/eco_change.txt; \
 	   echo "]"; } > $(ECO_REMOVED)
-	@echo "$(ECO_REMOVED): $$(grep -c '^    "' $(ECO_REMOVED)) removed start cells"
+	@echo "$(ECO_REMOVED): $$(grep -c '^    "' $(ECO_REMOVED)) removed or moved start cells"
 
 # Views of the changed slice, as the frozen slice's for the top
 $(ECO_SLICE)/views/cauca_slice.lef: $(ECO_SLICE)/6_final.odb flow/slice_views.tcl

@@ -1,7 +1,7 @@
 # ==============================================================================
 # cauca_slice_eco.toml : sign-off of the slice with line poison
 # ==============================================================================
-include = "signoff/cauca_slice.limits.toml"
+include = ["signoff/cauca_slice.limits.toml", "signoff/cauca_slice_eco_removed.toml"]
 design  = "designs/cauca_slice_eco.json"
 
 # ------------------------------------------------------------------------------
@@ -17,14 +17,13 @@ gds   = "build/cauca_slice_eco/6_final.gds"
 # Outline, pins and their order stay as routed in the frozen slice, so that
 # the top takes the changed slice in all four places, and no start cell
 # moves. The stage removes the frozen cones of the changed registers and the
-# registers that the change drops. make eco-frozen-except writes those cells
-# from the stage's report into signoff/cauca_slice_eco_removed.toml, to be
-# included here once a routed run of the stage has written it.
+# registers that the change drops, and legalization moves some of the start
+# cells that repair resized. make eco-frozen-except writes those cells from
+# the stage's report into the included signoff/cauca_slice_eco_removed.toml.
 [frozen]
 start  = "build/cauca_slice/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = []
-reason = "the ECO stage removes the frozen logic that the patched cones replace"
+reason = "the ECO stage removes the frozen logic that the patched cones replace, and legalization moves resized start cells"
 
 # ------------------------------------------------------------------------------
 # Modes
