@@ -19,6 +19,35 @@ proc note {text} {
     flush $report
 }
 
+# Occupied box of the start
+# The abstract that the top was routed against covers the box of every cell
+# and wire of the start. Rerouted from fresh guides, the patch ran M3 and M4
+# wires past it (up to 0.9 um at the north edge), which the top's wires
+# there shorted in LVS, so the routing of the patch stays inside it.
+set occupied [list inf inf -inf -inf]
+proc occupy {x1 y1 x2 y2} {
+    global occupied
+    lassign $occupied ox1 oy1 ox2 oy2
+    set occupied [list [expr {min($ox1, $x1)}] [expr {min($oy1, $y1)}] [expr {max($ox2, $x2)}] [expr {max($oy2, $y2)}]]
+}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set item  [odb::dbWirePathShape]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $item]} {
+            set shape [$item cget -shape]
+            occupy [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+        }
+    }
+}
+
 # A database without wires is a development start (placed or clock tree),
 # which is patched and placed but not routed.
 set start_routed 0
@@ -1643,6 +1672,32 @@ proc route_changed {touched} {
         foreach {layers adjustment} $route_adjustments {
             set_global_routing_layer_adjustment $layers $adjustment
         }
+
+        # Strips of the die outside the start's occupied box are blocked on
+        # M2 to M5 while routing, on every edge but the west one, which holds
+        # the signal pins. M6 carries the supply pins there, so it is only
+        # emptied for global routing.
+        global occupied
+        lassign $occupied ox1 oy1 ox2 oy2
+        set die [$block getDieArea]
+        set strips {}
+        foreach strip [list [list [$die xMin] $oy2 [$die xMax] [$die yMax]] \
+                            [list $ox2 [$die yMin] [$die xMax] [$die yMax]] \
+                            [list [$die xMin] [$die yMin] [$die xMax] $oy1]] {
+            lassign $strip x1 y1 x2 y2
+            if {$x2 > $x1 && $y2 > $y1} {
+                lappend strips $strip
+            }
+        }
+        set blockages {}
+        foreach strip $strips {
+            foreach layer {M2 M3 M4 M5} {
+                lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$strip]
+            }
+            set_global_routing_region_adjustment [lmap value $strip {expr {double($value) / [$block getDbUnitsPerMicron]}}] \
+                -layer M6 -adjustment 1.0
+        }
+
         # The router resolves a few units of overflow at one spot, which the
         # global router leaves on this patch (4 units in 4 gcells at one spot
         # of frozen logic, whatever the layer adjustments), so global routing
@@ -1676,6 +1731,9 @@ proc route_changed {touched} {
         detailed_route -output_drc $build/reports/eco_change_drc.rpt -drc_report_iter_step 1 \
             -droute_end_iter 64 -verbose 1
         set violations [drt::detailed_route_num_drvs]
+        foreach blockage $blockages {
+            odb::dbObstruction_destroy $blockage
+        }
         if {$violations} {
             write_db $build/eco_change_unclean.odb
             error "the ECO routing left $violations violations"

@@ -74,6 +74,33 @@ foreach corner $corners {
     }
 }
 read_db $start/6_final.odb
+
+# The slice instances take the changed abstract, read as a library of its
+# own, and the frozen one goes, so that the top's layout is made with the
+# abstract that its configuration names.
+set db [ord::get_db]
+# The copy goes again at once, because the GDS writer reads every LEF
+# beside the DEF.
+file copy -force $views/cauca_slice.lef $build/cauca_slice_changed.lef
+read_lef -library $build/cauca_slice_changed.lef
+file delete $build/cauca_slice_changed.lef
+set frozen_library [$db findLib cauca_slice]
+set changed [[$db findLib cauca_slice_changed] findMaster cauca_slice]
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getMaster] eq [$frozen_library findMaster cauca_slice]} {
+        if {![$inst swapMaster $changed]} {
+            error "[$inst getName] does not take the changed abstract"
+        }
+        incr swapped
+    }
+}
+if {$swapped != 4} {
+    error "$swapped slice instances took the changed abstract, not 4"
+}
+odb::dbLib_destroy $frozen_library
+puts "ECO: 4 slice instances on the changed abstract"
+
 set ::clock_tree_built 1
 read_constraints constraints/cauca_mshr_eco.sdc
 set_propagated_clock [all_clocks]

@@ -102,9 +102,17 @@ $(ECO_SLICE)/netlist_frozen.odb $(ECO_SLICE)/netlist_patched.odb:
 	ECO_TOP=cauca_slice ECO_NETLIST=$(if $(findstring frozen,$@),build/cauca_slice/1_synth.v,$(ECO_SLICE)/1_synth.v) ECO_NETLIST_DB=$@ \
 	    $(RUN_OPENROAD) flow/eco_netlist.tcl 2>&1 | tee $(@:%.odb=%.log) | { grep -E '^(Netlist|Error)' || true; }
 
+# The stage's scripts and settings enter through a stamp of their content
+# too, so that a new date alone reruns nothing.
+ECO_STAGE_INPUTS := flow/eco_change.tcl eco/ties.tcl $(SESSION_SCRIPTS) flow/cauca_slice.tcl constraints/cauca_slice.sdc
+
+$(ECO_SLICE)/stage.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_STAGE_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(ECO_SLICE)/6_final.odb: $(ECO_SLICE)/frozen.sha256 $(ECO_SLICE)/netlist_frozen.odb $(ECO_SLICE)/netlist_patched.odb \
-                          flow/eco_change.tcl eco/ties.tcl $(SESSION_SCRIPTS) \
-                          flow/cauca_slice.tcl constraints/cauca_slice.sdc
+                          $(ECO_SLICE)/stage.sha256
 	LEVEL=cauca_slice BUILD_DIR=$(ECO_SLICE) FLOW_THREADS=$(ECO_THREADS) ECO_START=$(ECO_START) \
 	ECO_FROZEN_NETLIST=build/cauca_slice/1_synth.v ECO_PATCHED_NETLIST=$(ECO_SLICE)/1_synth.v \
 	ECO_FROZEN_NETLIST_DB=$(ECO_SLICE)/netlist_frozen.odb ECO_PATCHED_NETLIST_DB=$(ECO_SLICE)/netlist_patched.odb \
