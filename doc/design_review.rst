@@ -243,33 +243,33 @@ The findings of the slice runs are listed below.
          lacks the router's patches. DRC finds 5,845 M2            before extraction (flow ``7480bf4``).           first run", routing, DRC and
          minimum-area and 11,134 V1 enclosure markers,                                                             LVS pass
          and one M2 shape is missing from the GDS.
-   I7    Setup at SS misses by 17.4 ps on two endpoints  Serious   Clock gates copied by place, each copy driving  run record "Slice clock tree",
-         of the routed slice, ``pred_match`` to a                  its flops without a tree (flow ``c71ea09``).    clock tree stage only. Open,
-         waiter's clock-gate enable and ``queue_entry``            Setup is +20.1 ps after repair at the clock     no routed run yet
-         to ``old_head_rank[2]``. Each gate's own                  tree stage.
+   I7    Setup at SS misses by 17.4 ps on two endpoints  Serious   Clock gates copied by place, each copy driving  run record "Slice closure to
+         of the routed slice, ``pred_match`` to a                  its flops without a tree (flow ``c71ea09``).    sign-off": +5.8 ps at SS in
+         waiter's clock-gate enable and ``queue_entry``            Setup is +20.1 ps after repair at the clock     the slice sign-off run of
+         to ``old_head_rank[2]``. Each gate's own                  tree stage.                                     ``4f444bc``
          subtree brought its clock pin 60 to 150 ps
          ahead of its flops.
-   I8    Clock slew at TT reaches 107 ps against 60 ps   Serious   The same tree, with each SRAM clocked through   run record "Slice clock tree",
-         on 9 pins, and port skew at SS 73.7 ps against            its own buffer 30 ps ahead of the flops' mean.  clock tree stage only. Open,
-         50 ps on 7 of 1,439 port registers. Two                   At the clock tree stage the clock slew is 55.8  no routed run yet
-         register leaves also drive five SRAM clock                ps and repair places 359 delay cells.
-         pins, which arrive at up to 449 ps, and hold
+   I8    Clock slew at TT reaches 107 ps against 60 ps   Serious   The same tree, with each SRAM clocked through   run record "Slice closure to
+         on 9 pins, and port skew at SS 73.7 ps against            its own buffer 30 ps ahead of the flops' mean.  sign-off": clock slew 59.3 ps,
+         50 ps on 7 of 1,439 port registers. Two                   At the clock tree stage the clock slew is 55.8  port skew 38.6 ps, 546 delay
+         register leaves also drive five SRAM clock                ps and repair places 359 delay cells.           cells, sign-off run of
+         pins, which arrive at up to 449 ps, and hold                                                              ``4f444bc``
          repair places 1,089 delay cells.
-   I9    Two pins exceed the 320 ps slew limit at SS     Serious   Every port is buffered in the placement stage   run record "Slice ECO on the
-         (``_29048_/A`` 337 ps, ``_29052_/A`` 330 ps),             (flow ``c71ea09``). None yet for the two        routed database" for the
-         and seven ports meet logic without a buffer.              slews.                                          ports. Open
+   I9    Two pins exceed the 320 ps slew limit at SS     Serious   Every port is buffered in the placement stage   run record "Slice closure to
+         (``_29048_/A`` 337 ps, ``_29052_/A`` 330 ps),             (flow ``c71ea09``). The two slews do not recur  sign-off": no port without a
+         and seven ports meet logic without a buffer.              in the rebuilt slice (``4f444bc``).             buffer, no slew over 320 ps
    I10   On a routed database the detailed router        Minor     Nets that the repair leaves alone are held as   run record "Slice ECO on the
          routes every net again, about an hour for the             special nets with copies of their wires, so     routed database", 61 nets in
          136 nets that the repair changed.                         only the changed nets are routed (flow          23 min
                                                                    ``b1f378f``).
-   I11   The ECO stage's repair, judged on estimated     Serious   The stage repairs on the routed slice's         ECO stage at commit
-         parasitics of the nets it changes, reaches                extracted parasitics, then routes the whole     ``060097d``. Open, no sign-off
-         setup -0.13 ps but breaks hold at nine SRAM               slice again from fresh guides and fails unless  run yet
+   I11   The ECO stage's repair, judged on estimated     Serious   The stage repairs on the routed slice's         run record "Slice closure to
+         parasitics of the nets it changes, reaches                extracted parasitics, then routes the whole     sign-off": sign-off run of
+         setup -0.13 ps but breaks hold at nine SRAM               slice again from fresh guides and fails unless  ``4f444bc``
          inputs by up to 14.36 ps at FF and leaves 18              the router ends clean (commit ``060097d``). On
          corner-spacing markers on M2 and M3 beside                the routed slice of the current flow it reads
          rerouted nets.                                            setup +7.11 ps and hold +6.23 ps.
-   I12   The routed slice's utilization is 65.8% of the  Minor     The tree of flow ``c71ea09`` places 359 delay   run record "Slice clock tree".
-         core less macros, against the layout check's              cells where the first tree placed 1,089 at the  Open, no routed run yet
+   I12   The routed slice's utilization is 65.8% of the  Minor     The tree of flow ``c71ea09`` places 359 delay   run record "Slice closure to
+         core less macros, against the layout check's              cells where the first tree placed 1,089 at the  sign-off". Open at 63.7%
          window of 50 to 62%, after about 1,000 hold               clock tree stage.
          delay cells.
    ====  ==============================================  ========  ==============================================  ==============================
@@ -279,9 +279,8 @@ The findings of the slice runs are listed below.
 
 The findings of the top runs are listed below. The closure pass of the top
 (run record "Top closure, first pass", flow ``3584ac3``) took the fixes of
-I17 to I22 to global routing, and none of them has reached a final database
-or a sign-off run yet. The top's levels check stays open until the slice's
-own sign-off passes, which waits for I7 to I9.
+I17 to I22 to global routing, and the top of flow ``5243874`` carried them
+to the sign-off run described after the table.
 
 .. table:: Findings of the top runs
 
@@ -359,15 +358,15 @@ faults below.
          included, 82 ps later than the spine's mean at            refuses any other (commit ``6d9f38a``).         ``make flat-timing-faults`` (8
          SS. It reported setup -82.2 ps on 19 endpoints                                                            of 8 cases caught)
          and hold -21.5 ps on 263, all at top ports.
-   I24   Hold misses by up to 17.7 ps at FF from         Serious   None yet. The cause of the difference between   Open
-         ``scan_in[32]``, ``scan_in[16]`` and                      netlist and model is not known.
-         ``scan_in[18]`` into slice scan flops, and
-         from the fill route's ``slice_fill_err`` into
+   I24   Hold misses by up to 17.7 ps at FF from         Serious   The top ECO stage repairs hold into the         ``make flat-timing`` on the
+         ``scan_in[32]``, ``scan_in[16]`` and                      slices from flat timing, one delay cell         top of ``5243874`` with
+         ``scan_in[18]`` into slice scan flops, and                for each 35 ps short of 8 ps (``6fa7204``).     ``6fa7204``: hold +2.76 ps
+         from the fill route's ``slice_fill_err`` into             The model's cause is not known.                 at func FF
          ``u_slice1``, where the top's run on the slice
          models finds +4.3 ps.
-   I25   ``fill_data`` and ``fill_err`` reach the south  Serious   None yet. The stages of F5 do not mend it, and  Open
-         slices up to 46.1 ps before the slices' mean              placed beside every pin field they can bring
-         clock, against a minimum of 0 (254 findings at            it to all four slices, so it needs hold margin
+   I25   ``fill_data`` and ``fill_err`` reach the south  Serious   None yet. The stages of F5 do not mend it, and  Open, ``signoff/pending`` row
+         slices up to 46.1 ps before the slices' mean              placed beside every pin field they can bring    ``flat_timing``: 51.8 ps
+         clock, against a minimum of 0 (254 findings at            it to all four slices, so it needs hold margin  early at func FF
          func SS), because the spine's registers are               or clock balance in the top flow.
          clocked about 100 ps before the slices'. The
          late fill and install pins among the 1,168
@@ -487,10 +486,13 @@ Both patched benches passed 15 of 15 runs at commit ``ee447b0``, on copies
 of the two sign-off configurations that name the patched sources. Those
 copies are not part of the project. The function checks of the ECO's own
 sign-off configurations (lock, design, bench and mutants) passed at commit
-``b084c22``, with both benches at 15 of 15. Their other checks, the ECO on
-the routed slice and flat timing of the reassembled top have not been run,
-and gate-level simulation and coverage of the patched benches have not been
-run either.
+``b084c22``, with both benches at 15 of 15. The whole sign-off run of the
+changed slice, routed by the ECO stage (run record "Slice line poison ECO,
+routing"), passes bench, gatesim, coverage, mutants, equiv, rtl and frozen
+among 26 checks, and fails slack, clocks and electrical. Flat timing of the
+top reassembled with that slice meets hold in every session. The top's
+bench, gate-level simulation and coverage on the changed slice have not
+been run.
 
 8. Findings without a test
 ==========================
@@ -502,16 +504,15 @@ The findings below have no passing test or run yet.
    ===========  ================================================================================
    Id           What is missing
    ===========  ================================================================================
-   R7           the ECO on the routed slice and its sign-off at both levels have not been run
-                (section 7)
-   F5, F6       flat timing on the spine's new stages waits for the top's next run
-   I7, I8, I12  the fix is shown at the clock tree stage only, and the routed slice of the
-                current flow has no sign-off run yet
-   I9           the two slews have no fix yet
-   I11          the slice with the ECO stage switched on has no sign-off run yet
-   I17 to I22   the closure pass has reached global routing only, and no sign-off run has judged
-                it
-   I24, I25     no fix yet, and flat timing waits for the top's next run
+   R7           the routed changed slice misses setup, clock slew and slew limits in its
+                sign-off run, so neither level of the late change is signed off (section 7)
+   F5, F6       in flat timing at func SS each slice's ``install_valid`` output still takes
+                374.5 to 496.1 ps outside the slice and ``fill_ready`` 320.4 to 398.7 ps,
+                against 300 ps, while the fill data inputs take at most 172.6 ps
+   I12          the routed slice's utilization is 63.7%, above the window of 62%, after three
+                attempts
+   I25          no fix yet: slice inputs reach the pins up to 75.4 ps (func SS) and 51.8 ps
+                (func FF) before the slices' mean flop clock
    L4           top mutants 13, 92, 99 and 105 change only timing that the interface leaves
                 open, so written arguments stand in, with ``make formal-eco`` behind 13
    V4           no test at the ports can catch these mutants, so the proofs of ``make formal``

@@ -947,8 +947,15 @@ its nets. Once legalized, the new logic and the new flops are spread by the
 global placer with every start cell and gate copy locked (target density
 0.8, overflow 0.2, 128 bins), because flops kept in the room left their
 look-up wires to cross its column. Where the placer diverges, a second try
-runs at a target density of 0.7. Each new gate copy then returns to the
-centre of its flops. Legalization moves only cells that are new or resized.
+runs at a target density of 0.7. The spread flops of one gate copy then lie
+far apart, so each new gate's flops are grouped again by place, halving
+along the longer side until no group has more than 16 flops or spans more
+than 24 um of half perimeter, and each group gets a copy at its centre,
+clocked from the leaf of the nearest existing gate. Without the regrouping
+one routed copy drove 60 fF with 472 ps of slew at its flops, and hold read
+-317 ps. Groups limited by count alone left 78 clock pins over the 60 ps
+slew limit at TT. Legalization moves only cells that are new or
+resized.
 
 Each new flop joins the chain of the nearest chain flop, ahead of it, so
 that chains stay in their bands and end on their own ports. The chain map
@@ -960,21 +967,34 @@ chain of the changed slice.
 ----------------------
 
 Nets of the start keep their extracted parasitics, and new or changed nets
-are estimated from placement. ``repair_design`` buffers the frozen nets that
-the patch loads further (the reset and the fill engine's selects), and
-``repair_timing`` repairs setup with a 10 ps margin and hold with the flow's
-6 ps. The wires of the changed nets are then removed, a net being changed
+are estimated from placement. A frozen net that gained loads is left out of
+the start's SPEF that repair reads, since that SPEF holds its old network
+with the new loads hanging on it without wire. The routing of the patch stays
+inside the box that the start's cells and wires occupy, which the frozen
+abstract covers, because the top routes close to it: M2 to M5 are blocked
+and M6 is emptied for global routing in the strips of the die outside the
+box, on every edge but the west one with the pins. ``repair_design`` buffers the frozen nets that
+the patch loads further (the reset and the fill engine's selects) with
+margins of 20% on slew and capacitance, and ``repair_timing`` repairs setup
+with a 20 ps margin and without removing buffers, and hold with the flow's
+6 ps. Delay cells are barred outside hold repair. The margins are there
+because the nets that repair changes are judged on placement estimates and
+route longer. The wires of the changed nets are then removed, a net being changed
 when a cell on it is new, resized or moved or when its pins changed, and the
 router takes the whole slice again from fresh guides with every other wire
 as its start, as the flow's own repair stage does. Global routing runs on
-the flow's layer adjustments less 0.1 (0.05 on M5) and must end without
-overflow, and its timing on parasitics estimated from the guides
+the flow's layer adjustments less 0.1 (0.05 on M5) with 100 congestion
+iterations, and may end with at most 16 units of overflow
+(``ECO_OVERFLOW_LIMIT``), because on this patch it leaves 4 units in 4
+gcells at one spot of frozen logic whatever the adjustments, which the
+detailed router clears. Its timing on parasitics estimated from the guides
 is noted before detailed routing. The stage stops with an error unless the
 detailed router ends with no violation. ``ECO_ROUTE_SCOPE=changed``
 routes the changed nets alone with every other net held as fixed metal,
 which suits a few dozen nets but left 49,034 violations on this patch
 (section 8.7). The routed result is extracted, and a second round of repair and
-routing follows where the first left the slack below the start's. The
+routing follows where setup or hold misses on the extracted wires
+(``ECO_ROUNDS``, 2 by default). The
 stage's report lists the cells added, removed, resized and moved and the
 nets routed again, the figures that sign-off's ``frozen`` check gives.
 
@@ -986,7 +1006,9 @@ frozen top's database with the changed slice's abstract, timing models and
 GDS, written by ``flow/slice_views.tcl`` into
 ``build/cauca_slice_eco/views``. The stage ``flow/eco_top.tcl`` first holds
 the changed abstract to the frozen one, outline and every pin shape, and
-stops when they differ, since the top's wires end on those pins. The top's
+stops when they differ, since the top's wires end on those pins. It then
+puts the four slice instances on the changed abstract, read as a library
+of its own, so that the top's database is made with it. The top's
 own cells and wires are the frozen ones, so its SPEF is too, and its timing
 is reported again with the changed slice's models. The frozen top's SDC
 holds each slice's ``install_poison`` at 0 by case analysis, which the
@@ -1030,35 +1052,55 @@ output changed.
 8.7 Results
 -----------
 
-The stage was run on the signed-off slice (flow ``4f444bc``) on 4 threads,
-with the abort registers tied (ECO stage commit ``b9fa1bf`` up to global
-routing). Its patch figures are listed below. Timing is at SS for setup and FF for hold, with
-every unchanged net extracted and the new nets estimated from placement.
+The stage was run on the signed-off slice (flow ``4f444bc``) on 8 threads,
+with the abort registers tied, in the version of commit ``7cf78a0`` without
+its repair margins and leaf span (run record "Slice line poison ECO,
+routing"). Its figures are listed below. Timing is at SS for setup and FF
+for hold.
 
 .. table:: ECO stage on the signed-off slice
 
    ====================================  ==========================================
    Figure                                Value
    ====================================  ==========================================
-   Patched synthesis                     27,027 cells, frozen 24,753
+   Patched synthesis                     27,018 cells, frozen 24,744
    Endpoints changed                     313 of 5,809 (256 poison flops)
    Registers tied                        19
    Cells built, nets reused              2,197 built, 456 reused, 87 inverters
    Tie cells                             79
    Registers added, removed              264 (256 poison flops), 21
-   Dead cells removed                    347
-   New cells in the room                 3 of 2,639
-   Scan chains                           543 to 621 flops, 260 new flops joined
+   Gate copies of the new gates          32 for 4 gates
    Setup and hold at the start           +5.8 ps, +6.1 ps
-   Setup and hold after repair           -9.8 ps (TNS -223 ps), +6.0 ps
-   Global routing overflow               4 in 4 gcells
+   After repair, placement estimates     +10.5 ps, +6.0 ps
+   Global routing overflow               0
+   Detailed routing                      clean in both rounds, about 40 min each
+   Extracted after round 1               -211.6 ps, -64.1 ps
+   Extracted after round 2 (final)       -467.9 ps (TNS -30.4 ns), +2.8 ps
+   Cells added, removed                  3,121, 378
+   Cells resized, moved                  193, 95
+   Nets routed again                     4,349
    ====================================  ==========================================
 
-Sign-off's ``rtl`` and ``equiv`` checks pass on the repaired database
-before routing, with the poison flops in the room (commit ``4f0bb9b``) and
-spread by the placer (commit ``81e273d``, which ``b9fa1bf`` repeats up to
-global routing). With the poison flops kept in the room, global routing
-overflowed in 3,827 gcells of its column. With the new flops spread it
-stops on 4 units of overflow at one spot
-(38.2, 120.3 um, run record "Slice line poison ECO"), so the routed figures,
-the changed slice's sign-off and the top's reassembly are open.
+Sign-off of that database (``signoff run signoff/cauca_slice_eco.toml
+-j 4 --record``) ends SIGNOFF OPEN and passes 26 checks, among them frozen (with the 473 removed or moved
+start cells excepted), equiv, rtl, lvs, drc, routing, ir, bench, gatesim and
+mutants. It fails slack (setup -467.9 ps at func SS on 757 endpoints),
+clocks (111.1 ps of clock slew at TT on 78 poison flops) and electrical (202
+pins over 320 ps of slew at SS), each a row of ``signoff/pending``. The
+worst paths end at the enables of one poison gate's copies, whose enable
+net reaches seven copies across the slice from one ``NAND2x1`` at 500 ps of
+slew. The repair margins and the leaf span of sections 8.4 and 8.3 answer
+these and have not yet given a routed result.
+
+The top was reassembled with that slice (``make eco-top-files``): the
+changed abstract matches the frozen one in outline and pins (87.48 x 138.78
+um, 585 pins), and
+the top's own timing on the changed slice's views reads setup +32.3 ps and
+hold +1.5 ps. Flat timing of the reassembled top (``make eco-flat-timing``)
+meets hold in every session (+0.76 ps at func FF, +6.66 ps at func SS), so
+the top's delay cells at the slice inputs also serve the changed slice, and
+misses setup by the slice's own -463.6 ps at func SS. The top's LVS finds
+one short between four spine nets, because the changed slice's wires run
+up to 0.9 um past the frozen abstract's occupied box, where the top routes
+along the slice's north and east edges. The ECO stage now keeps its routing
+inside that box (section 8.4), which has not been routed yet.

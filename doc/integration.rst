@@ -452,10 +452,12 @@ pin in the top SDC belong to the frozen design only, and the late change
 must drop them.
 
 The patched benches pass on the change's sources at both levels
-(verification document, section 10), but none of these views has been built
-yet. Their figures will come from the ECO stage of the routed slice, from
-the ECO's own sign-off configurations at both levels and from ``make
-flat-timing`` on the reassembled top.
+(verification document, section 10). The ECO stage has routed a changed
+slice with the frozen outline, pins and macros, from which ``make
+eco-slice-files`` writes its GDS and views and ``make eco-top-files`` the
+reassembled top. That slice misses setup, clock slew and slew limits in its
+sign-off run (implementation chapter, section 8.7), so its views are not
+yet fit for chip assembly.
 
 6. Open items
 =============
@@ -477,8 +479,8 @@ assembly receives. Each is described with its figure in
                    setup and hold themselves are met flat
    Utilization     the routed slice is at 63.7% against the floorplan check's
                    62%
-   Late change     the ECO slice is patched and placed but not routed, so its
-                   views, GDS and the reassembled top do not exist
+   Late change     the routed ECO slice misses setup by 467.9 ps at SS, clock
+                   slew and 202 slews, so neither ECO level is signed off
    ==============  ==============================================================
 
 The slice's timing model asks less hold at its inputs than the slice

@@ -40,14 +40,20 @@ means that the stage did not produce the figure.
    2026-12-21  top         redesign         5243874   global route   +18.43    0            -0.23     0         -      4,212         top placement and clock tree
    2026-12-21  top         redesign         5243874   final          +18.84    0            +4.38     0         0      4,217         top placement and clock tree
    2026-12-21  top         ECO, flat hold   6fa7204   sign-off       +41.49    0            +2.76     0         0      4,290         top placement and clock tree
+   2026-12-22  slice       line poison ECO  before    ECO route 1    -390.5    -            -317.3    4         0      not kept      slice line poison ECO, routing
+                                            7cf78a0
+   2026-12-22  slice       line poison ECO  7cf78a0   ECO route 2    -467.9    -30,411      +2.8      0         0      4,048         slice line poison ECO, routing
+                                            (third)
+   2026-12-22  slice       line poison ECO  7cf78a0   sign-off       -467.93   -30,410      +2.76     0         0      4,048         slice line poison ECO, routing
+                                            (third)
    ==========  ==========  ===============  ========  =============  ========  ===========  ========  ========  =====  ============  ===============================
 
 The records in this folder are "Slice size and the miss-table entries",
 "Slice timing at placement", "Slice routing", "Slice routing, second
 pass", "Slice sign-off, first run", "Slice clock tree", "Slice closure to
 sign-off", "Slice ECO on the routed database",
-"Slice line poison ECO", "Top routing", "Top, first complete run" and "Top
-closure, first pass". The implementation
+"Slice line poison ECO", "Slice line poison ECO, routing", "Top routing",
+"Top, first complete run" and "Top closure, first pass". The implementation
 chapter gives the figures of the latest placements. ``signoff.csv`` holds the
 main figures of both levels' whole sign-off runs, written by ``signoff run
 signoff/cauca_slice.toml --record`` (slice database of flow commit

@@ -29,3 +29,20 @@ cauca_slice,setup_slack_ns,0.005832
 cauca_slice,synth_cells,24744
 cauca_slice,timed_endpoints,20020
 cauca_slice,wire_length_um,223518
+cauca_slice_eco,bench_fill_to_waiter_cycles,5
+cauca_slice_eco,bench_poison_fill_to_waiter_cycles,5
+cauca_slice_eco,bench_poison_staged_read_cycles,5
+cauca_slice_eco,bench_response_gbps,16
+cauca_slice_eco,bench_staged_read_cycles,5
+cauca_slice_eco,cell_area_um2,4047.82
+cauca_slice_eco,core_area_um2,11656.4
+cauca_slice_eco,die_area_um2,12140.5
+cauca_slice_eco,excepted_endpoints,0
+cauca_slice_eco,exceptions,2
+cauca_slice_eco,hold_slack_ns,0.002758
+cauca_slice_eco,period_ns,1
+cauca_slice_eco,power_mw,42.0634
+cauca_slice_eco,setup_slack_ns,-0.467927
+cauca_slice_eco,synth_cells,27018
+cauca_slice_eco,timed_endpoints,21034
+cauca_slice_eco,wire_length_um,265546

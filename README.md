@@ -27,11 +27,16 @@ nearly all inputs that reach the slices before their mean flop clock, so
 `make flat-timing` fails on that item. The slice's routed utilization of
 63.7% stays above the floorplan check's window of 50 to 62% after three
 attempts, so `make layout-metrics LEVEL=cauca_slice` fails on that item
-alone; the top's passes. The late change's ECO stage now keeps the frozen
-cones and patches 313 endpoints, passes sign-off's rtl and equivalence
-checks on the patched database, and stops in global routing with 4 units of
-overflow, so the changed slice, the reassembled top and both ECO sign-off
-runs do not exist, and release 1.0 has not been declared. Every open item
+alone; the top's passes. The late change's ECO stage now routes the
+changed slice clean, and its whole sign-off run with `--record` passes 26
+checks, among them frozen, equivalence, rtl, LVS and DRC, and ends SIGNOFF
+OPEN on setup (-467.9 ps at SS), clock slew at TT and 202 slews, at the
+poison flops' scattered clock gate copies and enables (run record "Slice
+line poison ECO, routing"). The top reassembled with that slice meets hold
+in flat timing, and its LVS finds one short where the changed slice's wires
+run past the frozen abstract; the ECO stage now keeps them inside it, which
+has not been routed yet. Neither level of the
+late change is signed off, and release 1.0 has not been declared. Every open item
 is listed in `signoff/pending` with its figure and cause.
 
 **RTL freeze.** The RTL is frozen at commit `67b759e`. The slice RTL has not
@@ -76,7 +81,7 @@ run yet.
 | Scan chains flushed | every chain | slice 8 of 8, top 40 of 40 on the final netlists, with `scan_en` steady for ten cycles around each change | `make scan-shift`, slice `4f444bc`, top `5243874` with `6fa7204` |
 | Port budgets | as the specification's | top ports met at sign-off; slice ports in flat timing: 2,060 findings over the four sessions (446 at func SS), nearly all inputs that reach the slice up to 51.8 ps before its mean flop clock | top sign-off run, `596cadb`; `make flat-timing` on the same data |
 | Flat timing across both levels | with extracted parasitics | setup +5.87 ps (func SS) and hold +2.76 ps (func FF), after the top ECO stage's flat repair of hold into the slices (-44.57 ps before) | `make flat-timing` on the top of `5243874` with `6fa7204` |
-| Late change (poison per line) | ECO on the routed slice | patch with the frozen abort logic tied to its reset value: 313 of 5,809 endpoints changed, 2,197 cells built, 347 removed, 79 tie cells; sign-off's rtl and equivalence checks pass on the repaired database; setup -9.8 ps and hold +6.0 ps on placement estimates; global routing stops with 4 units of overflow, so no changed slice, top or sign-off run yet (run record "Slice line poison ECO") | `make eco-slice-files` on the slice of `4f444bc`, flow `b9fa1bf` |
+| Late change (poison per line) | ECO on the routed slice | 313 of 5,809 endpoints changed with the frozen abort logic tied; routed clean in two rounds (3,121 cells added, 378 removed, 4,349 nets routed again); sign-off of the changed slice passes 26 checks (frozen, equiv, rtl, lvs, drc, ir, bench, gatesim, mutants among them) and fails slack (-467.9 ps at SS), clocks (111.1 ps clock slew at TT) and electrical (202 slews over 320 ps); reassembled top: flat hold +0.76 ps at FF, setup -463.6 ps from the slice | `make eco-slice-files` and `signoff run signoff/cauca_slice_eco.toml` on the slice of `4f444bc`, stage of `7cf78a0` without its repair margins and leaf span; `make eco-top-files`, `make eco-flat-timing` |
 
 ## Running
 
@@ -106,7 +111,7 @@ and the four-state reset check. Other targets:
 | `make model` | the two Murphi protocol models (rumur), outside CI, for the frozen design and the line poison change |
 | `make check-floorplan` | the placed slice against its floorplan and scan targets |
 | `make xcheck` | four-state simulation of the top after reset (Icarus Verilog) |
-| `make signoff` | the release run, with both levels built to GDS where their inputs changed, every sign-off configuration run with the release bars and every own check with its planted faults, and each part's result, start and end in `build/signoff/summary.txt` (it fails unless every part passes) |
+| `make signoff` | the release run, with both levels built to GDS where their inputs changed, every sign-off configuration run with the release bars and every own check with its planted faults, and each part's result, start and end in `build/signoff/summary.txt` (it fails unless every part passes); it has not yet run from a clean checkout, and its parts have only been timed in runs of their own: the slice flow about 2 h and the top flow about 1 h 45 min on 8 threads, the ECO stage 1 h 55 min on 8 threads with its GDS and views (run record "Slice line poison ECO, routing"), a whole sign-off run of the slice 23 min on 6 cores and of the top 48 min on 12 |
 | `make handoff` | the routed slice's abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC for `func` and `shift`, GDS and port budgets, and the top's GDS, in `build/handoff/` with a manifest; the same for the late change's slice, with its database, and the reassembled top's GDS |
 | `make eco-slice` | the late change: `eco/rtl.patch` applied to a copy of the sources, the patched RTL synthesized and patched into the frozen slice's routed database by the ECO stage, GDS and views, in `build/cauca_slice_eco/` |
 | `make eco-top` | the frozen top reassembled with the changed slice's views and GDS, in `build/cauca_mshr_eco/` |
