@@ -971,9 +971,11 @@ are estimated from placement. A frozen net that gained loads is left out of
 the start's SPEF that repair reads, since that SPEF holds its old network
 with the new loads hanging on it without wire. The routing of the patch stays
 inside the box that the start's cells and wires occupy, which the frozen
-abstract covers, because the top routes close to it: M2 to M5 are blocked
-and M6 is emptied for global routing in the strips of the die outside the
-box, on every edge but the west one with the pins. ``repair_design`` buffers the frozen nets that
+abstract covers, because the top routes close to it: M2 to M4 are blocked
+and M5 and M6 are emptied for global routing in the strips of the die
+outside the box, on every edge but the west one with the pins. A trial with
+M5 blocked as well stopped at 22 violations on M5 along the north edge,
+where the blockage overlapped the enclosures of the start's V5 vias. ``repair_design`` buffers the frozen nets that
 the patch loads further (the reset and the fill engine's selects) with
 margins of 20% on slew and capacitance, and ``repair_timing`` repairs setup
 with a 20 ps margin and without removing buffers, and hold with the flow's

@@ -1674,9 +1674,11 @@ proc route_changed {touched} {
         }
 
         # Strips of the die outside the start's occupied box are blocked on
-        # M2 to M5 while routing, on every edge but the west one, which holds
-        # the signal pins. M6 carries the supply pins there, so it is only
-        # emptied for global routing.
+        # M2 to M4 while routing, on every edge but the west one, which holds
+        # the signal pins. Blocked on M5 too, they overlapped the enclosures of
+        # the start's V5 vias at the north edge and left 22 violations. M5 and
+        # M6, which carries the supply pins there, are only emptied for
+        # global routing.
         global occupied
         lassign $occupied ox1 oy1 ox2 oy2
         set die [$block getDieArea]
@@ -1691,11 +1693,13 @@ proc route_changed {touched} {
         }
         set blockages {}
         foreach strip $strips {
-            foreach layer {M2 M3 M4 M5} {
+            foreach layer {M2 M3 M4} {
                 lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$strip]
             }
-            set_global_routing_region_adjustment [lmap value $strip {expr {double($value) / [$block getDbUnitsPerMicron]}}] \
-                -layer M6 -adjustment 1.0
+            foreach layer {M5 M6} {
+                set_global_routing_region_adjustment [lmap value $strip {expr {double($value) / [$block getDbUnitsPerMicron]}}] \
+                    -layer $layer -adjustment 1.0
+            }
         }
 
         # The router resolves a few units of overflow at one spot, which the

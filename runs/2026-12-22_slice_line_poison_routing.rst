@@ -213,10 +213,34 @@ top routes along the slice's north and east edges. The ECO stage now blocks
 M2 to M5 and empties M6 for global routing in the strips of the die outside
 the start's occupied box, except on the west edge that holds the pins.
 
+Run again with the slice instances on the changed abstract (``--only
+frozen,macros,lvs,routing,placement``), frozen, macros and placement pass,
+and the grown obstruction now shows in routing as well as in LVS::
+
+   fail shorts: 1 shorts: _17014_ to _17015_ to _17027_ to _17029_
+   fail rules/Short/M2: 11 in .../routing/violations.txt: _00173_ and inst:u_slice1 at 136.820 137.925 um, ...
+
+Trial with the margins, the leaf span and the strips
+====================================================
+
+The stage with its repair margins, the 24 um leaf span and the strips
+blocked on M2 to M5 was run as a trial on 8 threads (stage of ``f03f5b7``,
+three rounds allowed). Repair read +20.6 ps and +6.1 ps on placement
+estimates and global routing had no overflow, but detailed routing stayed
+at 22 violations from its ninth pass, every one on M5 along the north edge
+at y = 137.84 to 137.96 um, where the M5 blockage overlapped the enclosures
+of the start's V5 vias::
+
+   violation type: Short		bbox = (39.3120, 137.8370) - (39.3360, 137.8990) on Layer M5
+   violation type: Metal Spacing		bbox = (23.4240, 137.7710) - (23.4480, 137.8370) on Layer M5
+
+The trial was stopped. The strips are now blocked on M2 to M4 only, where
+the patch's wires had run past the box, and M5 and M6 are emptied for
+global routing there. That version has not been run.
+
 Not run
 =======
 
-The stage with its repair margins, leaf span and blocked strips was started
-as a trial and had not ended when this record was written, so it has no
-figures here. The reassembled top had no whole sign-off run, since its
+No version of the stage with the repair margins, the leaf span and the
+strips has reached a routed database, so they have no timing figures. The reassembled top had no whole sign-off run, since its
 levels check waits for a slice that passes.
