@@ -191,8 +191,16 @@ eco-top: eco-slice
 
 eco-top-files: $(ECO_TOP)/6_final.gds
 
-$(ECO_TOP)/6_final.odb: $(ECO_TOP)/frozen.sha256 $(ECO_SLICE_VIEWS) flow/eco_top.tcl flow/platform.tcl \
-                        constraints/cauca_mshr.sdc constraints/cauca_mshr_eco.sdc
+# The stage's scripts and constraints enter through a stamp of their
+# content, as the slice stage's do.
+ECO_TOP_INPUTS := flow/eco_top.tcl $(SESSION_SCRIPTS) constraints/cauca_mshr.sdc constraints/cauca_mshr_eco.sdc
+
+$(ECO_TOP)/stage.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_TOP_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_TOP)/6_final.odb: $(ECO_TOP)/frozen.sha256 $(ECO_SLICE_VIEWS) $(ECO_TOP)/stage.sha256
 	@mkdir -p $(ECO_TOP)/logs
 	BUILD_DIR=$(ECO_TOP) FLOW_THREADS=$(ECO_THREADS) ECO_TOP_START=build/cauca_mshr \
 	ECO_SLICE_VIEWS=$(ECO_SLICE)/views ECO_FROZEN_LEF=$(VIEW_DIR)/cauca_slice.lef \
