@@ -996,7 +996,7 @@ routes the changed nets alone with every other net held as fixed metal,
 which suits a few dozen nets but left 49,034 violations on this patch
 (section 8.7). The routed result is extracted, and a second round of repair and
 routing follows where setup or hold misses on the extracted wires
-(``ECO_ROUNDS``, 2 by default). The
+(``ECO_ROUNDS``, 3 by default). The
 stage's report lists the cells added, removed, resized and moved and the
 nets routed again, the figures that sign-off's ``frozen`` check gives.
 
