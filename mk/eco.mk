@@ -239,13 +239,16 @@ eco-scan-shift-cauca_slice eco-scan-shift-cauca_mshr: eco-scan-shift-%:
 # ------------------------------------------------------------------------------
 RELEASE_PARTS += eco-slice eco-top eco-scan-shift-cauca_slice eco-scan-shift-cauca_mshr eco-flat-timing
 
-# The ECO stage follows the top flow, so that it shares the cores with one
-# sign-off run at most, and the sign-off runs of the changed levels follow
-# those of the frozen ones.
-release-eco-slice:                      release-flow-cauca_slice release-flow-cauca_mshr
+# The ECO stage needs the frozen slice alone and runs beside the top flow
+# (8 threads each), which takes it off the release run's longest chain; the
+# slice's sign-off run waits for the top flow instead. The changed slice's
+# sign-off follows the frozen slice's, and the reassembled top's follows the
+# changed slice's, whose verdict its levels check reads, and may run beside
+# the frozen top's.
+release-eco-slice:                      release-flow-cauca_slice
 release-eco-top:                        release-eco-slice release-flow-cauca_mshr
 release-signoff-cauca_slice_eco:        release-eco-slice release-signoff-cauca_slice
-release-signoff-cauca_mshr_eco:         release-eco-top release-signoff-cauca_slice_eco release-signoff-cauca_mshr
+release-signoff-cauca_mshr_eco:         release-eco-top release-signoff-cauca_slice_eco
 release-eco-scan-shift-cauca_slice:     release-eco-slice release-layout-metrics-cauca_slice
 release-eco-scan-shift-cauca_mshr:      release-eco-top release-eco-scan-shift-cauca_slice release-layout-metrics-faults
 release-eco-flat-timing:                release-eco-top release-eco-scan-shift-cauca_mshr

@@ -35,7 +35,9 @@ build_top    = $(release_flow) gds LEVEL=cauca_mshr RTL_FILES="$(RTL_cauca_mshr)
 # rule release-PART each, and name the parts that build a configuration's
 # inputs as prerequisites of release-signoff-NAME. A configuration without
 # them fails.
-RELEASE_CONFIGS := $(basename $(notdir $(filter-out %.limits.toml,$(wildcard signoff/*.toml))))
+# The limits files and the ECO slice's list of removed start cells are
+# parts that configurations include, not configurations.
+RELEASE_CONFIGS := $(basename $(notdir $(filter-out %.limits.toml %_removed.toml,$(wildcard signoff/*.toml))))
 
 RELEASE_PARTS += flow-cauca_slice views flow-cauca_mshr signoff-cauca_slice signoff-cauca_mshr \
                  $(addprefix signoff-,$(filter-out cauca_slice cauca_mshr,$(RELEASE_CONFIGS))) \
@@ -68,15 +70,15 @@ endef
 # ------------------------------------------------------------------------------
 # Order
 # ------------------------------------------------------------------------------
-# The slice's sign-off runs beside the top flow, and the top's sign-off
-# waits for it, since its levels check reads the slice's verdict. The
-# checks of each level follow one another, the slice's beside the top flow
-# and the top's beside its sign-off run, so that a flow (8 threads) and a
-# sign-off run (6 cores), or either of them and a check (3 or 4 threads),
-# share the 15 cores.
+# The top flow runs beside the late change's ECO stage (mk/eco.mk), and the
+# slice's sign-off waits for the top flow, so that two 8-thread stages, or
+# one of them with a sign-off run (6 cores) and a check (3 or 4 threads),
+# share the 15 cores. The top's sign-off waits for the slice's, since its
+# levels check reads the slice's verdict. The checks of each level follow
+# one another.
 release-views:                      release-flow-cauca_slice
 release-flow-cauca_mshr:            release-views
-release-signoff-cauca_slice:        release-flow-cauca_slice
+release-signoff-cauca_slice:        release-flow-cauca_slice release-flow-cauca_mshr
 release-signoff-cauca_mshr:         release-flow-cauca_mshr release-signoff-cauca_slice
 release-check-floorplan:            release-signoff-cauca_slice
 release-check-floorplan-faults:     release-check-floorplan
