@@ -1049,7 +1049,11 @@ reassembled top's GDS.
 release run's builds first. The ECO's own rules read the frozen files
 through a stamp of their content (``frozen.sha256`` in each ECO build
 folder), so they never rebuild a frozen stage and run again only when its
-output changed.
+output changed. Each ECO stage reads its scripts, settings and constraints
+through a second stamp of their content (``stage.sha256``), so that a new
+date alone, as a fresh clone gives, reruns neither stage. In the release
+run the ECO stage runs beside the top flow, since it needs the frozen slice
+alone.
 
 8.7 Results
 -----------
