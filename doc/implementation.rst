@@ -986,17 +986,21 @@ when a cell on it is new, resized or moved or when its pins changed, and the
 router takes the whole slice again from fresh guides with every other wire
 as its start, as the flow's own repair stage does. Global routing runs on
 the flow's layer adjustments less 0.1 (0.05 on M5) with 100 congestion
-iterations, and may end with at most 16 units of overflow
+iterations, and may end with at most 64 units of overflow
 (``ECO_OVERFLOW_LIMIT``), because on this patch it leaves 4 units in 4
 gcells at one spot of frozen logic whatever the adjustments, which the
-detailed router clears. Its timing on parasitics estimated from the guides
+detailed router clears, and after a round of repair about 40 single units
+among the poison flops. Its timing on parasitics estimated from the guides
 is noted before detailed routing. The stage stops with an error unless the
 detailed router ends with no violation. ``ECO_ROUTE_SCOPE=changed``
 routes the changed nets alone with every other net held as fixed metal,
 which suits a few dozen nets but left 49,034 violations on this patch
-(section 8.7). The routed result is extracted, and a second round of repair and
+(section 8.7). The routed result is extracted, and a further round of repair and
 routing follows where setup or hold misses on the extracted wires
-(``ECO_ROUNDS``, 3 by default). The
+(``ECO_ROUNDS``, 3 by default). Each round routes again every net that
+differs from the start, not only those of its own repair, since the global
+router keeps the other nets' wires fixed: around the first round's wires
+the second round's nets left 290 units of overflow in 274 gcells. The
 stage's report lists the cells added, removed, resized and moved and the
 nets routed again, the figures that sign-off's ``frozen`` check gives.
 

@@ -1642,21 +1642,6 @@ proc hold_net {net} {
     return $wire
 }
 
-proc layout_state {} {
-    global block
-    set cells [dict create]
-    foreach inst [$block getInsts] {
-        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
-    set pins [dict create]
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND}} {
-            dict set pins [$net getName] [net_pins $net]
-        }
-    }
-    return [list $cells $pins]
-}
-
 proc route_changed {touched} {
     global block route_layers clock_route_layers route_adjustments build eco_route_scope eco_stop report eco_overflow_limit
     foreach net [dict values $touched] {
@@ -1706,7 +1691,10 @@ proc route_changed {touched} {
         # global router leaves on this patch (4 units in 4 gcells at one spot
         # of frozen logic, whatever the layer adjustments), so global routing
         # may end with up to ECO_OVERFLOW_LIMIT units and the detailed route
-        # must then end clean.
+        # must then end clean. A later round, whose repair adds cells among
+        # the poison flops, leaves about 40 single units there (1 in each
+        # gcell), which releasing the routed nets that cross those gcells
+        # did not lower.
         set congestion $build/reports/eco_change_congestion.rpt
         file delete $congestion
         global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $congestion
@@ -1819,7 +1807,7 @@ set eco_rounds 3
 if {[info exists ::env(ECO_ROUNDS)]} {
     set eco_rounds $::env(ECO_ROUNDS)
 }
-set eco_overflow_limit 16
+set eco_overflow_limit 64
 if {[info exists ::env(ECO_OVERFLOW_LIMIT)]} {
     set eco_overflow_limit $::env(ECO_OVERFLOW_LIMIT)
 }
@@ -1827,15 +1815,17 @@ set rerouted [dict size [changed_nets $cells_before $pins_before]]
 if {!$start_routed} {
     note "Routing         not run, the start database has no wires"
 } else {
-    set state [list $cells_before $pins_before]
+    # Every round routes all the nets that differ from the start, not only
+    # those of its own repair: routed around the first round's wires, the
+    # second round's 2,717 nets left 243 units of overflow from a fresh
+    # session, and with the first round's nets released too 40.
     for {set round 1} {$round <= $eco_rounds} {incr round} {
-        lassign [route_changed [changed_nets {*}$state]] routed violations
+        lassign [route_changed [changed_nets $cells_before $pins_before]] routed violations
         note "Routed          round $round, $routed nets, $violations violations"
         extract_routed eco_round$round
         note "Extracted       round $round, [timing_summary]"
         if {$round == $eco_rounds} break
         if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} break
-        set state [layout_state]
         repair
         note "Repaired        round $round, [timing_summary]"
     }
