@@ -5,7 +5,9 @@ RELEASE_OUT   := build/signoff
 RELEASE_LOGS  := $(RELEASE_OUT)/logs
 RELEASE_JOBS  := 4
 SIGNOFF_CORES := 6
-SIGNOFF_FLAGS := --release
+# Every configuration's run in the release writes its figures to
+# runs/signoff.csv.
+SIGNOFF_FLAGS := --release --record
 
 # ------------------------------------------------------------------------------
 # Builds
