@@ -5,9 +5,9 @@ RELEASE_OUT   := build/signoff
 RELEASE_LOGS  := $(RELEASE_OUT)/logs
 RELEASE_JOBS  := 4
 SIGNOFF_CORES := 6
-# Every configuration's run in the release writes its figures to
-# runs/signoff.csv.
-SIGNOFF_FLAGS := --release --record
+# signoff refuses --record beside --release, since a release compares its
+# figures with the record: the record is written by runs of their own.
+SIGNOFF_FLAGS := --release
 
 # ------------------------------------------------------------------------------
 # Builds
