@@ -997,7 +997,8 @@ routes the changed nets alone with every other net held as fixed metal,
 which suits a few dozen nets but left 49,034 violations on this patch
 (section 8.7). The routed result is extracted, and a further round of repair and
 routing follows where setup or hold misses on the extracted wires
-(``ECO_ROUNDS``, 3 by default). Each round routes again every net that
+(``ECO_ROUNDS``, 2 by default, since a third round's repair left 354
+units of global routing overflow among the poison flops). Each round routes again every net that
 differs from the start, not only those of its own repair, since the global
 router keeps the other nets' wires fixed: around the first round's wires
 the second round's nets left 290 units of overflow in 274 gcells. The

@@ -1799,11 +1799,11 @@ if {[info exists ::env(ECO_ROUTE_SCOPE)]} {
 # A further round repairs on the parasitics extracted from the last
 # round's wires and routes again what that repair changed. It runs only
 # while setup or hold misses on the extracted wires, up to ECO_ROUNDS
-# rounds in all, because each round costs a detailed route. Three rounds:
-# in the stage's third run the second round's repair judged the nets that it
-# added on placement estimates, and they routed longer, so a third round
-# repairs once more on the second round's extracted wires where it misses.
-set eco_rounds 3
+# rounds in all, because each round costs a detailed route. Two rounds: a
+# third, tried in the release run of 9a42935, stopped at 354 units of global
+# routing overflow in 328 gcells, since each round's repair adds cells among
+# the poison flops, where the second round had already left 45 units.
+set eco_rounds 2
 if {[info exists ::env(ECO_ROUNDS)]} {
     set eco_rounds $::env(ECO_ROUNDS)
 }
