@@ -1114,4 +1114,22 @@ misses setup by the slice's own -463.6 ps at func SS. The top's LVS finds
 one short between four spine nets, because the changed slice's wires run
 up to 0.9 um past the frozen abstract's occupied box, where the top routes
 along the slice's north and east edges. The ECO stage now keeps its routing
-inside that box (section 8.4), which has not been routed yet.
+inside that box (section 8.4).
+
+The stage's later version, with the repair margins, the leaf span, the
+strips and every changed net routed again in each round, was run three
+times on the same frozen slice (run record "Slice line poison ECO, later
+rounds") and gave no final database. Its first round routed clean each
+time, at setup -192.7 to -204.7 ps and hold -137.5 to -143.2 ps on the
+extracted wires, and its repair read +20.1 ps on placement estimates; the
+global routing of the next round then left 290, 45 and 161 units of
+overflow among the poison flops, and in the run that went on, after a
+second round at setup -369.3 ps and hold -75.6 ps, 354 units in the third.
+The worst paths stay at the enables of the poison gates' copies and at the
+poison flops' late clocks. Both come from the placement of the patch:
+the spreading placer leaves 3 of the 2,657 new cells in the room beside
+the banks, so each gate's copies and their enable logic lie across the
+slice. The detailed router also does not repeat its result exactly at a
+fixed thread count, so the figures of a round differ by a few ps between
+runs. The changed slice's sign-off, the reassembled top and its flat timing
+were not run on the later version.

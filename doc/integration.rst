@@ -480,7 +480,9 @@ assembly receives. Each is described with its figure in
    Utilization     the routed slice is at 63.7% against the floorplan check's
                    62%
    Late change     the routed ECO slice misses setup by 467.9 ps at SS, clock
-                   slew and 202 slews, so neither ECO level is signed off
+                   slew and 202 slews, and the ECO stage's later version gave
+                   no final database in three runs, so neither ECO level is
+                   signed off
    ==============  ==============================================================
 
 The slice's timing model asks less hold at its inputs than the slice

@@ -46,13 +46,24 @@ means that the stage did not produce the figure.
                                             (third)
    2026-12-22  slice       line poison ECO  7cf78a0   sign-off       -467.93   -30,410      +2.76     0         0      4,048         slice line poison ECO, routing
                                             (third)
+   2026-12-22  slice       rebuilt, new     9a42935   sign-off       +5.83     0            +6.24     0         0      3,711         release runs
+                           machine
+   2026-12-22  top         rebuilt, new     9a42935   sign-off       +41.49    0            +2.76     0         0      4,290         release runs
+                           machine
+   2026-12-22  slice       line poison ECO  82f5d3b   ECO route 1    -204.7    -43,107      -137.5    0         0      not kept      slice line poison ECO, later rounds
+                           (fourth)
+   2026-12-22  slice       line poison ECO  395540d   ECO route 2    -369.3    -68,329      -75.6     45        0      not kept      slice line poison ECO, later rounds
+                           (fifth)
+   2026-12-22  slice       line poison ECO  d63e8cf   ECO route 1    -192.7    -41,387      -143.2    0         0      not kept      slice line poison ECO, later rounds
+                           (sixth)
    ==========  ==========  ===============  ========  =============  ========  ===========  ========  ========  =====  ============  ===============================
 
 The records in this folder are "Slice size and the miss-table entries",
 "Slice timing at placement", "Slice routing", "Slice routing, second
 pass", "Slice sign-off, first run", "Slice clock tree", "Slice closure to
 sign-off", "Slice ECO on the routed database",
-"Slice line poison ECO", "Slice line poison ECO, routing", "Top routing",
+"Slice line poison ECO", "Slice line poison ECO, routing", "Slice line
+poison ECO, later rounds", "Release runs", "Top routing",
 "Top, first complete run" and "Top closure, first pass". The implementation
 chapter gives the figures of the latest placements. ``signoff.csv`` holds the
 main figures of both levels' whole sign-off runs, written by ``signoff run
