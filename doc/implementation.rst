@@ -1117,7 +1117,7 @@ along the slice's north and east edges. The ECO stage now keeps its routing
 inside that box (section 8.4).
 
 The stage's later version, with the repair margins, the leaf span, the
-strips and every changed net routed again in each round, was run three
+strips and every changed net routed again in each round, was run four
 times on the same frozen slice (run record "Slice line poison ECO, later
 rounds") and gave no final database. Its first round routed clean each
 time, at setup -192.7 to -204.7 ps and hold -137.5 to -143.2 ps on the
@@ -1125,6 +1125,9 @@ extracted wires, and its repair read +20.1 ps on placement estimates; the
 global routing of the next round then left 290, 45 and 161 units of
 overflow among the poison flops, and in the run that went on, after a
 second round at setup -369.3 ps and hold -75.6 ps, 354 units in the third.
+A fourth run with the limit raised to 400 routed its second round over 101
+units with no violation (setup -329.6 ps, hold -67.3 ps) and then stopped
+at nets left without wires.
 The worst paths stay at the enables of the poison gates' copies and at the
 poison flops' late clocks. Both come from the placement of the patch:
 the spreading placer leaves 3 of the 2,657 new cells in the room beside

@@ -162,7 +162,35 @@ thread count.
    Result                            stopped             stopped             stopped
    ================================  ==================  ==================  ==================
 
-Timing is setup at SS and hold at FF. No run of this record gave a final
-database, so the changed slice's sign-off, the reassembled top and flat
+Timing is setup at SS and hold at FF.
+
+Trial with a higher overflow limit
+==================================
+
+The stage of ``d63e8cf`` was run once more on the same frozen slice with
+``ECO_OVERFLOW_LIMIT=400`` in the environment, to see whether the detailed
+router clears the second round's overflow::
+
+   ECO: Global route    setup -171.8 ps (TNS -26508.0), hold -201.5 ps (every net estimated from its guides)
+   ECO: Routed          round 1, 4287 nets, 0 violations
+   ECO: Extracted       round 1, setup -215.1 ps (TNS -45255.8), hold -135.1 ps
+   ECO: Repaired        round 1, setup 20.2 ps (TNS 0.0), hold 6.0 ps
+   ECO: Global overflow 101 units in 101 gcells (limit 400)
+   ECO: Global route    setup -228.1 ps (TNS -10891.7), hold -69.0 ps (every net estimated from its guides)
+   ECO: Routed          round 2, 4590 nets, 0 violations
+   ECO: Extracted       round 2, setup -329.6 ps (TNS -47297.7), hold -67.3 ps
+
+The detailed router ended the second round with no violation after 14
+passes (18,875 violations in the first), but the stage then stopped::
+
+   Error: eco_change.tcl, 1837 unrouted nets after the ECO
+
+so some nets were left without wires, which was not looked into further.
+The global route estimate differs again from the other runs' on the same
+inputs. The limit stays at 64. Whether the fifth run's second round, at
+45 units, had left nets without wires was not checked, since that run went
+on to a third round.
+
+No run of this record gave a final database, so the changed slice's sign-off, the reassembled top and flat
 timing with the changed slice were not run again: the figures of the third
 run (record "Slice line poison ECO, routing") remain the latest ones.

@@ -56,6 +56,8 @@ means that the stage did not produce the figure.
                            (fifth)
    2026-12-22  slice       line poison ECO  d63e8cf   ECO route 1    -192.7    -41,387      -143.2    0         0      not kept      slice line poison ECO, later rounds
                            (sixth)
+   2026-12-22  slice       ECO, overflow    d63e8cf   ECO route 2    -329.6    -47,298      -67.3     101       0      not kept      slice line poison ECO, later rounds
+                           limit 400
    ==========  ==========  ===============  ========  =============  ========  ===========  ========  ========  =====  ============  ===============================
 
 The records in this folder are "Slice size and the miss-table entries",

@@ -35,12 +35,13 @@ passes. The late change's ECO stage has given one routed database, whose
 sign-off run passes 26 checks, among them frozen, equivalence, rtl, LVS and
 DRC, and ends SIGNOFF OPEN on setup (-467.9 ps at SS), clock slew at TT and
 202 slews, at the poison flops' scattered clock gate copies and enables
-(run record "Slice line poison ECO, routing"). Of the three runs of the
+(run record "Slice line poison ECO, routing"). Of the four runs of the
 stage's later version, which keeps the patch's routing inside the frozen
-abstract and repairs on extracted parasitics, none completed: each second
-or third round's global routing left 45 to 354 units of overflow among the
-poison flops, and the one that routed its second round read setup -369.3
-ps and hold -75.6 ps (run record "Slice line poison ECO, later rounds").
+abstract and repairs on extracted parasitics, none completed: three stopped
+at the global routing of their second or third round (45 to 354 units of
+overflow among the poison flops), and one, with the overflow limit raised,
+routed its second round clean (setup -329.6 ps, hold -67.3 ps) but left
+nets without wires (run record "Slice line poison ECO, later rounds").
 Neither level of the late change is signed off. Both release runs, the
 first from a clean checkout, failed (run record "Release runs"), so
 release 1.0 is not declared. Every open item is listed in
@@ -88,7 +89,7 @@ run yet.
 | Scan chains flushed | every chain | slice 8 of 8, top 40 of 40 on the final netlists, with `scan_en` steady for ten cycles around each change | `make scan-shift`, slice `4f444bc`, top `5243874` with `6fa7204` |
 | Port budgets | as the specification's | top ports met at sign-off; slice ports in flat timing: 2,060 findings over the four sessions (446 at func SS), nearly all inputs that reach the slice up to 51.8 ps before its mean flop clock | top sign-off run, `596cadb`; `make flat-timing` on the same data |
 | Flat timing across both levels | with extracted parasitics | setup +5.87 ps (func SS) and hold +2.76 ps (func FF), after the top ECO stage's flat repair of hold into the slices (-44.57 ps before) | `make flat-timing` on the top of `5243874` with `6fa7204` |
-| Late change (poison per line) | ECO on the routed slice | 313 of 5,809 endpoints changed with the frozen abort logic tied; routed clean in two rounds (3,121 cells added, 378 removed, 4,349 nets routed again); sign-off of the changed slice passes 26 checks (frozen, equiv, rtl, lvs, drc, ir, bench, gatesim, mutants among them) and fails slack (-467.9 ps at SS), clocks (111.1 ps clock slew at TT) and electrical (202 slews over 320 ps); reassembled top: flat hold +0.76 ps at FF, setup -463.6 ps from the slice; the stage's later version (`82f5d3b` to `d63e8cf`) completed in none of three runs, stopping at 45 to 354 units of global routing overflow in its second or third round (second round routed once: setup -369.3 ps, hold -75.6 ps) | `make eco-slice-files` and `signoff run signoff/cauca_slice_eco.toml` on the slice of `4f444bc`, stage of `7cf78a0` without its repair margins and leaf span; `make eco-top-files`, `make eco-flat-timing`; later version: run record "Slice line poison ECO, later rounds" |
+| Late change (poison per line) | ECO on the routed slice | 313 of 5,809 endpoints changed with the frozen abort logic tied; routed clean in two rounds (3,121 cells added, 378 removed, 4,349 nets routed again); sign-off of the changed slice passes 26 checks (frozen, equiv, rtl, lvs, drc, ir, bench, gatesim, mutants among them) and fails slack (-467.9 ps at SS), clocks (111.1 ps clock slew at TT) and electrical (202 slews over 320 ps); reassembled top: flat hold +0.76 ps at FF, setup -463.6 ps from the slice; the stage's later version (`82f5d3b` to `d63e8cf`) completed in none of four runs, stopping at 45 to 354 units of global routing overflow in its second or third round (second round routed once: setup -369.3 ps, hold -75.6 ps) | `make eco-slice-files` and `signoff run signoff/cauca_slice_eco.toml` on the slice of `4f444bc`, stage of `7cf78a0` without its repair margins and leaf span; `make eco-top-files`, `make eco-flat-timing`; later version: run record "Slice line poison ECO, later rounds" |
 
 ## Running
 
