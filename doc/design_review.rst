@@ -506,7 +506,7 @@ The findings below have no passing test or run yet.
    ===========  ================================================================================
    R7           the routed changed slice misses setup, clock slew and slew limits in its
                 sign-off run, and the ECO stage's later version gave no final database in
-                four runs, so neither level of the late change is signed off (section 7)
+                five runs, so neither level of the late change is signed off (section 7)
    F5, F6       in flat timing at func SS each slice's ``install_valid`` output still takes
                 374.5 to 496.1 ps outside the slice and ``fill_ready`` 320.4 to 398.7 ps,
                 against 300 ps, while the fill data inputs take at most 172.6 ps

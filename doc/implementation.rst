@@ -1117,9 +1117,11 @@ along the slice's north and east edges. The ECO stage now keeps its routing
 inside that box (section 8.4).
 
 The stage's later version, with the repair margins, the leaf span, the
-strips and every changed net routed again in each round, was run four
-times on the same frozen slice (run record "Slice line poison ECO, later
-rounds") and gave no final database. Its first round routed clean each
+strips and every changed net routed again in each round, was run five
+times on the same frozen slice (run records "Slice line poison ECO, later
+rounds" and "Slice line poison ECO, causes of the misses", the fifth in
+the release run of ``5099de6``, which stopped at 169 units in the second
+round) and gave no final database. Its first round routed clean each
 time, at setup -192.7 to -204.7 ps and hold -137.5 to -143.2 ps on the
 extracted wires, and its repair read +20.1 ps on placement estimates; the
 global routing of the next round then left 290, 45 and 161 units of
@@ -1136,3 +1138,22 @@ slice. The detailed router also does not repeat its result exactly at a
 fixed thread count, so the figures of a round differ by a few ps between
 runs. The changed slice's sign-off, the reassembled top and its flat timing
 were not run on the later version.
+
+The stage now reports two estimates after its global routing: every net
+on its guides, and only the nets that differ from the start on their
+guides, every other net keeping the start's extracted parasitics. On the
+placement of every run they read setup -172.4 ps and hold -201.6 ps, and
++24.6 ps and -8.5 ps. The patch's own nets thus meet timing, and the
+first round's -200 ps come from frozen nets whose guides and wires detour
+round the patch: the spreading placer puts 179 of the patch's 328 um2 into
+the block north-west of the banks, which goes from 65% to about 84% of
+its area, and 76 of the 25,163 nets with unchanged pins came out more than
+20% longer (``net4208`` from 74.6 um to 211.5 um). A lower target density
+made the placer fail (0.75, DPL-0036) or diverge (0.7, GPL-0305, leaving
+the new cells at their starting places and 24,068 units of overflow), so
+did a placement blockage over that block at 0.8 (GPL-0305, then DPL-0033), and
+a repair on the guides' parasitics before the detailed route stopped at
+RSZ-0074 ("found route to 1 pins, expected 4" and the like) on about 50
+frozen nets, with and without the strips, so neither is in the stage.
+A placement of the patch by the stage itself, outside the global placer,
+is the remaining step that these figures give; it was not tried.

@@ -481,7 +481,7 @@ assembly receives. Each is described with its figure in
                    62%
    Late change     the routed ECO slice misses setup by 467.9 ps at SS, clock
                    slew and 202 slews, and the ECO stage's later version gave
-                   no final database in four runs, so neither ECO level is
+                   no final database in five runs, so neither ECO level is
                    signed off
    ==============  ==============================================================
 

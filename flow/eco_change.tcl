@@ -1262,10 +1262,20 @@ foreach inst [$block getInsts] {
 # the legal places.
 detailed_placement
 set legal_places [lmap inst [array names new_logic] {list $inst [$inst getLocation]}]
-set spread_settings {
-    {-density 0.8 -overflow 0.2 -bin_grid_count 128}
-    {-density 0.7 -overflow 0.2}
+# ECO_SPREAD_DENSITY and ECO_SPREAD_ARGS change the spread for trials: at
+# 0.75 legalization then failed (DPL-0036), at 0.7 the placer diverged on
+# both settings (GPL-0305), and -routability_driven gave the same places.
+set eco_spread_density 0.8
+if {[info exists ::env(ECO_SPREAD_DENSITY)]} {
+    set eco_spread_density $::env(ECO_SPREAD_DENSITY)
 }
+set eco_spread_args ""
+if {[info exists ::env(ECO_SPREAD_ARGS)]} {
+    set eco_spread_args $::env(ECO_SPREAD_ARGS)
+}
+set spread_settings [list \
+    "-density $eco_spread_density -overflow 0.2 -bin_grid_count 128 $eco_spread_args" \
+    "-density $eco_spread_density -overflow 0.2 $eco_spread_args"]
 foreach settings $spread_settings {
     if {![catch {global_placement -skip_initial_place -skip_io {*}$settings} message]} {
         note "Spread          global placement with $settings"
@@ -1274,7 +1284,9 @@ foreach settings $spread_settings {
     note "Spread          global placement with $settings stopped ($message)"
     foreach place $legal_places {
         lassign $place inst location
-        $inst setLocation {*}$location
+        if {[[$inst getMaster] getType] ne "COVER"} {
+            $inst setLocation {*}$location
+        }
     }
 }
 foreach inst $spread {
@@ -1642,6 +1654,49 @@ proc hold_net {net} {
     return $wire
 }
 
+# Global route of the whole slice. The router resolves a few units of
+# overflow at one spot, which the global router leaves on this patch (4
+# units in 4 gcells at one spot of frozen logic, whatever the layer
+# adjustments), so global routing may end with up to ECO_OVERFLOW_LIMIT
+# units and the detailed route must then end clean. A later round, whose
+# repair adds cells among the poison flops, leaves about 40 single units
+# there (1 in each gcell), which releasing the routed nets that cross those
+# gcells did not lower.
+proc eco_global_route {} {
+    global build eco_overflow_limit
+    set congestion $build/reports/eco_change_congestion.rpt
+    file delete $congestion
+    global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $congestion
+    set overflow 0
+    set gcells 0
+    if {[file exists $congestion]} {
+        set channel [open $congestion]
+        foreach {match units} [regexp -all -inline {overflow:(\d+)} [read $channel]] {
+            incr overflow $units
+            incr gcells
+        }
+        close $channel
+    }
+    note "Global overflow $overflow units in $gcells gcells (limit $eco_overflow_limit)"
+    if {$overflow > $eco_overflow_limit} {
+        write_db $build/eco_change_global_route.odb
+        error "global routing left $overflow units of overflow, over the limit of $eco_overflow_limit"
+    }
+}
+
+# Nets that differ from the start are estimated from their guides, and the
+# others keep the start's extracted parasitics, since the router starts from
+# their wires: on the guides alone, frozen SRAM inputs read hold misses of
+# up to 25.7 ps that the start's wires don't have.
+proc guided_parasitics {} {
+    global build corners cells_before pins_before
+    estimate_parasitics -global_routing
+    unchanged_spef $build/eco_start.spef $build/eco_start_unchanged.spef [changed_nets $cells_before $pins_before]
+    foreach corner $corners {
+        read_spef -corner $corner $build/eco_start_unchanged.spef
+    }
+}
+
 proc route_changed {touched} {
     global block route_layers clock_route_layers route_adjustments build eco_route_scope eco_stop report eco_overflow_limit
     foreach net [dict values $touched] {
@@ -1687,34 +1742,12 @@ proc route_changed {touched} {
             }
         }
 
-        # The router resolves a few units of overflow at one spot, which the
-        # global router leaves on this patch (4 units in 4 gcells at one spot
-        # of frozen logic, whatever the layer adjustments), so global routing
-        # may end with up to ECO_OVERFLOW_LIMIT units and the detailed route
-        # must then end clean. A later round, whose repair adds cells among
-        # the poison flops, leaves about 40 single units there (1 in each
-        # gcell), which releasing the routed nets that cross those gcells
-        # did not lower.
-        set congestion $build/reports/eco_change_congestion.rpt
-        file delete $congestion
-        global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $congestion
-        set overflow 0
-        set gcells 0
-        if {[file exists $congestion]} {
-            set channel [open $congestion]
-            foreach {match units} [regexp -all -inline {overflow:(\d+)} [read $channel]] {
-                incr overflow $units
-                incr gcells
-            }
-            close $channel
-        }
-        note "Global overflow $overflow units in $gcells gcells (limit $eco_overflow_limit)"
-        if {$overflow > $eco_overflow_limit} {
-            write_db $build/eco_change_global_route.odb
-            error "global routing left $overflow units of overflow, over the limit of $eco_overflow_limit"
-        }
+        eco_global_route
         estimate_parasitics -global_routing
         note "Global route    [timing_summary] (every net estimated from its guides)"
+        guided_parasitics
+        note "Global route    [timing_summary] (changed nets estimated from their guides)"
+
         if {$eco_stop eq "global_route"} {
             write_db $build/eco_change_global_route.odb
             close $report

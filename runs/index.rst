@@ -58,6 +58,10 @@ means that the stage did not produce the figure.
                            (sixth)
    2026-12-22  slice       ECO, overflow    d63e8cf   ECO route 2    -329.6    -47,298      -67.3     101       0      not kept      slice line poison ECO, later rounds
                            limit 400
+   2026-12-22  slice       release run      5099de6   sign-off       +5.83     0            +6.24     0         0      3,711         release runs
+   2026-12-22  top         release run      5099de6   sign-off       +41.49    0            +2.76     0         0      4,290         release runs
+   2026-12-22  slice       line poison ECO  5099de6   ECO route 1    -209.8    -43,956      -144.8    0         0      not kept      slice line poison ECO, causes of the misses
+                           (release)
    ==========  ==========  ===============  ========  =============  ========  ===========  ========  ========  =====  ============  ===============================
 
 The records in this folder are "Slice size and the miss-table entries",
@@ -65,7 +69,8 @@ The records in this folder are "Slice size and the miss-table entries",
 pass", "Slice sign-off, first run", "Slice clock tree", "Slice closure to
 sign-off", "Slice ECO on the routed database",
 "Slice line poison ECO", "Slice line poison ECO, routing", "Slice line
-poison ECO, later rounds", "Release runs", "Top routing",
+poison ECO, later rounds", "Slice line poison ECO, causes of the misses",
+"Release runs", "Top routing",
 "Top, first complete run" and "Top closure, first pass". The implementation
 chapter gives the figures of the latest placements. ``signoff.csv`` holds the
 main figures of both levels' whole sign-off runs, written by ``signoff run
