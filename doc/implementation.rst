@@ -1155,5 +1155,10 @@ did a placement blockage over that block at 0.8 (GPL-0305, then DPL-0033), and
 a repair on the guides' parasitics before the detailed route stopped at
 RSZ-0074 ("found route to 1 pins, expected 4" and the like) on about 50
 frozen nets, with and without the strips, so neither is in the stage.
-A placement of the patch by the stage itself, outside the global placer,
-is the remaining step that these figures give; it was not tried.
+Moving new cells by script out of every bin above 75% (or 70%) of its
+free area put them into the channels between the bank columns and the
+room, which carry the banks' pin wiring, and global routing then left
+7,561 (18,816) units of overflow. The frozen slice, at 62% of its core
+less macros in frozen cells and 68% with the patch, has no region with
+both cell room and routing room for the patch beside the logic that it
+reads.

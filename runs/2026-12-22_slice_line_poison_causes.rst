@@ -123,9 +123,14 @@ Each trial ran the stage on the same inputs up to its global routing
    every net on its guides, without the        50 frozen nets stopped it one after another ("found route
    strips, each net that stops the resizer     to 1 pins, expected 4" and the like, ``_08322_`` to
    kept as it is and the repair run again      ``net3270``), and the trial gave up at the limit of 50
+   spread at 0.8, then new cells moved by      1,685 (0.75) and 2,014 (0.70) of the new cells moved, 504
+   the stage out of every 5.4 um bin whose     and 881 of them into the room beside the banks; repair on
+   cells exceed 75% (or 70%) of its free       placement estimates ended at -64.0 ps (-254.6 ps), and
+   area, to the nearest bin with room          global routing left 7,561 units of overflow in 4,630
+                                               gcells (18,816 in 8,230)
    ==========================================  ===========================================================
 
-The repair on the guides was tried from a working copy of the stage and is
+The repair on the guides and the density cap were tried from a working copy of the stage and is
 not kept in it. The stage keeps the report of both estimates, the trial
 settings ``ECO_SPREAD_DENSITY`` and ``ECO_SPREAD_ARGS``, and a fix found by
 the trial at 0.7: when the spread fails, the stage puts the new cells back
@@ -138,12 +143,16 @@ Conclusion
 The stage meets timing on its own nets and misses on the frozen nets that
 its placement crowds. The spreading placer diverges as soon as it has less
 room than at a target density of 0.8 over the whole slice, and the
-resizer cannot read the guides of about 50 frozen nets, so neither a
-placement that keeps the patch out of the north-west block nor a repair
-of the crowded frozen nets before the detailed route was reached with the
-tools as they are. A placement of the patch by the stage itself, outside
-the global placer, is the remaining step with a reason from these
-figures; it was not tried. No
+resizer cannot read the guides of about 50 frozen nets, so a repair of the
+crowded frozen nets before the detailed route was not reached with the
+tools as they are. Where the stage moves the patch out of the crowded
+bins itself, the cells land in the channels between the bank columns and
+in the room, which carry the banks' pin wiring, and global routing
+overflows there by thousands of units. The slice as frozen (62% of the
+core less macros in frozen cells, 68% with the patch) has no region with
+both cell room and routing room for the patch's 328 um2 beside the logic
+that it reads; the spread of the committed stage is the best placement
+that these trials found. No
 run of this record gave a final database, so the changed slice's latest
 sign-off figures stay those of the third run (record "Slice line poison
 ECO, routing").
