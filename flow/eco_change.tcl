@@ -130,6 +130,78 @@ proc net_pins {net} {
 set fill_masters [lmap cell $fill_cells {$db findMaster $cell}]
 remove_fillers
 
+# ------------------------------------------------------------------------------
+# Routing set-up and incremental global routing
+# ------------------------------------------------------------------------------
+# Global routing of the patch runs on layer adjustments 0.1 lower than the
+# flow's (0.05 on M5). On the flow's own the new logic left an overflow of
+# 162 in 147 gcells, which the extra iterations did not clear.
+set route_adjustments {M2 0.5 M3 0.35 M4 0.1 M5 0.1 M6 0.1}
+
+# Layers, adjustments and the strips outside the start's occupied box, as
+# every global route of the stage uses them.
+# The start's access points are removed before the first route, since stale
+# ones crash the router when it writes its own. Later rounds keep the ones
+# that this session's router wrote: removed, the incremental global route
+# of the second round crashed when the router updated them (free() of an
+# invalid pointer in dbITerm::setAccessPoint).
+set router_ran 0
+proc routing_setup {} {
+    global block route_layers clock_route_layers route_adjustments occupied router_ran
+    if {!$router_ran} {
+        foreach point [$block getAccessPoints] {
+            odb::dbAccessPoint_destroy $point
+        }
+    }
+    set_routing_layers -signal $route_layers -clock $clock_route_layers
+    foreach {layers adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layers $adjustment
+    }
+
+    # Strips of the die outside the start's occupied box are blocked on
+    # M2 to M4 while routing, on every edge but the west one, which holds
+    # the signal pins. Blocked on M5 too, they overlapped the enclosures of
+    # the start's V5 vias at the north edge and left 22 violations. M5 and
+    # M6, which carries the supply pins there, are only emptied for
+    # global routing.
+    lassign $occupied ox1 oy1 ox2 oy2
+    set die [$block getDieArea]
+    set strips {}
+    foreach strip [list [list [$die xMin] $oy2 [$die xMax] [$die yMax]] \
+                        [list $ox2 [$die yMin] [$die xMax] [$die yMax]] \
+                        [list [$die xMin] [$die yMin] [$die xMax] $oy1]] {
+        lassign $strip x1 y1 x2 y2
+        if {$x2 > $x1 && $y2 > $y1} {
+            lappend strips $strip
+        }
+    }
+    set blockages {}
+    foreach strip $strips {
+        foreach layer {M2 M3 M4} {
+            lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$strip]
+        }
+        foreach layer {M5 M6} {
+            set_global_routing_region_adjustment [lmap value $strip {expr {double($value) / [$block getDbUnitsPerMicron]}}] \
+                -layer $layer -adjustment 1.0
+        }
+    }
+    return $blockages
+}
+
+# The frozen nets keep the guides of a global route of the start, and only
+# the nets that the patch and each repair change are routed again on the
+# capacity that those leave. From fresh guides for every net, frozen nets
+# detoured round the new cells (76 nets over 20% longer, -172.4 ps against
+# +24.6 ps with only the changed nets on their guides).
+set eco_incremental [expr {[info exists ::env(ECO_GRT_INCREMENTAL)] ? $::env(ECO_GRT_INCREMENTAL) : 1}]
+set incremental_blockages {}
+if {$eco_incremental && $start_routed && $eco_stop ni {compare cones}} {
+    set incremental_blockages [routing_setup]
+    global_route -congestion_iterations 100 -allow_congestion
+    global_route -start_incremental
+    note "Start guides    global route of the start, incremental from here"
+}
+
 set cells_before [dict create]
 foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -1389,13 +1461,77 @@ proc unchanged {inst} {
     return [expr {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]}]
 }
 
+# Start cells keep their places. A start cell that repair resized stays
+# where it is too when its new box overlaps no other start cell, fixed cell
+# or macro, and the new cells around it are moved instead. Moved by
+# legalization, a resized start cell takes its nets' wires off their pins,
+# and the router takes those nets round the crowded blocks: in a trial of
+# the first round, each of the 15 nets of unchanged pins that grew most
+# (net4208 from 74.6 to 205.5 um) had one of the 161 resized start cells on
+# it, and 85 start cells had moved.
+set eco_keep_resized [expr {[info exists ::env(ECO_KEEP_RESIZED)] ? $::env(ECO_KEEP_RESIZED) : 1}]
 proc legalize {} {
-    global block
+    global block cells_before eco_keep_resized
     set locked {}
+    set resized {}
+    set rows [dict create]
+    set macros {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED" || ![unchanged $inst]} continue
+        set status [$inst getPlacementStatus]
+        if {$status eq "NONE" || $status eq "UNPLACED"} continue
+        set box [$inst getBBox]
+        set interval [list [$box xMin] [$box xMax]]
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            continue
+        }
+        if {$status ne "PLACED"} {
+            dict lappend rows [$box yMin] $interval
+            continue
+        }
+        if {[unchanged $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+            dict lappend rows [$box yMin] $interval
+            continue
+        }
+        set name [$inst getName]
+        if {$eco_keep_resized && [dict exists $cells_before $name]
+            && [lindex [dict get $cells_before $name] 1] eq [$inst getLocation]} {
+            lappend resized $inst
+        }
+    }
+    set kept 0
+    foreach inst $resized {
+        set box [$inst getBBox]
+        set x1 [$box xMin]
+        set x2 [$box xMax]
+        set y1 [$box yMin]
+        set y2 [$box yMax]
+        set free 1
+        if {[dict exists $rows $y1]} {
+            foreach interval [dict get $rows $y1] {
+                if {[lindex $interval 0] < $x2 && [lindex $interval 1] > $x1} {
+                    set free 0
+                    break
+                }
+            }
+        }
+        foreach macro $macros {
+            lassign $macro mx1 my1 mx2 my2
+            if {$mx1 < $x2 && $mx2 > $x1 && $my1 < $y2 && $my2 > $y1} {
+                set free 0
+                break
+            }
+        }
+        if {!$free} continue
         $inst setPlacementStatus LOCKED
         lappend locked $inst
+        dict lappend rows $y1 [list $x1 $x2]
+        incr kept
+    }
+    if {[llength $resized]} {
+        note "Legalization    $kept of [llength $resized] resized start cells kept in place"
     }
     detailed_placement
     foreach inst $locked {
@@ -1704,44 +1840,54 @@ proc route_changed {touched} {
             odb::dbWire_destroy [$net getWire]
         }
     }
+    if {$eco_route_scope eq "all" && $::eco_incremental} {
+        global incremental_blockages router_ran
+        if {!$router_ran} {
+            foreach point [$block getAccessPoints] {
+                odb::dbAccessPoint_destroy $point
+            }
+        }
+        # The incremental route writes no congestion report; it marks each
+        # congested gcell in the database's "Global route" markers, which
+        # are counted here as gcells.
+        set category [$block findMarkerCategory "Global route"]
+        if {$category ne "NULL"} {
+            odb::dbMarkerCategory_destroy $category
+        }
+        global_route -end_incremental -allow_congestion
+        set category [$block findMarkerCategory "Global route"]
+        set gcells [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+        note "Global overflow $gcells congested gcells (limit $::eco_congested_limit, incremental route)"
+        estimate_parasitics -global_routing
+        note "Global route    [timing_summary] (every net estimated from its guides)"
+        guided_parasitics
+        note "Global route    [timing_summary] (changed nets estimated from their guides)"
+        if {$eco_stop eq "global_route"} {
+            write_db $build/eco_change_global_route.odb
+            close $report
+            exit
+        }
+        if {$gcells > $::eco_congested_limit} {
+            write_db $build/eco_change_global_route.odb
+            error "the incremental global route left $gcells congested gcells, over the limit of $::eco_congested_limit"
+        }
+        detailed_route -output_drc $build/reports/eco_change_drc.rpt -drc_report_iter_step 1 \
+            -droute_end_iter 64 -verbose 1
+        set router_ran 1
+        set violations [drt::detailed_route_num_drvs]
+        foreach blockage $incremental_blockages {
+            odb::dbObstruction_destroy $blockage
+        }
+        set incremental_blockages {}
+        if {$violations} {
+            write_db $build/eco_change_unclean.odb
+            error "the ECO routing left $violations violations"
+        }
+        write_db $build/eco_change_routed.odb
+        return [list [dict size $touched] $violations]
+    }
     if {$eco_route_scope eq "all"} {
-        foreach point [$block getAccessPoints] {
-            odb::dbAccessPoint_destroy $point
-        }
-        set_routing_layers -signal $route_layers -clock $clock_route_layers
-        foreach {layers adjustment} $route_adjustments {
-            set_global_routing_layer_adjustment $layers $adjustment
-        }
-
-        # Strips of the die outside the start's occupied box are blocked on
-        # M2 to M4 while routing, on every edge but the west one, which holds
-        # the signal pins. Blocked on M5 too, they overlapped the enclosures of
-        # the start's V5 vias at the north edge and left 22 violations. M5 and
-        # M6, which carries the supply pins there, are only emptied for
-        # global routing.
-        global occupied
-        lassign $occupied ox1 oy1 ox2 oy2
-        set die [$block getDieArea]
-        set strips {}
-        foreach strip [list [list [$die xMin] $oy2 [$die xMax] [$die yMax]] \
-                            [list $ox2 [$die yMin] [$die xMax] [$die yMax]] \
-                            [list [$die xMin] [$die yMin] [$die xMax] $oy1]] {
-            lassign $strip x1 y1 x2 y2
-            if {$x2 > $x1 && $y2 > $y1} {
-                lappend strips $strip
-            }
-        }
-        set blockages {}
-        foreach strip $strips {
-            foreach layer {M2 M3 M4} {
-                lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$strip]
-            }
-            foreach layer {M5 M6} {
-                set_global_routing_region_adjustment [lmap value $strip {expr {double($value) / [$block getDbUnitsPerMicron]}}] \
-                    -layer $layer -adjustment 1.0
-            }
-        }
-
+        set blockages [routing_setup]
         eco_global_route
         estimate_parasitics -global_routing
         note "Global route    [timing_summary] (every net estimated from its guides)"
@@ -1815,10 +1961,6 @@ proc route_changed {touched} {
     return [list [dict size $touched] $violations]
 }
 
-# Global routing of the patch runs on layer adjustments 0.1 lower than the
-# flow's (0.05 on M5). On the flow's own the new logic left an overflow of
-# 162 in 147 gcells, which the extra iterations did not clear.
-set route_adjustments {M2 0.5 M3 0.35 M4 0.1 M5 0.1 M6 0.1}
 
 # Scope "all" routes the whole slice again from fresh guides, the other
 # wires kept as the router's start, as the flow's repair stage does. Scope
@@ -1844,6 +1986,14 @@ set eco_overflow_limit 64
 if {[info exists ::env(ECO_OVERFLOW_LIMIT)]} {
     set eco_overflow_limit $::env(ECO_OVERFLOW_LIMIT)
 }
+# The incremental route leaves the new nets' congestion to the detailed
+# router, which cleared 677 and 506 congested gcells in the first round of
+# two trials. It stops the stage above 1,000, which saves a detailed route
+# that would not end clean.
+set eco_congested_limit 1000
+if {[info exists ::env(ECO_CONGESTED_LIMIT)]} {
+    set eco_congested_limit $::env(ECO_CONGESTED_LIMIT)
+}
 set rerouted [dict size [changed_nets $cells_before $pins_before]]
 if {!$start_routed} {
     note "Routing         not run, the start database has no wires"
@@ -1859,6 +2009,10 @@ if {!$start_routed} {
         note "Extracted       round $round, [timing_summary]"
         if {$round == $eco_rounds} break
         if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} break
+        if {$eco_incremental && $eco_route_scope eq "all"} {
+            set incremental_blockages [routing_setup]
+            global_route -start_incremental
+        }
         repair
         note "Repaired        round $round, [timing_summary]"
     }
