@@ -1162,3 +1162,25 @@ room, which carry the banks' pin wiring, and global routing then left
 less macros in frozen cells and 68% with the patch, has no region with
 both cell room and routing room for the patch beside the logic that it
 reads.
+
+Two trial settings of the stage keep what the frozen slice already has
+(run record "Slice line poison ECO, frozen guides and places"). With
+``ECO_GRT_INCREMENTAL=1`` the stage routes the start globally before it
+patches anything and then incrementally, so that only the nets that the
+patch and the repair change get new guides. With ``ECO_KEEP_RESIZED=1`` a
+start cell that repair resized keeps its place where its new box overlaps
+no start or fixed cell, since each of the 15 unchanged-pin nets that grew
+most had a resized start cell on it, which legalization had moved. With
+both, the first round routed clean at setup -196.6 to -203.9 ps and hold
+-48.4 to -64.3 ps (-135.1 to -144.8 ps with fresh guides), 36 instead of
+76 nets with unchanged pins came out more than 20% longer, and the
+second round's incremental global route left no congested gcell, but its
+detailed route was still at 5,488 violations after 9 passes, nearly all
+in the north-west block where the first round's repair had added its
+buffers, and was stopped. A run beside it on the same inputs read
+-477.9 ps after its first round, so the incremental route does not repeat
+its result between runs. Holding the start cells at their size during
+repair (``setDoNotTouch``) stopped the resizer (RSZ-3006, ODB-0372) and,
+with its moves restricted, left -67.8 ps where sizing reaches +20.6 ps.
+Both settings are off by default, and the stage's default is the version
+of the release run of ``5099de6``.

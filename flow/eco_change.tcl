@@ -193,7 +193,14 @@ proc routing_setup {} {
 # capacity that those leave. From fresh guides for every net, frozen nets
 # detoured round the new cells (76 nets over 20% longer, -172.4 ps against
 # +24.6 ps with only the changed nets on their guides).
-set eco_incremental [expr {[info exists ::env(ECO_GRT_INCREMENTAL)] ? $::env(ECO_GRT_INCREMENTAL) : 1}]
+#
+# This is a trial setting (ECO_GRT_INCREMENTAL=1), off by default: with it
+# and the resized start cells kept in place, the first round routed clean,
+# but the second round's detailed route was still at 5,488 violations after
+# 9 of its 64 passes (35,069 in the first), nearly all in the north-west
+# block, and was stopped (run record "Slice line poison ECO, frozen guides
+# and places"). Off, the stage routes every net from fresh guides as before.
+set eco_incremental [expr {[info exists ::env(ECO_GRT_INCREMENTAL)] ? $::env(ECO_GRT_INCREMENTAL) : 0}]
 set incremental_blockages {}
 if {$eco_incremental && $start_routed && $eco_stop ni {compare cones}} {
     set incremental_blockages [routing_setup]
@@ -1469,7 +1476,9 @@ proc unchanged {inst} {
 # the first round, each of the 15 nets of unchanged pins that grew most
 # (net4208 from 74.6 to 205.5 um) had one of the 161 resized start cells on
 # it, and 85 start cells had moved.
-set eco_keep_resized [expr {[info exists ::env(ECO_KEEP_RESIZED)] ? $::env(ECO_KEEP_RESIZED) : 1}]
+# A trial setting too (ECO_KEEP_RESIZED=1), off by default, since it was
+# run only together with the incremental route.
+set eco_keep_resized [expr {[info exists ::env(ECO_KEEP_RESIZED)] ? $::env(ECO_KEEP_RESIZED) : 0}]
 proc legalize {} {
     global block cells_before eco_keep_resized
     set locked {}

@@ -5,7 +5,8 @@ Cauca-MSHR runs
 Every run that decided something is listed below, with its record where one
 was written. Slack is at SS with the SRAMs' typical views, so every slack
 figure is an estimate. Hold before the clock tree is with ideal clocks. A dash
-means that the stage did not produce the figure.
+means that the stage did not produce the figure. "gc" counts congested
+gcells of an incremental global route, which reports no units.
 
 .. table:: Runs
 
@@ -62,6 +63,13 @@ means that the stage did not produce the figure.
    2026-12-22  top         release run      5099de6   sign-off       +41.49    0            +2.76     0         0      4,290         release runs
    2026-12-22  slice       line poison ECO  5099de6   ECO route 1    -209.8    -43,956      -144.8    0         0      not kept      slice line poison ECO, causes of the misses
                            (release)
+   2026-12-23  slice       frozen guides    4e91873   ECO route 1    -198.5    -46,275      -64.3     677 gc    0      not kept      slice line poison ECO, frozen guides and places
+                           (trial)
+   2026-12-23  slice       resized kept     4e91873   ECO route 1    -196.6    -25,247      -61.5     506 gc    0      not kept      slice line poison ECO, frozen guides and places
+                           (trial)
+   2026-12-23  slice       make eco-slice   4e91873   ECO route 1    -203.9    -33,597      -48.4     512 gc    0      not kept      slice line poison ECO, frozen guides and places
+   2026-12-23  slice       make eco-slice   4e91873   ECO route 2    -         -            -         0 gc      5488   not kept      slice line poison ECO, frozen guides and places
+                                                      stopped
    ==========  ==========  ===============  ========  =============  ========  ===========  ========  ========  =====  ============  ===============================
 
 The records in this folder are "Slice size and the miss-table entries",
@@ -70,7 +78,7 @@ pass", "Slice sign-off, first run", "Slice clock tree", "Slice closure to
 sign-off", "Slice ECO on the routed database",
 "Slice line poison ECO", "Slice line poison ECO, routing", "Slice line
 poison ECO, later rounds", "Slice line poison ECO, causes of the misses",
-"Release runs", "Top routing",
+"Slice line poison ECO, frozen guides and places", "Release runs", "Top routing",
 "Top, first complete run" and "Top closure, first pass". The implementation
 chapter gives the figures of the latest placements. ``signoff.csv`` holds the
 main figures of both levels' whole sign-off runs, written by ``signoff run
