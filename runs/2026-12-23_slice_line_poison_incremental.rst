@@ -152,3 +152,11 @@ stay in the stage as trial settings (``ECO_GRT_INCREMENTAL=1``,
 the version of the release run of ``5099de6``; no run of this record gave
 a final database, and the changed slice's sign-off figures stay those of
 the third run (record "Slice line poison ECO, routing").
+
+The stage with both settings off (``765f53b``), stopped after its global
+route (``ECO_STOP=global_route``, trial folder, 8 threads), read the same
+figures as the stage before the change::
+
+   ECO: Global overflow 0 units in 0 gcells (limit 64)
+   ECO: Global route    setup -172.4 ps (TNS -26626.4), hold -201.6 ps (every net estimated from its guides)
+   ECO: Global route    setup 24.6 ps (TNS 0.0), hold -8.5 ps (changed nets estimated from their guides)
