@@ -1180,7 +1180,8 @@ in the north-west block where the first round's repair had added its
 buffers, and was stopped. A run beside it on the same inputs read
 -477.9 ps after its first round, so the incremental route does not repeat
 its result between runs. Holding the start cells at their size during
-repair (``setDoNotTouch``) stopped the resizer (RSZ-3006, ODB-0372) and,
-with its moves restricted, left -67.8 ps where sizing reaches +20.6 ps.
+repair (``setDoNotTouch``) stopped the resizer (RSZ-3006, ODB-0372), and
+with its moves restricted it left a large miss in a session of its own,
+whose set-up did not match the stage's.
 Both settings are off by default, and the stage's default is the version
 of the release run of ``5099de6``.

@@ -63,9 +63,13 @@ Two ways to keep those cells were tried:
   pin that may not be touched), and with the unchanged nets held too,
   ``repair_timing`` stopped at ``ODB-0372 Attempt to disconnect iterm
   _25915_/A of dont_touch net _08717_`` (pin swapping). Without pin swaps,
-  cloning and load splitting, repair on the same placement, in a session of
-  its own, reached -67.8 ps instead of +20.6 ps, since the paths through
-  frozen logic need their cells sized. Not kept.
+  cloning and load splitting, ``repair_timing`` on the database saved
+  before it, in a session of its own, went from -146.8 ps to -67.8 ps. That
+  session's set-up did not match the stage's (the stage's own repair table
+  starts at -467.8 ps on the same placement, and the session read hold
+  -187.6 ps where the stage reads -30.6 ps), so the figure only shows that
+  the paths through frozen logic need their cells sized; the stage itself
+  was not run with the restricted moves. Not kept.
 - A resized start cell stays in place when its new box overlaps no start
   cell, fixed cell or macro, and the new cells around it move instead. In
   the first round 129 of 161 stayed (228 of 246 after the first round's
