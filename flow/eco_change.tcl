@@ -116,18 +116,8 @@ if {$eco_stop ni {compare cones}} {
 # ------------------------------------------------------------------------------
 # State of the start
 # ------------------------------------------------------------------------------
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
+source flow/eco_state.tcl
 
-set fill_masters [lmap cell $fill_cells {$db findMaster $cell}]
 remove_fillers
 
 # ------------------------------------------------------------------------------
@@ -209,15 +199,7 @@ if {$eco_incremental && $start_routed && $eco_stop ni {compare cones}} {
     note "Start guides    global route of the start, incremental from here"
 }
 
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set pins_before [$net getName] [net_pins $net]
-}
+lassign [start_state $block $fill_cells] cells_before pins_before
 
 # ------------------------------------------------------------------------------
 # Netlists
@@ -1661,37 +1643,16 @@ set_max_fanout $max_fanout [current_design]
 # margins of 20% on slew and capacitance and 20 ps on setup, and removes no
 # buffer: in the second round a removed buffer left a poison gate's enable
 # net of seven copies on one NAND2x1 at 500 ps of slew once routed.
-proc repair {} {
+proc repair {scope} {
     global hold_margin
     set_dont_use [get_lib_cells {*/HB*}]
     repair_design -slew_margin 20 -cap_margin 20
-    repair_timing -setup -setup_margin 20 -skip_buffer_removal
+    if {$scope eq "full"} {
+        repair_timing -setup -setup_margin 20 -skip_buffer_removal
+    }
     unset_dont_use [get_lib_cells {*/HB*}]
     repair_timing -hold -hold_margin $hold_margin
     legalize
-}
-
-proc changed_nets {cells pins} {
-    global block
-    set touched [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set name [$net getName]
-        if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
-            dict set touched $name $net
-        }
-    }
-    return $touched
 }
 
 # A net that gained or lost pins keeps its old network in the start's SPEF,
@@ -1736,7 +1697,7 @@ if {$start_routed} {
 }
 note "Patched timing  [timing_summary] (new nets estimated)"
 report_checks -path_delay max -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 > $build/reports/eco_change_patched_path.txt
-repair
+repair full
 note "Repaired timing [timing_summary] (new nets estimated)"
 write_db $build/eco_change_repaired.odb
 
@@ -1806,7 +1767,7 @@ proc hold_net {net} {
 # units and the detailed route must then end clean. A later round, whose
 # repair adds cells among the poison flops, leaves about 40 single units
 # there (1 in each gcell), which releasing the routed nets that cross those
-# gcells did not lower.
+# gcells did not lower. Above the limit the round is not routed.
 proc eco_global_route {} {
     global build eco_overflow_limit
     set congestion $build/reports/eco_change_congestion.rpt
@@ -1825,8 +1786,9 @@ proc eco_global_route {} {
     note "Global overflow $overflow units in $gcells gcells (limit $eco_overflow_limit)"
     if {$overflow > $eco_overflow_limit} {
         write_db $build/eco_change_global_route.odb
-        error "global routing left $overflow units of overflow, over the limit of $eco_overflow_limit"
+        return "global routing left $overflow units of overflow, over the limit of $eco_overflow_limit"
     }
+    return ""
 }
 
 # Nets that differ from the start are estimated from their guides, and the
@@ -1843,7 +1805,7 @@ proc guided_parasitics {} {
 }
 
 proc route_changed {touched} {
-    global block route_layers clock_route_layers route_adjustments build eco_route_scope eco_stop report eco_overflow_limit
+    global block route_layers clock_route_layers route_adjustments build eco_route_scope eco_stop report eco_overflow_limit eco_route_passes
     foreach net [dict values $touched] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -1878,10 +1840,10 @@ proc route_changed {touched} {
         }
         if {$gcells > $::eco_congested_limit} {
             write_db $build/eco_change_global_route.odb
-            error "the incremental global route left $gcells congested gcells, over the limit of $::eco_congested_limit"
+            return [list [dict size $touched] 0 "the incremental global route left $gcells congested gcells, over the limit of $::eco_congested_limit"]
         }
         detailed_route -output_drc $build/reports/eco_change_drc.rpt -drc_report_iter_step 1 \
-            -droute_end_iter 64 -verbose 1
+            -droute_end_iter $eco_route_passes -verbose 1
         set router_ran 1
         set violations [drt::detailed_route_num_drvs]
         foreach blockage $incremental_blockages {
@@ -1890,14 +1852,19 @@ proc route_changed {touched} {
         set incremental_blockages {}
         if {$violations} {
             write_db $build/eco_change_unclean.odb
-            error "the ECO routing left $violations violations"
+            return [list [dict size $touched] $violations "the detailed route left $violations violations after $eco_route_passes passes"]
         }
-        write_db $build/eco_change_routed.odb
-        return [list [dict size $touched] $violations]
+        return [list [dict size $touched] $violations ""]
     }
     if {$eco_route_scope eq "all"} {
         set blockages [routing_setup]
-        eco_global_route
+        set failure [eco_global_route]
+        if {$failure ne ""} {
+            foreach blockage $blockages {
+                odb::dbObstruction_destroy $blockage
+            }
+            return [list [dict size $touched] 0 $failure]
+        }
         estimate_parasitics -global_routing
         note "Global route    [timing_summary] (every net estimated from its guides)"
         guided_parasitics
@@ -1909,17 +1876,16 @@ proc route_changed {touched} {
             exit
         }
         detailed_route -output_drc $build/reports/eco_change_drc.rpt -drc_report_iter_step 1 \
-            -droute_end_iter 64 -verbose 1
+            -droute_end_iter $eco_route_passes -verbose 1
         set violations [drt::detailed_route_num_drvs]
         foreach blockage $blockages {
             odb::dbObstruction_destroy $blockage
         }
         if {$violations} {
             write_db $build/eco_change_unclean.odb
-            error "the ECO routing left $violations violations"
+            return [list [dict size $touched] $violations "the detailed route left $violations violations after $eco_route_passes passes"]
         }
-        write_db $build/eco_change_routed.odb
-        return [list [dict size $touched] $violations]
+        return [list [dict size $touched] $violations ""]
     }
     set held [dict create]
     foreach net [$block getNets] {
@@ -1967,7 +1933,8 @@ proc route_changed {touched} {
         $net clearSpecial
         $wire attach $net
     }
-    return [list [dict size $touched] $violations]
+    set failure [expr {$violations ? "the detailed route left $violations violations" : ""}]
+    return [list [dict size $touched] $violations $failure]
 }
 
 
@@ -1991,6 +1958,20 @@ set eco_rounds 2
 if {[info exists ::env(ECO_ROUNDS)]} {
     set eco_rounds $::env(ECO_ROUNDS)
 }
+# Later rounds repair slew, capacitance and hold only (ECO_LATER_REPAIR
+# hold), or setup as well (full). Every full second round tried put enough
+# cells into the north-west block to stop its routing. On the first round
+# of the release run of 5099de6 (setup -209.8 ps, hold -144.8 ps, the hold
+# misses all at poison flops behind detoured gate-copy leaves), the hold
+# repair added 30 cells for slew and 123 delay cells, and read hold +6.0 ps
+# and setup -161.3 ps on placement estimates.
+set eco_later_repair hold
+if {[info exists ::env(ECO_LATER_REPAIR)]} {
+    set eco_later_repair $::env(ECO_LATER_REPAIR)
+}
+if {$eco_later_repair ni {hold full}} {
+    error "ECO_LATER_REPAIR is $eco_later_repair, where hold or full is expected"
+}
 set eco_overflow_limit 64
 if {[info exists ::env(ECO_OVERFLOW_LIMIT)]} {
     set eco_overflow_limit $::env(ECO_OVERFLOW_LIMIT)
@@ -2003,120 +1984,52 @@ set eco_congested_limit 1000
 if {[info exists ::env(ECO_CONGESTED_LIMIT)]} {
     set eco_congested_limit $::env(ECO_CONGESTED_LIMIT)
 }
-set rerouted [dict size [changed_nets $cells_before $pins_before]]
+# A later round whose routing does not end clean leaves the stage with the
+# last clean round, since a routed database with known misses is the best
+# start for hand-off. In five runs the second round's repair, which puts
+# its cells into the crowded north-west block, ended above the overflow
+# limit or with an unconverged detailed route (5,488 violations after 9
+# passes). Round 1 ended clean in 9 passes, and a later round gets
+# ECO_LATER_PASSES.
+set eco_later_passes 24
+if {[info exists ::env(ECO_LATER_PASSES)]} {
+    set eco_later_passes $::env(ECO_LATER_PASSES)
+}
 if {!$start_routed} {
     note "Routing         not run, the start database has no wires"
+    write_db $build/eco_change_placed.odb
 } else {
     # Every round routes all the nets that differ from the start, not only
     # those of its own repair: routed around the first round's wires, the
     # second round's 2,717 nets left 243 units of overflow from a fresh
     # session, and with the first round's nets released too 40.
+    set final_round 0
     for {set round 1} {$round <= $eco_rounds} {incr round} {
-        lassign [route_changed [changed_nets $cells_before $pins_before]] routed violations
+        set eco_route_passes [expr {$round == 1 ? 64 : $eco_later_passes}]
+        lassign [route_changed [changed_nets $cells_before $pins_before]] routed violations failure
+        if {$failure ne ""} {
+            if {$round == 1} {
+                error "round 1: $failure"
+            }
+            note "Not routed      round $round, $failure"
+            break
+        }
         note "Routed          round $round, $routed nets, $violations violations"
+        write_db $build/eco_change_round$round.odb
+        set final_round $round
         extract_routed eco_round$round
         note "Extracted       round $round, [timing_summary]"
         if {$round == $eco_rounds} break
-        if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} break
+        if {$eco_later_repair eq "full" && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} break
+        if {$eco_later_repair eq "hold" && [sta::worst_slack_cmd min] >= 0} break
         if {$eco_incremental && $eco_route_scope eq "all"} {
             set incremental_blockages [routing_setup]
             global_route -start_incremental
         }
-        repair
-        note "Repaired        round $round, [timing_summary]"
+        repair $eco_later_repair
+        note "Repaired        round $round, [timing_summary] ($eco_later_repair repair)"
     }
-    set rerouted [dict size [changed_nets $cells_before $pins_before]]
-    check_antennas -report_file $build/reports/eco_change_antennas.rpt
-    if {![design_is_routed]} {
-        error "unrouted nets after the ECO"
-    }
+    file copy -force $build/eco_change_round$final_round.odb $build/eco_change_routed.odb
+    note "Result          round $final_round, finished by eco_finish.tcl"
 }
-
-# ------------------------------------------------------------------------------
-# Changes against the start
-# ------------------------------------------------------------------------------
-set added   {}
-set resized {}
-set moved   {}
-set kept    [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name]} {
-        if {[$inst getMaster] ni $fill_masters} {
-            lappend added $name
-        }
-        continue
-    }
-    dict set kept $name 1
-    lassign [dict get $cells_before $name] master location
-    if {$master ne [[$inst getMaster] getName]} {
-        lappend resized $name
-    }
-    if {$location ne [$inst getLocation]} {
-        lappend moved $name
-    }
-}
-set removed {}
-dict for {name state} $cells_before {
-    if {![dict exists $kept $name] && [$db findMaster [lindex $state 0]] ni $fill_masters} {
-        lappend removed $name
-    }
-}
-
-note ""
-note [format "%-24s %8s" "Change" "Count"]
-note [format "%-24s %8d" "cells added" [llength $added]]
-note [format "%-24s %8d" "cells removed" [llength $removed]]
-note [format "%-24s %8d" "cells resized" [llength $resized]]
-note [format "%-24s %8d" "cells moved" [llength $moved]]
-note [format "%-24s %8d" "nets rerouted" $rerouted]
-note ""
-foreach {title names} [list "Cells removed" $removed "Cells resized" $resized "Cells moved" $moved] {
-    puts $report "$title:"
-    foreach name [lsort -dictionary $names] {
-        puts $report "  [string map {\\ {}} $name]"
-    }
-}
-puts $report "Cells added:"
-foreach name [lsort -dictionary $added] {
-    puts $report "  [string map {\\ {}} $name] [[[$block findInst $name] getMaster] getName]"
-}
-
-# ------------------------------------------------------------------------------
-# Fill and outputs
-# ------------------------------------------------------------------------------
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-check_supplies
-
-# A development start gives only a placed database, under a name of its own.
-if {!$start_routed} {
-    write_db $build/eco_change_place.odb
-    note "Final timing    [timing_summary] (new nets estimated)"
-    close $report
-    exit
-}
-write_db      $build/6_final.odb
-write_def     $build/6_final.def
-write_verilog $build/6_final.v
-
-if {$start_routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build/6_final.spef
-    foreach corner $corners {
-        read_spef -corner $corner $build/6_final.spef
-    }
-}
-note "Final timing    [timing_summary]"
 close $report
-
-set timing $build/reports/eco_change_timing.txt
-tee -file $timing [list report_worst_slack -max]
-tee -append -file $timing [list report_tns -max]
-tee -append -file $timing [list report_worst_slack -min]
-tee -append -file $timing [list report_tns -min]
-tee -append -file $timing [list report_check_types -max_slew -max_capacitance -max_fanout -violators]
-tee -append -file $timing [list report_checks -path_delay max -scenes ss -group_path_count 10 -format end]
-tee -append -file $timing [list report_checks -path_delay min -scenes ff -group_path_count 10 -format end]

@@ -104,7 +104,8 @@ $(ECO_SLICE)/netlist_frozen.odb $(ECO_SLICE)/netlist_patched.odb:
 
 # The stage's scripts and settings enter through a stamp of their content
 # too, so that a new date alone reruns nothing.
-ECO_STAGE_INPUTS := flow/eco_change.tcl eco/ties.tcl $(SESSION_SCRIPTS) flow/cauca_slice.tcl constraints/cauca_slice.sdc
+ECO_STAGE_INPUTS := flow/eco_change.tcl flow/eco_state.tcl flow/eco_finish.tcl eco/ties.tcl $(SESSION_SCRIPTS) \
+                    flow/cauca_slice.tcl constraints/cauca_slice.sdc
 
 $(ECO_SLICE)/stage.sha256: FORCE
 	@mkdir -p $(@D)
@@ -113,11 +114,16 @@ $(ECO_SLICE)/stage.sha256: FORCE
 
 $(ECO_SLICE)/6_final.odb: $(ECO_SLICE)/frozen.sha256 $(ECO_SLICE)/netlist_frozen.odb $(ECO_SLICE)/netlist_patched.odb \
                           $(ECO_SLICE)/stage.sha256
+	@rm -f $@ $(ECO_SLICE)/eco_change_routed.odb
 	LEVEL=cauca_slice BUILD_DIR=$(ECO_SLICE) FLOW_THREADS=$(ECO_THREADS) ECO_START=$(ECO_START) \
 	ECO_FROZEN_NETLIST=build/cauca_slice/1_synth.v ECO_PATCHED_NETLIST=$(ECO_SLICE)/1_synth.v \
 	ECO_FROZEN_NETLIST_DB=$(ECO_SLICE)/netlist_frozen.odb ECO_PATCHED_NETLIST_DB=$(ECO_SLICE)/netlist_patched.odb \
 	ECO_FROZEN_CHAINS=build/cauca_slice/scan_chains.txt \
 	    $(RUN_OPENROAD) flow/eco_change.tcl 2>&1 | tee $(ECO_SLICE)/logs/6_eco_change.log | { grep -E '^(ECO|Error)' || true; }
+	@test -f $(ECO_SLICE)/eco_change_routed.odb || { echo "Error: the ECO stage wrote no routed database"; exit 1; }
+	LEVEL=cauca_slice BUILD_DIR=$(ECO_SLICE) FLOW_THREADS=$(ECO_THREADS) ECO_START=$(ECO_START) \
+	ECO_FINISH_DB=$(ECO_SLICE)/eco_change_routed.odb \
+	    $(RUN_OPENROAD) flow/eco_finish.tcl 2>&1 | tee $(ECO_SLICE)/logs/6_eco_finish.log | { grep -E '^(ECO|Error)' || true; }
 	@test -f $@ || { echo "Error: the ECO stage wrote no $@"; exit 1; }
 
 $(ECO_SLICE)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
