@@ -1646,9 +1646,13 @@ set_max_fanout $max_fanout [current_design]
 proc repair {scope} {
     global hold_margin
     set_dont_use [get_lib_cells {*/HB*}]
-    repair_design -slew_margin 20 -cap_margin 20
     if {$scope eq "full"} {
+        repair_design -slew_margin 20 -cap_margin 20
         repair_timing -setup -setup_margin 20 -skip_buffer_removal
+    } else {
+        repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
+        repair_timing -setup -setup_margin 20 -skip_buffer_removal -skip_buffering -skip_gate_cloning \
+            -skip_size_down -match_cell_footprint
     }
     unset_dont_use [get_lib_cells {*/HB*}]
     repair_timing -hold -hold_margin $hold_margin
@@ -1950,27 +1954,32 @@ if {[info exists ::env(ECO_ROUTE_SCOPE)]} {
 # A further round repairs on the parasitics extracted from the last
 # round's wires and routes again what that repair changed. It runs only
 # while setup or hold misses on the extracted wires, up to ECO_ROUNDS
-# rounds in all, because each round costs a detailed route. Two rounds: a
-# third, tried in the release run of 9a42935, stopped at 354 units of global
-# routing overflow in 328 gcells, since each round's repair adds cells among
-# the poison flops, where the second round had already left 45 units.
-set eco_rounds 2
+# rounds in all, because each round costs a detailed route. With full
+# repair in every round, a third round (release run of 9a42935) stopped at
+# 354 units of global routing overflow in 328 gcells, since each round's
+# repair added cells among the poison flops. Repaired in place, a later
+# round adds few cells, and one that does not route leaves the last clean
+# round as the result.
+set eco_rounds 3
 if {[info exists ::env(ECO_ROUNDS)]} {
     set eco_rounds $::env(ECO_ROUNDS)
 }
-# Later rounds repair slew, capacitance and hold only (ECO_LATER_REPAIR
-# hold), or setup as well (full). Every full second round tried put enough
-# cells into the north-west block to stop its routing. On the first round
-# of the release run of 5099de6 (setup -209.8 ps, hold -144.8 ps, the hold
-# misses all at poison flops behind detoured gate-copy leaves), the hold
-# repair added 30 cells for slew and 123 delay cells, and read hold +6.0 ps
-# and setup -161.3 ps on placement estimates.
-set eco_later_repair hold
+# Later rounds repair in place (ECO_LATER_REPAIR in_place): cells keep
+# their footprint, so that setup is repaired by threshold-voltage swaps and
+# pin swaps alone, and only slew and hold repair add cells. Every full
+# repair of a second round tried (ECO_LATER_REPAIR full) put enough cells
+# into the north-west block to stop its routing. On the first round of the
+# release run of 5099de6 (setup -209.8 ps, hold -144.8 ps, the hold misses
+# all at poison flops behind detoured gate-copy leaves), the in-place repair
+# gave 152 cells another master of their footprint and added 30 cells for
+# slew and 124 delay cells, and read setup +20.6 ps and hold +6.0 ps on
+# placement estimates.
+set eco_later_repair in_place
 if {[info exists ::env(ECO_LATER_REPAIR)]} {
     set eco_later_repair $::env(ECO_LATER_REPAIR)
 }
-if {$eco_later_repair ni {hold full}} {
-    error "ECO_LATER_REPAIR is $eco_later_repair, where hold or full is expected"
+if {$eco_later_repair ni {in_place full}} {
+    error "ECO_LATER_REPAIR is $eco_later_repair, where in_place or full is expected"
 }
 set eco_overflow_limit 64
 if {[info exists ::env(ECO_OVERFLOW_LIMIT)]} {
@@ -2020,8 +2029,7 @@ if {!$start_routed} {
         extract_routed eco_round$round
         note "Extracted       round $round, [timing_summary]"
         if {$round == $eco_rounds} break
-        if {$eco_later_repair eq "full" && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} break
-        if {$eco_later_repair eq "hold" && [sta::worst_slack_cmd min] >= 0} break
+        if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} break
         if {$eco_incremental && $eco_route_scope eq "all"} {
             set incremental_blockages [routing_setup]
             global_route -start_incremental
