@@ -1773,7 +1773,8 @@ proc hold_net {net} {
 # there (1 in each gcell), which releasing the routed nets that cross those
 # gcells did not lower. Above the limit the round is not routed.
 proc eco_global_route {} {
-    global build eco_overflow_limit
+    global build eco_round_overflow_limit
+    set eco_overflow_limit $eco_round_overflow_limit
     set congestion $build/reports/eco_change_congestion.rpt
     file delete $congestion
     global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $congestion
@@ -1985,6 +1986,16 @@ set eco_overflow_limit 64
 if {[info exists ::env(ECO_OVERFLOW_LIMIT)]} {
     set eco_overflow_limit $::env(ECO_OVERFLOW_LIMIT)
 }
+# A later round may start its detailed route on more overflow
+# (ECO_LATER_OVERFLOW_LIMIT), since it falls back on the last clean round
+# when that route does not end clean. Its overflow lies in single units
+# among the poison flops (89 units in 87 gcells after an in-place repair),
+# and a second round of an earlier version routed 101 such units with no
+# violation.
+set eco_later_overflow_limit 400
+if {[info exists ::env(ECO_LATER_OVERFLOW_LIMIT)]} {
+    set eco_later_overflow_limit $::env(ECO_LATER_OVERFLOW_LIMIT)
+}
 # The incremental route leaves the new nets' congestion to the detailed
 # router, which cleared 677 and 506 congested gcells in the first round of
 # two trials. It stops the stage above 1,000, which saves a detailed route
@@ -2015,7 +2026,13 @@ if {!$start_routed} {
     set final_round 0
     for {set round 1} {$round <= $eco_rounds} {incr round} {
         set eco_route_passes [expr {$round == 1 ? 64 : $eco_later_passes}]
+        set eco_round_overflow_limit [expr {$round == 1 ? $eco_overflow_limit : $eco_later_overflow_limit}]
         lassign [route_changed [changed_nets $cells_before $pins_before]] routed violations failure
+        # A route over much overflow once ended clean with nets left without
+        # wires.
+        if {$failure eq "" && ![design_is_routed]} {
+            set failure "nets without wires after the detailed route"
+        }
         if {$failure ne ""} {
             if {$round == 1} {
                 error "round 1: $failure"
