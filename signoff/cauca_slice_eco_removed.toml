@@ -329,7 +329,6 @@ except = [
     "entry_aborted*13*_reg",
     "entry_aborted*14*_reg",
     "entry_aborted*15*_reg",
-    "fanout1340",
     "place3060",
     "place3081",
     "place3093",
@@ -385,96 +384,86 @@ except = [
     "_22257_",
     "_22350_",
     "_22357_",
-    "_23317_",
-    "_24054_",
+    "_22583_",
     "_24132_",
     "_25292_",
+    "_25310_",
+    "_25311_",
+    "_25346_",
+    "_25348_",
+    "_25352_",
+    "_25355_",
     "_25356_",
+    "_25374_",
+    "_25375_",
+    "_25378_",
+    "_25379_",
+    "_25422_",
     "_25874_",
-    "_25878_",
-    "_25885_",
+    "_25883_",
     "_25890_",
     "_25893_",
     "_25894_",
     "_25895_",
-    "_25896_",
-    "_25897_",
-    "_25899_",
-    "_25900_",
-    "_25904_",
     "_25908_",
-    "_25914_",
-    "_25920_",
-    "_25921_",
-    "_25922_",
-    "_25923_",
-    "_25930_",
-    "_25935_",
-    "_25940_",
-    "_25947_",
+    "_25913_",
+    "_25949_",
     "_25957_",
-    "_25958_",
     "_25962_",
-    "_25964_",
     "_25965_",
     "_25970_",
     "_26013_",
-    "_26166_",
+    "_26232_",
     "_26382_",
-    "_26404_",
-    "_26411_",
-    "_26459_",
-    "_26462_",
+    "_26560_",
     "_26561_",
-    "_26598_",
-    "_26599_",
-    "_26703_",
-    "_31558_",
     "_31559_",
+    "_31572_",
     "_35594_",
     "_36048_",
-    "_36055_",
     "_36056_",
-    "_36585_",
-    "_36588_",
-    "_36591_",
-    "_36599_",
+    "_36218_",
+    "_36583_",
+    "_36584_",
     "_36634_",
     "_36651_",
     "_36670_",
-    "_36688_",
     "_36726_",
-    "fanout1328",
     "fanout1332",
-    "place3257",
+    "fanout5748",
+    "place3084",
+    "place3088",
+    "place3216",
+    "place3276",
     "place3359",
+    "place3410",
+    "place3508",
     "place3514",
     "place3516",
-    "place3518",
     "place3519",
+    "place3525",
     "place3528",
+    "place3529",
     "place3541",
     "place3546",
+    "place3611",
     "place3643",
     "place3712",
     "place3721",
-    "place3723",
     "place3726",
     "place3732",
     "place3740",
-    "place3825",
     "place3849",
     "place4213",
     "place4216",
     "place4452",
+    "place4509",
     "place4510",
     "place4511",
-    "place4512",
-    "place4513",
     "place4514",
     "place4518",
-    "rebuffer5293",
-    "rebuffer5299",
+    "place4694",
+    "rebuffer5366",
     "rebuffer5793",
     "u_response.lane_first_reg",
 ]
