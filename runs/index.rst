@@ -70,6 +70,15 @@ gcells of an incremental global route, which reports no units.
    2026-12-23  slice       make eco-slice   4e91873   ECO route 1    -203.9    -33,597      -48.4     512 gc    0      not kept      slice line poison ECO, frozen guides and places
    2026-12-23  slice       make eco-slice   4e91873   ECO route 2    -         -            -         0 gc      5488   not kept      slice line poison ECO, frozen guides and places
                                                       stopped
+   2026-12-23  slice       in-place repair  a32bece   ECO route 2    -         -            -         89        -      not kept      slice line poison ECO, in-place rounds
+                           (make)                     not routed
+   2026-12-23  slice       in-place repair  f2f9de5   ECO route 1    -210.0    -45,153      -136.3    0         0      not kept      slice line poison ECO, in-place rounds
+                           (make)
+   2026-12-23  slice       in-place repair  f2f9de5   ECO route 2    -         -            -         61        0      not kept      slice line poison ECO, in-place rounds
+                           (make)                     nets unrouted
+   2026-12-23  slice       ECO result       f2f9de5   sign-off       -209.97   -45,080      -136.27   0         0      4,051         slice line poison ECO, in-place rounds
+                           (round 1)
+   2026-12-23  top         reassembled      f2f9de5   sign-off       +41.49    0            +0.75     0         0      4,290         slice line poison ECO, in-place rounds
    ==========  ==========  ===============  ========  =============  ========  ===========  ========  ========  =====  ============  ===============================
 
 The records in this folder are "Slice size and the miss-table entries",
@@ -78,10 +87,13 @@ pass", "Slice sign-off, first run", "Slice clock tree", "Slice closure to
 sign-off", "Slice ECO on the routed database",
 "Slice line poison ECO", "Slice line poison ECO, routing", "Slice line
 poison ECO, later rounds", "Slice line poison ECO, causes of the misses",
-"Slice line poison ECO, frozen guides and places", "Release runs", "Top routing",
+"Slice line poison ECO, frozen guides and places", "Slice line poison
+ECO, in-place rounds and result", "Release runs", "Top routing",
 "Top, first complete run" and "Top closure, first pass". The implementation
 chapter gives the figures of the latest placements. ``signoff.csv`` holds the
 main figures of both levels' whole sign-off runs, written by ``signoff run
 signoff/cauca_slice.toml --record`` (slice database of flow commit
 ``4f444bc``, SIGNOFF PASS) and ``signoff run signoff/cauca_mshr.toml --record`` (top
 database of flow commit ``9cc5b67``), against which later runs are compared.
+Its rows of the two late-change configurations come from the runs on the
+ECO stage's result of ``f2f9de5``.

@@ -14,6 +14,21 @@ cauca_mshr,setup_slack_ns,0.041493
 cauca_mshr,synth_cells,20321
 cauca_mshr,timed_endpoints,27944
 cauca_mshr,wire_length_um,389376
+cauca_mshr_eco,bench_reset_ready_cycles,5
+cauca_mshr_eco,bench_response_gbps,64
+cauca_mshr_eco,cell_area_um2,4290.28
+cauca_mshr_eco,core_area_um2,63908.4
+cauca_mshr_eco,die_area_um2,63908.4
+cauca_mshr_eco,excepted_endpoints,4
+cauca_mshr_eco,exceptions,5
+cauca_mshr_eco,hold_slack_ns,0.000747
+cauca_mshr_eco,max_delays_ns,1
+cauca_mshr_eco,period_ns,1
+cauca_mshr_eco,power_mw,174.102
+cauca_mshr_eco,setup_slack_ns,0.041493
+cauca_mshr_eco,synth_cells,20321
+cauca_mshr_eco,timed_endpoints,27952
+cauca_mshr_eco,wire_length_um,389376
 cauca_slice,bench_fill_to_waiter_cycles,5
 cauca_slice,bench_response_gbps,16
 cauca_slice,bench_staged_read_cycles,5
@@ -34,15 +49,15 @@ cauca_slice_eco,bench_poison_fill_to_waiter_cycles,5
 cauca_slice_eco,bench_poison_staged_read_cycles,5
 cauca_slice_eco,bench_response_gbps,16
 cauca_slice_eco,bench_staged_read_cycles,5
-cauca_slice_eco,cell_area_um2,4047.82
+cauca_slice_eco,cell_area_um2,4050.88
 cauca_slice_eco,core_area_um2,11656.4
 cauca_slice_eco,die_area_um2,12140.5
 cauca_slice_eco,excepted_endpoints,0
 cauca_slice_eco,exceptions,2
-cauca_slice_eco,hold_slack_ns,0.002758
+cauca_slice_eco,hold_slack_ns,-0.136267
 cauca_slice_eco,period_ns,1
-cauca_slice_eco,power_mw,42.0634
-cauca_slice_eco,setup_slack_ns,-0.467927
+cauca_slice_eco,power_mw,42.0722
+cauca_slice_eco,setup_slack_ns,-0.209974
 cauca_slice_eco,synth_cells,27018
-cauca_slice_eco,timed_endpoints,21034
-cauca_slice_eco,wire_length_um,265546
+cauca_slice_eco,timed_endpoints,21046
+cauca_slice_eco,wire_length_um,261678

@@ -1,0 +1,157 @@
+=================================================
+Slice line poison ECO, in-place rounds and result
+=================================================
+
+Up to this record the ECO stage stopped with an error when a later round
+could not be routed, so no run since the third gave a final database, and
+``make handoff`` and the changed top stopped with it. This record changes
+what a later round repairs and what the stage keeps when a round fails.
+Every run started from the signed-off slice (flow ``4f444bc`` as rebuilt
+on this machine, the same ``6_final.odb`` to the byte as the release run
+of ``5099de6``) on 8 threads unless noted.
+
+Result of a failed round
+========================
+
+A later round whose routing does not end clean no longer stops the stage.
+Each clean round is written as ``eco_change_roundN.odb`` before its
+extraction, and the last clean one becomes the stage's result. The change
+list, fill and outputs moved into a session of their own,
+``flow/eco_finish.tcl``, which reads that database and the start, so that a
+failed round's cells never reach the outputs. On the first round of the
+release run of ``5099de6`` the finishing session gave that round's own
+figures (setup -209.8 ps, TNS -44,151.7 ps, hold -144.8 ps).
+
+In-place repair of later rounds
+===============================
+
+The first round's misses, read in a session with the stage's set-up on
+that database, lie in two places. Setup misses by 209.8 ps on frozen
+paths that the patch loads (``replay_job[19]_reg/QN`` through
+``place4208``, a BUFx2 at 47.4 fF and 229 ps of slew, then a NAND2x1 of
+201.8 ps, into ``waiter_valid[45]_reg``). Hold misses by 144.8 ps at the
+poison flops, whose clocks come late from gate-copy leaves that the router
+took round the north-west block (``g_poison[0]`` copy 1: six pins, 19.4 um
+of half perimeter, 221.4 um of wire, 471 ps of slew at
+``line_poison[2]_reg/CLK``).
+
+Every full second round tried before put enough cells into that block to
+stop its routing. Three repairs were tried on the database in such a
+session, placement estimates for the nets that repair changes:
+
+.. table:: Repairs of the first round's database (release run of 5099de6)
+
+   =====================================================  ==========  =========  =========  ==============
+   Repair                                                 Setup (ps)  Hold (ps)  Cells      Cells given
+                                                                                 added      another master
+   =====================================================  ==========  =========  =========  ==============
+   none (extracted)                                       -209.8      -144.8     -          -
+   slew and capacitance, then hold                        -161.3      +6.0       153        -
+   same footprint: slew, setup by swaps, then hold        +20.6       +6.0       154        152
+   =====================================================  ==========  =========  =========  ==============
+
+The third keeps every cell's footprint: ``repair_design
+-match_cell_footprint``, then ``repair_timing -setup -skip_buffering
+-skip_gate_cloning -skip_size_down -skip_buffer_removal
+-match_cell_footprint``, which leaves threshold-voltage and pin swaps, then
+hold repair with the delay cells. No start cell moves, and only 154 cells
+are new. This is now the repair of every later round
+(``ECO_LATER_REPAIR=in_place``; ``full`` keeps the old one), with up to
+three rounds.
+
+Runs
+====
+
+The stage of ``a32bece`` (in-place later rounds, overflow limit 64) was
+run by ``make eco-slice``::
+
+   ECO: Extracted       round 1, setup -213.0 ps (TNS -44816.2), hold -139.9 ps
+   ECO: Repaired        round 1, setup 20.1 ps (TNS 0.0), hold 6.1 ps (in_place repair)
+   ECO: Global overflow 89 units in 87 gcells (limit 64)
+   ECO: Not routed      round 2, global routing left 89 units of overflow, over the limit of 64
+   ECO: Result          round 1, finished by eco_finish.tcl
+
+The overflow lies in single units at x = 22 to 41 um, y = 119 to 137 um,
+among the poison flops. A second round of an earlier version had routed
+101 such units with no violation, so ``f2f9de5`` lets a later round start
+its detailed route on up to 400 units (``ECO_LATER_OVERFLOW_LIMIT``), and
+no longer keeps a round that leaves nets without wires, which that earlier
+route had done. Its ``make eco-slice`` run::
+
+   ECO: Extracted       round 1, setup -210.0 ps (TNS -45152.7), hold -136.3 ps
+   ECO: Repaired        round 1, setup 20.1 ps (TNS 0.0), hold 6.0 ps (in_place repair)
+   ECO: Global overflow 61 units in 61 gcells (limit 400)
+   ECO: Global route    setup -161.1 ps (TNS -21696.9), hold -61.1 ps (every net estimated from its guides)
+   ECO: Not routed      round 2, nets without wires after the detailed route
+   ECO: Result          round 1, finished by eco_finish.tcl
+
+The second round's detailed route ended clean in 9 passes (18,506, 3,161,
+2,205, 489, 125, 59, 56, 56, 0 violations, 24 minutes), but nets were left
+without wires, and the stage finished round 1. The router printed no
+warning about them. The two runs' first rounds differ by a few ps, as the
+router's results do at a fixed thread count.
+
+.. table:: Final database of the ECO stage, make eco-slice of f2f9de5
+
+   ====================================  ==========================================
+   Figure                                Value
+   ====================================  ==========================================
+   Result                                round 1
+   Setup at SS, extracted                -210.0 ps (TNS -45.35 ns)
+   Hold, extracted                       -136.3 ps
+   Cells added, removed                  3,088, 377
+   Cells resized, moved                  161, 85
+   Nets routed again                     4,287
+   ====================================  ==========================================
+
+Sign-off and the changed top
+============================
+
+``make eco-frozen-except`` wrote the 462 removed or moved start cells into
+the slice ECO configuration, and ``signoff run
+signoff/cauca_slice_eco.toml -j 6 --record`` ended::
+
+   SIGNOFF OPEN cauca_slice_eco (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup misses by 209.97 ps at func SS on 505 of 10,158 endpoints
+(``replay_job[19]_reg/QN`` to ``waiter_valid[36]_reg/D``), hold by
+136.3 ps at SS and 132.4 ps at FF (77 endpoints at FF,
+``line_poison[2]_reg/SI``), clock slew
+reaches 430.0 ps at TT on ``line_poison[2]_reg/CLK`` (63 of 4,588 clock
+pins over 60 ps), and 111 pins are over 320 ps of slew at SS (worst
+``g_poison[0].u_gate.u_icg_copy1/SE`` at 532.8 ps), with one output over
+its capacitance limit (``_25276_/Y``, 25.6 fF against 23.0 fF). Frozen,
+equiv, lvs, drc, routing, ir, bench, gatesim and mutants pass.
+
+``make eco-top-files`` reassembled the top: the changed abstract matches
+the frozen one (87.48 x 138.78 um, 585 pins), and the top's timing on the
+changed slice's views reads setup +32.3 ps and hold +0.7 ps.
+``signoff run signoff/cauca_mshr_eco.toml -j 6 --record`` on it ended::
+
+   SIGNOFF FAIL cauca_mshr_eco (not signed off): 27 passed; failed: lvs; open: routing, levels; not applicable: antenna, rebuilt, faults, record
+
+LVS itself passes: the check failed on its pending row, written for the
+short of the third run's top, because nothing failed under it any more
+(``fail pending/*: nothing fails under the pending row
+cauca_mshr_eco:lvs: remove the row``), and the row was removed. Routing
+has 13 markers between spine nets and ``u_slice1``'s obstruction at its
+north edge, where the changed abstract reaches past the frozen one (see
+below), and levels is open on the changed slice's verdict. Setup reads
++41.49 ps and hold +0.75 ps, DRC passes on 134 of 667 windows.
+
+``make eco-flat-timing`` misses setup by 205.5 ps at func SS (1,845
+endpoints) and hold by 136.3 ps at SS and 132.4 ps at FF, all inside the
+changed slice, with 2,320 slice port findings. ``make handoff`` now runs to
+its end (3 minutes once the views exist) and writes both slices' views,
+the changed slice's database and both tops' GDS.
+
+Open
+====
+
+The stage's result is its first round, with the hold misses of the
+detoured poison leaves. The second round, which repairs them in place and
+routes clean, leaves nets without wires; why was not found in this run,
+and the next step is to list those nets. The changed slice's abstract
+reaches 0.126 um past the frozen one on M6 (``net6004`` at y = 137.952 um
+against 137.837 um, ``_08708_`` at x = 87.340 um against 87.299 um),
+because the stage holds only M2 to M4 inside the frozen box.
