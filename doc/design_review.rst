@@ -487,12 +487,13 @@ of the two sign-off configurations that name the patched sources. Those
 copies are not part of the project. The function checks of the ECO's own
 sign-off configurations (lock, design, bench and mutants) passed at commit
 ``b084c22``, with both benches at 15 of 15. The whole sign-off run of the
-changed slice, routed by the ECO stage (run record "Slice line poison ECO,
-routing"), passes bench, gatesim, coverage, mutants, equiv, rtl and frozen
-among 26 checks, and fails slack, clocks and electrical. Flat timing of the
-top reassembled with that slice meets hold in every session. The top's
-bench, gate-level simulation and coverage on the changed slice have not
-been run.
+changed slice, the ECO stage's result of ``f2f9de5`` (run record "Slice
+line poison ECO, in-place rounds and result"), passes bench, gatesim,
+coverage, mutants, equiv, rtl and frozen among 26 checks, and fails slack,
+clocks and electrical. The whole sign-off run of the top reassembled with
+that slice passes bench, gatesim, coverage, mutants, equiv, rtl and lvs
+among 27 checks, with routing and levels open. Flat timing of that top
+misses setup and hold inside the changed slice.
 
 8. Findings without a test
 ==========================
@@ -504,9 +505,10 @@ The findings below have no passing test or run yet.
    ===========  ================================================================================
    Id           What is missing
    ===========  ================================================================================
-   R7           the routed changed slice misses setup, clock slew and slew limits in its
-                sign-off run, and the ECO stage's later version gave no final database in
-                five runs, so neither level of the late change is signed off (section 7)
+   R7           the routed changed slice, the ECO stage's first round, misses setup, hold,
+                clock slew and slew limits in its sign-off run, and its in-place second
+                round left nets without wires, so neither level of the late change is
+                signed off (section 7)
    F5, F6       in flat timing at func SS each slice's ``install_valid`` output still takes
                 374.5 to 496.1 ps outside the slice and ``fill_ready`` 320.4 to 398.7 ps,
                 against 300 ps, while the fill data inputs take at most 172.6 ps

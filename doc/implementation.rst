@@ -992,13 +992,22 @@ gcells at one spot of frozen logic whatever the adjustments, which the
 detailed router clears, and after a round of repair about 40 single units
 among the poison flops. Its timing on parasitics estimated from the guides
 is noted before detailed routing. The stage stops with an error unless the
-detailed router ends with no violation. ``ECO_ROUTE_SCOPE=changed``
+first round's detailed route ends with no violation. ``ECO_ROUTE_SCOPE=changed``
 routes the changed nets alone with every other net held as fixed metal,
 which suits a few dozen nets but left 49,034 violations on this patch
 (section 8.7). The routed result is extracted, and a further round of repair and
 routing follows where setup or hold misses on the extracted wires
-(``ECO_ROUNDS``, 2 by default, since a third round's repair left 354
-units of global routing overflow among the poison flops). Each round routes again every net that
+(``ECO_ROUNDS``, 3 by default). A later round repairs in place
+(``ECO_LATER_REPAIR=in_place``): ``repair_design`` and ``repair_timing``
+keep every cell's footprint, so that setup is repaired by threshold-voltage
+and pin swaps, and only slew and hold repair add cells. Its global route
+may end with up to 400 units of overflow (``ECO_LATER_OVERFLOW_LIMIT``)
+and its detailed route has 24 passes (``ECO_LATER_PASSES``). A later round
+whose routing does not end clean, or that leaves a net without wires, is
+not kept, and the stage's result is the last clean round, written as
+``eco_change_roundN.odb`` before its extraction. The change list, fill
+and outputs are made from that database in a session of its own
+(``flow/eco_finish.tcl``). Each round routes again every net that
 differs from the start, not only those of its own repair, since the global
 router keeps the other nets' wires fixed: around the first round's wires
 the second round's nets left 290 units of overflow in 274 gcells. The
@@ -1183,5 +1192,27 @@ its result between runs. Holding the start cells at their size during
 repair (``setDoNotTouch``) stopped the resizer (RSZ-3006, ODB-0372), and
 with its moves restricted it left a large miss in a session of its own,
 whose set-up did not match the stage's.
-Both settings are off by default, and the stage's default is the version
-of the release run of ``5099de6``.
+Both settings are off by default.
+
+Since then the stage keeps its last clean round and repairs later rounds
+in place (section 8.4, run record "Slice line poison ECO, in-place rounds
+and result"). On the first round of the release run of ``5099de6`` the
+in-place repair gave 152 cells another master of their footprint and
+added 154, and read setup +20.6 ps and hold +6.0 ps on placement
+estimates, against -161.3 ps with slew and hold repair alone. ``make
+eco-slice`` at ``f2f9de5`` routed its second round clean in 9 passes over
+61 units of global overflow, but nets were left without wires, so the
+stage's result is its first round: setup -210.0 ps and hold -136.3 ps,
+3,088 cells added, 377 removed, 161 resized, 85 moved and 4,287 nets
+routed again. Its sign-off ends SIGNOFF OPEN with 26 checks passed and
+slack (setup -209.97 ps at func SS, hold -136.3 ps), clocks (430.0 ps of
+clock slew at TT at ``line_poison[2]_reg/CLK``) and electrical (111 slews
+over 320 ps at SS) open. The hold misses and the clock slew sit at poison
+flops behind a gate-copy leaf that the router took round the north-west
+block (221.4 um of wire for 19.4 um of half perimeter). The top
+reassembled with it passes 27 checks, LVS and DRC among them, and keeps
+routing (13 markers) and levels open: the changed slice's M6 wires reach
+0.126 um past the frozen abstract at its north edge, where the top's wires
+run, because the stage holds only M2 to M4 inside the frozen box. Flat
+timing misses by the changed slice's own figures, both scan flushes pass,
+and ``make handoff`` runs to its end.

@@ -479,10 +479,12 @@ assembly receives. Each is described with its figure in
                    setup and hold themselves are met flat
    Utilization     the routed slice is at 63.7% against the floorplan check's
                    62%
-   Late change     the routed ECO slice misses setup by 467.9 ps at SS, clock
-                   slew and 202 slews, and the ECO stage's later version gave
-                   no final database in five runs, so neither ECO level is
-                   signed off
+   Late change     the ECO stage's result, its first round, misses setup by
+                   210.0 ps at SS and hold by 136.3 ps at poison flops, with
+                   clock slew and 111 slews over the limits, and the
+                   reassembled top has 13 routing markers at one slice's
+                   north edge, so neither ECO level is signed off, and the
+                   changed slice's hand-off views rest on that database
    ==============  ==============================================================
 
 The slice's timing model asks less hold at its inputs than the slice
