@@ -20,31 +20,24 @@ proc note {text} {
 }
 
 # Occupied box of the start
-# The abstract that the top was routed against covers the box of every cell
-# and wire of the start. Rerouted from fresh guides, the patch ran M3 and M4
-# wires past it (up to 0.9 um at the north edge), which the top's wires
-# there shorted in LVS, so the routing of the patch stays inside it.
+# The top was routed against the frozen abstract, whose obstructions cover
+# every cell and wire of the start. Rerouted from fresh guides, the patch
+# ran M3 and M4 wires up to 0.9 um past it, which the top's wires there
+# shorted in LVS, and with only M2 to M4 held inside it, M6 wires up to
+# 0.126 um past it (13 routing markers at the top), so the routing of the
+# patch stays inside the abstract's obstructions on every layer.
 set occupied [list inf inf -inf -inf]
-proc occupy {x1 y1 x2 y2} {
-    global occupied
-    lassign $occupied ox1 oy1 ox2 oy2
-    set occupied [list [expr {min($ox1, $x1)}] [expr {min($oy1, $y1)}] [expr {max($ox2, $x2)}] [expr {max($oy2, $y2)}]]
-}
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    set paths [odb::dbWirePathItr]
-    set path  [odb::dbWirePath]
-    set item  [odb::dbWirePathShape]
-    $paths begin [$net getWire]
-    while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $item]} {
-            set shape [$item cget -shape]
-            occupy [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-        }
+if {[info exists ::env(ECO_FROZEN_LEF)]} {
+    set channel [open $::env(ECO_FROZEN_LEF)]
+    set text [read $channel]
+    close $channel
+    if {![regexp {\n  OBS\n(.*?)\n  END\n} $text -> obstructions]} {
+        error "$::env(ECO_FROZEN_LEF) has no obstructions"
+    }
+    foreach {match x1 y1 x2 y2} [regexp -all -inline {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $obstructions] {
+        lassign $occupied ox1 oy1 ox2 oy2
+        set occupied [list [expr {min($ox1, round($x1 * $dbu))}] [expr {min($oy1, round($y1 * $dbu))}] \
+                           [expr {max($ox2, round($x2 * $dbu))}] [expr {max($oy2, round($y2 * $dbu))}]]
     }
 }
 
@@ -148,12 +141,14 @@ proc routing_setup {} {
         set_global_routing_layer_adjustment $layers $adjustment
     }
 
-    # Strips of the die outside the start's occupied box are blocked on
-    # M2 to M4 while routing, on every edge but the west one, which holds
-    # the signal pins. Blocked on M5 too, they overlapped the enclosures of
-    # the start's V5 vias at the north edge and left 22 violations. M5 and
-    # M6, which carries the supply pins there, are only emptied for
-    # global routing.
+    # Strips of the die outside the frozen abstract's obstructions are
+    # blocked on M2 to M6 while routing, on every edge but the west one,
+    # which holds the signal pins. Strips from the box of the start's wire
+    # shapes alone overlapped the enclosures of its V5 vias at the north
+    # edge (22 violations), which the abstract covers.
+    if {[lindex $occupied 0] eq "inf"} {
+        error "routing needs the frozen abstract (ECO_FROZEN_LEF) for its outer strips"
+    }
     lassign $occupied ox1 oy1 ox2 oy2
     set die [$block getDieArea]
     set strips {}
@@ -167,12 +162,8 @@ proc routing_setup {} {
     }
     set blockages {}
     foreach strip $strips {
-        foreach layer {M2 M3 M4} {
+        foreach layer {M2 M3 M4 M5 M6} {
             lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$strip]
-        }
-        foreach layer {M5 M6} {
-            set_global_routing_region_adjustment [lmap value $strip {expr {double($value) / [$block getDbUnitsPerMicron]}}] \
-                -layer $layer -adjustment 1.0
         }
     }
     return $blockages
@@ -2029,9 +2020,25 @@ if {!$start_routed} {
         set eco_round_overflow_limit [expr {$round == 1 ? $eco_overflow_limit : $eco_later_overflow_limit}]
         lassign [route_changed [changed_nets $cells_before $pins_before]] routed violations failure
         # A route over much overflow once ended clean with nets left without
-        # wires.
+        # wires. They are listed, and the slice is routed once more, with
+        # every wire kept.
         if {$failure eq "" && ![design_is_routed]} {
-            set failure "nets without wires after the detailed route"
+            set unrouted {}
+            foreach net [$block getNets] {
+                if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+                if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+                lappend unrouted $net
+            }
+            set channel [open $build/reports/eco_change_unrouted.txt w]
+            foreach net $unrouted {
+                puts $channel "[$net getName] [net_pins $net]"
+            }
+            close $channel
+            note "Unrouted        round $round, [llength $unrouted] nets without wires, routed again"
+            lassign [route_changed [dict create]] routed violations failure
+            if {$failure eq "" && ![design_is_routed]} {
+                set failure "nets without wires after the detailed route"
+            }
         }
         if {$failure ne ""} {
             if {$round == 1} {

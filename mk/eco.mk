@@ -75,7 +75,7 @@ ECO_SLICE_VIEWS := $(addprefix $(ECO_SLICE)/views/,cauca_slice.lef cauca_slice_S
 
 # The frozen files enter through a stamp of their content, so that this
 # part never rebuilds them and reruns only when they changed.
-ECO_FROZEN := $(ECO_START) build/cauca_slice/1_synth.v build/cauca_slice/scan_chains.txt
+ECO_FROZEN  = $(ECO_START) build/cauca_slice/1_synth.v build/cauca_slice/scan_chains.txt $(VIEW_DIR)/cauca_slice.lef
 
 $(ECO_SLICE)/frozen.sha256: FORCE
 	@mkdir -p $(@D)
@@ -85,6 +85,7 @@ $(ECO_SLICE)/frozen.sha256: FORCE
 
 eco-slice: eco-sources
 	@$(build_slice)
+	@$(build_views)
 	@$(release_make) eco-slice-files
 
 eco-slice-files: $(ECO_SLICE)/6_final.gds $(ECO_SLICE_VIEWS)
@@ -118,7 +119,7 @@ $(ECO_SLICE)/6_final.odb: $(ECO_SLICE)/frozen.sha256 $(ECO_SLICE)/netlist_frozen
 	LEVEL=cauca_slice BUILD_DIR=$(ECO_SLICE) FLOW_THREADS=$(ECO_THREADS) ECO_START=$(ECO_START) \
 	ECO_FROZEN_NETLIST=build/cauca_slice/1_synth.v ECO_PATCHED_NETLIST=$(ECO_SLICE)/1_synth.v \
 	ECO_FROZEN_NETLIST_DB=$(ECO_SLICE)/netlist_frozen.odb ECO_PATCHED_NETLIST_DB=$(ECO_SLICE)/netlist_patched.odb \
-	ECO_FROZEN_CHAINS=build/cauca_slice/scan_chains.txt \
+	ECO_FROZEN_CHAINS=build/cauca_slice/scan_chains.txt ECO_FROZEN_LEF=$(VIEW_DIR)/cauca_slice.lef \
 	    $(RUN_OPENROAD) flow/eco_change.tcl 2>&1 | tee $(ECO_SLICE)/logs/6_eco_change.log | { grep -E '^(ECO|Error)' || true; }
 	@test -f $(ECO_SLICE)/eco_change_routed.odb || { echo "Error: the ECO stage wrote no routed database"; exit 1; }
 	LEVEL=cauca_slice BUILD_DIR=$(ECO_SLICE) FLOW_THREADS=$(ECO_THREADS) ECO_START=$(ECO_START) \
@@ -251,7 +252,7 @@ RELEASE_PARTS += eco-slice eco-top eco-scan-shift-cauca_slice eco-scan-shift-cau
 # sign-off follows the frozen slice's, and the reassembled top's follows the
 # changed slice's, whose verdict its levels check reads, and may run beside
 # the frozen top's.
-release-eco-slice:                      release-flow-cauca_slice
+release-eco-slice:                      release-flow-cauca_slice release-views
 release-eco-top:                        release-eco-slice release-flow-cauca_mshr
 release-signoff-cauca_slice_eco:        release-eco-slice release-signoff-cauca_slice
 release-signoff-cauca_mshr_eco:         release-eco-top release-signoff-cauca_slice_eco
