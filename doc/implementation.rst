@@ -970,12 +970,13 @@ Nets of the start keep their extracted parasitics, and new or changed nets
 are estimated from placement. A frozen net that gained loads is left out of
 the start's SPEF that repair reads, since that SPEF holds its old network
 with the new loads hanging on it without wire. The routing of the patch stays
-inside the box that the start's cells and wires occupy, which the frozen
-abstract covers, because the top routes close to it: M2 to M4 are blocked
-and M5 and M6 are emptied for global routing in the strips of the die
-outside the box, on every edge but the west one with the pins. A trial with
-M5 blocked as well stopped at 22 violations on M5 along the north edge,
-where the blockage overlapped the enclosures of the start's V5 vias. ``repair_design`` buffers the frozen nets that
+inside the frozen abstract's obstructions, read from the frozen views,
+because the top routes close to them: M2 to M6 are blocked in the strips of
+the die outside that box, on every edge but the west one with the pins.
+An earlier version took the box from the start's wire shapes and blocked
+only M2 to M4, since M5 blocked from that box overlapped the enclosures of
+the start's V5 vias (22 violations), and its M6 wires then ran up to
+0.126 um past the abstract. ``repair_design`` buffers the frozen nets that
 the patch loads further (the reset and the fill engine's selects) with
 margins of 20% on slew and capacitance, and ``repair_timing`` repairs setup
 with a 20 ps margin and without removing buffers, and hold with the flow's
@@ -1213,6 +1214,10 @@ block (221.4 um of wire for 19.4 um of half perimeter). The top
 reassembled with it passes 27 checks, LVS and DRC among them, and keeps
 routing (13 markers) and levels open: the changed slice's M6 wires reach
 0.126 um past the frozen abstract at its north edge, where the top's wires
-run, because the stage holds only M2 to M4 inside the frozen box. Flat
+run, because the stage then held only M2 to M4 inside the frozen box. Flat
 timing misses by the changed slice's own figures, both scan flushes pass,
-and ``make handoff`` runs to its end.
+and ``make handoff`` runs to its end. The stage of ``87b5af6`` keeps M2 to
+M6 inside the frozen abstract's obstructions, read from the frozen views.
+In one trial its first round routed clean at the router's iteration 18
+with every wire inside that box, at setup -161.9 ps and hold -81.0 ps; a
+``make`` run of it has not yet given a result.

@@ -145,13 +145,42 @@ changed slice, with 2,320 slice port findings. ``make handoff`` now runs to
 its end (3 minutes once the views exist) and writes both slices' views,
 the changed slice's database and both tops' GDS.
 
+Routing inside the frozen abstract
+==================================
+
+The changed slice's abstract reached 0.126 um past the frozen one on M6
+(``net6004`` at y = 137.952 um against 137.837 um, ``_08708_`` at x =
+87.340 um against 87.299 um), because the stage held only M2 to M4 inside
+a box taken from the start's wire shapes, and M5 and M6 were only emptied
+for global routing. Blocked on M5 from that box, the strips had overlapped
+the enclosures of the start's V5 vias. The stage of ``87b5af6`` reads the
+box from the frozen abstract's obstructions, which cover those
+enclosures, and blocks M2 to M6 outside it. A trial of that stage (its
+own build folder, 7 threads) routed its first round clean at the
+router's iteration 18 (15,256, 2,982, 2,382, 425, 46, 8, 7, 7, 2, 2, 2, 2,
+then 5, 2, 2 at iterations 15 to 17, and 0; the last markers were M5
+spacing between a new net and the north strip), with every wire inside
+the box (y up to 137.790 um, x up to 87.213 um)::
+
+   ECO: Routed          round 1, 4287 nets, 0 violations
+   ECO: Extracted       round 1, setup -161.9 ps (TNS -34680.9), hold -81.0 ps
+   ECO: Repaired        round 1, setup 20.1 ps (TNS 0.0), hold 6.0 ps (in_place repair)
+   ECO: Global overflow 41 units in 40 gcells (limit 400)
+
+TRIAL_ROUND2
+
+A second trial, of the stage of ``53c0bb7`` with the unrouted nets
+listed, ended its second round's detailed route at 1 violation after 24
+passes (an M3 spacing marker between ``VSS`` and ``eco__22328_``), so that
+round was not kept either, and the nets without wires of the make run
+were not listed.
+
 Open
 ====
 
-The stage's result is its first round, with the hold misses of the
-detoured poison leaves. The second round, which repairs them in place and
-routes clean, leaves nets without wires; why was not found in this run,
-and the next step is to list those nets. The changed slice's abstract
-reaches 0.126 um past the frozen one on M6 (``net6004`` at y = 137.952 um
-against 137.837 um, ``_08708_`` at x = 87.340 um against 87.299 um),
-because the stage holds only M2 to M4 inside the frozen box.
+The stage's recorded result is the first round of ``f2f9de5``, with the
+hold misses of the detoured poison leaves. The second round, which repairs
+them in place, routed clean once and left nets without wires, and once
+ended at one violation. ``make eco-slice`` of ``87b5af6`` was started on
+8 threads; its figures, the changed slice's and top's sign-off on them
+and flat timing are not part of this record.
