@@ -62,7 +62,10 @@ reassembled top's run passes 27 checks, LVS among them, with routing
 (13 markers at one slice's north edge) and levels open. `make eco-flat-timing` fails
 on the slice's own misses. `make handoff` now runs to its end and writes
 the views of both slices, the changed slice's database and both tops'
-GDS. Neither level of the late change is signed off.
+GDS. Neither level of the late change is signed off. The stage of `87b5af6`
+keeps its routing inside the frozen abstract on M2 to M6, which answers
+the top's routing markers; one trial of it routed its first round clean
+with every wire inside, and no `make` run of it has given a result yet.
 
 **RTL freeze.** The RTL is frozen at commit `67b759e`. The slice RTL has not
 changed since `d66101d`, and the slice outline is derived from its netlist
