@@ -167,7 +167,16 @@ the box (y up to 137.790 um, x up to 87.213 um)::
    ECO: Repaired        round 1, setup 20.1 ps (TNS 0.0), hold 6.0 ps (in_place repair)
    ECO: Global overflow 41 units in 40 gcells (limit 400)
 
-TRIAL_ROUND2
+Its second round started the detailed route on 41 units of overflow and
+ended at 4 violations after 24 passes (19,342, 3,572, 2,392, 726, 382,
+222, 171, 84, 53, 51, 10, 10, then 7 to 4), so it was not kept and the
+trial's result is its first round. All four are M5 spacing markers between
+new nets on the top M5 track, whose edge lies at y = 137.771 um, and the
+north strip, which starts at 137.837 um: the router takes the strip as wide
+metal, whose spacing is more than the 0.066 um between them. A strip that
+counts as a wire of the layer's width for spacing
+(``dbObstruction::setEffectiveWidth``) is the next step; a trial of it was
+started at the end of this session.
 
 A second trial, of the stage of ``53c0bb7`` with the unrouted nets
 listed, ended its second round's detailed route at 1 violation after 24
