@@ -487,12 +487,12 @@ of the two sign-off configurations that name the patched sources. Those
 copies are not part of the project. The function checks of the ECO's own
 sign-off configurations (lock, design, bench and mutants) passed at commit
 ``b084c22``, with both benches at 15 of 15. The whole sign-off run of the
-changed slice, the ECO stage's result of ``f2f9de5`` (run record "Slice
+changed slice, the ECO stage's result of ``87b5af6`` (run record "Slice
 line poison ECO, in-place rounds and result"), passes bench, gatesim,
 coverage, mutants, equiv, rtl and frozen among 26 checks, and fails slack,
 clocks and electrical. The whole sign-off run of the top reassembled with
-that slice passes bench, gatesim, coverage, mutants, equiv, rtl and lvs
-among 27 checks, with routing and levels open. Flat timing of that top
+that slice passes bench, gatesim, coverage, mutants, equiv, rtl, lvs and
+routing, with levels open on the slice's verdict. Flat timing of that top
 misses setup and hold inside the changed slice.
 
 8. Findings without a test

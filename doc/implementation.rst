@@ -1004,8 +1004,8 @@ keep every cell's footprint, so that setup is repaired by threshold-voltage
 and pin swaps, and only slew and hold repair add cells. Its global route
 may end with up to 400 units of overflow (``ECO_LATER_OVERFLOW_LIMIT``)
 and its detailed route has 24 passes (``ECO_LATER_PASSES``). A later round
-whose routing does not end clean, or that leaves a net without wires, is
-not kept, and the stage's result is the last clean round, written as
+whose routing does not end clean, or that still leaves a net without
+wires after one more route of the whole slice, is not kept, and the stage's result is the last clean round, written as
 ``eco_change_roundN.odb`` before its extraction. The change list, fill
 and outputs are made from that database in a session of its own
 (``flow/eco_finish.tcl``). Each round routes again every net that
@@ -1218,6 +1218,11 @@ run, because the stage then held only M2 to M4 inside the frozen box. Flat
 timing misses by the changed slice's own figures, both scan flushes pass,
 and ``make handoff`` runs to its end. The stage of ``87b5af6`` keeps M2 to
 M6 inside the frozen abstract's obstructions, read from the frozen views.
-In one trial its first round routed clean at the router's iteration 18
-with every wire inside that box, at setup -161.9 ps and hold -81.0 ps; a
-``make`` run of it has not yet given a result.
+Its ``make eco-slice`` run also kept its first round, at setup -166.4 ps
+and hold -82.6 ps, because its second round ended at six M5 spacing
+markers between new nets on the top track and the north strip, which the
+router takes as wide metal. The changed abstract then lies inside the
+frozen one (87.221 x 137.795 um against 87.299 x 137.837 um), and the
+reassembled top's routing and LVS pass. The changed slice's sign-off
+misses setup by 166.39 ps, hold by 82.6 ps, clock slew (285.5 ps at TT)
+and 178 slews.

@@ -480,11 +480,12 @@ assembly receives. Each is described with its figure in
    Utilization     the routed slice is at 63.7% against the floorplan check's
                    62%
    Late change     the ECO stage's result, its first round, misses setup by
-                   210.0 ps at SS and hold by 136.3 ps at poison flops, with
-                   clock slew and 111 slews over the limits, and the
-                   reassembled top has 13 routing markers at one slice's
-                   north edge, so neither ECO level is signed off, and the
-                   changed slice's hand-off views rest on that database
+                   166.4 ps at SS and hold by 82.6 ps at poison flops, with
+                   clock slew and 178 slews over the limits, so neither ECO
+                   level is signed off, and the changed slice's hand-off
+                   views rest on that database; its abstract lies inside
+                   the frozen one, and the reassembled top's routing and
+                   LVS pass
    ==============  ==============================================================
 
 The slice's timing model asks less hold at its inputs than the slice

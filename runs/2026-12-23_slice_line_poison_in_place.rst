@@ -175,8 +175,60 @@ new nets on the top M5 track, whose edge lies at y = 137.771 um, and the
 north strip, which starts at 137.837 um: the router takes the strip as wide
 metal, whose spacing is more than the 0.066 um between them. A strip that
 counts as a wire of the layer's width for spacing
-(``dbObstruction::setEffectiveWidth``) is the next step; a trial of it was
-started at the end of this session.
+(``dbObstruction::setEffectiveWidth``) was tried next: its first round
+stayed at two such markers from iteration 25 to 38 and ended clean at 39,
+so the router does not read that width, and the trial was stopped there.
+
+``make eco-slice`` of ``87b5af6`` on 8 threads gave the same picture::
+
+   ECO: Routed          round 1, 4287 nets, 0 violations
+   ECO: Extracted       round 1, setup -166.4 ps (TNS -36690.2), hold -82.6 ps
+   ECO: Repaired        round 1, setup 20.1 ps (TNS 0.0), hold 6.1 ps (in_place repair)
+   ECO: Global overflow 54 units in 53 gcells (limit 400)
+   ECO: Not routed      round 2, the detailed route left 6 violations after 24 passes
+   ECO: Result          round 1, finished by eco_finish.tcl
+
+Its first round routed clean at iteration 8 (14,993, 3,212, 2,458, 337,
+77, 21, 11, 11, 0), and its second round stopped at six M5 spacing markers
+at the north strip (19,509 to 57 in nine passes, then 6 for fifteen). The
+final database reads setup -166.4 ps (TNS -36.87 ns) and hold -82.6 ps,
+with 3,088 cells added, 377 removed, 161 resized, 85 moved and 4,287 nets
+routed again, and every shape of its abstract lies inside the frozen one
+(87.221 x 137.795 um against 87.299 x 137.837 um).
+
+Its sign-off (``signoff run signoff/cauca_slice_eco.toml -j 6 --record``)
+ended SIGNOFF OPEN with 26 checks passed, as before, on better figures
+except electrical:
+
+.. table:: Sign-off of the two results, changed slice
+
+   ==============================  =====================  =====================
+   Figure                          f2f9de5                87b5af6
+   ==============================  =====================  =====================
+   Setup at func SS                -209.97 ps, 505 ends   -166.39 ps, 489 ends
+   Hold at FF                      -132.4 ps, 77 ends     -82.6 ps, 69 ends
+   Hold at SS                      -136.3 ps              -81.9 ps
+   Clock slew at TT (60 ps)        430.0 ps, 63 pins      285.5 ps, 62 pins
+   Slews over 320 ps at SS         111 (worst 532.8 ps)   178 (worst 653.7 ps)
+   Capacitance misses              1                      1
+   Abstract box (um)               87.347 x 137.963       87.221 x 137.795
+   ==============================  =====================  =====================
+
+``make eco-flat-timing`` on it misses setup by 161.98 ps at func SS and
+hold by 81.9 ps (SS) and 82.6 ps (FF), inside the changed slice, with
+2,338 port findings. The top reassembled with it (``make eco-top-files``, abstract matching
+in outline and 585 pins, setup +32.3 ps and hold +0.7 ps in the stage)
+was signed off with ``--record``::
+
+   SIGNOFF FAIL cauca_mshr_eco (not signed off): 28 passed; failed: routing; open: levels; not applicable: antenna, rebuilt, faults, record
+
+Routing itself passes: its pending row, written for the 13 markers of the
+result of ``f2f9de5``, no longer matched a failure, and was removed, and
+``signoff run signoff/cauca_mshr_eco.toml --only routing`` then passed.
+LVS, DRC (134 of 667 windows), bench, gatesim and mutants pass, and levels
+is open on the changed slice's verdict, so the reassembled top is open on
+that item alone. Both scan flushes pass again (8 and 40 chains), and
+``make handoff`` was run again on this result.
 
 A second trial, of the stage of ``53c0bb7`` with the unrouted nets
 listed, ended its second round's detailed route at 1 violation after 24
@@ -187,9 +239,10 @@ were not listed.
 Open
 ====
 
-The stage's recorded result is the first round of ``f2f9de5``, with the
-hold misses of the detoured poison leaves. The second round, which repairs
-them in place, routed clean once and left nets without wires, and once
-ended at one violation. ``make eco-slice`` of ``87b5af6`` was started on
-8 threads; its figures, the changed slice's and top's sign-off on them
-and flat timing are not part of this record.
+The second round, which repairs setup and hold in place, has not been kept
+in any run: once it left nets without wires, and three times it ended at
+one to six spacing markers, the last two at the north strip on M5, where
+the router takes the strip as wide metal. A strip that leaves the top M5
+track its spacing, or a second route of those nets alone, is the next
+step. The first round's hold misses sit at poison flops behind gate-copy
+leaves that the router takes round the north-west block.

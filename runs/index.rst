@@ -79,6 +79,14 @@ gcells of an incremental global route, which reports no units.
    2026-12-23  slice       ECO result       f2f9de5   sign-off       -209.97   -45,080      -136.27   0         0      4,051         slice line poison ECO, in-place rounds
                            (round 1)
    2026-12-23  top         reassembled      f2f9de5   sign-off       +41.49    0            +0.75     0         0      4,290         slice line poison ECO, in-place rounds
+   2026-12-23  slice       strips M2-M6     87b5af6   ECO route 1    -161.9    -34,681      -81.0     0         0      not kept      slice line poison ECO, in-place rounds
+                           (trial)
+   2026-12-23  slice       strips M2-M6     87b5af6   ECO route 2    -         -            -         41        4      not kept      slice line poison ECO, in-place rounds
+                           (trial)
+   2026-12-23  slice       make eco-slice   87b5af6   ECO route 1    -166.4    -36,690      -82.6     0         0      not kept      slice line poison ECO, in-place rounds
+   2026-12-23  slice       make eco-slice   87b5af6   ECO route 2    -         -            -         54        6      not kept      slice line poison ECO, in-place rounds
+   2026-12-23  slice       ECO result       87b5af6   sign-off       -166.39   -36,640      -82.57    0         0      4,051         slice line poison ECO, in-place rounds
+                           (round 1)
    ==========  ==========  ===============  ========  =============  ========  ===========  ========  ========  =====  ============  ===============================
 
 The records in this folder are "Slice size and the miss-table entries",
@@ -96,4 +104,4 @@ signoff/cauca_slice.toml --record`` (slice database of flow commit
 ``4f444bc``, SIGNOFF PASS) and ``signoff run signoff/cauca_mshr.toml --record`` (top
 database of flow commit ``9cc5b67``), against which later runs are compared.
 Its rows of the two late-change configurations come from the runs on the
-ECO stage's result of ``f2f9de5``.
+ECO stage's result of ``87b5af6``.

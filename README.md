@@ -51,21 +51,20 @@ redesign"). The nine parts that did not pass are:
 Every open item is listed in `signoff/pending` with its figure and cause.
 
 **Late change since the release run.** The ECO stage now keeps the last
-clean round when a later round cannot be routed, and repairs later rounds
-in place (run record "Slice line poison ECO, in-place rounds and result").
-`make eco-slice` at `f2f9de5` finished its first round, because its second
-round, repaired in place and routed clean, left nets without wires. On
-that database `signoff run signoff/cauca_slice_eco.toml --record` ends
-SIGNOFF OPEN with 26 checks passed and slack (setup -209.97 ps at func SS,
-hold -136.3 ps at SS and -132.4 ps at FF on poison flops), clocks and electrical open, and the
-reassembled top's run passes 27 checks, LVS among them, with routing
-(13 markers at one slice's north edge) and levels open. `make eco-flat-timing` fails
-on the slice's own misses. `make handoff` now runs to its end and writes
-the views of both slices, the changed slice's database and both tops'
-GDS. Neither level of the late change is signed off. The stage of `87b5af6`
-keeps its routing inside the frozen abstract on M2 to M6, which answers
-the top's routing markers; one trial of it routed its first round clean
-with every wire inside, and no `make` run of it has given a result yet.
+clean round when a later round cannot be routed, repairs later rounds in
+place and keeps its routing inside the frozen abstract on M2 to M6 (run
+record "Slice line poison ECO, in-place rounds and result"). `make
+eco-slice` at `87b5af6` finished its first round, because its second
+round, repaired in place, ended at six spacing markers. On that database
+`signoff run signoff/cauca_slice_eco.toml --record` ends SIGNOFF OPEN with
+26 checks passed and slack (setup -166.39 ps at func SS, hold -82.6 ps at
+FF on poison flops), clocks and electrical open, and the reassembled top's
+run passes every check but levels, LVS, DRC and routing among them, once
+the pending rows of the earlier results' LVS short and routing markers
+were removed (confirmed by `--only lvs` and `--only routing` runs). `make eco-flat-timing` fails on the slice's own misses.
+`make handoff` runs to its end and writes the views of both slices, the
+changed slice's database and both tops' GDS. Neither level of the late
+change is signed off.
 
 **RTL freeze.** The RTL is frozen at commit `67b759e`. The slice RTL has not
 changed since `d66101d`, and the slice outline is derived from its netlist
@@ -109,7 +108,7 @@ run yet.
 | Scan chains flushed | every chain | slice 8 of 8, top 40 of 40 on the final netlists, with `scan_en` steady for ten cycles around each change | `make scan-shift`, slice `4f444bc`, top `5243874` with `6fa7204` |
 | Port budgets | as the specification's | top ports met at sign-off; slice ports in flat timing: 2,060 findings over the four sessions (446 at func SS), nearly all inputs that reach the slice up to 51.8 ps before its mean flop clock | top sign-off run, `596cadb`; `make flat-timing` on the same data |
 | Flat timing across both levels | with extracted parasitics | setup +5.87 ps (func SS) and hold +2.76 ps (func FF), after the top ECO stage's flat repair of hold into the slices (-44.57 ps before) | `make flat-timing` on the top of `5243874` with `6fa7204` |
-| Late change (poison per line) | ECO on the routed slice | 313 of 5,809 endpoints changed with the frozen abort logic tied; the ECO stage's result is its first round (3,088 cells added, 377 removed, 161 resized, 85 moved, 4,287 nets routed again), since its second round, repaired in place (setup +20.1 ps and hold +6.0 ps on estimates) and routed clean in 9 passes, left nets without wires; sign-off of the changed slice passes 26 checks (frozen, equiv, rtl, lvs, drc, routing, ir, bench, gatesim and mutants among them) and fails slack (setup -209.97 ps at func SS, hold -136.3 ps at SS and -132.4 ps at FF at poison flops), clocks (430.0 ps of clock slew at TT at a poison flop) and electrical (111 slews over 320 ps at SS); reassembled top: setup +41.49 ps and hold +0.75 ps on the changed slice's views, 27 checks passed (LVS and DRC among them), routing open on 13 markers where the changed slice's M6 wires reach 0.126 um past the frozen abstract, levels open; flat timing: setup -205.5 ps and hold -136.3 ps, both inside the changed slice; earlier, the third run's database (stage of `7cf78a0`, since replaced) read setup -467.9 ps with hold passing | `make eco-slice` at `f2f9de5` on the slice of `4f444bc`, `signoff run signoff/cauca_slice_eco.toml -j 6 --record`; `make eco-top-files`, `signoff run signoff/cauca_mshr_eco.toml -j 6 --record`; `make eco-flat-timing`; run record "Slice line poison ECO, in-place rounds and result" |
+| Late change (poison per line) | ECO on the routed slice | 313 of 5,809 endpoints changed with the frozen abort logic tied; the ECO stage's result is its first round (3,088 cells added, 377 removed, 161 resized, 85 moved, 4,287 nets routed again, every shape inside the frozen abstract), since its second round, repaired in place (setup +20.1 ps and hold +6.1 ps on estimates), ended at six spacing markers; sign-off of the changed slice passes 26 checks (frozen, equiv, rtl, lvs, drc, routing, ir, bench, gatesim and mutants among them) and fails slack (setup -166.39 ps at func SS, hold -81.9 ps at SS and -82.6 ps at FF at poison flops), clocks (285.5 ps of clock slew at TT at a poison flop) and electrical (178 slews over 320 ps at SS); reassembled top: setup +41.49 ps and hold +0.75 ps on the changed slice's views, LVS, DRC and routing passing, levels open on the slice's verdict; flat timing: setup -161.98 ps and hold -82.6 ps, both inside the changed slice; earlier results: the stage of `f2f9de5` read -209.97 ps and hold -136.3 ps, and the third run's database (stage of `7cf78a0`) -467.9 ps with hold passing | `make eco-slice` at `87b5af6` on the slice of `4f444bc`, `signoff run signoff/cauca_slice_eco.toml -j 6 --record`; `make eco-top-files`, `signoff run signoff/cauca_mshr_eco.toml -j 6 --record`; `make eco-flat-timing`; run record "Slice line poison ECO, in-place rounds and result" |
 
 The release run of `5099de6` (`make signoff` from a clean checkout, run
 record "Release runs") measured every frozen-design figure of this table
