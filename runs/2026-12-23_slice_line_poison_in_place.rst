@@ -225,6 +225,12 @@ was signed off with ``--record``::
 Routing itself passes: its pending row, written for the 13 markers of the
 result of ``f2f9de5``, no longer matched a failure, and was removed, and
 ``signoff run signoff/cauca_mshr_eco.toml --only routing`` then passed.
+That top run had started while the slice's own run was still writing its
+folder, so it counted the slices' power as zero (5.8 mW); its record was
+not kept, and both runs were repeated with ``--record``, the top's after
+the slice's folder was complete. The repeated top run ended::
+
+   SIGNOFF OPEN cauca_mshr_eco (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
 LVS, DRC (134 of 667 windows), bench, gatesim and mutants pass, and levels
 is open on the changed slice's verdict, so the reassembled top is open on
 that item alone. Both scan flushes pass again (8 and 40 chains), and

@@ -59,9 +59,8 @@ round, repaired in place, ended at six spacing markers. On that database
 `signoff run signoff/cauca_slice_eco.toml --record` ends SIGNOFF OPEN with
 26 checks passed and slack (setup -166.39 ps at func SS, hold -82.6 ps at
 FF on poison flops), clocks and electrical open, and the reassembled top's
-run passes every check but levels, LVS, DRC and routing among them, once
-the pending rows of the earlier results' LVS short and routing markers
-were removed (confirmed by `--only lvs` and `--only routing` runs). `make eco-flat-timing` fails on the slice's own misses.
+run ends SIGNOFF OPEN with 29 checks passed (LVS, DRC and routing among
+them) and levels open on the slice's verdict. `make eco-flat-timing` fails on the slice's own misses.
 `make handoff` runs to its end and writes the views of both slices, the
 changed slice's database and both tops' GDS. Neither level of the late
 change is signed off.
