@@ -149,21 +149,38 @@ proc routing_setup {} {
     if {[lindex $occupied 0] eq "inf"} {
         error "routing needs the frozen abstract (ECO_FROZEN_LEF) for its outer strips"
     }
+    #
+    # The router takes an obstruction wider than a layer's minimum width as
+    # wide metal, which on M5 asks 0.072 um of any wire (spacing table) in
+    # place of 0.024: the ends of new M5 wires on the top track inside the
+    # box stood 0.066 um from the north strip, six spacing markers that the
+    # router did not clear in 24 passes. So each strip is a fence of the
+    # layer's minimum width along the box edge, which asks only the layer's
+    # minimum spacing, and a wide remainder further out beyond a gap of
+    # that width, in which no wire fits. Fence and remainder do not touch,
+    # so the router does not merge them into one wide shape.
     lassign $occupied ox1 oy1 ox2 oy2
     set die [$block getDieArea]
-    set strips {}
-    foreach strip [list [list [$die xMin] $oy2 [$die xMax] [$die yMax]] \
-                        [list $ox2 [$die yMin] [$die xMax] [$die yMax]] \
-                        [list [$die xMin] [$die yMin] [$die xMax] $oy1]] {
-        lassign $strip x1 y1 x2 y2
-        if {$x2 > $x1 && $y2 > $y1} {
-            lappend strips $strip
-        }
-    }
     set blockages {}
-    foreach strip $strips {
-        foreach layer {M2 M3 M4 M5 M6} {
-            lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$strip]
+    foreach layer {M2 M3 M4 M5 M6} {
+        set tech_layer [[ord::get_db_tech] findLayer $layer]
+        set w [$tech_layer getWidth]
+        set shapes [list \
+            [list [$die xMin] $oy2 [expr {$ox2 + $w}] [expr {$oy2 + $w}]] \
+            [list $ox2 [expr {$oy1 - $w}] [expr {$ox2 + $w}] [expr {$oy2 + $w}]] \
+            [list [$die xMin] [expr {$oy1 - $w}] [expr {$ox2 + $w}] $oy1] \
+            [list [$die xMin] [expr {$oy2 + 2 * $w}] [$die xMax] [$die yMax]] \
+            [list [expr {$ox2 + 2 * $w}] [$die yMin] [$die xMax] [$die yMax]] \
+            [list [$die xMin] [$die yMin] [$die xMax] [expr {$oy1 - 2 * $w}]]]
+        foreach shape $shapes {
+            lassign $shape x1 y1 x2 y2
+            set x1 [expr {max($x1, [$die xMin])}]
+            set y1 [expr {max($y1, [$die yMin])}]
+            set x2 [expr {min($x2, [$die xMax])}]
+            set y2 [expr {min($y2, [$die yMax])}]
+            if {$x2 > $x1 && $y2 > $y1} {
+                lappend blockages [odb::dbObstruction_create $block $tech_layer $x1 $y1 $x2 $y2]
+            }
         }
     }
     return $blockages
@@ -1650,6 +1667,55 @@ proc repair {scope} {
     legalize
 }
 
+# Threshold-voltage swaps on the routed wires
+# A round that misses setup on its extracted wires is first repaired by
+# threshold-voltage swaps alone: every LVT or RVT cell on a path that
+# misses by less than ECO_SWAP_MARGIN (ps) takes its SLVT twin, whose
+# layout differs only in the implant layers, so every net keeps its pins
+# and wires and the extracted parasitics stay exact. The resizer's own
+# footprint matching (repair_timing -match_cell_footprint, even with
+# -sequence vt_swap) also gave cells another drive strength (AO21x1 to
+# AO21x2, whose pin A1 lies elsewhere, so the routed wire missed it), which
+# this stage does not accept. On the first round of the stage with this
+# step (setup -168.8 ps on the extracted wires), 1,944 swaps in 9 passes
+# gave -33.3 ps, with SLVT at 5.4% of the cells before (limit 32%). Clock
+# gates are left as they are.
+set eco_swap_margin 5
+if {[info exists ::env(ECO_SWAP_MARGIN)]} {
+    set eco_swap_margin $::env(ECO_SWAP_MARGIN)
+}
+proc swap_setup {label database} {
+    global block build eco_swap_margin
+    set db [ord::get_db]
+    set swapped [dict create]
+    for {set pass 1} {$pass <= 40} {incr pass} {
+        set ends [find_timing_paths -path_delay max -slack_max $eco_swap_margin \
+            -group_path_count 100000 -endpoint_path_count 1]
+        if {![llength $ends]} break
+        set candidates [dict create]
+        foreach end $ends {
+            foreach pin [[$end path] pins] {
+                set iterm [sta::sta_to_db_pin $pin]
+                if {$iterm eq "" || $iterm eq "NULL"} continue
+                set inst [$iterm getInst]
+                if {![regexp {^(\w+)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base vt]} continue
+                if {[string match ICG* $base]} continue
+                set twin [$db findMaster ${base}_ASAP7_75t_SL]
+                if {$twin eq "NULL"} continue
+                dict set candidates $inst $twin
+            }
+        }
+        if {![dict size $candidates]} break
+        dict for {inst twin} $candidates {
+            dict set swapped [$inst getName] 1
+            $inst swapMaster $twin
+        }
+    }
+    report_cells $build/reports/eco_change_cells.txt
+    note "Swapped         $label, [dict size $swapped] cells to SLVT, [timing_summary] (same wires)"
+    write_db $database
+}
+
 # A net that gained or lost pins keeps its old network in the start's SPEF,
 # in which the new loads hang without wire, so repair missed an AND3x1
 # driving 23 loads at 863 ps of slew. Such nets are left out of the SPEF
@@ -1894,14 +1960,11 @@ proc route_changed {touched} {
         odb::dbAccessPoint_destroy $point
     }
 
-    set_routing_layers -signal $route_layers -clock $clock_route_layers
-    foreach {layers adjustment} $route_adjustments {
-        set_global_routing_layer_adjustment $layers $adjustment
-    }
+    set blockages [routing_setup]
     # A held net that the router names in a violation it cannot clear is
     # released and routed again with the changed nets, in at most three rounds.
     for {set round 1} {1} {incr round} {
-        global_route -congestion_report_file $build/reports/eco_change_congestion.rpt
+        global_route -congestion_report_file $build/reports/eco_change_congestion.rpt -allow_congestion
         detailed_route -output_drc $build/reports/eco_change_drc.rpt -drc_report_iter_step 1 \
             -droute_end_iter 8 -verbose 1
         set violations [drt::detailed_route_num_drvs]
@@ -1929,6 +1992,9 @@ proc route_changed {touched} {
         $net clearSpecial
         $wire attach $net
     }
+    foreach blockage $blockages {
+        odb::dbObstruction_destroy $blockage
+    }
     set failure [expr {$violations ? "the detailed route left $violations violations" : ""}]
     return [list [dict size $touched] $violations $failure]
 }
@@ -1952,7 +2018,15 @@ if {[info exists ::env(ECO_ROUTE_SCOPE)]} {
 # repair added cells among the poison flops. Repaired in place, a later
 # round adds few cells, and one that does not route leaves the last clean
 # round as the result.
-set eco_rounds 3
+#
+# One round is the default. The second round of 87b5af6, repaired in place
+# on the first round's extracted wires (+20.1 ps and +6.1 ps on its
+# estimates), routed to six markers and read setup -389.5 ps and hold
+# -107.9 ps once extracted, against -166.4 ps and -82.6 ps after the first
+# round, and every earlier second round read -329.6 to -467.9 ps: a later
+# round routes the patch's nets again through the same crowded block. The
+# footprint swaps then repair setup on the first round's own wires.
+set eco_rounds 1
 if {[info exists ::env(ECO_ROUNDS)]} {
     set eco_rounds $::env(ECO_ROUNDS)
 }
@@ -2052,6 +2126,9 @@ if {!$start_routed} {
         set final_round $round
         extract_routed eco_round$round
         note "Extracted       round $round, [timing_summary]"
+        if {[sta::worst_slack_cmd max] < 0} {
+            swap_setup "round $round" $build/eco_change_round$round.odb
+        }
         if {$round == $eco_rounds} break
         if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} break
         if {$eco_incremental && $eco_route_scope eq "all"} {
@@ -2061,7 +2138,50 @@ if {!$start_routed} {
         repair $eco_later_repair
         note "Repaired        round $round, [timing_summary] ($eco_later_repair repair)"
     }
-    file copy -force $build/eco_change_round$final_round.odb $build/eco_change_routed.odb
-    note "Result          round $final_round, finished by eco_finish.tcl"
+    set result_db $build/eco_change_round$final_round.odb
+    set result "round $final_round"
+
+    # Leaf round
+    # The poison flops' hold misses and clock slew come from the new gates'
+    # leaves, which the router took round the north-west block while it
+    # routed the whole patch (221.4 um of wire for 19.4 um of half perimeter
+    # in the result of f2f9de5). Routed again alone, with every other net
+    # held as fixed metal, the 34 leaves of the first round of 87b5af6 came
+    # to 1,608 um in all, and hold from -82.6 ps to -23.3 ps, though that
+    # trial ran no release of held nets and ended at 37 violations. The
+    # round runs where hold misses (ECO_LEAF_ROUND, on by default); a held
+    # net in a violation is released and routed again, and a round that does
+    # not end clean leaves the result as it was.
+    set eco_leaf_round [expr {[info exists ::env(ECO_LEAF_ROUND)] ? $::env(ECO_LEAF_ROUND) : 1}]
+    if {$eco_leaf_round && [sta::worst_slack_cmd min] < 0} {
+        set leaves [dict create]
+        foreach name $new_gates {
+            foreach copy [dict get $gate_copies $name] {
+                set net [[$copy findITerm GCLK] getNet]
+                dict set leaves [$net getName] $net
+            }
+        }
+        set eco_route_scope changed
+        lassign [route_changed $leaves] routed violations failure
+        set eco_route_scope all
+        if {$failure eq "" && [design_is_routed]} {
+            note "Routed          leaf round, [dict size $leaves] leaves, $violations violations"
+            write_db $build/eco_change_leaves.odb
+            extract_routed eco_leaves
+            note "Extracted       leaf round, [timing_summary]"
+            if {[sta::worst_slack_cmd max] < 0} {
+                swap_setup "leaf round" $build/eco_change_leaves.odb
+            }
+            set result_db $build/eco_change_leaves.odb
+            set result "leaf round after round $final_round"
+        } else {
+            if {$failure eq ""} {
+                set failure "nets without wires after the detailed route"
+            }
+            note "Not routed      leaf round, $failure"
+        }
+    }
+    file copy -force $result_db $build/eco_change_routed.odb
+    note "Result          $result, finished by eco_finish.tcl"
 }
 close $report

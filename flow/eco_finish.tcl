@@ -83,9 +83,15 @@ note ""
 note [format "%-24s %8s" "Change" "Count"]
 note [format "%-24s %8d" "cells added" [llength $added]]
 note [format "%-24s %8d" "cells removed" [llength $removed]]
+set swapped [lmap name $resized {
+    set inst [$block findInst $name]
+    expr {[vt_base [lindex [dict get $cells_before $name] 0]] eq [vt_base [[$inst getMaster] getName]] ? $name : [continue]}
+}]
 note [format "%-24s %8d" "cells resized" [llength $resized]]
+note [format "%-24s %8d" "  of them Vt only" [llength $swapped]]
 note [format "%-24s %8d" "cells moved" [llength $moved]]
-note [format "%-24s %8d" "nets rerouted" [dict size [changed_nets $cells_before $pins_before]]]
+note [format "%-24s %8d" "nets changed, Vt aside" [dict size [changed_nets $cells_before $pins_before 1]]]
+note [format "%-24s %8d" "nets changed, Vt counted" [dict size [changed_nets $cells_before $pins_before]]]
 note ""
 foreach {title names} [list "Cells removed" $removed "Cells resized" $resized "Cells moved" $moved] {
     puts $report "$title:"
