@@ -1679,10 +1679,24 @@ proc repair {scope} {
 # this stage does not accept. On the first round of the stage with this
 # step (setup -168.8 ps on the extracted wires), 1,944 swaps in 9 passes
 # gave -33.3 ps, with SLVT at 5.4% of the cells before (limit 32%). Clock
-# gates are left as they are.
+# gates and cells that drive a clock net are left out: a path's pins
+# include its clock network, and swapped clock buffers (14, the root among
+# them, in a run of f3d8986) moved the slice's clock latency against the
+# views that the top balances, so that the reassembled top missed hold by
+# 0.79 ps at a slice output. Without them the same round's wires gave
+# -66.0 ps with 1,886 swaps.
 set eco_swap_margin 5
 if {[info exists ::env(ECO_SWAP_MARGIN)]} {
     set eco_swap_margin $::env(ECO_SWAP_MARGIN)
+}
+proc drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
 }
 proc swap_setup {label database} {
     global block build eco_swap_margin
@@ -1699,7 +1713,7 @@ proc swap_setup {label database} {
                 if {$iterm eq "" || $iterm eq "NULL"} continue
                 set inst [$iterm getInst]
                 if {![regexp {^(\w+)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base vt]} continue
-                if {[string match ICG* $base]} continue
+                if {[string match ICG* $base] || [drives_clock $inst]} continue
                 set twin [$db findMaster ${base}_ASAP7_75t_SL]
                 if {$twin eq "NULL"} continue
                 dict set candidates $inst $twin
@@ -2149,10 +2163,12 @@ if {!$start_routed} {
     # held as fixed metal, the 34 leaves of the first round of 87b5af6 came
     # to 1,608 um in all, and hold from -82.6 ps to -23.3 ps, though that
     # trial ran no release of held nets and ended at 37 violations. The
-    # round runs where hold misses (ECO_LEAF_ROUND, on by default); a held
-    # net in a violation is released and routed again, and a round that does
-    # not end clean leaves the result as it was.
-    set eco_leaf_round [expr {[info exists ::env(ECO_LEAF_ROUND)] ? $::env(ECO_LEAF_ROUND) : 1}]
+    # round runs where hold misses (ECO_LEAF_ROUND=1); a held net in a
+    # violation is released and routed again, and a round that does not end
+    # clean leaves the result as it was. In the stage of f3d8986 it ended at
+    # 11 violations (6 held nets released after its first pass of 8, none
+    # after its second) and was not kept, so it is off by default.
+    set eco_leaf_round [expr {[info exists ::env(ECO_LEAF_ROUND)] ? $::env(ECO_LEAF_ROUND) : 0}]
     if {$eco_leaf_round && [sta::worst_slack_cmd min] < 0} {
         set leaves [dict create]
         foreach name $new_gates {
