@@ -996,24 +996,40 @@ is noted before detailed routing. The stage stops with an error unless the
 first round's detailed route ends with no violation. ``ECO_ROUTE_SCOPE=changed``
 routes the changed nets alone with every other net held as fixed metal,
 which suits a few dozen nets but left 49,034 violations on this patch
-(section 8.7). The routed result is extracted, and a further round of repair and
-routing follows where setup or hold misses on the extracted wires
-(``ECO_ROUNDS``, 3 by default). A later round repairs in place
-(``ECO_LATER_REPAIR=in_place``): ``repair_design`` and ``repair_timing``
-keep every cell's footprint, so that setup is repaired by threshold-voltage
-and pin swaps, and only slew and hold repair add cells. Its global route
-may end with up to 400 units of overflow (``ECO_LATER_OVERFLOW_LIMIT``)
-and its detailed route has 24 passes (``ECO_LATER_PASSES``). A later round
-whose routing does not end clean, or that still leaves a net without
-wires after one more route of the whole slice, is not kept, and the stage's result is the last clean round, written as
-``eco_change_roundN.odb`` before its extraction. The change list, fill
-and outputs are made from that database in a session of its own
-(``flow/eco_finish.tcl``). Each round routes again every net that
-differs from the start, not only those of its own repair, since the global
-router keeps the other nets' wires fixed: around the first round's wires
-the second round's nets left 290 units of overflow in 274 gcells. The
-stage's report lists the cells added, removed, resized and moved and the
-nets routed again, the figures that sign-off's ``frozen`` check gives.
+(section 8.7). The routed result is extracted. Where it misses setup, the
+stage swaps threshold voltages on the routed wires: every LVT or RVT cell
+on a path that misses by less than 5 ps (``ECO_SWAP_MARGIN``) takes its
+SLVT twin, pass by pass, until no path misses or no cell is left. The
+twins differ only in their implant layers, so every pin and wire stays and
+the extracted parasitics stay exact. Clock gates and cells that drive a
+clock net are left out, because a swap there moves the slice's clock
+latency against the views that the top balances. The resizer's own
+footprint matching was not used, since it also changes drive strengths
+whose pins lie elsewhere (AO21x1 to AO21x2). A further round of repair and
+routing is possible (``ECO_ROUNDS``, 1 by default): every second round
+tried made the misses worse once extracted (-329.6 to -467.9 ps), since it
+routes the patch's nets again through the crowded block. A later round
+repairs in place (``ECO_LATER_REPAIR=in_place``): ``repair_design`` and
+``repair_timing`` keep every cell's footprint, and only slew and hold
+repair add cells. Its global route may end with up to 400 units of
+overflow (``ECO_LATER_OVERFLOW_LIMIT``) and its detailed route has 24
+passes (``ECO_LATER_PASSES``). A later round whose routing does not end
+clean, or that still leaves a net without wires after one more route of
+the whole slice, is not kept, and the stage's result is the last clean
+round, written as ``eco_change_roundN.odb`` (after its swaps). A leaf
+round (``ECO_LEAF_ROUND=1``, off by default) routes the new gates' clock
+leaves again with every other net held and is kept only if it ends
+clean. The change list, fill and outputs are made from the result in a
+session of its own (``flow/eco_finish.tcl``). Each round routes again
+every net that differs from the start, not only those of its own repair,
+since the global router keeps the other nets' wires fixed: around the
+first round's wires the second round's nets left 290 units of overflow in
+274 gcells. The routing strips outside the frozen box are each a fence of
+the layer's minimum width at the box edge and a wide remainder beyond a
+gap of that width, since the router asks wide-metal spacing (0.072 um on
+M5) of any obstruction wider than the minimum. The stage's report lists
+the cells added, removed, resized (threshold-voltage swaps apart) and
+moved and the nets changed, the figures that sign-off's ``frozen`` check gives.
 
 8.5 Top
 -------
@@ -1226,3 +1242,29 @@ frozen one (87.221 x 137.795 um against 87.299 x 137.837 um), and the
 reassembled top's routing and LVS pass. The changed slice's sign-off
 misses setup by 166.39 ps, hold by 82.6 ps, clock slew (285.5 ps at TT)
 and 178 slews.
+
+The second round of ``87b5af6``, extracted from its unclean database,
+read setup -389.5 ps and hold -107.9 ps, so the stage now keeps one round
+and repairs setup by threshold-voltage swaps on that round's wires (run
+record "Slice line poison ECO, threshold-voltage swaps"). In ``make
+eco-slice`` at ``f3d8986`` the first round routed clean with the fenced
+strips at setup -172.5 ps and hold -77.9 ps. Its swaps then also took 14
+clock buffers, the root among them, and the top reassembled on it missed
+hold by 0.79 ps at FF at the landing register of ``u_slice3/install_poison``;
+with clock-tree cells left out (the stage of this chapter, run on that
+round's wires in a session of its own) 1,886 cells took their SLVT twin
+and setup came to -66.0 ps. Sign-off of that database ends SIGNOFF OPEN
+with 26 checks passed: setup -66.02 ps at func SS on 71 endpoints, whose
+paths are SLVT throughout, hold -77.3 ps at SS and -77.9 ps at FF at the
+poison flops, clock slew 271.2 ps at TT on 64 poison flops, 183 slews over
+320 ps at SS and one output over its capacitance limit. The change list:
+3,088 cells added, 377 removed, 1,343 resized (1,285 of them threshold
+voltage only, in place), 85 moved. The reassembled top reads setup
++32.3 ps and hold +0.7 ps on the changed slice's views in its own stage.
+Flat timing misses by the slice's own figures (setup -61.71 ps at func
+SS, hold -77.30 ps and -77.91 ps) and leaves 2,336 port findings, and both
+scan flushes pass. The hold misses and the clock slew come from the new
+gates' leaves, which the first round's router takes round the north-west
+block; routed again alone with every other net held, they gave hold
+-37.9 ps in a trial session, but the stage's leaf round ended at 11
+violations and is off.

@@ -479,9 +479,10 @@ assembly receives. Each is described with its figure in
                    setup and hold themselves are met flat
    Utilization     the routed slice is at 63.7% against the floorplan check's
                    62%
-   Late change     the ECO stage's result, its first round, misses setup by
-                   166.4 ps at SS and hold by 82.6 ps at poison flops, with
-                   clock slew and 178 slews over the limits, so neither ECO
+   Late change     the ECO stage's result, its first round with threshold-
+                   voltage swaps, misses setup by 66.0 ps at SS and hold by
+                   77.9 ps at poison flops, with clock slew and 183 slews
+                   over the limits, so neither ECO
                    level is signed off, and the changed slice's hand-off
                    views rest on that database; its abstract lies inside
                    the frozen one, and the reassembled top's routing and

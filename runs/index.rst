@@ -87,6 +87,12 @@ gcells of an incremental global route, which reports no units.
    2026-12-23  slice       make eco-slice   87b5af6   ECO route 2    -         -            -         54        6      not kept      slice line poison ECO, in-place rounds
    2026-12-23  slice       ECO result       87b5af6   sign-off       -166.39   -36,640      -82.57    0         0      4,051         slice line poison ECO, in-place rounds
                            (round 1)
+   2026-12-23  slice       round 2,         87b5af6   ECO route 2    -389.5    -229,873     -107.9    54        6      not kept      slice line poison ECO, Vt swaps
+                           extracted
+   2026-12-23  slice       Vt swaps (B)     f3d8986   ECO swaps      -50.30    -610         -77.87    0         0      not kept      slice line poison ECO, Vt swaps
+   2026-12-23  slice       ECO result C,    f3d8986   sign-off       -66.02    -1,531       -77.91    0         0      4,051         slice line poison ECO, Vt swaps
+                           tree kept
+   2026-12-23  top         reassembled      fddea14   sign-off       +41.49    0            +0.75     0         0      4,290         slice line poison ECO, Vt swaps
    ==========  ==========  ===============  ========  =============  ========  ===========  ========  ========  =====  ============  ===============================
 
 The records in this folder are "Slice size and the miss-table entries",
@@ -96,7 +102,8 @@ sign-off", "Slice ECO on the routed database",
 "Slice line poison ECO", "Slice line poison ECO, routing", "Slice line
 poison ECO, later rounds", "Slice line poison ECO, causes of the misses",
 "Slice line poison ECO, frozen guides and places", "Slice line poison
-ECO, in-place rounds and result", "Release runs", "Top routing",
+ECO, in-place rounds and result", "Slice line poison ECO,
+threshold-voltage swaps", "Release runs", "Top routing",
 "Top, first complete run" and "Top closure, first pass". The implementation
 chapter gives the figures of the latest placements. ``signoff.csv`` holds the
 main figures of both levels' whole sign-off runs, written by ``signoff run
@@ -104,4 +111,5 @@ signoff/cauca_slice.toml --record`` (slice database of flow commit
 ``4f444bc``, SIGNOFF PASS) and ``signoff run signoff/cauca_mshr.toml --record`` (top
 database of flow commit ``9cc5b67``), against which later runs are compared.
 Its rows of the two late-change configurations come from the runs on the
-ECO stage's result of ``87b5af6``.
+ECO stage's result of ``f3d8986`` with the clock tree kept (run record
+"Slice line poison ECO, threshold-voltage swaps").

@@ -50,20 +50,24 @@ redesign"). The nine parts that did not pass are:
 
 Every open item is listed in `signoff/pending` with its figure and cause.
 
-**Late change since the release run.** The ECO stage now keeps the last
-clean round when a later round cannot be routed, repairs later rounds in
-place and keeps its routing inside the frozen abstract on M2 to M6 (run
-record "Slice line poison ECO, in-place rounds and result"). `make
-eco-slice` at `87b5af6` finished its first round, because its second
-round, repaired in place, ended at six spacing markers. On that database
-`signoff run signoff/cauca_slice_eco.toml --record` ends SIGNOFF OPEN with
-26 checks passed and slack (setup -166.39 ps at func SS, hold -82.6 ps at
-FF on poison flops), clocks and electrical open, and the reassembled top's
-run ends SIGNOFF OPEN with 29 checks passed (LVS, DRC and routing among
-them) and levels open on the slice's verdict. `make eco-flat-timing` fails on the slice's own misses.
-`make handoff` runs to its end and writes the views of both slices, the
-changed slice's database and both tops' GDS. Neither level of the late
-change is signed off.
+**Late change since the release run.** The ECO stage now routes one
+round, keeps its routing inside the frozen abstract on M2 to M6, and
+repairs setup on that round's extracted wires by threshold-voltage swaps
+alone, clock-tree cells left out (run record "Slice line poison ECO,
+threshold-voltage swaps"). The result was made from the first round of
+`make eco-slice` at `f3d8986` (setup -172.5 ps once extracted) with the
+swaps of `fddea14` in a session of their own, since a whole stage run did
+not fit in the session: 1,886 swaps gave -66.0 ps. On that database
+`signoff run signoff/cauca_slice_eco.toml -j 12 --record` ends SIGNOFF OPEN
+with 26 checks passed and slack (setup -66.02 ps at func SS, hold -77.9 ps
+at FF on poison flops), clocks (271.2 ps of clock slew at TT) and
+electrical (183 slews at SS) open, and the reassembled top's `signoff run
+signoff/cauca_mshr_eco.toml -j 10 --record` ends SIGNOFF OPEN with 29
+checks passed (LVS, DRC and routing among them) and levels open on the
+slice's verdict. `make eco-flat-timing` fails on the slice's own misses
+(setup -61.71 ps, hold -77.91 ps) and 2,336 port findings; both ECO scan
+flushes pass, and `make handoff` runs to its end. Neither level of the
+late change is signed off.
 
 **RTL freeze.** The RTL is frozen at commit `67b759e`. The slice RTL has not
 changed since `d66101d`, and the slice outline is derived from its netlist
@@ -107,7 +111,7 @@ run yet.
 | Scan chains flushed | every chain | slice 8 of 8, top 40 of 40 on the final netlists, with `scan_en` steady for ten cycles around each change | `make scan-shift`, slice `4f444bc`, top `5243874` with `6fa7204` |
 | Port budgets | as the specification's | top ports met at sign-off; slice ports in flat timing: 2,060 findings over the four sessions (446 at func SS), nearly all inputs that reach the slice up to 51.8 ps before its mean flop clock | top sign-off run, `596cadb`; `make flat-timing` on the same data |
 | Flat timing across both levels | with extracted parasitics | setup +5.87 ps (func SS) and hold +2.76 ps (func FF), after the top ECO stage's flat repair of hold into the slices (-44.57 ps before) | `make flat-timing` on the top of `5243874` with `6fa7204` |
-| Late change (poison per line) | ECO on the routed slice | 313 of 5,809 endpoints changed with the frozen abort logic tied; the ECO stage's result is its first round (3,088 cells added, 377 removed, 161 resized, 85 moved, 4,287 nets routed again, every shape inside the frozen abstract), since its second round, repaired in place (setup +20.1 ps and hold +6.1 ps on estimates), ended at six spacing markers; sign-off of the changed slice passes 26 checks (frozen, equiv, rtl, lvs, drc, routing, ir, bench, gatesim and mutants among them) and fails slack (setup -166.39 ps at func SS, hold -81.9 ps at SS and -82.6 ps at FF at poison flops), clocks (285.5 ps of clock slew at TT at a poison flop) and electrical (178 slews over 320 ps at SS); reassembled top: setup +41.49 ps and hold +0.75 ps on the changed slice's views, LVS, DRC and routing passing, levels open on the slice's verdict; flat timing: setup -161.98 ps and hold -82.6 ps, both inside the changed slice; earlier results: the stage of `f2f9de5` read -209.97 ps and hold -136.3 ps, and the third run's database (stage of `7cf78a0`) -467.9 ps with hold passing | `make eco-slice` at `87b5af6` on the slice of `4f444bc`, `signoff run signoff/cauca_slice_eco.toml -j 6 --record`; `make eco-top-files`, `signoff run signoff/cauca_mshr_eco.toml -j 6 --record`; `make eco-flat-timing`; run record "Slice line poison ECO, in-place rounds and result" |
+| Late change (poison per line) | ECO on the routed slice | 313 of 5,809 endpoints changed with the frozen abort logic tied; the ECO stage routes one round (3,088 cells added, 377 removed, 85 moved, every shape inside the frozen abstract) and swaps threshold voltages on its wires (1,343 cells resized, 1,285 of them threshold voltage only); sign-off of the changed slice passes 26 checks (frozen, equiv, rtl, lvs, drc, routing, ir, bench, gatesim and mutants among them) and fails slack (setup -66.02 ps at func SS on 71 endpoints, hold -77.3 ps at SS and -77.9 ps at FF at poison flops), clocks (271.2 ps of clock slew at TT at a poison flop) and electrical (183 slews over 320 ps at SS, one capacitance); reassembled top: setup +41.49 ps and hold +0.75 ps on the changed slice's views, LVS, DRC and routing passing, levels open on the slice's verdict; flat timing: setup -61.71 ps and hold -77.91 ps, both inside the changed slice; earlier results: the stage of `87b5af6` read -166.39 ps and hold -82.6 ps, that of `f2f9de5` -209.97 ps and -136.3 ps, the third run's database (stage of `7cf78a0`) -467.9 ps with hold passing | first round of `make eco-slice` at `f3d8986` with the swaps of `fddea14` on its wires, `signoff run signoff/cauca_slice_eco.toml -j 12 --record`; `make eco-top-files`, `signoff run signoff/cauca_mshr_eco.toml -j 10 --record`; `make eco-flat-timing`; run record "Slice line poison ECO, threshold-voltage swaps" |
 
 The release run of `5099de6` (`make signoff` from a clean checkout, run
 record "Release runs") measured every frozen-design figure of this table
