@@ -195,3 +195,11 @@ check but levels. The remaining setup paths are SLVT throughout. The hold
 misses, the clock slew and the slews stay, because each needs new cells
 or new wires in the north-west block, and every route after the first
 round there so far made timing worse or did not end clean.
+
+A session on the result swapped the LVT and RVT drivers of the nets over their
+slew or capacitance limit at SS to SLVT as well (14 drivers, clock-tree
+cells aside): the findings at SS went from 184 to 96 on the same wires,
+with setup and hold unchanged, and a second pass found no further driver
+to swap. The other 96 need buffers, so this is not in the stage and the
+result does not carry it.
+
