@@ -203,3 +203,10 @@ with setup and hold unchanged, and a second pass found no further driver
 to swap. The other 96 need buffers, so this is not in the stage and the
 result does not carry it.
 
+.. figure:: ../doc/images/cauca_slice_eco_route.png
+
+   The changed slice of this record, routed signal wires by layer (M2 to
+   M6) over the macros, drawn from ``build/cauca_slice_eco/6_final.odb`` by
+   ``BUILD_DIR=build/cauca_slice_eco IMAGE_WIDTH=300
+   IMAGE_FILE=doc/images/cauca_slice_eco_route.png openroad -no_init -exit
+   flow/top_image.tcl`` (a generated file; its generator is that script).
