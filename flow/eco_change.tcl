@@ -1388,52 +1388,97 @@ proc location_groups {insts limit span} {
                    [location_groups [lrange $sorted $half end] $limit $span]]
 }
 
-set regrouped 0
-foreach name $new_gates {
-    set copies [dict get $gate_copies $name]
-    set gate [lindex $copies 0]
-    set sinks {}
-    foreach copy $copies {
-        foreach iterm [[[$copy findITerm GCLK] getNet] getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend sinks [$iterm getInst]
+proc regroup_leaves {} {
+    global block new_gates gate_copies clock_gate_sinks clock_gate_cell eco_leaf_span existing_gates new_cells
+    set regrouped 0
+    foreach name $new_gates {
+        set copies [dict get $gate_copies $name]
+        set gate [lindex $copies 0]
+        set sinks {}
+        foreach copy $copies {
+            foreach iterm [[[$copy findITerm GCLK] getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend sinks [$iterm getInst]
+                }
             }
         }
-    }
-    set index 0
-    foreach members [location_groups $sinks $clock_gate_sinks $eco_leaf_span] {
-        if {$index < [llength $copies]} {
-            set copy [lindex $copies $index]
+        set index 0
+        foreach members [location_groups $sinks $clock_gate_sinks $eco_leaf_span] {
+            if {$index < [llength $copies]} {
+                set copy [lindex $copies $index]
+                set net [[$copy findITerm GCLK] getNet]
+            } else {
+                set copy [new_inst $clock_gate_cell ${name}_copy$index]
+                foreach pin {ENA SE} {
+                    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                }
+                set net [odb::dbNet_create $block [string map {\\ {}} ${name}]_gclk$index]
+                $net setSigType CLOCK
+                [$copy findITerm GCLK] connect $net
+                $copy setPlacementStatus PLACED
+                dict lappend gate_copies $name $copy
+            }
+            set sx 0
+            set sy 0
+            foreach member $members {
+                set clock [$member findITerm CLK]
+                $clock disconnect
+                $clock connect $net
+                lassign [$member getLocation] mx my
+                incr sx $mx
+                incr sy $my
+            }
+            $copy setLocation [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]
+            set input [$copy findITerm CLK]
+            $input disconnect
+            $input connect [[[nearest $copy $existing_gates] findITerm CLK] getNet]
+            incr index
+            incr regrouped
+        }
+        # Copies left without a group on a later call are removed, from the
+        # end, so that the names of the others stay in order.
+        set copies [dict get $gate_copies $name]
+        while {[llength $copies] > $index} {
+            set copy [lindex $copies end]
+            set copies [lrange $copies 0 end-1]
             set net [[$copy findITerm GCLK] getNet]
-        } else {
-            set copy [new_inst $clock_gate_cell ${name}_copy$index]
-            foreach pin {ENA SE} {
-                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            set at [lsearch -exact $new_cells $copy]
+            if {$at >= 0} {
+                set new_cells [lreplace $new_cells $at $at]
             }
-            set net [odb::dbNet_create $block [string map {\\ {}} ${name}]_gclk$index]
-            $net setSigType CLOCK
-            [$copy findITerm GCLK] connect $net
-            $copy setPlacementStatus PLACED
-            dict lappend gate_copies $name $copy
+            odb::dbInst_destroy $copy
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
         }
-        set sx 0
-        set sy 0
-        foreach member $members {
-            set clock [$member findITerm CLK]
-            $clock disconnect
-            $clock connect $net
-            lassign [$member getLocation] mx my
-            incr sx $mx
-            incr sy $my
-        }
-        $copy setLocation [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]
-        set input [$copy findITerm CLK]
-        $input disconnect
-        $input connect [[[nearest $copy $existing_gates] findITerm CLK] getNet]
-        incr index
-        incr regrouped
+        dict set gate_copies $name $copies
     }
+    return $regrouped
 }
+proc all_copies {} {
+    global gate_copies
+    return [concat {*}[dict values $gate_copies]]
+}
+# Largest half perimeter of the new gates' leaves, in um
+proc leaf_spread {} {
+    global new_gates gate_copies dbu
+    set worst 0
+    foreach name $new_gates {
+        foreach copy [dict get $gate_copies $name] {
+            set xs {}
+            set ys {}
+            foreach iterm [[[$copy findITerm GCLK] getNet] getITerms] {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+            set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            set worst [expr {max($worst, $spread)}]
+        }
+    }
+    return [format %.1f [expr {$worst / double($dbu)}]]
+}
+set regrouped [regroup_leaves]
 note "Gate copies     $regrouped for [llength $new_gates] new gates after spreading"
 foreach inst $flops {
     set source [driver_of [[[$patched_block findInst [$inst getName]] findITerm CLK] getNet]]
@@ -1469,12 +1514,16 @@ proc unchanged {inst} {
 # A trial setting too (ECO_KEEP_RESIZED=1), off by default, since it was
 # run only together with the incremental route.
 set eco_keep_resized [expr {[info exists ::env(ECO_KEEP_RESIZED)] ? $::env(ECO_KEEP_RESIZED) : 0}]
-proc legalize {} {
+proc legalize {{only {}}} {
     global block cells_before eco_keep_resized
     set locked {}
     set resized {}
     set rows [dict create]
     set macros {}
+    set moving [dict create]
+    foreach inst $only {
+        dict set moving $inst 1
+    }
     foreach inst [$block getInsts] {
         set status [$inst getPlacementStatus]
         if {$status eq "NONE" || $status eq "UNPLACED"} continue
@@ -1488,7 +1537,7 @@ proc legalize {} {
             dict lappend rows [$box yMin] $interval
             continue
         }
-        if {[unchanged $inst]} {
+        if {[unchanged $inst] || ([llength $only] && ![dict exists $moving $inst])} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
             dict lappend rows [$box yMin] $interval
@@ -1540,6 +1589,21 @@ proc legalize {} {
 }
 
 legalize
+
+# Legalization moves flops of the crowded blocks by up to tens of microns,
+# so that leaves grouped within eco_leaf_span before it reached 64 um of
+# half perimeter (10 flops on one copy in a run of fddea14), whose wires
+# and clock slew then missed. The flops are grouped again on their legal
+# places, and only the moved copies are legalized after that, with every
+# other cell held: legalized with the other new cells free, the copies
+# (57 in place of 38) pushed the new logic about, and the round's setup on
+# extracted wires went from -172.8 ps to -461.3 ps (trial of this stage
+# with that legalization), while hold went from -77.8 ps to -24.7 ps and
+# the 49 leaves came to 1,149 um of wire.
+note "Leaf spread     [leaf_spread] um largest half perimeter after legalization"
+set regrouped [regroup_leaves]
+legalize [all_copies]
+note "Gate copies     $regrouped for [llength $new_gates] new gates on legal places, [leaf_spread] um largest half perimeter"
 
 set in_room 0
 foreach inst $new_cells {
@@ -1651,7 +1715,7 @@ set_max_fanout $max_fanout [current_design]
 # margins of 20% on slew and capacitance and 20 ps on setup, and removes no
 # buffer: in the second round a removed buffer left a poison gate's enable
 # net of seven copies on one NAND2x1 at 500 ps of slew once routed.
-proc repair {scope} {
+proc repair {scope {legal 1}} {
     global hold_margin
     set_dont_use [get_lib_cells {*/HB*}]
     if {$scope eq "full"} {
@@ -1664,7 +1728,9 @@ proc repair {scope} {
     }
     unset_dont_use [get_lib_cells {*/HB*}]
     repair_timing -hold -hold_margin $hold_margin
-    legalize
+    if {$legal} {
+        legalize
+    }
 }
 
 # Threshold-voltage swaps on the routed wires
@@ -1725,8 +1791,46 @@ proc swap_setup {label database} {
             $inst swapMaster $twin
         }
     }
+    set setup_swaps [dict size $swapped]
+
+    # Drivers of nets over their slew or capacitance limit take their SLVT
+    # twins too, which halved the findings at SS (184 to 96) on the result
+    # of fddea14 in a trial session; the others need buffers.
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set checks $build/reports/eco_change_slew_checks.txt
+        report_check_types -max_slew -max_capacitance -violators > $checks
+        set channel [open $checks]
+        set lines [split [read $channel] \n]
+        close $channel
+        set candidates [dict create]
+        foreach line $lines {
+            if {![regexp {^(\S+)\s.*\(VIOLATED\)\s*$} $line -> name]} continue
+            set at [string last / $name]
+            set inst_name [string range $name 0 [expr {$at - 1}]]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [regsub -all {([][])} $inst_name {\\\1}]]
+            }
+            if {$inst eq "NULL"} continue
+            set iterm [$inst findITerm [string range $name [expr {$at + 1}] end]]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set driver [driver_of [$iterm getNet]]
+            if {$driver eq ""} continue
+            set inst [$driver getInst]
+            if {![regexp {^(\w+)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base vt]} continue
+            if {[string match ICG* $base] || [drives_clock $inst]} continue
+            set twin [$db findMaster ${base}_ASAP7_75t_SL]
+            if {$twin eq "NULL"} continue
+            dict set candidates $inst $twin
+        }
+        if {![dict size $candidates]} break
+        dict for {inst twin} $candidates {
+            dict set swapped [$inst getName] 1
+            $inst swapMaster $twin
+        }
+    }
     report_cells $build/reports/eco_change_cells.txt
-    note "Swapped         $label, [dict size $swapped] cells to SLVT, [timing_summary] (same wires)"
+    note "Swapped         $label, $setup_swaps cells to SLVT for setup, [expr {[dict size $swapped] - $setup_swaps}] more for slew, [timing_summary] (same wires)"
     write_db $database
 }
 
@@ -1774,6 +1878,13 @@ note "Patched timing  [timing_summary] (new nets estimated)"
 report_checks -path_delay max -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 > $build/reports/eco_change_patched_path.txt
 repair full
 note "Repaired timing [timing_summary] (new nets estimated)"
+# Repair legalizes its new cells, which moves flops again, so the leaves
+# are grouped once more and hold is repaired on the final clocks.
+set regrouped [regroup_leaves]
+legalize [all_copies]
+repair_timing -hold -hold_margin $hold_margin
+legalize
+note "Gate copies     $regrouped after repair, [leaf_spread] um largest half perimeter, [timing_summary] (new nets estimated)"
 write_db $build/eco_change_repaired.odb
 
 # ------------------------------------------------------------------------------
@@ -1842,13 +1953,12 @@ proc hold_net {net} {
 # units and the detailed route must then end clean. A later round, whose
 # repair adds cells among the poison flops, leaves about 40 single units
 # there (1 in each gcell), which releasing the routed nets that cross those
-# gcells did not lower. Above the limit the round is not routed.
-proc eco_global_route {} {
-    global build eco_round_overflow_limit
-    set eco_overflow_limit $eco_round_overflow_limit
-    set congestion $build/reports/eco_change_congestion.rpt
-    file delete $congestion
-    global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $congestion
+# gcells did not lower. Above the limit the round is not routed. With the
+# leaves grouped again on legal places, the first round left 65 units in
+# 62 gcells in one trial and 31 units in 30 gcells in another, which the
+# detailed route of the latter cleared in its fourth pass, so the limit is
+# 128 units.
+proc overflow_of {congestion} {
     set overflow 0
     set gcells 0
     if {[file exists $congestion]} {
@@ -1859,6 +1969,15 @@ proc eco_global_route {} {
         }
         close $channel
     }
+    return [list $overflow $gcells]
+}
+proc eco_global_route {} {
+    global build eco_round_overflow_limit
+    set eco_overflow_limit $eco_round_overflow_limit
+    set congestion $build/reports/eco_change_congestion.rpt
+    file delete $congestion
+    global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $congestion
+    lassign [overflow_of $congestion] overflow gcells
     note "Global overflow $overflow units in $gcells gcells (limit $eco_overflow_limit)"
     if {$overflow > $eco_overflow_limit} {
         write_db $build/eco_change_global_route.odb
@@ -1943,6 +2062,35 @@ proc route_changed {touched} {
         }
         estimate_parasitics -global_routing
         note "Global route    [timing_summary] (every net estimated from its guides)"
+        if {$::eco_guide_repair && $::round == 1} {
+            # Repair on the guides, as the flow repairs after its global
+            # route (in that order), and route the changed nets again
+            # incrementally.
+            repair full 0
+            global_route -start_incremental
+            legalize
+            set congestion $build/reports/eco_change_congestion_incremental.rpt
+            file delete $congestion
+            global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+            lassign [overflow_of $congestion] overflow gcells
+            estimate_parasitics -global_routing
+            note "Guide repair    [timing_summary] (every net estimated from its guides), overflow $overflow units in $gcells gcells"
+            if {$overflow > $::eco_round_overflow_limit} {
+                foreach blockage $blockages {
+                    odb::dbObstruction_destroy $blockage
+                }
+                write_db $build/eco_change_global_route.odb
+                return [list [dict size $touched] 0 "the incremental global route after the guide repair left $overflow units of overflow, over the limit of $::eco_round_overflow_limit"]
+            }
+            # Nets that the repair changed lose their start wires, as the
+            # patch's nets did before the route.
+            set touched [changed_nets $::cells_before $::pins_before]
+            foreach net [dict values $touched] {
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+        }
         guided_parasitics
         note "Global route    [timing_summary] (changed nets estimated from their guides)"
 
@@ -2014,6 +2162,25 @@ proc route_changed {touched} {
 }
 
 
+# The first round's repair judges the new nets on placement estimates
+# (+20.6 ps), while every net estimated from its guides read -173.3 ps and
+# the same round extracted -172.8 ps (run of f3d8986): the guides already
+# hold the detours that the detailed route takes. So the first round
+# repairs again on the guides of every net, with the flow's repair after
+# global routing as its model, and routes the changed nets again
+# incrementally before the detailed route (ECO_GUIDE_REPAIR=1). Hold
+# repair would then see the new gates' leaves as routed. This is a trial
+# setting, off by default: in its one trial the resizer stopped at the
+# start of repair_design (RSZ-0074, "Failed to build tree from global
+# routes for pin place3112/Y and net net3112 ... found route to 2 pins,
+# expected 7", an unchanged net of the top row of cells, under the north
+# strip's gcells), and every net estimated from its guides read -633.9 ps
+# there against -173.3 ps in the run of f3d8986.
+set eco_guide_repair 0
+if {[info exists ::env(ECO_GUIDE_REPAIR)]} {
+    set eco_guide_repair $::env(ECO_GUIDE_REPAIR)
+}
+
 # Scope "all" routes the whole slice again from fresh guides, the other
 # wires kept as the router's start, as the flow's repair stage does. Scope
 # "changed" holds every other net as fixed metal, which suits a few dozen
@@ -2061,7 +2228,7 @@ if {[info exists ::env(ECO_LATER_REPAIR)]} {
 if {$eco_later_repair ni {in_place full}} {
     error "ECO_LATER_REPAIR is $eco_later_repair, where in_place or full is expected"
 }
-set eco_overflow_limit 64
+set eco_overflow_limit 128
 if {[info exists ::env(ECO_OVERFLOW_LIMIT)]} {
     set eco_overflow_limit $::env(ECO_OVERFLOW_LIMIT)
 }
