@@ -189,8 +189,9 @@ proc routing_setup {} {
 # The frozen nets keep the guides of a global route of the start, and only
 # the nets that the patch and each repair change are routed again on the
 # capacity that those leave. From fresh guides for every net, frozen nets
-# detoured round the new cells (76 nets over 20% longer, -172.4 ps against
-# +24.6 ps with only the changed nets on their guides).
+# detoured round the new cells (76 nets over 20% longer, -172.4 ps with
+# every net on its guides; the +24.6 ps read then with the unchanged nets
+# on the start's SPEF left the changed nets without wire, see the repair).
 #
 # This is a trial setting (ECO_GRT_INCREMENTAL=1), off by default: with it
 # and the resized start cells kept in place, the first round routed clean,
@@ -1653,23 +1654,67 @@ dict for {chain names} $chains {
     }
 }
 
-set joining [dict create]
+# The flops of one new gate form one run, in nearest-neighbour order, so
+# that a scan input crosses from one clock branch to another only where the
+# run enters the chain. Joined one by one, every poison flop took its scan
+# input from a flop on another branch, without the new gate's insertion
+# delay, and the first round missed hold at 87 poison flops' scan inputs
+# (-77.9 ps, run of fddea14; -23.8 ps at 42 with regrouped leaves).
+set copy_gate [dict create]
+foreach name $new_gates {
+    foreach copy [dict get $gate_copies $name] {
+        dict set copy_gate $copy $name
+    }
+}
+set gate_runs [dict create]
+set single {}
 foreach inst $flops {
+    set driver [driver_of [[$inst findITerm CLK] getNet]]
+    if {$driver ne "" && [dict exists $copy_gate [$driver getInst]]} {
+        dict lappend gate_runs [dict get $copy_gate [$driver getInst]] $inst
+    } else {
+        lappend single $inst
+    }
+}
+proc nearest_chain_flop {inst taken} {
+    global chain_flops
     set best ""
     set best_distance inf
     dict for {name entry} $chain_flops {
+        if {[dict exists $taken $name]} continue
         set candidate_distance [distance $inst [lindex $entry 1]]
         if {$candidate_distance < $best_distance} {
             set best $name
             set best_distance $candidate_distance
         }
     }
-    dict lappend joining $best $inst
+    return $best
+}
+set joining [dict create]
+foreach inst $single {
+    dict lappend joining [nearest_chain_flop $inst {}] $inst
+}
+dict for {name run} $joining {
+    dict set joining $name [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $run]
+}
+set run_entries {}
+dict for {gate run} $gate_runs {
+    # From the flop furthest west, each next flop is the nearest one left.
+    set left [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $run]
+    set ordered [list [lindex $left 0]]
+    set left [lrange $left 1 end]
+    while {[llength $left]} {
+        set next [nearest [lindex $ordered end] $left]
+        lappend ordered $next
+        set at [lsearch -exact $left $next]
+        set left [lreplace $left $at $at]
+    }
+    dict set joining [nearest_chain_flop [lindex $ordered end] $joining] $ordered
+    lappend run_entries [lindex $ordered 0]
 }
 
 dict for {name run} $joining {
     lassign [dict get $chain_flops $name] chain member
-    set run [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $run]
     set scan_input [$member findITerm SI]
     set previous [$scan_input getNet]
     foreach inst $run {
@@ -1699,7 +1744,37 @@ dict for {chain names} [lsort -stride 2 -integer -index 0 $chains] {
 }
 close $map
 set lengths [lmap {chain names} $chains {llength $names}]
-note "Scan            [llength $flops] flops joined [dict size $joining] places, [llength $chain_removed] left, chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+note "Scan            [llength $flops] flops joined [dict size $joining] places ([dict size $gate_runs] runs of new gates), [llength $chain_removed] left, chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+
+# Hold at the runs' entries is repaired with a margin of
+# eco_entry_hold_margin (ps) more than the clock's, set as hold uncertainty
+# at the entry flops' clock pins until the route, since the placement
+# estimates miss the new leaves' routed delay (hold +6.1 ps estimated,
+# -23.8 ps extracted in the trial with regrouped leaves).
+set eco_entry_hold_margin 40
+if {[info exists ::env(ECO_ENTRY_HOLD_MARGIN)]} {
+    set eco_entry_hold_margin $::env(ECO_ENTRY_HOLD_MARGIN)
+}
+set entry_clock_pins [lmap inst $run_entries {get_pins -of_objects [get_cells [string map {\\ {}} [$inst getName]]] -filter "name == CLK"}]
+# A pin's uncertainty replaces the clock's, which is read from the
+# constraints.
+set channel [open constraints/$level.sdc]
+set sdc_text [read $channel]
+close $channel
+if {![regexp {set_clock_uncertainty\s+-hold\s+(\S+)\s+\[get_clocks clk\]} $sdc_text -> clock_hold]} {
+    error "constraints/$level.sdc sets no hold uncertainty on clk"
+}
+proc entry_margin {on} {
+    global entry_clock_pins eco_entry_hold_margin clock_hold
+    foreach pins $entry_clock_pins {
+        if {$on} {
+            set_clock_uncertainty -hold [expr {$clock_hold + $eco_entry_hold_margin}] $pins
+        } else {
+            unset_clock_uncertainty -hold $pins
+        }
+    }
+}
+entry_margin 1
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -1834,57 +1909,29 @@ proc swap_setup {label database} {
     write_db $database
 }
 
-# A net that gained or lost pins keeps its old network in the start's SPEF,
-# in which the new loads hang without wire, so repair missed an AND3x1
-# driving 23 loads at 863 ps of slew. Such nets are left out of the SPEF
-# that repair reads, and are estimated from placement.
-proc unchanged_spef {source target touched} {
-    set names [dict create]
-    foreach name [dict keys $touched] {
-        dict set names [string map {\\ {}} $name] 1
-    }
-    set input [open $source]
-    set output [open $target w]
-    set skipped [dict create]
-    set skipping 0
-    set left 0
-    while {[gets $input line] >= 0} {
-        if {[regexp {^\*(\d+) (\S+)$} $line -> index name] && [dict exists $names [string map {\\ {}} $name]]} {
-            dict set skipped "*$index" 1
-        } elseif {[regexp {^\*D_NET (\S+) } $line -> index]} {
-            set skipping [dict exists $skipped $index]
-            incr left $skipping
-        }
-        if {!$skipping} {
-            puts $output $line
-        } elseif {$line eq "*END"} {
-            set skipping 0
-        }
-    }
-    close $input
-    close $output
-    return $left
-}
-
+# Every net is estimated from placement for repair. The start's SPEF is
+# not read for the unchanged nets: read after the estimate, it dropped the
+# estimates of every net that it does not hold, so that the new and changed
+# nets had no wire at all during repair (beat_err_reg/QN, whose new loads
+# lie 65 um away, read 13.6 fF of wire estimated and 0 after the SPEF, and
+# routed it carried 47.8 fF at 411.9 ps of slew), and repair reported
+# +20.7 ps where every net estimated read -36.0 ps (run of 8379ca9). Read
+# before the estimate, the SPEF is replaced by it. The unchanged nets'
+# estimates stay near their extracted wires (net3112: 0.616 fF against
+# 0.603 fF).
 estimate_parasitics -placement
-if {$start_routed} {
-    set left [unchanged_spef $build/eco_start.spef $build/eco_start_unchanged.spef [changed_nets $cells_before $pins_before]]
-    note "Start SPEF      $left changed nets left out for repair"
-    foreach corner $corners {
-        read_spef -corner $corner $build/eco_start_unchanged.spef
-    }
-}
-note "Patched timing  [timing_summary] (new nets estimated)"
+note "Patched timing  [timing_summary] (every net estimated from placement)"
 report_checks -path_delay max -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 > $build/reports/eco_change_patched_path.txt
 repair full
-note "Repaired timing [timing_summary] (new nets estimated)"
+note "Repaired timing [timing_summary] (every net estimated from placement)"
 # Repair legalizes its new cells, which moves flops again, so the leaves
 # are grouped once more and hold is repaired on the final clocks.
 set regrouped [regroup_leaves]
 legalize [all_copies]
 repair_timing -hold -hold_margin $hold_margin
 legalize
-note "Gate copies     $regrouped after repair, [leaf_spread] um largest half perimeter, [timing_summary] (new nets estimated)"
+entry_margin 0
+note "Gate copies     $regrouped after repair, [leaf_spread] um largest half perimeter, [timing_summary] (every net estimated from placement)"
 write_db $build/eco_change_repaired.odb
 
 # ------------------------------------------------------------------------------
@@ -1986,19 +2033,6 @@ proc eco_global_route {} {
     return ""
 }
 
-# Nets that differ from the start are estimated from their guides, and the
-# others keep the start's extracted parasitics, since the router starts from
-# their wires: on the guides alone, frozen SRAM inputs read hold misses of
-# up to 25.7 ps that the start's wires don't have.
-proc guided_parasitics {} {
-    global build corners cells_before pins_before
-    estimate_parasitics -global_routing
-    unchanged_spef $build/eco_start.spef $build/eco_start_unchanged.spef [changed_nets $cells_before $pins_before]
-    foreach corner $corners {
-        read_spef -corner $corner $build/eco_start_unchanged.spef
-    }
-}
-
 proc route_changed {touched} {
     global block route_layers clock_route_layers route_adjustments build eco_route_scope eco_stop report eco_overflow_limit eco_route_passes
     foreach net [dict values $touched] {
@@ -2026,8 +2060,6 @@ proc route_changed {touched} {
         note "Global overflow $gcells congested gcells (limit $::eco_congested_limit, incremental route)"
         estimate_parasitics -global_routing
         note "Global route    [timing_summary] (every net estimated from its guides)"
-        guided_parasitics
-        note "Global route    [timing_summary] (changed nets estimated from their guides)"
         if {$eco_stop eq "global_route"} {
             write_db $build/eco_change_global_route.odb
             close $report
@@ -2091,8 +2123,6 @@ proc route_changed {touched} {
                 }
             }
         }
-        guided_parasitics
-        note "Global route    [timing_summary] (changed nets estimated from their guides)"
 
         if {$eco_stop eq "global_route"} {
             write_db $build/eco_change_global_route.odb
