@@ -384,56 +384,43 @@ except = [
     "_22257_",
     "_22350_",
     "_22357_",
-    "_22583_",
     "_24132_",
     "_25292_",
-    "_25310_",
-    "_25311_",
-    "_25346_",
-    "_25348_",
-    "_25352_",
-    "_25355_",
     "_25356_",
-    "_25374_",
-    "_25375_",
-    "_25378_",
-    "_25379_",
     "_25422_",
     "_25874_",
-    "_25883_",
     "_25890_",
-    "_25893_",
-    "_25894_",
     "_25895_",
+    "_25900_",
+    "_25904_",
     "_25908_",
     "_25913_",
+    "_25914_",
     "_25949_",
+    "_25952_",
     "_25957_",
+    "_25961_",
     "_25962_",
     "_25965_",
     "_25970_",
-    "_26013_",
-    "_26232_",
+    "_26156_",
     "_26382_",
-    "_26560_",
     "_26561_",
     "_31559_",
-    "_31572_",
+    "_31578_",
     "_35594_",
     "_36048_",
     "_36056_",
-    "_36218_",
     "_36583_",
-    "_36584_",
+    "_36585_",
+    "_36588_",
     "_36634_",
-    "_36651_",
     "_36670_",
-    "_36726_",
     "fanout1332",
     "fanout5748",
-    "place3084",
     "place3088",
     "place3216",
+    "place3257",
     "place3276",
     "place3359",
     "place3410",
@@ -443,16 +430,13 @@ except = [
     "place3519",
     "place3525",
     "place3528",
-    "place3529",
     "place3541",
     "place3546",
-    "place3611",
     "place3643",
     "place3712",
     "place3721",
     "place3726",
     "place3732",
-    "place3740",
     "place3849",
     "place4213",
     "place4216",
@@ -460,10 +444,10 @@ except = [
     "place4509",
     "place4510",
     "place4511",
+    "place4513",
     "place4514",
     "place4518",
     "place4694",
     "rebuffer5366",
-    "rebuffer5793",
     "u_response.lane_first_reg",
 ]
