@@ -1390,7 +1390,7 @@ proc location_groups {insts limit span} {
 }
 
 proc regroup_leaves {} {
-    global block new_gates gate_copies clock_gate_sinks clock_gate_cell eco_leaf_span existing_gates new_cells
+    global block new_gates gate_copies clock_gate_sinks clock_gate_cell eco_leaf_span existing_gates new_cells gate_buffers gate_clock_buffer
     set regrouped 0
     foreach name $new_gates {
         set copies [dict get $gate_copies $name]
@@ -1430,9 +1430,6 @@ proc regroup_leaves {} {
                 incr sy $my
             }
             $copy setLocation [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]
-            set input [$copy findITerm CLK]
-            $input disconnect
-            $input connect [[[nearest $copy $existing_gates] findITerm CLK] getNet]
             incr index
             incr regrouped
         }
@@ -1453,12 +1450,47 @@ proc regroup_leaves {} {
             }
         }
         dict set gate_copies $name $copies
+
+        # One clock buffer at the copies' centre drives every copy of the
+        # gate, from the clock pin's net of the existing gate nearest to it.
+        # Each copy on the nearest existing gate's net of its own took that
+        # gate's balancing delay, so that copies of one gate ranged from
+        # 141.8 to 275.5 ps of latency at FF, and 5 of the 6 hold misses of
+        # the run of c77a58a lay between two copies of one gate in a scan run.
+        set sx 0
+        set sy 0
+        foreach copy $copies {
+            lassign [$copy getLocation] cx cy
+            incr sx $cx
+            incr sy $cy
+        }
+        if {![dict exists $gate_buffers $name]} {
+            set buffer [new_inst $gate_clock_buffer [string map {\\ {}} ${name}]_clkbuf]
+            set net [odb::dbNet_create $block [string map {\\ {}} ${name}]_gclk_root]
+            $net setSigType CLOCK
+            [$buffer findITerm Y] connect $net
+            dict set gate_buffers $name $buffer
+        }
+        set buffer [dict get $gate_buffers $name]
+        set net [[$buffer findITerm Y] getNet]
+        $buffer setLocation [expr {$sx / [llength $copies]}] [expr {$sy / [llength $copies]}]
+        $buffer setPlacementStatus PLACED
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect [[[nearest $buffer $existing_gates] findITerm CLK] getNet]
+        foreach copy $copies {
+            set clock [$copy findITerm CLK]
+            $clock disconnect
+            $clock connect $net
+        }
     }
     return $regrouped
 }
+set gate_buffers [dict create]
+set gate_clock_buffer [lindex $cts_buffers 1]
 proc all_copies {} {
-    global gate_copies
-    return [concat {*}[dict values $gate_copies]]
+    global gate_copies gate_buffers
+    return [concat {*}[dict values $gate_copies] [dict values $gate_buffers]]
 }
 # Largest half perimeter of the new gates' leaves, in um
 proc leaf_spread {} {
@@ -1764,6 +1796,9 @@ close $channel
 if {![regexp {set_clock_uncertainty\s+-hold\s+(\S+)\s+\[get_clocks clk\]} $sdc_text -> clock_hold]} {
     error "constraints/$level.sdc sets no hold uncertainty on clk"
 }
+if {![regexp {set_clock_uncertainty\s+-setup\s+(\S+)\s+\[get_clocks clk\]} $sdc_text -> clock_setup]} {
+    error "constraints/$level.sdc sets no setup uncertainty on clk"
+}
 proc entry_margin {on} {
     global entry_clock_pins eco_entry_hold_margin clock_hold
     foreach pins $entry_clock_pins {
@@ -1922,7 +1957,40 @@ proc swap_setup {label database} {
 estimate_parasitics -placement
 note "Patched timing  [timing_summary] (every net estimated from placement)"
 report_checks -path_delay max -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 > $build/reports/eco_change_patched_path.txt
+# Setup at the changed endpoints is repaired with eco_changed_setup_margin
+# (ps) more than the clock's setup uncertainty, set at their clock pins
+# during this repair: the route's detours add far more to their paths
+# than the placement estimates hold (worst path +21.0 ps estimated after
+# repair, -172.7 ps on the guides and -171.6 ps extracted in the run of
+# c77a58a, before threshold-voltage swaps that recovered 121 ps), while
+# the frozen endpoints keep their routed wires. Its own effect is not
+# separated from the routes' spread: two trials with it read -207.3 ps
+# (without the gates' clock buffers) and -50.0 ps (with them) after the
+# swaps, against -50.7 ps without it.
+set eco_changed_setup_margin 80
+if {[info exists ::env(ECO_CHANGED_SETUP_MARGIN)]} {
+    set eco_changed_setup_margin $::env(ECO_CHANGED_SETUP_MARGIN)
+}
+set changed_clock_pins {}
+foreach endpoint $changed_endpoints {
+    lassign $endpoint name pin
+    if {$name eq "port"} continue
+    set insts [expr {[dict exists $gate_copies $name] ? [dict get $gate_copies $name] : [list [$block findInst $name]]}]
+    foreach inst $insts {
+        if {$inst eq "NULL"} continue
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL"} continue
+        lappend changed_clock_pins [get_pins [string map {\\ {}} [$inst getName]]/CLK]
+    }
+}
+foreach pins $changed_clock_pins {
+    set_clock_uncertainty -setup [expr {$clock_setup + $eco_changed_setup_margin}] $pins
+}
+note "Setup margin    $eco_changed_setup_margin ps more at [llength $changed_clock_pins] changed endpoints' clock pins for repair, [timing_summary]"
 repair full
+foreach pins $changed_clock_pins {
+    unset_clock_uncertainty -setup $pins
+}
 note "Repaired timing [timing_summary] (every net estimated from placement)"
 # Repair legalizes its new cells, which moves flops again, so the leaves
 # are grouped once more and hold is repaired on the final clocks.
