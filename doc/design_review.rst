@@ -487,9 +487,8 @@ of the two sign-off configurations that name the patched sources. Those
 copies are not part of the project. The function checks of the ECO's own
 sign-off configurations (lock, design, bench and mutants) passed at commit
 ``b084c22``, with both benches at 15 of 15. The whole sign-off run of the
-changed slice, the ECO stage's first round of ``f3d8986`` with the swaps
-of ``fddea14`` (run record "Slice line poison ECO, threshold-voltage
-swaps"), passes bench, gatesim,
+changed slice, the ECO stage of ``c77a58a`` (run record "Slice line
+poison ECO, repair parasitics and leaves"), passes bench, gatesim,
 coverage, mutants, equiv, rtl and frozen among 26 checks, and fails slack,
 clocks and electrical. The whole sign-off run of the top reassembled with
 that slice passes bench, gatesim, coverage, mutants, equiv, rtl, lvs and

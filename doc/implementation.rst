@@ -955,21 +955,44 @@ clocked from the leaf of the nearest existing gate. Without the regrouping
 one routed copy drove 60 fF with 472 ps of slew at its flops, and hold read
 -317 ps. Groups limited by count alone left 78 clock pins over the 60 ps
 slew limit at TT. Legalization moves only cells that are new or
-resized.
+resized. It moves flops of the crowded blocks by up to tens of microns, so
+the flops are grouped again on their legal places (63.9 um of largest half
+perimeter before, 30.3 um after) and once more after repair, and only the
+copies are legalized after each regrouping, every other cell held: with
+the other new cells free, the copies pushed the new logic about and the
+first round's setup read -461.3 ps in a trial. Each new gate's copies are
+clocked through one clock buffer (``BUFx8``) of their own at their centre,
+fed from the clock pin's net of the nearest existing gate: each copy on
+the net of its own nearest gate took that gate's balancing delay, and
+copies of one gate ranged from 141.8 to 275.5 ps of latency at FF.
 
-Each new flop joins the chain of the nearest chain flop, ahead of it, so
-that chains stay in their bands and end on their own ports. The chain map
-is written again with the removed registers left out and the new flops in
+The flops of each new gate form one scan run in nearest-neighbour order,
+which enters the chain ahead of the chain flop nearest to its last flop,
+so that a scan input crosses from one clock branch to another only at the
+run's entry. The few other new flops join the chain of the nearest chain
+flop, ahead of it. Joined one by one, every poison flop took its scan
+input from a flop on another branch, and every hold miss of the first
+round was at such a scan input (87 of them in the run of ``fddea14``).
+Hold at the runs' entries is repaired with 40 ps more than the clock's
+hold uncertainty, set on the entry flops' clock pins until the route. The
+chains are 542 to 660 flops long (543 to 621 before). The chain map is
+written again with the removed registers left out and the new flops in
 place, and ``make eco-scan-shift-cauca_slice`` traces and flushes every
 chain of the changed slice.
 
 8.4 Repair and routing
 ----------------------
 
-Nets of the start keep their extracted parasitics, and new or changed nets
-are estimated from placement. A frozen net that gained loads is left out of
-the start's SPEF that repair reads, since that SPEF holds its old network
-with the new loads hanging on it without wire. The routing of the patch stays
+Every net is estimated from placement for repair. Earlier versions read
+the start's SPEF for the unchanged nets after the estimate, and that
+dropped the estimates of every net that the SPEF does not hold, so that
+the new and changed nets had no wire during repair (``beat_err_reg/QN``,
+whose new loads lie 65 um away: 13.6 fF estimated, 0 after the SPEF, and
+47.8 fF at 411.9 ps of slew once routed); read before the estimate, the
+SPEF is replaced by it. The changed endpoints are repaired with 80 ps more
+setup uncertainty at their clock pins (``ECO_CHANGED_SETUP_MARGIN``), since
+the route's detours add far more to their paths than the estimates hold.
+The routing of the patch stays
 inside the frozen abstract's obstructions, read from the frozen views,
 because the top routes close to them: M2 to M6 are blocked in the strips of
 the die outside that box, on every edge but the west one with the pins.
@@ -987,12 +1010,16 @@ when a cell on it is new, resized or moved or when its pins changed, and the
 router takes the whole slice again from fresh guides with every other wire
 as its start, as the flow's own repair stage does. Global routing runs on
 the flow's layer adjustments less 0.1 (0.05 on M5) with 100 congestion
-iterations, and may end with at most 64 units of overflow
-(``ECO_OVERFLOW_LIMIT``), because on this patch it leaves 4 units in 4
-gcells at one spot of frozen logic whatever the adjustments, which the
-detailed router clears, and after a round of repair about 40 single units
-among the poison flops. Its timing on parasitics estimated from the guides
-is noted before detailed routing. The stage stops with an error unless the
+iterations, and may end with at most 128 units of overflow
+(``ECO_OVERFLOW_LIMIT``), because on this patch it leaves single units
+(4 in 4 gcells at one spot of frozen logic whatever the adjustments, and
+31 to 65 units with the regrouped leaves), which the detailed router
+clears. Its timing on parasitics estimated from the guides
+is noted before detailed routing. A repair on those guide parasitics,
+as the flow repairs after its global route (``ECO_GUIDE_REPAIR=1``, off
+by default), stopped at the start of ``repair_design`` in its one trial
+(RSZ-0074: the global route of an unchanged net in the top row of cells
+reached 2 of its 7 pins). The stage stops with an error unless the
 first round's detailed route ends with no violation. ``ECO_ROUTE_SCOPE=changed``
 routes the changed nets alone with every other net held as fixed metal,
 which suits a few dozen nets but left 49,034 violations on this patch
@@ -1001,7 +1028,9 @@ stage swaps threshold voltages on the routed wires: every LVT or RVT cell
 on a path that misses by less than 5 ps (``ECO_SWAP_MARGIN``) takes its
 SLVT twin, pass by pass, until no path misses or no cell is left. The
 twins differ only in their implant layers, so every pin and wire stays and
-the extracted parasitics stay exact. Clock gates and cells that drive a
+the extracted parasitics stay exact. The drivers of nets over their slew
+or capacitance limit then take their SLVT twins too, in up to three
+passes. Clock gates and cells that drive a
 clock net are left out, because a swap there moves the slice's clock
 latency against the views that the top balances. The resizer's own
 footprint matching was not used, since it also changes drive strengths
@@ -1268,3 +1297,24 @@ gates' leaves, which the first round's router takes round the north-west
 block; routed again alone with every other net held, they gave hold
 -37.9 ps in a trial session, but the stage's leaf round ended at 11
 violations and is off.
+
+The leaves came out long because legalization moved the spread flops after
+their grouping, and the repair had judged the new nets without wire: the
+start's SPEF, read after the placement estimate, dropped the estimates of
+every net that it does not hold (run record "Slice line poison ECO, repair
+parasitics and leaves"). With every net estimated, the leaves grouped
+again on legal places and one scan run per new gate, ``make eco-slice`` at
+``c77a58a`` read setup -171.6 ps and hold -6.7 ps once extracted and
+-50.7 ps and -12.8 ps after 1,952 swaps. Its sign-off ends SIGNOFF OPEN
+with 26 checks passed: setup -50.73 ps at func SS on 69 endpoints (the
+patched count logic into ``u_miss_table.slot_count``), hold -12.83 ps at
+FF on 6 poison flops' scan inputs between copies of one gate, clock slew
+79.4 ps at TT on 19 pins, 83 slews at SS and 2 capacitances. The change
+list: 3,266 cells added, 377 removed, 1,270 resized (1,210 of them
+threshold voltage only), 69 moved. The reassembled top passes every check
+but levels (setup +41.49 ps, hold +0.75 ps), flat timing reads -46.29 ps
+and -12.83 ps with 1,996 port findings, and both scan flushes pass. A
+clock buffer per new gate (``a8043cd``, now a trial setting) gave hold
+-41.38 ps, clock slew 61.5 ps on 5 pins and setup -55.20 ps; that
+database, with its buffers renamed in a session, is the one in the build
+and the hand-off.

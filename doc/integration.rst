@@ -479,10 +479,11 @@ assembly receives. Each is described with its figure in
                    setup and hold themselves are met flat
    Utilization     the routed slice is at 63.7% against the floorplan check's
                    62%
-   Late change     the ECO stage's result, its first round with threshold-
-                   voltage swaps, misses setup by 66.0 ps at SS and hold by
-                   77.9 ps at poison flops, with clock slew and 183 slews
-                   over the limits, so neither ECO
+   Late change     the ECO stage's best result (c77a58a) misses setup by
+                   50.7 ps at SS and hold by 12.8 ps at poison flops' scan
+                   inputs, with clock slew and 83 slews over the limits
+                   (the database in the build, a8043cd: 55.2 ps, 41.4 ps,
+                   clock slew on 5 pins, 99 slews), so neither ECO
                    level is signed off, and the changed slice's hand-off
                    views rest on that database; its abstract lies inside
                    the frozen one, and the reassembled top's routing and

@@ -93,6 +93,16 @@ gcells of an incremental global route, which reports no units.
    2026-12-23  slice       ECO result C,    f3d8986   sign-off       -66.02    -1,531       -77.91    0         0      4,051         slice line poison ECO, Vt swaps
                            tree kept
    2026-12-23  top         reassembled      fddea14   sign-off       +41.49    0            +0.75     0         0      4,290         slice line poison ECO, Vt swaps
+   2026-12-23  slice       regrouped        before    ECO swaps      -364.2    -25,565      -23.8     31        0      not kept      line poison ECO, parasitics
+                                            8379ca9
+   2026-12-23  slice       make eco-slice   8379ca9   ECO swaps      -303.8    -28,202      -53.7     4         0      not kept      line poison ECO, parasitics
+   2026-12-23  slice       scan runs        before    ECO swaps      -109.9    -13,463      -127.9    1         0      not kept      line poison ECO, parasitics
+                                            c77a58a
+   2026-12-23  slice       ECO result       c77a58a   sign-off       -50.73    -1,401       -12.83    0         0      4,075         line poison ECO, parasitics
+   2026-12-23  top         reassembled      c77a58a   sign-off       +41.49    0            +0.75     0         0      4,290         line poison ECO, parasitics
+   2026-12-23  slice       setup margin     before    ECO swaps      -207.3    -4,807       -51.6     0         0      not kept      line poison ECO, parasitics
+                                            a8043cd
+   2026-12-23  slice       margin+buffers   a8043cd   ECO swaps      -50.0     -800         +3.6      61        0      not kept      line poison ECO, parasitics
    ==========  ==========  ===============  ========  =============  ========  ===========  ========  ========  =====  ============  ===============================
 
 The records in this folder are "Slice size and the miss-table entries",
@@ -103,7 +113,8 @@ sign-off", "Slice ECO on the routed database",
 poison ECO, later rounds", "Slice line poison ECO, causes of the misses",
 "Slice line poison ECO, frozen guides and places", "Slice line poison
 ECO, in-place rounds and result", "Slice line poison ECO,
-threshold-voltage swaps", "Release runs", "Top routing",
+threshold-voltage swaps", "Slice line poison ECO, repair parasitics and
+leaves", "Release runs", "Top routing",
 "Top, first complete run" and "Top closure, first pass". The implementation
 chapter gives the figures of the latest placements. ``signoff.csv`` holds the
 main figures of both levels' whole sign-off runs, written by ``signoff run
@@ -111,5 +122,6 @@ signoff/cauca_slice.toml --record`` (slice database of flow commit
 ``4f444bc``, SIGNOFF PASS) and ``signoff run signoff/cauca_mshr.toml --record`` (top
 database of flow commit ``9cc5b67``), against which later runs are compared.
 Its rows of the two late-change configurations come from the runs on the
-ECO stage's result of ``f3d8986`` with the clock tree kept (run record
-"Slice line poison ECO, threshold-voltage swaps").
+database of the ECO stage of ``a8043cd`` with its clock buffers renamed
+(run record "Slice line poison ECO, repair parasitics and leaves"); those
+of the stage of ``c77a58a`` are in this file as of commit ``2613eb8``.

@@ -50,24 +50,27 @@ redesign"). The nine parts that did not pass are:
 
 Every open item is listed in `signoff/pending` with its figure and cause.
 
-**Late change since the release run.** The ECO stage now routes one
-round, keeps its routing inside the frozen abstract on M2 to M6, and
-repairs setup on that round's extracted wires by threshold-voltage swaps
-alone, clock-tree cells left out (run record "Slice line poison ECO,
-threshold-voltage swaps"). The result was made from the first round of
-`make eco-slice` at `f3d8986` (setup -172.5 ps once extracted) with the
-swaps of `fddea14` in a session of their own, since a whole stage run did
-not fit in the session: 1,886 swaps gave -66.0 ps. On that database
-`signoff run signoff/cauca_slice_eco.toml -j 12 --record` ends SIGNOFF OPEN
-with 26 checks passed and slack (setup -66.02 ps at func SS, hold -77.9 ps
-at FF on poison flops), clocks (271.2 ps of clock slew at TT) and
-electrical (183 slews at SS) open, and the reassembled top's `signoff run
-signoff/cauca_mshr_eco.toml -j 10 --record` ends SIGNOFF OPEN with 29
-checks passed (LVS, DRC and routing among them) and levels open on the
-slice's verdict. `make eco-flat-timing` fails on the slice's own misses
-(setup -61.71 ps, hold -77.91 ps) and 2,336 port findings; both ECO scan
-flushes pass, and `make handoff` runs to its end. Neither level of the
-late change is signed off.
+**Late change since the release run.** The ECO stage routes one round,
+keeps its routing inside the frozen abstract on M2 to M6, and repairs
+setup on that round's extracted wires by threshold-voltage swaps. Its
+repair now sees the new nets' wires: reading the start's SPEF after the
+placement estimate had left every new and changed net without wire during
+repair. It also groups the new gates' leaves again on legal places and
+forms one scan run per new gate (run record "Slice line poison ECO, repair
+parasitics and leaves"). `make eco-slice` at `c77a58a` gave the best
+figures: `signoff run signoff/cauca_slice_eco.toml -j 12 --record` ends
+SIGNOFF OPEN with 26 checks passed and slack (setup -50.73 ps at func SS,
+hold -12.83 ps at FF), clocks (79.4 ps of clock slew at TT on 19 pins) and
+electrical (83 slews at SS, 2 capacitances) open. The reassembled top's
+`signoff run signoff/cauca_mshr_eco.toml -j 6 --record` ends SIGNOFF OPEN
+with 29 checks passed and levels open on the slice's verdict. `make
+eco-flat-timing` fails on the slice's own misses (setup -46.29 ps, hold
+-12.83 ps) and 1,996 port findings, and both ECO scan flushes pass. The
+database now in the build and the hand-off is that of `a8043cd` (a clock
+buffer per new gate, kept since as a trial setting that is off by
+default), with its buffers renamed in a session: SIGNOFF OPEN at setup
+-55.20 ps, hold -41.38 ps, clock slew 61.5 ps on 5 pins and 99 slews.
+Neither level of the late change is signed off.
 
 **RTL freeze.** The RTL is frozen at commit `67b759e`. The slice RTL has not
 changed since `d66101d`, and the slice outline is derived from its netlist
@@ -111,7 +114,7 @@ run yet.
 | Scan chains flushed | every chain | slice 8 of 8, top 40 of 40 on the final netlists, with `scan_en` steady for ten cycles around each change | `make scan-shift`, slice `4f444bc`, top `5243874` with `6fa7204` |
 | Port budgets | as the specification's | top ports met at sign-off; slice ports in flat timing: 2,060 findings over the four sessions (446 at func SS), nearly all inputs that reach the slice up to 51.8 ps before its mean flop clock | top sign-off run, `596cadb`; `make flat-timing` on the same data |
 | Flat timing across both levels | with extracted parasitics | setup +5.87 ps (func SS) and hold +2.76 ps (func FF), after the top ECO stage's flat repair of hold into the slices (-44.57 ps before) | `make flat-timing` on the top of `5243874` with `6fa7204` |
-| Late change (poison per line) | ECO on the routed slice | 313 of 5,809 endpoints changed with the frozen abort logic tied; the ECO stage routes one round (3,088 cells added, 377 removed, 85 moved, every shape inside the frozen abstract) and swaps threshold voltages on its wires (1,343 cells resized, 1,285 of them threshold voltage only); sign-off of the changed slice passes 26 checks (frozen, equiv, rtl, lvs, drc, routing, ir, bench, gatesim and mutants among them) and fails slack (setup -66.02 ps at func SS on 71 endpoints, hold -77.3 ps at SS and -77.9 ps at FF at poison flops), clocks (271.2 ps of clock slew at TT at a poison flop) and electrical (183 slews over 320 ps at SS, one capacitance); reassembled top: setup +41.49 ps and hold +0.75 ps on the changed slice's views, LVS, DRC and routing passing, levels open on the slice's verdict; flat timing: setup -61.71 ps and hold -77.91 ps, both inside the changed slice; earlier results: the stage of `87b5af6` read -166.39 ps and hold -82.6 ps, that of `f2f9de5` -209.97 ps and -136.3 ps, the third run's database (stage of `7cf78a0`) -467.9 ps with hold passing | first round of `make eco-slice` at `f3d8986` with the swaps of `fddea14` on its wires, `signoff run signoff/cauca_slice_eco.toml -j 12 --record`; `make eco-top-files`, `signoff run signoff/cauca_mshr_eco.toml -j 10 --record`; `make eco-flat-timing`; run record "Slice line poison ECO, threshold-voltage swaps" |
+| Late change (poison per line) | ECO on the routed slice | 313 of 5,809 endpoints changed with the frozen abort logic tied; the ECO stage routes one round (3,266 cells added, 377 removed, 69 moved in the run of `c77a58a`, every shape inside the frozen abstract) and swaps threshold voltages on its wires; sign-off of the changed slice passes 26 checks (frozen, equiv, rtl, lvs, drc, routing, ir, bench, gatesim and mutants among them) and fails slack (setup -50.73 ps at func SS on 69 endpoints, hold -12.83 ps at FF on 6), clocks (79.4 ps of clock slew at TT on 19 pins) and electrical (83 slews over 320 ps at SS, 2 capacitances); reassembled top: setup +41.49 ps and hold +0.75 ps on the changed slice's views, LVS, DRC and routing passing, levels open on the slice's verdict; flat timing: setup -46.29 ps and hold -12.83 ps, both inside the changed slice; the database in the build (`a8043cd`, buffers renamed): setup -55.20 ps, hold -41.38 ps, clock slew 61.5 ps on 5 pins, 99 slews; earlier results: `fddea14` -66.02 ps and -77.9 ps, `87b5af6` -166.39 ps and -82.6 ps, `f2f9de5` -209.97 ps and -136.3 ps | `make eco-slice` at `c77a58a`, `signoff run signoff/cauca_slice_eco.toml -j 12 --record`; `make eco-top-files`, `signoff run signoff/cauca_mshr_eco.toml -j 6 --record`; `make eco-flat-timing`; run record "Slice line poison ECO, repair parasitics and leaves" |
 
 The release run of `5099de6` (`make signoff` from a clean checkout, run
 record "Release runs") measured every frozen-design figure of this table
