@@ -1451,12 +1451,24 @@ proc regroup_leaves {} {
         }
         dict set gate_copies $name $copies
 
-        # One clock buffer at the copies' centre drives every copy of the
-        # gate, from the clock pin's net of the existing gate nearest to it.
-        # Each copy on the nearest existing gate's net of its own took that
-        # gate's balancing delay, so that copies of one gate ranged from
-        # 141.8 to 275.5 ps of latency at FF, and 5 of the 6 hold misses of
-        # the run of c77a58a lay between two copies of one gate in a scan run.
+        # Each copy takes the clock pin's net of the nearest existing gate.
+        # A trial setting (ECO_GATE_CLOCK_BUFFER=1), off by default, puts
+        # one clock buffer at the copies' centre instead, fed from the
+        # nearest existing gate's net, since each copy on a net of its own
+        # takes that gate's balancing delay (copies of one gate ranged from
+        # 141.8 to 275.5 ps of latency at FF in the run of c77a58a, and 5 of
+        # its 6 hold misses lay between two copies of one gate in a scan
+        # run). With the buffers the run of a8043cd read hold -41.4 ps on
+        # its extracted wires, against -12.8 ps without them: each buffer's
+        # net reaches 13 to 15 copies across the block.
+        if {!$::eco_gate_clock_buffer} {
+            foreach copy $copies {
+                set input [$copy findITerm CLK]
+                $input disconnect
+                $input connect [[[nearest $copy $existing_gates] findITerm CLK] getNet]
+            }
+            continue
+        }
         set sx 0
         set sy 0
         foreach copy $copies {
@@ -1465,7 +1477,10 @@ proc regroup_leaves {} {
             incr sy $cy
         }
         if {![dict exists $gate_buffers $name]} {
-            set buffer [new_inst $gate_clock_buffer [string map {\\ {}} ${name}]_clkbuf]
+            # Named as the copies are, with the bus brackets escaped: named
+            # without, the buffers' nets did not match the written SPEF, so
+            # that the parasitics, power and IR checks of sign-off failed.
+            set buffer [new_inst $gate_clock_buffer ${name}_clkbuf]
             set net [odb::dbNet_create $block [string map {\\ {}} ${name}]_gclk_root]
             $net setSigType CLOCK
             [$buffer findITerm Y] connect $net
@@ -1488,6 +1503,7 @@ proc regroup_leaves {} {
 }
 set gate_buffers [dict create]
 set gate_clock_buffer [lindex $cts_buffers 1]
+set eco_gate_clock_buffer [expr {[info exists ::env(ECO_GATE_CLOCK_BUFFER)] ? $::env(ECO_GATE_CLOCK_BUFFER) : 0}]
 proc all_copies {} {
     global gate_copies gate_buffers
     return [concat {*}[dict values $gate_copies] [dict values $gate_buffers]]
@@ -1966,8 +1982,9 @@ report_checks -path_delay max -format full_clock_expanded -fields {fanout capaci
 # the frozen endpoints keep their routed wires. Its own effect is not
 # separated from the routes' spread: two trials with it read -207.3 ps
 # (without the gates' clock buffers) and -50.0 ps (with them) after the
-# swaps, against -50.7 ps without it.
-set eco_changed_setup_margin 80
+# swaps, against -50.7 ps without it, and the run of a8043cd -55.2 ps. It
+# is a trial setting, off by default (0).
+set eco_changed_setup_margin 0
 if {[info exists ::env(ECO_CHANGED_SETUP_MARGIN)]} {
     set eco_changed_setup_margin $::env(ECO_CHANGED_SETUP_MARGIN)
 }
@@ -1983,13 +2000,17 @@ foreach endpoint $changed_endpoints {
         lappend changed_clock_pins [get_pins [string map {\\ {}} [$inst getName]]/CLK]
     }
 }
-foreach pins $changed_clock_pins {
-    set_clock_uncertainty -setup [expr {$clock_setup + $eco_changed_setup_margin}] $pins
+if {$eco_changed_setup_margin} {
+    foreach pins $changed_clock_pins {
+        set_clock_uncertainty -setup [expr {$clock_setup + $eco_changed_setup_margin}] $pins
+    }
+    note "Setup margin    $eco_changed_setup_margin ps more at [llength $changed_clock_pins] changed endpoints' clock pins for repair, [timing_summary]"
 }
-note "Setup margin    $eco_changed_setup_margin ps more at [llength $changed_clock_pins] changed endpoints' clock pins for repair, [timing_summary]"
 repair full
-foreach pins $changed_clock_pins {
-    unset_clock_uncertainty -setup $pins
+if {$eco_changed_setup_margin} {
+    foreach pins $changed_clock_pins {
+        unset_clock_uncertainty -setup $pins
+    }
 }
 note "Repaired timing [timing_summary] (every net estimated from placement)"
 # Repair legalizes its new cells, which moves flops again, so the leaves

@@ -67,9 +67,10 @@ eco-poison-faults: eco-sources
 # first, by the release run's build.
 ECO_SLICE       := build/cauca_slice_eco
 ECO_START       ?= build/cauca_slice/6_final.odb
-# The stage's routes, and so its result, depend on the thread count; the
-# recorded result of the stage was made on 5 threads.
-ECO_THREADS     ?= 5
+# The stage's routes, and so its result, depend on the thread count; its
+# best result (c77a58a) was made on 8 threads. Even on one thread count two
+# runs of a8043cd differed from the first detailed-route pass on.
+ECO_THREADS     ?= 8
 ECO_RTL         := $(addprefix $(ECO_SRC)/,$(RTL_cauca_slice))
 ECO_SLICE_VIEWS := $(addprefix $(ECO_SLICE)/views/,cauca_slice.lef cauca_slice_SS.lib cauca_slice_TT.lib cauca_slice_FF.lib)
 
