@@ -960,11 +960,13 @@ the flops are grouped again on their legal places (63.9 um of largest half
 perimeter before, 30.3 um after) and once more after repair, and only the
 copies are legalized after each regrouping, every other cell held: with
 the other new cells free, the copies pushed the new logic about and the
-first round's setup read -461.3 ps in a trial. Each new gate's copies are
-clocked through one clock buffer (``BUFx8``) of their own at their centre,
-fed from the clock pin's net of the nearest existing gate: each copy on
-the net of its own nearest gate took that gate's balancing delay, and
-copies of one gate ranged from 141.8 to 275.5 ps of latency at FF.
+first round's setup read -461.3 ps in a trial. Each copy takes the clock
+pin's net of the nearest existing gate, and with it that gate's balancing
+delay (copies of one gate ranged from 141.8 to 275.5 ps of latency at FF).
+One clock buffer (``BUFx8``) per new gate at its copies' centre is a trial
+setting (``ECO_GATE_CLOCK_BUFFER=1``, off by default): its nets reach 13
+to 15 copies across the block, and its run read hold -41.38 ps against
+-12.83 ps without it (section 8.7).
 
 The flops of each new gate form one scan run in nearest-neighbour order,
 which enters the chain ahead of the chain flop nearest to its last flop,
@@ -989,9 +991,11 @@ dropped the estimates of every net that the SPEF does not hold, so that
 the new and changed nets had no wire during repair (``beat_err_reg/QN``,
 whose new loads lie 65 um away: 13.6 fF estimated, 0 after the SPEF, and
 47.8 fF at 411.9 ps of slew once routed); read before the estimate, the
-SPEF is replaced by it. The changed endpoints are repaired with 80 ps more
-setup uncertainty at their clock pins (``ECO_CHANGED_SETUP_MARGIN``), since
-the route's detours add far more to their paths than the estimates hold.
+SPEF is replaced by it. A repair of the changed endpoints with more setup
+uncertainty at their clock pins (``ECO_CHANGED_SETUP_MARGIN``, in ps, 0 by
+default) was tried at 80 ps, since the route's detours add far more to
+their paths than the estimates hold; its effect stayed within the routes'
+spread (section 8.7).
 The routing of the patch stays
 inside the frozen abstract's obstructions, read from the frozen views,
 because the top routes close to them: M2 to M6 are blocked in the strips of
