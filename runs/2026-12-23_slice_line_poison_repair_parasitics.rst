@@ -176,7 +176,7 @@ before the slice's run had finished and counted each slice by its Liberty
 alone (``power_mw=5.8131``, note "the power of cauca_slice is only what
 Liberty and power.macro_mw state"), so it was run again after the slice's
 run (``signoff run signoff/cauca_mshr_eco.toml -j 12 --record``):
-TOP_RESULT. The top's GDS was merged again from the renamed slice's GDS
+SIGNOFF OPEN with 29 checks passed and levels open, setup +41.49 ps, hold +0.75 ps and 175.03 mW. The top's GDS was merged again from the renamed slice's GDS
 before that run.
 
 Each buffer's net reaches 13 to 15 copies across the block, and the hold

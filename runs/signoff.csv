@@ -24,7 +24,7 @@ cauca_mshr_eco,exceptions,5
 cauca_mshr_eco,hold_slack_ns,0.000747
 cauca_mshr_eco,max_delays_ns,1
 cauca_mshr_eco,period_ns,1
-cauca_mshr_eco,power_mw,5.81311
+cauca_mshr_eco,power_mw,175.028
 cauca_mshr_eco,setup_slack_ns,0.041493
 cauca_mshr_eco,synth_cells,20321
 cauca_mshr_eco,timed_endpoints,27952
