@@ -188,6 +188,12 @@ again, so that its default is the version of ``c77a58a``. The database in
 the build and in the hand-off is the renamed one of ``a8043cd``, since a
 further stage run and its sign-off did not fit in the session; the
 pending rows name the best figure of each item from the two databases.
+A trial of the default after that change (``3c8e5c3``, 3 threads,
+stopped after global routing) repeated the figures of ``c77a58a`` up to
+the repair (patched -1200.5 ps, repaired +21.0 ps, -2.9 ps after the
+regrouping), and its global route on 3 threads ended with no overflow at
+-118.6 ps on the guides (-172.7 ps on 8 threads); its whole stage was not
+run.
 
 Other trials
 ============
