@@ -213,3 +213,13 @@ Other trials
 - The swaps now also take the LVT and RVT drivers of nets over their slew
   or capacitance limit: on the result of ``fddea14`` in a session, 14
   drivers took the SS slew findings from 183 to 95.
+
+.. figure:: ../doc/images/cauca_slice_eco_route_parasitics.png
+
+   The database of ``a8043cd`` with its buffers renamed, the one in the
+   build and the hand-off: routed signal wires by layer (M2 to M6) over the
+   macros, drawn from ``build/cauca_slice_eco/6_final.odb`` by
+   ``BUILD_DIR=build/cauca_slice_eco IMAGE_WIDTH=300
+   IMAGE_FILE=doc/images/cauca_slice_eco_route_parasitics.png openroad
+   -no_init -exit flow/top_image.tcl`` (a generated file; its generator is
+   that script).
