@@ -107,26 +107,41 @@ $(ECO_SLICE)/netlist_frozen.odb $(ECO_SLICE)/netlist_patched.odb:
 	    $(RUN_OPENROAD) flow/eco_netlist.tcl 2>&1 | tee $(@:%.odb=%.log) | { grep -E '^(Netlist|Error)' || true; }
 
 # The stage's scripts and settings enter through a stamp of their content
-# too, so that a new date alone reruns nothing.
-ECO_STAGE_INPUTS := flow/eco_change.tcl flow/eco_state.tcl flow/eco_finish.tcl eco/ties.tcl $(SESSION_SCRIPTS) \
+# too, so that a new date alone reruns nothing. The fix stage and the
+# finishing session have a stamp of their own, so that a change to them
+# alone does not rerun the ECO stage.
+ECO_STAGE_INPUTS := flow/eco_change.tcl flow/eco_route.tcl flow/eco_state.tcl eco/ties.tcl $(SESSION_SCRIPTS) \
+                    flow/cauca_slice.tcl constraints/cauca_slice.sdc
+ECO_FIX_INPUTS   := flow/eco_fix.tcl flow/eco_finish.tcl flow/eco_route.tcl flow/eco_state.tcl $(SESSION_SCRIPTS) \
                     flow/cauca_slice.tcl constraints/cauca_slice.sdc
 
-$(ECO_SLICE)/stage.sha256: FORCE
+$(ECO_SLICE)/stage.sha256 $(ECO_SLICE)/fix.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_STAGE_INPUTS) > $@.new
+	@sha256sum $(if $(findstring fix,$(@F)),$(ECO_FIX_INPUTS),$(ECO_STAGE_INPUTS)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO_SLICE)/6_final.odb: $(ECO_SLICE)/frozen.sha256 $(ECO_SLICE)/netlist_frozen.odb $(ECO_SLICE)/netlist_patched.odb \
-                          $(ECO_SLICE)/stage.sha256
-	@rm -f $@ $(ECO_SLICE)/eco_change_routed.odb
+# The stage's own report is kept apart (eco_change_stage.txt), and the fix
+# and finishing sessions append to a fresh copy of it.
+$(ECO_SLICE)/eco_change_routed.odb: $(ECO_SLICE)/frozen.sha256 $(ECO_SLICE)/netlist_frozen.odb $(ECO_SLICE)/netlist_patched.odb \
+                                    $(ECO_SLICE)/stage.sha256
+	@rm -f $@ $(ECO_SLICE)/eco_fix_routed.odb $(ECO_SLICE)/6_final.odb $(ECO_SLICE)/reports/eco_change_stage.txt
 	LEVEL=cauca_slice BUILD_DIR=$(ECO_SLICE) FLOW_THREADS=$(ECO_THREADS) ECO_START=$(ECO_START) \
 	ECO_FROZEN_NETLIST=build/cauca_slice/1_synth.v ECO_PATCHED_NETLIST=$(ECO_SLICE)/1_synth.v \
 	ECO_FROZEN_NETLIST_DB=$(ECO_SLICE)/netlist_frozen.odb ECO_PATCHED_NETLIST_DB=$(ECO_SLICE)/netlist_patched.odb \
 	ECO_FROZEN_CHAINS=build/cauca_slice/scan_chains.txt ECO_FROZEN_LEF=$(VIEW_DIR)/cauca_slice.lef \
 	    $(RUN_OPENROAD) flow/eco_change.tcl 2>&1 | tee $(ECO_SLICE)/logs/6_eco_change.log | { grep -E '^(ECO|Error)' || true; }
-	@test -f $(ECO_SLICE)/eco_change_routed.odb || { echo "Error: the ECO stage wrote no routed database"; exit 1; }
+	@test -f $@ || { echo "Error: the ECO stage wrote no routed database"; exit 1; }
+	@cp $(ECO_SLICE)/reports/eco_change.txt $(ECO_SLICE)/reports/eco_change_stage.txt
+
+$(ECO_SLICE)/6_final.odb: $(ECO_SLICE)/eco_change_routed.odb $(ECO_SLICE)/fix.sha256
+	@rm -f $@ $(ECO_SLICE)/eco_fix_routed.odb
+	@cp $(ECO_SLICE)/reports/eco_change_stage.txt $(ECO_SLICE)/reports/eco_change.txt
 	LEVEL=cauca_slice BUILD_DIR=$(ECO_SLICE) FLOW_THREADS=$(ECO_THREADS) ECO_START=$(ECO_START) \
-	ECO_FINISH_DB=$(ECO_SLICE)/eco_change_routed.odb \
+	ECO_FIX_DB=$(ECO_SLICE)/eco_change_routed.odb ECO_FROZEN_LEF=$(VIEW_DIR)/cauca_slice.lef \
+	    $(RUN_OPENROAD) flow/eco_fix.tcl 2>&1 | tee $(ECO_SLICE)/logs/6_eco_fix.log | { grep -E '^(ECO|Error)' || true; }
+	@test -f $(ECO_SLICE)/eco_fix_routed.odb || { echo "Error: the fix stage wrote no routed database"; exit 1; }
+	LEVEL=cauca_slice BUILD_DIR=$(ECO_SLICE) FLOW_THREADS=$(ECO_THREADS) ECO_START=$(ECO_START) \
+	ECO_FINISH_DB=$(ECO_SLICE)/eco_fix_routed.odb \
 	    $(RUN_OPENROAD) flow/eco_finish.tcl 2>&1 | tee $(ECO_SLICE)/logs/6_eco_finish.log | { grep -E '^(ECO|Error)' || true; }
 	@test -f $@ || { echo "Error: the ECO stage wrote no $@"; exit 1; }
 

@@ -1,0 +1,277 @@
+# ==============================================================================
+# eco_fix.tcl : last violations of the ECO slice, repaired on its routed wires
+# ==============================================================================
+# The ECO stage (flow/eco_change.tcl) leaves a routed slice whose misses lie
+# on few pins: hold at poison flops' scan inputs, clock slew on the leaves
+# of the new gates' copies, slew on long nets and setup on the patched
+# count logic. This stage repairs them on the parasitics extracted from
+# those wires, routes only the nets that the repair changed, with every
+# other net held as fixed metal, and keeps its result only when that route
+# ends clean and its extracted timing is no worse than the start's on
+# setup and hold. Otherwise the start goes on unchanged to eco_finish.tcl.
+source flow/open.tcl
+source flow/eco_route.tcl
+source flow/eco_state.tcl
+read_db $::env(ECO_FIX_DB)
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+set report [open $build/reports/eco_change.txt a]
+set result_db $build/eco_fix_routed.odb
+file delete $result_db
+
+proc note {text} {
+    global report
+    puts "ECO: $text"
+    puts $report "Fix: $text"
+    flush $report
+}
+
+set occupied [occupied_box]
+set router_ran 0
+set eco_route_scope changed
+set eco_route_passes 64
+set eco_round_overflow_limit 0
+set eco_stop ""
+set eco_incremental 0
+set eco_guide_repair 0
+set eco_swap_margin 5
+if {[info exists ::env(ECO_SWAP_MARGIN)]} {
+    set eco_swap_margin $::env(ECO_SWAP_MARGIN)
+}
+
+set ::clock_tree_built 1
+read_constraints constraints/$level.sdc
+source $platform_dir/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# Cells of the frozen start, whose clock gates this stage does not resize,
+# since the top balances the slice's clock latency that they set.
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $::env(ECO_START)
+set frozen_cells [dict create]
+foreach inst [[[$start_db getChip] getBlock] getInsts] {
+    dict set frozen_cells [$inst getName] 1
+}
+odb::dbDatabase_destroy $start_db
+
+# Slew and capacitance findings, as the resizer reports them
+proc electrical_findings {} {
+    global build
+    set checks $build/reports/eco_fix_electrical.txt
+    report_check_types -max_slew -max_capacitance -violators > $checks
+    set channel [open $checks]
+    set count [regexp -all -line {\(VIOLATED\)\s*$} [read $channel]]
+    close $channel
+    return $count
+}
+proc state_summary {} {
+    return "[timing_summary], [electrical_findings] slew and capacitance findings"
+}
+
+# ------------------------------------------------------------------------------
+# Start
+# ------------------------------------------------------------------------------
+remove_fillers
+lassign [start_state $block $fill_cells] cells_before pins_before
+extract_routed eco_fix_start
+set start_setup [sta::worst_slack_cmd max]
+set start_hold  [sta::worst_slack_cmd min]
+note "Start           [state_summary]"
+
+# ------------------------------------------------------------------------------
+# Clock slew on the new gates' leaves
+# ------------------------------------------------------------------------------
+# Sign-off limits clock slew at TT to 60 ps. This session holds SS and FF,
+# and a pin's slew at SS exceeds that at TT, so the leaf of a new gate copy
+# that reaches eco_fix_clock_slew (ps) at SS is split in two along its
+# longer side: a further copy of the gate, on the same clock, enable and
+# scan-enable nets, drives the half of the flops that lies further out,
+# from their centre. Both leaves lose their wires and are estimated from
+# placement until they are routed again. Clock gates of the frozen start
+# are left alone, since the top balances the slice's clock latency that
+# they set.
+set eco_fix_clock_slew 60
+if {[info exists ::env(ECO_FIX_CLOCK_SLEW)]} {
+    set eco_fix_clock_slew $::env(ECO_FIX_CLOCK_SLEW)
+}
+proc leaf_sinks {inst} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+proc leaf_slew {inst} {
+    set worst 0
+    foreach iterm [leaf_sinks $inst] {
+        set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+proc split_leaf {inst} {
+    global block
+    set sinks [leaf_sinks $inst]
+    if {[llength $sinks] < 2} {
+        return ""
+    }
+    set points {}
+    foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend points [list $iterm $x $y]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set points [lsort -integer -index $axis $points]
+    # The half further from the gate moves to the new copy.
+    lassign [$inst getLocation] gx gy
+    set first [lrange $points 0 [expr {[llength $points] / 2 - 1}]]
+    set second [lrange $points [expr {[llength $points] / 2}] end]
+    set near [expr {$axis == 1 ? $gx : $gy}]
+    if {abs([lindex $first 0 $axis] - $near) > abs([lindex $second end $axis] - $near)} {
+        set second $first
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_fix]
+    if {$copy eq "NULL"} {
+        error "clock gate copy [$inst getName]_fix could not be made"
+    }
+    foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set new_net [odb::dbNet_create $block [$net getName]_fix]
+    $new_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $new_net
+    set sx 0
+    set sy 0
+    foreach point $second {
+        lassign $point iterm x y
+        $iterm disconnect
+        $iterm connect $new_net
+        incr sx $x
+        incr sy $y
+    }
+    $copy setLocation [expr {$sx / [llength $second]}] [expr {$sy / [llength $second]}]
+    $copy setPlacementStatus PLACED
+    foreach leaf [list $net $new_net] {
+        if {[$leaf getWire] ne "NULL"} {
+            odb::dbWire_destroy [$leaf getWire]
+        }
+    }
+    return $copy
+}
+set split {}
+foreach inst [$block getInsts] {
+    if {[dict exists $frozen_cells [$inst getName]]} continue
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set slew [leaf_slew $inst]
+    if {$slew < $eco_fix_clock_slew} continue
+    set count [llength [leaf_sinks $inst]]
+    set copy [split_leaf $inst]
+    if {$copy eq ""} continue
+    lappend split $inst
+    note [format "Clock leaf      %s, %d flops at %.1f ps of slew at SS, split into %d and %d" \
+        [$inst getName] $count $slew [llength [leaf_sinks $inst]] [llength [leaf_sinks $copy]]]
+}
+if {[llength $split]} {
+    extract_routed eco_fix_split
+}
+note "Clock leaves    [llength $split] split, [state_summary]"
+
+# ------------------------------------------------------------------------------
+# Repair on the extracted wires
+# ------------------------------------------------------------------------------
+# Unchanged nets keep their extracted parasitics, and the nets that the
+# repair makes or changes are estimated from placement. Delay cells are
+# free for hold repair alone, as in the ECO stage. Setup repair
+# (ECO_FIX_SETUP=1, the default) may size, buffer and clone; with 0 only
+# slew, capacitance and hold are repaired.
+set eco_fix_setup 1
+# Hold is repaired with the flow's margin (hold_margin, 6 ps), which the
+# frozen slice meets, so that only the misses take delay cells; the
+# signed-off slice read +6.1 ps in this session's set-up, and with 10 ps
+# the repair gave frozen endpoints delay cells too.
+set eco_fix_hold_margin $hold_margin
+if {[info exists ::env(ECO_FIX_HOLD_MARGIN)]} {
+    set eco_fix_hold_margin $::env(ECO_FIX_HOLD_MARGIN)
+}
+if {[info exists ::env(ECO_FIX_SETUP)]} {
+    set eco_fix_setup $::env(ECO_FIX_SETUP)
+}
+set_dont_use $dont_use
+set_max_fanout $max_fanout [current_design]
+set_dont_use [get_lib_cells {*/HB*}]
+repair_design -slew_margin 10 -cap_margin 10
+note "Slew repair     [state_summary]"
+if {$eco_fix_setup} {
+    repair_timing -setup -setup_margin 2 -skip_buffer_removal
+    note "Setup repair    [state_summary]"
+}
+unset_dont_use [get_lib_cells {*/HB*}]
+repair_timing -hold -hold_margin $eco_fix_hold_margin
+note "Hold repair     [state_summary]"
+
+# Only cells that this stage adds or resizes move.
+proc legalize_changed {} {
+    global block cells_before
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {[dict exists $cells_before $name]
+            && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+legalize_changed
+note "Legalized       [state_summary] (changed nets estimated from placement)"
+
+# ------------------------------------------------------------------------------
+# Routing of the changed nets
+# ------------------------------------------------------------------------------
+set touched [changed_nets $cells_before $pins_before 1]
+lassign [route_changed $touched] routed violations failure
+if {$failure eq "" && ![design_is_routed]} {
+    set failure "nets without wires after the detailed route"
+}
+if {$failure ne ""} {
+    note "Not kept        $routed changed nets, $failure; the start goes on"
+    file copy -force $::env(ECO_FIX_DB) $result_db
+    close $report
+    exit
+}
+note "Routed          $routed changed nets, $violations violations"
+extract_routed eco_fix
+note "Extracted       [state_summary]"
+if {[sta::worst_slack_cmd max] < 0} {
+    swap_setup "fix" $build/eco_fix_swapped.odb
+}
+set setup [sta::worst_slack_cmd max]
+set hold  [sta::worst_slack_cmd min]
+if {$setup >= min($start_setup, 0) && $hold >= min($start_hold, 0)} {
+    write_db $result_db
+    note [format "Kept            setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+        [sta::time_sta_ui $start_setup] [sta::time_sta_ui $setup] [sta::time_sta_ui $start_hold] [sta::time_sta_ui $hold]]
+} else {
+    write_db $build/eco_fix_rejected.odb
+    file copy -force $::env(ECO_FIX_DB) $result_db
+    note [format "Not kept        setup %.1f to %.1f ps, hold %.1f to %.1f ps; the start goes on" \
+        [sta::time_sta_ui $start_setup] [sta::time_sta_ui $setup] [sta::time_sta_ui $start_hold] [sta::time_sta_ui $hold]]
+}
+close $report
