@@ -4,11 +4,11 @@
 # The ECO stage (flow/eco_change.tcl) leaves a routed slice whose misses lie
 # on few pins: hold at poison flops' scan inputs, clock slew on the leaves
 # of the new gates' copies, slew on long nets and setup on the patched
-# count logic. This stage repairs them on the parasitics extracted from
-# those wires, routes only the nets that the repair changed, with every
-# other net held as fixed metal, and keeps its result only when that route
-# ends clean and its extracted timing is no worse than the start's on
-# setup and hold. Otherwise the start goes on unchanged to eco_finish.tcl.
+# count logic. This stage repairs clock slew and hold on the parasitics
+# extracted from those wires, routes the slice again and keeps its result
+# only when that route ends clean and its extracted timing, after the
+# threshold-voltage swaps, is no worse than the start's on setup and hold.
+# Otherwise the start goes on unchanged to eco_finish.tcl.
 source flow/open.tcl
 source flow/eco_route.tcl
 source flow/eco_state.tcl
@@ -29,9 +29,20 @@ proc note {text} {
 
 set occupied [occupied_box]
 set router_ran 0
-set eco_route_scope changed
+# The whole slice is routed again from fresh guides with every wire as
+# the router's start (ECO_FIX_SCOPE all), as the ECO stage's round is.
+# With ECO_FIX_SCOPE changed the changed nets alone are routed, with every
+# other net held as fixed metal: on the ECO result of the release run of
+# ab8fd9a its 58 changed nets (two leaves split, 24 delay cells) left
+# 1,233 violations after the first pass and 121 after eight, among the
+# poison flops, and the second round, with 62 held nets released, stopped
+# at DRT-0218 (guides not connected).
+set eco_route_scope all
+if {[info exists ::env(ECO_FIX_SCOPE)]} {
+    set eco_route_scope $::env(ECO_FIX_SCOPE)
+}
 set eco_route_passes 64
-set eco_round_overflow_limit 0
+set eco_round_overflow_limit 128
 set eco_stop ""
 set eco_incremental 0
 set eco_guide_repair 0
@@ -192,10 +203,24 @@ note "Clock leaves    [llength $split] split, [state_summary]"
 # ------------------------------------------------------------------------------
 # Unchanged nets keep their extracted parasitics, and the nets that the
 # repair makes or changes are estimated from placement. Delay cells are
-# free for hold repair alone, as in the ECO stage. Setup repair
-# (ECO_FIX_SETUP=1, the default) may size, buffer and clone; with 0 only
-# slew, capacitance and hold are repaired.
-set eco_fix_setup 1
+# free for hold repair alone, as in the ECO stage. Slew and capacitance
+# repair (ECO_FIX_SLEW=1) and setup repair (ECO_FIX_SETUP=1, which may
+# size, buffer and clone) are trial settings, off by default: on the ECO
+# result of the release run of ab8fd9a (setup -51.7 ps, hold -13.2 ps, 88
+# slew and capacitance findings) they read -51.3 ps to +2.5 ps and 28 to
+# 24 findings on the estimates, but their cells lie among the poison
+# flops at the north-west block, and the route of the changed nets with
+# every other net held left 245 violations with slew repair and 414 with
+# setup repair as well after its first 8 passes, and its second round
+# stopped at DRT-0218 (guides not connected) on released nets.
+set eco_fix_slew 0
+if {[info exists ::env(ECO_FIX_SLEW)]} {
+    set eco_fix_slew $::env(ECO_FIX_SLEW)
+}
+set eco_fix_setup 0
+if {[info exists ::env(ECO_FIX_SETUP)]} {
+    set eco_fix_setup $::env(ECO_FIX_SETUP)
+}
 # Hold is repaired with the flow's margin (hold_margin, 6 ps), which the
 # frozen slice meets, so that only the misses take delay cells; the
 # signed-off slice read +6.1 ps in this session's set-up, and with 10 ps
@@ -204,14 +229,13 @@ set eco_fix_hold_margin $hold_margin
 if {[info exists ::env(ECO_FIX_HOLD_MARGIN)]} {
     set eco_fix_hold_margin $::env(ECO_FIX_HOLD_MARGIN)
 }
-if {[info exists ::env(ECO_FIX_SETUP)]} {
-    set eco_fix_setup $::env(ECO_FIX_SETUP)
-}
 set_dont_use $dont_use
 set_max_fanout $max_fanout [current_design]
 set_dont_use [get_lib_cells {*/HB*}]
-repair_design -slew_margin 10 -cap_margin 10
-note "Slew repair     [state_summary]"
+if {$eco_fix_slew} {
+    repair_design -slew_margin 10 -cap_margin 10
+    note "Slew repair     [state_summary]"
+}
 if {$eco_fix_setup} {
     repair_timing -setup -setup_margin 2 -skip_buffer_removal
     note "Setup repair    [state_summary]"
@@ -246,7 +270,13 @@ note "Legalized       [state_summary] (changed nets estimated from placement)"
 # Routing of the changed nets
 # ------------------------------------------------------------------------------
 set touched [changed_nets $cells_before $pins_before 1]
-lassign [route_changed $touched] routed violations failure
+# A routing error (such as DRT-0218 on a released net) leaves the start.
+if {[catch {route_changed $touched} outcome]} {
+    set routed [dict size $touched]
+    set failure "the route stopped: [lindex [split $outcome \n] 0]"
+} else {
+    lassign $outcome routed violations failure
+}
 if {$failure eq "" && ![design_is_routed]} {
     set failure "nets without wires after the detailed route"
 }
