@@ -4,11 +4,12 @@
 # The ECO stage (flow/eco_change.tcl) leaves a routed slice whose misses lie
 # on few pins: hold at poison flops' scan inputs, clock slew on the leaves
 # of the new gates' copies, slew on long nets and setup on the patched
-# count logic. This stage repairs clock slew and hold on the parasitics
-# extracted from those wires, routes the slice again and keeps its result
-# only when that route ends clean and its extracted timing, after the
-# threshold-voltage swaps, is no worse than the start's on setup and hold.
-# Otherwise the start goes on unchanged to eco_finish.tcl.
+# count logic. This stage splits long clock leaves and repairs slew,
+# setup and hold on the parasitics extracted from those wires, routes the
+# slice again and keeps a round only when that route ends clean and its
+# extracted timing, after threshold-voltage swaps, is no worse than the
+# last kept one's on setup and hold. Without a kept round the start goes
+# on unchanged to eco_finish.tcl.
 source flow/open.tcl
 source flow/eco_route.tcl
 source flow/eco_state.tcl
@@ -180,44 +181,24 @@ proc split_leaf {inst} {
     }
     return $copy
 }
-set split {}
-foreach inst [$block getInsts] {
-    if {[dict exists $frozen_cells [$inst getName]]} continue
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set slew [leaf_slew $inst]
-    if {$slew < $eco_fix_clock_slew} continue
-    set count [llength [leaf_sinks $inst]]
-    set copy [split_leaf $inst]
-    if {$copy eq ""} continue
-    lappend split $inst
-    note [format "Clock leaf      %s, %d flops at %.1f ps of slew at SS, split into %d and %d" \
-        [$inst getName] $count $slew [llength [leaf_sinks $inst]] [llength [leaf_sinks $copy]]]
-}
-if {[llength $split]} {
-    extract_routed eco_fix_split
-}
-note "Clock leaves    [llength $split] split, [state_summary]"
-
 # ------------------------------------------------------------------------------
-# Repair on the extracted wires
+# Repair settings
 # ------------------------------------------------------------------------------
 # Unchanged nets keep their extracted parasitics, and the nets that the
 # repair makes or changes are estimated from placement. Delay cells are
 # free for hold repair alone, as in the ECO stage. Slew and capacitance
-# repair (ECO_FIX_SLEW=1) and setup repair (ECO_FIX_SETUP=1, which may
-# size, buffer and clone) are trial settings, off by default: on the ECO
-# result of the release run of ab8fd9a (setup -51.7 ps, hold -13.2 ps, 88
-# slew and capacitance findings) they read -51.3 ps to +2.5 ps and 28 to
-# 24 findings on the estimates, but their cells lie among the poison
-# flops at the north-west block, and the route of the changed nets with
-# every other net held left 245 violations with slew repair and 414 with
-# setup repair as well after its first 8 passes, and its second round
-# stopped at DRT-0218 (guides not connected) on released nets.
-set eco_fix_slew 0
+# repair (ECO_FIX_SLEW) and setup repair (ECO_FIX_SETUP, which may size,
+# buffer and clone) are on by default. On the ECO result of the release
+# run of ab8fd9a (setup -51.7 ps, hold -13.2 ps, 88 slew and capacitance
+# findings) they read -51.3 ps to +2.5 ps and 28 to 24 findings on the
+# estimates; their cells lie among the poison flops in the north-west
+# block, where the route of the changed nets alone with every other net
+# held left 245 and 414 violations after 8 passes.
+set eco_fix_slew 1
 if {[info exists ::env(ECO_FIX_SLEW)]} {
     set eco_fix_slew $::env(ECO_FIX_SLEW)
 }
-set eco_fix_setup 0
+set eco_fix_setup 1
 if {[info exists ::env(ECO_FIX_SETUP)]} {
     set eco_fix_setup $::env(ECO_FIX_SETUP)
 }
@@ -229,22 +210,17 @@ set eco_fix_hold_margin $hold_margin
 if {[info exists ::env(ECO_FIX_HOLD_MARGIN)]} {
     set eco_fix_hold_margin $::env(ECO_FIX_HOLD_MARGIN)
 }
-set_dont_use $dont_use
-set_max_fanout $max_fanout [current_design]
-set_dont_use [get_lib_cells {*/HB*}]
-if {$eco_fix_slew} {
-    repair_design -slew_margin 10 -cap_margin 10
-    note "Slew repair     [state_summary]"
+# Each round repairs on the last kept round's extracted wires and routes
+# again. A round runs while the last one misses setup or hold or leaves a
+# slew or capacitance finding, up to ECO_FIX_ROUNDS rounds, and a round is
+# kept only when it routes clean and misses neither setup nor hold by more
+# than the last kept one; the first round that is not kept ends the stage.
+set eco_fix_rounds 2
+if {[info exists ::env(ECO_FIX_ROUNDS)]} {
+    set eco_fix_rounds $::env(ECO_FIX_ROUNDS)
 }
-if {$eco_fix_setup} {
-    repair_timing -setup -setup_margin 2 -skip_buffer_removal
-    note "Setup repair    [state_summary]"
-}
-unset_dont_use [get_lib_cells {*/HB*}]
-repair_timing -hold -hold_margin $eco_fix_hold_margin
-note "Hold repair     [state_summary]"
 
-# Only cells that this stage adds or resizes move.
+# Only cells that this round adds or resizes move.
 proc legalize_changed {} {
     global block cells_before
     set locked {}
@@ -263,45 +239,95 @@ proc legalize_changed {} {
     }
     check_placement -verbose
 }
-legalize_changed
-note "Legalized       [state_summary] (changed nets estimated from placement)"
 
 # ------------------------------------------------------------------------------
-# Routing of the changed nets
+# Rounds
 # ------------------------------------------------------------------------------
-set touched [changed_nets $cells_before $pins_before 1]
-# A routing error (such as DRT-0218 on a released net) leaves the start.
-if {[catch {route_changed $touched} outcome]} {
-    set routed [dict size $touched]
-    set failure "the route stopped: [lindex [split $outcome \n] 0]"
-} else {
-    lassign $outcome routed violations failure
-}
-if {$failure eq "" && ![design_is_routed]} {
-    set failure "nets without wires after the detailed route"
-}
-if {$failure ne ""} {
-    note "Not kept        $routed changed nets, $failure; the start goes on"
-    file copy -force $::env(ECO_FIX_DB) $result_db
-    close $report
-    exit
-}
-note "Routed          $routed changed nets, $violations violations"
-extract_routed eco_fix
-note "Extracted       [state_summary]"
-if {[sta::worst_slack_cmd max] < 0} {
-    swap_setup "fix" $build/eco_fix_swapped.odb
-}
-set setup [sta::worst_slack_cmd max]
-set hold  [sta::worst_slack_cmd min]
-if {$setup >= min($start_setup, 0) && $hold >= min($start_hold, 0)} {
+set best_setup $start_setup
+set best_hold  $start_hold
+set kept 0
+for {set fix_round 1} {$fix_round <= $eco_fix_rounds} {incr fix_round} {
+    if {$fix_round > 1} {
+        lassign [start_state $block $fill_cells] cells_before pins_before
+    }
+    # Clock leaves
+    set split {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $frozen_cells [$inst getName]]} continue
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set slew [leaf_slew $inst]
+        if {$slew < $eco_fix_clock_slew} continue
+        set count [llength [leaf_sinks $inst]]
+        set copy [split_leaf $inst]
+        if {$copy eq ""} continue
+        lappend split $inst
+        note [format "Clock leaf      round %d, %s, %d flops at %.1f ps of slew at SS, split into %d and %d" \
+            $fix_round [$inst getName] $count $slew [llength [leaf_sinks $inst]] [llength [leaf_sinks $copy]]]
+    }
+    if {[llength $split]} {
+        extract_routed eco_fix_split$fix_round
+    }
+    note "Clock leaves    round $fix_round, [llength $split] split, [state_summary]"
+
+    # Repair
+    set_dont_use $dont_use
+    set_max_fanout $max_fanout [current_design]
+    set_dont_use [get_lib_cells {*/HB*}]
+    if {$eco_fix_slew} {
+        repair_design -slew_margin 10 -cap_margin 10
+        note "Slew repair     round $fix_round, [state_summary]"
+    }
+    if {$eco_fix_setup} {
+        repair_timing -setup -setup_margin 2 -skip_buffer_removal
+        note "Setup repair    round $fix_round, [state_summary]"
+    }
+    unset_dont_use [get_lib_cells {*/HB*}]
+    repair_timing -hold -hold_margin $eco_fix_hold_margin
+    note "Hold repair     round $fix_round, [state_summary]"
+    legalize_changed
+    note "Legalized       round $fix_round, [state_summary] (changed nets estimated from placement)"
+
+    # Route. A routing error (such as DRT-0218 on a released net) ends the
+    # stage with the last kept round.
+    set touched [changed_nets $cells_before $pins_before 1]
+    if {[catch {route_changed $touched} outcome]} {
+        set routed [dict size $touched]
+        set failure "the route stopped: [lindex [split $outcome \n] 0]"
+    } else {
+        lassign $outcome routed violations failure
+    }
+    if {$failure eq "" && ![design_is_routed]} {
+        set failure "nets without wires after the detailed route"
+    }
+    if {$failure ne ""} {
+        note "Not kept        round $fix_round, $routed changed nets, $failure"
+        break
+    }
+    note "Routed          round $fix_round, $routed changed nets, $violations violations"
+    extract_routed eco_fix$fix_round
+    note "Extracted       round $fix_round, [state_summary]"
+    if {[sta::worst_slack_cmd max] < 0} {
+        swap_setup "fix round $fix_round" $build/eco_fix_swapped$fix_round.odb
+    }
+    set setup [sta::worst_slack_cmd max]
+    set hold  [sta::worst_slack_cmd min]
+    set findings [electrical_findings]
+    set figures [format "setup %.1f to %.1f ps, hold %.1f to %.1f ps" [sta::time_sta_ui $best_setup] \
+        [sta::time_sta_ui $setup] [sta::time_sta_ui $best_hold] [sta::time_sta_ui $hold]]
+    if {$setup < min($best_setup, 0) || $hold < min($best_hold, 0)} {
+        write_db $build/eco_fix_rejected$fix_round.odb
+        note "Not kept        round $fix_round, $figures"
+        break
+    }
     write_db $result_db
-    note [format "Kept            setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
-        [sta::time_sta_ui $start_setup] [sta::time_sta_ui $setup] [sta::time_sta_ui $start_hold] [sta::time_sta_ui $hold]]
-} else {
-    write_db $build/eco_fix_rejected.odb
-    file copy -force $::env(ECO_FIX_DB) $result_db
-    note [format "Not kept        setup %.1f to %.1f ps, hold %.1f to %.1f ps; the start goes on" \
-        [sta::time_sta_ui $start_setup] [sta::time_sta_ui $setup] [sta::time_sta_ui $start_hold] [sta::time_sta_ui $hold]]
+    set best_setup $setup
+    set best_hold  $hold
+    set kept $fix_round
+    note "Kept            round $fix_round, $figures, $findings slew and capacitance findings"
+    if {$setup >= 0 && $hold >= 0 && $findings == 0} break
 }
+if {!$kept} {
+    file copy -force $::env(ECO_FIX_DB) $result_db
+}
+note "Fix result      [expr {$kept ? "round $kept" : "the start, unchanged"}]"
 close $report

@@ -2,8 +2,9 @@
 Release runs
 ==================
 
-``make signoff`` was run three times on this machine (15 cores), each part
-with its result, start, end and last line in ``build/signoff/summary.txt``.
+``make signoff`` was run three times on this machine (15 cores) and a
+fourth time on a replaced machine of the same kind, each part with its
+result, start, end and last line in ``build/signoff/summary.txt``.
 
 First run, commit ``9a42935``, from a clean checkout
 ====================================================
@@ -132,3 +133,52 @@ that completes, its two rounds, GDS and views take about 60 min beside the
 top flow, and the changed slice's and the reassembled top's sign-off runs
 (about 23 and 31 min on 6 cores in earlier runs) follow; that estimate of
 about 2 h 30 min in all has not been measured.
+
+Fourth run, commit ``ab8fd9a``, on a new machine's empty build folder
+=====================================================================
+
+The session of 2026-12-23 (evening) started on a replaced machine of the
+same kind with no build folder. ``make signoff`` in the checkout of
+``ab8fd9a`` (clean, ``build/`` a new empty folder under ``/var/cache``)
+rebuilt both levels and the late change to GDS and ran every part. It
+ended after 138 min 35 s::
+
+   Release run of commit ab8fd9a
+   Started 2026-12-23 20:40:23, ended 2026-12-23 22:58:58
+   RELEASE FAIL: 5 of 27 parts did not pass
+
+Part times (minutes): slice flow 34, views 1, ECO stage and its files 32
+beside the top flow 44, slice sign-off 10, top sign-off 37, changed slice
+sign-off 13, reassembled top sign-off 37, ECO scan flushes 1 and 7, ECO
+flat timing 12, flat timing 7. Both frozen configurations pass with the
+release bars and repeat the recorded figures to the digit::
+
+   SIGNOFF PASS cauca_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cauca_mshr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+(slice setup +5.832 ps at func SS, hold +6.238 ps at FF, 41.97 mW; top
++41.493 ps, +2.759 ps, 173.84 mW). The five parts that did not pass:
+
+- ``signoff-cauca_slice_eco``: ``SIGNOFF FAIL cauca_slice_eco (not signed
+  off): 25 passed; failed: frozen, slack, clocks, electrical, record``. The
+  stage's run gave setup -51.66 ps at func SS on 77 endpoints, hold
+  -13.24 ps at FF on 9, clock slew 76.7 ps at TT on 19 pins and 87 slews at
+  SS. ``frozen`` fails because the committed list of removed and moved
+  start cells (``signoff/cauca_slice_eco_removed.toml``, written by ``make
+  eco-frozen-except`` from an earlier run of the stage) does not match this
+  run's changes: 8 moved start cells are not in it and 81 of its names
+  match no change. ``record`` fails because the run's hold differs from the
+  recorded -41.376 ps by more than 20 ps.
+- ``signoff-cauca_mshr_eco``: 30 passed, levels open on the changed
+  slice's verdict (setup +41.49 ps, hold +0.75 ps, 174.56 mW).
+- ``eco-flat-timing``: setup -47.23 ps at func SS, hold -13.24 ps at FF,
+  all inside the changed slice, and 1,990 port findings.
+- ``flat-timing``: 2,060 slice port findings (pending row ``flat_timing``).
+- ``layout-metrics-cauca_slice``: utilization 63.7% against the window of
+  50 to 62% (pending row ``layout_metrics``).
+
+The ECO stage's global route gave setup -174.1 ps on its guides in this
+run and -118.1 ps in a later run on the same inputs with the stage's
+procedures moved to ``flow/eco_route.tcl`` (``6121673``), 8 threads
+each, after identical figures up to the repair; the two runs differ from
+the global route on (run record "Slice line poison ECO, fix stage").
