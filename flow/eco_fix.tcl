@@ -187,18 +187,21 @@ proc split_leaf {inst} {
 # Unchanged nets keep their extracted parasitics, and the nets that the
 # repair makes or changes are estimated from placement. Delay cells are
 # free for hold repair alone, as in the ECO stage. Slew and capacitance
-# repair (ECO_FIX_SLEW) and setup repair (ECO_FIX_SETUP, which may size,
-# buffer and clone) are on by default. On the ECO result of the release
-# run of ab8fd9a (setup -51.7 ps, hold -13.2 ps, 88 slew and capacitance
-# findings) they read -51.3 ps to +2.5 ps and 28 to 24 findings on the
-# estimates; their cells lie among the poison flops in the north-west
-# block, where the route of the changed nets alone with every other net
-# held left 245 and 414 violations after 8 passes.
-set eco_fix_slew 1
+# repair runs from round ECO_FIX_SLEW on (2 by default, 0 never), so that
+# a first round of clock leaves and hold alone is kept before it: with
+# clock leaves and hold alone (b1844c9) the stage's routed result went
+# from setup -37.2 ps and hold -42.9 ps to -36.8 ps and -7.8 ps. Setup
+# repair (ECO_FIX_SETUP=1, which may size, buffer and clone) is a trial
+# setting, off by default: with slew and setup repair in the first round
+# (05e9f57) the same start read -5.0 ps and 14 findings on the estimates
+# but -57.4 ps and hold -13.9 ps once routed and swapped (34 findings),
+# since the repaired nets in the north-west block route longer than
+# their estimates, so that round was not kept.
+set eco_fix_slew 2
 if {[info exists ::env(ECO_FIX_SLEW)]} {
     set eco_fix_slew $::env(ECO_FIX_SLEW)
 }
-set eco_fix_setup 1
+set eco_fix_setup 0
 if {[info exists ::env(ECO_FIX_SETUP)]} {
     set eco_fix_setup $::env(ECO_FIX_SETUP)
 }
@@ -273,7 +276,7 @@ for {set fix_round 1} {$fix_round <= $eco_fix_rounds} {incr fix_round} {
     set_dont_use $dont_use
     set_max_fanout $max_fanout [current_design]
     set_dont_use [get_lib_cells {*/HB*}]
-    if {$eco_fix_slew} {
+    if {$eco_fix_slew && $fix_round >= $eco_fix_slew} {
         repair_design -slew_margin 10 -cap_margin 10
         note "Slew repair     round $fix_round, [state_summary]"
     }
