@@ -1064,6 +1064,31 @@ M5) of any obstruction wider than the minimum. The stage's report lists
 the cells added, removed, resized (threshold-voltage swaps apart) and
 moved and the nets changed, the figures that sign-off's ``frozen`` check gives.
 
+A fix stage (``flow/eco_fix.tcl``) then repairs the ECO stage's routed
+result on its extracted wires, in up to two rounds (``ECO_FIX_ROUNDS``).
+Each round splits every leaf of a new clock gate whose clock slew at SS
+reaches 60 ps (``ECO_FIX_CLOCK_SLEW``; sign-off's limit holds at TT, where
+slews are smaller) by a further copy of the gate on the same clock,
+enable and scan-enable nets, which drives the half of the flops further
+from the gate; clock gates of the frozen start are left alone, since the
+top balances the latency that they set. It then repairs hold at the
+flow's 6 ps margin, from the second round on also slew and capacitance
+(``ECO_FIX_SLEW``), legalizes the new and resized cells alone, routes the
+whole slice again from fresh guides with every wire as the router's start
+(``ECO_FIX_SCOPE=all``), extracts and swaps threshold voltages as the ECO
+stage does. A round is kept only when its route ends clean and it misses
+neither setup nor hold by more than the last kept round; without a kept
+round the ECO stage's result goes on unchanged. Setup repair
+(``ECO_FIX_SETUP=1``) is a trial setting, off by default, since its cells
+in the north-west block routed longer than their estimates (-5.0 ps
+estimated, -57.4 ps once routed and swapped, against -37.2 ps at the
+start). Routing the changed nets alone with every other net held
+(``ECO_FIX_SCOPE=changed``) did not converge among the poison flops (121
+violations after 8 passes for 58 nets, then DRT-0218 in its second round).
+The procedures that both stages share (extraction, routing set-up, held
+nets, the routing of changed nets and the swaps) are in
+``flow/eco_route.tcl``. Run record "Slice line poison ECO, fix stage".
+
 8.5 Top
 -------
 
@@ -1115,7 +1140,9 @@ through a stamp of their content (``frozen.sha256`` in each ECO build
 folder), so they never rebuild a frozen stage and run again only when its
 output changed. Each ECO stage reads its scripts, settings and constraints
 through a second stamp of their content (``stage.sha256``), so that a new
-date alone, as a fresh clone gives, reruns neither stage. In the release
+date alone, as a fresh clone gives, reruns neither stage. The slice's fix
+stage and finishing session have a stamp of their own (``fix.sha256``),
+so that a change to them alone does not rerun the ECO stage. In the release
 run the ECO stage runs beside the top flow, since it needs the frozen slice
 alone.
 

@@ -218,7 +218,11 @@ if {[info exists ::env(ECO_FIX_HOLD_MARGIN)]} {
 # slew or capacitance finding, up to ECO_FIX_ROUNDS rounds, and a round is
 # kept only when it routes clean and misses neither setup nor hold by more
 # than the last kept one; the first round that is not kept ends the stage.
-set eco_fix_rounds 2
+# One round is the default: the second round of 154bc37 stopped in its
+# first repair with "[ERROR EST-0104] inconsistent parasitics state", once
+# the first round's route had estimated parasitics from its global route
+# and its extraction had been read, so later rounds are a trial setting.
+set eco_fix_rounds 1
 if {[info exists ::env(ECO_FIX_ROUNDS)]} {
     set eco_fix_rounds $::env(ECO_FIX_ROUNDS)
 }
