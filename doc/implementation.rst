@@ -1065,15 +1065,17 @@ the cells added, removed, resized (threshold-voltage swaps apart) and
 moved and the nets changed, the figures that sign-off's ``frozen`` check gives.
 
 A fix stage (``flow/eco_fix.tcl``) then repairs the ECO stage's routed
-result on its extracted wires, in up to two rounds (``ECO_FIX_ROUNDS``).
+result on its extracted wires, in one round (``ECO_FIX_ROUNDS``; a second
+round stopped in its first repair at EST-0104, inconsistent parasitics
+state, once the first round's route and extraction had been read).
 Each round splits every leaf of a new clock gate whose clock slew at SS
 reaches 60 ps (``ECO_FIX_CLOCK_SLEW``; sign-off's limit holds at TT, where
 slews are smaller) by a further copy of the gate on the same clock,
 enable and scan-enable nets, which drives the half of the flops further
 from the gate; clock gates of the frozen start are left alone, since the
 top balances the latency that they set. It then repairs hold at the
-flow's 6 ps margin, from the second round on also slew and capacitance
-(``ECO_FIX_SLEW``), legalizes the new and resized cells alone, routes the
+flow's 6 ps margin, from round ``ECO_FIX_SLEW`` on (2, so not in the
+default single round) also slew and capacitance, legalizes the new and resized cells alone, routes the
 whole slice again from fresh guides with every wire as the router's start
 (``ECO_FIX_SCOPE=all``), extracts and swaps threshold voltages as the ECO
 stage does. A round is kept only when its route ends clean and it misses

@@ -382,29 +382,13 @@ except = [
     "u_response.read_first_reg",
     "u_response.replay_held*24*_reg",
     "_22257_",
-    "_22309_",
-    "_22313_",
     "_22350_",
     "_22357_",
-    "_22444_",
-    "_22947_",
-    "_23230_",
-    "_23368_",
-    "_23553_",
-    "_23607_",
-    "_23737_",
-    "_23761_",
-    "_23779_",
-    "_23813_",
-    "_23828_",
-    "_23857_",
     "_24132_",
     "_25292_",
-    "_25346_",
-    "_25355_",
     "_25356_",
+    "_25422_",
     "_25874_",
-    "_25889_",
     "_25890_",
     "_25895_",
     "_25900_",
@@ -412,115 +396,58 @@ except = [
     "_25908_",
     "_25913_",
     "_25914_",
-    "_25939_",
-    "_25945_",
+    "_25949_",
     "_25952_",
     "_25957_",
-    "_25958_",
     "_25961_",
     "_25962_",
-    "_25964_",
     "_25965_",
-    "_25967_",
     "_25970_",
     "_26156_",
-    "_26231_",
     "_26382_",
-    "_26647_",
-    "_31558_",
+    "_26561_",
     "_31559_",
     "_31578_",
     "_35594_",
     "_36048_",
-    "_36055_",
     "_36056_",
-    "_36366_",
-    "_36582_",
     "_36583_",
     "_36585_",
     "_36588_",
-    "_36599_",
     "_36634_",
-    "_36651_",
     "_36670_",
-    "_36688_",
-    "_36707_",
-    "_36710_",
-    "_38970_",
-    "fanout1331",
     "fanout1332",
-    "fanout1340",
     "fanout5748",
-    "place3125",
+    "place3088",
+    "place3216",
+    "place3257",
     "place3276",
-    "place3278",
-    "place3279",
     "place3359",
-    "place3407",
     "place3410",
     "place3508",
     "place3514",
     "place3516",
     "place3519",
-    "place3523",
-    "place3524",
     "place3525",
-    "place3526",
     "place3528",
-    "place3529",
     "place3541",
     "place3546",
-    "place3611",
-    "place3612",
     "place3643",
-    "place3706",
-    "place3707",
     "place3712",
-    "place3715",
-    "place3723",
+    "place3721",
     "place3726",
     "place3732",
-    "place3740",
-    "place3814",
-    "place3815",
-    "place3817",
-    "place3822",
-    "place3823",
-    "place3825",
     "place3849",
-    "place4209",
-    "place4211",
     "place4213",
     "place4216",
-    "place4243",
     "place4452",
-    "place4473",
-    "place4476",
-    "place4506",
     "place4509",
     "place4510",
     "place4511",
     "place4513",
     "place4514",
-    "place4515",
     "place4518",
-    "place4571",
-    "place4572",
-    "place4573",
-    "place4585",
-    "place4588",
-    "place4589",
-    "place4593",
-    "place4595",
-    "place4596",
-    "place4597",
-    "place4599",
     "place4694",
-    "rebuffer5293",
-    "rebuffer5298",
-    "rebuffer5349",
-    "rebuffer5786",
-    "rebuffer5793",
-    "rebuffer5973",
+    "rebuffer5366",
     "u_response.lane_first_reg",
 ]
