@@ -1351,3 +1351,21 @@ clock buffer per new gate (``a8043cd``, now a trial setting) gave hold
 -41.38 ps, clock slew 61.5 ps on 5 pins and setup -55.20 ps; that
 database, with its buffers renamed in a session, is the one in the build
 and the hand-off.
+
+The fix stage (section 8.4, run record "Slice line poison ECO, fix
+stage") was added after a release run of ``ab8fd9a`` on a replaced machine,
+whose ECO stage read setup -51.7 ps and hold -13.2 ps. ``make eco-slice``
+at ``0c1b2e4`` ran the ECO stage again on the same inputs; its global
+route differed (-118.1 ps on the guides against -174.1 ps), and its result
+read setup -37.2 ps and hold -42.9 ps. The fix stage split three clock
+leaves, added delay cells for hold, routed the slice again clean with 65
+nets changed and kept the round at setup -36.8 ps and hold -7.8 ps. The
+change list: 3,295 cells added, 377 removed, 1,437 resized (1,377 of them
+threshold voltage only), 69 moved, 4,419 nets changed (threshold-voltage
+swaps aside). Its sign-off (``signoff run signoff/cauca_slice_eco.toml -j
+12 --record``) ends SIGNOFF OPEN with 27 checks passed, clocks and frozen
+among them: setup -36.75 ps at func SS on 55 endpoints, hold -7.83 ps at
+FF on 2 poison flops' scan inputs, 99 slews at SS and 2 capacitances.
+``make eco-flat-timing`` reads setup -32.34 ps and hold -7.83 ps with 1,972
+port findings, and both ECO scan flushes pass. That database replaces the
+one of ``a8043cd`` in the build.

@@ -479,15 +479,14 @@ assembly receives. Each is described with its figure in
                    setup and hold themselves are met flat
    Utilization     the routed slice is at 63.7% against the floorplan check's
                    62%
-   Late change     the ECO stage's best result (c77a58a) misses setup by
-                   50.7 ps at SS and hold by 12.8 ps at poison flops' scan
-                   inputs, with clock slew and 83 slews over the limits
-                   (the database in the build, a8043cd: 55.2 ps, 41.4 ps,
-                   clock slew on 5 pins, 99 slews), so neither ECO
-                   level is signed off, and the changed slice's hand-off
-                   views rest on that database; its abstract lies inside
-                   the frozen one, and the reassembled top's routing and
-                   LVS pass
+   Late change     the ECO stage with its fix stage (0c1b2e4, the database
+                   in the build) misses setup by 36.8 ps at SS and hold by
+                   7.8 ps at two poison flops' scan inputs, with 99 slews
+                   and 2 capacitances over the limits (clock slew passes),
+                   so neither ECO level is signed off, and the changed
+                   slice's hand-off views rest on that database; its
+                   abstract lies inside the frozen one, and the
+                   reassembled top's routing and LVS pass
    ==============  ==============================================================
 
 The slice's timing model asks less hold at its inputs than the slice

@@ -109,3 +109,70 @@ before its extraction was read, which the estimator does not accept for a
 further repair in the same session. ``0c1b2e4`` makes one round the
 default, so slew repair does not run by default; the rounds stay a trial
 setting.
+
+Result in the build
+===================
+
+``make eco-slice`` at ``0c1b2e4`` (8 threads) ran the ECO stage (40 min)
+and the fix stage with its finishing session, GDS and views (18 min)::
+
+   ECO: Swapped         round 1, 2169 cells to SLVT for setup, 11 more for slew, setup -37.2 ps (TNS -754.1), hold -42.9 ps (same wires)
+   ECO: Clock leaves    round 1, 3 split, setup -37.0 ps (TNS -751.1), hold -6.6 ps, 102 slew and capacitance findings
+   ECO: Routed          round 1, 65 changed nets, 0 violations
+   ECO: Extracted       round 1, setup -36.8 ps (TNS -724.1), hold -7.8 ps, 103 slew and capacitance findings
+   ECO: Kept            round 1, setup -37.2 to -36.8 ps, hold -42.9 to -7.8 ps, 101 slew and capacitance findings
+
+``make eco-frozen-except`` rewrote the configuration's list of removed and
+moved start cells (446). ``signoff run signoff/cauca_slice_eco.toml -j 12
+--record``::
+
+   SIGNOFF OPEN cauca_slice_eco (not signed off): 27 passed; open: slack, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+.. table:: Changed slice, sign-off before and after the fix stage
+
+   ===========================  ==================================  ==================================
+   Figure                       Release run of ``ab8fd9a``           ``0c1b2e4`` (ECO and fix stage)
+                                (ECO stage alone)
+   ===========================  ==================================  ==================================
+   setup, func SS               -51.66 ps, 77 endpoints              -36.75 ps, 55 endpoints
+   hold, func FF                -13.24 ps, 9 endpoints               -7.83 ps, 2 endpoints
+   clock slew, TT               76.7 ps on 19 pins (fails)           passes
+   slews over 320 ps, SS        87                                   99
+   capacitance, SS              1                                    2
+   frozen                       fails (list of an earlier run)       passes (list rewritten)
+   ===========================  ==================================  ==================================
+
+The remaining hold misses lie at ``line_poison[150]_reg/SI`` and
+``line_poison[133]_reg/SI``, whose delay cells were sized on placement
+estimates; the setup miss is the patched count logic into
+``u_miss_table.slot_count`` as before. ``make eco-top-files`` reassembled the top with this slice, and ``signoff
+run signoff/cauca_mshr_eco.toml -j 12 --record`` (after the slice's run)::
+
+   SIGNOFF OPEN cauca_mshr_eco (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
+
+with setup +41.49 ps, hold +0.75 ps at FF and 174.67 mW; levels stays open
+on the slice's verdict. ``make eco-flat-timing``: setup
+-32.34 ps at func SS on 192 endpoints, hold -7.83 ps at FF on 8, 1,972
+port findings; ``make eco-scan-shift-cauca_slice`` and
+``eco-scan-shift-cauca_mshr`` pass.
+
+.. figure:: ../doc/images/cauca_slice_eco_fix_stage.png
+
+   The changed slice of ``0c1b2e4``, the one in the build: routed signal
+   wires by layer (M2 to M6) over the macros, drawn from
+   ``build/cauca_slice_eco/6_final.odb`` by ``BUILD_DIR=build/cauca_slice_eco
+   IMAGE_WIDTH=300 IMAGE_FILE=doc/images/cauca_slice_eco_fix_stage.png
+   openroad -no_init -exit flow/top_image.tcl`` (a generated file; its
+   generator is that script).
+
+Open
+====
+
+- Hold at two scan inputs and the slews need a second repair on the
+  routed wires, which stops at EST-0104 in the same session; a second
+  session on the kept round (a later stage that reads it) was not tried.
+- Setup: a repair that survives the route needs room in the north-west
+  block, which the frozen slice does not have (run record "Slice line
+  poison ECO, causes of the misses").
+- The ECO stage does not repeat its result from its global route on, so
+  the committed frozen exceptions match only the run that wrote them.

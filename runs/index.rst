@@ -103,6 +103,13 @@ gcells of an incremental global route, which reports no units.
    2026-12-23  slice       setup margin     before    ECO swaps      -207.3    -4,807       -51.6     0         0      not kept      line poison ECO, parasitics
                                             a8043cd
    2026-12-23  slice       margin+buffers   a8043cd   ECO swaps      -50.0     -800         +3.6      61        0      not kept      line poison ECO, parasitics
+   2026-12-23  slice       release run      ab8fd9a   sign-off       -51.66    -1,738       -13.24    0         0      -             release runs
+   2026-12-23  slice       fix C, held      before    ECO fix        -         -            -         -         121    not kept      line poison ECO, fix stage
+                                            b1844c9
+   2026-12-23  slice       fix D2, release  b1844c9   ECO fix        -51.2     -1,721       -5.3      0         0      not kept      line poison ECO, fix stage
+   2026-12-23  slice       fix with setup   05e9f57   ECO fix        -57.4     -3,933       -13.9     0         0      not kept      line poison ECO, fix stage
+   2026-12-24  slice       ECO result       0c1b2e4   sign-off       -36.75    -716         -7.83     0         0      4,078         line poison ECO, fix stage
+   2026-12-24  top         reassembled      0c1b2e4   sign-off       +41.49    0            +0.75     0         0      4,290         line poison ECO, fix stage
    ==========  ==========  ===============  ========  =============  ========  ===========  ========  ========  =====  ============  ===============================
 
 The records in this folder are "Slice size and the miss-table entries",
@@ -114,7 +121,7 @@ poison ECO, later rounds", "Slice line poison ECO, causes of the misses",
 "Slice line poison ECO, frozen guides and places", "Slice line poison
 ECO, in-place rounds and result", "Slice line poison ECO,
 threshold-voltage swaps", "Slice line poison ECO, repair parasitics and
-leaves", "Release runs", "Top routing",
+leaves", "Slice line poison ECO, fix stage", "Release runs", "Top routing",
 "Top, first complete run" and "Top closure, first pass". The implementation
 chapter gives the figures of the latest placements. ``signoff.csv`` holds the
 main figures of both levels' whole sign-off runs, written by ``signoff run
@@ -122,6 +129,6 @@ signoff/cauca_slice.toml --record`` (slice database of flow commit
 ``4f444bc``, SIGNOFF PASS) and ``signoff run signoff/cauca_mshr.toml --record`` (top
 database of flow commit ``9cc5b67``), against which later runs are compared.
 Its rows of the two late-change configurations come from the runs on the
-database of the ECO stage of ``a8043cd`` with its clock buffers renamed
-(run record "Slice line poison ECO, repair parasitics and leaves"); those
-of the stage of ``c77a58a`` are in this file as of commit ``2613eb8``.
+database of the ECO and fix stages of ``0c1b2e4`` (run record "Slice line
+poison ECO, fix stage"); those of ``a8043cd`` are in this file as of commit
+``ab8fd9a`` and those of ``c77a58a`` as of commit ``2613eb8``.

@@ -50,27 +50,52 @@ redesign"). The nine parts that did not pass are:
 
 Every open item is listed in `signoff/pending` with its figure and cause.
 
-**Late change since the release run.** The ECO stage routes one round,
-keeps its routing inside the frozen abstract on M2 to M6, and repairs
-setup on that round's extracted wires by threshold-voltage swaps. Its
-repair now sees the new nets' wires: reading the start's SPEF after the
-placement estimate had left every new and changed net without wire during
-repair. It also groups the new gates' leaves again on legal places and
-forms one scan run per new gate (run record "Slice line poison ECO, repair
-parasitics and leaves"). `make eco-slice` at `c77a58a` gave the best
-figures: `signoff run signoff/cauca_slice_eco.toml -j 12 --record` ends
-SIGNOFF OPEN with 26 checks passed and slack (setup -50.73 ps at func SS,
-hold -12.83 ps at FF), clocks (79.4 ps of clock slew at TT on 19 pins) and
-electrical (83 slews at SS, 2 capacitances) open. The reassembled top's
-`signoff run signoff/cauca_mshr_eco.toml -j 6 --record` ends SIGNOFF OPEN
-with 29 checks passed and levels open on the slice's verdict. `make
-eco-flat-timing` fails on the slice's own misses (setup -46.29 ps, hold
--12.83 ps) and 1,996 port findings, and both ECO scan flushes pass. The
-database now in the build and the hand-off is that of `a8043cd` (a clock
-buffer per new gate, kept since as a trial setting that is off by
-default), with its buffers renamed in a session: SIGNOFF OPEN at setup
--55.20 ps, hold -41.38 ps, clock slew 61.5 ps on 5 pins and 99 slews.
-Neither level of the late change is signed off.
+`make signoff` was run again on `ab8fd9a` on a replaced machine of the
+same kind, from an empty build folder: 138 min 35 s, `RELEASE FAIL: 5 of
+27 parts did not pass` (run record "Release runs", fourth run). Both frozen
+levels passed with the release bars and the same figures to the digit. The
+parts that failed were:
+
+- the changed slice's sign-off (frozen, slack, clocks, electrical and
+  record);
+- the reassembled top's sign-off (levels);
+- both flat timing runs;
+- the slice's layout metrics.
+
+Its `frozen` check failed because the committed list of removed and moved
+start cells comes from an earlier run of the ECO stage. The stage does not
+repeat its result from its global route on, so a rebuild changes other
+cells, and `make eco-frozen-except` has to be run again on each new result.
+
+**Late change since the release run.** The ECO stage routes one round
+inside the frozen abstract and swaps threshold voltages on its extracted
+wires (run record "Slice line poison ECO, repair parasitics and leaves").
+A fix stage now follows it (`flow/eco_fix.tcl`, run record "Slice line
+poison ECO, fix stage"). It splits each new clock leaf that reaches 60 ps
+of slew at SS and repairs hold on the extracted wires. It then routes the
+whole slice again, with every wire as the router's start, and keeps the
+result only if that route is clean and no worse.
+
+`make eco-slice` at `0c1b2e4` took the stage's result from setup -37.2 ps
+and hold -42.9 ps to -36.8 ps and -7.8 ps. `signoff run
+signoff/cauca_slice_eco.toml -j 12 --record` then ends `SIGNOFF OPEN
+cauca_slice_eco: 27 passed; open: slack, electrical`:
+
+- clocks and frozen now pass;
+- slack: setup -36.75 ps at func SS on 55 endpoints, and hold -7.83 ps at
+  FF on 2 poison flops' scan inputs;
+- electrical: 99 slews at SS and 2 capacitances.
+
+The reassembled top's `signoff run signoff/cauca_mshr_eco.toml -j 12
+--record` ends SIGNOFF OPEN with 29 checks passed and levels open on the
+slice's verdict. `make eco-flat-timing` fails on the slice's own misses
+(setup -32.34 ps, hold -7.83 ps) and on 1,972 port findings. Both ECO scan
+flushes pass.
+
+Setup repair in the fix stage is off. Its cells in the north-west block
+routed longer than estimated: -5.0 ps on the estimates, -57.4 ps once
+routed. A second round, which would repair slew and the last hold misses,
+stops at EST-0104. Neither level of the late change is signed off.
 
 **RTL freeze.** The RTL is frozen at commit `67b759e`. The slice RTL has not
 changed since `d66101d`, and the slice outline is derived from its netlist
@@ -114,7 +139,7 @@ run yet.
 | Scan chains flushed | every chain | slice 8 of 8, top 40 of 40 on the final netlists, with `scan_en` steady for ten cycles around each change | `make scan-shift`, slice `4f444bc`, top `5243874` with `6fa7204` |
 | Port budgets | as the specification's | top ports met at sign-off; slice ports in flat timing: 2,060 findings over the four sessions (446 at func SS), nearly all inputs that reach the slice up to 51.8 ps before its mean flop clock | top sign-off run, `596cadb`; `make flat-timing` on the same data |
 | Flat timing across both levels | with extracted parasitics | setup +5.87 ps (func SS) and hold +2.76 ps (func FF), after the top ECO stage's flat repair of hold into the slices (-44.57 ps before) | `make flat-timing` on the top of `5243874` with `6fa7204` |
-| Late change (poison per line) | ECO on the routed slice | 313 of 5,809 endpoints changed with the frozen abort logic tied; the ECO stage routes one round (3,266 cells added, 377 removed, 69 moved in the run of `c77a58a`, every shape inside the frozen abstract) and swaps threshold voltages on its wires; sign-off of the changed slice passes 26 checks (frozen, equiv, rtl, lvs, drc, routing, ir, bench, gatesim and mutants among them) and fails slack (setup -50.73 ps at func SS on 69 endpoints, hold -12.83 ps at FF on 6), clocks (79.4 ps of clock slew at TT on 19 pins) and electrical (83 slews over 320 ps at SS, 2 capacitances); reassembled top: setup +41.49 ps and hold +0.75 ps on the changed slice's views, LVS, DRC and routing passing, levels open on the slice's verdict; flat timing: setup -46.29 ps and hold -12.83 ps, both inside the changed slice; the database in the build (`a8043cd`, buffers renamed): setup -55.20 ps, hold -41.38 ps, clock slew 61.5 ps on 5 pins, 99 slews; earlier results: `fddea14` -66.02 ps and -77.9 ps, `87b5af6` -166.39 ps and -82.6 ps, `f2f9de5` -209.97 ps and -136.3 ps | `make eco-slice` at `c77a58a`, `signoff run signoff/cauca_slice_eco.toml -j 12 --record`; `make eco-top-files`, `signoff run signoff/cauca_mshr_eco.toml -j 6 --record`; `make eco-flat-timing`; run record "Slice line poison ECO, repair parasitics and leaves" |
+| Late change (poison per line) | ECO on the routed slice | 313 of 5,809 endpoints changed with the frozen abort logic tied; the ECO stage routes one round (every shape inside the frozen abstract) and swaps threshold voltages on its wires, and the fix stage splits long clock leaves, repairs hold and routes the slice again (3,295 cells added, 377 removed, 69 moved at `0c1b2e4`); sign-off of the changed slice passes 27 checks (frozen, clocks, equiv, rtl, lvs, drc, routing, ir, bench, gatesim and mutants among them) and leaves slack (setup -36.75 ps at func SS on 55 endpoints, hold -7.83 ps at FF on 2) and electrical (99 slews over 320 ps at SS, 2 capacitances) open; reassembled top: 29 checks passed, setup +41.49 ps and hold +0.75 ps on the changed slice's views, 174.67 mW, levels open on the slice's verdict; flat timing: setup -32.34 ps and hold -7.83 ps, both inside the changed slice; earlier results: `c77a58a` -50.73 ps and -12.83 ps, `fddea14` -66.02 ps and -77.9 ps, `87b5af6` -166.39 ps and -82.6 ps | `make eco-slice` at `0c1b2e4`, `signoff run signoff/cauca_slice_eco.toml -j 12 --record`; `make eco-top-files`, `signoff run signoff/cauca_mshr_eco.toml -j 12 --record`; `make eco-flat-timing`; run record "Slice line poison ECO, fix stage" |
 
 The release run of `5099de6` (`make signoff` from a clean checkout, run
 record "Release runs") measured every frozen-design figure of this table
@@ -153,9 +178,9 @@ and the four-state reset check. Other targets:
 | `make model` | the two Murphi protocol models (rumur), outside CI, for the frozen design and the line poison change |
 | `make check-floorplan` | the placed slice against its floorplan and scan targets |
 | `make xcheck` | four-state simulation of the top after reset (Icarus Verilog) |
-| `make signoff` | the release run, with both levels built to GDS where their inputs changed, every sign-off configuration run with the release bars and every own check with its planted faults, and each part's result, start and end in `build/signoff/summary.txt` (it fails unless every part passes); from a clean checkout of `5099de6` it took 110 min 38 s and failed on 9 of 27 parts: slice flow 32 min and top flow 44 min on 8 threads, the ECO stage beside the top flow stopped after 34 min, slice sign-off 8 min and top sign-off 25 min on 6 cores (run record "Release runs") |
+| `make signoff` | the release run, with both levels built to GDS where their inputs changed, every sign-off configuration run with the release bars and every own check with its planted faults, and each part's result, start and end in `build/signoff/summary.txt` (it fails unless every part passes); from a clean checkout of `5099de6` it took 110 min 38 s and failed on 9 of 27 parts: slice flow 32 min and top flow 44 min on 8 threads, the ECO stage beside the top flow stopped after 34 min, slice sign-off 8 min and top sign-off 25 min on 6 cores; from an empty build folder at `ab8fd9a` on a replaced machine it took 138 min 35 s and failed on 5 of 27 parts, with the ECO stage 32 min beside the top flow 44 min and the four sign-off runs 10, 37, 13 and 37 min (run record "Release runs") |
 | `make handoff` | the routed slice's abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC for `func` and `shift`, GDS and port budgets, and the top's GDS, in `build/handoff/` with a manifest; the same for the late change's slice, with its database, and the reassembled top's GDS |
-| `make eco-slice` | the late change: `eco/rtl.patch` applied to a copy of the sources, the patched RTL synthesized and patched into the frozen slice's routed database by the ECO stage, GDS and views, in `build/cauca_slice_eco/` |
+| `make eco-slice` | the late change: `eco/rtl.patch` applied to a copy of the sources, the patched RTL synthesized and patched into the frozen slice's routed database by the ECO stage, its fix stage (clock leaves and hold repaired on the routed wires, the slice routed again), GDS and views, in `build/cauca_slice_eco/` (in the release run of `ab8fd9a`, before the fix stage, 32 min on 8 threads; the fix stage with its finishing session, GDS and views 18 min at `0c1b2e4`) |
 | `make eco-top` | the frozen top reassembled with the changed slice's views and GDS, in `build/cauca_mshr_eco/` |
 
 Build results go to `build/`, which is never committed.
