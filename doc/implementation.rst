@@ -1349,8 +1349,8 @@ but levels (setup +41.49 ps, hold +0.75 ps), flat timing reads -46.29 ps
 and -12.83 ps with 1,996 port findings, and both scan flushes pass. A
 clock buffer per new gate (``a8043cd``, now a trial setting) gave hold
 -41.38 ps, clock slew 61.5 ps on 5 pins and setup -55.20 ps; that
-database, with its buffers renamed in a session, is the one in the build
-and the hand-off.
+database, with its buffers renamed in a session, was the one in the build
+and the hand-off until the fix stage's result below.
 
 The fix stage (section 8.4, run record "Slice line poison ECO, fix
 stage") was added after a release run of ``ab8fd9a`` on a replaced machine,
