@@ -18,13 +18,24 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 set report [open $build/reports/eco_change.txt a]
-set result_db $build/eco_fix_routed.odb
+# The stage runs in two sessions (ECO_FIX_PASS 1 and 2), the second on the
+# first one's result: a second repair in the session that read the first
+# round's extraction stops at "[ERROR EST-0104] inconsistent parasitics
+# state" (run of 154bc37), and a fresh session reads the routed database
+# and extracts it anew. Each pass writes files of its own name.
+set fix_pass 1
+if {[info exists ::env(ECO_FIX_PASS)]} {
+    set fix_pass $::env(ECO_FIX_PASS)
+}
+set fix_name [expr {$fix_pass == 1 ? "eco_fix" : "eco_fix$fix_pass"}]
+set result_db $build/${fix_name}_routed.odb
 file delete $result_db
 
 proc note {text} {
-    global report
-    puts "ECO: $text"
-    puts $report "Fix: $text"
+    global report fix_pass
+    set label [expr {$fix_pass == 1 ? "Fix:" : "Fix $fix_pass:"}]
+    puts "ECO: $label $text"
+    puts $report "$label $text"
     flush $report
 }
 
@@ -69,8 +80,8 @@ odb::dbDatabase_destroy $start_db
 
 # Slew and capacitance findings, as the resizer reports them
 proc electrical_findings {} {
-    global build
-    set checks $build/reports/eco_fix_electrical.txt
+    global build fix_name
+    set checks $build/reports/${fix_name}_electrical.txt
     report_check_types -max_slew -max_capacitance -violators > $checks
     set channel [open $checks]
     set count [regexp -all -line {\(VIOLATED\)\s*$} [read $channel]]
@@ -86,7 +97,7 @@ proc state_summary {} {
 # ------------------------------------------------------------------------------
 remove_fillers
 lassign [start_state $block $fill_cells] cells_before pins_before
-extract_routed eco_fix_start
+extract_routed ${fix_name}_start
 set start_setup [sta::worst_slack_cmd max]
 set start_hold  [sta::worst_slack_cmd min]
 note "Start           [state_summary]"
@@ -182,6 +193,103 @@ proc split_leaf {inst} {
     return $copy
 }
 # ------------------------------------------------------------------------------
+# Clock sources of the new gates' copies
+# ------------------------------------------------------------------------------
+# The ECO stage hangs each new gate copy on the clock net of the nearest
+# start gate. Where that net is a balancing buffer's (gate_delay_*, one
+# load in the start) or a gate-level leaf's (clkbuf_leaf_*_clk, four), the
+# added copies slow the start gates behind it: on the result of 0c1b2e4
+# gate_delay_85308 drove 4 gates instead of 1, at 53.4 ps and 78 ps of
+# slew instead of 25.6 ps and 17.7 ps at SS, so that replay_entry launched
+# 42.5 ps later than in the start and 54 of the 55 setup misses started
+# there. So each start clock net whose driver is a start buffer with a
+# single start load (a balancing delay of one gate) gets that load back,
+# and the new gate copies move to a copy of the leaf buffer that feeds the
+# balancing buffer, placed on that leaf buffer's place and fed from its
+# input net, one copy per leaf. The start leaf then keeps its start loads
+# and the branch above it takes one more pin beside an existing one.
+# Trials on the result of 0c1b2e4, each one round:
+# - copies of the balancing buffers at the moved copies' centre: the leaf
+#   that feeds all three (clknet_leaf_54_clk) went from 4.9 to 27.5 fF,
+#   and each BUFx2 drove its long wire in 49 ps at FF, which left hold
+#   -36.0 ps between poison flops of two leaves (setup -20.8 ps);
+# - BUFx4 buffers on the balancing buffers' places: that leaf still took
+#   11.6 fF and 46.0 ps instead of 36.0 ps at SS, so replay_entry launched
+#   14.5 ps later than in the start (setup -14.3 ps, hold -10.4 ps, kept);
+# - every start clock net given back its start loads, gate-level leaves
+#   (clkbuf_leaf_*_clk, four gates each) too: their 13 driver copies at
+#   the moved copies' centre were routed on the branch nets above them,
+#   whose wires grew from 33.7 to 59 fF on clknet_3_6__f_clk, so that one
+#   leaf took 192 ps instead of 41 ps (setup -71.5 ps, hold -116.2 ps).
+#   Gate-level leaves therefore keep their added copies.
+proc new_gate_clocks {net} {
+    global frozen_cells
+    set driver [driver_of $net]
+    if {$driver eq "" || ![dict exists $frozen_cells [[$driver getInst] getName]]
+        || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        return {}
+    }
+    set moved {}
+    set kept 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $frozen_cells [$inst getName]]} {
+            incr kept
+        } elseif {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend moved $iterm
+        }
+    }
+    return [expr {$kept == 1 ? $moved : {}}]
+}
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    error "clock buffer [$inst getName] has no input net"
+}
+set source_buffers [dict create]
+proc source_copy {net moved} {
+    global block frozen_cells source_buffers
+    set delay [[driver_of $net] getInst]
+    set leaf_net [input_net $delay]
+    set leaf [driver_of $leaf_net]
+    if {$leaf eq "" || ![dict exists $frozen_cells [[$leaf getInst] getName]]} {
+        error "balancing buffer [$delay getName] is not fed by a start clock buffer"
+    }
+    set leaf [$leaf getInst]
+    if {![dict exists $source_buffers [$leaf getName]]} {
+        set buffer [odb::dbInst_create $block [$leaf getMaster] [$leaf getName]_src]
+        if {$buffer eq "NULL"} {
+            error "clock buffer copy [$leaf getName]_src could not be made"
+        }
+        set branch [input_net $leaf]
+        [$buffer findITerm A] connect $branch
+        set new_net [odb::dbNet_create $block [string map {\\ {}} [$leaf_net getName]]_src]
+        $new_net setSigType CLOCK
+        [$buffer findITerm Y] connect $new_net
+        $buffer setLocation {*}[$leaf getLocation]
+        $buffer setPlacementStatus PLACED
+        if {[$branch getWire] ne "NULL"} {
+            odb::dbWire_destroy [$branch getWire]
+        }
+        dict set source_buffers [$leaf getName] $buffer
+    }
+    set buffer [dict get $source_buffers [$leaf getName]]
+    set new_net [[$buffer findITerm Y] getNet]
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $new_net
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    return $buffer
+}
+
+# ------------------------------------------------------------------------------
 # Repair settings
 # ------------------------------------------------------------------------------
 # Unchanged nets keep their extracted parasitics, and the nets that the
@@ -197,7 +305,7 @@ proc split_leaf {inst} {
 # but -57.4 ps and hold -13.9 ps once routed and swapped (34 findings),
 # since the repaired nets in the north-west block route longer than
 # their estimates, so that round was not kept.
-set eco_fix_slew 2
+set eco_fix_slew [expr {$fix_pass == 1 ? 2 : 1}]
 if {[info exists ::env(ECO_FIX_SLEW)]} {
     set eco_fix_slew $::env(ECO_FIX_SLEW)
 }
@@ -252,11 +360,37 @@ proc legalize_changed {} {
 # ------------------------------------------------------------------------------
 set best_setup $start_setup
 set best_hold  $start_hold
+set best_findings [electrical_findings]
+# A round is kept when it routes clean, gains on setup, hold or the slew
+# and capacitance findings, and loses at most ECO_FIX_TOLERANCE (ps, 1 by
+# default) of a missed setup or hold: the second pass of a trial on the
+# result of 0c1b2e4 took hold from -7.8 ps to +6.1 ps and the findings from
+# 101 to 30 on its extracted wires, at 0.9 ps of setup (-36.8 to -37.7 ps).
+set eco_fix_tolerance 1
+if {[info exists ::env(ECO_FIX_TOLERANCE)]} {
+    set eco_fix_tolerance $::env(ECO_FIX_TOLERANCE)
+}
+set tolerance [expr {$eco_fix_tolerance * 1e-12}]
 set kept 0
 for {set fix_round 1} {$fix_round <= $eco_fix_rounds} {incr fix_round} {
     if {$fix_round > 1} {
         lassign [start_state $block $fill_cells] cells_before pins_before
     }
+    # Clock sources
+    set sourced 0
+    foreach net [$block getNets] {
+        set moved [new_gate_clocks $net]
+        if {![llength $moved]} continue
+        set buffer [source_copy $net $moved]
+        incr sourced
+        note [format "Clock source    round %d, %s, %d new gate copies moved from %s to %s" \
+            $fix_round [$net getName] [llength $moved] [[[driver_of $net] getInst] getName] [$buffer getName]]
+    }
+    if {$sourced} {
+        extract_routed ${fix_name}_source$fix_round
+    }
+    note "Clock sources   round $fix_round, $sourced nets given back their start loads, [state_summary]"
+
     # Clock leaves
     set split {}
     foreach inst [$block getInsts] {
@@ -272,7 +406,7 @@ for {set fix_round 1} {$fix_round <= $eco_fix_rounds} {incr fix_round} {
             $fix_round [$inst getName] $count $slew [llength [leaf_sinks $inst]] [llength [leaf_sinks $copy]]]
     }
     if {[llength $split]} {
-        extract_routed eco_fix_split$fix_round
+        extract_routed ${fix_name}_split$fix_round
     }
     note "Clock leaves    round $fix_round, [llength $split] split, [state_summary]"
 
@@ -311,26 +445,31 @@ for {set fix_round 1} {$fix_round <= $eco_fix_rounds} {incr fix_round} {
         break
     }
     note "Routed          round $fix_round, $routed changed nets, $violations violations"
-    extract_routed eco_fix$fix_round
+    extract_routed ${fix_name}_round$fix_round
     note "Extracted       round $fix_round, [state_summary]"
     if {[sta::worst_slack_cmd max] < 0} {
-        swap_setup "fix round $fix_round" $build/eco_fix_swapped$fix_round.odb
+        swap_setup "fix round $fix_round" $build/${fix_name}_swapped$fix_round.odb
     }
     set setup [sta::worst_slack_cmd max]
     set hold  [sta::worst_slack_cmd min]
     set findings [electrical_findings]
     set figures [format "setup %.1f to %.1f ps, hold %.1f to %.1f ps" [sta::time_sta_ui $best_setup] \
         [sta::time_sta_ui $setup] [sta::time_sta_ui $best_hold] [sta::time_sta_ui $hold]]
-    if {$setup < min($best_setup, 0) || $hold < min($best_hold, 0)} {
-        write_db $build/eco_fix_rejected$fix_round.odb
+    set worse [expr {$setup < min($best_setup, 0) - $tolerance || $hold < min($best_hold, 0) - $tolerance}]
+    set better [expr {($best_setup < 0 && $setup > $best_setup) || ($best_hold < 0 && $hold > $best_hold)
+                      || $findings < $best_findings}]
+    append figures ", $best_findings to $findings slew and capacitance findings"
+    if {$worse || !$better} {
+        write_db $build/${fix_name}_rejected$fix_round.odb
         note "Not kept        round $fix_round, $figures"
         break
     }
     write_db $result_db
     set best_setup $setup
     set best_hold  $hold
+    set best_findings $findings
     set kept $fix_round
-    note "Kept            round $fix_round, $figures, $findings slew and capacitance findings"
+    note "Kept            round $fix_round, $figures"
     if {$setup >= 0 && $hold >= 0 && $findings == 0} break
 }
 if {!$kept} {
