@@ -204,24 +204,30 @@ proc split_leaf {inst} {
 # 42.5 ps later than in the start and 54 of the 55 setup misses started
 # there. So each start clock net whose driver is a start buffer with a
 # single start load (a balancing delay of one gate) gets that load back,
-# and the new gate copies move to a copy of the leaf buffer that feeds the
-# balancing buffer, placed on that leaf buffer's place and fed from its
-# input net, one copy per leaf. The start leaf then keeps its start loads
-# and the branch above it takes one more pin beside an existing one.
-# Trials on the result of 0c1b2e4, each one round:
-# - copies of the balancing buffers at the moved copies' centre: the leaf
-#   that feeds all three (clknet_leaf_54_clk) went from 4.9 to 27.5 fF,
-#   and each BUFx2 drove its long wire in 49 ps at FF, which left hold
-#   -36.0 ps between poison flops of two leaves (setup -20.8 ps);
-# - BUFx4 buffers on the balancing buffers' places: that leaf still took
-#   11.6 fF and 46.0 ps instead of 36.0 ps at SS, so replay_entry launched
-#   14.5 ps later than in the start (setup -14.3 ps, hold -10.4 ps, kept);
+# and the new gate copies move to a buffer of their own (the smallest clock
+# tree buffer, source_buffer) on the balancing buffer's place, fed from
+# its input net: they keep about the latency that the balancing delay gave
+# them, which the timing of their enables needs. On the result of 0c1b2e4
+# this round (with the leaves and hold below) read setup -14.3 ps and hold
+# -10.4 ps once routed and swapped, against -37.2 ps and -42.9 ps. The
+# leaf above (clknet_leaf_54_clk, which feeds all three balancing
+# buffers) still took 11.6 fF and 46.0 ps instead of 4.9 fF and 36.0 ps at
+# SS, so replay_entry launched 14.5 ps later than in the start. Other
+# trials on the same start, each one round:
+# - copies of the balancing buffers at the moved copies' centre: that leaf
+#   went to 27.5 fF, and each BUFx2 drove its long wire in 49 ps at FF,
+#   which left hold -36.0 ps between poison flops of two leaves once
+#   routed (setup -20.8 ps);
+# - a copy of the leaf buffer on its place, fed from the branch above: the
+#   start leaf kept its loads, but the moved copies lost the balancing
+#   delay, and their enables missed setup by 61.0 ps on the estimates;
 # - every start clock net given back its start loads, gate-level leaves
 #   (clkbuf_leaf_*_clk, four gates each) too: their 13 driver copies at
 #   the moved copies' centre were routed on the branch nets above them,
 #   whose wires grew from 33.7 to 59 fF on clknet_3_6__f_clk, so that one
 #   leaf took 192 ps instead of 41 ps (setup -71.5 ps, hold -116.2 ps).
 #   Gate-level leaves therefore keep their added copies.
+set source_buffer [lindex $cts_buffers 0]
 proc new_gate_clocks {net} {
     global frozen_cells
     set driver [driver_of $net]
@@ -242,49 +248,36 @@ proc new_gate_clocks {net} {
     }
     return [expr {$kept == 1 ? $moved : {}}]
 }
-proc input_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            return [$iterm getNet]
-        }
-    }
-    error "clock buffer [$inst getName] has no input net"
-}
-set source_buffers [dict create]
 proc source_copy {net moved} {
-    global block frozen_cells source_buffers
-    set delay [[driver_of $net] getInst]
-    set leaf_net [input_net $delay]
-    set leaf [driver_of $leaf_net]
-    if {$leaf eq "" || ![dict exists $frozen_cells [[$leaf getInst] getName]]} {
-        error "balancing buffer [$delay getName] is not fed by a start clock buffer"
-    }
-    set leaf [$leaf getInst]
-    if {![dict exists $source_buffers [$leaf getName]]} {
-        set buffer [odb::dbInst_create $block [$leaf getMaster] [$leaf getName]_src]
-        if {$buffer eq "NULL"} {
-            error "clock buffer copy [$leaf getName]_src could not be made"
+    global block
+    set driver [[driver_of $net] getInst]
+    set input ""
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set input [$iterm getNet]
         }
-        set branch [input_net $leaf]
-        [$buffer findITerm A] connect $branch
-        set new_net [odb::dbNet_create $block [string map {\\ {}} [$leaf_net getName]]_src]
-        $new_net setSigType CLOCK
-        [$buffer findITerm Y] connect $new_net
-        $buffer setLocation {*}[$leaf getLocation]
-        $buffer setPlacementStatus PLACED
-        if {[$branch getWire] ne "NULL"} {
-            odb::dbWire_destroy [$branch getWire]
-        }
-        dict set source_buffers [$leaf getName] $buffer
     }
-    set buffer [dict get $source_buffers [$leaf getName]]
-    set new_net [[$buffer findITerm Y] getNet]
+    if {$input eq ""} {
+        error "clock buffer [$driver getName] has no input net"
+    }
+    set buffer [odb::dbInst_create $block [$::db findMaster $::source_buffer] [$driver getName]_src]
+    if {$buffer eq "NULL"} {
+        error "clock buffer copy [$driver getName]_src could not be made"
+    }
+    [$buffer findITerm A] connect $input
+    set new_net [odb::dbNet_create $block [string map {\\ {}} [$net getName]]_src]
+    $new_net setSigType CLOCK
+    [$buffer findITerm Y] connect $new_net
     foreach iterm $moved {
         $iterm disconnect
         $iterm connect $new_net
     }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    foreach changed [list $net $input] {
+        if {[$changed getWire] ne "NULL"} {
+            odb::dbWire_destroy [$changed getWire]
+        }
     }
     return $buffer
 }
@@ -295,8 +288,9 @@ proc source_copy {net moved} {
 # Unchanged nets keep their extracted parasitics, and the nets that the
 # repair makes or changes are estimated from placement. Delay cells are
 # free for hold repair alone, as in the ECO stage. Slew and capacitance
-# repair runs from round ECO_FIX_SLEW on (2 by default, 0 never), so that
-# a first round of clock leaves and hold alone is kept before it: with
+# repair runs from round ECO_FIX_SLEW on (0 never; by default 2 in the
+# first pass, so not in its single round, and 1 in the second pass), so
+# that a round of clock sources, leaves and hold alone is kept before it: with
 # clock leaves and hold alone (b1844c9) the stage's routed result went
 # from setup -37.2 ps and hold -42.9 ps to -36.8 ps and -7.8 ps. Setup
 # repair (ECO_FIX_SETUP=1, which may size, buffer and clone) is a trial
