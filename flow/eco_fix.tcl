@@ -18,11 +18,13 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 set report [open $build/reports/eco_change.txt a]
-# The stage runs in two sessions (ECO_FIX_PASS 1 and 2), the second on the
-# first one's result: a second repair in the session that read the first
+# The stage runs in three sessions (ECO_FIX_PASS 1 to 3), each on the one
+# before's result: a second repair in the session that read the first
 # round's extraction stops at "[ERROR EST-0104] inconsistent parasitics
 # state" (run of 154bc37), and a fresh session reads the routed database
-# and extracts it anew. Each pass writes files of its own name.
+# and extracts it anew. Each pass writes files of its own name. The
+# first pass moves clock sources, splits leaves and repairs hold; the
+# later ones repair slew, capacitance and hold on the last routed wires.
 set fix_pass 1
 if {[info exists ::env(ECO_FIX_PASS)]} {
     set fix_pass $::env(ECO_FIX_PASS)
@@ -303,6 +305,17 @@ set eco_fix_slew [expr {$fix_pass == 1 ? 2 : 1}]
 if {[info exists ::env(ECO_FIX_SLEW)]} {
     set eco_fix_slew $::env(ECO_FIX_SLEW)
 }
+# The slew and capacitance repair sees the nets that it makes or changes
+# on placement estimates, and the legalizer moves its buffers where the
+# crowded north-west block has room, so their routed wires come out
+# longer: with margins of 10% the second pass on the first pass's result
+# of 5a853f4 read 18 findings on the estimates and 30 once routed
+# (setup -14.8 ps); with 40% (ECO_FIX_SLEW_MARGIN), 7 and 8 (setup
+# -11.8 ps, 4 threads).
+set eco_fix_slew_margin 40
+if {[info exists ::env(ECO_FIX_SLEW_MARGIN)]} {
+    set eco_fix_slew_margin $::env(ECO_FIX_SLEW_MARGIN)
+}
 set eco_fix_setup 0
 if {[info exists ::env(ECO_FIX_SETUP)]} {
     set eco_fix_setup $::env(ECO_FIX_SETUP)
@@ -409,7 +422,7 @@ for {set fix_round 1} {$fix_round <= $eco_fix_rounds} {incr fix_round} {
     set_max_fanout $max_fanout [current_design]
     set_dont_use [get_lib_cells {*/HB*}]
     if {$eco_fix_slew && $fix_round >= $eco_fix_slew} {
-        repair_design -slew_margin 10 -cap_margin 10
+        repair_design -slew_margin $eco_fix_slew_margin -cap_margin $eco_fix_slew_margin
         note "Slew repair     round $fix_round, [state_summary]"
     }
     if {$eco_fix_setup} {

@@ -133,10 +133,10 @@ $(ECO_SLICE)/eco_change_routed.odb: $(ECO_SLICE)/frozen.sha256 $(ECO_SLICE)/netl
 	@test -f $@ || { echo "Error: the ECO stage wrote no routed database"; exit 1; }
 	@cp $(ECO_SLICE)/reports/eco_change.txt $(ECO_SLICE)/reports/eco_change_stage.txt
 
-# The fix stage runs in two sessions, the second on the first one's result
+# The fix stage runs in three sessions, each on the one before's result
 # (flow/eco_fix.tcl, ECO_FIX_PASS).
 $(ECO_SLICE)/6_final.odb: $(ECO_SLICE)/eco_change_routed.odb $(ECO_SLICE)/fix.sha256
-	@rm -f $@ $(ECO_SLICE)/eco_fix_routed.odb $(ECO_SLICE)/eco_fix2_routed.odb
+	@rm -f $@ $(ECO_SLICE)/eco_fix_routed.odb $(ECO_SLICE)/eco_fix2_routed.odb $(ECO_SLICE)/eco_fix3_routed.odb
 	@cp $(ECO_SLICE)/reports/eco_change_stage.txt $(ECO_SLICE)/reports/eco_change.txt
 	LEVEL=cauca_slice BUILD_DIR=$(ECO_SLICE) FLOW_THREADS=$(ECO_THREADS) ECO_START=$(ECO_START) ECO_FIX_PASS=1 \
 	ECO_FIX_DB=$(ECO_SLICE)/eco_change_routed.odb ECO_FROZEN_LEF=$(VIEW_DIR)/cauca_slice.lef \
@@ -146,8 +146,12 @@ $(ECO_SLICE)/6_final.odb: $(ECO_SLICE)/eco_change_routed.odb $(ECO_SLICE)/fix.sh
 	ECO_FIX_DB=$(ECO_SLICE)/eco_fix_routed.odb ECO_FROZEN_LEF=$(VIEW_DIR)/cauca_slice.lef \
 	    $(RUN_OPENROAD) flow/eco_fix.tcl 2>&1 | tee $(ECO_SLICE)/logs/6_eco_fix2.log | { grep -E '^(ECO|Error)' || true; }
 	@test -f $(ECO_SLICE)/eco_fix2_routed.odb || { echo "Error: the second fix pass wrote no routed database"; exit 1; }
+	LEVEL=cauca_slice BUILD_DIR=$(ECO_SLICE) FLOW_THREADS=$(ECO_THREADS) ECO_START=$(ECO_START) ECO_FIX_PASS=3 \
+	ECO_FIX_DB=$(ECO_SLICE)/eco_fix2_routed.odb ECO_FROZEN_LEF=$(VIEW_DIR)/cauca_slice.lef \
+	    $(RUN_OPENROAD) flow/eco_fix.tcl 2>&1 | tee $(ECO_SLICE)/logs/6_eco_fix3.log | { grep -E '^(ECO|Error)' || true; }
+	@test -f $(ECO_SLICE)/eco_fix3_routed.odb || { echo "Error: the third fix pass wrote no routed database"; exit 1; }
 	LEVEL=cauca_slice BUILD_DIR=$(ECO_SLICE) FLOW_THREADS=$(ECO_THREADS) ECO_START=$(ECO_START) \
-	ECO_FINISH_DB=$(ECO_SLICE)/eco_fix2_routed.odb \
+	ECO_FINISH_DB=$(ECO_SLICE)/eco_fix3_routed.odb \
 	    $(RUN_OPENROAD) flow/eco_finish.tcl 2>&1 | tee $(ECO_SLICE)/logs/6_eco_finish.log | { grep -E '^(ECO|Error)' || true; }
 	@test -f $@ || { echo "Error: the ECO stage wrote no $@"; exit 1; }
 
