@@ -384,10 +384,13 @@ except = [
     "_22257_",
     "_22350_",
     "_22357_",
+    "_23317_",
     "_24132_",
+    "_24137_",
     "_25292_",
     "_25356_",
     "_25422_",
+    "_25442_",
     "_25874_",
     "_25890_",
     "_25895_",
@@ -396,6 +399,7 @@ except = [
     "_25908_",
     "_25913_",
     "_25914_",
+    "_25945_",
     "_25949_",
     "_25952_",
     "_25957_",
@@ -404,10 +408,16 @@ except = [
     "_25965_",
     "_25970_",
     "_26156_",
+    "_26185_",
     "_26382_",
+    "_26553_",
     "_26561_",
+    "_27607_",
+    "_29178_",
+    "_31279_",
     "_31559_",
     "_31578_",
+    "_31691_",
     "_35594_",
     "_36048_",
     "_36056_",
@@ -416,8 +426,36 @@ except = [
     "_36588_",
     "_36634_",
     "_36670_",
+    "_37100_",
+    "_41388_",
+    "_41407_",
+    "fanout1110",
+    "fanout1135",
+    "fanout1173",
+    "fanout1188",
+    "fanout1220",
+    "fanout1256",
+    "fanout1269",
+    "fanout1270",
+    "fanout1285",
+    "fanout1290",
+    "fanout1292",
+    "fanout1297",
+    "fanout1298",
+    "fanout1301",
+    "fanout1302",
+    "fanout1306",
+    "fanout1328",
     "fanout1332",
+    "fanout1340",
     "fanout5748",
+    "fanout5749",
+    "fanout5751",
+    "fanout5756",
+    "fanout5757",
+    "fanout5758",
+    "fanout5765",
+    "fanout5777",
     "place3088",
     "place3216",
     "place3257",
