@@ -487,13 +487,14 @@ of the two sign-off configurations that name the patched sources. Those
 copies are not part of the project. The function checks of the ECO's own
 sign-off configurations (lock, design, bench and mutants) passed at commit
 ``b084c22``, with both benches at 15 of 15. The whole sign-off run of the
-changed slice, the ECO stage and its fix stage of ``0c1b2e4`` (run record
-"Slice line poison ECO, fix stage"), passes bench, gatesim, coverage,
-mutants, equiv, rtl, frozen and clocks among 27 checks, and leaves slack
-and electrical open. The whole sign-off run of the top reassembled with
-that slice passes bench, gatesim, coverage, mutants, equiv, rtl, lvs and
-routing, with levels open on the slice's verdict. Flat timing of that top
-misses setup and hold inside the changed slice.
+changed slice, the ECO stage of ``0c1b2e4`` with the fix stage of
+``cabfc88`` (run record "Slice line poison ECO, clock sources and fix
+passes"), passes bench, gatesim, coverage, mutants, equiv, rtl, frozen,
+clocks and hold among 27 checks, and leaves slack and electrical open.
+The whole sign-off run of the top reassembled with that slice passes
+bench, gatesim, coverage, mutants, equiv, rtl, lvs and routing, with
+levels open on the slice's verdict. Flat timing of that top misses setup
+inside the changed slice and hold at two scan inputs into two slices.
 
 8. Findings without a test
 ==========================

@@ -1065,31 +1065,47 @@ the cells added, removed, resized (threshold-voltage swaps apart) and
 moved and the nets changed, the figures that sign-off's ``frozen`` check gives.
 
 A fix stage (``flow/eco_fix.tcl``) then repairs the ECO stage's routed
-result on its extracted wires, in one round (``ECO_FIX_ROUNDS``; a second
-round stopped in its first repair at EST-0104, inconsistent parasitics
-state, once the first round's route and extraction had been read).
-Each round splits every leaf of a new clock gate whose clock slew at SS
-reaches 60 ps (``ECO_FIX_CLOCK_SLEW``; sign-off's limit holds at TT, where
-slews are smaller) by a further copy of the gate on the same clock,
-enable and scan-enable nets, which drives the half of the flops further
-from the gate; clock gates of the frozen start are left alone, since the
-top balances the latency that they set. It then repairs hold at the
-flow's 6 ps margin, from round ``ECO_FIX_SLEW`` on (2, so not in the
-default single round) also slew and capacitance, legalizes the new and resized cells alone, routes the
-whole slice again from fresh guides with every wire as the router's start
-(``ECO_FIX_SCOPE=all``), extracts and swaps threshold voltages as the ECO
-stage does. A round is kept only when its route ends clean and it misses
-neither setup nor hold by more than the last kept round; without a kept
-round the ECO stage's result goes on unchanged. Setup repair
-(``ECO_FIX_SETUP=1``) is a trial setting, off by default, since its cells
-in the north-west block routed longer than their estimates (-5.0 ps
-estimated, -57.4 ps once routed and swapped, against -37.2 ps at the
-start). Routing the changed nets alone with every other net held
-(``ECO_FIX_SCOPE=changed``) did not converge among the poison flops (121
-violations after 8 passes for 58 nets, then DRT-0218 in its second round).
-The procedures that both stages share (extraction, routing set-up, held
-nets, the routing of changed nets and the swaps) are in
-``flow/eco_route.tcl``. Run record "Slice line poison ECO, fix stage".
+result on its extracted wires, in three sessions (``ECO_FIX_PASS`` 1 to
+3), each reading the routed database of the one before: a second repair
+in the session that read a round's extraction stops at EST-0104
+(inconsistent parasitics state). Each pass runs one round
+(``ECO_FIX_ROUNDS``):
+
+- clock sources: each start clock net whose driver is a start buffer with
+  a single start load (a balancing delay of the clock tree, which the ECO
+  stage's nearest-gate rule gave new gate copies) gets that load back, and
+  the new copies move to a BUFx4 of their own on the balancing buffer's
+  place, fed from its input net (run record "Slice line poison ECO, clock
+  sources and fix passes");
+- clock leaves: every leaf of a new clock gate whose clock slew at SS
+  reaches 60 ps (``ECO_FIX_CLOCK_SLEW``; sign-off's limit holds at TT,
+  where slews are smaller) is split by a further copy of the gate on the
+  same clock, enable and scan-enable nets, which drives the half of the
+  flops further from the gate; clock gates of the frozen start are left
+  alone, since the top balances the latency that they set;
+- slew and capacitance repair from the second pass on (``ECO_FIX_SLEW``)
+  with 40% margins (``ECO_FIX_SLEW_MARGIN``), since the nets that the
+  resizer changes are estimated from placement and its buffers land where
+  the north-west block has room, so they route longer than estimated;
+- hold repair at the flow's 6 ps margin;
+- legalization of the new and resized cells alone, a route of the whole
+  slice from fresh guides with every wire as the router's start
+  (``ECO_FIX_SCOPE=all``), extraction and threshold-voltage swaps as in the
+  ECO stage.
+
+A round is kept when its route ends clean, it gains on setup, hold or the
+slew and capacitance findings, and it loses at most ``ECO_FIX_TOLERANCE``
+(1 ps) of a missed setup or hold; otherwise the pass hands on its start
+unchanged. Setup repair (``ECO_FIX_SETUP=1``) is a trial setting, off by
+default, since its cells in the north-west block routed longer than their
+estimates (-5.0 ps estimated, -57.4 ps once routed and swapped, against
+-37.2 ps at the start). Routing the changed nets alone with every other
+net held (``ECO_FIX_SCOPE=changed``) did not converge among the poison
+flops (121 violations after 8 passes for 58 nets, then DRT-0218 in its
+second round). The procedures that both stages share (extraction, routing
+set-up, held nets, the routing of changed nets and the swaps) are in
+``flow/eco_route.tcl``. Run records "Slice line poison ECO, fix stage" and
+"Slice line poison ECO, clock sources and fix passes".
 
 8.5 Top
 -------
@@ -1367,5 +1383,24 @@ swaps aside). Its sign-off (``signoff run signoff/cauca_slice_eco.toml -j
 among them: setup -36.75 ps at func SS on 55 endpoints, hold -7.83 ps at
 FF on 2 poison flops' scan inputs, 99 slews at SS and 2 capacitances.
 ``make eco-flat-timing`` reads setup -32.34 ps and hold -7.83 ps with 1,972
-port findings, and both ECO scan flushes pass. That database replaces the
+port findings, and both ECO scan flushes pass. That database replaced the
 one of ``a8043cd`` in the build.
+
+The fix stage's clock sources and later passes (section 8.4, run record
+"Slice line poison ECO, clock sources and fix passes") start from the
+same ECO stage result of ``0c1b2e4``. The sign-off run of ``0c1b2e4``
+had 54 of its 55 setup misses start at ``replay_entry[1]_reg``, whose
+balancing buffer ``gate_delay_85308`` drove three new gate copies besides
+its one start gate and launched 42.5 ps later than in the frozen slice.
+``make eco-slice`` at ``cabfc88`` gave the three balancing buffers that
+had taken new copies their single start load back and ran three fix
+passes: setup -37.2 to -14.3, -11.8 and -11.1 ps, hold -42.9 to -10.4,
++6.2 and +6.0 ps, slew and capacitance findings 102 to 101, 8 and 7. The
+change list: 3,766 cells added, 377 removed, 1,508 resized, 107 moved,
+5,150 nets changed (threshold-voltage swaps aside). Its sign-off
+(``signoff run signoff/cauca_slice_eco.toml -j 10 --record``) ends
+SIGNOFF OPEN with 27 checks passed, hold, clocks and frozen among them:
+setup -11.14 ps at func SS on 13 endpoints, all from
+``replay_entry[1]_reg``, and 7 slews at SS on one net (337 ps), which
+meets its limit on the resizer's placement estimates. That database is
+the one in the build.

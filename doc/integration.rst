@@ -479,14 +479,16 @@ assembly receives. Each is described with its figure in
                    setup and hold themselves are met flat
    Utilization     the routed slice is at 63.7% against the floorplan check's
                    62%
-   Late change     the ECO stage with its fix stage (0c1b2e4, the database
-                   in the build) misses setup by 36.8 ps at SS and hold by
-                   7.8 ps at two poison flops' scan inputs, with 99 slews
-                   and 2 capacitances over the limits (clock slew passes),
-                   so neither ECO level is signed off, and the changed
-                   slice's hand-off views rest on that database; its
-                   abstract lies inside the frozen one, and the
-                   reassembled top's routing and LVS pass
+   Late change     the ECO stage of 0c1b2e4 with the fix stage of cabfc88
+                   (the database in the build) misses setup by 11.1 ps at
+                   SS on paths from replay_entry[1]_reg, with 7 slews of
+                   one net over the limit (hold, clock slew and
+                   capacitance pass), so neither ECO level is signed off,
+                   and the changed slice's hand-off views rest on that
+                   database; its abstract lies inside the frozen one, and
+                   the reassembled top's routing and LVS pass; flat timing
+                   misses hold by 4.18 ps at FF from two scan inputs into
+                   two slices
    ==============  ==============================================================
 
 The slice's timing model asks less hold at its inputs than the slice

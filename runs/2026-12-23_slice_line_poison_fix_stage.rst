@@ -63,20 +63,20 @@ runs in the worktree's build are named by commit.
 
 .. table:: Fix stage trials and runs
 
-   ======  =======  ================================  =========  ==============================  ===============================
-   Run     Start    Repairs, route scope              Threads    Route                           Result, extracted and swapped
-   ======  =======  ================================  =========  ==============================  ===============================
-   A       R        leaves, slew, setup, hold;        4          414 violations after 8 passes,  not routed
-                    changed nets, others held                    DRT-0218 in the second round
-   B       R        leaves, slew, hold; held          3          245 after 8, DRT-0218           not routed
-   C       R        leaves, hold; held                4          121 after 8 (58 nets), DRT-0218  not routed
-   D2      R        leaves, hold; whole slice         6          clean (58 nets changed)         -51.2 ps, hold -5.3 ps, 88
-   b1844c9 W        leaves, hold; whole slice         8          clean (65 nets changed)         -36.8 ps, hold -7.8 ps, 103
-   05e9f57 W        leaves, slew, setup, hold; whole  8          clean (205 nets changed)        -57.4 ps, hold -13.9 ps, 34;
-                                                                                                 not kept
-   154bc37 W        round 1 leaves, hold; round 2     8          round 1 clean (65 nets)         round 1 as b1844c9; round 2
-                    slew, hold; whole slice                                                      stopped at EST-0104
-   ======  =======  ================================  =========  ==============================  ===============================
+   =======  =======  ================================  =========  ==============================  ===============================
+   Run      Start    Repairs, route scope              Threads    Route                           Result, extracted and swapped
+   =======  =======  ================================  =========  ==============================  ===============================
+   A        R        leaves, slew, setup, hold;        4          414 violations after 8 passes,  not routed
+                     changed nets, others held                    DRT-0218 in the second round
+   B        R        leaves, slew, hold; held          3          245 after 8, DRT-0218           not routed
+   C        R        leaves, hold; held                4          121 after 8, 58 nets; DRT-0218  not routed
+   D2       R        leaves, hold; whole slice         6          clean (58 nets changed)         -51.2 ps, hold -5.3 ps, 88
+   b1844c9  W        leaves, hold; whole slice         8          clean (65 nets changed)         -36.8 ps, hold -7.8 ps, 103
+   05e9f57  W        leaves, slew, setup, hold; whole  8          clean (205 nets changed)        -57.4 ps, hold -13.9 ps, 34;
+                                                                                                  not kept
+   154bc37  W        round 1 leaves, hold; round 2     8          round 1 clean (65 nets)         round 1 as b1844c9; round 2
+                     slew, hold; whole slice                                                      stopped at EST-0104
+   =======  =======  ================================  =========  ==============================  ===============================
 
 The route of the changed nets alone, every other net held as fixed
 metal, does not converge among the poison flops, where the held wires
@@ -158,7 +158,8 @@ port findings; ``make eco-scan-shift-cauca_slice`` and
 
 .. figure:: ../doc/images/cauca_slice_eco_fix_stage.png
 
-   The changed slice of ``0c1b2e4``, the one in the build: routed signal
+   The changed slice of ``0c1b2e4`` (no longer the one in the build, run
+   record "Slice line poison ECO, clock sources and fix passes"): routed signal
    wires by layer (M2 to M6) over the macros, drawn from
    ``build/cauca_slice_eco/6_final.odb`` by ``BUILD_DIR=build/cauca_slice_eco
    IMAGE_WIDTH=300 IMAGE_FILE=doc/images/cauca_slice_eco_fix_stage.png

@@ -110,6 +110,18 @@ gcells of an incremental global route, which reports no units.
    2026-12-23  slice       fix with setup   05e9f57   ECO fix        -57.4     -3,933       -13.9     0         0      not kept      line poison ECO, fix stage
    2026-12-24  slice       ECO result       0c1b2e4   sign-off       -36.75    -716         -7.83     0         0      4,078         line poison ECO, fix stage
    2026-12-24  top         reassembled      0c1b2e4   sign-off       +41.49    0            +0.75     0         0      4,290         line poison ECO, fix stage
+   2026-12-24  slice       sources, all     before    ECO fix        -71.5     -2,785       -116.2    0         0      not kept      line poison ECO, clock sources
+                                            ac8cae1
+   2026-12-24  slice       sources, BUFx2   before    ECO fix        -20.8     -141         -47.5     0         0      not kept      line poison ECO, clock sources
+                           at centre        ac8cae1
+   2026-12-24  slice       sources, BUFx4   5a853f4   ECO fix 1      -14.3     -36          -10.4     0         0      -             line poison ECO, clock sources
+   2026-12-24  slice       pass 2, 10%      5a853f4   ECO fix 2      -14.8     -32          +6.0      0         0      -             line poison ECO, clock sources
+   2026-12-24  slice       pass 2, 40%      cabfc88   ECO fix 2      -11.8     -67          +6.2      0         0      -             line poison ECO, clock sources
+   2026-12-24  slice       pass 3           cabfc88   ECO fix 3      -11.1     -61          +6.0      0         0      -             line poison ECO, clock sources
+   2026-12-24  slice       ECO result       cabfc88   sign-off       -11.14    -61          +6.04     0         0      4,139         line poison ECO, clock sources
+   2026-12-24  slice       pass 4, routed   after     ECO fix 4      -11.8     -70          +5.8      0         0      not in flow   line poison ECO, clock sources
+                           violators        7551779
+   2026-12-24  top         reassembled      cabfc88   sign-off       +41.49    0            +0.75     0         0      4,290         line poison ECO, clock sources
    ==========  ==========  ===============  ========  =============  ========  ===========  ========  ========  =====  ============  ===============================
 
 The records in this folder are "Slice size and the miss-table entries",
@@ -121,7 +133,8 @@ poison ECO, later rounds", "Slice line poison ECO, causes of the misses",
 "Slice line poison ECO, frozen guides and places", "Slice line poison
 ECO, in-place rounds and result", "Slice line poison ECO,
 threshold-voltage swaps", "Slice line poison ECO, repair parasitics and
-leaves", "Slice line poison ECO, fix stage", "Release runs", "Top routing",
+leaves", "Slice line poison ECO, fix stage", "Slice line poison ECO, clock
+sources and fix passes", "Release runs", "Top routing",
 "Top, first complete run" and "Top closure, first pass". The implementation
 chapter gives the figures of the latest placements. ``signoff.csv`` holds the
 main figures of both levels' whole sign-off runs, written by ``signoff run
@@ -129,6 +142,8 @@ signoff/cauca_slice.toml --record`` (slice database of flow commit
 ``4f444bc``, SIGNOFF PASS) and ``signoff run signoff/cauca_mshr.toml --record`` (top
 database of flow commit ``9cc5b67``), against which later runs are compared.
 Its rows of the two late-change configurations come from the runs on the
-database of the ECO and fix stages of ``0c1b2e4`` (run record "Slice line
-poison ECO, fix stage"); those of ``a8043cd`` are in this file as of commit
-``ab8fd9a`` and those of ``c77a58a`` as of commit ``2613eb8``.
+database of the ECO stage of ``0c1b2e4`` and the fix stage of ``cabfc88``
+(run record "Slice line poison ECO, clock sources and fix passes"); those
+of ``0c1b2e4``'s fix stage are in this file as of commit ``a4c45bb``, those
+of ``a8043cd`` as of commit ``ab8fd9a`` and those of ``c77a58a`` as of
+commit ``2613eb8``.

@@ -24,7 +24,7 @@ cauca_mshr_eco,exceptions,5
 cauca_mshr_eco,hold_slack_ns,0.000747
 cauca_mshr_eco,max_delays_ns,1
 cauca_mshr_eco,period_ns,1
-cauca_mshr_eco,power_mw,174.667
+cauca_mshr_eco,power_mw,174.74
 cauca_mshr_eco,setup_slack_ns,0.041493
 cauca_mshr_eco,synth_cells,20321
 cauca_mshr_eco,timed_endpoints,27952
@@ -49,15 +49,15 @@ cauca_slice_eco,bench_poison_fill_to_waiter_cycles,5
 cauca_slice_eco,bench_poison_staged_read_cycles,5
 cauca_slice_eco,bench_response_gbps,16
 cauca_slice_eco,bench_staged_read_cycles,5
-cauca_slice_eco,cell_area_um2,4078.24
+cauca_slice_eco,cell_area_um2,4138.75
 cauca_slice_eco,core_area_um2,11656.4
 cauca_slice_eco,die_area_um2,12140.5
 cauca_slice_eco,excepted_endpoints,0
 cauca_slice_eco,exceptions,2
-cauca_slice_eco,hold_slack_ns,-0.00783
+cauca_slice_eco,hold_slack_ns,0.006035
 cauca_slice_eco,period_ns,1
-cauca_slice_eco,power_mw,42.2134
-cauca_slice_eco,setup_slack_ns,-0.036751
+cauca_slice_eco,power_mw,42.2318
+cauca_slice_eco,setup_slack_ns,-0.011143
 cauca_slice_eco,synth_cells,27018
 cauca_slice_eco,timed_endpoints,21082
-cauca_slice_eco,wire_length_um,267479
+cauca_slice_eco,wire_length_um,269174

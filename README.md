@@ -70,32 +70,42 @@ cells, and `make eco-frozen-except` has to be run again on each new result.
 **Late change since the release run.** The ECO stage routes one round
 inside the frozen abstract and swaps threshold voltages on its extracted
 wires (run record "Slice line poison ECO, repair parasitics and leaves").
-A fix stage now follows it (`flow/eco_fix.tcl`, run record "Slice line
-poison ECO, fix stage"). It splits each new clock leaf that reaches 60 ps
-of slew at SS and repairs hold on the extracted wires. It then routes the
-whole slice again, with every wire as the router's start, and keeps the
-result only if that route is clean and no worse.
+A fix stage follows it (`flow/eco_fix.tcl`, run records "Slice line
+poison ECO, fix stage" and "Slice line poison ECO, clock sources and fix
+passes"). It runs in three sessions on the routed wires. The first gives
+the clock tree's balancing buffers their single start load back, since
+the ECO stage had hung new gate copies on them and made `replay_entry`
+launch 42.5 ps late, then splits long new clock leaves and repairs hold.
+The second and third repair slew and capacitance (40% margins) and hold.
+Each pass routes the whole slice again, with every wire as the router's
+start, and keeps its result only if that route is clean and the pass
+gains.
 
-`make eco-slice` at `0c1b2e4` took the stage's result from setup -37.2 ps
-and hold -42.9 ps to -36.8 ps and -7.8 ps. `signoff run
-signoff/cauca_slice_eco.toml -j 12 --record` then ends `SIGNOFF OPEN
-cauca_slice_eco: 27 passed; open: slack, electrical`:
+`make eco-slice` at `cabfc88` took the ECO stage's result of `0c1b2e4`
+from setup -37.2 ps, hold -42.9 ps and 102 slew and capacitance findings
+to -11.1 ps, +6.0 ps and 7. `signoff run signoff/cauca_slice_eco.toml -j
+10 --record` then ends `SIGNOFF OPEN cauca_slice_eco: 27 passed; open:
+slack, electrical`:
 
-- clocks and frozen now pass;
-- slack: setup -36.75 ps at func SS on 55 endpoints, and hold -7.83 ps at
-  FF on 2 poison flops' scan inputs;
-- electrical: 99 slews at SS and 2 capacitances.
+- hold, clocks and frozen pass;
+- slack: setup -11.14 ps at func SS on 13 endpoints, all from
+  `replay_entry[1]_reg`, which still launches 15 ps later than in the
+  frozen slice;
+- electrical: 7 pins of one net at 337 ps at SS, a net that meets its
+  limit on the resizer's placement estimates; none at TT or FF, and no
+  capacitance.
 
-The reassembled top's `signoff run signoff/cauca_mshr_eco.toml -j 12
+The reassembled top's `signoff run signoff/cauca_mshr_eco.toml -j 8
 --record` ends SIGNOFF OPEN with 29 checks passed and levels open on the
-slice's verdict. `make eco-flat-timing` fails on the slice's own misses
-(setup -32.34 ps, hold -7.83 ps) and on 1,972 port findings. Both ECO scan
-flushes pass.
+slice's verdict (setup +41.49 ps, hold +0.75 ps, 174.74 mW). `make
+eco-flat-timing` fails on the slice's own setup misses (-6.65 ps), on
+hold -4.18 ps at FF from two scan inputs into two slices'
+`u_request_buffer.entry[18]_reg`, and on 1,988 port findings. Both ECO
+scan flushes pass.
 
 Setup repair in the fix stage is off. Its cells in the north-west block
 routed longer than estimated: -5.0 ps on the estimates, -57.4 ps once
-routed. A second round, which would repair slew and the last hold misses,
-stops at EST-0104. Neither level of the late change is signed off.
+routed. Neither level of the late change is signed off.
 
 **RTL freeze.** The RTL is frozen at commit `67b759e`. The slice RTL has not
 changed since `d66101d`, and the slice outline is derived from its netlist
@@ -139,7 +149,7 @@ run yet.
 | Scan chains flushed | every chain | slice 8 of 8, top 40 of 40 on the final netlists, with `scan_en` steady for ten cycles around each change | `make scan-shift`, slice `4f444bc`, top `5243874` with `6fa7204` |
 | Port budgets | as the specification's | top ports met at sign-off; slice ports in flat timing: 2,060 findings over the four sessions (446 at func SS), nearly all inputs that reach the slice up to 51.8 ps before its mean flop clock | top sign-off run, `596cadb`; `make flat-timing` on the same data |
 | Flat timing across both levels | with extracted parasitics | setup +5.87 ps (func SS) and hold +2.76 ps (func FF), after the top ECO stage's flat repair of hold into the slices (-44.57 ps before) | `make flat-timing` on the top of `5243874` with `6fa7204` |
-| Late change (poison per line) | ECO on the routed slice | 313 of 5,809 endpoints changed with the frozen abort logic tied; the ECO stage routes one round (every shape inside the frozen abstract) and swaps threshold voltages on its wires, and the fix stage splits long clock leaves, repairs hold and routes the slice again (3,295 cells added, 377 removed, 69 moved at `0c1b2e4`); sign-off of the changed slice passes 27 checks (frozen, clocks, equiv, rtl, lvs, drc, routing, ir, bench, gatesim and mutants among them) and leaves slack (setup -36.75 ps at func SS on 55 endpoints, hold -7.83 ps at FF on 2) and electrical (99 slews over 320 ps at SS, 2 capacitances) open; reassembled top: 29 checks passed, setup +41.49 ps and hold +0.75 ps on the changed slice's views, 174.67 mW, levels open on the slice's verdict; flat timing: setup -32.34 ps and hold -7.83 ps, both inside the changed slice; earlier results: `c77a58a` -50.73 ps and -12.83 ps, `fddea14` -66.02 ps and -77.9 ps, `87b5af6` -166.39 ps and -82.6 ps | `make eco-slice` at `0c1b2e4`, `signoff run signoff/cauca_slice_eco.toml -j 12 --record`; `make eco-top-files`, `signoff run signoff/cauca_mshr_eco.toml -j 12 --record`; `make eco-flat-timing`; run record "Slice line poison ECO, fix stage" |
+| Late change (poison per line) | ECO on the routed slice | 313 of 5,809 endpoints changed with the frozen abort logic tied; the ECO stage routes one round (every shape inside the frozen abstract) and swaps threshold voltages on its wires, and the fix stage gives the clock tree's balancing buffers their start load back and repairs clock leaves, slew, capacitance and hold on the routed wires in three passes (3,766 cells added, 377 removed, 107 moved at `cabfc88`); sign-off of the changed slice passes 27 checks (hold, frozen, clocks, equiv, rtl, lvs, drc, routing, ir, bench, gatesim and mutants among them) and leaves slack (setup -11.14 ps at func SS on 13 endpoints) and electrical (7 slews of one net at 337 ps at SS) open; reassembled top: 29 checks passed, setup +41.49 ps and hold +0.75 ps on the changed slice's views, 174.74 mW, levels open on the slice's verdict; flat timing: setup -6.65 ps inside the slices and hold -4.18 ps at two scan inputs; earlier results: `0c1b2e4` -36.75 ps and -7.83 ps, `c77a58a` -50.73 ps and -12.83 ps, `fddea14` -66.02 ps and -77.9 ps | `make eco-slice` at `cabfc88`, `signoff run signoff/cauca_slice_eco.toml -j 10 --record`; `make eco-top-files`, `signoff run signoff/cauca_mshr_eco.toml -j 8 --record`; `make eco-flat-timing`; run record "Slice line poison ECO, clock sources and fix passes" |
 
 The release run of `5099de6` (`make signoff` from a clean checkout, run
 record "Release runs") measured every frozen-design figure of this table
@@ -180,7 +190,7 @@ and the four-state reset check. Other targets:
 | `make xcheck` | four-state simulation of the top after reset (Icarus Verilog) |
 | `make signoff` | the release run, with both levels built to GDS where their inputs changed, every sign-off configuration run with the release bars and every own check with its planted faults, and each part's result, start and end in `build/signoff/summary.txt` (it fails unless every part passes); from a clean checkout of `5099de6` it took 110 min 38 s and failed on 9 of 27 parts: slice flow 32 min and top flow 44 min on 8 threads, the ECO stage beside the top flow stopped after 34 min, slice sign-off 8 min and top sign-off 25 min on 6 cores; from an empty build folder at `ab8fd9a` on a replaced machine it took 138 min 35 s and failed on 5 of 27 parts, with the ECO stage 32 min beside the top flow 44 min and the four sign-off runs 10, 37, 13 and 37 min (run record "Release runs") |
 | `make handoff` | the routed slice's abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC for `func` and `shift`, GDS and port budgets, and the top's GDS, in `build/handoff/` with a manifest; the same for the late change's slice, with its database, and the reassembled top's GDS |
-| `make eco-slice` | the late change: `eco/rtl.patch` applied to a copy of the sources, the patched RTL synthesized and patched into the frozen slice's routed database by the ECO stage, its fix stage (clock leaves and hold repaired on the routed wires, the slice routed again), GDS and views, in `build/cauca_slice_eco/` (in the release run of `ab8fd9a`, before the fix stage, 32 min on 8 threads; the fix stage with its finishing session, GDS and views 18 min at `0c1b2e4`) |
+| `make eco-slice` | the late change: `eco/rtl.patch` applied to a copy of the sources, the patched RTL synthesized and patched into the frozen slice's routed database by the ECO stage, its fix stage (three sessions: clock sources, clock leaves, slew, capacitance and hold repaired on the routed wires, the slice routed again in each), GDS and views, in `build/cauca_slice_eco/` (in the release run of `ab8fd9a`, before the fix stage, 32 min on 8 threads; the three fix passes with the finishing session, GDS and views 57 min at `cabfc88`) |
 | `make eco-top` | the frozen top reassembled with the changed slice's views and GDS, in `build/cauca_mshr_eco/` |
 
 Build results go to `build/`, which is never committed.
