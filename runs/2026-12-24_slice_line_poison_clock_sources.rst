@@ -204,8 +204,12 @@ on the slice's verdict. ``make eco-scan-shift-cauca_slice`` and
 The setup misses are the slice's own ``replay_entry[1]`` paths in each
 copy. The hold misses are new: ``scan_in[23]`` and ``scan_in[39]`` to
 ``u_request_buffer.entry[18]_reg`` in ``u_slice1`` and ``u_slice3`` (at
-``0c1b2e4`` flat hold missed by 7.83 ps inside the slice only); their
-cause was not traced in this record.
+``0c1b2e4`` flat hold missed by 7.83 ps inside the slice only). The
+flat path report shows the cause: the later passes' slew repair buffered
+the slice's scan input net to that flop (128 ps of slew on 25 fF at
+``0c1b2e4``) with two BUFx6f (``wire7036``, ``wire7035``), which made it
+faster than the spine's side expects; in the slice's own run that path
+meets hold on its port budget.
 
 A trial of a fourth pass (6 threads, on the
 build's third-pass result) gave each net whose extracted slew or
@@ -238,7 +242,9 @@ Open
   a repair of routed violators by name (a buffer at the driver) cleared
   it in a trial of a fourth pass and is not yet in the flow.
 - Flat timing: hold -4.18 ps at FF from ``scan_in[23]`` and ``scan_in[39]``
-  into two slices' ``u_request_buffer.entry[18]_reg``, not traced.
+  into two slices' ``u_request_buffer.entry[18]_reg``, whose scan input
+  net the slew repair made faster; a hold repair against the port budget's
+  minimum side, or a spine-side delay, is not written.
 - The ECO stage does not repeat its result from its global route on; this
   record's passes start from the ECO stage's result of ``0c1b2e4``, which
   is still the one in the build. A release run that runs the stage again

@@ -100,7 +100,8 @@ The reassembled top's `signoff run signoff/cauca_mshr_eco.toml -j 8
 slice's verdict (setup +41.49 ps, hold +0.75 ps, 174.74 mW). `make
 eco-flat-timing` fails on the slice's own setup misses (-6.65 ps), on
 hold -4.18 ps at FF from two scan inputs into two slices'
-`u_request_buffer.entry[18]_reg`, and on 1,988 port findings. Both ECO
+`u_request_buffer.entry[18]_reg` (a scan input net that the slew repair
+made faster), and on 1,988 port findings. Both ECO
 scan flushes pass.
 
 Setup repair in the fix stage is off. Its cells in the north-west block
