@@ -206,8 +206,8 @@ copy. The hold misses are new: ``scan_in[23]`` and ``scan_in[39]`` to
 ``u_request_buffer.entry[18]_reg`` in ``u_slice1`` and ``u_slice3`` (at
 ``0c1b2e4`` flat hold missed by 7.83 ps inside the slice only). The
 flat path report shows the cause: the later passes' slew repair buffered
-the slice's scan input net to that flop (128 ps of slew on 25 fF at
-``0c1b2e4``) with two BUFx6f (``wire7036``, ``wire7035``), which made it
+the slice's scan input net to that flop (128 ps of slew on 25 fF before
+that repair, in an analysis of a first-pass trial) with two BUFx6f (``wire7036``, ``wire7035``), which made it
 faster than the spine's side expects; in the slice's own run that path
 meets hold on its port budget.
 
