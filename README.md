@@ -106,7 +106,11 @@ scan flushes pass.
 
 Setup repair in the fix stage is off. Its cells in the north-west block
 routed longer than estimated: -5.0 ps on the estimates, -57.4 ps once
-routed. Neither level of the late change is signed off.
+routed. A trial of a fourth pass that gives each net over its limit on
+the routed wires a buffer at its driver cleared the last slew net (setup
+-11.8 ps, hold +5.8 ps, run record "Slice line poison ECO, clock sources
+and fix passes"); it is not in the flow yet. Neither level of the late
+change is signed off.
 
 **RTL freeze.** The RTL is frozen at commit `67b759e`. The slice RTL has not
 changed since `d66101d`, and the slice outline is derived from its netlist
