@@ -147,8 +147,9 @@ module cauca_register_file
   logic [31:0]  read_value;
   logic         read_gated_clk;
 
-  // Counters sit at 0x10 + 8 * slice + event
-  assign event_range  = (address_sampled[7:6] == 2'b00) & (address_sampled[5:4] != 2'b00);
+  // Counters sit at 0x10 + 8 * slice + event, 0x10 to 0x2F
+  assign event_range  = (address_sampled[7:6] == 2'b00) & (address_sampled[5:4] != 2'b00)
+                                                        & (address_sampled[5:4] != 2'b11);
   assign event_slice  = 2'(address_sampled[5:3] - 3'd2);
   assign event_number = address_sampled[2:0];
 
