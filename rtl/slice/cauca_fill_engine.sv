@@ -6,7 +6,7 @@ module cauca_fill_engine
 #(
   localparam int ENTRY_BITS = $clog2(MISS_ENTRIES),
   localparam int SLOT_BITS  = $clog2(PAGE_SLOTS),
-  localparam int ROW_BITS   = SLOT_BITS + LINE_BITS - 2 + BEAT_INDEX_BITS
+  localparam int ROW_BITS   = SLOT_BITS + LINE_BITS
 ) (
   input  logic                                       clk,
   input  logic                                       rst_n,
@@ -27,6 +27,7 @@ module cauca_fill_engine
   output logic                                       write,
   output logic [1:0]                                 write_bank,
   output logic [ROW_BITS-1:0]                        write_row,
+  output logic [PAGE_SLOTS-1:0][1:0]                 slot_offset,
 
   // Page progress
   output logic                                       start,
@@ -51,6 +52,7 @@ module cauca_fill_engine
 
   logic [7:0]           beat_count;
   logic [LINE_BITS-1:0] line;
+  logic [1:0]           offset;
   logic                 aborted;
 
   // First free slot
@@ -68,12 +70,23 @@ module cauca_fill_engine
     end
   end
 
+  // Bank offset of a new page
+  // Beat b of line l lies in bank l + b + offset of its slot. A new page
+  // takes the offset that puts its first beat in the bank that the last
+  // page's next line would have taken, so the fill's bank sequence runs on
+  // across pages as it does across lines, and never hits one bank in two
+  // consecutive beats.
+  logic [1:0] start_offset;
+
+  assign start_offset = line[1:0] + offset - order_first_line[1:0];
+
   // Current beat
   logic [ENTRY_BITS-1:0]      current_entry;
   logic [SLOT_BITS-1:0]       current_slot;
   logic [LINE_BITS-1:0]       current_line;
   logic [7:0]                 current_count;
   logic [BEAT_INDEX_BITS-1:0] current_beat;
+  logic [1:0]                 current_offset;
   logic                       current_aborted;
 
   assign start           = !active && beat_valid && order_valid && free_found;
@@ -83,6 +96,7 @@ module cauca_fill_engine
   assign current_line    = active ? line : order_first_line;
   assign current_count   = active ? beat_count : '0;
   assign current_beat    = current_count[1:0];
+  assign current_offset  = active ? offset : start_offset;
   assign current_aborted = active && aborted;
 
   assign start_entry = order_entry;
@@ -92,8 +106,8 @@ module cauca_fill_engine
   // The first errored beat aborts the page; every later beat is dropped
   assign abort        = beat_pop && beat_err && !current_aborted;
   assign write        = beat_pop && !beat_err && !current_aborted;
-  assign write_bank   = current_line[1:0];
-  assign write_row    = {current_slot, current_line[LINE_BITS-1:2], current_beat};
+  assign write_bank   = current_line[1:0] + current_beat + current_offset;
+  assign write_row    = {current_slot, current_line};
   assign done         = beat_pop && current_count == 8'(BEATS_PER_PAGE - 1);
   assign done_aborted = current_aborted || abort;
   assign event_abort  = abort;
@@ -109,6 +123,7 @@ module cauca_fill_engine
       slot       <= '0;
       beat_count <= '0;
       line       <= '0;
+      offset     <= '0;
       aborted    <= 1'b0;
     end else if (beat_pop) begin
       active     <= !done;
@@ -116,6 +131,7 @@ module cauca_fill_engine
       slot       <= current_slot;
       beat_count <= current_count + 1'b1;
       line       <= current_beat == 2'(BEATS_PER_LINE - 1) ? current_line + 1'b1 : current_line;
+      offset     <= current_offset;
       aborted    <= done_aborted;
     end
   end
@@ -125,6 +141,7 @@ module cauca_fill_engine
     logic                      clear;
     logic                      set;
     logic [LINES_PER_PAGE-1:0] valid;
+    logic [1:0]                page_offset;
     logic                      gated_clk;
 
     assign clear = start && free_slot == SLOT_BITS'(s);
@@ -145,6 +162,13 @@ module cauca_fill_engine
     end
 
     assign line_valid[s] = valid;
+
+    always_ff @(posedge gated_clk) begin
+      if (clear)
+        page_offset <= start_offset;
+    end
+
+    assign slot_offset[s] = page_offset;
   end
 
 endmodule

@@ -5,7 +5,7 @@ module cauca_install
   import cauca_pkg::*;
 #(
   localparam int SLOT_BITS = $clog2(PAGE_SLOTS),
-  localparam int ROW_BITS  = SLOT_BITS + LINE_BITS - 2 + BEAT_INDEX_BITS,
+  localparam int ROW_BITS  = SLOT_BITS + LINE_BITS,
   localparam int BANKS     = 4
 ) (
   input  logic                                  clk,
@@ -20,6 +20,7 @@ module cauca_install
   output logic [SLOT_BITS-1:0]                  slot,
 
   // Bank read
+  input  logic [PAGE_SLOTS-1:0][1:0]            slot_offset,
   output logic                                  bank_read,
   output logic [1:0]                            bank_select,
   output logic [ROW_BITS-1:0]                   bank_row,
@@ -80,8 +81,8 @@ module cauca_install
   // Beats go out in line order, index = {line, beat}
   assign start       = state == INSTALL_IDLE && ready_found;
   assign bank_read   = state == INSTALL_STREAM && credits != '0;
-  assign bank_select = index[3:2];
-  assign bank_row    = {slot, index[7:4], index[1:0]};
+  assign bank_select = index[3:2] + index[1:0] + slot_offset[slot];
+  assign bank_row    = {slot, index[7:2]};
   assign issue       = bank_read && bank_grant;
   assign start_slot  = ready_slot;
   assign close_start = state == INSTALL_WAIT_DONE && done_pulse;
@@ -168,7 +169,7 @@ module cauca_install
   );
 
   always_ff @(posedge read_clk) begin
-    read_bank <= index[3:2];
+    read_bank <= bank_select;
     read_addr <= {page, index};
     read_last <= index == 8'(BEATS_PER_PAGE - 1);
   end

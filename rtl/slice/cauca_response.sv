@@ -6,7 +6,7 @@ module cauca_response
 #(
   localparam int SLOT_BITS = $clog2(PAGE_SLOTS),
   localparam int JOB_BITS  = 1 + SLOT_BITS + LINE_BITS + TAG_BITS,
-  localparam int ROW_BITS  = SLOT_BITS + LINE_BITS - 2 + BEAT_INDEX_BITS,
+  localparam int ROW_BITS  = SLOT_BITS + LINE_BITS,
   localparam int BANKS     = 4
 ) (
   input  logic                             clk,
@@ -23,11 +23,11 @@ module cauca_response
   input  logic [JOB_BITS-1:0]              replay_job,
   output logic                             replay_space,
 
-  // Bank read
+  // Bank read, never refused
+  input  logic [PAGE_SLOTS-1:0][1:0]       slot_offset,
   output logic                             bank_read,
   output logic [1:0]                       bank_select,
   output logic [ROW_BITS-1:0]              bank_row,
-  input  logic                             bank_grant,
   input  logic [BANKS-1:0][BEAT_BITS-1:0]  bank_data,
 
   // Fourth beat of a slot read sent
@@ -116,7 +116,7 @@ module cauca_response
 
   assign {current_err, current_slot, current_line, current_tag} = current_job;
 
-  assign issue  = current_valid && credits != '0 && (current_err || bank_grant);
+  assign issue  = current_valid && credits != '0;
   assign finish = issue && current_beat == 2'd3;
   assign take   = !current_valid || finish;
 
@@ -159,8 +159,8 @@ module cauca_response
     current_job <= pick_replay ? replay_held : staged_head;
 
   assign bank_read      = current_valid && !current_err && credits != '0;
-  assign bank_select    = current_line[1:0];
-  assign bank_row       = {current_slot, current_line[LINE_BITS-1:2], current_beat};
+  assign bank_select    = current_line[1:0] + current_beat + slot_offset[current_slot];
+  assign bank_row       = {current_slot, current_line};
 
   // ===========================================================================
   // Read stage
@@ -193,7 +193,7 @@ module cauca_response
     read_err   <= current_err;
     read_first <= current_beat == 2'd0;
     read_last  <= current_beat == 2'd3;
-    read_bank  <= current_line[1:0];
+    read_bank  <= bank_select;
     read_slot  <= current_slot;
     read_tag   <= current_tag;
   end

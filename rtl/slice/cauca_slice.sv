@@ -63,7 +63,7 @@ module cauca_slice
   localparam int WORD_BITS   = WAITER_BITS + LINE_BITS + TAG_BITS;
   localparam int JOB_BITS    = 1 + SLOT_BITS + LINE_BITS + TAG_BITS;
   localparam int INSERT_BITS = ENTRY_BITS + 2 * LINE_BITS + TAG_BITS;
-  localparam int ROW_BITS    = SLOT_BITS + LINE_BITS - 2 + BEAT_INDEX_BITS;
+  localparam int ROW_BITS    = SLOT_BITS + LINE_BITS;
   localparam int BANKS       = 4;
 
   // ===========================================================================
@@ -312,9 +312,10 @@ module cauca_slice
   // ===========================================================================
   // Fill engine
   // ===========================================================================
-  logic                fill_write;
-  logic [1:0]          fill_bank;
-  logic [ROW_BITS-1:0] fill_row;
+  logic                              fill_write;
+  logic [1:0]                        fill_bank;
+  logic [ROW_BITS-1:0]               fill_row;
+  logic [PAGE_SLOTS-1:0][1:0]        slot_offset;
 
   cauca_fill_engine u_fill_engine (
     .clk                (clk),
@@ -330,6 +331,7 @@ module cauca_slice
     .write              (fill_write),
     .write_bank         (fill_bank),
     .write_row          (fill_row),
+    .slot_offset        (slot_offset),
     .start              (fill_start),
     .start_entry        (fill_start_entry),
     .start_slot         (fill_start_slot),
@@ -353,7 +355,6 @@ module cauca_slice
   logic                              response_read;
   logic [1:0]                        response_bank;
   logic [ROW_BITS-1:0]               response_row;
-  logic                              response_grant;
   logic                              install_read;
   logic [1:0]                        install_bank;
   logic [ROW_BITS-1:0]               install_row;
@@ -362,6 +363,8 @@ module cauca_slice
 
   cauca_staging_banks u_staging_banks (
     .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .fill_write     (fill_write),
     .fill_bank      (fill_bank),
     .fill_row       (fill_row),
@@ -369,7 +372,6 @@ module cauca_slice
     .response_read  (response_read),
     .response_bank  (response_bank),
     .response_row   (response_row),
-    .response_grant (response_grant),
     .install_read   (install_read),
     .install_bank   (install_bank),
     .install_row    (install_row),
@@ -464,10 +466,10 @@ module cauca_slice
     .replay_push    (replay),
     .replay_job     (replay_job),
     .replay_space   (replay_space),
+    .slot_offset    (slot_offset),
     .bank_read      (response_read),
     .bank_select    (response_bank),
     .bank_row       (response_row),
-    .bank_grant     (response_grant),
     .bank_data      (bank_data),
     .read_done      (read_done),
     .read_done_slot (read_done_slot),
@@ -494,6 +496,7 @@ module cauca_slice
     .start            (install_start),
     .start_slot       (install_start_slot),
     .slot             (install_slot),
+    .slot_offset      (slot_offset),
     .bank_read        (install_read),
     .bank_select      (install_bank),
     .bank_row         (install_row),
