@@ -48,10 +48,10 @@ index 063f9cb..ae22c76 100644
    logic                    drain_found;
    logic [ENTRY_BITS-1:0]   drain_entry;
 diff --git a/rtl/slice/cauca_fill_engine.sv b/rtl/slice/cauca_fill_engine.sv
-index bed0c32..a8b6df5 100644
+index 58f8aab..7b748ee 100644
 --- a/rtl/slice/cauca_fill_engine.sv
 +++ b/rtl/slice/cauca_fill_engine.sv
-@@ -35,23 +35,20 @@ module cauca_fill_engine
+@@ -36,16 +36,14 @@ module cauca_fill_engine
    output logic                                       active,
    output logic [ENTRY_BITS-1:0]                      entry,
    output logic [SLOT_BITS-1:0]                       slot,
@@ -70,25 +70,26 @@ index bed0c32..a8b6df5 100644
  
    output logic                                       event_abort
  );
- 
+@@ -53,7 +51,6 @@ module cauca_fill_engine
    logic [7:0]           beat_count;
    logic [LINE_BITS-1:0] line;
+   logic [1:0]           offset;
 -  logic                 aborted;
  
    // First free slot
    logic                 free_found;
-@@ -74,7 +71,6 @@ module cauca_fill_engine
-   logic [LINE_BITS-1:0]       current_line;
+@@ -87,7 +84,6 @@ module cauca_fill_engine
    logic [7:0]                 current_count;
    logic [BEAT_INDEX_BITS-1:0] current_beat;
+   logic [1:0]                 current_offset;
 -  logic                       current_aborted;
  
    assign start           = !active && beat_valid && order_valid && free_found;
    assign beat_pop        = beat_valid && (active || start);
-@@ -83,20 +79,16 @@ module cauca_fill_engine
-   assign current_line    = active ? line : order_first_line;
+@@ -97,20 +93,16 @@ module cauca_fill_engine
    assign current_count   = active ? beat_count : '0;
    assign current_beat    = current_count[1:0];
+   assign current_offset  = active ? offset : start_offset;
 -  assign current_aborted = active && aborted;
  
    assign start_entry = order_entry;
@@ -98,37 +99,38 @@ index bed0c32..a8b6df5 100644
 -  // The first errored beat aborts the page; every later beat is dropped
 -  assign abort        = beat_pop && beat_err && !current_aborted;
 -  assign write        = beat_pop && !beat_err && !current_aborted;
--  assign write_bank   = current_line[1:0];
--  assign write_row    = {current_slot, current_line[LINE_BITS-1:2], current_beat};
+-  assign write_bank   = current_line[1:0] + current_beat + current_offset;
+-  assign write_row    = {current_slot, current_line};
 -  assign done         = beat_pop && current_count == 8'(BEATS_PER_PAGE - 1);
 -  assign done_aborted = current_aborted || abort;
 -  assign event_abort  = abort;
 +  // An errored beat is written like any other and poisons its line
 +  assign write       = beat_pop;
-+  assign write_bank  = current_line[1:0];
-+  assign write_row   = {current_slot, current_line[LINE_BITS-1:2], current_beat};
++  assign write_bank  = current_line[1:0] + current_beat + current_offset;
++  assign write_row   = {current_slot, current_line};
 +  assign done        = beat_pop && current_count == 8'(BEATS_PER_PAGE - 1);
 +  assign event_abort = beat_pop && beat_err;
  
    assign line_complete      = write && current_beat == 2'(BEATS_PER_LINE - 1);
    assign line_complete_slot = current_slot;
-@@ -109,14 +101,12 @@ module cauca_fill_engine
-       slot       <= '0;
+@@ -124,7 +116,6 @@ module cauca_fill_engine
        beat_count <= '0;
        line       <= '0;
+       offset     <= '0;
 -      aborted    <= 1'b0;
      end else if (beat_pop) begin
        active     <= !done;
        entry      <= current_entry;
-       slot       <= current_slot;
+@@ -132,7 +123,6 @@ module cauca_fill_engine
        beat_count <= current_count + 1'b1;
        line       <= current_beat == 2'(BEATS_PER_LINE - 1) ? current_line + 1'b1 : current_line;
+       offset     <= current_offset;
 -      aborted    <= done_aborted;
      end
    end
  
-@@ -147,4 +137,33 @@ module cauca_fill_engine
-     assign line_valid[s] = valid;
+@@ -171,4 +161,33 @@ module cauca_fill_engine
+     assign slot_offset[s] = page_offset;
    end
  
 +  // Poison bits, cleared with the valid bits when a page takes the slot.
@@ -162,10 +164,10 @@ index bed0c32..a8b6df5 100644
 +
  endmodule
 diff --git a/rtl/slice/cauca_install.sv b/rtl/slice/cauca_install.sv
-index e7b5a40..84f015a 100644
+index 06620ac..2657a2e 100644
 --- a/rtl/slice/cauca_install.sv
 +++ b/rtl/slice/cauca_install.sv
-@@ -26,6 +26,9 @@ module cauca_install
+@@ -27,6 +27,9 @@ module cauca_install
    input  logic                                  bank_grant,
    input  logic [BANKS-1:0][BEAT_BITS-1:0]       bank_data,
  
@@ -175,7 +177,7 @@ index e7b5a40..84f015a 100644
    // End of install
    input  logic                                  done_pulse,
    input  logic                                  done_port,
-@@ -149,7 +152,7 @@ module cauca_install
+@@ -150,7 +153,7 @@ module cauca_install
    logic                         read_valid;
    logic [1:0]                   read_bank;
    logic [INSTALL_ADDR_BITS-1:0] read_addr;
@@ -184,20 +186,20 @@ index e7b5a40..84f015a 100644
  
    always_ff @(posedge clk) begin
      if (!rst_n)
-@@ -168,9 +171,9 @@ module cauca_install
+@@ -169,9 +172,9 @@ module cauca_install
    );
  
    always_ff @(posedge read_clk) begin
--    read_bank <= index[3:2];
+-    read_bank <= bank_select;
 -    read_addr <= {page, index};
 -    read_last <= index == 8'(BEATS_PER_PAGE - 1);
-+    read_bank   <= index[3:2];
++    read_bank   <= bank_select;
 +    read_addr   <= {page, index};
 +    read_poison <= line_poison[slot][index[7:2]];
    end
  
    // ===========================================================================
-@@ -189,15 +192,18 @@ module cauca_install
+@@ -190,15 +193,18 @@ module cauca_install
      .rst_n      (rst_n),
      .scan_en    (scan_en),
      .push       (read_valid),
@@ -342,11 +344,11 @@ index ee8ffa5..46cb4f8 100644
            if (install_start && install_start_slot == SLOT_BITS'(s))
              slot_installable[s] <= 1'b0;
 diff --git a/rtl/slice/cauca_response.sv b/rtl/slice/cauca_response.sv
-index aaab612..7503b7e 100644
+index 3f9fe06..7a6543a 100644
 --- a/rtl/slice/cauca_response.sv
 +++ b/rtl/slice/cauca_response.sv
 @@ -30,6 +30,9 @@ module cauca_response
-   input  logic                             bank_grant,
+   output logic [ROW_BITS-1:0]              bank_row,
    input  logic [BANKS-1:0][BEAT_BITS-1:0]  bank_data,
  
 +  // Poison bits of the staged lines
@@ -379,13 +381,13 @@ index aaab612..7503b7e 100644
 -    read_err   <= current_err;
 -    read_first <= current_beat == 2'd0;
 -    read_last  <= current_beat == 2'd3;
--    read_bank  <= current_line[1:0];
+-    read_bank  <= bank_select;
 -    read_slot  <= current_slot;
 -    read_tag   <= current_tag;
 +    read_err     <= current_err || current_poison;
 +    read_counted <= !current_err;
 +    read_last    <= current_beat == 2'd3;
-+    read_bank    <= current_line[1:0];
++    read_bank    <= bank_select;
 +    read_slot    <= current_slot;
 +    read_tag     <= current_tag;
    end
@@ -429,7 +431,7 @@ index aaab612..7503b7e 100644
 +
  endmodule
 diff --git a/rtl/slice/cauca_slice.sv b/rtl/slice/cauca_slice.sv
-index 8b7954d..65732d4 100644
+index ba4975b..27ca113 100644
 --- a/rtl/slice/cauca_slice.sv
 +++ b/rtl/slice/cauca_slice.sv
 @@ -169,7 +169,6 @@ module cauca_slice
@@ -473,7 +475,7 @@ index 8b7954d..65732d4 100644
      .entry_drain         (entry_drain),
      .replay_count        (replay_count),
      .replay_slot         (replay_slot),
-@@ -336,14 +329,12 @@ module cauca_slice
+@@ -338,14 +331,12 @@ module cauca_slice
      .active             (fill_active),
      .entry              (fill_entry),
      .slot               (fill_slot),
@@ -489,7 +491,7 @@ index 8b7954d..65732d4 100644
      .event_abort        (event_abort)
    );
  
-@@ -415,7 +406,6 @@ module cauca_slice
+@@ -417,7 +408,6 @@ module cauca_slice
      .scan_en            (scan_en),
      .entry_has_slot     (entry_has_slot),
      .entry_slot         (entry_slot),
@@ -497,15 +499,15 @@ index 8b7954d..65732d4 100644
      .entry_drain        (entry_drain),
      .fill_active        (fill_active),
      .fill_entry         (fill_entry),
-@@ -469,6 +459,7 @@ module cauca_slice
+@@ -471,6 +461,7 @@ module cauca_slice
+     .bank_select    (response_bank),
      .bank_row       (response_row),
-     .bank_grant     (response_grant),
      .bank_data      (bank_data),
 +    .line_poison    (line_poison),
      .read_done      (read_done),
      .read_done_slot (read_done_slot),
      .rsp_valid      (rsp_valid),
-@@ -499,6 +490,7 @@ module cauca_slice
+@@ -502,6 +493,7 @@ module cauca_slice
      .bank_row         (install_row),
      .bank_grant       (install_grant),
      .bank_data        (bank_data),
