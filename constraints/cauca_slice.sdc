@@ -18,12 +18,6 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
-# Scan shift holds scan_en high, so every clock gate is open and every flop
-# takes its scan input.
-if {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
-}
-
 # ------------------------------------------------------------------------------
 # Variation
 # ------------------------------------------------------------------------------
@@ -123,7 +117,10 @@ if {$mode eq "func"} {
 # The flow times the functional mode with scan_en left free, so that the
 # shift paths get hold repair. scan_en changes only around a shift, which
 # runs at 100 MHz, so the flow gives its paths the ten cycles of the shift
-# period. Sign-off holds scan_en by case analysis in both modes instead.
+# period. The scan shift testbench asserts that scan_en stays steady for ten
+# cycles around each change (a_scan_en_window in tb/scan_shift_tb.sv, run by
+# make scan-shift). Sign-off times the same paths in mode shift, where
+# scan_en is free and the shift period needs no exception.
 if {$mode eq "flow"} {
     set_multicycle_path -setup 10 -from [get_ports scan_en]
     set_multicycle_path -hold  9  -from [get_ports scan_en]

@@ -316,24 +316,6 @@ set srams [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
 set_timing_derate -early 0.90 -cell_delay $srams
 set_timing_derate -late  1.10 -cell_delay $srams
 
-# In shift mode every clock gate has SE held at 1, and OpenSTA then passes
-# no rising edge through it, which leaves the gated flops unclocked. The
-# gates' SE pins are held at 0 instead. Their rising CLK to GCLK arc has no
-# condition, so each flop gets the clock that shift gives it, and the
-# warning that the SE pins differ from scan_en is expected.
-if {$mode eq "shift"} {
-    suppress_msg 1521
-    set gate_enables {}
-    foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
-        foreach pin [get_pins -of_objects $cell] {
-            if {[string match */SE [get_full_name $pin]]} {
-                lappend gate_enables $pin
-            }
-        }
-    }
-    set_case_analysis 0 $gate_enables
-}
-
 # The top's own runs see each slice as a block, and at_mean_arrival there
 # takes the mean over the spine's registers alone. The clock is cut at the
 # cells behind each slice's clk pin while the SDC is read, so that the port
