@@ -209,8 +209,9 @@ from the transfer named first to the one named second.
    =======================================================  ==========
 
 Each slice returns one line every four cycles, one beat a cycle, for as long
-as staged-line reads arrive at that rate. The four lanes together carry
-64 bytes a cycle, 64 GB/s at 1 GHz.
+as staged-line reads arrive at that rate, also while fills and installs run
+in the same slice. Reads never hold back the fill link. The four lanes
+together carry 64 bytes a cycle, 64 GB/s at 1 GHz.
 
 5. Fetches and fills
 ====================

@@ -407,7 +407,8 @@ rate of one merge per four cycles.
 ============================
 
 * Lines are one beat and pages two lines, so the 4-beat line, the 256-beat
-  page and the bank scheduler's per-bank conflicts are not modelled.
+  page and the bank scheduler's per-bank conflicts are not modelled here.
+  Section 11 checks the bank scheduler on its own.
 * Slots equal entries, so ``fill_ready`` is never held low for want of a slot,
   and waiters equal requests, so the free list is never empty.
 * At 2 lines a merge in front of a non-empty chain cannot occur, because the
@@ -433,7 +434,8 @@ form ``SWITCH=0`` set a variant switch in every model that declares it and run
 only those models. ``LINE_POISON=1`` selects the line poison change in both
 models, alone or with a switch. ``MODEL_THREADS`` sets the thread count of a
 check without switches (3 if unset). ``make model`` checks the frozen design
-and then the line poison change.
+and then the line poison change, and runs the bank schedule search of
+section 11 with and without page offsets.
 
 10. Line poison change
 ======================
@@ -588,3 +590,32 @@ as listed below.
 
 Each counterexample is repeated at full size by the line poison runs of the
 benches (Cauca-MSHR verification, section 10).
+
+11. Bank schedule search
+========================
+
+``model/bank_schedule.py`` searches every sequence of line reads and fill
+beats at the staging banks of one slice (Cauca-MSHR slice, section 2.3). A
+line read takes the bank ``(line + beat + offset) mod 4`` of each beat, may
+stall in any cycle and may start any line after its fourth beat. The fill may
+leave a gap in any cycle, and a page may end after any sixteenth beat and be
+followed by a page with any first line. Install reads come last at every bank
+and cannot change the outcome, so they are left out. The search fails when a
+new beat finds both its own bank and the held beat's bank read, or when a beat
+stays held for more than three cycles.
+
+Its results are listed below (``make model``, 2026-12-24).
+
+.. table:: Bank schedule search
+
+   ==================================  ==========================================  ======
+   Scheduler                           Result                                      States
+   ==================================  ==========================================  ======
+   page offsets, as built              passes, a beat held at most three cycles    13,568
+   every page at offset 0              fails: two beats for one read bank          3,502
+   ==================================  ==========================================  ======
+
+Without page offsets, the last beat of a page (line ``f - 1``, beat 3) and
+the first beat of the next page can fall in one bank, and a line read that
+ends and starts there holds that bank for both cycles.
+

@@ -69,8 +69,9 @@ at the buffer head only while its staged or insert queue is full.
 --------------------
 
 The staged queue holds two jobs. The line sequencer loads one job, staged or
-replayed, and issues its four beats to the bank ``line[1:0]`` at row
-``{slot, line[5:2], beat}``. Read data is taken into the three-entry lane
+replayed, and issues its four beats, beat ``b`` to bank
+``(line + b + offset) mod 4`` at row ``{slot, line}``, where ``offset`` is
+the slot's bank offset (section 2.3). A line read always takes its bank. Read data is taken into the three-entry lane
 buffer in the cycle after the read, with the tag and the error and last
 flags. A credit counter of three covers the two cycles from a read to its
 pop at the port, so the lane carries one beat a cycle when ``rsp_ready``
@@ -82,11 +83,22 @@ them in turn.
 
 At the first beat of a page the fill engine takes the entry at the head of
 the fill order and the lowest free slot, clears the slot's 64 line valid
-bits and copies the page into the slot record. Each beat is written at row
-``{slot, line[5:2], beat}`` of bank ``line[1:0]`` in the cycle it leaves the
-fill buffer. The fourth beat of a line sets its valid bit. Fill writes come
-first at every bank, so the fill link is never held back once a page has its
-slot. Without a free slot the first beat waits at the buffer head, and the
+bits, sets the slot's bank offset and copies the page into the slot record.
+Beat ``b`` of line ``l`` is written at row ``{slot, l}`` of bank
+``(l + b + offset) mod 4``, so each stream moves on by one bank every beat
+and a line's four beats lie in four banks. The offset is chosen so that the
+page's first beat goes to the bank that the previous page's next line would
+have taken, and the fill never writes one bank in two consecutive beats. The
+fourth beat of a line sets its valid bit.
+
+A beat is written in the cycle it leaves the fill buffer unless a line read
+takes its bank. It then waits in the held-beat register and is written in a
+later cycle, ahead of a new beat, with at most one fill write a cycle. A held
+beat is written within three cycles, and a new beat never finds both its own
+bank and the held beat's bank read (Cauca-MSHR protocol models, section 11),
+so the fill link is never held back once a page has its slot. The first read
+of a line comes two cycles after its last beat at the earliest, so no read
+meets a held beat of its own line. Without a free slot the first beat waits at the buffer head, and the
 buffer takes one more beat before ``fill_ready`` falls.
 
 2.4 Install
@@ -94,8 +106,9 @@ buffer takes one more beat before ``fill_ready`` falls.
 
 A page whose 256 beats arrived without error is installed in line order 0 to
 63, beat order 0 to 3, with ``install_addr = {page, line, beat}`` and
-``install_poison`` at 0. Install reads take a bank only when neither a fill
-write nor a line read wants it. The engine then waits for ``install_done``,
+``install_poison`` at 0. Beat ``b`` of line ``l`` is read from bank
+``(l + b + offset) mod 4``. Install reads take a bank only when neither a
+line read nor a fill write uses it. The engine then waits for ``install_done``,
 ends the install as section 5.4 describes, and only then takes the next page.
 
 3. Storage
@@ -113,6 +126,8 @@ The slice holds the state listed below. Data registers carry no reset.
    Miss entries                 page, first line, slot, flags, insert count      16 x 42
    Page slots                   page, read count, flags                          4 x 40
    Line valid bits              one per line and slot                            256
+   Bank offsets                 one per slot, and the fill engine's own          5 x 2
+   Held fill beat               valid, bank, row, data                           139
    Chain order flops            valid, entry, rank, successor rank, tail         64 x 18
    Chain heads                  head waiter, chain not empty                     16 x 7
    Request and fill buffers     2 x 64, 2 x 129                                  386

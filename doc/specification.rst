@@ -53,16 +53,20 @@ below.
    Line rate of the unit            64 GB/s            four lanes, equal to the host link
    Response beats per slice         1 per cycle        16 bytes a beat, 128-bit lane
    Bank accesses per slice          3 per cycle        fill write, response read, install read
-   Bank capacity per slice          4 per cycle        four single-port banks, one per ``line[1:0]``
+   Bank capacity per slice          4 per cycle        four single-port banks, beats rotated over them
    Staging capacity per slice       16 KB              4 slots of 4 KB, eight 256x64 macros
    Waiters per slice                64                 one 64x28 macro, word ``{next, line, tag}``
    Outstanding pages per slice      ``MISS_ENTRIES``   16, accepted range 12 to 24
    ===============================  =================  ===============================================
 
-The three bank streams need three of the four bank cycles. Because the line
-index selects the bank, a line's four fill beats go to one bank in four
-consecutive cycles, and a read of that bank waits behind them. Fill writes
-have priority, so the fill link is never held back by reads.
+The three bank streams need three of the four bank cycles. Beat ``b`` of line
+``l`` is stored in bank ``(l + b + offset) mod 4``, with an offset for each
+page slot, so every stream moves to the next bank with each beat and uses
+each bank once in four beats. A line read always takes its bank, so the lane
+carries one beat a cycle while fills and installs run. A fill beat whose bank
+is being read is held for up to three cycles in one register, so the fill
+link is never held back by reads. Install reads take the banks that are
+left.
 
 2. Structure
 ============

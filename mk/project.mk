@@ -12,6 +12,9 @@ CI_CORES    := 4
 model:
 	bash model/run.sh
 	bash model/run.sh LINE_POISON=1
+	python3 model/bank_schedule.py
+	@if python3 model/bank_schedule.py --no-page-offset; then \
+	    echo "bank schedule search passed a scheduler without page offsets"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Function: lock, design, bench and mutants at both levels
