@@ -238,9 +238,10 @@ complete run"). The top's next run gives the new values in
 
 ``rst_n`` is asynchronous and reaches only the first stage of the spine's
 reset synchronizer, so it is constrained by a maximum delay of 1,000 ps to
-that stage and has no hold check. It must be low for at least eight cycles,
-and the unit takes its first transfer five cycles after ``rst_n`` is sampled
-high (top bench ``reset``, figure ``bench_reset_ready_cycles``). Because
+that stage and has no hold check. It must be low for at least eight cycles.
+``req_ready`` and ``fill_ready`` are set five cycles after ``rst_n`` is
+sampled high (top bench ``reset``, figure ``bench_reset_ready_cycles``), and
+the unit takes its first transfer six cycles after. Because
 fills carry no tag, the flash controller's fetch and fill state for this
 unit must be reset with it, and the host and the DRAM cache controller must
 drop their transfers in flight (interface specification, section 8).

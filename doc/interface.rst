@@ -109,7 +109,13 @@ is a host byte address of a 64-byte line. The fields below are used.
 
 A request whose bits ``[47:40]`` differ from ``WINDOW`` or whose bits
 ``[5:0]`` are not zero is a bad request. It is answered with an error line
-(section 4.3) on its lane, and it changes no other state.
+(section 4.3) on its lane and counted by events 0 and 4, and it changes no
+other state.
+
+A request is judged against ``WINDOW`` when its slice compares it. A request
+accepted at ``req`` from the edge at which the ``reg_ack`` of a ``WINDOW``
+write is sampled high is judged by the new value, and one accepted earlier
+and answered later may be judged by either value.
 
 Tags need not be unique. Two outstanding requests with one tag are both
 answered, and the tag does not tell their responses apart.
@@ -244,14 +250,23 @@ This section and section 6.4 describe the frozen design. With the line
 poison change, section 11 replaces them.
 
 A beat with ``fill_err`` high aborts its page. From the compare after that
-beat, every request to the page is answered with an error line, and every
-waiter still in the page's chain is answered with an error line. Lines that
-were answered before the abort keep their data. The rest of the page's 256
-beats are accepted and dropped. An aborted page is never installed.
+beat, every request to the page is answered with an error line. Such a request
+counts in none of events 1 to 3. Every waiter still in the page's chain is
+also answered with an error line. Lines that were answered before the abort
+keep their data. The rest of the page's 256 beats are accepted and dropped. An
+aborted page is never installed.
 
 For a request to a valid line of the page whose compare falls in the cycle of
 the errored beat or the cycle after, the outcome is free: it is answered
 either with the line's data or with an error line.
+
+At the top, a request to a line that was valid before the errored beat may
+get either answer if it is accepted at ``req`` before the errored beat
+reaches the slice, and every later request gets an error line (or, after the
+256th beat, section 6.4 applies). A fill beat reaches the slice two cycles
+after the fill link accepts it. The exception is a page that waits for a
+slot (section 5.2), whose beats after the first two reach the slice only
+once the slot is taken.
 
 6. Installs and release
 =======================
@@ -295,20 +310,20 @@ a read is a new miss and fetches P again.
 6.3 Release
 -----------
 
-An installed page stops matching at ``install_done``. Its entry and slot are
-freed when its chain is empty and every read that matched it has sent its
-fourth beat. Until then the slot is never written, so a read that matched the
-page always returns the page's data.
+An installed page stops matching once the slice has compared every request
+that it accepted in or before the cycle of its ``install_done``. Its entry is
+freed after the page's last fill beat, once its chain is empty and no insert
+into it is pending. Its slot is freed once the page has stopped matching and
+every read that matched it has sent its fourth beat.
 
 6.4 Release of an aborted page
 ------------------------------
 
-An aborted page stops matching once its 256th beat is accepted and every
-request accepted before that beat has been compared. Its entry and slot are
-freed when its chain is empty, no insert into its chain is pending and every
-read that matched it has sent its fourth beat. A request that is accepted
-before the 256th beat but compared after it is answered either with an error
-line or as a new miss.
+An aborted page stops matching in the cycle in which its 256th beat is
+accepted. Its entry and slot are freed when its chain is empty, no insert into
+its chain is pending and every read that matched it has sent its fourth beat.
+A request that is accepted before the 256th beat but compared after it is
+answered either with an error line or as a new miss.
 
 7. Register port
 ================
@@ -318,9 +333,10 @@ line or as a new miss.
 
 An access starts at a rising edge of ``reg_req`` seen after reset has ended.
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` must be stable from the edge of
-``reg_req`` until ``reg_ack``. ``reg_ack`` is high for exactly one cycle,
-at most four cycles after ``reg_req`` rose, with ``reg_rdata`` valid in that
-cycle (zero for a write). ``reg_req`` must be low for at least one cycle
+``reg_req`` until ``reg_ack``. ``reg_ack`` is high for exactly one cycle, at
+most four cycles after ``reg_req`` rose, with ``reg_rdata`` valid in that
+cycle (zero for a write). ``reg_req`` may fall in any cycle after the one in
+which it is first sampled high. ``reg_req`` must be low for at least one cycle
 before the next access. A ``reg_req`` that is high when reset ends starts no
 access.
 
@@ -363,10 +379,12 @@ zero.
 8. Reset
 ========
 
-``rst_n`` resets the whole unit. It is synchronized in the spine and passed
-to each slice as a registered synchronous reset. It must be low for at least
-eight cycles. A reset discards every outstanding miss, waiter, staged page
-and response. Every output valid and ``reg_ack`` are low during reset.
+``rst_n`` resets the whole unit. It is synchronized in the spine and passed to
+each slice as a registered synchronous reset. It must be low for at least
+eight cycles. A reset discards every outstanding miss, waiter, staged page and
+response. Every output valid, ``req_ready``, ``fill_ready`` and ``reg_ack``
+are low from the fifth rising edge at which ``rst_n`` is sampled low until
+reset ends. A transfer on an earlier edge is discarded with the rest.
 ``req_ready`` and ``fill_ready`` stay low, and no register access starts,
 until every slice has left reset, at most twelve cycles after ``rst_n`` is
 sampled high (five in this design). Reset ends in the first cycle in which
@@ -517,11 +535,10 @@ the slice's lane.
 11.5 Release and reuse of a slot
 --------------------------------
 
-No page is aborted, so section 6.4 does not apply. Every page stops matching
-at its ``install_done`` as section 6.2 states, and its entry and slot are
-freed as section 6.3 states. A read of a poisoned line is answered with an
-error line even when its page has been released and its slot taken by the
-next page before the line is sent.
+No page is aborted, so section 6.4 does not apply. Every page stops matching,
+and its entry and slot are freed, as section 6.3 states. A read of a poisoned
+line is answered with an error line even when its page has been released and
+its slot taken by the next page before the line is sent.
 
 A page slot that is taken by the next page carries no poison from the page
 before it. A line of the new page is poisoned only by an errored beat of the

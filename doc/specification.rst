@@ -34,9 +34,10 @@ The flash controller returns whole pages in fetch order, requested line
 first. Each beat is written into one of four page slots of the staging banks,
 and a line becomes valid with its fourth beat. The chain walker replays the
 page's waiters in the order in which their lines arrive. Once all 256 beats
-are in, the page is streamed to the DRAM cache controller. The entry and the
-slot are freed when the DRAM cache holds the page, no waiter is left and no
-accepted read still needs the slot.
+are in, the page is streamed to the DRAM cache controller. The entry is
+freed once the last fill beat is in and no waiter is left, and the slot once
+the page has stopped matching after its install and no accepted read still
+needs it.
 
 1.2 Sizes
 ---------
