@@ -57,6 +57,7 @@ module cauca_install
 
   install_state_t       state;
   logic [PAGE_BITS-1:0] page;
+  logic [1:0]           offset;
   logic [7:0]           index;
   logic [1:0]           credits;
   logic                 issue;
@@ -81,7 +82,7 @@ module cauca_install
   // Beats go out in line order, index = {line, beat}
   assign start       = state == INSTALL_IDLE && ready_found;
   assign bank_read   = state == INSTALL_STREAM && credits != '0;
-  assign bank_select = index[3:2] + index[1:0] + slot_offset[slot];
+  assign bank_select = index[3:2] + index[1:0] + offset;
   assign bank_row    = {slot, index[7:2]};
   assign issue       = bank_read && bank_grant;
   assign start_slot  = ready_slot;
@@ -141,8 +142,10 @@ module cauca_install
     .gated_clk (page_clk)
   );
 
-  always_ff @(posedge page_clk)
-    page <= slot_page[ready_slot];
+  always_ff @(posedge page_clk) begin
+    page   <= slot_page[ready_slot];
+    offset <= slot_offset[ready_slot];
+  end
 
   // ===========================================================================
   // Read stage

@@ -155,11 +155,20 @@ module cauca_response
     .gated_clk (job_clk)
   );
 
-  always_ff @(posedge job_clk)
-    current_job <= pick_replay ? replay_held : staged_head;
+  // The first beat's bank is taken with the job, which keeps the slot's
+  // offset out of the bank read paths.
+  logic [JOB_BITS-1:0] next_job;
+  logic [1:0]          current_base;
+
+  assign next_job = pick_replay ? replay_held : staged_head;
+
+  always_ff @(posedge job_clk) begin
+    current_job  <= next_job;
+    current_base <= next_job[TAG_BITS+:2] + slot_offset[next_job[LINE_BITS+TAG_BITS+:SLOT_BITS]];
+  end
 
   assign bank_read      = current_valid && !current_err && credits != '0;
-  assign bank_select    = current_line[1:0] + current_beat + slot_offset[current_slot];
+  assign bank_select    = current_base + current_beat;
   assign bank_row       = {current_slot, current_line};
 
   // ===========================================================================

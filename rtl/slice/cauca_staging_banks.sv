@@ -77,36 +77,37 @@ module cauca_staging_banks
   // ===========================================================================
   // Bank access
   // ===========================================================================
-  logic                 write;
-  logic [1:0]           write_bank;
-  logic [ROW_BITS-1:0]  write_row;
-  logic [BEAT_BITS-1:0] write_data;
-
-  assign write      = held_write || direct_write;
-  assign write_bank = held_write ? held_bank : fill_bank;
-  assign write_row  = held_write ? held_row : fill_row;
-  assign write_data = held_write ? held_data : fill_data;
-
   // Response reads first, then fill writes, then install reads
   assign install_grant = install_read && !(response_read && response_bank == install_bank)
-                                      && !(write && write_bank == install_bank);
+                                      && !(held_write && held_bank == install_bank)
+                                      && !(direct_write && fill_bank == install_bank);
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic                response_hit;
-    logic                write_hit;
-    logic                install_hit;
-    logic [ROW_BITS-1:0] row;
+    logic                 response_hit;
+    logic                 held_here;
+    logic                 direct_hit;
+    logic                 write_hit;
+    logic                 install_hit;
+    logic [ROW_BITS-1:0]  row;
+    logic [BEAT_BITS-1:0] write_data;
 
+    // A held beat of this bank is written unless the bank is read, and then
+    // no other beat is written here, so its data select needs no grant.
     assign response_hit = response_read && response_bank == 2'(b);
-    assign write_hit    = write && write_bank == 2'(b);
+    assign held_here    = held_valid && held_bank == 2'(b);
+    assign direct_hit   = direct_write && fill_bank == 2'(b);
+    assign write_hit    = (held_here && !response_hit) || direct_hit;
     assign install_hit  = install_grant && install_bank == 2'(b);
+    assign write_data   = held_here ? held_data : fill_data;
 
     always_comb begin
       row = install_row;
       if (response_hit)
         row = response_row;
-      else if (write_hit)
-        row = write_row;
+      else if (held_here)
+        row = held_row;
+      else if (direct_hit)
+        row = fill_row;
     end
 
     cauca_sram_256x64 u_high (
