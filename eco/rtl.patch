@@ -164,7 +164,7 @@ index 58f8aab..7b748ee 100644
 +
  endmodule
 diff --git a/rtl/slice/cauca_install.sv b/rtl/slice/cauca_install.sv
-index 06620ac..2657a2e 100644
+index 5df11c3..ef577cd 100644
 --- a/rtl/slice/cauca_install.sv
 +++ b/rtl/slice/cauca_install.sv
 @@ -27,6 +27,9 @@ module cauca_install
@@ -177,7 +177,7 @@ index 06620ac..2657a2e 100644
    // End of install
    input  logic                                  done_pulse,
    input  logic                                  done_port,
-@@ -150,7 +153,7 @@ module cauca_install
+@@ -153,7 +156,7 @@ module cauca_install
    logic                         read_valid;
    logic [1:0]                   read_bank;
    logic [INSTALL_ADDR_BITS-1:0] read_addr;
@@ -186,7 +186,7 @@ index 06620ac..2657a2e 100644
  
    always_ff @(posedge clk) begin
      if (!rst_n)
-@@ -169,9 +172,9 @@ module cauca_install
+@@ -172,9 +175,9 @@ module cauca_install
    );
  
    always_ff @(posedge read_clk) begin
@@ -199,7 +199,7 @@ index 06620ac..2657a2e 100644
    end
  
    // ===========================================================================
-@@ -190,15 +193,18 @@ module cauca_install
+@@ -193,15 +196,18 @@ module cauca_install
      .rst_n      (rst_n),
      .scan_en    (scan_en),
      .push       (read_valid),
@@ -344,7 +344,7 @@ index ee8ffa5..46cb4f8 100644
            if (install_start && install_start_slot == SLOT_BITS'(s))
              slot_installable[s] <= 1'b0;
 diff --git a/rtl/slice/cauca_response.sv b/rtl/slice/cauca_response.sv
-index 3f9fe06..7a6543a 100644
+index 5fc3140..5be34c1 100644
 --- a/rtl/slice/cauca_response.sv
 +++ b/rtl/slice/cauca_response.sv
 @@ -30,6 +30,9 @@ module cauca_response
@@ -357,7 +357,7 @@ index 3f9fe06..7a6543a 100644
    // Fourth beat of a slot read sent
    output logic                             read_done,
    output logic [SLOT_BITS-1:0]             read_done_slot,
-@@ -167,7 +170,7 @@ module cauca_response
+@@ -176,7 +179,7 @@ module cauca_response
    // ===========================================================================
    logic                 read_valid;
    logic                 read_err;
@@ -366,7 +366,7 @@ index 3f9fe06..7a6543a 100644
    logic                 read_last;
    logic [1:0]           read_bank;
    logic [SLOT_BITS-1:0] read_slot;
-@@ -189,13 +192,20 @@ module cauca_response
+@@ -198,13 +201,20 @@ module cauca_response
      .gated_clk (read_clk)
    );
  
@@ -393,7 +393,7 @@ index 3f9fe06..7a6543a 100644
    end
  
    // ===========================================================================
-@@ -204,6 +214,7 @@ module cauca_response
+@@ -213,6 +223,7 @@ module cauca_response
    logic [BEAT_BITS-1:0] read_beat;
    logic [LANE_BITS-1:0] lane_head;
    logic [1:0]           unused_lane_count;
@@ -401,7 +401,7 @@ index 3f9fe06..7a6543a 100644
    logic                 lane_first;
  
    assign read_beat = read_err ? '0 : bank_data[read_bank];
-@@ -217,15 +228,25 @@ module cauca_response
+@@ -226,15 +237,25 @@ module cauca_response
      .rst_n      (rst_n),
      .scan_en    (scan_en),
      .push       (read_valid),
