@@ -4,7 +4,8 @@
 SIGNOFF_OUT := build/signoff-ci
 CI_CORES    := 4
 
-.PHONY: ci ci-function ci-slice-function ci-top-function ci-slice-flow ci-top-early xcheck model
+.PHONY: ci ci-function ci-slice-function ci-top-function ci-slice-eco-function ci-top-eco-function
+.PHONY: ci-slice-flow ci-top-early xcheck xcheck-eco model
 
 # ------------------------------------------------------------------------------
 # Protocol models (outside CI)
@@ -23,6 +24,13 @@ ci-top-function:
 	signoff run signoff/cauca_mshr.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(SIGNOFF_OUT)/cauca_mshr_function
 
 ci-function: ci-slice-function ci-top-function
+
+# The line poison change, on the patched copy of the sources
+ci-slice-eco-function: eco-sources
+	signoff run signoff/cauca_slice_eco.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(SIGNOFF_OUT)/cauca_slice_eco_function
+
+ci-top-eco-function: eco-sources
+	signoff run signoff/cauca_mshr_eco.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(SIGNOFF_OUT)/cauca_mshr_eco_function
 
 # ------------------------------------------------------------------------------
 # Flow: slice through placement, early sign-off at both levels
@@ -43,13 +51,19 @@ ci-top-early:
 xcheck:
 	bash scripts/xcheck.sh
 
+xcheck-eco: eco-sources
+	XCHECK_TREE=$(ECO_SRC) XCHECK_BUILD=$(ECO_DIR)/xcheck bash scripts/xcheck.sh
+
 # ------------------------------------------------------------------------------
 # Everything CI runs
 # ------------------------------------------------------------------------------
+# The longest parts come first, since make starts them in this order.
+CI_PARTS := ci-top-function ci-top-eco-function ci-slice-flow ci-slice-function ci-slice-eco-function \
+            ci-top-early xcheck xcheck-eco
+
 ci:
-	$(MAKE) -j 4 --output-sync=target ci-slice-function ci-top-function ci-slice-flow ci-top-early
-	$(MAKE) xcheck
-	@echo "ci: 5 passed, 0 failed"
+	$(MAKE) -j 4 --output-sync=target $(CI_PARTS)
+	@echo "ci: $(words $(CI_PARTS)) passed, 0 failed"
 
 # ------------------------------------------------------------------------------
 # Floorplan check and its planted faults
