@@ -466,7 +466,9 @@ lines. From the first cycle ``req_ready`` is high, every ``*_valid``,
 ``*_ready``, ``rsp_last``, ``rsp_err``, ``reg_ack`` and ``install_poison``
 output must be 0 or 1. The script exits non-zero otherwise. With
 ``+force_x`` the testbench forces ``rsp_valid[2]`` to X for two cycles, and
-the script must then fail.
+the script must then fail. CI runs the check on the frozen sources
+(``make xcheck``) and on the patched copy of section 10.1
+(``make xcheck-eco``).
 
 5. Scan shift
 =============
@@ -970,8 +972,9 @@ the patched benches were not run.
 ^^^^^^^^^^^^^^
 
 The mutants of the patched sources are drawn as in section 7.1 by the runs
-of section 10.3. ``make eco-function`` draws them with the default seed, and
-a second draw uses ``--seed 2``. The results are listed below.
+of section 10.3. ``make eco-function`` draws them with the default seed, as
+CI does on every landing, and a second draw uses ``--seed 2``. The results
+are listed below.
 
 .. table:: Mutants of the patched sources
 

@@ -171,11 +171,14 @@ The test command that CI runs is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, the
+It runs `signoff run --only lock,design,bench,mutants` at both levels, for
+the frozen design and for the line poison change on the patched copy of the
+sources (`make eco-sources`, which fails when a patch does not apply), the
 slice flow through placement with `signoff run --early` on the placed
 database, the floorplan and scan check of the placed slice with its planted
 faults, the top-level synthesis with `signoff run --early` on its netlist,
-and the four-state reset check. Other targets:
+and the four-state reset check on the frozen and the patched RTL. Other
+targets:
 
 | Target | What it does |
 |---|---|
@@ -192,7 +195,7 @@ and the four-state reset check. Other targets:
 | `make flat-timing-faults`, `make layout-metrics-faults`, `make scan-shift-faults`, `make formal-faults`, `make formal-eco-faults`, `make eco-poison-faults` | the planted faults that each own check, and the line poison runs of the benches, must report |
 | `make model` | the two Murphi protocol models (rumur), outside CI, for the frozen design and the line poison change |
 | `make check-floorplan` | the placed slice against its floorplan and scan targets |
-| `make xcheck` | four-state simulation of the top after reset (Icarus Verilog) |
+| `make xcheck` | four-state simulation of the top after reset (Icarus Verilog); `make xcheck-eco` runs it on the patched sources |
 | `make signoff` | the release run, with both levels built to GDS where their inputs changed, every sign-off configuration run with the release bars and every own check with its planted faults, and each part's result, start and end in `build/signoff/summary.txt` (it fails unless every part passes); from a clean checkout of `5099de6` it took 110 min 38 s and failed on 9 of 27 parts: slice flow 32 min and top flow 44 min on 8 threads, the ECO stage beside the top flow stopped after 34 min, slice sign-off 8 min and top sign-off 25 min on 6 cores; from an empty build folder at `ab8fd9a` on a replaced machine it took 138 min 35 s and failed on 5 of 27 parts, with the ECO stage 32 min beside the top flow 44 min and the four sign-off runs 10, 37, 13 and 37 min (run record "Release runs") |
 | `make handoff` | the routed slice's abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC for `func` and `shift`, GDS and port budgets, and the top's GDS, in `build/handoff/` with a manifest; the same for the late change's slice, with its database, and the reassembled top's GDS |
 | `make eco-slice` | the late change: `eco/rtl.patch` applied to a copy of the sources, the patched RTL synthesized and patched into the frozen slice's routed database by the ECO stage, its fix stage (three sessions: clock sources, clock leaves, slew, capacitance and hold repaired on the routed wires, the slice routed again in each), GDS and views, in `build/cauca_slice_eco/` (in the release run of `ab8fd9a`, before the fix stage, 32 min on 8 threads; the three fix passes with the finishing session, GDS and views 57 min at `cabfc88`) |
