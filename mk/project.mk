@@ -57,11 +57,14 @@ xcheck-eco: eco-sources
 # ------------------------------------------------------------------------------
 # Everything CI runs
 # ------------------------------------------------------------------------------
-# The longest parts come first, since make starts them in this order.
+# The patches are applied first, so that one that no longer applies stops
+# CI at once instead of after the parts already running. The longest parts
+# come first in the list, since make starts them in this order.
 CI_PARTS := ci-top-function ci-top-eco-function ci-slice-flow ci-slice-function ci-slice-eco-function \
             ci-top-early xcheck xcheck-eco
 
 ci:
+	$(MAKE) eco-sources
 	$(MAKE) -j 4 --output-sync=target $(CI_PARTS)
 	@echo "ci: $(words $(CI_PARTS)) passed, 0 failed"
 
