@@ -77,6 +77,11 @@ module cauca_staging_banks
   // ===========================================================================
   // Bank access
   // ===========================================================================
+  // One fill write a cycle, so the banks share its data
+  logic [BEAT_BITS-1:0] write_data;
+
+  assign write_data = held_write ? held_data : fill_data;
+
   // Response reads first, then fill writes, then install reads
   assign install_grant = install_read && !(response_read && response_bank == install_bank)
                                       && !(held_write && held_bank == install_bank)
@@ -89,16 +94,14 @@ module cauca_staging_banks
     logic                 write_hit;
     logic                 install_hit;
     logic [ROW_BITS-1:0]  row;
-    logic [BEAT_BITS-1:0] write_data;
 
     // A held beat of this bank is written unless the bank is read, and then
-    // no other beat is written here, so its data select needs no grant.
+    // no other beat is written here.
     assign response_hit = response_read && response_bank == 2'(b);
     assign held_here    = held_valid && held_bank == 2'(b);
     assign direct_hit   = direct_write && fill_bank == 2'(b);
     assign write_hit    = (held_here && !response_hit) || direct_hit;
     assign install_hit  = install_grant && install_bank == 2'(b);
-    assign write_data   = held_here ? held_data : fill_data;
 
     always_comb begin
       row = install_row;
