@@ -85,8 +85,8 @@ At the first beat of a page the fill engine takes the entry at the head of
 the fill order and the lowest free slot, clears the slot's 64 line valid
 bits, sets the slot's bank offset and copies the page into the slot record.
 Beat ``b`` of line ``l`` is written at row ``{slot, l}`` of bank
-``(l + b + offset) mod 4``, so each stream moves on by one bank every beat
-and a line's four beats lie in four banks. The offset is chosen so that the
+``(l + b + offset) mod 4``, so each stream moves on by one bank within a line
+and by two at a line boundary, and a line's four beats lie in four banks. The offset is chosen so that the
 page's first beat goes to the bank that the previous page's next line would
 have taken, and the fill never writes one bank in two consecutive beats. The
 fourth beat of a line sets its valid bit.

@@ -62,8 +62,9 @@ below.
 
 The three bank streams need three of the four bank cycles. Beat ``b`` of line
 ``l`` is stored in bank ``(l + b + offset) mod 4``, with an offset for each
-page slot, so every stream moves to the next bank with each beat and uses
-each bank once in four beats. A line read always takes its bank, so the lane
+page slot. A stream moves on by one bank with each beat of a line and by two
+at a line boundary, so it never uses one bank in two consecutive beats, and a
+line's four beats use each bank once. A line read always takes its bank, so the lane
 carries one beat a cycle while fills and installs run. A fill beat whose bank
 is being read is held for up to three cycles in one register, so the fill
 link is never held back by reads. Install reads take the banks that are
