@@ -1238,10 +1238,14 @@ foreach settings $spread_settings {
         break
     }
     note "Spread          global placement with $settings stopped ($message)"
+    # The placer may leave a cell FIRM, whose origin odb keeps (ODB-0359).
     foreach place $legal_places {
         lassign $place inst location
         if {[[$inst getMaster] getType] ne "COVER"} {
+            set status [$inst getPlacementStatus]
+            $inst setPlacementStatus PLACED
             $inst setLocation {*}$location
+            $inst setPlacementStatus $status
         }
     }
 }
