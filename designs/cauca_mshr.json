@@ -50,12 +50,12 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=registers",
+      "+test=registers,register_decode",
       "+test=slots_wait",
       "+test=table_full",
       "+test=reset",
       "+test=install_end",
-      "+test=slot_reads",
+      "+test=slot_reads,lane_rate",
       "+test=chain_order",
       "+test=fill_end",
       "+test=merge_order",

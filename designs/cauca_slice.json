@@ -50,7 +50,7 @@
       "+test=bad_request",
       "+test=reset",
       "+test=review",
-      "+test=merge_rate"
+      "+test=merge_rate,lane_rate"
     ]
   },
   "spec": "doc/interface.rst",

@@ -53,7 +53,7 @@
       "+test=bad_request",
       "+test=reset",
       "+test=poison +seed=2",
-      "+test=merge_rate"
+      "+test=merge_rate,lane_rate"
     ]
   },
   "spec": "doc/interface.rst",

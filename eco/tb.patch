@@ -4,7 +4,7 @@
 diff -ruN a/tb/cauca_mshr_tb.sv b/tb/cauca_mshr_tb.sv
 --- a/tb/cauca_mshr_tb.sv
 +++ b/tb/cauca_mshr_tb.sv
-@@ -357,7 +357,7 @@
+@@ -361,7 +361,7 @@
            if (head.ready_cycle <= cycle && !(flash_hold && flash_beat == 0) && fill_credit != 0 && !chance(fill_gap_pct)) begin
              fill_valid <= 1'b1;
              fill_data  <= fill_beat(head.page, (head.first_line + flash_beat / 4) % 64, flash_beat % 4, head.fetch);
@@ -13,45 +13,45 @@ diff -ruN a/tb/cauca_mshr_tb.sv b/tb/cauca_mshr_tb.sv
              if (fill_credit > 0)
                fill_credit--;
            end
-@@ -650,6 +650,7 @@
-     for (int k = 0; k < SLICES; k++)
-       for (int i = 0; i < 2; i++) begin
-         pages[k][i] = new_page(k);
-+        poison_workload_page(pages[k][i], k + i);
-         void'(send(pages[k][i], 0));
-       end
-     wait_answered();
-@@ -673,6 +674,7 @@
-       $display("lane %0d: %0d beats from cycle %0d to %0d", k, beat_count[k], first_beat_cycle[k], last_beat_cycle[k]);
-     end
+@@ -691,6 +691,7 @@
+     int unsigned page;
+     page = new_page(slice);
+     pages.push_back(page);
++    poison_workload_page(page, pages.size());
+     void'(send(page, 0));
+     if (merges)
+       for (int line = 16; line < 64; line += 16)
+@@ -759,6 +760,7 @@
+     installs = count_between(install_log, window_start, window_end);
+     gbps = (real'(total) * 16.0) / (real'(WORKLOAD_WINDOW) * period_ns);
      $display("FIGURE response_gbps %0.2f", gbps);
-+    check_workload_poison(gbps, 64.0, 2400);
-     install_ready_pct = 100;
-     wait_quiet();
++    check_workload_poison(gbps, 64.0, WORKLOAD_CYCLES);
+     $display("workload: lane beats %0d %0d %0d %0d, %0d fill beats and %0d install beats in cycles %0d to %0d",
+              beats[0], beats[1], beats[2], beats[3], fills, installs, window_start, window_end - 1);
+     if (fills == 0 || installs == 0)
+@@ -2039,6 +2041,8 @@
+       fail("random: no read was in flight at the end of its page's install in four rounds");
    endtask
-@@ -1790,6 +1792,8 @@
+ 
++  `include "eco/tb/cauca_mshr_poison_tests.svh"
++
    // ---------------------------------------------------------------------------
    // Run
    // ---------------------------------------------------------------------------
-+  `include "eco/tb/cauca_mshr_poison_tests.svh"
-+
-   initial begin
-     for (int k = 0; k < SLICES; k++) begin
-       model[k] = new($sformatf("slice%0d", k));
-@@ -1878,6 +1882,13 @@
-       "merge_order":  test_merge_order();
-       "backpressure": test_backpressure();
-       "random":       test_random();
-+      "poison":       test_poison();
+@@ -2086,6 +2090,13 @@
+       "merge_order":     test_merge_order();
+       "backpressure":    test_backpressure();
+       "random":          test_random();
++      "poison":          test_poison();
 +      "random_poison": begin
 +        test_random();
 +        wait_quiet();
 +        default_knobs();
 +        test_poison();
 +      end
-       default:        fail($sformatf("unknown test %s", test));
+       default:           fail($sformatf("unknown test %s", name));
      endcase
- 
+   endtask
 diff -ruN a/tb/cauca_ref_pkg.sv b/tb/cauca_ref_pkg.sv
 --- a/tb/cauca_ref_pkg.sv
 +++ b/tb/cauca_ref_pkg.sv
@@ -68,7 +68,7 @@ diff -ruN a/tb/cauca_ref_pkg.sv b/tb/cauca_ref_pkg.sv
 diff -ruN a/tb/cauca_slice_tb.sv b/tb/cauca_slice_tb.sv
 --- a/tb/cauca_slice_tb.sv
 +++ b/tb/cauca_slice_tb.sv
-@@ -425,7 +425,7 @@
+@@ -429,7 +429,7 @@
            if (head.ready_cycle <= cycle && !(flash_hold && flash_beat == 0) && fill_credit != 0 && !chance(fill_gap_pct)) begin
              fill_valid <= 1'b1;
              fill_data  <= fill_beat(head.page, (head.first_line + flash_beat / 4) % 64, flash_beat % 4, head.fetch);
@@ -77,32 +77,32 @@ diff -ruN a/tb/cauca_slice_tb.sv b/tb/cauca_slice_tb.sv
              if (fill_credit > 0)
                fill_credit--;
            end
-@@ -642,6 +642,7 @@
-     flash_latency_max = 10;
-     for (int i = 0; i < 4; i++) begin
-       pages[i] = new_page();
-+      poison_workload_page(pages[i], i);
-       void'(send(pages[i], 0));
-     end
-     wait_answered();
-@@ -658,6 +659,7 @@
-     gbps = (real'(beat_count) * 16.0) / (real'(last_beat_cycle - first_beat_cycle + 1) * period_ns);
+@@ -681,6 +681,7 @@
+     int unsigned page;
+     page = new_page();
+     pages.push_back(page);
++    poison_workload_page(page, pages.size());
+     void'(send(page, 0));
+     if (merges)
+       for (int line = 16; line < 64; line += 16)
+@@ -738,6 +739,7 @@
+     installs = count_between(install_log, window_start, window_end);
+     gbps = (real'(beats) * 16.0) / (real'(WORKLOAD_WINDOW) * period_ns);
      $display("FIGURE response_gbps %0.2f", gbps);
-     $display("lane: %0d beats from cycle %0d to %0d", beat_count, first_beat_cycle, last_beat_cycle);
-+    check_workload_poison(gbps, 16.0, 800);
- 
-     install_ready_pct = 100;
-     wait_quiet();
-@@ -1809,6 +1811,8 @@
++    check_workload_poison(gbps, 16.0, WORKLOAD_READS);
+     $display("workload: %0d lane beats, %0d fill beats and %0d install beats in cycles %0d to %0d",
+              beats, fills, installs, window_start, window_end - 1);
+     if (fills == 0 || installs == 0)
+@@ -1985,6 +1987,8 @@
+     lane_rate(1);
    endtask
- 
  
 +  `include "eco/tb/cauca_slice_poison_tests.svh"
 +
-   initial begin
-     model = new("slice");
-     model.use_events = 1;
-@@ -1873,7 +1877,10 @@
+   // ---------------------------------------------------------------------------
+   // Run
+   // ---------------------------------------------------------------------------
+@@ -2005,7 +2009,10 @@
        "workload":     test_workload();
        "latency":      test_latency();
        "stress":       test_stress();
@@ -114,11 +114,11 @@ diff -ruN a/tb/cauca_slice_tb.sv b/tb/cauca_slice_tb.sv
        "waiters_full": test_waiters_full();
        "slots_busy":   test_slots_busy();
        "fill_error":   test_fill_error();
-@@ -1882,6 +1889,7 @@
-       "review":       test_review();
+@@ -2015,6 +2022,7 @@
        "merge_rate":   test_merge_rate();
+       "lane_rate":    test_lane_rate();
        "models":       test_models();
 +      "poison":       test_poison();
-       default:        fail($sformatf("unknown test %s", test));
+       default:        fail($sformatf("unknown test %s", name));
      endcase
- 
+   endtask

@@ -102,6 +102,7 @@ module cauca_mshr_tb;
 
   ref_slice     model [SLICES];
   string        test;
+  string        tests [$];
   longint       cycle;
   longint       cycle_limit;
   longint       last_progress;
@@ -151,10 +152,11 @@ module cauca_mshr_tb;
   int           fetch_order [$];
   int           install_order [$];
 
-  // Lane measurements
-  longint       first_beat_cycle [SLICES];
-  longint       last_beat_cycle [SLICES];
-  longint       beat_count [SLICES];
+  // Cycles of the lane, fill and install transfers while logging is on
+  bit           logging;
+  longint       lane_log [SLICES][$];
+  longint       fill_log [$];
+  longint       install_log [$];
 
   // Pin checks
   int           reset_cycles;
@@ -272,12 +274,16 @@ module cauca_mshr_tb;
         end
         if (install_credit > 0)
           install_credit--;
+        if (logging)
+          install_log.push_back(cycle);
         last_progress = cycle;
       end
 
       // Fill beat
       if (fill_valid && fill_ready) begin
         head = flash_queue[0];
+        if (logging)
+          fill_log.push_back(cycle);
         if (fill_err)
           status_expected[slice_of(head.page)] = 1'b1;
         model[slice_of(head.page)].fill(fill_err);
@@ -328,10 +334,8 @@ module cauca_mshr_tb;
       for (int k = 0; k < SLICES; k++)
         if (rsp_valid[k] && rsp_ready[k]) begin
           model[k].response(rsp_data[k*BEAT_BITS +: BEAT_BITS], rsp_err[k], rsp_tag[k*TAG_BITS +: TAG_BITS], rsp_last[k]);
-          if (first_beat_cycle[k] < 0)
-            first_beat_cycle[k] = cycle;
-          last_beat_cycle[k] = cycle;
-          beat_count[k]++;
+          if (logging)
+            lane_log[k].push_back(cycle);
           last_progress = cycle;
         end
 
@@ -638,42 +642,128 @@ module cauca_mshr_tb;
   endtask
 
   // ===========================================================================
-  // Workload: staged-line reads on all four lanes, one request a cycle
+  // Workload: staged-line reads on all four lanes while pages fill and install
   // ===========================================================================
+  // Two pages a slice are staged with installs held. Three misses a slice
+  // are then fetched with the flash held, each with merges on lines 16, 32
+  // and 48. From cycle 0 the fills run at the link's full rate, every staged
+  // page installs, and one staged-line read a cycle goes out in slice order,
+  // one every four cycles for each slice. The waiters' lines come on top of
+  // the reads, so every lane has lines in hand once its first page has
+  // filled. All four lanes are counted over one window that starts after
+  // the first page of every slice and ends before the last read is offered.
+  localparam int WORKLOAD_STAGED = 2;
+  localparam int WORKLOAD_MISSES = 3;
+  localparam int WORKLOAD_CYCLES = 3072;
+  localparam int WORKLOAD_SETTLE = 1024;
+  localparam int WORKLOAD_WINDOW = 2000;
+
+  function automatic int count_between(longint log [$], longint from, longint to);
+    int count;
+    count = 0;
+    foreach (log[i])
+      if (log[i] >= from && log[i] < to)
+        count++;
+    return count;
+  endfunction
+
+  // A staged page of the slice whose install has at least 64 beats to go,
+  // so that the read is accepted well before the page stops matching
+  function automatic int unsigned readable_page(int slice, int unsigned pages [$]);
+    int unsigned choices [$];
+    ref_epoch    epoch;
+    foreach (pages[i]) begin
+      if (slice_of(pages[i]) != slice)
+        continue;
+      epoch = held_epoch(slice, pages[i]);
+      if (epoch != null)
+        if (epoch.fill_end >= 0 && epoch.install_beats < BEATS_PER_PAGE - 64)
+          choices.push_back(pages[i]);
+    end
+    if (choices.size() == 0) begin
+      fail($sformatf("workload: no staged page of slice %0d to read", slice));
+      return new_page(slice);
+    end
+    return choices[$urandom % choices.size()];
+  endfunction
+
+  task automatic workload_miss(int slice, ref int unsigned pages [$], input bit merges);
+    int unsigned page;
+    page = new_page(slice);
+    pages.push_back(page);
+    void'(send(page, 0));
+    if (merges)
+      for (int line = 16; line < 64; line += 16)
+        void'(send(page, line));
+  endtask
+
   task automatic test_workload();
-    int unsigned pages [SLICES][2];
+    int unsigned pages [$];
+    int          fetches_before;
+    int          slice;
+    longint      start;
+    longint      window_start;
+    longint      window_end;
+    int          beats [SLICES];
+    int          total;
+    int          fills;
+    int          installs;
     real         gbps;
 
+    // Pages staged before the window
     install_ready_pct = 0;
     flash_latency_min = 10;
     flash_latency_max = 10;
-    for (int k = 0; k < SLICES; k++)
-      for (int i = 0; i < 2; i++) begin
-        pages[k][i] = new_page(k);
-        void'(send(pages[k][i], 0));
-      end
+    for (int i = 0; i < WORKLOAD_STAGED; i++)
+      for (int k = 0; k < SLICES; k++)
+        workload_miss(k, pages, 0);
     wait_answered();
-    while (uninstalled() < 2 * SLICES)
+    while (uninstalled() < WORKLOAD_STAGED * SLICES)
       tick();
-    tick(10);
 
-    for (int k = 0; k < SLICES; k++) begin
-      first_beat_cycle[k] = -1;
-      beat_count[k]       = 0;
-    end
-    for (int i = 0; i < 2400; i++)
-      void'(send(pages[i % SLICES][$urandom % 2], $urandom % 64));
-    wait_answered();
-    tick(8);
+    // Misses and merges, their fills held at the first beat
+    flash_hold     = 1;
+    fetches_before = fetch_count;
+    for (int i = 0; i < WORKLOAD_MISSES; i++)
+      for (int k = 0; k < SLICES; k++)
+        workload_miss(k, pages, 1);
+    while (fetch_count < fetches_before + WORKLOAD_MISSES * SLICES)
+      tick();
+    wait_sent();
+    tick(20);
 
-    // Each lane over its own window, so the lanes' staggered ends cost nothing
-    gbps = 0.0;
-    for (int k = 0; k < SLICES; k++) begin
-      gbps += (real'(beat_count[k]) * 16.0) / (real'(last_beat_cycle[k] - first_beat_cycle[k] + 1) * period_ns);
-      $display("lane %0d: %0d beats from cycle %0d to %0d", k, beat_count[k], first_beat_cycle[k], last_beat_cycle[k]);
-    end
-    $display("FIGURE response_gbps %0.2f", gbps);
+    // Cycle 0: fills and installs start with the reads
+    for (int k = 0; k < SLICES; k++)
+      lane_log[k].delete();
+    fill_log.delete();
+    install_log.delete();
+    logging           = 1;
+    flash_hold        = 0;
     install_ready_pct = 100;
+    start = cycle + 1;
+    for (int i = 0; i < WORKLOAD_CYCLES; i++) begin
+      slice = i % SLICES;
+      void'(send(readable_page(slice, pages), $urandom % 64));
+      tick();
+    end
+    logging = 0;
+
+    window_start = start + WORKLOAD_SETTLE;
+    window_end   = window_start + WORKLOAD_WINDOW;
+    total = 0;
+    for (int k = 0; k < SLICES; k++) begin
+      beats[k] = count_between(lane_log[k], window_start, window_end);
+      total += beats[k];
+    end
+    fills    = count_between(fill_log, window_start, window_end);
+    installs = count_between(install_log, window_start, window_end);
+    gbps = (real'(total) * 16.0) / (real'(WORKLOAD_WINDOW) * period_ns);
+    $display("FIGURE response_gbps %0.2f", gbps);
+    $display("workload: lane beats %0d %0d %0d %0d, %0d fill beats and %0d install beats in cycles %0d to %0d",
+             beats[0], beats[1], beats[2], beats[3], fills, installs, window_start, window_end - 1);
+    if (fills == 0 || installs == 0)
+      fail($sformatf("workload: %0d fill beats and %0d install beats in the measured window", fills, installs));
+
     wait_quiet();
   endtask
 
@@ -754,6 +844,58 @@ module cauca_mshr_tb;
     default_knobs();
     wait_quiet();
     check_counters();
+  endtask
+
+  // ===========================================================================
+  // Register decode: every unlisted address
+  // ===========================================================================
+  // Reads of slices 0 and 1 and an abort in slice 1 leave their counters
+  // and STATUS non-zero. Every address from 0x03 to 0xFF that the register
+  // table does not list must then read zero, before and after a write of
+  // ones to it, and the writes must leave WINDOW, STATUS and the counters as
+  // they were.
+  function automatic bit listed_address(int address);
+    return address <= 8'h02 || (address >= 8'h10 && address <= 8'h2F);
+  endfunction
+
+  task automatic test_register_decode();
+    int unsigned page;
+    int          unlisted;
+
+    for (int k = 0; k < 2; k++) begin
+      page = new_page(k);
+      for (int i = 0; i < 4; i++)
+        void'(send(page, i * 9));
+      void'(send(page, 0));
+      void'(send_word(bad_address(page, 3)));
+    end
+    page = new_page(1);
+    fill_error_at[page] = 20;
+    void'(send(page, 2));
+    wait_quiet();
+    check_counters();
+    for (int k = 0; k < 2; k++)
+      if (model[k].expected[EVENT_REQUEST] == 0 || model[k].expected[EVENT_MISS] == 0)
+        fail($sformatf("register decode: slice %0d counted no request or miss", k));
+    reg_expect(8'h02, 32'h0000_0002, "STATUS after an abort in slice 1");
+
+    unlisted = 0;
+    for (int address = 8'h03; address <= 8'hFF; address++)
+      if (!listed_address(address)) begin
+        reg_expect(address[7:0], 32'h0, "unlisted address");
+        unlisted++;
+      end
+    $display("register decode: %0d unlisted addresses read", unlisted);
+
+    for (int address = 8'h03; address <= 8'hFF; address++)
+      if (!listed_address(address))
+        reg_write_word(address[7:0], 32'hFFFF_FFC3);
+    reg_expect(8'h00, ID_VALUE, "ID after writes to unlisted addresses");
+    reg_expect(8'h01, {24'h0, window}, "WINDOW after writes to unlisted addresses");
+    check_counters();
+    for (int address = 8'h03; address <= 8'hFF; address++)
+      if (!listed_address(address))
+        reg_expect(address[7:0], 32'h0, "unlisted address after a write of ones");
   endtask
 
   // ===========================================================================
@@ -1390,6 +1532,116 @@ module cauca_mshr_tb;
   endtask
 
   // ===========================================================================
+  // Lane rate while a page fills in the same slice
+  // ===========================================================================
+  // As the slice bench's lane_rate, at the top for slice 2. Page H is staged
+  // and held back from the east link, and the miss of page F is fetched.
+  // From cycle 0 F fills one beat a cycle at the fill port, and a
+  // staged-line read of H to a random line is offered at req every fourth
+  // cycle. Lane 2 must carry a beat in each of the 256 cycles from the first
+  // beat of the first read, which the line of F's miss shares. With install
+  // set, page G, staged before H, installs through the same cycles. F's 256
+  // beats must be accepted in 256 cycles, with fill_ready high throughout.
+  localparam int LANE_RATE_SLICE  = 2;
+  localparam int LANE_RATE_CYCLES = BEATS_PER_PAGE;
+
+  task automatic stage_page(int unsigned page, output ref_epoch epoch);
+    int unsigned tag;
+    tag = send(page, 0);
+    wait_accepted(tag);
+    while (epoch_of(tag).fetch < 0)
+      tick();
+    epoch = epoch_of(tag);
+    while (epoch.fill_end < 0)
+      tick();
+  endtask
+
+  task automatic lane_rate(bit install);
+    int unsigned page_h;
+    int unsigned miss;
+    int unsigned reads [$];
+    ref_epoch    staged;
+    ref_epoch    filling;
+    longint      first_accept;
+    longint      first_beat;
+    int          beats;
+    int          installs;
+    string       what;
+
+    what = install ? "lane rate with an install" : "lane rate";
+    install_ready_pct = 0;
+    if (install)
+      stage_page(new_page(LANE_RATE_SLICE), staged);
+    page_h = new_page(LANE_RATE_SLICE);
+    stage_page(page_h, staged);
+    wait_answered();
+
+    flash_hold = 1;
+    miss = send(new_page(LANE_RATE_SLICE), 0);
+    wait_accepted(miss);
+    while (epoch_of(miss).fetch < 0)
+      tick();
+    filling = epoch_of(miss);
+    tick(20);
+
+    // Cycle 0
+    lane_log[LANE_RATE_SLICE].delete();
+    install_log.delete();
+    logging              = 1;
+    request_stall_cycles = 0;
+    fill_stall_cycles    = 0;
+    flash_hold           = 0;
+    if (install) begin
+      install_credit    = BEATS_PER_PAGE;
+      install_ready_pct = 100;
+    end
+    for (int i = 0; i < LANE_RATE_CYCLES / 4; i++) begin
+      reads.push_back(send(page_h, $urandom % 64));
+      tick(4);
+    end
+    wait_answered();
+    while (filling.fill_end < 0)
+      tick();
+    logging = 0;
+
+    // Requests taken as offered, and the fill never held back
+    first_accept = accepted[reads[0]].accept_cycle;
+    foreach (reads[i])
+      if (accepted[reads[i]].accept_cycle != first_accept + 4 * i) begin
+        fail($sformatf("%s: read %0d accepted %0d cycles after the first, offered at %0d", what, i,
+                       accepted[reads[i]].accept_cycle - first_accept, 4 * i));
+        break;
+      end
+    if (request_stall_cycles != 0)
+      fail($sformatf("%s: req_ready low in %0d cycles with a read offered", what, request_stall_cycles));
+    if (filling.fill_start != first_accept || filling.fill_end - filling.fill_start + 1 != BEATS_PER_PAGE ||
+        fill_stall_cycles != 0)
+      fail($sformatf("%s: page F filled from cycle %0d to %0d with fill_ready low in %0d cycles, expected 256 beats from cycle %0d",
+                     what, filling.fill_start, filling.fill_end, fill_stall_cycles, first_accept));
+
+    first_beat = accepted[reads[0]].first_beat_cycle;
+    beats      = count_between(lane_log[LANE_RATE_SLICE], first_beat, first_beat + LANE_RATE_CYCLES);
+    installs   = count_between(install_log, first_accept, first_beat + LANE_RATE_CYCLES);
+    $display("%s: %0d beats on lane %0d in the %0d cycles from cycle %0d, %0d install beats", what, beats,
+             LANE_RATE_SLICE, LANE_RATE_CYCLES, first_beat, installs);
+    if (beats != LANE_RATE_CYCLES)
+      fail($sformatf("%s: %0d beats on lane %0d in the %0d cycles from the first read's first beat", what, beats,
+                     LANE_RATE_SLICE, LANE_RATE_CYCLES));
+    if (install && installs == 0)
+      fail($sformatf("%s: no beat of page G installed", what));
+
+    install_credit    = -1;
+    install_ready_pct = 100;
+    wait_quiet();
+  endtask
+
+  task automatic test_lane_rate();
+    lane_rate(0);
+    lane_rate(1);
+    check_counters();
+  endtask
+
+  // ===========================================================================
   // Waiter order, with every waiter a predecessor once
   // ===========================================================================
   // Waiters of one page, answered in fill order of their lines and, for one
@@ -1790,16 +2042,62 @@ module cauca_mshr_tb;
   // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
+  // A run takes a comma-separated list of tests, each after the last one has
+  // gone quiet and the unit has been reset. WINDOW is 0 after reset, and
+  // every test but registers sets it first.
+  function automatic void split_tests(string text, ref string names [$]);
+    int first;
+    first = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
+  task automatic restart_unit();
+    wait_quiet();
+    default_knobs();
+    rst_n = 1'b0;
+    tick(10);
+    rst_n  = 1'b1;
+    window = 8'h00;
+    for (int k = 0; k < SLICES; k++)
+      model[k].window = 8'h00;
+    while (!req_ready)
+      tick();
+  endtask
+
+  task automatic run_test(string name);
+    if (name != "registers")
+      set_window(8'h3C);
+    case (name)
+      "workload":        test_workload();
+      "registers":       test_registers();
+      "register_decode": test_register_decode();
+      "slots_wait":      test_slots_wait();
+      "table_full":      test_table_full();
+      "reset":           test_reset();
+      "install_end":     test_install_end();
+      "slot_reads":      test_slot_reads();
+      "lane_rate":       test_lane_rate();
+      "chain_order":     test_chain_order();
+      "fill_end":        test_fill_end();
+      "merge_order":     test_merge_order();
+      "backpressure":    test_backpressure();
+      "random":          test_random();
+      default:           fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
     for (int k = 0; k < SLICES; k++) begin
       model[k] = new($sformatf("slice%0d", k));
       model[k].check_slots = 0;
       model[k].abort_lag   = 1;
       model[k].verbose     = $test$plusargs("verbose");
-      first_beat_cycle[k]  = -1;
-      last_beat_cycle[k]   = -1;
-      beat_count[k]        = 0;
     end
+    logging              = 0;
     error_count          = 0;
     cycle                = 0;
     now                  = 0;
@@ -1862,24 +2160,13 @@ module cauca_mshr_tb;
     rst_n = 1'b1;
     while (!req_ready)
       tick();
-    if (test != "registers")
-      set_window(8'h3C);
 
-    case (test)
-      "workload":     test_workload();
-      "registers":    test_registers();
-      "slots_wait":   test_slots_wait();
-      "table_full":   test_table_full();
-      "reset":        test_reset();
-      "install_end":  test_install_end();
-      "slot_reads":   test_slot_reads();
-      "chain_order":  test_chain_order();
-      "fill_end":     test_fill_end();
-      "merge_order":  test_merge_order();
-      "backpressure": test_backpressure();
-      "random":       test_random();
-      default:        fail($sformatf("unknown test %s", test));
-    endcase
+    split_tests(test, tests);
+    foreach (tests[i]) begin
+      if (i > 0)
+        restart_unit();
+      run_test(tests[i]);
+    end
 
     finish_run();
   end

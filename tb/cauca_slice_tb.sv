@@ -113,6 +113,7 @@ module cauca_slice_tb;
 
   ref_slice     model;
   string        test;
+  string        tests [$];
   longint       cycle;
   longint       cycle_limit;
   longint       last_progress;
@@ -157,10 +158,11 @@ module cauca_slice_tb;
   int unsigned  window_page;
   longint       window_cycle;
 
-  // Lane measurements
-  longint       first_beat_cycle;
-  longint       last_beat_cycle;
-  longint       beat_count;
+  // Cycles of the lane, fill and install transfers while logging is on
+  bit           logging;
+  longint       lane_log [$];
+  longint       fill_log [$];
+  longint       install_log [$];
 
   // Pin checks
   bit           rst_seen;
@@ -334,12 +336,16 @@ module cauca_slice_tb;
         end
         if (install_credit > 0)
           install_credit--;
+        if (logging)
+          install_log.push_back(cycle);
         last_progress = cycle;
       end
 
       // Fill beat
       if (fill_valid && fill_ready) begin
         model.fill(fill_err);
+        if (logging)
+          fill_log.push_back(cycle);
         flash_beat++;
         if (flash_beat == BEATS_PER_PAGE) begin
           void'(flash_queue.pop_front());
@@ -385,10 +391,8 @@ module cauca_slice_tb;
       // Response beat
       if (rsp_valid && rsp_ready) begin
         model.response(rsp_data, rsp_err, rsp_tag, rsp_last);
-        if (first_beat_cycle < 0)
-          first_beat_cycle = cycle;
-        last_beat_cycle = cycle;
-        beat_count++;
+        if (logging)
+          lane_log.push_back(cycle);
         last_progress = cycle;
       end
 
@@ -631,35 +635,114 @@ module cauca_slice_tb;
   // Tests
   // ---------------------------------------------------------------------------
   // ===========================================================================
-  // Workload: staged-line reads back to back
+  // Workload: staged-line reads while pages fill and install
   // ===========================================================================
+  // Two pages are staged with installs held. Eight misses are then fetched
+  // with the flash held, each with merges on lines 16, 32 and 48. From
+  // cycle 0 the fills run at the link's full rate, every staged page
+  // installs, and a staged-line read is offered every fourth cycle. The
+  // waiters' lines come on top of the reads, so the lane has lines in hand
+  // once the first page has filled. The lane is counted over a window that
+  // starts after that page and ends before the last read is offered.
+  localparam int WORKLOAD_STAGED = 2;
+  localparam int WORKLOAD_MISSES = 8;
+  localparam int WORKLOAD_READS  = 576;
+  localparam int WORKLOAD_SETTLE = 256;
+  localparam int WORKLOAD_WINDOW = 2000;
+
+  function automatic int count_between(longint log [$], longint from, longint to);
+    int count;
+    count = 0;
+    foreach (log[i])
+      if (log[i] >= from && log[i] < to)
+        count++;
+    return count;
+  endfunction
+
+  // A staged page whose install has at least 64 beats to go, so that the
+  // read is accepted well before the page stops matching
+  function automatic int unsigned readable_page(int unsigned pages [$]);
+    int unsigned choices [$];
+    ref_epoch    epoch;
+    foreach (pages[i])
+      if (model.held_page.exists(pages[i])) begin
+        epoch = model.held_page[pages[i]];
+        if (epoch.fill_end >= 0 && epoch.install_beats < BEATS_PER_PAGE - 64)
+          choices.push_back(pages[i]);
+      end
+    if (choices.size() == 0) begin
+      fail("workload: no staged page to read");
+      return new_page();
+    end
+    return choices[$urandom % choices.size()];
+  endfunction
+
+  task automatic workload_miss(ref int unsigned pages [$], input bit merges);
+    int unsigned page;
+    page = new_page();
+    pages.push_back(page);
+    void'(send(page, 0));
+    if (merges)
+      for (int line = 16; line < 64; line += 16)
+        void'(send(page, line));
+  endtask
+
   task automatic test_workload();
-    int unsigned pages [4];
+    int unsigned pages [$];
+    int          fetches_before;
+    longint      start;
+    longint      window_start;
+    longint      window_end;
+    int          beats;
+    int          fills;
+    int          installs;
     real         gbps;
 
+    // Pages staged before the window
     install_ready_pct = 0;
     flash_latency_min = 10;
     flash_latency_max = 10;
-    for (int i = 0; i < 4; i++) begin
-      pages[i] = new_page();
-      void'(send(pages[i], 0));
-    end
+    for (int i = 0; i < WORKLOAD_STAGED; i++)
+      workload_miss(pages, 0);
     wait_answered();
-    while (model.uninstalled() < 4)
+    while (model.uninstalled() < WORKLOAD_STAGED)
       tick();
-    tick(10);
 
-    first_beat_cycle = -1;
-    beat_count       = 0;
-    for (int i = 0; i < 800; i++)
-      void'(send(pages[$urandom % 4], $urandom % 64));
-    wait_answered();
-    tick(8);
-    gbps = (real'(beat_count) * 16.0) / (real'(last_beat_cycle - first_beat_cycle + 1) * period_ns);
-    $display("FIGURE response_gbps %0.2f", gbps);
-    $display("lane: %0d beats from cycle %0d to %0d", beat_count, first_beat_cycle, last_beat_cycle);
+    // Misses and merges, their fills held at the first beat
+    flash_hold     = 1;
+    fetches_before = fetch_count;
+    for (int i = 0; i < WORKLOAD_MISSES; i++)
+      workload_miss(pages, 1);
+    wait_fetches(fetches_before + WORKLOAD_MISSES);
+    wait_sent();
+    tick(20);
 
+    // Fills, installs and one read every fourth cycle from cycle 0
+    lane_log.delete();
+    fill_log.delete();
+    install_log.delete();
+    logging           = 1;
+    flash_hold        = 0;
     install_ready_pct = 100;
+    start = cycle + 1;
+    for (int i = 0; i < WORKLOAD_READS; i++) begin
+      void'(send(readable_page(pages), $urandom % 64));
+      tick(4);
+    end
+    logging = 0;
+
+    window_start = start + WORKLOAD_SETTLE;
+    window_end   = window_start + WORKLOAD_WINDOW;
+    beats    = count_between(lane_log, window_start, window_end);
+    fills    = count_between(fill_log, window_start, window_end);
+    installs = count_between(install_log, window_start, window_end);
+    gbps = (real'(beats) * 16.0) / (real'(WORKLOAD_WINDOW) * period_ns);
+    $display("FIGURE response_gbps %0.2f", gbps);
+    $display("workload: %0d lane beats, %0d fill beats and %0d install beats in cycles %0d to %0d",
+             beats, fills, installs, window_start, window_end - 1);
+    if (fills == 0 || installs == 0)
+      fail($sformatf("workload: %0d fill beats and %0d install beats in the measured window", fills, installs));
+
     wait_quiet();
   endtask
 
@@ -1808,6 +1891,133 @@ module cauca_slice_tb;
     wait_quiet();
   endtask
 
+  // ===========================================================================
+  // Lane rate while a page fills in the same slice
+  // ===========================================================================
+  // Page H is staged and held back from the east link, and the miss of page
+  // F is fetched. From cycle 0 F fills one beat a cycle, and a staged-line
+  // read of H to a random line is offered every fourth cycle. The lane must
+  // carry a beat in each of the 256 cycles from the first beat of the first
+  // read, which the line of F's miss shares. With install set, page G,
+  // staged before H, installs through the same cycles. F's 256 beats must
+  // be accepted in 256 cycles, with fill_ready high throughout.
+  localparam int LANE_RATE_CYCLES = BEATS_PER_PAGE;
+
+  task automatic lane_rate(bit install);
+    int unsigned page_h;
+    int unsigned miss;
+    int unsigned reads [$];
+    ref_epoch    filling;
+    longint      first_accept;
+    longint      first_beat;
+    int          beats;
+    int          installs;
+    string       what;
+
+    what = install ? "lane rate with an install" : "lane rate";
+    install_ready_pct = 0;
+    if (install)
+      stage_page(new_page(), 0);
+    page_h = new_page();
+    stage_page(page_h, 0);
+    wait_answered();
+
+    flash_hold = 1;
+    miss = send(new_page(), 0);
+    wait_accepted(miss);
+    while (epoch_of(miss).fetch < 0)
+      tick();
+    filling = epoch_of(miss);
+    tick(20);
+
+    // Cycle 0
+    lane_log.delete();
+    install_log.delete();
+    logging              = 1;
+    request_stall_cycles = 0;
+    fill_stall_cycles    = 0;
+    flash_hold           = 0;
+    if (install) begin
+      install_credit    = BEATS_PER_PAGE;
+      install_ready_pct = 100;
+    end
+    for (int i = 0; i < LANE_RATE_CYCLES / 4; i++) begin
+      reads.push_back(send(page_h, $urandom % 64));
+      tick(4);
+    end
+    wait_answered();
+    wait_filled(filling);
+    logging = 0;
+
+    // Requests taken as offered, and the fill never held back
+    first_accept = accepted[reads[0]].accept_cycle;
+    foreach (reads[i])
+      if (accepted[reads[i]].accept_cycle != first_accept + 4 * i) begin
+        fail($sformatf("%s: read %0d accepted %0d cycles after the first, offered at %0d", what, i,
+                       accepted[reads[i]].accept_cycle - first_accept, 4 * i));
+        break;
+      end
+    if (request_stall_cycles != 0)
+      fail($sformatf("%s: req_ready low in %0d cycles with a read offered", what, request_stall_cycles));
+    if (filling.fill_start != first_accept || filling.fill_end - filling.fill_start + 1 != BEATS_PER_PAGE ||
+        fill_stall_cycles != 0)
+      fail($sformatf("%s: page F filled from cycle %0d to %0d with fill_ready low in %0d cycles, expected 256 beats from cycle %0d",
+                     what, filling.fill_start, filling.fill_end, fill_stall_cycles, first_accept));
+
+    first_beat = accepted[reads[0]].first_beat_cycle;
+    beats      = count_between(lane_log, first_beat, first_beat + LANE_RATE_CYCLES);
+    installs   = count_between(install_log, first_accept, first_beat + LANE_RATE_CYCLES);
+    $display("%s: %0d lane beats in the %0d cycles from cycle %0d, %0d install beats", what, beats,
+             LANE_RATE_CYCLES, first_beat, installs);
+    if (beats != LANE_RATE_CYCLES)
+      fail($sformatf("%s: %0d lane beats in the %0d cycles from the first read's first beat", what, beats,
+                     LANE_RATE_CYCLES));
+    if (install && installs == 0)
+      fail($sformatf("%s: no beat of page G installed", what));
+
+    install_credit    = -1;
+    install_ready_pct = 100;
+    wait_quiet();
+  endtask
+
+  task automatic test_lane_rate();
+    lane_rate(0);
+    lane_rate(1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run
+  // ---------------------------------------------------------------------------
+  // A run takes a comma-separated list of tests, each after the last one has
+  // gone quiet and the slice has been reset.
+  function automatic void split_tests(string text, ref string names [$]);
+    int first;
+    first = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "stress":       test_stress();
+      "table_full":   test_table_full();
+      "waiters_full": test_waiters_full();
+      "slots_busy":   test_slots_busy();
+      "fill_error":   test_fill_error();
+      "bad_request":  test_bad_request();
+      "reset":        test_reset();
+      "review":       test_review();
+      "merge_rate":   test_merge_rate();
+      "lane_rate":    test_lane_rate();
+      "models":       test_models();
+      default:        fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
 
   initial begin
     model = new("slice");
@@ -1824,9 +2034,7 @@ module cauca_slice_tb;
     flash_beat      = 0;
     fetch_count     = 0;
     install_pages   = 0;
-    first_beat_cycle = -1;
-    last_beat_cycle  = -1;
-    beat_count       = 0;
+    logging          = 0;
     request_stall_cycles = 0;
     fill_stall_cycles    = 0;
     rst_seen         = 1'b1;
@@ -1869,21 +2077,16 @@ module cauca_slice_tb;
     rst_n = 1'b1;
     tick(2);
 
-    case (test)
-      "workload":     test_workload();
-      "latency":      test_latency();
-      "stress":       test_stress();
-      "table_full":   test_table_full();
-      "waiters_full": test_waiters_full();
-      "slots_busy":   test_slots_busy();
-      "fill_error":   test_fill_error();
-      "bad_request":  test_bad_request();
-      "reset":        test_reset();
-      "review":       test_review();
-      "merge_rate":   test_merge_rate();
-      "models":       test_models();
-      default:        fail($sformatf("unknown test %s", test));
-    endcase
+    split_tests(test, tests);
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        wait_quiet();
+        default_knobs();
+        reset_slice(10);
+        tick(2);
+      end
+      run_test(tests[i]);
+    end
 
     finish_run();
   end
