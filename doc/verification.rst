@@ -99,9 +99,9 @@ not advance the acceptance order against which later staged-line reads are
 checked. Two rules still apply to it. No staged-line read accepted after it
 that is not a possible pass may be answered before it, and the staged-line
 reads of one page are answered in acceptance order, because the spine passes
-a page's reads in their order. Where installs are held, as in ``workload``,
-every read of a staged page is a possible pass, so only these two rules
-check its order there.
+a page's reads in their order. Where installs are held, every read of a
+staged page is a possible pass, so only these two rules check its order
+there.
 
 The former rule took a read as a possible pass only when it was answered
 after the east link's last beat. At commit ``6179f99``, where the spine
@@ -222,7 +222,9 @@ chosen latency, with optional gaps and ``fill_err`` on a chosen beat, and
 drops its state with the reset. As the DRAM cache controller it sinks
 installs with back-pressure. As the host it sends requests with unique tags
 and accepts responses with back-pressure. Each run is selected by
-``+test=NAME``, and ``+seed=N`` reseeds the random choices.
+``+test=NAME``, or by a comma-separated list of names that run in turn, each
+after the slice has gone quiet and been reset. ``+seed=N`` reseeds the
+random choices.
 
 2.2 Runs
 --------
@@ -234,8 +236,11 @@ The runs of the slice bench are listed below.
    ================  ============================================================  ==================
    Run               Stimulus and checks                                           Covers
    ================  ============================================================  ==================
-   ``workload``      four pages staged, then 800 staged-line reads back to back;   throughput (4.4)
-                     prints ``response_gbps``
+   ``workload``      two pages staged with installs held, then eight misses with   throughput (4.4)
+                     merges on lines 16, 32 and 48 fetched with the flash held;
+                     from cycle 0 the fills run at the link's full rate, every
+                     staged page installs, and a staged-line read is offered
+                     every fourth cycle; prints ``response_gbps``
    ``latency``       staged-line reads with nothing else in flight; three          latency (4.4)
                      waiters of one page; prints ``staged_read_cycles`` and
                      ``fill_to_waiter_cycles``, fails above 6; the first waiter
@@ -284,16 +289,59 @@ The runs of the slice bench are listed below.
    ``merge_rate``    32 waiters of page P on even lines, then 31 odd lines         4.4, case d
                      merged into that chain, each followed by three staged reads
                      of a staged page Q
+   ``lane_rate``     page H staged with installs held and the miss of page F       4.4, 5.2
+                     fetched; from cycle 0 F fills one beat a cycle and a
+                     staged-line read of H to a random line is offered every
+                     fourth cycle; every read accepted as offered, F's 256
+                     beats taken in 256 cycles, and 256 lane beats in the 256
+                     cycles from the first read's first beat; then again with
+                     page G installing through the same cycles
    ================  ============================================================  ==================
 
 2.3 Figures and bounds
 ----------------------
 
-Throughput is computed per lane as the bytes delivered over the window from
-its first to its last response beat, at the period given by ``+period_ns``.
-The slice goal is 16 GB/s. A latency is the number of rising edges from the
-first transfer to the second, as in section 4.4 of the interface
+Throughput is the bytes that the lanes deliver over one window of 2,000
+cycles, summed over the four lanes at the top, at the period given by
+``+period_ns``. Cycle 0 of ``workload`` is the first cycle in which a read
+is offered. The window starts at cycle 256 at the slice and at cycle 1,024
+at the top, once the first page of every slice has filled, and it ends
+before the last read is offered. The reads alone give each lane exactly one
+line every four cycles. The waiters' lines come on top of them, so a lane
+has lines in hand and a request held up for a few cycles, for instance by
+the spine while a slice's install window is open, costs it no beat. A lane
+carries at most one beat a cycle, so the figure reaches 16 GB/s a lane only
+if every cycle of the window carries a beat. The goals are 16 GB/s at the
+slice and 64 GB/s at the top. A latency is the number of rising edges from
+the first transfer to the second, as in section 4.4 of the interface
 specification.
+
+The ``lane_rate`` run offers 64 reads and the line of F's miss, 260 beats,
+in about 256 cycles, so the lane must carry a beat in every one of the 256
+cycles that it counts. The results before and after the bank scheduler
+change (interface specification, section 4.4) are listed below, from
+``signoff run --only lock,design,bench`` at each level. The first column is
+the bench of commit ``8ecf121`` on the RTL of commit ``c888ffa``, and the
+second the merge commit ``410e9d9``.
+
+.. table:: Lane rate and throughput runs
+
+   ============================================  =================  ===========
+   Run                                           ``8ecf121``        ``410e9d9``
+   ============================================  =================  ===========
+   slice ``lane_rate``, alone and with install   210 and 184 beats  256 and 256
+   top ``lane_rate`` on lane 2                   206 and 202 beats  256 and 256
+   slice ``workload`` (``response_gbps``)        13.70              16.00
+   top ``workload`` (``response_gbps``)          52.28              64.00
+   top ``register_decode``                       0x30 reads 6       passes
+   ============================================  =================  ===========
+
+In the window of the passing ``workload`` runs the fill link carried 1,539
+beats at the slice, where pages wait for a slot while installs lag the
+fills, and 2,000 at the top, and the east link carried 1,384 and 1,770
+install beats. On the RTL of ``c888ffa`` the ``register_decode`` run read
+the counters of slices 0 and 1 at 0x30 to 0x3E. The patched benches pass
+the same runs at ``410e9d9`` (section 10.3), with 16.00 and 64.00 GB/s.
 
 The ``merge_rate`` run offers one merge and three staged reads in turn,
 back to back. The slice must accept at least one request every four cycles
@@ -355,7 +403,8 @@ flash queue, and a page stops matching with its last install beat. The
 register port is driven as in section 7.1 of the interface specification.
 ``reg_ack`` must come at most four cycles after ``reg_req`` rose, for one
 cycle, with zero read data on a write. At every quiet point the event
-counters and ``STATUS`` are read back and compared with the model.
+counters and ``STATUS`` are read back and compared with the model. Runs are
+selected as in section 2.1, with the unit reset between the tests of a list.
 
 The random runs keep each slice below its limits on the host side: at most
 40 outstanding requests and ten held pages a slice. This keeps them clear of
@@ -369,90 +418,100 @@ The runs of the top bench are listed below.
 
 .. table:: Top runs
 
-   ================  ============================================================  ==================
-   Run               Stimulus and checks                                           Covers
-   ================  ============================================================  ==================
-   ``workload``      two pages staged in each slice, then 2,400 staged-line        throughput (4.4)
-                     reads in slice order, one a cycle; prints ``response_gbps``
-                     as the sum of the four lanes
-   ``registers``     reset values, ``ID``, ``WINDOW`` with ones written to bits     7
-                     31:8, writes to read-only and unlisted addresses, event
-                     counters, ``STATUS`` set by aborts and cleared by writing
-                     ones, accesses under traffic
-   ``slots_wait``    four pages of slice 1 staged, a fifth waits for a slot and    5.2
-                     a page of slice 3 behind it must not fill, staged reads go
-                     on; then random traffic with installs trickling out
-   ``table_full``    slice 1's waiters used up with the flash held: exactly 68     3.2, 6.2, M3
-                     reads taken, 64 in the slice and four in the spine; with
-                     one request for it in the input buffer, twelve reads of
-                     other slices pass; with two, the port stops; then, for
-                     each slice, four pages and 24 misses with the flash
-                     held: exactly 16 fetches, and the spine holds misses at
-                     each install's end; then 80 reads that empty each
-                     slice's waiter pool
-   ``reset``         reset at fill beat 100, during an install with ``reg_req``    8, R6, R8
-                     held through its end, and at three random points; a request
-                     taken in the first cycle ``req_ready`` is high, at most 12
-                     cycles after ``rst_n`` is sampled high, printed as
-                     ``reset_ready_cycles``, and a register access right after
-   ``install_end``   a read queued in the spine across a whole fill and install;   6.2, case b, M3
-                     on each slice, with a full table or an empty waiter pool
-                     and the flash held, two reads of a staged page queued
-                     behind two misses must overtake them in the install window
-                     and be served from the staged page, while the misses wait
-                     and no fetch is issued; a read accepted after the last
-                     install beat fetches the page again; on each slice,
-                     12 reads of the installing page with the lane and the
-                     last install beat held, so that both input buffer
-                     entries hold reads of the page with the older in either
-                     entry, all answered within 300 cycles with the last beat
-                     still held; a read raced against the last install beat at
-                     five offsets; requests to a page queued in the spine
-                     while its last install beat is taken, at eight offsets
-                     over all slices; random installs racing reads of the same
-                     pages
-   ``slot_reads``    on each slice with installs held, four pages filled in turn   3.3, 4.2, 5.2
-                     so that page n takes slot n, each stopped after 100 beats;
-                     a read of line 5 and a read of the page staged before it
-                     must both be answered, in that order, within 100 cycles
-                     while the fill waits; then on each slice a new miss takes
-                     the entry of the page filled last while page B waits for
-                     its fill, and B's miss and a merge on its next line must
-                     be replayed within 100 cycles once B's fill stops after
-                     100 beats
-   ``chain_order``   on each slice with the flash held, lines 0 to 30 of one       4.2
-                     page in ascending order, then lines 0 to 30 again; once
-                     with the pool empty and once with 32 waiters of another
-                     page holding the lower half of the pool in the first
-                     round; then a miss on line 0 and a merge on line 12 with
-                     only line 0 filled, after whose replay a merge on line 5
-                     becomes the head and a merge on line 6 is linked behind
-                     it; waiters answered in fill order of their lines and,
-                     for one line, in acceptance order
-   ``fill_end``      on each slice, page Y filled to its 255th beat; a merge into  3.3, 6.3
-                     a later page, two merges on Y's last line and two misses,
-                     with the last beat let go at six offsets; the merges must
-                     be answered with Y's data
-   ``merge_order``   misses of new pages wait behind a closed fetch port in four   5.1, 6.1
-                     rounds (all slices, slices 1 and 3, slices 0, 2 and 3, all
-                     slices with uneven counts), and the port then takes one
-                     fetch every one to three cycles; between two fetches of a
-                     slice, every other slice with fetches left sends exactly
-                     one and no slice sends two; the pages then stage with
-                     installs held, and the installed pages must follow the
-                     same rule once the east link is ready
-   ``backpressure``  1,200 random requests with every link held back at random     every link
-   ``random``        random requests with bad ones and 10% errored pages, window   mixed, 6.2
-                     changes and ``STATUS`` clears between phases; then rounds
-                     of 300 requests in bursts to one slice at a time over two
-                     pages a slice, with ``install_ready`` at 25%, so that reads
-                     of the installing page wait in the spine behind misses and
-                     merges; once an installing page has only its last beat
-                     left at the east link, a read of it is placed right
-                     behind the request on the port; fails unless some read is
-                     answered from its page after the page's last install beat
-                     within four rounds
-   ================  ============================================================  ==================
+   ====================  ============================================================  ==================
+   Run                   Stimulus and checks                                           Covers
+   ====================  ============================================================  ==================
+   ``workload``          two pages staged in each slice with installs held, then       throughput (4.4)
+                         three misses a slice with merges on lines 16, 32 and 48
+                         fetched with the flash held; from cycle 0 the fills run at
+                         the link's full rate, every staged page installs, and one
+                         staged-line read a cycle goes out in slice order; prints
+                         ``response_gbps`` for the four lanes over one window
+   ``registers``         reset values, ``ID``, ``WINDOW`` with ones written to bits     7
+                         31:8, writes to read-only and unlisted addresses, event
+                         counters, ``STATUS`` set by aborts and cleared by writing
+                         ones, accesses under traffic
+   ``register_decode``   after reads, misses and a bad request on slices 0 and 1 and   7.2
+                         an abort in slice 1, every unlisted address from 0x03 to
+                         0xFF must read zero, before and after a write of ones to
+                         each, and ``ID``, ``WINDOW``, ``STATUS`` and the counters
+                         must keep their values
+   ``slots_wait``        four pages of slice 1 staged, a fifth waits for a slot and    5.2
+                         a page of slice 3 behind it must not fill, staged reads go
+                         on; then random traffic with installs trickling out
+   ``table_full``        slice 1's waiters used up with the flash held: exactly 68     3.2, 6.2, M3
+                         reads taken, 64 in the slice and four in the spine; with
+                         one request for it in the input buffer, twelve reads of
+                         other slices pass; with two, the port stops; then, for
+                         each slice, four pages and 24 misses with the flash
+                         held: exactly 16 fetches, and the spine holds misses at
+                         each install's end; then 80 reads that empty each
+                         slice's waiter pool
+   ``reset``             reset at fill beat 100, during an install with ``reg_req``    8, R6, R8
+                         held through its end, and at three random points; a request
+                         taken in the first cycle ``req_ready`` is high, at most 12
+                         cycles after ``rst_n`` is sampled high, printed as
+                         ``reset_ready_cycles``, and a register access right after
+   ``install_end``       a read queued in the spine across a whole fill and install;   6.2, case b, M3
+                         on each slice, with a full table or an empty waiter pool
+                         and the flash held, two reads of a staged page queued
+                         behind two misses must overtake them in the install window
+                         and be served from the staged page, while the misses wait
+                         and no fetch is issued; a read accepted after the last
+                         install beat fetches the page again; on each slice,
+                         12 reads of the installing page with the lane and the
+                         last install beat held, so that both input buffer
+                         entries hold reads of the page with the older in either
+                         entry, all answered within 300 cycles with the last beat
+                         still held; a read raced against the last install beat at
+                         five offsets; requests to a page queued in the spine
+                         while its last install beat is taken, at eight offsets
+                         over all slices; random installs racing reads of the same
+                         pages
+   ``slot_reads``        on each slice with installs held, four pages filled in turn   3.3, 4.2, 5.2
+                         so that page n takes slot n, each stopped after 100 beats;
+                         a read of line 5 and a read of the page staged before it
+                         must both be answered, in that order, within 100 cycles
+                         while the fill waits; then on each slice a new miss takes
+                         the entry of the page filled last while page B waits for
+                         its fill, and B's miss and a merge on its next line must
+                         be replayed within 100 cycles once B's fill stops after
+                         100 beats
+   ``lane_rate``         the slice bench's ``lane_rate`` on slice 2, at the top's      4.4, 5.2
+                         ports
+   ``chain_order``       on each slice with the flash held, lines 0 to 30 of one       4.2
+                         page in ascending order, then lines 0 to 30 again; once
+                         with the pool empty and once with 32 waiters of another
+                         page holding the lower half of the pool in the first
+                         round; then a miss on line 0 and a merge on line 12 with
+                         only line 0 filled, after whose replay a merge on line 5
+                         becomes the head and a merge on line 6 is linked behind
+                         it; waiters answered in fill order of their lines and,
+                         for one line, in acceptance order
+   ``fill_end``          on each slice, page Y filled to its 255th beat; a merge into  3.3, 6.3
+                         a later page, two merges on Y's last line and two misses,
+                         with the last beat let go at six offsets; the merges must
+                         be answered with Y's data
+   ``merge_order``       misses of new pages wait behind a closed fetch port in four   5.1, 6.1
+                         rounds (all slices, slices 1 and 3, slices 0, 2 and 3, all
+                         slices with uneven counts), and the port then takes one
+                         fetch every one to three cycles; between two fetches of a
+                         slice, every other slice with fetches left sends exactly
+                         one and no slice sends two; the pages then stage with
+                         installs held, and the installed pages must follow the
+                         same rule once the east link is ready
+   ``backpressure``      1,200 random requests with every link held back at random     every link
+   ``random``            random requests with bad ones and 10% errored pages, window   mixed, 6.2
+                         changes and ``STATUS`` clears between phases; then rounds
+                         of 300 requests in bursts to one slice at a time over two
+                         pages a slice, with ``install_ready`` at 25%, so that reads
+                         of the installing page wait in the spine behind misses and
+                         merges; once an installing page has only its last beat
+                         left at the east link, a read of it is placed right
+                         behind the request on the port; fails unless some read is
+                         answered from its page after the page's last install beat
+                         within four rounds
+   ====================  ============================================================  ==================
 
 4. Four-state check
 ===================
@@ -552,10 +611,11 @@ modelled by ``tb/cauca_icg_model.sv``.
                ``+test=stress +seed=2 +errors``, ``+test=table_full``,
                ``+test=waiters_full``, ``+test=slots_busy``, ``+test=fill_error``,
                ``+test=bad_request``, ``+test=reset``, ``+test=review``,
-               ``+test=merge_rate`` (``+test=models`` by hand)
-   top         ``+test=workload``, ``+test=registers``, ``+test=slots_wait``,
-               ``+test=table_full``, ``+test=reset``, ``+test=install_end``,
-               ``+test=slot_reads``, ``+test=chain_order``, ``+test=fill_end``,
+               ``+test=merge_rate,lane_rate`` (``+test=models`` by hand)
+   top         ``+test=workload``, ``+test=registers,register_decode``,
+               ``+test=slots_wait``, ``+test=table_full``, ``+test=reset``,
+               ``+test=install_end``, ``+test=slot_reads,lane_rate``,
+               ``+test=chain_order``, ``+test=fill_end``,
                ``+test=merge_order``, ``+test=backpressure +seed=1``,
                ``+test=random +seed=1``
    ==========  ===================================================================
@@ -910,10 +970,11 @@ frozen run whose cases hold for the change.
                ``+test=stress +seed=2 +errors``, ``+test=table_full``,
                ``+test=waiters_full``, ``+test=slots_busy``, ``+test=poison``,
                ``+test=bad_request``, ``+test=reset``, ``+test=poison +seed=2``,
-               ``+test=merge_rate``
-   top         ``+test=workload``, ``+test=registers``, ``+test=slots_wait``,
-               ``+test=table_full``, ``+test=reset``, ``+test=install_end``,
-               ``+test=slot_reads``, ``+test=chain_order``, ``+test=fill_end``,
+               ``+test=merge_rate,lane_rate``
+   top         ``+test=workload``, ``+test=registers,register_decode``,
+               ``+test=slots_wait``, ``+test=table_full``, ``+test=reset``,
+               ``+test=install_end``, ``+test=slot_reads,lane_rate``,
+               ``+test=chain_order``, ``+test=fill_end``,
                ``+test=merge_order``, ``+test=backpressure +seed=1``,
                ``+test=random_poison +seed=1``
    ==========  ===================================================================
