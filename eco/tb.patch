@@ -29,7 +29,7 @@ diff -ruN a/tb/cauca_mshr_tb.sv b/tb/cauca_mshr_tb.sv
      $display("workload: lane beats %0d %0d %0d %0d, %0d fill beats and %0d install beats in cycles %0d to %0d",
               beats[0], beats[1], beats[2], beats[3], fills, installs, window_start, window_end - 1);
      if (fills == 0 || installs == 0)
-@@ -2039,6 +2041,8 @@
+@@ -2047,6 +2049,8 @@
        fail("random: no read was in flight at the end of its page's install in four rounds");
    endtask
  
@@ -38,7 +38,7 @@ diff -ruN a/tb/cauca_mshr_tb.sv b/tb/cauca_mshr_tb.sv
    // ---------------------------------------------------------------------------
    // Run
    // ---------------------------------------------------------------------------
-@@ -2086,6 +2090,13 @@
+@@ -2094,6 +2098,13 @@
        "merge_order":     test_merge_order();
        "backpressure":    test_backpressure();
        "random":          test_random();

@@ -901,39 +901,47 @@ module cauca_mshr_tb;
   // ===========================================================================
   // Slots of one slice busy: the shared fill link stops for every slice
   // ===========================================================================
-  task automatic test_slots_wait();
+  // Four pages of the slice staged, then a fifth page of it, and a page of
+  // the slice two places on behind it on the link
+  task automatic slots_wait_on(int slice);
     int unsigned pages [PAGE_SLOTS];
     int unsigned blocked;
     int unsigned other_tag;
     int unsigned staged_tag;
+    int          other;
 
+    other = (slice + 2) % SLICES;
     install_ready_pct = 0;
     for (int i = 0; i < PAGE_SLOTS; i++) begin
-      pages[i] = new_page(1);
+      pages[i] = new_page(slice);
       void'(send(pages[i], i));
     end
     wait_answered();
     while (uninstalled() < PAGE_SLOTS)
       tick();
 
-    // A fifth page of slice 1, then a page of slice 3 behind it on the link
     fill_stall_cycles = 0;
-    blocked = new_page(1);
+    blocked = new_page(slice);
     void'(send(blocked, 8));
     tick(20);
-    other_tag = send(new_page(3), 4);
+    other_tag = send(new_page(other), 4);
     staged_tag = send(pages[2], 33);
     tick(400);
     if (fill_stall_cycles < 300)
-      fail($sformatf("fill_ready low for only %0d cycles with every slot of slice 1 staged", fill_stall_cycles));
+      fail($sformatf("fill_ready low for only %0d cycles with every slot of slice %0d staged", fill_stall_cycles, slice));
     if (!accepted.exists(staged_tag) || !accepted[staged_tag].answered)
-      fail("staged-line read not answered while the fill link waits");
+      fail($sformatf("staged-line read of slice %0d not answered while the fill link waits", slice));
     if (accepted.exists(other_tag) && accepted[other_tag].answered)
-      fail("page of slice 3 filled past a page of slice 1 that waits for a slot");
-    $display("slots wait: fill_ready low for %0d cycles", fill_stall_cycles);
+      fail($sformatf("page of slice %0d filled past a page of slice %0d that waits for a slot", other, slice));
+    $display("slots wait, slice %0d: fill_ready low for %0d cycles", slice, fill_stall_cycles);
 
     install_ready_pct = 100;
     wait_quiet();
+  endtask
+
+  task automatic test_slots_wait();
+    for (int slice = 0; slice < SLICES; slice++)
+      slots_wait_on(slice);
 
     // Again with traffic on every slice and installs trickling out
     random_knobs();
