@@ -436,9 +436,10 @@ The runs of the top bench are listed below.
                          0xFF must read zero, before and after a write of ones to
                          each, and ``ID``, ``WINDOW``, ``STATUS`` and the counters
                          must keep their values
-   ``slots_wait``        four pages of slice 1 staged, a fifth waits for a slot and    5.2
-                         a page of slice 3 behind it must not fill, staged reads go
-                         on; then random traffic with installs trickling out
+   ``slots_wait``        on each slice, four pages staged, a fifth waits for a slot    5.2
+                         and a page of the slice two places on behind it must not
+                         fill, staged reads go on; then random traffic with
+                         installs trickling out
    ``table_full``        slice 1's waiters used up with the flash held: exactly 68     3.2, 6.2, M3
                          reads taken, 64 in the slice and four in the spine; with
                          one request for it in the input buffer, twelve reads of
@@ -641,6 +642,9 @@ bench on each of them. The results are listed below.
    top    30 of 30  19 of 20  c46b26d   93
    top    30 of 30  19 of 20  80eb806   92
    top    30 of 30  19 of 20  2940518   92
+   slice  29 of 30  18 of 20  0baef37   1, 93, 105
+   top    29 of 30  19 of 20  0baef37   15, 92
+   top    30 of 30  19 of 20  c5331ce   92
    =====  ========  ========  ========  =================
 
 The figures of commit ``4ca6395`` come from
@@ -654,7 +658,12 @@ no bench, give the same figures and survivors (287 s and 986 s). The top's
 draw at commit ``80eb806``, which gave each slice its own fill stage and
 install landing register, keeps the same single survivor under a new number,
 and so does ``signoff run signoff/cauca_mshr.toml --only mutants -j 2`` at the
-merge commit ``2940518`` (832 s).
+merge commit ``2940518`` (832 s). The bank scheduler change, merged at
+commit ``410e9d9``, changed the draw. At commit ``0baef37``
+``signoff run CONFIG --only mutants -j 3`` left the slice's three survivors
+(the chain walker's slot compare is now mutant 105, 154 s) and a new top
+survivor, mutant 15 (449 s), which ``slots_wait`` catches since commit
+``c5331ce`` (section 7.2, 409 s with ``lock,design,bench``).
 The bars are 26 of 30 and 14 of 20 at each level. At commit ``6179f99``,
 before the runs of section 7.2 were extended, the top's draw left 28 of 30
 and 18 of 20.
@@ -722,6 +731,14 @@ named below since commit ``4ca6395``.
                                                                              of its fill, so with the fill stopped after 100
                                                                              beats they are never answered (section 3.3).
    ======  ===============================================  ===============  ================================================
+
+Top mutant 15 of the draw at commit ``0baef37`` holds ``free_found`` of
+``u_slice0``'s fill engine at 1 in its free-slot search. With every slot of
+slice 0 staged, the next page of slice 0 starts in slot 0 instead of
+waiting, so ``fill_ready`` never falls, the page of slice 2 behind it fills
+first, and the staged page in slot 0 is overwritten (section 5.2 of the
+interface specification). Only slice 1 had been filled with every slot
+staged, so ``slots_wait`` now runs its case on every slice.
 
 7.3 Survivors
 -------------
@@ -1046,6 +1063,8 @@ are listed below.
    top    first   30 of 30  19 of 20  ``b084c22``  93
    slice  second  29 of 30  19 of 20  ``b084c22``  27, 105
    top    second  28 of 30  17 of 20  ``2244bd7``  13, 28, 92, 99, 105
+   slice  first   29 of 30  18 of 20  ``c5331ce``  1, 93, 105
+   top    first   30 of 30  19 of 20  ``c5331ce``  93
    =====  ======  ========  ========  ===========  ==================================
 
 The first draw comes from
@@ -1056,7 +1075,11 @@ second draw comes from ``signoff run CONFIG --only mutants --seed 2`` with
 ``-j 3`` at the slice (246 s) and ``-j 2`` at the top (1,188 s). The top's
 bench is the same at commits ``2244bd7`` and ``b084c22``. At commit
 ``2244bd7`` the slice's first draw was the same, and its second draw left 28
-of 30 and 19 of 20, with survivor 19 besides 27 and 105.
+of 30 and 19 of 20, with survivor 19 besides 27 and 105. At commit
+``c5331ce``, on the bank scheduler change, the first draw left the same
+surviving changes as at ``b084c22``, with the chain walker's slot compare
+now mutant 105 (``lock,design,bench,mutants`` with ``-j 3``, 219 s of
+mutants at the slice and 428 s at the top).
 
 No mutant of the first draw falls in the poison logic. In the top's draw at
 commit ``1f639b7`` mutant 90 survived every run: in ``u_slice0``'s fill
