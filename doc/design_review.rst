@@ -14,7 +14,7 @@ and the bench run, model, run record or check that covers it. Bench runs are
 named as ``slice:RUN`` or ``top:RUN`` after the verification document, model
 switches as ``model:SWITCH`` after the protocol model document, and run
 records by their titles. A finding that no passing run covers yet says so,
-and section 8 collects them.
+and section 9 collects them.
 
 1. Plan review
 ==============
@@ -496,7 +496,56 @@ bench, gatesim, coverage, mutants, equiv, rtl, lvs and routing, with
 levels open on the slice's verdict. Flat timing of that top misses setup
 inside the changed slice and hold at two scan inputs into two slices.
 
-8. Findings without a test
+8. Findings after the release
+=============================
+
+Three faults of the released design were found by directed runs at the
+ports and by reading the sign-off constraints: an alias in the register
+decode, a lane that fell below one beat a cycle while a fill ran in its
+slice, and ``scan_en`` held by case analysis in both sign-off modes. The
+mended bank scheduler changes the plan's staging banks (plan, section 3),
+so it was reviewed again by reading concrete cases through it, with a
+search of its bank sequences and scratch simulations. The findings are
+listed below.
+
+.. table:: Findings after the release
+
+   ====  ==============================================  ========  ==============================================  ==============================
+   Id    Failing case                                    Severity  Fix                                             Covered by
+   ====  ==============================================  ========  ==============================================  ==============================
+   A1    After requests to slices 0 and 1, a read of     Serious   The event range takes address bits [5:4] of 01  ``top:registers``
+         0x30 returns slice 0's request count, and                 and 10 only.                                    (``register_decode``)
+         0x30 to 0x3F alias the event counters of
+         slices 0 and 1.
+   A2    Page H staged, a fill of page F of the same     Serious   Beat b of line l in bank (l + b + offset) mod   ``slice:merge_rate``
+         slice at one beat a cycle and staged-line                 4, a line read always takes its bank, and a     (``lane_rate``),
+         reads of H every fourth cycle: the lane                   fill beat whose bank is read waits in one       ``top:slot_reads``
+         carries 210 beats in 256 cycles, because a                held-beat register.                             (``lane_rate``),
+         read waits behind the four fill beats of a                                                                ``workload`` of both
+         line in its bank.                                                                                         benches
+   A3    The sign-off modes hold ``scan_en`` at 0 and    Serious   Mode ``shift`` leaves ``scan_en`` free, so its  sign-off runs of both levels,
+         1, so the paths from ``scan_en`` to every                 paths are timed over the shift period with no   ``make flat-timing``
+         SE pin and clock-gate test enable are timed               exception.
+         in no sign-off or flat timing run.
+   A4    Without slot offsets, the last beat of a page   Serious   Each slot's offset is set when a page takes     ``make model`` (bank schedule
+         and the first beat of the next fall in one                it, so the fill's bank sequence runs on across  search), ``slice:merge_rate``
+         bank while a line read holds it for two                   pages as across lines.                          (``page_boundary``)
+         cycles, and a held beat is overwritten.
+   A5    The held beat's data select waited on the       Serious   The response and install take their slot's      run record "Bank scheduler,
+         response's bank, a slot-offset look-up and                offset with the job or page; one shared write   register decode and scan
+         two adds: setup -52.1 ps at the slice's                   data mux.                                       enable"
+         global route.
+   A6    The held beat, its mux and the slot offsets     Minor     None in RTL. The routed utilization stays a     ``make layout-metrics``
+         add 1,011 cells at synthesis, in the frozen               listed miss.
+         outline.
+   ====  ==============================================  ========  ==============================================  ==============================
+
+The review also read, without finding a fault, the held beat's overflow and
+read-after-write order for line reads, replays and installs, the line
+poison variant, aborted pages, a reset in mid-traffic, install progress and
+both latencies.
+
+9. Findings without a test
 ==========================
 
 The findings below have no passing test or run yet.

@@ -1221,23 +1221,24 @@ set legal_places [lmap inst [array names new_logic] {list $inst [$inst getLocati
 # ECO_SPREAD_DENSITY and ECO_SPREAD_ARGS change the spread for trials: at
 # 0.75 legalization then failed (DPL-0036), at 0.7 the placer diverged on
 # both settings (GPL-0305), and -routability_driven gave the same places.
+# On the slice of a285d05, whose rows around the room are fuller, 128 bins
+# diverged at densities 0.8, 0.9 and 0.95, from an overflow of 0.70 at the
+# legal places; 64 and 32 bins converged. A placer that has diverged
+# crashes on a second try in the same session, so a failed spread leaves the
+# new cells on their legal places.
 set eco_spread_density 0.8
 if {[info exists ::env(ECO_SPREAD_DENSITY)]} {
     set eco_spread_density $::env(ECO_SPREAD_DENSITY)
 }
-set eco_spread_args ""
+set eco_spread_args "-bin_grid_count 64"
 if {[info exists ::env(ECO_SPREAD_ARGS)]} {
     set eco_spread_args $::env(ECO_SPREAD_ARGS)
 }
-set spread_settings [list \
-    "-density $eco_spread_density -overflow 0.2 -bin_grid_count 128 $eco_spread_args" \
-    "-density $eco_spread_density -overflow 0.2 $eco_spread_args"]
-foreach settings $spread_settings {
-    if {![catch {global_placement -skip_initial_place -skip_io {*}$settings} message]} {
-        note "Spread          global placement with $settings"
-        break
-    }
-    note "Spread          global placement with $settings stopped ($message)"
+set settings "-density $eco_spread_density -overflow 0.2 $eco_spread_args"
+if {![catch {global_placement -skip_initial_place -skip_io {*}$settings} message]} {
+    note "Spread          global placement with $settings"
+} else {
+    note "Spread          global placement with $settings stopped ($message), legal places kept"
     # The placer may leave a cell FIRM, whose origin odb keeps (ODB-0359).
     foreach place $legal_places {
         lassign $place inst location

@@ -67,10 +67,12 @@ eco-poison-faults: eco-sources
 # first, by the release run's build.
 ECO_SLICE       := build/cauca_slice_eco
 ECO_START       ?= build/cauca_slice/6_final.odb
-# The stage's routes, and so its result, depend on the thread count; its
-# best result (c77a58a) was made on 8 threads. Even on one thread count two
-# runs of a8043cd differed from the first detailed-route pass on.
-ECO_THREADS     ?= 8
+# The stage's routes, and so its result, depend on the thread count, and
+# even on one thread count two runs can differ from the first detailed-route
+# pass on. The fix passes repeat their result on 8 threads. The stage runs
+# on 6, the thread count of its trials on the slice of a285d05.
+ECO_THREADS       ?= 8
+ECO_STAGE_THREADS ?= 6
 ECO_RTL         := $(addprefix $(ECO_SRC)/,$(RTL_cauca_slice))
 ECO_SLICE_VIEWS := $(addprefix $(ECO_SLICE)/views/,cauca_slice.lef cauca_slice_SS.lib cauca_slice_TT.lib cauca_slice_FF.lib)
 
@@ -125,7 +127,7 @@ $(ECO_SLICE)/stage.sha256 $(ECO_SLICE)/fix.sha256: FORCE
 $(ECO_SLICE)/eco_change_routed.odb: $(ECO_SLICE)/frozen.sha256 $(ECO_SLICE)/netlist_frozen.odb $(ECO_SLICE)/netlist_patched.odb \
                                     $(ECO_SLICE)/stage.sha256
 	@rm -f $@ $(ECO_SLICE)/eco_fix_routed.odb $(ECO_SLICE)/6_final.odb $(ECO_SLICE)/reports/eco_change_stage.txt
-	LEVEL=cauca_slice BUILD_DIR=$(ECO_SLICE) FLOW_THREADS=$(ECO_THREADS) ECO_START=$(ECO_START) \
+	LEVEL=cauca_slice BUILD_DIR=$(ECO_SLICE) FLOW_THREADS=$(ECO_STAGE_THREADS) ECO_START=$(ECO_START) \
 	ECO_FROZEN_NETLIST=build/cauca_slice/1_synth.v ECO_PATCHED_NETLIST=$(ECO_SLICE)/1_synth.v \
 	ECO_FROZEN_NETLIST_DB=$(ECO_SLICE)/netlist_frozen.odb ECO_PATCHED_NETLIST_DB=$(ECO_SLICE)/netlist_patched.odb \
 	ECO_FROZEN_CHAINS=build/cauca_slice/scan_chains.txt ECO_FROZEN_LEF=$(VIEW_DIR)/cauca_slice.lef \
