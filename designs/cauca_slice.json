@@ -50,7 +50,7 @@
       "+test=bad_request",
       "+test=reset",
       "+test=review",
-      "+test=merge_rate,lane_rate"
+      "+test=merge_rate,lane_rate,page_boundary"
     ]
   },
   "spec": "doc/interface.rst",

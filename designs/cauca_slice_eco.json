@@ -53,7 +53,7 @@
       "+test=bad_request",
       "+test=reset",
       "+test=poison +seed=2",
-      "+test=merge_rate,lane_rate"
+      "+test=merge_rate,lane_rate,page_boundary"
     ]
   },
   "spec": "doc/interface.rst",

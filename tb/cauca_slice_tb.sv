@@ -1814,6 +1814,83 @@ module cauca_slice_tb;
   endtask
 
   // ===========================================================================
+  // Page boundary under a line read held in one bank
+  // ===========================================================================
+  // Pages P and Q fill back to back, Q from two lines after P's first line,
+  // while staged-line reads of page H step three lines at a time. Each read
+  // then ends a line and starts the next in one bank, which it holds for two
+  // cycles. If Q took P's slot offset, P's last beat and Q's first beat would
+  // fall in one bank too, and a held beat would be overwritten. The reads
+  // start 0 to 15 cycles later against the boundary, which covers every
+  // phase of their bank sequence. Q stays staged as the next round's H, so
+  // each round fills and installs two pages.
+  localparam int BOUNDARY_LEAD   = 32;
+  localparam int BOUNDARY_READS  = 12;
+  localparam int BOUNDARY_DELAYS = 16;
+  localparam int BOUNDARY_MARGIN = 8;
+
+  task automatic boundary_round(ref ref_epoch staged, input int first_line, input int delay);
+    int unsigned tags [2];
+    int unsigned first_read;
+    ref_epoch    page_p;
+    ref_epoch    page_q;
+    longint      boundary;
+    int          beats;
+
+    // P and Q fetched, the flash held at P's first beat
+    flash_hold = 1;
+    tags[0] = send(new_page(), first_line);
+    tags[1] = send(new_page(), (first_line + 2) % 64);
+    wait_accepted(tags[1]);
+    while (epoch_of(tags[1]).fetch < 0)
+      tick();
+    page_p = epoch_of(tags[0]);
+    page_q = epoch_of(tags[1]);
+
+    // Reads of H across P's last beat
+    lane_log.delete();
+    logging    = 1;
+    flash_hold = 0;
+    wait_beats(page_p, BEATS_PER_PAGE - BOUNDARY_LEAD + delay);
+    first_read = send(staged.page, staged.first_line);
+    for (int i = 1; i < BOUNDARY_READS; i++)
+      void'(send(staged.page, (staged.first_line + 3 * i) % 64));
+    wait_answered();
+    wait_filled(page_q);
+    logging = 0;
+
+    boundary = page_p.fill_end;
+    beats    = count_between(lane_log, boundary - BOUNDARY_MARGIN, boundary + BOUNDARY_MARGIN + 1);
+    note($sformatf("page boundary, delay %0d: P's last beat at %0d, reads of H answered from %0d", delay, boundary,
+                   accepted[first_read].first_beat_cycle));
+    if (page_q.fill_start != boundary + 1 || beats != 2 * BOUNDARY_MARGIN + 1)
+      fail($sformatf("page boundary, delay %0d: Q's first beat %0d cycles after P's last, %0d lane beats in the %0d cycles around it",
+                     delay, page_q.fill_start - boundary, beats, 2 * BOUNDARY_MARGIN + 1));
+
+    // H and P installed, Q held at the install port
+    install_credit    = 2 * BEATS_PER_PAGE;
+    install_ready_pct = 100;
+    while (install_credit != 0 || done_pending)
+      tick();
+    install_ready_pct = 0;
+    install_credit    = -1;
+    staged = page_q;
+  endtask
+
+  task automatic test_page_boundary();
+    ref_epoch staged;
+
+    install_ready_pct = 0;
+    stage_page(new_page(), 10);
+    staged = staged_epoch;
+    wait_answered();
+    for (int delay = 0; delay < BOUNDARY_DELAYS; delay++)
+      boundary_round(staged, 8, delay);
+    install_ready_pct = 100;
+    wait_quiet();
+  endtask
+
+  // ===========================================================================
   // Merge rate: inserts into a long chain beside staged-line reads
   // ===========================================================================
   // Pattern: one merge of an odd line into page P's chain of even lines, then
@@ -2002,20 +2079,21 @@ module cauca_slice_tb;
 
   task automatic run_test(string name);
     case (name)
-      "workload":     test_workload();
-      "latency":      test_latency();
-      "stress":       test_stress();
-      "table_full":   test_table_full();
-      "waiters_full": test_waiters_full();
-      "slots_busy":   test_slots_busy();
-      "fill_error":   test_fill_error();
-      "bad_request":  test_bad_request();
-      "reset":        test_reset();
-      "review":       test_review();
-      "merge_rate":   test_merge_rate();
-      "lane_rate":    test_lane_rate();
-      "models":       test_models();
-      default:        fail($sformatf("unknown test %s", name));
+      "workload":      test_workload();
+      "latency":       test_latency();
+      "stress":        test_stress();
+      "table_full":    test_table_full();
+      "waiters_full":  test_waiters_full();
+      "slots_busy":    test_slots_busy();
+      "fill_error":    test_fill_error();
+      "bad_request":   test_bad_request();
+      "reset":         test_reset();
+      "review":        test_review();
+      "page_boundary": test_page_boundary();
+      "merge_rate":    test_merge_rate();
+      "lane_rate":     test_lane_rate();
+      "models":        test_models();
+      default:         fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
