@@ -93,7 +93,7 @@ diff -ruN a/tb/cauca_slice_tb.sv b/tb/cauca_slice_tb.sv
      $display("workload: %0d lane beats, %0d fill beats and %0d install beats in cycles %0d to %0d",
               beats, fills, installs, window_start, window_end - 1);
      if (fills == 0 || installs == 0)
-@@ -2062,6 +2064,8 @@
+@@ -2065,6 +2067,8 @@
      lane_rate(1);
    endtask
  
@@ -102,7 +102,7 @@ diff -ruN a/tb/cauca_slice_tb.sv b/tb/cauca_slice_tb.sv
    // ---------------------------------------------------------------------------
    // Run
    // ---------------------------------------------------------------------------
-@@ -2082,7 +2086,10 @@
+@@ -2085,7 +2089,10 @@
        "workload":      test_workload();
        "latency":       test_latency();
        "stress":        test_stress();
@@ -114,7 +114,7 @@ diff -ruN a/tb/cauca_slice_tb.sv b/tb/cauca_slice_tb.sv
        "waiters_full":  test_waiters_full();
        "slots_busy":    test_slots_busy();
        "fill_error":    test_fill_error();
-@@ -2093,6 +2100,7 @@
+@@ -2096,6 +2103,7 @@
        "merge_rate":    test_merge_rate();
        "lane_rate":     test_lane_rate();
        "models":        test_models();

@@ -1819,15 +1819,17 @@ module cauca_slice_tb;
   // Pages P and Q fill back to back, Q from two lines after P's first line,
   // while staged-line reads of page H step three lines at a time. Each read
   // then ends a line and starts the next in one bank, which it holds for two
-  // cycles. If Q took P's slot offset, P's last beat and Q's first beat would
-  // fall in one bank too, and a held beat would be overwritten. The reads
-  // start 0 to 15 cycles later against the boundary, which covers every
-  // phase of their bank sequence. Q stays staged as the next round's H, so
-  // each round fills and installs two pages.
-  localparam int BOUNDARY_LEAD   = 32;
-  localparam int BOUNDARY_READS  = 12;
-  localparam int BOUNDARY_DELAYS = 16;
-  localparam int BOUNDARY_MARGIN = 8;
+  // cycles. If Q's slot offset were wrong by two banks, P's last beat and
+  // Q's first beat would fall in one bank too, and a held beat would be
+  // overwritten. The reads start 0 to 15 cycles later against the boundary,
+  // which covers every phase of their bank sequence, and P starts on each
+  // line modulo 4, so that each term of the offset is seen. Q stays staged
+  // as the next round's H, so each round fills and installs two pages.
+  localparam int BOUNDARY_LEAD     = 32;
+  localparam int BOUNDARY_READS    = 12;
+  localparam int BOUNDARY_DELAYS   = 16;
+  localparam int BOUNDARY_MARGIN   = 8;
+  localparam int BOUNDARY_LINES[4] = '{8, 21, 34, 63};
 
   task automatic boundary_round(ref ref_epoch staged, input int first_line, input int delay);
     int unsigned tags [2];
@@ -1856,24 +1858,24 @@ module cauca_slice_tb;
     for (int i = 1; i < BOUNDARY_READS; i++)
       void'(send(staged.page, (staged.first_line + 3 * i) % 64));
     wait_answered();
-    wait_filled(page_q);
     logging = 0;
 
     boundary = page_p.fill_end;
     beats    = count_between(lane_log, boundary - BOUNDARY_MARGIN, boundary + BOUNDARY_MARGIN + 1);
-    note($sformatf("page boundary, delay %0d: P's last beat at %0d, reads of H answered from %0d", delay, boundary,
-                   accepted[first_read].first_beat_cycle));
+    note($sformatf("page boundary, P from line %0d, delay %0d: P's last beat at %0d, reads of H answered from %0d",
+                   first_line, delay, boundary, accepted[first_read].first_beat_cycle));
     if (page_q.fill_start != boundary + 1 || beats != 2 * BOUNDARY_MARGIN + 1)
-      fail($sformatf("page boundary, delay %0d: Q's first beat %0d cycles after P's last, %0d lane beats in the %0d cycles around it",
-                     delay, page_q.fill_start - boundary, beats, 2 * BOUNDARY_MARGIN + 1));
+      fail($sformatf("page boundary, P from line %0d, delay %0d: Q's first beat at %0d, P's last at %0d, %0d lane beats in the %0d cycles around it",
+                     first_line, delay, page_q.fill_start, boundary, beats, 2 * BOUNDARY_MARGIN + 1));
 
-    // H and P installed, Q held at the install port
+    // H and P installed while Q fills, Q then held at the install port
     install_credit    = 2 * BEATS_PER_PAGE;
     install_ready_pct = 100;
     while (install_credit != 0 || done_pending)
       tick();
     install_ready_pct = 0;
     install_credit    = -1;
+    wait_filled(page_q);
     staged = page_q;
   endtask
 
@@ -1881,11 +1883,12 @@ module cauca_slice_tb;
     ref_epoch staged;
 
     install_ready_pct = 0;
-    stage_page(new_page(), 10);
+    stage_page(new_page(), (BOUNDARY_LINES[0] + 2) % 64);
     staged = staged_epoch;
     wait_answered();
-    for (int delay = 0; delay < BOUNDARY_DELAYS; delay++)
-      boundary_round(staged, 8, delay);
+    foreach (BOUNDARY_LINES[i])
+      for (int delay = 0; delay < BOUNDARY_DELAYS; delay++)
+        boundary_round(staged, BOUNDARY_LINES[i], delay);
     install_ready_pct = 100;
     wait_quiet();
   endtask
