@@ -233,70 +233,87 @@ The runs of the slice bench are listed below.
 
 .. table:: Slice runs
 
-   ================  ============================================================  ==================
-   Run               Stimulus and checks                                           Covers
-   ================  ============================================================  ==================
-   ``workload``      two pages staged with installs held, then eight misses with   throughput (4.4)
-                     merges on lines 16, 32 and 48 fetched with the flash held;
-                     from cycle 0 the fills run at the link's full rate, every
-                     staged page installs, and a staged-line read is offered
-                     every fourth cycle; prints ``response_gbps``
-   ``latency``       staged-line reads with nothing else in flight; three          latency (4.4)
-                     waiters of one page; prints ``staged_read_cycles`` and
-                     ``fill_to_waiter_cycles``, fails above 6; the first waiter
-                     of a page filling in entry 4 while a newer page in entry 0
-                     waits for its fill
-   ``stress``        2,800 random requests over a changing pool of pages, 3% bad,  every link held
-                     random back-pressure on ``rsp_ready``, ``fetch_ready`` and     back
-                     ``install_ready``, random gaps on requests and fills
-   ``stress``        as above with ``+errors``: 15% of pages carry a fill error    page abort among
-   ``+errors``                                                                     traffic
-   ``table_full``    a staged page held back, then 17 misses with the flash held:  3.2, 6.2, M3
-                     exactly 16 fetches and ``req_ready`` low; six reads of the
-                     staged page queued behind the 17th miss are taken in the
-                     page's install window and served from it; no miss is
-                     taken after ``install_done``; a read queued after the last
-                     install beat fetches the page again. Repeated with request
-                     gaps and 48 merges, so that the table is full and every
-                     waiter is in use
-   ``waiters_full``  70 reads of one page, 65 reads of one page whose 64th         3.2, 6.2
-                     waiter joins the middle of the chain, then 80 over two
-                     pages, with the flash held: exactly 64 accepted; 64 reads
-                     of one page, then eight reads of a staged page taken in
-                     its install window with the pool empty
-   ``slots_busy``    four pages staged with ``install_ready`` low, a fifth page    5.2, all slots
-                     waits at ``fill_ready`` for 250 cycles while staged reads     busy
-                     go on, then recovery
-   ``fill_error``    abort at beats 0 and 1 in slots that held a whole page, and   5.3, 6.4, R5, R7,
-                     at beats 0, 3, 10, 130 and 255; reads of valid and            case c
-                     unstaged lines after the abort; an aborted page holds its
-                     entry until its 256th beat; the last waiter's error answer
-                     met by a new read at nine offsets, before and after the
-                     256th beat; random traffic with 25% errored pages
-   ``bad_request``   every window bit and low address bit, alone and together,     3.1
-                     no fetch; a window change; bad reads back to back
-   ``reset``         reset at fill beat 100, during an install, with responses     8, R6
-                     and a fetch held back, and at four random points; a request
-                     offered through reset is taken in the first cycle
-                     ``req_ready`` is high, at most 12 cycles after reset
-   ``review``        reads waiting on the lane across the install of their page;   R1, R2, R3, R4,
-                     chains 40, 2, 41 and 0, 40 to 44, 1, and a descending chain   cases a and b,
-                     of 56 waiters, each first waiter within 6 cycles; a read      model
-                     raced against a line's last beat at eight offsets             counterexamples
-                     (same line, line 9 behind line 5, a line without waiter);
-                     reads around the end of an install at six offsets; the
-                     model counterexamples of section 2.4
-   ``merge_rate``    32 waiters of page P on even lines, then 31 odd lines         4.4, case d
-                     merged into that chain, each followed by three staged reads
-                     of a staged page Q
-   ``lane_rate``     page H staged with installs held and the miss of page F       4.4, 5.2
-                     fetched; from cycle 0 F fills one beat a cycle and a
-                     staged-line read of H to a random line is offered every
-                     fourth cycle; every read accepted as offered, F's 256
-                     beats taken in 256 cycles, and 256 lane beats in the 256
-                     cycles from the first read's first beat; then again with
-                     page G installing through the same cycles
-   ================  ============================================================  ==================
+   =================  ============================================================  ==================
+   Run                Stimulus and checks                                           Covers
+   =================  ============================================================  ==================
+   ``workload``       two pages staged with installs held, then eight misses with   throughput (4.4)
+                      merges on lines 16, 32 and 48 fetched with the flash held;
+                      from cycle 0 the fills run at the link's full rate, every
+                      staged page installs, and a staged-line read is offered
+                      every fourth cycle; prints ``response_gbps``
+   ``latency``        staged-line reads with nothing else in flight; three          latency (4.4)
+                      waiters of one page; prints ``staged_read_cycles`` and
+                      ``fill_to_waiter_cycles``, fails above 6; the first waiter
+                      of a page filling in entry 4 while a newer page in entry 0
+                      waits for its fill
+   ``stress``         2,800 random requests over a changing pool of pages, 3% bad,  every link held
+                      random back-pressure on ``rsp_ready``, ``fetch_ready`` and     back
+                      ``install_ready``, random gaps on requests and fills
+   ``stress``         as above with ``+errors``: 15% of pages carry a fill error    page abort among
+   ``+errors``                                                                      traffic
+   ``table_full``     a staged page held back, then 17 misses with the flash held:  3.2, 6.2, M3
+                      exactly 16 fetches and ``req_ready`` low; six reads of the
+                      staged page queued behind the 17th miss are taken in the
+                      page's install window and served from it; no miss is
+                      taken after ``install_done``; a read queued after the last
+                      install beat fetches the page again. Repeated with request
+                      gaps and 48 merges, so that the table is full and every
+                      waiter is in use
+   ``waiters_full``   70 reads of one page, 65 reads of one page whose 64th         3.2, 6.2
+                      waiter joins the middle of the chain, then 80 over two
+                      pages, with the flash held: exactly 64 accepted; 64 reads
+                      of one page, then eight reads of a staged page taken in
+                      its install window with the pool empty
+   ``slots_busy``     four pages staged with ``install_ready`` low, a fifth page    5.2, all slots
+                      waits at ``fill_ready`` for 250 cycles while staged reads     busy
+                      go on, then recovery
+   ``fill_error``     abort at beats 0 and 1 in slots that held a whole page, and   5.3, 6.4, R5, R7,
+                      at beats 0, 3, 10, 130 and 255; reads of valid and            case c
+                      unstaged lines after the abort; an aborted page holds its
+                      entry until its 256th beat; the last waiter's error answer
+                      met by a new read at nine offsets, before and after the
+                      256th beat; random traffic with 25% errored pages
+   ``bad_request``    every window bit and low address bit, alone and together,     3.1
+                      no fetch; a window change; bad reads back to back
+   ``reset``          reset at fill beat 100, during an install, with responses     8, R6
+                      and a fetch held back, and at four random points; a request
+                      offered through reset is taken in the first cycle
+                      ``req_ready`` is high, at most 12 cycles after reset
+   ``review``         reads waiting on the lane across the install of their page;   R1, R2, R3, R4,
+                      chains 40, 2, 41 and 0, 40 to 44, 1, and a descending chain   cases a and b,
+                      of 56 waiters, each first waiter within 6 cycles; a read      model
+                      raced against a line's last beat at eight offsets             counterexamples
+                      (same line, line 9 behind line 5, a line without waiter);
+                      reads around the end of an install at six offsets; the
+                      model counterexamples of section 2.4
+   ``merge_rate``     32 waiters of page P on even lines, then 31 odd lines         4.4, case d
+                      merged into that chain, each followed by three staged reads
+                      of a staged page Q
+   ``lane_rate``      page H staged with installs held and the miss of page F       4.4, 5.2
+                      fetched; from cycle 0 F fills one beat a cycle and a
+                      staged-line read of H to a random line is offered every
+                      fourth cycle; every read accepted as offered, F's 256
+                      beats taken in 256 cycles, and 256 lane beats in the 256
+                      cycles from the first read's first beat; then again with
+                      page G installing through the same cycles
+   ``page_boundary``  pages P and Q filled back to back, Q from two lines after     5.2, 6.1, bank
+                      P's first line, under staged-line reads of a staged page H    offsets
+                      that step three lines, started 0 to 15 cycles later against
+                      P's last beat, with P from lines 8, 21, 34 and 63; the fill
+                      and the lane must both run through the boundary
+   =================  ============================================================  ==================
+
+The ``page_boundary`` run was also run on copies of the RTL whose fill engine
+gives a new page a wrong bank offset, built with Verilator by hand at commit
+``8bbabc3``. With the offset tied to 0, or kept from the previous page, the
+install data of P's last beat was wrong in eight of the 64 rounds, two for
+each first line, while every other slice run passed. With the offset's line
+term or its first-line term left out, the run failed only in the rounds with
+P from line 34 or from line 8. With the reads started after P's last beat,
+the run's own check of the boundary failed. At the same commit the bench
+check passed 15 of 15 items on the committed RTL and on the patched sources
+of section 10.1 (``signoff run CONFIG --only lock,design,bench``), and the
+run ``merge_rate,lane_rate,page_boundary`` took 0.6 s.
 
 2.3 Figures and bounds
 ----------------------
@@ -612,7 +629,8 @@ modelled by ``tb/cauca_icg_model.sv``.
                ``+test=stress +seed=2 +errors``, ``+test=table_full``,
                ``+test=waiters_full``, ``+test=slots_busy``, ``+test=fill_error``,
                ``+test=bad_request``, ``+test=reset``, ``+test=review``,
-               ``+test=merge_rate,lane_rate`` (``+test=models`` by hand)
+               ``+test=merge_rate,lane_rate,page_boundary`` (``+test=models`` by
+               hand)
    top         ``+test=workload``, ``+test=registers,register_decode``,
                ``+test=slots_wait``, ``+test=table_full``, ``+test=reset``,
                ``+test=install_end``, ``+test=slot_reads,lane_rate``,
@@ -645,6 +663,7 @@ bench on each of them. The results are listed below.
    slice  29 of 30  18 of 20  0baef37   1, 93, 105
    top    29 of 30  19 of 20  0baef37   15, 92
    top    30 of 30  19 of 20  c5331ce   92
+   slice  29 of 30  18 of 20  8bbabc3   1, 93, 105
    =====  ========  ========  ========  =================
 
 The figures of commit ``4ca6395`` come from
@@ -664,6 +683,11 @@ commit ``410e9d9``, changed the draw. At commit ``0baef37``
 (the chain walker's slot compare is now mutant 105, 154 s) and a new top
 survivor, mutant 15 (449 s), which ``slots_wait`` catches since commit
 ``c5331ce`` (section 7.2, 409 s with ``lock,design,bench``).
+At commit ``8bbabc3``, which adds ``page_boundary``,
+``signoff run signoff/cauca_slice.toml --only lock,design,bench,mutants -j 4``
+left the same three slice survivors (147 s). No mutant of that draw falls in
+the bank offset logic, and those of the bank scheduler are caught by
+``latency``.
 The bars are 26 of 30 and 14 of 20 at each level. At commit ``6179f99``,
 before the runs of section 7.2 were extended, the top's draw left 28 of 30
 and 18 of 20.
@@ -987,7 +1011,7 @@ frozen run whose cases hold for the change.
                ``+test=stress +seed=2 +errors``, ``+test=table_full``,
                ``+test=waiters_full``, ``+test=slots_busy``, ``+test=poison``,
                ``+test=bad_request``, ``+test=reset``, ``+test=poison +seed=2``,
-               ``+test=merge_rate,lane_rate``
+               ``+test=merge_rate,lane_rate,page_boundary``
    top         ``+test=workload``, ``+test=registers,register_decode``,
                ``+test=slots_wait``, ``+test=table_full``, ``+test=reset``,
                ``+test=install_end``, ``+test=slot_reads,lane_rate``,
