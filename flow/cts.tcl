@@ -115,8 +115,17 @@ set gate_master [[ord::get_db] findMaster $clock_gate_cell]
 set gate_copies 0
 foreach gate $gates {
     set sinks [gate_sinks $gate]
+    # Nearest-centre groups can grow past the limit where registers bunch
+    # (44 on one copy of the install port's head gate at a285d05, 67.7 ps of
+    # clock slew at TT), so the split is made again with one more copy until
+    # no group is over it.
     set count [expr {int(ceil(double([llength $sinks]) / $clock_gate_sinks))}]
-    set clusters [split_sinks $sinks $count]
+    while {1} {
+        set clusters [split_sinks $sinks $count]
+        set largest [tcl::mathfunc::max 0 {*}[lmap cluster $clusters {llength [lindex $cluster 0]}]]
+        if {![llength $clusters] || $largest <= $clock_gate_sinks || $count >= [llength $sinks]} break
+        incr count
+    }
     set index 0
     foreach cluster $clusters {
         lassign $cluster members centre
