@@ -57,6 +57,14 @@ from   = ["rst_n"]
 modes  = ["func"]
 reason = "the external reset is asynchronous and enters through a two-stage synchronizer"
 
+# With scan_en free in shift mode the synchronizer's functional input is
+# timed there too, and the pin is the same asynchronous reset.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "in shift mode scan_en is free, so the asynchronous reset reaches the two-stage synchronizer's first stage through its functional input as in func"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
