@@ -13,11 +13,34 @@ if {[info exists ::env(DATABASE)]} {
 set ::env(LEVEL) $level
 source flow/$level.tcl
 
+# Listed misses
+# A row check_floorplan.ITEM in signoff/pending turns that item's failure
+# into OPEN. A listed item that passes fails, so that no stale row stays.
+set listed {}
+set pending_file signoff/pending
+if {[file exists $pending_file]} {
+    set channel [open $pending_file]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^check_floorplan\.(\S+)\s+(.*)$} $line -> item reason]} {
+            dict set listed $item $reason
+        }
+    }
+    close $channel
+}
+
 set failures 0
+set open_items {}
 proc verdict {item passed text} {
-    global failures
-    if {$passed} {
+    global failures listed open_items judged
+    set judged($item) 1
+    if {$passed && [dict exists $listed $item]} {
+        puts [format "FAIL  %-22s %s, but signoff/pending lists it as a miss" $item $text]
+        incr failures
+    } elseif {$passed} {
         puts [format "PASS  %-22s %s" $item $text]
+    } elseif {[dict exists $listed $item]} {
+        puts [format "OPEN  %-22s %s (listed in signoff/pending)" $item $text]
+        lappend open_items $item
     } else {
         puts [format "FAIL  %-22s %s" $item $text]
         incr failures
@@ -280,9 +303,21 @@ verdict scan/balance [expr {$spread <= 1}] "chain lengths differ by $spread"
 # ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
+foreach item [dict keys $listed] {
+    if {$item ni $open_items} {
+        if {![info exists judged($item)]} {
+            puts [format "FAIL  %-22s listed in signoff/pending, but the check has no such item" $item]
+            incr failures
+        }
+    }
+}
 if {$failures} {
     puts "FLOORPLAN CHECK FAIL ($failures items)"
     exit 1
+}
+if {[llength $open_items]} {
+    puts "FLOORPLAN CHECK OPEN ([llength $open_items] listed misses: [join $open_items {, }])"
+    exit 0
 }
 puts "FLOORPLAN CHECK PASS"
 exit 0
