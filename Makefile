@@ -48,7 +48,7 @@ global_route_inputs    := $(global_route_script) $(SESSION_SCRIPTS) $(SDC) $(BUI
 route_inputs           := flow/route.tcl $(SESSION_SCRIPTS) $(BUILD)/5_1_global_route.odb
 eco_script             := flow/eco.tcl
 eco_inputs             := $(eco_script) $(SESSION_SCRIPTS) $(SDC) $(BUILD)/5_2_route.odb
-final_inputs           := flow/final.tcl $(SESSION_SCRIPTS) $(SDC) $(BUILD)/5_3_eco.odb
+final_inputs           := flow/final.tcl $(if $(filter cauca_slice,$(LEVEL)),flow/final_vt.tcl) $(SESSION_SCRIPTS) $(SDC) $(BUILD)/5_3_eco.odb
 
 # Sections of flow/$(LEVEL).tcl that each stage reads, the top's own stage
 # scripts included. Beyond its own section, the floorplan reads synth_top
@@ -180,6 +180,7 @@ $(BUILD)/5_3_eco.odb: $(STAMP)/eco.sha256
 
 $(BUILD)/6_final.odb: $(STAMP)/final.sha256
 	$(RUN_OPENROAD) flow/final.tcl 2>&1 | tee $(LOG)/6_final.log | { grep -E '^(total|area|utilization|Error)' || true; }
+	$(if $(filter cauca_slice,$(LEVEL)),$(RUN_OPENROAD) flow/final_vt.tcl 2>&1 | tee $(LOG)/6_final_vt.log | { grep -E '^(Threshold|Error)' || true; })
 	@head -4 $(BUILD)/reports/final_timing.txt
 
 # ------------------------------------------------------------------------------
