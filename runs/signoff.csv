@@ -32,18 +32,18 @@ cauca_mshr_eco,wire_length_um,389376
 cauca_slice,bench_fill_to_waiter_cycles,5
 cauca_slice,bench_response_gbps,16
 cauca_slice,bench_staged_read_cycles,5
-cauca_slice,cell_area_um2,3711.13
+cauca_slice,cell_area_um2,3939.82
 cauca_slice,core_area_um2,11656.4
 cauca_slice,die_area_um2,12140.5
 cauca_slice,excepted_endpoints,0
-cauca_slice,exceptions,2
-cauca_slice,hold_slack_ns,0.006238
+cauca_slice,exceptions,1
+cauca_slice,hold_slack_ns,0.00223
 cauca_slice,period_ns,1
-cauca_slice,power_mw,41.9666
-cauca_slice,setup_slack_ns,0.005832
-cauca_slice,synth_cells,24744
-cauca_slice,timed_endpoints,20020
-cauca_slice,wire_length_um,223518
+cauca_slice,power_mw,44.3022
+cauca_slice,setup_slack_ns,0.009949
+cauca_slice,synth_cells,26089
+cauca_slice,timed_endpoints,25668
+cauca_slice,wire_length_um,246994
 cauca_slice_eco,bench_fill_to_waiter_cycles,5
 cauca_slice_eco,bench_poison_fill_to_waiter_cycles,5
 cauca_slice_eco,bench_poison_staged_read_cycles,5
