@@ -526,10 +526,51 @@ foreach {layers adjustment} $route_adjustments {
 
 # With eco_route_scope "all" the router takes the whole slice again from
 # fresh guides, the other wires kept as its start, and must end clean.
+# The router can stop with DRT-1231 on a pin whose net it did not touch
+# (slice_fill_data[20]_reg/D on the top of e9d6227). The wires of every net
+# on that pin's cell are then destroyed and the route is run again, at most
+# three times. The pin is read from the stage's log, since the error that
+# the command returns does not name it.
+proc pins_without_access {} {
+    global build
+    set log $build/logs/5_3_eco.log
+    if {![file exists $log]} {
+        return {}
+    }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    return [lsort -unique [regexp -all -inline -- {Pin \S+ does not have access point} $text]]
+}
+
 if {$eco_route_scope eq "all"} {
-    global_route -congestion_report_file $build/reports/eco_congestion.rpt
-    detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 1 \
-        -droute_end_iter 64 -verbose 1
+    for {set try 1} {1} {incr try} {
+        global_route -congestion_report_file $build/reports/eco_congestion.rpt
+        if {![catch {detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 1 \
+                         -droute_end_iter 64 -verbose 1} message]} break
+        if {![string match *DRT-1231* $message] || $try == 3} {
+            error $message
+        }
+        set destroyed 0
+        foreach line [pins_without_access] {
+            regexp {Pin (\S+)/(\S+) does not} $line -> cell pin
+            set inst [$block findInst $cell]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $cell]]
+            }
+            if {$inst eq "NULL"} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+                odb::dbWire_destroy [$net getWire]
+                incr destroyed
+            }
+        }
+        puts "ECO: route try $try stopped at a pin without access point, wires of $destroyed nets destroyed"
+        if {!$destroyed} {
+            error $message
+        }
+    }
     set violations [drt::detailed_route_num_drvs]
     puts "ECO: routed with $violations violations"
     if {$violations} {
