@@ -122,6 +122,12 @@ gcells of an incremental global route, which reports no units.
    2026-12-24  slice       pass 4, routed   after     ECO fix 4      -11.8     -70          +5.8      0         0      not in flow   line poison ECO, clock sources
                            violators        7551779
    2026-12-24  top         reassembled      cabfc88   sign-off       +41.49    0            +0.75     0         0      4,290         line poison ECO, clock sources
+   2026-12-24  slice       bank scheduler   38a262c   global route   -52.12    -400.49      +6.07     0         -      -             bank scheduler, register decode
+   2026-12-24  slice       per-bank muxes   bf10ae1   global route   -         -            -         13        -      not kept      bank scheduler, register decode
+   2026-12-24  slice       release run      a285d05   final          +18.29    0            +5.66     0         0      3,897         bank scheduler, register decode
+   2026-12-24  top         release run      a285d05   final          +20.90    0            +5.97     0         0      4,248         bank scheduler, register decode
+   2026-12-24  slice       gate copies      e9d6227   final          -7.26     -9.70        +5.69     0         0      3,940         bank scheduler, register decode
+   2026-12-24  slice       SLVT swaps       ebf90e3   sign-off       +9.95     0            +2.23     0         0      3,940         bank scheduler, register decode
    ==========  ==========  ===============  ========  =============  ========  ===========  ========  ========  =====  ============  ===============================
 
 The records in this folder are "Slice size and the miss-table entries",
@@ -134,7 +140,8 @@ poison ECO, later rounds", "Slice line poison ECO, causes of the misses",
 ECO, in-place rounds and result", "Slice line poison ECO,
 threshold-voltage swaps", "Slice line poison ECO, repair parasitics and
 leaves", "Slice line poison ECO, fix stage", "Slice line poison ECO, clock
-sources and fix passes", "Release runs", "Top routing",
+sources and fix passes", "Bank scheduler, register decode and scan
+enable", "Release runs", "Top routing",
 "Top, first complete run" and "Top closure, first pass". The implementation
 chapter gives the figures of the latest placements. ``signoff.csv`` holds the
 main figures of both levels' whole sign-off runs, written by ``signoff run

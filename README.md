@@ -12,120 +12,46 @@ its line arrives from flash, at 64 GB/s over four response lanes.
 
 ![Top of flow 5243874 with its ECO stage, from the merged GDS: the four slices' SRAM macros (grey) and the wiring on M2 to M7](doc/images/cauca_mshr_gds.png)
 
-**Release 1.0: commit `5099de6`, for the frozen design at both levels; the
-late change is open.** `make signoff` from a clean checkout of `5099de6`
-rebuilt both levels to GDS and ran every part in 110 min 38 s on this
-machine (15 cores, flows on 8 threads), and ended `RELEASE FAIL: 9 of 27
-parts did not pass` (run record "Release runs", third run). In that run
-the slice prints `SIGNOFF PASS cauca_slice: 28 passed` and the top
-`SIGNOFF PASS cauca_mshr: 29 passed` with the release bars, with the
-figures of their recorded runs to the digit: slice setup +5.832 ps at SS,
-hold +6.238 ps at FF, 41.967 mW; top setup +41.493 ps, hold +2.759 ps,
-173.84 mW. The slice's recorded run is `signoff run
-signoff/cauca_slice.toml -j 5 --record` on flow commit `4f444bc` (run
-record "Slice closure to sign-off"), the top's `signoff run
-signoff/cauca_mshr.toml -j 12 --record` at `596cadb` on flow `5243874`
-with the ECO stage of `6fa7204` (run record "Top placement and clock tree
-redesign"). The nine parts that did not pass are:
+**Status: the frozen design is not signed off at both levels yet, and the
+late change is open.** Three faults of release 1.0 (`5099de6`) were mended
+after it, each with a bench run that fails on the old RTL (run record "Bank
+scheduler, register decode and scan enable"):
 
-- the late change's ECO stage, which stopped at its second round's global
-  routing (169 units of overflow), and the seven parts that need it: the
-  changed slice and reassembled top, their sign-off runs, scan flushes and
-  flat timing. Neither level of the late change is signed off. The stage
-  has given one routed database (sign-off SIGNOFF OPEN on setup -467.9 ps
-  at SS, clock slew and 202 slews, run record "Slice line poison ECO,
-  routing"); its later version gave none in five runs. Its first round
-  meets timing on the patch's own nets (+24.6 ps on their guides) and
-  misses by about 200 ps on frozen nets that detour round the cells that
-  the spreading placer adds to the slice's north-west block (84% dense),
-  and each repair adds cells there (run record "Slice line poison ECO,
-  causes of the misses");
-- `make flat-timing`, which meets setup (+5.87 ps) and hold (+2.76 ps at
-  FF) in every mode and corner but leaves 2,060 slice port findings over
-  their budgets, nearly all inputs that reach the slices before their mean
-  flop clock;
-- `make layout-metrics LEVEL=cauca_slice`, whose routed utilization of
-  63.7% stays above the floorplan check's window of 50 to 62% after three
-  attempts; the top's passes.
+- register reads of 0x30 to 0x3F returned event counters (`802ad9b`);
+- a slice's lane carried about 0.8 beats a cycle while a fill ran in that
+  slice, because a line's four fill beats held its one bank (`0f77366`,
+  `bf10ae1`, `a285d05`: beats rotated over the banks, line reads never
+  refused, one held fill beat);
+- no sign-off or flat timing run timed `scan_en`, which both SDCs held by
+  case analysis (`38a262c`: mode `shift` leaves it free).
 
-Every open item is listed in `signoff/pending` with its figure and cause.
+Both levels were laid out again. `signoff run signoff/cauca_slice.toml -j 6
+--record` on the slice of flow `ebf90e3` prints `SIGNOFF PASS cauca_slice:
+28 passed` (setup +9.95 ps at SS, hold +2.23 ps at FF, 44.30 mW).
+The top has not been signed off on that slice yet. Its last sign-off, in
+the release run of `a285d05` (`make signoff` from a clean checkout, 136
+min, `RELEASE FAIL: 12 of 27 parts did not pass`), built it on the views of
+that run's slice and passed 26 checks (setup +22.8 ps, hold +6.0 ps, 176.8
+mW) and failed on crossings in mode `shift`, since mended (`5e09ad3`), on
+levels, since that slice failed clocks, and on its record. The slice's
+clock tree and final stage were mended after that run (`e9d6227`,
+`ebf90e3`), and the top's ECO stage stopped on the new slice's views
+(DRT-1231, mended in the stage).
 
-`make signoff` was run again on `ab8fd9a` on a replaced machine of the
-same kind, from an empty build folder: 138 min 35 s, `RELEASE FAIL: 5 of
-27 parts did not pass` (run record "Release runs", fourth run). Both frozen
-levels passed with the release bars and the same figures to the digit. The
-parts that failed were:
+The late change (`eco/rtl.patch`, `make eco-slice`) has not been applied to
+the new frozen slice: its ECO stage was changed to get through its spread
+on the new slice's fuller rows and reached global route on the slice of
+`a285d05`, and was stopped when that slice was replaced. The line poison
+sign-off figures of the earlier frozen slice (`0c1b2e4` with the fix stage
+of `cabfc88`: setup -11.14 ps, 7 slews of one net, the top reassembled with
+levels open) are in the run record "Slice line poison ECO, clock sources
+and fix passes", and no longer describe this design. Every open item is
+listed in `signoff/pending` with its figure and cause.
 
-- the changed slice's sign-off (frozen, slack, clocks, electrical and
-  record);
-- the reassembled top's sign-off (levels);
-- both flat timing runs;
-- the slice's layout metrics.
-
-Its `frozen` check failed because the committed list of removed and moved
-start cells comes from an earlier run of the ECO stage. The stage does not
-repeat its result from its global route on, so a rebuild changes other
-cells, and `make eco-frozen-except` has to be run again on each new result.
-
-**Late change since the release run.** The ECO stage routes one round
-inside the frozen abstract and swaps threshold voltages on its extracted
-wires (run record "Slice line poison ECO, repair parasitics and leaves").
-A fix stage follows it (`flow/eco_fix.tcl`, run records "Slice line
-poison ECO, fix stage" and "Slice line poison ECO, clock sources and fix
-passes"). It runs in three sessions on the routed wires. The first gives
-the clock tree's balancing buffers their single start load back, since
-the ECO stage had hung new gate copies on them and made `replay_entry`
-launch 42.5 ps late, then splits long new clock leaves and repairs hold.
-The second and third repair slew and capacitance (40% margins) and hold.
-Each pass routes the whole slice again, with every wire as the router's
-start, and keeps its result only if that route is clean and the pass
-gains.
-
-`make eco-slice` at `cabfc88` took the ECO stage's result of `0c1b2e4`
-from setup -37.2 ps, hold -42.9 ps and 102 slew and capacitance findings
-to -11.1 ps, +6.0 ps and 7. `signoff run signoff/cauca_slice_eco.toml -j
-10 --record` then ends `SIGNOFF OPEN cauca_slice_eco: 27 passed; open:
-slack, electrical`:
-
-- hold, clocks and frozen pass;
-- slack: setup -11.14 ps at func SS on 13 endpoints, all from
-  `replay_entry[1]_reg`, which still launches 15 ps later than in the
-  frozen slice;
-- electrical: 7 pins of one net at 337 ps at SS, a net that meets its
-  limit on the resizer's placement estimates; none at TT or FF, and no
-  capacitance.
-
-The reassembled top's `signoff run signoff/cauca_mshr_eco.toml -j 8
---record` ends SIGNOFF OPEN with 29 checks passed and levels open on the
-slice's verdict (setup +41.49 ps, hold +0.75 ps, 174.74 mW). `make
-eco-flat-timing` fails on the slice's own setup misses (-6.65 ps), on
-hold -4.18 ps at FF from two scan inputs into two slices'
-`u_request_buffer.entry[18]_reg` (a scan input net that the slew repair
-made faster), and on 1,988 port findings. Both ECO
-scan flushes pass.
-
-Setup repair in the fix stage is off. Its cells in the north-west block
-routed longer than estimated: -5.0 ps on the estimates, -57.4 ps once
-routed. A trial of a fourth pass that gives each net over its limit on
-the routed wires a buffer at its driver cleared the last slew net (setup
--11.8 ps, hold +5.8 ps, run record "Slice line poison ECO, clock sources
-and fix passes"); it is not in the flow yet. Neither level of the late
-change is signed off.
-
-**RTL freeze.** The RTL is frozen at commit `67b759e`. The slice RTL has not
-changed since `d66101d`, and the slice outline is derived from its netlist
-(the plan, section 4.3, Slice outline). The last change registers every
-slice-facing port in the spine, which flat timing across both levels called
-for: the fetch merge had answered each slice's `fetch_valid` with
-`fetch_ready` in the same cycle (setup missed by 138.7 ps at SS in flat timing
-on global-route parasitics, and by 169.3 ps at the top's global route), and
-logic stood between the spine's registers and the slices' `req_*` inputs and
-`install_*` outputs (design review, findings F1 to F4). The top was
-implemented on the frozen RTL. Since then the spine has given each slice a
-fill boundary stage and an install landing register of its own, because the
-shared fill register and the single landing register left 1,168 slice port
-findings over the 300 ps budget at func SS in flat timing on the final data
-(run record "Flat timing with the spine's port reference").
+**RTL freeze.** The RTL was frozen at `67b759e`. The changes since are the
+three mends above, each with its failing case in its commit message. The
+slice outline is fixed (the plan, section 4.3, Slice outline), and the
+mended slice is at 67.6% routed utilization in it.
 
 ## Targets and results
 
@@ -136,34 +62,30 @@ run yet.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | slice, extracted: WNS +5.8 ps at SS, hold +6.2 ps at FF; top with slice views, extracted: WNS +41.5 ps at SS, hold +2.8 ps at FF; flat across both levels: setup +5.87 ps at func SS, hold +2.76 ps at func FF | slice sign-off run, `4f444bc`; top sign-off run on the top of `5243874` with the ECO stage of `6fa7204`; `make flat-timing` on the same data |
-| Uncertainty | 30 ps setup, 8 ps hold | in both SDCs, checked by sign-off | slice sign-off run, `4f444bc`; top sign-off run, `596cadb` |
-| SLVT share | at most 32% of cells | slice 1.5%, top 0.2% of logic cells | `make layout-metrics`, slice `4f444bc`, top `5243874` with `6fa7204` |
-| Slice size | about 26,000 cells | 24,744 synthesized, 25,756 routed, with `MISS_ENTRIES` = 16 | slice sign-off run, `4f444bc` |
-| Spine size | about 14,000 cells | 20,321 synthesized, 26,422 routed, with 1,510 hold delay cells of the flow (1,085, 402 and 23 in the tree, routing and ECO stages) and 690 of the flat repair into the slices | top sign-off run, `596cadb` |
-| Partition utilization | 56% | 55.8% at the frozen outline as sized; 63.7% routed (tap cells counted), above the check's 62% after three attempts | `make layout-metrics LEVEL=cauca_slice`, `4f444bc` |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | slice, extracted: WNS +9.95 ps at SS, hold +2.23 ps at FF; top with slice views, extracted: top of the release run of `a285d05`, on the views of that run's slice: WNS +22.8 ps at SS, hold +6.0 ps at FF; flat across both levels: setup +21.01 ps (func SS) and hold +5.66 ps (FF) in the same release run | slice sign-off run on flow `ebf90e3`; top sign-off in the release run of `a285d05` (SIGNOFF FAIL on crossings, since mended in `5e09ad3`, levels and record); `make flat-timing` on the same data |
+| Uncertainty | 30 ps setup, 8 ps hold | in both SDCs, checked by sign-off | slice sign-off run, `ebf90e3`; top sign-off in the release run of `a285d05` (SIGNOFF FAIL on crossings, since mended in `5e09ad3`, levels and record) |
+| Scan enable timed | setup and hold in every mode | mode `shift` times `scan_en` free: in the slice 4,892 SE endpoints (388 of them clock-gate test enables), worst setup +8.34 ns at SS, worst hold +61 ps at FF; at the top not yet judged on the new slice | slice sign-off run on `ebf90e3` (its per-endpoint slack lists); run record "Bank scheduler, register decode and scan enable" |
+| SLVT share | at most 32% of cells | slice 2.2%, top 0.1% of logic cells | `make layout-metrics`, slice `ebf90e3`, top in the release run of `a285d05` |
+| Slice size | about 26,000 cells | 26,089 synthesized, 27,438 routed logic cells, with `MISS_ENTRIES` = 16 | slice sign-off run, `ebf90e3` |
+| Spine size | about 14,000 cells | 20,553 synthesized, 26,012 routed logic cells with the flow's hold delay cells | top sign-off in the release run of `a285d05` (SIGNOFF FAIL on crossings, since mended in `5e09ad3`, levels and record) |
+| Partition utilization | 56% | 67.6% routed and 62.4% placed at the frozen outline, over the checks' 62% (listed misses) | `make layout-metrics LEVEL=cauca_slice` and `make check-floorplan`, `ebf90e3` |
 | Slice outline | about 1.6:1 | 87.480 x 138.780 um die, 1.59:1, frozen | plan, section 4.3 |
-| Channels between partitions | at most 10 um | 8.10 um | `make layout-metrics LEVEL=cauca_mshr`, `5243874` with `6fa7204` |
-| Static IR drop | 3% per rail, 1.5% per level | slice 1.05% (VDD) and 1.01% (VSS) at its M6 pins; top grid 1.13% (7.9 mV), within its 1.5% share | slice sign-off run, `4f444bc`; top sign-off run, `596cadb` |
-| Power | as estimated | slice 42.0 mW, top 173.8 mW, the four slices included, at TT on the `workload` run | slice sign-off run, `4f444bc`; top sign-off run, `596cadb` |
+| Channels between partitions | at most 10 um | 8.10 um | `make layout-metrics LEVEL=cauca_mshr`, top in the release run of `a285d05` |
+| Static IR drop | 3% per rail, 1.5% per level | slice 1.05% (VDD) and 1.01% (VSS) at its M6 pins; top grid not yet judged on the new slice | slice sign-off run, `ebf90e3`; top sign-off in the release run of `a285d05` (SIGNOFF FAIL on crossings, since mended in `5e09ad3`, levels and record) |
+| Power | as estimated | slice 44.3 mW, top 176.8 mW with the four slices of `a285d05`, at TT on the `workload` run with fills and installs in its window | slice sign-off run, `ebf90e3`; top sign-off in the release run of `a285d05` (SIGNOFF FAIL on crossings, since mended in `5e09ad3`, levels and record) |
 | Staged-line read to first beat | at most 6 cycles | 5 | slice bench `latency` |
 | Last fill beat to first waiter beat | at most 6 cycles | 5 | slice bench `latency` |
-| Line rate | 64 GB/s over four lanes | 64 GB/s (16 GB/s per slice) | top and slice bench `workload` |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage`, both levels |
-| Mutants caught | sign-off bars, 26 of 30 and 14 of 20 in control logic | slice 29 of 30 and 18 of 20, top 30 of 30 and 19 of 20, each survivor's argument proved by `make formal`; on the late change's patched sources the same counts, each survivor with a test, a proof (`make formal-eco`) or, for top 92, 99 and 105 and part of 13, a written argument | slice `signoff --only mutants` at `c46b26d`; top sign-off run, `596cadb`; `make eco-function` at `a574844` |
-| Scan chains flushed | every chain | slice 8 of 8, top 40 of 40 on the final netlists, with `scan_en` steady for ten cycles around each change | `make scan-shift`, slice `4f444bc`, top `5243874` with `6fa7204` |
-| Port budgets | as the specification's | top ports met at sign-off; slice ports in flat timing: 2,060 findings over the four sessions (446 at func SS), nearly all inputs that reach the slice up to 51.8 ps before its mean flop clock | top sign-off run, `596cadb`; `make flat-timing` on the same data |
-| Flat timing across both levels | with extracted parasitics | setup +5.87 ps (func SS) and hold +2.76 ps (func FF), after the top ECO stage's flat repair of hold into the slices (-44.57 ps before) | `make flat-timing` on the top of `5243874` with `6fa7204` |
-| Late change (poison per line) | ECO on the routed slice | 313 of 5,809 endpoints changed with the frozen abort logic tied; the ECO stage routes one round (every shape inside the frozen abstract) and swaps threshold voltages on its wires, and the fix stage gives the clock tree's balancing buffers their start load back and repairs clock leaves, slew, capacitance and hold on the routed wires in three passes (3,766 cells added, 377 removed, 107 moved at `cabfc88`); sign-off of the changed slice passes 27 checks (hold, frozen, clocks, equiv, rtl, lvs, drc, routing, ir, bench, gatesim and mutants among them) and leaves slack (setup -11.14 ps at func SS on 13 endpoints) and electrical (7 slews of one net at 337 ps at SS) open; reassembled top: 29 checks passed, setup +41.49 ps and hold +0.75 ps on the changed slice's views, 174.74 mW, levels open on the slice's verdict; flat timing: setup -6.65 ps inside the slices and hold -4.18 ps at two scan inputs; earlier results: `0c1b2e4` -36.75 ps and -7.83 ps, `c77a58a` -50.73 ps and -12.83 ps, `fddea14` -66.02 ps and -77.9 ps | `make eco-slice` at `cabfc88`, `signoff run signoff/cauca_slice_eco.toml -j 10 --record`; `make eco-top-files`, `signoff run signoff/cauca_mshr_eco.toml -j 8 --record`; `make eco-flat-timing`; run record "Slice line poison ECO, clock sources and fix passes" |
+| Line rate | 64 GB/s over four lanes | 64 GB/s over one 2,000-cycle window for all four lanes, 16 GB/s per slice, with fills at the link's rate and installs running; one beat a cycle on a lane while a fill of another page of its slice runs (`lane_rate`) | top and slice bench `workload` and `lane_rate` |
+| Coverage | 90% of lines and branches | slice 100% and 100%; top passed in the release run of `a285d05` | slice sign-off run, `ebf90e3`; release run of `a285d05` for the top |
+| Mutants caught | sign-off bars, 26 of 30 and 14 of 20 in control logic | slice 29 of 30 and 18 of 20 (survivors 1, 93 and 105, argued with the proofs of `make formal`); top passed its bars in the release run of `a285d05` | slice sign-off run, `ebf90e3`; release run of `a285d05` for the top |
+| Scan chains flushed | every chain | slice 8 of 8 on the final netlist, top 40 of 40 in the release run of `a285d05`, with `scan_en` steady for ten cycles around each change | `make scan-shift`, slice `ebf90e3`; top in the release run of `a285d05` |
+| Port budgets | as the specification's | top ports met at sign-off (release run of `a285d05`); slice ports in flat timing: 2,522 findings over the four sessions, nearly all inputs that reach the slice before its mean flop clock (listed miss) | `make flat-timing` in the release run of `a285d05` |
+| Flat timing across both levels | with extracted parasitics | setup +21.01 ps (func SS) and hold +5.66 ps (FF) in all four sessions, `scan_en` free in shift, on the slice and top of `a285d05`; not yet run on the slice of `ebf90e3` | `make flat-timing` |
+| Late change (poison per line) | ECO on the routed slice | not applied to the slice of `ebf90e3`; the ECO stage reached global route on the slice of `a285d05` (227 units of overflow, setup -758.7 ps on guide estimates) before that slice was replaced; the figures of the earlier frozen slice (`0c1b2e4` with the fix stage of `cabfc88`: setup -11.14 ps at func SS, 7 slews of one net, top reassembled with levels open) no longer describe this design | run record "Bank scheduler, register decode and scan enable"; run record "Slice line poison ECO, clock sources and fix passes" |
 
-The release run of `5099de6` (`make signoff` from a clean checkout, run
-record "Release runs") measured every frozen-design figure of this table
-again with the same values: both sign-off runs (slice +5.832 ps and
-+6.238 ps, 41.967 mW; top +41.493 ps and +2.759 ps, 173.84 mW), flat timing
-(+5.87 ps at func SS, +2.76 ps at func FF, 2,060 port findings), the scan
-flushes (8 and 40 chains) and the layout metrics (slice 63.7%, channels
-8.10 um). The late change's figures are those of the runs named in its
-row, since that run's ECO stage stopped.
+The release run of `5099de6` (run record "Release runs") measured the
+figures of the design before the three mends; they are kept in that record
+and in the run table, and no longer describe this design.
 
 ## Running
 
@@ -193,7 +115,7 @@ targets:
 | `make formal` | the proofs on which the mutant survivors' arguments rest (SymbiYosys) |
 | `make formal-eco` | the same for the survivors of the late change's mutant draws, on the patched sources |
 | `make flat-timing-faults`, `make layout-metrics-faults`, `make scan-shift-faults`, `make formal-faults`, `make formal-eco-faults`, `make eco-poison-faults` | the planted faults that each own check, and the line poison runs of the benches, must report |
-| `make model` | the two Murphi protocol models (rumur), outside CI, for the frozen design and the line poison change |
+| `make model` | the two Murphi protocol models (rumur), outside CI, for the frozen design and the line poison change, and the bank schedule search (`model/bank_schedule.py`) with its planted fault |
 | `make check-floorplan` | the placed slice against its floorplan and scan targets |
 | `make xcheck` | four-state simulation of the top after reset (Icarus Verilog); `make xcheck-eco` runs it on the patched sources |
 | `make signoff` | the release run, with both levels built to GDS where their inputs changed, every sign-off configuration run with the release bars and every own check with its planted faults, and each part's result, start and end in `build/signoff/summary.txt` (it fails unless every part passes); from a clean checkout of `5099de6` it took 110 min 38 s and failed on 9 of 27 parts: slice flow 32 min and top flow 44 min on 8 threads, the ECO stage beside the top flow stopped after 34 min, slice sign-off 8 min and top sign-off 25 min on 6 cores; from an empty build folder at `ab8fd9a` on a replaced machine it took 138 min 35 s and failed on 5 of 27 parts, with the ECO stage 32 min beside the top flow 44 min and the four sign-off runs 10, 37, 13 and 37 min (run record "Release runs") |
