@@ -149,9 +149,18 @@ Sign-off
 The top was built again on this slice's views, which are the same as those
 of ``e9d6227``. Its ECO stage stopped 70% into its detailed route with
 DRT-1231 at ``slice_fill_data[20]_reg/D``, a net that the stage had not
-changed, so the stage now destroys the wires of the nets on such a cell and
-routes again. The top's sign-off on the new slice has not completed in this
-record.
+changed. The stage now destroys the wires of the nets on such a cell and
+routes again. On the second try the route ended with 22 violations (17
+metal spacing, 5 shorts, nearly all against VSS rails, on M2 and M3), and
+the stage stopped::
+
+   ECO: route try 1 stopped at a pin without access point, wires of 5 nets destroyed
+   ECO: routed with 22 violations
+   Error: top_eco.tcl, 645 the ECO routing left 22 violations
+
+The top therefore has no database on the new slice, and its sign-off was
+not run on it. Whether the second try's markers come from routing again in
+the session that the router's error left is not known.
 
 Scan enable in shift mode
 =========================
@@ -194,6 +203,8 @@ run on the final slice.
 Not run or open
 ===============
 
+* The top on the final slice: its ECO stage's route, final stage, GDS,
+  sign-off, scan flush and flat timing.
 * The late change on the final slice: ECO stage, fix passes, both line
   poison sign-off runs, their scan flushes and flat timing.
 * ``make signoff`` on the final commit. The flows of both levels and the

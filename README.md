@@ -35,8 +35,9 @@ that run's slice and passed 26 checks (setup +22.8 ps, hold +6.0 ps, 176.8
 mW) and failed on crossings in mode `shift`, since mended (`5e09ad3`), on
 levels, since that slice failed clocks, and on its record. The slice's
 clock tree and final stage were mended after that run (`e9d6227`,
-`ebf90e3`), and the top's ECO stage stopped on the new slice's views
-(DRT-1231, mended in the stage).
+`ebf90e3`). On the new slice's views the top's ECO stage stopped at a pin
+without access point (DRT-1231) and, routing again, ended with 22
+violations, so the top has no database on the new slice yet.
 
 The late change (`eco/rtl.patch`, `make eco-slice`) has not been applied to
 the new frozen slice: its ECO stage was changed to get through its spread
