@@ -47,6 +47,7 @@ global_route_script    := flow/global_route.tcl
 global_route_inputs    := $(global_route_script) $(SESSION_SCRIPTS) $(SDC) $(BUILD)/4_cts.odb
 route_inputs           := flow/route.tcl $(SESSION_SCRIPTS) $(BUILD)/5_1_global_route.odb
 eco_script             := flow/eco.tcl
+eco_retry_script       :=
 eco_inputs             := $(eco_script) $(SESSION_SCRIPTS) $(SDC) $(BUILD)/5_2_route.odb
 final_inputs           := flow/final.tcl $(if $(filter cauca_slice,$(LEVEL)),flow/final_vt.tcl) $(SESSION_SCRIPTS) $(SDC) $(BUILD)/5_3_eco.odb
 
@@ -175,8 +176,15 @@ $(BUILD)/5_1_global_route.odb: $(STAMP)/global_route.sha256
 $(BUILD)/5_2_route.odb: $(STAMP)/route.sha256
 	$(RUN_OPENROAD) flow/route.tcl 2>&1 | tee $(LOG)/5_2_route.log | { grep -E 'DRT-0199|Error' || true; }
 
+# A stage with a retry script (the top's) may leave 5_3_eco_retry.txt for a
+# route in a fresh session, at most twice.
 $(BUILD)/5_3_eco.odb: $(STAMP)/eco.sha256
+	@rm -f $@ $(BUILD)/5_3_eco_retry.txt
 	$(RUN_OPENROAD) $(eco_script) 2>&1 | tee $(LOG)/5_3_eco.log | { grep -E '^(ECO|worst|tns|Error)|DRT-0199' || true; }
+	$(if $(eco_retry_script),+@for try in 2 3; do test -f $(BUILD)/5_3_eco_retry.txt || break; \
+	    ECO_TRY=$$try $(RUN_OPENROAD) $(eco_retry_script) 2>&1 | tee $(LOG)/5_3_eco_route$$try.log \
+	        | { grep -E '^(ECO|worst|tns|Error)|DRT-0199' || true; } || exit 1; done)
+	@test -f $@ || { echo "Error: the ECO stage wrote no $@"; exit 1; }
 
 $(BUILD)/6_final.odb: $(STAMP)/final.sha256
 	$(RUN_OPENROAD) flow/final.tcl 2>&1 | tee $(LOG)/6_final.log | { grep -E '^(total|area|utilization|Error)' || true; }

@@ -524,52 +524,46 @@ foreach {layers adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
 
-# With eco_route_scope "all" the router takes the whole slice again from
+# With eco_route_scope "all" the router takes the whole top again from
 # fresh guides, the other wires kept as its start, and must end clean.
 # The router can stop with DRT-1231 on a pin whose net it did not touch
-# (slice_fill_data[20]_reg/D on the top of e9d6227). The wires of every net
-# on that pin's cell are then destroyed and the route is run again, at most
-# three times. The pin is read from the stage's log, since the error that
-# the command returns does not name it.
-proc pins_without_access {} {
-    global build
-    set log $build/logs/5_3_eco.log
+# (slice_fill_data[20]_reg/D on the top of e9d6227 and of ebf90e3). A
+# second route in the same session, after the wires of that cell's nets
+# were destroyed, then stayed at 22 violations for 60 passes, 17 of them
+# between the clock nets' wider spacing and the M2 rails, where the stage's
+# route on the slice of a285d05 had ended clean in four passes. So the
+# stage writes its database before routing, and a stop at such a pin leaves
+# the pin in 5_3_eco_retry.txt for flow/top_eco_route.tcl, which routes
+# again in a fresh session. The pin is read from the stage's log, since
+# the error that the command returns does not name it.
+proc pins_without_access {log} {
     if {![file exists $log]} {
         return {}
     }
     set channel [open $log]
     set text [read $channel]
     close $channel
-    return [lsort -unique [regexp -all -inline -- {Pin \S+ does not have access point} $text]]
+    set pins {}
+    foreach {match pin} [regexp -all -inline -- {Pin (\S+) does not have access point} $text] {
+        lappend pins $pin
+    }
+    return [lsort -unique $pins]
 }
 
 if {$eco_route_scope eq "all"} {
-    for {set try 1} {1} {incr try} {
-        global_route -congestion_report_file $build/reports/eco_congestion.rpt
-        if {![catch {detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 1 \
-                         -droute_end_iter 64 -verbose 1} message]} break
-        if {![string match *DRT-1231* $message] || $try == 3} {
+    write_db $build/5_3_eco_unrouted.odb
+    global_route -congestion_report_file $build/reports/eco_congestion.rpt
+    if {[catch {detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 1 \
+                    -droute_end_iter 64 -verbose 1} message]} {
+        set pins [pins_without_access $build/logs/5_3_eco.log]
+        if {![string match *DRT-1231* $message] || ![llength $pins]} {
             error $message
         }
-        set destroyed 0
-        foreach line [pins_without_access] {
-            regexp {Pin (\S+)/(\S+) does not} $line -> cell pin
-            set inst [$block findInst $cell]
-            if {$inst eq "NULL"} {
-                set inst [$block findInst [string map {\\ {}} $cell]]
-            }
-            if {$inst eq "NULL"} continue
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-                odb::dbWire_destroy [$net getWire]
-                incr destroyed
-            }
-        }
-        puts "ECO: route try $try stopped at a pin without access point, wires of $destroyed nets destroyed"
-        if {!$destroyed} {
-            error $message
-        }
+        set channel [open $build/5_3_eco_retry.txt w]
+        puts $channel [join $pins \n]
+        close $channel
+        puts "ECO: route try 1 stopped at [join $pins {, }] without access point, routed again in a fresh session"
+        exit
     }
     set violations [drt::detailed_route_num_drvs]
     puts "ECO: routed with $violations violations"
@@ -644,26 +638,4 @@ if {$eco_route_scope eq "all"} {
     }
 }
 
-check_antennas -report_file $build/reports/eco_antennas.rpt
-if {![design_is_routed]} {
-    error "unrouted nets after the ECO"
-}
-
-write_db $build/5_3_eco.odb
-
-# ------------------------------------------------------------------------------
-# Reports
-# ------------------------------------------------------------------------------
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/5_3_eco_output.spef
-foreach corner $corners {
-    read_spef -corner $corner $build/5_3_eco_output.spef
-}
-puts "ECO output"
-tee -append -file $report [list report_worst_slack -max]
-tee -append -file $report [list report_tns -max]
-tee -append -file $report [list report_worst_slack -min]
-tee -append -file $report [list report_tns -min]
-tee -append -file $report [list report_check_types -max_slew -max_capacitance -max_fanout -violators]
-tee -append -file $report [list report_checks -path_delay max -scenes ss -group_path_count 10 -format end]
-tee -append -file $report [list report_checks -path_delay min -scenes ff -group_path_count 10 -format end]
+source flow/top_eco_finish.tcl

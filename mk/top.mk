@@ -54,7 +54,8 @@ global_route_inputs := $(global_route_script) $(SESSION_SCRIPTS) $(SDC) $(BUILD)
 # The ECO stage also repairs hold into the slices by flat timing of both
 # levels' netlists, with the slice's final netlist and parasitics.
 eco_script    := flow/top_eco.tcl
-eco_inputs    := $(eco_script) scripts/flat_timing.tcl $(SESSION_SCRIPTS) $(SDC) $(BUILD)/5_2_route.odb \
+eco_retry_script := flow/top_eco_route.tcl
+eco_inputs    := $(eco_script) $(eco_retry_script) flow/top_eco_finish.tcl scripts/flat_timing.tcl $(SESSION_SCRIPTS) $(SDC) $(BUILD)/5_2_route.odb \
                  build/cauca_slice/6_final.v build/cauca_slice/6_final.spef \
                  signoff/cauca_slice.toml signoff/cauca_slice.limits.toml
 eco_settings  += Flat_hold
