@@ -1895,8 +1895,13 @@ if {$eco_later_repair ni {in_place full}} {
     error "ECO_LATER_REPAIR is $eco_later_repair, where in_place or full is expected"
 }
 # On the slice of a285d05 the first round's global route left 203 units in
-# 200 gcells, single units that its detailed route is left to clear.
-set eco_overflow_limit 256
+# 200 gcells, single units that its detailed route is left to clear. On
+# the fuller slice of ebf90e3 it left 1,116 units in 966 gcells, nearly all
+# single units again (792 vertical), 432 of them in the 20 um by 18 um
+# corner at the north-west block's north edge. Below the limit of 1,000
+# congested gcells the detailed route is left to clear them too, and a
+# route that does not end clean still stops the stage.
+set eco_overflow_limit 1200
 if {[info exists ::env(ECO_OVERFLOW_LIMIT)]} {
     set eco_overflow_limit $::env(ECO_OVERFLOW_LIMIT)
 }
