@@ -1,19 +1,19 @@
 name,figure,value
 cauca_mshr,bench_reset_ready_cycles,5
 cauca_mshr,bench_response_gbps,64
-cauca_mshr,cell_area_um2,4290.28
+cauca_mshr,cell_area_um2,4259.12
 cauca_mshr,core_area_um2,63908.4
 cauca_mshr,die_area_um2,63908.4
 cauca_mshr,excepted_endpoints,4
-cauca_mshr,exceptions,5
-cauca_mshr,hold_slack_ns,0.002759
+cauca_mshr,exceptions,4
+cauca_mshr,hold_slack_ns,0.00469
 cauca_mshr,max_delays_ns,1
 cauca_mshr,period_ns,1
-cauca_mshr,power_mw,173.84
-cauca_mshr,setup_slack_ns,0.041493
-cauca_mshr,synth_cells,20321
-cauca_mshr,timed_endpoints,27944
-cauca_mshr,wire_length_um,389376
+cauca_mshr,power_mw,184.565
+cauca_mshr,setup_slack_ns,0.048023
+cauca_mshr,synth_cells,20553
+cauca_mshr,timed_endpoints,34255
+cauca_mshr,wire_length_um,392643
 cauca_mshr_eco,bench_reset_ready_cycles,5
 cauca_mshr_eco,bench_response_gbps,64
 cauca_mshr_eco,cell_area_um2,4290.28
