@@ -1234,7 +1234,19 @@ set eco_spread_args "-bin_grid_count 64"
 if {[info exists ::env(ECO_SPREAD_ARGS)]} {
     set eco_spread_args $::env(ECO_SPREAD_ARGS)
 }
-set settings "-density $eco_spread_density -overflow 0.2 $eco_spread_args"
+# The spread stops at an overflow of 0.1 (ECO_SPREAD_OVERFLOW). At 0.2 it
+# may leave a fifth of the new cells' area over its target density, and on
+# the slice of ebf90e3 the north-west block's 10 um bins at x 20 to 40 um,
+# y 100 to 130 um held 89 to 93% of cell area after spread and repair,
+# 120 to 270 new cells each, and
+# nearly all of the first detailed route's markers (4,193 of 4,209 after its
+# sixth pass, still falling by under 10% a pass) lay in x 10 to 50 um,
+# y 110 to 140 um.
+set eco_spread_overflow 0.1
+if {[info exists ::env(ECO_SPREAD_OVERFLOW)]} {
+    set eco_spread_overflow $::env(ECO_SPREAD_OVERFLOW)
+}
+set settings "-density $eco_spread_density -overflow $eco_spread_overflow $eco_spread_args"
 if {![catch {global_placement -skip_initial_place -skip_io {*}$settings} message]} {
     note "Spread          global placement with $settings"
 } else {
