@@ -811,6 +811,17 @@ clock pin for each 12 ps of lead, since free registers hang on the
 builder's tree level with the gates' clock pins and come a gate's delay
 ahead of the gated registers.
 
+The stage then routes the whole top again from fresh guides, with the
+other wires as the router's start. Where the router stops at a pin without
+access point (DRT-1231), the stage leaves that pin in
+``5_3_eco_retry.txt``, and make runs ``flow/top_eco_route.tcl`` at most
+twice: a fresh session that reads the stage's placed database, destroys
+the wires of the nets on that pin's cell, clears the stored access points
+and routes again. On the slice views of ``ebf90e3`` the router stopped at
+``slice_fill_data[20]_reg/D``. A second route in the stopped session stayed
+at 22 markers for 60 passes; in a fresh session the top of ``fdd499e``
+routed clean in four passes.
+
 The results of the first complete run (flow commit ``9cc5b67``), of the
 first closure pass (``02a7c54``, which moved the boundary registers after
 placement and built a tree under every gate copy) and of the present flow
