@@ -63,25 +63,25 @@ run yet.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | slice, extracted: WNS +9.95 ps at SS, hold +2.23 ps at FF; top with slice views, extracted: top of the release run of `a285d05`, on the views of that run's slice: WNS +22.8 ps at SS, hold +6.0 ps at FF; flat across both levels: setup +21.01 ps (func SS) and hold +5.66 ps (FF) in the same release run | slice sign-off run on flow `ebf90e3`; top sign-off in the release run of `a285d05` (SIGNOFF FAIL on crossings, since mended in `5e09ad3`, levels and record); `make flat-timing` on the same data |
-| Uncertainty | 30 ps setup, 8 ps hold | in both SDCs, checked by sign-off | slice sign-off run, `ebf90e3`; top sign-off in the release run of `a285d05` (SIGNOFF FAIL on crossings, since mended in `5e09ad3`, levels and record) |
-| Scan enable timed | setup and hold in every mode | mode `shift` times `scan_en` free: in the slice 4,892 SE endpoints (388 of them clock-gate test enables), worst setup +8.34 ns at SS, worst hold +61 ps at FF; at the top not yet judged on the new slice | slice sign-off run on `ebf90e3` (its per-endpoint slack lists); run record "Bank scheduler, register decode and scan enable" |
-| SLVT share | at most 32% of cells | slice 2.2%, top 0.1% of logic cells | `make layout-metrics`, slice `ebf90e3`, top in the release run of `a285d05` |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | slice, extracted: WNS +9.95 ps at SS, hold +2.23 ps at FF; top with slice views, extracted: WNS +48.0 ps at SS, hold +4.69 ps at FF; flat across both levels: setup +14.36 ps (func SS) and hold +5.21 ps (FF) | slice sign-off run on flow `ebf90e3`; top sign-off run on flow `fdd499e` with that slice's views; `make flat-timing` on both |
+| Uncertainty | 30 ps setup, 8 ps hold | in both SDCs, checked by sign-off | slice sign-off run, `ebf90e3`; top sign-off run, `fdd499e` |
+| Scan enable timed | setup and hold in every mode | mode `shift` times `scan_en` free: in the slice 4,892 SE endpoints (388 of them clock-gate test enables), worst setup +8.34 ns at SS, worst hold +61 ps at FF; in the top 6,307 spine SE endpoints (366 clock-gate test enables), worst setup +6.67 ns at SS, worst hold +31 ps at FF; flat, hold +5.21 ps at FF over all paths | slice sign-off run on `ebf90e3` and top sign-off run on `fdd499e` (their per-endpoint slack lists); `make flat-timing`; run records "Bank scheduler, register decode and scan enable" and "Top and late change on the rescheduled slice" |
+| SLVT share | at most 32% of cells | slice 2.2%, top 0.1% of logic cells | `make layout-metrics`, slice `ebf90e3`, top `fdd499e` |
 | Slice size | about 26,000 cells | 26,089 synthesized, 27,438 routed logic cells, with `MISS_ENTRIES` = 16 | slice sign-off run, `ebf90e3` |
-| Spine size | about 14,000 cells | 20,553 synthesized, 26,012 routed logic cells with the flow's hold delay cells | top sign-off in the release run of `a285d05` (SIGNOFF FAIL on crossings, since mended in `5e09ad3`, levels and record) |
+| Spine size | about 14,000 cells | 20,553 synthesized, 26,123 routed logic cells with the flow's hold delay cells | top sign-off run and `make layout-metrics LEVEL=cauca_mshr`, `fdd499e` |
 | Partition utilization | 56% | 67.6% routed and 62.4% placed at the frozen outline, over the checks' 62% (listed misses) | `make layout-metrics LEVEL=cauca_slice` and `make check-floorplan`, `ebf90e3` |
 | Slice outline | about 1.6:1 | 87.480 x 138.780 um die, 1.59:1, frozen | plan, section 4.3 |
-| Channels between partitions | at most 10 um | 8.10 um | `make layout-metrics LEVEL=cauca_mshr`, top in the release run of `a285d05` |
-| Static IR drop | 3% per rail, 1.5% per level | slice 1.05% (VDD) and 1.01% (VSS) at its M6 pins; top grid not yet judged on the new slice | slice sign-off run, `ebf90e3`; top sign-off in the release run of `a285d05` (SIGNOFF FAIL on crossings, since mended in `5e09ad3`, levels and record) |
-| Power | as estimated | slice 44.3 mW, top 176.8 mW with the four slices of `a285d05`, at TT on the `workload` run with fills and installs in its window | slice sign-off run, `ebf90e3`; top sign-off in the release run of `a285d05` (SIGNOFF FAIL on crossings, since mended in `5e09ad3`, levels and record) |
+| Channels between partitions | at most 10 um | 8.10 um | `make layout-metrics LEVEL=cauca_mshr`, `fdd499e` |
+| Static IR drop | 3% per rail, 1.5% per level | slice 1.05% (VDD) and 1.01% (VSS) at its M6 pins; top 1.11% (VDD) and 1.19% (VSS) from its M9 pins | slice sign-off run, `ebf90e3`; top sign-off run, `fdd499e` |
+| Power | as estimated | slice 44.3 mW, top 184.6 mW with four slices of 44.3 mW, at TT on the `workload` run with fills and installs in its window | slice sign-off run, `ebf90e3`; top sign-off run, `fdd499e` |
 | Staged-line read to first beat | at most 6 cycles | 5 | slice bench `latency` |
 | Last fill beat to first waiter beat | at most 6 cycles | 5 | slice bench `latency` |
 | Line rate | 64 GB/s over four lanes | 64 GB/s over one 2,000-cycle window for all four lanes, 16 GB/s per slice, with fills at the link's rate and installs running; one beat a cycle on a lane while a fill of another page of its slice runs (`lane_rate`) | top and slice bench `workload` and `lane_rate` |
-| Coverage | 90% of lines and branches | slice 100% and 100%; top passed in the release run of `a285d05` | slice sign-off run, `ebf90e3`; release run of `a285d05` for the top |
-| Mutants caught | sign-off bars, 26 of 30 and 14 of 20 in control logic | slice 29 of 30 and 18 of 20 (survivors 1, 93 and 105, argued with the proofs of `make formal`); top passed its bars in the release run of `a285d05` | slice sign-off run, `ebf90e3`; release run of `a285d05` for the top |
-| Scan chains flushed | every chain | slice 8 of 8 on the final netlist, top 40 of 40 in the release run of `a285d05`, with `scan_en` steady for ten cycles around each change | `make scan-shift`, slice `ebf90e3`; top in the release run of `a285d05` |
-| Port budgets | as the specification's | top ports met at sign-off (release run of `a285d05`); slice ports in flat timing: 2,522 findings over the four sessions, nearly all inputs that reach the slice before its mean flop clock (listed miss) | `make flat-timing` in the release run of `a285d05` |
-| Flat timing across both levels | with extracted parasitics | setup +21.01 ps (func SS) and hold +5.66 ps (FF) in all four sessions, `scan_en` free in shift, on the slice and top of `a285d05`; not yet run on the slice of `ebf90e3` | `make flat-timing` |
+| Coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 100% | slice sign-off run, `ebf90e3`; top sign-off run, `fdd499e` |
+| Mutants caught | sign-off bars, 26 of 30 and 14 of 20 in control logic | slice 29 of 30 and 18 of 20 (survivors 1, 93 and 105, argued with the proofs of `make formal`); top 30 of 30 and 19 of 20 (survivor 92, argued with a proof of `make formal`) | slice sign-off run, `ebf90e3`; top sign-off run, `fdd499e` |
+| Scan chains flushed | every chain | slice 8 of 8 and top 40 of 40 on the final netlists, with `scan_en` steady for ten cycles around each change | `make scan-shift`, slice `ebf90e3`, top `fdd499e` |
+| Port budgets | as the specification's | top ports met at sign-off; slice ports in flat timing: 2,519 findings over the four sessions, nearly all inputs that reach the slice before its mean flop clock (listed miss) | top sign-off run and `make flat-timing`, `fdd499e` |
+| Flat timing across both levels | with extracted parasitics | setup +14.36 ps (func SS) and hold +5.21 ps (FF) in all four sessions, `scan_en` free in shift, on the top of `fdd499e` and the slice of `ebf90e3` | `make flat-timing` |
 | Late change (poison per line) | ECO on the routed slice | not applied to the slice of `ebf90e3`; the ECO stage reached global route on the slice of `a285d05` (227 units of overflow, setup -758.7 ps on guide estimates) before that slice was replaced; the figures of the earlier frozen slice (`0c1b2e4` with the fix stage of `cabfc88`: setup -11.14 ps at func SS, 7 slews of one net, top reassembled with levels open) no longer describe this design | run record "Bank scheduler, register decode and scan enable"; run record "Slice line poison ECO, clock sources and fix passes" |
 
 The release run of `5099de6` (run record "Release runs") measured the
