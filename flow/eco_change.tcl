@@ -1241,7 +1241,13 @@ if {[info exists ::env(ECO_SPREAD_ARGS)]} {
 # 120 to 270 new cells each, and
 # nearly all of the first detailed route's markers (4,193 of 4,209 after its
 # sixth pass, still falling by under 10% a pass) lay in x 10 to 50 um,
-# y 110 to 140 um.
+# y 110 to 140 um. At 0.1 global routing left 213 units in 208 gcells,
+# and the detailed route went from 28,414 markers to 1,644 in seven passes,
+# falling by 8% at the last, when it was stopped: 951 of them lay at x 20
+# to 30 um, y 120 to 130 um, among frozen compare cells (XNOR2 into AND4
+# and AND5). The patched cones load those XNOR outputs, and 85 new
+# inverters and 65 new AND4 and AND5 cells took the strip at x 20 to 25 um,
+# y 115 to 130 um from 65% to 93% of cell area.
 set eco_spread_overflow 0.1
 if {[info exists ::env(ECO_SPREAD_OVERFLOW)]} {
     set eco_spread_overflow $::env(ECO_SPREAD_OVERFLOW)
@@ -1908,12 +1914,12 @@ if {$eco_later_repair ni {in_place full}} {
 }
 # On the slice of a285d05 the first round's global route left 203 units in
 # 200 gcells, single units that its detailed route is left to clear. On
-# the fuller slice of ebf90e3 it left 1,116 units in 966 gcells, nearly all
-# single units again (792 vertical), 432 of them in the 20 um by 18 um
-# corner at the north-west block's north edge. Below the limit of 1,000
-# congested gcells the detailed route is left to clear them too, and a
-# route that does not end clean still stops the stage.
-set eco_overflow_limit 1200
+# the fuller slice of ebf90e3, with the spread stopped at an overflow of
+# 0.2, it left 1,116 units in 966 gcells; with a limit of 1,200 the
+# detailed route went from 31,597 markers to 4,209 in six passes, falling
+# by under 10% a pass, and was stopped. So the limit stays at 256, which
+# saves such a route.
+set eco_overflow_limit 256
 if {[info exists ::env(ECO_OVERFLOW_LIMIT)]} {
     set eco_overflow_limit $::env(ECO_OVERFLOW_LIMIT)
 }
