@@ -26,10 +26,12 @@ The findings on the first plan are listed below.
    ====  ==============================================  ========  ==============================================  ==============================
    Id    Failing case                                    Severity  Fix                                             Covered by
    ====  ==============================================  ========  ==============================================  ==============================
-   R1    A staged or replayed read of page P waits on    Serious   Per-entry count of accepted, unfinished reads.  ``slice:review``,
-         the lane while P's install ends. The slot is              Entry and slot are freed only when the chain    ``slice:stress``,
-         freed and refilled by page Q, and the read                is empty and the count is zero.                 ``model:RELEASE_ON_COUNT``
-         returns Q's data with P's tag.
+   R1    A staged or replayed read of page P waits on    Serious   Per-slot count of accepted staged and replayed  ``slice:review``,
+         the lane while P's install ends. The slot is              reads not yet returned. The entry is freed      ``slice:stress``,
+         freed and refilled by page Q, and the read                when its fill is done, its chain is empty and   ``model:RELEASE_ON_COUNT``
+         returns Q's data with P's tag.                            no insert is in flight; its slot only when the
+                                                                   page's install has closed or its fill aborted,
+                                                                   no entry owns the slot and the count is zero.
    R2    A merge is compared in the cycle of its line's  Serious   The line counts as valid from the cycle its     ``slice:review``
          fourth beat and misses the only walk for that             last beat is accepted, the bank scheduler
          line. It is never answered, the slot is never             orders the read after the write, and the

@@ -10,11 +10,11 @@ installs, routes fills and holds the register port. Every read of a page
 that is missing in the DRAM cache is answered from the staged copy as soon as
 its line arrives from flash, at 64 GB/s over four response lanes.
 
-![Top of flow 5243874 with its ECO stage, from the merged GDS: the four slices' SRAM macros (grey) and the wiring on M2 to M7](doc/images/cauca_mshr_gds.png)
+![Top of flow fdd499e with its ECO stage, from the merged GDS: the four slices' SRAM macros (grey) and the wiring on M2 to M7](doc/images/cauca_mshr_gds.png)
 
-**Status: the frozen design is not signed off at both levels yet, and the
-late change is open.** Three faults of release 1.0 (`5099de6`) were mended
-after it, each with a bench run that fails on the old RTL (run record "Bank
+**Status: the frozen design is signed off at both levels; the late change
+is open.** Three faults of release 1.0 (`5099de6`) were mended after it,
+each with a bench run that fails on the old RTL (run record "Bank
 scheduler, register decode and scan enable"):
 
 - register reads of 0x30 to 0x3F returned event counters (`802ad9b`);
@@ -27,27 +27,27 @@ scheduler, register decode and scan enable"):
 
 Both levels were laid out again. `signoff run signoff/cauca_slice.toml -j 6
 --record` on the slice of flow `ebf90e3` prints `SIGNOFF PASS cauca_slice:
-28 passed` (setup +9.95 ps at SS, hold +2.23 ps at FF, 44.30 mW).
-The top has not been signed off on that slice yet. Its last sign-off, in
-the release run of `a285d05` (`make signoff` from a clean checkout, 136
-min, `RELEASE FAIL: 12 of 27 parts did not pass`), built it on the views of
-that run's slice and passed 26 checks (setup +22.8 ps, hold +6.0 ps, 176.8
-mW) and failed on crossings in mode `shift`, since mended (`5e09ad3`), on
-levels, since that slice failed clocks, and on its record. The slice's
-clock tree and final stage were mended after that run (`e9d6227`,
-`ebf90e3`). On the new slice's views the top's ECO stage stopped at a pin
-without access point (DRT-1231) and, routing again, ended with 22
-violations, so the top has no database on the new slice yet.
+28 passed` (setup +9.95 ps at SS, hold +2.23 ps at FF, 44.30 mW), and
+`signoff run signoff/cauca_mshr.toml -j 8 --record` on the top of flow
+`fdd499e`, built on that slice's views, prints `SIGNOFF PASS cauca_mshr: 29
+passed` (setup +48.0 ps, hold +4.69 ps, 184.6 mW). Flat timing of both
+levels meets setup (+14.36 ps) and hold (+5.21 ps) in all four sessions,
+with `scan_en` free in shift, and keeps 2,519 slice port findings (listed).
+Both levels' scan chains flush. RELEASE_RUN_LINE
 
 The late change (`eco/rtl.patch`, `make eco-slice`) has not been applied to
-the new frozen slice: its ECO stage was changed to get through its spread
-on the new slice's fuller rows and reached global route on the slice of
-`a285d05`, and was stopped when that slice was replaced. The line poison
-sign-off figures of the earlier frozen slice (`0c1b2e4` with the fix stage
-of `cabfc88`: setup -11.14 ps, 7 slews of one net, the top reassembled with
-levels open) are in the run record "Slice line poison ECO, clock sources
-and fix passes", and no longer describe this design. Every open item is
-listed in `signoff/pending` with its figure and cause.
+the new frozen slice. Its ECO stage was run three times on it: global
+routing overflowed (1,116 units), and with the spread changed to leave 213
+units the detailed route fell from 28,414 markers to 1,644 in seven passes
+and was stopped. Most markers lie in the north-west logic block, where the
+patched cones' new cells took the frozen compare cells' strip from 65% to
+93% of cell area (run record "Top and late change on the rescheduled
+slice"). The line poison sign-off figures of the earlier frozen slice
+(`0c1b2e4` with the fix stage of `cabfc88`: setup -11.14 ps, 7 slews of one
+net, the top reassembled with levels open) are in the run record "Slice
+line poison ECO, clock sources and fix passes", and no longer describe this
+design. Every open item is listed in `signoff/pending` with its figure and
+cause.
 
 **RTL freeze.** The RTL was frozen at `67b759e`. The changes since are the
 three mends above, each with its failing case in its commit message. The
@@ -82,7 +82,7 @@ run yet.
 | Scan chains flushed | every chain | slice 8 of 8 and top 40 of 40 on the final netlists, with `scan_en` steady for ten cycles around each change | `make scan-shift`, slice `ebf90e3`, top `fdd499e` |
 | Port budgets | as the specification's | top ports met at sign-off; slice ports in flat timing: 2,519 findings over the four sessions, nearly all inputs that reach the slice before its mean flop clock (listed miss) | top sign-off run and `make flat-timing`, `fdd499e` |
 | Flat timing across both levels | with extracted parasitics | setup +14.36 ps (func SS) and hold +5.21 ps (FF) in all four sessions, `scan_en` free in shift, on the top of `fdd499e` and the slice of `ebf90e3` | `make flat-timing` |
-| Late change (poison per line) | ECO on the routed slice | not applied to the slice of `ebf90e3`; the ECO stage reached global route on the slice of `a285d05` (227 units of overflow, setup -758.7 ps on guide estimates) before that slice was replaced; the figures of the earlier frozen slice (`0c1b2e4` with the fix stage of `cabfc88`: setup -11.14 ps at func SS, 7 slews of one net, top reassembled with levels open) no longer describe this design | run record "Bank scheduler, register decode and scan enable"; run record "Slice line poison ECO, clock sources and fix passes" |
+| Late change (poison per line) | ECO on the routed slice | not applied to the slice of `ebf90e3`: in three runs of the ECO stage its global route overflowed (1,116 units) or its detailed route was stopped unconverged (4,209 and 1,644 markers after six and seven passes), the markers in the north-west logic block; the figures of the earlier frozen slice (`0c1b2e4` with the fix stage of `cabfc88`: setup -11.14 ps at func SS, 7 slews of one net, top reassembled with levels open) no longer describe this design | run record "Top and late change on the rescheduled slice"; run record "Slice line poison ECO, clock sources and fix passes" |
 
 The release run of `5099de6` (run record "Release runs") measured the
 figures of the design before the three mends; they are kept in that record
