@@ -128,6 +128,11 @@ gcells of an incremental global route, which reports no units.
    2026-12-24  top         release run      a285d05   final          +20.90    0            +5.97     0         0      4,248         bank scheduler, register decode
    2026-12-24  slice       gate copies      e9d6227   final          -7.26     -9.70        +5.69     0         0      3,940         bank scheduler, register decode
    2026-12-24  slice       SLVT swaps       ebf90e3   sign-off       +9.95     0            +2.23     0         0      3,940         bank scheduler, register decode
+   2026-12-24  top         ECO route        fdd499e   final          +44.00    0            +4.69     0         0      4,259         top and late change, new slice
+   2026-12-24  top         sign-off         fdd499e   sign-off       +48.02    0            +4.69     0         0      4,259         top and late change, new slice
+   2026-12-24  slice       line poison ECO  2cd24e0   ECO GR         -         -            -         1,116     -      not kept      top and late change, new slice
+   2026-12-24  slice       limit 1,200      de16c13   ECO DR         -259.0    -44,023      -62.6     1,116     4,209  not kept      top and late change, new slice
+   2026-12-25  slice       spread 0.1       7fed596   ECO DR         -439.6    -85,196      -90.0     213       1,644  not kept      top and late change, new slice
    ==========  ==========  ===============  ========  =============  ========  ===========  ========  ========  =====  ============  ===============================
 
 The records in this folder are "Slice size and the miss-table entries",
@@ -141,13 +146,15 @@ ECO, in-place rounds and result", "Slice line poison ECO,
 threshold-voltage swaps", "Slice line poison ECO, repair parasitics and
 leaves", "Slice line poison ECO, fix stage", "Slice line poison ECO, clock
 sources and fix passes", "Bank scheduler, register decode and scan
-enable", "Release runs", "Top routing",
+enable", "Top and late change on the rescheduled slice", "Release runs",
+"Top routing",
 "Top, first complete run" and "Top closure, first pass". The implementation
 chapter gives the figures of the latest placements. ``signoff.csv`` holds the
 main figures of both levels' whole sign-off runs, written by ``signoff run
 signoff/cauca_slice.toml --record`` (slice database of flow commit
-``4f444bc``, SIGNOFF PASS) and ``signoff run signoff/cauca_mshr.toml --record`` (top
-database of flow commit ``9cc5b67``), against which later runs are compared.
+``ebf90e3``, SIGNOFF PASS) and ``signoff run signoff/cauca_mshr.toml --record``
+(top database of flow commit ``fdd499e`` on that slice's views, SIGNOFF
+PASS), against which later runs are compared.
 Its rows of the two late-change configurations come from the runs on the
 database of the ECO stage of ``0c1b2e4`` and the fix stage of ``cabfc88``
 (run record "Slice line poison ECO, clock sources and fix passes"); those

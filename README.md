@@ -33,7 +33,7 @@ Both levels were laid out again. `signoff run signoff/cauca_slice.toml -j 6
 passed` (setup +48.0 ps, hold +4.69 ps, 184.6 mW). Flat timing of both
 levels meets setup (+14.36 ps) and hold (+5.21 ps) in all four sessions,
 with `scan_en` free in shift, and keeps 2,519 slice port findings (listed).
-Both levels' scan chains flush. RELEASE_RUN_LINE
+Both levels' scan chains flush.
 
 The late change (`eco/rtl.patch`, `make eco-slice`) has not been applied to
 the new frozen slice. Its ECO stage was run three times on it: global
