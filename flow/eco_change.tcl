@@ -1230,7 +1230,12 @@ set eco_spread_density 0.8
 if {[info exists ::env(ECO_SPREAD_DENSITY)]} {
     set eco_spread_density $::env(ECO_SPREAD_DENSITY)
 }
-set eco_spread_args "-bin_grid_count 64"
+# The placer pads each new cell by one site on either side while spreading
+# (the locked start cells are not padded), so that the new cells take more
+# room than their own area. On the slice of ebf90e3 global routing then
+# left 6 units of overflow in 6 gcells, where without the padding it left
+# 213 (trial with ECO_STOP global_route on 6 threads, flow fc39dbc).
+set eco_spread_args "-bin_grid_count 64 -pad_left 1 -pad_right 1"
 if {[info exists ::env(ECO_SPREAD_ARGS)]} {
     set eco_spread_args $::env(ECO_SPREAD_ARGS)
 }
