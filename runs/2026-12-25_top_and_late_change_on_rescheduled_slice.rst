@@ -81,6 +81,34 @@ shift paths from ``scan_en`` into the slices read +6,603 ps of setup.
 cycles, and ``make layout-metrics LEVEL=cauca_mshr`` passed (SLVT 0.1% of
 26,123 logic cells, widest channel 8.10 um).
 
+Release run of the frozen design
+================================
+
+``make signoff`` ran on a clean clone of ``8c0586c`` with an empty build
+folder, with ``RELEASE_PARTS`` given on the command line to leave out the
+five parts of the late change and its two sign-off configurations, since
+its ECO stage did not route on this slice (next section). It ended after
+145 minutes, beside the ECO stage's runs on 6 threads::
+
+   Release run of commit 8c0586c
+   Started 2026-12-24 23:48:16, ended 2026-12-25 02:13:09
+   flow-cauca_slice             PASS    41 min
+   flow-cauca_mshr              PASS    60 min
+   signoff-cauca_slice          PASS    SIGNOFF PASS cauca_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   signoff-cauca_mshr           PASS    SIGNOFF PASS cauca_mshr: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   layout-metrics-cauca_slice   FAIL    LAYOUT METRICS FAIL (1 items)
+   flat-timing                  FAIL    FLAT TIMING FAIL (1 misses)
+   RELEASE FAIL: 2 of 20 parts did not pass
+
+The two failed parts are the listed misses of slice utilization (67.6%)
+and slice port budgets (2,519 findings); every other part passed,
+including the formal proofs, the four-state check, both scan flushes and
+every planted-fault check. The slice's DEF, netlist, abstract and timing
+views and the top's DEF and netlist came out the same to the byte as those
+of the build above, and the top's ECO stage again stopped at
+``slice_fill_data[20]_reg/D`` and routed clean in a fresh session. So the
+figures above are reproduced by make from the committed files.
+
 Late change on the new slice
 ============================
 

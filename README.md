@@ -33,7 +33,11 @@ Both levels were laid out again. `signoff run signoff/cauca_slice.toml -j 6
 passed` (setup +48.0 ps, hold +4.69 ps, 184.6 mW). Flat timing of both
 levels meets setup (+14.36 ps) and hold (+5.21 ps) in all four sessions,
 with `scan_en` free in shift, and keeps 2,519 slice port findings (listed).
-Both levels' scan chains flush.
+Both levels' scan chains flush. A release run (`make signoff` on a clean
+clone of `8c0586c`, with the late change's parts left out through
+`RELEASE_PARTS`) rebuilt both levels to the same bytes in 145 min and ended
+`RELEASE FAIL: 2 of 20 parts did not pass`: the two listed misses of slice
+utilization and slice port budgets.
 
 The late change (`eco/rtl.patch`, `make eco-slice`) has not been applied to
 the new frozen slice. Its ECO stage was run three times on it: global
