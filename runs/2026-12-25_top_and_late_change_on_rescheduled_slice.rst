@@ -112,8 +112,9 @@ figures above are reproduced by make from the committed files.
 Late change on the new slice
 ============================
 
-The ECO stage (``make eco-slice``, 6 threads) was run three times on the
-frozen slice of ``ebf90e3``. Each run patched the same cones::
+The ECO stage (``make eco-slice``, 6 threads) was run four times on the
+frozen slice of ``ebf90e3``, and a fifth time as a trial to global route.
+Each run patched the same cones::
 
    ECO: Registers       4867 patched, 4624 frozen, 264 new, 21 removed
    ECO: Cones           314 endpoints connected, 2417 cells built, 748 nets reused, 193 through a new inverter
@@ -131,6 +132,9 @@ frozen slice of ``ebf90e3``. Each run patched the same cones::
                                             gcells                           stopped
    ``7fed596``  spread to overflow 0.1      213 units in 208    -439.6       28,414, 7,352, 5,584, 2,737, 2,108, 1,779,
                                             gcells                           1,644; stopped
+   ``927107c``  new cells padded by one     6 units in 6        -752.2       21,719, 3,068; stopped in the third pass
+                site on each side while     gcells                           with DRT-1231
+                spreading
    ===========  ==========================  ==================  ===========  ==========================================
 
 Both detailed routes were stopped because they fell by under 10% a pass
@@ -145,9 +149,28 @@ third run's 1,644 markers lay at x 20 to 30 um, y 120 to 130 um. There the
 frozen cells are address compares, XNOR2 cells into AND4 and AND5 cells.
 The patched cones reuse the XNOR outputs, and the stage placed 85 new
 inverters and 65 new AND4 and AND5 cells beside them, which took the strip
-at x 20 to 25 um, y 115 to 130 um from 65% to 93% of cell area. The first-
-round limit went back to 256 (``fc39dbc``), which would have let the third
-run's global route through and stops a route like the second's.
+at x 20 to 25 um, y 115 to 130 um from 65% to 93% of cell area. The first-round
+limit went back to 256 (``fc39dbc``), which lets the third run's global
+route through and stops a route like the second's.
+
+A trial of the stage to global route (``ECO_STOP=global_route``, 6
+threads, in a build folder of its own) then padded each new cell by one
+site on either side while spreading (``global_placement -pad_left 1
+-pad_right 1``; the locked start cells are not padded). Global routing
+left 6 units in 6 gcells, though the 10 um bins of the north-west block
+still held 88 to 90% of cell area. ``927107c`` makes that padding the
+stage's own, and its run through make gave the same global route. Its
+detailed route fell from 21,719 markers to 3,068 in its first two passes,
+against 28,414 and 7,352 without the padding, and then stopped 90% into its
+third pass with the same router error as the top's::
+
+   [ERROR DRT-1231] Pin u_waiter_store.g_waiter\[58\].entry\[0\]_reg/SE does not have access point
+       Completing 90% with 2586 violations.
+   Error: eco_change.tcl, 2065 DRT-1231
+
+The pin is a frozen flop's. The top's ECO stage routes again in a fresh
+session after such a stop; the slice's ECO stage has no such retry yet,
+and one was not written in this session.
 
 The frozen slice is at 67.6% routed utilization (listed miss), where the
 slice of ``a285d05`` on which the stage reached global route with 227
@@ -156,6 +179,7 @@ therefore has no routed slice, fix passes, line poison sign-off, scan
 flush or flat timing on this slice (``signoff/pending``, row
 ``eco_slice``). The cause found is the new cells' share of the already
 full north-west block, most of all beside the compare cells whose outputs
-the patched cones reuse. A patch that reused more of the frozen logic, or
-a spread that keeps new cells out of bins over a density limit, would
-attack that cause; neither was tried.
+the patched cones reuse; the padded spread eases it enough for global
+routing. The next steps are a fresh-session retry of the slice ECO stage's
+route after DRT-1231, as the top's stage has, and then the fix passes and
+both line poison sign-off runs.

@@ -133,6 +133,7 @@ gcells of an incremental global route, which reports no units.
    2026-12-24  slice       line poison ECO  2cd24e0   ECO GR         -         -            -         1,116     -      not kept      top and late change, new slice
    2026-12-24  slice       limit 1,200      de16c13   ECO DR         -259.0    -44,023      -62.6     1,116     4,209  not kept      top and late change, new slice
    2026-12-25  slice       spread 0.1       7fed596   ECO DR         -439.6    -85,196      -90.0     213       1,644  not kept      top and late change, new slice
+   2026-12-25  slice       padded spread    927107c   ECO DR         -752.2    -58,501      -242.5    6         3,068  not kept      top and late change, new slice
    ==========  ==========  ===============  ========  =============  ========  ===========  ========  ========  =====  ============  ===============================
 
 The records in this folder are "Slice size and the miss-table entries",
