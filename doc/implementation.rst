@@ -956,9 +956,13 @@ stage. A new register on the free clock takes the leaf of the nearest free
 register. Every other new cell starts at the centre of the placed cells on
 its nets. Once legalized, the new logic and the new flops are spread by the
 global placer with every start cell and gate copy locked (target density
-0.8, overflow 0.2, 128 bins), because flops kept in the room left their
-look-up wires to cross its column. Where the placer diverges, a second try
-runs at a target density of 0.7. The spread flops of one gate copy then lie
+0.8, overflow 0.1, 64 bins, each new cell padded by one site on either
+side), because flops kept in the room left their look-up wires to cross
+its column. On the slice of ``ebf90e3`` the spread without padding, at an
+overflow of 0.2, brought the north-west block to 93% of cell area and left
+1,116 units of global-route overflow, and the padded one left 6. Where the
+placer diverges, the new cells stay on their legal places. The spread
+flops of one gate copy then lie
 far apart, so each new gate's flops are grouped again by place, halving
 along the longer side until no group has more than 16 flops or spans more
 than 24 um of half perimeter, and each group gets a copy at its centre,
