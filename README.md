@@ -115,8 +115,8 @@ targets:
 | `make place LEVEL=cauca_slice` | synthesis, floorplan, scan, power grid and placement of the slice |
 | `make views` | the slice's abstract LEF and one Liberty view per corner, for the top |
 | `make place LEVEL=cauca_mshr` | the same stages for the top, with the slice's views |
-| `make gds LEVEL=cauca_slice` | the slice through clock tree, global and detailed routing, the ECO stage, fill and GDS (32 min on 8 threads in the release run of `5099de6`, 31 min in that of `9a42935`; about 2 h on the earlier machine of the run of `4f444bc`) |
-| `make gds LEVEL=cauca_mshr` | the same for the top, on the slice views of `VIEW_STAGE` (default `6_final`, the routed slice) and with the slice GDS merged (44 min on 8 threads in the release run of `5099de6` and 42 min in that of `9a42935`, beside the late change's ECO stage; about 1 h 45 min on the earlier machine of the run of `5243874` and `6fa7204`); its detailed route stops after 24 passes |
+| `make gds LEVEL=cauca_slice` | the slice through clock tree, global and detailed routing, the ECO stage, fill and GDS (41 min on 8 threads in the release run of `8c0586c`, 32 min in that of `5099de6`; about 2 h on the earlier machine of the run of `4f444bc`) |
+| `make gds LEVEL=cauca_mshr` | the same for the top, on the slice views of `VIEW_STAGE` (default `6_final`, the routed slice) and with the slice GDS merged (60 min on 8 threads in the release run of `8c0586c`, beside an ECO stage run on 6 threads, with its ECO stage's route run again in a fresh session after DRT-1231; 44 min in the release run of `5099de6`; about 1 h 45 min on the earlier machine of the run of `5243874` and `6fa7204`); its detailed route stops after 24 passes |
 | `make flat-timing` | setup, hold and slice port budgets of the top with the four slice netlists and both SPEFs, SS and FF, both modes |
 | `make layout-metrics LEVEL=...` | utilization, outline, channels, SLVT share, clock latency and skew of a final database |
 | `make scan-shift LEVEL=...` | every scan chain traced in the netlist and flushed in Verilator, with `scan_en` steady for ten cycles around each change |
@@ -126,7 +126,7 @@ targets:
 | `make model` | the two Murphi protocol models (rumur), outside CI, for the frozen design and the line poison change, and the bank schedule search (`model/bank_schedule.py`) with its planted fault |
 | `make check-floorplan` | the placed slice against its floorplan and scan targets |
 | `make xcheck` | four-state simulation of the top after reset (Icarus Verilog); `make xcheck-eco` runs it on the patched sources |
-| `make signoff` | the release run, with both levels built to GDS where their inputs changed, every sign-off configuration run with the release bars and every own check with its planted faults, and each part's result, start and end in `build/signoff/summary.txt` (it fails unless every part passes); from a clean checkout of `5099de6` it took 110 min 38 s and failed on 9 of 27 parts: slice flow 32 min and top flow 44 min on 8 threads, the ECO stage beside the top flow stopped after 34 min, slice sign-off 8 min and top sign-off 25 min on 6 cores; from an empty build folder at `ab8fd9a` on a replaced machine it took 138 min 35 s and failed on 5 of 27 parts, with the ECO stage 32 min beside the top flow 44 min and the four sign-off runs 10, 37, 13 and 37 min (run record "Release runs") |
+| `make signoff` | the release run, with both levels built to GDS where their inputs changed, every sign-off configuration run with the release bars and every own check with its planted faults, and each part's result, start and end in `build/signoff/summary.txt` (it fails unless every part passes); from a clean checkout of `5099de6` it took 110 min 38 s and failed on 9 of 27 parts: slice flow 32 min and top flow 44 min on 8 threads, the ECO stage beside the top flow stopped after 34 min, slice sign-off 8 min and top sign-off 25 min on 6 cores; from an empty build folder at `ab8fd9a` on a replaced machine it took 138 min 35 s and failed on 5 of 27 parts, with the ECO stage 32 min beside the top flow 44 min and the four sign-off runs 10, 37, 13 and 37 min (run record "Release runs"); from a clean clone of `8c0586c` with `RELEASE_PARTS` given to leave out the late change's parts, 144 min 53 s and 2 of 20 parts failed, the listed misses of slice utilization and slice port budgets (run record "Top and late change on the rescheduled slice") |
 | `make handoff` | the routed slice's abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC for `func` and `shift`, GDS and port budgets, and the top's GDS, in `build/handoff/` with a manifest; the same for the late change's slice, with its database, and the reassembled top's GDS |
 | `make eco-slice` | the late change: `eco/rtl.patch` applied to a copy of the sources, the patched RTL synthesized and patched into the frozen slice's routed database by the ECO stage, its fix stage (three sessions: clock sources, clock leaves, slew, capacitance and hold repaired on the routed wires, the slice routed again in each), GDS and views, in `build/cauca_slice_eco/` (in the release run of `ab8fd9a`, before the fix stage, 32 min on 8 threads; the three fix passes with the finishing session, GDS and views 57 min at `cabfc88`) |
 | `make eco-top` | the frozen top reassembled with the changed slice's views and GDS, in `build/cauca_mshr_eco/` |
