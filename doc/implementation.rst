@@ -246,7 +246,7 @@ listed below.
    Mode     Period    Case analysis
    =======  ========  =================================================
    func     1000 ps   ``scan_en`` held at 0
-   shift    10000 ps  ``scan_en`` held at 1
+   shift    10000 ps  none
    flow     1000 ps   none, ``scan_en`` timed with a multicycle of 10
    =======  ========  =================================================
 
@@ -260,16 +260,14 @@ source before the tree is built.
 
 The flow reads the SDC in mode ``flow``, the functional timing with
 ``scan_en`` left free, so the shift paths get hold repair with the functional
-ones. Shift mode is not
-checked inside the flow, because OpenSTA passes no rising edge through an
-ICG whose ``SE`` is held at 1 and leaves every gated register untimed.
+ones. Shift mode is timed by sign-off and flat timing only.
 
 ``scan_en`` is low in functional use and changes only around a shift, which
 runs at 100 MHz. In mode ``flow`` its paths therefore take a multicycle of
 10 for setup and 9 for hold, the shift period, at both levels. Without it the
 slice's tree of 4,451 ``SE`` loads was the worst path after global routing,
-about 30 ps short of one cycle. Sign-off claims no such exception, because it
-holds ``scan_en`` by case analysis in both of its modes.
+about 30 ps short of one cycle. Sign-off claims no such exception, because
+mode ``shift`` times the same paths over the shift period.
 
 4.2 Top-level budgets
 ---------------------
@@ -442,10 +440,7 @@ arrival at that slice's flops and compared with the port budget of the slice
 configuration, the maximum at SS and the minimum at FF. The run fails on any
 unlinked cell, unmatched SPEF name, loaded net without parasitics, SDC
 warning, unclocked register or unreadable report line, and on any setup or
-hold violation or port over budget. OpenSTA passes no rising edge through a
-clock gate whose SE is held at 1, so in shift mode the script holds the
-gates' SE pins at 0. The clock arc of the gate has no condition, so the
-flops see the same clock. In the top SDC the mean clock arrival counts every
+hold violation or port over budget. In the top SDC the mean clock arrival counts every
 register of the flat design, slices included, where the top's own sign-off
 run counts only the spine's registers.
 

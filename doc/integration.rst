@@ -404,7 +404,7 @@ is timed in a session of its own. The modes are listed below.
    Mode     Period    Held                                        Read by
    =======  ========  ==========================================  ==================================
    func     1000 ps   ``scan_en`` at 0 by case analysis           sign-off, flat timing, hand-off SDC
-   shift    10000 ps  ``scan_en`` at 1 by case analysis           sign-off, flat timing, hand-off SDC
+   shift    10000 ps  nothing                                     sign-off, flat timing, hand-off SDC
    flow     1000 ps   nothing, ``scan_en`` paths take a           the flow and the timing models
                       multicycle of 10 for setup and 9 for hold
    =======  ========  ==========================================  ==================================
@@ -418,12 +418,6 @@ SRAMs. The multicycle of mode ``flow`` is the shift period, because
 rising edges of ``clk`` pass between two changes of ``scan_en``, which the
 scan shift simulation asserts (verification document, section 5) and the
 tester must keep. No sign-off run claims the multicycle.
-
-OpenSTA passes no rising edge through a clock gate whose ``SE`` is held at
-1, so in mode ``shift`` it leaves every gated register untimed. Flat timing
-therefore holds the gates' ``SE`` pins at 0 in that mode. The gate's clock
-arc has no condition, so the registers see the same clock. A chip-level run
-in shift mode must do the same.
 
 5. Late change
 ==============
@@ -453,21 +447,18 @@ pin in the top SDC belong to the frozen design only, and the late change
 must drop them.
 
 The patched benches pass on the change's sources at both levels
-(verification document, section 10). The ECO stage has routed a changed
-slice with the frozen outline, pins and macros, from which ``make
-eco-slice-files`` writes its GDS and views and ``make eco-top-files`` the
-reassembled top. That slice misses setup, clock slew and slew limits in its
-sign-off run (implementation chapter, section 8.7), so its views are not
-yet fit for chip assembly.
+(verification document, section 10). The late change has not been applied
+to the current slice (flow ``ebf90e3``): no run of the ECO stage on it has
+ended with a routed slice, so there is no changed slice, ECO database or
+views for chip assembly yet (``signoff/pending``, row ``eco_slice``).
 
 6. Open items
 =============
 
 Both levels of the frozen design pass their own sign-off runs: the slice of
-flow ``4f444bc`` and the top of flow ``5243874`` with the ECO stage of
-``6fa7204`` (run records "Slice closure to sign-off" and "Top placement and
-clock tree redesign"). The items below are still open and change what chip
-assembly receives. Each is described with its figure in
+flow ``ebf90e3`` and the top of flow ``fdd499e`` (run record "Top and late
+change on the rescheduled slice"). The items below are still open and change
+what chip assembly receives. Each is described with its figure in
 ``signoff/pending``.
 
 .. table:: Open items seen by chip assembly
@@ -475,21 +466,14 @@ assembly receives. Each is described with its figure in
    ==============  ==============================================================
    Item            State
    ==============  ==============================================================
-   Port budgets    2,060 slice port findings over budget in flat timing, nearly
+   Port budgets    2,519 slice port findings over budget in flat timing, nearly
                    all inputs that reach a slice before its mean flop clock;
-                   setup and hold themselves are met flat
-   Utilization     the routed slice is at 63.7% against the floorplan check's
-                   62%
-   Late change     the ECO stage of 0c1b2e4 with the fix stage of cabfc88
-                   (the database in the build) misses setup by 11.1 ps at
-                   SS on paths from replay_entry[1]_reg, with 7 slews of
-                   one net over the limit (hold, clock slew and
-                   capacitance pass), so neither ECO level is signed off,
-                   and the changed slice's hand-off views rest on that
-                   database; its abstract lies inside the frozen one, and
-                   the reassembled top's routing and LVS pass; flat timing
-                   misses hold by 4.18 ps at FF from two scan inputs into
-                   two slices
+                   setup (+14.36 ps) and hold (+5.21 ps) themselves are met
+                   flat
+   Utilization     the slice is at 67.6% routed and 62.4% placed against the
+                   checks' 62%
+   Late change     not laid out on the current slice, so neither ECO level is
+                   signed off and no changed slice's views exist
    ==============  ==============================================================
 
 The slice's timing model asks less hold at its inputs than the slice

@@ -114,7 +114,7 @@ The timing targets are listed below.
    Item                             Target
    ===============================  ======================================
    Functional mode ``func``         1.000 ns
-   Scan shift mode ``shift``        10.000 ns, ``scan_en`` held at 1
+   Scan shift mode ``shift``        10.000 ns, ``scan_en`` free
    Setup uncertainty                30 ps
    Hold uncertainty                 8 ps
    On-chip variation                5% early and late, cells and nets
@@ -140,8 +140,9 @@ document, section 8.
 Every register is on a scan chain. Clock gates are the ASAP7 integrated clock
 gate behind a wrapper, with the test enable driven by ``scan_en``, so every
 gate is open during shift. Each slice has eight chains that start and end on
-its spine-edge pins, and the spine has eight of its own. Shift mode holds
-``scan_en`` at 1 by case analysis and runs at 100 MHz.
+its spine-edge pins, and the spine has eight of its own. Shift mode runs at
+100 MHz with ``scan_en`` free, so the paths from ``scan_en`` to every SE pin
+and clock-gate test enable are timed.
 
 4. Floorplan
 ============

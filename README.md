@@ -12,8 +12,9 @@ its line arrives from flash, at 64 GB/s over four response lanes.
 
 ![Top of flow fdd499e with its ECO stage, from the merged GDS: the four slices' SRAM macros (grey) and the wiring on M2 to M7](doc/images/cauca_mshr_gds.png)
 
-**Status: the frozen design is signed off at both levels; the late change
-is open.** Three faults of release 1.0 (`5099de6`) were mended after it,
+**Status: both levels of the frozen design pass their sign-off runs
+(SIGNOFF PASS), but slice utilization and the slice port budgets are listed
+misses, so the design is not signed off. The late change is open.** Three faults of release 1.0 (`5099de6`) were mended after it,
 each with a bench run that fails on the old RTL (run record "Bank
 scheduler, register decode and scan enable"):
 
