@@ -1034,7 +1034,15 @@ as the flow repairs after its global route (``ECO_GUIDE_REPAIR=1``, off
 by default), stopped at the start of ``repair_design`` in its one trial
 (RSZ-0074: the global route of an unchanged net in the top row of cells
 reached 2 of its 7 pins). The stage stops with an error unless the
-first round's detailed route ends with no violation. ``ECO_ROUTE_SCOPE=changed``
+first round's detailed route ends with no violation. The first round
+writes its start before routing (``eco_change_unrouted.odb``). Where the
+router stops with DRT-1231 at a pin without access point, as it did at a
+frozen flop's ``SE`` pin among the padded new cells, the stage leaves the
+pins in ``eco_change_retry.txt`` and make runs ``flow/eco_change_route.tcl``
+at most twice: a fresh session that reads that start, removes the wires of
+the nets on those pins' cells and the stored access points, routes the
+whole slice again as the round does and ends the round. It serves the
+stage's default settings only. ``ECO_ROUTE_SCOPE=changed``
 routes the changed nets alone with every other net held as fixed metal,
 which suits a few dozen nets but left 49,034 violations on this patch
 (section 8.7). The routed result is extracted. Where it misses setup, the

@@ -1954,6 +1954,8 @@ if {[info exists ::env(ECO_CONGESTED_LIMIT)]} {
 # passes). Round 1 ended clean in 9 passes, and a later round gets
 # ECO_LATER_PASSES.
 set eco_later_passes 24
+# Log of this session, in which a stop with DRT-1231 names its pins
+set eco_log $build/logs/6_eco_change.log
 if {[info exists ::env(ECO_LATER_PASSES)]} {
     set eco_later_passes $::env(ECO_LATER_PASSES)
 }
@@ -1969,7 +1971,9 @@ if {!$start_routed} {
     for {set round 1} {$round <= $eco_rounds} {incr round} {
         set eco_route_passes [expr {$round == 1 ? 64 : $eco_later_passes}]
         set eco_round_overflow_limit [expr {$round == 1 ? $eco_overflow_limit : $eco_later_overflow_limit}]
+        set eco_route_start [expr {$round == 1 ? "$build/eco_change_unrouted.odb" : ""}]
         lassign [route_changed [changed_nets $cells_before $pins_before]] routed violations failure
+        set eco_route_start ""
         # A route over much overflow once ended clean with nets left without
         # wires. They are listed, and the slice is routed once more, with
         # every wire kept.
@@ -1998,14 +2002,8 @@ if {!$start_routed} {
             note "Not routed      round $round, $failure"
             break
         }
-        note "Routed          round $round, $routed nets, $violations violations"
-        write_db $build/eco_change_round$round.odb
+        routed_round $round $routed $violations
         set final_round $round
-        extract_routed eco_round$round
-        note "Extracted       round $round, [timing_summary]"
-        if {[sta::worst_slack_cmd max] < 0} {
-            swap_setup "round $round" $build/eco_change_round$round.odb
-        }
         if {$round == $eco_rounds} break
         if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} break
         if {$eco_incremental && $eco_route_scope eq "all"} {

@@ -6,7 +6,8 @@
 # report (through note), corners, route_layers, clock_route_layers,
 # occupied, router_ran, eco_route_scope, eco_stop,
 # eco_route_passes, eco_round_overflow_limit, eco_swap_margin,
-# eco_incremental and eco_guide_repair.
+# eco_incremental, eco_guide_repair, round, and where set eco_route_start
+# and eco_log (the session's log).
 
 # Global routing of the patch runs on layer adjustments 0.1 lower than the
 # flow's (0.05 on M5). On the flow's own the new logic left an overflow of
@@ -332,6 +333,44 @@ proc eco_global_route {} {
     return ""
 }
 
+# A routed round is written, extracted and, where setup misses, swapped to
+# SLVT on its own wires.
+proc routed_round {round routed violations} {
+    global build
+    note "Routed          round $round, $routed nets, $violations violations"
+    write_db $build/eco_change_round$round.odb
+    extract_routed eco_round$round
+    note "Extracted       round $round, [timing_summary]"
+    if {[sta::worst_slack_cmd max] < 0} {
+        swap_setup "round $round" $build/eco_change_round$round.odb
+    }
+}
+
+# The router can stop with DRT-1231 at a pin of a frozen cell:
+# u_waiter_store.g_waiter[58].entry[0]_reg/SE in the third pass of the
+# stage of 927107c, a frozen flop among the padded new cells. The top's ECO
+# stage stopped so too and routed clean from a fresh session (see
+# flow/top_eco_route.tcl), so the ECO stage's round 1 writes its start
+# before routing (eco_route_start, eco_change_unrouted.odb) and a stop at
+# such a pin leaves the pins in eco_change_retry.txt for
+# flow/eco_change_route.tcl. The pins are read
+# from the session's log (eco_log), since the error that the command
+# returns does not name them; eco_retry_pins holds those of earlier tries.
+set eco_retry_pins {}
+proc pins_without_access {log} {
+    if {![file exists $log]} {
+        return {}
+    }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    set pins {}
+    foreach {match pin} [regexp -all -inline -- {Pin (\S+) does not have access point} $text] {
+        lappend pins $pin
+    }
+    return [lsort -unique $pins]
+}
+
 proc route_changed {touched} {
     global block route_layers clock_route_layers route_adjustments build eco_route_scope eco_stop report eco_overflow_limit eco_route_passes
     foreach net [dict values $touched] {
@@ -383,6 +422,12 @@ proc route_changed {touched} {
         return [list [dict size $touched] $violations ""]
     }
     if {$eco_route_scope eq "all"} {
+        # Round 1 keeps its start for a route in a fresh session (see
+        # pins_without_access).
+        set start_db [expr {[info exists ::eco_route_start] ? $::eco_route_start : ""}]
+        if {$start_db ne ""} {
+            write_db $start_db
+        }
         set blockages [routing_setup]
         set failure [eco_global_route]
         if {$failure ne ""} {
@@ -428,8 +473,20 @@ proc route_changed {touched} {
             close $report
             exit
         }
-        detailed_route -output_drc $build/reports/eco_change_drc.rpt -drc_report_iter_step 1 \
-            -droute_end_iter $eco_route_passes -verbose 1
+        if {[catch {detailed_route -output_drc $build/reports/eco_change_drc.rpt -drc_report_iter_step 1 \
+                        -droute_end_iter $eco_route_passes -verbose 1} message]} {
+            set pins [pins_without_access $::eco_log]
+            if {$start_db eq "" || ![string match *DRT-1231* $message] || ![llength $pins]} {
+                error $message
+            }
+            set pins [lsort -unique [concat $::eco_retry_pins $pins]]
+            set channel [open $build/eco_change_retry.txt w]
+            puts $channel [join $pins \n]
+            close $channel
+            note "Route stopped   round 1, DRT-1231 at [join $pins {, }] without access point, routed again in a fresh session"
+            close $::report
+            exit
+        }
         set violations [drt::detailed_route_num_drvs]
         foreach blockage $blockages {
             odb::dbObstruction_destroy $blockage

@@ -112,7 +112,7 @@ $(ECO_SLICE)/netlist_frozen.odb $(ECO_SLICE)/netlist_patched.odb:
 # too, so that a new date alone reruns nothing. The fix stage and the
 # finishing session have a stamp of their own, so that a change to them
 # alone does not rerun the ECO stage.
-ECO_STAGE_INPUTS := flow/eco_change.tcl flow/eco_route.tcl flow/eco_state.tcl eco/ties.tcl $(SESSION_SCRIPTS) \
+ECO_STAGE_INPUTS := flow/eco_change.tcl flow/eco_change_route.tcl flow/eco_route.tcl flow/eco_state.tcl eco/ties.tcl $(SESSION_SCRIPTS) \
                     flow/cauca_slice.tcl constraints/cauca_slice.sdc
 ECO_FIX_INPUTS   := flow/eco_fix.tcl flow/eco_finish.tcl flow/eco_route.tcl flow/eco_state.tcl $(SESSION_SCRIPTS) \
                     flow/cauca_slice.tcl constraints/cauca_slice.sdc
@@ -123,15 +123,23 @@ $(ECO_SLICE)/stage.sha256 $(ECO_SLICE)/fix.sha256: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The stage's own report is kept apart (eco_change_stage.txt), and the fix
-# and finishing sessions append to a fresh copy of it.
+# and finishing sessions append to a fresh copy of it. A first round that
+# stopped with DRT-1231 leaves eco_change_retry.txt for a route in a fresh
+# session (flow/eco_change_route.tcl), at most twice.
 $(ECO_SLICE)/eco_change_routed.odb: $(ECO_SLICE)/frozen.sha256 $(ECO_SLICE)/netlist_frozen.odb $(ECO_SLICE)/netlist_patched.odb \
                                     $(ECO_SLICE)/stage.sha256
-	@rm -f $@ $(ECO_SLICE)/eco_fix_routed.odb $(ECO_SLICE)/6_final.odb $(ECO_SLICE)/reports/eco_change_stage.txt
+	@rm -f $@ $(ECO_SLICE)/eco_fix_routed.odb $(ECO_SLICE)/6_final.odb $(ECO_SLICE)/reports/eco_change_stage.txt \
+	    $(ECO_SLICE)/eco_change_retry.txt
 	LEVEL=cauca_slice BUILD_DIR=$(ECO_SLICE) FLOW_THREADS=$(ECO_STAGE_THREADS) ECO_START=$(ECO_START) \
 	ECO_FROZEN_NETLIST=build/cauca_slice/1_synth.v ECO_PATCHED_NETLIST=$(ECO_SLICE)/1_synth.v \
 	ECO_FROZEN_NETLIST_DB=$(ECO_SLICE)/netlist_frozen.odb ECO_PATCHED_NETLIST_DB=$(ECO_SLICE)/netlist_patched.odb \
 	ECO_FROZEN_CHAINS=build/cauca_slice/scan_chains.txt ECO_FROZEN_LEF=$(VIEW_DIR)/cauca_slice.lef \
 	    $(RUN_OPENROAD) flow/eco_change.tcl 2>&1 | tee $(ECO_SLICE)/logs/6_eco_change.log | { grep -E '^(ECO|Error)' || true; }
+	@for try in 2 3; do test -f $(ECO_SLICE)/eco_change_retry.txt || break; \
+	    LEVEL=cauca_slice BUILD_DIR=$(ECO_SLICE) FLOW_THREADS=$(ECO_STAGE_THREADS) ECO_START=$(ECO_START) ECO_TRY=$$try \
+	    ECO_FROZEN_LEF=$(VIEW_DIR)/cauca_slice.lef \
+	        $(RUN_OPENROAD) flow/eco_change_route.tcl 2>&1 | tee $(ECO_SLICE)/logs/6_eco_change_route$$try.log \
+	        | { grep -E '^(ECO|Error)' || true; } || exit 1; done
 	@test -f $@ || { echo "Error: the ECO stage wrote no routed database"; exit 1; }
 	@cp $(ECO_SLICE)/reports/eco_change.txt $(ECO_SLICE)/reports/eco_change_stage.txt
 
