@@ -1011,7 +1011,6 @@ dict for {name inst} $routed_removed {
             if {[$iterm getInst] eq $inst} continue
             set load [$iterm getInst]
             if {[[$iterm getMTerm] getName] ne "SI" && ![string match BUF* [[$load getMaster] getName]]} {
-                if {[info exists ::env(ECO_DEBUG)]} { source /tmp/eco_debug.tcl }
                 error "removed register $name still drives [$load getName]/[[$iterm getMTerm] getName]"
             }
             $iterm disconnect
@@ -1030,6 +1029,19 @@ dict for {name inst} $routed_removed {
     }
 }
 incr swept [sweep]
+# The sweeps destroy start cells, and odb gives a destroyed cell's handle to
+# the next cell made, so the clock gates' copies are listed again from the
+# block. In the stage of e590f2f the sweep removed the start copy
+# u_install.u_port.g_entry[0].u_gate.u_icg_copy16, whose flops the change
+# drops; its handle stayed in the list and came to name a new gate's copy,
+# so install_poison_reg, a new flop of that start gate lying nearest to it,
+# took the new gate's clock, and sign-off's equivalence check found its
+# next state changed.
+set gate_copies [dict create]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    dict lappend gate_copies [regsub {_copy\d+$} [$inst getName] {}] $inst
+}
 set ties_left [llength [lmap inst $new_cells {expr {![catch {$inst getName}] && [string match TIE* [[$inst getMaster] getName]] ? $inst : [continue]}}]]
 note "Removed         [llength $chain_removed] registers and $swept cells of dead logic"
 note "Ties            $ties loads of [dict size $tied] registers moved onto ties, $ties_left ties left after the sweep"
