@@ -1042,7 +1042,9 @@ pins in ``eco_change_retry.txt`` and make runs ``flow/eco_change_route.tcl``
 at most twice: a fresh session that reads that start, removes the wires of
 the nets on those pins' cells and the stored access points, routes the
 whole slice again as the round does and ends the round. It serves the
-stage's default settings only. ``ECO_ROUTE_SCOPE=changed``
+stage's default settings only. Timing-driven global routing
+(``-critical_nets_percentage`` 5 and 15) read worse on the guides than the
+stage's route (-887.0 and -1,066.2 ps against -889.3 ps) and is not used. ``ECO_ROUTE_SCOPE=changed``
 routes the changed nets alone with every other net held as fixed metal,
 which suits a few dozen nets but left 49,034 violations on this patch
 (section 8.7). The routed result is extracted. Where it misses setup, the
@@ -1420,5 +1422,25 @@ change list: 3,766 cells added, 377 removed, 1,508 resized, 107 moved,
 SIGNOFF OPEN with 27 checks passed, hold, clocks and frozen among them:
 setup -11.14 ps at func SS on 13 endpoints, all from
 ``replay_entry[1]_reg``, and 7 slews at SS on one net (337 ps), which
-meets its limit on the resizer's placement estimates. That database is
-the one in the build.
+meets its limit on the resizer's placement estimates.
+
+On the rescheduled frozen slice (flow ``ebf90e3``, 26,089 synthesized
+cells against 24,753) the stage first ran into global overflow and
+unconverged detailed routes in the north-west block (run record "Top and
+late change on the rescheduled slice"), and then, with the padded spread
+and the fresh-session route of section 8.4, routed clean (run record "Late
+change on the rescheduled slice, routed result"). Its first routed result
+put ``install_poison_reg`` on a new gate's clock, because the gate copy
+list kept the handle of a start copy that the sweep had removed, and
+sign-off's equivalence check failed on that register; the list is now
+made after the sweeps. ``make eco-slice`` at ``f5d17d9`` then routed
+clean in ten passes at setup -484.4 ps and hold -83.2 ps after its swaps,
+and the fix stage kept its second pass: setup -301.8 ps, hold -3.2 ps and
+64 slew and capacitance findings. The change list: 4,289 cells added, 540
+removed, 2,138 resized (2,040 of them threshold voltage only), 121 moved.
+The worst paths run from ``entry_slot[24]_reg`` into
+``u_miss_table.slot_count``, whose patched count logic the spread placed
+in two groups 40 um apart in the channel between the middle and east bank
+columns; their crossing nets detour round the bank column in global
+routing (one reached 64 fF on the guides), and slew repair on the routed
+wires buffers only part of them. That database is the one in the build.

@@ -447,10 +447,13 @@ pin in the top SDC belong to the frozen design only, and the late change
 must drop them.
 
 The patched benches pass on the change's sources at both levels
-(verification document, section 10). The late change has not been applied
-to the current slice (flow ``ebf90e3``): no run of the ECO stage on it has
-ended with a routed slice, so there is no changed slice, ECO database or
-views for chip assembly yet (``signoff/pending``, row ``eco_slice``).
+(verification document, section 10). The ECO stage has routed a changed
+slice on the current frozen slice (flow ``ebf90e3``, stage ``f5d17d9``)
+with the frozen outline, pins and macros, from which ``make
+eco-slice-files`` writes its GDS and views and ``make eco-top-files`` the
+reassembled top. That slice misses setup, hold and slew limits in its
+sign-off run (``signoff/pending``, row ``eco_slice``), so its views are not
+yet fit for chip assembly.
 
 6. Open items
 =============
@@ -472,8 +475,10 @@ what chip assembly receives. Each is described with its figure in
                    flat
    Utilization     the slice is at 67.6% routed and 62.4% placed against the
                    checks' 62%
-   Late change     not laid out on the current slice, so neither ECO level is
-                   signed off and no changed slice's views exist
+   Late change     the changed slice of ``f5d17d9`` misses setup by 301.8 ps at
+                   SS, hold by 3.25 ps at FF at one poison flop's scan input
+                   and 63 slew limits, so neither ECO level is signed off and
+                   its views rest on that database
    ==============  ==============================================================
 
 The slice's timing model asks less hold at its inputs than the slice

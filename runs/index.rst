@@ -134,6 +134,10 @@ gcells of an incremental global route, which reports no units.
    2026-12-24  slice       limit 1,200      de16c13   ECO DR         -259.0    -44,023      -62.6     1,116     4,209  not kept      top and late change, new slice
    2026-12-25  slice       spread 0.1       7fed596   ECO DR         -439.6    -85,196      -90.0     213       1,644  not kept      top and late change, new slice
    2026-12-25  slice       padded spread    927107c   ECO DR         -752.2    -58,501      -242.5    6         3,068  not kept      top and late change, new slice
+   2026-12-25  slice       fresh-session    e590f2f   ECO final      -459.4    -24,510      +6.0      1         0      not kept      late change, routed result
+                           route
+   2026-12-25  slice       gate list after  f5d17d9   ECO final      -301.8    -9,359       -3.2      9         0      4,408         late change, routed result
+                           sweeps
    ==========  ==========  ===============  ========  =============  ========  ===========  ========  ========  =====  ============  ===============================
 
 The records in this folder are "Slice size and the miss-table entries",
@@ -147,7 +151,8 @@ ECO, in-place rounds and result", "Slice line poison ECO,
 threshold-voltage swaps", "Slice line poison ECO, repair parasitics and
 leaves", "Slice line poison ECO, fix stage", "Slice line poison ECO, clock
 sources and fix passes", "Bank scheduler, register decode and scan
-enable", "Top and late change on the rescheduled slice", "Release runs",
+enable", "Top and late change on the rescheduled slice", "Late change on
+the rescheduled slice, routed result", "Release runs",
 "Top routing",
 "Top, first complete run" and "Top closure, first pass". The implementation
 chapter gives the figures of the latest placements. ``signoff.csv`` holds the
@@ -157,8 +162,11 @@ signoff/cauca_slice.toml --record`` (slice database of flow commit
 (top database of flow commit ``fdd499e`` on that slice's views, SIGNOFF
 PASS), against which later runs are compared.
 Its rows of the two late-change configurations come from the runs on the
-database of the ECO stage of ``0c1b2e4`` and the fix stage of ``cabfc88``
-(run record "Slice line poison ECO, clock sources and fix passes"); those
-of ``0c1b2e4``'s fix stage are in this file as of commit ``a4c45bb``, those
+database of the ECO stage of ``f5d17d9`` on the slice of ``ebf90e3``
+(SIGNOFF FAIL, run record "Late change on the rescheduled slice, routed
+result"; the top's power figure there counts no slice power, since its run
+started before the slice's had ended); those of the stage of ``0c1b2e4`` with the fix stage of
+``cabfc88`` on the earlier slice are in this file as of commit
+``4556353``, those of ``0c1b2e4``'s fix stage as of commit ``a4c45bb``, those
 of ``a8043cd`` as of commit ``ab8fd9a`` and those of ``c77a58a`` as of
 commit ``2613eb8``.

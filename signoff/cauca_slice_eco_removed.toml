@@ -4,314 +4,471 @@
 # Written by make eco-frozen-except from build/cauca_slice_eco/reports/eco_change.txt
 [frozen]
 except = [
-    "_29001_",
-    "_29003_",
-    "_29533_",
-    "_30978_",
-    "_30980_",
-    "_31457_",
-    "_36049_",
-    "_36053_",
-    "_36054_",
-    "_36057_",
-    "_36058_",
-    "_36060_",
-    "_36061_",
-    "_36063_",
-    "_36064_",
-    "_36066_",
-    "_36067_",
-    "_36068_",
-    "_36070_",
-    "_36071_",
-    "_36074_",
-    "_36075_",
-    "_36076_",
-    "_36077_",
-    "_36080_",
-    "_36081_",
-    "_36082_",
-    "_36083_",
-    "_36084_",
-    "_36085_",
-    "_36086_",
-    "_36087_",
-    "_36089_",
-    "_36090_",
-    "_36091_",
-    "_36092_",
-    "_36093_",
-    "_36094_",
-    "_36095_",
-    "_36096_",
-    "_36097_",
-    "_36098_",
-    "_36099_",
-    "_36101_",
-    "_36102_",
-    "_36103_",
-    "_36104_",
-    "_36107_",
-    "_36108_",
-    "_36109_",
-    "_36110_",
-    "_36111_",
-    "_36112_",
-    "_36113_",
-    "_36114_",
-    "_36117_",
-    "_36118_",
-    "_36119_",
-    "_36120_",
-    "_36121_",
-    "_36122_",
-    "_36123_",
-    "_36124_",
-    "_36125_",
-    "_36126_",
-    "_36127_",
-    "_36128_",
-    "_36129_",
-    "_36131_",
-    "_36132_",
-    "_36133_",
-    "_36134_",
-    "_36135_",
-    "_36139_",
-    "_36140_",
-    "_36141_",
-    "_36142_",
-    "_36144_",
-    "_36145_",
-    "_36146_",
-    "_36148_",
-    "_36149_",
-    "_36150_",
-    "_36152_",
-    "_36153_",
-    "_36154_",
-    "_36155_",
-    "_36159_",
-    "_36160_",
-    "_36161_",
-    "_36162_",
-    "_36163_",
-    "_36165_",
-    "_36167_",
-    "_36168_",
-    "_36169_",
-    "_36170_",
-    "_36171_",
-    "_36172_",
-    "_36174_",
-    "_36175_",
-    "_36176_",
-    "_36179_",
-    "_36180_",
-    "_36181_",
-    "_36182_",
-    "_36183_",
-    "_36184_",
-    "_36185_",
-    "_36186_",
-    "_36188_",
-    "_36189_",
-    "_36190_",
-    "_36193_",
-    "_36194_",
-    "_36195_",
-    "_36197_",
-    "_36198_",
-    "_36199_",
-    "_36202_",
-    "_36203_",
-    "_36204_",
-    "_36206_",
-    "_36207_",
-    "_36208_",
-    "_36209_",
-    "_36210_",
-    "_36211_",
-    "_36212_",
-    "_36213_",
-    "_36214_",
-    "_36216_",
-    "_36217_",
-    "_36219_",
-    "_36220_",
-    "_36221_",
-    "_36222_",
-    "_36226_",
-    "_36227_",
-    "_36228_",
-    "_36229_",
-    "_36230_",
-    "_36232_",
-    "_36233_",
-    "_36234_",
-    "_36235_",
-    "_36236_",
-    "_36238_",
-    "_36239_",
-    "_36240_",
-    "_36241_",
-    "_36242_",
-    "_36243_",
-    "_36244_",
-    "_36246_",
-    "_36247_",
-    "_36248_",
-    "_36249_",
-    "_36250_",
-    "_36251_",
-    "_36252_",
-    "_36254_",
-    "_36255_",
-    "_36257_",
-    "_36258_",
-    "_36259_",
-    "_36260_",
-    "_36261_",
-    "_36262_",
-    "_36263_",
-    "_36264_",
-    "_36265_",
-    "_36266_",
-    "_36267_",
-    "_36268_",
-    "_36360_",
-    "_36362_",
-    "_36363_",
-    "_36365_",
-    "_36367_",
-    "_36368_",
-    "_36371_",
-    "_36372_",
-    "_36373_",
-    "_36375_",
-    "_36376_",
-    "_36377_",
-    "_36378_",
-    "_36379_",
-    "_38949_",
-    "_38950_",
-    "_38951_",
-    "_38952_",
-    "_38954_",
-    "_38958_",
-    "_38959_",
-    "_38961_",
-    "_38962_",
-    "_38963_",
-    "_38964_",
-    "_38971_",
-    "_38972_",
-    "_38973_",
-    "_38974_",
-    "_38976_",
-    "_38977_",
-    "_38978_",
-    "_38979_",
-    "_38984_",
-    "_38985_",
-    "_38986_",
-    "_38997_",
-    "_38998_",
-    "_38999_",
-    "_39001_",
-    "_39002_",
-    "_39007_",
-    "_39009_",
-    "_39010_",
-    "_39011_",
-    "_39013_",
-    "_39020_",
-    "_39036_",
-    "_39038_",
-    "_39039_",
-    "_39040_",
-    "_39046_",
-    "_39047_",
-    "_39049_",
-    "_39050_",
-    "_41227_",
-    "_41228_",
-    "_41231_",
-    "_41232_",
-    "_41235_",
-    "_41236_",
-    "_41379_",
-    "_41380_",
-    "_41381_",
-    "_41382_",
-    "_41383_",
-    "_41415_",
-    "_41416_",
-    "_41613_",
-    "_41614_",
-    "_41616_",
-    "_41617_",
-    "_41618_",
-    "_41619_",
-    "_41620_",
-    "_41622_",
-    "_41623_",
-    "_41624_",
-    "_41626_",
-    "_41627_",
-    "_41628_",
-    "_41629_",
-    "_41630_",
-    "_41631_",
-    "_41632_",
-    "_41633_",
-    "_41634_",
-    "_41635_",
-    "_41638_",
-    "_41639_",
-    "_41640_",
-    "_41646_",
-    "_41647_",
-    "_41725_",
-    "_41803_",
-    "_41804_",
-    "_41805_",
-    "_41944_",
-    "_41945_",
-    "_41966_",
-    "_41968_",
-    "_41969_",
-    "_41970_",
-    "_42005_",
-    "_42006_",
-    "_42007_",
-    "_42008_",
-    "_42009_",
-    "_42010_",
-    "_42011_",
-    "_42012_",
-    "_42014_",
-    "_42015_",
-    "_42017_",
-    "_42018_",
-    "_42024_",
-    "_42025_",
-    "_42026_",
-    "_42027_",
-    "_42028_",
-    "_42029_",
-    "_42030_",
-    "_42031_",
-    "_42032_",
-    "_42036_",
-    "_42065_",
-    "_42066_",
-    "_42067_",
-    "_42068_",
-    "_42069_",
-    "_42070_",
-    "_42071_",
-    "_42072_",
+    "_23320_",
+    "_30478_",
+    "_30480_",
+    "_31013_",
+    "_32463_",
+    "_32465_",
+    "_32944_",
+    "_37993_",
+    "_37995_",
+    "_37996_",
+    "_37997_",
+    "_37998_",
+    "_37999_",
+    "_38000_",
+    "_38001_",
+    "_38002_",
+    "_38003_",
+    "_38004_",
+    "_38005_",
+    "_38006_",
+    "_38007_",
+    "_38008_",
+    "_38009_",
+    "_38010_",
+    "_38011_",
+    "_38012_",
+    "_38013_",
+    "_38014_",
+    "_38015_",
+    "_38016_",
+    "_38017_",
+    "_38018_",
+    "_38019_",
+    "_38020_",
+    "_38021_",
+    "_38023_",
+    "_38024_",
+    "_38029_",
+    "_38030_",
+    "_38031_",
+    "_38032_",
+    "_38033_",
+    "_38035_",
+    "_38036_",
+    "_38039_",
+    "_38041_",
+    "_38042_",
+    "_38043_",
+    "_38044_",
+    "_38045_",
+    "_38046_",
+    "_38051_",
+    "_38052_",
+    "_38053_",
+    "_38054_",
+    "_38055_",
+    "_38056_",
+    "_38059_",
+    "_38060_",
+    "_38061_",
+    "_38062_",
+    "_38063_",
+    "_38065_",
+    "_38066_",
+    "_38067_",
+    "_38068_",
+    "_38069_",
+    "_38070_",
+    "_38072_",
+    "_38073_",
+    "_38075_",
+    "_38076_",
+    "_38077_",
+    "_38078_",
+    "_38079_",
+    "_38080_",
+    "_38081_",
+    "_38082_",
+    "_38083_",
+    "_38084_",
+    "_38085_",
+    "_38086_",
+    "_38088_",
+    "_38089_",
+    "_38090_",
+    "_38091_",
+    "_38092_",
+    "_38093_",
+    "_38094_",
+    "_38095_",
+    "_38096_",
+    "_38097_",
+    "_38098_",
+    "_38099_",
+    "_38100_",
+    "_38101_",
+    "_38104_",
+    "_38105_",
+    "_38106_",
+    "_38107_",
+    "_38108_",
+    "_38109_",
+    "_38120_",
+    "_38121_",
+    "_38122_",
+    "_38123_",
+    "_38132_",
+    "_38133_",
+    "_38134_",
+    "_38146_",
+    "_38147_",
+    "_38148_",
+    "_38162_",
+    "_38163_",
+    "_38164_",
+    "_38165_",
+    "_38166_",
+    "_38167_",
+    "_38168_",
+    "_38169_",
+    "_38170_",
+    "_38180_",
+    "_38189_",
+    "_38190_",
+    "_38191_",
+    "_38192_",
+    "_38193_",
+    "_38194_",
+    "_38195_",
+    "_38205_",
+    "_38214_",
+    "_38215_",
+    "_38216_",
+    "_38227_",
+    "_38228_",
+    "_38238_",
+    "_38239_",
+    "_38240_",
+    "_38241_",
+    "_38242_",
+    "_38243_",
+    "_38244_",
+    "_38245_",
+    "_38246_",
+    "_38247_",
+    "_38248_",
+    "_38263_",
+    "_38264_",
+    "_38265_",
+    "_38266_",
+    "_38267_",
+    "_38268_",
+    "_38269_",
+    "_38270_",
+    "_38271_",
+    "_38285_",
+    "_38286_",
+    "_38287_",
+    "_38288_",
+    "_38289_",
+    "_38299_",
+    "_38300_",
+    "_38301_",
+    "_38302_",
+    "_38303_",
+    "_38304_",
+    "_38314_",
+    "_38315_",
+    "_38325_",
+    "_38326_",
+    "_38327_",
+    "_38328_",
+    "_38329_",
+    "_38330_",
+    "_38331_",
+    "_38332_",
+    "_38356_",
+    "_38357_",
+    "_38358_",
+    "_38359_",
+    "_38360_",
+    "_38361_",
+    "_38362_",
+    "_38364_",
+    "_38365_",
+    "_38366_",
+    "_38367_",
+    "_38368_",
+    "_38369_",
+    "_38370_",
+    "_38371_",
+    "_38372_",
+    "_38375_",
+    "_38376_",
+    "_38377_",
+    "_38379_",
+    "_38380_",
+    "_38381_",
+    "_38382_",
+    "_38383_",
+    "_38384_",
+    "_38386_",
+    "_38387_",
+    "_38388_",
+    "_38389_",
+    "_38390_",
+    "_38393_",
+    "_38394_",
+    "_38395_",
+    "_38396_",
+    "_38397_",
+    "_38398_",
+    "_38399_",
+    "_38400_",
+    "_38401_",
+    "_38402_",
+    "_38403_",
+    "_38404_",
+    "_38405_",
+    "_38406_",
+    "_38407_",
+    "_38408_",
+    "_38409_",
+    "_38414_",
+    "_38416_",
+    "_38417_",
+    "_38418_",
+    "_38419_",
+    "_38420_",
+    "_38421_",
+    "_38422_",
+    "_38423_",
+    "_38424_",
+    "_38425_",
+    "_38426_",
+    "_38427_",
+    "_38430_",
+    "_38431_",
+    "_38432_",
+    "_38433_",
+    "_38434_",
+    "_38435_",
+    "_38436_",
+    "_38437_",
+    "_38439_",
+    "_38440_",
+    "_38441_",
+    "_38442_",
+    "_38443_",
+    "_38444_",
+    "_38445_",
+    "_38446_",
+    "_38447_",
+    "_38449_",
+    "_38450_",
+    "_38451_",
+    "_38452_",
+    "_38454_",
+    "_38455_",
+    "_38456_",
+    "_38457_",
+    "_38458_",
+    "_38459_",
+    "_38461_",
+    "_38462_",
+    "_38463_",
+    "_38465_",
+    "_38466_",
+    "_38467_",
+    "_38468_",
+    "_38469_",
+    "_38470_",
+    "_38471_",
+    "_38472_",
+    "_38475_",
+    "_38476_",
+    "_38477_",
+    "_38478_",
+    "_38479_",
+    "_38480_",
+    "_38481_",
+    "_38482_",
+    "_38484_",
+    "_38486_",
+    "_38487_",
+    "_38488_",
+    "_38489_",
+    "_38490_",
+    "_38491_",
+    "_38494_",
+    "_38495_",
+    "_38496_",
+    "_38497_",
+    "_38501_",
+    "_38502_",
+    "_38503_",
+    "_38504_",
+    "_38505_",
+    "_38507_",
+    "_38508_",
+    "_38509_",
+    "_38510_",
+    "_38511_",
+    "_38513_",
+    "_38514_",
+    "_38516_",
+    "_38517_",
+    "_38518_",
+    "_38519_",
+    "_38520_",
+    "_38522_",
+    "_38523_",
+    "_38524_",
+    "_38525_",
+    "_38526_",
+    "_38527_",
+    "_38528_",
+    "_38529_",
+    "_38530_",
+    "_38617_",
+    "_38619_",
+    "_38620_",
+    "_38621_",
+    "_38622_",
+    "_38624_",
+    "_38626_",
+    "_38627_",
+    "_38628_",
+    "_38629_",
+    "_38630_",
+    "_38631_",
+    "_38632_",
+    "_41246_",
+    "_41247_",
+    "_41248_",
+    "_41249_",
+    "_41250_",
+    "_41251_",
+    "_41252_",
+    "_41253_",
+    "_41254_",
+    "_41255_",
+    "_41258_",
+    "_41259_",
+    "_41260_",
+    "_41261_",
+    "_41262_",
+    "_41263_",
+    "_41264_",
+    "_41265_",
+    "_41266_",
+    "_41267_",
+    "_41275_",
+    "_41276_",
+    "_41277_",
+    "_41282_",
+    "_41283_",
+    "_41284_",
+    "_41285_",
+    "_41286_",
+    "_41287_",
+    "_41288_",
+    "_41289_",
+    "_41296_",
+    "_41297_",
+    "_41298_",
+    "_41300_",
+    "_41301_",
+    "_41310_",
+    "_41311_",
+    "_41313_",
+    "_41314_",
+    "_41315_",
+    "_41316_",
+    "_41322_",
+    "_41323_",
+    "_41324_",
+    "_41325_",
+    "_41326_",
+    "_41331_",
+    "_41332_",
+    "_41874_",
+    "_43532_",
+    "_43533_",
+    "_43537_",
+    "_43538_",
+    "_43539_",
+    "_43544_",
+    "_43545_",
+    "_43704_",
+    "_43705_",
+    "_43706_",
+    "_43707_",
+    "_43750_",
+    "_43751_",
+    "_43949_",
+    "_43950_",
+    "_43951_",
+    "_43952_",
+    "_43953_",
+    "_43954_",
+    "_43955_",
+    "_43956_",
+    "_43957_",
+    "_43958_",
+    "_43959_",
+    "_43960_",
+    "_43961_",
+    "_43962_",
+    "_43963_",
+    "_43964_",
+    "_43965_",
+    "_43966_",
+    "_43967_",
+    "_43968_",
+    "_43969_",
+    "_43970_",
+    "_43971_",
+    "_43974_",
+    "_43975_",
+    "_43976_",
+    "_43977_",
+    "_43978_",
+    "_43979_",
+    "_43980_",
+    "_43981_",
+    "_43989_",
+    "_43990_",
+    "_44082_",
+    "_44183_",
+    "_44184_",
+    "_44310_",
+    "_44311_",
+    "_44342_",
+    "_44366_",
+    "_44367_",
+    "_44368_",
+    "_44374_",
+    "_44375_",
+    "_44376_",
+    "_44377_",
+    "_44378_",
+    "_44379_",
+    "_44381_",
+    "_44382_",
+    "_44383_",
+    "_44384_",
+    "_44385_",
+    "_44386_",
+    "_44387_",
+    "_44388_",
+    "_44389_",
+    "_44390_",
+    "_44394_",
+    "_44395_",
+    "_44399_",
+    "_44400_",
+    "_44432_",
+    "_44433_",
+    "_44434_",
+    "_44435_",
+    "_44436_",
+    "_44437_",
+    "_44438_",
+    "_44439_",
     "cauca_slice",
     "entry_aborted*0*_reg",
     "entry_aborted*1*_reg",
@@ -329,40 +486,46 @@ except = [
     "entry_aborted*13*_reg",
     "entry_aborted*14*_reg",
     "entry_aborted*15*_reg",
-    "place3060",
-    "place3081",
-    "place3093",
-    "place3094",
-    "place3095",
-    "place3096",
-    "place3097",
-    "place3098",
-    "place3099",
-    "place3100",
-    "place3101",
-    "place3137",
-    "place3138",
-    "place3139",
-    "place3140",
-    "place3196",
-    "place3197",
-    "place3198",
-    "place3199",
-    "place3218",
-    "place3250",
-    "place3252",
-    "place3253",
-    "place3254",
-    "place3255",
-    "place3271",
-    "place3282",
-    "place4425",
-    "place4426",
-    "place4638",
-    "rebuffer5807",
+    "gate_delay_225809",
+    "place3374",
+    "place3376",
+    "place3406",
+    "place3425",
+    "place3485",
+    "place3486",
+    "place3487",
+    "place3488",
+    "place3489",
+    "place3490",
+    "place3559",
+    "place3560",
+    "place3561",
+    "place3562",
+    "place3563",
+    "place3564",
+    "place3565",
+    "place3566",
+    "place3567",
+    "place3592",
+    "place3593",
+    "place3594",
+    "place3595",
+    "place3597",
+    "place3646",
+    "place3980",
+    "place3981",
+    "place4006",
+    "place4023",
+    "place4094",
+    "place4096",
+    "place4922",
+    "place4923",
+    "rebuffer5891",
+    "rebuffer5892",
     "u_fill_engine.aborted_reg",
     "u_install.port_last_reg",
     "u_install.read_last_reg",
+    "u_install.u_port.g_entry*0*.u_gate.u_icg_copy16",
     "u_miss_table.entry_fill_done*0*_reg",
     "u_miss_table.entry_fill_done*1*_reg",
     "u_miss_table.entry_fill_done*2*_reg",
@@ -381,111 +544,125 @@ except = [
     "u_miss_table.entry_fill_done*15*_reg",
     "u_response.read_first_reg",
     "u_response.replay_held*24*_reg",
-    "_22257_",
-    "_22350_",
-    "_22357_",
-    "_23317_",
-    "_24132_",
-    "_24137_",
-    "_25292_",
-    "_25356_",
-    "_25422_",
-    "_25442_",
-    "_25874_",
-    "_25890_",
-    "_25895_",
-    "_25900_",
-    "_25904_",
-    "_25908_",
-    "_25913_",
-    "_25914_",
-    "_25945_",
-    "_25949_",
-    "_25952_",
-    "_25957_",
-    "_25961_",
-    "_25962_",
-    "_25965_",
-    "_25970_",
-    "_26156_",
-    "_26185_",
-    "_26382_",
-    "_26553_",
-    "_26561_",
-    "_27607_",
-    "_29178_",
-    "_31279_",
-    "_31559_",
-    "_31578_",
-    "_31691_",
-    "_35594_",
-    "_36048_",
-    "_36056_",
-    "_36583_",
-    "_36585_",
-    "_36588_",
-    "_36634_",
-    "_36670_",
-    "_37100_",
-    "_41388_",
-    "_41407_",
-    "fanout1110",
-    "fanout1135",
-    "fanout1173",
-    "fanout1188",
-    "fanout1220",
-    "fanout1256",
-    "fanout1269",
-    "fanout1270",
-    "fanout1285",
-    "fanout1290",
-    "fanout1292",
-    "fanout1297",
-    "fanout1298",
-    "fanout1301",
-    "fanout1302",
-    "fanout1306",
-    "fanout1328",
-    "fanout1332",
-    "fanout1340",
-    "fanout5748",
-    "fanout5749",
-    "fanout5751",
-    "fanout5756",
-    "fanout5757",
-    "fanout5758",
-    "fanout5765",
-    "fanout5777",
-    "place3088",
-    "place3216",
-    "place3257",
-    "place3276",
-    "place3359",
-    "place3410",
-    "place3508",
-    "place3514",
-    "place3516",
-    "place3519",
-    "place3525",
-    "place3528",
-    "place3541",
-    "place3546",
-    "place3643",
-    "place3712",
+    "_25052_",
+    "_25136_",
+    "_25138_",
+    "_25142_",
+    "_25164_",
+    "_25166_",
+    "_25192_",
+    "_25275_",
+    "_25289_",
+    "_25304_",
+    "_25310_",
+    "_25331_",
+    "_25357_",
+    "_25358_",
+    "_25360_",
+    "_25361_",
+    "_25366_",
+    "_25375_",
+    "_25398_",
+    "_25465_",
+    "_26797_",
+    "_26850_",
+    "_26855_",
+    "_27302_",
+    "_27303_",
+    "_27307_",
+    "_27308_",
+    "_27317_",
+    "_27320_",
+    "_27321_",
+    "_27327_",
+    "_27350_",
+    "_27356_",
+    "_27359_",
+    "_27368_",
+    "_27394_",
+    "_27409_",
+    "_27417_",
+    "_27432_",
+    "_27530_",
+    "_27532_",
+    "_27614_",
+    "_27719_",
+    "_27743_",
+    "_27836_",
+    "_27888_",
+    "_27997_",
+    "_28008_",
+    "_28058_",
+    "_28086_",
+    "_28120_",
+    "_28153_",
+    "_28275_",
+    "_28992_",
+    "_30499_",
+    "_30636_",
+    "_32796_",
+    "_32893_",
+    "_32895_",
+    "_33217_",
+    "_33933_",
+    "_37013_",
+    "_37018_",
+    "_38498_",
+    "_38851_",
+    "_38853_",
+    "_38861_",
+    "_38881_",
+    "_38902_",
+    "_38923_",
+    "_38980_",
+    "_38999_",
+    "_43702_",
+    "_43710_",
+    "_43739_",
+    "_44320_",
+    "fanout1174",
+    "fanout1177",
+    "fanout1178",
+    "fanout1207",
+    "fanout1210",
+    "fanout1211",
+    "fanout1224",
+    "fanout1261",
+    "fanout1271",
+    "fanout1275",
+    "fanout1315",
+    "fanout1318",
+    "fanout1339",
+    "fanout1341",
+    "fanout1344",
+    "fanout1345",
+    "fanout1348",
+    "fanout1353",
+    "fanout1361",
+    "fanout1369",
+    "fanout6445",
+    "fanout6447",
+    "fanout6449",
+    "fanout6454",
+    "fanout6456",
+    "fanout6458",
+    "fanout6462",
+    "fanout6464",
+    "fanout6470",
+    "place3576",
+    "place3577",
     "place3721",
-    "place3726",
-    "place3732",
-    "place3849",
-    "place4213",
-    "place4216",
-    "place4452",
-    "place4509",
-    "place4510",
-    "place4511",
-    "place4513",
-    "place4514",
-    "place4518",
-    "place4694",
-    "rebuffer5366",
+    "place4103",
+    "place4122",
+    "place4123",
+    "place4124",
+    "place4128",
+    "place4712",
+    "place4715",
+    "place4717",
+    "place4933",
+    "place4984",
+    "place4985",
+    "rebuffer5782",
     "u_response.lane_first_reg",
 ]

@@ -40,22 +40,17 @@ clone of `8c0586c`, with the late change's parts left out through
 `RELEASE FAIL: 2 of 20 parts did not pass`: the two listed misses of slice
 utilization and slice port budgets.
 
-The late change (`eco/rtl.patch`, `make eco-slice`) has not been applied to
-the new frozen slice. Its ECO stage was run four times on it. Global
-routing first overflowed (1,116 units), and the detailed routes that
-followed were stopped unconverged, with most markers in the north-west
-logic block, where the patched cones' new cells took the frozen compare
-cells' strip from 65% to 93% of cell area. With the new cells padded by a
-site on each side while spreading (`927107c`), global routing left 6 units,
-and the detailed route, at 3,068 markers after two passes, stopped with
-DRT-1231 at a frozen flop's pin, after which the slice's stage, unlike the
-top's, does not yet route again in a fresh session (run record "Top and
-late change on the rescheduled slice"). The line poison sign-off figures of the earlier frozen slice
-(`0c1b2e4` with the fix stage of `cabfc88`: setup -11.14 ps, 7 slews of one
-net, the top reassembled with levels open) are in the run record "Slice
-line poison ECO, clock sources and fix passes", and no longer describe this
-design. Every open item is listed in `signoff/pending` with its figure and
-cause.
+The late change (`eco/rtl.patch`, `make eco-slice`) is now laid out on the
+new frozen slice, but misses its targets. At `f5d17d9` the ECO stage routed
+clean and its fix passes kept one round: setup -301.8 ps at func SS on 162
+endpoints (the patched count logic into `u_miss_table.slot_count`), hold
+-3.25 ps at FF at one poison flop's scan input, and 63 slews over 320 ps at
+SS. `signoff run signoff/cauca_slice_eco.toml -j 6 --record` passes
+equivalence, frozen, LVS, DRC and routing and fails on slack and electrical
+(run record "Late change on the rescheduled slice, routed result"). The
+first routed result, of `e590f2f`, had put a new flop on another gate's
+clock, which sign-off's equivalence check found; `f5d17d9` mends the stage.
+Every open item is listed in `signoff/pending` with its figure and cause.
 
 **RTL freeze.** The RTL was frozen at `67b759e`. The changes since are the
 three mends above, each with its failing case in its commit message. The
@@ -90,7 +85,7 @@ run yet.
 | Scan chains flushed | every chain | slice 8 of 8 and top 40 of 40 on the final netlists, with `scan_en` steady for ten cycles around each change | `make scan-shift`, slice `ebf90e3`, top `fdd499e` |
 | Port budgets | as the specification's | top ports met at sign-off; slice ports in flat timing: 2,519 findings over the four sessions, nearly all inputs that reach the slice before its mean flop clock (listed miss) | top sign-off run and `make flat-timing`, `fdd499e` |
 | Flat timing across both levels | with extracted parasitics | setup +14.36 ps (func SS) and hold +5.21 ps (FF) in all four sessions, `scan_en` free in shift, on the top of `fdd499e` and the slice of `ebf90e3` | `make flat-timing` |
-| Late change (poison per line) | ECO on the routed slice | not applied to the slice of `ebf90e3`: in four runs of the ECO stage its global route overflowed (1,116 units), or its detailed route was stopped unconverged (4,209 and 1,644 markers after six and seven passes) or, with the padded spread of `927107c` (6 units of global overflow), stopped with DRT-1231 at 3,068 markers after two passes; the figures of the earlier frozen slice (`0c1b2e4` with the fix stage of `cabfc88`: setup -11.14 ps at func SS, 7 slews of one net, top reassembled with levels open) no longer describe this design | run record "Top and late change on the rescheduled slice"; run record "Slice line poison ECO, clock sources and fix passes" |
+| Late change (poison per line) | ECO on the routed slice | laid out on the slice of `ebf90e3` (ECO stage `f5d17d9`), outline, pins and macros kept; sign-off FAIL on setup -301.8 ps at func SS (162 endpoints of the patched count logic), hold -3.25 ps at FF (one poison flop's scan input) and 63 slews at SS; equivalence, frozen, LVS, DRC, routing and IR pass; scan chains flush; top reassembled (`make eco-top`): sign-off FAIL on hold -4.98 ps at FF at the landing register of `u_slice1/install_poison` and on levels; flat timing misses by the slice's own setup -301.81 ps and hold -3.25 ps; 40 of 40 top chains flush | `make eco-slice`, `signoff run signoff/cauca_slice_eco.toml`, `make eco-scan-shift-cauca_slice`, `signoff run signoff/cauca_mshr_eco.toml`, `make eco-flat-timing`, `make eco-scan-shift-cauca_mshr`; run record "Late change on the rescheduled slice, routed result" |
 
 The release run of `5099de6` (run record "Release runs") measured the
 figures of the design before the three mends; they are kept in that record
