@@ -545,8 +545,11 @@ corner loaded, because with several corners loaded the fast model took the
 slow clock-to-output. The model's SDC is the slice SDC with the clock port
 left without a driving cell, which would otherwise add 25 ps to every arc.
 Parasitics are estimated from placement up to global routing and extracted
-once the slice is routed. From the clock tree stage on, the clock is
-propagated, so the model's arcs include the slice's insertion delay.
+once the slice is routed. The extraction reaches the timer through a SPEF
+that the session writes and reads back, and the session stops without a
+model if any driver of the slice is left without extracted parasitics
+(``report_parasitic_annotation``). From the clock tree stage on, the clock
+is propagated, so the model's arcs include the slice's insertion delay.
 
 7.2 Outline
 -----------

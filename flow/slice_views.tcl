@@ -66,8 +66,22 @@ read_sdc $sdc
 # and a database with a clock tree has its tree timed.
 source $platform_dir/setRC.tcl
 set stage [lindex [split [file tail $database] _] 0]
+# The extraction reaches the timer only through a SPEF, which is written
+# and read back, and a model is written only when every driver of the
+# slice has extracted parasitics.
 if {$stage >= 5 && [file tail $database] ne "5_1_global_route.odb"} {
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $views/cauca_slice_$view.spef
+    read_spef $views/cauca_slice_$view.spef
+    file delete $views/cauca_slice_$view.spef
+    tee -variable annotation [list report_parasitic_annotation]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+        error "no count of unannotated drivers in report_parasitic_annotation"
+    }
+    if {$unannotated > 0} {
+        error "$unannotated of the slice's drivers have no extracted parasitics"
+    }
 } else {
     estimate_parasitics -placement
 }
