@@ -174,12 +174,15 @@ set route_adjustments  {M2 0.6 M3 0.45 M4-M7 0.2}
 # ------------------------------------------------------------------------------
 # Flat hold
 # ------------------------------------------------------------------------------
-# The ECO stage gives each slice input whose flat hold slack is below
-# flat_hold_margin (ps) one delay cell for each flat_hold_step (ps at FF) of
-# shortfall, and each port register more than port_skew_target (ps) ahead of
-# the spine's mean arrival at SS one clock buffer for each clock_delay_step.
+# The ECO stage gives each slice input, and each top-level load of a slice
+# output, whose flat hold slack is below flat_hold_margin (ps) one delay
+# cell for each flat_hold_step (ps at FF) of shortfall, a load only while
+# its flat setup slack is at least flat_load_setup_floor (ps), and each
+# port register more than port_skew_target (ps) ahead of the spine's mean
+# arrival at SS one clock buffer for each clock_delay_step.
 set flat_threads       2
 set flat_hold_margin   8
+set flat_load_setup_floor 100
 set flat_hold_cell     HB4xp67_ASAP7_75t_L
 set flat_hold_step     35
 set port_skew_target   40

@@ -296,15 +296,18 @@ proc source_copy {net moved} {
 # clock leaves and hold alone (b1844c9) the stage's routed result went
 # from setup -37.2 ps and hold -42.9 ps to -36.8 ps and -7.8 ps. Setup
 # repair (ECO_FIX_SETUP, which may size, buffer and clone) runs after the
-# slew repair from the second pass on (ECO_FIX_SETUP=0 turns it off, 1
-# runs it in every pass). On the slice of a285d05 it did not pay: with
+# slew repair in the third pass (ECO_FIX_SETUP=0 turns it off, 1 runs it
+# in every pass). On the slice of a285d05 it did not pay: with
 # slew and setup repair in the first round (05e9f57) the start read
 # -5.0 ps and 14 findings on the estimates but -57.4 ps and hold -13.9 ps
 # once routed and swapped (34 findings), since the repaired nets in the
 # north-west block route longer than their estimates. On the slice of
 # ebf90e3, a fourth pass with it on the kept second pass of f5d17d9 took
 # setup from -301.8 ps to -266.1 ps and hold from -3.2 ps to +6.0 ps
-# (55 findings), where the third pass without it had read -302.8 ps.
+# (55 findings), where the third pass without it had read -302.8 ps. In
+# the second pass, on the stage's result (-484.4 ps, hold -83.2 ps), it
+# gave -437.0 ps but hold -105.2 ps once routed, so that round was not
+# kept, where the second pass without it is kept at -301.8 ps.
 set eco_fix_slew [expr {$fix_pass == 1 ? 2 : 1}]
 if {[info exists ::env(ECO_FIX_SLEW)]} {
     set eco_fix_slew $::env(ECO_FIX_SLEW)
@@ -320,7 +323,7 @@ set eco_fix_slew_margin 40
 if {[info exists ::env(ECO_FIX_SLEW_MARGIN)]} {
     set eco_fix_slew_margin $::env(ECO_FIX_SLEW_MARGIN)
 }
-set eco_fix_setup [expr {$fix_pass >= 2}]
+set eco_fix_setup [expr {$fix_pass >= 3}]
 if {[info exists ::env(ECO_FIX_SETUP)]} {
     set eco_fix_setup $::env(ECO_FIX_SETUP)
 }

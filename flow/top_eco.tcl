@@ -134,13 +134,17 @@ set_max_fanout $max_fanout [current_design]
 # ------------------------------------------------------------------------------
 # Hold into the slices by flat timing
 # ------------------------------------------------------------------------------
-# The slice's timing model asks 16 to 19 ps of hold at its fill inputs at FF,
-# where the slice netlist with its parasitics needs about 78 ps behind the
-# same pin, so repair on the model leaves the inputs short by up to 45 ps.
-# Flat timing of both netlists, one session for each mode and corner, gives
-# the worst hold slack behind every slice input, and each input short of
-# flat_hold_margin gets delay cells at its pin, one for each
-# flat_hold_step of shortfall.
+# Flat timing of both netlists with their extracted parasitics reads hold
+# at the slice pins worse than the top's run on the slice's timing models:
+# on the top of 17a8476 up to 11.8 ps at the slice inputs at its ECO input
+# (-11.80 ps flat against -0.96 ps on the models), and -0.02 ps at
+# g_lane[1].u_response_lane.skid_beat[25]_reg, a load of a slice output,
+# where the models read +6.01 ps after the stage. Flat timing, one session
+# for each mode and corner, therefore gives the worst hold slack behind
+# every slice input and at every top-level load of a slice output, and
+# each one short of flat_hold_margin gets delay cells at its pin, one for
+# each flat_hold_step of shortfall; a load only while its flat setup slack
+# is at least flat_load_setup_floor.
 set flat_dir $build/eco_flat
 file delete -force $flat_dir
 file mkdir $flat_dir
@@ -199,6 +203,73 @@ dict for {pin hold} $input_hold {
 }
 puts [format "ECO: flat hold into the slices %.2f ps at worst, %d delay cells on %d of %d inputs" \
     $worst_input_hold $delay_cells $delayed_inputs [dict size $input_hold]]
+
+# Top-level loads of the slice outputs
+set load_hold [dict create]
+set load_setup [dict create]
+foreach session $sessions {
+    if {![file exists $flat_dir/$session/slice_outputs.txt]} {
+        error "flat timing $session wrote no slice output loads, see $flat_dir/$session.log"
+    }
+    set channel [open $flat_dir/$session/slice_outputs.txt]
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^(\S+) ([-0-9.]+) ([-0-9.]+)$} $line -> pin hold setup]} {
+            error "$flat_dir/$session/slice_outputs.txt: cannot read '$line'"
+        }
+        if {![dict exists $load_hold $pin] || $hold < [dict get $load_hold $pin]} {
+            dict set load_hold $pin $hold
+        }
+        if {![dict exists $load_setup $pin] || $setup < [dict get $load_setup $pin]} {
+            dict set load_setup $pin $setup
+        }
+    }
+    close $channel
+}
+if {![dict size $load_hold]} {
+    error "flat timing gave no top-level load of a slice output"
+}
+set instances [dict create]
+foreach inst [$block getInsts] {
+    dict set instances [string map {\\ {}} [$inst getName]] $inst
+}
+set load_cells 0
+set delayed_loads 0
+set setup_bound {}
+set worst_load_hold inf
+dict for {pin hold} $load_hold {
+    set worst_load_hold [expr {min($worst_load_hold, $hold)}]
+    if {$hold >= $flat_hold_margin} continue
+    if {[dict get $load_setup $pin] < $flat_load_setup_floor} {
+        lappend setup_bound $pin
+        continue
+    }
+    set slash [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    if {![dict exists $instances $inst_name]} {
+        error "flat timing load $pin has no cell in the top database"
+    }
+    set inst [dict get $instances $inst_name]
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} {
+        error "flat timing load $pin has no pin in the top database"
+    }
+    lassign [$iterm getAvgXY] found x y
+    set side [expr {$x > [[$block getDieArea] xCenter] ? -1 : 1}]
+    set steps [expr {int(ceil(($flat_hold_margin - $hold) / $flat_hold_step))}]
+    for {set step 0} {$step < $steps} {incr step} {
+        set tag [regsub -all {\W} $pin _]
+        insert_buffer -buffer_cell $flat_hold_cell -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
+            -location [list [expr {double($x) / $dbu + $side * (1.0 + $step)}] [expr {double($y) / $dbu}]] \
+            -buffer_name flat_load_${tag}_$step -net_name flat_load_${tag}_$step
+        incr load_cells
+    }
+    incr delayed_loads
+}
+if {[llength $setup_bound]} {
+    puts "ECO: flat hold left short at [llength $setup_bound] slice output loads under $flat_load_setup_floor ps of setup slack, the first [lindex $setup_bound 0]"
+}
+puts [format "ECO: flat hold at the slice outputs' loads %.2f ps at worst, %d delay cells on %d of %d loads" \
+    $worst_load_hold $load_cells $delayed_loads [dict size $load_hold]]
 
 # ------------------------------------------------------------------------------
 # Port register clocks

@@ -550,8 +550,8 @@ foreach {side check} {max setup min hold} {
 # Slice inputs
 # ------------------------------------------------------------------------------
 # Worst hold and setup slack behind each slice input, for the top's ECO
-# stage. The slice's timing model asks far less hold at its inputs than the
-# slice netlist does, so the top repairs these from flat timing.
+# stage, which repairs hold at the slice pins from flat timing, since flat
+# timing reads it worse there than the top's run on the slice's models.
 set channel [open $session/slice_inputs.txt w]
 set inputs_found 0
 foreach slice $slices {
@@ -591,6 +591,47 @@ if {!$inputs_found} {
     fail "no slice input with timed loads"
 }
 progress "$inputs_found slice inputs written"
+
+# ------------------------------------------------------------------------------
+# Loads of the slice outputs
+# ------------------------------------------------------------------------------
+# Worst hold and setup slack at each top-level pin that a slice output
+# drives, for the top's ECO stage, which gives those short of hold margin
+# delay cells as it does the slice inputs.
+set channel [open $session/slice_outputs.txt w]
+set loads_found 0
+foreach slice $slices {
+    foreach pin [get_pins $slice/*] {
+        if {[get_property $pin direction] ne "output"} {
+            continue
+        }
+        set iterator [[$pin net] connected_pin_iterator]
+        while {[$iterator has_next]} {
+            set load [$iterator next]
+            if {[get_property $load is_hierarchical] || [get_property $load is_port]
+                || [lindex [split [get_full_name $load] /] 0] in $slices
+                || [get_property $load direction] ne "input"} {
+                continue
+            }
+            set hold [get_property $load slack_min]
+            set setup [get_property $load slack_max]
+            if {$hold in {INF -INF} || $setup in {INF -INF}} {
+                continue
+            }
+            if {![string is double -strict $hold] || ![string is double -strict $setup]} {
+                fail "[get_full_name $load] slack is '$hold' and '$setup'"
+            }
+            puts $channel [format "%s %.2f %.2f" [get_full_name $load] $hold $setup]
+            incr loads_found
+        }
+        $iterator finish
+    }
+}
+close $channel
+if {!$loads_found} {
+    fail "no timed top-level load of a slice output"
+}
+progress "$loads_found loads of slice outputs written"
 
 # ------------------------------------------------------------------------------
 # Slice port budgets
