@@ -80,6 +80,7 @@ if {$stage >= 5 && [file tail $database] ne "5_1_global_route.odb"} {
         error "no count of unannotated drivers in report_parasitic_annotation"
     }
     if {$unannotated > 0} {
+        report_parasitic_annotation -report_unannotated
         error "$unannotated of the slice's drivers have no extracted parasitics"
     }
 } else {
