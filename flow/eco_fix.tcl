@@ -166,14 +166,24 @@ proc split_leaf {inst} {
         set second $first
     }
     set net [[$inst findITerm GCLK] getNet]
-    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_fix]
+    # A gate that an earlier pass split already has a copy named _fix, so
+    # the copy and its net take the first free suffix of _fix, _fix2, ...
+    set suffix _fix
+    for {set n 2} {[$block findInst [$inst getName]$suffix] ne "NULL"
+                   || [$block findNet [$net getName]$suffix] ne "NULL"} {incr n} {
+        set suffix _fix$n
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]$suffix]
     if {$copy eq "NULL"} {
-        error "clock gate copy [$inst getName]_fix could not be made"
+        error "clock gate copy [$inst getName]$suffix could not be made"
     }
     foreach pin {CLK ENA SE} {
         [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
     }
-    set new_net [odb::dbNet_create $block [$net getName]_fix]
+    set new_net [odb::dbNet_create $block [$net getName]$suffix]
+    if {$new_net eq "NULL"} {
+        error "clock leaf net [$net getName]$suffix could not be made"
+    }
     $new_net setSigType CLOCK
     [$copy findITerm GCLK] connect $new_net
     set sx 0
