@@ -68,20 +68,56 @@ source $platform_dir/setRC.tcl
 set stage [lindex [split [file tail $database] _] 0]
 # The extraction reaches the timer only through a SPEF, which is written
 # and read back, and a model is written only when every driver of the
-# slice has extracted parasitics.
+# slice that has a load has extracted parasitics. A driver whose net has no
+# load has no wire to extract and adds no arc; it is listed in the log.
 if {$stage >= 5 && [file tail $database] ne "5_1_global_route.odb"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $views/cauca_slice_$view.spef
     read_spef $views/cauca_slice_$view.spef
     file delete $views/cauca_slice_$view.spef
-    tee -variable annotation [list report_parasitic_annotation]
+    tee -variable annotation [list report_parasitic_annotation -report_unannotated]
     if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
         error "no count of unannotated drivers in report_parasitic_annotation"
     }
-    if {$unannotated > 0} {
-        report_parasitic_annotation -report_unannotated
-        error "$unannotated of the slice's drivers have no extracted parasitics"
+    # The driver pins follow the count, one a line, until the next count.
+    set listed {}
+    set listing 0
+    foreach line [split $annotation \n] {
+        if {[regexp {^Found \d+ unannotated drivers} $line]} {
+            set listing 1
+        } elseif {[regexp {^Found } $line]} {
+            set listing 0
+        } elseif {$listing && [regexp {^\s+(\S+)\s*$} $line -> pin]} {
+            lappend listed $pin
+        }
+    }
+    if {[llength $listed] != $unannotated} {
+        error "report_parasitic_annotation counts $unannotated unannotated drivers and lists [llength $listed]"
+    }
+    # A driver that can't be found in the database counts as loaded.
+    set block [ord::get_db_block]
+    set loaded 0
+    foreach pin $listed {
+        set iterm [$block findITerm $pin]
+        set loads 1
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            set net [$iterm getNet]
+            set loads [llength [$net getBTerms]]
+            foreach other [$net getITerms] {
+                if {[$other isInputSignal]} {
+                    incr loads
+                }
+            }
+        }
+        if {$loads} {
+            incr loaded
+        } else {
+            puts "Driver without load: $pin"
+        }
+    }
+    if {$loaded > 0} {
+        error "$loaded of the slice's drivers with a load have no extracted parasitics"
     }
 } else {
     estimate_parasitics -placement
