@@ -363,7 +363,7 @@ faults below.
    I24   Hold misses by up to 17.7 ps at FF from         Serious   The top ECO stage repairs hold into the         ``make flat-timing`` on the
          ``scan_in[32]``, ``scan_in[16]`` and                      slices from flat timing, one delay cell         top of ``5243874`` with
          ``scan_in[18]`` into slice scan flops, and                for each 35 ps short of 8 ps (``6fa7204``).     ``6fa7204``: hold +2.76 ps
-         from the fill route's ``slice_fill_err`` into             The model's cause is not known.                 at func FF
+         from the fill route's ``slice_fill_err`` into             The model's cause is finding A7.                at func FF
          ``u_slice1``, where the top's run on the slice
          models finds +4.3 ps.
    I25   ``fill_data`` and ``fill_err`` reach the south  Serious   None yet. The stages of F5 do not mend it, and  Open, ``signoff/pending`` row
@@ -377,9 +377,10 @@ faults below.
 
 Flat timing of the top of flow ``5243874`` with the ECO stage of ``6fa7204``
 meets setup (+5.87 ps at func SS) and hold (+2.76 ps at func FF) in every
-session. The slice's timing model asks 18.7 ps of hold at ``fill_data`` at
-FF, where the slice netlist needs about 78 ps, so the top's ECO stage now
-repairs hold into the slices from flat timing (690 delay cells on 605
+session. The slice's timing model then asked 18.7 ps of hold at
+``fill_data`` at FF, where the slice netlist needs about 78 ps (finding A7
+gives the cause), so the top's ECO stage repairs hold into the slices from
+flat timing (690 delay cells on 605
 inputs). The slice port budgets stay open, with 2,060 findings, nearly all
 inputs that reach a slice before its mean flop clock (``signoff/pending``,
 row ``flat_timing``).
@@ -504,7 +505,10 @@ inside the changed slice and hold at two scan inputs into two slices.
 Three faults of the released design were found by directed runs at the
 ports and by reading the sign-off constraints: an alias in the register
 decode, a lane that fell below one beat a cycle while a fill ran in its
-slice, and ``scan_en`` held by case analysis in both sign-off modes. The
+slice, and ``scan_en`` held by case analysis in both sign-off modes. A
+fourth, in the flow that writes the slice's timing models (A7), was found
+by reading a hold miss of the top with the changed slice against the slice
+netlist. The
 mended bank scheduler changes the plan's staging banks (plan, section 3),
 so it was reviewed again by reading concrete cases through it, with a
 search of its bank sequences and scratch simulations. The findings are
@@ -540,6 +544,16 @@ listed below.
    A6    The held beat, its mux and the slot offsets     Minor     None in RTL. The routed utilization stays a     ``make layout-metrics``
          add 1,011 cells at synthesis, in the frozen               listed miss.
          outline.
+   A7    The slice's timing models carry no wire: the    Serious   The view session writes the extraction to a     the view session's own check
+         view session extracted the routed slice but               SPEF, reads it back and stops when a driver     (seen to stop with the read
+         never read the result into the timer, so                  is left unannotated (``17a8476``); the top is   left out), top sign-off run
+         every driver was unannotated. The FF model                built again on the mended views, and its ECO    and ``make flat-timing``, run
+         asked 16 to 19 ps of hold at ``fill_data``                stage repairs hold from flat timing at the      record "Slice views with
+         against about 78 ps in the netlist, and gave              slice inputs and at the loads of the slice      their extraction, top built
+         72 ps too little clock insertion; the top                 outputs.                                        again"
+         with the changed slice missed hold by 4.98 ps
+         at ``install_poison``'s landing register on
+         the model alone.
    ====  ==============================================  ========  ==============================================  ==============================
 
 The review also read, without finding a fault, the held beat's overflow and
@@ -557,17 +571,19 @@ The findings below have no passing test or run yet.
    ===========  ================================================================================
    Id           What is missing
    ===========  ================================================================================
-   R7           the routed changed slice, the ECO stage's first round, misses setup, hold,
-                clock slew and slew limits in its sign-off run, and its in-place second
-                round left nets without wires, so neither level of the late change is
-                signed off (section 7)
-   F5, F6       in flat timing at func SS each slice's ``install_valid`` output still takes
-                374.5 to 496.1 ps outside the slice and ``fill_ready`` 320.4 to 398.7 ps,
-                against 300 ps, while the fill data inputs take at most 172.6 ps
-   I12          the routed slice's utilization is 63.7%, above the window of 62%, after three
-                attempts
-   I25          no fix yet: slice inputs reach the pins up to 75.4 ps (func SS) and 51.8 ps
-                (func FF) before the slices' mean flop clock
+   R7           the changed slice of the ECO stage and its fix passes misses setup
+                (-233.7 ps at func SS), hold (-27.8 ps at FF), clock slew at TT and slew
+                limits in its sign-off run, so neither level of the late change is signed
+                off (section 7)
+   F5, F6       in flat timing of the top of ``5c5e88f`` each slice's install outputs
+                still take up to 390.6 ps outside the slice at func SS and ``fill_ready``
+                up to 366.5 ps, against 300 ps, while the fill data inputs take at most
+                161.4 ps
+   I12          the routed slice's utilization is 67.6%, above the window of 62%, after
+                three attempts
+   I25          no fix yet: in the same flat timing, fill inputs reach the slice pins up
+                to 28.7 ps and request inputs up to 10.8 ps before the slices' mean flop
+                clock at func FF
    L4           top mutants 13, 92, 99 and 105 change only timing that the interface leaves
                 open, so written arguments stand in, with ``make formal-eco`` behind 13
    V4           no test at the ports can catch these mutants, so the proofs of ``make formal``

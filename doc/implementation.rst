@@ -794,16 +794,17 @@ placement parasitics to a margin of 9 ps, with the clock wires estimated on
 M5 as in the tree stage, and the design is routed globally again afterwards.
 Detailed routing on M2 to M7 stops after 24 passes.
 
-The slice's timing model asks 16 to 19 ps of hold at its fill inputs at FF,
-where the slice netlist with its parasitics needs about 78 ps behind the
-same pin, so the top's hold repair on the model leaves the slice inputs
-short. Flat timing of the first routed top (flow ``5243874``) read hold
--44.57 ps at FF and -43.57 ps at SS on about 580 slice endpoints, every one
-behind a slice input, where the top's own run met hold with +4.38 ps. The
-ECO stage of the top (``flow/top_eco.tcl``) therefore runs the flat timing
-script on the extracted routed top in all four sessions, and each slice
-input whose worst flat hold slack is below 8 ps gets one HB4xp67 at its pin
-for each 35 ps of shortfall. The same stage gives each port register more
+Flat timing of both levels' netlists with their SPEFs reads hold at the
+slice pins worse than the top's run on the slice's timing models: on the
+top of ``17a8476``, at its ECO stage's input, -11.80 ps behind the slice
+inputs against -0.96 ps on the models, and after the stage -0.02 ps at
+``g_lane[1].u_response_lane.skid_beat[25]_reg``, a load of a slice output,
+where the models read +6.01 ps. The ECO stage of the top
+(``flow/top_eco.tcl``) therefore runs the flat timing script on the
+extracted routed top in all four sessions. Each slice input whose worst
+flat hold slack is below 8 ps gets one HB4xp67 at its pin for each 35 ps of
+shortfall, and so does each top-level load of a slice output while its flat
+setup slack is at least 100 ps. The same stage gives each port register more
 than 40 ps ahead of the spine's mean clock arrival at SS one BUFx2 at its
 clock pin for each 12 ps of lead, since free registers hang on the
 builder's tree level with the gates' clock pins and come a gate's delay

@@ -68,19 +68,23 @@ for these macros, so they are empty cells in both GDS files.
 
 Each timing model is written in an OpenROAD session with only its own corner
 loaded, because with several corners loaded the fast model took the slow
-clock-to-output. The model reads the slice SDC in mode ``flow`` (section 4),
+clock-to-output. The session extracts the routed slice, writes the result to
+a SPEF and reads it back, and it stops without a model when any driver of the
+slice is left without extracted parasitics, so every arc holds the slice's
+wires. The model reads the slice SDC in mode ``flow`` (section 4),
 so ``scan_en`` is not held. The clock port has no driving cell in that SDC,
 since ``write_timing_model`` would add the cell's delay (about 25 ps) to
 every arc. The clock is propagated, so every arc includes the slice's own
 insertion delay, and the clock pin carries that delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
-Flat timing with the slice netlist and SPEF reads hold at the slice pins
-worse than the models do. On the data of top flow ``9cc5b67`` it found hold
-at the slices' scan and fill inputs at least 22 ps worse than the top's run
-on the models (run record "Flat timing with the spine's port reference").
-The cause has not been found, so hold at the slice pins is taken from flat
-timing.
+Flat timing with the slice netlist and SPEF still reads hold at the slice
+pins worse than a top run on the models does: on the top of
+``17a8476`` up to 11.8 ps at the slice inputs, and 6 ps at a top register
+that a slice output loads (run record "Slice views with their extraction,
+top built again"). The top's ECO stage therefore repairs hold at the slice
+inputs and at the loads of the slice outputs from flat timing, and a top
+that is built on the models alone needs that margin too.
 
 The SPEF is one extraction, copied under the name of each corner, because
 the kit's extraction rules hold one RC corner. Sign-off uses the same single
@@ -325,16 +329,16 @@ pin to its registers and SRAM clock pins is listed below.
    ================================  ==============  ==============  ======================
    Routed, flow ``d545541``          244 to 361 ps   not recorded    318 to 420 ps
    Clock tree, flow ``c71ea09``      218 to 279 ps   130 to 186 ps   194 to 223 ps
-   Routed, current flow              not yet run     not yet run     not yet run
+   Routed, flow ``ebf90e3``          208 to 266 ps   117 to 168 ps   187 to 207 ps
    ================================  ==============  ==============  ======================
 
-The first row is from ``make layout-metrics`` on extracted parasitics
-(implementation chapter, section 6), and the second from the clock tree
-stage on placement parasitics (implementation chapter, section 3, and run
-record "Slice clock tree"). The routed slice of the current flow will give
-its figures in the clock latency lines of ``make layout-metrics
-LEVEL=cauca_slice`` and, for the top, in the clock pin's
-``min_clock_tree_path`` and ``max_clock_tree_path`` of its SS model.
+The first and third rows are from ``make layout-metrics`` on extracted
+parasitics (implementation chapter, section 6; the third on the routed
+slice of the current flow), and the second from the clock tree stage on
+placement parasitics (implementation chapter, section 3, and run record
+"Slice clock tree"). For the top, the clock pin of the routed slice's
+models carries ``min_clock_tree_path`` and ``max_clock_tree_path`` of
+135.4 and 215.3 ps at SS and 79.6 and 144.2 ps at FF.
 
 The top's tree brings ``clk`` to each slice pin early enough that the
 slice's earliest register, the SS model's ``min_clock_tree_path``, meets the
@@ -342,12 +346,11 @@ spine's mean arrival (``slice_clock_balance`` in ``flow/cauca_mshr.tcl``).
 The arrival that the top must deliver at a slice pin is therefore the
 spine's mean less that figure. In the flat timing of top flow ``9cc5b67``
 the slices' flops were clocked 103 to 105 ps after the spine's on average at
-SS (run record "Flat timing with the spine's port reference"). On views of
-the slice's clock tree database of the current flow, the SS model's
-``min_clock_tree_path`` is 82 ps, which leaves the slice's flops (226 ps on
-average inside the slice) about 140 ps after the spine's (run record "Top
-closure, first pass"). The spine's boundary registers beside the slice pins
-need that lead for hold. The top's clock tree stage reports, for each slice
+SS (run record "Flat timing with the spine's port reference"). On the routed
+slice's views, the top of flow ``5c5e88f`` brings ``clk`` to the slice
+pins at 200.8 to 230.8 ps at SS, so that the slices' earliest registers
+(pin plus ``min_clock_tree_path``) lie 13.8 ps before to 16.1 ps after the
+spine's mean of 350.6 ps. The top's clock tree stage reports, for each slice
 pin, its arrival, the model's two tree-path values and the resulting offset
 from the spine's mean in ``build/cauca_mshr/reports/cts_clock.txt``.
 
@@ -388,8 +391,9 @@ data of top flow ``9cc5b67`` it reported 1,168 findings over budget at func
 SS, on the fill and install links above all. The spine has a fill stage and
 an install landing register of its own for each slice from commit
 ``80eb806`` (design review, findings F5 and F6), and fill data that reaches
-the south slices early is still open (finding I25). The budgets can be
-measured again only on a new top run.
+the south slices early is still open (finding I25). On the top of flow
+``5c5e88f`` flat timing reports 849 findings over the four sessions, 816 of
+them ports that change before the slice's mean flop clock (section 6).
 
 4. Modes
 ========
@@ -448,19 +452,20 @@ must drop them.
 
 The patched benches pass on the change's sources at both levels
 (verification document, section 10). The ECO stage has routed a changed
-slice on the current frozen slice (flow ``ebf90e3``, stage ``f5d17d9``)
-with the frozen outline, pins and macros, from which ``make
-eco-slice-files`` writes its GDS and views and ``make eco-top-files`` the
-reassembled top. That slice misses setup, hold and slew limits in its
-sign-off run (``signoff/pending``, row ``eco_slice``), so its views are not
-yet fit for chip assembly.
+slice on the current frozen slice (flow ``ebf90e3``, stage and fix passes
+run at ``9b8be38``) with the frozen outline, pins and macros, from which
+``make eco-slice-files`` writes its GDS and views and ``make eco-top-files``
+the reassembled top. That slice misses setup, hold, clock slew and slew
+limits in its sign-off run (``signoff/pending``, row ``eco_slice``), so its
+views are not yet fit for chip assembly.
 
 6. Open items
 =============
 
 Both levels of the frozen design pass their own sign-off runs: the slice of
-flow ``ebf90e3`` and the top of flow ``fdd499e`` (run record "Top and late
-change on the rescheduled slice"). The items below are still open and change
+flow ``ebf90e3`` and the top of flow ``5c5e88f``, built on the slice views
+written from the slice's extracted wires (run record "Slice views with
+their extraction, top built again"). The items below are still open and change
 what chip assembly receives. Each is described with its figure in
 ``signoff/pending``.
 
@@ -469,19 +474,19 @@ what chip assembly receives. Each is described with its figure in
    ==============  ==============================================================
    Item            State
    ==============  ==============================================================
-   Port budgets    2,519 slice port findings over budget in flat timing, nearly
-                   all inputs that reach a slice before its mean flop clock;
-                   setup (+14.36 ps) and hold (+5.21 ps) themselves are met
+   Port budgets    849 slice port findings over budget in flat timing, 816 of
+                   them ports that change before a slice's mean flop clock;
+                   setup (+14.34 ps) and hold (+2.94 ps) themselves are met
                    flat
    Utilization     the slice is at 67.6% routed and 62.4% placed against the
                    checks' 62%
-   Late change     the changed slice of ``f5d17d9`` misses setup by 301.8 ps at
-                   SS, hold by 3.25 ps at FF at one poison flop's scan input
-                   and 63 slew limits, so neither ECO level is signed off and
-                   its views rest on that database
+   Late change     the changed slice misses setup by 233.7 ps at SS, hold by
+                   27.8 ps at FF at one poison flop's scan input, clock slew
+                   at three poison flops and 124 slew limits, so neither ECO
+                   level is signed off and its views rest on that database
    ==============  ==============================================================
 
-The slice's timing model asks less hold at its inputs than the slice
-netlist needs (18.7 ps against about 78 ps at ``fill_data`` at FF). A top
-that is built on the model must therefore repair hold into the slices from
-flat timing, as the top's ECO stage does, or it misses hold by up to 45 ps.
+A top that is built on the slice's timing models alone reads hold at the
+slice pins up to 11.8 ps better than flat timing does (section 1.2), so it
+must repair hold at the slice inputs and at the loads of the slice outputs
+from flat timing, as the top's ECO stage does.

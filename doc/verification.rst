@@ -665,6 +665,7 @@ bench on each of them. The results are listed below.
    top    30 of 30  19 of 20  c5331ce   92
    slice  29 of 30  18 of 20  8bbabc3   1, 93, 105
    top    30 of 30  19 of 20  fdd499e   92
+   top    30 of 30  19 of 20  5c5e88f   92
    =====  ========  ========  ========  =================
 
 The figures of commit ``4ca6395`` come from
@@ -691,7 +692,9 @@ the bank offset logic, and those of the bank scheduler are caught by
 ``latency``.
 The top's whole sign-off run on the top of flow ``fdd499e`` (run record
 "Top and late change on the rescheduled slice") drew mutant 92 as its one
-survivor again (1,109 s).
+survivor again (1,109 s), and so did its run on the top of flow ``5c5e88f``,
+built on the mended slice views (run record "Slice views with their
+extraction, top built again", 1,775 s with ``-j 6``).
 The bars are 26 of 30 and 14 of 20 at each level. At commit ``6179f99``,
 before the runs of section 7.2 were extended, the top's draw left 28 of 30
 and 18 of 20.

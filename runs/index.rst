@@ -138,6 +138,12 @@ gcells of an incremental global route, which reports no units.
                            route
    2026-12-25  slice       gate list after  f5d17d9   ECO final      -301.8    -9,359       -3.2      9         0      4,408         late change, routed result
                            sweeps
+   2026-12-25  top         mended views     17a8476   sign-off       +31.48    0            +3.34     0         0      4,236         slice views extraction
+   2026-12-25  top         output loads,    5c5e88f   sign-off       +31.49    0            +2.94     0         0      4,238         slice views extraction
+                           rebuilt
+   2026-12-25  slice       rebuilt          ebf90e3   sign-off       +9.95     0            +2.23     0         0      3,940         slice views extraction
+                                            (flow)
+   2026-12-25  slice       late change      9b8be38   ECO final      -233.67   -29,050      -27.78    5         0      4,405         slice views extraction
    ==========  ==========  ===============  ========  =============  ========  ===========  ========  ========  =====  ============  ===============================
 
 The records in this folder are "Slice size and the miss-table entries",
@@ -152,20 +158,23 @@ threshold-voltage swaps", "Slice line poison ECO, repair parasitics and
 leaves", "Slice line poison ECO, fix stage", "Slice line poison ECO, clock
 sources and fix passes", "Bank scheduler, register decode and scan
 enable", "Top and late change on the rescheduled slice", "Late change on
-the rescheduled slice, routed result", "Release runs",
+the rescheduled slice, routed result", "Slice views with their extraction,
+top built again", "Release runs",
 "Top routing",
 "Top, first complete run" and "Top closure, first pass". The implementation
 chapter gives the figures of the latest placements. ``signoff.csv`` holds the
 main figures of both levels' whole sign-off runs, written by ``signoff run
 signoff/cauca_slice.toml --record`` (slice database of flow commit
 ``ebf90e3``, SIGNOFF PASS) and ``signoff run signoff/cauca_mshr.toml --record``
-(top database of flow commit ``fdd499e`` on that slice's views, SIGNOFF
-PASS), against which later runs are compared.
+(top database of flow commit ``5c5e88f`` on that slice's views, SIGNOFF
+PASS), both run again on a replaced machine, against which later runs are
+compared; the top's rows of flow ``fdd499e`` are in this file as of commit
+``5c5e88f``.
 Its rows of the two late-change configurations come from the runs on the
-database of the ECO stage of ``f5d17d9`` on the slice of ``ebf90e3``
-(SIGNOFF FAIL, run record "Late change on the rescheduled slice, routed
-result"; the top's power figure there counts no slice power, since its run
-started before the slice's had ended); those of the stage of ``0c1b2e4`` with the fix stage of
+changed slice of the ECO stage and fix passes run at ``9b8be38`` on the slice
+of ``ebf90e3`` (SIGNOFF FAIL, run record "Slice views with their
+extraction, top built again"); those of the stage of ``f5d17d9`` are in this
+file as of commit ``5c5e88f``, and those of the stage of ``0c1b2e4`` with the fix stage of
 ``cabfc88`` on the earlier slice are in this file as of commit
 ``4556353``, those of ``0c1b2e4``'s fix stage as of commit ``a4c45bb``, those
 of ``a8043cd`` as of commit ``ab8fd9a`` and those of ``c77a58a`` as of

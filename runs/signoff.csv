@@ -1,34 +1,34 @@
 name,figure,value
 cauca_mshr,bench_reset_ready_cycles,5
 cauca_mshr,bench_response_gbps,64
-cauca_mshr,cell_area_um2,4259.12
+cauca_mshr,cell_area_um2,4237.55
 cauca_mshr,core_area_um2,63908.4
 cauca_mshr,die_area_um2,63908.4
 cauca_mshr,excepted_endpoints,4
 cauca_mshr,exceptions,4
-cauca_mshr,hold_slack_ns,0.00469
+cauca_mshr,hold_slack_ns,0.002944
 cauca_mshr,max_delays_ns,1
 cauca_mshr,period_ns,1
-cauca_mshr,power_mw,184.565
-cauca_mshr,setup_slack_ns,0.048023
+cauca_mshr,power_mw,184.533
+cauca_mshr,setup_slack_ns,0.031492
 cauca_mshr,synth_cells,20553
 cauca_mshr,timed_endpoints,34255
-cauca_mshr,wire_length_um,392643
+cauca_mshr,wire_length_um,392332
 cauca_mshr_eco,bench_reset_ready_cycles,5
 cauca_mshr_eco,bench_response_gbps,64
-cauca_mshr_eco,cell_area_um2,4259.12
+cauca_mshr_eco,cell_area_um2,4237.55
 cauca_mshr_eco,core_area_um2,63908.4
 cauca_mshr_eco,die_area_um2,63908.4
 cauca_mshr_eco,excepted_endpoints,4
 cauca_mshr_eco,exceptions,4
-cauca_mshr_eco,hold_slack_ns,-0.004984
+cauca_mshr_eco,hold_slack_ns,0.002944
 cauca_mshr_eco,max_delays_ns,1
 cauca_mshr_eco,period_ns,1
-cauca_mshr_eco,power_mw,7.17574
-cauca_mshr_eco,setup_slack_ns,0.048023
+cauca_mshr_eco,power_mw,186.219
+cauca_mshr_eco,setup_slack_ns,0.031492
 cauca_mshr_eco,synth_cells,20553
 cauca_mshr_eco,timed_endpoints,34263
-cauca_mshr_eco,wire_length_um,392643
+cauca_mshr_eco,wire_length_um,392332
 cauca_slice,bench_fill_to_waiter_cycles,5
 cauca_slice,bench_response_gbps,16
 cauca_slice,bench_staged_read_cycles,5
@@ -49,15 +49,15 @@ cauca_slice_eco,bench_poison_fill_to_waiter_cycles,5
 cauca_slice_eco,bench_poison_staged_read_cycles,5
 cauca_slice_eco,bench_response_gbps,16
 cauca_slice_eco,bench_staged_read_cycles,5
-cauca_slice_eco,cell_area_um2,4407.5
+cauca_slice_eco,cell_area_um2,4405.08
 cauca_slice_eco,core_area_um2,11656.4
 cauca_slice_eco,die_area_um2,12140.5
 cauca_slice_eco,excepted_endpoints,0
 cauca_slice_eco,exceptions,1
-cauca_slice_eco,hold_slack_ns,-0.00325
+cauca_slice_eco,hold_slack_ns,-0.027783
 cauca_slice_eco,period_ns,1
-cauca_slice_eco,power_mw,44.744
-cauca_slice_eco,setup_slack_ns,-0.301808
+cauca_slice_eco,power_mw,44.7658
+cauca_slice_eco,setup_slack_ns,-0.233669
 cauca_slice_eco,synth_cells,27123
-cauca_slice_eco,timed_endpoints,27072
-cauca_slice_eco,wire_length_um,312372
+cauca_slice_eco,timed_endpoints,27078
+cauca_slice_eco,wire_length_um,312869

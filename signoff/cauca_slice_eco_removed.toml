@@ -585,6 +585,7 @@ except = [
     "_27432_",
     "_27530_",
     "_27532_",
+    "_27596_",
     "_27614_",
     "_27719_",
     "_27743_",
@@ -599,14 +600,15 @@ except = [
     "_28275_",
     "_28992_",
     "_30499_",
+    "_30500_",
     "_30636_",
+    "_32771_",
     "_32796_",
     "_32893_",
     "_32895_",
     "_33217_",
     "_33933_",
     "_37013_",
-    "_37018_",
     "_38498_",
     "_38851_",
     "_38853_",
@@ -625,7 +627,6 @@ except = [
     "fanout1178",
     "fanout1207",
     "fanout1210",
-    "fanout1211",
     "fanout1224",
     "fanout1261",
     "fanout1271",
@@ -639,6 +640,8 @@ except = [
     "fanout1348",
     "fanout1353",
     "fanout1361",
+    "fanout1362",
+    "fanout1365",
     "fanout1369",
     "fanout6445",
     "fanout6447",

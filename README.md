@@ -10,7 +10,7 @@ installs, routes fills and holds the register port. Every read of a page
 that is missing in the DRAM cache is answered from the staged copy as soon as
 its line arrives from flash, at 64 GB/s over four response lanes.
 
-![Top of flow fdd499e with its ECO stage, from the merged GDS: the four slices' SRAM macros (grey) and the wiring on M2 to M7](doc/images/cauca_mshr_gds.png)
+![Top of flow 5c5e88f with its ECO stage, from the merged GDS: the four slices' SRAM macros (grey) and the wiring on M2 to M7](doc/images/cauca_mshr_gds.png)
 
 **Status: both levels of the frozen design pass their sign-off runs
 (SIGNOFF PASS), but slice utilization and the slice port budgets are listed
@@ -28,28 +28,39 @@ scheduler, register decode and scan enable"):
 
 Both levels were laid out again. `signoff run signoff/cauca_slice.toml -j 6
 --record` on the slice of flow `ebf90e3` prints `SIGNOFF PASS cauca_slice:
-28 passed` (setup +9.95 ps at SS, hold +2.23 ps at FF, 44.30 mW), and
-`signoff run signoff/cauca_mshr.toml -j 8 --record` on the top of flow
-`fdd499e`, built on that slice's views, prints `SIGNOFF PASS cauca_mshr: 29
-passed` (setup +48.0 ps, hold +4.69 ps, 184.6 mW). Flat timing of both
-levels meets setup (+14.36 ps) and hold (+5.21 ps) in all four sessions,
-with `scan_en` free in shift, and keeps 2,519 slice port findings (listed).
-Both levels' scan chains flush. A release run (`make signoff` on a clean
+28 passed` (setup +9.95 ps at SS, hold +2.23 ps at FF, 44.30 mW). The
+slice's timing views are written from its extracted wires since `17a8476`
+(before, they carried none; run record "Slice views with their extraction,
+top built again"), and the top was built again on them:
+`signoff run signoff/cauca_mshr.toml -j 6 --record` on the top of flow
+`5c5e88f` prints `SIGNOFF PASS cauca_mshr: 29 passed` (setup +31.49 ps,
+hold +2.94 ps, 184.53 mW). Flat timing of both levels meets setup
+(+14.34 ps) and hold (+2.94 ps) in all four sessions, with `scan_en` free
+in shift, and keeps 849 slice port findings (listed). Both levels' scan
+chains flush. These figures were measured again on a replaced machine at
+`9b8be38`, with both levels rebuilt from an empty build folder. A release run (`make signoff` on a clean
 clone of `8c0586c`, with the late change's parts left out through
 `RELEASE_PARTS`) rebuilt both levels to the same bytes in 145 min and ended
 `RELEASE FAIL: 2 of 20 parts did not pass`: the two listed misses of slice
-utilization and slice port budgets.
+utilization and slice port budgets. No release run has been made since the
+views were mended (`17a8476`).
 
-The late change (`eco/rtl.patch`, `make eco-slice`) is now laid out on the
-new frozen slice, but misses its targets. At `f5d17d9` the ECO stage routed
-clean and its fix passes kept one round: setup -301.8 ps at func SS on 162
-endpoints (the patched count logic into `u_miss_table.slot_count`), hold
--3.25 ps at FF at one poison flop's scan input, and 63 slews over 320 ps at
-SS. `signoff run signoff/cauca_slice_eco.toml -j 6 --record` passes
-equivalence, frozen, LVS, DRC and routing and fails on slack and electrical
-(run record "Late change on the rescheduled slice, routed result"). The
-first routed result, of `e590f2f`, had put a new flop on another gate's
-clock, which sign-off's equivalence check found; `f5d17d9` mends the stage.
+The late change (`eco/rtl.patch`, `make eco-slice`) is laid out on the
+new frozen slice, but misses its targets. The ECO stage and fix passes run
+at `9b8be38` routed clean and kept the second fix pass: `signoff run
+signoff/cauca_slice_eco.toml -j 6 --record` passes equivalence, frozen,
+LVS, DRC, routing and IR and fails on slack (setup -233.67 ps at func SS on
+273 endpoints of the patched count logic into `u_miss_table.slot_count`,
+hold -27.78 ps at FF at one poison flop's scan input), clocks (clock slew
+161.84 ps at TT at three poison flops) and electrical (124 slews at SS, one
+capacitance). The third fix pass, with setup repair, stopped in detailed
+route with DRT-1231, for which the fix stage has no fresh-session route.
+The top reassembled with that slice (`make eco-top`) passes every check of
+`signoff run signoff/cauca_mshr_eco.toml -j 8 --record` but `levels`, which
+fails because the changed slice's own run fails (setup +31.49 ps, hold
++2.94 ps, 186.22 mW). Flat timing of the late change misses only by the
+changed slice's own paths (run record "Slice views with their extraction,
+top built again").
 Every open item is listed in `signoff/pending` with its figure and cause.
 
 **RTL freeze.** The RTL was frozen at `67b759e`. The changes since are the
@@ -66,26 +77,26 @@ run yet.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | slice, extracted: WNS +9.95 ps at SS, hold +2.23 ps at FF; top with slice views, extracted: WNS +48.0 ps at SS, hold +4.69 ps at FF; flat across both levels: setup +14.36 ps (func SS) and hold +5.21 ps (FF) | slice sign-off run on flow `ebf90e3`; top sign-off run on flow `fdd499e` with that slice's views; `make flat-timing` on both |
-| Uncertainty | 30 ps setup, 8 ps hold | in both SDCs, checked by sign-off | slice sign-off run, `ebf90e3`; top sign-off run, `fdd499e` |
-| Scan enable timed | setup and hold in every mode | mode `shift` times `scan_en` free: in the slice 4,892 SE endpoints (388 of them clock-gate test enables), worst setup +8.34 ns at SS, worst hold +61 ps at FF; in the top 6,307 spine SE endpoints (366 clock-gate test enables), worst setup +6.67 ns at SS, worst hold +31 ps at FF; flat, hold +5.21 ps at FF over all paths | slice sign-off run on `ebf90e3` and top sign-off run on `fdd499e` (their per-endpoint slack lists); `make flat-timing`; run records "Bank scheduler, register decode and scan enable" and "Top and late change on the rescheduled slice" |
-| SLVT share | at most 32% of cells | slice 2.2%, top 0.1% of logic cells | `make layout-metrics`, slice `ebf90e3`, top `fdd499e` |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | slice, extracted: WNS +9.95 ps at SS, hold +2.23 ps at FF; top with slice views, extracted: WNS +31.49 ps at SS, hold +2.94 ps at FF; flat across both levels: setup +14.34 ps (func SS) and hold +2.94 ps (FF) | slice sign-off run on flow `ebf90e3`; top sign-off run on flow `5c5e88f` with that slice's views; `make flat-timing` on both |
+| Uncertainty | 30 ps setup, 8 ps hold | in both SDCs, checked by sign-off | slice sign-off run, `ebf90e3`; top sign-off run, `5c5e88f` |
+| Scan enable timed | setup and hold in every mode | mode `shift` times `scan_en` free: in the slice 4,892 SE endpoints (388 of them clock-gate test enables), worst setup +8.34 ns at SS, worst hold +61 ps at FF; in the top 6,307 spine SE endpoints (366 clock-gate test enables), worst setup +6.52 ns at SS, worst hold +36 ps at FF; flat, hold +2.94 ps at FF over all paths | slice sign-off run on `ebf90e3` and top sign-off run on `5c5e88f` (their per-endpoint slack lists); `make flat-timing`; run records "Bank scheduler, register decode and scan enable" and "Slice views with their extraction, top built again" |
+| SLVT share | at most 32% of cells | slice 2.2%, top 0.2% of logic cells | `make layout-metrics`, slice `ebf90e3`, top `5c5e88f` |
 | Slice size | about 26,000 cells | 26,089 synthesized, 27,438 routed logic cells, with `MISS_ENTRIES` = 16 | slice sign-off run, `ebf90e3` |
-| Spine size | about 14,000 cells | 20,553 synthesized, 26,123 routed logic cells with the flow's hold delay cells | top sign-off run and `make layout-metrics LEVEL=cauca_mshr`, `fdd499e` |
+| Spine size | about 14,000 cells | 20,553 synthesized, 25,879 routed logic cells with the flow's hold delay cells | top sign-off run and `make layout-metrics LEVEL=cauca_mshr`, `5c5e88f` |
 | Partition utilization | 56% | 67.6% routed and 62.4% placed at the frozen outline, over the checks' 62% (listed misses) | `make layout-metrics LEVEL=cauca_slice` and `make check-floorplan`, `ebf90e3` |
 | Slice outline | about 1.6:1 | 87.480 x 138.780 um die, 1.59:1, frozen | plan, section 4.3 |
-| Channels between partitions | at most 10 um | 8.10 um | `make layout-metrics LEVEL=cauca_mshr`, `fdd499e` |
-| Static IR drop | 3% per rail, 1.5% per level | slice 1.05% (VDD) and 1.01% (VSS) at its M6 pins; top 1.11% (VDD) and 1.19% (VSS) from its M9 pins | slice sign-off run, `ebf90e3`; top sign-off run, `fdd499e` |
-| Power | as estimated | slice 44.3 mW, top 184.6 mW with four slices of 44.3 mW, at TT on the `workload` run with fills and installs in its window | slice sign-off run, `ebf90e3`; top sign-off run, `fdd499e` |
+| Channels between partitions | at most 10 um | 8.10 um | `make layout-metrics LEVEL=cauca_mshr`, `5c5e88f` |
+| Static IR drop | 3% per rail, 1.5% per level | slice 1.05% (VDD) and 1.01% (VSS) at its M6 pins; top 1.33% (VDD) and 1.19% (VSS) from its M9 pins | slice sign-off run, `ebf90e3`; top sign-off run, `5c5e88f` |
+| Power | as estimated | slice 44.3 mW, top 184.5 mW with four slices of 44.3 mW, at TT on the `workload` run with fills and installs in its window | slice sign-off run, `ebf90e3`; top sign-off run, `5c5e88f` |
 | Staged-line read to first beat | at most 6 cycles | 5 | slice bench `latency` |
 | Last fill beat to first waiter beat | at most 6 cycles | 5 | slice bench `latency` |
 | Line rate | 64 GB/s over four lanes | 64 GB/s over one 2,000-cycle window for all four lanes, 16 GB/s per slice, with fills at the link's rate and installs running; one beat a cycle on a lane while a fill of another page of its slice runs (`lane_rate`) | top and slice bench `workload` and `lane_rate` |
-| Coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 100% | slice sign-off run, `ebf90e3`; top sign-off run, `fdd499e` |
-| Mutants caught | sign-off bars, 26 of 30 and 14 of 20 in control logic | slice 29 of 30 and 18 of 20 (survivors 1, 93 and 105, argued with the proofs of `make formal`); top 30 of 30 and 19 of 20 (survivor 92, argued with a proof of `make formal`) | slice sign-off run, `ebf90e3`; top sign-off run, `fdd499e` |
-| Scan chains flushed | every chain | slice 8 of 8 and top 40 of 40 on the final netlists, with `scan_en` steady for ten cycles around each change | `make scan-shift`, slice `ebf90e3`, top `fdd499e` |
-| Port budgets | as the specification's | top ports met at sign-off; slice ports in flat timing: 2,519 findings over the four sessions, nearly all inputs that reach the slice before its mean flop clock (listed miss) | top sign-off run and `make flat-timing`, `fdd499e` |
-| Flat timing across both levels | with extracted parasitics | setup +14.36 ps (func SS) and hold +5.21 ps (FF) in all four sessions, `scan_en` free in shift, on the top of `fdd499e` and the slice of `ebf90e3` | `make flat-timing` |
-| Late change (poison per line) | ECO on the routed slice | laid out on the slice of `ebf90e3` (ECO stage `f5d17d9`), outline, pins and macros kept; sign-off FAIL on setup -301.8 ps at func SS (162 endpoints of the patched count logic), hold -3.25 ps at FF (one poison flop's scan input) and 63 slews at SS; equivalence, frozen, LVS, DRC, routing and IR pass; scan chains flush; top reassembled (`make eco-top`): sign-off FAIL on hold -4.98 ps at FF at the landing register of `u_slice1/install_poison` and on levels; flat timing misses by the slice's own setup -301.81 ps and hold -3.25 ps; 40 of 40 top chains flush | `make eco-slice`, `signoff run signoff/cauca_slice_eco.toml`, `make eco-scan-shift-cauca_slice`, `signoff run signoff/cauca_mshr_eco.toml`, `make eco-flat-timing`, `make eco-scan-shift-cauca_mshr`; run record "Late change on the rescheduled slice, routed result" |
+| Coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 100% | slice sign-off run, `ebf90e3`; top sign-off run, `5c5e88f` |
+| Mutants caught | sign-off bars, 26 of 30 and 14 of 20 in control logic | slice 29 of 30 and 18 of 20 (survivors 1, 93 and 105, argued with the proofs of `make formal`); top 30 of 30 and 19 of 20 (survivor 92, argued with a proof of `make formal`) | slice sign-off run, `ebf90e3`; top sign-off run, `5c5e88f` |
+| Scan chains flushed | every chain | slice 8 of 8 and top 40 of 40 on the final netlists, with `scan_en` steady for ten cycles around each change | `make scan-shift`, slice `ebf90e3`, top `5c5e88f` |
+| Port budgets | as the specification's | top ports met at sign-off; slice ports in flat timing: 849 findings over the four sessions, 816 of them ports that change before the slice's mean flop clock (listed miss) | top sign-off run and `make flat-timing`, `5c5e88f` |
+| Flat timing across both levels | with extracted parasitics | setup +14.34 ps (func SS) and hold +2.94 ps (FF) in all four sessions, `scan_en` free in shift, on the top of `5c5e88f` and the slice of `ebf90e3` | `make flat-timing` |
+| Late change (poison per line) | ECO on the routed slice | laid out on the slice of `ebf90e3` (ECO stage and fix passes run at `9b8be38`), outline, pins and macros kept; sign-off FAIL on setup -233.67 ps at func SS (273 endpoints of the patched count logic), hold -27.78 ps at FF (one poison flop's scan input), clock slew 161.84 ps at TT (3 pins), 124 slews at SS and one capacitance; equivalence, frozen, LVS, DRC, routing and IR pass; 8 of 8 slice chains flush; top reassembled (`make eco-top`): sign-off FAIL on levels alone (setup +31.49 ps, hold +2.94 ps); flat timing misses by the slice's own setup -229.27 ps and hold -27.78 ps; 40 of 40 top chains flush | `make eco-slice`, `signoff run signoff/cauca_slice_eco.toml`, `make eco-scan-shift-cauca_slice`, `signoff run signoff/cauca_mshr_eco.toml`, `make eco-flat-timing`, `make eco-scan-shift-cauca_mshr`; run record "Slice views with their extraction, top built again" |
 
 The release run of `5099de6` (run record "Release runs") measured the
 figures of the design before the three mends; they are kept in that record
@@ -124,7 +135,7 @@ targets:
 | `make xcheck` | four-state simulation of the top after reset (Icarus Verilog); `make xcheck-eco` runs it on the patched sources |
 | `make signoff` | the release run, with both levels built to GDS where their inputs changed, every sign-off configuration run with the release bars and every own check with its planted faults, and each part's result, start and end in `build/signoff/summary.txt` (it fails unless every part passes); from a clean checkout of `5099de6` it took 110 min 38 s and failed on 9 of 27 parts: slice flow 32 min and top flow 44 min on 8 threads, the ECO stage beside the top flow stopped after 34 min, slice sign-off 8 min and top sign-off 25 min on 6 cores; from an empty build folder at `ab8fd9a` on a replaced machine it took 138 min 35 s and failed on 5 of 27 parts, with the ECO stage 32 min beside the top flow 44 min and the four sign-off runs 10, 37, 13 and 37 min (run record "Release runs"); from a clean clone of `8c0586c` with `RELEASE_PARTS` given to leave out the late change's parts, 144 min 53 s and 2 of 20 parts failed, the listed misses of slice utilization and slice port budgets (run record "Top and late change on the rescheduled slice") |
 | `make handoff` | the routed slice's abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC for `func` and `shift`, GDS and port budgets, and the top's GDS, in `build/handoff/` with a manifest; the same for the late change's slice, with its database, and the reassembled top's GDS |
-| `make eco-slice` | the late change: `eco/rtl.patch` applied to a copy of the sources, the patched RTL synthesized and patched into the frozen slice's routed database by the ECO stage, its fix stage (three sessions: clock sources, clock leaves, slew, capacitance and hold repaired on the routed wires, the slice routed again in each), GDS and views, in `build/cauca_slice_eco/` (in the release run of `ab8fd9a`, before the fix stage, 32 min on 8 threads; the three fix passes with the finishing session, GDS and views 57 min at `cabfc88`) |
+| `make eco-slice` | the late change: `eco/rtl.patch` applied to a copy of the sources, the patched RTL synthesized and patched into the frozen slice's routed database by the ECO stage, its fix stage (three sessions: clock sources, clock leaves, slew, capacitance and hold repaired on the routed wires, setup too in the third, the slice routed again in each), GDS and views, in `build/cauca_slice_eco/` (in the release run of `ab8fd9a`, before the fix stage, 32 min on 8 threads; the three fix passes with the finishing session, GDS and views 57 min at `cabfc88`; at `9b8be38`, beside the top flow, the stage 57 min on 6 threads and the first two fix passes 56 min on 8) |
 | `make eco-top` | the frozen top reassembled with the changed slice's views and GDS, in `build/cauca_mshr_eco/` |
 
 Build results go to `build/`, which is never committed.
