@@ -255,6 +255,131 @@ proc tie_value {name pin} {
 }
 
 # ------------------------------------------------------------------------------
+# Rewired loads
+# ------------------------------------------------------------------------------
+# Where the patch changes one leaf of a frozen cone, the cone keeps its cells
+# and reads another register in the leaf's place (eco/rewires.tcl). Without
+# that, every net behind the changed leaf has another word than its frozen
+# twin, and the whole cone is built again from the patched netlist and
+# placed where the slice has room: in the stage of 9b8be38 the read counts
+# (u_miss_table.slot_count), whose frozen cone reads rsp_err through
+# read_done, were built again beside the bank columns, 40 to 80 um from
+# their registers, and missed setup by 233.7 ps after the fix stage, where
+# the frozen cone meets it by 39 ps. The loads of the leaf whose endpoints
+# all lie among the listed ones are found in the frozen netlist, through
+# buffers and inverters (with their polarity), and move to the other
+# register's output or to a new inverter of it, in the frozen netlist here,
+# before its simulation, and in the routed database before the changed
+# cones are built. The routed load must still be driven, through the
+# layout's buffers, by the cell that drives it in the frozen netlist.
+source eco/rewires.tcl
+proc find_register {block name} {
+    foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+        set inst [$block findInst $candidate]
+        if {$inst ne "NULL"} {
+            return $inst
+        }
+    }
+    error "rewire names $name, which is not in the frozen netlist"
+}
+# Endpoints that a cell reaches through combinational logic, as name/pin
+proc endpoint_reach {inst} {
+    global reach_memo
+    if {[info exists reach_memo($inst)]} {
+        return $reach_memo($inst)
+    }
+    set reach_memo($inst) {}
+    set result {}
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set net [$output getNet]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {[is_register [$load getMaster]]} {
+                lappend result "[string map {\\ {}} [$load getName]]/[[$iterm getMTerm] getName]"
+            } else {
+                lappend result {*}[endpoint_reach $load]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            lappend result "port/[$bterm getName]"
+        }
+    }
+    return [set reach_memo($inst) [lsort -unique $result]]
+}
+proc listed_endpoint {endpoint patterns} {
+    foreach pattern $patterns {
+        if {[string match [string map {[ \\[ ] \\]} $pattern] $endpoint]} {
+            return 1
+        }
+    }
+    return 0
+}
+# Loads of a net that reach only listed endpoints, as {cell pin polarity}
+proc rewire_loads {net polarity patterns} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[is_register [$inst getMaster]]} {
+            set reach [list "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"]
+        } else {
+            set reach [endpoint_reach $inst]
+        }
+        set listed [lmap endpoint $reach {expr {[listed_endpoint $endpoint $patterns] ? $endpoint : [continue]}}]
+        if {![llength $listed]} continue
+        if {[llength $listed] == [llength $reach]} {
+            lappend found [list [$inst getName] [[$iterm getMTerm] getName] $polarity]
+        } elseif {[regexp {^(BUF|INV)} $master]} {
+            lappend found {*}[rewire_loads [[$inst findITerm Y] getNet] [expr {$polarity ^ [string match INV* $master]}] $patterns]
+        } else {
+            error "rewire: [$inst getName] reaches listed endpoints and [expr {[llength $reach] - [llength $listed]}] others"
+        }
+    }
+    return $found
+}
+# Each rewired load as {cell pin frozen-driver source source-pin inverter}
+set rewired_loads {}
+set rewire_inverters 0
+foreach {leaf leaf_pin source source_pin inverted patterns reason} $eco_rewires {
+    set leaf_inst   [find_register $frozen_block $leaf]
+    set source_inst [find_register $frozen_block $source]
+    set leaf_net    [[$leaf_inst findITerm $leaf_pin] getNet]
+    set source_net  [[$source_inst findITerm $source_pin] getNet]
+    set loads [rewire_loads $leaf_net 0 $patterns]
+    if {![llength $loads]} {
+        error "rewire of $leaf/$leaf_pin finds no load that reaches only $patterns"
+    }
+    set inverter_net ""
+    foreach load $loads {
+        lassign $load name pin polarity
+        set iterm [[$frozen_block findInst $name] findITerm $pin]
+        set driver [[[driver_of [$iterm getNet]] getInst] getName]
+        set inverter ""
+        if {$inverted ^ $polarity} {
+            if {$inverter_net eq ""} {
+                set inverter "eco_rewire_inv_$rewire_inverters"
+                incr rewire_inverters
+                set cell [odb::dbInst_create $frozen_block [$frozen_db findMaster INVx1_ASAP7_75t_L] $inverter]
+                set inverter_net [odb::dbNet_create $frozen_block ${inverter}_net]
+                [$cell findITerm A] connect $source_net
+                [$cell findITerm Y] connect $inverter_net
+            } else {
+                set inverter [[[driver_of $inverter_net] getInst] getName]
+            }
+            set target $inverter_net
+        } else {
+            set target $source_net
+        }
+        $iterm disconnect
+        $iterm connect $target
+        lappend rewired_loads [list $name $pin $driver [$source_inst getName] $source_pin $inverter]
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Simulation of both netlists
 # ------------------------------------------------------------------------------
 # Every port, register output and macro output gets the same random word in
@@ -755,6 +880,49 @@ proc new_inst {master name} {
     lappend new_cells $inst
     return $inst
 }
+
+# Rewired loads in the routed database, before the registers take their
+# patched names (the frozen u_response.lane_first_reg is renamed, and a new
+# register takes its name).
+set routed_inverters [dict create]
+set rewire_lines {}
+foreach load $rewired_loads {
+    lassign $load name pin driver source source_pin inverter
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "rewired load $name is not in the routed database"
+    }
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    set routed_driver ""
+    while {$net ne "NULL" && [set output [driver_of $net]] ne ""} {
+        set routed_driver [$output getInst]
+        if {![regexp {^(BUF|HB)} [[$routed_driver getMaster] getName]]} break
+        set net [[$routed_driver findITerm A] getNet]
+    }
+    if {$routed_driver eq "" || [$routed_driver getName] ne $driver} {
+        error "rewired load $name/$pin is not driven by $driver in the routed database"
+    }
+    set source_net [routed_pin_net $source $source_pin]
+    if {$source_net eq ""} {
+        error "rewire source $source/$source_pin is not in the routed database"
+    }
+    if {$inverter ne ""} {
+        if {![dict exists $routed_inverters $inverter]} {
+            set cell [new_inst INVx1_ASAP7_75t_L $inverter]
+            set output [odb::dbNet_create $block ${inverter}_net]
+            [$cell findITerm A] connect $source_net
+            [$cell findITerm Y] connect $output
+            dict set routed_inverters $inverter $output
+        }
+        set source_net [dict get $routed_inverters $inverter]
+    }
+    $iterm disconnect
+    $iterm connect $source_net
+    lappend rewire_lines "  [string map {\\ {}} $name]/$pin from $driver to [expr {$inverter eq "" ? "$source/$source_pin" : "$inverter of $source/$source_pin"}]"
+}
+note "Rewired         [llength $rewired_loads] loads of [expr {[llength $eco_rewires] / 7}] leaves, [dict size $routed_inverters] new inverters"
+puts $report "Rewired loads:\n[join $rewire_lines \n]"
 
 # Kept registers take their patched names, in two steps, since a patched
 # name can be another register's frozen one. A removed register whose name

@@ -112,7 +112,7 @@ $(ECO_SLICE)/netlist_frozen.odb $(ECO_SLICE)/netlist_patched.odb:
 # too, so that a new date alone reruns nothing. The fix stage and the
 # finishing session have a stamp of their own, so that a change to them
 # alone does not rerun the ECO stage.
-ECO_STAGE_INPUTS := flow/eco_change.tcl flow/eco_change_route.tcl flow/eco_route.tcl flow/eco_state.tcl eco/ties.tcl $(SESSION_SCRIPTS) \
+ECO_STAGE_INPUTS := flow/eco_change.tcl flow/eco_change_route.tcl flow/eco_route.tcl flow/eco_state.tcl eco/ties.tcl eco/rewires.tcl $(SESSION_SCRIPTS) \
                     flow/cauca_slice.tcl constraints/cauca_slice.sdc
 ECO_FIX_INPUTS   := flow/eco_fix.tcl flow/eco_finish.tcl flow/eco_route.tcl flow/eco_state.tcl $(SESSION_SCRIPTS) \
                     flow/cauca_slice.tcl constraints/cauca_slice.sdc
