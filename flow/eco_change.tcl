@@ -1724,7 +1724,19 @@ proc legalize {{only {}}} {
     if {[llength $resized]} {
         note "Legalization    $kept of [llength $resized] resized start cells kept in place"
     }
-    detailed_placement
+    # With the read counts' frozen cone kept (eco/rewires.tcl), 382 frozen
+    # cells fewer are swept than before, and after the spread four poison
+    # flops in the north-west block found no free site within the
+    # legalizer's default reach (500 sites, 100 rows: DPL-0036). Such a
+    # legalization is run again with four times that reach; on the slice of
+    # ebf90e3 it moved 39 new cells by over 10 um, the furthest by 56 um.
+    if {[catch {detailed_placement} message]} {
+        if {![string match *DPL-0036* $message]} {
+            error $message
+        }
+        note "Legalization    $message within the default reach, run again within 2,000 sites and 400 rows"
+        detailed_placement -max_displacement {2000 400}
+    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }

@@ -13,11 +13,6 @@
 source flow/open.tcl
 source flow/eco_route.tcl
 source flow/eco_state.tcl
-read_db $::env(ECO_FIX_DB)
-set block [ord::get_db_block]
-set db    [ord::get_db]
-set dbu   [$block getDbUnitsPerMicron]
-set report [open $build/reports/eco_change.txt a]
 # The stage runs in three sessions (ECO_FIX_PASS 1 to 3), each on the one
 # before's result: a second repair in the session that read the first
 # round's extraction stops at "[ERROR EST-0104] inconsistent parasitics
@@ -30,8 +25,23 @@ if {[info exists ::env(ECO_FIX_PASS)]} {
     set fix_pass $::env(ECO_FIX_PASS)
 }
 set fix_name [expr {$fix_pass == 1 ? "eco_fix" : "eco_fix$fix_pass"}]
+# A pass whose detailed route stopped with DRT-1231 (a pin without access
+# point) is routed again in a fresh session (ECO_FIX_TRY 2 and 3, see the
+# route below), from the start that the pass wrote before that route.
+set fix_try 1
+if {[info exists ::env(ECO_FIX_TRY)]} {
+    set fix_try $::env(ECO_FIX_TRY)
+}
+read_db [expr {$fix_try > 1 ? "$build/${fix_name}_unrouted.odb" : $::env(ECO_FIX_DB)}]
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+set report [open $build/reports/eco_change.txt a]
 set result_db $build/${fix_name}_routed.odb
 file delete $result_db
+# Log of this session, in which a stop with DRT-1231 names its pins
+# (pins_without_access in flow/eco_route.tcl)
+set eco_log $build/logs/6_[expr {$fix_try > 1 ? "${fix_name}_route$fix_try" : $fix_name}].log
 
 proc note {text} {
     global report fix_pass
@@ -97,12 +107,15 @@ proc state_summary {} {
 # ------------------------------------------------------------------------------
 # Start
 # ------------------------------------------------------------------------------
-remove_fillers
-lassign [start_state $block $fill_cells] cells_before pins_before
-extract_routed ${fix_name}_start
-set start_setup [sta::worst_slack_cmd max]
-set start_hold  [sta::worst_slack_cmd min]
-note "Start           [state_summary]"
+# A fresh-session route starts from the pass's unrouted start instead.
+if {$fix_try == 1} {
+    remove_fillers
+    lassign [start_state $block $fill_cells] cells_before pins_before
+    extract_routed ${fix_name}_start
+    set start_setup [sta::worst_slack_cmd max]
+    set start_hold  [sta::worst_slack_cmd min]
+    note "Start           [state_summary]"
+}
 
 # ------------------------------------------------------------------------------
 # Clock slew on the new gates' leaves
@@ -382,9 +395,6 @@ proc legalize_changed {} {
 # ------------------------------------------------------------------------------
 # Rounds
 # ------------------------------------------------------------------------------
-set best_setup $start_setup
-set best_hold  $start_hold
-set best_findings [electrical_findings]
 # A round is kept when it routes clean, gains on setup, hold or the slew
 # and capacitance findings, and loses at most ECO_FIX_TOLERANCE (ps, 1 by
 # default) of a missed setup or hold: the second pass of a trial on the
@@ -396,7 +406,105 @@ if {[info exists ::env(ECO_FIX_TOLERANCE)]} {
 }
 set tolerance [expr {$eco_fix_tolerance * 1e-12}]
 set kept 0
-for {set fix_round 1} {$fix_round <= $eco_fix_rounds} {incr fix_round} {
+
+# A routed round is judged against the last kept one; the result is 1 when
+# the rounds end.
+proc judge_round {fix_round routed violations failure} {
+    global build fix_name result_db best_setup best_hold best_findings kept tolerance
+    if {$failure eq "" && ![design_is_routed]} {
+        set failure "nets without wires after the detailed route"
+    }
+    if {$failure ne ""} {
+        note "Not kept        round $fix_round, $routed changed nets, $failure"
+        return 1
+    }
+    note "Routed          round $fix_round, $routed changed nets, $violations violations"
+    extract_routed ${fix_name}_round$fix_round
+    note "Extracted       round $fix_round, [state_summary]"
+    if {[sta::worst_slack_cmd max] < 0} {
+        swap_setup "fix round $fix_round" $build/${fix_name}_swapped$fix_round.odb
+    }
+    set setup [sta::worst_slack_cmd max]
+    set hold  [sta::worst_slack_cmd min]
+    set findings [electrical_findings]
+    set figures [format "setup %.1f to %.1f ps, hold %.1f to %.1f ps" [sta::time_sta_ui $best_setup] \
+        [sta::time_sta_ui $setup] [sta::time_sta_ui $best_hold] [sta::time_sta_ui $hold]]
+    set worse [expr {$setup < min($best_setup, 0) - $tolerance || $hold < min($best_hold, 0) - $tolerance}]
+    set better [expr {($best_setup < 0 && $setup > $best_setup) || ($best_hold < 0 && $hold > $best_hold)
+                      || $findings < $best_findings}]
+    append figures ", $best_findings to $findings slew and capacitance findings"
+    if {$worse || !$better} {
+        write_db $build/${fix_name}_rejected$fix_round.odb
+        note "Not kept        round $fix_round, $figures"
+        return 1
+    }
+    write_db $result_db
+    set best_setup $setup
+    set best_hold  $hold
+    set best_findings $findings
+    set kept $fix_round
+    note "Kept            round $fix_round, $figures"
+    return [expr {$setup >= 0 && $hold >= 0 && $findings == 0}]
+}
+
+# The router can stop with DRT-1231 at a pin of a frozen cell, as the ECO
+# stage's does (flow/eco_change_route.tcl): the third pass of the run of
+# 9b8be38 stopped so at u_waiter_store.g_waiter[58].entry[0]_reg/SE, and its
+# round was lost. So the first round writes its start before the detailed
+# route (${fix_name}_unrouted.odb) and the figures that it is judged
+# against (${fix_name}_best.txt); a stop at such a pin leaves the pins in
+# eco_change_retry.txt, and make runs this pass again in a fresh session
+# (ECO_FIX_TRY 2, then 3), which destroys the wires of every net on those
+# pins' cells, clears the stored access points and routes the slice from
+# fresh guides. The last try ends the pass at a further stop. Later rounds
+# (a trial setting) get no retry.
+if {$fix_try > 1} {
+    if {$eco_fix_rounds != 1} {
+        error "the fresh-session route serves ECO_FIX_ROUNDS 1 only, not $eco_fix_rounds"
+    }
+    set channel [open $build/${fix_name}_best.txt]
+    lassign [read $channel] best_setup best_hold best_findings
+    close $channel
+    set retry $build/eco_change_retry.txt
+    if {![file exists $retry]} {
+        error "no $retry to route again from"
+    }
+    set channel [open $retry]
+    set eco_retry_pins [lsort -unique [split [string trim [read $channel]] \n]]
+    close $channel
+    file delete $retry
+    set touched [dict create]
+    foreach pin $eco_retry_pins {
+        set cell [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set inst [$block findInst $cell]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $cell]]
+        }
+        if {$inst eq "NULL"} {
+            error "$retry names $pin, whose cell is not in the database"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set touched [$net getName] $net
+        }
+    }
+    note "Route try $fix_try     round 1, fresh session, wires of [dict size $touched] nets on the cells of [join $eco_retry_pins {, }] destroyed"
+    set eco_route_start [expr {$fix_try < 3 ? "$build/${fix_name}_unrouted.odb" : ""}]
+    if {[catch {route_changed $touched} outcome]} {
+        set routed [dict size $touched]
+        set violations 0
+        set failure "the route stopped: [lindex [split $outcome \n] 0]"
+    } else {
+        lassign $outcome routed violations failure
+    }
+    judge_round 1 $routed $violations $failure
+} else {
+    set best_setup $start_setup
+    set best_hold  $start_hold
+    set best_findings [electrical_findings]
+}
+for {set fix_round 1} {$fix_try == 1 && $fix_round <= $eco_fix_rounds} {incr fix_round} {
     if {$fix_round > 1} {
         lassign [start_state $block $fill_cells] cells_before pins_before
     }
@@ -455,46 +563,22 @@ for {set fix_round 1} {$fix_round <= $eco_fix_rounds} {incr fix_round} {
     # Route. A routing error (such as DRT-0218 on a released net) ends the
     # stage with the last kept round.
     set touched [changed_nets $cells_before $pins_before 1]
+    if {$fix_round == 1} {
+        set eco_route_start $build/${fix_name}_unrouted.odb
+        set channel [open $build/${fix_name}_best.txt w]
+        puts $channel [list $best_setup $best_hold $best_findings]
+        close $channel
+    } else {
+        set eco_route_start ""
+    }
     if {[catch {route_changed $touched} outcome]} {
         set routed [dict size $touched]
+        set violations 0
         set failure "the route stopped: [lindex [split $outcome \n] 0]"
     } else {
         lassign $outcome routed violations failure
     }
-    if {$failure eq "" && ![design_is_routed]} {
-        set failure "nets without wires after the detailed route"
-    }
-    if {$failure ne ""} {
-        note "Not kept        round $fix_round, $routed changed nets, $failure"
-        break
-    }
-    note "Routed          round $fix_round, $routed changed nets, $violations violations"
-    extract_routed ${fix_name}_round$fix_round
-    note "Extracted       round $fix_round, [state_summary]"
-    if {[sta::worst_slack_cmd max] < 0} {
-        swap_setup "fix round $fix_round" $build/${fix_name}_swapped$fix_round.odb
-    }
-    set setup [sta::worst_slack_cmd max]
-    set hold  [sta::worst_slack_cmd min]
-    set findings [electrical_findings]
-    set figures [format "setup %.1f to %.1f ps, hold %.1f to %.1f ps" [sta::time_sta_ui $best_setup] \
-        [sta::time_sta_ui $setup] [sta::time_sta_ui $best_hold] [sta::time_sta_ui $hold]]
-    set worse [expr {$setup < min($best_setup, 0) - $tolerance || $hold < min($best_hold, 0) - $tolerance}]
-    set better [expr {($best_setup < 0 && $setup > $best_setup) || ($best_hold < 0 && $hold > $best_hold)
-                      || $findings < $best_findings}]
-    append figures ", $best_findings to $findings slew and capacitance findings"
-    if {$worse || !$better} {
-        write_db $build/${fix_name}_rejected$fix_round.odb
-        note "Not kept        round $fix_round, $figures"
-        break
-    }
-    write_db $result_db
-    set best_setup $setup
-    set best_hold  $hold
-    set best_findings $findings
-    set kept $fix_round
-    note "Kept            round $fix_round, $figures"
-    if {$setup >= 0 && $hold >= 0 && $findings == 0} break
+    if {[judge_round $fix_round $routed $violations $failure]} break
 }
 if {!$kept} {
     file copy -force $::env(ECO_FIX_DB) $result_db

@@ -144,22 +144,27 @@ $(ECO_SLICE)/eco_change_routed.odb: $(ECO_SLICE)/frozen.sha256 $(ECO_SLICE)/netl
 	@cp $(ECO_SLICE)/reports/eco_change.txt $(ECO_SLICE)/reports/eco_change_stage.txt
 
 # The fix stage runs in three sessions, each on the one before's result
-# (flow/eco_fix.tcl, ECO_FIX_PASS).
+# (flow/eco_fix.tcl, ECO_FIX_PASS). A pass whose route stopped with
+# DRT-1231 leaves eco_change_retry.txt and is routed again in a fresh
+# session (ECO_FIX_TRY), at most twice.
+# $1: pass, $2: its start, $3: its name
+eco_fix_session = LEVEL=cauca_slice BUILD_DIR=$(ECO_SLICE) FLOW_THREADS=$(ECO_THREADS) ECO_START=$(ECO_START) ECO_FIX_PASS=$1 \
+	ECO_FIX_DB=$2 ECO_FROZEN_LEF=$(VIEW_DIR)/cauca_slice.lef
+define eco_fix_pass
+	$(call eco_fix_session,$1,$2) $(RUN_OPENROAD) flow/eco_fix.tcl 2>&1 | tee $(ECO_SLICE)/logs/6_$3.log | { grep -E '^(ECO|Error)' || true; }
+	@for try in 2 3; do test -f $(ECO_SLICE)/eco_change_retry.txt || break; \
+	    $(call eco_fix_session,$1,$2) ECO_FIX_TRY=$$try $(RUN_OPENROAD) flow/eco_fix.tcl 2>&1 \
+	        | tee $(ECO_SLICE)/logs/6_$3_route$$try.log | { grep -E '^(ECO|Error)' || true; }; done
+	@test -f $(ECO_SLICE)/$3_routed.odb || { echo "Error: fix pass $1 wrote no routed database"; exit 1; }
+endef
+
 $(ECO_SLICE)/6_final.odb: $(ECO_SLICE)/eco_change_routed.odb $(ECO_SLICE)/fix.sha256
-	@rm -f $@ $(ECO_SLICE)/eco_fix_routed.odb $(ECO_SLICE)/eco_fix2_routed.odb $(ECO_SLICE)/eco_fix3_routed.odb
+	@rm -f $@ $(ECO_SLICE)/eco_fix_routed.odb $(ECO_SLICE)/eco_fix2_routed.odb $(ECO_SLICE)/eco_fix3_routed.odb \
+	    $(ECO_SLICE)/eco_change_retry.txt
 	@cp $(ECO_SLICE)/reports/eco_change_stage.txt $(ECO_SLICE)/reports/eco_change.txt
-	LEVEL=cauca_slice BUILD_DIR=$(ECO_SLICE) FLOW_THREADS=$(ECO_THREADS) ECO_START=$(ECO_START) ECO_FIX_PASS=1 \
-	ECO_FIX_DB=$(ECO_SLICE)/eco_change_routed.odb ECO_FROZEN_LEF=$(VIEW_DIR)/cauca_slice.lef \
-	    $(RUN_OPENROAD) flow/eco_fix.tcl 2>&1 | tee $(ECO_SLICE)/logs/6_eco_fix.log | { grep -E '^(ECO|Error)' || true; }
-	@test -f $(ECO_SLICE)/eco_fix_routed.odb || { echo "Error: the fix stage wrote no routed database"; exit 1; }
-	LEVEL=cauca_slice BUILD_DIR=$(ECO_SLICE) FLOW_THREADS=$(ECO_THREADS) ECO_START=$(ECO_START) ECO_FIX_PASS=2 \
-	ECO_FIX_DB=$(ECO_SLICE)/eco_fix_routed.odb ECO_FROZEN_LEF=$(VIEW_DIR)/cauca_slice.lef \
-	    $(RUN_OPENROAD) flow/eco_fix.tcl 2>&1 | tee $(ECO_SLICE)/logs/6_eco_fix2.log | { grep -E '^(ECO|Error)' || true; }
-	@test -f $(ECO_SLICE)/eco_fix2_routed.odb || { echo "Error: the second fix pass wrote no routed database"; exit 1; }
-	LEVEL=cauca_slice BUILD_DIR=$(ECO_SLICE) FLOW_THREADS=$(ECO_THREADS) ECO_START=$(ECO_START) ECO_FIX_PASS=3 \
-	ECO_FIX_DB=$(ECO_SLICE)/eco_fix2_routed.odb ECO_FROZEN_LEF=$(VIEW_DIR)/cauca_slice.lef \
-	    $(RUN_OPENROAD) flow/eco_fix.tcl 2>&1 | tee $(ECO_SLICE)/logs/6_eco_fix3.log | { grep -E '^(ECO|Error)' || true; }
-	@test -f $(ECO_SLICE)/eco_fix3_routed.odb || { echo "Error: the third fix pass wrote no routed database"; exit 1; }
+	$(call eco_fix_pass,1,$(ECO_SLICE)/eco_change_routed.odb,eco_fix)
+	$(call eco_fix_pass,2,$(ECO_SLICE)/eco_fix_routed.odb,eco_fix2)
+	$(call eco_fix_pass,3,$(ECO_SLICE)/eco_fix2_routed.odb,eco_fix3)
 	LEVEL=cauca_slice BUILD_DIR=$(ECO_SLICE) FLOW_THREADS=$(ECO_THREADS) ECO_START=$(ECO_START) \
 	ECO_FINISH_DB=$(ECO_SLICE)/eco_fix3_routed.odb \
 	    $(RUN_OPENROAD) flow/eco_finish.tcl 2>&1 | tee $(ECO_SLICE)/logs/6_eco_finish.log | { grep -E '^(ECO|Error)' || true; }
