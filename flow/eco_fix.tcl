@@ -66,7 +66,12 @@ if {[info exists ::env(ECO_FIX_SCOPE)]} {
     set eco_route_scope $::env(ECO_FIX_SCOPE)
 }
 set eco_route_passes 64
-set eco_round_overflow_limit 128
+# A round's global route of the whole slice may end with as much overflow
+# as the ECO stage's (256 units), since the stage's detailed route clears
+# it: on the stage of 8486bbe, whose route ended clean from 195 units in
+# 182 gcells, the first pass with the earlier limit of 128 stopped at those
+# same 195 units and kept nothing.
+set eco_round_overflow_limit 256
 set eco_stop ""
 set eco_incremental 0
 set eco_guide_repair 0
