@@ -636,15 +636,15 @@ proc leaf_fanout {net} {
 }
 
 proc flipped_value {net} {
-    global values flipped flip_cone flip_leaf functions mask
+    global values flipped flip_cone flip_leaf flip_tag functions mask
     if {![dict exists $flip_cone $net]} {
-        return $values(F,$net)
+        return $values($flip_tag,$net)
     }
     if {[info exists flipped($net)]} {
         return $flipped($net)
     }
     if {$net eq $flip_leaf} {
-        return [set flipped($net) [expr {~$values(F,$net) & $mask}]]
+        return [set flipped($net) [expr {~$values($flip_tag,$net) & $mask}]]
     }
     set driver [driver_of $net]
     set inst [$driver getInst]
@@ -670,6 +670,20 @@ set patched_endpoints [endpoints P $patched_block]
 set changed_endpoints {}
 set change_causes [dict create]
 set masked_checks [dict create]
+# A patched support that holds leaves beyond the frozen one, with equal
+# words, may come from logic that synthesis left redundant in the patched
+# netlist: in the chain walker, loading's next state reads commit_entry
+# through the bypass terms, which hold and loading already exclude
+# whenever read can set it, and the frozen netlist dropped it. Each such
+# leaf's word is flipped in the patched cone, and the endpoint counts as
+# changed only where its word follows (ECO_REDUNDANT_LEAVES=0 counts every
+# such endpoint as changed, as before). Counted as changed, loading's cone
+# was built again and missed setup by 259.5 ps after the fix passes of
+# dc6f151; kept, 417 surplus leaves on it and u_install.state[1] changed
+# neither word, and the fix passes ended at -102.8 ps (run record "Read
+# counts kept in the late change").
+set eco_redundant_leaves [expr {[info exists ::env(ECO_REDUNDANT_LEAVES)] ? $::env(ECO_REDUNDANT_LEAVES) : 1}]
+set redundant_checks [dict create]
 dict for {endpoint value} $patched_endpoints {
     lassign $endpoint name pin
     set frozen_name [expr {$name eq "port" ? $name : ([info exists register_name(P,$name)] ? $register_name(P,$name) : "")}]
@@ -707,6 +721,13 @@ dict for {endpoint value} $patched_endpoints {
         }
         continue
     }
+    set surplus [lmap leaf $patched_support {expr {$leaf in $frozen_support ? [continue] : $leaf}}]
+    if {$eco_redundant_leaves && [llength $surplus] && [llength $frozen_support] + [llength $surplus] == [llength $patched_support]} {
+        foreach leaf $surplus {
+            dict lappend redundant_checks $leaf [list $endpoint $patched_net]
+        }
+        continue
+    }
     if {$patched_support ne $frozen_support} {
         lappend changed_endpoints $endpoint
         set only_patched [lmap leaf $patched_support {expr {$leaf in $frozen_support ? [continue] : "+$leaf"}}]
@@ -733,6 +754,7 @@ foreach net [$frozen_block getNets] {
 
 note "Registers       [array size patched_registers] patched, [array size frozen_registers] frozen, [llength $new_registers] new, [llength $removed_registers] removed"
 set masked_changed [dict create]
+set flip_tag F
 dict for {leaf checks} $masked_checks {
     set flip_leaf $leaf_nets(F,$leaf)
     set flip_cone [leaf_fanout $flip_leaf]
@@ -750,6 +772,27 @@ dict for {endpoint leaves} $masked_changed {
     dict set change_causes $endpoint "masked support [lrange $leaves 0 5]"
 }
 note "Masked leaves   [dict size $masked_checks] frozen leaves behind ties checked on [llength $masked_endpoints] endpoints, [dict size $masked_changed] endpoints changed"
+if {$eco_redundant_leaves} {
+    set redundant_changed [dict create]
+    set flip_tag P
+    dict for {leaf checks} $redundant_checks {
+        set flip_leaf $leaf_nets(P,$leaf)
+        set flip_cone [leaf_fanout $flip_leaf]
+        array unset flipped
+        foreach check $checks {
+            lassign $check endpoint patched_net
+            if {[flipped_value $patched_net] != $values(P,$patched_net)} {
+                dict lappend redundant_changed $endpoint $leaf
+            }
+        }
+    }
+    set redundant_endpoints [lsort -unique [concat {*}[lmap {leaf checks} $redundant_checks {lmap check $checks {lindex $check 0}}]]]
+    dict for {endpoint leaves} $redundant_changed {
+        lappend changed_endpoints $endpoint
+        dict set change_causes $endpoint "patched support [lrange $leaves 0 5]"
+    }
+    note "Surplus leaves  [dict size $redundant_checks] patched leaves checked on [llength $redundant_endpoints] endpoints, [dict size $redundant_changed] endpoints changed"
+}
 note "Endpoints       [dict size $patched_endpoints] patched, [llength $changed_endpoints] changed, [dict size $tied] registers tied"
 
 puts $report "Changed endpoints:"
