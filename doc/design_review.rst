@@ -572,9 +572,9 @@ The findings below have no passing test or run yet.
    Id           What is missing
    ===========  ================================================================================
    R7           the changed slice of the ECO stage and its fix passes misses setup
-                (-233.7 ps at func SS), hold (-27.8 ps at FF), clock slew at TT and slew
-                limits in its sign-off run, so neither level of the late change is signed
-                off (section 7)
+                (-102.75 ps at func SS at one new poison gate's enables), clock slew at one
+                poison flop and slew limits in its sign-off run, so neither level of the
+                late change is signed off (section 7)
    F5, F6       in flat timing of the top of ``5c5e88f`` each slice's install outputs
                 still take up to 390.6 ps outside the slice at func SS and ``fill_ready``
                 up to 366.5 ps, against 300 ps, while the fill data inputs take at most

@@ -933,6 +933,51 @@ every recorded load that a cone has not taken over moves onto its own
 still drives the new poison logic and its scan successor. Logic that
 becomes constant stays in place.
 
+An endpoint whose patched support holds leaves beyond the frozen one,
+with equal words, is tested the other way round: each surplus leaf's word
+is flipped in the patched cone, and the endpoint counts as changed only
+where its word follows (``ECO_REDUNDANT_LEAVES=0`` counts every such
+endpoint as changed). The chain walker's ``loading`` reads
+``commit_entry`` and more in the patched netlist only through bypass terms
+that ``held`` and ``loading`` exclude whenever ``read`` can set it; its
+417 surplus leaves, with those of ``u_install.state[1]``, changed neither
+word, and both keep their frozen cones.
+
+Where the change alters a frozen cone through a single leaf, every net
+behind that leaf gets another word than its frozen twin, and the whole cone
+would be built again and placed where the slice has room. The read counts
+(``u_miss_table.slot_count``) are such a cone: their next state differs
+only through ``read_done``, which counts a line whose lane entry carries
+the count flag (the frozen ``lane_first`` bit, ``lane_counted`` in the
+patched netlist) where it counted a line without ``rsp_err``. Built again,
+their cone (with its replay and push terms) lay 40 to 80 um from its
+registers beside the bank columns and missed setup by 233.67 ps after the
+fix stage, where the frozen cone meets it by 39 ps (run record "Read
+counts kept in the late change"). ``eco/rewires.tcl`` therefore lists such
+leaves:
+
+.. table:: Leaves read elsewhere
+
+   ==================  =================================  ==========  ======================================
+   Frozen leaf         Read in its place                  Complement  Endpoints
+   ==================  =================================  ==========  ======================================
+   ``rsp_err_reg/QN``  ``u_response.lane_first_reg/QN``   yes         ``u_miss_table.slot_count[*]_reg/D``
+   ==================  =================================  ==========  ======================================
+
+The loads of the leaf whose endpoints all lie among the listed ones are
+found in the frozen netlist, through buffers and inverters with their
+polarity, and move to the other register's pin or to a new inverter of it
+(here ``_38035_/A`` to the inverter ``eco_rewire_inv_0``, ``_38065_/A``
+behind the inverter ``_32612_`` to the pin itself). The frozen netlist is
+simulated so rewired, and the routed database is rewired the same way
+before the changed cones are built, where each routed load must still be
+driven, through the layout's buffers, by its frozen driver. A load that
+also reaches other endpoints stops the stage (seen with the endpoints
+narrowed to ``slot_count[1*]``: ``_38035_`` reaches six others). A wrong
+polarity is not caught by the rewiring itself: with the complement left
+out, the comparison found all 28 read-count endpoints changed, and built
+their cone as before.
+
 Each changed endpoint is connected to its cone from the patched netlist. A
 net of that cone is taken from the routed database where a frozen net has
 the same word and the same support, found at its driver's output pin, which
@@ -969,7 +1014,11 @@ clocked from the leaf of the nearest existing gate. Without the regrouping
 one routed copy drove 60 fF with 472 ps of slew at its flops, and hold read
 -317 ps. Groups limited by count alone left 78 clock pins over the 60 ps
 slew limit at TT. Legalization moves only cells that are new or
-resized. It moves flops of the crowded blocks by up to tens of microns, so
+resized. Where it finds no free site within its default reach (500
+sites and 100 rows), it runs again within 2,000 sites and 400 rows: with the
+read counts' cone kept, four poison flops spread into the north-west block
+stopped it with DPL-0036, and the wider reach moved 39 new cells by over
+10 um, the furthest by 56.5 um. It moves flops of the crowded blocks by up to tens of microns, so
 the flops are grouped again on their legal places (63.9 um of largest half
 perimeter before, 30.3 um after) and once more after repair, and only the
 copies are legalized after each regrouping, every other cell held: with
@@ -1120,10 +1169,22 @@ in the session that read a round's extraction stops at EST-0104
 A round is kept when its route ends clean, it gains on setup, hold or the
 slew and capacitance findings, and it loses at most ``ECO_FIX_TOLERANCE``
 (1 ps) of a missed setup or hold; otherwise the pass hands on its start
-unchanged. Setup repair (``ECO_FIX_SETUP=1``) is a trial setting, off by
-default, since its cells in the north-west block routed longer than their
-estimates (-5.0 ps estimated, -57.4 ps once routed and swapped, against
--37.2 ps at the start). Routing the changed nets alone with every other
+unchanged. Setup repair (``repair_timing -setup`` with a 2 ps margin,
+after the slew repair) runs in the third pass only (``ECO_FIX_SETUP``): its
+cells route longer than their estimates, and in the first round of an
+earlier slice it gave -5.0 ps estimated and -57.4 ps once routed and
+swapped, against -37.2 ps at the start, while in the third pass of the
+slice of ``ebf90e3`` it took setup from -301.8 ps to -266.1 ps. A round's
+global route may end with 256 units of overflow, as the stage's may. Each
+pass writes its start before its first route (``eco_fixN_unrouted.odb``)
+and the figures that its round is judged against. Where the router stops
+with DRT-1231 at a pin without access point, as the third pass of
+``9b8be38`` did at ``u_waiter_store.g_waiter[58].entry[0]_reg/SE``, the pass
+leaves the pins in ``eco_change_retry.txt`` and make runs it again in a
+fresh session (``ECO_FIX_TRY`` 2, then 3) that reads that start, removes
+the wires of the nets on those pins' cells and the stored access points,
+routes the whole slice from fresh guides and judges the round; the last
+try ends the pass at a further stop. Routing the changed nets alone with every other
 net held (``ECO_FIX_SCOPE=changed``) did not converge among the poison
 flops (121 violations after 8 passes for 58 nets, then DRT-0218 in its
 second round). The procedures that both stages share (extraction, routing
@@ -1447,4 +1508,35 @@ The worst paths run from ``entry_slot[24]_reg`` into
 in two groups 40 um apart in the channel between the middle and east bank
 columns; their crossing nets detour round the bank column in global
 routing (one reached 64 fF on the guides), and slew repair on the routed
-wires buffers only part of them. That database is the one in the build.
+wires buffers only part of them. The stage and fix passes of ``9b8be38``
+gave setup -233.67 ps on 273 endpoints, still into the read counts (run
+record "Slice views with their extraction, top built again").
+
+With the read counts' frozen cone kept (section 8.2) and the legalizer's
+wider reach (section 8.3), ``make eco-slice`` ran the stage at ``8486bbe``
+and the fix passes at ``dc6f151`` (run record "Read counts kept in the late
+change"). The stage placed 2,429 new cells instead of 3,032, routed clean
+from 195 units of global overflow after a fresh-session route, and read
+setup -365.9 ps (TNS -14.1 ns) and hold -31.2 ps after its swaps, against
+-481.9 ps (TNS -43.4 ns) and -85.9 ps. The first fix pass stopped at those
+195 units until its overflow limit was raised to the stage's 256; then all
+three passes were kept, at setup -316.7, -301.5 and -259.5 ps, hold +1.9,
++6.2 and +6.2 ps, and 88, 54 and 34 slew and capacitance findings. Sign-off
+failed slack and electrical only: setup -259.53 ps at
+``u_chain_walker.loading_reg``, whose patched cone only adds redundant
+leaves and was built again, up to -13.0 ps at eleven more endpoints, 33
+slews and one capacitance; hold and clock slew passed.
+
+Such an endpoint now keeps its frozen cone too (section 8.2, ``ef1ed22``).
+The stage and fix passes of that flow, run outside make on make's inputs
+and sessions and then finished in the build folder, placed 1,854 new
+cells, routed clean in one session from no global overflow and read setup
+-678.8 ps after the stage's swaps, since frozen nets in the channel
+between the bank columns were routed round the new logic (``net4291``:
+99 fF); the third fix pass's setup repair took it from -643.3 ps to
+-102.8 ps, hold +6.2 ps. The change list: 2,927 cells added, 160 removed,
+1,539 resized (1,454 of them threshold voltage only), 70 moved. Sign-off
+fails setup (-102.75 ps on 11 enables of the copies of the poison gate
+``u_fill_engine.g_poison[3]``, whose enable net reaches copies across the
+slice), clock slew at one poison flop (256.68 ps at TT) and 15 slews;
+hold, equivalence and frozen pass. That database is the one in the build.

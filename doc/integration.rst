@@ -453,11 +453,12 @@ must drop them.
 The patched benches pass on the change's sources at both levels
 (verification document, section 10). The ECO stage has routed a changed
 slice on the current frozen slice (flow ``ebf90e3``, stage and fix passes
-run at ``9b8be38``) with the frozen outline, pins and macros, from which
-``make eco-slice-files`` writes its GDS and views and ``make eco-top-files``
-the reassembled top. That slice misses setup, hold, clock slew and slew
-limits in its sign-off run (``signoff/pending``, row ``eco_slice``), so its
-views are not yet fit for chip assembly.
+of ``ef1ed22``) with the frozen outline, pins and macros, from which
+``make eco-slice-files`` writes its GDS and views and ``make
+eco-top-files`` the reassembled top. That slice misses setup by up to
+102.75 ps at 11 enables of one new poison gate's copies, clock slew at one
+poison flop and 15 slew limits in its sign-off run (``signoff/pending``,
+row ``eco_slice``), so its views are not yet fit for chip assembly.
 
 6. Open items
 =============
@@ -480,9 +481,9 @@ what chip assembly receives. Each is described with its figure in
                    flat
    Utilization     the slice is at 67.6% routed and 62.4% placed against the
                    checks' 62%
-   Late change     the changed slice misses setup by 233.7 ps at SS, hold by
-                   27.8 ps at FF at one poison flop's scan input, clock slew
-                   at three poison flops and 124 slew limits, so neither ECO
+   Late change     the changed slice misses setup by 102.75 ps at SS at
+                   the enables of one new poison gate's copies, clock slew
+                   at one poison flop and 15 slew limits, so neither ECO
                    level is signed off and its views rest on that database
    ==============  ==============================================================
 

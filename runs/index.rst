@@ -144,6 +144,17 @@ gcells of an incremental global route, which reports no units.
    2026-12-25  slice       rebuilt          ebf90e3   sign-off       +9.95     0            +2.23     0         0      3,940         slice views extraction
                                             (flow)
    2026-12-25  slice       late change      9b8be38   ECO final      -233.67   -29,050      -27.78    5         0      4,405         slice views extraction
+   2026-12-25  slice       read counts      f5b5165   ECO legalize   -         -            -         -         -      not kept      read counts kept
+                           kept
+   2026-12-25  slice       fix pass 3,      8486bbe   ECO final      -211.5    -30,001      -24.9     8         0      not kept      read counts kept
+                           fresh session
+   2026-12-25  slice       read counts      8486bbe,  ECO stage      -365.9    -14,081      -31.2     195       0      -             read counts kept
+                           kept             dc6f151
+   2026-12-25  slice       read counts      dc6f151   sign-off       -259.53   -336         +6.21     2         0      4,386         read counts kept
+                           kept
+   2026-12-25  slice       loading kept     ef1ed22   ECO stage      -678.8    -163,673     -108.7    0         0      -             read counts kept
+   2026-12-25  slice       loading kept     ef1ed22   sign-off       -102.75   -749         +6.25     0         0      4,312         read counts kept
+   2026-12-25  top         reassembled      ef1ed22   sign-off       +31.49    0            +2.94     0         0      4,238         read counts kept
    ==========  ==========  ===============  ========  =============  ========  ===========  ========  ========  =====  ============  ===============================
 
 The records in this folder are "Slice size and the miss-table entries",
@@ -159,7 +170,7 @@ leaves", "Slice line poison ECO, fix stage", "Slice line poison ECO, clock
 sources and fix passes", "Bank scheduler, register decode and scan
 enable", "Top and late change on the rescheduled slice", "Late change on
 the rescheduled slice, routed result", "Slice views with their extraction,
-top built again", "Release runs",
+top built again", "Read counts kept in the late change", "Release runs",
 "Top routing",
 "Top, first complete run" and "Top closure, first pass". The implementation
 chapter gives the figures of the latest placements. ``signoff.csv`` holds the
@@ -171,9 +182,11 @@ PASS), both run again on a replaced machine, against which later runs are
 compared; the top's rows of flow ``fdd499e`` are in this file as of commit
 ``5c5e88f``.
 Its rows of the two late-change configurations come from the runs on the
-changed slice of the ECO stage and fix passes run at ``9b8be38`` on the slice
-of ``ebf90e3`` (SIGNOFF FAIL, run record "Slice views with their
-extraction, top built again"); those of the stage of ``f5d17d9`` are in this
+changed slice of the ECO stage and fix passes of ``ef1ed22`` on the slice
+of ``ebf90e3`` (SIGNOFF FAIL, run record "Read counts kept in the late
+change"); the figures of the stage of ``8486bbe`` with the fix passes of
+``dc6f151`` are in that record only, those of the stage and fix passes of
+``9b8be38`` are in this file as of commit ``fbd7113``, those of the stage of ``f5d17d9`` are in this
 file as of commit ``5c5e88f``, and those of the stage of ``0c1b2e4`` with the fix stage of
 ``cabfc88`` on the earlier slice are in this file as of commit
 ``4556353``, those of ``0c1b2e4``'s fix stage as of commit ``a4c45bb``, those
