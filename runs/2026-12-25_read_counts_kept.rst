@@ -320,6 +320,15 @@ each (-98.45 ps at func SS on 44 endpoints), meets hold in every session
 budget, and ``make eco-scan-shift-cauca_mshr`` flushes 40 of 40 chains in
 3,068 cycles.
 
+.. figure:: ../doc/images/cauca_slice_eco_cones_kept.png
+
+   The changed slice of ``ef1ed22``: routed signal wires by layer (M2 to
+   M6) over the macros, drawn from ``build/cauca_slice_eco/6_final.odb``
+   by ``BUILD_DIR=build/cauca_slice_eco IMAGE_WIDTH=300
+   IMAGE_FILE=doc/images/cauca_slice_eco_cones_kept.png openroad -no_init
+   -exit flow/top_image.tcl`` (a generated file; its generator is that
+   script).
+
 Open
 ====
 
