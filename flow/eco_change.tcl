@@ -1198,7 +1198,17 @@ proc sweep {} {
             }
             incr count
         }
-        set pending [lsort -unique $next]
+        # The next cells are taken in the order of their names. A handle
+        # names the cell's address, which differs from run to run, so an
+        # order of handles would destroy the cells, and number the cells
+        # made after them, differently in every run.
+        set by_name [dict create]
+        foreach inst $next {
+            if {![catch {$inst getName} name]} {
+                dict set by_name $name $inst
+            }
+        }
+        set pending [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
     }
     return $count
 }
