@@ -13,13 +13,15 @@
 source flow/open.tcl
 source flow/eco_route.tcl
 source flow/eco_state.tcl
-# The stage runs in three sessions (ECO_FIX_PASS 1 to 3), each on the one
-# before's result: a second repair in the session that read the first
-# round's extraction stops at "[ERROR EST-0104] inconsistent parasitics
-# state" (run of 154bc37), and a fresh session reads the routed database
-# and extracts it anew. Each pass writes files of its own name. The
-# first pass moves clock sources, splits leaves and repairs hold; the
-# later ones repair slew, capacitance and hold on the last routed wires.
+# The stage runs in sessions of one pass each (ECO_FIX_PASS 1 to
+# ECO_FIX_PASSES of mk/eco.mk, 4), each on the one before's result: a
+# second repair in the session that read the first round's extraction
+# stops at "[ERROR EST-0104] inconsistent parasitics state" (run of
+# 154bc37), and a fresh session reads the routed database and extracts it
+# anew. Each pass writes files of its own name. The first pass moves clock
+# sources, splits leaves and repairs hold; the later ones repair slew,
+# capacitance and hold on the last routed wires, and from the third on
+# setup too.
 set fix_pass 1
 if {[info exists ::env(ECO_FIX_PASS)]} {
     set fix_pass $::env(ECO_FIX_PASS)
@@ -324,8 +326,8 @@ proc source_copy {net moved} {
 # clock leaves and hold alone (b1844c9) the stage's routed result went
 # from setup -37.2 ps and hold -42.9 ps to -36.8 ps and -7.8 ps. Setup
 # repair (ECO_FIX_SETUP, which may size, buffer and clone) runs after the
-# slew repair in the third pass (ECO_FIX_SETUP=0 turns it off, 1 runs it
-# in every pass). On the slice of a285d05 it did not pay: with
+# slew repair from the third pass on (ECO_FIX_SETUP=0 turns it off, 1 runs
+# it in every pass). On the slice of a285d05 it did not pay: with
 # slew and setup repair in the first round (05e9f57) the start read
 # -5.0 ps and 14 findings on the estimates but -57.4 ps and hold -13.9 ps
 # once routed and swapped (34 findings), since the repaired nets in the

@@ -143,30 +143,47 @@ $(ECO_SLICE)/eco_change_routed.odb: $(ECO_SLICE)/frozen.sha256 $(ECO_SLICE)/netl
 	@test -f $@ || { echo "Error: the ECO stage wrote no routed database"; exit 1; }
 	@cp $(ECO_SLICE)/reports/eco_change.txt $(ECO_SLICE)/reports/eco_change_stage.txt
 
-# The fix stage runs in three sessions, each on the one before's result
-# (flow/eco_fix.tcl, ECO_FIX_PASS). A pass whose route stopped with
-# DRT-1231 leaves eco_change_retry.txt and is routed again in a fresh
-# session (ECO_FIX_TRY), at most twice.
+# The fix stage runs in four sessions (ECO_FIX_PASSES), each on the one
+# before's result (flow/eco_fix.tcl, ECO_FIX_PASS), and each pass is a
+# target of its own, so that a pass added later runs on the kept result of
+# the ones before. A pass takes the stage's report as the pass before it
+# left it (reports/eco_change_NAME.txt) and appends its own lines. A pass
+# whose route stopped with DRT-1231 leaves eco_change_retry.txt and is
+# routed again in a fresh session (ECO_FIX_TRY), at most twice.
+ECO_FIX_PASSES ?= 4
+eco_fix_name    = $(if $(filter 1,$1),eco_fix,eco_fix$1)
+ECO_FIX_LAST   := $(ECO_SLICE)/$(call eco_fix_name,$(ECO_FIX_PASSES))_routed.odb
+
 # $1: pass, $2: its start, $3: its name
 eco_fix_session = LEVEL=cauca_slice BUILD_DIR=$(ECO_SLICE) FLOW_THREADS=$(ECO_THREADS) ECO_START=$(ECO_START) ECO_FIX_PASS=$1 \
 	ECO_FIX_DB=$2 ECO_FROZEN_LEF=$(VIEW_DIR)/cauca_slice.lef
 define eco_fix_pass
+	@rm -f $(ECO_SLICE)/$3_routed.odb $(ECO_SLICE)/eco_change_retry.txt $(ECO_SLICE)/6_final.odb
+	@cp $(ECO_SLICE)/reports/$(if $(filter 1,$1),eco_change_stage,eco_change_$(call eco_fix_name,$(shell echo $$(($1 - 1))))).txt \
+	    $(ECO_SLICE)/reports/eco_change.txt
 	$(call eco_fix_session,$1,$2) $(RUN_OPENROAD) flow/eco_fix.tcl 2>&1 | tee $(ECO_SLICE)/logs/6_$3.log | { grep -E '^(ECO|Error)' || true; }
 	@for try in 2 3; do test -f $(ECO_SLICE)/eco_change_retry.txt || break; \
 	    $(call eco_fix_session,$1,$2) ECO_FIX_TRY=$$try $(RUN_OPENROAD) flow/eco_fix.tcl 2>&1 \
 	        | tee $(ECO_SLICE)/logs/6_$3_route$$try.log | { grep -E '^(ECO|Error)' || true; }; done
 	@test -f $(ECO_SLICE)/$3_routed.odb || { echo "Error: fix pass $1 wrote no routed database"; exit 1; }
+	@cp $(ECO_SLICE)/reports/eco_change.txt $(ECO_SLICE)/reports/eco_change_$3.txt
 endef
 
-$(ECO_SLICE)/6_final.odb: $(ECO_SLICE)/eco_change_routed.odb $(ECO_SLICE)/fix.sha256
-	@rm -f $@ $(ECO_SLICE)/eco_fix_routed.odb $(ECO_SLICE)/eco_fix2_routed.odb $(ECO_SLICE)/eco_fix3_routed.odb \
-	    $(ECO_SLICE)/eco_change_retry.txt
-	@cp $(ECO_SLICE)/reports/eco_change_stage.txt $(ECO_SLICE)/reports/eco_change.txt
-	$(call eco_fix_pass,1,$(ECO_SLICE)/eco_change_routed.odb,eco_fix)
-	$(call eco_fix_pass,2,$(ECO_SLICE)/eco_fix_routed.odb,eco_fix2)
-	$(call eco_fix_pass,3,$(ECO_SLICE)/eco_fix2_routed.odb,eco_fix3)
+$(ECO_SLICE)/eco_fix_routed.odb: $(ECO_SLICE)/eco_change_routed.odb $(ECO_SLICE)/fix.sha256
+	$(call eco_fix_pass,1,$<,eco_fix)
+
+# Pass N of 2 and more, on the result of pass N-1
+define eco_fix_rule
+$$(ECO_SLICE)/eco_fix$1_routed.odb: $$(ECO_SLICE)/$$(call eco_fix_name,$2)_routed.odb
+	$$(call eco_fix_pass,$1,$$<,eco_fix$1)
+endef
+$(foreach pass,$(shell seq 2 $(ECO_FIX_PASSES)),$(eval $(call eco_fix_rule,$(pass),$(shell echo $$(($(pass) - 1))))))
+
+$(ECO_SLICE)/6_final.odb: $(ECO_FIX_LAST) $(ECO_SLICE)/fix.sha256
+	@rm -f $@
+	@cp $(ECO_SLICE)/reports/eco_change_$(call eco_fix_name,$(ECO_FIX_PASSES)).txt $(ECO_SLICE)/reports/eco_change.txt
 	LEVEL=cauca_slice BUILD_DIR=$(ECO_SLICE) FLOW_THREADS=$(ECO_THREADS) ECO_START=$(ECO_START) \
-	ECO_FINISH_DB=$(ECO_SLICE)/eco_fix3_routed.odb \
+	ECO_FINISH_DB=$< \
 	    $(RUN_OPENROAD) flow/eco_finish.tcl 2>&1 | tee $(ECO_SLICE)/logs/6_eco_finish.log | { grep -E '^(ECO|Error)' || true; }
 	@test -f $@ || { echo "Error: the ECO stage wrote no $@"; exit 1; }
 
