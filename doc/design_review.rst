@@ -571,9 +571,9 @@ The findings below have no passing test or run yet.
    ===========  ================================================================================
    Id           What is missing
    ===========  ================================================================================
-   R7           the changed slice of the ECO stage and its fix passes misses setup
-                (-102.75 ps at func SS at one new poison gate's enables), clock slew at one
-                poison flop and slew limits in its sign-off run, so neither level of the
+   R7           the changed slice of the ECO stage and its fix passes meets setup and hold
+                but misses 19 slew limits (worst 481.0 ps) and the clock slew limit at one
+                poison flop (175.04 ps at TT) in its sign-off run, so neither level of the
                 late change is signed off (section 7)
    F5, F6       in flat timing of the top of ``5c5e88f`` each slice's install outputs
                 still take up to 390.6 ps outside the slice at func SS and ``fill_ready``

@@ -985,7 +985,8 @@ keeps its name through placement and repair. Its complement is taken
 through a new inverter. Every other cell is copied from the patched netlist
 under its name with the prefix ``eco_``. Logic of the routed database that is
 left without loads is then removed, and so are the registers that the
-change drops. The next flop of a removed register's chain takes that
+change drops; the sweep takes its next cells in the order of their names,
+so that the cells made after it are numbered alike in every run. The next flop of a removed register's chain takes that
 register's scan input. The comparison is no proof: sign-off's equivalence
 check of the result against the patched netlist decides.
 
@@ -1138,8 +1139,10 @@ the cells added, removed, resized (threshold-voltage swaps apart) and
 moved and the nets changed, the figures that sign-off's ``frozen`` check gives.
 
 A fix stage (``flow/eco_fix.tcl``) then repairs the ECO stage's routed
-result on its extracted wires, in three sessions (``ECO_FIX_PASS`` 1 to
-3), each reading the routed database of the one before: a second repair
+result on its extracted wires, in four sessions (``ECO_FIX_PASS`` 1 to
+``ECO_FIX_PASSES``, 4), each a make target of its own reading the routed
+database of the one before and the stage's report as that pass left it:
+a second repair
 in the session that read a round's extraction stops at EST-0104
 (inconsistent parasitics state). Each pass runs one round
 (``ECO_FIX_ROUNDS``):
@@ -1170,7 +1173,7 @@ A round is kept when its route ends clean, it gains on setup, hold or the
 slew and capacitance findings, and it loses at most ``ECO_FIX_TOLERANCE``
 (1 ps) of a missed setup or hold; otherwise the pass hands on its start
 unchanged. Setup repair (``repair_timing -setup`` with a 2 ps margin,
-after the slew repair) runs in the third pass only (``ECO_FIX_SETUP``): its
+after the slew repair) runs from the third pass on (``ECO_FIX_SETUP``): its
 cells route longer than their estimates, and in the first round of an
 earlier slice it gave -5.0 ps estimated and -57.4 ps once routed and
 swapped, against -37.2 ps at the start, while in the third pass of the
@@ -1245,7 +1248,10 @@ output changed. Each ECO stage reads its scripts, settings and constraints
 through a second stamp of their content (``stage.sha256``), so that a new
 date alone, as a fresh clone gives, reruns neither stage. The slice's fix
 stage and finishing session have a stamp of their own (``fix.sha256``),
-so that a change to them alone does not rerun the ECO stage. In the release
+so that a change to them alone does not rerun the ECO stage, and each fix
+pass is a target on the result of the one before, so that a pass added
+later runs alone. At its thread counts (6 for the stage, 8 for the fix
+passes) the stage repeats its result. In the release
 run the ECO stage runs beside the top flow, since it needs the frozen slice
 alone.
 
@@ -1323,9 +1329,9 @@ The worst paths stay at the enables of the poison gates' copies and at the
 poison flops' late clocks. Both come from the placement of the patch:
 the spreading placer leaves 3 of the 2,657 new cells in the room beside
 the banks, so each gate's copies and their enable logic lie across the
-slice. The detailed router also does not repeat its result exactly at a
-fixed thread count, so the figures of a round differ by a few ps between
-runs. The changed slice's sign-off, the reassembled top and its flat timing
+slice. The figures of a round differed by a few ps between runs; the
+cause, the dead-logic sweep's order of cells by their handles, was found
+later (section 8.7). The changed slice's sign-off, the reassembled top and its flat timing
 were not run on the later version.
 
 The stage now reports two estimates after its global routing: every net
@@ -1539,4 +1545,28 @@ between the bank columns were routed round the new logic (``net4291``:
 fails setup (-102.75 ps on 11 enables of the copies of the poison gate
 ``u_fill_engine.g_poison[3]``, whose enable net reaches copies across the
 slice), clock slew at one poison flop (256.68 ps at TT) and 15 slews;
-hold, equivalence and frozen pass. That database is the one in the build.
+hold, equivalence and frozen pass. That result was computed outside the
+build folder, and a release run of ``3fca8fc`` laid out another one from
+the same inputs (setup -42.79 ps, four start cells moved that the
+committed list does not name, 18 slews).
+
+The cause was the dead-logic sweep of the stage, which took its next
+cells in the order of their Tcl handles, that is of their addresses: the
+build folder's name and the environment's size changed the order in which
+cells were destroyed and the cells made after them numbered, and so the
+layout (run record "Repeatable late change"). Since ``66f7160`` the sweep
+takes them in the order of their names; two stage runs in two folders
+then wrote the same routed database. With a fourth fix pass (``91a2bfc``)
+``make eco-slice`` on the slice of ``ebf90e3`` placed 1,854 new cells,
+routed the stage clean from no global overflow (setup -425.9 ps, hold
+-67.0 ps after its swaps), and the four passes took setup to -425.1,
+-168.7, -122.5 and +8.5 ps and the slew and capacitance findings from 157
+to 153, 42, 31 and 19, hold +6.2 ps. The change list: 2,955 cells added,
+160 removed, 2,343 resized (2,264 of them threshold voltage only), 65
+moved. Sign-off passes slack (setup +8.48 ps at func SS, hold +6.23 ps at
+FF), equivalence, frozen, LVS, DRC, routing and IR, and fails 19 slews
+(worst 481.0 ps, on four new nets routed 2.4 to 5.1 times their half
+perimeter, 264.4 um for a span of 52 um) and one clock slew
+(175.04 ps at TT at ``line_poison[128]_reg``, the only flop of a new gate
+copy's leaf, which the leaf split does not serve). That database is the
+one in the build.

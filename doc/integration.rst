@@ -452,13 +452,16 @@ must drop them.
 
 The patched benches pass on the change's sources at both levels
 (verification document, section 10). The ECO stage has routed a changed
-slice on the current frozen slice (flow ``ebf90e3``, stage and fix passes
-of ``ef1ed22``) with the frozen outline, pins and macros, from which
-``make eco-slice-files`` writes its GDS and views and ``make
-eco-top-files`` the reassembled top. That slice misses setup by up to
-102.75 ps at 11 enables of one new poison gate's copies, clock slew at one
-poison flop and 15 slew limits in its sign-off run (``signoff/pending``,
-row ``eco_slice``), so its views are not yet fit for chip assembly.
+slice on the current frozen slice (flow ``ebf90e3``, stage of ``66f7160``
+and fix passes of ``91a2bfc``) with the frozen outline, pins and macros,
+from which ``make eco-slice-files`` writes its GDS and views and ``make
+eco-top-files`` the reassembled top. The stage repeats its result at its
+thread counts. That slice meets setup (+8.48 ps) and hold (+6.23 ps) in
+its sign-off run, but leaves 19 pins over the slew limit (worst 481.0 ps)
+and one clock pin over the clock slew limit (175.04 ps at TT)
+(``signoff/pending``, rows ``cauca_slice_eco:electrical:slew/*`` and
+``cauca_slice_eco:clocks:slew/*/TT``), so its views are not yet fit for
+chip assembly.
 
 6. Open items
 =============
@@ -481,10 +484,10 @@ what chip assembly receives. Each is described with its figure in
                    flat
    Utilization     the slice is at 67.6% routed and 62.4% placed against the
                    checks' 62%
-   Late change     the changed slice misses setup by 102.75 ps at SS at
-                   the enables of one new poison gate's copies, clock slew
-                   at one poison flop and 15 slew limits, so neither ECO
-                   level is signed off and its views rest on that database
+   Late change     the changed slice meets setup and hold but misses 19
+                   slew limits (worst 481.0 ps) and the clock slew limit at
+                   one poison flop (175.04 ps at TT), so neither ECO level
+                   is signed off and its views rest on that database
    ==============  ==============================================================
 
 A top that is built on the slice's timing models alone reads hold at the

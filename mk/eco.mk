@@ -67,10 +67,11 @@ eco-poison-faults: eco-sources
 # first, by the release run's build.
 ECO_SLICE       := build/cauca_slice_eco
 ECO_START       ?= build/cauca_slice/6_final.odb
-# The stage's routes, and so its result, depend on the thread count, and
-# even on one thread count two runs can differ from the first detailed-route
-# pass on. The fix passes repeat their result on 8 threads. The stage runs
-# on 6, the thread count of its trials on the slice of a285d05.
+# The stage's routes, and so its result, depend on the thread count, so
+# the stage runs on 6 threads, the thread count of its trials on the slice
+# of a285d05, and the fix passes on 8. At those counts the stage repeats
+# its result: two runs in two build folders wrote the same routed database
+# (run record "Repeatable late change").
 ECO_THREADS       ?= 8
 ECO_STAGE_THREADS ?= 6
 ECO_RTL         := $(addprefix $(ECO_SRC)/,$(RTL_cauca_slice))

@@ -155,6 +155,10 @@ gcells of an incremental global route, which reports no units.
    2026-12-25  slice       loading kept     ef1ed22   ECO stage      -678.8    -163,673     -108.7    0         0      -             read counts kept
    2026-12-25  slice       loading kept     ef1ed22   sign-off       -102.75   -749         +6.25     0         0      4,312         read counts kept
    2026-12-25  top         reassembled      ef1ed22   sign-off       +31.49    0            +2.94     0         0      4,238         read counts kept
+   2026-12-26  slice       sweep in name    66f7160   ECO stage      -425.9    -10,748      -67.0     0         0      -             repeatable late change
+                           order
+   2026-12-26  slice       four fix passes  91a2bfc   sign-off       +8.48     0            +6.23     0         0      4,316         repeatable late change
+   2026-12-26  top         reassembled      91a2bfc   sign-off       +31.49    0            +2.94     0         0      4,238         repeatable late change
    ==========  ==========  ===============  ========  =============  ========  ===========  ========  ========  =====  ============  ===============================
 
 The records in this folder are "Slice size and the miss-table entries",
@@ -170,7 +174,8 @@ leaves", "Slice line poison ECO, fix stage", "Slice line poison ECO, clock
 sources and fix passes", "Bank scheduler, register decode and scan
 enable", "Top and late change on the rescheduled slice", "Late change on
 the rescheduled slice, routed result", "Slice views with their extraction,
-top built again", "Read counts kept in the late change", "Release runs",
+top built again", "Read counts kept in the late change", "Repeatable late
+change", "Release runs",
 "Top routing",
 "Top, first complete run" and "Top closure, first pass". The implementation
 chapter gives the figures of the latest placements. ``signoff.csv`` holds the
@@ -182,9 +187,11 @@ PASS), both run again on a replaced machine, against which later runs are
 compared; the top's rows of flow ``fdd499e`` are in this file as of commit
 ``5c5e88f``.
 Its rows of the two late-change configurations come from the runs on the
-changed slice of the ECO stage and fix passes of ``ef1ed22`` on the slice
-of ``ebf90e3`` (SIGNOFF FAIL, run record "Read counts kept in the late
-change"); the figures of the stage of ``8486bbe`` with the fix passes of
+changed slice of the ECO stage of ``66f7160`` and the fix passes of
+``91a2bfc`` on the slice of ``ebf90e3`` (SIGNOFF FAIL, with clocks and
+electrical open, run record "Repeatable late change"); those of the stage
+and fix passes of ``ef1ed22`` are in this file as of commit ``3fca8fc``,
+the figures of the stage of ``8486bbe`` with the fix passes of
 ``dc6f151`` are in that record only, those of the stage and fix passes of
 ``9b8be38`` are in this file as of commit ``fbd7113``, those of the stage of ``f5d17d9`` are in this
 file as of commit ``5c5e88f``, and those of the stage of ``0c1b2e4`` with the fix stage of

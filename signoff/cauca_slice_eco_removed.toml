@@ -172,12 +172,10 @@ except = [
     "_25219_",
     "_25237_",
     "_25331_",
-    "_25398_",
     "_25465_",
     "_26850_",
     "_26855_",
     "_26859_",
-    "_27457_",
     "_28992_",
     "_30499_",
     "_30636_",
@@ -195,8 +193,6 @@ except = [
     "_38961_",
     "_38980_",
     "_38999_",
-    "_43710_",
-    "_43725_",
     "_43739_",
     "_44320_",
     "fanout1174",
@@ -217,7 +213,6 @@ except = [
     "fanout1346",
     "fanout1348",
     "fanout1362",
-    "fanout1364",
     "fanout1369",
     "fanout6445",
     "fanout6447",

@@ -46,25 +46,31 @@ utilization and slice port budgets. No release run has been made since the
 views were mended (`17a8476`).
 
 The late change (`eco/rtl.patch`, `make eco-slice`) is laid out on the
-new frozen slice, but misses its targets. Its ECO stage keeps the frozen
-cones of the read counts, whose one changed leaf it rewires
-(`eco/rewires.tcl`), and of the chain walker's `loading`, whose patched
-cone only adds leaves that change no simulation word, where it had built
-both cones again far from their registers. The stage and fix passes of
-`ef1ed22` routed clean (run outside make on make's inputs and sessions,
-then finished in the build folder; run record "Read counts kept in the
-late change"), and `signoff run signoff/cauca_slice_eco.toml -j 6
---record` passes hold, equivalence, frozen, LVS, DRC, routing and IR and
-fails on slack (setup -102.75 ps at func SS on 11 endpoints, the enables
-of one new poison gate's copies), clocks (256.68 ps of clock slew at TT at
-one poison flop) and electrical (15 slews at SS). The top reassembled with
-that slice (`make eco-top`) passes every check of `signoff run
-signoff/cauca_mshr_eco.toml -j 8 --record` but `levels`, which fails
-because the changed slice's own run fails (setup +31.49 ps, hold +2.94 ps,
-185.64 mW). Flat timing of the late change (`make eco-flat-timing`) misses
-setup only at the changed slices' own endpoints (-98.45 ps at func SS on
-44, eleven in each slice), meets hold (+1.93 ps) and keeps 881 port
-findings.
+new frozen slice and meets setup and hold, but misses two slew limits. Its
+ECO stage keeps the frozen cones of the read counts, whose one changed
+leaf it rewires (`eco/rewires.tcl`), and of the chain walker's `loading`,
+whose patched cone only adds leaves that change no simulation word. Since
+`66f7160` the stage repeats its result at its thread counts: its sweep of
+dead logic had taken cells in the order of their handles, which hold their
+addresses, so that the build folder's name and the environment changed the
+layout, and a release run of `3fca8fc` met start cells moved that the
+committed list did not name and a setup figure 60 ps off the record. Two
+stage runs in two folders now write the same database (run record
+"Repeatable late change"). On the stage of `66f7160` and the four fix
+passes of `91a2bfc`, `signoff run signoff/cauca_slice_eco.toml -j 6
+--record` passes slack (setup +8.48 ps at func SS, hold +6.23 ps at FF),
+equivalence, frozen, LVS, DRC, routing and IR and fails electrical (19
+slews over 320 ps, worst 481.0 ps, on four new nets routed 2.4 to 5.1
+times their half perimeter) and clocks (175.04 ps of clock slew at TT at
+`line_poison[128]_reg`, the only flop of a new gate copy's leaf); both are
+listed in `signoff/pending`, so that a later run of that configuration
+ends SIGNOFF OPEN. The top reassembled with that slice (`make eco-top`)
+passes every check of `signoff run signoff/cauca_mshr_eco.toml -j 8
+--record` but `levels`, which stays open because the changed slice's own
+run does not pass (setup +31.49 ps, hold +2.94 ps, 185.78 mW). Flat timing
+of the late change (`make eco-flat-timing`) meets setup (+8.69 ps at func
+SS) and hold (+2.45 ps at FF) and keeps 865 slice port findings, and the
+scan chains of both changed levels flush.
 Every open item is listed in `signoff/pending` with its figure and cause.
 
 **RTL freeze.** The RTL was frozen at `67b759e`. The changes since are the
@@ -100,7 +106,7 @@ run yet.
 | Scan chains flushed | every chain | slice 8 of 8 and top 40 of 40 on the final netlists, with `scan_en` steady for ten cycles around each change | `make scan-shift`, slice `ebf90e3`, top `5c5e88f` |
 | Port budgets | as the specification's | top ports met at sign-off; slice ports in flat timing: 849 findings over the four sessions, 816 of them ports that change before the slice's mean flop clock (listed miss) | top sign-off run and `make flat-timing`, `5c5e88f` |
 | Flat timing across both levels | with extracted parasitics | setup +14.34 ps (func SS) and hold +2.94 ps (FF) in all four sessions, `scan_en` free in shift, on the top of `5c5e88f` and the slice of `ebf90e3` | `make flat-timing` |
-| Late change (poison per line) | ECO on the routed slice | laid out on the slice of `ebf90e3` (ECO stage and fix passes of `ef1ed22`), outline, pins and macros kept; sign-off FAIL on setup -102.75 ps at func SS on 11 endpoints (the enables of `u_fill_engine.g_poison[3]`'s copies), clock slew 256.68 ps at TT at one poison flop and 15 slews at SS; hold (+6.25 ps), equivalence, frozen, LVS, DRC, routing and IR pass; 8 of 8 slice chains flush; top reassembled (`make eco-top`): sign-off FAIL on levels alone (setup +31.49 ps, hold +2.94 ps); flat timing misses only inside the changed slices (setup -98.45 ps on 44 endpoints) and meets hold (+1.93 ps), with 881 port findings; 40 of 40 top chains flush | `make eco-slice`, `signoff run signoff/cauca_slice_eco.toml`, `make eco-scan-shift-cauca_slice`, `signoff run signoff/cauca_mshr_eco.toml`, `make eco-flat-timing`, `make eco-scan-shift-cauca_mshr`; run record "Read counts kept in the late change" |
+| Late change (poison per line) | ECO on the routed slice | laid out on the slice of `ebf90e3` (ECO stage of `66f7160`, four fix passes of `91a2bfc`), outline, pins and macros kept; sign-off: setup +8.48 ps at func SS, hold +6.23 ps, equivalence, frozen, LVS, DRC, routing and IR pass, and two listed misses stay open: 19 slews over 320 ps (worst 481.0 ps) and clock slew 175.04 ps at TT at one poison flop; 8 of 8 slice chains flush; top reassembled (`make eco-top`): every check passes but levels, open on the slice (setup +31.49 ps, hold +2.94 ps); flat timing meets setup (+8.69 ps) and hold (+2.45 ps), with 865 port findings; 40 of 40 top chains flush | `make eco-slice`, `signoff run signoff/cauca_slice_eco.toml`, `make eco-scan-shift-cauca_slice`, `signoff run signoff/cauca_mshr_eco.toml`, `make eco-flat-timing`, `make eco-scan-shift-cauca_mshr`; run record "Repeatable late change" |
 
 The release run of `5099de6` (run record "Release runs") measured the
 figures of the design before the three mends; they are kept in that record
@@ -139,7 +145,7 @@ targets:
 | `make xcheck` | four-state simulation of the top after reset (Icarus Verilog); `make xcheck-eco` runs it on the patched sources |
 | `make signoff` | the release run, with both levels built to GDS where their inputs changed, every sign-off configuration run with the release bars and every own check with its planted faults, and each part's result, start and end in `build/signoff/summary.txt` (it fails unless every part passes); from a clean checkout of `5099de6` it took 110 min 38 s and failed on 9 of 27 parts: slice flow 32 min and top flow 44 min on 8 threads, the ECO stage beside the top flow stopped after 34 min, slice sign-off 8 min and top sign-off 25 min on 6 cores; from an empty build folder at `ab8fd9a` on a replaced machine it took 138 min 35 s and failed on 5 of 27 parts, with the ECO stage 32 min beside the top flow 44 min and the four sign-off runs 10, 37, 13 and 37 min (run record "Release runs"); from a clean clone of `8c0586c` with `RELEASE_PARTS` given to leave out the late change's parts, 144 min 53 s and 2 of 20 parts failed, the listed misses of slice utilization and slice port budgets (run record "Top and late change on the rescheduled slice") |
 | `make handoff` | the routed slice's abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC for `func` and `shift`, GDS and port budgets, and the top's GDS, in `build/handoff/` with a manifest; the same for the late change's slice, with its database, and the reassembled top's GDS |
-| `make eco-slice` | the late change: `eco/rtl.patch` applied to a copy of the sources, the patched RTL synthesized and patched into the frozen slice's routed database by the ECO stage, its fix stage (three sessions: clock sources, clock leaves, slew, capacitance and hold repaired on the routed wires, setup too in the third, the slice routed again in each, in a fresh session after a stop with DRT-1231), GDS and views, in `build/cauca_slice_eco/` (in the release run of `ab8fd9a`, before the fix stage, 32 min on 8 threads; the three fix passes with the finishing session, GDS and views 57 min at `cabfc88`; at `9b8be38`, beside the top flow, the stage 57 min on 6 threads and the first two fix passes 56 min on 8; at `8486bbe` and `dc6f151`, the stage 85 min on 6 threads, its first route stopped with DRT-1231 and run again in a fresh session, and the three fix passes 73 min on 8; the stage of `ef1ed22` 35 min on 6 threads and its fix passes 60 min on 8, run outside make on the same sessions) |
+| `make eco-slice` | the late change: `eco/rtl.patch` applied to a copy of the sources, the patched RTL synthesized and patched into the frozen slice's routed database by the ECO stage, its fix stage (four sessions, each a make target of its own: clock sources, clock leaves, slew, capacitance and hold repaired on the routed wires, setup too from the third on, the slice routed again in each, in a fresh session after a stop with DRT-1231), GDS and views, in `build/cauca_slice_eco/` (the stage of `66f7160` 36 min on 6 threads and the four fix passes of `91a2bfc` 80 min on 8, the second routed again after DRT-1231, beside the top flow from the second pass on; in the release run of `ab8fd9a`, before the fix stage, 32 min on 8 threads; the three fix passes with the finishing session, GDS and views 57 min at `cabfc88`; at `9b8be38`, beside the top flow, the stage 57 min on 6 threads and the first two fix passes 56 min on 8; at `8486bbe` and `dc6f151`, the stage 85 min on 6 threads, its first route stopped with DRT-1231 and run again in a fresh session, and the three fix passes 73 min on 8; the stage of `ef1ed22` 35 min on 6 threads and its three fix passes 60 min on 8, run outside make on the same sessions) |
 | `make eco-top` | the frozen top reassembled with the changed slice's views and GDS, in `build/cauca_mshr_eco/` |
 
 Build results go to `build/`, which is never committed.
