@@ -66,8 +66,10 @@ The whole stage of ``66f7160`` was then run twice on 6 threads, once by
 same commit in another folder (copies of the frozen slice's files, the
 patched netlist synthesized again). Both wrote the same routed database
 (``eco_change_routed.odb``, SHA-256 ``cb509b88...``) and the same report,
-line for line. The fix passes had repeated their results on 8 threads in
-earlier runs; they were run once here.
+line for line. The clone then ran the first fix pass on 8 threads on that
+database, by make, and wrote the same result (``eco_fix_routed.odb``,
+SHA-256 ``16e53c59...``) as the build folder's; the later passes were run
+once.
 
 Fourth fix pass
 ===============
@@ -223,5 +225,6 @@ Open
   listed. A step that moves a one-flop leaf's gate copy to its flop, and
   a slew repair that reads the routed nets, are the next steps, not yet
   tried.
-- No release run was made on ``91a2bfc``: the stage's repeatability rests
-  on the two stage runs above and the fix passes' earlier repeats.
+- No release run was made on these commits: the repeatability rests on
+  the two stage runs, the two first fix passes and the runs to
+  ``ECO_STOP=cones`` above.
