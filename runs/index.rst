@@ -157,6 +157,11 @@ gcells of an incremental global route, which reports no units.
    2026-12-25  top         reassembled      ef1ed22   sign-off       +31.49    0            +2.94     0         0      4,238         read counts kept
    2026-12-26  slice       sweep in name    66f7160   ECO stage      -425.9    -10,748      -67.0     0         0      -             repeatable late change
                            order
+   2026-12-26  slice       release run,     3fca8fc   sign-off       -42.79    -            -         -         -      -             repeatable late change
+                           late change,
+                           18 slews, four
+                           moved start
+                           cells
    2026-12-26  slice       four fix passes  91a2bfc   sign-off       +8.48     0            +6.23     0         0      4,316         repeatable late change
    2026-12-26  top         reassembled      91a2bfc   sign-off       +31.49    0            +2.94     0         0      4,238         repeatable late change
    ==========  ==========  ===============  ========  =============  ========  ===========  ========  ========  =====  ============  ===============================

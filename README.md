@@ -42,35 +42,37 @@ chains flush. These figures were measured again on a replaced machine at
 clone of `8c0586c`, with the late change's parts left out through
 `RELEASE_PARTS`) rebuilt both levels to the same bytes in 145 min and ended
 `RELEASE FAIL: 2 of 20 parts did not pass`: the two listed misses of slice
-utilization and slice port budgets. No release run has been made since the
-views were mended (`17a8476`).
+utilization and slice port budgets. The latest release run, `make signoff`
+on a clean checkout of `3fca8fc`, failed: the changed slice's sign-off run
+failed frozen placement (four moved start cells not listed), the frozen
+list (three listed cells unchanged), the record (setup -42.79 ps against
+the recorded -102.75 ps), electrical (18 slews at SS, worst 544.8 ps) and
+clocks (258.95 ps at TT); the run's summary was not kept, so the other
+parts' results are not known (run record "Repeatable late change"). No
+release run has been made on a later commit.
 
 The late change (`eco/rtl.patch`, `make eco-slice`) is laid out on the
-new frozen slice and meets setup and hold, but misses two slew limits. Its
-ECO stage keeps the frozen cones of the read counts, whose one changed
-leaf it rewires (`eco/rewires.tcl`), and of the chain walker's `loading`,
-whose patched cone only adds leaves that change no simulation word. Since
-`66f7160` the stage repeats its result at its thread counts: its sweep of
-dead logic had taken cells in the order of their handles, which hold their
-addresses, so that the build folder's name and the environment changed the
-layout, and a release run of `3fca8fc` met start cells moved that the
-committed list did not name and a setup figure 60 ps off the record. Two
-stage runs in two folders now write the same database (run record
-"Repeatable late change"). On the stage of `66f7160` and the four fix
-passes of `91a2bfc`, `signoff run signoff/cauca_slice_eco.toml -j 6
---record` passes slack (setup +8.48 ps at func SS, hold +6.23 ps at FF),
-equivalence, frozen, LVS, DRC, routing and IR and fails electrical (19
-slews over 320 ps, worst 481.0 ps, on four new nets routed 2.4 to 5.1
-times their half perimeter) and clocks (175.04 ps of clock slew at TT at
-`line_poison[128]_reg`, the only flop of a new gate copy's leaf); both are
-listed in `signoff/pending`, so that a later run of that configuration
-ends SIGNOFF OPEN. The top reassembled with that slice (`make eco-top`)
-passes every check of `signoff run signoff/cauca_mshr_eco.toml -j 8
---record` but `levels`, which stays open because the changed slice's own
-run does not pass (setup +31.49 ps, hold +2.94 ps, 185.78 mW). Flat timing
-of the late change (`make eco-flat-timing`) meets setup (+8.69 ps at func
-SS) and hold (+2.45 ps at FF) and keeps 865 slice port findings, and the
-scan chains of both changed levels flush.
+frozen slice and meets setup and hold, but misses the slew and clock slew
+limits. Its ECO stage keeps the frozen cones of the read counts, whose one
+changed leaf it rewires (`eco/rewires.tcl`), and of the chain walker's
+`loading`, whose patched cone only adds leaves that change no simulation
+word, and it writes the same database in any build folder at its thread
+counts (run record "Repeatable late change"). On the stage of `66f7160`
+and the four fix passes of `91a2bfc`, `signoff run
+signoff/cauca_slice_eco.toml -j 6 --record` passes slack (setup +8.48 ps
+at func SS, hold +6.23 ps at FF), equivalence, frozen, LVS, DRC, routing
+and IR and fails electrical (19 slews over 320 ps, worst 481.0 ps, on four
+new nets routed 2.4 to 5.1 times their half perimeter) and clocks
+(175.04 ps of clock slew at TT at `line_poison[128]_reg`, the only flop of
+a new gate copy's leaf); both are listed in `signoff/pending`, so that a
+later run of that configuration ends SIGNOFF OPEN. The top reassembled
+with that slice (`make eco-top`) passes every check of `signoff run
+signoff/cauca_mshr_eco.toml -j 8 --record` but `levels`, which stays open
+because the changed slice's own run does not pass (setup +31.49 ps, hold
++2.94 ps, 185.78 mW). Flat timing of the late change (`make
+eco-flat-timing`) meets setup (+8.69 ps at func SS) and hold (+2.45 ps at
+FF) and keeps 865 slice port findings, and the scan chains of both changed
+levels flush.
 Every open item is listed in `signoff/pending` with its figure and cause.
 
 **RTL freeze.** The RTL was frozen at `67b759e`. The changes since are the
