@@ -14,14 +14,15 @@ source flow/open.tcl
 source flow/eco_route.tcl
 source flow/eco_state.tcl
 # The stage runs in sessions of one pass each (ECO_FIX_PASS 1 to
-# ECO_FIX_PASSES of mk/eco.mk, 4), each on the one before's result: a
+# ECO_FIX_PASSES of mk/eco.mk, 5), each on the one before's result: a
 # second repair in the session that read the first round's extraction
 # stops at "[ERROR EST-0104] inconsistent parasitics state" (run of
 # 154bc37), and a fresh session reads the routed database and extracts it
 # anew. Each pass writes files of its own name. The first pass moves clock
 # sources, splits leaves and repairs hold; the later ones repair slew,
-# capacitance and hold on the last routed wires, and from the third on
-# setup too.
+# capacitance and hold on the last routed wires, from the third on setup
+# too, and the fifth also the slews that the extracted wires give and
+# one-flop clock leaves (ECO_FIX_WIRES).
 set fix_pass 1
 if {[info exists ::env(ECO_FIX_PASS)]} {
     set fix_pass $::env(ECO_FIX_PASS)
@@ -315,6 +316,145 @@ proc source_copy {net moved} {
 }
 
 # ------------------------------------------------------------------------------
+# Repair on the routed wires
+# ------------------------------------------------------------------------------
+# A one-flop leaf's gate moves onto its flop's place, which the legalizer
+# then turns into the nearest free site. Every net on the gate loses its
+# wire, so that it is estimated from placement until routed again.
+proc move_leaf_gate {inst} {
+    set sinks [leaf_sinks $inst]
+    if {[llength $sinks] != 1} {
+        return 0
+    }
+    $inst setLocation {*}[[[lindex $sinks 0] getInst] getLocation]
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    return 1
+}
+# Pins over their slew limit at either corner of the session, from the
+# resizer's check, as database pins
+proc slew_violators {} {
+    global block build fix_name
+    set checks $build/reports/${fix_name}_routed_slews.txt
+    report_check_types -max_slew -violators > $checks
+    set channel [open $checks]
+    set lines [split [read $channel] \n]
+    close $channel
+    set pins [dict create]
+    foreach line $lines {
+        if {![regexp {^(\S+)\s.*\(VIOLATED\)\s*$} $line -> name]} continue
+        set at [string last / $name]
+        set inst_name [string range $name 0 [expr {$at - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [regsub -all {([][])} $inst_name {\\\1}]]
+        }
+        if {$inst eq "NULL"} {
+            error "slew check names $name, whose cell is not in the database"
+        }
+        set iterm [$inst findITerm [string range $name [expr {$at + 1}] end]]
+        if {$iterm eq "NULL"} {
+            error "slew check names $name, whose pin is not in the database"
+        }
+        dict set pins $iterm 1
+    }
+    return [dict keys $pins]
+}
+# Groups of {iterm x y}, halved along the longer side of their box until
+# each spans at most span (database units) of half perimeter and holds at
+# most count loads
+proc load_groups {points span count} {
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] < 2 || ($dx + $dy <= $span && [llength $points] <= $count)} {
+        return [list $points]
+    }
+    set points [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $points]
+    set half [expr {[llength $points] / 2}]
+    return [concat [load_groups [lrange $points 0 [expr {$half - 1}]] $span $count] \
+                   [load_groups [lrange $points $half end] $span $count]]
+}
+# Each signal net with a sink over its slew limit on the extracted wires
+# gets a buffer for each group of its loads that holds such a sink. The
+# result is the number of buffers.
+proc buffer_routed_slews {fix_round} {
+    global block db dbu eco_wire_span eco_wire_loads eco_wire_buffer
+    set master [$db findMaster $eco_wire_buffer]
+    if {$master eq "NULL"} {
+        error "no cell $eco_wire_buffer for the repair on the routed wires"
+    }
+    set over [dict create]
+    set nets [dict create]
+    foreach iterm [slew_violators] {
+        if {[$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [driver_of $net] eq ""} continue
+        dict set over $iterm 1
+        dict set nets [$net getName] $net
+    }
+    set buffers 0
+    foreach name [lsort [dict keys $nets]] {
+        set net [dict get $nets $name]
+        set points {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set box [[$iterm getInst] getBBox]
+            lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        set groups [load_groups $points [expr {$eco_wire_span * $dbu}] $eco_wire_loads]
+        set added 0
+        foreach group $groups {
+            set failing 0
+            foreach point $group {
+                if {[dict exists $over [lindex $point 0]]} {
+                    incr failing
+                }
+            }
+            if {!$failing} continue
+            # A cell and a net of one name break the written netlist.
+            for {set n [expr {$buffers + 1}]} {[$block findInst wire_group$n] ne "NULL"
+                                                || [$block findNet wire_group${n}_y] ne "NULL"} {incr n} {}
+            set buffer [odb::dbInst_create $block $master wire_group$n]
+            set new_net [odb::dbNet_create $block wire_group${n}_y]
+            if {$buffer eq "NULL" || $new_net eq "NULL"} {
+                error "buffer wire_group$n could not be made"
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $new_net
+            set sx 0
+            set sy 0
+            foreach point $group {
+                lassign $point iterm x y
+                $iterm disconnect
+                $iterm connect $new_net
+                incr sx $x
+                incr sy $y
+            }
+            set cx [expr {$sx / [llength $group]}]
+            set cy [expr {$sy / [llength $group]}]
+            $buffer setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+            $buffer setPlacementStatus PLACED
+            incr buffers
+            incr added
+            note [format "Routed slew     round %d, %s, %d of %d loads (%d over the limit) on wire_group%d at (%.2f, %.2f)" \
+                $fix_round $name [llength $group] [llength $points] $failing $n [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
+        }
+        if {$added && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    return $buffers
+}
+
+# ------------------------------------------------------------------------------
 # Repair settings
 # ------------------------------------------------------------------------------
 # Unchanged nets keep their extracted parasitics, and the nets that the
@@ -357,6 +497,31 @@ set eco_fix_setup [expr {$fix_pass >= 3}]
 if {[info exists ::env(ECO_FIX_SETUP)]} {
     set eco_fix_setup $::env(ECO_FIX_SETUP)
 }
+# Repair on the routed wires (ECO_FIX_WIRES, from the fifth pass on; 0
+# never, 1 in every pass). The resizer's slew repair builds its buffer
+# tree from a Steiner tree of the placed pins, on which a net that the
+# router took far round meets its limit: on the fourth pass of the stage
+# of 66f7160 it found the 19 slew violations that the extracted wires give,
+# counted their nets as repaired and added no cell, on four nets routed 2.4
+# to 5.1 times their half perimeter (net6810, 12 loads, 264.4 um over
+# 52.0 um), whose loads then read up to 482 ps at SS against about 57 ps
+# on the placement estimate. So this step reads the slews of the extracted
+# wires: the loads of each signal net with a sink over its limit are
+# grouped by place (halves along the longer side, until a group spans
+# eco_wire_span um of half perimeter and holds eco_wire_loads loads at
+# most), and each group with a pin over the limit is driven by a buffer
+# of its own at its centre, fed from the net. A new gate copy whose leaf
+# reaches eco_fix_clock_slew and which clocks a single flop, so that the
+# leaf split has nothing to halve, moves to that flop: on the same pass
+# the leaf of u_fill_engine.g_poison[2].u_gate.u_icg_copy1 ran 166.2 um
+# for a flop 20.6 um away (half perimeter), and read 197 ps at SS.
+set eco_fix_wires [expr {$fix_pass >= 5}]
+if {[info exists ::env(ECO_FIX_WIRES)]} {
+    set eco_fix_wires $::env(ECO_FIX_WIRES)
+}
+set eco_wire_span   20
+set eco_wire_loads  8
+set eco_wire_buffer BUFx4f_ASAP7_75t_L
 # Hold is repaired with the flow's margin (hold_margin, 6 ps), which the
 # frozen slice meets, so that only the misses take delay cells; the
 # signed-off slice read +6.1 ps in this session's set-up, and with 10 ps
@@ -539,7 +704,14 @@ for {set fix_round 1} {$fix_try == 1 && $fix_round <= $eco_fix_rounds} {incr fix
         if {$slew < $eco_fix_clock_slew} continue
         set count [llength [leaf_sinks $inst]]
         set copy [split_leaf $inst]
-        if {$copy eq ""} continue
+        if {$copy eq ""} {
+            if {$eco_fix_wires && [move_leaf_gate $inst]} {
+                lappend split $inst
+                note [format "Clock leaf      round %d, %s, 1 flop at %.1f ps of slew at SS, gate moved to it" \
+                    $fix_round [$inst getName] $slew]
+            }
+            continue
+        }
         lappend split $inst
         note [format "Clock leaf      round %d, %s, %d flops at %.1f ps of slew at SS, split into %d and %d" \
             $fix_round [$inst getName] $count $slew [llength [leaf_sinks $inst]] [llength [leaf_sinks $copy]]]
@@ -547,7 +719,16 @@ for {set fix_round 1} {$fix_try == 1 && $fix_round <= $eco_fix_rounds} {incr fix
     if {[llength $split]} {
         extract_routed ${fix_name}_split$fix_round
     }
-    note "Clock leaves    round $fix_round, [llength $split] split, [state_summary]"
+    note "Clock leaves    round $fix_round, [llength $split] split or moved, [state_summary]"
+
+    # Slews of the extracted wires
+    if {$eco_fix_wires} {
+        set buffered [buffer_routed_slews $fix_round]
+        if {$buffered} {
+            extract_routed ${fix_name}_wires$fix_round
+        }
+        note "Routed slews    round $fix_round, $buffered buffers, [state_summary]"
+    }
 
     # Repair
     set_dont_use $dont_use
@@ -565,6 +746,15 @@ for {set fix_round 1} {$fix_try == 1 && $fix_round <= $eco_fix_rounds} {incr fix
     repair_timing -hold -hold_margin $eco_fix_hold_margin
     note "Hold repair     round $fix_round, [state_summary]"
     legalize_changed
+    if {$eco_fix_wires} {
+        foreach inst [$block getInsts] {
+            set new_buffer [expr {[string match wire_group* [$inst getName]] && ![dict exists $cells_before [$inst getName]]}]
+            if {!$new_buffer && $inst ni $split} continue
+            lassign [$inst getLocation] x y
+            note [format "Placed          round %d, %s at (%.2f, %.2f)" $fix_round [$inst getName] \
+                [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        }
+    }
     note "Legalized       round $fix_round, [state_summary] (changed nets estimated from placement)"
 
     # Route. A routing error (such as DRT-0218 on a released net) ends the

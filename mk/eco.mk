@@ -144,14 +144,14 @@ $(ECO_SLICE)/eco_change_routed.odb: $(ECO_SLICE)/frozen.sha256 $(ECO_SLICE)/netl
 	@test -f $@ || { echo "Error: the ECO stage wrote no routed database"; exit 1; }
 	@cp $(ECO_SLICE)/reports/eco_change.txt $(ECO_SLICE)/reports/eco_change_stage.txt
 
-# The fix stage runs in four sessions (ECO_FIX_PASSES), each on the one
+# The fix stage runs in five sessions (ECO_FIX_PASSES), each on the one
 # before's result (flow/eco_fix.tcl, ECO_FIX_PASS), and each pass is a
 # target of its own, so that a pass added later runs on the kept result of
 # the ones before. A pass takes the stage's report as the pass before it
 # left it (reports/eco_change_NAME.txt) and appends its own lines. A pass
 # whose route stopped with DRT-1231 leaves eco_change_retry.txt and is
 # routed again in a fresh session (ECO_FIX_TRY), at most twice.
-ECO_FIX_PASSES ?= 4
+ECO_FIX_PASSES ?= 5
 eco_fix_name    = $(if $(filter 1,$1),eco_fix,eco_fix$1)
 ECO_FIX_LAST   := $(ECO_SLICE)/$(call eco_fix_name,$(ECO_FIX_PASSES))_routed.odb
 
