@@ -7,7 +7,18 @@ if {[info exists ::env(FLOW_THREADS)]} {
     set threads $::env(FLOW_THREADS)
 }
 set_thread_count $threads
-read_db $build/6_final.odb
+# IMAGE_DB draws another database of the build than 6_final.odb, and
+# IMAGE_NETS (glob patterns of net names) draws only those nets' wires,
+# over the cells and macros.
+set image_db $build/6_final.odb
+if {[info exists ::env(IMAGE_DB)]} {
+    set image_db $::env(IMAGE_DB)
+}
+set image_nets {}
+if {[info exists ::env(IMAGE_NETS)]} {
+    set image_nets $::env(IMAGE_NETS)
+}
+read_db $image_db
 
 set block  [ord::get_db_block]
 set die    [$block getDieArea]
@@ -70,20 +81,26 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
+    set shown [expr {![llength $image_nets]}]
+    foreach pattern $image_nets {
+        if {[string match $pattern [string map {\\ {}} [$net getName]]]} {
+            set shown 1
+        }
+    }
+    if {!$shown} continue
     $path_iterator begin $wire
     while {[$path_iterator getNextPath $path]} {
         while {[$path_iterator getNextShape $path_shape]} {
             set shape [$path_shape cget -shape]
             if {[$shape isVia]} continue
             set layer [[$shape getTechLayer] getName]
-            if {[dict exists $layer_colours $layer]} {
-                dict lappend segments $layer [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-            }
+            if {![dict exists $layer_colours $layer]} continue
+            dict lappend segments $layer [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         }
     }
 }
 if {![dict size $segments]} {
-    error "no signal wires in $build/6_final.odb"
+    error "no signal wires[expr {[llength $image_nets] ? " of the nets $image_nets" : ""}] in $image_db"
 }
 dict for {layer colour} $layer_colours {
     if {![dict exists $segments $layer]} continue
