@@ -489,15 +489,12 @@ Both patched benches passed 15 of 15 runs at commit ``ee447b0``, on copies
 of the two sign-off configurations that name the patched sources. Those
 copies are not part of the project. The function checks of the ECO's own
 sign-off configurations (lock, design, bench and mutants) passed at commit
-``b084c22``, with both benches at 15 of 15. The whole sign-off run of the
-changed slice, the ECO stage of ``0c1b2e4`` with the fix stage of
-``cabfc88`` (run record "Slice line poison ECO, clock sources and fix
-passes"), passes bench, gatesim, coverage, mutants, equiv, rtl, frozen,
-clocks and hold among 27 checks, and leaves slack and electrical open.
-The whole sign-off run of the top reassembled with that slice passes
-bench, gatesim, coverage, mutants, equiv, rtl, lvs and routing, with
-levels open on the slice's verdict. Flat timing of that top misses setup
-inside the changed slice and hold at two scan inputs into two slices.
+``b084c22``, with both benches at 15 of 15. The whole sign-off runs of the
+changed slice, the ECO stage of ``66f7160`` with the fix passes of
+``4c026a6``, and of the top reassembled with it pass every check, bench,
+gatesim, coverage, mutants, equiv, rtl, frozen, clocks, electrical and
+slack among them (run record "Late change, repair on the routed wires").
+Flat timing of that top meets setup and hold in every session.
 
 8. Findings after the release
 =============================
@@ -571,10 +568,9 @@ The findings below have no passing test or run yet.
    ===========  ================================================================================
    Id           What is missing
    ===========  ================================================================================
-   R7           the changed slice of the ECO stage and its fix passes meets setup and hold
-                but misses 19 slew limits (worst 481.0 ps) and the clock slew limit at one
-                poison flop (175.04 ps at TT) in its sign-off run, so neither level of the
-                late change is signed off (section 7)
+   R7           both levels of the late change pass their sign-off runs (slice of the ECO
+                stage of ``66f7160`` and the fix passes of ``4c026a6``, section 7), but no
+                release run has rebuilt and signed them off from a clean checkout
    F5, F6       in flat timing of the top of ``5c5e88f`` each slice's install outputs
                 still take up to 390.6 ps outside the slice at func SS and ``fill_ready``
                 up to 366.5 ps, against 300 ps, while the fill data inputs take at most

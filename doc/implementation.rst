@@ -1139,8 +1139,8 @@ the cells added, removed, resized (threshold-voltage swaps apart) and
 moved and the nets changed, the figures that sign-off's ``frozen`` check gives.
 
 A fix stage (``flow/eco_fix.tcl``) then repairs the ECO stage's routed
-result on its extracted wires, in four sessions (``ECO_FIX_PASS`` 1 to
-``ECO_FIX_PASSES``, 4), each a make target of its own reading the routed
+result on its extracted wires, in five sessions (``ECO_FIX_PASS`` 1 to
+``ECO_FIX_PASSES``, 5), each a make target of its own reading the routed
 database of the one before and the stage's report as that pass left it:
 a second repair
 in the session that read a round's extraction stops at EST-0104
@@ -1163,6 +1163,20 @@ in the session that read a round's extraction stops at EST-0104
   with 40% margins (``ECO_FIX_SLEW_MARGIN``), since the nets that the
   resizer changes are estimated from placement and its buffers land where
   the north-west block has room, so they route longer than estimated;
+- repair on the routed wires, in the fifth pass (``ECO_FIX_WIRES``): the
+  resizer's slew repair builds its buffer tree from a Steiner tree of the
+  placed pins, on which a net that the router took far round meets its
+  limit, so it counts such a net as repaired and adds nothing. This step
+  reads the slews of the extracted wires instead: the loads of each
+  signal net with a sink over its limit are halved by place along the
+  longer side until a group spans at most 20 um of half perimeter and
+  holds at most 8 loads, and each group with a sink over the limit gets a
+  BUFx4f of its own at its centre (``wire_groupN``), fed from the net. A
+  new gate copy whose leaf reaches the clock slew bound and clocks one
+  flop, which the leaf split cannot halve, moves onto that flop's place,
+  and legalization gives it the nearest free site (16 um away for the
+  flop in a one-row gap between banks, run record "Late change, repair
+  on the routed wires"), and all its nets are routed again;
 - hold repair at the flow's 6 ps margin;
 - legalization of the new and resized cells alone, a route of the whole
   slice from fresh guides with every wire as the router's start
@@ -1568,5 +1582,20 @@ FF), equivalence, frozen, LVS, DRC, routing and IR, and fails 19 slews
 (worst 481.0 ps, on four new nets routed 2.4 to 5.1 times their half
 perimeter, 264.4 um for a span of 52 um) and one clock slew
 (175.04 ps at TT at ``line_poison[128]_reg``, the only flop of a new gate
-copy's leaf, which the leaf split does not serve). That database is the
-one in the build.
+copy's leaf, which the leaf split does not serve).
+
+The resizer's slew repair had left those nets because it buffers on a
+Steiner tree of the placed pins, on which they met the limit (about
+57 ps at SS against up to 482 ps on the extracted wires), and the leaf
+split has nothing to halve in a leaf of one flop (run record "Late
+change, repair on the routed wires"). The fifth fix pass (``4c026a6``,
+section 8.4) gave the loads of the three nets that still failed six
+buffers by place and moved the one-flop leaf's gate onto its flop; its
+route of 13 nets ended clean, and the extracted wires read setup
++7.5 ps, hold +4.9 ps and no slew or capacitance finding. The stage and
+the first four passes, run again by ``make eco-slice``, wrote the same
+databases as before. The change list: 2,961 cells added, 160 removed,
+2,343 resized (2,264 of them threshold voltage only), 65 moved, with the
+same 225 removed or moved start cells excepted. Sign-off of that slice
+passes every check (setup +7.52 ps at func SS, hold +4.88 ps at FF,
+44.66 mW). That database is the one in the build.

@@ -11,8 +11,8 @@ straps. The slice is also handed over on its own, because the late change
 replaces it in all four places and the top is then assembled again from the
 new slice's views.
 
-Both levels of the frozen design are signed off, and the late change is
-not. The items that chip assembly sees are listed in section 6, and every
+Both levels of the frozen design are signed off, and the late change
+passes its sign-off runs at both levels, with no release run yet. The items that chip assembly sees are listed in section 6, and every
 open item stands in ``signoff/pending``. Each figure
 below names the run that gave it. Figures that rest on the SRAM macros'
 typical-only timing views or on their assumed power are estimates.
@@ -453,15 +453,15 @@ must drop them.
 The patched benches pass on the change's sources at both levels
 (verification document, section 10). The ECO stage has routed a changed
 slice on the current frozen slice (flow ``ebf90e3``, stage of ``66f7160``
-and fix passes of ``91a2bfc``) with the frozen outline, pins and macros,
+and fix passes of ``4c026a6``) with the frozen outline, pins and macros,
 from which ``make eco-slice-files`` writes its GDS and views and ``make
 eco-top-files`` the reassembled top. The stage repeats its result at its
-thread counts. That slice meets setup (+8.48 ps) and hold (+6.23 ps) in
-its sign-off run, but leaves 19 pins over the slew limit (worst 481.0 ps)
-and one clock pin over the clock slew limit (175.04 ps at TT)
-(``signoff/pending``, rows ``cauca_slice_eco:electrical:slew/*`` and
-``cauca_slice_eco:clocks:slew/*/TT``), so its views are not yet fit for
-chip assembly.
+thread counts. That slice passes its sign-off run (setup +7.52 ps at func
+SS, hold +4.88 ps at FF, every slew and clock slew within its limit), and
+so does the top reassembled with it (setup +31.49 ps, hold +2.94 ps); flat timing with it meets
+setup (+8.64 ps) and hold (+2.45 ps) and keeps 863 slice port findings
+(``signoff/pending``, row ``eco_flat_timing.port_budgets``). No release
+run has rebuilt and signed off the late change from a clean checkout yet.
 
 6. Open items
 =============
@@ -484,10 +484,9 @@ what chip assembly receives. Each is described with its figure in
                    flat
    Utilization     the slice is at 67.6% routed and 62.4% placed against the
                    checks' 62%
-   Late change     the changed slice meets setup and hold but misses 19
-                   slew limits (worst 481.0 ps) and the clock slew limit at
-                   one poison flop (175.04 ps at TT), so neither ECO level
-                   is signed off and its views rest on that database
+   Late change     both ECO levels pass their sign-off runs, but no release
+                   run has shown them from a clean checkout; the changed
+                   slice keeps 863 port findings in flat timing (listed)
    ==============  ==============================================================
 
 A top that is built on the slice's timing models alone reads hold at the

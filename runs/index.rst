@@ -164,6 +164,10 @@ gcells of an incremental global route, which reports no units.
                            cells
    2026-12-26  slice       four fix passes  91a2bfc   sign-off       +8.48     0            +6.23     0         0      4,316         repeatable late change
    2026-12-26  top         reassembled      91a2bfc   sign-off       +31.49    0            +2.94     0         0      4,238         repeatable late change
+   2026-12-27  slice       fifth pass,      before    ECO fix 5      +7.5      0            +4.9      0         0      not kept      late change, routed wires
+                           trial by hand    4c026a6
+   2026-12-27  slice       five fix passes  4c026a6   sign-off       +7.52     0            +4.88     0         0      4,317         late change, routed wires
+   2026-12-27  top         reassembled      4c026a6   sign-off       +31.49    0            +2.94     0         0      4,238         late change, routed wires
    ==========  ==========  ===============  ========  =============  ========  ===========  ========  ========  =====  ============  ===============================
 
 The records in this folder are "Slice size and the miss-table entries",
@@ -180,7 +184,7 @@ sources and fix passes", "Bank scheduler, register decode and scan
 enable", "Top and late change on the rescheduled slice", "Late change on
 the rescheduled slice, routed result", "Slice views with their extraction,
 top built again", "Read counts kept in the late change", "Repeatable late
-change", "Release runs",
+change", "Late change, repair on the routed wires", "Release runs",
 "Top routing",
 "Top, first complete run" and "Top closure, first pass". The implementation
 chapter gives the figures of the latest placements. ``signoff.csv`` holds the
@@ -192,10 +196,12 @@ PASS), both run again on a replaced machine, against which later runs are
 compared; the top's rows of flow ``fdd499e`` are in this file as of commit
 ``5c5e88f``.
 Its rows of the two late-change configurations come from the runs on the
-changed slice of the ECO stage of ``66f7160`` and the fix passes of
-``91a2bfc`` on the slice of ``ebf90e3`` (SIGNOFF FAIL, with clocks and
-electrical open, run record "Repeatable late change"); those of the stage
-and fix passes of ``ef1ed22`` are in this file as of commit ``3fca8fc``,
+changed slice of the ECO stage of ``66f7160`` and the five fix passes of
+``4c026a6`` on the slice of ``ebf90e3`` and on the top reassembled with it
+(both SIGNOFF PASS, run record "Late change, repair on the routed
+wires"); those of the four fix passes of ``91a2bfc`` are in this file as
+of commit ``5f9fcd9``, those of the stage
+and fix passes of ``ef1ed22`` as of commit ``3fca8fc``,
 the figures of the stage of ``8486bbe`` with the fix passes of
 ``dc6f151`` are in that record only, those of the stage and fix passes of
 ``9b8be38`` are in this file as of commit ``fbd7113``, those of the stage of ``f5d17d9`` are in this

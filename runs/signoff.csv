@@ -24,7 +24,7 @@ cauca_mshr_eco,exceptions,4
 cauca_mshr_eco,hold_slack_ns,0.002944
 cauca_mshr_eco,max_delays_ns,1
 cauca_mshr_eco,period_ns,1
-cauca_mshr_eco,power_mw,185.781
+cauca_mshr_eco,power_mw,185.782
 cauca_mshr_eco,setup_slack_ns,0.031492
 cauca_mshr_eco,synth_cells,20553
 cauca_mshr_eco,timed_endpoints,34263
@@ -49,15 +49,15 @@ cauca_slice_eco,bench_poison_fill_to_waiter_cycles,5
 cauca_slice_eco,bench_poison_staged_read_cycles,5
 cauca_slice_eco,bench_response_gbps,16
 cauca_slice_eco,bench_staged_read_cycles,5
-cauca_slice_eco,cell_area_um2,4315.81
+cauca_slice_eco,cell_area_um2,4316.51
 cauca_slice_eco,core_area_um2,11656.4
 cauca_slice_eco,die_area_um2,12140.5
 cauca_slice_eco,excepted_endpoints,0
 cauca_slice_eco,exceptions,1
-cauca_slice_eco,hold_slack_ns,0.006227
+cauca_slice_eco,hold_slack_ns,0.004877
 cauca_slice_eco,period_ns,1
-cauca_slice_eco,power_mw,44.6568
-cauca_slice_eco,setup_slack_ns,0.008484
+cauca_slice_eco,power_mw,44.657
+cauca_slice_eco,setup_slack_ns,0.007517
 cauca_slice_eco,synth_cells,27123
 cauca_slice_eco,timed_endpoints,27081
-cauca_slice_eco,wire_length_um,285808
+cauca_slice_eco,wire_length_um,285265

@@ -14,7 +14,9 @@ its line arrives from flash, at 64 GB/s over four response lanes.
 
 **Status: both levels of the frozen design pass their sign-off runs
 (SIGNOFF PASS), but slice utilization and the slice port budgets are listed
-misses, so the design is not signed off. The late change is open.** Three faults of release 1.0 (`5099de6`) were mended after it,
+misses, so the design is not signed off. The late change passes its
+sign-off runs at both levels (SIGNOFF PASS), but no release run has shown
+it yet.** Three faults of release 1.0 (`5099de6`) were mended after it,
 each with a bench run that fails on the old RTL (run record "Bank
 scheduler, register decode and scan enable"):
 
@@ -52,27 +54,28 @@ parts' results are not known (run record "Repeatable late change"). No
 release run has been made on a later commit.
 
 The late change (`eco/rtl.patch`, `make eco-slice`) is laid out on the
-frozen slice and meets setup and hold, but misses the slew and clock slew
-limits. Its ECO stage keeps the frozen cones of the read counts, whose one
-changed leaf it rewires (`eco/rewires.tcl`), and of the chain walker's
-`loading`, whose patched cone only adds leaves that change no simulation
-word, and it writes the same database in any build folder at its thread
-counts (run record "Repeatable late change"). On the stage of `66f7160`
-and the four fix passes of `91a2bfc`, `signoff run
-signoff/cauca_slice_eco.toml -j 6 --record` passes slack (setup +8.48 ps
-at func SS, hold +6.23 ps at FF), equivalence, frozen, LVS, DRC, routing
-and IR and fails electrical (19 slews over 320 ps, worst 481.0 ps, on four
-new nets routed 2.4 to 5.1 times their half perimeter) and clocks
-(175.04 ps of clock slew at TT at `line_poison[128]_reg`, the only flop of
-a new gate copy's leaf); both are listed in `signoff/pending`, so that a
-later run of that configuration ends SIGNOFF OPEN. The top reassembled
-with that slice (`make eco-top`) passes every check of `signoff run
-signoff/cauca_mshr_eco.toml -j 8 --record` but `levels`, which stays open
-because the changed slice's own run does not pass (setup +31.49 ps, hold
-+2.94 ps, 185.78 mW). Flat timing of the late change (`make
-eco-flat-timing`) meets setup (+8.69 ps at func SS) and hold (+2.45 ps at
-FF) and keeps 865 slice port findings, and the scan chains of both changed
-levels flush.
+frozen slice with its outline, pins and macros. Its ECO stage keeps the
+frozen cones of the read counts, whose one changed leaf it rewires
+(`eco/rewires.tcl`), and of the chain walker's `loading`, whose patched
+cone only adds leaves that change no simulation word, and it writes the
+same database in any build folder at its thread counts (run record
+"Repeatable late change"). Five fix passes repair the stage's result on
+its extracted wires; the fifth buffers by place the loads of every net
+whose routed wire breaks the slew limit, which the resizer's own repair,
+working on a Steiner tree of the placed pins, counts as repaired without
+a change, and moves a
+new gate copy that clocks one flop onto that flop (run record "Late
+change, repair on the routed wires"). On the stage of `66f7160` and the
+fix passes of `4c026a6`, `signoff run signoff/cauca_slice_eco.toml -j 6
+--record` prints `SIGNOFF PASS cauca_slice_eco: 29 passed` (setup
++7.52 ps at func SS, hold +4.88 ps at FF, 44.66 mW), and on the top
+reassembled with that slice (`make eco-top`) `signoff run
+signoff/cauca_mshr_eco.toml -j 8 --record` prints `SIGNOFF PASS cauca_mshr_eco: 30 passed`
+(setup +31.49 ps, hold +2.94 ps, 185.78 mW). Flat timing
+of the late change (`make eco-flat-timing`) meets setup (+8.64 ps at func
+SS) and hold (+2.45 ps at FF) and keeps 863 slice port findings (listed),
+and the scan chains of both changed levels flush (8 of 8 and 40 of 40).
+No release run has been made on these commits.
 Every open item is listed in `signoff/pending` with its figure and cause.
 
 **RTL freeze.** The RTL was frozen at `67b759e`. The changes since are the
@@ -108,7 +111,7 @@ run yet.
 | Scan chains flushed | every chain | slice 8 of 8 and top 40 of 40 on the final netlists, with `scan_en` steady for ten cycles around each change | `make scan-shift`, slice `ebf90e3`, top `5c5e88f` |
 | Port budgets | as the specification's | top ports met at sign-off; slice ports in flat timing: 849 findings over the four sessions, 816 of them ports that change before the slice's mean flop clock (listed miss) | top sign-off run and `make flat-timing`, `5c5e88f` |
 | Flat timing across both levels | with extracted parasitics | setup +14.34 ps (func SS) and hold +2.94 ps (FF) in all four sessions, `scan_en` free in shift, on the top of `5c5e88f` and the slice of `ebf90e3` | `make flat-timing` |
-| Late change (poison per line) | ECO on the routed slice | laid out on the slice of `ebf90e3` (ECO stage of `66f7160`, four fix passes of `91a2bfc`), outline, pins and macros kept; sign-off: setup +8.48 ps at func SS, hold +6.23 ps, equivalence, frozen, LVS, DRC, routing and IR pass, and two listed misses stay open: 19 slews over 320 ps (worst 481.0 ps) and clock slew 175.04 ps at TT at one poison flop; 8 of 8 slice chains flush; top reassembled (`make eco-top`): every check passes but levels, open on the slice (setup +31.49 ps, hold +2.94 ps); flat timing meets setup (+8.69 ps) and hold (+2.45 ps), with 865 port findings; 40 of 40 top chains flush | `make eco-slice`, `signoff run signoff/cauca_slice_eco.toml`, `make eco-scan-shift-cauca_slice`, `signoff run signoff/cauca_mshr_eco.toml`, `make eco-flat-timing`, `make eco-scan-shift-cauca_mshr`; run record "Repeatable late change" |
+| Late change (poison per line) | ECO on the routed slice | laid out on the slice of `ebf90e3` (ECO stage of `66f7160`, five fix passes of `4c026a6`), outline, pins and macros kept; slice sign-off PASS: setup +7.52 ps at func SS, hold +4.88 ps at FF, every slew and clock slew within its limit, 44.66 mW; 8 of 8 slice chains flush; top reassembled (`make eco-top`): sign-off PASS, setup +31.49 ps, hold +2.94 ps, 185.78 mW; flat timing meets setup (+8.64 ps) and hold (+2.45 ps), with 863 port findings (listed); 40 of 40 top chains flush; no release run yet | `make eco-slice`, `signoff run signoff/cauca_slice_eco.toml`, `make eco-scan-shift-cauca_slice`, `signoff run signoff/cauca_mshr_eco.toml`, `make eco-flat-timing`, `make eco-scan-shift-cauca_mshr`; run record "Late change, repair on the routed wires" |
 
 The release run of `5099de6` (run record "Release runs") measured the
 figures of the design before the three mends; they are kept in that record
@@ -147,7 +150,7 @@ targets:
 | `make xcheck` | four-state simulation of the top after reset (Icarus Verilog); `make xcheck-eco` runs it on the patched sources |
 | `make signoff` | the release run, with both levels built to GDS where their inputs changed, every sign-off configuration run with the release bars and every own check with its planted faults, and each part's result, start and end in `build/signoff/summary.txt` (it fails unless every part passes); from a clean checkout of `5099de6` it took 110 min 38 s and failed on 9 of 27 parts: slice flow 32 min and top flow 44 min on 8 threads, the ECO stage beside the top flow stopped after 34 min, slice sign-off 8 min and top sign-off 25 min on 6 cores; from an empty build folder at `ab8fd9a` on a replaced machine it took 138 min 35 s and failed on 5 of 27 parts, with the ECO stage 32 min beside the top flow 44 min and the four sign-off runs 10, 37, 13 and 37 min (run record "Release runs"); from a clean clone of `8c0586c` with `RELEASE_PARTS` given to leave out the late change's parts, 144 min 53 s and 2 of 20 parts failed, the listed misses of slice utilization and slice port budgets (run record "Top and late change on the rescheduled slice") |
 | `make handoff` | the routed slice's abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC for `func` and `shift`, GDS and port budgets, and the top's GDS, in `build/handoff/` with a manifest; the same for the late change's slice, with its database, and the reassembled top's GDS |
-| `make eco-slice` | the late change: `eco/rtl.patch` applied to a copy of the sources, the patched RTL synthesized and patched into the frozen slice's routed database by the ECO stage, its fix stage (four sessions, each a make target of its own: clock sources, clock leaves, slew, capacitance and hold repaired on the routed wires, setup too from the third on, the slice routed again in each, in a fresh session after a stop with DRT-1231), GDS and views, in `build/cauca_slice_eco/` (the stage of `66f7160` 36 min on 6 threads and the four fix passes of `91a2bfc` 80 min on 8, the second routed again after DRT-1231, beside the top flow from the second pass on; in the release run of `ab8fd9a`, before the fix stage, 32 min on 8 threads; the three fix passes with the finishing session, GDS and views 57 min at `cabfc88`; at `9b8be38`, beside the top flow, the stage 57 min on 6 threads and the first two fix passes 56 min on 8; at `8486bbe` and `dc6f151`, the stage 85 min on 6 threads, its first route stopped with DRT-1231 and run again in a fresh session, and the three fix passes 73 min on 8; the stage of `ef1ed22` 35 min on 6 threads and its three fix passes 60 min on 8, run outside make on the same sessions) |
+| `make eco-slice` | the late change: `eco/rtl.patch` applied to a copy of the sources, the patched RTL synthesized and patched into the frozen slice's routed database by the ECO stage, its fix stage (five sessions, each a make target of its own: clock sources, clock leaves, slew, capacitance and hold repaired on the routed wires, setup too from the third on, and in the fifth the slews that the extracted wires give and one-flop clock leaves; the slice routed again in each, in a fresh session after a stop with DRT-1231), GDS and views, in `build/cauca_slice_eco/` (from the patched synthesis 2 h 38 min: the stage of `66f7160` 41 min on 6 threads and the five fix passes of `4c026a6` 111 min on 8, the second routed again after DRT-1231; run record "Late change, repair on the routed wires") |
 | `make eco-top` | the frozen top reassembled with the changed slice's views and GDS, in `build/cauca_mshr_eco/` |
 
 Build results go to `build/`, which is never committed.
