@@ -568,9 +568,6 @@ The findings below have no passing test or run yet.
    ===========  ================================================================================
    Id           What is missing
    ===========  ================================================================================
-   R7           both levels of the late change pass their sign-off runs (slice of the ECO
-                stage of ``66f7160`` and the fix passes of ``4c026a6``, section 7), but no
-                release run has rebuilt and signed them off from a clean checkout
    F5, F6       in flat timing of the top of ``5c5e88f`` each slice's install outputs
                 still take up to 390.6 ps outside the slice at func SS and ``fill_ready``
                 up to 366.5 ps, against 300 ps, while the fill data inputs take at most

@@ -1598,4 +1598,7 @@ databases as before. The change list: 2,961 cells added, 160 removed,
 2,343 resized (2,264 of them threshold voltage only), 65 moved, with the
 same 225 removed or moved start cells excepted. Sign-off of that slice
 passes every check (setup +7.52 ps at func SS, hold +4.88 ps at FF,
-44.66 mW). That database is the one in the build.
+44.66 mW). The release run of ``383e94c`` laid the change out again from a
+clean clone, to the same databases from the stage through the fifth pass,
+and passed both its sign-off configurations (run record "Release run of
+the late change").

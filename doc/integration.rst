@@ -11,9 +11,12 @@ straps. The slice is also handed over on its own, because the late change
 replaces it in all four places and the top is then assembled again from the
 new slice's views.
 
-Both levels of the frozen design are signed off, and the late change
-passes its sign-off runs at both levels, with no release run yet. The items that chip assembly sees are listed in section 6, and every
-open item stands in ``signoff/pending``. Each figure
+Both levels of the frozen design pass their sign-off runs, with slice
+utilization and the slice port budgets listed as misses, and the late
+change passes its sign-off runs at both levels, also in the release run of
+``383e94c`` (run record "Release run of the late change"). The items that
+chip assembly sees are listed in section 6, and every open item stands in
+``signoff/pending``. Each figure
 below names the run that gave it. Figures that rest on the SRAM macros'
 typical-only timing views or on their assumed power are estimates.
 
@@ -460,8 +463,10 @@ thread counts. That slice passes its sign-off run (setup +7.52 ps at func
 SS, hold +4.88 ps at FF, every slew and clock slew within its limit), and
 so does the top reassembled with it (setup +31.49 ps, hold +2.94 ps); flat timing with it meets
 setup (+8.64 ps) and hold (+2.45 ps) and keeps 863 slice port findings
-(``signoff/pending``, row ``eco_flat_timing.port_budgets``). No release
-run has rebuilt and signed off the late change from a clean checkout yet.
+(``signoff/pending``, row ``eco_flat_timing.port_budgets``). The release
+run of ``383e94c`` rebuilt the late change from a clean checkout to the
+same databases and passed both its sign-off configurations (run record
+"Release run of the late change").
 
 6. Open items
 =============
@@ -484,9 +489,9 @@ what chip assembly receives. Each is described with its figure in
                    flat
    Utilization     the slice is at 67.6% routed and 62.4% placed against the
                    checks' 62%
-   Late change     both ECO levels pass their sign-off runs, but no release
-                   run has shown them from a clean checkout; the changed
-                   slice keeps 863 port findings in flat timing (listed)
+   Late change     both ECO levels pass their sign-off runs, in the release
+                   run of ``383e94c`` too; the changed slice keeps 863 port
+                   findings in flat timing (listed)
    ==============  ==============================================================
 
 A top that is built on the slice's timing models alone reads hold at the

@@ -269,7 +269,9 @@ Open
 - No release run (``make signoff`` from a clean checkout) was made on
   these commits, so the new moved-cell list and record rest on the build
   folder's runs above; with the fifth pass a release run is expected to
-  take about 4 h, which did not fit in the session after these runs.
+  take about 4 h, which did not fit in the session after these runs. It
+  was made on ``383e94c`` afterwards (run record "Release run of the late
+  change").
 - The fix passes judge a round by the resizer's slew and capacitance
   findings at SS and FF, not by sign-off's 60 ps clock slew at TT; the
   clock slew rests on sign-off's ``clocks`` check.

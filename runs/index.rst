@@ -168,6 +168,12 @@ gcells of an incremental global route, which reports no units.
                            trial by hand    4c026a6
    2026-12-27  slice       five fix passes  4c026a6   sign-off       +7.52     0            +4.88     0         0      4,317         late change, routed wires
    2026-12-27  top         reassembled      4c026a6   sign-off       +31.49    0            +2.94     0         0      4,238         late change, routed wires
+   2026-12-27  slice       release run      383e94c   sign-off       +9.95     0            +2.23     0         0      3,940         release run of the late change
+   2026-12-27  top         release run      383e94c   sign-off       +31.49    0            +2.94     0         0      4,238         release run of the late change
+   2026-12-27  slice       release run,     383e94c   sign-off       +7.52     0            +4.88     0         0      4,317         release run of the late change
+                           late change
+   2026-12-27  top         release run,     383e94c   sign-off       +31.49    0            +2.94     0         0      4,238         release run of the late change
+                           late change
    ==========  ==========  ===============  ========  =============  ========  ===========  ========  ========  =====  ============  ===============================
 
 The records in this folder are "Slice size and the miss-table entries",
@@ -184,7 +190,8 @@ sources and fix passes", "Bank scheduler, register decode and scan
 enable", "Top and late change on the rescheduled slice", "Late change on
 the rescheduled slice, routed result", "Slice views with their extraction,
 top built again", "Read counts kept in the late change", "Repeatable late
-change", "Late change, repair on the routed wires", "Release runs",
+change", "Late change, repair on the routed wires", "Release run of the late
+change", "Release runs",
 "Top routing",
 "Top, first complete run" and "Top closure, first pass". The implementation
 chapter gives the figures of the latest placements. ``signoff.csv`` holds the

@@ -15,8 +15,8 @@ its line arrives from flash, at 64 GB/s over four response lanes.
 **Status: both levels of the frozen design pass their sign-off runs
 (SIGNOFF PASS), but slice utilization and the slice port budgets are listed
 misses, so the design is not signed off. The late change passes its
-sign-off runs at both levels (SIGNOFF PASS), but no release run has shown
-it yet.** Three faults of release 1.0 (`5099de6`) were mended after it,
+sign-off runs at both levels (SIGNOFF PASS), in the release run of
+`383e94c` too, where only the listed misses fail.** Three faults of release 1.0 (`5099de6`) were mended after it,
 each with a bench run that fails on the old RTL (run record "Bank
 scheduler, register decode and scan enable"):
 
@@ -40,18 +40,13 @@ hold +2.94 ps, 184.53 mW). Flat timing of both levels meets setup
 (+14.34 ps) and hold (+2.94 ps) in all four sessions, with `scan_en` free
 in shift, and keeps 849 slice port findings (listed). Both levels' scan
 chains flush. These figures were measured again on a replaced machine at
-`9b8be38`, with both levels rebuilt from an empty build folder. A release run (`make signoff` on a clean
-clone of `8c0586c`, with the late change's parts left out through
-`RELEASE_PARTS`) rebuilt both levels to the same bytes in 145 min and ended
-`RELEASE FAIL: 2 of 20 parts did not pass`: the two listed misses of slice
-utilization and slice port budgets. The latest release run, `make signoff`
-on a clean checkout of `3fca8fc`, failed: the changed slice's sign-off run
-failed frozen placement (four moved start cells not listed), the frozen
-list (three listed cells unchanged), the record (setup -42.79 ps against
-the recorded -102.75 ps), electrical (18 slews at SS, worst 544.8 ps) and
-clocks (258.95 ps at TT); the run's summary was not kept, so the other
-parts' results are not known (run record "Repeatable late change"). No
-release run has been made on a later commit.
+`9b8be38`, with both levels rebuilt from an empty build folder. The
+latest release run, `make signoff` on a clean clone of `383e94c`, rebuilt
+both levels and the late change to the same databases as the build
+folder's runs in 258 min and ended `RELEASE FAIL: 3 of 27 parts did not
+pass`: the listed misses of slice utilization, slice port budgets and the
+late change's slice port budgets. All four sign-off configurations pass in
+it (run record "Release run of the late change").
 
 The late change (`eco/rtl.patch`, `make eco-slice`) is laid out on the
 frozen slice with its outline, pins and macros. Its ECO stage keeps the
@@ -75,7 +70,9 @@ signoff/cauca_mshr_eco.toml -j 8 --record` prints `SIGNOFF PASS cauca_mshr_eco: 
 of the late change (`make eco-flat-timing`) meets setup (+8.64 ps at func
 SS) and hold (+2.45 ps at FF) and keeps 863 slice port findings (listed),
 and the scan chains of both changed levels flush (8 of 8 and 40 of 40).
-No release run has been made on these commits.
+The release run of `383e94c` laid the change out again to the same
+databases and passed both its sign-off configurations (run record
+"Release run of the late change").
 Every open item is listed in `signoff/pending` with its figure and cause.
 
 **RTL freeze.** The RTL was frozen at `67b759e`. The changes since are the
@@ -111,7 +108,7 @@ run yet.
 | Scan chains flushed | every chain | slice 8 of 8 and top 40 of 40 on the final netlists, with `scan_en` steady for ten cycles around each change | `make scan-shift`, slice `ebf90e3`, top `5c5e88f` |
 | Port budgets | as the specification's | top ports met at sign-off; slice ports in flat timing: 849 findings over the four sessions, 816 of them ports that change before the slice's mean flop clock (listed miss) | top sign-off run and `make flat-timing`, `5c5e88f` |
 | Flat timing across both levels | with extracted parasitics | setup +14.34 ps (func SS) and hold +2.94 ps (FF) in all four sessions, `scan_en` free in shift, on the top of `5c5e88f` and the slice of `ebf90e3` | `make flat-timing` |
-| Late change (poison per line) | ECO on the routed slice | laid out on the slice of `ebf90e3` (ECO stage of `66f7160`, five fix passes of `4c026a6`), outline, pins and macros kept; slice sign-off PASS: setup +7.52 ps at func SS, hold +4.88 ps at FF, every slew and clock slew within its limit, 44.66 mW; 8 of 8 slice chains flush; top reassembled (`make eco-top`): sign-off PASS, setup +31.49 ps, hold +2.94 ps, 185.78 mW; flat timing meets setup (+8.64 ps) and hold (+2.45 ps), with 863 port findings (listed); 40 of 40 top chains flush; no release run yet | `make eco-slice`, `signoff run signoff/cauca_slice_eco.toml`, `make eco-scan-shift-cauca_slice`, `signoff run signoff/cauca_mshr_eco.toml`, `make eco-flat-timing`, `make eco-scan-shift-cauca_mshr`; run record "Late change, repair on the routed wires" |
+| Late change (poison per line) | ECO on the routed slice | laid out on the slice of `ebf90e3` (ECO stage of `66f7160`, five fix passes of `4c026a6`), outline, pins and macros kept; slice sign-off PASS: setup +7.52 ps at func SS, hold +4.88 ps at FF, every slew and clock slew within its limit, 44.66 mW; 8 of 8 slice chains flush; top reassembled (`make eco-top`): sign-off PASS, setup +31.49 ps, hold +2.94 ps, 185.78 mW; flat timing meets setup (+8.64 ps) and hold (+2.45 ps), with 863 port findings (listed); 40 of 40 top chains flush; the same in the release run of `383e94c` | `make eco-slice`, `signoff run signoff/cauca_slice_eco.toml`, `make eco-scan-shift-cauca_slice`, `signoff run signoff/cauca_mshr_eco.toml`, `make eco-flat-timing`, `make eco-scan-shift-cauca_mshr`; run records "Late change, repair on the routed wires" and "Release run of the late change" |
 
 The release run of `5099de6` (run record "Release runs") measured the
 figures of the design before the three mends; they are kept in that record
@@ -137,8 +134,8 @@ targets:
 | `make place LEVEL=cauca_slice` | synthesis, floorplan, scan, power grid and placement of the slice |
 | `make views` | the slice's abstract LEF and one Liberty view per corner, for the top |
 | `make place LEVEL=cauca_mshr` | the same stages for the top, with the slice's views |
-| `make gds LEVEL=cauca_slice` | the slice through clock tree, global and detailed routing, the ECO stage, fill and GDS (41 min on 8 threads in the release run of `8c0586c`, 32 min in that of `5099de6`; about 2 h on the earlier machine of the run of `4f444bc`) |
-| `make gds LEVEL=cauca_mshr` | the same for the top, on the slice views of `VIEW_STAGE` (default `6_final`, the routed slice) and with the slice GDS merged (60 min on 8 threads in the release run of `8c0586c`, beside an ECO stage run on 6 threads, with its ECO stage's route run again in a fresh session after DRT-1231; 44 min in the release run of `5099de6`; about 1 h 45 min on the earlier machine of the run of `5243874` and `6fa7204`); its detailed route stops after 24 passes |
+| `make gds LEVEL=cauca_slice` | the slice through clock tree, global and detailed routing, the ECO stage, fill and GDS (49 min on 8 threads in the release run of `383e94c`, 41 min in that of `8c0586c`, 32 min in that of `5099de6`; about 2 h on the earlier machine of the run of `4f444bc`) |
+| `make gds LEVEL=cauca_mshr` | the same for the top, on the slice views of `VIEW_STAGE` (default `6_final`, the routed slice) and with the slice GDS merged (80 min on 8 threads in the release run of `383e94c`, beside the late change's ECO stage and fix passes; 60 min in that of `8c0586c`, beside an ECO stage run on 6 threads, with its ECO stage's route run again in a fresh session after DRT-1231; 44 min in the release run of `5099de6`; about 1 h 45 min on the earlier machine of the run of `5243874` and `6fa7204`); its detailed route stops after 24 passes |
 | `make flat-timing` | setup, hold and slice port budgets of the top with the four slice netlists and both SPEFs, SS and FF, both modes |
 | `make layout-metrics LEVEL=...` | utilization, outline, channels, SLVT share, clock latency and skew of a final database |
 | `make scan-shift LEVEL=...` | every scan chain traced in the netlist and flushed in Verilator, with `scan_en` steady for ten cycles around each change |
@@ -148,7 +145,7 @@ targets:
 | `make model` | the two Murphi protocol models (rumur), outside CI, for the frozen design and the line poison change, and the bank schedule search (`model/bank_schedule.py`) with its planted fault |
 | `make check-floorplan` | the placed slice against its floorplan and scan targets |
 | `make xcheck` | four-state simulation of the top after reset (Icarus Verilog); `make xcheck-eco` runs it on the patched sources |
-| `make signoff` | the release run, with both levels built to GDS where their inputs changed, every sign-off configuration run with the release bars and every own check with its planted faults, and each part's result, start and end in `build/signoff/summary.txt` (it fails unless every part passes); from a clean checkout of `5099de6` it took 110 min 38 s and failed on 9 of 27 parts: slice flow 32 min and top flow 44 min on 8 threads, the ECO stage beside the top flow stopped after 34 min, slice sign-off 8 min and top sign-off 25 min on 6 cores; from an empty build folder at `ab8fd9a` on a replaced machine it took 138 min 35 s and failed on 5 of 27 parts, with the ECO stage 32 min beside the top flow 44 min and the four sign-off runs 10, 37, 13 and 37 min (run record "Release runs"); from a clean clone of `8c0586c` with `RELEASE_PARTS` given to leave out the late change's parts, 144 min 53 s and 2 of 20 parts failed, the listed misses of slice utilization and slice port budgets (run record "Top and late change on the rescheduled slice") |
+| `make signoff` | the release run, with both levels built to GDS where their inputs changed, every sign-off configuration run with the release bars and every own check with its planted faults, and each part's result, start and end in `build/signoff/summary.txt` (it fails unless every part passes); from a clean clone of `383e94c` it took 257 min 55 s and failed on 3 of 27 parts, the three listed misses: slice flow 49 min, top flow 80 min on 8 threads beside the ECO stage and its five fix passes (159 min), and the four sign-off runs 14, 38, 16 and 32 min on 6 cores (run record "Release run of the late change"); the times of earlier release runs are in run records "Release runs" and "Top and late change on the rescheduled slice" |
 | `make handoff` | the routed slice's abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC for `func` and `shift`, GDS and port budgets, and the top's GDS, in `build/handoff/` with a manifest; the same for the late change's slice, with its database, and the reassembled top's GDS |
 | `make eco-slice` | the late change: `eco/rtl.patch` applied to a copy of the sources, the patched RTL synthesized and patched into the frozen slice's routed database by the ECO stage, its fix stage (five sessions, each a make target of its own: clock sources, clock leaves, slew, capacitance and hold repaired on the routed wires, setup too from the third on, and in the fifth the slews that the extracted wires give and one-flop clock leaves; the slice routed again in each, in a fresh session after a stop with DRT-1231), GDS and views, in `build/cauca_slice_eco/` (from the patched synthesis 2 h 38 min: the stage of `66f7160` 41 min on 6 threads and the five fix passes of `4c026a6` 111 min on 8, the second routed again after DRT-1231; run record "Late change, repair on the routed wires") |
 | `make eco-top` | the frozen top reassembled with the changed slice's views and GDS, in `build/cauca_mshr_eco/` |
