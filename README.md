@@ -16,7 +16,9 @@ its line arrives from flash, at 64 GB/s over four response lanes.
 (SIGNOFF PASS), but slice utilization and the slice port budgets are listed
 misses, so the design is not signed off. The late change passes its
 sign-off runs at both levels (SIGNOFF PASS), in the release run of
-`383e94c` too, where only the listed misses fail.** Three faults of release 1.0 (`5099de6`) were mended after it,
+`383e94c` too, where only the listed misses fail; its slice port budgets
+in flat timing are one of them, so the late change is not signed off
+either.** Three faults of release 1.0 (`5099de6`) were mended after it,
 each with a bench run that fails on the old RTL (run record "Bank
 scheduler, register decode and scan enable"):
 
