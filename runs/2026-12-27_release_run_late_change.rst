@@ -6,10 +6,41 @@ Release run of the late change
 link), on this machine (15 cores), rebuilt both frozen levels to GDS, laid
 out the late change from its stage through the five fix passes, reassembled
 the top with it and ran every part. It ended after 257 min 55 s. The
-summary (``build/signoff/summary.txt`` of that clone) ends::
+summary (``build/signoff/summary.txt`` of that clone, each line cut at
+140 characters)::
 
    Release run of commit 383e94c
    Started 2026-12-27 10:44:35, ended 2026-12-27 15:02:30
+
+   Part                         Result  Start                End                  Minutes  Detail
+   eco-slice                    PASS    2026-12-27 11:35:14  2026-12-27 14:14:30      159  Timing model: FF from build/cauca_slice_eco/6_final.
+   eco-top                      PASS    2026-12-27 14:14:30  2026-12-27 14:15:44        1      -r /opt/orfs/flow/util/def2stream.py 2>&1 | tee
+   eco-scan-shift-cauca_slice   PASS    2026-12-27 14:14:30  2026-12-27 14:16:27        2  SCAN SHIFT PASS: cauca_slice
+   eco-scan-shift-cauca_mshr    PASS    2026-12-27 14:16:27  2026-12-27 14:22:50        6  SCAN SHIFT PASS: cauca_mshr
+   eco-flat-timing              FAIL    2026-12-27 14:22:50  2026-12-27 14:31:32        9  FLAT TIMING FAIL (1 misses)
+   formal                       PASS    2026-12-27 10:44:40  2026-12-27 10:44:54        0  FORMAL PASS: 3 proofs
+   formal-faults                PASS    2026-12-27 10:44:54  2026-12-27 10:45:07        0  formal proofs caught every planted fault (4)
+   formal-eco                   PASS    2026-12-27 10:45:07  2026-12-27 10:46:06        1  FORMAL PASS: 5 proofs
+   formal-eco-faults            PASS    2026-12-27 10:46:06  2026-12-27 10:46:30        0  formal proofs caught every planted fault (7)
+   flow-cauca_slice             PASS    2026-12-27 10:44:35  2026-12-27 11:33:35       49      -r /opt/orfs/flow/util/def2stream.py 2>&1 | tee
+   views                        PASS    2026-12-27 11:33:35  2026-12-27 11:35:14        2  Timing model: FF from build/cauca_slice/6_final.odb
+   flow-cauca_mshr              PASS    2026-12-27 11:35:14  2026-12-27 12:55:13       80      -r /opt/orfs/flow/util/def2stream.py 2>&1 | tee
+   signoff-cauca_slice          PASS    2026-12-27 12:55:13  2026-12-27 13:08:47       14  SIGNOFF PASS cauca_slice: 28 passed; not applicable:
+   signoff-cauca_mshr           PASS    2026-12-27 13:08:47  2026-12-27 13:46:24       38  SIGNOFF PASS cauca_mshr: 29 passed; not applicable:
+   signoff-cauca_mshr_eco       PASS    2026-12-27 14:30:42  2026-12-27 15:02:30       32  SIGNOFF PASS cauca_mshr_eco: 30 passed; not applicab
+   signoff-cauca_slice_eco      PASS    2026-12-27 14:14:30  2026-12-27 14:30:42       16  SIGNOFF PASS cauca_slice_eco: 29 passed; not applica
+   xcheck                       PASS    2026-12-27 10:44:35  2026-12-27 10:44:40        0  ./tb/cauca_xcheck_tb.sv:225: $finish called at 18655
+   check-floorplan              PASS    2026-12-27 13:08:47  2026-12-27 13:08:50        0  FLOORPLAN CHECK OPEN (1 listed misses: utilization)
+   check-floorplan-faults       PASS    2026-12-27 13:08:50  2026-12-27 13:08:53        0  floorplan check caught every planted fault
+   scan-shift-cauca_slice       PASS    2026-12-27 13:08:53  2026-12-27 13:11:03        2  SCAN SHIFT PASS: cauca_slice
+   layout-metrics-cauca_slice   FAIL    2026-12-27 13:11:03  2026-12-27 13:12:05        1  LAYOUT METRICS FAIL (1 items)
+   flat-timing                  FAIL    2026-12-27 12:55:13  2026-12-27 13:04:58       10  FLAT TIMING FAIL (1 misses)
+   flat-timing-faults           PASS    2026-12-27 13:04:58  2026-12-27 13:10:43        6  flat timing check caught every planted fault
+   scan-shift-cauca_mshr        PASS    2026-12-27 13:10:43  2026-12-27 13:17:15        7  SCAN SHIFT PASS: cauca_mshr
+   scan-shift-faults            PASS    2026-12-27 13:17:15  2026-12-27 13:21:58        5  scan shift check caught every planted fault
+   layout-metrics-cauca_mshr    PASS    2026-12-27 13:21:58  2026-12-27 13:23:08        1  LAYOUT METRICS PASS
+   layout-metrics-faults        PASS    2026-12-27 13:23:08  2026-12-27 13:25:02        2  layout measurements caught every planted fault
+
    RELEASE FAIL: 3 of 27 parts did not pass
 
 Parts
